@@ -123,7 +123,7 @@ The fast-command lane is read at its read slot r, and a BC0 command there sets t
 Latency
 ~~~~~~~
 
-The last bit of crossing n's sorter words leaves exactly 15 crossings (45 core cycles) after the reference time of crossing n. Every output lane starts its words at slot r. The latency from the last input bit is 15 crossings plus the time from that bit to the reference time, so it stays within the 16 crossings that the requirements allow while the latest front-end lane delivers its last bit within the 12 unit intervals before the reference time. The host places the read slot of the fast-command lane 2 to 5 unit intervals after its arrival. Earlier front-end lanes wait in their deskew buffers. The output delay register holds the value that makes the 45 cycles exact, and the testbench measures it.
+The last bit of crossing n's sorter words leaves exactly 15 crossings (45 core cycles) after the reference time of crossing n. Every output lane loads its words at a fixed slot offset from r, chosen so that the serializer's own delay completes the 45 cycles. The latency from the last input bit is 15 crossings plus the time from that bit to the reference time, so it stays within the 16 crossings that the requirements allow while the latest front-end lane delivers its last bit within the 12 unit intervals before the reference time. The host places the read slot of the fast-command lane 2 to 5 unit intervals after its arrival. Earlier front-end lanes wait in their deskew buffers. The output delay register, in whole crossings, holds the value that makes the 45 cycles exact, and the testbench measures it.
 
 Windows
 -------
@@ -223,10 +223,10 @@ These are reached through the core bridge. An access while the core is not ready
 ======== =========================== === ================================================
 Address  Name                        Mode Content
 ======== =========================== === ================================================
-0x010000 CORE_CONTROL                RW  bit 0 RUN, bit 1 resync request (self-clearing), bit 2 counter clear (self-clearing)
+0x010000 CORE_CONTROL                RW  bit 0 RUN (candidates are sent only while set), bit 1 resync request (self-clearing), bit 2 counter clear (self-clearing)
 0x010001 CORE_STATUS                 RO  bit 0 running, 1 grid good, 2 crossing counter set, 3 resync in progress
 0x010002 ORBIT_LENGTH                RW  crossings per orbit, default 3564
-0x010003 OUTPUT_DELAY                RW  core cycles, default from the latency derivation
+0x010003 OUTPUT_DELAY                RW  crossings added before the sorter transmitters, default from the latency derivation
 0x010004 NEIGHBOR_READ_DELAY         RW  crossings from reference time to the search read, default 5
 0x010005 LANE_MASK                   RW  bits 0-29, one masks the receive lane
 0x010006 LANE_LOCKED                 RO  bits 0-29
