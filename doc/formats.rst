@@ -22,14 +22,14 @@ Bit k of the 240-bit own vector is pad k of M1 for k < 64, pad k - 64 of M2, and
 
 The borders extend every station except M3. We receive 30 pads from the upper neighbor (pads above our highest pad) and 20 from the lower neighbor (pads below pad 0). The extended vectors, indexed from the lowest border pad, are:
 
-======= ================ ======== =========== ======================
+======= ================ ======== ============ ======================
 Station Lower border     Own      Upper border Extended vector
-======= ================ ======== =========== ======================
-M1      -10 to -1 (10)   0-63     64-77 (14)  88 bits, index p + 10
-M2      -6 to -1 (6)     0-63     64-73 (10)  80 bits, index p + 6
-M4      -3 to -1 (3)     0-31     32-35 (4)   39 bits, index p + 3
-M5      -1 (1)           0-15     16-17 (2)   19 bits, index p + 1
-======= ================ ======== =========== ======================
+======= ================ ======== ============ ======================
+M1      -10 to -1 (10)   0-63     64-77 (14)   88 bits, index p + 10
+M2      -6 to -1 (6)     0-63     64-73 (10)   80 bits, index p + 6
+M4      -3 to -1 (3)     0-31     32-35 (4)    39 bits, index p + 3
+M5      -1 (1)           0-15     16-17 (2)    19 bits, index p + 1
+======= ================ ======== ============ ======================
 
 The upper side is wider because a maximum window centered on seed 63 reaches pad 75 in M1. A pad outside the extended vector never fires.
 
@@ -203,47 +203,47 @@ System block
 
 These live in the system domain and answer while the core is missing.
 
-======== =========================== === ================================================
+======== =========================== ==== ================================================
 Address  Name                        Mode Content
-======== =========================== === ================================================
-0x000000 BOARD_ID                    RO  0x4C314D55
-0x000001 FIRMWARE_VERSION            RO  build constant
-0x000002 GEOGRAPHIC_ADDRESS          RO  bits 0-4
-0x000003 SOFT_RESET                  WO  bit 0 system, 1 core, 2 PHY receive A, 3 PHY receive B
-0x000004 CLOCK_STATUS                RO  bit 0 crossing PLL locked, 1 system PLL locked, 2 core ready, 3 crossing clock present, 4 grid phase good, 5 right grid phase good
-0x000005 CROSSING_CLOCK_FREQUENCY    RO  crossing-clock cycles in the last 1 ms of system clock
-0x000008 SCRATCH                     RW  free
-======== =========================== === ================================================
+======== =========================== ==== ================================================
+0x000000 BOARD_ID                    RO   0x4C314D55
+0x000001 FIRMWARE_VERSION            RO   build constant
+0x000002 GEOGRAPHIC_ADDRESS          RO   bits 0-4
+0x000003 SOFT_RESET                  WO   bit 0 system, 1 core, 2 PHY receive A, 3 PHY receive B
+0x000004 CLOCK_STATUS                RO   bit 0 crossing PLL locked, 1 system PLL locked, 2 core ready, 3 crossing clock present, 4 grid phase good, 5 right grid phase good
+0x000005 CROSSING_CLOCK_FREQUENCY    RO   crossing-clock cycles in the last 1 ms of system clock
+0x000008 SCRATCH                     RW   free
+======== =========================== ==== ================================================
 
 Core block
 ~~~~~~~~~~
 
 These are reached through the core bridge. An access while the core is not ready ends at once with an error.
 
-======== =========================== === ================================================
+======== =========================== ==== ================================================
 Address  Name                        Mode Content
-======== =========================== === ================================================
-0x010000 CORE_CONTROL                RW  bit 0 RUN (candidates are sent only while set), bit 1 resync request (self-clearing), bit 2 counter clear (self-clearing)
-0x010001 CORE_STATUS                 RO  bit 0 running, 1 grid good, 2 crossing counter set, 3 resync in progress
-0x010002 ORBIT_LENGTH                RW  crossings per orbit, default 3564
-0x010003 OUTPUT_DELAY                RW  crossings added before the sorter transmitters, default from the latency derivation
-0x010004 NEIGHBOR_READ_DELAY         RW  crossings from reference time to the search read, default 5
-0x010005 LANE_MASK                   RW  bits 0-29, one masks the receive lane
-0x010006 LANE_LOCKED                 RO  bits 0-29
-0x010007 LANE_ACTIVE                 RO  bits 0-29, locked, in time and not masked
-0x010008 CROSSING_COUNTER            RO  bits 0-11 crossing, 16-31 low bits of the orbit counter
-0x010009 ACCEPT_COUNT                RO  level-1 accepts since the last event counter reset
-0x01000A EYE_DWELL                   RW  crossings per eye-scan point, default 64
-0x010100 LANE_CONTROL(k)             RW  0x010100 + 16k: bits 0-1 read slot, bit 8 relock (self-clearing)
-0x010101 LANE_STATUS(k)              RO  bit 0 locked, 1 margin error, 2-4 state, 8-14 delay tap, 16-19 bit alignment, 20-23 arrival, 24-26 deskew offset
-0x010102 FRAME_ERRORS(k)             RO  count
-0x010103 PARITY_ERRORS(k)            RO  count, misplaced BC0 markers included
-0x010104 LOCK_LOSSES(k)              RO  count
-0x010105 MARGIN_ERRORS(k)            RO  count
-0x011000 WINDOW_LOW(i)               RW  0x011000 + 2i: entry bits 0-31 of seed i
-0x011001 WINDOW_HIGH(i)              RW  0x011001 + 2i: entry bits 32-45, writing it updates the entry
-0x020000 MOMENTUM(s, a)              RW  0x020000 + 0x2000 s + a: word a of slice s, both copies
-======== =========================== === ================================================
+======== =========================== ==== ================================================
+0x010000 CORE_CONTROL                RW   bit 0 RUN (candidates are sent only while set), bit 1 resync request (self-clearing), bit 2 counter clear (self-clearing)
+0x010001 CORE_STATUS                 RO   bit 0 running, 1 grid good, 2 crossing counter set, 3 resync in progress
+0x010002 ORBIT_LENGTH                RW   crossings per orbit, default 3564
+0x010003 OUTPUT_DELAY                RW   crossings added before the sorter transmitters, default from the latency derivation
+0x010004 NEIGHBOR_READ_DELAY         RW   crossings from reference time to the search read, default 5
+0x010005 LANE_MASK                   RW   bits 0-29, one masks the receive lane
+0x010006 LANE_LOCKED                 RO   bits 0-29
+0x010007 LANE_ACTIVE                 RO   bits 0-29, locked, in time and not masked
+0x010008 CROSSING_COUNTER            RO   bits 0-11 crossing, 16-31 low bits of the orbit counter
+0x010009 ACCEPT_COUNT                RO   level-1 accepts since the last event counter reset
+0x01000A EYE_DWELL                   RW   crossings per eye-scan point, default 64
+0x010100 LANE_CONTROL(k)             RW   0x010100 + 16k: bits 0-1 read slot, bit 8 relock (self-clearing)
+0x010101 LANE_STATUS(k)              RO   bit 0 locked, 1 margin error, 2-4 state, 8-14 delay tap, 16-19 bit alignment, 20-23 arrival, 24-26 deskew offset
+0x010102 FRAME_ERRORS(k)             RO   count
+0x010103 PARITY_ERRORS(k)            RO   count, misplaced BC0 markers included
+0x010104 LOCK_LOSSES(k)              RO   count
+0x010105 MARGIN_ERRORS(k)            RO   count
+0x011000 WINDOW_LOW(i)               RW   0x011000 + 2i: entry bits 0-31 of seed i
+0x011001 WINDOW_HIGH(i)              RW   0x011001 + 2i: entry bits 32-45, writing it updates the entry
+0x020000 MOMENTUM(s, a)              RW   0x020000 + 0x2000 s + a: word a of slice s, both copies
+======== =========================== ==== ================================================
 
 Writes to the window and momentum tables are accepted only while RUN is zero and get an error reply otherwise. Counters saturate and are cleared together by counter clear.
 
