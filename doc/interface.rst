@@ -1,0 +1,267 @@
+Interface specification
+=======================
+
+The board is seen from outside through its LVDS lanes, its clocks, a few slow pins and two RGMII ports. The lanes carry the formats of the note "Data formats". The Ethernet ports carry the register protocol and the readout datagrams defined here. In this release the Ethernet ports, the readout and the spy memory are not built. Their pins are driven idle, and the register bus is reached from the testbench through the host register port (Data formats, section "Host register port"). Everything below is still the contract that the next release must keep.
+
+The balls, banks and pairs of every port are generated into the note "Pin and bank plan". The behaviour behind the ports is in the note "Quadrant trigger board specification".
+
+Board ports
+-----------
+
+LVDS ports have one Verilog port per pair, on the true side. LVDS inputs use the on-chip 100 ohm termination.
+
+========================= ========= ===== ========== ==============================================================
+Port                      Direction Width Standard   Function
+========================= ========= ===== ========== ==============================================================
+crossing_clock            in        1     LVDS       40 MHz crossing clock, reference of the crossing PLL
+frontend_lane[23:0]       in        24    LVDS       front-end links, bit k is receive lane k
+neighbor_lane[4:0]        in        5     LVDS       neighbor links, bit k is receive lane 24 + k
+fast_command_lane         in        1     LVDS       fast-command link, receive lane 29
+neighbor_out[4:0]         out       5     LVDS       border pads to the neighbors, bit k is transmit lane k
+sorter_out[3:0]           out       4     LVDS       two best candidates, bit k is transmit lane 5 + k
+oscillator                in        1     LVCMOS25   local 125 MHz oscillator, reference of the system PLL
+board_reset_n             in        1     LVCMOS33   board reset, low holds every domain in reset
+geographic_address[4:0]   in        5     LVCMOS33   slot address from the backplane
+led[3:0]                  out       4     LVCMOS33   status lights, table below
+phy_a_rx_clock            in        1     LVCMOS25   RGMII receive clock, 125 MHz
+phy_a_rx_data[3:0]        in        4     LVCMOS25   RGMII receive data, both edges
+phy_a_rx_control          in        1     LVCMOS25   RGMII receive control
+phy_a_tx_clock            out       1     LVCMOS25   RGMII transmit clock, 125 MHz
+phy_a_tx_data[3:0]        out       4     LVCMOS25   RGMII transmit data, both edges
+phy_a_tx_control          out       1     LVCMOS25   RGMII transmit control
+phy_a_mdc                 out       1     LVCMOS25   management clock
+phy_a_mdio                inout     1     LVCMOS25   management data
+phy_a_reset_n             out       1     LVCMOS33   PHY reset, low resets the PHY
+phy_b_*                   as A      as A  as A       same signals for PHY B
+========================= ========= ===== ========== ==============================================================
+
+Every LVDS link runs at 480 Mb/s with one 12-bit word per crossing, bit 0 first. The front-end lanes of a crossing must deliver their last bits within the 12 unit intervals before the reference time, and the neighbor lanes in time for the search tap. The sorter words of crossing n end exactly 45 core cycles after the reference time of crossing n.
+
+=== ======================================
+LED Lit when
+=== ======================================
+0   crossing PLL locked
+1   system PLL locked
+2   core running (CORE_STATUS bit 0)
+3   any receive lane not locked
+=== ======================================
+
+In this release the RGMII outputs are held idle (transmit clock, data and control low), MDC is low, MDIO is released, and both PHY resets are released once the system PLL has locked.
+
+Registers
+---------
+
+Registers are 32 bits wide on 24-bit word addresses. The map, the addresses and the fields are given in Data formats, section "Register map". The tables below add the power-up values and the resets that clear each register. A register not listed as cleared by a reset keeps its value through it. Unused bits read as zero and ignore writes.
+
+System block
+~~~~~~~~~~~~
+
+The system block is cleared by a system reset and by board_reset_n. It answers while the core is missing or in reset.
+
+======================== =========== =============================================================
+Register                 Power-up    Details
+======================== =========== =============================================================
+BOARD_ID                 0x4C314D55  "L1MU" in ASCII
+FIRMWARE_VERSION         build       build constant
+GEOGRAPHIC_ADDRESS       pins        geographic_address synchronized to the system clock
+SOFT_RESET               0           reads zero, a one in a bit asserts that domain's reset
+CLOCK_STATUS             live        status bits, none latched
+CROSSING_CLOCK_FREQUENCY 0           updated every 125,000 system cycles, 40,000 at 40.000 MHz
+SCRATCH                  0           free
+======================== =========== =============================================================
+
+A write to SOFT_RESET completes on the register bus, and its reply is written into the reply cache, before the reset is asserted. The reset then lasts 16 system cycles and is released in each domain by its own synchronizer.
+
+Core block
+~~~~~~~~~~
+
+The RW registers of the core block are set only at power-up and by board_reset_n. A core reset keeps them, so the board returns to its calibrated latency after a clock loss without any register being written again. The error counters are cleared by counter clear, by power-up and by board_reset_n, and are kept through a core reset.
+
+======================== =========== =================================================================================
+Register                 Power-up    Details
+======================== =========== =================================================================================
+CORE_CONTROL             0           bit 0 RUN is kept through a core reset. Bits 1 and 2 are self-clearing and read zero.
+CORE_STATUS              0           bit 0 running is RUN with the crossing counter set
+ORBIT_LENGTH             3564        bits 0-11
+OUTPUT_DELAY             derived     bits 0-3, whole crossings, default from the latency derivation
+NEIGHBOR_READ_DELAY      5           bits 0-2, valid 1 to 6
+LANE_MASK                0           bits 0-29
+LANE_LOCKED              0           cleared by a core reset
+LANE_ACTIVE              0           cleared by a core reset
+CROSSING_COUNTER         0           bits 0-11 crossing, bits 16-31 orbit, cleared by a core reset
+ACCEPT_COUNT             0           32 bits, cleared by EVENT_COUNTER_RESET and by a core reset
+EYE_DWELL                64          bits 0-15, zero is taken as one
+LANE_CONTROL(k)          0           bits 0-1 read slot 0 to 2, a write of 3 is taken as 2. Bit 8 is self-clearing.
+LANE_STATUS(k)           0           cleared by a core reset, fields below
+FRAME_ERRORS(k)          0           16 bits, saturating at 0xFFFF
+PARITY_ERRORS(k)         0           16 bits, saturating
+LOCK_LOSSES(k)           0           16 bits, saturating, a core reset is not counted
+MARGIN_ERRORS(k)         0           16 bits, saturating
+WINDOW_LOW(i)            0           write stages bits 0-31, read returns the committed entry
+WINDOW_HIGH(i)           0           write commits bits 32-45 with the staged low word
+MOMENTUM(s, a)           undefined   bits 0-8, read and written only while RUN is zero
+======================== =========== =================================================================================
+
+The LANE_STATUS state field (bits 2-4) reads 0 in reset, 1 during the eye sweep, 2 while the lock rule runs, 3 when locked, and 4 when the lane was unlocked by a moved BC0 marker and waits to sweep again. The arrival (bits 20-23) and the deskew offset (bits 24-26) are valid once the lane is locked.
+
+Window and momentum contents are never cleared. After power-up the window entries are zero, which disables every seed, and the momentum words are undefined until loaded.
+
+Table load sequence
+~~~~~~~~~~~~~~~~~~~
+
+We load the tables in the format of Data formats, section "Table load format", in this order.
+
+#. Clear RUN.
+#. Write WINDOW_LOW(i) and then WINDOW_HIGH(i) for every seed.
+#. Write MOMENTUM(s, a) for every slice and address.
+#. Write LANE_CONTROL(k) read slots, OUTPUT_DELAY and NEIGHBOR_READ_DELAY.
+#. Request a resync and set RUN once CORE_STATUS bit 2 shows the counter set.
+
+The read slot of the fast-command lane is calibrated once. The host reads the arrival a from LANE_STATUS(29) and writes the read slot r with 4r between a + 2 and a + 5 unit intervals, modulo 12.
+
+Register protocol
+-----------------
+
+Each Ethernet port answers ARP and UDP on its own fixed addresses. The register protocol uses UDP port 50001 on the board, and replies go to the source address and port of the request.
+
+======= ========================================================
+Item    Value
+======= ========================================================
+MAC     02:4C:31:4D:g:p, g the geographic address, p 0 for A, 1 for B
+IPv4    10.76.g.(1 + p)
+UDP     50001 for registers, 50002 as the source of readout
+======= ========================================================
+
+Request
+~~~~~~~
+
+All fields are big-endian.
+
+===== ======== ===================================================================
+Bytes Field    Content
+===== ======== ===================================================================
+0-1   sequence request sequence number
+2     flags    bit 0 RESYNC, the other bits zero
+3     opcode   1 read, 2 write, 3 read block, 4 write block
+4-7   address  register address in bits 0-23, bits 24-31 zero
+8-9   count    words, 1 for read and write, 1 to 256 for the block operations
+10-11 reserved zero
+12-   data     count words for write and write block, none for reads
+===== ======== ===================================================================
+
+A block operation accesses count consecutive addresses from the given one. A request whose length does not match its opcode and count, or whose opcode or count is out of range, is a bad request.
+
+Reply
+~~~~~
+
+===== ======== ===================================================================
+Bytes Field    Content
+===== ======== ===================================================================
+0-1   sequence the request's sequence number
+2     flags    bit 7 set, bit 0 as in the request
+3     status   0 done, 1 sequence error, 2 bus error, 3 bad request
+4-7   address  as in the request
+8-9   count    words completed
+10-11 expected the port's expected sequence number after this request
+12-   data     read data, count words
+===== ======== ===================================================================
+
+A bus error is an access that the register bus refused or that timed out. The request stops at that word, count gives the words completed before it, and the data holds the words read so far.
+
+Sequence rules
+~~~~~~~~~~~~~~
+
+Each port keeps its own expected number (16 bits, zero at power-up), one reply cache entry, and the number of the last flagged request it executed. The port handles a request by the first rule that applies.
+
+#. A request with the number of the cached reply, from the same source address and UDP port, is a repeat. The cached reply is sent again and nothing is executed.
+#. A request with the RESYNC flag is executed, unless its number equals that of the last flagged request executed on this port.
+#. A request with the expected number is executed.
+#. Any other request gets a sequence error reply that carries the expected number. Nothing is executed and the cache is unchanged.
+
+An executed request, bad requests included, sets the expected number to its own number plus one (modulo 65,536) and replaces the cached reply. The sequence check, the execution and the cache update happen in one grant of the register bus, so a request that is dropped before its grant leaves no trace and its retry is still accepted.
+
+* A host starts with a flagged request, or learns the expected number from a sequence error reply.
+* A soft reset of any domain keeps the expected number, the cache and the last flagged number of both ports. The reply to a write of SOFT_RESET bit 0 may be lost with the reset, and the host's repeat collects it from the cache.
+* The sequence number wraps after 65,536 requests. A datagram delayed in the network for that long would be taken for a new request, which the protocol cannot detect.
+
+Readout datagrams
+-----------------
+
+The readout sends records (specification, section "Readout record") in UDP datagrams from board port 50002 to the destination that the readout registers set. Records are packed whole, so a datagram never starts or ends inside a record.
+
+===== ========= ============================================================
+Bytes Field     Content
+===== ========= ============================================================
+0-3   sequence  datagram sequence number, plus one per datagram, zero after a system reset
+4-5   records   number of records, 1 to 8
+6-7   length    record length in bytes, 168
+8-    records   the records in accept order
+===== ========= ============================================================
+
+The packer sends a datagram as soon as it holds at least one committed record, with up to eight records. A gap in the datagram sequence shows a lost datagram, and a gap in the accept numbers shows records dropped at a full event FIFO.
+
+Where requests meet
+-------------------
+
+Two Ethernet ports on one register
+    The bus grants whole requests in turn between the ports. Each request, a block included, runs to its end before the other port's request starts. The order between the two ports is free, and the register ends with the value of whichever write ran last.
+
+A table write while running
+    A write to WINDOW_LOW, WINDOW_HIGH or MOMENTUM while RUN is set gets a bus error. The table and its shadow are unchanged. A MOMENTUM read while running also gets a bus error, while WINDOW reads are answered from the shadow at any time.
+
+Counter clear against an increment
+    When counter clear and an increment reach a counter in the same core cycle, the clear wins and the increment is lost.
+
+An accept during resync
+    The accept is counted and its record is built as usual. The record's error flag bit 2 is set, and the rows of crossings inside the resync window carry zero output payload. The crossing number in the header is the counter's value at the accept, which may jump when the resync's BC0 sets the counter.
+
+Back-to-back accepts
+    Accepts in consecutive crossings each give a whole record, so rows n and n + 1 of the first record appear again as rows n - 1 and n of the second. One accept per crossing is sustained by the row reads. When the event FIFO is full the record is dropped and counted, and the accept number still advances.
+
+A spy trigger during readback
+    The spy memory stays stopped and frozen, the trigger is ignored and the readback is unaffected. Only the host re-arms the memory.
+
+A core reset during an access
+    An access that has not reached the core ends at once with a bus error. An access that the core has taken is executed once at most, and if the reset hides its acknowledge the system side ends it with a bus error after the bridge timeout. A timed-out access is never executed later. A write that ends with a bus error may or may not have taken effect, so the host reads the register back.
+
+A system reset during an access
+    The reset drops the request in the register bus and no reply is sent. If the core side had taken it, the core completes it and returns to idle once it sees the request withdrawn. The sequence state is unchanged, so the host's retry with the same number is accepted and executed again. Register writes are idempotent except SOFT_RESET, the self-clearing bits of CORE_CONTROL and LANE_CONTROL, and a WINDOW_HIGH commit.
+
+The first access after a reset ends
+    After a system reset the register bus is idle and takes the first request normally. After a core reset the core-ready flag rises once the core side of the bridge is idle, and accesses to the core block are refused with a bus error until the system side sees it high. The first access after that completes normally. After a PHY receive reset the first frame that starts after the release is received normally, and a frame in progress at the release is dropped and counted.
+
+A write to a LANE_CONTROL read slot while running
+    The new slot takes effect at the next grid crossing, and the lane is not moved or corrected. A data lane may then deliver the word of a neighboring crossing or raise margin errors, and a moved fast-command slot moves the reference time and the output timing. Outputs are defined again after the next resync. The host changes read slots only while RUN is zero.
+
+A relock request during lock
+    The request restarts the lane from the eye sweep, whatever stage it was in. LOCK_LOSSES counts only a locked lane that loses lock, so a relock of an unlocked lane is not counted.
+
+RESYNC and BC0 in the same fast-command word
+    The BC0 is handled first, as a check of the running counter, and the RESYNC then re-arms the counter. The counter is therefore set by the next BC0 command, one orbit later.
+
+L1A and RESYNC in the same fast-command word
+    The accept is taken for its crossing and counted. The RESYNC then starts the resync window, so the record carries error flag bit 2, and RESYNC never clears the accept number.
+
+EVENT_COUNTER_RESET and L1A in the same fast-command word
+    The accept number is cleared first and the accept is then counted, so its record carries accept number 1.
+
+Not built in this release
+-------------------------
+
+The readout and spy memory registers are planned in the core block, and their addresses are assigned in Data formats when the units are built. The fields are fixed now.
+
+==================== ==================================================================
+Register             Fields
+==================== ==================================================================
+ACCEPT_LATENCY       bits 0-7, crossings from the accepted crossing to the L1A
+READOUT_CONTROL      bit 0 enable, bit 1 port B instead of A
+READOUT_DESTINATION  IPv4 address of the readout host
+READOUT_PORT         bits 0-15, UDP port of the readout host
+DROPPED_RECORDS      16 bits, saturating, records dropped at a full event FIFO
+SPY_CONTROL          bit 0 arm, bit 1 trigger, bits 4-6 enables of register, fast command and match
+SPY_STATUS           bit 0 armed, 1 stopped, bits 16-24 row of the trigger crossing
+SPY_STOP_DELAY       bits 0-8, crossings from the trigger to the stop
+SPY_MATCH            bits 0-7, lowest pT code that triggers
+SPY_ADDRESS          bits 0-8, row to read, 0 the oldest
+SPY_DATA(w)          word w of the row, 0 to 12
+==================== ==================================================================
