@@ -127,6 +127,21 @@ bool Tables::operator==(const Tables& other) const
     return window == other.window && momentum == other.momentum;
 }
 
+void fit_window(int station, int seed, int& first, int& last)
+{
+    // Trim the side farther from the seed centre, the upper one on a tie.
+    const double centre = (seed + 0.5) * station_pads[station] / 64.0;
+    while (last - first + 1 > maximum_width[station]) {
+        if (centre - first > last + 1 - centre)
+            ++first;
+        else
+            --last;
+    }
+
+    first = std::max(first, -lower_border_pads[station]);
+    last = std::min(last, station_pads[station] + upper_border_pads[station] - 1);
+}
+
 namespace {
 
 // Pads reached from M3 pad i by tracks at or above the window pT, trimmed and clipped.
@@ -140,17 +155,7 @@ void station_window(const PhysicsParameters& physics, int station, int seed, int
     int first = static_cast<int>(std::floor(seed * scale - reach));
     int last = static_cast<int>(std::ceil((seed + 1) * scale + reach)) - 1;
 
-    // Trim the side farther from the seed centre, the upper one on a tie.
-    const double centre = (seed + 0.5) * scale;
-    while (last - first + 1 > maximum_width[station]) {
-        if (centre - first > last + 1 - centre)
-            ++first;
-        else
-            --last;
-    }
-
-    first = std::max(first, -lower_border_pads[station]);
-    last = std::min(last, station_pads[station] + upper_border_pads[station] - 1);
+    fit_window(station, seed, first, last);
 
     start = first - projection(station, seed);
     width = std::max(0, last - first + 1);

@@ -120,6 +120,9 @@ struct WindowEntry {
 
 constexpr int window_entry_bits = 46;
 
+// Trims pads first to last of a station to its maximum width around the seed, then clips them to the extended vector.
+void fit_window(int station, int seed, int& first, int& last);
+
 // MOMENTUM TABLE
 
 constexpr int momentum_words = 8192;
