@@ -1,0 +1,40 @@
+BUILD ?= ../../../../build/dup
+RTL := ../..
+CASES := ../../../../tests/cases/dup
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -O2 -CFLAGS "-std=c++17 -O2"
+
+.PHONY: test lint ooc trigger-ooc
+
+# UNIT TESTS
+# The tie-rule run flips the reference to prefer the higher seed and must fail.
+test: $(BUILD)/dup/Vduplicate_removal $(BUILD)/dup-tie/Vduplicate_removal $(BUILD)/border/Vborder_select
+	$(BUILD)/dup/Vduplicate_removal $(CASES)/directed.txt 20000
+	$(BUILD)/border/Vborder_select
+	@if $(BUILD)/dup-tie/Vduplicate_removal $(CASES)/directed.txt 2000 > $(BUILD)/dup-tie.log; then \
+	    echo "tie-rule run passed, the check is blind"; exit 1; fi
+	@grep -E "^[0-9]+ passed, [1-9][0-9]* failed" $(BUILD)/dup-tie.log | sed 's/^/tie-rule run, expected to fail: /'
+
+$(BUILD)/dup/Vduplicate_removal: $(RTL)/duplicate_removal.v duplicate_removal_tb.cpp
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BUILD)/dup --top-module duplicate_removal $^
+
+$(BUILD)/dup-tie/Vduplicate_removal: $(RTL)/duplicate_removal.v duplicate_removal_tb.cpp
+	$(VERILATOR) $(VERILATOR_FLAGS) -CFLAGS -DBREAK_TIE_RULE --Mdir $(BUILD)/dup-tie --top-module duplicate_removal $^
+
+$(BUILD)/border/Vborder_select: $(RTL)/border_select.v border_select_tb.cpp
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BUILD)/border --top-module border_select $^
+
+# LINT
+lint:
+	$(VERILATOR) --lint-only -Wall $(RTL)/duplicate_removal.v
+	$(VERILATOR) --lint-only -Wall $(RTL)/border_select.v
+	$(VERILATOR) --lint-only -Wall $(RTL)/output_delay.v
+	$(VERILATOR) --lint-only -Wall --top-module trigger_path $(RTL)/trigger_path.v $(RTL)/duplicate_removal.v \
+	    $(RTL)/border_select.v $(RTL)/output_delay.v $(wildcard $(RTL)/search_*.v $(RTL)/window_*.v $(RTL)/nearest_*.v $(RTL)/momentum_*.v)
+
+# OUT OF CONTEXT
+ooc:
+	BUILD=$(abspath $(BUILD)) ./ooc.sh
+
+trigger-ooc:
+	BUILD=$(abspath $(BUILD)) TOP=trigger_path SEEDS=1 ./ooc.sh
