@@ -19,15 +19,186 @@ module search_slice #(
   input  wire            momentum_read,
   output wire            momentum_read_valid,
   output wire [8:0]      momentum_read_data,
-  output wire [8*34-1:0] records,
+  output reg  [8*34-1:0] records,
   output wire            records_valid
 );
 
-  localparam integer LATENCY = 10;
+  // The engines take 7 cycles from their slot to the record, and slot 2 is the last slot.
+  localparam integer ENGINE_DEPTH = 7;
+  localparam integer LATENCY      = 2 + ENGINE_DEPTH + 1;
 
-  assign momentum_read_valid = 1'b0;
-  assign momentum_read_data  = 9'd0;
-  assign records             = {8*34{1'b0}};
-  assign records_valid       = 1'b0;
+  genvar s;
+  genvar e;
+  genvar n;
+
+  // GRID SLOTS
+  reg [LATENCY:1] start_delay;             // bit d is crossing_start d cycles ago
+
+  always @(posedge clock)
+    start_delay <= {start_delay[LATENCY-1:1], crossing_start};
+
+  wire [1:0] slot = crossing_start ? 2'd0 : start_delay[1] ? 2'd1 : 2'd2;
+
+  assign records_valid = start_delay[LATENCY];
+
+  // WINDOW TABLE
+  // We keep each window as the bit numbers of its first and past-last pad in the search vectors.
+  wire [4:0] m1_width = window_entry[10:6] > 5'd24 ? 5'd24 : window_entry[10:6];
+  wire [4:0] m2_width = window_entry[20:16] > 5'd16 ? 5'd16 : window_entry[20:16];
+  wire [3:0] m4_width = window_entry[28:25] > 4'd8 ? 4'd8 : window_entry[28:25];
+  wire [2:0] m5_width = window_entry[34:32] > 3'd4 ? 3'd4 : window_entry[34:32];
+
+  wire [5:0] m1_low  = {!window_entry[5], window_entry[4:0]};
+  wire [4:0] m2_low  = {!window_entry[15], window_entry[14:11]};
+  wire [3:0] m4_low  = {!window_entry[24], window_entry[23:21]};
+  wire [2:0] m5_low  = {!window_entry[31], window_entry[30:29]};
+  wire [6:0] m1_high = {1'b0, m1_low} + {2'b00, m1_width};
+  wire [5:0] m2_high = {1'b0, m2_low} + {1'b0, m2_width};
+  wire [4:0] m4_high = {1'b0, m4_low} + {1'b0, m4_width};
+  wire [3:0] m5_high = {1'b0, m5_low} + {1'b0, m5_width};
+
+  // The alternate starts are reserved and zero in this release, so we do not store them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [10:0] alternate_starts = window_entry[45:35];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire [39:0] decoded_entry = {m5_high, m5_low, m4_high, m4_low, m2_high, m2_low, m1_high, m1_low};
+
+  reg [8*40-1:0] window_table;
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : window
+      always @(posedge clock)
+        if (window_write && window_seed == 8 * SLICE + s)
+          window_table[40*s +: 40] <= decoded_entry;
+    end
+  endgenerate
+
+  // M1 AND M2 SEARCH REGISTERS
+  // Each holds the pads around seed 3t of slot t, and engine e reads it from bit e, so one shift by
+  // three seeds per slot serves all three engines.
+  wire [94:0] m1_around;
+  wire [54:0] m2_around;
+
+  generate
+    for (n = 0; n < 95; n = n + 1) begin : m1_load
+      localparam integer INDEX = 8 * SLICE - 22 + n;
+      if (INDEX >= 0 && INDEX <= 87) begin : pad
+        assign m1_around[n] = m1_pads[INDEX];
+      end else begin : outside
+        assign m1_around[n] = 1'b0;
+      end
+    end
+    for (n = 0; n < 55; n = n + 1) begin : m2_load
+      localparam integer INDEX = 8 * SLICE - 10 + n;
+      if (INDEX >= 0 && INDEX <= 79) begin : pad
+        assign m2_around[n] = m2_pads[INDEX];
+      end else begin : outside
+        assign m2_around[n] = 1'b0;
+      end
+    end
+  endgenerate
+
+  reg [94:0] m1_search;
+  reg [54:0] m2_search;
+
+  always @(posedge clock)
+    if (crossing_start) begin
+      m1_search <= m1_around;
+      m2_search <= m2_around;
+    end else begin
+      m1_search <= {3'b000, m1_search[94:3]};
+      m2_search <= {3'b000, m2_search[54:3]};
+    end
+
+  // TABLE LOADER
+  reg        load_write;
+  reg        load_read;
+  reg [12:0] load_address;
+  reg [8:0]  load_data;
+  reg [1:0]  read_delay;
+
+  always @(posedge clock) begin
+    load_write   <= momentum_write;
+    load_read    <= momentum_read;
+    load_address <= momentum_address;
+    load_data    <= momentum_data;
+    read_delay   <= {read_delay[0], load_read};
+  end
+
+  // ENGINES
+  wire [3*13-1:0] engine_address;
+  wire [3*9-1:0]  engine_word;
+  wire [3*34-1:0] engine_record;
+
+  generate
+    for (e = 0; e < 3; e = e + 1) begin : engine
+      wire [3*40-1:0] entries;
+
+      if (e + 6 < 8) begin : three_seeds
+        assign entries = {window_table[40*(e+6) +: 40], window_table[40*(e+3) +: 40], window_table[40*e +: 40]};
+      end else begin : two_seeds
+        assign entries = {40'd0, window_table[40*(e+3) +: 40], window_table[40*e +: 40]};
+      end
+
+      search_engine #(.SLICE(SLICE), .ENGINE(e)) search (
+        .clock            (clock),
+        .slot             (slot),
+        .entries          (entries),
+        .m1_relative      (m1_search[e +: 87]),
+        .m2_relative      (m2_search[e +: 47]),
+        .m3_pads          (m3_pads),
+        .m4_pads          (m4_pads),
+        .m5_pads          (m5_pads),
+        .momentum_address (engine_address[13*e +: 13]),
+        .momentum_word    (engine_word[9*e +: 9]),
+        .record           (engine_record[34*e +: 34])
+      );
+    end
+  endgenerate
+
+  // MOMENTUM TABLE COPIES
+  // A table write shares an engine port of each copy. Writes and readback arrive only while the
+  // trigger is stopped, because a read meeting a write on one address returns undefined data.
+  wire        port_a_load = load_write || load_read;
+  wire [12:0] copy_a_address = port_a_load ? load_address : engine_address[12:0];
+  wire [12:0] copy_b_address = load_write ? load_address : engine_address[38:26];
+  wire [8:0]  copy_b_unused;
+
+  momentum_table copy_a (
+    .clock      (clock),
+    .write      (load_write),
+    .address_a  (copy_a_address),
+    .write_data (load_data),
+    .data_a     (engine_word[8:0]),
+    .address_b  (engine_address[25:13]),
+    .data_b     (engine_word[17:9])
+  );
+
+  momentum_table copy_b (
+    .clock      (clock),
+    .write      (load_write),
+    .address_a  (copy_b_address),
+    .write_data (load_data),
+    .data_a     (engine_word[26:18]),
+    .address_b  (13'd0),
+    .data_b     (copy_b_unused)
+  );
+
+  assign momentum_read_data  = engine_word[8:0];
+  assign momentum_read_valid = read_delay[1];
+
+  // RECORD COLLECTION
+  reg [3*34-1:0] record_delay_1;
+  reg [3*34-1:0] record_delay_2;
+
+  always @(posedge clock) begin
+    record_delay_1 <= engine_record;
+    record_delay_2 <= record_delay_1;
+  end
+
+  always @(posedge clock)
+    if (start_delay[LATENCY-1])
+      records <= {engine_record[67:0], record_delay_1, record_delay_2};
 
 endmodule

@@ -1,0 +1,77 @@
+// Nearest fired pad to the projected pad, ties to the lower pad, in two pipeline stages.
+
+module nearest_hit #(
+  parameter BELOW = 32,                  // offsets below the projected pad, at most ABOVE
+  parameter ABOVE = 54                   // offsets above the projected pad
+) (
+  input  wire                   clock,
+  input  wire [BELOW+ABOVE:0]   hits,    // bit n holds offset n - BELOW
+  output reg                    found,
+  output reg  [7:0]             position  // bit number of the kept hit
+);
+
+  localparam integer COUNT  = BELOW + ABOVE + 1;
+  localparam integer GROUPS = (COUNT + 7) / 8;
+
+  // Bit number at place q of the search order by offset 0, -1, +1, -2, +2 and so on.
+  function integer order_position(input integer q);
+    begin
+      if (q == 0)
+        order_position = BELOW;
+      else if (q > 2 * BELOW)
+        order_position = q;
+      else if (q % 2 == 1)
+        order_position = BELOW - (q + 1) / 2;
+      else
+        order_position = BELOW + q / 2;
+    end
+  endfunction
+
+  // DISTANCE ORDER
+  wire [8*GROUPS-1:0]   ordered;
+  wire [64*GROUPS-1:0]  codes;              // bit number of each place
+
+  genvar q;
+  generate
+    for (q = 0; q < 8 * GROUPS; q = q + 1) begin : order
+      localparam integer POSITION = order_position(q);
+      localparam [7:0]   CODE     = POSITION[7:0];
+
+      assign codes[8*q +: 8] = CODE;
+
+      if (q < COUNT) begin : used
+        assign ordered[q] = hits[POSITION];
+      end else begin : padding
+        assign ordered[q] = 1'b0;
+      end
+    end
+  endgenerate
+
+  // FIRST HIT IN EACH GROUP
+  reg [GROUPS-1:0]   group_found;
+  reg [8*GROUPS-1:0] group_position;
+
+  integer g;
+  integer b;
+  integer h;
+
+  always @(posedge clock) begin
+    for (g = 0; g < GROUPS; g = g + 1) begin
+      group_found[g] <= |ordered[8*g +: 8];
+      group_position[8*g +: 8] <= 8'd0;
+      for (b = 7; b >= 0; b = b - 1)
+        if (ordered[8*g + b])
+          group_position[8*g +: 8] <= codes[8*(8*g + b) +: 8];
+    end
+  end
+
+  // FIRST GROUP
+  always @(posedge clock) begin
+    found    <= |group_found;
+    position <= 8'd0;
+    for (h = GROUPS - 1; h >= 0; h = h - 1)
+      if (group_found[h])
+        position <= group_position[8*h +: 8];
+  end
+
+endmodule

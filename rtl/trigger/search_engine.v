@@ -1,0 +1,243 @@
+// One search engine, taking seeds ENGINE, ENGINE + 3 and ENGINE + 6 of a slice in slots 0 to 2.
+
+module search_engine #(
+  parameter SLICE  = 0,
+  parameter ENGINE = 0
+) (
+  input  wire            clock,
+  input  wire [1:0]      slot,            // grid slot of this cycle
+  input  wire [3*40-1:0] entries,         // decoded window entries of this engine's seeds by slot
+  input  wire [86:0]     m1_relative,     // M1 offsets -32 to 54 around the seed, one cycle after its slot
+  input  wire [46:0]     m2_relative,     // M2 offsets -16 to 30 around the seed, one cycle after its slot
+  input  wire [7:0]      m3_pads,
+  input  wire [38:0]     m4_pads,
+  input  wire [18:0]     m5_pads,
+  output reg  [12:0]     momentum_address,
+  input  wire [8:0]      momentum_word,
+  output wire [33:0]     record
+);
+
+  genvar t;
+  genvar n;
+
+  // SLOT INPUT SELECTION
+  wire [3*23-1:0] m4_choices;
+  wire [3*11-1:0] m5_choices;
+  wire [2:0]      m3_choices;
+
+  generate
+    for (t = 0; t < 3; t = t + 1) begin : choice
+      localparam integer SEED = 8 * SLICE + ENGINE + 3 * t;
+
+      if (ENGINE + 3 * t < 8) begin : seed
+        assign m3_choices[t] = m3_pads[ENGINE + 3 * t];
+      end else begin : empty
+        assign m3_choices[t] = 1'b0;
+      end
+
+      for (n = 0; n < 23; n = n + 1) begin : m4
+        localparam integer INDEX = (SEED >> 1) + n - 5;
+        if (INDEX >= 0 && INDEX <= 38) begin : pad
+          assign m4_choices[23 * t + n] = m4_pads[INDEX];
+        end else begin : outside
+          assign m4_choices[23 * t + n] = 1'b0;
+        end
+      end
+
+      for (n = 0; n < 11; n = n + 1) begin : m5
+        localparam integer INDEX = (SEED >> 2) + n - 3;
+        if (INDEX >= 0 && INDEX <= 18) begin : pad
+          assign m5_choices[11 * t + n] = m5_pads[INDEX];
+        end else begin : outside
+          assign m5_choices[11 * t + n] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  reg [1:0]         slot_0;
+  reg [39:0]        entry_0;
+  reg [22:0]        m4_relative_0;
+  reg [10:0]        m5_relative_0;
+  reg               m3_hit_0;
+
+  always @(posedge clock) begin
+    slot_0 <= slot;
+
+    case (slot)
+      2'd0: begin
+        entry_0       <= entries[39:0];
+        m4_relative_0 <= m4_choices[22:0];
+        m5_relative_0 <= m5_choices[10:0];
+        m3_hit_0      <= m3_choices[0];
+      end
+      2'd1: begin
+        entry_0       <= entries[79:40];
+        m4_relative_0 <= m4_choices[45:23];
+        m5_relative_0 <= m5_choices[21:11];
+        m3_hit_0      <= m3_choices[1];
+      end
+      default: begin
+        entry_0       <= entries[119:80];
+        m4_relative_0 <= m4_choices[68:46];
+        m5_relative_0 <= m5_choices[32:22];
+        m3_hit_0      <= m3_choices[2];
+      end
+    endcase
+  end
+
+  // Window bounds are bit numbers of the relative vectors, the window covering low to high - 1.
+  wire [5:0] m1_low  = entry_0[5:0];
+  wire [6:0] m1_high = entry_0[12:6];
+  wire [4:0] m2_low  = entry_0[17:13];
+  wire [5:0] m2_high = entry_0[23:18];
+  wire [3:0] m4_low  = entry_0[27:24];
+  wire [4:0] m4_high = entry_0[32:28];
+  wire [2:0] m5_low  = entry_0[35:33];
+  wire [3:0] m5_high = entry_0[39:36];
+
+  // WINDOW MASKS
+  wire [86:0] m1_window;
+  wire [46:0] m2_window;
+  wire [22:0] m4_window;
+  wire [10:0] m5_window;
+
+  window_mask #(.SIZE(87)) m1_mask (
+    .hits   (m1_relative),
+    .low    ({2'b00, m1_low}),
+    .high   ({1'b0, m1_high}),
+    .window (m1_window)
+  );
+
+  window_mask #(.SIZE(47)) m2_mask (
+    .hits   (m2_relative),
+    .low    ({3'b000, m2_low}),
+    .high   ({2'b00, m2_high}),
+    .window (m2_window)
+  );
+
+  window_mask #(.SIZE(23)) m4_mask (
+    .hits   (m4_relative_0),
+    .low    ({4'b0000, m4_low}),
+    .high   ({3'b000, m4_high}),
+    .window (m4_window)
+  );
+
+  window_mask #(.SIZE(11)) m5_mask (
+    .hits   (m5_relative_0),
+    .low    ({5'b00000, m5_low}),
+    .high   ({4'b0000, m5_high}),
+    .window (m5_window)
+  );
+
+  reg [86:0]        m1_window_1;
+  reg [46:0]        m2_window_1;
+  reg               confirmed_1;
+  reg [1:0]         slot_1;
+  reg [4:0]         m1_low_1;
+  reg [3:0]         m2_low_1;
+
+  always @(posedge clock) begin
+    m1_window_1 <= m1_window;
+    m2_window_1 <= m2_window;
+    confirmed_1 <= m3_hit_0 && |m4_window && |m5_window;
+    slot_1      <= slot_0;
+    m1_low_1    <= m1_low[4:0];
+    m2_low_1    <= m2_low[3:0];
+  end
+
+  // NEAREST HITS
+  wire              m1_found;
+  wire [7:0]        m1_position;
+  wire              m2_found;
+  wire [7:0]        m2_position;
+
+  nearest_hit #(.BELOW(32), .ABOVE(54)) m1_nearest (
+    .clock    (clock),
+    .hits     (m1_window_1),
+    .found    (m1_found),
+    .position (m1_position)
+  );
+
+  nearest_hit #(.BELOW(16), .ABOVE(30)) m2_nearest (
+    .clock    (clock),
+    .hits     (m2_window_1),
+    .found    (m2_found),
+    .position (m2_position)
+  );
+
+  reg               confirmed_2;
+  reg               confirmed_3;
+  reg [1:0]         slot_2;
+  reg [1:0]         slot_3;
+  reg [4:0]         m1_low_2;
+  reg [4:0]         m1_low_3;
+  reg [3:0]         m2_low_2;
+  reg [3:0]         m2_low_3;
+
+  always @(posedge clock) begin
+    confirmed_2 <= confirmed_1;
+    confirmed_3 <= confirmed_2;
+    slot_2      <= slot_1;
+    slot_3      <= slot_2;
+    m1_low_2    <= m1_low_1;
+    m1_low_3    <= m1_low_2;
+    m2_low_2    <= m2_low_1;
+    m2_low_3    <= m2_low_2;
+  end
+
+  // MOMENTUM ADDRESS AND CANDIDATE FIELDS
+  reg [2:0] seed_in_slice;
+
+  always @* begin
+    case (slot_3)
+      2'd0:    seed_in_slice = ENGINE;
+      2'd1:    seed_in_slice = ENGINE + 3;
+      default: seed_in_slice = ENGINE + 6;
+    endcase
+  end
+
+  // Window indices are taken modulo their field width, which is exact inside the window.
+  wire [4:0] m1_index = m1_position[4:0] - m1_low_3;
+  wire [3:0] m2_index = m2_position[3:0] - m2_low_3;
+
+  reg        candidate_4;
+  reg [5:0]  seed_4;
+  reg [7:0]  m1_sum_4;                       // seed plus bit number, 32 more than the pad
+  reg [7:0]  m2_sum_4;                       // seed plus bit number, 16 more than the pad
+  reg [5:0]  m2_position_4;
+
+  always @(posedge clock) begin
+    candidate_4      <= confirmed_3 && m1_found && m2_found;
+    momentum_address <= {1'b0, seed_in_slice, m1_index, m2_index};
+    seed_4           <= {SLICE[2:0], seed_in_slice};
+    m1_sum_4         <= {2'b00, SLICE[2:0], seed_in_slice} + m1_position;
+    m2_sum_4         <= {2'b00, SLICE[2:0], seed_in_slice} + m2_position;
+    m2_position_4    <= m2_position[5:0];
+  end
+
+  // CANDIDATE FIELDS
+  // The record fields are formed while the table is read, off the address path.
+  wire [6:0] m1_extended = m1_sum_4[6:0] - 7'd22;
+  wire [6:0] m2_extended = m2_sum_4[6:0] - 7'd10;
+  wire       border      = m1_sum_4 < 32 || m1_sum_4 > 95 || m2_sum_4 < 16 || m2_sum_4 > 79;
+  wire [3:0] bend        = m2_position_4 > 23 ? 4'd7 : m2_position_4 < 8 ? 4'd8 : m2_position_4[3:0];
+
+  reg        candidate_5;
+  reg        candidate_6;
+  reg [24:0] fields_5;                       // kept pads, border, bend and seed as placed in the record
+  reg [24:0] fields_6;
+
+  always @(posedge clock) begin
+    candidate_5 <= candidate_4;
+    candidate_6 <= candidate_5;
+    fields_5    <= {m2_extended, m1_extended, border, bend, seed_4};
+    fields_6    <= fields_5;
+  end
+
+  // MOMENTUM WORD
+  wire accepted = candidate_6 && momentum_word[7:0] != 8'd0;
+
+  assign record = accepted ? {fields_6, momentum_word} : 34'd0;
+
+endmodule

@@ -1,0 +1,35 @@
+// Keeps the hits at positions low to high - 1, built from thermometer codes without carry chains.
+
+module window_mask #(
+  parameter SIZE = 87
+) (
+  input  wire [SIZE-1:0] hits,
+  input  wire [7:0]      low,
+  input  wire [7:0]      high,
+  output wire [SIZE-1:0] window
+);
+
+  localparam integer GROUPS = (SIZE + 7) / 8;
+
+  // THERMOMETER CODES
+  // Position n is at or above a value when its group of eight is above the value's group, or is the
+  // same group and its place in the group is at or above.
+  wire [GROUPS-1:0] low_group_above  = {{GROUPS-1{1'b1}}, 1'b0} << low[7:3];
+  wire [GROUPS-1:0] low_group_equal  = {{GROUPS-1{1'b0}}, 1'b1} << low[7:3];
+  wire [7:0]        low_place        = 8'hff << low[2:0];
+  wire [GROUPS-1:0] high_group_above = {{GROUPS-1{1'b1}}, 1'b0} << high[7:3];
+  wire [GROUPS-1:0] high_group_equal = {{GROUPS-1{1'b0}}, 1'b1} << high[7:3];
+  wire [7:0]        high_place       = 8'hff << high[2:0];
+
+  // MASK
+  genvar n;
+  generate
+    for (n = 0; n < SIZE; n = n + 1) begin : position
+      wire at_or_above_low  = low_group_above[n/8] || low_group_equal[n/8] && low_place[n%8];
+      wire at_or_above_high = high_group_above[n/8] || high_group_equal[n/8] && high_place[n%8];
+
+      assign window[n] = hits[n] && at_or_above_low && !at_or_above_high;
+    end
+  endgenerate
+
+endmodule
