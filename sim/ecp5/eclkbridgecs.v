@@ -1,0 +1,13 @@
+// Behavioural ECLKBRIDGECS: edge clock bridge between the left and right sides.
+`timescale 1ps/1ps
+
+module ECLKBRIDGECS (
+    input  wire CLK0,
+    input  wire CLK1,
+    input  wire SEL,
+    output wire ECSOUT
+);
+
+    assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule
