@@ -36,6 +36,7 @@ EfficiencyReport measure_efficiency(const GeneratorParameters& parameters, const
                                     uint64_t seed, uint64_t crossings, uint32_t active_lane_mask)
 {
     EfficiencyReport report;
+    report.threshold_pt = parameters.physics.window_pt;
     const auto edges = default_pt_edges();
     for (size_t k = 0; k + 1 < edges.size(); ++k) {
         PtBin bin;
@@ -129,7 +130,7 @@ void EfficiencyReport::print(std::ostream& out) const
     out << "                central seeds 8-55                         | edge seeds 0-7, 56-63\n";
     out << "pT (GeV)      muons  effic  error    mean    rms charge |   muons  effic  error    rms\n";
 
-    Tally central_total, edge_total;
+    Tally central_total, edge_total, central_above, edge_above;
     const auto add = [](Tally& total, const Tally& part) {
         total.muons += part.muons;
         total.found += part.found;
@@ -144,7 +145,15 @@ void EfficiencyReport::print(std::ostream& out) const
         print_row(out, label, bin.central, bin.edge);
         add(central_total, bin.central);
         add(edge_total, bin.edge);
+        if (bin.low >= threshold_pt) {
+            add(central_above, bin.central);
+            add(edge_above, bin.edge);
+        }
     }
+
+    char label[32];
+    std::snprintf(label, sizeof label, "%g-%g", threshold_pt, bins.empty() ? 0.0 : bins.back().high);
+    print_row(out, label, central_above, edge_above);
     print_row(out, "all", central_total, edge_total);
 }
 

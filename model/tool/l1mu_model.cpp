@@ -242,7 +242,7 @@ int run_efficiency(const Options& options)
     const GeneratorParameters p = generator_parameters(options);
     const Tables tables = load_tables(options, p.physics);
     const EfficiencyReport report =
-        measure_efficiency(p, tables, options.integer("seed", 1), options.integer("crossings", 100000), lane_mask(options));
+        measure_efficiency(p, tables, options.integer("seed", 1), options.integer("crossings", 200000), lane_mask(options));
 
     std::cout << options.command_line << '\n';
     write_parameters(std::cout, p);

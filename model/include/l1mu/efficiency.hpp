@@ -36,6 +36,7 @@ struct PtBin {
 
 struct EfficiencyReport {
     std::vector<PtBin> bins;
+    double threshold_pt = 0.0;         // window pT, bins from here on are summed separately
     uint64_t crossings = 0;
     uint64_t muons = 0;
     uint64_t candidates = 0;

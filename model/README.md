@@ -1,0 +1,173 @@
+# Bit-exact model
+
+The model is a C++17 library (`libl1mu_model.a`) with a command-line front end (`l1mu_model`). It computes, for every crossing, the nine transmit payloads and the 64 candidate records that the board must produce from its 30 receive payloads, its tables and its active lane mask. It also generates muons and noise, builds the window and momentum tables, and measures efficiency and pT resolution. Every format it reads or writes is the one in the note "Data formats". The testbench links the library and calls it through its own DPI wrappers.
+
+We build it with `make` (targets `all`, `test` and `clean`, products under `BUILD`, by default `../build/model`). It needs only g++ and the standard library. Floating-point contraction is switched off, so table contents and generated events do not change between machines.
+
+## Library
+
+The interface is `include/l1mu/model.hpp`, namespace `l1mu`. The parts that the testbench uses are stable.
+
+| Function or type | Use |
+|---|---|
+| `process(tables, input, active_lane_mask)` | one crossing, pure function, gives `tx_payload[9]`, `records[64]` and `candidate[2]` |
+| `Tables::build(physics)` | window and momentum tables from the parametrization |
+| `Tables::write_load_file`, `read_load_file`, `apply_load_file` | table load format, both directions |
+| `EventGenerator(parameters, seed).next(crossing, &truth)` | receive payloads of one crossing and the generated muons |
+| `link_word(payload, bc0, frame)`, `check_link_word` | 12-bit link word with frame and parity |
+| `pack_input`, `pack_front_end`, `pack_neighbor_output`, `extend` | lane packing and border vectors |
+| `select_two`, `select_two_by_rank_order` | two-pass duplicate removal and its rank-order reference |
+| `measure_efficiency` (in `efficiency.hpp`) | efficiency and resolution tables |
+| `read_stimulus`, `write_stimulus` (in `stimulus.hpp`) | the stimulus file of the tool |
+
+A receive lane whose bit is clear in the active lane mask contributes zero pads, as a masked or unlocked lane does on the board. The fast-command lane carries no pads, so its mask bit changes nothing in `process`. The neighbor outputs (tx 0 to 4) are built from our own pads after masking, and the sorter payloads (tx 5 to 8) from the two candidates. The model has no notion of RUN, latency or link lock. The testbench applies the RUN gate and the fixed latency itself.
+
+A seed without a candidate gives an all-zero record, so the kept-pad fields are zero too. This also holds when the momentum table returns a zero pT code.
+
+## World and generator
+
+The generator builds a world of three adjacent quadrants along x: the lower neighbor, ours and the upper neighbor. Pads are numbered in our frame, so M1 pad 64 is pad 0 of the upper neighbor. Our receive payloads are packed from this world exactly as the neighbors would send them, so border pads always agree with tracks that cross an edge. Noise is drawn on all 720 pads of the world.
+
+For each crossing the generator draws a Poisson number of muons and, for each muon:
+
+- pT from a spectrum falling as pT^-3 between 2 and 100 GeV (inverse transform, which needs only a square root),
+- charge plus or minus with equal probability,
+- an M3 position uniform over our 64 pads plus 16 pads beyond each edge, so tracks from the neighbors reach our borders,
+- in station s, the hit x_s = position × pads_s / 64 + q × b_s / pT + g × σ_s / pT, where g is a unit Gaussian, and the fired pad is floor(x_s),
+- a per-station efficiency. A station that misses the muon fires nothing.
+
+The bending b_s and scattering σ_s are given in the station's own pads times GeV. M4 and M5 pads are two and four M3 pads wide, so their displacements are smaller in M3 units. M4 and M5 bend the other way from M1 and M2.
+
+| Station | b_s (pads GeV) | σ_s (pads GeV) | Efficiency |
+|---|---|---|---|
+| M1 | +27 | 3 | 0.98 |
+| M2 | +15 | 2 | 0.98 |
+| M3 | 0 | 0 | 0.98 |
+| M4 | -3 | 1 | 0.98 |
+| M5 | -1.5 | 0.5 | 0.98 |
+
+Random numbers come from our own xoshiro256** seeded through splitmix64. The Gaussian is the sum of twelve uniforms minus six, which stops at six sigma. The Poisson draw uses Knuth's product method with an exponential from a series in plain arithmetic. No libm function other than square root decides a random outcome, so a seed gives the same events on every platform. The fast-command payload is BC0 on crossing 0 and zero otherwise.
+
+## Tables
+
+### Windows
+
+The window of seed i in station s holds every pad that a muon of pT at or above the window pT (3 GeV) can hit, for both charges, with a margin of two scattering sigmas. The seed pad covers [i, i + 1) in M3, so
+
+    reach = (|b_s| + 2 σ_s) / 3 GeV
+    first pad = floor(i × pads_s / 64 - reach)
+    last pad  = ceil((i + 1) × pads_s / 64 + reach) - 1
+
+A window wider than the station maximum is trimmed from the side farther from the seed centre. It is then clipped to the extended vector. The entry stores start = first pad - projection and width = last - first + 1. The alternate starts are zero.
+
+| Station | Reach (pads) | Width | Maximum | Spare | Seed 0 | Seed 63 reaches |
+|---|---|---|---|---|---|---|
+| M1 | 11.0 | 23 | 24 | 1 | clipped to 22 at pad -10 | 74 of 77 |
+| M2 | 6.33 | 15 | 16 | 1 | clipped to 14 at pad -6 | 70 of 73 |
+| M4 | 1.67 | 5 | 8 | 3 | fits, from pad -2 | 33 of 35 |
+| M5 | 0.83 | 3 | 4 | 1 | fits, from pad -1 | 16 of 17 |
+
+Only seed 0 is clipped with these defaults, and only by one pad in M1 and M2. The upper border holds every window.
+
+### Momentum
+
+Each valid pair of window indices (a, b) of a seed gives the M1 and M2 offsets d1 = start1 + a and d2 = start2 + b from the projection. We estimate the curvature k = q / pT by weighted least squares,
+
+    k = (b1 d1 w1 + b2 d2 w2) / (b1² w1 + b2² w2),   w_s = 1 / (1/6 + (σ_s k)²)
+
+iterated four times from k = 0. The 1/6 is the mean variance of a rounded pad offset when the track position inside the seed pad is uniform. The pair is a muon when M2 agrees with M1:
+
+    |d2 - (b2 / b1) d1| ≤ 1 + 3 |k| sqrt(σ2² + (b2 / b1)² σ1²)
+
+The one pad covers rounding, and the rest is three sigmas of scattering at the estimated pT. A pair that fails gives a zero word, so the seed makes no candidate. Indices outside the window and the whole of window set 1 are zero.
+
+The pT code is pT / 0.5 GeV rounded to the nearest integer, limited to 1 to 255. A straight track (k = 0) and anything at or above 127.25 GeV get 255. The charge bit is one when k > 0, that is when the M1 and M2 hits lie above the projection. With the defaults, 6,839 of the 65,536 momentum words are non-zero.
+
+## Command-line tool
+
+| Command | Output |
+|---|---|
+| `l1mu_model tables --out DIR [--sparse]` | `DIR/windows.txt` and `DIR/momentum.txt` |
+| `l1mu_model generate [--crossings 16] [--seed 1] [--orbit 3564] [--first-crossing 0] [--mask 3FFFFFFF] [--out FILE] [--no-truth]` | stimulus file, standard output without `--out` |
+| `l1mu_model efficiency [--crossings 200000] [--seed 1] [--mask 3FFFFFFF]` | efficiency and resolution table |
+| `l1mu_model replay --in FILE [--mask HEX]` | recomputes every X line, exit status 1 on any mismatch |
+
+Every command takes the physics options, and `generate`, `efficiency` and `replay` take `--tables DIR` to use load files instead of built tables.
+
+| Option | Default | Meaning |
+|---|---|---|
+| `--bending` | 27,15,0,-3,-1.5 | b_s for M1 to M5 |
+| `--scattering` | 3,2,0,1,0.5 | σ_s for M1 to M5 |
+| `--window-pt` | 3 | GeV, lowest pT the windows accept |
+| `--window-sigmas` | 2 | scattering margin of the windows |
+| `--consistency-sigmas` | 3 | scattering allowance of the M1 and M2 agreement |
+| `--pt-per-code` | 0.5 | GeV per pT code |
+| `--pt-low`, `--pt-high` | 2, 100 | GeV, limits of the pT^-3 spectrum |
+| `--muons-per-crossing` | 1 | Poisson mean over the 96 generated M3 pads |
+| `--occupancy` | 0.005 | noise probability per pad per crossing |
+| `--efficiency` | 0.98 | efficiency of every station |
+| `--position-margin` | 16 | M3 pads generated beyond each edge |
+
+Errors in the options or the files end the tool with exit status 2 and a message.
+
+### Load files
+
+Each line is `W <address> <data>`, a six-digit hexadecimal register address and eight-digit hexadecimal data, and `#` starts a comment. `windows.txt` writes WINDOW_LOW then WINDOW_HIGH for each of the 64 seeds, because the WINDOW_HIGH write commits the entry. `momentum.txt` writes all 65,536 MOMENTUM words, window set 1 included. With `--sparse` it leaves out zero words, which is only correct when the table memory starts at zero. The reader accepts an optional `0x` prefix, and it rejects any other command, field count, digit, oversized data or address outside the two tables.
+
+### Stimulus file
+
+Lines starting with `#` hold the command line and the parameters. Each crossing has one X line, preceded by an M line for each generated muon.
+
+    M <crossing> <charge> <pT> <position> <M1 pad> <M2 pad> <M3 pad> <M4 pad> <M5 pad>
+    X <crossing> <rx 0> ... <rx 29> <tx 0> ... <tx 8>
+
+Payloads are three-digit hexadecimal. Pads are in our numbering over the three quadrants, and `-` marks a station that missed the muon. The tx payloads are the outputs computed from that crossing's own inputs with the given mask. They carry no latency and no RUN gate.
+
+## Efficiency
+
+A generated muon whose M3 pad lies in our quadrant is counted in its true pT bin. It is found when one of the two sent candidates has its seed within one pad of the muon's M3 pad. The resolution is the RMS of (pT of the code - true pT) / true pT over found muons, using the nearest matching candidate. Muons on seeds 0 to 7 and 56 to 63 are counted as edge seeds, apart from the rest. A sent candidate with no own muon within one pad is counted as matching no muon.
+
+The run with every default (`l1mu_model efficiency`, 200,000 crossings, seed 1) gives:
+
+| pT (GeV) | Muons | Efficiency | Mean | RMS | Charge right | Edge muons | Edge efficiency | Edge RMS |
+|---|---|---|---|---|---|---|---|---|
+| 2-3 | 55,744 | 0.382 | 0.424 | 2.440 | 0.942 | 18,229 | 0.376 | 2.586 |
+| 3-4 | 19,450 | 0.726 | 0.139 | 1.302 | 0.981 | 6,477 | 0.723 | 1.258 |
+| 4-5 | 8,941 | 0.765 | 0.089 | 0.797 | 0.986 | 3,075 | 0.760 | 0.635 |
+| 5-6 | 4,885 | 0.790 | 0.095 | 0.666 | 0.989 | 1,624 | 0.799 | 0.807 |
+| 6-8 | 4,850 | 0.804 | 0.100 | 0.651 | 0.994 | 1,618 | 0.823 | 0.527 |
+| 8-10 | 2,252 | 0.818 | 0.119 | 0.593 | 0.996 | 747 | 0.827 | 0.487 |
+| 10-15 | 2,159 | 0.849 | 0.171 | 0.708 | 0.994 | 777 | 0.843 | 0.655 |
+| 15-20 | 790 | 0.880 | 0.223 | 0.753 | 0.993 | 246 | 0.785 | 0.745 |
+| 20-30 | 582 | 0.899 | 0.222 | 0.779 | 0.969 | 173 | 0.867 | 0.945 |
+| 30-50 | 276 | 0.935 | 0.467 | 1.242 | 0.830 | 95 | 0.958 | 1.186 |
+| 50-100 | 131 | 0.908 | 0.278 | 0.846 | 0.689 | 40 | 0.900 | 0.890 |
+| 3-100 | 44,316 | 0.767 | 0.126 | 1.006 | 0.984 | 14,872 | 0.766 | 0.955 |
+
+The statistical error of the 3-100 GeV efficiency is 0.002 for central seeds and 0.004 for edge seeds, so edge seeds lose nothing measurable to the one-pad clipping of seed 0. The product of the five station efficiencies is 0.904. Most of the rest of the loss comes from the nearest-hit rule. A noise pad or another muon's hit closer to the projection than the true hit gives an M1 and M2 pair that fails the agreement test, so the seed makes no candidate. At a tenth of the muon density (`--muons-per-crossing 0.1`) the 3-100 GeV efficiency rises to 0.837 and its RMS falls to 0.33. The large RMS at high pT comes from the pad size. A 50 GeV muon bends by half an M1 pad, so its code and charge rest on one pad of rounding.
+
+## Tests
+
+`make test` runs 46 tests and ends with `N passed, N failed`. The directed cases are text files in `tests/cases/model`, one `case` block per check, with `fire`, `window`, `momentum`, `mask` and `expect` statements.
+
+| Group | What is checked |
+|---|---|
+| Link word | known words, parity and frame for all payloads, every single-bit error rejected, one BC0 marker per orbit |
+| Packing | front-end round trip, border vectors against a random world for every pad, our outputs equal the neighbors' inputs, directed border map (upper M1 64 arrives as U bit 0, our M1 0 leaves on tx 0 bit 0, all fields of U and D) |
+| Tables | field positions of the window entry, momentum address layout, pT code scale, default windows and their lower-edge clipping, clipping at both edges, momentum words against the bending, load file round trip (full and sparse), WINDOW_HIGH commit, nine malformed lines rejected |
+| Search | candidate rule with each station missing, zero width, zero pT code, width above maximum, nearest hit with ties to the lower pad, window indices into the momentum address, bend saturation, border flag |
+| Selection | ranking ties to the lower seed, shared M1 and shared M2 directed cases, two-pass equals rank-order removal on 20,000 crowded random crossings (the runner-up is dropped in 4,647 of them) and on 2,000 dense searched crossings |
+| Masking | masking a lane equals zeroing its payload on 300 generated crossings, directed cases for front-end, neighbor and fast-command lanes |
+| Generator | fixed random stream, series exponential, Poisson mean, determinism, BC0 on crossing 0 only, world and border agreement, spectrum, charge and position fractions |
+| Tool | tables read back equal, `generate` equals the committed `generate_seed1.txt`, `replay` passes it and fails a copy with one flipped sorter bit |
+
+We have seen the main checks fail on bad input. The equality check is run against a rule that drops only M1 sharers, and it differs on 2,475 of 20,000 crossings. The directed runner must report a case with a wrong expectation, an unknown statement and a missing file. Inverting the parity, moving the lower-edge border map by one pad, breaking the tie rule or dropping the M2 comparison from the duplicate rule each fails at least two tests. Both selection functions share the pad comparison, so a fault in it is caught by the directed cases and not by the equality check.
+
+`tests/cases/model/generate_seed1.txt` is generated by `l1mu_model generate --crossings 64 --seed 1`. It must be regenerated with that command whenever the parametrization or the generator changes on purpose.
+
+## Left out
+
+- Clusters of two or more pads per muon, hits from other crossings, and correlated scattering between stations.
+- The charge-dependent windows of the next release. The alternate starts are written as zero and ignored.
+- Link errors, word lock, deskew, latency and the RUN gate. These belong to the testbench.
+- The neighbors' own search. Only their border pads are modelled, not their candidates.
