@@ -44,4 +44,4 @@ test: $(TESTS) $(TOOL)
 	$(TESTS) $(CASES) $(TOOL)
 
 clean:
-	rm -rf $(BUILD)/objects $(LIBRARY) $(TOOL) $(TESTS)
+	rm -rf $(BUILD)/objects $(BUILD)/scratch $(LIBRARY) $(TOOL) $(TESTS)

@@ -2,7 +2,6 @@
 #include <fstream>
 #include <sstream>
 #include <sys/wait.h>
-#include <unistd.h>
 
 #include "check.hpp"
 #include "l1mu/model.hpp"
@@ -19,11 +18,10 @@ int run(const std::string& arguments)
     return status == -1 ? -1 : WEXITSTATUS(status);
 }
 
+// Scratch files go beside the tool, inside the build folder.
 std::string scratch()
 {
-    const char* directory = std::getenv("TMPDIR");
-    const std::string path = std::string(directory ? directory : "/tmp") + "/l1mu_model_tests_" +
-                             std::to_string(static_cast<long>(getpid()));
+    const std::string path = check::tool_path.substr(0, check::tool_path.find_last_of('/') + 1) + "scratch";
     std::system(("mkdir -p " + path).c_str());
     return path;
 }
