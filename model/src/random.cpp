@@ -13,7 +13,7 @@ uint64_t splitmix64(uint64_t& state)
     return z ^ (z >> 31);
 }
 
-// Range reduction by halving keeps the series short; only + - * / are used.
+// Halving keeps the series short, and only basic arithmetic is used so every platform gets the same value.
 double series_exp(double x)
 {
     int halvings = 0;
