@@ -250,7 +250,7 @@ Writes to the window and momentum tables are accepted only while RUN is zero and
 Table load format
 ~~~~~~~~~~~~~~~~~
 
-Tables travel as text, one register write per line, ``W <address> <data>`` in hexadecimal, and ``#`` starts a comment. The model writes this format and the testbench replays it through the register bus.
+Tables travel as text, one register write per line, ``W <address> <data>`` in hexadecimal without prefix (six address digits, eight data digits), and ``#`` starts a comment. Readers also take a ``0x`` prefix. The model writes this format and the testbench replays it through the register bus.
 
 Internal interfaces
 -------------------
@@ -279,7 +279,7 @@ A data lane's deskew buffer delivers, in every grid crossing, the word of crossi
 Candidate record
 ~~~~~~~~~~~~~~~~
 
-A slice hands each seed's result to the duplicate removal as a 34-bit record.
+A slice hands each seed's result to the duplicate removal as a 34-bit record. A seed without a candidate gives an all-zero record.
 
 ===== =========================================================
 Bits  Field
