@@ -1,0 +1,54 @@
+BUILD ?= ../build/tb
+MODEL_BUILD ?= ../build/model
+JOBS ?= 8
+CASES ?= $(sort $(wildcard ../tests/cases/tb/*.case))
+SYSTEM_CLOCK ?= dut.system_clock
+
+BUILD_DIRECTORY := $(abspath $(BUILD))
+MODEL_DIRECTORY := $(abspath $(MODEL_BUILD))
+MODEL_LIBRARY := $(MODEL_DIRECTORY)/libl1mu_model.a
+SIMULATION := $(BUILD_DIRECTORY)/obj/Vtb_top
+
+RTL ?= $(shell find ../rtl -name '*.v' -not -path '*/tests/*' | sort)
+PRIMITIVES ?= $(sort $(wildcard ../sim/ecp5/*.v))
+BENCH_SOURCES := $(abspath bench.cpp case.cpp stimulus.cpp receiver.cpp dpi.cpp)
+BENCH_HEADERS := bench.hpp
+
+# The RTL is linted by its own flow, so its warnings are shown here but do not stop the build.
+VERILATOR_FLAGS := --binary --timing --top-module tb_top -O2 --x-assign fast --x-initial fast \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --no-sched-zero-delay -j 3 \
+	+define+SYSTEM_CLOCK=$(SYSTEM_CLOCK) \
+	-CFLAGS "-std=c++17 -O2 -I$(abspath ../model/include)" \
+	-LDFLAGS "$(MODEL_LIBRARY)"
+
+.PHONY: all model ci full case clean
+
+all: $(SIMULATION)
+
+# MODEL LIBRARY
+model:
+	$(MAKE) -C ../model BUILD=$(MODEL_DIRECTORY) $(MODEL_LIBRARY)
+
+$(MODEL_LIBRARY): model
+
+# SIMULATION
+$(SIMULATION): tb_top.sv $(BENCH_SOURCES) $(BENCH_HEADERS) $(RTL) $(PRIMITIVES) $(MODEL_LIBRARY)
+	@mkdir -p $(BUILD_DIRECTORY)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD_DIRECTORY)/obj \
+		tb_top.sv $(RTL) $(PRIMITIVES) $(BENCH_SOURCES)
+
+# CASES
+ci: $(SIMULATION)
+	python3 run_cases.py --simulation $(SIMULATION) --mode ci --jobs $(JOBS) \
+		--output $(BUILD_DIRECTORY)/ci --timeout 900 $(CASES)
+
+full: $(SIMULATION)
+	python3 run_cases.py --simulation $(SIMULATION) --mode full --jobs $(JOBS) \
+		--output $(BUILD_DIRECTORY)/full --timeout 7200 $(CASES)
+
+case: $(SIMULATION)
+	python3 run_cases.py --simulation $(SIMULATION) --mode $(or $(MODE),ci) --jobs 1 \
+		--output $(BUILD_DIRECTORY)/single --timeout 7200 ../tests/cases/tb/$(CASE).case
+
+clean:
+	rm -rf $(BUILD_DIRECTORY)/obj $(BUILD_DIRECTORY)/ci $(BUILD_DIRECTORY)/full $(BUILD_DIRECTORY)/single

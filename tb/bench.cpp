@@ -1,0 +1,377 @@
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <iostream>
+#include <sstream>
+#include <stdexcept>
+
+#include "bench.hpp"
+
+namespace bench {
+
+std::unique_ptr<Bench> current;
+
+namespace {
+
+constexpr int sorter_first = 5;
+constexpr int reported_limit = 8;
+
+double crossings_between(const Stimulus& stimulus, int64_t from, int64_t to) {
+    const int first = stimulus.crossing_at(from);
+    const int last = stimulus.crossing_at(to);
+    if (first < 0 || last < 0 || last + 1 >= stimulus.edges()) return (to - from) / 25000.0;
+    const double head = (stimulus.edge(first + 1) - from) / stimulus.period(first);
+    const double tail = (to - stimulus.edge(last)) / stimulus.period(last);
+    return head + (last - first - 1) + tail;
+}
+
+std::string hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%03x", value);
+    return text;
+}
+
+}  // namespace
+
+// SET-UP
+
+Bench::Bench(const std::string& case_path, const std::string& mode, const std::string& overrides) {
+    if (mode != "ci" && mode != "full") throw std::runtime_error("mode must be ci or full");
+    test_case.short_frames = mode == "ci";
+    test_case.read(case_path);
+    std::istringstream list(overrides);
+    std::string assignment;
+    while (std::getline(list, assignment, ';'))
+        if (!assignment.empty()) test_case.override_value(assignment);
+
+    stimulus.configure(test_case);
+    run_crossings = static_cast<int>(test_case.integer("run_crossings", 0) +
+                                     test_case.real("run_orbits", 0.0) * stimulus.orbit);
+    if (run_crossings <= 0) throw std::runtime_error("case runs no crossings");
+    build_tables();
+    table_version.observe(0, 0, 0);
+    run.observe(0, 0, 0);
+}
+
+// Momentum entries that the case never addresses stay zero on both sides, so a partial load
+// compares exactly as long as the model gets the same partial table.
+void Bench::build_tables() {
+    full_tables = l1mu::Tables::build(l1mu::PhysicsParameters());
+    const std::string load = test_case.text("momentum_load", "used");
+
+    std::ostringstream file;
+    full_tables.write_load_file(file, load == "sparse");
+
+    // Momentum entries in use
+    std::map<uint32_t, long> used;
+    const int horizon = static_cast<int>(test_case.real("table_horizon_orbits", 8.0) * stimulus.orbit) + run_crossings;
+    for (int crossing = 0; crossing < horizon; ++crossing) {
+        const auto output = l1mu::process(full_tables, stimulus.input(crossing));
+        for (int seed = 0; seed < l1mu::seed_count; ++seed) {
+            const uint64_t record = output.records[seed];
+            if (!record) continue;
+            const auto entry = l1mu::WindowEntry::decode(full_tables.window[seed]);
+            const int m1 = l1mu::record_m1_pad(record) - (l1mu::projection(l1mu::M1, seed) + entry.start[l1mu::M1]);
+            const int m2 = l1mu::record_m2_pad(record) - (l1mu::projection(l1mu::M2, seed) + entry.start[l1mu::M2]);
+            used[l1mu::momentum_base_address + l1mu::momentum_slice_stride * (seed / 8) +
+                 l1mu::momentum_address(0, seed % 8, m1, m2)]++;
+        }
+    }
+    std::vector<std::pair<long, uint32_t>> ranking;
+    for (const auto& entry : used) ranking.emplace_back(-entry.second, entry.first);
+    std::sort(ranking.begin(), ranking.end());
+    for (const auto& entry : ranking) busiest_entries.push_back(entry.second);
+    if (load != "used" && load != "full" && load != "sparse")
+        throw std::runtime_error("momentum_load must be full, sparse or used");
+
+    std::istringstream lines(file.str());
+    std::ostringstream kept;
+    std::string line;
+    while (std::getline(lines, line)) {
+        std::istringstream fields(line);
+        std::string command;
+        uint32_t address = 0, data = 0;
+        if (!(fields >> command) || command != "W") {
+            kept << line << "\n";
+            continue;
+        }
+        fields >> std::hex >> address >> data;
+        if (!fields) throw std::runtime_error("unreadable table line: " + line);
+        if (load == "used" && address >= l1mu::momentum_base_address && !used.count(address)) continue;
+        table_load.emplace_back(address, data);
+        kept << line << "\n";
+    }
+
+    const std::string directory = test_case.text("output_directory", "");
+    if (!directory.empty()) {
+        std::ofstream out(directory + "/tables.txt");
+        out << kept.str();
+    }
+    std::istringstream replay(kept.str());
+    table_versions.push_back(l1mu::Tables::read_load_file(replay));
+    note("table load " + load + ": " + std::to_string(table_load.size()) + " register writes");
+}
+
+// CHECKS
+
+void Bench::fail(const std::string& check, const std::string& message) {
+    if (fired_[check]++ < reported_limit) std::printf("bench: FAIL %s: %s\n", check.c_str(), message.c_str());
+    std::fflush(stdout);
+}
+
+void Bench::note(const std::string& message) {
+    std::printf("bench: %s\n", message.c_str());
+    std::fflush(stdout);
+}
+
+// Every combination of the host-visible state around a crossing gives one expected vector.
+std::vector<l1mu::CrossingOutput> Bench::expected(int crossing) {
+    const int64_t start = stimulus.edge(crossing);
+    const int64_t period = std::llround(stimulus.period(crossing));
+    const auto masks = active_lanes.possible(start - period, start + 9 * period);
+    const auto runs = run.possible(start, start + 17 * period);
+    const auto versions = table_version.possible(start, start + 17 * period);
+
+    std::vector<l1mu::CrossingOutput> result;
+    for (uint64_t mask : masks)
+        for (uint64_t version : versions)
+            for (uint64_t running : runs) {
+                auto output = l1mu::process(table_versions.at(version), stimulus.input(crossing),
+                                            static_cast<uint32_t>(mask));
+                if (!running)
+                    for (int lane = sorter_first; lane < transmit_lanes; ++lane) output.tx_payload[lane] = 0;
+                result.push_back(output);
+            }
+    return result;
+}
+
+void Bench::compare(int64_t now) {
+    if (compare_from >= 0) compare_spans.emplace_back(compare_from, now);
+    compare_from = -1;
+
+    // Output spans
+    std::vector<std::pair<int64_t, int64_t>> output_spans;
+    for (const auto& span : compare_spans) {
+        const int first = stimulus.crossing_at(span.first);
+        const int last = stimulus.crossing_at(span.second);
+        if (first < 0 || last - first < 24) continue;
+        output_spans.emplace_back(stimulus.edge(first + 17), stimulus.edge(last - 1));
+    }
+    if (output_spans.empty()) {
+        fail("coverage", "no span of compared crossings");
+        return;
+    }
+    receiver.decode(stimulus, output_spans);
+    auto inside = [&](int64_t time) {
+        for (const auto& span : output_spans)
+            if (time >= span.first && time <= span.second) return true;
+        return false;
+    };
+
+    // Crossing numbers from the output BC0 markers
+    std::map<int, std::array<int, transmit_lanes>> found;
+    std::map<int, std::array<int64_t, transmit_lanes>> ends;
+    for (int lane = 0; lane < transmit_lanes; ++lane) {
+        const auto& words = receiver.words[lane];
+        if (receiver.boundary[lane] < 0) {
+            fail("output_frame", "tx " + std::to_string(lane) + " shows no transitions");
+            continue;
+        }
+        if (receiver.frame_errors[lane])
+            fail("output_frame", "tx " + std::to_string(lane) + " has " + std::to_string(receiver.frame_errors[lane]) +
+                                     " frame errors at its best word boundary");
+
+        int64_t origin = -1;
+        for (const auto& word : words)
+            if (inside(word.end) && !(__builtin_popcount(word.word) & 1)) {
+                origin = word.index;
+                break;
+            }
+        if (origin < 0) {
+            fail("output_bc0", "tx " + std::to_string(lane) + " shows no BC0 marker");
+            continue;
+        }
+
+        int previous = -1;
+        for (const auto& word : words) {
+            if (!inside(word.end)) {
+                previous = -1;
+                continue;
+            }
+            const int position = static_cast<int>(((word.index - origin) % stimulus.orbit + stimulus.orbit) % stimulus.orbit);
+            const bool marker = !(__builtin_popcount(word.word) & 1);
+            if (marker != (position == 0))
+                fail("output_bc0", "tx " + std::to_string(lane) + " word at " + std::to_string(word.end) +
+                                       " ps: BC0 marker " + (marker ? "at" : "missing at") + " orbit position " +
+                                       std::to_string(position));
+
+            // Latest crossing with this orbit position whose edge lies a crossing before the word.
+            int crossing = stimulus.crossing_at(word.end) - 1;
+            crossing -= ((stimulus.position(crossing) - position) % stimulus.orbit + stimulus.orbit) % stimulus.orbit;
+            if (previous >= 0 && crossing != previous + 1)
+                fail("crossing_sequence", "tx " + std::to_string(lane) + " went from crossing " +
+                                              std::to_string(previous) + " to " + std::to_string(crossing));
+            previous = crossing;
+
+            auto& slot = found[crossing];
+            if (!ends.count(crossing)) {
+                slot.fill(-1);
+                ends[crossing].fill(-1);
+            }
+            if (slot[lane] >= 0) fail("crossing_sequence", "crossing " + std::to_string(crossing) + " twice on tx " + std::to_string(lane));
+            slot[lane] = word.word & 0x3FF;
+            ends[crossing][lane] = word.end;
+        }
+    }
+
+    // Payloads
+    const long corrupt_crossing = test_case.has("corrupt_expected") ?
+        static_cast<long>(test_case.reals("corrupt_expected").at(0)) + run_start : -1;
+    const int corrupt_lane = test_case.has("corrupt_expected") ?
+        static_cast<int>(test_case.reals("corrupt_expected").at(1)) : -1;
+    long compared = 0, candidates = 0, duplicates = 0, edge_candidates = 0, ambiguous = 0;
+    std::set<int> seeds;
+    for (const auto& entry : found) {
+        const int crossing = entry.first;
+        const auto& got = entry.second;
+        if (std::count(got.begin(), got.end(), -1)) continue;
+
+        auto options = expected(crossing);
+        if (crossing == corrupt_crossing)
+            for (auto& option : options) option.tx_payload[corrupt_lane] ^= 1;
+        if (options.size() > 1) ++ambiguous;
+
+        bool match = false;
+        for (const auto& option : options) {
+            bool same = true;
+            for (int lane = 0; lane < transmit_lanes; ++lane) same = same && option.tx_payload[lane] == got[lane];
+            match = match || same;
+        }
+        ++compared;
+        if (!match) {
+            std::string differences;
+            for (int lane = 0; lane < transmit_lanes; ++lane)
+                if (options[0].tx_payload[lane] != got[lane])
+                    differences += " tx" + std::to_string(lane) + " got " + hex(got[lane]) + " expected " + hex(options[0].tx_payload[lane]);
+            fail("compare", "crossing " + std::to_string(crossing) + " (orbit position " +
+                                std::to_string(stimulus.position(crossing)) + "):" + differences);
+        }
+
+        // Statistics
+        const auto& reference = options[0];
+        if (reference.candidate[0]) ++candidates;
+        std::vector<uint32_t> words;
+        for (uint64_t record : reference.records)
+            if (record) words.push_back(l1mu::record_word(record));
+        std::sort(words.begin(), words.end(), l1mu::ranks_before);
+        if (words.size() >= 2 && words[1] != reference.candidate[1]) ++duplicates;
+        for (uint32_t word : reference.candidate) {
+            const int seed = l1mu::candidate_seed(word);
+            if (word) seeds.insert(seed);
+            if (word && l1mu::candidate_border(word) && (seed < 8 || seed >= 56)) ++edge_candidates;
+        }
+    }
+
+    // Latency from the pins
+    double first_latency = NAN, lowest = 1e9, highest = -1e9;
+    double lowest_reference = 1e9, highest_reference = -1e9, lowest_margin = 1e9, highest_margin = -1e9;
+    double lowest_border = 1e9, highest_border = -1e9;
+    const double latency_corruption = test_case.real("corrupt_latency", 0.0);
+    long measured = 0;
+    for (const auto& entry : ends) {
+        const int crossing = entry.first;
+        const auto& lane_end = entry.second;
+        if (std::count(lane_end.begin(), lane_end.end(), -1)) continue;
+        if (crossing >= static_cast<int>(stimulus.latency_start.size()) || !stimulus.latency_start[crossing]) continue;
+
+        const int64_t output_end = *std::max_element(lane_end.begin() + sorter_first, lane_end.end());
+        const int64_t border_end = *std::max_element(lane_end.begin(), lane_end.begin() + sorter_first);
+        const int64_t input_end = stimulus.latency_start[crossing];
+        const double latency = crossings_between(stimulus, input_end, output_end);
+        const double interval = 1.0 / 12.0;
+        ++measured;
+        if (std::isnan(first_latency)) first_latency = latency + latency_corruption * interval;
+        lowest = std::min(lowest, latency);
+        highest = std::max(highest, latency);
+        lowest_border = std::min(lowest_border, crossings_between(stimulus, input_end, border_end));
+        highest_border = std::max(highest_border, crossings_between(stimulus, input_end, border_end));
+        if (latency > 16.0)
+            fail("latency_limit", "crossing " + std::to_string(crossing) + " took " + std::to_string(latency) + " crossings");
+        if (std::fabs(latency - first_latency) > 0.25 * interval)
+            fail("latency_constant", "crossing " + std::to_string(crossing) + " took " + std::to_string(latency) +
+                                         " crossings, first value " + std::to_string(first_latency));
+
+        // Reference time: start of the read slot that takes the fast-command word of this crossing.
+        if (read_slot < 0 || crossing >= static_cast<int>(stimulus.fast_command_end.size())) continue;
+        const int64_t arrival = stimulus.fast_command_end[crossing];
+        if (!arrival) continue;
+        int grid = stimulus.crossing_at(arrival);
+        double reference = stimulus.edge(grid) + read_slot * stimulus.period(grid) / 3.0;
+        if (reference < arrival) {
+            ++grid;
+            reference = stimulus.edge(grid) + read_slot * stimulus.period(grid) / 3.0;
+        }
+        const double margin = (reference - arrival) * 12.0 / stimulus.period(grid);
+        const double offset = 12.0 * (crossings_between(stimulus, std::llround(reference), output_end) - 15.0);
+        lowest_margin = std::min(lowest_margin, margin);
+        highest_margin = std::max(highest_margin, margin);
+        lowest_reference = std::min(lowest_reference, offset);
+        highest_reference = std::max(highest_reference, offset);
+        if (offset < -0.25 || offset > 1.25)
+            fail("reference_offset", "crossing " + std::to_string(crossing) + ": last sorter bit ends " +
+                                         std::to_string(offset) + " UI after reference time plus 45 cycles");
+    }
+
+    // Coverage
+    long expected_count = 0;
+    for (const auto& span : output_spans) expected_count += static_cast<long>(crossings_between(stimulus, span.first, span.second)) - 20;
+    const long minimum = std::max(1L, expected_count * 9 / 10);
+    if (compared < minimum)
+        fail("coverage", "compared " + std::to_string(compared) + " crossings, expected at least " + std::to_string(minimum));
+    if (measured == 0) fail("coverage", "no crossing had its latency measured");
+    if (candidates < test_case.integer("minimum_candidates", 1))
+        fail("statistics", "only " + std::to_string(candidates) + " crossings carried a candidate");
+    if (static_cast<long>(seeds.size()) < test_case.integer("minimum_seeds", 0))
+        fail("statistics", "candidates came from only " + std::to_string(seeds.size()) + " seeds");
+    if (duplicates < test_case.integer("minimum_duplicates", 0))
+        fail("statistics", "only " + std::to_string(duplicates) + " crossings had their second candidate changed by duplicate removal");
+    if (edge_candidates < test_case.integer("minimum_edge_candidates", 0))
+        fail("statistics", "only " + std::to_string(edge_candidates) + " edge-seed candidates with a border hit");
+
+    char line[400];
+    std::snprintf(line, sizeof line,
+                  "compared %ld crossings (%ld with a candidate from %zu seeds, %ld changed by duplicate removal, %ld edge-seed border candidates, %ld with two possible states)",
+                  compared, candidates, seeds.size(), duplicates, edge_candidates, ambiguous);
+    note(line);
+    std::snprintf(line, sizeof line, "latency %.4f to %.4f crossings, border outputs %.4f to %.4f crossings",
+                  lowest, highest, lowest_border, highest_border);
+    note(line);
+    if (read_slot >= 0) {
+        std::snprintf(line, sizeof line,
+                      "read slot %d, fast-command last bit %.2f to %.2f UI before reference time, last sorter bit ends %.3f to %.3f UI after reference plus 45 cycles",
+                      read_slot, lowest_margin, highest_margin, lowest_reference, highest_reference);
+        note(line);
+    }
+    for (int lane = 0; lane < transmit_lanes; ++lane) {
+        std::snprintf(line, sizeof line, "tx %d: word boundary at UI %d, bit phase %.3f UI", lane,
+                      receiver.boundary[lane], receiver.phase[lane]);
+        note(line);
+    }
+}
+
+int Bench::finish(int64_t now) {
+    try {
+        compare(now);
+    } catch (const std::exception& error) {
+        fail("bench", error.what());
+    }
+    std::string fired;
+    for (const auto& entry : fired_) fired += (fired.empty() ? "" : ",") + entry.first;
+    std::printf("RESULT %s %s%s%s\n", test_case.name.c_str(), fired.empty() ? "PASS" : "FAIL",
+                fired.empty() ? "" : " fired=", fired.c_str());
+    std::fflush(stdout);
+    return static_cast<int>(fired_.size());
+}
+
+}  // namespace bench

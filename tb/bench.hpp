@@ -1,0 +1,196 @@
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "l1mu/model.hpp"
+
+namespace bench {
+
+constexpr int receive_lanes = 30;
+constexpr int transmit_lanes = 9;
+constexpr int front_end_lanes = 24;
+constexpr int fast_command_lane = 29;
+constexpr int clock_pin = 30;
+
+// CASE FILE
+
+// Event times are written as "<orbits>o+<crossings>" and counted from the moment RUN is set.
+struct Event {
+    int orbits = 0;
+    int crossings = 0;
+    std::string action;
+    std::vector<std::string> arguments;
+    int line = 0;
+};
+
+class Case {
+public:
+    void read(const std::string& path);
+    void override_value(const std::string& assignment);
+
+    bool has(const std::string& key) const;
+    std::string text(const std::string& key, const std::string& fallback) const;
+    double real(const std::string& key, double fallback) const;
+    long integer(const std::string& key, long fallback) const;
+    std::vector<double> reals(const std::string& key) const;
+    std::vector<std::string> all(const std::string& key) const;
+
+    std::string name;
+    bool short_frames = false;
+    std::vector<Event> events;
+
+private:
+    std::multimap<std::string, std::string> values_;
+};
+
+// OBSERVED STATE
+
+// Register values seen by the host, each valid somewhere between the request and the done.
+class StateTrack {
+public:
+    void observe(int64_t start, int64_t end, uint64_t value);
+    std::set<uint64_t> possible(int64_t from, int64_t to) const;
+private:
+    struct Segment {
+        int64_t start;
+        int64_t end;
+        uint64_t value;
+    };
+    std::vector<Segment> segments_;   // runs of equal reads in time order
+};
+
+// STIMULUS
+
+struct LaneDriver {
+    double skew_ui = 0.0;          // total skew, whole crossings included
+    int shift = 0;                 // crossings added by lane_shift events
+    bool stopped = false;
+    bool quiet = false;
+    bool in_latency_set = false;   // front-end lane that defines the latency start
+    int level = 0;
+    int64_t last_time = 0;
+    std::deque<std::pair<int64_t, int>> pending;
+};
+
+class Stimulus {
+public:
+    void configure(const Case& test_case);
+
+    int64_t next_time();
+    uint32_t apply(int64_t now);
+
+    int crossing_at(int64_t time) const;
+    int first_ungenerated_word(int lane) const;
+    int64_t edge(int crossing) const { return edges_.at(crossing); }
+    double period(int crossing) const { return periods_.at(crossing); }
+    int edges() const { return static_cast<int>(edges_.size()); }
+
+    // Word that lane sends for crossing n, after error injection.
+    uint16_t word(int lane, int crossing);
+
+    const l1mu::CrossingInput& input(int crossing);
+    int position(int crossing) const;
+
+    std::vector<LaneDriver> lanes;
+    std::map<std::pair<int, int>, uint16_t> flips;
+    std::map<int, uint16_t> fast_commands;
+    std::vector<int64_t> latency_start;     // per crossing, last bit of the latest front-end word
+    std::vector<int64_t> fast_command_end;  // per crossing, last bit of the fast-command word
+    int orbit = 3564;
+    bool edge_tracks = false;
+
+private:
+    void generate_slot();
+    void schedule(LaneDriver& lane, int64_t time, int level);
+    void record_end(std::vector<int64_t>& table, int crossing, int64_t time, bool latest);
+
+    std::vector<int64_t> edges_;
+    std::vector<double> periods_;
+    std::deque<std::pair<int64_t, int>> clock_;
+    double next_edge_ = 0.0;
+    int clock_level_ = 0;
+    uint32_t pins_ = 0;
+    double nominal_period_ = 25000.0;
+    double drift_ppm_ = 0.0;
+    double drift_crossings_ = 3000.0;
+    double jitter_ps_ = 0.0;
+    std::mt19937_64 random_;
+    std::unique_ptr<l1mu::EventGenerator> generator_;
+    std::vector<l1mu::CrossingInput> inputs_;
+    std::set<int> quiet_lanes_;
+};
+
+// RECEIVER
+
+struct OutputWord {
+    int64_t end;        // end of the last bit
+    uint16_t word;
+    int64_t index;      // word number on the crossing-clock grid
+};
+
+class Receiver {
+public:
+    void change(int64_t time, uint32_t pins);
+    // Finds the bit phase and word boundary from the transitions inside the compared spans.
+    void decode(const Stimulus& stimulus, const std::vector<std::pair<int64_t, int64_t>>& spans);
+
+    std::vector<std::vector<OutputWord>> words;   // per transmit lane
+    std::vector<int> boundary;                    // first bit of a word, in unit intervals
+    std::vector<double> phase;                    // bit start, fraction of a unit interval
+    std::vector<long> frame_errors;
+
+private:
+    std::vector<std::vector<std::pair<int64_t, int>>> transitions_{transmit_lanes};
+    uint32_t pins_ = 0;
+    bool started_ = false;
+};
+
+// SCOREBOARD
+
+class Bench {
+public:
+    Bench(const std::string& case_path, const std::string& mode, const std::string& overrides);
+
+    void fail(const std::string& check, const std::string& message);
+    void note(const std::string& message);
+    int finish(int64_t now);
+
+    Case test_case;
+    Stimulus stimulus;
+    Receiver receiver;
+
+    l1mu::Tables full_tables;
+    std::vector<l1mu::Tables> table_versions;
+    std::vector<std::pair<uint32_t, uint32_t>> table_load;
+    std::vector<uint32_t> busiest_entries;   // momentum addresses, most used first
+
+    StateTrack active_lanes;
+    StateTrack run;
+    StateTrack table_version;
+    std::vector<std::pair<int64_t, int64_t>> compare_spans;
+    int64_t compare_from = -1;
+    int read_slot = -1;
+    int run_start = -1;
+    int run_crossings = 0;
+
+private:
+    void build_tables();
+    void compare(int64_t now);
+    std::vector<l1mu::CrossingOutput> expected(int crossing);
+
+    std::map<std::string, int> fired_;
+    std::vector<std::string> notes_;
+};
+
+extern std::unique_ptr<Bench> current;
+
+int64_t parse_time(const std::string& text, int* orbits, int* crossings);
+
+}  // namespace bench

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+
+def case_values(path):
+    values = {}
+    with open(path) as case_file:
+        for line in case_file:
+            line = line.split("#", 1)[0].strip()
+            if "=" in line:
+                key, value = (part.strip() for part in line.split("=", 1))
+                if key != "event":
+                    values[key] = value
+    return values
+
+
+def run_case(path, arguments):
+    name = os.path.splitext(os.path.basename(path))[0]
+    directory = os.path.join(arguments.output, name)
+    os.makedirs(directory, exist_ok=True)
+    log_path = os.path.join(directory, "simulation.log")
+    overrides = ";".join(["output_directory=" + directory] + arguments.set)
+    command = [arguments.simulation, "+case=" + os.path.abspath(path), "+mode=" + arguments.mode,
+               "+set=" + overrides]
+
+    started = time.time()
+    status = None
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=directory,
+                                    timeout=arguments.timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
+        except OSError as error:
+            status = "not started (%s)" % error
+    elapsed = time.time() - started
+
+    with open(log_path, errors="replace") as log:
+        text = log.read()
+    result = re.search(r"^RESULT \S+ (PASS|FAIL)(?: fired=(\S+))?", text, re.MULTILINE)
+    fired = set(result.group(2).split(",")) if result and result.group(2) else set()
+    expected = set(case_values(path).get("expect_fail", "").split())
+
+    # A case that expects failures passes only when exactly those checks fired.
+    if status == "timeout":
+        passed, detail = False, "wall-clock limit of %d s" % arguments.timeout
+    elif status != 0 or result is None:
+        passed, detail = False, "simulation ended with status %s and no result line" % status
+    elif expected:
+        passed = fired == expected
+        detail = "fired %s, expected %s" % (",".join(sorted(fired)) or "nothing", ",".join(sorted(expected)))
+    else:
+        passed = result.group(1) == "PASS"
+        detail = "fired " + ",".join(sorted(fired)) if fired else ""
+
+    summary = re.findall(r"^bench: (compared \d+ crossings|latency [^,]*)", text, re.MULTILINE)
+    detail = "; ".join(filter(None, [detail] + summary))
+    return name, passed, elapsed, detail, log_path
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run top-level testbench cases in parallel.")
+    parser.add_argument("--simulation", required=True)
+    parser.add_argument("--mode", choices=["ci", "full"], default="ci")
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--set", action="append", default=[], help="key=value override for every case")
+    parser.add_argument("cases", nargs="+")
+    arguments = parser.parse_args()
+    arguments.simulation = os.path.abspath(arguments.simulation)
+    arguments.output = os.path.abspath(arguments.output)
+
+    if not os.access(arguments.simulation, os.X_OK):
+        print("FAIL  simulation %s is missing" % arguments.simulation)
+        print("0 passed, %d failed" % len(arguments.cases))
+        return 1
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [pool.submit(run_case, path, arguments) for path in arguments.cases]
+        for future in concurrent.futures.as_completed(futures):
+            name, ok, elapsed, detail, log_path = future.result()
+            passed += ok
+            failed += not ok
+            print("%s  %-20s %7.1f s  %s" % ("PASS" if ok else "FAIL", name, elapsed, detail))
+            if not ok:
+                print("      log: %s" % log_path)
+            sys.stdout.flush()
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

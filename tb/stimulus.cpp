@@ -1,0 +1,247 @@
+#include <algorithm>
+#include <cmath>
+#include <stdexcept>
+
+#include "bench.hpp"
+
+namespace bench {
+
+namespace {
+
+uint16_t encode(uint16_t payload, bool bc0, bool frame) {
+    uint16_t word = static_cast<uint16_t>((payload & 0x3FF) | (frame ? 1u << 10 : 0u));
+    const bool ones_odd = __builtin_popcount(word) & 1;
+    const bool parity = bc0 ? ones_odd : !ones_odd;
+    return static_cast<uint16_t>(word | (parity ? 1u << 11 : 0u));
+}
+
+int floor_divide(int a, int b) {
+    return a >= 0 ? a / b : -((-a + b - 1) / b);
+}
+
+std::vector<int> integers(const std::string& text) {
+    std::vector<int> result;
+    size_t at = 0;
+    while (at < text.size()) {
+        size_t used = 0;
+        const auto rest = text.substr(at);
+        if (rest.find_first_not_of(" \t") == std::string::npos) break;
+        result.push_back(std::stoi(rest, &used));
+        at += used;
+    }
+    return result;
+}
+
+}  // namespace
+
+// CONFIGURATION
+
+void Stimulus::configure(const Case& test_case) {
+    orbit = static_cast<int>(test_case.integer("orbit", 3564));
+    if (orbit < 64 || orbit > 4095) throw std::runtime_error("orbit must lie in 64 to 4095");
+    nominal_period_ = test_case.real("period_ps", 25000.0);
+    drift_ppm_ = test_case.real("drift_ppm", 20.0);
+    drift_crossings_ = test_case.real("drift_crossings", 2500.0);
+    jitter_ps_ = test_case.real("jitter_ps", 8.0);
+    next_edge_ = test_case.real("first_edge_ps", 100000.0);
+    random_.seed(static_cast<uint64_t>(test_case.integer("seed", 1)) * 7919 + 17);
+
+    l1mu::GeneratorParameters parameters;
+    parameters.muons_per_crossing = test_case.real("muons", 1.0);
+    parameters.occupancy = test_case.real("occupancy", 0.005);
+    parameters.pt_low = test_case.real("pt_low", parameters.pt_low);
+    parameters.pt_high = test_case.real("pt_high", parameters.pt_high);
+    generator_ = std::make_unique<l1mu::EventGenerator>(parameters, test_case.integer("seed", 1));
+    edge_tracks = test_case.text("tracks", "all") == "edge";
+
+    // Lane skews
+    lanes.assign(receive_lanes, LaneDriver());
+    auto draw = [&](const std::vector<double>& range) {
+        if (range.size() == 1) return range[0];
+        if (range.size() != 2) throw std::runtime_error("a skew range needs one or two values");
+        return std::uniform_real_distribution<double>(range[0], range[1])(random_);
+    };
+    const auto front_end = test_case.has("frontend_skew") ? test_case.reals("frontend_skew")
+                                                          : std::vector<double>{0.0, 6.0};
+    const auto neighbor = test_case.has("neighbor_skew") ? test_case.reals("neighbor_skew")
+                                                         : std::vector<double>{0.0, 11.0};
+    const double neighbor_delay = test_case.real("neighbor_delay", 2.0);
+    for (int lane = 0; lane < front_end_lanes; ++lane) lanes[lane].skew_ui = draw(front_end);
+    for (int lane = front_end_lanes; lane < fast_command_lane; ++lane)
+        lanes[lane].skew_ui = 12.0 * neighbor_delay + draw(neighbor);
+    lanes[fast_command_lane].skew_ui = test_case.real("fast_command_skew", 8.5);
+
+    for (const auto& entry : test_case.all("lane_skew")) {
+        const auto fields = integers(entry.substr(0, entry.find_first_of(" \t")));
+        const double skew = std::stod(entry.substr(entry.find_first_of(" \t")));
+        lanes.at(fields.at(0)).skew_ui = skew;
+    }
+    for (int lane : integers(test_case.text("quiet_lanes", ""))) {
+        lanes.at(lane).quiet = true;
+        quiet_lanes_.insert(lane);
+    }
+    for (int lane : integers(test_case.text("stopped_lanes", ""))) lanes.at(lane).stopped = true;
+
+    // Latency start lanes
+    std::set<int> excluded;
+    for (int lane : integers(test_case.text("latency_exclude", ""))) excluded.insert(lane);
+    for (const auto& event : test_case.events)
+        if ((event.action == "shift" || event.action == "stop" || event.action == "phase") && !event.arguments.empty())
+            excluded.insert(std::stoi(event.arguments[0]));
+    for (int lane = 0; lane < front_end_lanes; ++lane)
+        lanes[lane].in_latency_set = !lanes[lane].stopped && !excluded.count(lane);
+}
+
+// PAYLOADS
+
+int Stimulus::position(int crossing) const {
+    return ((crossing % orbit) + orbit) % orbit;
+}
+
+const l1mu::CrossingInput& Stimulus::input(int crossing) {
+    while (static_cast<int>(inputs_.size()) <= crossing) {
+        const int number = static_cast<int>(inputs_.size());
+        l1mu::GeneratedTruth truth;
+        l1mu::CrossingInput generated = generator_->next(position(number), &truth);
+
+        // Edge tracks keep only muons seeded at 0-7 or 56-63 with a border hit in M1 or M2.
+        if (edge_tracks) {
+            std::array<l1mu::PadVector, 3> world{};
+            for (const auto& muon : truth.muons) {
+                const int seed = muon.seed_pad();
+                if (!((seed >= 0 && seed < 8) || (seed >= 56 && seed < 64))) continue;
+                bool border = false;
+                for (int station : {l1mu::M1, l1mu::M2}) {
+                    const int pad = muon.pad[station];
+                    if (pad != l1mu::no_pad && (pad < 0 || pad >= 64)) border = true;
+                }
+                if (!border) continue;
+                for (int station = 0; station < l1mu::station_count; ++station) {
+                    const int pad = muon.pad[station];
+                    if (pad == l1mu::no_pad) continue;
+                    const int pads = l1mu::station_pads[station];
+                    const int quadrant = floor_divide(pad, pads) + 1;
+                    if (quadrant < 0 || quadrant > 2) continue;
+                    l1mu::set_own_pad(world[quadrant], station, pad - (quadrant - 1) * pads);
+                }
+            }
+            generated = l1mu::pack_input(world[0], world[1], world[2],
+                                         generated.rx_payload[fast_command_lane]);
+        }
+
+        for (int lane : quiet_lanes_) generated.rx_payload[lane] = 0;
+        inputs_.push_back(generated);
+    }
+    return inputs_[crossing];
+}
+
+uint16_t Stimulus::word(int lane, int crossing) {
+    uint16_t payload = 0;
+    if (crossing >= 0) {
+        payload = input(crossing).rx_payload[lane];
+        if (lane == fast_command_lane) {
+            auto command = fast_commands.find(crossing);
+            if (command != fast_commands.end()) payload |= command->second;
+        }
+    }
+    uint16_t result = encode(payload, crossing >= 0 && position(crossing) == 0, crossing & 1);
+    auto flip = flips.find({lane, crossing});
+    if (flip != flips.end()) result ^= flip->second;
+    return result;
+}
+
+// SCHEDULE
+
+void Stimulus::schedule(LaneDriver& lane, int64_t time, int level) {
+    if (level == lane.level) return;
+    if (time <= lane.last_time) time = lane.last_time + 1;
+    lane.pending.emplace_back(time, level);
+    lane.level = level;
+    lane.last_time = time;
+}
+
+void Stimulus::record_end(std::vector<int64_t>& table, int crossing, int64_t time, bool latest) {
+    if (crossing < 0) return;
+    if (static_cast<int>(table.size()) <= crossing) table.resize(crossing + 1024, 0);
+    table[crossing] = latest ? std::max(table[crossing], time) : time;
+}
+
+void Stimulus::generate_slot() {
+    const int slot = static_cast<int>(edges_.size());
+    const double pi = 3.14159265358979323846;
+    const double period = nominal_period_ * (1.0 + 1e-6 * drift_ppm_ * std::sin(2.0 * pi * slot / drift_crossings_));
+    const double start = next_edge_;
+    edges_.push_back(std::llround(start));
+    periods_.push_back(period);
+    clock_.emplace_back(std::llround(start), 1);
+    clock_.emplace_back(std::llround(start + period / 2.0), 0);
+    next_edge_ = start + period;
+
+    const double interval = period / 12.0;
+    std::uniform_real_distribution<double> jitter(-jitter_ps_, jitter_ps_);
+    for (int index = 0; index < receive_lanes; ++index) {
+        LaneDriver& lane = lanes[index];
+        if (lane.stopped) {
+            schedule(lane, std::llround(start), 0);
+            continue;
+        }
+
+        const double total = lane.skew_ui + 12.0 * lane.shift;
+        const int whole = static_cast<int>(std::floor(total / 12.0));
+        const double fraction = total - 12.0 * whole;
+        const int crossing = slot - whole;
+        const uint16_t bits = word(index, crossing);
+        for (int bit = 0; bit < 12; ++bit) {
+            const double time = start + (fraction + bit) * interval + jitter(random_);
+            schedule(lane, std::llround(time), (bits >> bit) & 1);
+        }
+
+        const int64_t end = std::llround(start + (fraction + 12.0) * interval);
+        if (lane.in_latency_set) record_end(latency_start, crossing, end, true);
+        if (index == fast_command_lane) record_end(fast_command_end, crossing, end, false);
+    }
+}
+
+int64_t Stimulus::next_time() {
+    for (;;) {
+        int64_t earliest = clock_.empty() ? INT64_MAX : clock_.front().first;
+        for (const auto& lane : lanes)
+            if (!lane.pending.empty()) earliest = std::min(earliest, lane.pending.front().first);
+        // Every event of an ungenerated slot lies after its edge less the jitter.
+        if (earliest < next_edge_ - jitter_ps_ - 2.0) return earliest;
+        generate_slot();
+    }
+}
+
+uint32_t Stimulus::apply(int64_t now) {
+    while (!clock_.empty() && clock_.front().first <= now) {
+        clock_level_ = clock_.front().second;
+        clock_.pop_front();
+    }
+    pins_ = clock_level_ ? 1u << clock_pin : 0u;
+    for (int index = 0; index < receive_lanes; ++index) {
+        LaneDriver& lane = lanes[index];
+        while (!lane.pending.empty() && lane.pending.front().first <= now) {
+            lane.pending.pop_front();
+        }
+    }
+    for (int index = 0; index < receive_lanes; ++index) {
+        const LaneDriver& lane = lanes[index];
+        // The pin shows the last popped level, which is the level before the next pending change.
+        int level = lane.pending.empty() ? lane.level : 1 - lane.pending.front().second;
+        if (level) pins_ |= 1u << index;
+    }
+    return pins_;
+}
+
+int Stimulus::crossing_at(int64_t time) const {
+    auto after = std::upper_bound(edges_.begin(), edges_.end(), time);
+    return static_cast<int>(after - edges_.begin()) - 1;
+}
+
+int Stimulus::first_ungenerated_word(int lane) const {
+    const double total = lanes.at(lane).skew_ui + 12.0 * lanes.at(lane).shift;
+    return static_cast<int>(edges_.size()) - static_cast<int>(std::floor(total / 12.0));
+}
+
+}  // namespace bench
