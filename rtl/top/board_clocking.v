@@ -16,6 +16,7 @@ module board_clocking #(
     output wire       sclk_right,
     output wire       system_clock,
     output wire       crossing_lock,
+    output wire       crossing_lock_system,
     output wire       system_lock,
     output wire [1:0] slot,
     output wire       crossing_start,
@@ -185,8 +186,6 @@ module board_clocking #(
     );
 
     // DIVIDER RESTARTS
-    wire crossing_lock_system;
-
     level_synchronizer lock_sync (
         .clock        (system_clock),
         .level        (crossing_lock),

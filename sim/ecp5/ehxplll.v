@@ -115,7 +115,6 @@ module EHXPLLL #(
     // REFERENCE EDGES
     always @(posedge CLKI or posedge RST) begin
         if (RST) begin
-            LOCK <= 1'b0;
             stable_count = 0;
             input_count = 0;
         end else begin
@@ -132,8 +131,6 @@ module EHXPLLL #(
             end
             last_edge = $realtime;
             input_count = input_count + 1;
-            if (stable_count >= LOCK_CYCLES)
-                LOCK <= 1'b1;
         end
     end
 
@@ -164,15 +161,11 @@ module EHXPLLL #(
         end
     end
 
-    // MISSING INPUT
+    // LOCK
+    // A missing input edge drops LOCK within about two input periods.
     always begin
-        #10000;
-        if (LOCK && reference_period > 0 && $realtime - last_edge > 2 * reference_period) begin
-            LOCK <= 1'b0;
-            stable_count = 0;
-            reference_period = 0;
-            input_count = 0;
-        end
+        #1000;
+        LOCK <= !RST && stable_count >= LOCK_CYCLES && $realtime - last_edge <= 2 * reference_period;
     end
 
 endmodule

@@ -35,6 +35,7 @@ module clocking_tb #(
         .sclk_right      (sclk_right),
         .system_clock    (system_clock),
         .crossing_lock   (crossing_lock),
+        .crossing_lock_system (),
         .system_lock     (system_lock),
         .slot            (slot),
         .crossing_start  (crossing_start),

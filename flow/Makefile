@@ -1,0 +1,82 @@
+BUILD ?= ../build/flow
+ROOT := $(abspath ..)
+SEED ?= 1
+DATABASE ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+DEVICE := --85k --package CABGA554 --speed 8
+
+RTL := $(sort $(filter-out %_tb.v,$(wildcard $(ROOT)/rtl/*/*.v)))
+MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
+PINS := $(ROOT)/constraints/pins.csv $(ROOT)/constraints/banks.csv $(ROOT)/flow/pins.py
+LPF := $(BUILD)/board.lpf
+KEY := $(ROOT)/flow/key.sh
+
+.PHONY: all rebuild pins pins-doc lint synth pack pnr ooc
+
+all: pins lint synth pack
+
+# PINS
+pins:
+	mkdir -p $(BUILD)
+	python3 test_pins.py
+	python3 pins.py --pins $(ROOT)/constraints/pins.csv --banks $(ROOT)/constraints/banks.csv --database $(DATABASE) \
+		--top $(ROOT)/rtl/top/l1mu_top.v --lpf $(LPF) --rst $(BUILD)/pins.rst
+	cmp $(BUILD)/pins.rst $(ROOT)/doc/pins.rst || { echo "doc/pins.rst is stale, run make -C flow pins-doc"; exit 1; }
+
+pins-doc:
+	python3 pins.py --pins $(ROOT)/constraints/pins.csv --banks $(ROOT)/constraints/banks.csv --database $(DATABASE) \
+		--top $(ROOT)/rtl/top/l1mu_top.v --rst $(ROOT)/doc/pins.rst
+
+# LINT
+lint:
+	verilator --lint-only -Wall --timing --top-module l1mu_top lint.vlt $(MODELS) $(RTL)
+
+# SYNTHESIS
+# Every stage keeps its results under <stage>-<key>, where the key covers the content of its
+# inputs and options, so an unchanged stage is taken from the cache.
+SYNTH_KEY = $(shell $(KEY) $(RTL) synth.ys utilization.py "$$(yosys -V)")
+SYNTH_DIR = $(BUILD)/synth-$(SYNTH_KEY)
+
+synth:
+	@if [ -f $(SYNTH_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "synth: cached in $(SYNTH_DIR)"; else \
+		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
+		printf 'read_verilog -sv %s\n' $(RTL) > $(SYNTH_DIR)/sources.ys && \
+		cd $(SYNTH_DIR) && TMPDIR=/tmp yosys -q -l synth.log -p "script sources.ys; script $(ROOT)/flow/synth.ys" > /dev/null && \
+		python3 $(ROOT)/flow/utilization.py synth.log > utilization.txt && touch done; fi
+	cat $(SYNTH_DIR)/utilization.txt
+	ln -sfn synth-$(SYNTH_KEY) $(BUILD)/synth
+
+# PACK
+PACK_KEY = $(shell $(KEY) $(SYNTH_DIR)/l1mu_top.json $(LPF) "$(DEVICE)" "$$(nextpnr-ecp5 --version 2>&1)")
+PACK_DIR = $(BUILD)/pack-$(PACK_KEY)
+
+pack: synth pins
+	@if [ -f $(PACK_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pack: cached in $(PACK_DIR)"; else \
+		rm -rf $(PACK_DIR) && mkdir -p $(PACK_DIR) && \
+		nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_DIR)/l1mu_top.json --pack-only \
+			-l $(PACK_DIR)/pack.log > /dev/null 2>&1 || { tail -20 $(PACK_DIR)/pack.log; exit 1; }; \
+		! grep -q '^ERROR' $(PACK_DIR)/pack.log && touch $(PACK_DIR)/done; fi
+	grep -A40 'Device utilisation' $(PACK_DIR)/pack.log | grep -E 'TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_IO|EHXPLLL|DELAYF|IDDRX2F|ODDRX2F|ECLKSYNCB|CLKDIVF|ECLKBRIDGECS'
+	ln -sfn pack-$(PACK_KEY) $(BUILD)/pack
+
+# PLACE AND ROUTE
+PNR_KEY = $(shell $(KEY) $(SYNTH_DIR)/l1mu_top.json $(LPF) "$(DEVICE) static $(SEED)" "$$(nextpnr-ecp5 --version 2>&1)")
+PNR_DIR = $(BUILD)/pnr-$(PNR_KEY)
+
+pnr: synth pins
+	@if [ -f $(PNR_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pnr: cached in $(PNR_DIR)"; else \
+		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
+		nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_DIR)/l1mu_top.json --placer static --seed $(SEED) \
+			--threads 3 --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
+			--textcfg $(PNR_DIR)/board.config -l $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -30 $(PNR_DIR)/pnr.log; exit 1; }; \
+		ecppack $(PNR_DIR)/board.config $(PNR_DIR)/board.bit && touch $(PNR_DIR)/done; fi
+	grep -E 'Max frequency for clock' $(PNR_DIR)/pnr.log | tail -8
+	ln -sfn pnr-$(PNR_KEY) $(BUILD)/pnr
+
+# OUT OF CONTEXT
+ooc:
+	BUILD=$(BUILD)/ooc-slice $(ROOT)/rtl/trigger/tests/slice/ooc.sh
+	BUILD=$(BUILD)/ooc-dup $(ROOT)/rtl/trigger/tests/dup/ooc.sh
+
+# FROM COMMITTED FILES
+rebuild:
+	$(MAKE) FORCE=1 pins lint synth pack pnr
