@@ -1,0 +1,172 @@
+// Timing unit test: counter set and check, resync, accepts, load slot and command masking.
+`timescale 1ns/1ps
+
+module timing_unit_tb;
+
+    localparam integer ORBIT = 20;
+
+    logic clock = 1'b0;
+    logic reset = 1'b1;
+    logic [1:0] slot = 2'd0;
+    logic [1:0] fast_command_slot = 2'd1;
+    logic [9:0] fast_command_word = 10'd0;
+    logic fast_command_valid = 1'b1;
+    logic fast_command_bc0_marker = 1'b0;
+    logic [11:0] orbit_length;
+    logic resync_request = 1'b0;
+
+    wire [1:0] read_slot, load_slot;
+    wire [11:0] reference_crossing;
+    wire counter_set, resync, resync_active, accept, spy_trigger;
+    wire [31:0] orbit_count, accept_count;
+    wire [15:0] bc0_mismatches;
+
+    timing_unit dut (.*);
+
+    always #4.1667 clock = !clock;
+
+    // FAST-COMMAND LANE
+    // The bench keeps its own orbit and sends BC0 on its crossing 0. The word of one crossing is
+    // presented from the start of its read slot, as the lane does.
+    integer bench_crossing = 0;
+    integer extra_command = 0;
+    bit send_bc0 = 1'b1;
+
+    always @(posedge clock) begin
+        slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
+        if (slot == 2'd2)
+            bench_crossing = (bench_crossing + 1) % ORBIT;
+        if (slot == (fast_command_slot == 2'd0 ? 2'd2 : fast_command_slot - 2'd1)) begin
+            fast_command_word <= 10'(extra_command) | {9'd0, send_bc0 && bench_crossing == 0};
+            fast_command_bc0_marker <= bench_crossing == 0;
+            extra_command = 0;
+        end
+    end
+
+    task automatic send(input integer command);
+        extra_command = command;
+        repeat (3) @(posedge clock);
+    endtask
+
+    task automatic crossings(input integer count);
+        repeat (3 * count) @(posedge clock);
+    endtask
+
+    // Offset between the counter and the bench orbit, sampled in slot 0.
+    function automatic integer offset();
+        offset = (int'(reference_crossing) - bench_crossing + 2 * ORBIT) % ORBIT;
+    endfunction
+
+    // CHECKS
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic check(input string name, input bit condition);
+        if (condition) begin
+            passed = passed + 1;
+            $display("pass  %s", name);
+        end else begin
+            failed = failed + 1;
+            $display("FAIL  %s (counter %0d, bench crossing %0d)", name, reference_crossing, bench_crossing);
+        end
+    endtask
+
+    integer resyncs = 0;
+    integer accepts = 0;
+
+    always @(posedge clock) begin
+        if (resync)
+            resyncs = resyncs + 1;
+        if (accept)
+            accepts = accepts + 1;
+    end
+
+    initial begin : run
+        integer k;
+        integer mismatches;
+        integer first_offset;
+        orbit_length = $test$plusargs("wrong_orbit") ? 12'(ORBIT + 1) : 12'(ORBIT);
+        repeat (12) @(posedge clock);
+        @(posedge clock iff slot == 2'd2);
+        reset <= 1'b0;
+        crossings(5);
+        check("counter not set after reset", !counter_set);
+
+        // first BC0 sets the counter
+        crossings(ORBIT + 2);
+        check("BC0 sets the counter", counter_set);
+        @(posedge clock iff slot == 2'd0);
+        first_offset = offset();
+        mismatches = 0;
+        for (k = 0; k < 3 * ORBIT; k = k + 1) begin
+            @(posedge clock iff slot == 2'd0);
+            if (offset() != first_offset)
+                mismatches = mismatches + 1;
+        end
+        check("counter follows the orbit for three orbits", mismatches == 0 && bc0_mismatches == 16'd0);
+        check("orbits counted", orbit_count >= 32'd3);
+
+        // misplaced BC0 is counted, counter kept
+        send(1);
+        crossings(1);
+        @(posedge clock iff slot == 2'd0);
+        check("misplaced BC0 counted, counter kept", bc0_mismatches == 16'd1 && offset() == first_offset);
+
+        // resync re-arms, the next BC0 sets the counter again
+        send(2);
+        crossings(1);
+        check("resync pulse and counter re-armed", resyncs == 1 && !counter_set && resync_active);
+        @(posedge clock iff slot == 2'd0);
+        bench_crossing = (bench_crossing + 7) % ORBIT;
+        crossings(ORBIT + 2);
+        @(posedge clock iff slot == 2'd0);
+        check("BC0 after resync sets the counter on the new orbit", counter_set && offset() == first_offset && bc0_mismatches == 16'd1);
+        check("outputs held after the resync", resync_active || ORBIT < 16);
+        crossings(20);
+        check("resync over after the pipeline", !resync_active);
+
+        // register resync request
+        resync_request <= 1'b1;
+        @(posedge clock);
+        resync_request <= 1'b0;
+        @(posedge clock);
+        check("register resync request", resyncs == 2 && !counter_set);
+
+        // accepts and event counter reset
+        send_bc0 = 1'b0;
+        send(4);
+        send(4);
+        send(4);
+        crossings(1);
+        check("three accepts counted", accept_count == 32'd3 && accepts == 3);
+        send(16);
+        crossings(1);
+        check("event counter reset clears", accept_count == 32'd0);
+        send(20);
+        crossings(1);
+        check("reset with an accept counts one", accept_count == 32'd1);
+
+        // masked lane decodes nothing
+        fast_command_valid <= 1'b0;
+        send(4 + 2);
+        crossings(1);
+        fast_command_valid <= 1'b1;
+        check("invalid word ignored", accept_count == 32'd1 && resyncs == 2);
+
+        // load slot follows the read slot
+        mismatches = 0;
+        for (k = 0; k < 3; k = k + 1) begin
+            fast_command_slot = k[1:0];
+            #1;
+            if (load_slot != 2'((k + 2) % 3) || read_slot != k[1:0])
+                mismatches = mismatches + 1;
+        end
+        check("load slot is read slot plus two", mismatches == 0);
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "timing unit test failed");
+        $finish;
+    end
+
+endmodule
