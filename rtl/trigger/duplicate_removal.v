@@ -150,19 +150,29 @@ module tournament_group #(
   wire [WIDTH-1:0] item3 = items[3*WIDTH +: WIDTH];
 
   // COMPARES
-  wire above10 = item1[KEY-1:0] > item0[KEY-1:0];
-  wire above32 = item3[KEY-1:0] > item2[KEY-1:0];
-  wire above20 = item2[KEY-1:0] > item0[KEY-1:0];
-  wire above21 = item2[KEY-1:0] > item1[KEY-1:0];
-  wire above30 = item3[KEY-1:0] > item0[KEY-1:0];
-  wire above31 = item3[KEY-1:0] > item1[KEY-1:0];
+  // A compare is written as the borrow of a subtraction, which maps onto the carry chain alone.
+  // Written as a > b it takes six more LUT4 and up to four LUT levels after the chain.
+  // The keep attributes stop ABC from folding the compares into the multiplexers.
+  wire [KEY:0] difference10 = {1'b0, item0[KEY-1:0]} - {1'b0, item1[KEY-1:0]};
+  wire [KEY:0] difference32 = {1'b0, item2[KEY-1:0]} - {1'b0, item3[KEY-1:0]};
+  wire [KEY:0] difference20 = {1'b0, item0[KEY-1:0]} - {1'b0, item2[KEY-1:0]};
+  wire [KEY:0] difference21 = {1'b0, item1[KEY-1:0]} - {1'b0, item2[KEY-1:0]};
+  wire [KEY:0] difference30 = {1'b0, item0[KEY-1:0]} - {1'b0, item3[KEY-1:0]};
+  wire [KEY:0] difference31 = {1'b0, item1[KEY-1:0]} - {1'b0, item3[KEY-1:0]};
+
+  (* keep *) wire above10 = difference10[KEY];
+  (* keep *) wire above32 = difference32[KEY];
+  (* keep *) wire above20 = difference20[KEY];
+  (* keep *) wire above21 = difference21[KEY];
+  (* keep *) wire above30 = difference30[KEY];
+  (* keep *) wire above31 = difference31[KEY];
 
   // PAIR WINNERS
   wire [WIDTH-1:0] lower = above10 ? item1 : item0;
   wire [WIDTH-1:0] upper = above32 ? item3 : item2;
 
   // FINAL
-  wire upper_wins = above32 ? (above10 ? above31 : above30) : (above10 ? above21 : above20);
+  (* keep *) wire upper_wins = above32 ? (above10 ? above31 : above30) : (above10 ? above21 : above20);
   wire [WIDTH-1:0] best = upper_wins ? upper : lower;
   wire sent = GATED ? best[KEY-1] : 1'b1;
 

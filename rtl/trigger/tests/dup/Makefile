@@ -4,13 +4,17 @@ CASES := ../../../../tests/cases/dup
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -O2 -CFLAGS "-std=c++17 -O2"
 
-.PHONY: test lint ooc trigger-ooc
+.PHONY: test trigger lint ooc trigger-ooc
+
+SLICE_SOURCES := $(wildcard $(RTL)/search_*.v $(RTL)/window_*.v $(RTL)/nearest_*.v $(RTL)/momentum_*.v)
+TRIGGER_SOURCES := $(RTL)/trigger_path.v $(RTL)/duplicate_removal.v $(RTL)/border_select.v $(RTL)/output_delay.v $(SLICE_SOURCES)
 
 # UNIT TESTS
 # The tie-rule run flips the reference to prefer the higher seed and must fail.
-test: $(BUILD)/dup/Vduplicate_removal $(BUILD)/dup-tie/Vduplicate_removal $(BUILD)/border/Vborder_select
+test: $(BUILD)/dup/Vduplicate_removal $(BUILD)/dup-tie/Vduplicate_removal $(BUILD)/border/Vborder_select $(BUILD)/trigger/Vtrigger_path
 	$(BUILD)/dup/Vduplicate_removal $(CASES)/directed.txt 20000
 	$(BUILD)/border/Vborder_select
+	$(BUILD)/trigger/Vtrigger_path
 	@if $(BUILD)/dup-tie/Vduplicate_removal $(CASES)/directed.txt 2000 > $(BUILD)/dup-tie.log; then \
 	    echo "tie-rule run passed, the check is blind"; exit 1; fi
 	@grep -E "^[0-9]+ passed, [1-9][0-9]* failed" $(BUILD)/dup-tie.log | sed 's/^/tie-rule run, expected to fail: /'
@@ -24,13 +28,19 @@ $(BUILD)/dup-tie/Vduplicate_removal: $(RTL)/duplicate_removal.v duplicate_remova
 $(BUILD)/border/Vborder_select: $(RTL)/border_select.v border_select_tb.cpp
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BUILD)/border --top-module border_select $^
 
+# TRIGGER PATH WITH THE REAL SLICES
+trigger: $(BUILD)/trigger/Vtrigger_path
+	$(BUILD)/trigger/Vtrigger_path
+
+$(BUILD)/trigger/Vtrigger_path: $(TRIGGER_SOURCES) trigger_path_tb.cpp
+	$(VERILATOR) $(VERILATOR_FLAGS) -O1 --Mdir $(BUILD)/trigger --top-module trigger_path $^
+
 # LINT
 lint:
 	$(VERILATOR) --lint-only -Wall $(RTL)/duplicate_removal.v
 	$(VERILATOR) --lint-only -Wall $(RTL)/border_select.v
 	$(VERILATOR) --lint-only -Wall $(RTL)/output_delay.v
-	$(VERILATOR) --lint-only -Wall --top-module trigger_path $(RTL)/trigger_path.v $(RTL)/duplicate_removal.v \
-	    $(RTL)/border_select.v $(RTL)/output_delay.v $(wildcard $(RTL)/search_*.v $(RTL)/window_*.v $(RTL)/nearest_*.v $(RTL)/momentum_*.v)
+	$(VERILATOR) --lint-only -Wall --top-module trigger_path $(TRIGGER_SOURCES)
 
 # OUT OF CONTEXT
 ooc:

@@ -124,7 +124,7 @@ static std::vector<Crossing> read_cases(const char* path) {
 
         if (key == "crossing") {
             crossings.emplace_back();
-            std::getline(fields, crossings.back().name);
+            std::getline(fields >> std::ws, crossings.back().name);
             continue;
         }
         if (crossings.empty()) {
