@@ -37,7 +37,12 @@ module search_slice #(
   always @(posedge clock)
     start_delay <= {start_delay[LATENCY-1:1], crossing_start};
 
-  wire [1:0] slot = crossing_start ? 2'd0 : start_delay[1] ? 2'd1 : 2'd2;
+  // The slot counter runs on its own and is set again by every crossing start, so the wide slot
+  // multiplexers hang on a register and not on the crossing_start input.
+  reg [1:0] slot;
+
+  always @(posedge clock)
+    slot <= crossing_start || slot == 2'd2 ? {1'b0, crossing_start} : slot + 2'd1;
 
   assign records_valid = start_delay[LATENCY];
 
@@ -103,7 +108,7 @@ module search_slice #(
   reg [54:0] m2_search;
 
   always @(posedge clock)
-    if (crossing_start) begin
+    if (slot == 2'd0) begin
       m1_search <= m1_around;
       m2_search <= m2_around;
     end else begin
@@ -117,6 +122,8 @@ module search_slice #(
   reg [12:0] load_address;
   reg [8:0]  load_data;
   reg [1:0]  read_delay;
+  reg [8:0]  read_data;
+  reg        read_valid;
 
   always @(posedge clock) begin
     load_write   <= momentum_write;
@@ -185,8 +192,14 @@ module search_slice #(
     .data_b     (copy_b_unused)
   );
 
-  assign momentum_read_data  = engine_word[8:0];
-  assign momentum_read_valid = read_delay[1];
+  always @(posedge clock) begin
+    read_valid <= read_delay[1];
+    if (read_delay[1])
+      read_data <= engine_word[8:0];
+  end
+
+  assign momentum_read_data  = read_data;
+  assign momentum_read_valid = read_valid;
 
   // RECORD COLLECTION
   reg [3*34-1:0] record_delay_1;

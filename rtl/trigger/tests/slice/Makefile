@@ -9,9 +9,9 @@ CROSSINGS ?= 2000
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal --x-assign unique --x-initial unique \
   --top-module slice_bench -o Vslice_bench
 
-.PHONY: test test-bench test-tie-flip lint ooc
+.PHONY: test test-bench test-tie-flip test-ooc-summary lint ooc
 
-test: lint test-bench test-tie-flip
+test: lint test-bench test-tie-flip test-ooc-summary
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module search_slice $(RTL)
@@ -36,3 +36,14 @@ test-tie-flip: $(BUILD)/tie-flip/Vslice_bench
 
 ooc:
 	BUILD=$(BUILD)/ooc ./ooc.sh
+
+CASES := ../../../../tests/cases/slice
+
+# The summary must pass a good run and refuse a slow one with extra block RAMs and a multiplier.
+test-ooc-summary:
+	python3 ooc_summary.py --frequency 160 --utilization $(CASES)/utilization_good.txt $(CASES)/report_fast.json
+	@if python3 ooc_summary.py --frequency 160 --utilization $(CASES)/utilization_bad.txt \
+	  $(CASES)/report_slow.json $(CASES)/missing.json; then \
+	  echo "summary passed a bad run"; exit 1; \
+	fi
+	@echo "summary refuses the bad run as intended"
