@@ -253,7 +253,7 @@ module core_registers #(
       end
 
       LANE_READ: begin
-        if (wait_count == LANE_READ_LATENCY - 1) begin
+        if (wait_count == LANE_READ_LATENCY) begin
           core_read_data <= lane_read_data;
           state <= FINISH;
         end

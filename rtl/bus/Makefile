@@ -1,0 +1,49 @@
+BUILD ?= ../../build/bus
+SOURCES = register_bus.v core_bridge.v core_registers.v
+TOPS = register_bus core_bridge core_registers
+export TMPDIR ?= /tmp
+
+.PHONY: all test test-broken lint synth clean
+
+all: lint test test-broken synth
+
+# LINT
+lint:
+	for top in $(TOPS); do verilator --lint-only -Wall --top-module $$top $$top.v || exit 1; done
+
+# UNIT TESTS
+test: $(BUILD)/core_bridge_tb.result $(BUILD)/bus_registers_tb.result
+
+$(BUILD)/core_bridge_tb.result: tests/core_bridge_tb.v core_bridge.v
+	./tests/run_test.sh $(BUILD) core_bridge_tb core_bridge.v
+
+$(BUILD)/bus_registers_tb.result: tests/bus_registers_tb.v $(SOURCES)
+	./tests/run_test.sh $(BUILD) bus_registers_tb $(SOURCES)
+
+# Each mutant of the bridge must make the bridge test fail.
+MUTANTS = request_sync_low no_drain ready_lost_at_once
+
+test-broken:
+	mkdir -p $(BUILD)/mutants
+	sed "s/request_sync_\([01]\) <= 1'b1;/request_sync_\1 <= 1'b0;/" core_bridge.v > $(BUILD)/mutants/request_sync_low.v
+	sed "s/^      system_state <= SYSTEM_DRAIN;/      system_state <= SYSTEM_IDLE;/" core_bridge.v > $(BUILD)/mutants/no_drain.v
+	sed "s/READY_LOST_CYCLES = 16/READY_LOST_CYCLES = 2/" core_bridge.v > $(BUILD)/mutants/ready_lost_at_once.v
+	for mutant in $(MUTANTS); do \
+	  if cmp -s core_bridge.v $(BUILD)/mutants/$$mutant.v; then echo "$$mutant: not applied"; exit 1; fi; \
+	  if ./tests/run_test.sh $(BUILD)/mutants/$$mutant core_bridge_tb $(BUILD)/mutants/$$mutant.v > /dev/null 2>&1; then \
+	    echo "$$mutant: not caught"; exit 1; \
+	  fi; \
+	  summary=$$(grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $(BUILD)/mutants/$$mutant/core_bridge_tb.log) || { echo "$$mutant: no failed check"; exit 1; }; \
+	  echo "$$mutant: caught, $$summary"; \
+	done
+
+# SYNTHESIS
+synth:
+	mkdir -p $(BUILD)
+	for top in $(TOPS); do \
+	  yosys -q -l $(BUILD)/$$top.synth.log -p "read_verilog -sv $$top.v; synth_ecp5 -top $$top; stat" > /dev/null || exit 1; \
+	  echo "$$top: $$(sed -n '/Printing statistics/,$$p' $(BUILD)/$$top.synth.log | awk '/LUT4$$/ {lut=$$1} /TRELLIS_FF$$/ {ff=$$1} /TRELLIS_DPR16X4$$/ {ram=$$1} END {print lut " LUT4, " ff " FF, " ram+0 " DPR16X4"}')"; \
+	done
+
+clean:
+	rm -rf $(BUILD)
