@@ -11,7 +11,8 @@ export TMPDIR=/tmp
 # SYNTHESIS
 sources="$rtl/duplicate_removal.v"
 if [ "$top" = trigger_path ]; then
-    sources="$sources $rtl/border_select.v $rtl/output_delay.v $rtl/trigger_path.v ${SLICE_SOURCES:-$(ls $rtl/search_*.v $rtl/window_*.v $rtl/nearest_*.v $rtl/momentum_*.v 2>/dev/null)}"
+    sources="$sources $rtl/border_select.v $rtl/output_delay.v $rtl/trigger_path.v"
+    sources="$sources $(ls $rtl/search_*.v $rtl/window_*.v $rtl/nearest_*.v $rtl/momentum_*.v | tr '\n' ' ')"
 fi
 mkdir -p "$build/ooc"
 cd "$build/ooc"
