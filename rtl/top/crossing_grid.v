@@ -40,7 +40,7 @@ module crossing_grid #(
     wire [1:0] slot_after = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
     wire [1:0] slot_next = rising ? 2'd0 : slot_after;
 
-    always @(posedge clock) begin
+    always @(posedge clock or posedge reset) begin
         if (reset) begin
             slot <= 2'd0;
             crossing_start <= 1'b0;

@@ -52,22 +52,22 @@ module l1mu_top #(
     wire       power_up_reset;
 
     board_clocking clocks (
-        .crossing_clock  (crossing_clock),
-        .oscillator      (oscillator),
-        .power_up_reset  (power_up_reset),
-        .eclk_left       (eclk_left),
-        .core_clock      (core_clock),
-        .eclk_right      (eclk_right),
-        .sclk_right      (sclk_right),
-        .system_clock    (system_clock),
-        .crossing_lock   (crossing_lock),
+        .crossing_clock       (crossing_clock),
+        .oscillator           (oscillator),
+        .power_up_reset       (power_up_reset),
+        .eclk_left            (eclk_left),
+        .core_clock           (core_clock),
+        .eclk_right           (eclk_right),
+        .sclk_right           (sclk_right),
+        .system_clock         (system_clock),
+        .crossing_lock        (crossing_lock),
         .crossing_lock_system (crossing_lock_system),
-        .system_lock     (system_lock),
-        .slot            (slot),
-        .crossing_start  (crossing_start),
-        .slot_right      (slot_right),
-        .grid_good       (grid_good),
-        .right_grid_good (right_grid_good)
+        .system_lock          (system_lock),
+        .slot                 (slot),
+        .crossing_start       (crossing_start),
+        .slot_right           (slot_right),
+        .grid_good            (grid_good),
+        .right_grid_good      (right_grid_good)
     );
 
     // CLOCK MONITOR
@@ -97,25 +97,25 @@ module l1mu_top #(
     wire       phy_b_rx_reset;
 
     board_resets resets (
-        .system_clock     (system_clock),
-        .core_clock       (core_clock),
-        .sclk_right       (sclk_right),
-        .phy_a_rx_clock   (phy_a_rx_clock),
-        .phy_b_rx_clock   (phy_b_rx_clock),
-        .board_reset_n    (board_reset_n),
-        .system_lock      (system_lock),
+        .system_clock         (system_clock),
+        .core_clock           (core_clock),
+        .sclk_right           (sclk_right),
+        .phy_a_rx_clock       (phy_a_rx_clock),
+        .phy_b_rx_clock       (phy_b_rx_clock),
+        .board_reset_n        (board_reset_n),
+        .system_lock          (system_lock),
         .crossing_lock_system (crossing_lock_system),
-        .grid_good        (grid_good),
-        .right_grid_good  (right_grid_good),
-        .soft_reset       (soft_reset),
-        .phy_a_rx_present (phy_a_rx_present),
-        .phy_b_rx_present (phy_b_rx_present),
-        .power_up_reset   (power_up_reset),
-        .system_reset     (system_reset),
-        .core_reset       (core_reset),
-        .right_reset      (right_reset),
-        .phy_a_rx_reset   (phy_a_rx_reset),
-        .phy_b_rx_reset   (phy_b_rx_reset)
+        .grid_good            (grid_good),
+        .right_grid_good      (right_grid_good),
+        .soft_reset           (soft_reset),
+        .phy_a_rx_present     (phy_a_rx_present),
+        .phy_b_rx_present     (phy_b_rx_present),
+        .power_up_reset       (power_up_reset),
+        .system_reset         (system_reset),
+        .core_reset           (core_reset),
+        .right_reset          (right_reset),
+        .phy_a_rx_reset       (phy_a_rx_reset),
+        .phy_b_rx_reset       (phy_b_rx_reset)
     );
 
     // CORE REGISTER OUTPUTS
@@ -287,10 +287,40 @@ module l1mu_top #(
 
     // HOST REGISTER PORT
     // Tied idle until the Ethernet ports exist. The testbench forces these wires.
-    wire        host_request = 1'b0;
-    wire        host_write = 1'b0;
-    wire [23:0] host_address = 24'd0;
-    wire [31:0] host_write_data = 32'd0;
+    wire        host_request;
+    wire        host_write;
+    wire [23:0] host_address;
+    wire [31:0] host_write_data;
+
+`ifdef SYNTHESIS
+    // A constant host port would let synthesis fold every register and remove each unit that
+    // the registers configure. Kept LUT4 cells drive the same zeros and hide them, so the
+    // netlist holds the whole design.
+    wire [57:0] host_idle;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 58; bit_index = bit_index + 1) begin : host_tie
+            (* keep *) LUT4 #(
+                .INIT (16'h0000)
+            ) zero (
+                .A (1'b0),
+                .B (1'b0),
+                .C (1'b0),
+                .D (1'b0),
+                .Z (host_idle[bit_index])
+            );
+        end
+    endgenerate
+
+    assign {host_request, host_write, host_address, host_write_data} = host_idle;
+`else
+    assign host_request = 1'b0;
+    assign host_write = 1'b0;
+    assign host_address = 24'd0;
+    assign host_write_data = 32'd0;
+`endif
+
     /* verilator lint_off UNUSEDSIGNAL */
     wire        host_done;
     wire        host_error;

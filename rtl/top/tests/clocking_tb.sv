@@ -26,22 +26,22 @@ module clocking_tb #(
     wire [1:0] slot, slot_right;
 
     board_clocking #(.REFERENCE_CPHASE(REFERENCE_CPHASE), .SETTLE_CYCLES(256)) dut (
-        .crossing_clock  (crossing_clock),
-        .oscillator      (oscillator),
-        .power_up_reset  (power_up_reset),
-        .eclk_left       (eclk_left),
-        .core_clock      (core_clock),
-        .eclk_right      (eclk_right),
-        .sclk_right      (sclk_right),
-        .system_clock    (system_clock),
-        .crossing_lock   (crossing_lock),
+        .crossing_clock       (crossing_clock),
+        .oscillator           (oscillator),
+        .power_up_reset       (power_up_reset),
+        .eclk_left            (eclk_left),
+        .core_clock           (core_clock),
+        .eclk_right           (eclk_right),
+        .sclk_right           (sclk_right),
+        .system_clock         (system_clock),
+        .crossing_lock        (crossing_lock),
         .crossing_lock_system (),
-        .system_lock     (system_lock),
-        .slot            (slot),
-        .crossing_start  (crossing_start),
-        .slot_right      (slot_right),
-        .grid_good       (grid_good),
-        .right_grid_good (right_grid_good)
+        .system_lock          (system_lock),
+        .slot                 (slot),
+        .crossing_start       (crossing_start),
+        .slot_right           (slot_right),
+        .grid_good            (grid_good),
+        .right_grid_good      (right_grid_good)
     );
 
     always @(posedge system_clock or negedge system_lock)
