@@ -15,11 +15,13 @@ bridge:
 # EXPECTED TO FAIL
 broken:
 	./run.sh register_protocol.m $(BUILD) pass 1
+	./run.sh register_protocol.m $(BUILD) pass 2
 	./run.sh core_bridge.m $(BUILD) pass 1
 	./run.sh core_bridge.m $(BUILD) pass 2
 
 check-broken:
 	./run.sh register_protocol.m $(BUILD) fail 1
+	./run.sh register_protocol.m $(BUILD) fail 2
 	./run.sh core_bridge.m $(BUILD) fail 1
 	./run.sh core_bridge.m $(BUILD) fail 2
 

@@ -197,7 +197,7 @@ begin
 
   -- sequence check
   if r.resync then
-    fresh := !(resync_valid[p] & resync_number[p] = r.number);
+    fresh := BROKEN = 2 | !(resync_valid[p] & resync_number[p] = r.number);
   else
     fresh := r.number = expected[p];
   endif;

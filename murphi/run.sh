@@ -42,7 +42,10 @@ else
   echo "$name: no verdict in $build/$name.log" >&2
   exit 1
 fi
-reason=$(grep -m1 -E "Assertion failed|liveness|deadlock|not hit|undefined value" "$build/$name.log" | sed 's/^[[:space:]]*//')
+reason=
+if [ "$found" = fail ]; then
+  reason=$(grep -m1 -i -E "assertion failed|failed liveness|deadlock|not hit|undefined value|invariant" "$build/$name.log" | sed 's/^[[:space:]]*//')
+fi
 echo "$name: $found, $states states, $seconds s${reason:+, $reason}"
 grep "cover " "$build/$name.log" | sed 's/^[[:space:]]*/  /'
 

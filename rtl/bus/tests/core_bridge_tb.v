@@ -200,6 +200,7 @@ module core_bridge_tb;
     $display("case normal read and write");
     expect_done(24'h010001, 1'b1);
     expect_done(24'h010002, 1'b0);
+    $display("  read took %0d system cycles from request to done", wait_cycles + 1);
     expect_done(24'h010003, 1'b0);
 
     $display("case access while the core is in reset");
@@ -324,6 +325,30 @@ module core_bridge_tb;
     core_reset <= 1'b0;
     settle_and_probe(24'h010072);
     check(executions[8'h70] == 1 && executions[8'h71] == 0, "no late execution after the clock returns");
+
+    $display("case core clock stops with the acknowledge in flight");
+    latency = 0;
+    fork
+      access(1'b0, 24'h0100E0);
+      begin
+        @(posedge bridge.acknowledge);
+        core_clock_enable = 1'b0;
+      end
+    join
+    check(result_error ? 1'b1 : result_data == {8'hA5, 24'h0100E0}, "access with the acknowledge in flight");
+    check(executions[8'hE0] == 1, "taken once before the clock stopped");
+    system_cycles(300);
+    access(1'b0, 24'h0100E1);
+    check(result_error, "access behind a frozen acknowledge is refused");
+    check(executions[8'hE1] == 0, "refused access not executed");
+    core_reset <= 1'b1;
+    system_cycles(20);
+    core_clock_enable = 1'b1;
+    core_cycles(10);
+    core_reset <= 1'b0;
+    latency = 2;
+    settle_and_probe(24'h0100E2);
+    check(executions[8'hE0] == 1 && executions[8'hE1] == 0, "no late execution after the clock returns");
 
     $display("case timeout then late completion");
     respond = 1'b0;
