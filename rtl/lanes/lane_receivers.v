@@ -26,7 +26,7 @@ module lane_receivers (
     input  wire         counter_clear,
     input  wire [4:0]   lane_select,
     input  wire [2:0]   lane_register,
-    output wire [31:0]  lane_read_data,
+    output reg  [31:0]  lane_read_data,
     output wire [239:0] early_pads,
     output wire         early_bc0,
     output wire [239:0] search_pads,
@@ -40,18 +40,197 @@ module lane_receivers (
     output wire [29:0]  lane_active
 );
 
-    assign lane_read_data = 32'd0;
-    assign early_pads = 240'd0;
-    assign early_bc0 = 1'b0;
-    assign search_pads = 240'd0;
-    assign upper_border = 30'd0;
-    assign lower_border = 20'd0;
-    assign search_bc0 = 1'b0;
-    assign fast_command_word = 10'd0;
-    assign fast_command_valid = 1'b0;
-    assign fast_command_bc0_marker = 1'b0;
-    assign lane_locked = 30'd0;
-    assign lane_active = 30'd0;
+    localparam LANES = 30;
+    localparam FAST_COMMAND = 29;
+
+    // PADS TO LANE NUMBERS
+    wire [29:0] pad = {fast_command_lane, neighbor_lane, frontend_lane};
+    wire [29:0] delayed;
+    wire [29:0] delay_loadn;
+    wire [29:0] delay_move;
+    wire [29:0] delay_direction;
+    wire [119:0] group;
+
+    // INPUT DELAY AND GEARBOX
+    // ALIGNWD stays low because word alignment is done in the fabric over all twelve positions.
+    genvar k;
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : input_pads
+            DELAYF #(
+                .DEL_MODE("USER_DEFINED"),
+                .DEL_VALUE(0)
+            ) delay (
+                .A(pad[k]),
+                .LOADN(delay_loadn[k]),
+                .MOVE(delay_move[k]),
+                .DIRECTION(delay_direction[k]),
+                .Z(delayed[k]),
+                .CFLAG()
+            );
+
+            // Right groups cross to the core in a slot-indexed buffer, left groups take two registers,
+            // so that every group reaches the lane logic exactly one crossing after its samples.
+            if (k >= 24 && k <= 28) begin : right
+                wire [3:0] samples;
+
+                IDDRX2F gearbox (
+                    .D(delayed[k]),
+                    .SCLK(sclk_right),
+                    .ECLK(eclk_right),
+                    .RST(right_reset),
+                    .ALIGNWD(1'b0),
+                    .Q0(samples[0]),
+                    .Q1(samples[1]),
+                    .Q2(samples[2]),
+                    .Q3(samples[3])
+                );
+
+                side_buffer #(
+                    .WIDTH(4)
+                ) neighbor_side_buffer (
+                    .write_clock(sclk_right),
+                    .write_slot(slot_right),
+                    .write_data(samples),
+                    .read_clock(core_clock),
+                    .read_slot(slot),
+                    .read_data(group[4 * k +: 4])
+                );
+            end else begin : left
+                wire [3:0] samples;
+                reg  [3:0] stage;
+                reg  [3:0] held;
+
+                IDDRX2F gearbox (
+                    .D(delayed[k]),
+                    .SCLK(core_clock),
+                    .ECLK(eclk_left),
+                    .RST(core_reset),
+                    .ALIGNWD(1'b0),
+                    .Q0(samples[0]),
+                    .Q1(samples[1]),
+                    .Q2(samples[2]),
+                    .Q3(samples[3])
+                );
+
+                always @(posedge core_clock) begin
+                    stage <= samples;
+                    held <= stage;
+                end
+
+                assign group[4 * k +: 4] = held;
+            end
+        end
+    endgenerate
+
+    // SHARED GRID STATE
+    reg  [2:0]  write_pointer;
+    reg  [11:0] reference_held;
+    reg         reference_valid_held;
+    wire [11:0] reference_now = crossing_start ? reference_crossing : reference_held;
+    wire        reference_valid = crossing_start ? counter_set : reference_valid_held;
+
+    always @(posedge core_clock) begin
+        if (crossing_start) begin
+            reference_held <= reference_crossing;
+            reference_valid_held <= counter_set;
+        end
+        if (core_reset)
+            write_pointer <= 3'd0;
+        else if (slot == 2'd2)
+            write_pointer <= write_pointer + 3'd1;
+    end
+
+    // The lag of a BC0 word is the reference crossing read as a small signed number around the orbit wrap.
+    wire [12:0] to_orbit_end = {1'b0, orbit_length} - {1'b0, reference_now};
+    wire        near_start = reference_now < 12'd16;
+    wire        near_end = to_orbit_end <= 13'd16 && to_orbit_end != 13'd0;
+    wire signed [4:0] reference_lag = near_start ? reference_now[4:0] : 5'd0 - to_orbit_end[4:0];
+    wire        reference_near = near_start || near_end;
+
+    // LANES
+    wire [299:0] early_word;
+    wire [299:0] search_word;
+    wire [299:0] captured_payload;
+    wire [29:0]  captured_marker;
+    wire [959:0] status;
+    wire [479:0] frame_errors;
+    wire [479:0] parity_errors;
+    wire [479:0] lock_losses;
+    wire [479:0] margin_errors;
+
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : lanes
+            lane_receiver #(
+                .EARLY_TAP(k < 24 ? 1 : 0),
+                .SEARCH_TAP(k < FAST_COMMAND ? 1 : 0)
+            ) receiver (
+                .clock(core_clock),
+                .reset(core_reset),
+                .group(group[4 * k +: 4]),
+                .delay_loadn(delay_loadn[k]),
+                .delay_move(delay_move[k]),
+                .delay_direction(delay_direction[k]),
+                .slot(slot),
+                .crossing_start(crossing_start),
+                .write_pointer(write_pointer),
+                .reference_lag(reference_lag),
+                .reference_near(reference_near),
+                .reference_valid(reference_valid),
+                .resync(resync),
+                .orbit_length(orbit_length),
+                .eye_dwell(eye_dwell),
+                .read_slot(read_slot[2 * k +: 2]),
+                .search_delay(neighbor_read_delay),
+                .relock(relock[k]),
+                .mask(lane_mask[k]),
+                .counter_clear(counter_clear),
+                .early_word(early_word[10 * k +: 10]),
+                .search_word(search_word[10 * k +: 10]),
+                .captured_payload(captured_payload[10 * k +: 10]),
+                .captured_marker(captured_marker[k]),
+                .locked(lane_locked[k]),
+                .active(lane_active[k]),
+                .status(status[32 * k +: 32]),
+                .frame_errors(frame_errors[16 * k +: 16]),
+                .parity_errors(parity_errors[16 * k +: 16]),
+                .lock_losses(lock_losses[16 * k +: 16]),
+                .margin_errors(margin_errors[16 * k +: 16])
+            );
+        end
+    endgenerate
+
+    // TAP OUTPUTS
+    assign early_pads = early_word[239:0];
+    assign search_pads = search_word[239:0];
+    assign upper_border = search_word[269:240];
+    assign lower_border = search_word[289:270];
+    assign early_bc0 = reference_valid && reference_now == 12'd1;
+    assign search_bc0 = reference_valid && reference_now == {9'd0, neighbor_read_delay};
+
+    // FAST COMMAND WORD
+    assign fast_command_word = captured_payload[10 * FAST_COMMAND +: 10];
+    assign fast_command_bc0_marker = captured_marker[FAST_COMMAND];
+    assign fast_command_valid = lane_active[FAST_COMMAND];
+
+    // LANE REGISTERS
+    // Data follows the lane and register numbers two cycles later, because the 30-way select is registered on both sides.
+    reg [4:0] selected_lane;
+    reg [2:0] selected_register;
+
+    always @(posedge core_clock) begin
+        selected_lane <= lane_select;
+        selected_register <= lane_register;
+        lane_read_data <= 32'd0;
+        if (selected_lane < LANES)
+            case (selected_register)
+                3'd1: lane_read_data <= status[32 * selected_lane +: 32];
+                3'd2: lane_read_data <= {16'd0, frame_errors[16 * selected_lane +: 16]};
+                3'd3: lane_read_data <= {16'd0, parity_errors[16 * selected_lane +: 16]};
+                3'd4: lane_read_data <= {16'd0, lock_losses[16 * selected_lane +: 16]};
+                3'd5: lane_read_data <= {16'd0, margin_errors[16 * selected_lane +: 16]};
+                default: lane_read_data <= 32'd0;
+            endcase
+    end
 
 endmodule
 

@@ -1,0 +1,515 @@
+// Word lock, eye centering, read-slot capture and deskew for one receive lane.
+`default_nettype none
+
+module lane_receiver #(
+    parameter EARLY_TAP = 1,
+    parameter SEARCH_TAP = 1
+) (
+    input  wire        clock,
+    input  wire        reset,
+
+    input  wire [3:0]  group,                 // samples of this slot, one crossing old, Q0 first
+    output reg         delay_loadn,
+    output reg         delay_move,
+    output reg         delay_direction,
+
+    input  wire [1:0]  slot,
+    input  wire        crossing_start,
+    input  wire [2:0]  write_pointer,
+    input  wire signed [4:0] reference_lag,  // crossing reference as a signed lag, valid when near
+    input  wire        reference_near,
+    input  wire        reference_valid,
+    input  wire        resync,
+    input  wire [11:0] orbit_length,
+    input  wire [15:0] eye_dwell,
+    input  wire [1:0]  read_slot,
+    input  wire [2:0]  search_delay,
+    input  wire        relock,
+    input  wire        mask,
+    input  wire        counter_clear,
+
+    output wire [9:0]  early_word,
+    output wire [9:0]  search_word,
+    output reg  [9:0]  captured_payload,
+    output reg         captured_marker,
+    output wire        locked,
+    output wire        active,
+    output wire [31:0] status,
+    output reg  [15:0] frame_errors,
+    output reg  [15:0] parity_errors,
+    output reg  [15:0] lock_losses,
+    output reg  [15:0] margin_errors
+);
+
+    localparam [2:0] STATE_IDLE    = 3'd0;
+    localparam [2:0] STATE_SCAN    = 3'd1;
+    localparam [2:0] STATE_ALIGN   = 3'd2;
+    localparam [2:0] STATE_ACQUIRE = 3'd3;
+    localparam [2:0] STATE_LOCKED  = 3'd4;
+    localparam [2:0] STATUS_PENDING = 3'd5;
+    localparam [2:0] STATUS_LATE    = 3'd6;
+
+    localparam [1:0] STEP_SETTLE = 2'd0;
+    localparam [1:0] STEP_DWELL  = 2'd1;
+    localparam [1:0] STEP_CHOOSE = 2'd2;
+    localparam [1:0] STEP_FINISH = 2'd3;
+
+    localparam [1:0] TAP_HOLD   = 2'd0;
+    localparam [1:0] TAP_NEXT   = 2'd1;
+    localparam [1:0] TAP_ZERO   = 2'd2;
+    localparam [1:0] TAP_CENTER = 2'd3;
+
+    localparam [15:0] SETTLE_CROSSINGS = 16'd3;
+    localparam [15:0] MARKER_TIMEOUT = 16'd4095;
+
+    // BIT STREAM
+    // Thirteen older bits reach back to the frame bit of the previous word at every offset.
+    reg  [12:0] history;
+    wire [16:0] stream = {group, history};
+
+    always @(posedge clock)
+        history <= stream[16:4];
+
+    // FOUR CANDIDATE WORDS PER CYCLE
+    // Offset o holds the word whose last bit is Q(o) of this group, which is alignment 4 * slot + o.
+    wire [11:0] candidate [0:3];
+    wire [3:0]  frame_error;
+    wire [3:0]  marker;
+    wire [3:0]  scan_error;
+    reg  [11:0] marker_history;
+
+    genvar o;
+    generate
+        for (o = 0; o < 4; o = o + 1) begin : offsets
+            assign candidate[o] = stream[o + 2 +: 12];
+            assign marker[o] = ~^candidate[o];
+            assign frame_error[o] = stream[o + 12] == stream[o];
+            assign scan_error[o] = frame_error[o] | (marker[o] & marker_history[8 + o]);
+        end
+    endgenerate
+
+    // Markers from three cycles back belong to the previous word at the same alignment.
+    always @(posedge clock)
+        marker_history <= {marker_history[7:0], marker};
+
+    // ERROR FLAGS PER ALIGNMENT
+    reg  [11:0] alignment_errors;
+    reg         errors_clear;
+
+    genvar a;
+    generate
+        for (a = 0; a < 12; a = a + 1) begin : alignments
+            localparam integer ALIGNMENT_SLOT = a / 4;
+
+            always @(posedge clock)
+                if (errors_clear)
+                    alignment_errors[a] <= 1'b0;
+                else if (slot == ALIGNMENT_SLOT[1:0] && scan_error[a % 4])
+                    alignment_errors[a] <= 1'b1;
+        end
+    endgenerate
+
+    // DELAY LINE DRIVER
+    // DIRECTION is changed one cycle before MOVE rises, because the delay line samples it on that edge.
+    reg  [6:0] tap;
+    reg  [6:0] tap_target;
+    reg        tap_down;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            tap <= 7'd0;
+            delay_loadn <= 1'b0;
+            delay_move <= 1'b0;
+            delay_direction <= 1'b0;
+        end else begin
+            delay_loadn <= 1'b1;
+            if (delay_move) begin
+                delay_move <= 1'b0;
+                tap <= delay_direction ? tap - 7'd1 : tap + 7'd1;
+            end else if (tap != tap_target) begin
+                if (delay_direction == tap_down)
+                    delay_move <= 1'b1;
+                else
+                    delay_direction <= tap_down;
+            end
+        end
+    end
+
+    wire tap_ready = tap == tap_target && !delay_move;
+
+    // LANE WORD
+    reg  [3:0]  alignment;
+    wire [1:0]  word_offset = alignment[1:0];
+    wire        word_event = slot == alignment[3:2];
+    wire [9:0]  word_payload = candidate[word_offset][9:0];
+    wire        word_frame_error = frame_error[word_offset];
+    wire        word_marker = marker[word_offset];
+
+    // ARRIVAL AND MARGIN
+    // The middle of the eye is sampled half a unit interval after the bit reached the pins, plus the delay line.
+    wire [1:0] tap_interval = tap >= 7'd125 ? 2'd2 : tap >= 7'd42 ? 2'd1 : 2'd0;
+    wire [4:0] arrival_sum = {1'b0, alignment} + 5'd11 - {3'd0, tap_interval};
+    wire [3:0] arrival = arrival_sum >= 5'd12 ? arrival_sum[3:0] - 4'd12 : arrival_sum[3:0];
+    wire [4:0] read_sum = {1'b0, read_slot, 2'b00} + 5'd12 - {1'b0, arrival};
+    wire [3:0] read_distance = read_sum >= 5'd12 ? read_sum[3:0] - 4'd12 : read_sum[3:0];
+    wire       margin_bad = read_distance <= 4'd1 || read_distance == 4'd11;
+
+    // CAPTURE AT THE READ SLOT
+    // The word read at slot r of crossing g is captured at slot r of crossing g + 2. Its copy in the fabric
+    // appears 13 + tap_interval - offset unit intervals after its last bit reached the pins, so the capture
+    // takes the older of the two stored words when that copy follows the read point by one cycle or less.
+    wire [4:0] fabric_delay = 5'd13 + {3'd0, tap_interval} - {3'd0, word_offset};
+    wire [4:0] read_gap = read_distance == 4'd0 ? 5'd12 : {1'b0, read_distance};
+    wire       capture_previous = fabric_delay <= read_gap + 5'd4;
+    wire [1:0] capture_slot = read_slot == 2'd0 ? 2'd2 : read_slot - 2'd1;
+
+    reg  [11:0] last_word;
+    reg  [11:0] previous_word;
+    reg         captured_bc0;
+
+    // SCAN, ALIGNMENT AND LOCK CONTROL
+    reg  [2:0]  state;
+    reg  [1:0]  step;
+    reg  [15:0] count;
+    reg         found_marker;
+    reg  [6:0]  run_start;
+    reg  [7:0]  run_length;
+    reg  [6:0]  best_start;
+    reg  [7:0]  best_length;
+    reg         lock_loss_event;
+
+    wire [15:0] count_next = count + 16'd1;
+    wire [15:0] dwell_length = eye_dwell == 16'd0 ? 16'd1 : eye_dwell;
+    wire        expected_marker = count[11:0] == 12'd0;
+    wire        marker_good = word_marker && !word_frame_error;
+    wire        orbit_end = count_next[11:0] == orbit_length;
+    wire        lock_complete = state == STATE_ACQUIRE && word_event && found_marker && marker_good && orbit_end;
+    wire        scan_good = !(&alignment_errors);
+
+    reg [2:0] state_next;
+    reg [1:0] step_next;
+    reg       count_clear;
+    reg       count_one;
+    reg       count_step;
+    reg [1:0] tap_action;
+    reg       scan_evaluate;
+    reg       scan_restart;
+    reg       alignment_clear;
+    reg       alignment_advance;
+    reg       found_set;
+    reg       lock_start;
+
+    always @(*) begin
+        state_next = state;
+        step_next = step;
+        count_clear = 1'b0;
+        count_one = 1'b0;
+        count_step = 1'b0;
+        tap_action = TAP_HOLD;
+        scan_evaluate = 1'b0;
+        scan_restart = 1'b0;
+        alignment_clear = 1'b0;
+        alignment_advance = 1'b0;
+        found_set = 1'b0;
+        lock_start = 1'b0;
+        errors_clear = 1'b0;
+
+        case (state)
+            STATE_IDLE: begin
+                state_next = STATE_SCAN;
+                step_next = STEP_SETTLE;
+                count_clear = 1'b1;
+            end
+
+            STATE_SCAN, STATE_ALIGN:
+                case (step)
+                    STEP_SETTLE:
+                        if (!tap_ready)
+                            count_clear = 1'b1;
+                        else if (crossing_start) begin
+                            if (count_next == SETTLE_CROSSINGS) begin
+                                count_clear = 1'b1;
+                                errors_clear = 1'b1;
+                                step_next = STEP_DWELL;
+                            end else begin
+                                count_step = 1'b1;
+                            end
+                        end
+
+                    STEP_DWELL:
+                        if (crossing_start) begin
+                            if (count_next == dwell_length) begin
+                                count_clear = 1'b1;
+                                if (state == STATE_ALIGN) begin
+                                    step_next = STEP_CHOOSE;
+                                end else begin
+                                    scan_evaluate = 1'b1;
+                                    if (tap_target == 7'd127) begin
+                                        step_next = STEP_FINISH;
+                                    end else begin
+                                        tap_action = TAP_NEXT;
+                                        step_next = STEP_SETTLE;
+                                    end
+                                end
+                            end else begin
+                                count_step = 1'b1;
+                            end
+                        end
+
+                    // Center of the widest error-free run of taps
+                    STEP_FINISH: begin
+                        step_next = STEP_SETTLE;
+                        if (best_length == 8'd0) begin
+                            tap_action = TAP_ZERO;
+                            scan_restart = 1'b1;
+                        end else begin
+                            tap_action = TAP_CENTER;
+                            alignment_clear = 1'b1;
+                            state_next = STATE_ALIGN;
+                        end
+                    end
+
+                    // First clean alignment from the current one
+                    default:
+                        if (!alignment_errors[alignment]) begin
+                            count_clear = 1'b1;
+                            state_next = STATE_ACQUIRE;
+                        end else if (count[3:0] == 4'd11) begin
+                            count_clear = 1'b1;
+                            tap_action = TAP_ZERO;
+                            scan_restart = 1'b1;
+                            state_next = STATE_SCAN;
+                            step_next = STEP_SETTLE;
+                        end else begin
+                            count_step = 1'b1;
+                            alignment_advance = 1'b1;
+                        end
+                endcase
+
+            // One clean orbit between two markers
+            STATE_ACQUIRE:
+                if (word_event) begin
+                    if (lock_complete) begin
+                        count_clear = 1'b1;
+                        count_one = 1'b1;
+                        lock_start = 1'b1;
+                        state_next = STATE_LOCKED;
+                    end else if (!found_marker && !word_frame_error && word_marker) begin
+                        count_clear = 1'b1;
+                        found_set = 1'b1;
+                    end else if (word_frame_error || (found_marker && (word_marker || orbit_end))
+                                 || count_next == MARKER_TIMEOUT) begin
+                        count_clear = 1'b1;
+                        alignment_advance = 1'b1;
+                        state_next = STATE_ALIGN;
+                        step_next = STEP_SETTLE;
+                    end else begin
+                        count_step = 1'b1;
+                    end
+                end
+
+            default:
+                if (lock_loss_event) begin
+                    count_clear = 1'b1;
+                    state_next = STATE_ACQUIRE;
+                end else if (word_event) begin
+                    if (orbit_end)
+                        count_clear = 1'b1;
+                    else
+                        count_step = 1'b1;
+                end
+        endcase
+
+        if (relock) begin
+            state_next = STATE_SCAN;
+            step_next = STEP_SETTLE;
+            count_clear = 1'b1;
+            count_one = 1'b0;
+            tap_action = TAP_ZERO;
+            scan_restart = 1'b1;
+            alignment_clear = 1'b1;
+            lock_start = 1'b0;
+        end
+    end
+
+    // CONTROL REGISTERS
+    wire [7:0] run_next = run_length + 8'd1;
+    wire [6:0] run_first = run_length == 8'd0 ? tap_target : run_start;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            state <= STATE_IDLE;
+            step <= STEP_SETTLE;
+            count <= 16'd0;
+            tap_target <= 7'd0;
+            tap_down <= 1'b0;
+            alignment <= 4'd0;
+            found_marker <= 1'b0;
+            run_length <= 8'd0;
+            best_length <= 8'd0;
+        end else begin
+            state <= state_next;
+            step <= step_next;
+
+            if (count_clear)
+                count <= {15'd0, count_one};
+            else if (count_step)
+                count <= count_next;
+
+            case (tap_action)
+                TAP_NEXT: begin
+                    tap_target <= tap_target + 7'd1;
+                    tap_down <= 1'b0;
+                end
+                TAP_ZERO: begin
+                    tap_target <= 7'd0;
+                    tap_down <= 1'b1;
+                end
+                TAP_CENTER: begin
+                    tap_target <= best_start + best_length[7:1];
+                    tap_down <= 1'b1;
+                end
+                default: ;
+            endcase
+
+            if (alignment_clear)
+                alignment <= 4'd0;
+            else if (alignment_advance)
+                alignment <= alignment == 4'd11 ? 4'd0 : alignment + 4'd1;
+
+            if (found_set)
+                found_marker <= 1'b1;
+            else if (count_clear)
+                found_marker <= 1'b0;
+
+            if (scan_restart) begin
+                run_length <= 8'd0;
+                best_length <= 8'd0;
+            end else if (scan_evaluate) begin
+                if (scan_good) begin
+                    run_start <= run_first;
+                    run_length <= run_next;
+                    if (run_next > best_length) begin
+                        best_start <= run_first;
+                        best_length <= run_next;
+                    end
+                end else begin
+                    run_length <= 8'd0;
+                end
+            end
+        end
+    end
+
+    // BC0 TRACKING
+    // Offsets follow the reference only on the first BC0 after lock or resync. Later ones are checked.
+    reg        missed_orbit;
+    reg        missed_reference;
+    reg        offset_pending;
+    reg signed [4:0] lag;
+    reg        lag_near;
+    reg        frame_event;
+    reg        parity_event;
+    reg        reference_event;
+
+    assign locked = state == STATE_LOCKED;
+
+    wire write_event = slot == read_slot;
+    wire write_bc0 = write_event && captured_bc0 && locked;
+    wire lag_mismatch = lag != reference_lag || !reference_near || !lag_near;
+    wire word_checked = locked && word_event && !lock_loss_event;
+    wire marker_lost = word_checked && expected_marker && !marker_good;
+    wire reference_lost = write_bc0 && !offset_pending && lag_mismatch;
+
+    always @(posedge clock) begin
+        frame_event <= word_checked && word_frame_error;
+        parity_event <= word_checked && (expected_marker ? !marker_good : word_marker);
+        reference_event <= reference_lost;
+        lock_loss_event <= !reset && !relock && ((marker_lost && missed_orbit) || (reference_lost && missed_reference));
+
+        if (lock_start || !locked) begin
+            missed_orbit <= 1'b0;
+            missed_reference <= 1'b0;
+        end else begin
+            if (word_checked && expected_marker)
+                missed_orbit <= !marker_good;
+            if (write_bc0 && !offset_pending)
+                missed_reference <= lag_mismatch;
+        end
+
+        if (reset || relock || lock_start || !locked) begin
+            offset_pending <= 1'b1;
+        end else if (resync) begin
+            offset_pending <= 1'b1;
+        end else if (write_bc0 && offset_pending && reference_valid) begin
+            offset_pending <= 1'b0;
+            lag <= reference_lag;
+            lag_near <= reference_near;
+        end
+    end
+
+    // WORD HISTORY AND CAPTURE
+    always @(posedge clock) begin
+        if (word_event) begin
+            previous_word <= last_word;
+            last_word <= {lock_complete || (locked && expected_marker), word_marker, word_payload};
+        end
+        if (slot == capture_slot)
+            {captured_bc0, captured_marker, captured_payload} <= capture_previous ? previous_word : last_word;
+    end
+
+    // DESKEW BUFFER
+    // Pointers run free and only the lag taken at BC0 places the taps, because the orbit is not a multiple of eight.
+    reg  [9:0] deskew [0:7];
+    wire [2:0] early_index = write_pointer - 3'd1 + lag[2:0];
+    wire [2:0] search_index = write_pointer - search_delay + lag[2:0];
+    wire signed [5:0] search_age = $signed({3'b000, search_delay}) - $signed({lag[4], lag});
+    wire       early_in_range = EARLY_TAP == 0 || (lag <= 5'sd0 && lag >= -5'sd6);
+    wire       search_in_range = SEARCH_TAP == 0 || (search_age >= 6'sd1 && search_age <= 6'sd7);
+    wire       in_time = EARLY_TAP + SEARCH_TAP == 0 || (!offset_pending && lag_near && early_in_range && search_in_range);
+
+    always @(posedge clock)
+        if (write_event)
+            deskew[write_pointer] <= captured_payload;
+
+    // MASKING
+    reg margin_flag;
+
+    assign active = locked && in_time && !margin_flag && !mask;
+    assign early_word = EARLY_TAP != 0 && active ? deskew[early_index] : 10'd0;
+    assign search_word = SEARCH_TAP != 0 && active ? deskew[search_index] : 10'd0;
+
+    // ERROR COUNTERS
+    // A lag mismatch that meets a marker error in the same cycle is counted one cycle later.
+    reg  reference_carry;
+    wire parity_count = parity_event || reference_event || reference_carry;
+
+    always @(posedge clock) begin
+        margin_flag <= locked && margin_bad;
+        reference_carry <= parity_event && reference_event;
+        if (reset || counter_clear) begin
+            frame_errors <= 16'd0;
+            parity_errors <= 16'd0;
+            lock_losses <= 16'd0;
+            margin_errors <= 16'd0;
+        end else begin
+            if (frame_event && frame_errors != 16'hFFFF)
+                frame_errors <= frame_errors + 16'd1;
+            if (parity_count && parity_errors != 16'hFFFF)
+                parity_errors <= parity_errors + 16'd1;
+            if (lock_loss_event && lock_losses != 16'hFFFF)
+                lock_losses <= lock_losses + 16'd1;
+            if (locked && margin_bad && !margin_flag && margin_errors != 16'hFFFF)
+                margin_errors <= margin_errors + 16'd1;
+        end
+    end
+
+    // STATUS WORD
+    wire [2:0] status_state = !locked ? state
+                            : offset_pending && EARLY_TAP + SEARCH_TAP != 0 ? STATUS_PENDING
+                            : !in_time ? STATUS_LATE : STATE_LOCKED;
+
+    assign status = {5'd0, lag[2:0], arrival, alignment, 1'b0, tap, 3'd0, status_state, margin_flag, locked};
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,624 @@
+// Unit testbench for the lane receivers and transmitters with serial lane drivers.
+`timescale 1ps/1ps
+
+module tb_lanes;
+
+    localparam real    UI = 25000.0 / 12.0;
+    localparam integer ORBIT = 3564;
+    localparam integer LANES = 30;
+    localparam integer FAST = 29;
+    localparam integer QUIET = 5;
+    localparam integer ERROR_LANE = 7;
+    localparam integer SHIFT_LANE = 9;
+    localparam integer SEARCH_DELAY = 5;
+    localparam integer LOAD_SLOT = 0;
+    localparam integer TRANSMIT_LEAD = 1;
+    localparam real    RIGHT_PHASE_PS = 700.0;
+    localparam real    ODDR_DELAY_PS = 100.0;
+    localparam real    WINDOW_PS = 150.0;
+    localparam integer FAST_SKEW_UI = 30;
+
+    // LANE TIMING
+    // Each pin offset is the time of bit 0 of word 0 in picoseconds after grid time zero.
+    real    offset_ps [0:LANES-1];
+    integer expected_arrival [0:LANES-1];
+    integer host_read_slot [0:LANES-1];
+    integer shift_crossings [0:LANES-1];
+    longint flip_word;
+    real    cable_ps [0:4];
+    bit     plant;
+
+    // CLOCKS AND GRID
+    logic core_clock = 1'b0;
+    logic eclk_left = 1'b0;
+    logic eclk_right = 1'b0;
+    logic sclk_right = 1'b0;
+
+    function automatic longint edge_time(longint k, real phase);
+        return longint'(k * UI + phase + 0.5);
+    endfunction
+
+    initial begin : left_clocks
+        longint k;
+        for (k = 12; ; k++) begin
+            #(edge_time(k, 0.0) - $time);
+            eclk_left = k % 2 == 0;
+            if (k % 4 == 0)
+                core_clock = 1'b1;
+            else if (k % 4 == 2)
+                core_clock = 1'b0;
+        end
+    end
+
+    initial begin : right_clocks
+        longint k;
+        for (k = 12; ; k++) begin
+            #(edge_time(k, RIGHT_PHASE_PS) - $time);
+            eclk_right = k % 2 == 0;
+            if (k % 4 == 0)
+                sclk_right = 1'b1;
+            else if (k % 4 == 2)
+                sclk_right = 1'b0;
+        end
+    end
+
+    logic [1:0] slot = 2'd2;
+    logic [1:0] slot_right = 2'd2;
+    longint     grid_crossing = 0;
+
+    always @(posedge core_clock) begin
+        slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
+        if (slot == 2'd2)
+            grid_crossing <= grid_crossing + 1;
+    end
+
+    always @(posedge sclk_right)
+        slot_right <= slot_right == 2'd2 ? 2'd0 : slot_right + 2'd1;
+
+    // DEVICE UNDER TEST
+    logic         core_reset = 1'b1;
+    logic         right_reset = 1'b1;
+    logic [23:0]  frontend_lane;
+    logic [4:0]   neighbor_lane;
+    logic         fast_command_lane;
+    logic [11:0]  reference_crossing = 12'd0;
+    logic         counter_set = 1'b0;
+    logic         resync = 1'b0;
+    logic [29:0]  lane_mask = 30'd0;
+    logic [59:0]  read_slot = 60'd0;
+    logic [29:0]  relock = 30'd0;
+    logic [15:0]  eye_dwell = 16'd8;
+    logic         counter_clear = 1'b0;
+    logic [4:0]   lane_select = 5'd0;
+    logic [2:0]   lane_register = 3'd0;
+    logic [31:0]  lane_read_data;
+    logic [239:0] early_pads;
+    logic         early_bc0;
+    logic [239:0] search_pads;
+    logic [29:0]  upper_border;
+    logic [19:0]  lower_border;
+    logic         search_bc0;
+    logic [9:0]   fast_command_word;
+    logic         fast_command_valid;
+    logic         fast_command_bc0_marker;
+    logic [29:0]  lane_locked;
+    logic [29:0]  lane_active;
+    logic [49:0]  neighbor_payload = 50'd0;
+    logic         neighbor_bc0 = 1'b0;
+    logic [39:0]  sorter_payload = 40'd0;
+    logic         sorter_bc0 = 1'b0;
+    logic [4:0]   neighbor_out;
+    logic [3:0]   sorter_out;
+
+    lane_receivers receivers (
+        .core_clock(core_clock),
+        .core_reset(core_reset),
+        .eclk_left(eclk_left),
+        .eclk_right(eclk_right),
+        .sclk_right(sclk_right),
+        .right_reset(right_reset),
+        .frontend_lane(frontend_lane),
+        .neighbor_lane(neighbor_lane),
+        .fast_command_lane(fast_command_lane),
+        .slot(slot),
+        .crossing_start(slot == 2'd0),
+        .slot_right(slot_right),
+        .reference_crossing(reference_crossing),
+        .counter_set(counter_set),
+        .resync(resync),
+        .orbit_length(12'(ORBIT)),
+        .lane_mask(lane_mask),
+        .read_slot(read_slot),
+        .relock(relock),
+        .eye_dwell(eye_dwell),
+        .neighbor_read_delay(3'(SEARCH_DELAY)),
+        .counter_clear(counter_clear),
+        .lane_select(lane_select),
+        .lane_register(lane_register),
+        .lane_read_data(lane_read_data),
+        .early_pads(early_pads),
+        .early_bc0(early_bc0),
+        .search_pads(search_pads),
+        .upper_border(upper_border),
+        .lower_border(lower_border),
+        .search_bc0(search_bc0),
+        .fast_command_word(fast_command_word),
+        .fast_command_valid(fast_command_valid),
+        .fast_command_bc0_marker(fast_command_bc0_marker),
+        .lane_locked(lane_locked),
+        .lane_active(lane_active)
+    );
+
+    lane_transmitters transmitters (
+        .core_clock(core_clock),
+        .core_reset(core_reset),
+        .slot(slot),
+        .load_slot(2'(LOAD_SLOT)),
+        .eclk_right(eclk_right),
+        .sclk_right(sclk_right),
+        .right_reset(right_reset),
+        .slot_right(slot_right),
+        .neighbor_payload(neighbor_payload),
+        .neighbor_bc0(neighbor_bc0),
+        .sorter_payload(sorter_payload),
+        .sorter_bc0(sorter_bc0),
+        .neighbor_out(neighbor_out),
+        .sorter_out(sorter_out)
+    );
+
+    // RESULTS
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic check(input string name, input bit condition);
+        if (condition) begin
+            passed++;
+            $display("PASS %s", name);
+        end else begin
+            failed++;
+            $display("FAIL %s", name);
+        end
+    endtask
+
+    // LINK WORDS
+    function automatic int unsigned crossing_of(longint n);
+        longint q;
+        q = n % ORBIT;
+        return int'(q < 0 ? q + ORBIT : q);
+    endfunction
+
+    function automatic logic [9:0] payload_of(int lane, int unsigned crossing);
+        logic [31:0] mixed;
+        if (lane == QUIET)
+            return 10'd0;
+        if (lane == FAST)
+            return {9'd0, crossing == 0};
+        mixed = crossing * 32'd2654435761 + lane * 32'd40503;
+        return mixed[21:12] ^ mixed[9:0];
+    endfunction
+
+    function automatic logic [11:0] link_word(logic [9:0] payload, logic frame, logic bc0);
+        return {^{frame, payload} ^ !bc0, frame, payload};
+    endfunction
+
+    // SERIAL DRIVERS
+    logic pad [0:24];
+
+    generate
+        for (genvar k = 0; k < 24; k++) begin : frontend_pads
+            assign frontend_lane[k] = pad[k];
+        end
+    endgenerate
+    assign fast_command_lane = pad[24];
+
+    task automatic drive_lane(int lane, int pad_index);
+        longint m;
+        longint n;
+        logic [11:0] word;
+        for (m = 0; ; m++) begin
+            n = m - shift_crossings[lane];
+            word = link_word(payload_of(lane, crossing_of(n)), n[0], crossing_of(n) == 0);
+            if (lane == ERROR_LANE && n == flip_word)
+                word[11] = !word[11];
+            for (int j = 0; j < 12; j++) begin
+                longint t;
+                t = longint'((12.0 * m + j) * UI + offset_ps[lane] + 0.5);
+                if (t > $time)
+                    #(t - $time);
+                pad[pad_index] = word[j];
+            end
+        end
+    endtask
+
+    // Neighbor inputs are the transmitters' own neighbor outputs after a cable.
+    logic cable_end [0:4];
+
+    task automatic carry(input int k, input logic value, input longint delay);
+        #(delay) cable_end[k] = value;
+    endtask
+
+    generate
+        for (genvar k = 0; k < 5; k++) begin : loopback
+            initial cable_end[k] = 1'b0;
+            always @(posedge neighbor_out[k] or negedge neighbor_out[k])
+                fork
+                    carry(k, neighbor_out[k], longint'(cable_ps[k]));
+                join_none
+            assign neighbor_lane[k] = cable_end[k];
+        end
+    endgenerate
+
+    // TRANSMIT PAYLOADS
+    // The words of crossing n are loaded in grid crossing n + TRANSMIT_LEAD.
+    always @(posedge core_clock) begin
+        if (slot == 2'((LOAD_SLOT + 2) % 3)) begin : next_load
+            longint load_crossing;
+            longint n;
+            load_crossing = grid_crossing + (LOAD_SLOT == 0 ? 1 : 0);
+            n = load_crossing - TRANSMIT_LEAD;
+            for (int k = 0; k < 5; k++)
+                neighbor_payload[10 * k +: 10] <= payload_of(24 + k, crossing_of(n));
+            for (int k = 0; k < 4; k++)
+                sorter_payload[10 * k +: 10] <= payload_of(40 + k, crossing_of(n));
+            neighbor_bc0 <= crossing_of(n) == 0;
+            sorter_bc0 <= crossing_of(n) == 0;
+        end
+    end
+
+    // SORTER OUTPUT CHECK
+    // Bit j of a word loaded in grid crossing c is sampled in the middle of unit interval 12c + 4 * LOAD_SLOT + 20 + j.
+    integer sorter_words = 0;
+    integer sorter_errors = 0;
+    bit     sorter_checking = 1'b0;
+
+    initial begin : sorter_check
+        longint c;
+        logic [11:0] seen [0:3];
+        logic [3:0]  last_frame;
+        bit          first = 1'b1;
+        wait (sorter_checking);
+        c = grid_crossing + 2;
+        forever begin
+            for (int j = 0; j < 12; j++) begin
+                longint t;
+                t = longint'((12.0 * c + 4 * LOAD_SLOT + 20 + j + 0.5) * UI + RIGHT_PHASE_PS + ODDR_DELAY_PS + 0.5);
+                #(t - $time);
+                for (int k = 0; k < 4; k++)
+                    seen[k][j] = sorter_out[k];
+            end
+            for (int k = 0; k < 4; k++) begin
+                longint n;
+                n = c - TRANSMIT_LEAD;
+                if (seen[k][9:0] != payload_of(40 + k, crossing_of(n))
+                    || ^seen[k] != (crossing_of(n) != 0)
+                    || (!first && seen[k][10] == last_frame[k]))
+                    sorter_errors++;
+                last_frame[k] = seen[k][10];
+            end
+            first = 1'b0;
+            sorter_words++;
+            c++;
+        end
+    end
+
+    // CROSSING COUNTER STAND-IN
+    // The counter holds n in the grid crossing in which the fast-command word of crossing n is presented.
+    bit armed = 1'b1;
+
+    always @(posedge core_clock) begin
+        if (slot == 2'd2)
+            reference_crossing <= reference_crossing == 12'(ORBIT - 1) ? 12'd0 : reference_crossing + 12'd1;
+        if (armed && slot == 2'(host_read_slot[FAST]) && fast_command_valid && fast_command_word[0]) begin
+            reference_crossing <= slot == 2'd2 ? 12'd1 : 12'd0;
+            counter_set <= 1'b1;
+            armed <= 1'b0;
+        end
+        if (resync) begin
+            counter_set <= 1'b0;
+            armed <= 1'b1;
+        end
+    end
+
+    // DATA CHECK
+    // Every lane that should be active is compared with the words of its crossing, every other lane must read zero.
+    integer data_crossings = 0;
+    integer data_errors = 0;
+    integer flag_errors = 0;
+    bit     data_checking = 1'b0;
+    logic [29:0] expect_active = 30'h3FFFFFFF;
+
+    always @(posedge core_clock) begin
+        if (data_checking && slot == 2'd1 && counter_set) begin : compare
+            int unsigned early_crossing;
+            int unsigned search_crossing;
+            logic [9:0]  expected;
+            logic [9:0]  seen;
+            early_crossing = crossing_of(longint'(reference_crossing) - (plant ? 2 : 1));
+            search_crossing = crossing_of(longint'(reference_crossing) - SEARCH_DELAY);
+            data_crossings++;
+            if (lane_active != expect_active)
+                data_errors++;
+            for (int k = 0; k < 24; k++) begin
+                expected = expect_active[k] ? payload_of(k, early_crossing) : 10'd0;
+                if (early_pads[10 * k +: 10] != expected)
+                    data_errors++;
+                expected = expect_active[k] ? payload_of(k, search_crossing) : 10'd0;
+                if (search_pads[10 * k +: 10] != expected)
+                    data_errors++;
+            end
+            for (int k = 0; k < 5; k++) begin
+                seen = k < 3 ? upper_border[10 * k +: 10] : lower_border[10 * (k - 3) +: 10];
+                expected = expect_active[24 + k] ? payload_of(24 + k, search_crossing) : 10'd0;
+                if (seen != expected)
+                    data_errors++;
+            end
+            if (early_bc0 != (early_crossing == 0) || search_bc0 != (search_crossing == 0))
+                flag_errors++;
+        end
+    end
+
+    task automatic run_data_check(input string name, input integer crossings);
+        integer errors_before;
+        integer flags_before;
+        integer crossings_before;
+        errors_before = data_errors;
+        flags_before = flag_errors;
+        crossings_before = data_crossings;
+        data_checking = 1'b1;
+        wait_crossings(crossings);
+        data_checking = 1'b0;
+        $display("     %0d crossings, %0d word errors, %0d flag errors", data_crossings - crossings_before,
+                 data_errors - errors_before, flag_errors - flags_before);
+        check(name, data_errors == errors_before && flag_errors == flags_before
+                    && data_crossings - crossings_before >= crossings - 2);
+    endtask
+
+    // HELPERS
+    task automatic finish();
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "lane unit test failed");
+        $finish;
+    endtask
+
+    task automatic wait_crossings(input integer crossings);
+        repeat (3 * crossings) @(posedge core_clock);
+    endtask
+
+    task automatic read_register(input int lane, input int number, output logic [31:0] value);
+        @(posedge core_clock);
+        lane_select <= 5'(lane);
+        lane_register <= 3'(number);
+        repeat (3) @(posedge core_clock);
+        value = lane_read_data;
+    endtask
+
+    task automatic wait_active(input logic [29:0] wanted, input integer orbits, output bit reached);
+        longint limit;
+        limit = grid_crossing + longint'(orbits) * ORBIT;
+        reached = 1'b0;
+        while (grid_crossing < limit && !reached) begin
+            @(posedge core_clock);
+            reached = lane_active == wanted;
+        end
+    endtask
+
+    function automatic int arrival_of(real offset, real phase);
+        return (11 + int'($floor((offset - phase) / UI))) % 12;
+    endfunction
+
+    function automatic int slot_for(int arrival);
+        for (int r = 0; r < 3; r++)
+            if ((4 * r - arrival + 12) % 12 >= 2 && (4 * r - arrival + 12) % 12 <= 5)
+                return r;
+        return 0;
+    endfunction
+
+    // Centre of the widest run of taps whose sampling point keeps the window away from every data edge.
+    function automatic int eye_center(real offset, real phase);
+        int best_start = 0;
+        int best_length = 0;
+        int run = 0;
+        for (int t = 0; t < 128; t++) begin
+            real position;
+            position = (-(offset - phase) - t * 25.0) / UI;
+            position = (position - $floor(position)) * UI;
+            if (position > WINDOW_PS && position < UI - WINDOW_PS) begin
+                run++;
+                if (run > best_length) begin
+                    best_length = run;
+                    best_start = t - run + 1;
+                end
+            end else begin
+                run = 0;
+            end
+        end
+        return best_start + best_length / 2;
+    endfunction
+
+    // QUIET LANE WATCH
+    // Record whether the quiet lane tried to lock one bit late.
+    int late_attempts = 0;
+
+    always @(posedge core_clock)
+        if (receivers.lanes[QUIET].receiver.state == 3'd3 && receivers.lanes[QUIET].receiver.alignment == 4'd0
+            && receivers.lanes[QUIET].receiver.found_marker == 1'b0 && receivers.lanes[QUIET].receiver.count == 16'd0
+            && receivers.lanes[QUIET].receiver.word_event)
+            late_attempts++;
+
+    // ACTIVITY WATCH
+    bit watch_error_lane = 1'b0;
+    int error_lane_drops = 0;
+
+    always @(posedge core_clock)
+        if (watch_error_lane && !lane_active[ERROR_LANE])
+            error_lane_drops++;
+
+    // SEQUENCE
+    initial begin : steps
+        logic [31:0] value;
+        logic [31:0] earlier;
+        bit          reached;
+        int          margin_lane;
+        int          bad_slot;
+        string       name;
+
+        plant = $test$plusargs("plant");
+        flip_word = -1;
+
+        // Lane skews: front-end lanes spread over 19 unit intervals before the fast-command lane.
+        for (int k = 0; k < LANES; k++)
+            shift_crossings[k] = 0;
+        for (int k = 0; k < 24; k++)
+            offset_ps[k] = (FAST_SKEW_UI - 0.83 * k) * UI + 300.0;
+        offset_ps[QUIET] = (FAST_SKEW_UI - 8.0) * UI + 600.0;
+        offset_ps[FAST] = FAST_SKEW_UI * UI + 300.0;
+        for (int k = 0; k < 5; k++)
+            cable_ps[k] = (2.0 + 3.7 * k) * UI + 250.0;
+
+        // The transmitters' word leaves with its bit 0 at 12c + 4 * LOAD_SLOT + 20 unit intervals.
+        for (int k = 0; k < 5; k++)
+            offset_ps[24 + k] = (12.0 * TRANSMIT_LEAD + 4 * LOAD_SLOT + 20) * UI + RIGHT_PHASE_PS + ODDR_DELAY_PS + cable_ps[k];
+
+        // Host read slots, two to five unit intervals after each measured arrival.
+        for (int k = 0; k < LANES; k++) begin
+            expected_arrival[k] = arrival_of(offset_ps[k], k >= 24 && k < 29 ? RIGHT_PHASE_PS : 0.0);
+            host_read_slot[k] = slot_for(expected_arrival[k]);
+            read_slot[2 * k +: 2] = 2'(host_read_slot[k]);
+        end
+
+        for (int k = 0; k < 24; k++)
+            fork
+                automatic int lane = k;
+                drive_lane(lane, lane);
+            join_none
+        fork
+            drive_lane(FAST, 24);
+        join_none
+
+        // RESET
+        repeat (20) @(posedge core_clock);
+        core_reset = 1'b0;
+        right_reset = 1'b0;
+        sorter_checking = 1'b1;
+
+        // LOCK
+        wait_active(30'h3FFFFFFF, 8, reached);
+        $display("     lanes active at crossing %0d, active %h", grid_crossing, lane_active);
+        check("every lane centers its eye, locks and deskews", reached);
+
+        begin : status_check
+            int arrival_errors = 0;
+            int tap_errors = 0;
+            for (int k = 0; k < LANES; k++) begin
+                int center;
+                int tap;
+                read_register(k, 1, value);
+                tap = int'(value[14:8]);
+                center = eye_center(offset_ps[k], k >= 24 && k < 29 ? RIGHT_PHASE_PS : 0.0);
+                if (int'(value[23:20]) != expected_arrival[k])
+                    arrival_errors++;
+                if (tap < center - 3 || tap > center + 3)
+                    tap_errors++;
+                $display("     lane %0d status %h tap %0d center %0d arrival %0d expected %0d", k, value, tap, center,
+                         value[23:20], expected_arrival[k]);
+            end
+            check("arrival in LANE_STATUS equals the driven arrival", arrival_errors == 0);
+            check("delay tap within three taps of the eye center", tap_errors == 0);
+        end
+
+        // DESKEW
+        run_data_check("lanes of different skews deliver one crossing at both taps", 300);
+        check("sorter words leave at the stated unit intervals", sorter_words > 100 && sorter_errors == 0);
+        $display("     %0d sorter crossings, %0d errors", sorter_words, sorter_errors);
+
+        if (plant)
+            finish();
+
+        // QUIET LANE
+        read_register(QUIET, 1, value);
+        check("quiet lane tried the alignment one bit late and did not lock on it",
+              late_attempts > 0 && value[19:16] == 4'd11 && value[23:20] == 4'(expected_arrival[QUIET]));
+
+        // BIT ERROR ON BC0
+        read_register(ERROR_LANE, 3, earlier);
+        flip_word = (grid_crossing / ORBIT + 2) * ORBIT;
+        watch_error_lane = 1'b1;
+        wait (grid_crossing > flip_word + ORBIT + 100);
+        watch_error_lane = 1'b0;
+        read_register(ERROR_LANE, 3, value);
+        $display("     parity errors %0d before, %0d after, %0d cycles inactive", earlier, value, error_lane_drops);
+        check("single bit error on BC0 counts one parity error", value == earlier + 1);
+        read_register(ERROR_LANE, 4, value);
+        check("single bit error on BC0 keeps the lane locked and active", value == 0 && error_lane_drops == 0);
+
+        // WHOLE-CROSSING SHIFT
+        read_register(SHIFT_LANE, 1, earlier);
+        shift_crossings[SHIFT_LANE] = -1;
+        expect_active[SHIFT_LANE] = 1'b0;
+        wait_active(30'h3FFFFFFF & ~(30'd1 << SHIFT_LANE), 4, reached);
+        read_register(SHIFT_LANE, 4, value);
+        check("lane moved by one crossing is unlocked and masked", reached && value == 1);
+        wait_active(30'h3FFFFFFF, 4, reached);
+        expect_active[SHIFT_LANE] = 1'b1;
+        read_register(SHIFT_LANE, 1, value);
+        $display("     deskew offset %0d before, %0d after", earlier[26:24], value[26:24]);
+        check("moved lane relocks with a new deskew offset", reached && value[26:24] == earlier[26:24] - 3'd1);
+        run_data_check("moved lane delivers its words in the right crossing", 300);
+
+        // RESYNC
+        @(posedge core_clock);
+        resync <= 1'b1;
+        @(posedge core_clock);
+        resync <= 1'b0;
+        wait_active(30'h3FFFFFFF, 3, reached);
+        check("every lane takes its offset again after resync", reached);
+        run_data_check("lanes deliver the right crossing after resync", 300);
+
+        // MARGIN ERROR
+        margin_lane = -1;
+        for (int k = 23; k >= 0 && margin_lane < 0; k--)
+            if (k != QUIET && k != SHIFT_LANE && k != ERROR_LANE && expected_arrival[k] % 4 != 2)
+                margin_lane = k;
+        bad_slot = 0;
+        for (int r = 0; r < 3; r++)
+            if ((4 * r - expected_arrival[margin_lane] + 12) % 12 <= 1 || (4 * r - expected_arrival[margin_lane] + 12) % 12 == 11)
+                bad_slot = r;
+        read_slot[2 * margin_lane +: 2] = 2'(bad_slot);
+        expect_active[margin_lane] = 1'b0;
+        wait_crossings(4);
+        read_register(margin_lane, 1, value);
+        check("read slot within two unit intervals of the arrival flags a margin error", value[1] == 1'b1 && value[0] == 1'b1);
+        check("margin error keeps the arrival, the lane is not moved", value[23:20] == 4'(expected_arrival[margin_lane]));
+        run_data_check("lane with a margin error is masked to zero", 100);
+        read_register(margin_lane, 5, value);
+        check("margin error is counted once", value == 1);
+        read_slot[2 * margin_lane +: 2] = 2'(host_read_slot[margin_lane]);
+        expect_active[margin_lane] = 1'b1;
+        wait_crossings(4);
+        run_data_check("lane returns when the read slot is restored", 100);
+
+        // COUNTER CLEAR
+        @(posedge core_clock);
+        counter_clear <= 1'b1;
+        @(posedge core_clock);
+        counter_clear <= 1'b0;
+        read_register(ERROR_LANE, 3, value);
+        read_register(margin_lane, 5, earlier);
+        check("counter clear empties the counters", value == 0 && earlier == 0);
+
+        // TRANSMITTER LOOPBACK
+        check("neighbor words sent and received through the loopback match", data_errors == 0 && lane_active[28:24] == 5'h1F);
+        check("sorter words match after the whole run", sorter_errors == 0);
+
+        finish();
+    end
+
+    initial begin : timeout
+        #(64'd2500000000);
+        $display("FAIL timeout");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "lane unit test timed out");
+    end
+
+endmodule
