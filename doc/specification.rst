@@ -20,35 +20,43 @@ Every lane carries one 12-bit word per crossing with ten payload bits, a frame b
 
 A lane declares word lock by the rule in Data formats, section "Lock rule". The rule needs a full orbit and two BC0 markers because a quiet lane (all pads zero) also passes the frame and parity checks when it is aligned one bit late. The true parity bit is then read as a frame bit that still toggles, and parity still holds on every crossing except around BC0. A short lock rule would accept that alignment, and a phantom pad would fire on every other crossing. Around BC0 the late alignment shows a parity error, so a clean orbit with two markers one orbit apart rejects it.
 
-After lock the lane behaves as follows.
+After lock the lane keeps its own orbit position and checks every word against it.
 
-* A single missing or misplaced BC0 marker counts as one parity error and leaves the lane locked, so one bit error on a BC0 word never unlocks a lane.
-* A marker that is missing or misplaced in two successive orbits unlocks the lane and counts one lock loss. The lane has then moved by whole crossings, and its old deskew offset would deliver the wrong crossing. The lane relocks and takes a new offset from its BC0 marker.
-* Frame and parity errors are counted. They unlock the lane only through the two-orbit marker rule above.
+* Every word whose parity disagrees with the marker expected at that position counts one parity error. A single bit error therefore counts one, on a BC0 word or any other, and never unlocks the lane. A marker that moved within the orbit counts two, one where it is missing and one where it appears.
+* A marker that is missing from its expected position in two successive orbits unlocks the lane and counts one lock loss. The lane has then moved by whole crossings, and its old deskew offset would deliver the wrong crossing.
+* A marker whose deskew position disagrees with the offset taken at lock also counts one parity error, and two such markers in successive orbits unlock the lane in the same way.
+* An unlocked lane is masked at once. It runs the lock rule again at the same tap and alignment, and on success takes a new deskew offset from its next BC0 marker.
+* Frame errors are counted and never unlock a lane on their own.
 
-A lane delivers zero pads while it is unlocked, masked in LANE_MASK, or flagged with an arrival margin error. LANE_ACTIVE shows the lanes that deliver data. The fast-command lane obeys the same rules. While it is not active no fast command is decoded, and the crossing counter runs on unchecked.
+A lane delivers zero pads while it is unlocked, masked in LANE_MASK, flagged with an arrival margin error, or without a valid deskew offset (section "Deskew"). LANE_ACTIVE shows the lanes that deliver data. The fast-command lane obeys the same rules. While it is not active no fast command is decoded, and the crossing counter runs on unchecked.
 
 Eye centering
 ~~~~~~~~~~~~~
 
 Each input pair passes through a DELAYF with 128 taps before its IDDRX2F. We take 25 ps per tap as an assumed figure, so the sweep spans 3.2 ns, about 1.5 unit intervals of 2,083 ps. Every sweep therefore contains one whole eye and at least one edge.
 
-After a core reset, a lock loss or a relock request (LANE_CONTROL bit 8), the lane sweeps the tap from 0 to 127. At each tap it checks frame and parity for EYE_DWELL crossings at each of the 12 bit alignments. A tap is error-free for an alignment when no frame or parity error was seen there. We then take the widest run of consecutive taps that are error-free for one alignment, and set the tap to the center of that run, (first + last) / 2 rounded down. Between runs of equal width the one with the lower first tap wins. If no tap is error-free the sweep starts again.
+After a core reset or a relock request (LANE_CONTROL bit 8) the lane sweeps the tap from 0 to 127. At each tap it waits 3 crossings for the delay line to settle and then checks frame and parity for EYE_DWELL crossings at all 12 bit alignments at once. A tap is error-free when at least one alignment saw no frame or parity error. We take the widest run of consecutive error-free taps and set the tap to its first tap plus half its length, rounded down. Between runs of equal width the one with the lower first tap wins. If no tap is error-free the sweep starts again.
 
-The tap and the alignment found are reported in LANE_STATUS. The lane then applies the lock rule at that alignment. If the lock rule fails, for example on the one-bit-late alignment of a quiet lane, the sweep starts again with that alignment excluded until the next relock request.
+A sweep takes 128 x (3 + EYE_DWELL) crossings, 8,576 crossings (214 us) with the default EYE_DWELL of 64.
+
+At the chosen tap the lane checks the alignments once more for one dwell and takes the first error-free one, counting up from alignment 0. It then applies the lock rule. The rule fails on a frame error, on a second marker less than one orbit after the first, on a missing marker at the end of the orbit, or when no marker is seen in 4,095 words. The lane then moves on to the next error-free alignment at the same tap, and after all twelve it sweeps again. This is how the one-bit-late alignment of a quiet lane is passed over.
+
+The tap and the alignment are reported in LANE_STATUS.
 
 Bit and word alignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The IDDRX2F delivers four bits per core cycle, earliest bit first. A 12-bit word spans three core cycles, so it can start at one of 12 positions, four bit offsets in each of three slot phases. The bit alignment (LANE_STATUS bits 16-19) is that position, 0 to 11.
+The IDDRX2F delivers four bits per core cycle, earliest bit first. A 12-bit word spans three core cycles, so it can end at one of 12 positions, four bit offsets in each of three slot phases. The bit alignment (LANE_STATUS bits 16-19) is that position, 0 to 11. Word alignment is done in the fabric over all 12 positions, and ALIGNWD of the IDDRX2F stays low.
+
+The left lanes delay their four-bit groups by two registers and the right lanes pass them through the side buffers, so that every group reaches the lane logic exactly one crossing after it was sampled.
 
 Lane maps
 ~~~~~~~~~
 
 The lane numbers and payload maps of the 24 front-end lanes, the five neighbor lanes, the nine transmit lanes and the fast-command bits are given in Data formats, sections "Lane map" and "Fast commands". The border map (Data formats, section "Border vectors") follows from the largest windows.
 
-* A maximum window placed as centrally as its width allows (start -11 in M1, -7 in M2, -3 in M4 and -1 in M5) reaches M1 pad 75, M2 pad 71, M4 pad 35 and M5 pad 17 for seed 63. The upper border of 30 pads holds all of it, with two pads to spare in M1 and M2.
-* The lower neighbor sends on two lanes, so the lower border has only 20 pads. The window tables clip the windows of the lowest seeds to it (seeds 0 to 2 with the model's tables), and the model applies the same clipping.
+* A maximum window of 24, 16, 8 or 4 pads reaches at most 12, 8, 4 or 2 pads to one side of its projection. For seed 63 that is at most M1 pad 75, M2 pad 71, M4 pad 35 and M5 pad 17. The upper border of 30 pads (14, 10, 4 and 2 per station) holds all of it.
+* The lower neighbor sends on two lanes, so the lower border has only 20 pads (10, 6, 3 and 1). Maximum windows of seeds 0 and 1 lose up to two pads in M1 and M2 and one in M4, and M5 windows of seeds 0 to 3 lose one pad. The window tables clip these windows to the border map, and the model applies the same clipping. With the model's default tables (widths 23, 15, 5 and 3) only seed 0 is clipped, by one pad in M1 and one in M2.
 * The model reports the efficiency of edge seeds separately, so the loss from clipping is measured and not hidden in the average.
 
 Crossing grid and read slots
@@ -59,30 +67,34 @@ Crossing grid
 
 The grid numbers the three core cycles of a crossing as slots 0, 1 and 2 (Data formats, section "Crossing grid and read points"). It is taken from the crossing clock and never from data. The crossing-clock PLL gives a 40 MHz phase reference at a fixed phase, and the core clock samples it. Slot 0 is the core cycle that starts at the reference's rising edge.
 
-The same sampling checks the phase of the CLKDIVF that divides the 240 MHz edge clock to the core clock. The reference must read as one high cycle and two low cycles, in a fixed position against the divider output. If it does not, the divider is restarted through its reset and checked again, and the core stays in reset until the check passes (CLOCK_STATUS bit 4). The right-side CLKDIVF has its own check (CLOCK_STATUS bit 5). Lane alignment can move a lane's data but never the grid.
+The same sampling checks the phase of the CLKDIVF that divides the 240 MHz edge clock to the core clock. At the starts of slots 0, 1 and 2 the reference must read low, high and low. With the other divider phase it reads low, high and high, and a restart controller on the system clock restarts the divider through its reset and checks again. The core stays in reset until both sides pass (CLOCK_STATUS bits 4 and 5). The PLL phase, the sampling margins and the restart timing are given in the note "Clock and reset plan". Lane alignment can move a lane's data but never the grid.
 
 Read slots
 ~~~~~~~~~~
 
 Every receive lane measures its arrival, the unit interval 0 to 11 of the grid crossing in which its word's last bit reaches the pins, and takes its word at the start of its read slot r (LANE_CONTROL bits 0-1). The read slot is a setting that the host calibrates and loads with the tables. It is kept through a core reset and is never chosen or moved by the lane.
 
-The distance from the arrival a to the read point is d = (4r - a) mod 12 unit intervals. The word is in time for 2 ≤ d ≤ 10. For d of 11, 0 or 1 the lane has an arrival margin error. It is then flagged in LANE_STATUS, counted in MARGIN_ERRORS, and masked until it relocks. It is never moved to another crossing.
+The lane derives the arrival from its bit alignment and its tap. It takes the sampling point as half a unit interval after the bit reached the pins, plus the delay line at 25 ps per tap, so the tap moves the arrival back by one unit interval from tap 42 and by two from tap 125.
+
+The distance from the arrival a to the read point is d = (4r - a) mod 12 unit intervals. The word is in time for 2 ≤ d ≤ 10. For d of 11, 0 or 1 the lane has an arrival margin error. It is then flagged in LANE_STATUS and masked, and MARGIN_ERRORS counts each time the error appears. The flag follows the arrival and the read slot, which only a relock or a new read slot can change. The lane is never moved to another crossing.
+
+The word is available to the fabric about one crossing after it reached the pins. The lane therefore captures the word read at slot r of grid crossing g at slot r of grid crossing g + 2, for every alignment and tap, so the capture keeps a fixed distance of two crossings from the read point.
 
 With two unit intervals of margin on both sides, a move of one unit interval after a new eye search can at most raise a margin error. It can never carry the word across the read point into another crossing.
 
-The host places the read slot of the fast-command lane 2 to 5 unit intervals after its arrival. The start of that slot is the reference time of every crossing (Data formats, section "Crossing grid and read points"), so the calibration fixes the board's latency for as long as the setting is kept.
+The host places the read slot of the fast-command lane 2 to 5 unit intervals after its arrival. The start of that slot is the reference time of every crossing (Data formats, section "Crossing grid and read points"), so the calibration fixes the board's latency for as long as the setting is kept. Because of the capture, the crossing counter reads n from slot r of the grid crossing two crossings after the reference time of crossing n.
 
 Deskew
 ~~~~~~
 
-Each data lane writes its words into an 8-entry buffer with a free-running write pointer, one entry per crossing at its read slot. A free-running read pointer advances at slot 0. The buffer delivers, in every grid crossing, the word of crossing reference_crossing - D, where D is the tap's read delay (Data formats, section "Internal interfaces"). Front-end lanes have a border tap at D = 1 and a search tap at D = NEIGHBOR_READ_DELAY. Neighbor lanes have the search tap only.
+Each data lane writes its captured words into an 8-entry buffer at its read slot. The write pointer is shared by all lanes, runs free and advances once per crossing, and the read taps are placed from it by each lane's offset. The buffer delivers, in every grid crossing, the word of crossing reference_crossing - D, where D is the tap's read delay (Data formats, section "Internal interfaces"). Front-end lanes have a border tap at D = 1 and a search tap at D = NEIGHBOR_READ_DELAY. Neighbor lanes have the search tap only.
 
-* The read offset is set from the lane's BC0 marker once the crossing counter is set, at lock and again on the lane's first BC0 marker after every resync.
-* Between those points the offset is only checked. On every BC0 marker the lane compares the marked word's position with the counter, and a mismatch is the misplaced marker of the lock rule.
+* The offset is the lag between the lane's BC0 word and the crossing counter, read as a small signed number within 16 crossings of the orbit wrap. It is taken from the lane's first BC0 marker once the counter is set, after lock and again after every resync.
+* Until the offset is taken the lane is locked but not active (LANE_STATUS state 5) and delivers zero pads.
+* Afterwards the offset is only checked. A mismatch counts as a misplaced marker under the lock rule.
+* A tap that would need a word written less than one crossing or more than seven crossings earlier is out of range. The lane is then not active (LANE_STATUS state 6). The border tap needs an offset of -6 to 0 crossings.
 
 We never index the buffer by the crossing counter, because the orbit of 3,564 crossings is not a multiple of 8 (3,564 mod 8 = 4). At the orbit wrap such an index jumps, and crossings 0 to 3 would overwrite the rows of crossings 3,560 to 3,563 while they still wait for the neighbor pads.
-
-A front-end word may be written up to one crossing before its reference time, and its entry is written again eight crossings after that, so a tap may be set to at most 6 crossings. Earlier lanes simply wait longer in the buffer.
 
 Trigger algorithm
 -----------------
@@ -127,39 +139,49 @@ Latency
 
 The last bit of crossing n's sorter words leaves exactly 45 core cycles after the reference time of crossing n (Data formats, section "Latency"). The latest front-end lane delivers its last bit at most 12 unit intervals (3 core cycles) before the reference time, so the latency from the last input bit is at most 48 cycles, which is the customer's 16 crossings.
 
-The path that sets the latency runs through the neighbors. Our own pads of crossing n reach the border tap one crossing after the reference time, go out to the neighbors, and come back as their border pads, which the search tap takes NEIGHBOR_READ_DELAY crossings after the reference time. The neighbors run the same firmware on the same crossing clock, so their border words of crossing n arrive when ours reach them. OUTPUT_DELAY fills the rest of the 45 cycles in whole crossings, and the sorter transmitters load their words at a fixed slot offset from the read slot r of the fast-command lane.
+The path that sets the latency runs through the neighbors. Our own pads of crossing n reach the border tap one crossing after the counter reads n, go out to the neighbors, and come back as their border pads, which the search tap takes NEIGHBOR_READ_DELAY crossings after the counter reads n. The neighbors run the same firmware on the same crossing clock, so their border words of crossing n reach us when ours reach them. OUTPUT_DELAY adds whole crossings before the sorter transmitters, which load their words at slot r + 2 (modulo 3) of the grid, r being the read slot of the fast-command lane. A load in that slot puts the last bit on slot r, seven cycles later.
 
-The budget below counts from the last bit of the latest front-end lane with r = 0. A different r moves the grid crossing boundaries but not the total, because the transmitters' load slot moves with r. The figures are planned. The figures measured on the RTL are given in the column "RTL" where a unit has landed.
+The table counts from the reference time with r = 0. The column "Plan" is the plan's budget, in which the search tap lies 5 crossings after the reference time and OUTPUT_DELAY is 3. The column "RTL" follows the RTL as it stands, with the stage counts below.
 
-============================================================== ======= ===== ==========
-Stage                                                          Planned RTL   Cumulative
-============================================================== ======= ===== ==========
-Receive: DELAYF, IDDRX2F, gearbox, word taken at its read slot 3                3
-Deskew to the border tap (D = 1)                               3                6
-Border select and transmit load                                2                8
-Serializer to the neighbor: buffer, gearbox, ODDRX2F, 12 UI    4               12
-Cable to the neighbor, 5 m assumed                             3               15
-Neighbor receive and deskew to the search tap (D = 5)          3               18
-Search: window select, confirm, nearest hit                    7               25
-Momentum lookup                                                3               28
-Duplicate removal and two-best sort                            7               35
-Output delay and wait for the load slot                        9               44
-Serializer to the sorter                                       4               48
-============================================================== ======= ===== ==========
+* The lane receivers capture every word two crossings after its read point, so the crossing counter lags the reference time by 6 cycles.
+* The border path registers the border pads twice, and a transmitter needs 7 cycles from its load slot to the last bit (load register, 12-to-4 selection, side buffer, right-side register, ODDRX2F and the three groups of a word).
+* A neighbor word that ends at our pins 21 cycles after the reference time is read one slot later, to keep two unit intervals of margin, and captured two crossings after that.
+* The search slice takes 10 cycles from its crossing start to its records behind one pad register, the duplicate removal takes 8, and the output delay register takes 2 more with OUTPUT_DELAY at 0.
 
-The stages before the output delay take 39 cycles. The output delay takes the remaining 9 cycles, which is 3 crossings (OUTPUT_DELAY = 3). This is also the margin for pipeline stages added during closure, because each added stage is taken out of the output delay.
+========================================================= ==== === ==============
+Stage                                                     Plan RTL RTL cumulative
+========================================================= ==== === ==============
+Capture of the fast-command word after its read point     0    6   6
+Deskew to the border tap (D = 1)                          3    3   9
+Border select                                             2    2   11
+Transmit load to the last bit on the wire                 4    7   18
+Cable to the neighbor, 5 m assumed                        3    3   21
+Neighbor read point, capture and deskew to the search tap 3    9   30
+Pad register, search and momentum lookup                  10   11  41
+Duplicate removal and two-best sort                       7    8   49
+Output delay register and wait for the load slot          9    4   53
+Transmit load to the last bit on the wire                 4    7   60
+Total from the reference time                             45   60
+========================================================= ==== === ==============
 
-* The border path from the border tap to the search tap is 4 crossings (12 cycles), and its stages add up to 12 cycles. A longer cable or a later neighbor needs NEIGHBOR_READ_DELAY raised by one, and OUTPUT_DELAY lowered by one to keep the 45 cycles.
-* NEIGHBOR_READ_DELAY + OUTPUT_DELAY stays constant for a given RTL, so the testbench can check either against the other.
+The plan meets the customer's limit exactly, with its 3 crossings of output delay as the margin for closure. The RTL as it stands does not meet it.
+
+* The neighbor words of crossing n are written into our deskew buffers 7 crossings after the counter reads n, so the search tap needs NEIGHBOR_READ_DELAY = 8. The register and the deskew range stop at 7, so with a 5 m cable the neighbor lanes are out of range and deliver zero pads at any setting.
+* Even with the search tap at 8 and OUTPUT_DELAY at 0, the last sorter bit leaves 60 cycles (20 crossings) after the reference time, and 60.5 to 63 cycles after the last input bit, against 48.
+* With the defaults (NEIGHBOR_READ_DELAY 5, OUTPUT_DELAY 3) the last sorter bit also leaves 60 cycles after the reference time, with the neighbor lanes out of range.
+* The RTL's path from the search tap to the last sorter bit is 30 + r cycles at the smallest output delay, which is 0 for r = 0 and 1 for r of 1 or 2. Measured from the lagging counter, that gives exactly the 45 cycles of Data formats with the search tap at 5, so the trigger path itself fits its share of the budget.
+
+The excess lies in the receive capture (2 crossings on the fast-command lane and 2 on the neighbor lanes, against none in the plan) and in the transmitters (7 cycles against 4). These are derived from the RTL, because the top-level testbench has not yet measured a latency.
 
 Resync
 ------
 
-A RESYNC fast command, or bit 1 of CORE_CONTROL, puts the board back on its fixed latency without reconfiguration. When the command is read at the fast-command lane's read slot it does the following.
+A RESYNC fast command, or bit 1 of CORE_CONTROL, puts the board back on its fixed latency without reconfiguration. When the command is decoded at the fast-command lane's read slot it does the following.
 
-* It re-arms the crossing counter. The next BC0 command sets the counter to zero, and later BC0 commands are only checked. The counter runs on from its old value until then.
-* Every data lane re-sets its deskew offset on its next BC0 marker after the counter has been set.
-* The sorter and neighbor outputs send zero payload from the resync until the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter, so the far ends stay locked.
+* It clears counter_set (CORE_STATUS bit 2) and re-arms the crossing counter. The counter runs on from its old value until the next BC0 command, which makes the following grid crossing count 1. Later BC0 commands are only checked.
+* A BC0 in the same word as the RESYNC is that next BC0 command and sets the counter at once.
+* Every data lane drops its deskew offset and takes a new one from its first BC0 marker after the counter is set. Until then the lane delivers zero pads.
+* The sorter and neighbor outputs send zero payload from the resync until the counter is set and 16 more crossings have started, so the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter, so the far ends stay locked.
 * CORE_STATUS bit 3 is high for the same time.
 
 A resync does not re-center eyes and does not move read slots, so the reference time and the latency are the same after every resync. A lane whose eye was re-centered since the last resync either keeps its crossing or carries a margin error and is masked. A resync does not clear counters or the accept number.
@@ -172,28 +194,37 @@ Reset domains
 
 The board has one reset per clock domain, released synchronously in that domain. The right-side logic on the right divided clock is reset with the core.
 
-================ ================================ ====================================================== ==========================================================
-Domain           Held in reset by                 Held                                                   Kept
-================ ================================ ====================================================== ==========================================================
-System           board_reset_n, power-up until    register bus, system side of the core bridge, system   core block, sequence state and reply caches of both
-                 the system PLL locks,            block registers, clock monitor, MAC transmitters,      ports, event FIFO write side and commit pointer
-                 SOFT_RESET bit 0                 readout packer and event FIFO read side
-Core             board_reset_n, crossing PLL      lane receivers (unlocked, masked), timing unit         window and momentum tables, window shadow, every RW
-                 unlocked, either grid phase      (counter not set), trigger pipeline, transmitters,     register of the core block (LANE_CONTROL read slots,
-                 check failing, SOFT_RESET bit 1  core side of the bridge, spy (stopped), event FIFO     LANE_MASK, RUN and the others), error counters
-                                                  write side
-PHY receive A, B board_reset_n, receive clock     RGMII receiver, frame FIFO write side                  frame FIFO read side and committed frames, the other port
-                 missing, SOFT_RESET bit 2 or 3
-================ ================================ ====================================================== ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 34 28
+
+   * - Domain
+     - Held in reset by
+     - Held
+     - Kept
+   * - System
+     - board_reset_n, power-up until the system PLL locks, SOFT_RESET bit 0
+     - register bus, system side of the core bridge, system block registers, clock monitor, MAC transmitters, readout packer and event FIFO read side
+     - core block settings, sequence state and reply caches of both ports, event FIFO write side and commit pointer
+   * - Core
+     - board_reset_n, system PLL unlocked, crossing PLL unlocked, either grid phase check failing, SOFT_RESET bit 1
+     - lane receivers (unlocked, masked, counters cleared), timing unit (counter not set, accept number cleared), trigger pipeline, transmitters, core side of the bridge, spy (stopped), event FIFO write side
+     - window and momentum tables, window shadow, every RW register of the core block (LANE_CONTROL read slots, LANE_MASK, RUN and the others)
+   * - PHY receive A, B
+     - board_reset_n, receive clock missing, SOFT_RESET bit 2 or 3
+     - RGMII receiver, frame FIFO write side
+     - frame FIFO read side and committed frames, the other port
+
+The RW registers of the core block have power-up values and no reset at all, so board_reset_n keeps them too. A SOFT_RESET bit asserts its domain for 16 system cycles.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* While the core is in reset the core-ready flag is low, and every access to the core block ends at once with an error. The system block answers normally.
-* While the core is in reset the lanes are unlocked and deliver zero pads, and the transmitters send all-zero words. All-zero words fail the frame and parity checks, so the far ends unlock and count rather than take our data.
+* While the core is in reset the core-ready flag is low. An access to the core block that starts then ends at once with an error, and one already in flight ends with an error 16 system cycles after the flag drops. The system block answers normally.
+* While the core is in reset the lanes are unlocked and deliver zero pads, and the transmitters and their gearboxes are held, so the outputs send zeros. All-zero words fail the frame and parity checks, so the far ends unlock and count rather than take our data.
 * While a PHY receive domain is in reset its frames are dropped and counted. Frames that were committed before the reset are still read out.
 * While the system is in reset the register bus takes no request and no datagram is sent.
 
-A core reset does not count a lock loss, and it leaves the error counters as they were, so the evidence of a fault survives the reset that it caused.
+A core reset clears the lane error counters and does not count a lock loss. After a clock loss the host sees the event in CLOCK_STATUS and in the relocked lanes, not in the counters.
 
 Clock loss
 ~~~~~~~~~~
@@ -216,13 +247,13 @@ A reset of one side therefore never replays old entries as committed data, and a
 Right-side clocking
 -------------------
 
-The right banks (2 and 3) have their own edge clock and their own divided clock, which we call the right-side clock. The neighbor inputs (lanes 24 to 28) are sampled on it, and all nine outputs are serialized from it. Each side derives its own grid from the same 40 MHz phase reference with its own divider phase check, so the two grids mark the same crossing.
+The right banks (2 and 3) take the crossing PLL's 240 MHz output through an edge clock bridge (ECLKBRIDGECS), because nextpnr cannot route it to the right ECLKSYNCB directly. They have their own CLKDIVF and divided clock (sclk_right), which we call the right-side clock. The neighbor inputs (lanes 24 to 28) are sampled on it, and all nine outputs are serialized from it. Each side derives its own grid from the same 40 MHz phase reference with its own divider phase check, so the two grids mark the same crossing.
 
-The neighbor inputs and the transmit words cross between the core clock and the right-side clock through small buffers indexed by each side's own grid slot. The writer fills entry s in its slot s, and the reader takes entry s one slot later in its own grid. No pointer is synchronized from one side to the other, so the offset between the sides is fixed by the grids and cannot change between resyncs.
+The neighbor inputs and the transmit words cross between the core clock and the right-side clock through three-entry buffers indexed by each side's own grid slot. The neighbor lanes cross as raw four-bit groups straight after their IDDRX2F, so all their lane logic runs on the core clock. The transmitters cross as four-bit groups after the 12-to-4 selection, 36 bits for the nine lanes. The writer fills entry s in its slot s, and the reader takes entry s one slot later in its own grid. No pointer is synchronized from one side to the other, so the offset between the sides is fixed by the grids and cannot change between resyncs.
 
 * The crossing is listed in the note "Clock and reset plan" with its registers.
 * Its bound is the routed delay from a buffer entry to its reader. We plan half a core cycle, 4.2 ns, which leaves the other half for the skew between the two divided clocks. The entry is not written again for two more cycles, so hold has the same margin.
-* nextpnr does not time paths between the two clocks, so the bound is checked from the routed design in the full-size run.
+* nextpnr does not time paths between the two clocks, so the bound must be checked from the routed design in the full-size run. The script for that check is not built yet.
 
 Readout and spy memory
 ----------------------
@@ -286,7 +317,7 @@ Main sizes
 Latency
 ~~~~~~~
 
-The budget in the section "Latency" takes 39 of the 48 cycles before the output delay, and the RTL's stage counts replace the planned ones as units land. The fixed 45 cycles from the reference time hold as long as the sum of the stages before the output delay, measured from the reference time, stays at or below 45 cycles. With the planned stages that sum is 36 cycles, which leaves 9 cycles, or 3 crossings, of margin.
+The plan's stages fill the 45 cycles after the reference time, including 9 cycles (3 crossings) of output delay, which is the margin for pipeline stages added during closure. The RTL needs 60 cycles, as derived in the section "Latency", which is 15 over the 45 even with no output delay.
 
 Logic
 ~~~~~
@@ -348,44 +379,48 @@ Front-end lane total                                                            
 Neighbor or fast-command lane total, one tap                                             340
 ======================================================= ================================ ==========
 
-=========================================== ===================== ======== ==============
-Unit                                        Arithmetic            Planned  Customer
-=========================================== ===================== ======== ==============
-Lane receivers                              24 x 392 + 6 x 340    11,450   6,000
-Lane transmitters                           9 x 40                360      900
-Seed-and-search slices                      8 x 2,750             22,000   32,000
-Momentum lookup                             8 x 100               800      3,200
-Duplicate removal and two-best sort                               4,180    2,500
-Latency pipeline, spy memory, readout       customer figure       2,500    2,500
-Ethernet ports, MAC and register bus        customer figure       4,400    4,400
-Timing, fast commands, clock monitor        customer figure       1,200    1,200
-Total                                                             46,890   52,700
-=========================================== ===================== ======== ==============
+=========================================== ================== ======= ========= ========
+Unit                                        Arithmetic         Planned Measured  Customer
+=========================================== ================== ======= ========= ========
+Lane receivers                              24 x 392 + 6 x 340 11,450  19,421    6,000
+Lane transmitters                           9 x 40             360     191       900
+Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  20,624    35,200
+Duplicate removal and two-best sort                            4,180   6,301     2,500
+Latency pipeline, spy memory, readout       customer figure    2,500   not built 2,500
+Ethernet ports, MAC and register bus        customer figure    4,400   not built 4,400
+Timing, fast commands, clock monitor        customer figure    1,200             1,200
+Total                                                          46,890            52,700
+=========================================== ================== ======= ========= ========
 
-The planned total is 56 % of the 83,640 LUT4 in the device. Two units move away from the customer's estimate. The duplicate removal grows to 4,180, for the reason given above. The lane receivers come out near 390 LUT4 per lane against the customer's 200, mostly in the deskew read multiplexers, the bit alignment and the counters. The slices come out below the estimate, because the shifters are logarithmic and the window entries need no EBR read logic. Synthesis of each unit replaces these figures, and the run records give the measured counts.
+The column "Measured" counts LUT4 plus two for every CCU2C, because a CCU2C takes the two LUT4 of a slice. The lane figures come from synthesis of lane_receivers and lane_transmitters alone with synth_ecp5 (14,135 LUT4, 2,643 CCU2C and 159 TRELLIS_DPR16X4 for the receivers). The slice figure is eight times the out-of-context run of one slice (2,440 LUT4 and 69 CCU2C), and the duplicate removal figure is its out-of-context run (3,781 LUT4 and 1,260 CCU2C). The distributed RAM of the receivers' deskew buffers is not included.
+
+The planned total is 56 % of the 83,640 LUT4 in the device. The units measured so far add up to 46,537, and with the customer's figures for the units not yet measured (8,100) the board comes to about 54,600, or 65 %.
+
+* The duplicate removal grows past the plan because its four-way tournament rounds make all six compares of four items side by side to reach 160 MHz, 252 compares instead of 126.
+* The lane receivers are three times the customer's 200 LUT4 per lane and half again the plan. Their counters, the eye sweep and the twelve-way alignment are all on the carry chain or in wide multiplexers, and each lane keeps its own copy.
+* The slices come out below the estimate, because the window masks are built from thermometer codes and the window entries need no EBR read logic.
 
 Block RAM
 ~~~~~~~~~
 
 Every memory below uses DP16KD blocks of 18 Kb. The widest mode is 512 x 36, so a 396-bit row needs 11 blocks side by side.
 
-======================================================= ======================================= ===
-Use                                                     Arithmetic                              EBR
-======================================================= ======================================= ===
-Momentum tables                                         8 slices x 2 copies x 4 (8K x 9)        64
-Latency pipeline                                        512 x 396 bits, 396 / 36                11
-Spy memory                                              512 x 396 bits                          11
-Event FIFO                                              3,072 words of 36 bits, 73 records      6
-Spy trigger and stop state                                                                      2
-Ethernet frame FIFOs, reply caches, packet buffers      6 per port x 2                          12
-Fast-command history                                    4,096 crossings x 9 bits                2
-Window shadow for readback                              64 x 46 bits as 128 x 36                1
-Total                                                                                           109
-======================================================= ======================================= ===
+================================================== ================================== ===
+Use                                                Arithmetic                         EBR
+================================================== ================================== ===
+Momentum tables                                    8 slices x 2 copies x 4 (8K x 9)   64
+Latency pipeline                                   512 x 396 bits, 396 / 36           11
+Spy memory                                         512 x 396 bits                     11
+Event FIFO                                         3,072 words of 36 bits, 73 records 6
+Spy trigger and stop state                                                            2
+Ethernet frame FIFOs, reply caches, packet buffers 6 per port x 2                     12
+Fast-command history                               4,096 crossings x 9 bits           2
+Total                                                                                 108
+================================================== ================================== ===
 
-The total is 52 % of the 208 EBR in the device and below the customer's 124. The customer's 16 EBR for window tables are not used. A window entry is 46 bits, a DP16KD port is at most 18 bits wide in true dual-port mode, and three engines need three entries per cycle plus a write, so the entries live in flip-flops (8 x 46 per slice). The window shadow takes a second block if it is kept 72 bits wide, which gives 110.
+The total is 52 % of the 208 EBR in the device and below the customer's 124. The customer's 16 EBR for window tables are not used. A window entry is 46 bits, a DP16KD port is at most 18 bits wide in true dual-port mode, and three engines need three entries per cycle plus a write, so the entries live in flip-flops (8 x 46 per slice). The window shadow for readback (64 x 46 bits) is kept in distributed RAM, and the deskew buffers are in distributed RAM or flip-flops, so neither takes a block.
 
-In this release only the momentum tables and the window shadow are built, 65 EBR.
+In this release only the momentum tables are built, 64 EBR. The slice's out-of-context run shows exactly 8 DP16KD per slice.
 
 Readout bandwidth
 ~~~~~~~~~~~~~~~~~
