@@ -35,23 +35,27 @@ phy_a_reset_n             out       1     LVCMOS33   PHY reset, low resets the P
 phy_b_*                   as A      as A  as A       same signals for PHY B
 ========================= ========= ===== ========== ==============================================================
 
-Every LVDS link runs at 480 Mb/s with one 12-bit word per crossing, bit 0 first. The front-end lanes of a crossing must deliver their last bits within the 12 unit intervals before the reference time, and the neighbor lanes in time for the search tap. The sorter words of crossing n end exactly 45 core cycles after the reference time of crossing n.
+Every LVDS link runs at 480 Mb/s with one 12-bit word per crossing, bit 0 first. The front-end lanes of a crossing must deliver their last bits within the 12 unit intervals before the reference time, and the neighbor lanes in time for the search tap. The sorter words of crossing n must end exactly 45 core cycles after the reference time of crossing n (Data formats, section "Latency"). The RTL does not meet this yet, as derived in the specification, section "Latency".
 
-=== ======================================
+=== ==========================================================
 LED Lit when
-=== ======================================
+=== ==========================================================
 0   crossing PLL locked
 1   system PLL locked
-2   core running (CORE_STATUS bit 0)
-3   any receive lane not locked
-=== ======================================
+2   RUN set while the core is out of reset
+3   any receive lane not locked while the core is out of reset
+=== ==========================================================
 
-In this release the RGMII outputs are held idle (transmit clock, data and control low), MDC is low, MDIO is released, and both PHY resets are released once the system PLL has locked.
+In this release the RGMII outputs are held idle (transmit clock, data and control low), MDC is low, MDIO is released, and both PHY resets are released once the system PLL has locked and board_reset_n is high.
 
 Registers
 ---------
 
 Registers are 32 bits wide on 24-bit word addresses. The map, the addresses and the fields are given in Data formats, section "Register map". The tables below add the power-up values and the resets that clear each register. A register not listed as cleared by a reset keeps its value through it. Unused bits read as zero and ignore writes.
+
+* A write to a read-only register and any access to an unmapped address end with a bus error and change nothing.
+* Self-clearing bits (resync request, counter clear, relock) are one-cycle pulses and read as zero.
+* The bridge rules, its timeout of 4,096 system cycles and the derivation of its limits are given in the note "Register protocol and core bridge".
 
 System block
 ~~~~~~~~~~~~
@@ -70,41 +74,60 @@ CROSSING_CLOCK_FREQUENCY 0           updated every 125,000 system cycles, 40,000
 SCRATCH                  0           free
 ======================== =========== =============================================================
 
-A write to SOFT_RESET completes on the register bus, and its reply is written into the reply cache, before the reset is asserted. The reset then lasts 16 system cycles and is released in each domain by its own synchronizer.
+A write to SOFT_RESET completes on the register bus, and its reply is written into the reply cache, before the reset is asserted. Each bit then asserts its domain for 16 system cycles, and each domain is released by its own synchronizer. After a write that sets bit 0 the register bus grants nothing for 64 system cycles, so that the reset cannot cut an access of the other port in half.
 
 Core block
 ~~~~~~~~~~
 
-The RW registers of the core block are set only at power-up and by board_reset_n. A core reset keeps them, so the board returns to its calibrated latency after a clock loss without any register being written again. The error counters are cleared by counter clear, by power-up and by board_reset_n, and are kept through a core reset.
+The RW registers of the core block and the window shadow have power-up values and no reset, so every reset keeps them, board_reset_n included. The board therefore returns to its calibrated latency after a clock loss without any register being written again. The error counters are cleared by counter clear and by a core reset.
 
-======================== =========== =================================================================================
-Register                 Power-up    Details
-======================== =========== =================================================================================
-CORE_CONTROL             0           bit 0 RUN is kept through a core reset. Bits 1 and 2 are self-clearing and read zero.
-CORE_STATUS              0           bit 0 running is RUN with the crossing counter set
-ORBIT_LENGTH             3564        bits 0-11
-OUTPUT_DELAY             derived     bits 0-3, whole crossings, default from the latency derivation
-NEIGHBOR_READ_DELAY      5           bits 0-2, valid 1 to 6
-LANE_MASK                0           bits 0-29
-LANE_LOCKED              0           cleared by a core reset
-LANE_ACTIVE              0           cleared by a core reset
-CROSSING_COUNTER         0           bits 0-11 crossing, bits 16-31 orbit, cleared by a core reset
-ACCEPT_COUNT             0           32 bits, cleared by EVENT_COUNTER_RESET and by a core reset
-EYE_DWELL                64          bits 0-15, zero is taken as one
-LANE_CONTROL(k)          0           bits 0-1 read slot 0 to 2, a write of 3 is taken as 2. Bit 8 is self-clearing.
-LANE_STATUS(k)           0           cleared by a core reset, fields below
-FRAME_ERRORS(k)          0           16 bits, saturating at 0xFFFF
-PARITY_ERRORS(k)         0           16 bits, saturating
-LOCK_LOSSES(k)           0           16 bits, saturating, a core reset is not counted
-MARGIN_ERRORS(k)         0           16 bits, saturating
-WINDOW_LOW(i)            0           write stages bits 0-31, read returns the committed entry
-WINDOW_HIGH(i)           0           write commits bits 32-45 with the staged low word
-MOMENTUM(s, a)           undefined   bits 0-8, read and written only while RUN is zero
-======================== =========== =================================================================================
+=================== ========= ===========================================================
+Register            Power-up  Details
+=================== ========= ===========================================================
+CORE_CONTROL        0         bit 0 RUN, kept through every reset
+CORE_STATUS         0         bit 0 reads RUN, bits 1-3 live
+ORBIT_LENGTH        3564      bits 0-11
+OUTPUT_DELAY        3         bits 0-3, whole crossings
+NEIGHBOR_READ_DELAY 5         bits 0-2
+LANE_MASK           0         bits 0-29
+LANE_LOCKED         0         cleared by a core reset
+LANE_ACTIVE         0         cleared by a core reset
+CROSSING_COUNTER    0         bits 12-15 read zero, cleared by a core reset
+ACCEPT_COUNT        0         32 bits, cleared by EVENT_COUNTER_RESET and by a core reset
+EYE_DWELL           64        bits 0-15, zero is taken as one
+LANE_CONTROL(k)     0         read slot in bits 0-1, reads back the read slot only
+LANE_STATUS(k)      0         cleared by a core reset, state codes below
+FRAME_ERRORS(k)     0         16 bits, saturating at 0xFFFF
+PARITY_ERRORS(k)    0         16 bits, saturating
+LOCK_LOSSES(k)      0         16 bits, saturating
+MARGIN_ERRORS(k)    0         16 bits, saturating, one count each time the error appears
+WINDOW_LOW(i)       0         write stages bits 0-31, read returns the committed entry
+WINDOW_HIGH(i)      0         write commits bits 32-45 with the staged low word
+MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero
+=================== ========= ===========================================================
 
-The LANE_STATUS state field (bits 2-4) reads 0 in reset, 1 during the eye sweep, 2 while the lock rule runs, 3 when locked, and 4 when the lane was unlocked by a moved BC0 marker and waits to sweep again. The arrival (bits 20-23) and the deskew offset (bits 24-26) are valid once the lane is locked.
+* One staging register holds the last WINDOW_LOW write for all seeds, so the low and high words of one entry are written back to back.
+* A read slot of 3 is stored but matches no grid slot, so the lane then captures no word and decodes no fast command. The host writes only 0 to 2.
+* A momentum read that gets no answer from the trigger path in 32 core cycles ends with a bus error.
+* The default of OUTPUT_DELAY is a parameter of the board top. The specification derives the value that the latency needs.
 
-Window and momentum contents are never cleared. After power-up the window entries are zero, which disables every seed, and the momentum words are undefined until loaded.
+The LANE_STATUS state field (bits 2-4) reads as follows.
+
+===== ==============================================================
+State Meaning
+===== ==============================================================
+0     reset
+1     eye sweep
+2     choosing an alignment at the chosen tap
+3     lock rule running
+4     locked with its deskew offset in range
+5     locked, waiting for the BC0 marker that sets the deskew offset
+6     locked, deskew offset outside the range of a tap
+===== ==============================================================
+
+Bit 0 is set in states 4 to 6. The arrival (bits 20-23) and the deskew offset (bits 24-26, the low bits of the signed lag) are valid once the lane is locked.
+
+Window and momentum contents are never cleared. After power-up the window shadow reads zero and the momentum words are undefined, so the host loads both tables before it sets RUN.
 
 Table load sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -171,18 +194,22 @@ A bus error is an access that the register bus refused or that timed out. The re
 Sequence rules
 ~~~~~~~~~~~~~~
 
-Each port keeps its own expected number (16 bits, zero at power-up), one reply cache entry, and the number of the last flagged request it executed. The port handles a request by the first rule that applies.
+Each port keeps its own expected number (16 bits, zero at power-up), a reply cache of one entry, and a record of the last flagged request it executed. The cache holds the reply to the last executed request with that request's source address, source port and number. The port handles a request by the first rule that applies.
 
-#. A request with the number of the cached reply, from the same source address and UDP port, is a repeat. The cached reply is sent again and nothing is executed.
-#. A request with the RESYNC flag is executed, unless its number equals that of the last flagged request executed on this port.
+#. A request from the cached source with the cached number is a repeat. The cached reply is sent again and nothing is executed.
+#. A request with the RESYNC flag that matches the record of the last flagged request is a late copy. It gets a sequence error reply and is not executed.
+#. Any other request with the RESYNC flag sets the expected number to its own number and is executed.
 #. A request with the expected number is executed.
 #. Any other request gets a sequence error reply that carries the expected number. Nothing is executed and the cache is unchanged.
 
-An executed request, bad requests included, sets the expected number to its own number plus one (modulo 65,536) and replaces the cached reply. The sequence check, the execution and the cache update happen in one grant of the register bus, so a request that is dropped before its grant leaves no trace and its retry is still accepted.
+An executed request, bad requests included, sets the expected number to its own number plus one (modulo 65,536) and replaces the cached reply. The sequence check, the execution and the cache update happen in one grant of the register bus, so a request that is dropped before its grant leaves no trace and its repeat is still accepted.
 
-* A host starts with a flagged request, or learns the expected number from a sequence error reply.
-* A soft reset of any domain keeps the expected number, the cache and the last flagged number of both ports. The reply to a write of SOFT_RESET bit 0 may be lost with the reset, and the host's repeat collects it from the cache.
-* The sequence number wraps after 65,536 requests. A datagram delayed in the network for that long would be taken for a new request, which the protocol cannot detect.
+* A host opens a session with a flagged request, or learns the expected number from a sequence error reply.
+* A soft reset of any domain keeps the expected number, the cache and the flagged record of both ports. The reply to a write of SOFT_RESET bit 0 may be lost with the reset, and the host's repeat collects it from the cache.
+* Only one host may use a port. A second source on the same port takes over the expected number, and the first host can no longer tell an executed request from a refused one.
+* The sequence number wraps after 65,536 requests. A datagram that lives in the network that long is executed as new, which the protocol cannot detect.
+
+These are the rules of the Murphi model of the register protocol. Its runs and what it leaves out are given in the note "Register protocol and core bridge".
 
 Readout datagrams
 -----------------
@@ -222,25 +249,25 @@ A spy trigger during readback
     The spy memory stays stopped and frozen, the trigger is ignored and the readback is unaffected. Only the host re-arms the memory.
 
 A core reset during an access
-    An access that has not reached the core ends at once with a bus error. An access that the core has taken is executed once at most, and if the reset hides its acknowledge the system side ends it with a bus error after the bridge timeout. A timed-out access is never executed later. A write that ends with a bus error may or may not have taken effect, so the host reads the register back.
+    An access that starts while the core-ready flag is low ends with a bus error within 4 system cycles and is not executed. An access already in flight ends either with done, which means it was executed once, or with a bus error once the ready flag has stayed low for 16 system cycles. It is never executed after the error. A write that ends with a bus error may have taken effect before the reset, so the host reads the register back.
 
 A system reset during an access
-    The reset drops the request in the register bus and no reply is sent. If the core side had taken it, the core completes it and returns to idle once it sees the request withdrawn. The sequence state is unchanged, so the host's retry with the same number is accepted and executed again. Register writes are idempotent except SOFT_RESET, the self-clearing bits of CORE_CONTROL and LANE_CONTROL, and a WINDOW_HIGH commit.
+    The reset drops the request and no done is given. The core may still finish an access that it had taken, once. The system side of the bridge then holds its request low for 256 system cycles (the drain), so that no later access starts before the core has seen the request low and finished.
 
 The first access after a reset ends
-    After a system reset the register bus is idle and takes the first request normally. After a core reset the core-ready flag rises once the core side of the bridge is idle, and accesses to the core block are refused with a bus error until the system side sees it high. The first access after that completes normally. After a PHY receive reset the first frame that starts after the release is received normally, and a frame in progress at the release is dropped and counted.
+    After a system reset the system block answers the first request normally, and a first access to the core block waits for the drain of 256 system cycles and then completes normally. After a core reset the core arms once it has seen the request low, which takes three core cycles, and its ready flag reaches the system side two system cycles later. An access to the core block in those first cycles ends with a bus error, and the first one after them completes normally. After a PHY receive reset the first frame that starts after the release is received normally, and a frame in progress at the release is dropped and counted.
 
 A write to a LANE_CONTROL read slot while running
-    The new slot takes effect at the next grid crossing, and the lane is not moved or corrected. A data lane may then deliver the word of a neighboring crossing or raise margin errors, and a moved fast-command slot moves the reference time and the output timing. Outputs are defined again after the next resync. The host changes read slots only while RUN is zero.
+    The new slot takes effect in the next core cycle, for the margin check, the capture and the deskew write, and the lane is not moved or corrected. A data lane may then deliver the word of a neighboring crossing, raise margin errors, or lose lock through misplaced markers. A new slot on the fast-command lane moves the reference time, the transmitters' load slot and so the output timing. Outputs are defined again after the next resync. The host changes read slots only while RUN is zero.
 
 A relock request during lock
-    The request restarts the lane from the eye sweep, whatever stage it was in. LOCK_LOSSES counts only a locked lane that loses lock, so a relock of an unlocked lane is not counted.
+    The request restarts the lane from tap 0 of the eye sweep, whatever stage it was in. LOCK_LOSSES counts only a lock lost under the two-orbit marker rule, so a relock is never counted, locked or not.
 
 RESYNC and BC0 in the same fast-command word
-    The BC0 is handled first, as a check of the running counter, and the RESYNC then re-arms the counter. The counter is therefore set by the next BC0 command, one orbit later.
+    The RESYNC is applied first, so the BC0 of the same word is the resync's BC0. It sets the counter at once, and the following grid crossing counts 1.
 
 L1A and RESYNC in the same fast-command word
-    The accept is taken for its crossing and counted. The RESYNC then starts the resync window, so the record carries error flag bit 2, and RESYNC never clears the accept number.
+    The accept is taken for its crossing and counted in ACCEPT_COUNT. The RESYNC starts the resync window in the same cycle, so the record carries error flag bit 2. RESYNC never clears the accept number.
 
 EVENT_COUNTER_RESET and L1A in the same fast-command word
     The accept number is cleared first and the accept is then counted, so its record carries accept number 1.
