@@ -183,6 +183,7 @@ A RESYNC fast command, or bit 1 of CORE_CONTROL, puts the board back on its fixe
 * Every data lane drops its deskew offset and takes a new one from its first BC0 marker after the counter is set. Until then the lane delivers zero pads.
 * The sorter and neighbor outputs send zero payload from the resync until the counter is set and 16 more crossings have started, so the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter, so the far ends stay locked.
 * CORE_STATUS bit 3 is high for the same time.
+* The window length is fixed at 16 crossings. It covers the pipeline only while OUTPUT_DELAY and NEIGHBOR_READ_DELAY hold the latency at 45 cycles from the counter, so a larger OUTPUT_DELAY lets the last crossings from before the resync leave with their payload.
 
 A resync does not re-center eyes and does not move read slots, so the reference time and the latency are the same after every resync. A lane whose eye was re-centered since the last resync either keeps its crossing or carries a margin error and is masked. A resync does not clear counters or the accept number.
 
@@ -236,7 +237,7 @@ When a PHY receive clock stops, only that port's receive domain is held in reset
 FIFO side resets
 ~~~~~~~~~~~~~~~~
 
-The dual-clock FIFOs (event FIFO, frame FIFOs) commit whole records or frames. The write side keeps a commit pointer beside its write pointer and publishes only the commit pointer to the read side. Each side is reset from its own domain.
+The dual-clock FIFOs (event FIFO, frame FIFOs) commit whole records or frames. Neither is built in this release, and the rule below binds them when they are. The write side keeps a commit pointer beside its write pointer and publishes only the commit pointer to the read side. Each side is reset from its own domain.
 
 * A write-side reset returns the write pointer to the commit pointer. The uncommitted record or frame is dropped, and nothing already committed is lost.
 * A read-side reset loads the read pointer from the synchronized commit pointer. Everything committed is flushed, and the reader restarts on a record boundary.
