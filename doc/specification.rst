@@ -144,7 +144,7 @@ The path that sets the latency runs through the neighbors. Our own pads of cross
 The table counts from the reference time with r = 0. The column "Plan" is the plan's budget, in which the search tap lies 5 crossings after the reference time and OUTPUT_DELAY is 3. The column "RTL" follows the RTL as it stands, with the stage counts below.
 
 * The lane receivers capture every word two crossings after its read point, so the crossing counter lags the reference time by 6 cycles.
-* The border path registers the border pads twice, and a transmitter needs 7 cycles from its load slot to the last bit (load register, 12-to-4 selection, side buffer, right-side register, ODDRX2F and the three groups of a word).
+* The border path registers the border pads twice, and a transmitter needs 7 cycles from the start of its load slot to the end of the last bit (load register, 12-to-4 selection, side buffer, right-side register, ODDRX2F and the three groups of a word), by the timing unit's TRANSMIT_CYCLES. The lane unit testbench expects that bit one cycle later, so the transmit figure may be 8.
 * A neighbor word that ends at our pins 21 cycles after the reference time is read one slot later, to keep two unit intervals of margin, and captured two crossings after that.
 * The search slice takes 10 cycles from its crossing start to its records behind one pad register, the duplicate removal takes 8, and the output delay register takes 2 more with OUTPUT_DELAY at 0.
 
