@@ -25,7 +25,7 @@ A test or run named in the last column is planned until it has run and passed. W
      - Four-phase level handshake that is idle on both sides at reset. An access while the synchronized core-ready flag is low ends at once with an error, and otherwise a timeout ends it. Both resets are in the model.
      - Murphi model of the core bridge, bridge unit testbench (planned)
    * - 3
-     - A core reset flushes the event FIFO while the packer has read 10 of the 34 words of a record. After relock every datagram starts inside a record.
+     - A core reset flushes the event FIFO while the packer has read 10 of the 42 words of a record. After relock every datagram starts inside a record.
      - high
      - Records are committed whole and the packer starts only on a committed record. Each side is reset from its own domain, and a flush moves the read pointer to the last committed record boundary.
      - Not yet covered, the readout is not built. Planned testbench case readout_reset_flush.
