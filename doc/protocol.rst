@@ -118,6 +118,21 @@ The core block follows the register map in Data formats. The rules below are wha
 - Resync request, counter clear and relock are one-cycle pulses and read as zero.
 - RUN, ORBIT_LENGTH, OUTPUT_DELAY, NEIGHBOR_READ_DELAY, EYE_DWELL, LANE_MASK, the read slots and the window shadow have power-up values and no reset, so they are kept through a core reset. The board then returns to its fixed latency at the next resync without the host loading them again.
 
+Size and timing
+---------------
+
+We synthesized each module alone with ``synth_ecp5`` and placed and routed it out of context at 160 MHz (nextpnr-ecp5, static placer, seed 1).
+
+================ ====== ===== ======== ===========================================
+Module           LUT4   FF    DPR16X4  Fmax after routing
+================ ====== ===== ======== ===========================================
+register_bus     274    200   0        194 MHz
+core_bridge      122    218   0        237 MHz system clock, 319 MHz core clock
+core_registers   1,022  370   48       206 MHz
+================ ====== ===== ======== ===========================================
+
+About a third of core_registers is the readback of the 46-bit window shadow, kept in distributed RAM because the memory plan has no block RAM for it.
+
 Model checking
 --------------
 
@@ -135,7 +150,7 @@ It leaves out a second source on one port, wrap-around of the sequence numbers, 
 Core bridge model
 ~~~~~~~~~~~~~~~~~
 
-Each rule is one clock edge of one domain, in any interleaving, with both synchronizers of two flops. Three accesses are issued, with at most one system reset, two core resets and one stop of the core clock anywhere in the run. Each crossing level carries the access it belongs to as a ghost field.
+Each rule is one clock edge of one domain, in any interleaving, with both synchronizers of two flops. Three accesses are issued, with at most two system resets, three core resets and two stops of the core clock anywhere in the run. Each crossing level carries the access it belongs to as a ghost field.
 
 The model asserts that an access runs at most once, that the core takes it with the address it was raised with, that done means executed with the result of this access, that an error is never followed by execution, and that an access issued while the core is ready and undisturbed is never refused. Every access can always end. Covers show a done access after a system reset and after a core reset, and a refused access.
 
@@ -155,26 +170,26 @@ Times are wall-clock times of the verifier with two threads.
      - Result
    * - Register protocol
      - 4,561,716
-     - 143 s
+     - 143 to 151 s
      - no error, liveness proved, 4 covers hit
    * - Core bridge
-     - 408,229
-     - 1 s
+     - 3,199,085
+     - 15 s
      - no error, liveness proved, 3 covers hit
    * - Protocol, soft reset clears the sequence state (variant 1)
-     - about 3,500
-     - 0 s
+     - 3,000 to 3,700
+     - 1 s
      - request executed twice
    * - Protocol, no resync record (variant 2)
-     - about 3,100
-     - 0 s
+     - 3,100 to 3,300
+     - 1 s
      - request executed twice
    * - Bridge, request synchronizer resets low (variant 1)
-     - about 2,200 to 6,200
-     - 0 s
+     - about 37,000
+     - 1 s
      - access executed twice
    * - Bridge, no drain after a system reset (variant 2)
-     - about 5,300 to 7,600
+     - about 92,000
      - 1 s
      - address changed under the request
 

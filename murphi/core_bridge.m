@@ -2,9 +2,9 @@
 
 const
   ACCESSES: 3;
-  SYSTEM_RESETS: 1;
-  CORE_RESETS: 2;
-  CLOCK_STOPS: 1;
+  SYSTEM_RESETS: 2;
+  CORE_RESETS: 3;
+  CLOCK_STOPS: 2;
   BROKEN: 0;
 
 type
