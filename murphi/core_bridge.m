@@ -1,5 +1,3 @@
--- Core bridge handshake between the system and core clock domains.
-
 const
   ACCESSES: 3;
   SYSTEM_RESETS: 2;

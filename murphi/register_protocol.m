@@ -1,5 +1,3 @@
--- Register protocol between two hosts and the two ports of one board.
-
 const
   MODULUS: 4;
   CAPACITY: 2;

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: run.sh MODEL.m BUILD_DIR pass|fail [BROKEN]
 set -u
 model=$1
 build=$2

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: run_test.sh BUILD_DIR TESTBENCH SOURCE...
 set -u
 build=$1
 bench=$2
