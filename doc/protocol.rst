@@ -174,7 +174,7 @@ Times are wall-clock times of the verifier with two threads.
      - no error, liveness proved, 4 covers hit
    * - Core bridge
      - 3,199,085
-     - 15 s
+     - 13 to 15 s
      - no error, liveness proved, 3 covers hit
    * - Protocol, soft reset clears the sequence state (variant 1)
      - 3,000 to 3,700
@@ -185,11 +185,11 @@ Times are wall-clock times of the verifier with two threads.
      - 1 s
      - request executed twice
    * - Bridge, request synchronizer resets low (variant 1)
-     - about 37,000
+     - 3,100 to 37,000
      - 1 s
      - access executed twice
    * - Bridge, no drain after a system reset (variant 2)
-     - about 92,000
+     - 92,000 to 94,000
      - 1 s
      - address changed under the request
 
