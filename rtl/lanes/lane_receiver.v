@@ -14,14 +14,13 @@ module lane_receiver #(
     output reg         delay_direction,
 
     input  wire [1:0]  slot,
-    input  wire        crossing_start,
     input  wire [2:0]  write_pointer,
     input  wire signed [4:0] reference_lag,  // crossing reference as a signed lag, valid when near
     input  wire        reference_near,
     input  wire        reference_valid,
     input  wire        resync,
     input  wire [11:0] orbit_length,
-    input  wire [15:0] eye_dwell,
+    input  wire        dwell_tick,            // one pulse every EYE_DWELL crossings, shared by all lanes
     input  wire [1:0]  read_slot,
     input  wire [2:0]  search_delay,
     input  wire        relock,
@@ -59,8 +58,7 @@ module lane_receiver #(
     localparam [1:0] TAP_ZERO   = 2'd2;
     localparam [1:0] TAP_CENTER = 2'd3;
 
-    localparam [15:0] SETTLE_CROSSINGS = 16'd3;
-    localparam [15:0] MARKER_TIMEOUT = 16'd4095;
+    localparam [11:0] MARKER_TIMEOUT = 12'd4095;
 
     // BIT STREAM
     // Thirteen older bits reach back to the frame bit of the previous word at every offset.
@@ -170,7 +168,8 @@ module lane_receiver #(
     // SCAN, ALIGNMENT AND LOCK CONTROL
     reg  [2:0]  state;
     reg  [1:0]  step;
-    reg  [15:0] count;
+    reg  [11:0] count;
+    reg         tick_seen;
     reg         found_marker;
     reg  [6:0]  run_start;
     reg  [7:0]  run_length;
@@ -178,11 +177,10 @@ module lane_receiver #(
     reg  [7:0]  best_length;
     reg         lock_loss_event;
 
-    wire [15:0] count_next = count + 16'd1;
-    wire [15:0] dwell_length = eye_dwell == 16'd0 ? 16'd1 : eye_dwell;
-    wire        expected_marker = count[11:0] == 12'd0;
+    wire [11:0] count_next = count + 12'd1;
+    wire        expected_marker = count == 12'd0;
     wire        marker_good = word_marker && !word_frame_error;
-    wire        orbit_end = count_next[11:0] == orbit_length;
+    wire        orbit_end = count_next == orbit_length;
     wire        lock_complete = state == STATE_ACQUIRE && word_event && found_marker && marker_good && orbit_end;
     wire        scan_good = !(&alignment_errors);
 
@@ -191,6 +189,7 @@ module lane_receiver #(
     reg       count_clear;
     reg       count_one;
     reg       count_step;
+    reg       tick_mark;
     reg [1:0] tap_action;
     reg       scan_evaluate;
     reg       scan_restart;
@@ -205,6 +204,7 @@ module lane_receiver #(
         count_clear = 1'b0;
         count_one = 1'b0;
         count_step = 1'b0;
+        tick_mark = 1'b0;
         tap_action = TAP_HOLD;
         scan_evaluate = 1'b0;
         scan_restart = 1'b0;
@@ -223,36 +223,29 @@ module lane_receiver #(
 
             STATE_SCAN, STATE_ALIGN:
                 case (step)
+                    // The samples settle for one whole dwell period after the tap has moved.
                     STEP_SETTLE:
-                        if (!tap_ready)
-                            count_clear = 1'b1;
-                        else if (crossing_start) begin
-                            if (count_next == SETTLE_CROSSINGS) begin
-                                count_clear = 1'b1;
+                        if (tap_ready && dwell_tick) begin
+                            tick_mark = 1'b1;
+                            if (tick_seen) begin
                                 errors_clear = 1'b1;
                                 step_next = STEP_DWELL;
-                            end else begin
-                                count_step = 1'b1;
                             end
                         end
 
                     STEP_DWELL:
-                        if (crossing_start) begin
-                            if (count_next == dwell_length) begin
-                                count_clear = 1'b1;
-                                if (state == STATE_ALIGN) begin
-                                    step_next = STEP_CHOOSE;
-                                end else begin
-                                    scan_evaluate = 1'b1;
-                                    if (tap_target == 7'd127) begin
-                                        step_next = STEP_FINISH;
-                                    end else begin
-                                        tap_action = TAP_NEXT;
-                                        step_next = STEP_SETTLE;
-                                    end
-                                end
+                        if (dwell_tick) begin
+                            count_clear = 1'b1;
+                            if (state == STATE_ALIGN) begin
+                                step_next = STEP_CHOOSE;
                             end else begin
-                                count_step = 1'b1;
+                                scan_evaluate = 1'b1;
+                                if (tap_target == 7'd127) begin
+                                    step_next = STEP_FINISH;
+                                end else begin
+                                    tap_action = TAP_NEXT;
+                                    step_next = STEP_SETTLE;
+                                end
                             end
                         end
 
@@ -340,7 +333,8 @@ module lane_receiver #(
         if (reset) begin
             state <= STATE_IDLE;
             step <= STEP_SETTLE;
-            count <= 16'd0;
+            count <= 12'd0;
+            tick_seen <= 1'b0;
             tap_target <= 7'd0;
             tap_down <= 1'b0;
             alignment <= 4'd0;
@@ -352,9 +346,14 @@ module lane_receiver #(
             step <= step_next;
 
             if (count_clear)
-                count <= {15'd0, count_one};
+                count <= {11'd0, count_one};
             else if (count_step)
                 count <= count_next;
+
+            if (step_next != STEP_SETTLE || !tap_ready)
+                tick_seen <= 1'b0;
+            else if (tick_mark)
+                tick_seen <= 1'b1;
 
             case (tap_action)
                 TAP_NEXT: begin

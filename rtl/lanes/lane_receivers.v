@@ -140,6 +140,26 @@ module lane_receivers (
             write_pointer <= write_pointer + 3'd1;
     end
 
+    // EYE SCAN DWELL
+    // One tick every EYE_DWELL crossings paces every lane's scan. Dwells below three crossings are stretched to three.
+    reg  [15:0] dwell_count;
+    reg         dwell_tick;
+    wire [15:0] dwell_last = eye_dwell < 16'd3 ? 16'd2 : eye_dwell - 16'd1;
+
+    always @(posedge core_clock) begin
+        dwell_tick <= 1'b0;
+        if (core_reset) begin
+            dwell_count <= 16'd0;
+        end else if (crossing_start) begin
+            if (dwell_count >= dwell_last) begin
+                dwell_count <= 16'd0;
+                dwell_tick <= 1'b1;
+            end else begin
+                dwell_count <= dwell_count + 16'd1;
+            end
+        end
+    end
+
     // The lag of a BC0 word is the reference crossing read as a small signed number around the orbit wrap.
     wire [12:0] to_orbit_end = {1'b0, orbit_length} - {1'b0, reference_now};
     wire        near_start = reference_now < 12'd16;
@@ -171,14 +191,13 @@ module lane_receivers (
                 .delay_move(delay_move[k]),
                 .delay_direction(delay_direction[k]),
                 .slot(slot),
-                .crossing_start(crossing_start),
                 .write_pointer(write_pointer),
                 .reference_lag(reference_lag),
                 .reference_near(reference_near),
                 .reference_valid(reference_valid),
                 .resync(resync),
                 .orbit_length(orbit_length),
-                .eye_dwell(eye_dwell),
+                .dwell_tick(dwell_tick),
                 .read_slot(read_slot[2 * k +: 2]),
                 .search_delay(neighbor_read_delay),
                 .relock(relock[k]),

@@ -1,6 +1,8 @@
 BUILD ?= ../../../build/lanes
 ROOT := ../../..
 JOBS ?= 2
+CASES := $(ROOT)/tests/cases/lanes
+SHELL := /bin/bash
 
 RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/lane_receiver.v \
        $(ROOT)/rtl/lanes/lane_receivers.v $(ROOT)/rtl/lanes/lane_transmitters.v
@@ -11,7 +13,7 @@ BINARY := $(BUILD)/tb/Vtb_lanes
 .PHONY: test lint plant synth clean
 
 test: lint $(BINARY)
-	$(BINARY) | tee $(BUILD)/test.log
+	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
 	$(MAKE) plant
 
 $(BINARY): $(RTL) $(MODELS) $(BENCH) lint.vlt
@@ -27,7 +29,7 @@ lint:
 
 # The planted run expects the early tap one crossing too late, so the data check must fail.
 plant: $(BINARY)
-	@if $(BINARY) +plant > $(BUILD)/plant.log 2>&1; then \
+	@if $(BINARY) +plant +timing=$(CASES)/lane_timing.txt > $(BUILD)/plant.log 2>&1; then \
 	    echo "planted fault not caught"; exit 1; \
 	elif grep -q "^FAIL lanes of different skews" $(BUILD)/plant.log; then \
 	    echo "planted fault caught by the data check"; \

@@ -10,13 +10,13 @@ module tb_lanes;
     localparam integer QUIET = 5;
     localparam integer ERROR_LANE = 7;
     localparam integer SHIFT_LANE = 9;
+    localparam integer RELOCK_LANE = 12;
     localparam integer SEARCH_DELAY = 5;
     localparam integer LOAD_SLOT = 0;
     localparam integer TRANSMIT_LEAD = 1;
     localparam real    RIGHT_PHASE_PS = 700.0;
     localparam real    ODDR_DELAY_PS = 100.0;
     localparam real    WINDOW_PS = 150.0;
-    localparam integer FAST_SKEW_UI = 30;
 
     // LANE TIMING
     // Each pin offset is the time of bit 0 of word 0 in picoseconds after grid time zero.
@@ -465,16 +465,31 @@ module tb_lanes;
 
         plant = $test$plusargs("plant");
         flip_word = -1;
-
-        // Lane skews: front-end lanes spread over 19 unit intervals before the fast-command lane.
         for (int k = 0; k < LANES; k++)
             shift_crossings[k] = 0;
-        for (int k = 0; k < 24; k++)
-            offset_ps[k] = (FAST_SKEW_UI - 0.83 * k) * UI + 300.0;
-        offset_ps[QUIET] = (FAST_SKEW_UI - 8.0) * UI + 600.0;
-        offset_ps[FAST] = FAST_SKEW_UI * UI + 300.0;
-        for (int k = 0; k < 5; k++)
-            cable_ps[k] = (2.0 + 3.7 * k) * UI + 250.0;
+
+        // LANE TIMING TABLE
+        // Each line holds a lane, whole unit intervals and extra picoseconds. For front-end and fast-command
+        // lanes that is the pin offset, for neighbor lanes the cable after the transmitter.
+        begin : timing_table
+            string path;
+            int    file;
+            int    lane;
+            real   intervals;
+            real   picoseconds;
+            if (!$value$plusargs("timing=%s", path))
+                path = "../../../tests/cases/lanes/lane_timing.txt";
+            file = $fopen(path, "r");
+            if (file == 0)
+                $fatal(1, "cannot open lane timing table %s", path);
+            while ($fscanf(file, "%d %f %f", lane, intervals, picoseconds) == 3) begin
+                if (lane >= 24 && lane < 29)
+                    cable_ps[lane - 24] = intervals * UI + picoseconds;
+                else
+                    offset_ps[lane] = intervals * UI + picoseconds;
+            end
+            $fclose(file);
+        end
 
         // The transmitters' word leaves with its bit 0 at 12c + 4 * LOAD_SLOT + 20 unit intervals.
         for (int k = 0; k < 5; k++)
@@ -606,6 +621,20 @@ module tb_lanes;
         read_register(ERROR_LANE, 3, value);
         read_register(margin_lane, 5, earlier);
         check("counter clear empties the counters", value == 0 && earlier == 0);
+
+        // RELOCK REQUEST
+        @(posedge core_clock);
+        relock[RELOCK_LANE] <= 1'b1;
+        @(posedge core_clock);
+        relock[RELOCK_LANE] <= 1'b0;
+        expect_active[RELOCK_LANE] = 1'b0;
+        wait_crossings(2);
+        read_register(RELOCK_LANE, 1, value);
+        check("relock request starts a new eye scan", lane_active[RELOCK_LANE] == 1'b0 && value[4:2] == 3'd1);
+        wait_active(30'h3FFFFFFF, 4, reached);
+        expect_active[RELOCK_LANE] = 1'b1;
+        check("relocked lane returns", reached);
+        run_data_check("relocked lane delivers the right crossing", 100);
 
         // TRANSMITTER LOOPBACK
         check("neighbor words sent and received through the loopback match", data_errors == 0 && lane_active[28:24] == 5'h1F);
