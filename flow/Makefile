@@ -10,7 +10,7 @@ PINS := $(ROOT)/constraints/pins.csv $(ROOT)/constraints/banks.csv $(ROOT)/flow/
 LPF := $(BUILD)/board.lpf
 KEY := $(ROOT)/flow/key.sh
 
-.PHONY: all rebuild pins pins-doc lint synth pack pnr ooc
+.PHONY: all rebuild pins pins-doc lint synth pack pnr ooc test
 
 all: pins lint synth pack
 
@@ -33,7 +33,7 @@ lint:
 # SYNTHESIS
 # Every stage keeps its results under <stage>-<key>, where the key covers the content of its
 # inputs and options, so an unchanged stage is taken from the cache.
-SYNTH_KEY = $(shell $(KEY) $(RTL) synth.ys utilization.py "$$(yosys -V)")
+SYNTH_KEY = $(shell $(KEY) $(RTL) synth.ys "$$(yosys -V)")
 SYNTH_DIR = $(BUILD)/synth-$(SYNTH_KEY)
 
 synth:
@@ -41,8 +41,8 @@ synth:
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
 		printf 'read_verilog -sv %s\n' $(RTL) > $(SYNTH_DIR)/sources.ys && \
 		cd $(SYNTH_DIR) && TMPDIR=/tmp yosys -q -l synth.log -p "script sources.ys; script $(ROOT)/flow/synth.ys" > /dev/null && \
-		python3 $(ROOT)/flow/utilization.py synth.log > utilization.txt && touch done; fi
-	cat $(SYNTH_DIR)/utilization.txt
+		touch done; fi
+	python3 utilization.py $(SYNTH_DIR)/synth.log | tee $(SYNTH_DIR)/utilization.txt
 	ln -sfn synth-$(SYNTH_KEY) $(BUILD)/synth
 
 # PACK
@@ -80,3 +80,13 @@ ooc:
 # FROM COMMITTED FILES
 rebuild:
 	$(MAKE) FORCE=1 pins lint synth pack pnr
+
+# FLOW SELF-TEST
+# The utilization parser must refuse a log with an error and a log without statistics.
+test:
+	python3 test_pins.py
+	mkdir -p $(BUILD)/test
+	printf 'ERROR: planted\n' > $(BUILD)/test/error.log
+	! python3 utilization.py $(BUILD)/test/error.log
+	printf 'no statistics here\n' > $(BUILD)/test/empty.log
+	! python3 utilization.py $(BUILD)/test/empty.log

@@ -3,11 +3,12 @@ import re
 import sys
 
 CELLS = [
-    ("LUT4", r"LUT4"),
-    ("FF", r"TRELLIS_FF"),
+    ("LUT4 logic", r"LUT4"),
     ("CCU2C", r"CCU2C"),
+    ("LUT4 total", None),
+    ("FF", r"TRELLIS_FF"),
     ("EBR (DP16KD)", r"DP16KD"),
-    ("I/O", r"TRELLIS_IO"),
+    ("I/O bits", "port bits"),
     ("PLL (EHXPLLL)", r"EHXPLLL"),
     ("DELAYF", r"DELAYF"),
     ("IDDRX2F", r"IDDRX2F"),
@@ -16,7 +17,7 @@ CELLS = [
     ("CLKDIVF", r"CLKDIVF"),
     ("MULT18X18D", r"MULT18X18D"),
 ]
-DEVICE = {"LUT4": 83640, "FF": 83640, "EBR (DP16KD)": 208, "PLL (EHXPLLL)": 4}
+DEVICE = {"LUT4 total": 83640, "FF": 83640, "EBR (DP16KD)": 208, "PLL (EHXPLLL)": 4}
 
 
 def main():
@@ -36,21 +37,26 @@ def main():
     block = blocks[-1]
     counts = {}
     for line in block.splitlines():
+        bits = re.match(r"^\s+(\d+)\s+port bits\s*$", line)
+        if bits:
+            counts["port bits"] = int(bits.group(1))
+            continue
         match = re.match(r"^\s+(\d+)\s+(?:[\d.]+\s+)?\$?(\S+)\s*$", line) or re.match(r"^\s+\$?(\S+)\s+(\d+)\s*$", line)
         if not match:
             continue
         first, second = match.groups()
         number, cell = (first, second) if first.isdigit() else (second, first)
         counts[cell] = counts.get(cell, 0) + int(number)
-    if "LUT4" not in counts or "TRELLIS_FF" not in counts:
-        print("utilization: LUT4 or TRELLIS_FF missing from the statistics", file=sys.stderr)
+    if "LUT4" not in counts or "TRELLIS_FF" not in counts or "port bits" not in counts:
+        print("utilization: LUT4, TRELLIS_FF or port bits missing from the statistics", file=sys.stderr)
         return 1
 
     print(f"{'Cell':<16}{'Count':>10}{'Device':>10}{'Share':>8}")
     for name, cell in CELLS:
-        number = counts.get(cell, 0)
-        if name == "LUT4":
-            number += 2 * counts.get("CCU2C", 0)
+        if cell is None:
+            number = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
+        else:
+            number = counts.get(cell, 0)
         device = DEVICE.get(name)
         share = f"{100.0 * number / device:7.1f}%" if device else ""
         print(f"{name:<16}{number:>10}{device if device else '':>10}{share:>8}")
