@@ -34,7 +34,7 @@ The system side raises ``request`` with the address and data held in registers, 
 System state              Action
 ========================= ====================================================================
 IDLE                      new access: error at once if ready is low, otherwise START
-START                     wait for the acknowledge to be low, then load address and data and raise request
+START                     wait for the acknowledge to be low, then load address and data and raise request. Error if ready falls or on timeout
 REQUEST                   acknowledge high: report done with the core's result and lower request
 RELEASE                   wait for the acknowledge to fall, then IDLE
 DRAIN                     request low for 256 cycles, then IDLE
@@ -59,7 +59,7 @@ Each side has its own synchronous reset, and both sides are idle at reset.
 - The system acknowledge synchronizer resets high and the ready synchronizer resets low.
 - A system reset drops the request and enters DRAIN. The access in progress gets no done. The core may still finish it once, but no later access starts until the core has seen the request low and finished.
 - In REQUEST a low ready flag ends the access with an error only after it has stayed low for 16 consecutive cycles. The core may have armed and taken the request just before its ready flag rose again, and ending at once would report an error for an access that then runs.
-- Otherwise an access that gets no acknowledge ends with an error after 4,096 system cycles. The same limit applies to START and RELEASE. A timeout or a lost ready flag is followed by DRAIN.
+- Otherwise an access that gets no acknowledge ends with an error after 4,096 system cycles. The same limit applies to START and RELEASE. A timeout in REQUEST or RELEASE and a lost ready flag are followed by DRAIN.
 
 The values are derived from the longest core access. A momentum read waits at most 32 core cycles for the trigger path, and with the take, the finish and both synchronizers an access lasts at most about 45 core cycles (375 ns). Arming after a core reset takes three core cycles and the ready flag needs two more system cycles.
 
@@ -80,7 +80,7 @@ What the host sees
 Situation                                       Outcome
 =============================================== ===========================================================
 Core ready, no reset                            done with the core's result, executed exactly once
-Core in reset or not yet ready                  error within 4 system cycles, not executed
+Core in reset or not yet ready                  error within 4 system cycles at the bridge, not executed
 Access in the first cycles after a core reset   error while the ready flag is not yet seen (about 6 system cycles), otherwise normal
 Core reset during the access                    error or done. Done means executed once. Never executed after the error
 Core clock stopped during the access            error after 4,096 cycles. Never executed after the error
