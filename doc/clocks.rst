@@ -78,7 +78,16 @@ The divider's phase after RST depends on where the release falls against the 240
 Load slot
 ~~~~~~~~~
 
-The last bit of crossing n's sorter words must leave 45 core cycles, a whole number of crossings, after the start of the fast-command read slot r. The transmitters load at load_slot and need TRANSMIT_CYCLES from the start of that slot to the last bit at the pins. The last bit then leaves on slot r exactly when load_slot = (r - TRANSMIT_CYCLES) mod 3, and OUTPUT_DELAY supplies the whole crossings. With TRANSMIT_CYCLES = 7 (load register, 12-to-4 selection, side buffer, right-side register, ODDRX2F and the three groups of a word) the load slot is r + 2 mod 3.
+The last bit of crossing n's sorter words must leave 45 core cycles, a whole number of crossings, after the start of the fast-command read slot r. The transmitters load at load_slot and need TRANSMIT_CYCLES from the start of that slot to the end of the last bit at the pins. The last bit then ends on the start of slot r exactly when load_slot = (r - TRANSMIT_CYCLES) mod 3, and OUTPUT_DELAY supplies the whole crossings.
+
+TRANSMIT_CYCLES is 8 for the transmitters and the ODDRX2F model as they stand.
+
+* The load slot itself, one cycle.
+* The side-buffer write of the first 4-bit group and its read one slot later on sclk_right, two cycles.
+* The ODDRX2F input and shift registers, two cycles.
+* The three groups of the word at four bits per cycle, three cycles.
+
+The load slot is therefore r + 1 mod 3. The testbench measures the 45 cycles, and a change in the transmit pipeline changes TRANSMIT_CYCLES with it.
 
 Clock crossings
 ---------------

@@ -2,7 +2,7 @@
 `default_nettype none
 
 module timing_unit #(
-    parameter integer TRANSMIT_CYCLES = 7,       // transmitter load to last bit at the pins
+    parameter integer TRANSMIT_CYCLES = 8,       // start of the load slot to the end of the last bit
     parameter integer PIPELINE_CROSSINGS = 15    // reference time to last sorter bit, 45 cycles
 ) (
     input  wire        clock,

@@ -158,10 +158,10 @@ module timing_unit_tb;
         for (k = 0; k < 3; k = k + 1) begin
             fast_command_slot = k[1:0];
             #1;
-            if (load_slot != 2'((k + 2) % 3) || read_slot != k[1:0])
+            if (load_slot != 2'((k + 1) % 3) || read_slot != k[1:0])
                 mismatches = mismatches + 1;
         end
-        check("load slot is read slot plus two", mismatches == 0);
+        check("load slot is read slot plus one", mismatches == 0);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
