@@ -66,6 +66,38 @@ The worst path of run 1, for comparison, was held_records to a second-tournament
 
 nextpnr counts 7,311 TRELLIS_COMB. Against the customer's 2,500 and the plan's 4,500 the unit is 3,801 and 1,801 LUT4 equivalents over. The four-way rounds double the compares (252 instead of 126), which is 1,260 LUT4 equivalents, and that is the price of keeping the plan's latency at 160 MHz. We estimate that binary rounds of one level per stage would come to about 5,000 at 14 cycles, but we did not run them.
 
+## Trigger path, one seed
+
+We ran the whole trigger path once with `make -C rtl/trigger/tests/dup trigger-ooc` (seed 1, one thread), with the slice sources as they stood in the working tree at a0107c2. Synthesis took 107 s and place and route took 378 s, 485 s in all.
+
+| Measure | Value |
+|---|---|
+| LUT4 | 23,001 |
+| CCU2C | 1,737 |
+| FF | 22,746 |
+| DP16KD | 64 |
+| TRELLIS_COMB | 28,037 |
+| Fmax, seed 1 | 139.0 MHz, target 160 MHz missed |
+
+```
+clk-to-q   4.10  4.10  slice[3].search.copy_b.block[2].words.0.0.DOA4
+routing    3.09  7.19  slice[3].search.copy_b.block[2].read_a[4]
+setup      0.00  7.19  slice[3].search.copy_b.block[2].kept_a_TRELLIS_FF_Q_4.M
+```
+
+The worst path is the unregistered read port of a momentum table EBR inside a slice, not the duplicate removal or the paths of the trigger path itself. The report gives only the worst path, so the margin of our own paths in the full unit is not known from this run.
+
+| Path in the trigger path | Cycles |
+|---|---|
+| crossing_start at the search tap to slice crossing_start (pad register) | 1 |
+| Slice, crossing_start to records_valid | 10 |
+| Duplicate removal, records_valid to valid | 8 |
+| Run gate into the delay line, then the tap register | 2 |
+| Search tap to the first cycle of the sorter word, OUTPUT_DELAY = 0 | 21 |
+| Border tap to the first cycle of the neighbor payload | 2 |
+
+Each step of OUTPUT_DELAY adds 3 cycles to the sorter path. The trigger path testbench checks these depths, the BC0 flags, the run gate and delays of 0, 1, 3 and 15 crossings with the real slices.
+
 ## Not met or not checked
 
 * The unit exceeds the plan's 4,500 LUTs, as derived above.
@@ -73,3 +105,5 @@ nextpnr counts 7,311 TRELLIS_COMB. Against the customer's 2,500 and the plan's 4
 * Paths from the input ports are not timed out of context. In the full design the records come from slice registers, and that route has only the input register behind it.
 * The seed field of a record is not checked. A slice that wrote a wrong seed field would not be seen here.
 * records_valid must pulse at least three cycles apart. Closer pulses are not supported and not tested.
+* The trigger path misses 160 MHz out of context (139.0 MHz, one seed) on a slice path. Only one seed was run.
+* The BC0 delay in the trigger path assumes a slice latency of 10 cycles (parameter SEARCH_LATENCY). A different slice latency is reported in simulation and fails the trigger path test, but synthesis does not check it.
