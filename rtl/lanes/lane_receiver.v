@@ -25,7 +25,6 @@ module lane_receiver #(
     input  wire [2:0]  search_delay,
     input  wire        relock,
     input  wire        mask,
-    input  wire        counter_clear,
 
     output wire [9:0]  early_word,
     output wire [9:0]  search_word,
@@ -34,10 +33,10 @@ module lane_receiver #(
     output wire        locked,
     output wire        active,
     output wire [31:0] status,
-    output reg  [15:0] frame_errors,
-    output reg  [15:0] parity_errors,
-    output reg  [15:0] lock_losses,
-    output reg  [15:0] margin_errors
+    output reg         frame_event,
+    output wire        parity_count,
+    output reg         lock_loss_event,
+    output wire        margin_event
 );
 
     localparam [2:0] STATE_IDLE    = 3'd0;
@@ -175,7 +174,6 @@ module lane_receiver #(
     reg  [7:0]  run_length;
     reg  [6:0]  best_start;
     reg  [7:0]  best_length;
-    reg         lock_loss_event;
 
     wire [11:0] count_next = count + 12'd1;
     wire        expected_marker = count == 12'd0;
@@ -406,7 +404,6 @@ module lane_receiver #(
     reg        offset_pending;
     reg signed [4:0] lag;
     reg        lag_near;
-    reg        frame_event;
     reg        parity_event;
     reg        reference_event;
 
@@ -477,29 +474,16 @@ module lane_receiver #(
     assign early_word = EARLY_TAP != 0 && active ? deskew[early_index] : 10'd0;
     assign search_word = SEARCH_TAP != 0 && active ? deskew[search_index] : 10'd0;
 
-    // ERROR COUNTERS
-    // A lag mismatch that meets a marker error in the same cycle is counted one cycle later.
+    // ERROR EVENTS
+    // A lag mismatch that meets a marker error in the same cycle is reported one cycle later.
     reg  reference_carry;
-    wire parity_count = parity_event || reference_event || reference_carry;
+
+    assign parity_count = parity_event || reference_event || reference_carry;
+    assign margin_event = locked && margin_bad && !margin_flag;
 
     always @(posedge clock) begin
         margin_flag <= locked && margin_bad;
         reference_carry <= parity_event && reference_event;
-        if (reset || counter_clear) begin
-            frame_errors <= 16'd0;
-            parity_errors <= 16'd0;
-            lock_losses <= 16'd0;
-            margin_errors <= 16'd0;
-        end else begin
-            if (frame_event && frame_errors != 16'hFFFF)
-                frame_errors <= frame_errors + 16'd1;
-            if (parity_count && parity_errors != 16'hFFFF)
-                parity_errors <= parity_errors + 16'd1;
-            if (lock_loss_event && lock_losses != 16'hFFFF)
-                lock_losses <= lock_losses + 16'd1;
-            if (locked && margin_bad && !margin_flag && margin_errors != 16'hFFFF)
-                margin_errors <= margin_errors + 16'd1;
-        end
     end
 
     // STATUS WORD

@@ -173,10 +173,10 @@ module lane_receivers (
     wire [299:0] captured_payload;
     wire [29:0]  captured_marker;
     wire [959:0] status;
-    wire [479:0] frame_errors;
-    wire [479:0] parity_errors;
-    wire [479:0] lock_losses;
-    wire [479:0] margin_errors;
+    wire [29:0]  frame_event;
+    wire [29:0]  parity_event;
+    wire [29:0]  lock_loss_event;
+    wire [29:0]  margin_event;
 
     generate
         for (k = 0; k < LANES; k = k + 1) begin : lanes
@@ -202,7 +202,6 @@ module lane_receivers (
                 .search_delay(neighbor_read_delay),
                 .relock(relock[k]),
                 .mask(lane_mask[k]),
-                .counter_clear(counter_clear),
                 .early_word(early_word[10 * k +: 10]),
                 .search_word(search_word[10 * k +: 10]),
                 .captured_payload(captured_payload[10 * k +: 10]),
@@ -210,10 +209,10 @@ module lane_receivers (
                 .locked(lane_locked[k]),
                 .active(lane_active[k]),
                 .status(status[32 * k +: 32]),
-                .frame_errors(frame_errors[16 * k +: 16]),
-                .parity_errors(parity_errors[16 * k +: 16]),
-                .lock_losses(lock_losses[16 * k +: 16]),
-                .margin_errors(margin_errors[16 * k +: 16])
+                .frame_event(frame_event[k]),
+                .parity_count(parity_event[k]),
+                .lock_loss_event(lock_loss_event[k]),
+                .margin_event(margin_event[k])
             );
         end
     endgenerate
@@ -231,11 +230,33 @@ module lane_receivers (
     assign fast_command_bc0_marker = captured_marker[FAST_COMMAND];
     assign fast_command_valid = lane_active[FAST_COMMAND];
 
-    // LANE REGISTERS
-    // Data follows the lane and register numbers two cycles later, because the 30-way select is registered on both sides.
-    reg [4:0] selected_lane;
-    reg [2:0] selected_register;
+    // ERROR COUNTERS
+    reg  [4:0]  selected_lane;
+    reg  [2:0]  selected_register;
+    wire [15:0] frame_errors;
+    wire [15:0] parity_errors;
+    wire [15:0] lock_losses;
+    wire [15:0] margin_errors;
 
+    lane_counters #(
+        .LANES(LANES)
+    ) counters (
+        .clock(core_clock),
+        .reset(core_reset),
+        .clear(counter_clear),
+        .frame_event(frame_event),
+        .parity_event(parity_event),
+        .lock_loss_event(lock_loss_event),
+        .margin_event(margin_event),
+        .read_lane(selected_lane),
+        .frame_errors(frame_errors),
+        .parity_errors(parity_errors),
+        .lock_losses(lock_losses),
+        .margin_errors(margin_errors)
+    );
+
+    // LANE REGISTERS
+    // Data follows the lane and register numbers two cycles later, because the selection is registered on both sides.
     always @(posedge core_clock) begin
         selected_lane <= lane_select;
         selected_register <= lane_register;
@@ -243,10 +264,10 @@ module lane_receivers (
         if (selected_lane < LANES)
             case (selected_register)
                 3'd1: lane_read_data <= status[32 * selected_lane +: 32];
-                3'd2: lane_read_data <= {16'd0, frame_errors[16 * selected_lane +: 16]};
-                3'd3: lane_read_data <= {16'd0, parity_errors[16 * selected_lane +: 16]};
-                3'd4: lane_read_data <= {16'd0, lock_losses[16 * selected_lane +: 16]};
-                3'd5: lane_read_data <= {16'd0, margin_errors[16 * selected_lane +: 16]};
+                3'd2: lane_read_data <= {16'd0, frame_errors};
+                3'd3: lane_read_data <= {16'd0, parity_errors};
+                3'd4: lane_read_data <= {16'd0, lock_losses};
+                3'd5: lane_read_data <= {16'd0, margin_errors};
                 default: lane_read_data <= 32'd0;
             endcase
     end

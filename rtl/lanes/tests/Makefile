@@ -4,7 +4,7 @@ JOBS ?= 2
 CASES := $(ROOT)/tests/cases/lanes
 SHELL := /bin/bash
 
-RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/lane_receiver.v \
+RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_counters.v \
        $(ROOT)/rtl/lanes/lane_receivers.v $(ROOT)/rtl/lanes/lane_transmitters.v
 MODELS := $(ROOT)/sim/ecp5/delayf.v $(ROOT)/sim/ecp5/iddrx2f.v $(ROOT)/sim/ecp5/oddrx2f.v
 BENCH := tb_lanes.sv
@@ -23,7 +23,7 @@ $(BINARY): $(RTL) $(MODELS) $(BENCH) lint.vlt
 
 lint:
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v \
-	    $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_receivers.v --top-module lane_receivers
+	    $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_counters.v $(ROOT)/rtl/lanes/lane_receivers.v --top-module lane_receivers
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v \
 	    $(ROOT)/rtl/lanes/lane_transmitters.v --top-module lane_transmitters
 

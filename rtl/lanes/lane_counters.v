@@ -1,0 +1,114 @@
+// Saturating error counters of all receive lanes, kept in distributed memory and updated one lane per cycle.
+`default_nettype none
+
+module lane_counters #(
+    parameter LANES = 30
+) (
+    input  wire             clock,
+    input  wire             reset,
+    input  wire             clear,
+    input  wire [LANES-1:0] frame_event,
+    input  wire [LANES-1:0] parity_event,
+    input  wire [LANES-1:0] lock_loss_event,
+    input  wire [LANES-1:0] margin_event,
+    input  wire [4:0]       read_lane,
+    output wire [15:0]      frame_errors,
+    output wire [15:0]      parity_errors,
+    output wire [15:0]      lock_losses,
+    output wire [15:0]      margin_errors
+);
+
+    // SERVICE ORDER
+    reg  [4:0] service;
+
+    always @(posedge clock)
+        if (reset || service == LANES - 1)
+            service <= 5'd0;
+        else
+            service <= service + 5'd1;
+
+    // PENDING EVENTS
+    // A lane is served every LANES cycles, ten crossings. Frame and parity errors come at most once per crossing,
+    // so four bits never fill. Lock losses and margin errors are orbits apart and wait in one bit.
+    reg  [4 * LANES - 1:0] pending_frame;
+    reg  [4 * LANES - 1:0] pending_parity;
+    reg  [LANES-1:0]       pending_lock;
+    reg  [LANES-1:0]       pending_margin;
+    reg  [LANES-1:0]       cleared;
+
+    function [3:0] next_pending(input [3:0] count, input taken, input event_seen);
+        begin
+            if (taken)
+                next_pending = {3'd0, event_seen};
+            else if (event_seen && count != 4'hF)
+                next_pending = count + 4'd1;
+            else
+                next_pending = count;
+        end
+    endfunction
+
+    genvar k;
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : lanes
+            wire taken = service == k;
+
+            always @(posedge clock) begin
+                if (reset || clear) begin
+                    pending_frame[4 * k +: 4] <= 4'd0;
+                    pending_parity[4 * k +: 4] <= 4'd0;
+                    pending_lock[k] <= 1'b0;
+                    pending_margin[k] <= 1'b0;
+                end else begin
+                    pending_frame[4 * k +: 4] <= next_pending(pending_frame[4 * k +: 4], taken, frame_event[k]);
+                    pending_parity[4 * k +: 4] <= next_pending(pending_parity[4 * k +: 4], taken, parity_event[k]);
+                    pending_lock[k] <= lock_loss_event[k] || (pending_lock[k] && !taken);
+                    pending_margin[k] <= margin_event[k] || (pending_margin[k] && !taken);
+                end
+
+                // A clear marks every lane, and each lane's stored counts read as zero until it is served.
+                if (reset || clear)
+                    cleared[k] <= 1'b1;
+                else if (taken)
+                    cleared[k] <= 1'b0;
+            end
+        end
+    endgenerate
+
+    // COUNT MEMORY
+    reg  [15:0] frame_memory [0:31];
+    reg  [15:0] parity_memory [0:31];
+    reg  [15:0] lock_memory [0:31];
+    reg  [15:0] margin_memory [0:31];
+
+    wire        service_cleared = cleared[service];
+    wire [15:0] frame_sum = add(service_cleared ? 16'd0 : frame_memory[service], pending_frame[4 * service +: 4]);
+    wire [15:0] parity_sum = add(service_cleared ? 16'd0 : parity_memory[service], pending_parity[4 * service +: 4]);
+    wire [15:0] lock_sum = add(service_cleared ? 16'd0 : lock_memory[service], {3'd0, pending_lock[service]});
+    wire [15:0] margin_sum = add(service_cleared ? 16'd0 : margin_memory[service], {3'd0, pending_margin[service]});
+
+    function [15:0] add(input [15:0] count, input [3:0] increment);
+        reg [16:0] total;
+        begin
+            total = {1'b0, count} + {13'd0, increment};
+            add = total[16] ? 16'hFFFF : total[15:0];
+        end
+    endfunction
+
+    always @(posedge clock) begin
+        frame_memory[service] <= frame_sum;
+        parity_memory[service] <= parity_sum;
+        lock_memory[service] <= lock_sum;
+        margin_memory[service] <= margin_sum;
+    end
+
+    // REGISTER READ
+    wire read_cleared = read_lane < LANES ? cleared[read_lane] : 1'b1;
+
+    assign frame_errors = read_cleared ? 16'd0 : frame_memory[read_lane];
+    assign parity_errors = read_cleared ? 16'd0 : parity_memory[read_lane];
+    assign lock_losses = read_cleared ? 16'd0 : lock_memory[read_lane];
+    assign margin_errors = read_cleared ? 16'd0 : margin_memory[read_lane];
+
+endmodule
+
+`default_nettype wire
