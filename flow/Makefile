@@ -33,8 +33,8 @@ lint:
 # SYNTHESIS
 # Every stage keeps its results under <stage>-<key>, where the key covers the content of its
 # inputs and options, so an unchanged stage is taken from the cache.
-SYNTH_KEY = $(shell $(KEY) $(RTL) synth.ys "$$(yosys -V)")
-SYNTH_DIR = $(BUILD)/synth-$(SYNTH_KEY)
+SYNTH_KEY := $(shell $(KEY) $(RTL) synth.ys "$$(yosys -V)")
+SYNTH_DIR := $(BUILD)/synth-$(SYNTH_KEY)
 
 synth:
 	@if [ -f $(SYNTH_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "synth: cached in $(SYNTH_DIR)"; else \
@@ -46,8 +46,9 @@ synth:
 	ln -sfn synth-$(SYNTH_KEY) $(BUILD)/synth
 
 # PACK
-PACK_KEY = $(shell $(KEY) $(SYNTH_DIR)/l1mu_top.json $(LPF) "$(DEVICE)" "$$(nextpnr-ecp5 --version 2>&1)")
-PACK_DIR = $(BUILD)/pack-$(PACK_KEY)
+# The synthesis key stands for the netlist, and the pin sources stand for the LPF.
+PACK_KEY := $(shell $(KEY) $(PINS) $(DATABASE) "$(SYNTH_KEY) $(DEVICE)" "$$(nextpnr-ecp5 --version 2>&1)")
+PACK_DIR := $(BUILD)/pack-$(PACK_KEY)
 
 pack: synth pins
 	@if [ -f $(PACK_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pack: cached in $(PACK_DIR)"; else \
@@ -59,8 +60,8 @@ pack: synth pins
 	ln -sfn pack-$(PACK_KEY) $(BUILD)/pack
 
 # PLACE AND ROUTE
-PNR_KEY = $(shell $(KEY) $(SYNTH_DIR)/l1mu_top.json $(LPF) "$(DEVICE) static $(SEED)" "$$(nextpnr-ecp5 --version 2>&1)")
-PNR_DIR = $(BUILD)/pnr-$(PNR_KEY)
+PNR_KEY := $(shell $(KEY) $(PINS) $(DATABASE) "$(SYNTH_KEY) $(DEVICE) static $(SEED)" "$$(nextpnr-ecp5 --version 2>&1)")
+PNR_DIR := $(BUILD)/pnr-$(PNR_KEY)
 
 pnr: synth pins
 	@if [ -f $(PNR_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pnr: cached in $(PNR_DIR)"; else \
