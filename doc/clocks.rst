@@ -108,13 +108,13 @@ system_clock                     core, sclk_right core and right resets, asynchr
 system_clock                     PHY receive A, B receive resets, as above                 resets.phy_a_sync, resets.phy_b_sync         release only
 crossing_clock                   system_clock     20-bit Gray counter, two registers       monitor.crossing_meter.gray_*_sync           8 ns
 phy_a_rx_clock, phy_b_rx_clock   system_clock     4-bit Gray counters, two registers       monitor.phy_*_meter.gray_*_sync              8 ns
-system_clock                     core_clock       register bridge, four-phase request,     bridge (see the bridge's own list)           8 ns
+system_clock                     core_clock       register bridge, four-phase request,     bridge.*_sync_0, bridge.*_sync_1             8 ns
                                                   data held stable
-core_clock                       system_clock     bridge acknowledge and read data, held   bridge                                       8 ns
+core_clock                       system_clock     bridge acknowledge and read data, held   bridge.*_sync_0, bridge.*_sync_1             8 ns
                                                   until the acknowledge is seen
 system_clock                     core_clock       both grids good for CORE_STATUS bit 1    grid_sync.*_sync                             8 ns
 core_clock                       sclk_right       transmit words, slot-indexed buffer      transmitters.transmit_side_buffer            4.2 ns
-sclk_right                       core_clock       neighbor words, slot-indexed buffer      receivers side buffers                       4.2 ns
+sclk_right                       core_clock       neighbor words, slot-indexed buffer      receivers.*.neighbor_side_buffer             4.2 ns
 ================================ ================ ======================================== ============================================ ===================
 
 * The reference bound is the difference between the reference's routed delay to reference_sample and the divided clock's insertion delay at that register. Within 1.7 ns it leaves 0.38 ns of the 2.08 ns for setup and hold. CLKOS_FPHASE moves the reference in steps of 260 ps if the routed design needs it.
