@@ -16,7 +16,7 @@ BENCH_HEADERS := bench.hpp
 
 # The RTL is linted by its own flow, so its warnings are shown here but do not stop the build.
 VERILATOR_FLAGS := --binary --timing --top-module tb_top -O2 --x-assign fast --x-initial fast \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --no-sched-zero-delay -j 3 \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 3 \
 	+define+SYSTEM_CLOCK=$(SYSTEM_CLOCK) \
 	-CFLAGS "-std=c++17 -O2 -I$(abspath ../model/include)" \
 	-LDFLAGS "$(MODEL_LIBRARY)"

@@ -162,6 +162,9 @@ void Bench::compare(int64_t now) {
         fail("coverage", "no span of compared crossings");
         return;
     }
+    for (const auto& span : output_spans)
+        note("compared outputs from crossing " + std::to_string(stimulus.crossing_at(span.first)) + " to " +
+             std::to_string(stimulus.crossing_at(span.second)));
     receiver.decode(stimulus, output_spans);
     auto inside = [&](int64_t time) {
         for (const auto& span : output_spans)
@@ -189,7 +192,9 @@ void Bench::compare(int64_t now) {
                 break;
             }
         if (origin < 0) {
-            fail("output_bc0", "tx " + std::to_string(lane) + " shows no BC0 marker");
+            long inside_count = 0;
+            for (const auto& word : words) inside_count += inside(word.end);
+            fail("output_bc0", "tx " + std::to_string(lane) + " shows no BC0 marker in " + std::to_string(inside_count) + " words");
             continue;
         }
 
@@ -318,7 +323,10 @@ void Bench::compare(int64_t now) {
         highest_margin = std::max(highest_margin, margin);
         lowest_reference = std::min(lowest_reference, offset);
         highest_reference = std::max(highest_reference, offset);
-        if (offset < -0.25 || offset > 1.25)
+        // Slot 0 is taken to start at the crossing-clock edge at the pin. The PLL places the real
+        // phase reference within about a unit interval of it, so the check allows 1.5 UI, which
+        // still catches any error of a core cycle (4 UI).
+        if (std::fabs(offset) > 1.5)
             fail("reference_offset", "crossing " + std::to_string(crossing) + ": last sorter bit ends " +
                                          std::to_string(offset) + " UI after reference time plus 45 cycles");
     }

@@ -105,6 +105,7 @@ public:
     std::vector<int64_t> fast_command_end;  // per crossing, last bit of the fast-command word
     int orbit = 3564;
     bool edge_tracks = false;
+    int accept_interval = 0;                // crossings between L1A commands, zero for none
 
 private:
     void generate_slot();

@@ -43,6 +43,7 @@ void Stimulus::configure(const Case& test_case) {
     drift_ppm_ = test_case.real("drift_ppm", 20.0);
     drift_crossings_ = test_case.real("drift_crossings", 2500.0);
     jitter_ps_ = test_case.real("jitter_ps", 8.0);
+    accept_interval = static_cast<int>(test_case.integer("l1a_interval", 0));
     next_edge_ = test_case.real("first_edge_ps", 100000.0);
     random_.seed(static_cast<uint64_t>(test_case.integer("seed", 1)) * 7919 + 17);
 
@@ -142,6 +143,7 @@ uint16_t Stimulus::word(int lane, int crossing) {
         if (lane == fast_command_lane) {
             auto command = fast_commands.find(crossing);
             if (command != fast_commands.end()) payload |= command->second;
+            if (accept_interval > 0 && crossing % accept_interval == accept_interval / 2) payload |= l1mu::command_l1a;
         }
     }
     uint16_t result = encode(payload, crossing >= 0 && position(crossing) == 0, crossing & 1);

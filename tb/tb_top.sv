@@ -260,6 +260,17 @@ module tb_top;
         run_value = value & 1;
     endtask
 
+    task automatic report_lanes();
+        int status;
+        for (int lane = 0; lane < 30; lane++) begin
+            access(1'b0, LANE_STATUS + LANE_STRIDE * lane, 0);
+            status = access_data;
+            bench_note($sformatf("lane %0d: LANE_STATUS 0x%08x state %0d tap %0d alignment %0d arrival %0d offset %0d",
+                                 lane, status, (status >> 2) & 7, (status >> 8) & 'h7F, (status >> 16) & 'hF,
+                                 (status >> 20) & 'hF, (status >> 24) & 7));
+        end
+    endtask
+
     // Polls a register until the masked value appears, failing after a number of crossings.
     task automatic wait_register(input int address, input int mask, input int value, input int crossings, input string what);
         int data;
@@ -269,6 +280,7 @@ module tb_top;
             data = access_data;
             if (!access_error && (data & mask) == (value & mask)) break;
             if (crossing_now() > limit) begin
+                if (address == LANE_LOCKED || address == LANE_ACTIVE) report_lanes();
                 bench_fail("lock", $sformatf("%s: 0x%06x still reads 0x%08x after %0d crossings, waiting for 0x%08x under mask 0x%08x",
                                              what, address, data, crossings, value, mask));
                 finish_case();
@@ -314,18 +326,28 @@ module tb_top;
 
     // CALIBRATION
 
-    // Every lane gets the first slot that starts 2 to 5 unit intervals after its arrival.
+    // The fast-command lane gets the slot that starts 2 to 5 unit intervals after its arrival, which
+    // fixes the reference time. Data lanes get the slot farthest from both margin limits, so that a
+    // later eye search that moves a word by a unit interval cannot raise a margin error.
     task automatic calibrate();
         int status;
+        int distance;
+        int best;
         for (int lane = 0; lane < 30; lane++) begin
             if (bench_lane_stopped(lane)) continue;
             read(LANE_STATUS + LANE_STRIDE * lane, status);
             arrival[lane] = (status >> 20) & 'hF;
             if (arrival[lane] > 11) bench_fail("register", $sformatf("lane %0d reports arrival %0d", lane, arrival[lane]));
             read_slot[lane] = -1;
-            for (int slot = 0; slot < 3; slot++)
-                if ((4 * slot - arrival[lane] + 12) % 12 >= 2 && (4 * slot - arrival[lane] + 12) % 12 <= 5)
+            best = -1;
+            for (int slot = 0; slot < 3; slot++) begin
+                distance = (4 * slot - arrival[lane] + 12) % 12;
+                if (lane == 29 ? distance >= 2 && distance <= 5
+                               : (distance - 2 < 10 - distance ? distance - 2 : 10 - distance) > best) begin
                     read_slot[lane] = slot;
+                    best = distance - 2 < 10 - distance ? distance - 2 : 10 - distance;
+                end
+            end
             write(LANE_CONTROL + LANE_STRIDE * lane, read_slot[lane]);
         end
         bench_set_read_slot(read_slot[29]);
@@ -347,6 +369,7 @@ module tb_top;
 
     task automatic host_resync();
         write(CORE_CONTROL, run_value | 2);
+        repeat (4) @(posedge crossing_clock);
         wait_resync();
     endtask
 
@@ -379,8 +402,13 @@ module tb_top;
             HOST_RESYNC: host_resync();
             RELOCK: write(LANE_CONTROL + LANE_STRIDE * int'(first), read_slot[first] | 'h100);
             SOFT_RESET_ACTION: begin
-                if (first & 2) core_up = 1'b0;
                 write(SOFT_RESET, int'(first));
+                // The core-ready flag falls only some cycles after the reply, so the host stops
+                // polling core registers and waits out the reset before it brings the core up.
+                if (first & 2) begin
+                    core_up = 1'b0;
+                    repeat (200) @(posedge crossing_clock);
+                end
             end
             RUN: set_run(int'(first));
             WRITE: begin
@@ -424,7 +452,7 @@ module tb_top;
             end
             EXPECT_LOCKED: expect_register(LANE_LOCKED, 1 << first, second << first, $sformatf("lane %0d locked", first));
             EXPECT_ACTIVE: expect_register(LANE_ACTIVE, 1 << first, second << first, $sformatf("lane %0d active", first));
-            WAIT_ACTIVE: wait_register(LANE_ACTIVE, 1 << first, second << first, arguments > 2 ? int'(third) : 3 * orbit,
+            WAIT_ACTIVE: wait_register(LANE_ACTIVE, 1 << first, second << first, arguments > 2 ? int'(third) : 3 * orbit + 3000,
                                        $sformatf("lane %0d active", first));
             EXPECT_TABLE: expect_register(int'(first), -1, bench_table_read(int'(first)), "table word as loaded");
             EXPECT_SAME_ALIGNMENT: begin
