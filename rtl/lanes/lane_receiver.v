@@ -15,6 +15,10 @@ module lane_receiver #(
 
     input  wire [1:0]  slot,
     input  wire [2:0]  write_pointer,
+    input  wire [2:0]  early_base,            // write pointer less the early delay
+    input  wire [2:0]  search_base,           // write pointer less the search delay
+    input  wire signed [4:0] search_lowest,  // lag range of the search tap
+    input  wire signed [4:0] search_highest,
     input  wire signed [4:0] reference_lag,  // crossing reference as a signed lag, valid when near
     input  wire        reference_near,
     input  wire        reference_valid,
@@ -22,7 +26,6 @@ module lane_receiver #(
     input  wire [11:0] orbit_length,
     input  wire        dwell_tick,            // one pulse every EYE_DWELL crossings, shared by all lanes
     input  wire [1:0]  read_slot,
-    input  wire [2:0]  search_delay,
     input  wire        relock,
     input  wire        mask,
 
@@ -432,7 +435,11 @@ module lane_receiver #(
                 missed_reference <= lag_mismatch;
         end
 
-        if (reset || relock || lock_start || !locked) begin
+        if (reset) begin
+            offset_pending <= 1'b1;
+            lag <= 5'sd0;
+            lag_near <= 1'b0;
+        end else if (relock || lock_start || !locked) begin
             offset_pending <= 1'b1;
         end else if (resync) begin
             offset_pending <= 1'b1;
@@ -456,11 +463,10 @@ module lane_receiver #(
     // DESKEW BUFFER
     // Pointers run free and only the lag taken at BC0 places the taps, because the orbit is not a multiple of eight.
     reg  [9:0] deskew [0:7];
-    wire [2:0] early_index = write_pointer - 3'd1 + lag[2:0];
-    wire [2:0] search_index = write_pointer - search_delay + lag[2:0];
-    wire signed [5:0] search_age = $signed({3'b000, search_delay}) - $signed({lag[4], lag});
+    wire [2:0] early_index = early_base + lag[2:0];
+    wire [2:0] search_index = search_base + lag[2:0];
     wire       early_in_range = EARLY_TAP == 0 || (lag <= 5'sd0 && lag >= -5'sd6);
-    wire       search_in_range = SEARCH_TAP == 0 || (search_age >= 6'sd1 && search_age <= 6'sd7);
+    wire       search_in_range = SEARCH_TAP == 0 || (lag >= search_lowest && lag <= search_highest);
     wire       in_time = EARLY_TAP + SEARCH_TAP == 0 || (!offset_pending && lag_near && early_in_range && search_in_range);
 
     always @(posedge clock)

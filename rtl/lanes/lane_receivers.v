@@ -130,14 +130,18 @@ module lane_receivers (
     wire        reference_valid = crossing_start ? counter_set : reference_valid_held;
 
     always @(posedge core_clock) begin
-        if (crossing_start) begin
-            reference_held <= reference_crossing;
-            reference_valid_held <= counter_set;
-        end
-        if (core_reset)
+        if (core_reset) begin
+            reference_held <= 12'd0;
+            reference_valid_held <= 1'b0;
             write_pointer <= 3'd0;
-        else if (slot == 2'd2)
-            write_pointer <= write_pointer + 3'd1;
+        end else begin
+            if (crossing_start) begin
+                reference_held <= reference_crossing;
+                reference_valid_held <= counter_set;
+            end
+            if (slot == 2'd2)
+                write_pointer <= write_pointer + 3'd1;
+        end
     end
 
     // EYE SCAN DWELL
@@ -159,6 +163,12 @@ module lane_receivers (
             end
         end
     end
+
+    // Tap bases and the search tap's lag range are the same for every lane.
+    wire [2:0] early_base = write_pointer - 3'd1;
+    wire [2:0] search_base = write_pointer - neighbor_read_delay;
+    wire signed [4:0] search_lowest = $signed({2'b00, neighbor_read_delay}) - 5'sd7;
+    wire signed [4:0] search_highest = $signed({2'b00, neighbor_read_delay}) - 5'sd1;
 
     // The lag of a BC0 word is the reference crossing read as a small signed number around the orbit wrap.
     wire [12:0] to_orbit_end = {1'b0, orbit_length} - {1'b0, reference_now};
@@ -192,6 +202,10 @@ module lane_receivers (
                 .delay_direction(delay_direction[k]),
                 .slot(slot),
                 .write_pointer(write_pointer),
+                .early_base(early_base),
+                .search_base(search_base),
+                .search_lowest(search_lowest),
+                .search_highest(search_highest),
                 .reference_lag(reference_lag),
                 .reference_near(reference_near),
                 .reference_valid(reference_valid),
@@ -199,7 +213,6 @@ module lane_receivers (
                 .orbit_length(orbit_length),
                 .dwell_tick(dwell_tick),
                 .read_slot(read_slot[2 * k +: 2]),
-                .search_delay(neighbor_read_delay),
                 .relock(relock[k]),
                 .mask(lane_mask[k]),
                 .early_word(early_word[10 * k +: 10]),
@@ -258,8 +271,8 @@ module lane_receivers (
     // LANE REGISTERS
     // Data follows the lane and register numbers two cycles later, because the selection is registered on both sides.
     always @(posedge core_clock) begin
-        selected_lane <= lane_select;
-        selected_register <= lane_register;
+        selected_lane <= core_reset ? 5'd31 : lane_select;
+        selected_register <= core_reset ? 3'd0 : lane_register;
         lane_read_data <= 32'd0;
         if (selected_lane < LANES)
             case (selected_register)

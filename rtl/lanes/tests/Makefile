@@ -10,11 +10,12 @@ MODELS := $(ROOT)/sim/ecp5/delayf.v $(ROOT)/sim/ecp5/iddrx2f.v $(ROOT)/sim/ecp5/
 BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
 
-.PHONY: test lint plant synth clean
+.PHONY: test lint plant synth four-state clean
 
 test: lint $(BINARY)
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
 	$(MAKE) plant
+	$(MAKE) four-state
 
 $(BINARY): $(RTL) $(MODELS) $(BENCH) lint.vlt
 	mkdir -p $(BUILD)/tb
@@ -43,8 +44,22 @@ synth:
 	    hierarchy -top lane_receivers; synth_ecp5 -top lane_receivers; stat" > /dev/null
 	TMPDIR=/tmp yosys -q -l $(BUILD)/synth_transmitters.log -p "read_verilog -sv $(RTL); \
 	    synth_ecp5 -top lane_transmitters; stat" > /dev/null
-	grep -A14 "=== lane_receivers ===" $(BUILD)/synth.log | grep -E "LUT4|CCU2C|FF|DPR|MUX"
-	grep -A14 "=== lane_transmitters ===" $(BUILD)/synth_transmitters.log | grep -E "LUT4|CCU2C|FF|DPR|MUX"
+	grep -A24 "=== lane_receivers ===" $(BUILD)/synth.log | grep -E "LUT4|CCU2C|TRELLIS_FF|DPR|MUX" | sort -u
+	grep -A24 "=== lane_transmitters ===" $(BUILD)/synth_transmitters.log | grep -E "LUT4|CCU2C|TRELLIS_FF|DPR|MUX" | sort -u
 
 clean:
 	rm -rf $(BUILD)/tb
+
+four-state:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/four_state.vvp $(MODELS) $(RTL) tb_four_state.v
+	vvp -n $(BUILD)/four_state.vvp | tee $(BUILD)/four_state.log
+	grep -q "^1 passed, 0 failed" $(BUILD)/four_state.log
+	sed "s/lag <= 5'sd0;//" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/lane_receiver_unreset.v
+	iverilog -g2012 -o $(BUILD)/four_state_plant.vvp $(MODELS) $(filter-out %/lane_receiver.v,$(RTL)) \
+	    $(BUILD)/lane_receiver_unreset.v tb_four_state.v
+	@if vvp -n $(BUILD)/four_state_plant.vvp > $(BUILD)/four_state_plant.log 2>&1; then \
+	    echo "unreset lag not caught"; exit 1; \
+	else \
+	    echo "unreset lag caught by the four-state check"; \
+	fi

@@ -15,7 +15,6 @@ module tb_lanes;
     localparam integer SEARCH_DELAY = 5;
     localparam integer LOAD_SLOT = 0;
     localparam integer TRANSMIT_LEAD = 1;
-    localparam real    RIGHT_PHASE_PS = 700.0;
     localparam real    ODDR_DELAY_PS = 100.0;
     localparam real    WINDOW_PS = 150.0;
 
@@ -27,6 +26,7 @@ module tb_lanes;
     integer shift_crossings [0:LANES-1];
     longint flip_word;
     real    cable_ps [0:4];
+    real    right_phase_ps = 700.0;
     bit     plant;
 
     // CLOCKS AND GRID
@@ -51,10 +51,13 @@ module tb_lanes;
         end
     end
 
+    // The right grid follows the core grid by 700 ps unless +right_phase gives another figure.
     initial begin : right_clocks
         longint k;
+        if ($value$plusargs("right_phase=%f", right_phase_ps))
+            $display("     right grid phase %0.0f ps", right_phase_ps);
         for (k = 12; ; k++) begin
-            #(edge_time(k, RIGHT_PHASE_PS) - $time);
+            #(edge_time(k, right_phase_ps) - $time);
             eclk_right = k % 2 == 0;
             if (k % 4 == 0)
                 sclk_right = 1'b1;
@@ -282,7 +285,7 @@ module tb_lanes;
         forever begin
             for (int j = 0; j < 12; j++) begin
                 longint t;
-                t = longint'((12.0 * c + 4 * LOAD_SLOT + 20 + j + 0.5) * UI + RIGHT_PHASE_PS + ODDR_DELAY_PS + 0.5);
+                t = longint'((12.0 * c + 4 * LOAD_SLOT + 20 + j + 0.5) * UI + right_phase_ps + ODDR_DELAY_PS + 0.5);
                 #(t - $time);
                 for (int k = 0; k < 4; k++)
                     seen[k][j] = sorter_out[k];
@@ -494,11 +497,11 @@ module tb_lanes;
 
         // The transmitters' word leaves with its bit 0 at 12c + 4 * LOAD_SLOT + 20 unit intervals.
         for (int k = 0; k < 5; k++)
-            offset_ps[24 + k] = (12.0 * TRANSMIT_LEAD + 4 * LOAD_SLOT + 20) * UI + RIGHT_PHASE_PS + ODDR_DELAY_PS + cable_ps[k];
+            offset_ps[24 + k] = (12.0 * TRANSMIT_LEAD + 4 * LOAD_SLOT + 20) * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
 
         // Host read slots, two to five unit intervals after each measured arrival.
         for (int k = 0; k < LANES; k++) begin
-            expected_arrival[k] = arrival_of(offset_ps[k], k >= 24 && k < 29 ? RIGHT_PHASE_PS : 0.0);
+            expected_arrival[k] = arrival_of(offset_ps[k], k >= 24 && k < 29 ? right_phase_ps : 0.0);
             host_read_slot[k] = slot_for(expected_arrival[k]);
             read_slot[2 * k +: 2] = 2'(host_read_slot[k]);
         end
@@ -531,7 +534,7 @@ module tb_lanes;
                 int tap;
                 read_register(k, 1, value);
                 tap = int'(value[14:8]);
-                center = eye_center(offset_ps[k], k >= 24 && k < 29 ? RIGHT_PHASE_PS : 0.0);
+                center = eye_center(offset_ps[k], k >= 24 && k < 29 ? right_phase_ps : 0.0);
                 if (int'(value[23:20]) != expected_arrival[k])
                     arrival_errors++;
                 if (tap < center - 3 || tap > center + 3)
