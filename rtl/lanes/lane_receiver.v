@@ -23,7 +23,7 @@ module lane_receiver #(
     input  wire        reference_near,
     input  wire        reference_valid,
     input  wire        resync,
-    input  wire [11:0] orbit_length,
+    input  wire [11:0] orbit_last,            // ORBIT_LENGTH - 1
     input  wire        dwell_tick,            // one pulse every EYE_DWELL crossings, shared by all lanes
     input  wire [1:0]  read_slot,
     input  wire        relock,
@@ -60,7 +60,7 @@ module lane_receiver #(
     localparam [1:0] TAP_ZERO   = 2'd2;
     localparam [1:0] TAP_CENTER = 2'd3;
 
-    localparam [11:0] MARKER_TIMEOUT = 12'd4095;
+    localparam [11:0] MARKER_TIMEOUT = 12'd4094;
 
     // BIT STREAM
     // Thirteen older bits reach back to the frame bit of the previous word at every offset.
@@ -147,12 +147,15 @@ module lane_receiver #(
 
     // ARRIVAL AND MARGIN
     // The middle of the eye is sampled half a unit interval after the bit reached the pins, plus the delay line.
-    wire [1:0] tap_interval = tap >= 7'd125 ? 2'd2 : tap >= 7'd42 ? 2'd1 : 2'd0;
+    // Tap, alignment and read slot change only between lock attempts, so the chain is cut by registers.
+    reg  [1:0] tap_interval;
+    reg        margin_bad;
+    reg        capture_previous;
+
     wire [4:0] arrival_sum = {1'b0, alignment} + 5'd11 - {3'd0, tap_interval};
     wire [3:0] arrival = arrival_sum >= 5'd12 ? arrival_sum[3:0] - 4'd12 : arrival_sum[3:0];
     wire [4:0] read_sum = {1'b0, read_slot, 2'b00} + 5'd12 - {1'b0, arrival};
     wire [3:0] read_distance = read_sum >= 5'd12 ? read_sum[3:0] - 4'd12 : read_sum[3:0];
-    wire       margin_bad = read_distance <= 4'd1 || read_distance == 4'd11;
 
     // CAPTURE AT THE READ SLOT
     // The word read at slot r of crossing g is captured at slot r of crossing g + 2. Its copy in the fabric
@@ -160,8 +163,13 @@ module lane_receiver #(
     // takes the older of the two stored words when that copy follows the read point by one cycle or less.
     wire [4:0] fabric_delay = 5'd13 + {3'd0, tap_interval} - {3'd0, word_offset};
     wire [4:0] read_gap = read_distance == 4'd0 ? 5'd12 : {1'b0, read_distance};
-    wire       capture_previous = fabric_delay <= read_gap + 5'd4;
     wire [1:0] capture_slot = read_slot == 2'd0 ? 2'd2 : read_slot - 2'd1;
+
+    always @(posedge clock) begin
+        tap_interval <= tap >= 7'd125 ? 2'd2 : tap >= 7'd42 ? 2'd1 : 2'd0;
+        margin_bad <= read_distance <= 4'd1 || read_distance == 4'd11;
+        capture_previous <= fabric_delay <= read_gap + 5'd4;
+    end
 
     reg  [11:0] last_word;
     reg  [11:0] previous_word;
@@ -181,7 +189,7 @@ module lane_receiver #(
     wire [11:0] count_next = count + 12'd1;
     wire        expected_marker = count == 12'd0;
     wire        marker_good = word_marker && !word_frame_error;
-    wire        orbit_end = count_next == orbit_length;
+    wire        orbit_end = count == orbit_last;
     wire        lock_complete = state == STATE_ACQUIRE && word_event && found_marker && marker_good && orbit_end;
     wire        scan_good = !(&alignment_errors);
 
@@ -292,7 +300,7 @@ module lane_receiver #(
                         count_clear = 1'b1;
                         found_set = 1'b1;
                     end else if (word_frame_error || (found_marker && (word_marker || orbit_end))
-                                 || count_next == MARKER_TIMEOUT) begin
+                                 || count == MARKER_TIMEOUT) begin
                         count_clear = 1'b1;
                         alignment_advance = 1'b1;
                         state_next = STATE_ALIGN;

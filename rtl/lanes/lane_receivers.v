@@ -164,7 +164,8 @@ module lane_receivers (
         end
     end
 
-    // Tap bases and the search tap's lag range are the same for every lane.
+    // Tap bases, the search tap's lag range and the orbit's last count are the same for every lane.
+    wire [11:0] orbit_last = orbit_length - 12'd1;
     wire [2:0] early_base = write_pointer - 3'd1;
     wire [2:0] search_base = write_pointer - neighbor_read_delay;
     wire signed [4:0] search_lowest = $signed({2'b00, neighbor_read_delay}) - 5'sd7;
@@ -210,7 +211,7 @@ module lane_receivers (
                 .reference_near(reference_near),
                 .reference_valid(reference_valid),
                 .resync(resync),
-                .orbit_length(orbit_length),
+                .orbit_last(orbit_last),
                 .dwell_tick(dwell_tick),
                 .read_slot(read_slot[2 * k +: 2]),
                 .relock(relock[k]),

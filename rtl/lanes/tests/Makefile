@@ -10,7 +10,7 @@ MODELS := $(ROOT)/sim/ecp5/delayf.v $(ROOT)/sim/ecp5/iddrx2f.v $(ROOT)/sim/ecp5/
 BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
 
-.PHONY: test lint plant synth four-state clean
+.PHONY: test lint plant synth four-state ooc clean
 
 test: lint $(BINARY)
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
@@ -63,3 +63,12 @@ four-state:
 	else \
 	    echo "unreset lag caught by the four-state check"; \
 	fi
+
+# One lane receiver placed and routed alone at 160 MHz. The harness pins are left unconstrained on purpose.
+ooc:
+	mkdir -p $(BUILD)/ooc
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/yosys.log -p "read_verilog -sv $(ROOT)/rtl/lanes/lane_receiver.v \
+	    lane_receiver_harness.v; synth_ecp5 -top lane_receiver_harness -json $(BUILD)/ooc/harness.json" > /dev/null
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --freq 160 --lpf-allow-unconstrained --threads $(JOBS) \
+	    --seed 1 --json $(BUILD)/ooc/harness.json > $(BUILD)/ooc/nextpnr.log 2>&1
+	grep "Max frequency for clock" $(BUILD)/ooc/nextpnr.log | tail -1

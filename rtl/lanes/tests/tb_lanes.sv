@@ -14,7 +14,7 @@ module tb_lanes;
     localparam integer COUNTER_DELAY = 11;
     localparam integer SEARCH_DELAY = 5;
     localparam integer LOAD_SLOT = 0;
-    localparam integer TRANSMIT_LEAD = 1;
+    localparam integer LOAD_ADVANCE = 1;
     localparam real    ODDR_DELAY_PS = 100.0;
     localparam real    WINDOW_PS = 150.0;
 
@@ -253,13 +253,13 @@ module tb_lanes;
     endgenerate
 
     // TRANSMIT PAYLOADS
-    // The words of crossing n are loaded in grid crossing n + TRANSMIT_LEAD.
+    // The words of crossing n are loaded in grid crossing n + LOAD_ADVANCE.
     always @(posedge core_clock) begin
         if (slot == 2'((LOAD_SLOT + 2) % 3)) begin : next_load
             longint load_crossing;
             longint n;
             load_crossing = grid_crossing + (LOAD_SLOT == 0 ? 1 : 0);
-            n = load_crossing - TRANSMIT_LEAD;
+            n = load_crossing - LOAD_ADVANCE;
             for (int k = 0; k < 5; k++)
                 neighbor_payload[10 * k +: 10] <= payload_of(24 + k, crossing_of(n));
             for (int k = 0; k < 4; k++)
@@ -292,7 +292,7 @@ module tb_lanes;
             end
             for (int k = 0; k < 4; k++) begin
                 longint n;
-                n = c - TRANSMIT_LEAD;
+                n = c - LOAD_ADVANCE;
                 if (seen[k][9:0] != payload_of(40 + k, crossing_of(n))
                     || ^seen[k] != (crossing_of(n) != 0)
                     || (!first && seen[k][10] == last_frame[k]))
@@ -377,7 +377,7 @@ module tb_lanes;
                     && data_crossings - crossings_before >= crossings - 2);
     endtask
 
-    // HELPERS
+    // TASKS
     task automatic finish();
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
@@ -497,7 +497,7 @@ module tb_lanes;
 
         // The transmitters' word leaves with its bit 0 at 12c + 4 * LOAD_SLOT + 20 unit intervals.
         for (int k = 0; k < 5; k++)
-            offset_ps[24 + k] = (12.0 * TRANSMIT_LEAD + 4 * LOAD_SLOT + 20) * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
+            offset_ps[24 + k] = (12.0 * LOAD_ADVANCE + 4 * LOAD_SLOT + 20) * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
 
         // Host read slots, two to five unit intervals after each measured arrival.
         for (int k = 0; k < LANES; k++) begin

@@ -1,0 +1,67 @@
+// Out-of-context harness that feeds one lane receiver from a shift register and folds its outputs into one pin.
+`default_nettype none
+
+module lane_receiver_harness (
+    input  wire clock,
+    input  wire reset,
+    output reg  folded
+);
+
+    // STIMULUS
+    reg [63:0] noise;
+    reg [1:0]  slot;
+
+    always @(posedge clock) begin
+        noise <= reset ? 64'h1 : {noise[62:0], noise[63] ^ noise[62] ^ noise[60] ^ noise[59]};
+        slot <= reset || slot == 2'd2 ? 2'd0 : slot + 2'd1;
+    end
+
+    // LANE
+    wire [9:0]  early_word;
+    wire [9:0]  search_word;
+    wire [9:0]  captured_payload;
+    wire [31:0] status;
+    wire [6:0]  flags;
+
+    lane_receiver receiver (
+        .clock(clock),
+        .reset(reset),
+        .group(noise[3:0]),
+        .delay_loadn(flags[0]),
+        .delay_move(flags[1]),
+        .delay_direction(flags[2]),
+        .slot(slot),
+        .write_pointer(noise[6:4]),
+        .early_base(noise[9:7]),
+        .search_base(noise[12:10]),
+        .search_lowest($signed(noise[17:13])),
+        .search_highest($signed(noise[22:18])),
+        .reference_lag($signed(noise[27:23])),
+        .reference_near(noise[28]),
+        .reference_valid(noise[29]),
+        .resync(noise[30] & noise[31] & noise[32]),
+        .orbit_last(noise[44:33]),
+        .dwell_tick(noise[45] & noise[46]),
+        .read_slot(noise[48:47]),
+        .relock(noise[49] & noise[50] & noise[51] & noise[52]),
+        .mask(noise[53]),
+        .early_word(early_word),
+        .search_word(search_word),
+        .captured_payload(captured_payload),
+        .captured_marker(flags[3]),
+        .locked(flags[4]),
+        .active(flags[5]),
+        .status(status),
+        .frame_event(flags[6]),
+        .parity_count(),
+        .lock_loss_event(),
+        .margin_event()
+    );
+
+    // OUTPUT FOLD
+    always @(posedge clock)
+        folded <= ^{early_word, search_word, captured_payload, status, flags};
+
+endmodule
+
+`default_nettype wire
