@@ -314,6 +314,23 @@ module l1mu_top #(
     endgenerate
 
     assign {host_request, host_write, host_address, host_write_data} = host_idle;
+
+    // Kept LUT4 cells also read the reply, so the read paths behind it stay in the netlist.
+    wire [35:0] host_reply = {2'b00, host_done, host_error, host_read_data};
+
+    generate
+        for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1) begin : host_sink
+            (* keep *) LUT4 #(
+                .INIT (16'h0000)
+            ) sink (
+                .A (host_reply[4 * bit_index]),
+                .B (host_reply[4 * bit_index + 1]),
+                .C (host_reply[4 * bit_index + 2]),
+                .D (host_reply[4 * bit_index + 3]),
+                .Z ()
+            );
+        end
+    endgenerate
 `else
     assign host_request = 1'b0;
     assign host_write = 1'b0;
