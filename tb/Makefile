@@ -8,6 +8,7 @@ BUILD_DIRECTORY := $(abspath $(BUILD))
 MODEL_DIRECTORY := $(abspath $(MODEL_BUILD))
 MODEL_LIBRARY := $(MODEL_DIRECTORY)/libl1mu_model.a
 SIMULATION := $(BUILD_DIRECTORY)/obj/Vtb_top
+COVERAGE_SIMULATION := $(BUILD_DIRECTORY)/coverage/obj/Vtb_top
 
 RTL ?= $(shell find ../rtl -name '*.v' -not -path '*/tests/*' | sort)
 PRIMITIVES ?= $(sort $(wildcard ../sim/ecp5/*.v))
@@ -21,7 +22,7 @@ VERILATOR_FLAGS := --binary --timing --top-module tb_top -O2 --x-assign fast --x
 	-CFLAGS "-std=c++17 -O2 -I$(abspath ../model/include)" \
 	-LDFLAGS "$(MODEL_LIBRARY)"
 
-.PHONY: all model ci full case clean
+.PHONY: all model ci full case coverage clean
 
 all: $(SIMULATION)
 
@@ -37,6 +38,11 @@ $(SIMULATION): tb_top.sv $(BENCH_SOURCES) $(BENCH_HEADERS) $(RTL) $(PRIMITIVES) 
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD_DIRECTORY)/obj \
 		tb_top.sv $(RTL) $(PRIMITIVES) $(BENCH_SOURCES)
 
+$(COVERAGE_SIMULATION): tb_top.sv $(BENCH_SOURCES) $(BENCH_HEADERS) $(RTL) $(PRIMITIVES) $(MODEL_LIBRARY)
+	@mkdir -p $(BUILD_DIRECTORY)/coverage
+	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(BUILD_DIRECTORY)/coverage/obj \
+		tb_top.sv $(RTL) $(PRIMITIVES) $(BENCH_SOURCES)
+
 # CASES
 ci: $(SIMULATION)
 	python3 run_cases.py --simulation $(SIMULATION) --mode ci --jobs $(JOBS) \
@@ -50,5 +56,14 @@ case: $(SIMULATION)
 	python3 run_cases.py --simulation $(SIMULATION) --mode $(or $(MODE),ci) --jobs 1 \
 		--output $(BUILD_DIRECTORY)/single --timeout 7200 ../tests/cases/tb/$(CASE).case
 
+# Line coverage of the RTL over every case at CI length, outside CI.
+coverage: $(COVERAGE_SIMULATION)
+	rm -f $(BUILD_DIRECTORY)/coverage/*/coverage.dat
+	-python3 run_cases.py --simulation $(COVERAGE_SIMULATION) --mode ci --jobs $(JOBS) \
+		--output $(BUILD_DIRECTORY)/coverage --timeout 1800 $(CASES)
+	verilator_coverage --write-info $(BUILD_DIRECTORY)/coverage/merged.info $(BUILD_DIRECTORY)/coverage/*/coverage.dat
+	python3 coverage_summary.py $(BUILD_DIRECTORY)/coverage/merged.info --under ../rtl
+
 clean:
-	rm -rf $(BUILD_DIRECTORY)/obj $(BUILD_DIRECTORY)/ci $(BUILD_DIRECTORY)/full $(BUILD_DIRECTORY)/single
+	rm -rf $(BUILD_DIRECTORY)/obj $(BUILD_DIRECTORY)/ci $(BUILD_DIRECTORY)/full $(BUILD_DIRECTORY)/single \
+		$(BUILD_DIRECTORY)/coverage

@@ -2,7 +2,6 @@
 #include <cmath>
 #include <cstdio>
 #include <fstream>
-#include <iostream>
 #include <sstream>
 #include <stdexcept>
 
@@ -172,6 +171,19 @@ void Bench::compare(int64_t now) {
         return false;
     };
 
+    // Planted faults, each "<crossing after RUN> <value>"
+    auto planted = [&](const std::string& key, double* value) {
+        if (!test_case.has(key)) return -1L;
+        const auto fields = test_case.reals(key);
+        if (fields.size() != 2) throw std::runtime_error(key + " needs a crossing and a value");
+        *value = fields[1];
+        return static_cast<long>(fields[0]) + run_start;
+    };
+    double corrupt_lane = 0.0, dropped_lane = 0.0, latency_shift = 0.0;
+    const long corrupt_crossing = planted("corrupt_expected", &corrupt_lane);
+    const long dropped_crossing = planted("corrupt_drop", &dropped_lane);
+    const long shifted_crossing = planted("corrupt_latency", &latency_shift);
+
     // Crossing numbers from the output BC0 markers
     std::map<int, std::array<int, transmit_lanes>> found;
     std::map<int, std::array<int64_t, transmit_lanes>> ends;
@@ -214,6 +226,7 @@ void Bench::compare(int64_t now) {
             // Latest crossing with this orbit position whose edge lies a crossing before the word.
             int crossing = stimulus.crossing_at(word.end) - 1;
             crossing -= ((stimulus.position(crossing) - position) % stimulus.orbit + stimulus.orbit) % stimulus.orbit;
+            if (crossing == dropped_crossing && lane == static_cast<int>(dropped_lane)) continue;
             if (previous >= 0 && crossing != previous + 1)
                 fail("crossing_sequence", "tx " + std::to_string(lane) + " went from crossing " +
                                               std::to_string(previous) + " to " + std::to_string(crossing));
@@ -231,10 +244,6 @@ void Bench::compare(int64_t now) {
     }
 
     // Payloads
-    const long corrupt_crossing = test_case.has("corrupt_expected") ?
-        static_cast<long>(test_case.reals("corrupt_expected").at(0)) + run_start : -1;
-    const int corrupt_lane = test_case.has("corrupt_expected") ?
-        static_cast<int>(test_case.reals("corrupt_expected").at(1)) : -1;
     long compared = 0, candidates = 0, duplicates = 0, edge_candidates = 0, ambiguous = 0;
     std::set<int> seeds;
     for (const auto& entry : found) {
@@ -244,7 +253,7 @@ void Bench::compare(int64_t now) {
 
         auto options = expected(crossing);
         if (crossing == corrupt_crossing)
-            for (auto& option : options) option.tx_payload[corrupt_lane] ^= 1;
+            for (auto& option : options) option.tx_payload[static_cast<int>(corrupt_lane)] ^= 1;
         if (options.size() > 1) ++ambiguous;
 
         bool match = false;
@@ -282,7 +291,6 @@ void Bench::compare(int64_t now) {
     double first_latency = NAN, lowest = 1e9, highest = -1e9;
     double lowest_reference = 1e9, highest_reference = -1e9, lowest_margin = 1e9, highest_margin = -1e9;
     double lowest_border = 1e9, highest_border = -1e9;
-    const double latency_corruption = test_case.real("corrupt_latency", 0.0);
     long measured = 0;
     for (const auto& entry : ends) {
         const int crossing = entry.first;
@@ -290,13 +298,14 @@ void Bench::compare(int64_t now) {
         if (std::count(lane_end.begin(), lane_end.end(), -1)) continue;
         if (crossing >= static_cast<int>(stimulus.latency_start.size()) || !stimulus.latency_start[crossing]) continue;
 
-        const int64_t output_end = *std::max_element(lane_end.begin() + sorter_first, lane_end.end());
+        int64_t output_end = *std::max_element(lane_end.begin() + sorter_first, lane_end.end());
+        if (crossing == shifted_crossing) output_end += std::llround(latency_shift * stimulus.period(crossing) / 12.0);
         const int64_t border_end = *std::max_element(lane_end.begin(), lane_end.begin() + sorter_first);
         const int64_t input_end = stimulus.latency_start[crossing];
         const double latency = crossings_between(stimulus, input_end, output_end);
         const double interval = 1.0 / 12.0;
         ++measured;
-        if (std::isnan(first_latency)) first_latency = latency + latency_corruption * interval;
+        if (std::isnan(first_latency)) first_latency = latency;
         lowest = std::min(lowest, latency);
         highest = std::max(highest, latency);
         lowest_border = std::min(lowest_border, crossings_between(stimulus, input_end, border_end));

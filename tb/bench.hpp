@@ -72,7 +72,6 @@ struct LaneDriver {
     double skew_ui = 0.0;          // total skew, whole crossings included
     int shift = 0;                 // crossings added by lane_shift events
     bool stopped = false;
-    bool quiet = false;
     bool in_latency_set = false;   // front-end lane that defines the latency start
     int level = 0;
     int64_t last_time = 0;
@@ -97,6 +96,7 @@ public:
 
     const l1mu::CrossingInput& input(int crossing);
     int position(int crossing) const;
+    bool accepts(int crossing);
 
     std::vector<LaneDriver> lanes;
     std::map<std::pair<int, int>, uint16_t> flips;
@@ -106,6 +106,9 @@ public:
     int orbit = 3564;
     bool edge_tracks = false;
     int accept_interval = 0;                // crossings between L1A commands, zero for none
+    int accept_reset = -1;                  // crossing of the last EVENT_COUNTER_RESET sent
+    int silent_from = -1;                   // crossing clock and lanes held low from here
+    int silent_until = -1;
 
 private:
     void generate_slot();
@@ -150,7 +153,6 @@ public:
 private:
     std::vector<std::vector<std::pair<int64_t, int>>> transitions_{transmit_lanes};
     uint32_t pins_ = 0;
-    bool started_ = false;
 };
 
 // SCOREBOARD

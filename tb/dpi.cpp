@@ -15,7 +15,8 @@ const std::vector<std::string> actions = {
     "phase",     "resync",     "relock",    "soft_reset",     "run",            "write",
     "expect",    "restart",    "calibrate", "compare",        "table_write",    "expect_counter",
     "clear_counters", "expect_read_slots", "expect_arrival_step", "expect_locked", "expect_active",
-    "wait_active", "host_resync", "expect_table", "expect_same_alignment"};
+    "wait_active", "host_resync", "expect_table", "expect_same_alignment", "event_counter_reset",
+    "expect_accepts", "clock_stop", "expect_refused"};
 
 const std::map<std::string, uint32_t> registers = {
     {"BOARD_ID", 0x000000},      {"SOFT_RESET", 0x000003},     {"CLOCK_STATUS", 0x000004},
@@ -133,9 +134,32 @@ void bench_lane_action(int code, int lane, double value) try {
 }
 
 int bench_fast_command(int bits) {
-    const int crossing = current->stimulus.first_ungenerated_word(bench::fast_command_lane) + 2;
-    current->stimulus.fast_commands[crossing] |= static_cast<uint16_t>(bits);
+    auto& stimulus = current->stimulus;
+    const int crossing = stimulus.first_ungenerated_word(bench::fast_command_lane) + 2;
+    stimulus.fast_commands[crossing] |= static_cast<uint16_t>(bits);
+    if (bits & l1mu::command_event_counter_reset) stimulus.accept_reset = crossing;
     return crossing;
+}
+
+// Accepts since the last EVENT_COUNTER_RESET whose fast-command word ended a crossing before the
+// read started are certain, and those that ended before the read finished may be counted.
+void bench_accepts(long long start, long long end, int* minimum, int* maximum) {
+    auto& stimulus = current->stimulus;
+    *minimum = 0;
+    *maximum = 0;
+    const int last = std::min(stimulus.crossing_at(end), static_cast<int>(stimulus.fast_command_end.size()) - 1);
+    for (int crossing = std::max(0, stimulus.accept_reset); crossing <= last; ++crossing) {
+        if (!stimulus.accepts(crossing)) continue;
+        const int64_t arrival = stimulus.fast_command_end[crossing];
+        if (arrival && arrival < start - 25000) ++*minimum;
+        if (arrival && arrival < end) ++*maximum;
+    }
+}
+
+void bench_clock_stop(int crossings) {
+    auto& stimulus = current->stimulus;
+    stimulus.silent_from = stimulus.edges() + 1;
+    stimulus.silent_until = stimulus.silent_from + crossings;
 }
 
 // RECEIVERS

@@ -6,10 +6,6 @@
 namespace bench {
 
 void Receiver::change(int64_t time, uint32_t pins) {
-    if (!started_) {
-        pins_ = 0;
-        started_ = true;
-    }
     for (int lane = 0; lane < transmit_lanes; ++lane) {
         const int level = (pins >> lane) & 1;
         if (level != static_cast<int>((pins_ >> lane) & 1)) transitions_[lane].emplace_back(time, level);

@@ -77,10 +77,7 @@ void Stimulus::configure(const Case& test_case) {
         const double skew = std::stod(entry.substr(entry.find_first_of(" \t")));
         lanes.at(fields.at(0)).skew_ui = skew;
     }
-    for (int lane : integers(test_case.text("quiet_lanes", ""))) {
-        lanes.at(lane).quiet = true;
-        quiet_lanes_.insert(lane);
-    }
+    for (int lane : integers(test_case.text("quiet_lanes", ""))) quiet_lanes_.insert(lane);
     for (int lane : integers(test_case.text("stopped_lanes", ""))) lanes.at(lane).stopped = true;
 
     // Latency start lanes
@@ -143,13 +140,19 @@ uint16_t Stimulus::word(int lane, int crossing) {
         if (lane == fast_command_lane) {
             auto command = fast_commands.find(crossing);
             if (command != fast_commands.end()) payload |= command->second;
-            if (accept_interval > 0 && crossing % accept_interval == accept_interval / 2) payload |= l1mu::command_l1a;
+            if (accepts(crossing)) payload |= l1mu::command_l1a;
         }
     }
     uint16_t result = encode(payload, crossing >= 0 && position(crossing) == 0, crossing & 1);
     auto flip = flips.find({lane, crossing});
     if (flip != flips.end()) result ^= flip->second;
     return result;
+}
+
+bool Stimulus::accepts(int crossing) {
+    if (accept_interval > 0 && crossing % accept_interval == accept_interval / 2) return true;
+    auto command = fast_commands.find(crossing);
+    return command != fast_commands.end() && (command->second & l1mu::command_l1a);
 }
 
 // SCHEDULE
@@ -175,23 +178,32 @@ void Stimulus::generate_slot() {
     const double start = next_edge_;
     edges_.push_back(std::llround(start));
     periods_.push_back(period);
-    clock_.emplace_back(std::llround(start), 1);
-    clock_.emplace_back(std::llround(start + period / 2.0), 0);
     next_edge_ = start + period;
+    const bool silent = slot >= silent_from && slot < silent_until;
+    if (!silent) {
+        clock_.emplace_back(std::llround(start), 1);
+        clock_.emplace_back(std::llround(start + period / 2.0), 0);
+    }
 
     const double interval = period / 12.0;
     std::uniform_real_distribution<double> jitter(-jitter_ps_, jitter_ps_);
     for (int index = 0; index < receive_lanes; ++index) {
         LaneDriver& lane = lanes[index];
-        if (lane.stopped) {
-            schedule(lane, std::llround(start), 0);
-            continue;
-        }
-
         const double total = lane.skew_ui + 12.0 * lane.shift;
         const int whole = static_cast<int>(std::floor(total / 12.0));
         const double fraction = total - 12.0 * whole;
         const int crossing = slot - whole;
+
+        // A stopped lane delivers no pads, so the model sees zeros for the words it did not send.
+        if (lane.stopped || silent) {
+            schedule(lane, std::llround(start), 0);
+            if (crossing >= 0) {
+                input(crossing);
+                inputs_[crossing].rx_payload[index] = 0;
+            }
+            continue;
+        }
+
         const uint16_t bits = word(index, crossing);
         for (int bit = 0; bit < 12; ++bit) {
             const double time = start + (fraction + bit) * interval + jitter(random_);

@@ -19,6 +19,8 @@ module tb_top;
     import "DPI-C" function int bench_crossing(input longint now);
     import "DPI-C" function void bench_lane_action(input int code, input int lane, input real value);
     import "DPI-C" function int bench_fast_command(input int bits);
+    import "DPI-C" function void bench_accepts(input longint start, input longint finish, output int minimum, output int maximum);
+    import "DPI-C" function void bench_clock_stop(input int crossings);
     import "DPI-C" function void bench_output(input longint now, input int pins);
     import "DPI-C" function int bench_event_count();
     import "DPI-C" function int bench_event_crossing(input int index);
@@ -53,6 +55,7 @@ module tb_top;
     localparam int LANE_LOCKED = 'h010006;
     localparam int LANE_ACTIVE = 'h010007;
     localparam int CROSSING_COUNTER = 'h010008;
+    localparam int ACCEPT_COUNT = 'h010009;
     localparam int EYE_DWELL = 'h01000A;
     localparam int LANE_CONTROL = 'h010100;
     localparam int LANE_STATUS = 'h010101;
@@ -68,7 +71,8 @@ module tb_top;
     localparam int RESTART = 13, CALIBRATE = 14, COMPARE = 15, TABLE_WRITE = 16, EXPECT_COUNTER = 17;
     localparam int CLEAR_COUNTERS = 18, EXPECT_READ_SLOTS = 19, EXPECT_ARRIVAL_STEP = 20;
     localparam int EXPECT_LOCKED = 21, EXPECT_ACTIVE = 22, WAIT_ACTIVE = 23, HOST_RESYNC = 24;
-    localparam int EXPECT_TABLE = 25, EXPECT_SAME_ALIGNMENT = 26;
+    localparam int EXPECT_TABLE = 25, EXPECT_SAME_ALIGNMENT = 26, EVENT_COUNTER_RESET = 27, EXPECT_ACCEPTS = 28;
+    localparam int CLOCK_STOP = 29, EXPECT_REFUSED = 30;
 
     localparam int ACCESS_LIMIT = 20000;   // system cycles
 
@@ -232,16 +236,17 @@ module tb_top;
         return bench_crossing($time);
     endfunction
 
+    // The result line decides the case, so the simulation always ends normally once the bench has run.
     task automatic finish_case();
-        int fired;
-        fired = bench_finish($time);
+        void'(bench_finish($time));
         $finish;
     endtask
 
     task automatic poll_active();
         int data;
+        // The oscillator paces the host, because the crossing clock may be stopped.
         if (!core_up) begin
-            @(posedge crossing_clock);
+            repeat (3) @(posedge oscillator);
             return;
         end
         access(1'b0, LANE_ACTIVE, 0);
@@ -285,7 +290,7 @@ module tb_top;
                                              what, address, data, crossings, value, mask));
                 finish_case();
             end
-            repeat (8) @(posedge crossing_clock);
+            repeat (25) @(posedge oscillator);
         end
     endtask
 
@@ -435,9 +440,12 @@ module tb_top;
             EXPECT_COUNTER: begin
                 address = int'(second) + LANE_STRIDE * int'(first);
                 read(address, data);
-                if (arguments > 3 ? data < third : data != third)
-                    bench_fail("register", $sformatf("lane %0d counter 0x%06x reads %0d, expected %s%0d",
-                                                     first, address, data, arguments > 3 ? "at least " : "", third));
+                if (arguments > 3 && data < third)
+                    bench_fail("register", $sformatf("lane %0d counter 0x%06x reads %0d, expected at least %0d",
+                                                     first, address, data, third));
+                if (arguments <= 3 && data != third)
+                    bench_fail("register", $sformatf("lane %0d counter 0x%06x reads %0d, expected %0d",
+                                                     first, address, data, third));
             end
             CLEAR_COUNTERS: clear_counters();
             EXPECT_READ_SLOTS:
@@ -461,6 +469,28 @@ module tb_top;
                 if (((data >> 16) & 'hF) != ((address >> 16) & 'hF))
                     bench_fail("register", $sformatf("lane %0d bit alignment %0d differs from lane %0d with the same skew, %0d",
                                                      first, (data >> 16) & 'hF, second, (address >> 16) & 'hF));
+            end
+            EVENT_COUNTER_RESET: bench_note($sformatf("EVENT_COUNTER_RESET on crossing %0d", bench_fast_command(16)));
+            EXPECT_ACCEPTS: begin
+                int minimum;
+                int maximum;
+                read(ACCEPT_COUNT, data);
+                bench_accepts(access_start, access_end, minimum, maximum);
+                if (data < minimum || data > maximum)
+                    bench_fail("register", $sformatf("ACCEPT_COUNT reads %0d, expected %0d to %0d", data, minimum, maximum));
+                else bench_note($sformatf("ACCEPT_COUNT %0d", data));
+            end
+            CLOCK_STOP: begin
+                core_up = 1'b0;
+                bench_clock_stop(int'(first));
+            end
+            EXPECT_REFUSED: begin
+                access(1'b0, int'(first), 0);
+                // "At once" is taken as within 1 us, far below the bridge timeout.
+                if (!access_error) bench_fail("register", $sformatf("read of 0x%06x was answered while the core is down", first));
+                else if (access_end - access_start > 1us)
+                    bench_fail("register", $sformatf("read of 0x%06x was refused only after %0d ns, by the bridge timeout",
+                                                     first, (access_end - access_start) / 1000));
             end
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase
