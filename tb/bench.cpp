@@ -290,7 +290,7 @@ void Bench::compare(int64_t now) {
     // Latency from the pins
     double first_latency = NAN, lowest = 1e9, highest = -1e9;
     double lowest_reference = 1e9, highest_reference = -1e9, lowest_margin = 1e9, highest_margin = -1e9;
-    double lowest_border = 1e9, highest_border = -1e9;
+    double lowest_border = 1e9, highest_border = -1e9, lowest_slack = 1e9, highest_slack = -1e9;
     long measured = 0;
     for (const auto& entry : ends) {
         const int crossing = entry.first;
@@ -300,7 +300,8 @@ void Bench::compare(int64_t now) {
 
         int64_t output_end = *std::max_element(lane_end.begin() + sorter_first, lane_end.end());
         if (crossing == shifted_crossing) output_end += std::llround(latency_shift * stimulus.period(crossing) / 12.0);
-        const int64_t border_end = *std::max_element(lane_end.begin(), lane_end.begin() + sorter_first);
+        int64_t border_end = *std::max_element(lane_end.begin(), lane_end.begin() + sorter_first);
+        if (crossing == shifted_crossing) border_end += std::llround(latency_shift * stimulus.period(crossing) / 12.0);
         const int64_t input_end = stimulus.latency_start[crossing];
         const double latency = crossings_between(stimulus, input_end, output_end);
         const double interval = 1.0 / 12.0;
@@ -338,6 +339,17 @@ void Bench::compare(int64_t now) {
         if (std::fabs(offset) > 1.5)
             fail("reference_offset", "crossing " + std::to_string(crossing) + ": last sorter bit ends " +
                                          std::to_string(offset) + " UI after reference time plus 45 cycles");
+
+        // A neighbor running this firmware sends our border words back to its own search, so they
+        // must reach its pins, after the 3-cycle cable of the specification, 2 UI before its search
+        // tap reads them NEIGHBOR_READ_DELAY crossings after the reference time.
+        if (neighbor_read_delay <= 0) continue;
+        const double slack = 12.0 * (neighbor_read_delay - 1.0 - crossings_between(stimulus, std::llround(reference), border_end)) - 2.0;
+        lowest_slack = std::min(lowest_slack, slack);
+        highest_slack = std::max(highest_slack, slack);
+        if (slack < 0.0)
+            fail("border_timing", "crossing " + std::to_string(crossing) + ": border words would reach a neighbor's search tap " +
+                                      std::to_string(-slack) + " UI late");
     }
 
     // Coverage
@@ -368,6 +380,11 @@ void Bench::compare(int64_t now) {
         std::snprintf(line, sizeof line,
                       "read slot %d, fast-command last bit %.2f to %.2f UI before reference time, last sorter bit ends %.3f to %.3f UI after reference plus 45 cycles",
                       read_slot, lowest_margin, highest_margin, lowest_reference, highest_reference);
+        note(line);
+    }
+    if (neighbor_read_delay > 0) {
+        std::snprintf(line, sizeof line, "border words reach a neighbor's search tap %.2f to %.2f UI early",
+                      lowest_slack, highest_slack);
         note(line);
     }
     for (int lane = 0; lane < transmit_lanes; ++lane) {

@@ -180,6 +180,7 @@ public:
     std::vector<std::pair<int64_t, int64_t>> compare_spans;
     int64_t compare_from = -1;
     int read_slot = -1;
+    int neighbor_read_delay = 0;
     int run_start = -1;
     int run_crossings = 0;
 

@@ -267,6 +267,7 @@ void bench_compare(int on, long long now) try {
 }
 
 void bench_set_read_slot(int slot) { current->read_slot = slot; }
+void bench_set_neighbor_read_delay(int crossings) { current->neighbor_read_delay = crossings; }
 void bench_run_started(int crossing) { current->run_start = crossing; }
 
 void bench_fail(const char* check, const char* message) { current->fail(check, message); }

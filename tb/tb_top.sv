@@ -37,6 +37,7 @@ module tb_top;
     import "DPI-C" function void bench_observe(input int kind, input longint start, input longint finish, input longint value);
     import "DPI-C" function void bench_compare(input int on, input longint now);
     import "DPI-C" function void bench_set_read_slot(input int slot);
+    import "DPI-C" function void bench_set_neighbor_read_delay(input int crossings);
     import "DPI-C" function void bench_run_started(input int crossing);
     import "DPI-C" function void bench_fail(input string check, input string message);
     import "DPI-C" function void bench_note(input string message);
@@ -549,6 +550,7 @@ module tb_top;
         bench_note($sformatf("OUTPUT_DELAY %0d", data));
         read(NEIGHBOR_READ_DELAY, data);
         bench_note($sformatf("NEIGHBOR_READ_DELAY %0d", data));
+        bench_set_neighbor_read_delay(data & 7);
 
         // Lock and calibration
         wait_register(LANE_LOCKED, expected_lanes, expected_lanes, bench_integer("lock_crossings", 5 * orbit + 4000), "lanes locked");

@@ -50,6 +50,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `latency_limit` | a crossing takes more than 16 crossings from the last bit of its latest front-end word to the last bit of its sorter words |
 | `latency_constant` | that latency differs from the first measured value by more than 0.25 UI |
 | `reference_offset` | the last sorter bit does not end 45 core cycles after the reference time, within 1.5 UI |
+| `border_timing` | the last bit of a crossing's border words, plus the specification's 3-cycle cable, reaches a neighbor less than 2 UI before that neighbor's search tap reads it, NEIGHBOR_READ_DELAY crossings after the reference time |
 | `register` | a register read or an error reply differs from what the case expects |
 | `access` | the board refused an access that should succeed |
 | `lock` | a wait for lock, resync or activity ran out of time |
@@ -59,7 +60,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 
 Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read. RUN and table writes are placed between the request and the reply of their write. Sorter words are expected zero while RUN is clear.
 
-Front-end lanes that a shift, phase or stop event touches are left out of the latency start. The reference time is computed from the fast-command word's last bit and the calibrated read slot, taking slot 0 to start at the crossing-clock edge at the pin. The PLL model puts the real phase reference within about a unit interval of that edge, hence the 1.5 UI allowance, which still catches an error of one core cycle (4 UI). An access to the core block while the core is down must be refused within 1 us, which we take as the specification's "at once".
+Our neighbors are modelled with a fixed delay, so the border check stands in for the loop through a real neighbor that runs this firmware. Front-end lanes that a shift, phase or stop event touches are left out of the latency start. The reference time is computed from the fast-command word's last bit and the calibrated read slot, taking slot 0 to start at the crossing-clock edge at the pin. The PLL model puts the real phase reference within about a unit interval of that edge, hence the 1.5 UI allowance, which still catches an error of one core cycle (4 UI). An access to the core block while the core is down must be refused within 1 us, which we take as the specification's "at once".
 
 ## Case files
 
@@ -77,7 +78,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `momentum_load` | `used` (default), `sparse` (every non-zero word) or `full` |
 | `eye_dwell`, `neighbor_read_delay`, `output_delay` | register settings written before the tables |
 | `minimum_candidates`, `minimum_seeds`, `minimum_duplicates`, `minimum_edge_candidates` | statistics that the case must reach |
-| `corrupt_expected`, `corrupt_drop`, `corrupt_latency` | planted faults, each `<crossing after RUN> <value>`: flip bit 0 of the expected word of tx lane value, lose the received word of tx lane value, or add value UI to the crossing's sorter time |
+| `corrupt_expected`, `corrupt_drop`, `corrupt_latency` | planted faults, each `<crossing after RUN> <value>`: flip bit 0 of the expected word of tx lane value, lose the received word of tx lane value, or add value UI to the crossing's sorter and border times |
 | `expect_fail` | the checks that must fire, and no others, for the case to pass |
 
 | Event | Action |
@@ -112,7 +113,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `read_slot_power_up` | a core reset keeps the read slots and the latency |
 | `right_side_phase` | neighbor phases spread over the unit interval, then moved by half a unit interval and relocked |
 | `clock_loss` | the crossing clock stops for 800 crossings, the register bus keeps answering, core accesses are refused, and the board returns to its latency |
-| `checker_self_test` | planted faults make `compare`, `crossing_sequence`, `latency_constant`, `latency_limit`, `reference_offset` and `register` fire |
+| `checker_self_test` | planted faults make `compare`, `crossing_sequence`, `latency_constant`, `latency_limit`, `reference_offset`, `border_timing` and `register` fire |
 
 ## Running
 
