@@ -12,10 +12,13 @@ test: ci
 # UNIT TESTS
 unit:
 	$(MAKE) -C model test BUILD=$(BUILD)/model
-	$(MAKE) -C rtl/bus test BUILD=$(BUILD)/bus
+	$(MAKE) -C rtl/bus lint test test-broken BUILD=$(BUILD)/bus
 	$(MAKE) -C rtl/trigger/tests/slice test BUILD=$(BUILD)/slice
 	$(MAKE) -C rtl/trigger/tests/dup test BUILD=$(BUILD)/dup
-	$(MAKE) -C rtl/lanes/tests test BUILD=$(BUILD)/lanes
+	$(MAKE) -C rtl/lanes/tests test plant BUILD=$(BUILD)/lanes
+	$(MAKE) -C rtl/top/tests test BUILD=$(BUILD)/top
+	$(MAKE) -C rtl/timing/tests test BUILD=$(BUILD)/timing
+	$(MAKE) -C flow test BUILD=$(BUILD)/flow
 
 # IMPLEMENTATION
 lint pins synth pack ooc pnr:
