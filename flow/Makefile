@@ -10,7 +10,7 @@ PINS := $(ROOT)/constraints/pins.csv $(ROOT)/constraints/banks.csv $(ROOT)/flow/
 LPF := $(BUILD)/board.lpf
 KEY := $(ROOT)/flow/key.sh
 
-.PHONY: all rebuild pins pins-doc lint synth pack pnr ooc test
+.PHONY: all rebuild pins pins-doc lint synth pack pnr pnr-seeds ooc test
 
 all: pins lint synth pack
 
@@ -66,12 +66,26 @@ PNR_DIR := $(BUILD)/pnr-$(PNR_KEY)
 pnr: synth pins
 	@if [ -f $(PNR_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pnr: cached in $(PNR_DIR)"; else \
 		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
-		nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_DIR)/l1mu_top.json --placer static --seed $(SEED) \
-			--threads 3 --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
-			--textcfg $(PNR_DIR)/board.config -l $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -30 $(PNR_DIR)/pnr.log; exit 1; }; \
-		ecppack $(PNR_DIR)/board.config $(PNR_DIR)/board.bit && touch $(PNR_DIR)/done; fi
-	grep -E 'Max frequency for clock' $(PNR_DIR)/pnr.log | tail -8
-	ln -sfn pnr-$(PNR_KEY) $(BUILD)/pnr
+		start=$$(date +%s); ( nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_DIR)/l1mu_top.json --placer static --seed $(SEED) \
+			--threads 1 --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
+			--textcfg $(PNR_DIR)/board.config -l $(PNR_DIR)/pnr.log > /dev/null 2>&1; echo $$? > $(PNR_DIR)/status ); \
+		echo "$$(( $$(date +%s) - start )) s" > $(PNR_DIR)/time.txt; \
+		if [ -f $(PNR_DIR)/routed.json ]; then python3 placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; fi; \
+		if [ "$$(cat $(PNR_DIR)/status)" = 0 ]; then ecppack $(PNR_DIR)/board.config $(PNR_DIR)/board.bit; fi; \
+		touch $(PNR_DIR)/done; fi
+	grep -E 'Max frequency for clock' $(PNR_DIR)/pnr.log | tail -3
+	python3 crossings.py $(PNR_DIR)/pnr.log --bounds crossings.csv | tee $(PNR_DIR)/crossings.txt
+	ln -sfn pnr-$(PNR_KEY) $(BUILD)/pnr-seed$(SEED)
+	test "$$(cat $(PNR_DIR)/status)" = 0 || { echo "pnr: nextpnr failed, seed $(SEED)"; exit 1; }
+	test -f $(PNR_DIR)/board.bit
+
+# SEEDS SIDE BY SIDE
+SEEDS ?= 1 2 3 4
+pnr-seeds: synth pins
+	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
+
+pnr-seed-%:
+	-$(MAKE) pnr SEED=$*
 
 # OUT OF CONTEXT
 ooc:
@@ -91,3 +105,8 @@ test:
 	! python3 utilization.py $(BUILD)/test/error.log
 	printf 'no statistics here\n' > $(BUILD)/test/empty.log
 	! python3 utilization.py $(BUILD)/test/empty.log
+	! python3 crossings.py $(ROOT)/tests/cases/flow/crossings_unparsed.log --bounds crossings.csv
+	! python3 crossings.py $(ROOT)/tests/cases/flow/crossings_empty.log --bounds crossings.csv
+	! python3 crossings.py $(ROOT)/tests/cases/flow/crossings_sample.log --bounds $(ROOT)/tests/cases/flow/crossings_missing_pair.csv
+	! python3 crossings.py $(ROOT)/tests/cases/flow/crossings_sample.log --bounds $(ROOT)/tests/cases/flow/crossings_tight_bound.csv
+	python3 crossings.py $(ROOT)/tests/cases/flow/crossings_sample.log --bounds crossings.csv
