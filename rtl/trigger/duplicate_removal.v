@@ -1,30 +1,39 @@
 // Keeps the best candidate of a crossing and the best one that shares no kept M1 or M2 pad with it.
-module duplicate_removal (
+module duplicate_removal #(
+  parameter LATENCY = 7                  // records_valid to valid, must equal the pipeline below
+) (
   input  wire             clock,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [64*34-1:0] records,       // record of seed i at [34*i +: 34], seed field unused
   /* verilator lint_on UNUSEDSIGNAL */
-  input  wire             records_valid, // pulses at least three cycles apart
+  input  wire             records_valid, // pulses at least three cycles apart, records held meanwhile
   output reg  [19:0]      best,
   output wire [19:0]      second,
   output reg              valid
 );
 
-  localparam LATENCY = 8;
+  localparam integer PIPELINE = 7;
+
+  // LATENCY CHECK
+  generate
+    if (LATENCY != PIPELINE) begin : latency_differs
+      $fatal(1, "duplicate_removal: LATENCY differs from the pipeline depth");
+    end
+  endgenerate
 
   // VALID PIPELINE
-  reg [LATENCY-1:1] stage_valid;
+  reg [PIPELINE-1:1] stage_valid;
 
   always @(posedge clock)
-    stage_valid <= {stage_valid[LATENCY-2:1], records_valid};
+    stage_valid <= {stage_valid[PIPELINE-2:1], records_valid};
 
-  // INPUT REGISTERS
+  // ITEMS
   // Items are {pads, border, bend, charge, pT}. The seed field is not carried, because
   // the record layout makes it equal to the position of the record.
-  // The first tournament reads the input copy for three cycles, and the held copy
-  // keeps the same crossing for the pad compare and the second tournament.
+  // The records come from the slices' output registers, so the first round reads them
+  // without a register of its own. They hold until the next pulse, and the held copy
+  // takes them in the last cycle to keep the crossing for the pad compare and the second tournament.
   wire [64*28-1:0] items;
-  reg  [64*28-1:0] input_items;
   reg  [64*28-1:0] held_items;
 
   genvar k;
@@ -34,12 +43,9 @@ module duplicate_removal (
     end
   endgenerate
 
-  always @(posedge clock) begin
-    if (records_valid)
-      input_items <= items;
-    if (stage_valid[3])
-      held_items <= input_items;
-  end
+  always @(posedge clock)
+    if (stage_valid[2])
+      held_items <= items;
 
   // FIRST TOURNAMENT
   // The pT code is the key and each round adds two bits of the winner's position on top.
@@ -50,7 +56,7 @@ module duplicate_removal (
   generate
     for (k = 0; k < 16; k = k + 1) begin : first_round_one
       tournament_group #(.WIDTH(28), .KEY(8), .GATED(0)) group (
-        .clock(clock), .enable(1'b1), .items(input_items[4*28*k +: 4*28]), .winner(first_quarter[30*k +: 30]));
+        .clock(clock), .enable(1'b1), .items(items[4*28*k +: 4*28]), .winner(first_quarter[30*k +: 30]));
     end
 
     for (k = 0; k < 4; k = k + 1) begin : first_round_two
@@ -109,20 +115,20 @@ module duplicate_removal (
   endgenerate
 
   tournament_group #(.WIDTH(19), .KEY(9), .GATED(1)) second_round_three (
-    .clock(clock), .enable(stage_valid[LATENCY-1]), .items(second_sixteenth), .winner(runner_up));
+    .clock(clock), .enable(stage_valid[PIPELINE-1]), .items(second_sixteenth), .winner(runner_up));
 
   // OUTPUTS
   // The last round holds the second candidate until the next crossing.
   reg [19:0] held_best;
 
   always @(posedge clock) begin
-    if (stage_valid[4])
+    if (stage_valid[3])
       held_best <= first_word;
 
-    if (stage_valid[LATENCY-1])
+    if (stage_valid[PIPELINE-1])
       best <= held_best;
 
-    valid <= stage_valid[LATENCY-1];
+    valid <= stage_valid[PIPELINE-1];
   end
 
   // Winner fields are {seed, border, bend, charge, eligible, pT}.

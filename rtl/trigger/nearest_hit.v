@@ -2,12 +2,15 @@
 
 module nearest_hit #(
   parameter BELOW = 32,                  // offsets below the projected pad, at most ABOVE
-  parameter ABOVE = 54                   // offsets above the projected pad
+  parameter ABOVE = 54,                  // offsets above the projected pad
+  parameter INDEX = 5                    // window index bits
 ) (
   input  wire                   clock,
   input  wire [BELOW+ABOVE:0]   hits,    // bit n holds offset n - BELOW
+  input  wire [INDEX-1:0]       low,     // bit number of the window's first pad, one cycle after hits
   output reg                    found,
-  output reg  [7:0]             position  // bit number of the kept hit
+  output reg  [7:0]             position, // bit number of the kept hit
+  output reg  [INDEX-1:0]       index     // position - low, exact inside the window
 );
 
   localparam integer COUNT  = BELOW + ABOVE + 1;
@@ -66,12 +69,20 @@ module nearest_hit #(
   end
 
   // FIRST GROUP
-  always @(posedge clock) begin
-    found    <= |group_found;
-    position <= 8'd0;
+  reg [7:0] first_position;
+
+  always @* begin
+    first_position = 8'd0;
     for (h = GROUPS - 1; h >= 0; h = h - 1)
       if (group_found[h])
-        position <= group_position[8*h +: 8];
+        first_position = group_position[8*h +: 8];
+  end
+
+  // The window index leaves with the position, so the momentum address needs no stage of its own.
+  always @(posedge clock) begin
+    found    <= |group_found;
+    position <= first_position;
+    index    <= first_position[INDEX-1:0] - low;
   end
 
 endmodule

@@ -6,18 +6,18 @@ module output_delay #(
   input  wire             shift,    // one pulse per crossing, data is taken with it
   input  wire [WIDTH-1:0] data,
   input  wire [3:0]       delay,    // crossings
-  output reg  [WIDTH-1:0] delayed   // changes two cycles after a shift
+  output reg  [WIDTH-1:0] delayed   // changes one cycle after a shift
 );
 
   // DELAY LINE
-  reg [16*WIDTH-1:0] line;
+  // Entry k holds the word of k + 1 crossings ago, and the new word itself is tap 0.
+  reg  [15*WIDTH-1:0] line;
+  wire [16*WIDTH-1:0] taps = {line, data};
 
   always @(posedge clock)
-    if (shift)
-      line <= {line[15*WIDTH-1:0], data};
-
-  // TAP
-  always @(posedge clock)
-    delayed <= line[WIDTH*delay +: WIDTH];
+    if (shift) begin
+      line    <= {line[14*WIDTH-1:0], data};
+      delayed <= taps[WIDTH*delay +: WIDTH];
+    end
 
 endmodule

@@ -12,7 +12,7 @@ module search_engine #(
   input  wire [7:0]      m3_pads,
   input  wire [38:0]     m4_pads,
   input  wire [18:0]     m5_pads,
-  output reg  [12:0]     momentum_address,
+  output wire [12:0]     momentum_address,
   input  wire [8:0]      momentum_word,
   output wire [33:0]     record
 );
@@ -149,58 +149,56 @@ module search_engine #(
   // NEAREST HITS
   wire              m1_found;
   wire [7:0]        m1_position;
+  wire [4:0]        m1_index;
   wire              m2_found;
   wire [7:0]        m2_position;
+  wire [3:0]        m2_index;
+  reg  [4:0]        m1_low_2;
+  reg  [3:0]        m2_low_2;
 
-  nearest_hit #(.BELOW(32), .ABOVE(54)) m1_nearest (
+  nearest_hit #(.BELOW(32), .ABOVE(54), .INDEX(5)) m1_nearest (
     .clock    (clock),
     .hits     (m1_window_1),
+    .low      (m1_low_2),
     .found    (m1_found),
-    .position (m1_position)
+    .position (m1_position),
+    .index    (m1_index)
   );
 
-  nearest_hit #(.BELOW(16), .ABOVE(30)) m2_nearest (
+  nearest_hit #(.BELOW(16), .ABOVE(30), .INDEX(4)) m2_nearest (
     .clock    (clock),
     .hits     (m2_window_1),
+    .low      (m2_low_2),
     .found    (m2_found),
-    .position (m2_position)
+    .position (m2_position),
+    .index    (m2_index)
   );
 
   reg               confirmed_2;
   reg               confirmed_3;
   reg [1:0]         slot_2;
-  reg [1:0]         slot_3;
-  reg [4:0]         m1_low_2;
-  reg [4:0]         m1_low_3;
-  reg [3:0]         m2_low_2;
-  reg [3:0]         m2_low_3;
+  reg [2:0]         seed_in_slice_3;
 
   always @(posedge clock) begin
     confirmed_2 <= confirmed_1;
     confirmed_3 <= confirmed_2;
     slot_2      <= slot_1;
-    slot_3      <= slot_2;
     m1_low_2    <= m1_low_1;
-    m1_low_3    <= m1_low_2;
     m2_low_2    <= m2_low_1;
-    m2_low_3    <= m2_low_2;
-  end
 
-  // MOMENTUM ADDRESS AND CANDIDATE FIELDS
-  reg [2:0] seed_in_slice;
-
-  always @* begin
-    case (slot_3)
-      2'd0:    seed_in_slice = ENGINE;
-      2'd1:    seed_in_slice = ENGINE + 3;
-      default: seed_in_slice = ENGINE + 6;
+    case (slot_2)
+      2'd0:    seed_in_slice_3 <= ENGINE;
+      2'd1:    seed_in_slice_3 <= ENGINE + 3;
+      default: seed_in_slice_3 <= ENGINE + 6;
     endcase
   end
 
-  // Window indices are taken modulo their field width, which is exact inside the window.
-  wire [4:0] m1_index = m1_position[4:0] - m1_low_3;
-  wire [3:0] m2_index = m2_position[3:0] - m2_low_3;
+  // MOMENTUM ADDRESS
+  // Every field comes straight from a register, and the table read starts in this cycle.
+  assign momentum_address = {1'b0, seed_in_slice_3, m1_index, m2_index};
 
+  // CANDIDATE FIELDS
+  // The record fields are formed while the table is read, off the address path.
   reg        candidate_4;
   reg [5:0]  seed_4;
   reg [7:0]  m1_sum_4;                       // seed plus bit number, 32 more than the pad
@@ -208,36 +206,29 @@ module search_engine #(
   reg [5:0]  m2_position_4;
 
   always @(posedge clock) begin
-    candidate_4      <= confirmed_3 && m1_found && m2_found;
-    momentum_address <= {1'b0, seed_in_slice, m1_index, m2_index};
-    seed_4           <= {SLICE[2:0], seed_in_slice};
-    m1_sum_4         <= {2'b00, SLICE[2:0], seed_in_slice} + m1_position;
-    m2_sum_4         <= {2'b00, SLICE[2:0], seed_in_slice} + m2_position;
-    m2_position_4    <= m2_position[5:0];
+    candidate_4   <= confirmed_3 && m1_found && m2_found;
+    seed_4        <= {SLICE[2:0], seed_in_slice_3};
+    m1_sum_4      <= {2'b00, SLICE[2:0], seed_in_slice_3} + m1_position;
+    m2_sum_4      <= {2'b00, SLICE[2:0], seed_in_slice_3} + m2_position;
+    m2_position_4 <= m2_position[5:0];
   end
 
-  // CANDIDATE FIELDS
-  // The record fields are formed while the table is read, off the address path.
   wire [6:0] m1_extended = m1_sum_4[6:0] - 7'd22;
   wire [6:0] m2_extended = m2_sum_4[6:0] - 7'd10;
   wire       border      = m1_sum_4 < 32 || m1_sum_4 > 95 || m2_sum_4 < 16 || m2_sum_4 > 79;
   wire [3:0] bend        = m2_position_4 > 23 ? 4'd7 : m2_position_4 < 8 ? 4'd8 : m2_position_4[3:0];
 
   reg        candidate_5;
-  reg        candidate_6;
   reg [24:0] fields_5;                       // kept pads, border, bend and seed as placed in the record
-  reg [24:0] fields_6;
 
   always @(posedge clock) begin
     candidate_5 <= candidate_4;
-    candidate_6 <= candidate_5;
     fields_5    <= {m2_extended, m1_extended, border, bend, seed_4};
-    fields_6    <= fields_5;
   end
 
   // MOMENTUM WORD
-  wire accepted = candidate_6 && momentum_word[7:0] != 8'd0;
+  wire accepted = candidate_5 && momentum_word[7:0] != 8'd0;
 
-  assign record = accepted ? {fields_6, momentum_word} : 34'd0;
+  assign record = accepted ? {fields_5, momentum_word} : 34'd0;
 
 endmodule

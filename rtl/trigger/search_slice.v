@@ -1,7 +1,8 @@
 // Seed-and-search slice for eight consecutive seeds with its momentum lookup.
 
 module search_slice #(
-  parameter SLICE = 0
+  parameter SLICE   = 0,
+  parameter LATENCY = 9           // crossing_start to records_valid, must equal the pipeline below
 ) (
   input  wire            clock,
   input  wire            crossing_start,
@@ -23,9 +24,17 @@ module search_slice #(
   output wire            records_valid
 );
 
-  // The engines take 7 cycles from their slot to the record, and slot 2 is the last slot.
-  localparam integer ENGINE_DEPTH = 7;
-  localparam integer LATENCY      = 2 + ENGINE_DEPTH + 1;
+  // The engines take 6 cycles from their slot to the record, and slot 2 is the last slot.
+  localparam integer ENGINE_DEPTH = 6;
+  localparam integer PIPELINE     = 2 + ENGINE_DEPTH + 1;
+
+  // LATENCY CHECK
+  // A parent that times the records by LATENCY stops at elaboration, in synthesis too, when the pipeline differs.
+  generate
+    if (LATENCY != PIPELINE) begin : latency_differs
+      $fatal(1, "search_slice: LATENCY differs from the pipeline depth");
+    end
+  endgenerate
 
   genvar s;
   genvar e;

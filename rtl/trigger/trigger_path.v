@@ -1,6 +1,7 @@
 // Trigger processing from the deskewed pads to the sorter and neighbor transmit payloads.
 module trigger_path #(
-  parameter SEARCH_LATENCY = 10   // search_slice, crossing_start to records_valid
+  parameter SEARCH_LATENCY    = 9,   // search_slice, crossing_start to records_valid
+  parameter DUPLICATE_LATENCY = 7    // duplicate_removal, records_valid to valid
 ) (
   input  wire         clock,
   input  wire         crossing_start,
@@ -29,24 +30,19 @@ module trigger_path #(
   output wire         sorter_crossing_start
 );
 
-  localparam DUPLICATE_LATENCY = 8;
   localparam CANDIDATE_LATENCY = 1 + SEARCH_LATENCY + DUPLICATE_LATENCY;
 
   genvar s;
 
   // BORDER PATH
-  // A second register lets the placer break the route from the left receivers to the right transmitters.
+  // One register, which the placer can set between the receivers and the transmitters.
   wire [49:0] border_pads;
-  reg  [49:0] border_stage;
-  reg         border_bc0;
 
   border_select select (.pads(early_pads), .payload(border_pads));
 
   always @(posedge clock) begin
-    border_stage <= border_pads;
-    border_bc0 <= early_bc0;
-    neighbor_payload <= border_stage;
-    neighbor_bc0 <= border_bc0;
+    neighbor_payload <= border_pads;
+    neighbor_bc0 <= early_bc0;
   end
 
   // EXTENDED VECTORS
@@ -88,13 +84,15 @@ module trigger_path #(
 
   // SEARCH SLICES
   wire [64*34-1:0] records;
-  wire [7:0]       records_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [7:0]       records_valid;        // equal by the elaboration check, slice 0 is used
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [7:0]       slice_read_valid;
   wire [8*9-1:0]   slice_read_data;
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : slice
-      search_slice #(.SLICE(s)) search (
+      search_slice #(.SLICE(s), .LATENCY(SEARCH_LATENCY)) search (
         .clock(clock),
         .crossing_start(slice_start),
         .m1_pads(m1_pads),
@@ -138,7 +136,7 @@ module trigger_path #(
   wire [19:0] second;
   wire        candidates_valid;
 
-  duplicate_removal removal (
+  duplicate_removal #(.LATENCY(DUPLICATE_LATENCY)) removal (
     .clock(clock),
     .records(records),
     .records_valid(records_valid[0]),
@@ -154,9 +152,10 @@ module trigger_path #(
     bc0_delay <= {bc0_delay[CANDIDATE_LATENCY-1:1], search_bc0 & crossing_start};
 
   // RUN GATE AND OUTPUT DELAY
+  // The gate, the delay line and its tap share one register stage.
   wire [40:0] sorter_word = {bc0_delay[CANDIDATE_LATENCY], run ? {second, best} : 40'd0};
   wire [40:0] delayed_word;
-  reg  [1:0]  word_start;
+  reg         word_start;
 
   output_delay #(.WIDTH(41)) sorter_delay (
     .clock(clock),
@@ -166,21 +165,10 @@ module trigger_path #(
     .delayed(delayed_word));
 
   always @(posedge clock)
-    word_start <= {word_start[0], candidates_valid};
+    word_start <= candidates_valid;
 
   assign sorter_payload = delayed_word[39:0];
   assign sorter_bc0 = delayed_word[40];
-  assign sorter_crossing_start = word_start[1];
-
-  // SIMULATION CHECKS
-`ifndef SYNTHESIS
-  reg [SEARCH_LATENCY+1:1] start_delay;
-
-  always @(posedge clock) begin
-    start_delay <= {start_delay[SEARCH_LATENCY:1], crossing_start};
-    if (records_valid != {8{start_delay[SEARCH_LATENCY+1]}})
-      $display("trigger_path: records_valid %b does not match SEARCH_LATENCY = %0d", records_valid, SEARCH_LATENCY);
-  end
-`endif
+  assign sorter_crossing_start = word_start;
 
 endmodule

@@ -12,7 +12,7 @@
 #include <vector>
 
 // DUT LATENCY
-static const int latency = 8;
+static const int latency = 7;
 
 struct Record {
     uint32_t word = 0;
@@ -192,7 +192,7 @@ int main(int argc, char** argv) {
     std::deque<Pending> pending;
     int passed = 0, failed = 0, reported = 0;
     size_t next = 0;
-    long cycle = 0, next_start = 2;
+    long cycle = 0, next_start = 2, last_start = -3;
 
     auto fail = [&](const char* format, auto... values) {
         failed++;
@@ -200,15 +200,17 @@ int main(int argc, char** argv) {
     };
 
     while (next < crossings.size() || !pending.empty()) {
-        // Inputs change between edges, with garbage outside the valid cycle.
+        // Records hold for three cycles from the valid pulse, as the slices hold them, and
+        // turn to garbage when a gap follows.
         bool start = next < crossings.size() && cycle == next_start;
         if (start) {
             for (int i = 0; i < 64; i++) set_record(dut, i, crossings[next].records[i]);
             pending.push_back({cycle + latency, next});
             next++;
+            last_start = cycle;
             // Back to back every three cycles, with an occasional gap.
             next_start = cycle + (generator() % 8 == 0 ? 3 + generator() % 4 : 3);
-        } else {
+        } else if (cycle >= last_start + 3) {
             for (int word = 0; word < 68; word++) dut.records[word] = generator();
         }
         dut.records_valid = start;

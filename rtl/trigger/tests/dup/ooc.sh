@@ -3,13 +3,16 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(cd "$here/../.." && pwd)
 build=${BUILD:-$here/../../../../build/dup}
-top=${TOP:-duplicate_removal}
+top=${TOP:-removal_bench}
 seeds=${SEEDS:-"1 2 3"}
 frequency=${FREQUENCY:-160}
 export TMPDIR=/tmp
 
 # SYNTHESIS
 sources="$rtl/duplicate_removal.v"
+if [ "$top" = removal_bench ]; then
+    sources="$sources $here/removal_bench.v"
+fi
 if [ "$top" = trigger_path ]; then
     sources="$sources $rtl/border_select.v $rtl/output_delay.v $rtl/trigger_path.v"
     sources="$sources $(ls $rtl/search_*.v $rtl/window_*.v $rtl/nearest_*.v $rtl/momentum_*.v | tr '\n' ' ')"

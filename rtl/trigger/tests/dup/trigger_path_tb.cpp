@@ -8,8 +8,8 @@
 
 // PIPELINE DEPTHS
 // Cycles from crossing_start at the taps to the first cycle of the output word.
-static const int sorter_depth = 21;
-static const int neighbor_depth = 2;
+static const int sorter_depth = 18;
+static const int neighbor_depth = 1;
 
 static const int seeds[2] = {5, 40};
 

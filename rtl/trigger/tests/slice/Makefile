@@ -6,7 +6,7 @@ SEED ?= 1
 ROUNDS ?= 3
 CROSSINGS ?= 2000
 
-VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal --x-assign unique --x-initial unique \
+VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Werror-USERFATAL --x-assign unique --x-initial unique \
   --top-module slice_bench -o Vslice_bench
 
 .PHONY: test test-bench test-tie-flip test-ooc-summary lint ooc
@@ -17,9 +17,11 @@ lint:
 	$(VERILATOR) --lint-only -Wall --top-module search_slice $(RTL)
 
 $(BUILD)/bench/Vslice_bench: $(RTL) $(BENCH)
+	mkdir -p $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/bench -CFLAGS "-std=c++17 -O1" $(RTL) $(BENCH)
 
 $(BUILD)/tie-flip/Vslice_bench: $(RTL) $(BENCH)
+	mkdir -p $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/tie-flip -CFLAGS "-std=c++17 -O1 -DREFERENCE_TIE_UPPER" $(RTL) $(BENCH)
 
 test-bench: $(BUILD)/bench/Vslice_bench

@@ -1,6 +1,8 @@
 // All eight slices side by side, so one build covers both quadrant edges.
 
-module slice_bench (
+module slice_bench #(
+  parameter LATENCY = 9
+) (
   input  wire            clock,
   input  wire            crossing_start,
   input  wire [87:0]     m1_pads,
@@ -22,12 +24,12 @@ module slice_bench (
   output wire [7:0]      latency
 );
 
-  assign latency = slice[0].search.LATENCY[7:0];
+  assign latency = LATENCY[7:0];
 
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : slice
-      search_slice #(.SLICE(s)) search (
+      search_slice #(.SLICE(s), .LATENCY(LATENCY)) search (
         .clock               (clock),
         .crossing_start      (crossing_start),
         .m1_pads             (m1_pads),
