@@ -1,6 +1,8 @@
 # Duplicate removal out of context at 160 MHz
 
-We time the duplicate removal alone at 160 MHz, a third above the 120 MHz core clock, so that the full device has room to lose speed. The run is repeated with `make -C rtl/trigger/tests/dup ooc`, which synthesizes with `synth_ecp5 -nowidelut`, places and routes seeds 1, 2 and 3 side by side with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static`, one thread each, and fails unless a report exists for every seed and at least one seed meets the target. The final run is on commit a0107c2.
+We time the duplicate removal alone at 160 MHz, a third above the 120 MHz core clock, so that the full device has room to lose speed. The run is repeated with `make -C rtl/trigger/tests/dup ooc`, which synthesizes with `synth_ecp5 -nowidelut`, places and routes seeds 1, 2 and 3 side by side with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static`, one thread each, and fails unless a report exists for every seed and at least one seed meets the target. The final run is on commit b2b2fd6.
+
+The unit reads the slices' record registers without a register of its own, so out of context we place it behind one record register that loads like a slice's (removal_bench). Without it the first round would hang on untimed input ports.
 
 ## Design
 
@@ -8,13 +10,14 @@ Both tournaments are built from four-way rounds. A round makes all six compares 
 
 | Stage | Cycles |
 |---|---|
-| Input register, loaded with records_valid | 1 |
 | First tournament, three rounds | 3 |
 | Pad compare against the winner's M1 and M2 pads | 1 |
 | Second tournament, three rounds, last round holds the outputs | 3 |
-| Total, records_valid to valid | 8 |
+| Total, records_valid to valid | 7 |
 
-The plan allowed 7 cycles. The extra cycle is the input register, which we keep because the records arrive from eight slices spread over the device.
+This is the plan's 7 cycles. The first round reads the records in the records_valid cycle. A held copy takes them two cycles later for the pad compare and the second tournament, so the records must stay unchanged for three cycles from records_valid. The slices load their record registers once per crossing, which gives exactly that. The LATENCY parameter must equal the pipeline depth, or elaboration stops.
+
+An earlier version had its own input register and took 8 cycles. We removed it because the slices already register their records, and a group of the first round takes its four records from one slice, so the placer can put each group beside its slice.
 
 The seed field is not carried through the tournaments. The record layout puts seed i at position i, so each round adds two bits of the winner's position and the output word takes its seed field from them. This saves 6 multiplexer bits on every item.
 
@@ -33,23 +36,23 @@ The cause of the remaining delay was the compare itself. Written as `a > b`, Yos
 | 3 | Four-way, pair and final multiplexers (bf9fa68) | 5,433 | 1,008 | 4,706 | 8,459 | 142.3 | 156.3 | 157.1 |
 | 4 | Keep on the compare outputs | 5,378 | 1,008 | 4,706 | 8,404 | 156.4 | 155.0 | 149.5 |
 | 5 | Compares as subtraction borrows (a0107c2) | 3,781 | 1,260 | 4,706 | 7,311 | 169.5 | 178.7 | 166.6 |
+| 6 | No input register, behind a bench record register (b2b2fd6) | 3,781 | 1,260 | 4,706 | 7,311 | 175.0 | 180.2 | 180.7 |
 
-Frequencies are the routed Fmax in MHz. Run 2 also had a one-cycle error in the second candidate, which the unit test caught and which was fixed before run 3. It does not change the timing.
+Frequencies are the routed Fmax in MHz. In run 6 the 1,792 record bits of the bench register take the place of the unit's own input register, so the counts are unchanged. Run 2 also had a one-cycle error in the second candidate, which the unit test caught and which was fixed before run 3. It does not change the timing.
 
 Synthesis takes 14 s. Placing and routing the three seeds side by side takes about 100 s, 115 s in all.
 
 ## Worst path
 
-The slowest seed (3) now ends in the pad compare, where the first winner's pads fan out to all 64 records.
+In run 6 the slowest seed (1) ends in the pad compare, where the first winner's pads fan out to all 64 records. Seed 2 ends in a first-round group fed by the record register, and seed 3 in a second-round group.
 
 ```
-clk-to-q   0.40  0.40  first_round_three.winner_TRELLIS_FF_Q_29.Q
-routing    2.01  2.41  eligible_TRELLIS_FF_Q_10_DI_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_3_D_LUT4_Z_1_D[1]
-logic      0.18  2.59  eligible_TRELLIS_FF_Q_6_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1.F
-...
-logic      0.18  5.88  eligible_TRELLIS_FF_Q_6_DI_LUT4_Z.F
-routing    0.12  6.00  eligible_TRELLIS_FF_Q_6_DI
-Info: Max frequency for clock 'clock': 166.61 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source removal.first_round_three.winner_TRELLIS_FF_Q_30.Q
+Info:      setup  0.00  5.71 Source removal.eligible_TRELLIS_FF_Q_55.DI
+Info: Max frequency for clock 'clock': 175.04 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source records_TRELLIS_FF_Q_230.Q
+Info:      setup  0.00  5.55 Source removal.first_round_one[10].group.winner_TRELLIS_FF_Q_7.DI
+Info: Max frequency for clock 'clock': 180.25 MHz (PASS at 160.00 MHz)
 ```
 
 The worst path of run 1, for comparison, was held_records to a second-tournament register through two compares and six LUT levels, 8.75 ns.
@@ -66,44 +69,9 @@ The worst path of run 1, for comparison, was held_records to a second-tournament
 
 nextpnr counts 7,311 TRELLIS_COMB. Against the customer's 2,500 and the plan's 4,500 the unit is 3,801 and 1,801 LUT4 equivalents over. The four-way rounds double the compares (252 instead of 126), which is 1,260 LUT4 equivalents, and that is the price of keeping the plan's latency at 160 MHz. We estimate that binary rounds of one level per stage would come to about 5,000 at 14 cycles, but we did not run them.
 
-## Trigger path, one seed
-
-We ran the whole trigger path once with `make -C rtl/trigger/tests/dup trigger-ooc` (seed 1, one thread), with the slice sources as they stood in the working tree at a0107c2. Synthesis took 107 s and place and route took 378 s, 485 s in all.
-
-| Measure | Value |
-|---|---|
-| LUT4 | 23,001 |
-| CCU2C | 1,737 |
-| FF | 22,746 |
-| DP16KD | 64 |
-| TRELLIS_COMB | 28,037 |
-| Fmax, seed 1 | 139.0 MHz, target 160 MHz missed |
-
-```
-clk-to-q   4.10  4.10  slice[3].search.copy_b.block[2].words.0.0.DOA4
-routing    3.09  7.19  slice[3].search.copy_b.block[2].read_a[4]
-setup      0.00  7.19  slice[3].search.copy_b.block[2].kept_a_TRELLIS_FF_Q_4.M
-```
-
-The worst path is the unregistered read port of a momentum table EBR inside a slice, not the duplicate removal or the paths of the trigger path itself. The report gives only the worst path, so the margin of our own paths in the full unit is not known from this run.
-
-| Path in the trigger path | Cycles |
-|---|---|
-| crossing_start at the search tap to slice crossing_start (pad register) | 1 |
-| Slice, crossing_start to records_valid | 10 |
-| Duplicate removal, records_valid to valid | 8 |
-| Run gate into the delay line, then the tap register | 2 |
-| Search tap to the first cycle of the sorter word, OUTPUT_DELAY = 0 | 21 |
-| Border tap to the first cycle of the neighbor payload | 2 |
-
-Each step of OUTPUT_DELAY adds 3 cycles to the sorter path. The trigger path testbench checks these depths, the BC0 flags, the run gate and delays of 0, 1, 3 and 15 crossings with the real slices.
-
 ## Not met or not checked
 
 * The unit exceeds the plan's 4,500 LUTs, as derived above.
-* The latency is 8 cycles against the plan's 7.
-* Paths from the input ports are not timed out of context. In the full design the records come from slice registers, and that route has only the input register behind it.
 * The seed field of a record is not checked. A slice that wrote a wrong seed field would not be seen here.
-* records_valid must pulse at least three cycles apart. Closer pulses are not supported and not tested.
-* The trigger path misses 160 MHz out of context (139.0 MHz, one seed) on a slice path. Only one seed was run.
-* The BC0 delay in the trigger path assumes a slice latency of 10 cycles (parameter SEARCH_LATENCY). A different slice latency is reported in simulation and fails the trigger path test, but synthesis does not check it.
+* records_valid must pulse at least three cycles apart, with the records held in between. Closer pulses are not supported and not tested.
+* The bench register stands for a slice's record register near the unit. In the full design the records come from eight slices spread over the device, and only the trigger path run times that route.

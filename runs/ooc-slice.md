@@ -1,25 +1,26 @@
 # Search slice out of context at 160 MHz
 
-We placed and routed one search slice (SLICE = 0) alone on the LFE5U-85F, speed grade 8, CABGA554, with nextpnr-ecp5 0.11.1 in out-of-context mode at 160 MHz, three seeds side by side with one thread each. The target is a third above the 120 MHz core clock, because the full device will take that back. The flow is `rtl/trigger/tests/slice/ooc.sh`, and the measured RTL is commit 5bcb008. One run of synthesis and three seeds takes 52 s of wall time.
+We placed and routed one search slice (SLICE = 0) alone on the LFE5U-85F, speed grade 8, CABGA554, with nextpnr-ecp5 0.11.1 in out-of-context mode at 160 MHz, three seeds side by side with one thread each. The target is a third above the 120 MHz core clock, because the full device will take that back. The flow is `rtl/trigger/tests/slice/ooc.sh`, and the measured RTL is commit b2b2fd6. One run of synthesis and three seeds takes 56 s of wall time.
 
-The slice meets 160 MHz on all three seeds. The latency from crossing_start to records_valid is 10 core cycles, set by the LATENCY localparam of search_slice and checked by the unit testbench on every crossing.
+The slice meets 160 MHz on all three seeds. The latency from crossing_start to records_valid is 9 core cycles. The LATENCY parameter of search_slice must equal the pipeline depth, or elaboration stops in Verilator and in Yosys. The unit testbench checks the latency on every crossing.
 
 ## Results
 
-| Item | Value |
-|---|---|
-| LUT4 | 2,440 |
-| CCU2C | 69 |
-| LUT4 equivalent (CCU2C counted as two) | 2,578 |
-| TRELLIS_COMB after packing | 2,660 |
-| TRELLIS_FF | 2,261 |
-| DP16KD | 8 |
-| TRELLIS_DPR16X4, MULT18X18D | 0 |
-| Fmax seed 1, 2, 3 | 181.65, 164.20, 183.96 MHz |
+| Item | 5bcb008, 10 cycles | b2b2fd6, 9 cycles |
+|---|---|---|
+| LUT4 | 2,440 | 2,486 |
+| CCU2C | 69 | 73 |
+| LUT4 equivalent (CCU2C counted as two) | 2,578 | 2,632 |
+| TRELLIS_COMB after packing | 2,660 | 2,718 |
+| TRELLIS_FF | 2,261 | 2,081 |
+| DP16KD | 8 | 8 |
+| TRELLIS_DPR16X4, MULT18X18D | 0 | 0 |
+| Fmax seed 1, 2, 3 (MHz) | 181.65, 164.20, 183.96 | 176.77, 170.27, 179.40 |
+| Least slack at 160 MHz | 0.16 ns | 0.38 ns |
 
-The customer's estimate is 4,400 LUTs per slice (32,000 for eight slices and 3,200 for the momentum lookup). We use 2,660 packed cells, 60 % of it, so eight slices need about 21,300.
+The customer's estimate is 4,400 LUTs per slice (32,000 for eight slices and 3,200 for the momentum lookup). We use 2,718 packed cells, 62 % of it, so eight slices need about 21,700.
 
-A synthesis without flattening gives the split below. Flattening then merges the engines' identical slot and seed registers and removes about 750 LUT4.
+A synthesis of 5bcb008 without flattening gives the split below. Flattening then merges the engines' identical slot and seed registers and removes about 750 LUT4.
 
 | Part | LUT4 | CCU2C | FF |
 |---|---|---|---|
@@ -58,20 +59,36 @@ Info:    routing  1.99  6.09 Net copy_b.block[2].read_a[8] (55,46) -> (45,62)
 Info: Max frequency for clock 'clock': 164.20 MHz (PASS at 160.00 MHz)
 ```
 
-| Run | Change | Seed 1 | Seed 2 | Seed 3 | Worst path |
-|---|---|---|---|---|---|
-| 1 | first placed version | 116.37 | | | seed multiplier to border flag |
-| 2 | case for the seed, fields one stage later | 152.53 | 155.69 | 162.07 | block output through 4:1 mux |
-| 3 | cleared block registers joined by OR, slot counter | 181.65 | 164.20 | 183.96 | block output to its register |
+In run 4 every DP16KD reads through its own output register (REGMODE OUTREG), and the fabric register after it is gone. The synchronous port reset takes the place of the clear when the block was not addressed, so the OR join stays and the latency does not change. The clock-to-output drops from 4.10 ns to 0.74 ns. Yosys only infers the unregistered read port, so momentum_table instantiates DP16KD under `SYNTHESIS` and simulates a two-register model otherwise.
+
+That freed one cycle. The nearest-hit encoder now subtracts the window's first bit number in its second stage, so the window indices leave it with the position and the momentum address is a plain concatenation of registers. The table read starts one cycle earlier, and the engine depth goes from 7 to 6 cycles. The subtraction sits on the slowest path of seed 1, and the join of the block outputs into the record register is the slowest of seeds 2 and 3:
+
+```
+Info:   clk-to-q  0.40  0.40 Source engine[2].search.m1_nearest.group_position_TRELLIS_FF_Q_17.Q
+Info:      logic  0.33  5.54 Source engine[2].search.m1_low_2_CCU2C_B1_S1_CCU2C_S0$CCU2_COMB0.F
+Info: Max frequency for clock 'clock': 176.77 MHz (PASS at 160.00 MHz)
+
+Info:   clk-to-q  0.74  0.74 Source copy_a.block[0].words.DOA6
+Info:    routing  1.74  2.48 Net copy_a.bank_data_a[6] (46,46) -> (46,61)
+Info: 1.46 ns logic, 4.41 ns routing
+Info: Max frequency for clock 'clock': 170.27 MHz (PASS at 160.00 MHz)
+```
+
+| Run | Change | Latency | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|---|
+| 1 | first placed version | 10 | 116.37 | | | seed multiplier to border flag |
+| 2 | case for the seed, fields one stage later | 10 | 152.53 | 155.69 | 162.07 | block output through 4:1 mux |
+| 3 | cleared block registers joined by OR, slot counter | 10 | 181.65 | 164.20 | 183.96 | block output to its register |
+| 4 | block output registers, index from the nearest-hit stage | 9 | 176.77 | 170.27 | 179.40 | nearest hit to index, block output to record |
 
 ## Synthesis options
 
-In Yosys 0.69 `synth_ecp5` always maps with ABC9, and `-abc9` or `-noabc9` gave the same netlist as the default. Without `-nowidelut` the slice takes 2,518 LUT4 and the three seeds reach 171.94, 186.50 and 194.14 MHz. The worst path of seed 3 then moves into the second stage of the M1 nearest-hit encoder (five LUT levels, 3.73 ns routing). We keep `-nowidelut` as the committed setting because it is the setting the integration flow uses.
+In Yosys 0.69 `synth_ecp5` always maps with ABC9, and `-abc9` or `-noabc9` gave the same netlist as the default. On 5bcb008 without `-nowidelut` the slice takes 2,518 LUT4 and the three seeds reach 171.94, 186.50 and 194.14 MHz. The worst path of seed 3 then moves into the second stage of the M1 nearest-hit encoder (five LUT levels, 3.73 ns routing). We keep `-nowidelut` as the committed setting because it is the setting the integration flow uses.
 
 ## Open points
 
-- Seed 2 has 0.16 ns of slack, all of it on the block output, because the placer put the register 16 rows away from its DP16KD. In the full device this path may fail first. The fix we would take is to instantiate DP16KD with REGMODE = OUTREG and use its synchronous reset as the clear, which keeps the latency. We did not do it because the inferred blocks meet the target.
+- The DP16KD instance and its simulation model are separate texts. The unit tests run the model, and the synthesized netlist with the primitive was not simulated, so a wrong pin or mode on the instance would not be seen here.
+- We hold the port A reset low during a table write, because a port reset may block the write on the same edge. We did not find this behaviour stated for the device, and no hardware result exists.
 - The slot counter follows crossing_start from the second crossing on, so the first crossing after the grid starts gives wrong records. The trigger is stopped at that point.
 - Inputs and outputs are not timed in out-of-context mode. The pads, crossing_start and the table strobes must come from registers in the trigger path.
 - Hold time was not reported by nextpnr for this run and was not checked.
-- The synthesized netlist was not simulated.
