@@ -3,23 +3,25 @@
 
 module lane_receiver #(
     parameter EARLY_TAP = 1,
-    parameter SEARCH_TAP = 1
+    parameter SEARCH_TAP = 1,
+    parameter RIGHT_SIDE = 0
 ) (
     input  wire        clock,
     input  wire        reset,
 
-    input  wire [3:0]  group,                 // samples of this slot, one crossing old, Q0 first
+    input  wire [3:0]  group,                 // Q0 first, 8 UI old on the left and 12 UI old on the right
     output reg         delay_loadn,
     output reg         delay_move,
     output reg         delay_direction,
 
-    input  wire [1:0]  slot,
-    input  wire [2:0]  write_pointer,
-    input  wire [2:0]  early_base,            // write pointer less the early delay
-    input  wire [2:0]  search_base,           // write pointer less the search delay
+    // Shared registers one cycle ahead of the value they stand for, copied locally below.
+    input  wire [1:0]  slot_ahead,
+    input  wire [1:0]  grid_ahead,
+    input  wire [3:0]  pointer_ahead,
+    input  wire [3:0]  search_ahead,          // search base, write pointer less the search delay
     input  wire signed [4:0] search_lowest,  // lag range of the search tap
     input  wire signed [4:0] search_highest,
-    input  wire signed [4:0] reference_lag,  // crossing reference as a signed lag, valid when near
+    input  wire signed [4:0] reference_lag,  // reference of the previous cycle as a signed lag, valid when near
     input  wire        reference_near,
     input  wire        reference_valid,
     input  wire        resync,
@@ -61,6 +63,33 @@ module lane_receiver #(
     localparam [1:0] TAP_CENTER = 2'd3;
 
     localparam [11:0] MARKER_TIMEOUT = 12'd4094;
+
+    // LOCAL TIMING
+    reg  [1:0]  slot;
+    reg  [1:0]  grid_slot;
+    reg  [3:0]  write_pointer;
+    reg  signed [4:0] lag_reference;
+    reg         lag_near_reference;
+    reg         lag_valid_reference;
+    reg  signed [4:0] search_low;
+    reg  signed [4:0] search_high;
+    reg  [11:0] orbit_end_count;
+    reg         resync_seen;
+    reg         dwell;
+
+    always @(posedge clock) begin
+        slot <= slot_ahead;
+        grid_slot <= grid_ahead;
+        write_pointer <= pointer_ahead;
+        lag_reference <= reference_lag;
+        lag_near_reference <= reference_near;
+        lag_valid_reference <= reference_valid;
+        search_low <= search_lowest;
+        search_high <= search_highest;
+        orbit_end_count <= orbit_last;
+        resync_seen <= resync;
+        dwell <= dwell_tick;
+    end
 
     // BIT STREAM
     // Thirteen older bits reach back to the frame bit of the previous word at every offset.
@@ -148,32 +177,35 @@ module lane_receiver #(
     // ARRIVAL AND MARGIN
     // The middle of the eye is sampled half a unit interval after the bit reached the pins, plus the delay line.
     // Tap, alignment and read slot change only between lock attempts, so the chain is cut by registers.
+    localparam [4:0] ARRIVAL_SHIFT = RIGHT_SIDE != 0 ? 5'd11 : 5'd3;
+    localparam [4:0] FABRIC_BASE = RIGHT_SIDE != 0 ? 5'd13 : 5'd9;
+    localparam [4:0] PREVIOUS_SLACK = RIGHT_SIDE != 0 ? 5'd0 : 5'd4;
+
     reg  [1:0] tap_interval;
     reg        margin_bad;
     reg        capture_previous;
 
-    wire [4:0] arrival_sum = {1'b0, alignment} + 5'd11 - {3'd0, tap_interval};
+    wire [4:0] arrival_sum = {1'b0, alignment} + ARRIVAL_SHIFT - {3'd0, tap_interval};
     wire [3:0] arrival = arrival_sum >= 5'd12 ? arrival_sum[3:0] - 4'd12 : arrival_sum[3:0];
     wire [4:0] read_sum = {1'b0, read_slot, 2'b00} + 5'd12 - {1'b0, arrival};
     wire [3:0] read_distance = read_sum >= 5'd12 ? read_sum[3:0] - 4'd12 : read_sum[3:0];
 
     // CAPTURE AT THE READ SLOT
-    // The word read at slot r of crossing g is captured at slot r of crossing g + 2. Its copy in the fabric
-    // appears 13 + tap_interval - offset unit intervals after its last bit reached the pins, so the capture
-    // takes the older of the two stored words when that copy follows the read point by one cycle or less.
-    wire [4:0] fabric_delay = 5'd13 + {3'd0, tap_interval} - {3'd0, word_offset};
+    // A left word appears in the fabric 9 + tap_interval - offset unit intervals after its last bit reached
+    // the pins and is captured 16 UI after the read point. A right word appears 4 UI later and is captured at
+    // 20 UI. The capture takes the older of the two stored words when the newer one has already replaced it.
+    wire [4:0] fabric_delay = FABRIC_BASE + {3'd0, tap_interval} - {3'd0, word_offset};
     wire [4:0] read_gap = read_distance == 4'd0 ? 5'd12 : {1'b0, read_distance};
-    wire [1:0] capture_slot = read_slot == 2'd0 ? 2'd2 : read_slot - 2'd1;
+    wire [1:0] capture_slot = RIGHT_SIDE == 0 ? read_slot : read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
 
     always @(posedge clock) begin
         tap_interval <= tap >= 7'd125 ? 2'd2 : tap >= 7'd42 ? 2'd1 : 2'd0;
         margin_bad <= read_distance <= 4'd1 || read_distance == 4'd11;
-        capture_previous <= fabric_delay <= read_gap + 5'd4;
+        capture_previous <= fabric_delay + PREVIOUS_SLACK <= read_gap;
     end
 
     reg  [11:0] last_word;
     reg  [11:0] previous_word;
-    reg         captured_bc0;
 
     // SCAN, ALIGNMENT AND LOCK CONTROL
     reg  [2:0]  state;
@@ -189,7 +221,7 @@ module lane_receiver #(
     wire [11:0] count_next = count + 12'd1;
     wire        expected_marker = count == 12'd0;
     wire        marker_good = word_marker && !word_frame_error;
-    wire        orbit_end = count == orbit_last;
+    wire        orbit_end = count == orbit_end_count;
     wire        lock_complete = state == STATE_ACQUIRE && word_event && found_marker && marker_good && orbit_end;
     wire        scan_good = !(&alignment_errors);
 
@@ -234,7 +266,7 @@ module lane_receiver #(
                 case (step)
                     // The samples settle for one whole dwell period after the tap has moved.
                     STEP_SETTLE:
-                        if (tap_ready && dwell_tick) begin
+                        if (tap_ready && dwell) begin
                             tick_mark = 1'b1;
                             if (tick_seen) begin
                                 errors_clear = 1'b1;
@@ -243,7 +275,7 @@ module lane_receiver #(
                         end
 
                     STEP_DWELL:
-                        if (dwell_tick) begin
+                        if (dwell) begin
                             count_clear = 1'b1;
                             if (state == STATE_ALIGN) begin
                                 step_next = STEP_CHOOSE;
@@ -410,6 +442,7 @@ module lane_receiver #(
 
     // BC0 TRACKING
     // Offsets follow the reference only on the first BC0 after lock or resync. Later ones are checked.
+    // The reference lag reaches the lane two cycles late, so the written BC0 is delayed to meet it.
     reg        missed_orbit;
     reg        missed_reference;
     reg        offset_pending;
@@ -417,21 +450,26 @@ module lane_receiver #(
     reg        lag_near;
     reg        parity_event;
     reg        reference_event;
+    reg  [1:0] bc0_delay;
+    reg        lag_fresh;
 
     assign locked = state == STATE_LOCKED;
 
-    wire write_event = slot == read_slot;
-    wire write_bc0 = write_event && captured_bc0 && locked;
-    wire lag_mismatch = lag != reference_lag || !reference_near || !lag_near;
-    wire word_checked = locked && word_event && !lock_loss_event;
-    wire marker_lost = word_checked && expected_marker && !marker_good;
-    wire reference_lost = write_bc0 && !offset_pending && lag_mismatch;
+    wire        capture_event = slot == capture_slot;
+    wire [11:0] chosen_word = capture_previous ? previous_word : last_word;
+    wire        write_bc0 = bc0_delay[1] && locked;
+    wire        lag_mismatch = lag != lag_reference || !lag_near_reference || !lag_near;
+    wire        word_checked = locked && word_event && !lock_loss_event;
+    wire        marker_lost = word_checked && expected_marker && !marker_good;
+    wire        reference_lost = write_bc0 && !offset_pending && lag_mismatch;
 
     always @(posedge clock) begin
         frame_event <= word_checked && word_frame_error;
         parity_event <= word_checked && (expected_marker ? !marker_good : word_marker);
         reference_event <= reference_lost;
         lock_loss_event <= !reset && !relock && ((marker_lost && missed_orbit) || (reference_lost && missed_reference));
+        bc0_delay <= reset ? 2'd0 : {bc0_delay[0], capture_event && chosen_word[11] && locked};
+        lag_fresh <= !reset && write_bc0 && offset_pending && lag_valid_reference;
 
         if (lock_start || !locked) begin
             missed_orbit <= 1'b0;
@@ -449,12 +487,12 @@ module lane_receiver #(
             lag_near <= 1'b0;
         end else if (relock || lock_start || !locked) begin
             offset_pending <= 1'b1;
-        end else if (resync) begin
+        end else if (resync_seen) begin
             offset_pending <= 1'b1;
-        end else if (write_bc0 && offset_pending && reference_valid) begin
+        end else if (write_bc0 && offset_pending && lag_valid_reference) begin
             offset_pending <= 1'b0;
-            lag <= reference_lag;
-            lag_near <= reference_near;
+            lag <= lag_reference;
+            lag_near <= lag_near_reference;
         end
     end
 
@@ -464,22 +502,38 @@ module lane_receiver #(
             previous_word <= last_word;
             last_word <= {lock_complete || (locked && expected_marker), word_marker, word_payload};
         end
-        if (slot == capture_slot)
-            {captured_bc0, captured_marker, captured_payload} <= capture_previous ? previous_word : last_word;
+        if (capture_event)
+            {captured_marker, captured_payload} <= chosen_word[10:0];
     end
 
     // DESKEW BUFFER
-    // Pointers run free and only the lag taken at BC0 places the taps, because the orbit is not a multiple of eight.
-    reg  [9:0] deskew [0:7];
-    wire [2:0] early_index = early_base + lag[2:0];
-    wire [2:0] search_index = search_base + lag[2:0];
-    wire       early_in_range = EARLY_TAP == 0 || (lag <= 5'sd0 && lag >= -5'sd6);
-    wire       search_in_range = SEARCH_TAP == 0 || (lag >= search_lowest && lag <= search_highest);
-    wire       in_time = EARLY_TAP + SEARCH_TAP == 0 || (!offset_pending && lag_near && early_in_range && search_in_range);
+    // Pointers run free and only the lag taken at BC0 places the taps, because the orbit is not a multiple of 16.
+    // The entry is written at the capture itself. A lane that writes in grid slot 0 is one search crossing
+    // older than its lag says, because the search crossing starts at grid slot 1.
+    reg  [9:0] deskew [0:15];
+    reg  [3:0] early_index;
+    reg  [3:0] search_index;
+    reg        write_first;
+    reg        early_in_range;
+    reg        search_in_range;
+    wire signed [4:0] search_lag = lag - $signed({4'd0, write_first});
+
+    always @(posedge clock) begin
+        early_index <= pointer_ahead + lag[3:0];
+        search_index <= search_ahead + lag[3:0];
+        if (capture_event)
+            write_first <= grid_slot == 2'd0;
+        early_in_range <= EARLY_TAP == 0 || (lag <= -5'sd1 && lag >= -5'sd15);
+        search_in_range <= SEARCH_TAP == 0 || (search_lag >= search_low && search_lag <= search_high);
+    end
 
     always @(posedge clock)
-        if (write_event)
-            deskew[write_pointer] <= captured_payload;
+        if (capture_event)
+            deskew[write_pointer] <= chosen_word[9:0];
+
+    // The range flags follow a new lag one cycle later, so the lane waits that cycle before it is in time.
+    wire in_time = EARLY_TAP + SEARCH_TAP == 0
+                   || (!offset_pending && !lag_fresh && lag_near && early_in_range && search_in_range);
 
     // MASKING
     reg margin_flag;

@@ -12,7 +12,7 @@ module lane_receivers (
     input  wire [4:0]   neighbor_lane,
     input  wire         fast_command_lane,
     input  wire [1:0]   slot,
-    input  wire         crossing_start,
+    input  wire [1:0]   grid_slot,
     input  wire [1:0]   slot_right,
     input  wire [11:0]  reference_crossing,
     input  wire         counter_set,
@@ -68,8 +68,8 @@ module lane_receivers (
                 .CFLAG()
             );
 
-            // Right groups cross to the core in a slot-indexed buffer, left groups take two registers,
-            // so that every group reaches the lane logic exactly one crossing after its samples.
+            // Right groups cross to the core in a slot-indexed buffer and reach the lane logic 12 UI after their
+            // samples. Left groups take one register and arrive after 8 UI, which saves a cycle of latency.
             if (k >= 24 && k <= 28) begin : right
                 wire [3:0] samples;
 
@@ -98,7 +98,6 @@ module lane_receivers (
             end else begin : left
                 wire [3:0] samples;
                 reg  [3:0] stage;
-                reg  [3:0] held;
 
                 IDDRX2F gearbox (
                     .D(delayed[k]),
@@ -112,37 +111,78 @@ module lane_receivers (
                     .Q3(samples[3])
                 );
 
-                always @(posedge core_clock) begin
+                always @(posedge core_clock)
                     stage <= samples;
-                    held <= stage;
-                end
 
-                assign group[4 * k +: 4] = held;
+                assign group[4 * k +: 4] = stage;
             end
         end
     endgenerate
 
     // SHARED GRID STATE
-    reg  [2:0]  write_pointer;
-    reg  [11:0] reference_held;
-    reg         reference_valid_held;
-    wire [11:0] reference_now = crossing_start ? reference_crossing : reference_held;
-    wire        reference_valid = crossing_start ? counter_set : reference_valid_held;
+    // Each shared register holds the value for the next cycle and every lane keeps its own copy, so no
+    // path from the grid or the counter crosses the chip through logic.
+    reg  [1:0]  slot_ahead;
+    reg  [1:0]  grid_ahead;
+    reg  [3:0]  pointer_ahead;
+    reg  [3:0]  search_ahead;
 
     always @(posedge core_clock) begin
         if (core_reset) begin
-            reference_held <= 12'd0;
-            reference_valid_held <= 1'b0;
-            write_pointer <= 3'd0;
+            slot_ahead <= 2'd0;
+            grid_ahead <= 2'd0;
+            pointer_ahead <= 4'd0;
+            search_ahead <= 4'd0;
         end else begin
-            if (crossing_start) begin
-                reference_held <= reference_crossing;
-                reference_valid_held <= counter_set;
-            end
-            if (slot == 2'd2)
-                write_pointer <= write_pointer + 3'd1;
+            slot_ahead <= slot == 2'd0 ? 2'd2 : slot - 2'd1;
+            grid_ahead <= grid_slot == 2'd0 ? 2'd2 : grid_slot - 2'd1;
+            if (grid_slot == 2'd1)
+                pointer_ahead <= pointer_ahead + 4'd1;
+            if (grid_slot == 2'd2)
+                search_ahead <= pointer_ahead - {1'b0, neighbor_read_delay};
         end
     end
+
+    // The lag of a BC0 word is the reference crossing read as a small signed number around the orbit wrap.
+    reg  signed [4:0] reference_lag;
+    reg         reference_near;
+    reg         reference_valid;
+    wire [12:0] to_orbit_end = {1'b0, orbit_length} - {1'b0, reference_crossing};
+    wire        near_start = reference_crossing < 12'd16;
+    wire        near_end = to_orbit_end <= 13'd16 && to_orbit_end != 13'd0;
+
+    always @(posedge core_clock) begin
+        reference_lag <= near_start ? $signed(reference_crossing[4:0]) : $signed(5'd0 - to_orbit_end[4:0]);
+        reference_near <= near_start || near_end;
+        reference_valid <= !core_reset && counter_set;
+    end
+
+    // Search range and orbit end are the same for every lane.
+    reg  signed [4:0] search_lowest;
+    reg  signed [4:0] search_highest;
+    reg  [11:0] orbit_last;
+    reg         resync_held;
+
+    always @(posedge core_clock) begin
+        search_lowest <= $signed({2'b00, neighbor_read_delay}) - 5'sd15;
+        search_highest <= $signed({2'b00, neighbor_read_delay}) - 5'sd1;
+        orbit_last <= orbit_length - 12'd1;
+        resync_held <= !core_reset && resync;
+    end
+
+    // BC0 FLAGS
+    // The early tap follows the grid crossing. The search crossing starts at grid slot 1 and keeps the
+    // reference of that slot.
+    reg search_bc0_held;
+
+    always @(posedge core_clock)
+        if (core_reset)
+            search_bc0_held <= 1'b0;
+        else if (grid_slot == 2'd0)
+            search_bc0_held <= counter_set && reference_crossing == {9'd0, neighbor_read_delay};
+
+    assign early_bc0 = counter_set && reference_crossing == 12'd0;
+    assign search_bc0 = search_bc0_held;
 
     // EYE SCAN DWELL
     // One tick every EYE_DWELL crossings paces every lane's scan. Dwells below three crossings are stretched to three.
@@ -154,7 +194,7 @@ module lane_receivers (
         dwell_tick <= 1'b0;
         if (core_reset) begin
             dwell_count <= 16'd0;
-        end else if (crossing_start) begin
+        end else if (slot == 2'd0) begin
             if (dwell_count >= dwell_last) begin
                 dwell_count <= 16'd0;
                 dwell_tick <= 1'b1;
@@ -164,24 +204,13 @@ module lane_receivers (
         end
     end
 
-    // Tap bases, the search tap's lag range and the orbit's last count are the same for every lane.
-    wire [11:0] orbit_last = orbit_length - 12'd1;
-    wire [2:0] early_base = write_pointer - 3'd1;
-    wire [2:0] search_base = write_pointer - neighbor_read_delay;
-    wire signed [4:0] search_lowest = $signed({2'b00, neighbor_read_delay}) - 5'sd7;
-    wire signed [4:0] search_highest = $signed({2'b00, neighbor_read_delay}) - 5'sd1;
-
-    // The lag of a BC0 word is the reference crossing read as a small signed number around the orbit wrap.
-    wire [12:0] to_orbit_end = {1'b0, orbit_length} - {1'b0, reference_now};
-    wire        near_start = reference_now < 12'd16;
-    wire        near_end = to_orbit_end <= 13'd16 && to_orbit_end != 13'd0;
-    wire signed [4:0] reference_lag = near_start ? reference_now[4:0] : 5'd0 - to_orbit_end[4:0];
-    wire        reference_near = near_start || near_end;
-
     // LANES
+    // Lanes without an early or search tap drive zeros that no output takes.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [299:0] early_word;
     wire [299:0] search_word;
     wire [299:0] captured_payload;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [29:0]  captured_marker;
     wire [959:0] status;
     wire [29:0]  frame_event;
@@ -193,7 +222,8 @@ module lane_receivers (
         for (k = 0; k < LANES; k = k + 1) begin : lanes
             lane_receiver #(
                 .EARLY_TAP(k < 24 ? 1 : 0),
-                .SEARCH_TAP(k < FAST_COMMAND ? 1 : 0)
+                .SEARCH_TAP(k < FAST_COMMAND ? 1 : 0),
+                .RIGHT_SIDE(k >= 24 && k < FAST_COMMAND ? 1 : 0)
             ) receiver (
                 .clock(core_clock),
                 .reset(core_reset),
@@ -201,16 +231,16 @@ module lane_receivers (
                 .delay_loadn(delay_loadn[k]),
                 .delay_move(delay_move[k]),
                 .delay_direction(delay_direction[k]),
-                .slot(slot),
-                .write_pointer(write_pointer),
-                .early_base(early_base),
-                .search_base(search_base),
+                .slot_ahead(slot_ahead),
+                .grid_ahead(grid_ahead),
+                .pointer_ahead(pointer_ahead),
+                .search_ahead(search_ahead),
                 .search_lowest(search_lowest),
                 .search_highest(search_highest),
                 .reference_lag(reference_lag),
                 .reference_near(reference_near),
                 .reference_valid(reference_valid),
-                .resync(resync),
+                .resync(resync_held),
                 .orbit_last(orbit_last),
                 .dwell_tick(dwell_tick),
                 .read_slot(read_slot[2 * k +: 2]),
@@ -236,8 +266,6 @@ module lane_receivers (
     assign search_pads = search_word[239:0];
     assign upper_border = search_word[269:240];
     assign lower_border = search_word[289:270];
-    assign early_bc0 = reference_valid && reference_now == 12'd1;
-    assign search_bc0 = reference_valid && reference_now == {9'd0, neighbor_read_delay};
 
     // FAST COMMAND WORD
     assign fast_command_word = captured_payload[10 * FAST_COMMAND +: 10];

@@ -1,11 +1,13 @@
-// Nine link transmitters on the right edge, fed from the core through slot-indexed buffers.
+// Nine link transmitters on the right edge, loaded straight from the trigger path's payload registers.
 `default_nettype none
 
 module lane_transmitters (
     input  wire         core_clock,
     input  wire         core_reset,
     input  wire [1:0]   slot,
-    input  wire [1:0]   load_slot,
+    input  wire [1:0]   neighbor_load_slot,
+    input  wire [1:0]   sorter_load_slot,
+    input  wire         quiet,
     input  wire         eclk_right,
     input  wire         sclk_right,
     input  wire         right_reset,
@@ -19,55 +21,77 @@ module lane_transmitters (
 );
 
     localparam LANES = 9;
+    localparam NEIGHBOR_LANES = 5;
 
-    // LINK WORDS
-    reg         frame;
-    reg  [107:0] outgoing;
-    wire [89:0]  payload = {sorter_payload, neighbor_payload};
+    function automatic [1:0] slot_before(input [1:0] value);
+        slot_before = value == 2'd0 ? 2'd2 : value - 2'd1;
+    endfunction
+
+    // QUIET WORDS
+    // The payload is zeroed for a whole word, so the flag is taken in the cycle before each load.
+    reg neighbor_quiet;
+    reg sorter_quiet;
+
+    always @(posedge core_clock) begin
+        if (core_reset) begin
+            neighbor_quiet <= 1'b1;
+            sorter_quiet <= 1'b1;
+        end else begin
+            if (slot == slot_before(neighbor_load_slot))
+                neighbor_quiet <= quiet;
+            if (slot == slot_before(sorter_load_slot))
+                sorter_quiet <= quiet;
+        end
+    end
+
+    wire [89:0] payload = {sorter_payload & {40{!sorter_quiet}}, neighbor_payload & {50{!neighbor_quiet}}};
+
+    // LATER GROUPS
+    // Bits 4 to 11 of each word are held from the load. Bits 0 to 3 go to the gearbox from the payload itself.
+    reg         neighbor_frame;
+    reg         sorter_frame;
+    reg  [71:0] later;
 
     always @(posedge core_clock) begin : load
         integer k;
         if (core_reset) begin
-            frame <= 1'b0;
-            outgoing <= 108'd0;
-        end else if (slot == load_slot) begin
-            frame <= !frame;
+            neighbor_frame <= 1'b0;
+            sorter_frame <= 1'b0;
+            later <= 72'd0;
+        end else begin
+            if (slot == neighbor_load_slot)
+                neighbor_frame <= !neighbor_frame;
+            if (slot == sorter_load_slot)
+                sorter_frame <= !sorter_frame;
             for (k = 0; k < LANES; k = k + 1)
-                outgoing[12 * k +: 12] <= {(^{frame, payload[10 * k +: 10]}) ^ !(k < 5 ? neighbor_bc0 : sorter_bc0),
-                                           frame, payload[10 * k +: 10]};
+                if (k < NEIGHBOR_LANES ? slot == neighbor_load_slot : slot == sorter_load_slot)
+                    later[8 * k +: 8] <= k < NEIGHBOR_LANES
+                        ? {(^{neighbor_frame, payload[10 * k +: 10]}) ^ !neighbor_bc0, neighbor_frame, payload[10 * k + 4 +: 6]}
+                        : {(^{sorter_frame, payload[10 * k +: 10]}) ^ !sorter_bc0, sorter_frame, payload[10 * k + 4 +: 6]};
         end
     end
 
-    // TWELVE TO FOUR
-    // The group sent in each core slot counts from the slot after the load, so bit 0 leaves first.
-    reg  [1:0]  group_index;
-    reg  [35:0] core_group;
+    // RIGHT SIDE GROUP SELECT
+    // The gearbox takes group 0 at the right edge that ends the load slot, 4 UI plus the right-grid phase
+    // after the payload register changed, and groups 1 and 2 at the next two edges from the held bits.
+    // Both grids share the 40 MHz phase reference, so right slot s follows core slot s by that phase.
+    reg [1:0] neighbor_right_load;
+    reg [1:0] sorter_right_load;
+    reg [1:0] neighbor_group;
+    reg [1:0] sorter_group;
 
-    always @(*) begin : select
-        integer k;
-        if (slot == load_slot)
-            group_index = 2'd2;
-        else if (slot == (load_slot == 2'd2 ? 2'd0 : load_slot + 2'd1))
-            group_index = 2'd0;
-        else
-            group_index = 2'd1;
-        for (k = 0; k < LANES; k = k + 1)
-            core_group[4 * k +: 4] = outgoing[12 * k + 4 * group_index +: 4];
+    wire [1:0] slot_right_next = slot_right == 2'd2 ? 2'd0 : slot_right + 2'd1;
+
+    function automatic [1:0] distance(input [1:0] from, input [1:0] to);
+        distance = to >= from ? to - from : to + 2'd3 - from;
+    endfunction
+
+    always @(posedge sclk_right) begin
+        neighbor_right_load <= neighbor_load_slot;
+        sorter_right_load <= sorter_load_slot;
+        neighbor_group <= distance(neighbor_right_load, slot_right_next);
+        sorter_group <= distance(sorter_right_load, slot_right_next);
     end
-
-    // CORE TO RIGHT SIDE
-    wire [35:0] right_group;
-
-    side_buffer #(
-        .WIDTH(36)
-    ) transmit_side_buffer (
-        .write_clock(core_clock),
-        .write_slot(slot),
-        .write_data(core_group),
-        .read_clock(sclk_right),
-        .read_slot(slot_right),
-        .read_data(right_group)
-    );
 
     // OUTPUT GEARBOXES
     wire [8:0] serial;
@@ -75,14 +99,18 @@ module lane_transmitters (
     genvar k;
     generate
         for (k = 0; k < LANES; k = k + 1) begin : output_pads
+            wire [1:0] word_group = k < NEIGHBOR_LANES ? neighbor_group : sorter_group;
+            wire [3:0] bits = word_group == 2'd0 ? payload[10 * k +: 4]
+                            : word_group == 2'd1 ? later[8 * k +: 4] : later[8 * k + 4 +: 4];
+
             ODDRX2F gearbox (
                 .SCLK(sclk_right),
                 .ECLK(eclk_right),
                 .RST(right_reset),
-                .D0(right_group[4 * k]),
-                .D1(right_group[4 * k + 1]),
-                .D2(right_group[4 * k + 2]),
-                .D3(right_group[4 * k + 3]),
+                .D0(bits[0]),
+                .D1(bits[1]),
+                .D2(bits[2]),
+                .D3(bits[3]),
                 .Q(serial[k])
             );
         end

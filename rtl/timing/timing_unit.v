@@ -2,7 +2,11 @@
 `default_nettype none
 
 module timing_unit #(
-    parameter integer TRANSMIT_CYCLES = 8,       // start of the load slot to the end of the last bit
+    parameter integer CAPTURE_CYCLES = 4,        // read point to the fast-command word in the fabric
+    parameter integer BORDER_CYCLES = 2,         // early tap to the neighbor payload in the trigger path
+    parameter integer TRANSMIT_CYCLES = 5,       // start of the load slot to the end of the last bit
+    parameter integer OUTPUT_CYCLES = 45,        // reference time to the end of the last sorter bit
+    parameter integer SEARCH_SLOT = 1,           // grid slot that starts the search crossing
     parameter integer PIPELINE_CROSSINGS = 15    // reference time to last sorter bit, 45 cycles
 ) (
     input  wire        clock,
@@ -16,8 +20,10 @@ module timing_unit #(
     input  wire        fast_command_bc0_marker,
     input  wire [11:0] orbit_length,
     input  wire        resync_request,
-    output wire [1:0]  read_slot,
-    output wire [1:0]  load_slot,
+    output reg  [1:0]  grid_slot,
+    output reg         search_start,
+    output wire [1:0]  neighbor_load_slot,
+    output wire [1:0]  sorter_load_slot,
     output reg  [11:0] reference_crossing,
     output reg         counter_set,
     output reg         resync,
@@ -29,34 +35,49 @@ module timing_unit #(
     output reg         spy_trigger
 );
 
-    localparam integer OFFSET = (3 - TRANSMIT_CYCLES % 3) % 3;
-    localparam [1:0] LOAD_OFFSET = OFFSET[1:0];
+    // PROCESSING GRID
+    // Grid slot 0 starts one cycle after the fast-command word is captured, so it lies at read slot
+    // r + CAPTURE_CYCLES + 1 of the core grid and moves only when the host moves r.
+    localparam integer GRID_OFFSET = (CAPTURE_CYCLES + 1) % 3;
+    localparam integer NEIGHBOR_OFFSET = (GRID_OFFSET + BORDER_CYCLES) % 3;
+    localparam integer SORTER_OFFSET = (OUTPUT_CYCLES - TRANSMIT_CYCLES) % 3;
 
-    // SLOTS
-    // The sorter words load at a fixed offset from the fast-command read slot, so the last bit
-    // leaves on the same slot as the reference time, 15 crossings later.
-    wire [2:0] load_sum = {1'b0, fast_command_slot} + {1'b0, LOAD_OFFSET};
+    function automatic [1:0] modulo_three(input [3:0] value);
+        modulo_three = value >= 4'd9 ? value[1:0] - 2'd1 : value >= 4'd6 ? value[1:0] - 2'd2
+                     : value >= 4'd3 ? value[1:0] - 2'd3 : value[1:0];
+    endfunction
 
-    assign read_slot = fast_command_slot;
-    assign load_slot = load_sum >= 3'd3 ? load_sum[1:0] - 2'd3 : load_sum[1:0];
+    wire [3:0] grid_sum = {2'd0, slot} + 4'd7 - {2'd0, fast_command_slot} - GRID_OFFSET[3:0];
+    wire [1:0] grid_next = modulo_three(grid_sum);
+
+    assign neighbor_load_slot = modulo_three({2'd0, fast_command_slot} + NEIGHBOR_OFFSET[3:0]);
+    assign sorter_load_slot = modulo_three({2'd0, fast_command_slot} + SORTER_OFFSET[3:0]);
+
+    always @(posedge clock) begin
+        if (reset) begin
+            grid_slot <= 2'd0;
+            search_start <= 1'b0;
+        end else begin
+            grid_slot <= grid_next;
+            search_start <= grid_next == SEARCH_SLOT[1:0];
+        end
+    end
 
     // COMMAND DECODE
-    // The lane presents its word from the start of its read slot until the next capture.
-    wire read_now = slot == fast_command_slot && fast_command_valid;
+    // The captured word is first seen in grid slot 2, the last cycle before the grid crossing it starts.
+    wire read_now = grid_slot == 2'd2 && fast_command_valid;
     wire bc0_command = read_now && fast_command_word[0];
     wire resync_command = read_now && fast_command_word[1];
     wire accept_command = read_now && fast_command_word[2];
     wire spy_command = read_now && fast_command_word[3];
     wire event_counter_reset = read_now && fast_command_word[4];
-    wire crossing_start = slot == 2'd0;
+    wire crossing_end = grid_slot == 2'd2;
 
     // CROSSING COUNTER
-    // An armed BC0 makes the next grid crossing count 1, so reference_crossing never changes
-    // inside a crossing. Later BC0 commands are only compared with the count.
-    reg        armed;
-    reg        set_pending;
+    // The count changes only at the end of grid slot 2, so every grid crossing sees one value. An armed BC0
+    // makes the grid crossing that starts next count 0. Later BC0 commands are only compared with the count.
+    reg         armed;
     wire [11:0] count_after = reference_crossing + 12'd1 >= orbit_length ? 12'd0 : reference_crossing + 12'd1;
-    wire [11:0] set_value = orbit_length > 12'd1 ? 12'd1 : 12'd0;
 
     always @(posedge clock) begin
         resync <= 1'b0;
@@ -65,7 +86,6 @@ module timing_unit #(
             reference_crossing <= 12'd0;
             counter_set <= 1'b0;
             armed <= 1'b1;
-            set_pending <= 1'b0;
             orbit_count <= 32'd0;
             bc0_mismatches <= 16'd0;
         end else begin
@@ -73,23 +93,19 @@ module timing_unit #(
                 resync <= 1'b1;
                 armed <= 1'b1;
                 counter_set <= 1'b0;
-                set_pending <= 1'b0;
             end
 
             if (bc0_command && (armed || resync_command)) begin
                 armed <= 1'b0;
-                set_pending <= 1'b1;
-            end else if (bc0_command && !set_pending
-                         && (reference_crossing != 12'd0 || !fast_command_bc0_marker)) begin
+                counter_set <= 1'b1;
+            end else if (bc0_command && (count_after != 12'd0 || !fast_command_bc0_marker)) begin
                 if (bc0_mismatches != 16'hffff)
                     bc0_mismatches <= bc0_mismatches + 16'd1;
             end
 
-            if (crossing_start) begin
-                if (set_pending) begin
-                    reference_crossing <= set_value;
-                    counter_set <= 1'b1;
-                    set_pending <= 1'b0;
+            if (crossing_end) begin
+                if (bc0_command && (armed || resync_command)) begin
+                    reference_crossing <= 12'd0;
                     orbit_count <= orbit_count + 32'd1;
                 end else begin
                     reference_crossing <= count_after;
@@ -112,7 +128,7 @@ module timing_unit #(
         end else if (resync_command || resync_request) begin
             resync_active <= 1'b1;
             settle_count <= 5'd0;
-        end else if (resync_active && counter_set && crossing_start) begin
+        end else if (resync_active && counter_set && crossing_end) begin
             if (settle_count == PIPELINE_CROSSINGS[4:0])
                 resync_active <= 1'b0;
             else

@@ -19,7 +19,6 @@ module board_clocking #(
     output wire       crossing_lock_system,
     output wire       system_lock,
     output wire [1:0] slot,
-    output wire       crossing_start,
     output wire [1:0] slot_right,
     output wire       grid_good,
     output wire       right_grid_good
@@ -168,7 +167,6 @@ module board_clocking #(
         .restart        (left_divider_reset),
         .reference      (phase_reference),
         .slot           (slot),
-        .crossing_start (crossing_start),
         .phase_good     (left_good),
         .phase_bad      (left_bad)
     );
@@ -180,7 +178,6 @@ module board_clocking #(
         .restart        (right_divider_reset),
         .reference      (phase_reference),
         .slot           (slot_right),
-        .crossing_start (),
         .phase_good     (right_good),
         .phase_bad      (right_bad)
     );

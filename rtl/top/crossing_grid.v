@@ -8,7 +8,6 @@ module crossing_grid #(
     input  wire       restart,
     input  wire       reference,
     output reg  [1:0] slot,
-    output reg        crossing_start,
     output reg        phase_good,
     output reg        phase_bad
 );
@@ -40,15 +39,11 @@ module crossing_grid #(
     wire [1:0] slot_after = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
     wire [1:0] slot_next = rising ? 2'd0 : slot_after;
 
-    always @(posedge clock or posedge reset) begin
-        if (reset) begin
+    always @(posedge clock or posedge reset)
+        if (reset)
             slot <= 2'd0;
-            crossing_start <= 1'b0;
-        end else begin
+        else
             slot <= slot_next;
-            crossing_start <= slot_next == 2'd0;
-        end
-    end
 
     // PHASE CHECK
     // In slot 0 the history holds the samples taken at the starts of the previous crossing's

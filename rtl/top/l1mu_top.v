@@ -3,7 +3,7 @@
 
 module l1mu_top #(
     parameter [31:0] FIRMWARE_VERSION = 32'h0001_0000,
-    parameter [3:0]  OUTPUT_DELAY_DEFAULT = 4'd3
+    parameter [3:0]  OUTPUT_DELAY_DEFAULT = 4'd0
 ) (
     input  wire        crossing_clock,
     input  wire [23:0] frontend_lane,
@@ -45,7 +45,6 @@ module l1mu_top #(
     wire       crossing_lock_system;
     wire       system_lock;
     wire [1:0] slot;
-    wire       crossing_start;
     wire [1:0] slot_right;
     wire       grid_good;
     wire       right_grid_good;
@@ -64,7 +63,6 @@ module l1mu_top #(
         .crossing_lock_system (crossing_lock_system),
         .system_lock          (system_lock),
         .slot                 (slot),
-        .crossing_start       (crossing_start),
         .slot_right           (slot_right),
         .grid_good            (grid_good),
         .right_grid_good      (right_grid_good)
@@ -147,7 +145,10 @@ module l1mu_top #(
     wire [9:0]  fast_command_word;
     wire        fast_command_valid;
     wire        fast_command_bc0_marker;
-    wire [1:0]  load_slot;
+    wire [1:0]  grid_slot;
+    wire        search_start;
+    wire [1:0]  neighbor_load_slot;
+    wire [1:0]  sorter_load_slot;
     wire [11:0] reference_crossing;
     wire        counter_set;
     wire        resync;
@@ -168,8 +169,10 @@ module l1mu_top #(
         .fast_command_bc0_marker (fast_command_bc0_marker),
         .orbit_length            (orbit_length),
         .resync_request          (resync_request),
-        .read_slot               (),
-        .load_slot               (load_slot),
+        .grid_slot               (grid_slot),
+        .search_start            (search_start),
+        .neighbor_load_slot      (neighbor_load_slot),
+        .sorter_load_slot        (sorter_load_slot),
         .reference_crossing      (reference_crossing),
         .counter_set             (counter_set),
         .resync                  (resync),
@@ -202,7 +205,7 @@ module l1mu_top #(
         .neighbor_lane           (neighbor_lane),
         .fast_command_lane       (fast_command_lane),
         .slot                    (slot),
-        .crossing_start          (crossing_start),
+        .grid_slot               (grid_slot),
         .slot_right              (slot_right),
         .reference_crossing      (reference_crossing),
         .counter_set             (counter_set),
@@ -239,7 +242,7 @@ module l1mu_top #(
 
     trigger_path trigger (
         .clock                 (core_clock),
-        .crossing_start        (crossing_start),
+        .crossing_start        (search_start),
         .run                   (run),
         .early_pads            (early_pads),
         .early_bc0             (early_bc0),
@@ -269,20 +272,22 @@ module l1mu_top #(
     // Payload is zero while a resync is in progress. Frame, parity and BC0 markers still run, so
     // the far ends stay locked.
     lane_transmitters transmitters (
-        .core_clock       (core_clock),
-        .core_reset       (core_reset),
-        .slot             (slot),
-        .load_slot        (load_slot),
-        .eclk_right       (eclk_right),
-        .sclk_right       (sclk_right),
-        .right_reset      (right_reset),
-        .slot_right       (slot_right),
-        .neighbor_payload (resync_active ? 50'd0 : neighbor_payload),
-        .neighbor_bc0     (neighbor_bc0),
-        .sorter_payload   (resync_active ? 40'd0 : sorter_payload),
-        .sorter_bc0       (sorter_bc0),
-        .neighbor_out     (neighbor_out),
-        .sorter_out       (sorter_out)
+        .core_clock         (core_clock),
+        .core_reset         (core_reset),
+        .slot               (slot),
+        .neighbor_load_slot (neighbor_load_slot),
+        .sorter_load_slot   (sorter_load_slot),
+        .quiet              (resync_active),
+        .eclk_right         (eclk_right),
+        .sclk_right         (sclk_right),
+        .right_reset        (right_reset),
+        .slot_right         (slot_right),
+        .neighbor_payload   (neighbor_payload),
+        .neighbor_bc0       (neighbor_bc0),
+        .sorter_payload     (sorter_payload),
+        .sorter_bc0         (sorter_bc0),
+        .neighbor_out       (neighbor_out),
+        .sorter_out         (sorter_out)
     );
 
     // HOST REGISTER PORT

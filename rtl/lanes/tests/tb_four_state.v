@@ -31,7 +31,7 @@ module tb_four_state;
     lane_receivers receivers (
         .core_clock(core_clock), .core_reset(core_reset), .eclk_left(eclk), .eclk_right(eclk),
         .sclk_right(core_clock), .right_reset(core_reset), .frontend_lane(24'd0), .neighbor_lane(5'd0),
-        .fast_command_lane(1'b0), .slot(slot), .crossing_start(slot == 2'd0), .slot_right(slot),
+        .fast_command_lane(1'b0), .slot(slot), .grid_slot(slot), .slot_right(slot),
         .reference_crossing(12'd0), .counter_set(1'b0), .resync(1'b0), .orbit_length(12'd3564),
         .lane_mask(30'd0), .read_slot(60'd0), .relock(30'd0), .eye_dwell(16'd4), .neighbor_read_delay(3'd5),
         .counter_clear(1'b0), .lane_select(5'd3), .lane_register(3'd1), .lane_read_data(lane_read_data),
@@ -42,7 +42,8 @@ module tb_four_state;
     );
 
     lane_transmitters transmitters (
-        .core_clock(core_clock), .core_reset(core_reset), .slot(slot), .load_slot(2'd0), .eclk_right(eclk),
+        .core_clock(core_clock), .core_reset(core_reset), .slot(slot), .neighbor_load_slot(2'd1), .sorter_load_slot(2'd2),
+        .quiet(1'b0), .eclk_right(eclk),
         .sclk_right(core_clock), .right_reset(core_reset), .slot_right(slot), .neighbor_payload(50'd0),
         .neighbor_bc0(1'b0), .sorter_payload(40'd0), .sorter_bc0(1'b0), .neighbor_out(neighbor_out),
         .sorter_out(sorter_out)

@@ -85,6 +85,7 @@ module tb_lanes;
     logic [23:0]  frontend_lane;
     logic [4:0]   neighbor_lane;
     logic         fast_command_lane;
+    logic [1:0]   grid_slot = 2'd0;
     logic [11:0]  reference_crossing = 12'd0;
     logic         counter_set = 1'b0;
     logic         resync = 1'b0;
@@ -125,7 +126,7 @@ module tb_lanes;
         .neighbor_lane(neighbor_lane),
         .fast_command_lane(fast_command_lane),
         .slot(slot),
-        .crossing_start(slot == 2'd0),
+        .grid_slot(grid_slot),
         .slot_right(slot_right),
         .reference_crossing(reference_crossing),
         .counter_set(counter_set),
@@ -157,7 +158,9 @@ module tb_lanes;
         .core_clock(core_clock),
         .core_reset(core_reset),
         .slot(slot),
-        .load_slot(2'(LOAD_SLOT)),
+        .neighbor_load_slot(2'(LOAD_SLOT)),
+        .sorter_load_slot(2'(LOAD_SLOT)),
+        .quiet(1'b0),
         .eclk_right(eclk_right),
         .sclk_right(sclk_right),
         .right_reset(right_reset),
@@ -270,7 +273,7 @@ module tb_lanes;
     end
 
     // SORTER OUTPUT CHECK
-    // Bit j of a word loaded in grid crossing c is sampled in the middle of unit interval 12c + 4 * LOAD_SLOT + 20 + j.
+    // Bit j of a word loaded in grid crossing c is sampled in the middle of unit interval 12c + 4 * LOAD_SLOT + 8 + j.
     integer sorter_words = 0;
     integer sorter_errors = 0;
     bit     sorter_checking = 1'b0;
@@ -285,7 +288,7 @@ module tb_lanes;
         forever begin
             for (int j = 0; j < 12; j++) begin
                 longint t;
-                t = longint'((12.0 * c + 4 * LOAD_SLOT + 20 + j + 0.5) * UI + right_phase_ps + ODDR_DELAY_PS + 0.5);
+                t = longint'((12.0 * c + 4 * LOAD_SLOT + 8 + j + 0.5) * UI + right_phase_ps + ODDR_DELAY_PS + 0.5);
                 #(t - $time);
                 for (int k = 0; k < 4; k++)
                     seen[k][j] = sorter_out[k];
@@ -305,17 +308,20 @@ module tb_lanes;
         end
     end
 
-    // CROSSING COUNTER STAND-IN
-    // The counter holds n in the grid crossing in which the fast-command word of crossing n is presented.
+    // GRID AND COUNTER STAND-IN
+    // Grid slot 0 lies two core slots after the fast-command read slot. The counter changes at the end of
+    // grid slot 2, where the fast-command word is first seen, and an armed BC0 makes the next crossing count 0.
     bit armed = 1'b1;
 
     always @(posedge core_clock) begin
-        if (slot == 2'd2)
+        grid_slot <= 2'((int'(slot) + 5 - host_read_slot[FAST]) % 3);
+        if (grid_slot == 2'd2) begin
             reference_crossing <= reference_crossing == 12'(ORBIT - 1) ? 12'd0 : reference_crossing + 12'd1;
-        if (armed && slot == 2'(host_read_slot[FAST]) && fast_command_valid && fast_command_word[0]) begin
-            reference_crossing <= slot == 2'd2 ? 12'd1 : 12'd0;
-            counter_set <= 1'b1;
-            armed <= 1'b0;
+            if (armed && fast_command_valid && fast_command_word[0]) begin
+                reference_crossing <= 12'd0;
+                counter_set <= 1'b1;
+                armed <= 1'b0;
+            end
         end
         if (resync) begin
             counter_set <= 1'b0;
@@ -324,22 +330,31 @@ module tb_lanes;
     end
 
     // DATA CHECK
-    // Every lane that should be active is compared with the words of its crossing, every other lane must read zero.
+    // Every lane that should be active is compared with the words of its crossing in every cycle, every other
+    // lane must read zero. The early tap follows the grid crossing, the search tap the crossing that starts at
+    // grid slot 1.
     integer data_crossings = 0;
     integer data_errors = 0;
     integer flag_errors = 0;
     bit     data_checking = 1'b0;
     logic [29:0] expect_active = 30'h3FFFFFFF;
+    logic [11:0] search_reference = 12'd0;
+    bit          search_set = 1'b0;
 
     always @(posedge core_clock) begin
-        if (data_checking && slot == 2'd1 && counter_set) begin : compare
+        if (grid_slot == 2'd0) begin
+            search_reference <= reference_crossing;
+            search_set <= counter_set;
+        end
+        if (data_checking && counter_set && search_set) begin : compare
             int unsigned early_crossing;
             int unsigned search_crossing;
             logic [9:0]  expected;
             logic [9:0]  seen;
-            early_crossing = crossing_of(longint'(reference_crossing) - (plant ? 2 : 1));
-            search_crossing = crossing_of(longint'(reference_crossing) - SEARCH_DELAY);
-            data_crossings++;
+            early_crossing = crossing_of(longint'(reference_crossing) - (plant ? 1 : 0));
+            search_crossing = crossing_of(longint'(search_reference) - SEARCH_DELAY);
+            if (grid_slot == 2'd1)
+                data_crossings++;
             if (lane_active != expect_active)
                 data_errors++;
             for (int k = 0; k < 24; k++) begin
@@ -495,9 +510,9 @@ module tb_lanes;
             $fclose(file);
         end
 
-        // The transmitters' word leaves with its bit 0 at 12c + 4 * LOAD_SLOT + 20 unit intervals.
+        // The transmitters' word leaves with its bit 0 at 12c + 4 * LOAD_SLOT + 8 unit intervals.
         for (int k = 0; k < 5; k++)
-            offset_ps[24 + k] = (12.0 * LOAD_ADVANCE + 4 * LOAD_SLOT + 20) * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
+            offset_ps[24 + k] = (12.0 * LOAD_ADVANCE + 4 * LOAD_SLOT + 8) * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
 
         // Host read slots, two to five unit intervals after each measured arrival.
         for (int k = 0; k < LANES; k++) begin
@@ -591,6 +606,7 @@ module tb_lanes;
         resync <= 1'b1;
         @(posedge core_clock);
         resync <= 1'b0;
+        wait_crossings(2);
         wait_active(30'h3FFFFFFF, 3, reached);
         check("every lane takes its offset again after resync", reached);
         run_data_check("lanes deliver the right crossing after resync", 300);
@@ -615,7 +631,8 @@ module tb_lanes;
         check("margin error is counted once", value == 1);
         read_slot[2 * margin_lane +: 2] = 2'(host_read_slot[margin_lane]);
         expect_active[margin_lane] = 1'b1;
-        wait_crossings(4);
+        // The search tap still reads entries written at the wrong slot for up to 15 crossings.
+        wait_crossings(16);
         run_data_check("lane returns when the read slot is restored", 100);
 
         // COUNTER CLEAR

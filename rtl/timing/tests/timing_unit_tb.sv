@@ -1,4 +1,4 @@
-// Timing unit test: counter set and check, resync, accepts, load slot and command masking.
+// Timing unit test: grid, counter set and check, resync, accepts, load slots and command masking.
 `timescale 1ns/1ps
 
 module timing_unit_tb;
@@ -15,7 +15,8 @@ module timing_unit_tb;
     logic [11:0] orbit_length;
     logic resync_request = 1'b0;
 
-    wire [1:0] read_slot, load_slot;
+    wire [1:0] grid_slot, neighbor_load_slot, sorter_load_slot;
+    wire search_start;
     wire [11:0] reference_crossing;
     wire counter_set, resync, resync_active, accept, spy_trigger;
     wire [31:0] orbit_count, accept_count;
@@ -27,8 +28,9 @@ module timing_unit_tb;
 
     // FAST-COMMAND LANE
     // The bench keeps its own orbit and sends BC0 on its crossing 0. The word of one crossing is
-    // presented from the start of its read slot, as the lane does.
+    // presented from one slot after its read slot, as the lane does.
     integer bench_crossing = 0;
+    integer word_crossing = 0;
     integer extra_command = 0;
     bit send_bc0 = 1'b1;
 
@@ -36,7 +38,8 @@ module timing_unit_tb;
         slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
         if (slot == 2'd2)
             bench_crossing = (bench_crossing + 1) % ORBIT;
-        if (slot == (fast_command_slot == 2'd0 ? 2'd2 : fast_command_slot - 2'd1)) begin
+        if (slot == fast_command_slot) begin
+            word_crossing <= bench_crossing;
             fast_command_word <= 10'(extra_command) | {9'd0, send_bc0 && bench_crossing == 0};
             fast_command_bc0_marker <= bench_crossing == 0;
             extra_command = 0;
@@ -71,6 +74,24 @@ module timing_unit_tb;
         end
     endtask
 
+    // GRID CHECK
+    // In grid slot 0 the counter holds the crossing of the word presented in the slot before, and it keeps
+    // that value for the whole grid crossing.
+    integer grid_errors = 0;
+    integer grid_checks = 0;
+    logic [11:0] crossing_value = 12'd0;
+
+    always @(posedge clock) begin
+        if (!reset && counter_set && grid_slot == 2'd0) begin
+            grid_checks = grid_checks + 1;
+            crossing_value = reference_crossing;
+            if (int'(reference_crossing) != word_crossing)
+                grid_errors = grid_errors + 1;
+        end
+        if (!reset && counter_set && grid_slot != 2'd0 && reference_crossing != crossing_value)
+            grid_errors = grid_errors + 1;
+    end
+
     integer resyncs = 0;
     integer accepts = 0;
 
@@ -104,6 +125,7 @@ module timing_unit_tb;
                 mismatches = mismatches + 1;
         end
         check("counter follows the orbit for three orbits", mismatches == 0 && bc0_mismatches == 16'd0);
+        check("grid crossing holds the crossing of the word read before it", grid_checks > 3 * ORBIT && grid_errors == 0);
         check("orbits counted", orbit_count >= 32'd3);
 
         // misplaced BC0 is counted, counter kept
@@ -153,15 +175,22 @@ module timing_unit_tb;
         fast_command_valid <= 1'b1;
         check("invalid word ignored", accept_count == 32'd1 && resyncs == 2);
 
-        // load slot follows the read slot
+        // grid and load slots follow the read slot
         mismatches = 0;
         for (k = 0; k < 3; k = k + 1) begin
             fast_command_slot = k[1:0];
-            #1;
-            if (load_slot != 2'((k + 1) % 3) || read_slot != k[1:0])
+            crossings(2);
+            repeat (3) begin
+                @(posedge clock);
+                #1;
+                if ((grid_slot == 2'd0) != (slot == 2'((k + 2) % 3)) || search_start != (slot == k[1:0]))
+                    mismatches = mismatches + 1;
+            end
+            if (neighbor_load_slot != 2'((k + 1) % 3) || sorter_load_slot != 2'((k + 1) % 3))
                 mismatches = mismatches + 1;
         end
-        check("load slot is read slot plus one", mismatches == 0);
+        check("grid slot 0 at read slot plus two, search start at the read slot, loads at read slot plus one",
+              mismatches == 0);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -22,7 +22,7 @@ module clocking_tb #(
 
     // DEVICE
     wire eclk_left, core_clock, eclk_right, sclk_right, system_clock;
-    wire crossing_lock, system_lock, crossing_start, grid_good, right_grid_good;
+    wire crossing_lock, system_lock, grid_good, right_grid_good;
     wire [1:0] slot, slot_right;
 
     board_clocking #(.REFERENCE_CPHASE(REFERENCE_CPHASE), .SETTLE_CYCLES(256)) dut (
@@ -38,7 +38,6 @@ module clocking_tb #(
         .crossing_lock_system (),
         .system_lock          (system_lock),
         .slot                 (slot),
-        .crossing_start       (crossing_start),
         .slot_right           (slot_right),
         .grid_good            (grid_good),
         .right_grid_good      (right_grid_good)
