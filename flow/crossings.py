@@ -10,7 +10,9 @@ def clock_name(text):
     text = text.strip()
     if text == "<async>":
         return text
-    return text.replace("posedge ", "").replace("negedge ", "").replace("$glbnet$", "")
+    for prefix in ("posedge ", "negedge ", "$glbnet$"):
+        text = text.replace(prefix, "")
+    return text.replace("$TRELLIS_IO_IN", "")
 
 
 def main():
