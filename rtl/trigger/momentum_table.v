@@ -2,7 +2,7 @@
 
 module momentum_table (
   input  wire        clock,
-  input  wire        write,
+  input  wire [3:0]  write,          // one strobe per 2K block, from a register
   input  wire [12:0] address_a,
   input  wire [8:0]  write_data,
   output wire [8:0]  data_a,
@@ -16,7 +16,7 @@ module momentum_table (
   genvar bank;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : block
-      wire write_bank = write && address_a[12:11] == bank;
+      wire write_bank = write[bank];
 
       // BANK SELECT
       reg selected_a;

@@ -14,7 +14,8 @@ module search_engine #(
   input  wire [18:0]     m5_pads,
   output wire [12:0]     momentum_address,
   input  wire [8:0]      momentum_word,
-  output wire [33:0]     record
+  output wire [33:0]     record,          // not yet cleared when rejected
+  output wire            accepted
 );
 
   genvar t;
@@ -227,8 +228,7 @@ module search_engine #(
   end
 
   // MOMENTUM WORD
-  wire accepted = candidate_5 && momentum_word[7:0] != 8'd0;
-
-  assign record = accepted ? {fields_5, momentum_word} : 34'd0;
+  assign accepted = candidate_5 && momentum_word[7:0] != 8'd0;
+  assign record   = {fields_5, momentum_word};
 
 endmodule

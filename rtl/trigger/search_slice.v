@@ -78,13 +78,25 @@ module search_slice #(
 
   wire [39:0] decoded_entry = {m5_high, m5_low, m4_high, m4_low, m2_high, m2_low, m1_high, m1_low};
 
+  // The decoded entry is registered before it is written, since synthesis shares one decoder among
+  // the eight slices and its route crosses the device.
+  reg        entry_write;
+  reg [5:0]  entry_seed;
+  reg [39:0] entry;
+
+  always @(posedge clock) begin
+    entry_write <= window_write;
+    entry_seed  <= window_seed;
+    entry       <= decoded_entry;
+  end
+
   reg [8*40-1:0] window_table;
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : window
       always @(posedge clock)
-        if (window_write && window_seed == 8 * SLICE + s)
-          window_table[40*s +: 40] <= decoded_entry;
+        if (entry_write && entry_seed == 8 * SLICE + s)
+          window_table[40*s +: 40] <= entry;
     end
   endgenerate
 
@@ -127,6 +139,7 @@ module search_slice #(
 
   // TABLE LOADER
   reg        load_write;
+  reg [3:0]  load_blocks;                  // write strobe of each 2K block
   reg        load_read;
   reg [12:0] load_address;
   reg [8:0]  load_data;
@@ -136,6 +149,7 @@ module search_slice #(
 
   always @(posedge clock) begin
     load_write   <= momentum_write;
+    load_blocks  <= {4{momentum_write}} & (4'b0001 << momentum_address[12:11]);
     load_read    <= momentum_read;
     load_address <= momentum_address;
     load_data    <= momentum_data;
@@ -146,6 +160,7 @@ module search_slice #(
   wire [3*13-1:0] engine_address;
   wire [3*9-1:0]  engine_word;
   wire [3*34-1:0] engine_record;
+  wire [2:0]      engine_accepted;
 
   generate
     for (e = 0; e < 3; e = e + 1) begin : engine
@@ -168,7 +183,8 @@ module search_slice #(
         .m5_pads          (m5_pads),
         .momentum_address (engine_address[13*e +: 13]),
         .momentum_word    (engine_word[9*e +: 9]),
-        .record           (engine_record[34*e +: 34])
+        .record           (engine_record[34*e +: 34]),
+        .accepted         (engine_accepted[e])
       );
     end
   endgenerate
@@ -183,7 +199,7 @@ module search_slice #(
 
   momentum_table copy_a (
     .clock      (clock),
-    .write      (load_write),
+    .write      (load_blocks),
     .address_a  (copy_a_address),
     .write_data (load_data),
     .data_a     (engine_word[8:0]),
@@ -193,7 +209,7 @@ module search_slice #(
 
   momentum_table copy_b (
     .clock      (clock),
-    .write      (load_write),
+    .write      (load_blocks),
     .address_a  (copy_b_address),
     .write_data (load_data),
     .data_a     (engine_word[26:18]),
@@ -211,16 +227,29 @@ module search_slice #(
   assign momentum_read_valid = read_valid;
 
   // RECORD COLLECTION
+  // Records of slots 0 and 1 wait uncleared beside their accept flags. Only the slot 2 records are
+  // cleared on their way from the table, because the zero-pT test takes three LUT levels.
   reg [3*34-1:0] record_delay_1;
   reg [3*34-1:0] record_delay_2;
+  reg [2:0]      accepted_delay_1;
+  reg [2:0]      accepted_delay_2;
 
   always @(posedge clock) begin
-    record_delay_1 <= engine_record;
-    record_delay_2 <= record_delay_1;
+    record_delay_1   <= engine_record;
+    record_delay_2   <= record_delay_1;
+    accepted_delay_1 <= engine_accepted;
+    accepted_delay_2 <= accepted_delay_1;
   end
 
-  always @(posedge clock)
-    if (start_delay[LATENCY-1])
-      records <= {engine_record[67:0], record_delay_1, record_delay_2};
+  wire [8*34-1:0] collected          = {engine_record[67:0], record_delay_1, record_delay_2};
+  wire [7:0]      collected_accepted = {engine_accepted[1:0], accepted_delay_1, accepted_delay_2};
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : collect
+      always @(posedge clock)
+        if (start_delay[LATENCY-1])
+          records[34*s +: 34] <= collected_accepted[s] ? collected[34*s +: 34] : 34'd0;
+    end
+  endgenerate
 
 endmodule

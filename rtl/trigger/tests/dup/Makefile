@@ -62,5 +62,7 @@ lint:
 ooc:
 	BUILD=$(abspath $(BUILD)) ./ooc.sh
 
+TRIGGER_SEEDS ?= 1
+
 trigger-ooc:
-	BUILD=$(abspath $(BUILD)) TOP=trigger_path SEEDS=1 ./ooc.sh
+	BUILD=$(abspath $(BUILD)) TOP=trigger_path SEEDS="$(TRIGGER_SEEDS)" ./ooc.sh
