@@ -1,24 +1,24 @@
 # Search slice out of context at 160 MHz
 
-We placed and routed one search slice (SLICE = 0) alone on the LFE5U-85F, speed grade 8, CABGA554, with nextpnr-ecp5 0.11.1 in out-of-context mode at 160 MHz, three seeds side by side with one thread each. The target is a third above the 120 MHz core clock, because the full device will take that back. The flow is `rtl/trigger/tests/slice/ooc.sh`, and the measured RTL is commit b2b2fd6. One run of synthesis and three seeds takes 56 s of wall time.
+We placed and routed one search slice (SLICE = 0) alone on the LFE5U-85F, speed grade 8, CABGA554, with nextpnr-ecp5 0.11.1 in out-of-context mode at 160 MHz, three seeds side by side with one thread each. The target is a third above the 120 MHz core clock, because the full device will take that back. The flow is `rtl/trigger/tests/slice/ooc.sh`, and the measured RTL is commit 41f3ad7. One run of synthesis and three seeds takes 56 s of wall time.
 
 The slice meets 160 MHz on all three seeds. The latency from crossing_start to records_valid is 9 core cycles. The LATENCY parameter of search_slice must equal the pipeline depth, or elaboration stops in Verilator and in Yosys. The unit testbench checks the latency on every crossing.
 
 ## Results
 
-| Item | 5bcb008, 10 cycles | b2b2fd6, 9 cycles |
+| Item | 5bcb008, 10 cycles | 41f3ad7, 9 cycles |
 |---|---|---|
-| LUT4 | 2,440 | 2,486 |
+| LUT4 | 2,440 | 2,433 |
 | CCU2C | 69 | 73 |
-| LUT4 equivalent (CCU2C counted as two) | 2,578 | 2,632 |
-| TRELLIS_COMB after packing | 2,660 | 2,718 |
-| TRELLIS_FF | 2,261 | 2,081 |
+| LUT4 equivalent (CCU2C counted as two) | 2,578 | 2,579 |
+| TRELLIS_COMB after packing | 2,660 | 2,665 |
+| TRELLIS_FF | 2,261 | 2,132 |
 | DP16KD | 8 | 8 |
 | TRELLIS_DPR16X4, MULT18X18D | 0 | 0 |
-| Fmax seed 1, 2, 3 (MHz) | 181.65, 164.20, 183.96 | 176.77, 170.27, 179.40 |
-| Least slack at 160 MHz | 0.16 ns | 0.38 ns |
+| Fmax seed 1, 2, 3 (MHz) | 181.65, 164.20, 183.96 | 178.44, 185.15, 183.89 |
+| Least slack at 160 MHz | 0.16 ns | 0.65 ns |
 
-The customer's estimate is 4,400 LUTs per slice (32,000 for eight slices and 3,200 for the momentum lookup). We use 2,718 packed cells, 62 % of it, so eight slices need about 21,700.
+The customer's estimate is 4,400 LUTs per slice (32,000 for eight slices and 3,200 for the momentum lookup). We use 2,665 packed cells, 61 % of it, so eight slices need about 21,300.
 
 A synthesis of 5bcb008 without flattening gives the split below. Flattening then merges the engines' identical slot and seed registers and removes about 750 LUT4.
 
@@ -79,7 +79,10 @@ Info: Max frequency for clock 'clock': 170.27 MHz (PASS at 160.00 MHz)
 | 1 | first placed version | 10 | 116.37 | | | seed multiplier to border flag |
 | 2 | case for the seed, fields one stage later | 10 | 152.53 | 155.69 | 162.07 | block output through 4:1 mux |
 | 3 | cleared block registers joined by OR, slot counter | 10 | 181.65 | 164.20 | 183.96 | block output to its register |
-| 4 | block output registers, index from the nearest-hit stage | 9 | 176.77 | 170.27 | 179.40 | nearest hit to index, block output to record |
+| 4 | block output registers, index from the nearest-hit stage (b2b2fd6) | 9 | 176.77 | 170.27 | 179.40 | nearest hit to index, block output to record |
+| 5 | records cleared at collection, block write strobes and window entry registered (41f3ad7) | 9 | 178.44 | 185.15 | 183.89 | nearest hit to index |
+
+Run 5 follows the trigger path runs, where the slot 1 delay register, the block resets and the window table write failed first. The engine now hands out its record uncleared beside an accept flag, and only the record register clears a rejected record. Each slice also decodes the block write strobes and the window entry into registers before the write. In the slice alone all three seeds now end in the index subtraction of the M1 nearest-hit encoder.
 
 ## Synthesis options
 
@@ -88,7 +91,7 @@ In Yosys 0.69 `synth_ecp5` always maps with ABC9, and `-abc9` or `-noabc9` gave 
 ## Open points
 
 - The DP16KD instance and its simulation model are separate texts. The unit tests run the model, and the synthesized netlist with the primitive was not simulated, so a wrong pin or mode on the instance would not be seen here.
-- We hold the port A reset low during a table write, because a port reset may block the write on the same edge. We did not find this behaviour stated for the device, and no hardware result exists.
+- We hold a block's port A reset low while it is written, because a port reset may block the write on the same edge. We did not find this behaviour stated for the device, and no hardware result exists.
 - The slot counter follows crossing_start from the second crossing on, so the first crossing after the grid starts gives wrong records. The trigger is stopped at that point.
 - Inputs and outputs are not timed in out-of-context mode. The pads, crossing_start and the table strobes must come from registers in the trigger path.
 - Hold time was not reported by nextpnr for this run and was not checked.

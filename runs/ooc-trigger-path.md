@@ -1,0 +1,97 @@
+# Trigger path out of context at 160 MHz
+
+We place and route the whole trigger path (eight slices, duplicate removal, border select, run gate and output delay) alone on the LFE5U-85F, speed grade 8, CABGA554, with nextpnr-ecp5 0.11.1 in out-of-context mode at 160 MHz. The run is repeated with `make -C rtl/trigger/tests/dup trigger-ooc`, which synthesizes with `synth_ecp5 -nowidelut` and places one seed with the static placer on one thread. Synthesis takes about 105 s and place and route about 7 minutes a seed. We ran two seeds side by side with `TRIGGER_SEEDS="1 2"`.
+
+## Pipeline depths
+
+The board sends the last sorter bit exactly 45 core cycles after the reference time. The receive, neighbor exchange and transmit paths take about 26 of them, so the trigger path may take at most 19 cycles from crossing_start at the search tap to the first cycle of the sorter word. OUTPUT_DELAY adds whole crossings on top.
+
+| Path | Before (a0107c2) | After |
+|---|---|---|
+| Pad register, search tap to slice crossing_start | 1 | 1 |
+| Slice, crossing_start to records_valid | 10 | 9 |
+| Duplicate removal, records_valid to valid | 8 | 7 |
+| Run gate, delay line and tap register | 2 | 1 |
+| Search tap to the first cycle of the sorter word, OUTPUT_DELAY = 0 | 21 | 18 |
+| Early tap to the first cycle of the neighbor payload | 2 | 1 |
+
+With 18 cycles the paths add up to about 44 of the 45 cycles, and OUTPUT_DELAY and the load slot take up the rest. Each step of OUTPUT_DELAY adds 3 cycles. The trigger path testbench checks both depths, the BC0 flags, the run gate and delays of 0, 1, 3 and 15 crossings with the real slices.
+
+We took the four cycles as follows.
+
+- Each momentum table block reads through its own output register, and the fabric register after it is gone. The window index now leaves the nearest-hit encoder with the position, so the table read starts one cycle earlier. The slice loses one cycle.
+- The duplicate removal reads the slices' record registers directly. The first round of four records lies beside its slice, so no input register of its own is needed.
+- The run gate, the delay line and its tap share one register stage. The tap register loads only with the crossing's valid pulse and takes the new word itself as tap 0.
+- The border path keeps only the neighbor payload register, which the placer can set between the receivers and the transmitters.
+
+The slice and the duplicate removal take their depth as a parameter, and elaboration stops in Yosys and in Verilator when it differs from the pipeline. The unit test `make -C rtl/trigger/tests/dup latency-check` shows both tools refusing a wrong value.
+
+## Runs
+
+Run 1 is the earlier record, with the unregistered block read port as the worst path:
+
+```
+clk-to-q   4.10  4.10  slice[3].search.copy_b.block[2].words.0.0.DOA4
+routing    3.09  7.19  slice[3].search.copy_b.block[2].read_a[4]
+```
+
+In run 2 the block output register brought the clock-to-output down to 0.74 ns. The worst path then ran from the block through the OR join and the zero-pT test, three LUT levels, to the clear of the record and into the slot 1 delay register, with 5.42 ns of routing:
+
+```
+Info:   clk-to-q  0.74  0.74 Source slice[3].search.copy_a.block[1].words.DOA2
+Info:      setup  0.00  6.88 Source slice[3].search.record_delay_1_TRELLIS_FF_Q_2.M
+Info: 1.46 ns logic, 5.42 ns routing
+Info: Max frequency for clock 'clock': 145.36 MHz (FAIL at 160.00 MHz)
+```
+
+In run 3 the engine hands out its record uncleared with an accept flag. Slots 0 and 1 wait uncleared, and the record register clears a rejected record when it loads. The two worst paths moved into the table loads, which the slices share once synthesis merges their identical loader registers and window decoders:
+
+```
+Info:   clk-to-q  0.40  0.40 Source slice[6].search.load_address_TRELLIS_FF_Q_11.Q
+Info:    routing  2.29  2.69 Net slice[0].search.load_address[11] (94,59) -> (113,37)
+Info:      setup  0.44  6.31 Source slice[0].search.copy_a.block[0].words.RSTA
+Info: Max frequency for clock 'clock': 158.44 MHz (FAIL at 160.00 MHz)
+
+Info:      logic  0.29  3.67 Source slice[0].search.m1_high_CCU2C_S1_2$CCU2_COMB1.F
+Info:    routing  3.35  7.02 Net slice[0].search.decoded_entry[11] (55,71) -> (91,38)
+Info: Max frequency for clock 'clock': 142.47 MHz (FAIL at 160.00 MHz)
+```
+
+In run 4 each slice decodes the block write strobes into a register, so the block's write enable and reset come from registers through at most one LUT. The decoded window entry is registered before it is written, so the shared decoder no longer drives a route across the device.
+
+Run 4 still misses the target on both seeds, by 0.14 ns and 0.57 ns. Seed 1 ends in the index subtraction of an M1 nearest-hit encoder, the path that is also the worst of the slice alone. Seed 2 ends in the slot 2 records, where the zero-pT test after the OR join drives the clear of the record register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source slice[1].search.engine[1].search.m1_nearest.group_found_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  6.39 Source slice[1].search.engine[1].search.m1_nearest.index_TRELLIS_FF_Q_3.DI
+Info: 1.85 ns logic, 4.54 ns routing
+Info: Max frequency for clock 'clock': 156.40 MHz (FAIL at 160.00 MHz)
+
+Info:   clk-to-q  0.72  0.72 Source slice[1].search.copy_a.block[1].words.DOB2
+Info:      setup  0.29  6.82 Source slice[1].search.records_TRELLIS_FF_Q_208.LSR
+Info: 1.90 ns logic, 4.91 ns routing
+Info: Max frequency for clock 'clock': 146.60 MHz (FAIL at 160.00 MHz)
+```
+
+We stopped here. The fixes we would try next are these.
+
+- Subtract the window's first bit number from each group's position in the first stage of the nearest-hit encoder, beside its priority encoder, so that the second stage only selects. This costs a 5-bit and a 4-bit subtraction for each group of eight pads.
+- Give the zero-pT test its own cycle for the slot 2 records. This costs one cycle of latency and brings the path back to 19 cycles. Keeping a nonzero flag for every table word would avoid the cycle but needs 16 more DP16KD.
+
+| Run | RTL | LUT4 | CCU2C | FF | TRELLIS_COMB | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|---|---|---|---|---|
+| 1 | a0107c2, 21 cycles | 23,001 | 1,737 | 22,746 | 28,037 | 139.0 | | block read port to its register |
+| 2 | b2b2fd6, 18 cycles | 23,105 | 1,717 | 19,425 | 28,081 | 145.4 | | block output through the zero-pT test |
+| 3 | records cleared at collection, not committed | 22,759 | 1,745 | 19,473 | 27,819 | 158.4 | 142.5 | table write strobe, window decoder |
+| 4 | 41f3ad7, 18 cycles | 22,803 | 1,729 | 19,552 | 27,815 | 156.4 | 146.6 | nearest-hit index, zero-pT clear of slot 2 |
+
+Frequencies are the routed Fmax in MHz. Every run uses 64 DP16KD.
+
+## Not met or not checked
+
+- The trigger path misses 160 MHz on both seeds of run 4, at 156.4 and 146.6 MHz. The slice and the duplicate removal alone meet it on every seed.
+- Paths from the input ports and to the output ports are not timed out of context. The pads, the table strobes and output_delay arrive from registers in the full design, and the sorter and neighbor payloads go to the transmitters.
+- The report gives only the worst path of each seed, so the margin of the other paths is not known.
+- Table writes only happen while RUN is zero, so the load paths could be multicycle, but nextpnr times them as single-cycle paths and we keep them so.
+- Hold time was not checked.
+- The DP16KD instance is simulated through a behavioural model, and the synthesized netlist was not simulated.
