@@ -279,7 +279,7 @@ A data lane's deskew buffer delivers, in every grid crossing, the word of crossi
 Candidate record
 ~~~~~~~~~~~~~~~~
 
-A slice hands each seed's result to the duplicate removal as a 34-bit record. A seed without a candidate gives an all-zero record.
+A slice hands each seed's result to the duplicate removal as a 34-bit record. A seed without a candidate gives an all-zero record. The records_valid strobe pulses once per crossing, and the records hold from that cycle until the next pulse, at least three cycles.
 
 ===== =========================================================
 Bits  Field
