@@ -20,6 +20,7 @@ module lane_counters #(
 
     // SERVICE ORDER
     reg  [4:0] service;
+    reg  [4:0] written;
 
     always @(posedge clock)
         if (reset || service == LANES - 1)
@@ -65,10 +66,11 @@ module lane_counters #(
                     pending_margin[k] <= margin_event[k] || (pending_margin[k] && !taken);
                 end
 
-                // A clear marks every lane, and each lane's stored counts read as zero until it is served.
+                // A clear marks every lane, and each lane's stored counts read as zero until its served
+                // counts are written back.
                 if (reset || clear)
                     cleared[k] <= 1'b1;
-                else if (taken)
+                else if (written == k)
                     cleared[k] <= 1'b0;
             end
         end
@@ -80,11 +82,16 @@ module lane_counters #(
     reg  [15:0] lock_memory [0:31];
     reg  [15:0] margin_memory [0:31];
 
-    wire        service_cleared = cleared[service];
-    wire [15:0] frame_sum = add(service_cleared ? 16'd0 : frame_memory[service], pending_frame[4 * service +: 4]);
-    wire [15:0] parity_sum = add(service_cleared ? 16'd0 : parity_memory[service], pending_parity[4 * service +: 4]);
-    wire [15:0] lock_sum = add(service_cleared ? 16'd0 : lock_memory[service], {3'd0, pending_lock[service]});
-    wire [15:0] margin_sum = add(service_cleared ? 16'd0 : margin_memory[service], {3'd0, pending_margin[service]});
+    // The served lane's counts are read in one cycle and written back in the next, so the memory read and
+    // the saturating add do not share a cycle. A lane comes round again only after LANES cycles.
+    reg  [15:0] frame_stored;
+    reg  [15:0] parity_stored;
+    reg  [15:0] lock_stored;
+    reg  [15:0] margin_stored;
+    reg  [3:0]  frame_added;
+    reg  [3:0]  parity_added;
+    reg         lock_added;
+    reg         margin_added;
 
     function [15:0] add(input [15:0] count, input [3:0] increment);
         reg [16:0] total;
@@ -95,10 +102,22 @@ module lane_counters #(
     endfunction
 
     always @(posedge clock) begin
-        frame_memory[service] <= frame_sum;
-        parity_memory[service] <= parity_sum;
-        lock_memory[service] <= lock_sum;
-        margin_memory[service] <= margin_sum;
+        written <= service;
+        frame_stored <= cleared[service] || clear ? 16'd0 : frame_memory[service];
+        parity_stored <= cleared[service] || clear ? 16'd0 : parity_memory[service];
+        lock_stored <= cleared[service] || clear ? 16'd0 : lock_memory[service];
+        margin_stored <= cleared[service] || clear ? 16'd0 : margin_memory[service];
+        frame_added <= reset || clear ? 4'd0 : pending_frame[4 * service +: 4];
+        parity_added <= reset || clear ? 4'd0 : pending_parity[4 * service +: 4];
+        lock_added <= !reset && !clear && pending_lock[service];
+        margin_added <= !reset && !clear && pending_margin[service];
+    end
+
+    always @(posedge clock) begin
+        frame_memory[written] <= add(frame_stored, frame_added);
+        parity_memory[written] <= add(parity_stored, parity_added);
+        lock_memory[written] <= add(lock_stored, {3'd0, lock_added});
+        margin_memory[written] <= add(margin_stored, {3'd0, margin_added});
     end
 
     // REGISTER READ

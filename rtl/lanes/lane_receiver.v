@@ -37,7 +37,7 @@ module lane_receiver #(
     output reg         captured_marker,
     output wire        locked,
     output wire        active,
-    output wire [31:0] status,
+    output reg  [31:0] status,
     output reg         frame_event,
     output wire        parity_count,
     output reg         lock_loss_event,
@@ -65,31 +65,27 @@ module lane_receiver #(
     localparam [11:0] MARKER_TIMEOUT = 12'd4094;
 
     // LOCAL TIMING
-    reg  [1:0]  slot;
-    reg  [1:0]  grid_slot;
-    reg  [3:0]  write_pointer;
-    reg  signed [4:0] lag_reference;
-    reg         lag_near_reference;
-    reg         lag_valid_reference;
-    reg  signed [4:0] search_low;
-    reg  signed [4:0] search_high;
-    reg  [11:0] orbit_end_count;
-    reg         resync_seen;
-    reg         dwell;
+    wire [1:0]  slot;
+    wire [1:0]  grid_slot;
+    wire [3:0]  write_pointer;
+    wire signed [4:0] lag_reference;
+    wire        lag_near_reference;
+    wire        lag_valid_reference;
+    wire signed [4:0] search_low;
+    wire signed [4:0] search_high;
+    wire [11:0] orbit_end_count;
+    wire        resync_seen;
+    wire        dwell;
 
-    always @(posedge clock) begin
-        slot <= slot_ahead;
-        grid_slot <= grid_ahead;
-        write_pointer <= pointer_ahead;
-        lag_reference <= reference_lag;
-        lag_near_reference <= reference_near;
-        lag_valid_reference <= reference_valid;
-        search_low <= search_lowest;
-        search_high <= search_highest;
-        orbit_end_count <= orbit_last;
-        resync_seen <= resync;
-        dwell <= dwell_tick;
-    end
+    local_copy #(
+        .WIDTH(39)
+    ) timing_copy (
+        .clock(clock),
+        .shared({slot_ahead, grid_ahead, pointer_ahead, reference_lag, reference_near, reference_valid,
+                 search_lowest, search_highest, orbit_last, resync, dwell_tick}),
+        .copy({slot, grid_slot, write_pointer, lag_reference, lag_near_reference, lag_valid_reference,
+               search_low, search_high, orbit_end_count, resync_seen, dwell})
+    );
 
     // BIT STREAM
     // Thirteen older bits reach back to the frame bit of the previous word at every offset.
@@ -182,11 +178,11 @@ module lane_receiver #(
     localparam [4:0] PREVIOUS_SLACK = RIGHT_SIDE != 0 ? 5'd0 : 5'd4;
 
     reg  [1:0] tap_interval;
+    reg  [3:0] arrival;
     reg        margin_bad;
     reg        capture_previous;
 
     wire [4:0] arrival_sum = {1'b0, alignment} + ARRIVAL_SHIFT - {3'd0, tap_interval};
-    wire [3:0] arrival = arrival_sum >= 5'd12 ? arrival_sum[3:0] - 4'd12 : arrival_sum[3:0];
     wire [4:0] read_sum = {1'b0, read_slot, 2'b00} + 5'd12 - {1'b0, arrival};
     wire [3:0] read_distance = read_sum >= 5'd12 ? read_sum[3:0] - 4'd12 : read_sum[3:0];
 
@@ -200,6 +196,7 @@ module lane_receiver #(
 
     always @(posedge clock) begin
         tap_interval <= tap >= 7'd125 ? 2'd2 : tap >= 7'd42 ? 2'd1 : 2'd0;
+        arrival <= arrival_sum >= 5'd12 ? arrival_sum[3:0] - 4'd12 : arrival_sum[3:0];
         margin_bad <= read_distance <= 4'd1 || read_distance == 4'd11;
         capture_previous <= fabric_delay + PREVIOUS_SLACK <= read_gap;
     end
@@ -555,11 +552,13 @@ module lane_receiver #(
     end
 
     // STATUS WORD
+    // Registered here, so the register read multiplexer starts from a flip-flop in every lane.
     wire [2:0] status_state = !locked ? state
                             : offset_pending && EARLY_TAP + SEARCH_TAP != 0 ? STATUS_PENDING
                             : !in_time ? STATUS_LATE : STATE_LOCKED;
 
-    assign status = {5'd0, lag[2:0], arrival, alignment, 1'b0, tap, 3'd0, status_state, margin_flag, locked};
+    always @(posedge clock)
+        status <= {5'd0, lag[2:0], arrival, alignment, 1'b0, tap, 3'd0, status_state, margin_flag, locked};
 
 endmodule
 

@@ -298,18 +298,53 @@ module lane_receivers (
     );
 
     // LANE REGISTERS
-    // Data follows the lane and register numbers two cycles later, because the selection is registered on both sides.
-    always @(posedge core_clock) begin
+    // Data follows the lane and register numbers three cycles later. The status words are first reduced
+    // to one per group of six neighbouring lanes, so no read path crosses the chip through the whole
+    // multiplexer.
+    localparam GROUPS = 5;
+
+    reg  [2:0]  selected_group;
+    reg  [2:0]  selected_member;
+    reg  [32 * GROUPS - 1:0] group_status;
+    reg  [2:0]  group_index;
+    reg  [2:0]  group_register;
+    reg  [15:0] counter_value;
+    reg         lane_valid;
+
+    wire [4:0] member_offset = lane_select >= 5'd24 ? lane_select - 5'd24 : lane_select >= 5'd18 ? lane_select - 5'd18
+                             : lane_select >= 5'd12 ? lane_select - 5'd12 : lane_select >= 5'd6 ? lane_select - 5'd6
+                             : lane_select;
+    wire [2:0] member = member_offset[4:3] == 2'd0 ? member_offset[2:0] : 3'd7;
+
+    always @(posedge core_clock) begin : read_path
+        integer g;
+
+        // SELECTION
         selected_lane <= core_reset ? 5'd31 : lane_select;
         selected_register <= core_reset ? 3'd0 : lane_register;
+        selected_group <= lane_select >= 5'd24 ? 3'd4 : lane_select >= 5'd18 ? 3'd3 : lane_select >= 5'd12 ? 3'd2
+                        : lane_select >= 5'd6 ? 3'd1 : 3'd0;
+        selected_member <= member;
+
+        // GROUP STAGE
+        for (g = 0; g < GROUPS; g = g + 1)
+            group_status[32 * g +: 32] <= selected_member < 3'd6 ? status[32 * (6 * g + {29'd0, selected_member}) +: 32] : 32'd0;
+        group_index <= selected_group;
+        group_register <= selected_register;
+        lane_valid <= selected_lane < LANES;
+        case (selected_register)
+            3'd2: counter_value <= frame_errors;
+            3'd3: counter_value <= parity_errors;
+            3'd4: counter_value <= lock_losses;
+            default: counter_value <= margin_errors;
+        endcase
+
+        // OUTPUT STAGE
         lane_read_data <= 32'd0;
-        if (selected_lane < LANES)
-            case (selected_register)
-                3'd1: lane_read_data <= status[32 * selected_lane +: 32];
-                3'd2: lane_read_data <= {16'd0, frame_errors};
-                3'd3: lane_read_data <= {16'd0, parity_errors};
-                3'd4: lane_read_data <= {16'd0, lock_losses};
-                3'd5: lane_read_data <= {16'd0, margin_errors};
+        if (lane_valid)
+            case (group_register)
+                3'd1: lane_read_data <= group_status[32 * group_index +: 32];
+                3'd2, 3'd3, 3'd4, 3'd5: lane_read_data <= {16'd0, counter_value};
                 default: lane_read_data <= 32'd0;
             endcase
     end

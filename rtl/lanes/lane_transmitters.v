@@ -48,9 +48,15 @@ module lane_transmitters (
 
     // LATER GROUPS
     // Bits 4 to 11 of each word are held from the load. Bits 0 to 3 go to the gearbox from the payload itself.
+    // Bits 8 to 11 move once more one slot later, so every group is held 8 UI after the gearbox takes it.
     reg         neighbor_frame;
     reg         sorter_frame;
     reg  [71:0] later;
+    reg  [35:0] last;
+
+    function automatic [1:0] slot_after(input [1:0] value);
+        slot_after = value == 2'd2 ? 2'd0 : value + 2'd1;
+    endfunction
 
     always @(posedge core_clock) begin : load
         integer k;
@@ -69,6 +75,16 @@ module lane_transmitters (
                         ? {(^{neighbor_frame, payload[10 * k +: 10]}) ^ !neighbor_bc0, neighbor_frame, payload[10 * k + 4 +: 6]}
                         : {(^{sorter_frame, payload[10 * k +: 10]}) ^ !sorter_bc0, sorter_frame, payload[10 * k + 4 +: 6]};
         end
+    end
+
+    always @(posedge core_clock) begin : move
+        integer k;
+        if (core_reset)
+            last <= 36'd0;
+        else
+            for (k = 0; k < LANES; k = k + 1)
+                if (slot == slot_after(k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot))
+                    last[4 * k +: 4] <= later[8 * k + 4 +: 4];
     end
 
     // RIGHT SIDE GROUP SELECT
@@ -101,7 +117,7 @@ module lane_transmitters (
         for (k = 0; k < LANES; k = k + 1) begin : output_pads
             wire [1:0] word_group = k < NEIGHBOR_LANES ? neighbor_group : sorter_group;
             wire [3:0] bits = word_group == 2'd0 ? payload[10 * k +: 4]
-                            : word_group == 2'd1 ? later[8 * k +: 4] : later[8 * k + 4 +: 4];
+                            : word_group == 2'd1 ? later[8 * k +: 4] : last[4 * k +: 4];
 
             ODDRX2F gearbox (
                 .SCLK(sclk_right),

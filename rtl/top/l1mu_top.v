@@ -432,7 +432,8 @@ module l1mu_top #(
     );
 
     core_registers #(
-        .OUTPUT_DELAY_DEFAULT (OUTPUT_DELAY_DEFAULT)
+        .OUTPUT_DELAY_DEFAULT (OUTPUT_DELAY_DEFAULT),
+        .LANE_READ_LATENCY    (3)
     ) registers (
         .clock               (core_clock),
         .reset               (core_reset),

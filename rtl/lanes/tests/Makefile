@@ -4,13 +4,13 @@ JOBS ?= 2
 CASES := $(ROOT)/tests/cases/lanes
 SHELL := /bin/bash
 
-RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_counters.v \
+RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_counters.v \
        $(ROOT)/rtl/lanes/lane_receivers.v $(ROOT)/rtl/lanes/lane_transmitters.v
 MODELS := $(ROOT)/sim/ecp5/delayf.v $(ROOT)/sim/ecp5/iddrx2f.v $(ROOT)/sim/ecp5/oddrx2f.v
 BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
 
-.PHONY: test lint plant synth four-state ooc clean
+.PHONY: test lint plant synth four-state ooc ooc-all clean
 
 test: lint $(BINARY)
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
@@ -23,7 +23,7 @@ $(BINARY): $(RTL) $(MODELS) $(BENCH) lint.vlt
 	    --top-module tb_lanes -Mdir $(BUILD)/tb lint.vlt $(MODELS) $(RTL) $(BENCH)
 
 lint:
-	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v \
+	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v \
 	    $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_counters.v $(ROOT)/rtl/lanes/lane_receivers.v --top-module lane_receivers
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v \
 	    $(ROOT)/rtl/lanes/lane_transmitters.v --top-module lane_transmitters
@@ -67,8 +67,20 @@ four-state:
 # One lane receiver placed and routed alone at 160 MHz. The harness pins are left unconstrained on purpose.
 ooc:
 	mkdir -p $(BUILD)/ooc
-	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/yosys.log -p "read_verilog -sv $(ROOT)/rtl/lanes/lane_receiver.v \
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/yosys.log -p "read_verilog -sv $(ROOT)/rtl/lanes/local_copy.v $(ROOT)/rtl/lanes/lane_receiver.v \
 	    lane_receiver_harness.v; synth_ecp5 -top lane_receiver_harness -json $(BUILD)/ooc/harness.json" > /dev/null
 	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --freq 160 --lpf-allow-unconstrained --threads $(JOBS) \
 	    --seed 1 --json $(BUILD)/ooc/harness.json > $(BUILD)/ooc/nextpnr.log 2>&1
 	grep "Max frequency for clock" $(BUILD)/ooc/nextpnr.log | tail -1
+
+# All thirty receivers placed and routed alone at 160 MHz. The delay lines and input gearboxes become fabric
+# stand-ins, because the real cells need the board's pins and edge clocks.
+ooc-all:
+	mkdir -p $(BUILD)/ooc-all
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc-all/yosys.log -p "read_verilog -sv fabric_primitives.v \
+	    $(filter-out %/lane_transmitters.v,$(RTL)) lane_receivers_harness.v; \
+	    chtype -map DELAYF fabric_delay -map IDDRX2F fabric_gearbox; hierarchy -top lane_receivers_harness; \
+	    synth_ecp5 -top lane_receivers_harness -json $(BUILD)/ooc-all/harness.json; stat" > /dev/null
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --freq 160 --lpf-allow-unconstrained --threads $(JOBS) \
+	    --seed 1 --json $(BUILD)/ooc-all/harness.json > $(BUILD)/ooc-all/nextpnr.log 2>&1
+	grep "Max frequency for clock" $(BUILD)/ooc-all/nextpnr.log | tail -1

@@ -408,7 +408,7 @@ module tb_lanes;
         @(posedge core_clock);
         lane_select <= 5'(lane);
         lane_register <= 3'(number);
-        repeat (3) @(posedge core_clock);
+        repeat (4) @(posedge core_clock);
         value = lane_read_data;
     endtask
 
