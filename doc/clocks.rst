@@ -75,19 +75,28 @@ A divider cannot check itself while it is held, because its own clock stops. Eac
 
 The divider's phase after RST depends on where the release falls against the 240 MHz edge clock, which is not related to the system clock, so a restart picks either phase with about equal odds. HOLD lasts longer than the two-register verdict synchronizer, so SETTLE never acts on a verdict from before the restart.
 
-Load slot
-~~~~~~~~~
+Load slots
+~~~~~~~~~~
 
-The last bit of crossing n's sorter words must leave 45 core cycles, a whole number of crossings, after the start of the fast-command read slot r. The transmitters load at load_slot and need TRANSMIT_CYCLES from the start of that slot to the end of the last bit at the pins. The last bit then ends on the start of slot r exactly when load_slot = (r - TRANSMIT_CYCLES) mod 3, and OUTPUT_DELAY supplies the whole crossings.
+The timing unit derives two transmit load slots from the fast-command read slot r. Both are constants while running, because r is calibrated once and kept.
 
-TRANSMIT_CYCLES is 8 for the transmitters and the ODDRX2F model as they stand.
+The last bit of crossing n's sorter words must end 45 core cycles after the reference time R, the start of slot r. A transmitter needs TRANSMIT_CYCLES from the start of its load slot to the end of the last bit at the pins, so the sorter load cycle is R + 45 - TRANSMIT_CYCLES, and
 
-* The load slot itself, one cycle.
-* The side-buffer write of the first 4-bit group and its read one slot later on sclk_right, two cycles.
-* The ODDRX2F input and shift registers, two cycles.
+    sorter_load_slot = (r + 45 - TRANSMIT_CYCLES) mod 3.
+
+TRANSMIT_CYCLES is 5 for the transmitters and the ODDRX2F model as they stand.
+
+* The load slot itself, in which the ODDRX2F input takes bits 0 to 3 from the payload register at the right-side edge that ends it, one cycle.
+* The ODDRX2F moves the group to its shift register at the next SCLK edge, one cycle.
 * The three groups of the word at four bits per cycle, three cycles.
 
-The load slot is therefore r + 1 mod 3. The testbench measures the 45 cycles, and a change in the transmit pipeline changes TRANSMIT_CYCLES with it.
+The sorter load slot is therefore r + 1 mod 3. OUTPUT_DELAY supplies the whole crossings, and the sorter word has to be present in that slot, which the latency budget of the lane note checks.
+
+The neighbor words load in the first cycle in which the trigger path's payload register holds them. The early tap is stable from grid slot 0, core slot r + CAPTURE_CYCLES + 1 with CAPTURE_CYCLES = 4, and the trigger path adds BORDER_CYCLES = 1, so
+
+    neighbor_load_slot = (r + CAPTURE_CYCLES + 1 + BORDER_CYCLES) mod 3 = r.
+
+A change in the transmit pipeline, the left capture or the trigger path's border register changes these parameters of the timing unit with it. The testbench measures the 45 cycles.
 
 Clock crossings
 ---------------
@@ -113,7 +122,9 @@ system_clock                     core_clock       register bridge, four-phase re
 core_clock                       system_clock     bridge acknowledge and read data, held   bridge.*_sync_0, bridge.*_sync_1             8 ns
                                                   until the acknowledge is seen
 system_clock                     core_clock       both grids good for CORE_STATUS bit 1    grid_sync.*_sync                             8 ns
-core_clock                       sclk_right       transmit words, slot-indexed buffer      transmitters.transmit_side_buffer            4.2 ns
+core_clock                       sclk_right       transmit groups, payload and held bits   trigger.neighbor_payload,                    4.2 ns
+                                                  read at a fixed slot offset              trigger.sorter_delay.delayed,
+                                                                                           transmitters.later, transmitters.last
 sclk_right                       core_clock       neighbor words, slot-indexed buffer      receivers.*.neighbor_side_buffer             4.2 ns
 ================================ ================ ======================================== ============================================ ===================
 
@@ -121,6 +132,7 @@ sclk_right                       core_clock       neighbor words, slot-indexed b
 * An 8 ns bound on a Gray counter or a two-register level keeps every bit within one cycle of the faster clock, so the reader sees at most one code step in flight.
 * A release-only crossing needs no bound on the asserting edge. The release is timed inside the destination domain from the last synchronizer stage.
 * The side-buffer bound of 4.2 ns is half a core cycle. The other half covers the skew between core_clock and sclk_right, and an entry is not written again for two more cycles, so hold has the same margin.
+* The transmit crossing has the same setup margin, 4 UI plus the right-grid phase from the payload or held register to the ODDRX2F input. Its bound includes one LUT level, the group select and the quiet gate. Each group is held 8 UI less the phase after it is taken.
 * CLOCK_STATUS bit 1 (system PLL locked) is read without a synchronizer, because the system domain is in reset whenever it is low.
 
 The script that reads these delays from the routed design is not built yet, so none of the bounds has been checked.
