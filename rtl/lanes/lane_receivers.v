@@ -299,7 +299,7 @@ module lane_receivers (
 
     // LANE REGISTERS
     // Data follows the lane and register numbers three cycles later. The status words are first reduced
-    // to one per group of six neighbouring lanes, so no read path crosses the chip through the whole
+    // to one per group of six neighboring lanes, so no read path crosses the chip through the whole
     // multiplexer.
     localparam GROUPS = 5;
 
