@@ -29,4 +29,20 @@ Every path of the committed run lies inside one lane. The longest is 7.94 ns, of
 
 The 30 lanes meet the 120 MHz core clock by 5 % in this harness but miss the 160 MHz out-of-context aim. The next step would register the word checks before the lock control. That moves the stored word one cycle later, which the 16 UI left capture cannot absorb, so it needs a separate path for the capture. We have not done it.
 
-Not checked: other seeds, the lanes placed with the real I/O cells, and the routed delay of the clock crossings. The full-device run after this change is recorded in the lane note if it finished.
+The full device (`make -C flow pnr`, static placer, seed 1) went from 88.3 to 110.36 MHz on the core clock. Its critical path now runs from `bridge.core_address` through the register block's address decode to the reset of its `relock` register, 9.06 ns, outside the lane units. The same run's crossing report fails the transmit crossing.
+
+```
+ERROR: Max frequency for clock                   '$glbnet$core_clock': 110.36 MHz (FAIL at 120.02 MHz)
+Info: Max frequency for clock                   '$glbnet$sclk_right': 161.08 MHz (PASS at 120.02 MHz)
+FAIL         core_clock -> sclk_right       6.25 ns  bound 4.20
+pass         sclk_right -> core_clock       2.44 ns  bound 4.20
+```
+
+| Full device, seed 1 | Before | After |
+|---|---|---|
+| core_clock | 88.3 MHz | 110.36 MHz |
+| core_clock to sclk_right | not measured | 6.25 ns, bound 4.2 ns |
+
+The 6.25 ns path runs from `trigger.sorter_delay.delayed` through the quiet gate and the group select into the ODDRX2F input of sorter lane 7, 5.4 ns of it routing from the middle of the chip to the right edge. The setup window is 8.33 ns plus the right-grid phase, so the path fits only if the skew between the two divided clocks stays below about 2 ns, which nobody has measured. A register on the core side next to the gearboxes would meet the bound and cost one transmit cycle, six instead of five. The budget then still closes, with no spare cycle on either side of the search crossing, and we have not built or simulated it.
+
+Not checked: other seeds, the lanes placed with the real I/O cells, the skew between core_clock and sclk_right, and the other lane paths of the full device, which nextpnr does not list behind the critical one.
