@@ -265,16 +265,18 @@ The timing unit drives every core unit with the grid and the crossing counter.
 ====================== ===== =====================================================
 Signal                 Width Meaning
 ====================== ===== =====================================================
-slot                   2     grid slot of the current core cycle
-crossing_start         1     high in slot 0
-read_slot              2     read slot r of the fast-command lane
-reference_crossing     12    crossing number whose reference time lies in this grid crossing
+slot                   2     slot of the current core cycle on the crossing grid
+grid_slot              2     processing grid slot, 0 at R + 5 (core slot r + 2)
+search_start           1     high in grid slot 1, the search crossing's start, given to the trigger path as crossing_start
+reference_crossing     12    n from R + 5 to R + 7 for crossing n, changes only at the end of grid slot 2
 counter_set            1     the crossing counter has been set by BC0 since the last resync
 resync                 1     one-cycle pulse when a RESYNC command is read
 orbit_length           12    register ORBIT_LENGTH
+neighbor_load_slot     2     core slot in which the neighbor transmitters load, r
+sorter_load_slot       2     core slot in which the sorter transmitters load, r + 1
 ====================== ===== =====================================================
 
-A data lane's deskew buffer delivers, in every grid crossing, the word of crossing ``reference_crossing - D`` (modulo the orbit), where D is the lane's read delay in crossings. Front-end lanes have two taps, D = 1 for the border path and D = NEIGHBOR_READ_DELAY for the search. Neighbor lanes have the search tap only. Each tap's word and its BC0 flag are stable from slot 0 to slot 2.
+The processing grid starts one cycle after the fast-command word is captured, so every delay in the core is fixed against the reference time R. A data lane's deskew buffer delivers the word of crossing ``reference_crossing - D`` (modulo the orbit), where D is the tap's read delay in crossings. Front-end lanes have two taps, D = 0 for the border path (stable in grid slots 0 to 2) and D = NEIGHBOR_READ_DELAY for the search (stable from grid slot 1 to the next grid slot 0). Neighbor lanes have the search tap only. A front-end lane's read point must lie no later than R + 1 cycle, or the early tap cannot serve it and the lane is masked as late.
 
 Candidate record
 ~~~~~~~~~~~~~~~~
