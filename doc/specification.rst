@@ -28,18 +28,18 @@ After lock the lane keeps its own orbit position and checks every word against i
 * An unlocked lane is masked at once. It runs the lock rule again at the same tap and alignment, and on success takes a new deskew offset from its next BC0 marker.
 * Frame errors are counted and never unlock a lane on their own.
 
-A lane delivers zero pads while it is unlocked, masked in LANE_MASK, flagged with an arrival margin error, or without a valid deskew offset (section "Deskew"). LANE_ACTIVE shows the lanes that deliver data. The fast-command lane obeys the same rules. While it is not active no fast command is decoded, and the crossing counter runs on unchecked.
+A lane delivers zero pads while it is unlocked, masked in LANE_MASK, flagged with an arrival margin error, without a valid deskew offset, or with its offset outside the range of a tap (section "Deskew"). LANE_ACTIVE shows the lanes that deliver data. The fast-command lane obeys the same rules. While it is not active no fast command is decoded, and the crossing counter runs on unchecked.
 
 Eye centering
 ~~~~~~~~~~~~~
 
-Each input pair passes through a DELAYF with 128 taps before its IDDRX2F. We take 25 ps per tap as an assumed figure, so the sweep spans 3.2 ns, about 1.5 unit intervals of 2,083 ps. Every sweep therefore contains one whole eye and at least one edge.
+Each input pair passes through a DELAYF with 128 taps before its IDDRX2F. We take 25 ps per tap as an assumed figure, so the 127 steps span 3,175 ps, about 1.52 unit intervals of 2,083 ps. Every sweep therefore contains one whole eye and at least one edge.
 
-After a core reset or a relock request (LANE_CONTROL bit 8) the lane sweeps the tap from 0 to 127. At each tap it waits 3 crossings for the delay line to settle and then checks frame and parity for EYE_DWELL crossings at all 12 bit alignments at once. A tap is error-free when at least one alignment saw no frame or parity error. We take the widest run of consecutive error-free taps and set the tap to its first tap plus half its length, rounded down. Between runs of equal width the one with the lower first tap wins. If no tap is error-free the sweep starts again.
+After a core reset or a relock request (LANE_CONTROL bit 8) the lane sweeps the tap from 0 to 127. A shared tick every EYE_DWELL crossings paces all lanes. After each step the lane lets one tick pass while the delay line and its group pipeline settle, clears its error flags at the second tick and judges the tap at the third. A tap is error-free when at least one of the 12 bit alignments saw no frame or parity error in that dwell. We take the widest run of consecutive error-free taps and set the tap to its first tap plus half its length, rounded down. Between runs of equal width the one with the lower first tap wins. If no tap is error-free the sweep starts again. An EYE_DWELL below 3 is taken as 3, so that the settling dwell always covers the group pipeline.
 
-A sweep takes 128 x (3 + EYE_DWELL) crossings, 8,576 crossings (214 us) with the default EYE_DWELL of 64.
+A sweep takes 128 taps of three dwells, 384 x EYE_DWELL crossings. With the default EYE_DWELL of 64 that is 24,576 crossings, 0.61 ms.
 
-At the chosen tap the lane checks the alignments once more for one dwell and takes the first error-free one, counting up from alignment 0. It then applies the lock rule. The rule fails on a frame error, on a second marker less than one orbit after the first, on a missing marker at the end of the orbit, or when no marker is seen in 4,095 words. The lane then moves on to the next error-free alignment at the same tap, and after all twelve it sweeps again. This is how the one-bit-late alignment of a quiet lane is passed over.
+At the chosen tap the lane checks the alignments once more for one dwell and takes the first error-free one, counting up from alignment 0 after a sweep and from the failed alignment plus one after a failed lock attempt. It then applies the lock rule. The rule fails on a frame error, on a second marker less than one orbit after the first, on a missing marker at the end of the orbit, or when no marker is seen in 4,095 words. The lane then moves on to the next error-free alignment at the same tap, and after all twelve it sweeps again. This is how the one-bit-late alignment of a quiet lane is passed over.
 
 The tap and the alignment are reported in LANE_STATUS.
 
@@ -48,7 +48,7 @@ Bit and word alignment
 
 The IDDRX2F delivers four bits per core cycle, earliest bit first. A 12-bit word spans three core cycles, so it can end at one of 12 positions, four bit offsets in each of three slot phases. The bit alignment (LANE_STATUS bits 16-19) is that position, 0 to 11. Word alignment is done in the fabric over all 12 positions, and ALIGNWD of the IDDRX2F stays low.
 
-The left lanes delay their four-bit groups by two registers and the right lanes pass them through the side buffers, so that every group reaches the lane logic exactly one crossing after it was sampled.
+The left lanes (0 to 23 and the fast-command lane 29) pass each four-bit group through one register on the core clock, so a group reaches the lane logic 8 unit intervals after its first sample. The right lanes (24 to 28) cross from the right-side clock in their side buffers, which costs a second stage, and their groups are 12 unit intervals old. The right side cannot drop that stage, because the buffer needs a register on each clock.
 
 Lane maps
 ~~~~~~~~~
@@ -78,23 +78,55 @@ The lane derives the arrival from its bit alignment and its tap. It takes the sa
 
 The distance from the arrival a to the read point is d = (4r - a) mod 12 unit intervals. The word is in time for 2 ≤ d ≤ 10. For d of 11, 0 or 1 the lane has an arrival margin error. It is then flagged in LANE_STATUS and masked, and MARGIN_ERRORS counts each time the error appears. The flag follows the arrival and the read slot, which only a relock or a new read slot can change. The lane is never moved to another crossing.
 
-The word is available to the fabric about one crossing after it reached the pins. The lane therefore captures the word read at slot r of grid crossing g at slot r of grid crossing g + 2, for every alignment and tap, so the capture keeps a fixed distance of two crossings from the read point.
-
 With two unit intervals of margin on both sides, a move of one unit interval after a new eye search can at most raise a margin error. It can never carry the word across the read point into another crossing.
 
-The host places the read slot of the fast-command lane 2 to 5 unit intervals after its arrival. The start of that slot is the reference time of every crossing (Data formats, section "Crossing grid and read points"), so the calibration fixes the board's latency for as long as the setting is kept. Because of the capture, the crossing counter reads n from slot r of the grid crossing two crossings after the reference time of crossing n.
+Capture and processing grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word appears in the fabric e unit intervals after its last bit reached the pins, 6 to 11 on the left and 10 to 15 on the right, depending on the tap and the bit offset within its group. It is stored 4 unit intervals later, and the lane keeps its last two stored words. The capture register samples them at a fixed time after the read point P, whatever the alignment and the tap.
+
+====== ========== ============================= ======================
+Side   Capture    Wanted word stored by         Older word taken when
+====== ========== ============================= ======================
+left   P + 16 UI  P - 2 + 11 + 4, on a cycle    e + 4 <= d'
+                  edge P + 12
+right  P + 20 UI  P - 2 + 15 + 4, on a cycle    e <= d'
+                  edge P + 16
+====== ========== ============================= ======================
+
+Here d' is d, or 12 when d is 0, so that the last bit reached the pins at P - d'. The wanted word is stored in time for the capture on both sides. The next word is stored 12 unit intervals later and has replaced the wanted one at the capture exactly when the last column holds, and the capture then takes the older word. The older word is never two words back, because e - d' is at least -4. The lane note "Lane receivers and transmitters", section "Capture at the read slot", gives the full derivation.
+
+The capture is also the write into the deskew buffer, so a left word can be read from P + 4 cycles and a right word from P + 5 cycles.
+
+The host places the read slot of the fast-command lane 2 to 5 unit intervals after its arrival. The start of that slot is the reference time R of every crossing (Data formats, section "Crossing grid and read points"), so the calibration fixes the board's latency for as long as the setting is kept. The fast-command word of crossing n is captured at R + 4 and presented for three cycles.
+
+The timing unit numbers the core cycles a second time, as the processing grid. Its slot 0 is R + 5, the cycle after the capture, which is core slot r + 2 (modulo 3). The fast command is decoded in grid slot 2, and the crossing counter (``reference_crossing``) reads n from R + 5 to R + 7 and changes only at the end of grid slot 2. The deskew write pointer steps at the same edge. The search crossing starts at grid slot 1, R + 6 plus whole crossings, and carries the write pointer taken at that slot.
+
+Data lanes have host-loaded read slots too. A data lane's slot sets its margin check and its capture, and deskew then places the word in its crossing. The host gives every front-end lane a read point no later than R + 1 cycle, which the early tap needs (section "Deskew"). Among the slots that keep this rule it takes the one whose distance d lies farthest from the margin limits 2 and 10.
 
 Deskew
 ~~~~~~
 
-Each data lane writes its captured words into an 8-entry buffer at its read slot. The write pointer is shared by all lanes, runs free and advances once per crossing, and the read taps are placed from it by each lane's offset. The buffer delivers, in every grid crossing, the word of crossing reference_crossing - D, where D is the tap's read delay (Data formats, section "Internal interfaces"). Front-end lanes have a border tap at D = 1 and a search tap at D = NEIGHBOR_READ_DELAY. Neighbor lanes have the search tap only.
+Each data lane writes its captured words into a 16-entry buffer of 10 bits, three TRELLIS_DPR16X4 cells in distributed memory, which hold 16 entries at no extra cost against 8. The 4-bit write pointer is shared by all lanes, runs free and steps once per grid crossing, and each lane places its read taps from it by its lag. A tap of read delay D delivers, in every crossing it reads, the word of crossing ``reference_crossing - D`` (Data formats, section "Internal interfaces"). Front-end lanes have an early tap at D = 0, read on the grid crossing for the border path, and a search tap at D = NEIGHBOR_READ_DELAY, read on the search crossing. Neighbor lanes have the search tap only.
 
-* The offset is the lag between the lane's BC0 word and the crossing counter, read as a small signed number within 16 crossings of the orbit wrap. It is taken from the lane's first BC0 marker once the counter is set, after lock and again after every resync.
-* Until the offset is taken the lane is locked but not active (LANE_STATUS state 5) and delivers zero pads.
-* Afterwards the offset is only checked. A mismatch counts as a misplaced marker under the lock rule.
-* A tap that would need a word written less than one crossing or more than seven crossings earlier is out of range. The lane is then not active (LANE_STATUS state 6). The border tap needs an offset of -6 to 0 crossings.
+* The lag L is the value of the crossing counter, read as a signed number around the orbit wrap, when the lane writes its own BC0 word. It is taken at the BC0 that completes the lock and at the first BC0 after every resync, both only while the counter is set.
+* Until the lag is taken the lane is locked but not active (LANE_STATUS state 5) and delivers zero pads.
+* Afterwards the lag is only checked. A mismatch counts as a misplaced marker under the lock rule, so two in successive orbits unlock the lane and the new lock takes the new lag.
+* A tap reads the entry written D - L grid crossings earlier. The early tap needs that entry written in an earlier grid crossing and not yet overwritten, so 1 <= D - L <= 15. A lane that writes in grid slot 0 writes before the search crossing of that grid crossing starts, so its word is one search crossing older than L says. With f = 1 for such a lane and 0 otherwise the search tap needs 1 <= D - L + f <= 15.
+* A lane outside the range of one of its taps stays locked, shows LANE_STATUS state 6 and is masked.
 
-We never index the buffer by the crossing counter, because the orbit of 3,564 crossings is not a multiple of 8 (3,564 mod 8 = 4). At the orbit wrap such an index jumps, and crossings 0 to 3 would overwrite the rows of crossings 3,560 to 3,563 while they still wait for the neighbor pads.
+====================== =================== =======================
+Tap                    Delay D             Lag range
+====================== =================== =======================
+early, lanes 0 to 23   0                   -15 to -1
+search, lanes 0 to 28  NEIGHBOR_READ_DELAY D - 15 + f to D - 1 + f
+====================== =================== =======================
+
+Every front-end lane whose read point lies at R + 1 cycle or earlier writes by R + 5 and has a lag of -1 or less, so D = 0 serves it. A front-end lane read later is outside the early range and stays masked, which is why the host keeps every front-end read point at R + 1 cycle or earlier.
+
+We never index the buffer by the crossing counter, because the orbit of 3,564 crossings is not a multiple of 16 (3,564 mod 16 = 12). At the orbit wrap such an index jumps from row 11 to row 0, and crossings 0 to 11 would overwrite the rows of crossings 3,552 to 3,563 after 12 crossings instead of 16, while a search tap up to 15 crossings deep may still need them.
+
+A host that moves a read slot while running leaves up to 15 entries written at the old slot, and the lane delivers them until they are overwritten.
 
 Trigger algorithm
 -----------------
@@ -104,7 +136,7 @@ Tables and words
 
 The 46-bit window entry, the 8K x 9 momentum word and its address, the 20-bit sorter candidate and the 34-bit candidate record are defined in Data formats, sections "Windows", "Momentum table", "Candidate word" and "Internal interfaces". The fields m1_start_alternate and m2_start_alternate are reserved for the charge-dependent M1 and M2 windows of the next release. They are stored and read back, and the search ignores them. Bit 12 of the momentum address (window set) is zero in this release. The model's tables use 0.5 GeV per pT code, limited to 1 to 255.
 
-Tables are written only while RUN is zero. A DP16KD read that meets a write to the same address returns undefined data, and the loader shares an engine port of each momentum copy, so a write while running is refused with an error and changes nothing.
+Tables are written only while RUN is zero. A DP16KD read that meets a write to the same address returns undefined data, and the loader shares an engine port of each momentum copy, so a write while running is refused with an error and changes nothing. A momentum read uses the same port and is refused in the same way, while window reads are answered from a shadow copy at any time.
 
 Candidate and nearest hit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,53 +169,61 @@ The result equals removing every duplicate in rank order and sending the first t
 Latency
 -------
 
-The last bit of crossing n's sorter words leaves exactly 45 core cycles after the reference time of crossing n (Data formats, section "Latency"). The latest front-end lane delivers its last bit at most 12 unit intervals (3 core cycles) before the reference time, so the latency from the last input bit is at most 48 cycles, which is the customer's 16 crossings.
+The last bit of crossing n's sorter words leaves exactly 45 core cycles after the reference time R of crossing n (Data formats, section "Latency"). We count every step in core cycles from R, as the lane note "Lane receivers and transmitters" derives it in its section "Latency budget".
 
-The path that sets the latency runs through the neighbors. Our own pads of crossing n reach the border tap one crossing after the counter reads n, go out to the neighbors, and come back as their border pads, which the search tap takes NEIGHBOR_READ_DELAY crossings after the counter reads n. The neighbors run the same firmware on the same crossing clock, so their border words of crossing n reach us when ours reach them. OUTPUT_DELAY adds whole crossings before the sorter transmitters, which load their words at slot r + 2 (modulo 3) of the grid, r being the read slot of the fast-command lane. A load in that slot puts the last bit on slot r, seven cycles later.
+The path that sets the latency runs through the neighbors. Our own pads of crossing n leave for the neighbors from the early tap, and their border pads of crossing n come back to our search tap. A neighbor runs this design on the same crossing clock, so its border words of crossing n leave its pins when ours leave ours. We take the cable as 3 cycles (5 m), an assumed figure.
 
-The table counts from the reference time with r = 0. The column "Plan" is the plan's budget, in which the search tap lies 5 crossings after the reference time and OUTPUT_DELAY is 3. The column "RTL" follows the RTL as it stands, with the stage counts below.
+=============================================== ======= =====================================================
+Step                                            Cycles  Reason
+=============================================== ======= =====================================================
+fast-command and front-end words captured       R + 4   left capture 16 UI after a read point at R
+early tap stable                                R + 5   grid slot 0, front-end read points up to R + 1
+neighbor payload in the trigger path            R + 6   one border register, our neighbor load slot
+last border bit at our pins                     R + 11  five transmit cycles
+neighbor's last border bit at our pins          R + 14  same design, 3-cycle cable
+neighbor read point                             R + 15  first slot start 2 UI after the last bit, d = 5
+neighbor word written                           R + 20  right capture at 20 UI, L = 4, f = 0
+search crossing start                           R + 21  grid slot 1, D = 5 gives D - L + f = 1
+first cycle of the sorter word                  R + 39  18 cycles of trigger path, OUTPUT_DELAY 0
+sorter load                                     R + 40  core slot r + 1, the second cycle of the word
+last sorter bit                                 R + 45  five transmit cycles
+=============================================== ======= =====================================================
 
-* The lane receivers capture every word two crossings after its read point, so the crossing counter lags the reference time by 6 cycles.
-* The border path registers the border pads twice, and a transmitter needs 7 cycles from the start of its load slot to the end of the last bit (load register, 12-to-4 selection, side buffer, right-side register, ODDRX2F and the three groups of a word), by the timing unit's TRANSMIT_CYCLES. The lane unit testbench expects that bit one cycle later, so the transmit figure may be 8.
-* A neighbor word that ends at our pins 21 cycles after the reference time is read one slot later, to keep two unit intervals of margin, and captured two crossings after that.
-* The search slice takes 10 cycles from its crossing start to its records behind one pad register, the duplicate removal takes 8, and the output delay register takes 2 more with OUTPUT_DELAY at 0.
+The trigger path takes its 18 cycles from the search crossing start to the first cycle of the sorter word as follows.
 
-========================================================= ==== === ==============
-Stage                                                     Plan RTL RTL cumulative
-========================================================= ==== === ==============
-Capture of the fast-command word after its read point     0    6   6
-Deskew to the border tap (D = 1)                          3    3   9
-Border select                                             2    2   11
-Transmit load to the last bit on the wire                 4    7   18
-Cable to the neighbor, 5 m assumed                        3    3   21
-Neighbor read point, capture and deskew to the search tap 3    9   30
-Pad register, search and momentum lookup                  10   11  41
-Duplicate removal and two-best sort                       7    8   49
-Output delay register and wait for the load slot          9    4   53
-Transmit load to the last bit on the wire                 4    7   60
-Total from the reference time                             45   60
-========================================================= ==== === ==============
+================================================= ======
+Stage                                             Cycles
+================================================= ======
+Pad register, search tap to the slice's crossing  1
+Search slice, crossing_start to records_valid     9
+Duplicate removal, records_valid to its outputs   7
+Run gate, output delay line and tap register      1
+Total                                             18
+================================================= ======
 
-The plan meets the customer's limit exactly, with its 3 crossings of output delay as the margin for closure. The RTL as it stands does not meet it.
+The defaults follow from the budget. NEIGHBOR_READ_DELAY is 5 and OUTPUT_DELAY is 0. Each step of OUTPUT_DELAY adds one crossing to the sorter words, so any other value breaks the 45 cycles.
 
-* The neighbor words of crossing n are written into our deskew buffers 7 crossings after the counter reads n, so the search tap needs NEIGHBOR_READ_DELAY = 8. The register and the deskew range stop at 7, so with a 5 m cable the neighbor lanes are out of range and deliver zero pads at any setting.
-* Even with the search tap at 8 and OUTPUT_DELAY at 0, the last sorter bit leaves 60 cycles (20 crossings) after the reference time, and 60.5 to 63 cycles after the last input bit, against 48.
-* With the defaults (NEIGHBOR_READ_DELAY 5, OUTPUT_DELAY 3) the last sorter bit also leaves 60 cycles after the reference time, with the neighbor lanes out of range.
-* The RTL's path from the search tap to the last sorter bit is 30 + r cycles at the smallest output delay, which is 0 for r = 0 and 1 for r of 1 or 2. Measured from the lagging counter, that gives exactly the 45 cycles of Data formats with the search tap at 5, so the trigger path itself fits its share of the budget.
+The budget keeps one cycle on each side of the search crossing.
 
-The excess lies in the receive capture (2 crossings on the fast-command lane and 2 on the neighbor lanes, against none in the plan) and in the transmitters (7 cycles against 4). These are derived from the RTL, because the top-level testbench has not yet measured a latency.
+* The neighbor's last bit may end up to R + 15.75, 3 UI later than the assumed cable gives, because a read point at R + 16 still writes at R + 21 in grid slot 0 (f = 1, D - L + f = 1). The cable may therefore be up to 4.75 cycles, 39.6 ns. A longer cable needs NEIGHBOR_READ_DELAY 6, and the sorter word then comes one crossing too late for 45 cycles.
+* The trigger path may take up to 19 cycles, because its word would then start at R + 40, the load cycle itself.
+* A neighbor word that ends earlier is read from an older entry at the same NEIGHBOR_READ_DELAY, down to D - L + f = 15.
+
+The transmit figure is five cycles now, from the start of the load slot to the end of the last bit (TRANSMIT_CYCLES of the timing unit). The full-size run measured 6.25 ns on the transmit crossing from core_clock to sclk_right against its 4.2 ns bound (section "Right-side clocking"). A sixth register on the core side next to the gearboxes may be added to meet it. The last border bit then ends at R + 12 and the sorter load moves to R + 39. The budget still closes at 45 cycles, with no spare cycle on either side of the search crossing, and the cable may then be up to 3.75 cycles. The load slots are derived from TRANSMIT_CYCLES in the note "Clock and reset plan", section "Load slots", and move with it.
+
+The latency from the last front-end bit is 45 cycles plus the time from that bit to R. The latest front-end lane delivers its last bit at most 12 unit intervals (3 cycles) before R, so this latency is at most 48 cycles, the customer's 16 crossings.
 
 Resync
 ------
 
-A RESYNC fast command, or bit 1 of CORE_CONTROL, puts the board back on its fixed latency without reconfiguration. When the command is decoded at the fast-command lane's read slot it does the following.
+A RESYNC fast command, or bit 1 of CORE_CONTROL, puts the board back on its fixed latency without reconfiguration. The timing unit decodes the command in grid slot 2 and then does the following.
 
-* It clears counter_set (CORE_STATUS bit 2) and re-arms the crossing counter. The counter runs on from its old value until the next BC0 command, which makes the following grid crossing count 1. Later BC0 commands are only checked.
+* It clears counter_set (CORE_STATUS bit 2) and re-arms the crossing counter. The counter runs on from its old value until the next BC0 command, which makes the grid crossing that starts next, the BC0's own crossing, count 0. Later BC0 commands are only checked.
 * A BC0 in the same word as the RESYNC is that next BC0 command and sets the counter at once.
 * Every data lane drops its deskew offset and takes a new one from its first BC0 marker after the counter is set. Until then the lane delivers zero pads.
 * The sorter and neighbor outputs send zero payload from the resync until the counter is set and 16 more crossings have started, so the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter, so the far ends stay locked.
 * CORE_STATUS bit 3 is high for the same time.
-* The window length is fixed at 16 crossings. It covers the pipeline only while OUTPUT_DELAY and NEIGHBOR_READ_DELAY hold the latency at 45 cycles from the counter, so a larger OUTPUT_DELAY lets the last crossings from before the resync leave with their payload.
+* The window ends 16 grid crossings after the counter is set. It covers the pipeline only while OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5 hold the latency at 45 cycles, so a larger OUTPUT_DELAY lets the last crossings from before the resync leave with their payload.
 
 A resync does not re-center eyes and does not move read slots, so the reference time and the latency are the same after every resync. A lane whose eye was re-centered since the last resync either keeps its crossing or carries a margin error and is masked. A resync does not clear counters or the accept number.
 
@@ -220,7 +260,7 @@ The RW registers of the core block have power-up values and no reset at all, so 
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* While the core is in reset the core-ready flag is low. An access to the core block that starts then ends at once with an error, and one already in flight ends with an error 16 system cycles after the flag drops. The system block answers normally.
+* While the core is in reset or its clock is missing, the core-ready flag (CLOCK_STATUS bit 2) is low. An access to the core block that starts then ends at once with an error, and one already in flight ends with an error 16 system cycles after the flag drops. The system block answers normally.
 * While the core is in reset the lanes are unlocked and deliver zero pads, and the transmitters and their gearboxes are held, so the outputs send zeros. All-zero words fail the frame and parity checks, so the far ends unlock and count rather than take our data.
 * While a PHY receive domain is in reset its frames are dropped and counted. Frames that were committed before the reset are still read out.
 * While the system is in reset the register bus takes no request and no datagram is sent.
@@ -230,7 +270,9 @@ A core reset clears the lane error counters and does not count a lock loss. Afte
 Clock loss
 ~~~~~~~~~~
 
-When the crossing clock stops, the clock monitor in the system domain drops CLOCK_STATUS bit 3, the crossing PLL loses lock and the core is held in reset. The register bus keeps answering on the local oscillator. When the clock returns, the PLL relocks, both divider phases are checked, the lanes sweep their eyes and relock, and the board is back at its fixed latency at the next resync. No register needs to be written again, because the tables, read slots, masks and delays are kept.
+When the crossing clock stops, the clock monitor in the system domain drops CLOCK_STATUS bit 3 once the clock has been missing for 64 system cycles, the crossing PLL loses lock and the core is held in reset. The register bus keeps answering on the local oscillator.
+
+The core-ready flag comes from the core clock domain, and a stopped core clock cannot clear it. The system side therefore qualifies it with the crossing clock's presence. CLOCK_STATUS bit 2 falls when bit 3 falls, and from then on every access to the core block is refused at once with an error, as in a core reset. The flag rises again only after the core has left its reset and the bridge has armed. When the clock returns, the PLL relocks, both divider phases are checked, the lanes sweep their eyes and relock, and the board is back at its fixed latency at the next resync. No register needs to be written again, because the tables, read slots, masks and delays are kept.
 
 When a PHY receive clock stops, only that port's receive domain is held in reset. The other port, the register bus and the core carry on.
 
@@ -250,11 +292,12 @@ Right-side clocking
 
 The right banks (2 and 3) take the crossing PLL's 240 MHz output through an edge clock bridge (ECLKBRIDGECS), because nextpnr cannot route it to the right ECLKSYNCB directly. They have their own CLKDIVF and divided clock (sclk_right), which we call the right-side clock. The neighbor inputs (lanes 24 to 28) are sampled on it, and all nine outputs are serialized from it. Each side derives its own grid from the same 40 MHz phase reference with its own divider phase check, so the two grids mark the same crossing.
 
-The neighbor inputs and the transmit words cross between the core clock and the right-side clock through three-entry buffers indexed by each side's own grid slot. The neighbor lanes cross as raw four-bit groups straight after their IDDRX2F, so all their lane logic runs on the core clock. The transmitters cross as four-bit groups after the 12-to-4 selection, 36 bits for the nine lanes. The writer fills entry s in its slot s, and the reader takes entry s one slot later in its own grid. No pointer is synchronized from one side to the other, so the offset between the sides is fixed by the grids and cannot change between resyncs.
+The neighbor lanes cross from the right-side clock to the core clock as raw four-bit groups straight after their IDDRX2F, through three-entry side buffers indexed by each side's own grid slot, so all their lane logic runs on the core clock. The transmitters need no buffer. Each ODDRX2F takes bits 0 to 3 of its word straight from the payload register at the right-side edge that ends the load slot, and bits 4 to 7 and 8 to 11 at the next two edges from two hold registers on the core clock, each written one slot before it is read. A right-side register per word type picks the group from the right grid's slot and the load slot. No pointer is synchronized from one side to the other, so the offset between the sides is fixed by the grids and cannot change between resyncs.
 
-* The crossing is listed in the note "Clock and reset plan" with its registers.
-* Its bound is the routed delay from a buffer entry to its reader. We plan half a core cycle, 4.2 ns, which leaves the other half for the skew between the two divided clocks. The entry is not written again for two more cycles, so hold has the same margin.
-* nextpnr does not time paths between the two clocks, so the bound must be checked from the routed design in the full-size run. The script for that check is not built yet.
+* The crossings are listed in the note "Clock and reset plan" with their registers.
+* Their bound is the routed delay from the written register to its reader. We plan half a core cycle, 4.2 ns, which leaves the other half for the skew between the two divided clocks. An entry or group is not written again for two more cycles, so hold has the same margin.
+* nextpnr does not time paths between the two clocks, so the flow reads the routed delay of each clock pair from the routed design and checks it against the bound.
+* The full-size run after the receiver changes measured 6.25 ns from core_clock to sclk_right, from the sorter delay register through the quiet gate and the group select into the ODDRX2F input of sorter lane 7. It fails the bound. The path from sclk_right to core_clock measured 2.44 ns and passes. A sixth transmit register on the core side next to the gearboxes would meet the bound at the cost of one transmit cycle (section "Latency").
 
 Readout and spy memory
 ----------------------
@@ -318,7 +361,25 @@ Main sizes
 Latency
 ~~~~~~~
 
-The plan's stages fill the 45 cycles after the reference time, including 9 cycles (3 crossings) of output delay, which is the margin for pipeline stages added during closure. The RTL needs 60 cycles, as derived in the section "Latency", which is 15 over the 45 even with no output delay.
+The plan's stages fill the 45 cycles after the reference time, including 9 cycles (3 crossings) of output delay as the margin for stages added during closure. The RTL fills the same 45 cycles with OUTPUT_DELAY 0 (section "Latency"). The capture, the transmitters and the neighbor exchange took the plan's output delay, and the shorter border and trigger paths gave back the rest.
+
+========================================================= ==== ===
+Stage                                                     Plan RTL
+========================================================= ==== ===
+Read point to the captured fast-command word              0    4
+Deskew to the early tap                                   3    1
+Border select and payload register                        2    1
+Transmit load to the last bit on the wire                 4    5
+Cable to the neighbor, 5 m assumed                        3    3
+Neighbor read point, capture and deskew to the search     3    7
+Pad register, search and momentum lookup                  10   10
+Duplicate removal and two-best sort                       7    7
+Output delay, output register and wait for the load slot  9    2
+Transmit load to the last bit on the wire                 4    5
+Total from the reference time                             45   45
+========================================================= ==== ===
+
+The margin left is one cycle on each side of the search crossing. A sixth transmit cycle would take both of them.
 
 Logic
 ~~~~~
@@ -362,7 +423,7 @@ Total                                                                      4,176
 
 A pairwise network over the 1,196 pairs of seeds that can share a hit needs a rank compare and two pad compares per pair, about 18 LUT4 each, or about 21,500 LUT4. The two-pass unit costs a fifth of that.
 
-A lane receiver keeps its deskew buffer in flip-flops and reads it through an 8:1 multiplexer per tap.
+The plan kept a receiver's deskew buffer in flip-flops and read it through an 8:1 multiplexer per tap. The built receiver holds 16 entries in distributed memory instead (section "Deskew").
 
 ======================================================= ================================ ==========
 Part of one receiver                                    Arithmetic                       LUT4
@@ -383,23 +444,29 @@ Neighbor or fast-command lane total, one tap                                    
 =========================================== ================== ======= ========= ========
 Unit                                        Arithmetic         Planned Measured  Customer
 =========================================== ================== ======= ========= ========
-Lane receivers                              24 x 392 + 6 x 340 11,450  19,421    6,000
-Lane transmitters                           9 x 40             360     191       900
-Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  20,624    35,200
+Lane receivers                              24 x 392 + 6 x 340 11,450  18,777    6,000
+Lane transmitters                           9 x 40             360     232       900
+Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  20,632    35,200
 Duplicate removal and two-best sort                            4,180   6,301     2,500
 Latency pipeline, spy memory, readout       customer figure    2,500   not built 2,500
 Ethernet ports, MAC and register bus        customer figure    4,400   not built 4,400
-Timing, fast commands, clock monitor        customer figure    1,200             1,200
+Timing, fast commands, clock monitor        customer figure    1,200   not run   1,200
 Total                                                          46,890            52,700
 =========================================== ================== ======= ========= ========
 
-The column "Measured" counts LUT4 plus two for every CCU2C, because a CCU2C takes the two LUT4 of a slice. The lane figures come from synthesis of lane_receivers and lane_transmitters alone with synth_ecp5 (14,135 LUT4, 2,643 CCU2C and 159 TRELLIS_DPR16X4 for the receivers). The slice figure is eight times the out-of-context run of one slice (2,440 LUT4 and 69 CCU2C), and the duplicate removal figure is its out-of-context run (3,781 LUT4 and 1,260 CCU2C). The distributed RAM of the receivers' deskew buffers is not included.
+The column "Measured" counts LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. Every figure comes from a synthesis of the unit alone with synth_ecp5.
 
-The planned total is 56 % of the 83,640 LUT4 in the device. The units measured so far add up to 46,537, and with the customer's figures for the units not yet measured (8,100) the board comes to about 54,600, or 65 %.
+* The receivers are the 30 lanes with their counters, 13,939 LUT4, 1,750 CCU2C and 223 TRELLIS_DPR16X4 (lane note "Lane receivers and transmitters", section "Resources"). The transmitters are 232 LUT4.
+* The slice figure is eight times the out-of-context run of one slice at 9 cycles, 2,433 LUT4 and 73 CCU2C, which pack into 2,665 cells.
+* The duplicate removal is its out-of-context run at 7 cycles, 3,781 LUT4 and 1,260 CCU2C.
 
-* The duplicate removal grows past the plan because its four-way tournament rounds make all six compares of four items side by side to reach 160 MHz, 252 compares instead of 126.
-* The lane receivers are three times the customer's 200 LUT4 per lane and half again the plan. Their counters, the eye sweep and the twelve-way alignment are all on the carry chain or in wide multiplexers, and each lane keeps its own copy.
-* The slices come out below the estimate, because the window masks are built from thermometer codes and the window entries need no EBR read logic.
+The Ethernet ports, the readout and the spy memory are not built, and the timing unit, the fast-command decode and the clock monitor were not synthesized alone, so their figures stay the customer's estimates.
+
+The planned total is 56 % of the 83,640 LUT4 in the device. The units measured so far add up to 45,942, and with the customer's figures for the other three (8,100) the board comes to about 54,000, or 65 %. The first full-size run, at an earlier commit and with the timing unit and register blocks but without the readout and Ethernet, packed 48,516 cells (58 %).
+
+* The duplicate removal grows past the plan because its four-way tournament rounds make all six compares of four items side by side to reach 160 MHz, 252 compares instead of 126. Each compare is the borrow of a 9-bit subtraction on 5 CCU2C.
+* The lane receivers are about 3.1 times the customer's figure and 1.6 times the plan. Besides alignment, framing, parity and counters, each lane holds the twelve-alignment checkers, the tap sweep with its run tracking, the lock and BC0 state, the read-slot capture and margin logic, a two-tap deskew buffer with its range checks and 39 kept copies of the timing registers. Logic that can be shared between lanes already is.
+* The slices come out at 59 % of the estimate, because the window masks are built from thermometer codes and the window entries need no EBR read logic.
 
 Block RAM
 ~~~~~~~~~
@@ -421,7 +488,7 @@ Total                                                                           
 
 The total is 52 % of the 208 EBR in the device and below the customer's 124. The customer's 16 EBR for window tables are not used. A window entry is 46 bits, a DP16KD port is at most 18 bits wide in true dual-port mode, and three engines need three entries per cycle plus a write, so the entries live in flip-flops (8 x 46 per slice). The window shadow for readback (64 x 46 bits) is kept in distributed RAM, and the deskew buffers are in distributed RAM or flip-flops, so neither takes a block.
 
-In this release only the momentum tables are built, 64 EBR. The slice's out-of-context run shows exactly 8 DP16KD per slice.
+In this release only the momentum tables are built, and the board uses 64 EBR. The slice's out-of-context run shows exactly 8 DP16KD per slice, and the full-size run shows 64.
 
 Readout bandwidth
 ~~~~~~~~~~~~~~~~~
