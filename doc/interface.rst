@@ -35,7 +35,7 @@ phy_a_reset_n             out       1     LVCMOS33   PHY reset, low resets the P
 phy_b_*                   as A      as A  as A       same signals for PHY B
 ========================= ========= ===== ========== ==============================================================
 
-Every LVDS link runs at 480 Mb/s with one 12-bit word per crossing, bit 0 first. The front-end lanes of a crossing must deliver their last bits within the 12 unit intervals before the reference time, and the neighbor lanes in time for the search tap. The sorter words of crossing n must end exactly 45 core cycles after the reference time of crossing n (Data formats, section "Latency"). The RTL does not meet this yet, as derived in the specification, section "Latency".
+Every LVDS link runs at 480 Mb/s with one 12-bit word per crossing, bit 0 first. The front-end lanes of a crossing must deliver their last bits within the 12 unit intervals before the reference time, and the neighbor lanes in time for the search tap. The sorter words of crossing n must end exactly 45 core cycles after the reference time of crossing n (Data formats, section "Latency"). The specification, section "Latency", derives the 45 cycles for the RTL with OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5, and the neighbor lanes must end their last bit by 15.75 core cycles after the reference time.
 
 === ==========================================================
 LED Lit when
@@ -53,7 +53,7 @@ Registers
 
 Registers are 32 bits wide on 24-bit word addresses. The map, the addresses and the fields are given in Data formats, section "Register map". The tables below add the power-up values and the resets that clear each register. A register not listed as cleared by a reset keeps its value through it. Unused bits read as zero and ignore writes.
 
-* A write to a read-only register and any access to an unmapped address end with a bus error and change nothing.
+* A write to a read-only register and any access to an unmapped address end with a bus error and change nothing. A read of SOFT_RESET returns zero without an error.
 * Self-clearing bits (resync request, counter clear, relock) are one-cycle pulses and read as zero.
 * The bridge rules, its timeout of 4,096 system cycles and the derivation of its limits are given in the note "Register protocol and core bridge".
 
@@ -69,7 +69,7 @@ BOARD_ID                 0x4C314D55  "L1MU" in ASCII
 FIRMWARE_VERSION         build       build constant
 GEOGRAPHIC_ADDRESS       pins        geographic_address synchronized to the system clock
 SOFT_RESET               0           reads zero, a one in a bit asserts that domain's reset
-CLOCK_STATUS             live        status bits, none latched
+CLOCK_STATUS             live        status bits, none latched, bit 2 falls when bit 3 falls
 CROSSING_CLOCK_FREQUENCY 0           updated every 125,000 system cycles, 40,000 at 40.000 MHz
 SCRATCH                  0           free
 ======================== =========== =============================================================
@@ -87,29 +87,31 @@ Register            Power-up  Details
 CORE_CONTROL        0         bit 0 RUN, kept through every reset
 CORE_STATUS         0         bit 0 reads RUN, bits 1-3 live
 ORBIT_LENGTH        3564      bits 0-11
-OUTPUT_DELAY        3         bits 0-3, whole crossings
-NEIGHBOR_READ_DELAY 5         bits 0-2
+OUTPUT_DELAY        0         bits 0-3, whole crossings
+NEIGHBOR_READ_DELAY 5         bits 0-2, crossings
 LANE_MASK           0         bits 0-29
 LANE_LOCKED         0         cleared by a core reset
 LANE_ACTIVE         0         cleared by a core reset
 CROSSING_COUNTER    0         bits 12-15 read zero, cleared by a core reset
 ACCEPT_COUNT        0         32 bits, cleared by EVENT_COUNTER_RESET and by a core reset
-EYE_DWELL           64        bits 0-15, zero is taken as one
+EYE_DWELL           64        bits 0-15, values below 3 are taken as 3
 LANE_CONTROL(k)     0         read slot in bits 0-1, reads back the read slot only
-LANE_STATUS(k)      0         cleared by a core reset, state codes below
+LANE_STATUS(k)      0         cleared by a core reset, state codes below, read through the lane unit
 FRAME_ERRORS(k)     0         16 bits, saturating at 0xFFFF
 PARITY_ERRORS(k)    0         16 bits, saturating
 LOCK_LOSSES(k)      0         16 bits, saturating
 MARGIN_ERRORS(k)    0         16 bits, saturating, one count each time the error appears
 WINDOW_LOW(i)       0         write stages bits 0-31, read returns the committed entry
 WINDOW_HIGH(i)      0         write commits bits 32-45 with the staged low word
-MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero
+MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero, otherwise a bus error
 =================== ========= ===========================================================
 
 * One staging register holds the last WINDOW_LOW write for all seeds, so the low and high words of one entry are written back to back.
 * A read slot of 3 is stored but matches no grid slot, so the lane then captures no word and decodes no fast command. The host writes only 0 to 2.
 * A momentum read that gets no answer from the trigger path in 32 core cycles ends with a bus error.
-* The default of OUTPUT_DELAY is a parameter of the board top. The specification derives the value that the latency needs.
+* Registers 1 to 5 of a lane (LANE_STATUS to MARGIN_ERRORS) are read through the lane unit, whose read data is valid LANE_READ_LATENCY core cycles after the register block selects the lane and register. The board top sets LANE_READ_LATENCY to 3, and the block waits that long before it answers. A write to them, or any access to offsets 6 to 15 of a lane, ends with a bus error.
+* The RW registers of the core block take a write from any value of RUN, except the tables. The window and momentum tables are the only registers guarded by RUN.
+* The defaults of OUTPUT_DELAY (0) and NEIGHBOR_READ_DELAY (5) are the values that the specification derives for 45 cycles. The default of OUTPUT_DELAY is a parameter of the board top.
 
 The LANE_STATUS state field (bits 2-4) reads as follows.
 
@@ -125,7 +127,7 @@ State Meaning
 6     locked, deskew offset outside the range of a tap
 ===== ==============================================================
 
-Bit 0 is set in states 4 to 6. The arrival (bits 20-23) and the deskew offset (bits 24-26, the low bits of the signed lag) are valid once the lane is locked.
+The fast-command lane has no deskew buffer and never shows states 5 or 6. Bit 0 is set in states 4 to 6, and a margin error sets bit 1 in state 4. The arrival (bits 20-23) and the deskew offset (bits 24-26, the low bits of the signed lag) are valid once the lane is locked.
 
 Window and momentum contents are never cleared. After power-up the window shadow reads zero and the momentum words are undefined, so the host loads both tables before it sets RUN.
 
@@ -140,7 +142,7 @@ We load the tables in the format of Data formats, section "Table load format", i
 #. Write LANE_CONTROL(k) read slots, OUTPUT_DELAY and NEIGHBOR_READ_DELAY.
 #. Request a resync and set RUN once CORE_STATUS bit 2 shows the counter set.
 
-The read slot of the fast-command lane is calibrated once. The host reads the arrival a from LANE_STATUS(29) and writes the read slot r with 4r between a + 2 and a + 5 unit intervals, modulo 12.
+The read slot of the fast-command lane is calibrated once. The host reads the arrival a from LANE_STATUS(29) and writes the read slot r with 4r between a + 2 and a + 5 unit intervals, modulo 12. The start of that slot is the reference time R. Every data lane then gets a read slot from its own arrival with d = (4r - a) mod 12 between 2 and 10, and a front-end lane's read point lies no later than R + 1 core cycle, or the lane stays masked in LANE_STATUS state 6.
 
 Register protocol
 -----------------
@@ -230,32 +232,37 @@ The packer sends a datagram as soon as it holds at least one committed record, w
 Where requests meet
 -------------------
 
+Each outcome below is the contract. Where the unit exists in this release we checked the outcome against its RTL, and the cases that concern units not built say so.
+
 Two Ethernet ports on one register
-    The bus grants whole requests in turn between the ports. Each request, a block included, runs to its end before the other port's request starts. The order between the two ports is free, and the register ends with the value of whichever write ran last.
+    The bus grants whole requests in turn between the ports. Each request, a block included, runs to its end before the other port's request starts. The order between the two ports is free, and the register ends with the value of whichever write ran last. The register bus as built grants one word access at a time and alternates between the two host ports when both wait, so two blocks would interleave word by word. The Ethernet ports are not built, and the bus needs a grant that holds for a whole request before they are.
 
 A table write while running
     A write to WINDOW_LOW, WINDOW_HIGH or MOMENTUM while RUN is set gets a bus error. The table and its shadow are unchanged. A MOMENTUM read while running also gets a bus error, while WINDOW reads are answered from the shadow at any time.
 
 Counter clear against an increment
-    When counter clear and an increment reach a counter in the same core cycle, the clear wins and the increment is lost.
+    When counter clear and an increment reach a counter in the same core cycle, the clear wins and the increment is lost. Events still waiting in a lane's small count when the clear arrives are lost as well, and a cleared counter reads zero at once.
 
 An accept during resync
-    The accept is counted and its record is built as usual. The record's error flag bit 2 is set, and the rows of crossings inside the resync window carry zero output payload. The crossing number in the header is the counter's value at the accept, which may jump when the resync's BC0 sets the counter.
+    The accept is counted in ACCEPT_COUNT and its record is built as usual. The record's error flag bit 2 is set, and the rows of crossings inside the resync window carry zero output payload. The crossing number in the header is the counter's value at the accept, which may jump when the resync's BC0 sets the counter. The readout is not built.
 
 Back-to-back accepts
-    Accepts in consecutive crossings each give a whole record, so rows n and n + 1 of the first record appear again as rows n - 1 and n of the second. One accept per crossing is sustained by the row reads. When the event FIFO is full the record is dropped and counted, and the accept number still advances.
+    Accepts in consecutive crossings each give a whole record, so rows n and n + 1 of the first record appear again as rows n - 1 and n of the second. One accept per crossing is sustained by the row reads. When the event FIFO is full the record is dropped and counted, and the accept number still advances. The timing unit as built counts every accept. The readout is not built.
 
 A spy trigger during readback
-    The spy memory stays stopped and frozen, the trigger is ignored and the readback is unaffected. Only the host re-arms the memory.
+    The spy memory stays stopped and frozen, the trigger is ignored and the readback is unaffected. Only the host re-arms the memory. The spy memory is not built.
 
 A core reset during an access
-    An access that starts while the core-ready flag is low ends with a bus error within 4 system cycles and is not executed. An access already in flight ends either with done, which means it was executed once, or with a bus error once the ready flag has stayed low for 16 system cycles. It is never executed after the error. A write that ends with a bus error may have taken effect before the reset, so the host reads the register back.
+    An access that starts while the core-ready flag (CLOCK_STATUS bit 2) is low ends with a bus error within 4 system cycles and is not executed. An access already in flight ends either with done, which means it was executed once, or with a bus error once the ready flag has stayed low for 16 system cycles. It is never executed after the error. A write that ends with a bus error may have taken effect before the reset, so the host reads the register back.
+
+The crossing clock stops during an access
+    The core clock stops with it, so the core cannot drop its own ready flag. The system side clears the flag when the clock monitor finds the crossing clock missing, in the same cycle as CLOCK_STATUS bit 3. From then on an access to the core block is refused within 4 system cycles, and an access in flight ends with a bus error 16 system cycles after the flag fell. The system block answers normally throughout. The flag rises again after the clock has returned, the core has left its reset and the bridge has armed.
 
 A system reset during an access
     The reset drops the request and no done is given. The core may still finish an access that it had taken, once. The system side of the bridge then holds its request low for 256 system cycles (the drain), so that no later access starts before the core has seen the request low and finished.
 
 The first access after a reset ends
-    After a system reset the system block answers the first request normally, and a first access to the core block waits for the drain of 256 system cycles and then completes normally. After a core reset the core arms once it has seen the request low, which takes three core cycles, and its ready flag reaches the system side two system cycles later. An access to the core block in those first cycles ends with a bus error, and the first one after them completes normally. After a PHY receive reset the first frame that starts after the release is received normally, and a frame in progress at the release is dropped and counted.
+    After a system reset the system block answers the first request normally, and a first access to the core block waits for the drain of 256 system cycles and then completes normally. After a core reset the core arms once it has seen the request low, which takes three core cycles, and its ready flag reaches the system side two system cycles later. An access to the core block in those first cycles ends with a bus error, and the first one after them completes normally. After a PHY receive reset the first frame that starts after the release is received normally, and a frame in progress at the release is dropped and counted. The PHY receivers are not built.
 
 A write to a LANE_CONTROL read slot while running
     The new slot takes effect in the next core cycle, for the margin check, the capture and the deskew write, and the lane is not moved or corrected. A data lane may then deliver the word of a neighboring crossing, raise margin errors, or lose lock through misplaced markers. A new slot on the fast-command lane moves the reference time, the transmitters' load slot and so the output timing. Outputs are defined again after the next resync. The host changes read slots only while RUN is zero.
@@ -264,13 +271,13 @@ A relock request during lock
     The request restarts the lane from tap 0 of the eye sweep, whatever stage it was in. LOCK_LOSSES counts only a lock lost under the two-orbit marker rule, so a relock is never counted, locked or not.
 
 RESYNC and BC0 in the same fast-command word
-    The RESYNC is applied first, so the BC0 of the same word is the resync's BC0. It sets the counter at once, and the following grid crossing counts 1.
+    The RESYNC is applied first, so the BC0 of the same word is the resync's BC0. It sets the counter at once, and the grid crossing that the word starts counts 0.
 
 L1A and RESYNC in the same fast-command word
     The accept is taken for its crossing and counted in ACCEPT_COUNT. The RESYNC starts the resync window in the same cycle, so the record carries error flag bit 2. RESYNC never clears the accept number.
 
 EVENT_COUNTER_RESET and L1A in the same fast-command word
-    The accept number is cleared first and the accept is then counted, so its record carries accept number 1.
+    The accept number is cleared first and the accept is then counted, so ACCEPT_COUNT reads 1 and the record carries accept number 1.
 
 Not built in this release
 -------------------------
