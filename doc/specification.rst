@@ -122,7 +122,7 @@ early, lanes 0 to 23   0                   -15 to -1
 search, lanes 0 to 28  NEIGHBOR_READ_DELAY D - 15 + f to D - 1 + f
 ====================== =================== =======================
 
-Every front-end lane whose read point lies at R + 1 cycle or earlier writes by R + 5 and has a lag of -1 or less, so D = 0 serves it. A front-end lane read later is outside the early range and stays masked, which is why the host keeps every front-end read point at R + 1 cycle or earlier.
+Every front-end lane whose read point lies at R + 1 cycle or earlier writes by R + 5 and has a lag of -1 or less, so D = 0 serves it. A front-end lane read later is outside the early range and stays masked.
 
 We never index the buffer by the crossing counter, because the orbit of 3,564 crossings is not a multiple of 16 (3,564 mod 16 = 12). At the orbit wrap such an index jumps from row 11 to row 0, and crossings 0 to 11 would overwrite the rows of crossings 3,552 to 3,563 after 12 crossings instead of 16, while a search tap up to 15 crossings deep may still need them.
 
