@@ -30,14 +30,16 @@ Core bridge
 
 The system side raises ``request`` with the address and data held in registers, the core side answers with ``acknowledge`` and holds its result in registers, and both levels return to zero before the next access. The core side drives ``core_ready``, which is high once the core has left reset and has seen the request low.
 
+The system side treats the core as ready only while the synchronized flag is high, the crossing PLL is locked and the clock monitor sees the crossing clock. The core flag cannot fall while the crossing clock is stopped, because the core reset is released and taken on core clock edges. Without the two system-domain conditions the bridge would keep sending accesses into a frozen core and CLOCK_STATUS bit 2 would stay set.
+
 ========================= ====================================================================
 System state              Action
 ========================= ====================================================================
 IDLE                      new access: error at once if ready is low, otherwise START
 START                     wait for the acknowledge to be low, then load address and data and raise request. Error if ready falls or on timeout
 REQUEST                   acknowledge high: report done with the core's result and lower request
-RELEASE                   wait for the acknowledge to fall, then IDLE
-DRAIN                     request low for 256 cycles, then IDLE
+RELEASE                   wait for the acknowledge to fall, then IDLE. A new access gets an error at once while the crossing clock is lost
+DRAIN                     request low for 256 cycles, then IDLE. A new access gets an error at once while the crossing clock is lost
 ========================= ====================================================================
 
 ========================= ====================================================================
@@ -61,14 +63,14 @@ Each side has its own synchronous reset, and both sides are idle at reset.
 - In REQUEST a low ready flag ends the access with an error only after it has stayed low for 16 consecutive cycles. The core may have armed and taken the request just before its ready flag rose again, and ending at once would report an error for an access that then runs.
 - Otherwise an access that gets no acknowledge ends with an error after 4,096 system cycles. The same limit applies to START and RELEASE. A timeout in REQUEST or RELEASE and a lost ready flag are followed by DRAIN.
 
-The values are derived from the longest core access. A momentum read waits at most 32 core cycles for the trigger path, and with the take, the finish and both synchronizers an access lasts at most about 45 core cycles (375 ns). Arming after a core reset takes three core cycles and the ready flag needs two more system cycles.
+The values are derived from the longest core access. A momentum read waits at most 32 core cycles for the trigger path, and with the take, the finish and both synchronizers an access lasts at most about 46 core cycles (383 ns). Arming after a core reset takes three core cycles and the ready flag needs two more system cycles.
 
 ======================= ================ ========= ===================================================
 Limit                   System cycles    Time      Margin over what it covers
 ======================= ================ ========= ===================================================
 Lost ready flag         16               128 ns    4 times the 32 ns from arming to ready at the system side
 Drain                   256              2.05 us   5 times the longest core access
-Timeout                 4,096            32.8 us   87 times the longest core access
+Timeout                 4,096            32.8 us   85 times the longest core access
 ======================= ================ ========= ===================================================
 
 The timeout and the drain are correct only while the core clock runs near 120 MHz or is stopped. The models assume that the crossing-clock PLL loses lock whenever the core clock stops, so the clock always returns with the core held in reset.
@@ -84,6 +86,7 @@ Core in reset or not yet ready                  error within 4 system cycles at 
 Access in the first cycles after a core reset   error while the ready flag is not yet seen (about 6 system cycles), otherwise normal
 Core reset during the access                    error or done. Done means executed once. Never executed after the error
 Core clock stopped during the access            error after 4,096 cycles. Never executed after the error
+Crossing clock lost, PLL unlocked or clock gone error within 4 system cycles, also while a release or drain is pending
 System reset during the access                  no done. Executed at most once
 Access in the first cycle after a system reset  waits for the drain, then normal
 =============================================== ===========================================================
@@ -113,6 +116,7 @@ The core block follows the register map in Data formats. The rules below are wha
 - Writes to read-only registers and accesses to unmapped addresses end with an error. SOFT_RESET reads as zero.
 - Writes to the window and momentum tables and momentum reads end with an error while RUN is set, because a momentum read takes an engine port of the table. Window reads come from the shadow copy and are allowed while running.
 - One staging register holds the last WINDOW_LOW write for every seed. A write to WINDOW_HIGH(i) commits the staged bits with its own to seed i, pulses window_write and updates the shadow copy. WINDOW_LOW(i) reads the committed entry, not the staging register.
+- The address decode, the lane select and the write strobe are registered one cycle after core_request, so every access takes one core cycle more than its own step. The bridge holds the address until the next access, which keeps the registered selects valid.
 - A lane register read sets lane_select and lane_register and samples lane_read_data three core cycles later, so the lane unit must deliver the data two cycles after the select changes.
 - A momentum read pulses momentum_read and waits for momentum_read_valid. After 32 core cycles without it the access ends with an error.
 - Resync request, counter clear and relock are one-cycle pulses and read as zero.
@@ -127,11 +131,13 @@ We synthesized each module alone with ``synth_ecp5`` and placed and routed it ou
 Module           LUT4   FF    DPR16X4  Fmax after routing
 ================ ====== ===== ======== ===========================================
 register_bus     274    200   0        194 MHz
-core_bridge      122    218   0        237 MHz system clock, 319 MHz core clock
-core_registers   1,022  370   48       206 MHz
+core_bridge      241    218   0        237 MHz system clock, 319 MHz core clock
+core_registers   597    426   48       206 MHz
 ================ ====== ===== ======== ===========================================
 
-About a third of core_registers is the readback of the 46-bit window shadow, kept in distributed RAM because the memory plan has no block RAM for it.
+The LUT and FF counts of core_bridge and core_registers are from the registered decode and the crossing-clock refusal. Their Fmax figures are from before these changes, and we did not route them again out of context. The refusal in RELEASE and DRAIN added 119 LUT4 to the bridge, most of them in the multiplexer of the system read data. The registered selects removed 425 LUT4 from the register block.
+
+Much of core_registers is the readback of the 46-bit window shadow, kept in distributed RAM because the memory plan has no block RAM for it.
 
 Model checking
 --------------
@@ -154,7 +160,7 @@ Each rule is one clock edge of one domain, in any interleaving, with both synchr
 
 The model asserts that an access runs at most once, that the core takes it with the address it was raised with, that done means executed with the result of this access, that an error is never followed by execution, and that an access issued while the core is ready and undisturbed is never refused. Every access can always end. Covers show a done access after a system reset and after a core reset, and a refused access.
 
-The timers are not counted. The timeout and the lost-ready end may fire only while the core can no longer take the request (clock stopped, in reset, or disarmed with the request high in both synchronizer flops), and the drain ends only once the core has seen the request low, or can no longer take it, and both synchronizers show the current levels. These guards stand for the margins derived above. The model leaves out the core register block, the data values and a core that answers more slowly than the timeout.
+The timers are not counted. The timeout and the lost-ready end may fire only while the core can no longer take the request (clock stopped, in reset, or disarmed with the request high in both synchronizer flops), and the drain ends only once the core has seen the request low, or can no longer take it, and both synchronizers show the current levels. These guards stand for the margins derived above. The model leaves out the core register block, the data values, a core that answers more slowly than the timeout, and the crossing-clock condition on the ready flag together with the early refusal in RELEASE and DRAIN.
 
 Results
 ~~~~~~~

@@ -21,13 +21,14 @@ $(BUILD)/bus_registers_tb.result: tests/bus_registers_tb.v $(SOURCES)
 	./tests/run_test.sh $(BUILD) bus_registers_tb $(SOURCES)
 
 # Each mutant of the bridge must make the bridge test fail.
-MUTANTS = request_sync_low no_drain ready_lost_at_once
+MUTANTS = request_sync_low no_drain ready_lost_at_once ready_unqualified
 
 test-broken:
 	mkdir -p $(BUILD)/mutants
 	sed "s/request_sync_\([01]\) <= 1'b1;/request_sync_\1 <= 1'b0;/" core_bridge.v > $(BUILD)/mutants/request_sync_low.v
 	sed "s/^      system_state <= SYSTEM_DRAIN;/      system_state <= SYSTEM_IDLE;/" core_bridge.v > $(BUILD)/mutants/no_drain.v
 	sed "s/READY_LOST_CYCLES = 16/READY_LOST_CYCLES = 2/" core_bridge.v > $(BUILD)/mutants/ready_lost_at_once.v
+	sed "s/wire ready = ready_sync_1 && core_clock_good;/wire ready = ready_sync_1;/" core_bridge.v > $(BUILD)/mutants/ready_unqualified.v
 	for mutant in $(MUTANTS); do \
 	  if cmp -s core_bridge.v $(BUILD)/mutants/$$mutant.v; then echo "$$mutant: not applied"; exit 1; fi; \
 	  if ./tests/run_test.sh $(BUILD)/mutants/$$mutant core_bridge_tb $(BUILD)/mutants/$$mutant.v > /dev/null 2>&1; then \

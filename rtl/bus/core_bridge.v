@@ -16,6 +16,7 @@ module core_bridge #(
   output reg         system_error,
   output reg  [31:0] system_read_data,
   output wire        core_ready_system,
+  input  wire        core_clock_good,
 
   // CORE SIDE
   input  wire        core_clock,
@@ -75,7 +76,11 @@ module core_bridge #(
     end
   end
 
-  assign core_ready_system = ready_sync_1;
+  // The core flag freezes when the crossing clock stops, so the system side
+  // also needs the crossing PLL lock and the clock-present flag to call the core ready.
+  wire ready = ready_sync_1 && core_clock_good;
+
+  assign core_ready_system = ready;
 
   // SYSTEM STATE MACHINE
   reg [2:0]  system_state;
@@ -103,12 +108,22 @@ module core_bridge #(
       if (!system_request)
         request_seen_low <= 1'b1;
 
+      // A core that lost its clock may never drop the acknowledge, so an access
+      // that arrives during the release or the drain is refused at once. A core
+      // that is only in reset keeps the old rule and is waited for.
+      if ((system_state == SYSTEM_RELEASE || system_state == SYSTEM_DRAIN) && system_request && request_seen_low && !core_clock_good) begin
+        request_seen_low <= 1'b0;
+        system_done <= 1'b1;
+        system_error <= 1'b1;
+        system_read_data <= 32'd0;
+      end
+
       case (system_state)
         SYSTEM_IDLE: begin
           timer <= 13'd0;
           if (system_request && request_seen_low) begin
             request_seen_low <= 1'b0;
-            if (!ready_sync_1) begin
+            if (!ready) begin
               system_done <= 1'b1;
               system_error <= 1'b1;
               system_read_data <= 32'd0;
@@ -120,7 +135,7 @@ module core_bridge #(
 
         // wait for the previous acknowledge to fall
         SYSTEM_START: begin
-          if (!ready_sync_1 || timer_expired) begin
+          if (!ready || timer_expired) begin
             system_done <= 1'b1;
             system_error <= 1'b1;
             system_read_data <= 32'd0;
@@ -140,7 +155,7 @@ module core_bridge #(
         // because the core may have armed and taken the request just before
         // its ready flag rose again.
         SYSTEM_REQUEST: begin
-          ready_lost <= ready_sync_1 ? 5'd0 : ready_lost + 5'd1;
+          ready_lost <= ready ? 5'd0 : ready_lost + 5'd1;
           if (acknowledge_sync_1) begin
             system_done <= 1'b1;
             system_error <= result_error;

@@ -74,6 +74,7 @@ module core_registers #(
   localparam [2:0] WINDOW_READ = 3'd2;
   localparam [2:0] MOMENTUM_READ = 3'd3;
   localparam [2:0] FINISH = 3'd4;
+  localparam [2:0] ACCESS = 3'd5;
 
   // SETTINGS
   // Settings have power-up values and no core reset, because the board must
@@ -104,16 +105,67 @@ module core_registers #(
     window_shadow_read <= window_shadow[core_address[6:1]];
 
   // DECODE
-  wire lane_block = core_address >= 24'h010100 && core_address < 24'h010100 + 24'd480;
-  wire [4:0] lane = core_address[8:4] + 5'd16;
-  wire [3:0] lane_offset = core_address[3:0];
-  wire window_block = core_address >= 24'h011000 && core_address < 24'h011080;
-  wire momentum_block = core_address >= 24'h020000 && core_address < 24'h030000;
+  // The address is held by the bridge for the whole access, so the selects are
+  // registered every cycle and used one cycle after the request.
+  localparam [3:0] SELECT_CORE_CONTROL = 4'd0;
+  localparam [3:0] SELECT_CORE_STATUS = 4'd1;
+  localparam [3:0] SELECT_ORBIT_LENGTH = 4'd2;
+  localparam [3:0] SELECT_OUTPUT_DELAY = 4'd3;
+  localparam [3:0] SELECT_NEIGHBOR_READ_DELAY = 4'd4;
+  localparam [3:0] SELECT_LANE_MASK = 4'd5;
+  localparam [3:0] SELECT_LANE_LOCKED = 4'd6;
+  localparam [3:0] SELECT_LANE_ACTIVE = 4'd7;
+  localparam [3:0] SELECT_CROSSING_COUNTER = 4'd8;
+  localparam [3:0] SELECT_ACCEPT_COUNT = 4'd9;
+  localparam [3:0] SELECT_EYE_DWELL = 4'd10;
+  localparam [3:0] SELECT_NONE = 4'd15;
+
+  reg        lane_block;
+  reg  [4:0] lane;
+  reg [29:0] lane_hit;
+  reg        lane_slot_register;
+  reg        lane_unit_register;
+  reg        window_block;
+  reg        momentum_block;
+  reg  [3:0] select;
+  reg        write_strobe;
+  reg        relock_bit;
+  reg  [1:0] read_slot_value;
+
+  wire [4:0] address_lane = core_address[8:4] + 5'd16;
+
+  always @(posedge clock) begin
+    lane_block <= core_address >= 24'h010100 && core_address < 24'h010100 + 24'd480;
+    lane <= address_lane;
+    lane_hit <= 30'd1 << address_lane;
+    lane_slot_register <= core_address[3:0] == 4'd0;
+    lane_unit_register <= core_address[3:0] != 4'd0 && core_address[3:0] <= 4'd5;
+    window_block <= core_address >= 24'h011000 && core_address < 24'h011080;
+    momentum_block <= core_address >= 24'h020000 && core_address < 24'h030000;
+    write_strobe <= core_write;
+    relock_bit <= core_write_data[8];
+    read_slot_value <= core_write_data[1:0];
+    case (core_address)
+      ADDRESS_CORE_CONTROL: select <= SELECT_CORE_CONTROL;
+      ADDRESS_CORE_STATUS: select <= SELECT_CORE_STATUS;
+      ADDRESS_ORBIT_LENGTH: select <= SELECT_ORBIT_LENGTH;
+      ADDRESS_OUTPUT_DELAY: select <= SELECT_OUTPUT_DELAY;
+      ADDRESS_NEIGHBOR_READ_DELAY: select <= SELECT_NEIGHBOR_READ_DELAY;
+      ADDRESS_LANE_MASK: select <= SELECT_LANE_MASK;
+      ADDRESS_LANE_LOCKED: select <= SELECT_LANE_LOCKED;
+      ADDRESS_LANE_ACTIVE: select <= SELECT_LANE_ACTIVE;
+      ADDRESS_CROSSING_COUNTER: select <= SELECT_CROSSING_COUNTER;
+      ADDRESS_ACCEPT_COUNT: select <= SELECT_ACCEPT_COUNT;
+      ADDRESS_EYE_DWELL: select <= SELECT_EYE_DWELL;
+      default: select <= SELECT_NONE;
+    endcase
+  end
 
   // ACCESS SEQUENCE
   reg [2:0] state;
   reg [5:0] wait_count;
   reg       window_high;
+  integer   slot_lane;
 
   always @(posedge clock) begin
     core_done <= 1'b0;
@@ -126,129 +178,133 @@ module core_registers #(
     wait_count <= wait_count + 6'd1;
 
     case (state)
-      IDLE: begin
-        if (core_request) begin
-          core_done <= 1'b1;
-          core_error <= 1'b0;
-          core_read_data <= 32'd0;
-          wait_count <= 6'd0;
+      IDLE:
+        if (core_request)
+          state <= ACCESS;
 
-          if (lane_block) begin
-            if (lane_offset == 4'd0) begin
-              if (core_write) begin
-                read_slot[2 * lane +: 2] <= core_write_data[1:0];
-                relock[lane] <= core_write_data[8];
-              end else begin
-                core_read_data <= {30'd0, read_slot[2 * lane +: 2]};
-              end
-            end else if (lane_offset <= 4'd5 && !core_write) begin
-              core_done <= 1'b0;
-              lane_select <= lane;
-              lane_register <= lane_offset[2:0];
-              state <= LANE_READ;
+      ACCESS: begin
+        state <= IDLE;
+        core_done <= 1'b1;
+        core_error <= 1'b0;
+        core_read_data <= 32'd0;
+        wait_count <= 6'd0;
+
+        if (lane_block) begin
+          if (lane_slot_register) begin
+            if (write_strobe) begin
+              for (slot_lane = 0; slot_lane < 30; slot_lane = slot_lane + 1)
+                if (lane_hit[slot_lane])
+                  read_slot[2 * slot_lane +: 2] <= read_slot_value;
+              relock <= lane_hit & {30{relock_bit}};
             end else begin
-              core_error <= 1'b1;
+              core_read_data <= {30'd0, read_slot[2 * lane +: 2]};
             end
-
-          end else if (window_block) begin
-            window_high <= core_address[0];
-            if (!core_write) begin
-              core_done <= 1'b0;
-              state <= WINDOW_READ;
-            end else if (run) begin
-              core_error <= 1'b1;
-            end else if (!core_address[0]) begin
-              window_low <= core_write_data;
-            end else begin
-              window_shadow[core_address[6:1]] <= {core_write_data[13:0], window_low};
-              window_write <= 1'b1;
-              window_seed <= core_address[6:1];
-              window_entry <= {core_write_data[13:0], window_low};
-            end
-
-          // Momentum reads share an engine port with the search, so they are
-          // refused while running in the same way as writes.
-          end else if (momentum_block) begin
-            if (run) begin
-              core_error <= 1'b1;
-            end else begin
-              momentum_slice <= core_address[15:13];
-              momentum_address <= core_address[12:0];
-              if (core_write) begin
-                momentum_data <= core_write_data[8:0];
-                momentum_write <= 1'b1;
-              end else begin
-                core_done <= 1'b0;
-                momentum_read <= 1'b1;
-                state <= MOMENTUM_READ;
-              end
-            end
-
+          end else if (lane_unit_register && !write_strobe) begin
+            core_done <= 1'b0;
+            lane_select <= lane;
+            lane_register <= core_address[2:0];
+            state <= LANE_READ;
           end else begin
-            case (core_address)
-              ADDRESS_CORE_CONTROL:
-                if (core_write) begin
-                  run <= core_write_data[0];
-                  resync_request <= core_write_data[1];
-                  counter_clear <= core_write_data[2];
-                end else begin
-                  core_read_data <= {31'd0, run};
-                end
-              ADDRESS_ORBIT_LENGTH:
-                if (core_write)
-                  orbit_length <= core_write_data[11:0];
-                else
-                  core_read_data <= {20'd0, orbit_length};
-              ADDRESS_OUTPUT_DELAY:
-                if (core_write)
-                  output_delay <= core_write_data[3:0];
-                else
-                  core_read_data <= {28'd0, output_delay};
-              ADDRESS_NEIGHBOR_READ_DELAY:
-                if (core_write)
-                  neighbor_read_delay <= core_write_data[2:0];
-                else
-                  core_read_data <= {29'd0, neighbor_read_delay};
-              ADDRESS_LANE_MASK:
-                if (core_write)
-                  lane_mask <= core_write_data[29:0];
-                else
-                  core_read_data <= {2'd0, lane_mask};
-              ADDRESS_EYE_DWELL:
-                if (core_write)
-                  eye_dwell <= core_write_data[15:0];
-                else
-                  core_read_data <= {16'd0, eye_dwell};
-              ADDRESS_CORE_STATUS:
-                if (core_write)
-                  core_error <= 1'b1;
-                else
-                  core_read_data <= {28'd0, resync_active, counter_set, grid_good, running};
-              ADDRESS_LANE_LOCKED:
-                if (core_write)
-                  core_error <= 1'b1;
-                else
-                  core_read_data <= {2'd0, lane_locked};
-              ADDRESS_LANE_ACTIVE:
-                if (core_write)
-                  core_error <= 1'b1;
-                else
-                  core_read_data <= {2'd0, lane_active};
-              ADDRESS_CROSSING_COUNTER:
-                if (core_write)
-                  core_error <= 1'b1;
-                else
-                  core_read_data <= crossing_counter;
-              ADDRESS_ACCEPT_COUNT:
-                if (core_write)
-                  core_error <= 1'b1;
-                else
-                  core_read_data <= accept_count;
-              default:
-                core_error <= 1'b1;
-            endcase
+            core_error <= 1'b1;
           end
 
+        end else if (window_block) begin
+          window_high <= core_address[0];
+          if (!write_strobe) begin
+            core_done <= 1'b0;
+            state <= WINDOW_READ;
+          end else if (run) begin
+            core_error <= 1'b1;
+          end else if (!core_address[0]) begin
+            window_low <= core_write_data;
+          end else begin
+            window_shadow[core_address[6:1]] <= {core_write_data[13:0], window_low};
+            window_write <= 1'b1;
+            window_seed <= core_address[6:1];
+            window_entry <= {core_write_data[13:0], window_low};
+          end
+
+        // Momentum reads share an engine port with the search, so they are
+        // refused while running in the same way as writes.
+        end else if (momentum_block) begin
+          if (run) begin
+            core_error <= 1'b1;
+          end else begin
+            momentum_slice <= core_address[15:13];
+            momentum_address <= core_address[12:0];
+            if (write_strobe) begin
+              momentum_data <= core_write_data[8:0];
+              momentum_write <= 1'b1;
+            end else begin
+              core_done <= 1'b0;
+              momentum_read <= 1'b1;
+              state <= MOMENTUM_READ;
+            end
+          end
+
+        end else begin
+          case (select)
+            SELECT_CORE_CONTROL:
+              if (write_strobe) begin
+                run <= core_write_data[0];
+                resync_request <= core_write_data[1];
+                counter_clear <= core_write_data[2];
+              end else begin
+                core_read_data <= {31'd0, run};
+              end
+            SELECT_ORBIT_LENGTH:
+              if (write_strobe)
+                orbit_length <= core_write_data[11:0];
+              else
+                core_read_data <= {20'd0, orbit_length};
+            SELECT_OUTPUT_DELAY:
+              if (write_strobe)
+                output_delay <= core_write_data[3:0];
+              else
+                core_read_data <= {28'd0, output_delay};
+            SELECT_NEIGHBOR_READ_DELAY:
+              if (write_strobe)
+                neighbor_read_delay <= core_write_data[2:0];
+              else
+                core_read_data <= {29'd0, neighbor_read_delay};
+            SELECT_LANE_MASK:
+              if (write_strobe)
+                lane_mask <= core_write_data[29:0];
+              else
+                core_read_data <= {2'd0, lane_mask};
+            SELECT_EYE_DWELL:
+              if (write_strobe)
+                eye_dwell <= core_write_data[15:0];
+              else
+                core_read_data <= {16'd0, eye_dwell};
+            SELECT_CORE_STATUS:
+              if (write_strobe)
+                core_error <= 1'b1;
+              else
+                core_read_data <= {28'd0, resync_active, counter_set, grid_good, running};
+            SELECT_LANE_LOCKED:
+              if (write_strobe)
+                core_error <= 1'b1;
+              else
+                core_read_data <= {2'd0, lane_locked};
+            SELECT_LANE_ACTIVE:
+              if (write_strobe)
+                core_error <= 1'b1;
+              else
+                core_read_data <= {2'd0, lane_active};
+            SELECT_CROSSING_COUNTER:
+              if (write_strobe)
+                core_error <= 1'b1;
+              else
+                core_read_data <= crossing_counter;
+            SELECT_ACCEPT_COUNT:
+              if (write_strobe)
+                core_error <= 1'b1;
+              else
+                core_read_data <= accept_count;
+            default:
+              core_error <= 1'b1;
+          endcase
         end
       end
 

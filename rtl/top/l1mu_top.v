@@ -411,6 +411,7 @@ module l1mu_top #(
         .system_error      (bridge_error),
         .system_read_data  (bridge_read_data),
         .core_ready_system (core_ready),
+        .core_clock_good   (crossing_lock_system && crossing_clock_present),
         .core_clock        (core_clock),
         .core_reset        (core_reset),
         .core_request      (core_request),

@@ -61,6 +61,7 @@ module bus_registers_tb;
     .system_address(bridge_address), .system_write_data(bridge_write_data),
     .system_done(bridge_done), .system_error(bridge_error),
     .system_read_data(bridge_read_data), .core_ready_system(core_ready_system),
+    .core_clock_good(1'b1),
     .core_clock(core_clock), .core_reset(core_reset),
     .core_request(core_request), .core_write(core_write),
     .core_address(core_address), .core_write_data(core_write_data),

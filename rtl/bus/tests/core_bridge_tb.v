@@ -9,6 +9,7 @@ module core_bridge_tb;
   reg system_clock = 1'b0;
   reg core_clock = 1'b0;
   reg core_clock_enable = 1'b1;
+  reg core_clock_good = 1'b1;
 
   always #4000 system_clock = !system_clock;
   always #4167 if (core_clock_enable) core_clock = !core_clock;
@@ -39,7 +40,7 @@ module core_bridge_tb;
     .system_address(system_address), .system_write_data(system_write_data),
     .system_done(system_done), .system_error(system_error),
     .system_read_data(system_read_data), .core_ready_system(core_ready_system),
-    .core_clock(core_clock), .core_reset(core_reset),
+    .core_clock_good(core_clock_good), .core_clock(core_clock), .core_reset(core_reset),
     .core_request(core_request), .core_write(core_write),
     .core_address(core_address), .core_write_data(core_write_data),
     .core_done(core_done), .core_error(core_error), .core_read_data(core_read_data));
@@ -349,6 +350,25 @@ module core_bridge_tb;
     latency = 2;
     settle_and_probe(24'h0100E2);
     check(executions[8'hE0] == 1 && executions[8'hE1] == 0, "no late execution after the clock returns");
+
+    $display("case crossing clock lost with the core flag frozen");
+    core_clock_enable = 1'b0;
+    system_cycles(4);
+    core_clock_good = 1'b0;
+    system_cycles(1);
+    check(!core_ready_system, "core not ready once the crossing clock is lost");
+    access(1'b0, 24'h0100F0);
+    check(result_error, "access refused while the crossing clock is lost");
+    check(wait_cycles <= 4, "refusal within four system cycles");
+    $display("refused after %0d system cycles", wait_cycles);
+    check(executions[8'hF0] == 0, "refused access not executed");
+    core_reset <= 1'b1;
+    system_cycles(20);
+    core_clock_enable = 1'b1;
+    core_clock_good = 1'b1;
+    core_cycles(10);
+    core_reset <= 1'b0;
+    settle_and_probe(24'h0100F1);
 
     $display("case timeout then late completion");
     respond = 1'b0;
