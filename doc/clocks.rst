@@ -84,19 +84,20 @@ The last bit of crossing n's sorter words must end 45 core cycles after the refe
 
     sorter_load_slot = (r + 45 - TRANSMIT_CYCLES) mod 3.
 
-TRANSMIT_CYCLES is 5 for the transmitters and the ODDRX2F model as they stand.
+TRANSMIT_CYCLES is 6 for the transmitters and the ODDRX2F model as they stand.
 
-* The load slot itself, in which the ODDRX2F input takes bits 0 to 3 from the payload register at the right-side edge that ends it, one cycle.
+* The load slot itself, at whose end a core register next to the gearbox takes bits 0 to 3 from the payload register, one cycle.
+* The slot after it, at whose right-side edge the ODDRX2F input takes that group, one cycle.
 * The ODDRX2F moves the group to its shift register at the next SCLK edge, one cycle.
 * The three groups of the word at four bits per cycle, three cycles.
 
-The sorter load slot is therefore r + 1 mod 3. OUTPUT_DELAY supplies the whole crossings, and the sorter word has to be present in that slot, which the latency budget of the lane note checks.
+The sorter load slot is therefore r + 39 mod 3 = r. OUTPUT_DELAY supplies the whole crossings, and the sorter word has to be present in that slot, which the latency budget of the lane note checks. The register next to the gearbox costs the sixth cycle. Without it the payload register drove the ODDRX2F through the quiet gate and the group select from the middle of the chip, which the transmit bound cannot hold.
 
 The neighbor words load in the first cycle in which the trigger path's payload register holds them. The early tap is stable from grid slot 0, core slot r + CAPTURE_CYCLES + 1 with CAPTURE_CYCLES = 4, and the trigger path adds BORDER_CYCLES = 1, so
 
     neighbor_load_slot = (r + CAPTURE_CYCLES + 1 + BORDER_CYCLES) mod 3 = r.
 
-A change in the transmit pipeline, the left capture or the trigger path's border register changes these parameters of the timing unit with it. The testbench measures the 45 cycles.
+The neighbor load slot does not depend on TRANSMIT_CYCLES. The sixth cycle moves our last border bit from R + 11 to R + 12 and uses the one spare cycle that the lane note's budget kept for the cable. A change in the transmit pipeline, the left capture or the trigger path's border register changes these parameters of the timing unit with it. The testbench measures the 45 cycles.
 
 Clock crossings
 ---------------
@@ -122,9 +123,9 @@ system_clock                     core_clock       register bridge, four-phase re
 core_clock                       system_clock     bridge acknowledge and read data, held   bridge.*_sync_0, bridge.*_sync_1             8 ns
                                                   until the acknowledge is seen
 system_clock                     core_clock       both grids good for CORE_STATUS bit 1    grid_sync.*_sync                             8 ns
-core_clock                       sclk_right       transmit groups, payload and held bits   trigger.neighbor_payload,                    4.2 ns
-                                                  read at a fixed slot offset              trigger.sorter_delay.delayed,
-                                                                                           transmitters.later, transmitters.last
+core_clock                       sclk_right       transmit groups, held registers next to  transmitters.first, transmitters.later,      4.2 ns
+                                                  the gearboxes, read at a fixed slot      transmitters.last
+                                                  offset
 sclk_right                       core_clock       neighbor words, slot-indexed buffer      receivers.*.neighbor_side_buffer             4.2 ns
 ================================ ================ ======================================== ============================================ ===================
 
@@ -132,10 +133,10 @@ sclk_right                       core_clock       neighbor words, slot-indexed b
 * An 8 ns bound on a Gray counter or a two-register level keeps every bit within one cycle of the faster clock, so the reader sees at most one code step in flight.
 * A release-only crossing needs no bound on the asserting edge. The release is timed inside the destination domain from the last synchronizer stage.
 * The side-buffer bound of 4.2 ns is half a core cycle. The other half covers the skew between core_clock and sclk_right, and an entry is not written again for two more cycles, so hold has the same margin.
-* The transmit crossing has the same setup margin, 4 UI plus the right-grid phase from the payload or held register to the ODDRX2F input. Its bound includes one LUT level, the group select and the quiet gate. Each group is held 8 UI less the phase after it is taken.
+* The transmit crossing has the same setup margin, 4 UI plus the right-grid phase from a held group register to the ODDRX2F input. Its bound includes one LUT level, the group select. The quiet gate now sits before the held registers. Each group is held 8 UI less the phase after it is taken.
 * CLOCK_STATUS bit 1 (system PLL locked) is read without a synchronizer, because the system domain is in reset whenever it is low.
 
-The script that reads these delays from the routed design is not built yet, so none of the bounds has been checked.
+After place and route the flow reads the largest routed delay of every clock pair from the nextpnr log and checks it against the bound listed for that pair in ``flow/crossings.csv``. It sees one figure per pair, so a pair passes only if its worst path meets the tightest bound in the table. The reference skew is not a clock pair for nextpnr and is not checked.
 
 Reset domains
 -------------

@@ -1,4 +1,4 @@
-// Nine link transmitters on the right edge, loaded straight from the trigger path's payload registers.
+// Nine link transmitters on the right edge, fed from held group registers next to the gearboxes.
 `default_nettype none
 
 module lane_transmitters (
@@ -46,65 +46,64 @@ module lane_transmitters (
 
     wire [89:0] payload = {sorter_payload & {40{!sorter_quiet}}, neighbor_payload & {50{!neighbor_quiet}}};
 
-    // LATER GROUPS
-    // Bits 4 to 11 of each word are held from the load. Bits 0 to 3 go to the gearbox from the payload itself.
-    // Bits 8 to 11 move once more one slot later, so every group is held 8 UI after the gearbox takes it.
-    reg         neighbor_frame;
-    reg         sorter_frame;
-    reg  [71:0] later;
-    reg  [35:0] last;
-
     function automatic [1:0] slot_after(input [1:0] value);
         slot_after = value == 2'd2 ? 2'd0 : value + 2'd1;
     endfunction
 
-    always @(posedge core_clock) begin : load
+    // HELD GROUPS
+    // Each group is written one slot after the one before and held for a whole crossing, so
+    // the gearbox reads every group from a register next to it, 4 UI plus the right-grid phase
+    // after the write. The payload register holds the word for three cycles from the load slot.
+    reg         neighbor_frame;
+    reg         sorter_frame;
+    reg  [35:0] first;
+    reg  [71:0] later;
+    reg  [35:0] last;
+
+    always @(posedge core_clock) begin : hold
         integer k;
         if (core_reset) begin
             neighbor_frame <= 1'b0;
             sorter_frame <= 1'b0;
+            first <= 36'd0;
             later <= 72'd0;
+            last <= 36'd0;
         end else begin
-            if (slot == neighbor_load_slot)
+            if (slot == slot_after(neighbor_load_slot))
                 neighbor_frame <= !neighbor_frame;
-            if (slot == sorter_load_slot)
+            if (slot == slot_after(sorter_load_slot))
                 sorter_frame <= !sorter_frame;
-            for (k = 0; k < LANES; k = k + 1)
-                if (k < NEIGHBOR_LANES ? slot == neighbor_load_slot : slot == sorter_load_slot)
+            for (k = 0; k < LANES; k = k + 1) begin
+                if (slot == (k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot))
+                    first[4 * k +: 4] <= payload[10 * k +: 4];
+                if (slot == slot_after(k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot))
                     later[8 * k +: 8] <= k < NEIGHBOR_LANES
                         ? {(^{neighbor_frame, payload[10 * k +: 10]}) ^ !neighbor_bc0, neighbor_frame, payload[10 * k + 4 +: 6]}
                         : {(^{sorter_frame, payload[10 * k +: 10]}) ^ !sorter_bc0, sorter_frame, payload[10 * k + 4 +: 6]};
+                if (slot == slot_after(slot_after(k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot)))
+                    last[4 * k +: 4] <= later[8 * k + 4 +: 4];
+            end
         end
     end
 
-    always @(posedge core_clock) begin : move
-        integer k;
-        if (core_reset)
-            last <= 36'd0;
-        else
-            for (k = 0; k < LANES; k = k + 1)
-                if (slot == slot_after(k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot))
-                    last[4 * k +: 4] <= later[8 * k + 4 +: 4];
-    end
-
     // RIGHT SIDE GROUP SELECT
-    // The gearbox takes group 0 at the right edge that ends the load slot, 4 UI plus the right-grid phase
-    // after the payload register changed, and groups 1 and 2 at the next two edges from the held bits.
-    // Both grids share the 40 MHz phase reference, so right slot s follows core slot s by that phase.
+    // The gearbox takes group 0 at the right edge that ends the slot after the load slot, and
+    // groups 1 and 2 at the next two edges. Both grids share the 40 MHz phase reference, so
+    // right slot s follows core slot s by that phase.
     reg [1:0] neighbor_right_load;
     reg [1:0] sorter_right_load;
     reg [1:0] neighbor_group;
     reg [1:0] sorter_group;
 
-    wire [1:0] slot_right_next = slot_right == 2'd2 ? 2'd0 : slot_right + 2'd1;
+    wire [1:0] slot_right_next = slot_after(slot_right);
 
     function automatic [1:0] distance(input [1:0] from, input [1:0] to);
         distance = to >= from ? to - from : to + 2'd3 - from;
     endfunction
 
     always @(posedge sclk_right) begin
-        neighbor_right_load <= neighbor_load_slot;
-        sorter_right_load <= sorter_load_slot;
+        neighbor_right_load <= slot_after(neighbor_load_slot);
+        sorter_right_load <= slot_after(sorter_load_slot);
         neighbor_group <= distance(neighbor_right_load, slot_right_next);
         sorter_group <= distance(sorter_right_load, slot_right_next);
     end
@@ -116,7 +115,7 @@ module lane_transmitters (
     generate
         for (k = 0; k < LANES; k = k + 1) begin : output_pads
             wire [1:0] word_group = k < NEIGHBOR_LANES ? neighbor_group : sorter_group;
-            wire [3:0] bits = word_group == 2'd0 ? payload[10 * k +: 4]
+            wire [3:0] bits = word_group == 2'd0 ? first[4 * k +: 4]
                             : word_group == 2'd1 ? later[8 * k +: 4] : last[4 * k +: 4];
 
             ODDRX2F gearbox (

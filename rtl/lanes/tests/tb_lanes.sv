@@ -15,6 +15,7 @@ module tb_lanes;
     localparam integer SEARCH_DELAY = 5;
     localparam integer LOAD_SLOT = 0;
     localparam integer LOAD_ADVANCE = 1;
+    localparam integer TRANSMIT_START_UI = 12;
     localparam real    ODDR_DELAY_PS = 100.0;
     localparam real    WINDOW_PS = 150.0;
 
@@ -273,7 +274,7 @@ module tb_lanes;
     end
 
     // SORTER OUTPUT CHECK
-    // Bit j of a word loaded in grid crossing c is sampled in the middle of unit interval 12c + 4 * LOAD_SLOT + 8 + j.
+    // Bit j of a word loaded in grid crossing c is sampled in the middle of unit interval 12c + 4 * LOAD_SLOT + 12 + j.
     integer sorter_words = 0;
     integer sorter_errors = 0;
     bit     sorter_checking = 1'b0;
@@ -288,7 +289,7 @@ module tb_lanes;
         forever begin
             for (int j = 0; j < 12; j++) begin
                 longint t;
-                t = longint'((12.0 * c + 4 * LOAD_SLOT + 8 + j + 0.5) * UI + right_phase_ps + ODDR_DELAY_PS + 0.5);
+                t = longint'((12.0 * c + 4 * LOAD_SLOT + TRANSMIT_START_UI + j + 0.5) * UI + right_phase_ps + ODDR_DELAY_PS + 0.5);
                 #(t - $time);
                 for (int k = 0; k < 4; k++)
                     seen[k][j] = sorter_out[k];
@@ -510,9 +511,9 @@ module tb_lanes;
             $fclose(file);
         end
 
-        // The transmitters' word leaves with its bit 0 at 12c + 4 * LOAD_SLOT + 8 unit intervals.
+        // The transmitters' word leaves with its bit 0 at 12c + 4 * LOAD_SLOT + 12 unit intervals.
         for (int k = 0; k < 5; k++)
-            offset_ps[24 + k] = (12.0 * LOAD_ADVANCE + 4 * LOAD_SLOT + 8) * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
+            offset_ps[24 + k] = (12.0 * LOAD_ADVANCE + 4 * LOAD_SLOT + TRANSMIT_START_UI) * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
 
         // Host read slots, two to five unit intervals after each measured arrival.
         for (int k = 0; k < LANES; k++) begin
