@@ -170,17 +170,27 @@ module tb_top;
     logic [23:0] host_address = '0;
     logic [31:0] host_write_data = '0;
 
-    initial begin
+    // The forces are repeated on every change, because a force takes the value of its expression
+    // only when it executes in Verilator.
+    task automatic drive_host_port();
         force dut.host_request = host_request;
         force dut.host_write = host_write;
         force dut.host_address = host_address;
         force dut.host_write_data = host_write_data;
-    end
+`ifdef NETLIST
+        // In the synthesized netlist some named host wires are only aliases of the tie-off cells'
+        // outputs, which the register bus reads directly, so those outputs are forced as well.
+        force dut.host_idle = {host_request, host_write, host_address, host_write_data};
+`endif
+    endtask
+
+    initial drive_host_port();
 
     longint access_start;
     longint access_end;
     int     access_data;
     bit     access_error;
+    int     access_cycles;
 
     task automatic access(input bit write, input int address, input int data);
         int cycles = 0;
@@ -190,6 +200,7 @@ module tb_top;
         host_address = address[23:0];
         host_write_data = data;
         host_request = 1'b1;
+        drive_host_port();
         do begin
             @(negedge `SYSTEM_CLOCK);
             cycles++;
@@ -200,7 +211,9 @@ module tb_top;
         end
         access_data = dut.host_read_data;
         access_error = dut.host_error;
+        access_cycles = cycles;
         host_request = 1'b0;
+        drive_host_port();
         @(negedge `SYSTEM_CLOCK);
         access_end = $time;
     endtask
@@ -487,11 +500,11 @@ module tb_top;
             end
             EXPECT_REFUSED: begin
                 access(1'b0, int'(first), 0);
-                // "At once" is taken as within 1 us, far below the bridge timeout.
+                // The bench sees the done one cycle after the port raises it, hence 5 for a limit of 4.
                 if (!access_error) bench_fail("register", $sformatf("read of 0x%06x was answered while the core is down", first));
-                else if (access_end - access_start > 1us)
-                    bench_fail("register", $sformatf("read of 0x%06x was refused only after %0d ns, by the bridge timeout",
-                                                     first, (access_end - access_start) / 1000));
+                else if (access_cycles > 5)
+                    bench_fail("register", $sformatf("read of 0x%06x was refused only after %0d system cycles (%0d ns)",
+                                                     first, access_cycles, (access_end - access_start) / 1000));
             end
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase

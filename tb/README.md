@@ -60,7 +60,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 
 Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read. RUN and table writes are placed between the request and the reply of their write. Sorter words are expected zero while RUN is clear.
 
-Our neighbors are modelled with a fixed delay, so the border check stands in for the loop through a real neighbor that runs this firmware. Front-end lanes that a shift, phase or stop event touches are left out of the latency start. The reference time is computed from the fast-command word's last bit and the calibrated read slot, taking slot 0 to start at the crossing-clock edge at the pin. The PLL model puts the real phase reference within about a unit interval of that edge, hence the 1.5 UI allowance, which still catches an error of one core cycle (4 UI). An access to the core block while the core is down must be refused within 1 us, which we take as the specification's "at once".
+Our neighbors are modelled with a fixed delay, so the border check stands in for the loop through a real neighbor that runs this firmware. Front-end lanes that a shift, phase or stop event touches are left out of the latency start. The reference time is computed from the fast-command word's last bit and the calibrated read slot, taking slot 0 to start at the crossing-clock edge at the pin. The PLL model puts the real phase reference within about a unit interval of that edge, hence the 1.5 UI allowance, which still catches an error of one core cycle (4 UI). An access to the core block that starts while the core is down must end with an error within 4 system cycles, as the interface specification gives it.
 
 ## Case files
 
@@ -108,7 +108,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `bc0_bit_error` | a missing and a false BC0 marker each count one parity error and unlock nothing |
 | `table_load_running` | full table load, writes while stopped take effect, writes while running are refused and change nothing |
 | `edge_seeds` | tracks at seeds 0-7 and 56-63 with border hits, at least 100 such candidates |
-| `lane_shift` | lane 9 two crossings late unlocks by the marker rule and is aligned again after the next resync |
+| `lane_shift` | lane 9 two crossings late unlocks by the marker rule, relocks out of the deskew range and stays masked, and once back in time is aligned again after the next resync |
 | `lane_stop` | lane 15 stops, unlocks and is masked, then relocks when it runs again |
 | `read_slot_power_up` | a core reset keeps the read slots and the latency |
 | `right_side_phase` | neighbor phases spread over the unit interval, then moved by half a unit interval and relocked |
@@ -121,7 +121,10 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 make -C tb ci            # every case in CI length
 make -C tb full          # every case at full length
 make -C tb coverage      # RTL line coverage over the CI cases
+make -C tb netlist       # smoke case on the synthesized netlist of the flow
 make -C tb case CASE=smoke MODE=full
 ```
+
+The netlist run converts the flow's `l1mu_top.json` (`NETLIST_JSON`) to Verilog with yosys and simulates it on the yosys ECP5 cell models and the primitive models of `sim/ecp5`. There some host wires of the top are only aliases of the tie-off cells, so the bench forces the cells' outputs (`host_idle`) as well.
 
 `BUILD` (default `../build/tb`) holds the simulations and one folder per case with its log and table file. `MODEL_BUILD` names the model library's build folder, and `JOBS` the number of cases run at once.
