@@ -11,6 +11,7 @@ test: ci
 
 # UNIT TESTS
 unit:
+	mkdir -p $(BUILD)/top $(BUILD)/timing
 	$(MAKE) -C model test BUILD=$(BUILD)/model
 	$(MAKE) -C rtl/bus lint test test-broken BUILD=$(BUILD)/bus
 	$(MAKE) -C rtl/trigger/tests/slice test BUILD=$(BUILD)/slice
