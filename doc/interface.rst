@@ -69,7 +69,7 @@ BOARD_ID                 0x4C314D55  "L1MU" in ASCII
 FIRMWARE_VERSION         build       build constant
 GEOGRAPHIC_ADDRESS       pins        geographic_address synchronized to the system clock
 SOFT_RESET               0           reads zero, a one in a bit asserts that domain's reset
-CLOCK_STATUS             live        status bits, none latched, bit 2 falls when bit 3 falls
+CLOCK_STATUS             live        status bits, none latched, bit 2 low while bit 0 or bit 3 is low
 CROSSING_CLOCK_FREQUENCY 0           updated every 125,000 system cycles, 40,000 at 40.000 MHz
 SCRATCH                  0           free
 ======================== =========== =============================================================
@@ -109,7 +109,7 @@ MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero,
 * One staging register holds the last WINDOW_LOW write for all seeds, so the low and high words of one entry are written back to back.
 * A read slot of 3 is stored but matches no grid slot, so the lane then captures no word and decodes no fast command. The host writes only 0 to 2.
 * A momentum read that gets no answer from the trigger path in 32 core cycles ends with a bus error.
-* Registers 1 to 5 of a lane (LANE_STATUS to MARGIN_ERRORS) are read through the lane unit, whose read data is valid LANE_READ_LATENCY core cycles after the register block selects the lane and register. The board top sets LANE_READ_LATENCY to 3, and the block waits that long before it answers. A write to them, or any access to offsets 6 to 15 of a lane, ends with a bus error.
+* Registers 1 to 5 of a lane (LANE_STATUS to MARGIN_ERRORS) are read through the lane unit, whose read data is valid LANE_READ_LATENCY core cycles after the register block selects the lane and register. The board top sets LANE_READ_LATENCY to 3, and the block waits that long before it answers. The block decodes every access one core cycle after the request, so every core access takes one cycle more than its own step. A write to them, or any access to offsets 6 to 15 of a lane, ends with a bus error.
 * The RW registers of the core block take a write from any value of RUN, except the tables. The window and momentum tables are the only registers guarded by RUN.
 * The defaults of OUTPUT_DELAY (0) and NEIGHBOR_READ_DELAY (5) are the values that the specification derives for 45 cycles. The default of OUTPUT_DELAY is a parameter of the board top.
 
@@ -256,7 +256,7 @@ A core reset during an access
     An access that starts while the core-ready flag (CLOCK_STATUS bit 2) is low ends with a bus error within 4 system cycles and is not executed. An access already in flight ends either with done, which means it was executed once, or with a bus error once the ready flag has stayed low for 16 system cycles. It is never executed after the error. A write that ends with a bus error may have taken effect before the reset, so the host reads the register back.
 
 The crossing clock stops during an access
-    The core clock stops with it, so the core cannot drop its own ready flag. The system side clears the flag when the clock monitor finds the crossing clock missing, in the same cycle as CLOCK_STATUS bit 3. From then on an access to the core block is refused within 4 system cycles, and an access in flight ends with a bus error 16 system cycles after the flag fell. The system block answers normally throughout. The flag rises again after the clock has returned, the core has left its reset and the bridge has armed.
+    The core clock stops with it, so the core cannot drop its own ready flag. The system side calls the core ready only while the crossing PLL is locked and the clock monitor sees the crossing clock, so CLOCK_STATUS bit 2 falls with bit 0 or bit 3. From then on an access to the core block is refused within 4 system cycles, also while the bridge still waits for an earlier acknowledge to fall or drains, and an access in flight ends with a bus error 16 system cycles after the flag fell. The system block answers normally throughout. The flag rises again after the clock has returned, the core has left its reset and the bridge has armed.
 
 A system reset during an access
     The reset drops the request and no done is given. The core may still finish an access that it had taken, once. The system side of the bridge then holds its request low for 256 system cycles (the drain), so that no later access starts before the core has seen the request low and finished.

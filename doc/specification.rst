@@ -260,7 +260,7 @@ The RW registers of the core block have power-up values and no reset at all, so 
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* While the core is in reset or its clock is missing, the core-ready flag (CLOCK_STATUS bit 2) is low. An access to the core block that starts then ends at once with an error, and one already in flight ends with an error 16 system cycles after the flag drops. The system block answers normally.
+* While the core is in reset, the crossing PLL is unlocked or the crossing clock is missing, the core-ready flag (CLOCK_STATUS bit 2) is low. An access to the core block that starts then ends at once with an error, and one already in flight ends with an error 16 system cycles after the flag drops. The system block answers normally.
 * While the core is in reset the lanes are unlocked and deliver zero pads, and the transmitters and their gearboxes are held, so the outputs send zeros. All-zero words fail the frame and parity checks, so the far ends unlock and count rather than take our data.
 * While a PHY receive domain is in reset its frames are dropped and counted. Frames that were committed before the reset are still read out.
 * While the system is in reset the register bus takes no request and no datagram is sent.
@@ -272,7 +272,7 @@ Clock loss
 
 When the crossing clock stops, the clock monitor in the system domain drops CLOCK_STATUS bit 3 once the clock has been missing for 64 system cycles, the crossing PLL loses lock and the core is held in reset. The register bus keeps answering on the local oscillator.
 
-The core-ready flag comes from the core clock domain, and a stopped core clock cannot clear it. The system side therefore qualifies it with the crossing clock's presence. CLOCK_STATUS bit 2 falls when bit 3 falls, and from then on every access to the core block is refused at once with an error, as in a core reset. The flag rises again only after the core has left its reset and the bridge has armed. When the clock returns, the PLL relocks, both divider phases are checked, the lanes sweep their eyes and relock, and the board is back at its fixed latency at the next resync. No register needs to be written again, because the tables, read slots, masks and delays are kept.
+The core-ready flag comes from the core clock domain, and a stopped core clock cannot clear it. The system side therefore calls the core ready only while that flag, the crossing PLL lock (CLOCK_STATUS bit 0) and the clock's presence (bit 3) are all high. CLOCK_STATUS bit 2 falls when bit 0 or bit 3 falls, and from then on every access to the core block is refused at once with an error, also while the bridge still waits for the acknowledge of an earlier access to fall or drains it. The flag rises again only after the core has left its reset and the bridge has armed. When the clock returns, the PLL relocks, both divider phases are checked, the lanes sweep their eyes and relock, and the board is back at its fixed latency at the next resync. No register needs to be written again, because the tables, read slots, masks and delays are kept.
 
 When a PHY receive clock stops, only that port's receive domain is held in reset. The other port, the register bus and the core carry on.
 
