@@ -86,18 +86,18 @@ The last bit of crossing n's sorter words must end 45 core cycles after the refe
 
 TRANSMIT_CYCLES is 6 for the transmitters and the ODDRX2F model as they stand.
 
-* The load slot itself, at whose end a core register next to the gearbox takes bits 0 to 3 from the payload register, one cycle.
+* The load slot itself, at whose end a core register next to the gearbox takes bits 0 to 3 of the word, one cycle.
 * The slot after it, at whose right-side edge the ODDRX2F input takes that group, one cycle.
 * The ODDRX2F moves the group to its shift register at the next SCLK edge, one cycle.
 * The three groups of the word at four bits per cycle, three cycles.
 
 The sorter load slot is therefore r + 39 mod 3 = r. OUTPUT_DELAY supplies the whole crossings, and the sorter word has to be present in that slot, which the latency budget of the lane note checks. The register next to the gearbox costs the sixth cycle. Without it the payload register drove the ODDRX2F through the quiet gate and the group select from the middle of the chip, which the transmit bound cannot hold.
 
-The neighbor words load in the first cycle in which the trigger path's payload register holds them. The early tap is stable from grid slot 0, core slot r + CAPTURE_CYCLES + 1 with CAPTURE_CYCLES = 4, and the trigger path adds BORDER_CYCLES = 1, so
+The neighbor words load in the first cycle in which the early tap holds them. The transmitters take the border pads straight from the early tap into their held registers, so BORDER_CYCLES is 0. The early tap is stable from grid slot 0, core slot r + CAPTURE_CYCLES + 1 with CAPTURE_CYCLES = 4, so
 
-    neighbor_load_slot = (r + CAPTURE_CYCLES + 1 + BORDER_CYCLES) mod 3 = r.
+    neighbor_load_slot = (r + CAPTURE_CYCLES + 1 + BORDER_CYCLES) mod 3 = r + 2 mod 3.
 
-The neighbor load slot does not depend on TRANSMIT_CYCLES. The sixth cycle moves our last border bit from R + 11 to R + 12 and uses the one spare cycle that the lane note's budget kept for the cable. A change in the transmit pipeline, the left capture or the trigger path's border register changes these parameters of the timing unit with it. The testbench measures the 45 cycles.
+The neighbor load slot does not depend on TRANSMIT_CYCLES. The sixth transmit cycle would have moved our last border bit from R + 11 to R + 12. Loading from the early tap at R + 5 instead of the trigger path's border register at R + 6 keeps it at R + 11. The trigger path still has its border register, which nothing reads now. A change in the transmit pipeline, the left capture or the border path changes these parameters of the timing unit with it. The testbench measures the 45 cycles.
 
 Clock crossings
 ---------------

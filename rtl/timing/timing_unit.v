@@ -3,7 +3,7 @@
 
 module timing_unit #(
     parameter integer CAPTURE_CYCLES = 4,        // read point to the fast-command word in the fabric
-    parameter integer BORDER_CYCLES = 1,         // early tap to the neighbor payload in the trigger path
+    parameter integer BORDER_CYCLES = 0,         // early tap to the neighbor payload of the transmitters
     parameter integer TRANSMIT_CYCLES = 6,       // start of the load slot to the end of the last bit
     parameter integer OUTPUT_CYCLES = 45,        // reference time to the end of the last sorter bit
     parameter integer SEARCH_SLOT = 1,           // grid slot that starts the search crossing

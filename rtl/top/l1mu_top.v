@@ -234,8 +234,6 @@ module l1mu_top #(
     );
 
     // TRIGGER PATH
-    wire [49:0] neighbor_payload;
-    wire        neighbor_bc0;
     wire [39:0] sorter_payload;
     wire        sorter_bc0;
     wire        sorter_crossing_start;
@@ -261,11 +259,22 @@ module l1mu_top #(
         .momentum_read_valid   (momentum_read_valid),
         .momentum_read_data    (momentum_read_data),
         .output_delay          (output_delay),
-        .neighbor_payload      (neighbor_payload),
-        .neighbor_bc0          (neighbor_bc0),
+        .neighbor_payload      (),
+        .neighbor_bc0          (),
         .sorter_payload        (sorter_payload),
         .sorter_bc0            (sorter_bc0),
         .sorter_crossing_start (sorter_crossing_start)
+    );
+
+    // BORDER WORDS
+    // The transmitters hold the border words in their own registers next to the gearboxes, so they
+    // take them straight from the early tap. The trigger path's border register would add a cycle
+    // to the six transmit cycles and leave the neighbor's search crossing 2 UI short.
+    wire [49:0] neighbor_payload;
+
+    border_select border (
+        .pads    (early_pads),
+        .payload (neighbor_payload)
     );
 
     // LANE TRANSMITTERS
@@ -283,7 +292,7 @@ module l1mu_top #(
         .right_reset        (right_reset),
         .slot_right         (slot_right),
         .neighbor_payload   (neighbor_payload),
-        .neighbor_bc0       (neighbor_bc0),
+        .neighbor_bc0       (early_bc0),
         .sorter_payload     (sorter_payload),
         .sorter_bc0         (sorter_bc0),
         .neighbor_out       (neighbor_out),

@@ -186,10 +186,10 @@ module timing_unit_tb;
                 if ((grid_slot == 2'd0) != (slot == 2'((k + 2) % 3)) || search_start != (slot == k[1:0]))
                     mismatches = mismatches + 1;
             end
-            if (neighbor_load_slot != k[1:0] || sorter_load_slot != k[1:0])
+            if (neighbor_load_slot != 2'((k + 2) % 3) || sorter_load_slot != k[1:0])
                 mismatches = mismatches + 1;
         end
-        check("grid slot 0 at read slot plus two, search start and both loads at the read slot",
+        check("grid slot 0 and neighbor load at read slot plus two, search start and sorter load at the read slot",
               mismatches == 0);
 
         $display("%0d passed, %0d failed", passed, failed);
