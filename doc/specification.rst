@@ -178,15 +178,15 @@ Step                                            Cycles  Reason
 =============================================== ======= =====================================================
 fast-command and front-end words captured       R + 4   left capture 16 UI after a read point at R
 early tap stable                                R + 5   grid slot 0, front-end read points up to R + 1
-neighbor payload in the trigger path            R + 6   one border register, our neighbor load slot
-last border bit at our pins                     R + 11  five transmit cycles
+border words loaded                             R + 5   from the early tap, our neighbor load slot
+last border bit at our pins                     R + 11  six transmit cycles
 neighbor's last border bit at our pins          R + 14  same design, 3-cycle cable
 neighbor read point                             R + 15  first slot start 2 UI after the last bit, d = 5
 neighbor word written                           R + 20  right capture at 20 UI, L = 4, f = 0
 search crossing start                           R + 21  grid slot 1, D = 5 gives D - L + f = 1
 first cycle of the sorter word                  R + 39  18 cycles of trigger path, OUTPUT_DELAY 0
-sorter load                                     R + 40  core slot r + 1, the second cycle of the word
-last sorter bit                                 R + 45  five transmit cycles
+sorter load                                     R + 39  core slot r, the first cycle of the word
+last sorter bit                                 R + 45  six transmit cycles
 =============================================== ======= =====================================================
 
 The trigger path takes its 18 cycles from the search crossing start to the first cycle of the sorter word as follows.
@@ -201,15 +201,15 @@ Run gate, output delay line and tap register      1
 Total                                             18
 ================================================= ======
 
+A transmitter takes six cycles from the start of its load slot to the end of the last bit (TRANSMIT_CYCLES of the timing unit). In the load slot a register next to the gearbox takes bits 0 to 3, the ODDRX2F takes them at the right-side edge that ends the next slot, moves them to its shift register one cycle later, and the three groups of the word take three cycles on the wire. The register next to the gearbox is the sixth cycle. It keeps the transmit clock crossing to one short hop (section "Right-side clocking"). The border words load straight from the early tap, which keeps our last border bit at R + 11 with six transmit cycles. The load slots follow from these counts, the neighbor load slot at r + 2 and the sorter load slot at r (modulo 3), as the note "Clock and reset plan" derives them in its section "Load slots".
+
 The defaults follow from the budget. NEIGHBOR_READ_DELAY is 5 and OUTPUT_DELAY is 0. Each step of OUTPUT_DELAY adds one crossing to the sorter words, so any other value breaks the 45 cycles.
 
-The budget keeps one cycle on each side of the search crossing.
+The budget keeps one cycle on the early side of the search crossing and none after it.
 
 * The neighbor's last bit may end up to R + 15.75, 3 UI later than the assumed cable gives, because a read point at R + 16 still writes at R + 21 in grid slot 0 (f = 1, D - L + f = 1). The cable may therefore be up to 4.75 cycles, 39.6 ns. A longer cable needs NEIGHBOR_READ_DELAY 6, and the sorter word then comes one crossing too late for 45 cycles.
-* The trigger path may take up to 19 cycles, because its word would then start at R + 40, the load cycle itself.
+* The trigger path may take no more than its 18 cycles, because its word must start by R + 39, the sorter load cycle itself. The sixth transmit cycle took the spare cycle that was here.
 * A neighbor word that ends earlier is read from an older entry at the same NEIGHBOR_READ_DELAY, down to D - L + f = 15.
-
-The transmit figure is five cycles now, from the start of the load slot to the end of the last bit (TRANSMIT_CYCLES of the timing unit). The full-size run measured 6.25 ns on the transmit crossing from core_clock to sclk_right against its 4.2 ns bound (section "Right-side clocking"). A sixth register on the core side next to the gearboxes may be added to meet it. The last border bit then ends at R + 12 and the sorter load moves to R + 39. The budget still closes at 45 cycles, with no spare cycle on either side of the search crossing, and the cable may then be up to 3.75 cycles. The load slots are derived from TRANSMIT_CYCLES in the note "Clock and reset plan", section "Load slots", and move with it.
 
 The latency from the last front-end bit is 45 cycles plus the time from that bit to R. The latest front-end lane delivers its last bit at most 12 unit intervals (3 cycles) before R, so this latency is at most 48 cycles, the customer's 16 crossings.
 
@@ -292,12 +292,12 @@ Right-side clocking
 
 The right banks (2 and 3) take the crossing PLL's 240 MHz output through an edge clock bridge (ECLKBRIDGECS), because nextpnr cannot route it to the right ECLKSYNCB directly. They have their own CLKDIVF and divided clock (sclk_right), which we call the right-side clock. The neighbor inputs (lanes 24 to 28) are sampled on it, and all nine outputs are serialized from it. Each side derives its own grid from the same 40 MHz phase reference with its own divider phase check, so the two grids mark the same crossing.
 
-The neighbor lanes cross from the right-side clock to the core clock as raw four-bit groups straight after their IDDRX2F, through three-entry side buffers indexed by each side's own grid slot, so all their lane logic runs on the core clock. The transmitters need no buffer. Each ODDRX2F takes bits 0 to 3 of its word straight from the payload register at the right-side edge that ends the load slot, and bits 4 to 7 and 8 to 11 at the next two edges from two hold registers on the core clock, each written one slot before it is read. A right-side register per word type picks the group from the right grid's slot and the load slot. No pointer is synchronized from one side to the other, so the offset between the sides is fixed by the grids and cannot change between resyncs.
+The neighbor lanes cross from the right-side clock to the core clock as raw four-bit groups straight after their IDDRX2F, through three-entry side buffers indexed by each side's own grid slot, so all their lane logic runs on the core clock. The transmitters need no buffer. Each copies its word into three group registers on the core clock next to its ODDRX2F, bits 0 to 3 at the end of the load slot, bits 4 to 11 one slot later and bits 8 to 11 again one slot after that. The ODDRX2F reads each group one slot after it was written. A right-side register per word type picks the group from the right grid's slot and the load slot. The quiet gate sits before the group registers, so the crossing path is one register, the group select and the ODDRX2F input. No pointer is synchronized from one side to the other, so the offset between the sides is fixed by the grids and cannot change between resyncs.
 
 * The crossings are listed in the note "Clock and reset plan" with their registers.
 * Their bound is the routed delay from the written register to its reader. We plan half a core cycle, 4.2 ns, which leaves the other half for the skew between the two divided clocks. An entry or group is not written again for two more cycles, so hold has the same margin.
 * nextpnr does not time paths between the two clocks, so the flow reads the routed delay of each clock pair from the routed design and checks it against the bound.
-* The full-size run after the receiver changes measured 6.25 ns from core_clock to sclk_right, from the sorter delay register through the quiet gate and the group select into the ODDRX2F input of sorter lane 7. It fails the bound. The path from sclk_right to core_clock measured 2.44 ns and passes. A sixth transmit register on the core side next to the gearboxes would meet the bound at the cost of one transmit cycle (section "Latency").
+* The second full-size run, before the group registers, measured 6.25, 7.50 and 6.47 ns from core_clock to sclk_right on three seeds, from the sorter delay register through the quiet gate and the group select into an ODDRX2F input. It failed the bound. The group registers next to the gearboxes were added for this and cost the sixth transmit cycle (section "Latency"). No routed run has measured the crossing since.
 
 Readout and spy memory
 ----------------------
@@ -361,25 +361,25 @@ Main sizes
 Latency
 ~~~~~~~
 
-The plan's stages fill the 45 cycles after the reference time, including 9 cycles (3 crossings) of output delay as the margin for stages added during closure. The RTL fills the same 45 cycles with OUTPUT_DELAY 0 (section "Latency"). The capture, the transmitters and the neighbor exchange took the plan's output delay, and the shorter border and trigger paths gave back the rest.
+The plan's stages fill the 45 cycles after the reference time, including 9 cycles (3 crossings) of output delay as the margin for stages added during closure. The RTL fills the same 45 cycles with OUTPUT_DELAY 0 (section "Latency"). The capture, the transmitters and the neighbor exchange took the plan's output delay, and the border path, which loads the transmitters from the early tap, gave back the rest.
 
 ========================================================= ==== ===
 Stage                                                     Plan RTL
 ========================================================= ==== ===
 Read point to the captured fast-command word              0    4
 Deskew to the early tap                                   3    1
-Border select and payload register                        2    1
-Transmit load to the last bit on the wire                 4    5
+Border select and payload register                        2    0
+Transmit load to the last bit on the wire                 4    6
 Cable to the neighbor, 5 m assumed                        3    3
 Neighbor read point, capture and deskew to the search     3    7
 Pad register, search and momentum lookup                  10   10
 Duplicate removal and two-best sort                       7    7
-Output delay, output register and wait for the load slot  9    2
-Transmit load to the last bit on the wire                 4    5
+Output delay, output register and wait for the load slot  9    1
+Transmit load to the last bit on the wire                 4    6
 Total from the reference time                             45   45
 ========================================================= ==== ===
 
-The margin left is one cycle on each side of the search crossing. A sixth transmit cycle would take both of them.
+The margin left is one cycle before the search crossing, worth 1.75 cycles of cable beyond the assumed 3.
 
 Logic
 ~~~~~
@@ -445,7 +445,7 @@ Neighbor or fast-command lane total, one tap                                    
 Unit                                        Arithmetic         Planned Measured  Customer
 =========================================== ================== ======= ========= ========
 Lane receivers                              24 x 392 + 6 x 340 11,450  18,777    6,000
-Lane transmitters                           9 x 40             360     232       900
+Lane transmitters                           9 x 40             360     243       900
 Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  20,632    35,200
 Duplicate removal and two-best sort                            4,180   6,301     2,500
 Latency pipeline, spy memory, readout       customer figure    2,500   not built 2,500
@@ -456,13 +456,13 @@ Total                                                          46,890           
 
 The column "Measured" counts LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. Every figure comes from a synthesis of the unit alone with synth_ecp5.
 
-* The receivers are the 30 lanes with their counters, 13,939 LUT4, 1,750 CCU2C and 223 TRELLIS_DPR16X4 (lane note "Lane receivers and transmitters", section "Resources"). The transmitters are 232 LUT4.
+* The receivers are the 30 lanes with their counters, 13,939 LUT4, 1,750 CCU2C and 223 TRELLIS_DPR16X4 (lane note "Lane receivers and transmitters", section "Resources"). The transmitters are 243 LUT4 with their group registers.
 * The slice figure is eight times the out-of-context run of one slice at 9 cycles, 2,433 LUT4 and 73 CCU2C, which pack into 2,665 cells.
 * The duplicate removal is its out-of-context run at 7 cycles, 3,781 LUT4 and 1,260 CCU2C.
 
 The Ethernet ports, the readout and the spy memory are not built, and the timing unit, the fast-command decode and the clock monitor were not synthesized alone, so their figures stay the customer's estimates.
 
-The planned total is 56 % of the 83,640 LUT4 in the device. The units measured so far add up to 45,942, and with the customer's figures for the other three (8,100) the board comes to about 54,000, or 65 %. The first full-size run, at an earlier commit and with the timing unit and register blocks but without the readout and Ethernet, packed 48,516 cells (58 %).
+The planned total is 56 % of the 83,640 LUT4 in the device. The units measured so far add up to 45,953, and with the customer's figures for the other three (8,100) the board comes to about 54,100, or 65 %. The second full-size run (commit 140e969), with the timing unit and register blocks but without the readout and Ethernet, packed 49,385 cells (59 %).
 
 * The duplicate removal grows past the plan because its four-way tournament rounds make all six compares of four items side by side to reach 160 MHz, 252 compares instead of 126. Each compare is the borrow of a 9-bit subtraction on 5 CCU2C.
 * The lane receivers are about 3.1 times the customer's figure and 1.6 times the plan. Besides alignment, framing, parity and counters, each lane holds the twelve-alignment checkers, the tap sweep with its run tracking, the lock and BC0 state, the read-slot capture and margin logic, a two-tap deskew buffer with its range checks and 39 kept copies of the timing registers. Logic that can be shared between lanes already is.
