@@ -95,6 +95,18 @@ module lane_receiver #(
     always @(posedge clock)
         history <= stream[16:4];
 
+    // HISTORY PARITY
+    // The older bits of each candidate word are known one cycle early, so their parity is taken then
+    // and the marker check only adds the one to four new bits of the group.
+    reg [3:0] history_parity;
+
+    always @(posedge clock) begin
+        history_parity[0] <= ^stream[16:6];
+        history_parity[1] <= ^stream[16:7];
+        history_parity[2] <= ^stream[16:8];
+        history_parity[3] <= ^stream[16:9];
+    end
+
     // FOUR CANDIDATE WORDS PER CYCLE
     // Offset o holds the word whose last bit is Q(o) of this group, which is alignment 4 * slot + o.
     wire [11:0] candidate [0:3];
@@ -107,7 +119,7 @@ module lane_receiver #(
     generate
         for (o = 0; o < 4; o = o + 1) begin : offsets
             assign candidate[o] = stream[o + 2 +: 12];
-            assign marker[o] = ~^candidate[o];
+            assign marker[o] = ~(history_parity[o] ^ (^group[o:0]));
             assign frame_error[o] = stream[o + 12] == stream[o];
             assign scan_error[o] = frame_error[o] | (marker[o] & marker_history[8 + o]);
         end
@@ -388,7 +400,9 @@ module lane_receiver #(
             else if (count_step)
                 count <= count_next;
 
-            if (step_next != STEP_SETTLE || !tap_ready)
+            // Cleared from the present step rather than the next one, which keeps the word checks of
+            // the lock attempt out of this path. The mark is only ever set in the settle step.
+            if (step != STEP_SETTLE || !tap_ready || (dwell && tick_seen) || relock)
                 tick_seen <= 1'b0;
             else if (tick_mark)
                 tick_seen <= 1'b1;

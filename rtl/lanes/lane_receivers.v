@@ -46,10 +46,22 @@ module lane_receivers (
     // PADS TO LANE NUMBERS
     wire [29:0] pad = {fast_command_lane, neighbor_lane, frontend_lane};
     wire [29:0] delayed;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [29:0] delay_loadn;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [29:0] delay_move;
     wire [29:0] delay_direction;
     wire [119:0] group;
+
+    // RIGHT DELAY LOAD
+    // Every lane holds LOADN low only in reset, so synthesis merges the lanes' registers into one on the
+    // left. The right delay lines take the same level from the right reset on their own clock instead.
+    reg right_loadn;
+
+    always @(posedge sclk_right)
+        right_loadn <= !right_reset;
+
+    wire [29:0] pad_loadn = {delay_loadn[29], {5{right_loadn}}, delay_loadn[23:0]};
 
     // INPUT DELAY AND GEARBOX
     // ALIGNWD stays low because word alignment is done in the fabric over all twelve positions.
@@ -61,7 +73,7 @@ module lane_receivers (
                 .DEL_VALUE(0)
             ) delay (
                 .A(pad[k]),
-                .LOADN(delay_loadn[k]),
+                .LOADN(pad_loadn[k]),
                 .MOVE(delay_move[k]),
                 .DIRECTION(delay_direction[k]),
                 .Z(delayed[k]),
