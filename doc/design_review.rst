@@ -26,7 +26,7 @@ A result says pass or fail only where the test has run and its result file shows
      - high
      - Four-phase level handshake that is idle on both sides at reset. An access while the synchronized core-ready flag is low ends at once with an error, and otherwise a timeout ends it. Both resets are in the model.
      - Murphi model of the core bridge, bridge unit testbench, register testbench, testbench case clock_loss
-     - Model and both testbenches pass. clock_loss fails, because the core-ready flag stays high while the crossing clock is stopped
+     - Model, both testbenches and clock_loss pass
    * - 3
      - A core reset flushes the event FIFO while the packer has read 10 of the 42 words of a record. After relock every datagram starts inside a record.
      - high
@@ -50,7 +50,7 @@ A result says pass or fail only where the test has run and its result file shows
      - medium
      - Lock needs a full orbit without frame or parity error and two BC0 markers one orbit apart. After lock a single missing or misplaced marker counts as one parity error.
      - Testbench cases quiet_lane_lock and bc0_bit_error, quiet-lane and BC0 bit-error checks of the lane unit test
-     - bc0_bit_error and unit test pass. quiet_lane_lock fails on a status-code expectation in the case
+     - Both cases and unit test pass
    * - 7
      - Window tables in 2 EBR per slice cannot be read fast enough. An entry is over 43 bits with the charge-dependent fields, a true dual-port DP16KD has two ports of at most 18 bits, and three engines need three entries per cycle plus a write.
      - medium
@@ -92,7 +92,7 @@ A result says pass or fail only where the test has run and its result file shows
      - high
      - A BC0 marker that is misplaced in two successive orbits masks and unlocks the lane. Deskew offsets are set again at relock and at every resync.
      - Testbench case lane_shift, shifted-lane checks of the lane unit test
-     - Unit test passes. lane_shift fails its lock wait, because the case shifts lane 9 beyond the early tap and the lane stays masked as the rules say
+     - Case and unit test pass. The case checks that lane 9, shifted beyond the early tap, stays masked in state 6 and is aligned again once back in time
    * - 14
      - A system reset clears the read pointer of the event FIFO while the write side, on the core clock, keeps its pointer at word 700. The packer then sees 700 words as committed and sends old records, some already sent and some partly overwritten, as new data. The frame FIFOs fail the same way on a PHY receive reset.
      - high
@@ -110,7 +110,7 @@ A result says pass or fail only where the test has run and its result file shows
      - medium
      - The neighbor inputs and all nine outputs cross between the core clock and the right-side clock through small buffers indexed by each side's own grid. The crossing is listed in the clock and reset plan with a bound on its routed delay.
      - Testbench case right_side_phase, right-grid phase sweep of the lane unit test, crossing delay check of the full-size run
-     - Case passes. Sweep passes from -8 to +9 ns. Crossing check fails, 6.25 ns against 4.2 ns
+     - Case passes. Sweep passes from -8 to +9 ns. Crossing check failed in run 2 on all three seeds, 6.25 to 7.50 ns against 4.2 ns, before the transmit group registers. Not run since
 
 The review also worked through the following and found them sound: 40 pairs on each side with 20 A/B pairs on the right for the nine outputs, on-chip termination on every left and right pair, the 480 MHz VCO with two clock dividers per side, 13 PHY B signals in the 14 pins of bank 4, three row reads per accept on one EBR port, readout of about 22 to 24 MB/s against 125 MB/s, and about 38 core cycles of latency before margin.
 
@@ -127,41 +127,41 @@ Trigger path unit test                     ``make -C rtl/trigger/tests/dup``    
 Slice unit test                            ``make -C rtl/trigger/tests/slice``     384,216 checks pass, the planted tie-rule flip fails as it must
 Murphi model of the register protocol      ``make model``                          4,561,716 states, no error, liveness holds
 Murphi model of the core bridge            ``make model``                          3,199,085 states, no error, liveness holds
-Bridge and register testbenches            ``make -C rtl/bus``                     395 and 203 checks pass
+Bridge and register testbenches            ``make -C rtl/bus``                     405 and 203 checks pass, frozen core flag included
 Lane unit test                             ``make -C rtl/lanes/tests test``        24 checks pass, planted fault caught, four-state run passes
 Pin check                                  ``make -C flow pins``                   committed table passes, 16 planted faults each caught
 Model efficiency, 3 to 100 GeV             ``l1mu_model efficiency``               0.767 central, 0.766 edge seeds
 Duplicate removal out of context, 160 MHz  ``make -C rtl/trigger/tests/dup ooc``   175.0, 180.2 and 180.7 MHz on three seeds
 Slice out of context, 160 MHz              ``rtl/trigger/tests/slice/ooc.sh``      178.4, 185.2 and 183.9 MHz on three seeds
 Full-size place and route, run 1           ``make -C flow pnr-seeds``              core clock 89.9 and 91.4 MHz against 120.02, fails
-Full-size place and route, seed 1          ``make -C flow pnr``                    core clock 110.4 MHz, fails, crossing core to right 6.25 ns fails
+Full-size place and route, run 2           ``make -C flow pnr-seeds``              core clock 110.4, 111.9 and 108.9 MHz, fails, crossing 6.25 to 7.50 ns fails
 ========================================== ======================================= ==================================================================
 
-The top-level cases ran together in the last CI run (``make -C tb ci``), where every case compares every settled crossing with the model.
+We ran every top-level case in CI length (``make -C tb ci``) on commit 9c29f9f, which holds the core-ready fix, the registered core-block decode, the six-cycle transmitters and the border words loaded from the early tap. Every case compares every settled crossing with the model.
 
-====================== ====== ==========================================================================
-Case                   Result Checks that fired
-====================== ====== ==========================================================================
-smoke                  pass
-crowded_duplicates     pass
-resync_latency         pass
-orbit_wrap             pass
-quiet_lane_lock        fail   ``register``, a status-code expectation in the case
-bc0_bit_error          pass
-table_load_running     pass
-edge_seeds             pass
-lane_shift             fail   ``lock``, lane 9 shifted beyond the early tap stays masked
-lane_stop              pass
-read_slot_power_up     pass
-right_side_phase       pass
-clock_loss             fail   ``register``, core accesses not refused while the crossing clock is stopped
-checker_self_test      pass   every planted check fired and no other
-====================== ====== ==========================================================================
+====================== ====== ================== ==============================
+Case                   Result Compared crossings Latency from last input bit
+====================== ====== ================== ==============================
+smoke                  pass   7,921              15.51 crossings
+crowded_duplicates     pass   4,359              15.30 crossings
+resync_latency         pass   15,022             15.52 crossings
+orbit_wrap             pass   8,993              15.30 crossings
+quiet_lane_lock        pass   4,360              15.52 crossings
+bc0_bit_error          pass   7,872              15.51 crossings
+table_load_running     pass   4,360              15.51 crossings
+edge_seeds             pass   4,362              15.44 crossings
+lane_shift             pass   28,803             15.51 crossings
+lane_stop              pass   25,718             15.55 crossings
+read_slot_power_up     pass   4,263              15.52 crossings
+right_side_phase       pass   11,316             15.51 crossings
+clock_loss             pass   7,830              15.51 crossings
+checker_self_test      pass   5,426              every planted check fired
+====================== ====== ================== ==============================
 
-In that run the latency from the last front-end bit lay between 15.30 and 15.55 crossings in every case, within the 16 crossings allowed. No full-length run has been made on the current RTL.
+Earlier runs on the committed RTL, in CI and at full length, passed 13 of the 14 cases and failed clock_loss on its register check. CLOCK_STATUS still showed the core ready while the crossing clock was stopped, and a core read was refused only after 1,693 system cycles. No full-length run has been made on 9c29f9f.
 
 Not covered yet:
 
 * Findings 3 and 14 and case soft_reset_replay wait for the readout and the Ethernet ports. Finding 10 is covered by the protocol model only.
-* No full-size run has met the core clock, and hold has not been checked in any run.
+* No full-size run has met the core clock, hold has not been checked in any run, and no routed run includes the transmit group registers or the registered core-block decode.
 * The smoke case on the synthesized netlist has no result on the current RTL.
