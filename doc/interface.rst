@@ -109,8 +109,9 @@ MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero,
 * One staging register holds the last WINDOW_LOW write for all seeds, so the low and high words of one entry are written back to back.
 * A read slot of 3 is stored but matches no grid slot, so the lane then captures no word and decodes no fast command. The host writes only 0 to 2.
 * A momentum read that gets no answer from the trigger path in 32 core cycles ends with a bus error.
-* Registers 1 to 5 of a lane (LANE_STATUS to MARGIN_ERRORS) are read through the lane unit, whose read data is valid LANE_READ_LATENCY core cycles after the register block selects the lane and register. The board top sets LANE_READ_LATENCY to 3, and the block waits that long before it answers. The block decodes every access one core cycle after the request, so every core access takes one cycle more than its own step. A write to them, or any access to offsets 6 to 15 of a lane, ends with a bus error.
-* The RW registers of the core block take a write from any value of RUN, except the tables. The window and momentum tables are the only registers guarded by RUN.
+* Registers 1 to 5 of a lane (LANE_STATUS to MARGIN_ERRORS) are read through the lane unit, whose read data is valid LANE_READ_LATENCY core cycles after the register block selects the lane and register. The board top sets LANE_READ_LATENCY to 3, and the block waits that long before it answers. A write to these registers, or any access to offsets 6 to 15 of a lane, ends with a bus error.
+* The block decodes every access one core cycle after the request, so every core access takes one cycle more than its own step.
+* RUN guards only the window and momentum tables. Every other RW register takes a write while running.
 * The defaults of OUTPUT_DELAY (0) and NEIGHBOR_READ_DELAY (5) are the values that the specification derives for 45 cycles. The default of OUTPUT_DELAY is a parameter of the board top.
 
 The LANE_STATUS state field (bits 2-4) reads as follows.
