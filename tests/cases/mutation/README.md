@@ -1,0 +1,91 @@
+# Planted faults
+
+CI plants one fault at a time in a copy of the design and expects the check named for it to fail. `flow/mutation.py` draws the faults into `faults.csv` and replays them. A fault that its check does not catch fails `make mutation`.
+
+## Table
+
+Each row of `faults.csv` is one fault.
+
+| Column | Meaning |
+| --- | --- |
+| id | `M` and a number, never reused |
+| file | Tracked file that receives the fault |
+| anchor | Text of the faulty line without its leading and trailing blanks |
+| operator | Operator from the fixed list below |
+| check | Make command, run from the top of the copy, that must fail on the mutant |
+| status | `active`, or `equivalent` when the fault cannot change any output |
+| draw | Seed of the draw that added the row, or `by hand` |
+| note | Reason for an equivalent row, or a re-anchoring record |
+
+We find the line again by its text, so a line that moves keeps its fault. When a line is rewritten, we copy the new text into the anchor by hand and keep the operator.
+
+## Operators
+
+The list is fixed. An operator changes the first place in the line where it applies.
+
+| Operator | Files | Change |
+| --- | --- | --- |
+| compare_invert | RTL | `==` and `!=` swap, `<` becomes `>=`, `>=` becomes `<`, `>` becomes `<=` |
+| logic_swap | RTL | `&&` and `\|\|` swap |
+| constant_increment | RTL | A sized constant or a parameter value grows by one |
+| drop_inversion | RTL | A `~` or `!` is removed |
+| swap_select | RTL | Two selects of the same signal and width trade places |
+| pin_ball | pins.csv | The port moves to the complement ball of its pair |
+| pin_standard | pins.csv | LVDS becomes LVCMOS25, LVCMOS25 and LVCMOS33 swap |
+| pin_termination | pins.csv | `100` and `none` swap |
+| pin_frequency | pins.csv | The input frequency grows by 1 MHz |
+| bank_voltage | banks.csv | 2.5 V and 3.3 V swap |
+| bound_increment | crossings.csv | A crossing bound grows by 1 ns |
+
+RTL operators skip comments and lines with strings or block comments. A `<=` is never touched, because it is also the nonblocking assignment.
+
+## Drawing rows
+
+```
+python3 flow/mutation.py draw --seed 4 --count 2 --paths rtl/bus/core_bridge.v
+```
+
+The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table. A draw only appends rows.
+
+We commit the table on its own before its first run. A row leaves the table only when its mutant does not build or its logic is deleted from the design. A row shown to be equivalent stays with status `equivalent` and its reason, and we draw another. A real fault that the checks miss stays active and keeps `make mutation` failing until a check catches it.
+
+## Running
+
+```
+python3 flow/mutation.py --table tests/cases/mutation/faults.csv --selftest tests/cases/mutation/selftest.csv --build build/mutation
+```
+
+Each active row gets a copy of the tracked files of the working tree under `build/mutation/<id>/tree`. The runner places the fault, parses a mutated Verilog file with Yosys, and runs the check with `BUILD` inside the copy. Each check also runs once on an unchanged copy. Up to four processes run side by side.
+
+| Verdict | Condition | Counts as |
+| --- | --- | --- |
+| caught | Check fails on the mutant and passes on the unchanged copy | passed |
+| not caught | Check passes on the mutant | failed |
+| error | Anchor missing or found twice, operator changes nothing, mutant does not parse, check fails on the unchanged copy, or check runs past 300 s | failed |
+
+The run prints one line per row and closes with `N passed, N failed`. It exits non-zero on any failed row or when fewer than three rows are active.
+
+## Self-test
+
+`selftest.csv` holds hand-made rows whose note states the verdict they must give. One is a fault that its check cannot see, one has a missing anchor, one has an operator that does not apply and one is caught. The run fails when any of them gives another verdict, so a runner that calls every mutant caught fails CI.
+
+## First run
+
+We ran the six rows of seeds 1 to 3 with the self-test table on 4 processes. The whole run took 108 s, set by the duplicate-removal check at 107 s.
+
+| Row | Fault | Caught by |
+| --- | --- | --- |
+| M01 | Borrow of `difference21` inverted | Duplicate-removal bench, 13546 of 20010 checks fail |
+| M02 | Second-tournament leaves never generated | Verilator lint, `second_leaves` undriven |
+| M03 | Drain timer compare inverted | Bridge bench, 5 of 383 checks fail |
+| M04 | Acknowledge level inverted | Bridge bench, 15 of 31 checks fail |
+| M05 | Termination on a PHY output | Pin check, termination on a non-LVDS port |
+| M06 | `frontend_lane[7]` on its complement ball | Pin check, PIO and true-side rules |
+
+The self-test rows gave their four expected verdicts. Run as a fault table of its own, the self-test table ends with `1 passed, 3 failed` and exit status 1.
+
+## Known gaps
+
+Two constraint faults tried outside the table pass every check that runs in CI. A crossing bound in `flow/crossings.csv` raised by 1 ns passes `make -C flow test`, and `crossing_clock` at 41 MHz in the pin table passes `make -C flow pins` and `make -C flow test`. Only place and route sees the frequency, and nothing compares the bounds with the clock plan. We have not drawn rows from either file.
+
+`rtl/trigger/border_select.v` is pure wiring and offers no line to any operator.
