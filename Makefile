@@ -1,10 +1,10 @@
 BUILD := $(abspath build)
 JOBS ?= 8
 
-.PHONY: ci test unit lint pins synth pack tb model ooc pnr full results clean
+.PHONY: ci test unit lint pins synth pack tb mutation model ooc pnr full results clean
 
 # CI ENTRY
-ci: unit lint pins synth pack tb
+ci: unit lint pins synth pack tb mutation
 	@echo "ci: all stages passed"
 
 test: ci
@@ -28,6 +28,10 @@ lint pins synth pack ooc pnr:
 # TOP-LEVEL TESTBENCH
 tb:
 	$(MAKE) -C tb ci BUILD=$(BUILD)/tb MODEL_BUILD=$(BUILD)/model JOBS=$(JOBS)
+
+# PLANTED FAULTS
+mutation:
+	python3 flow/mutation.py --table tests/cases/mutation/faults.csv --selftest tests/cases/mutation/selftest.csv --build $(BUILD)/mutation
 
 # OUTSIDE CI
 model:
