@@ -127,6 +127,9 @@ core_clock                       sclk_right       transmit groups, held register
                                                   the gearboxes, read at a fixed slot      transmitters.last
                                                   offset
 sclk_right                       core_clock       neighbor words, slot-indexed buffer      receivers.*.neighbor_side_buffer             4.2 ns
+core_clock                       sclk_right       delay-line MOVE and DIRECTION of lanes   receivers.lanes[24..28].receiver.delay_*     4.2 ns
+                                                  24 to 28, DIRECTION one cycle before
+                                                  MOVE
 ================================ ================ ======================================== ============================================ ===================
 
 * The reference bound is the difference between the reference's routed delay to reference_sample and the divided clock's insertion delay at that register. Within 1.7 ns it leaves 0.38 ns of the 2.08 ns for setup and hold. CLKOS_FPHASE moves the reference in steps of 260 ps if the routed design needs it.
@@ -134,6 +137,7 @@ sclk_right                       core_clock       neighbor words, slot-indexed b
 * A release-only crossing needs no bound on the asserting edge. The release is timed inside the destination domain from the last synchronizer stage.
 * The side-buffer bound of 4.2 ns is half a core cycle. The other half covers the skew between core_clock and sclk_right, and an entry is not written again for two more cycles, so hold has the same margin.
 * The transmit crossing has the same setup margin, 4 UI plus the right-grid phase from a held group register to the ODDRX2F input. Its bound includes one LUT level, the group select. The quiet gate now sits before the held registers. Each group is held 8 UI less the phase after it is taken.
+* The delay-line controls of the right lanes need less than the transmit bound, because DIRECTION is held for a cycle before MOVE rises and a tap step only has to land before the next dwell tick. They share the 4.2 ns bound only because the check reads one figure per clock pair. LOADN of the right lanes comes from a register on sclk_right and is not a crossing.
 * CLOCK_STATUS bit 1 (system PLL locked) is read without a synchronizer, because the system domain is in reset whenever it is low.
 
 After place and route the flow reads the largest routed delay of every clock pair from the nextpnr log and checks it against the bound listed for that pair in ``flow/crossings.csv``. It sees one figure per pair, so a pair passes only if its worst path meets the tightest bound in the table. The reference skew is not a clock pair for nextpnr and is not checked.
