@@ -272,8 +272,8 @@ reference_crossing     12    n from R + 5 to R + 7 for crossing n, changes only 
 counter_set            1     the crossing counter has been set by BC0 since the last resync
 resync                 1     one-cycle pulse when a RESYNC command is read
 orbit_length           12    register ORBIT_LENGTH
-neighbor_load_slot     2     core slot in which the neighbor transmitters load, r
-sorter_load_slot       2     core slot in which the sorter transmitters load, r + 1
+neighbor_load_slot     2     core slot in which the neighbor transmitters load from the early tap, r + 2 (modulo 3)
+sorter_load_slot       2     core slot in which the sorter transmitters load, r, with six transmit cycles
 ====================== ===== =====================================================
 
 The processing grid starts one cycle after the fast-command word is captured, so every delay in the core is fixed against the reference time R. A data lane's deskew buffer delivers the word of crossing ``reference_crossing - D`` (modulo the orbit), where D is the tap's read delay in crossings. Front-end lanes have two taps, D = 0 for the border path (stable in grid slots 0 to 2) and D = NEIGHBOR_READ_DELAY for the search (stable from grid slot 1 to the next grid slot 0). Neighbor lanes have the search tap only. A front-end lane's read point must lie no later than R + 1 cycle, or the early tap cannot serve it and the lane is masked as late.
