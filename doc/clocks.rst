@@ -136,7 +136,7 @@ core_clock                       sclk_right       delay-line MOVE and DIRECTION 
 * An 8 ns bound on a Gray counter or a two-register level keeps every bit within one cycle of the faster clock, so the reader sees at most one code step in flight.
 * A release-only crossing needs no bound on the asserting edge. The release is timed inside the destination domain from the last synchronizer stage.
 * The side-buffer bound of 4.2 ns is half a core cycle. The other half covers the skew between core_clock and sclk_right, and an entry is not written again for two more cycles, so hold has the same margin.
-* The transmit crossing has the same setup margin, 4 UI plus the right-grid phase from a held group register to the ODDRX2F input. Its bound includes one LUT level, the group select. The quiet gate now sits before the held registers, and the held registers are fixed in the slices next to their pads, as the lane note describes. Each group is held 8 UI less the phase after it is taken.
+* The transmit crossing has the same setup margin, 4 UI plus the right-grid phase from a held group register to the ODDRX2F input. Its bound includes one LUT level, the group select. The quiet gate now sits before the held registers. Each group is held 8 UI less the phase after it is taken.
 * The delay-line controls of the right lanes need less than the transmit bound, because DIRECTION is held for a cycle before MOVE rises and a tap step only has to land before the next dwell tick. They share the 4.2 ns bound only because the check reads one figure per clock pair. LOADN of the right lanes comes from a register on sclk_right and is not a crossing.
 * CLOCK_STATUS bit 1 (system PLL locked) is read without a synchronizer, because the system domain is in reset whenever it is low.
 
