@@ -53,74 +53,38 @@ module lane_transmitters (
     // HELD GROUPS
     // Each group is written one slot after the one before and held for a whole crossing, so
     // the gearbox reads every group from a register next to it, 4 UI plus the right-grid phase
-    // after the write. The payload holds the word for three cycles from the load slot.
+    // after the write. The payload register holds the word for three cycles from the load slot.
     reg         neighbor_frame;
     reg         sorter_frame;
-    wire [35:0] first;
-    wire [71:0] later;
-    wire [35:0] last;
+    reg  [35:0] first;
+    reg  [71:0] later;
+    reg  [35:0] last;
 
-    always @(posedge core_clock) begin
+    always @(posedge core_clock) begin : hold
+        integer k;
         if (core_reset) begin
             neighbor_frame <= 1'b0;
             sorter_frame <= 1'b0;
+            first <= 36'd0;
+            later <= 72'd0;
+            last <= 36'd0;
         end else begin
             if (slot == slot_after(neighbor_load_slot))
                 neighbor_frame <= !neighbor_frame;
             if (slot == slot_after(sorter_load_slot))
                 sorter_frame <= !sorter_frame;
+            for (k = 0; k < LANES; k = k + 1) begin
+                if (slot == (k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot))
+                    first[4 * k +: 4] <= payload[10 * k +: 4];
+                if (slot == slot_after(k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot))
+                    later[8 * k +: 8] <= k < NEIGHBOR_LANES
+                        ? {(^{neighbor_frame, payload[10 * k +: 10]}) ^ !neighbor_bc0, neighbor_frame, payload[10 * k + 4 +: 6]}
+                        : {(^{sorter_frame, payload[10 * k +: 10]}) ^ !sorter_bc0, sorter_frame, payload[10 * k + 4 +: 6]};
+                if (slot == slot_after(slot_after(k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot)))
+                    last[4 * k +: 4] <= later[8 * k + 4 +: 4];
+            end
         end
     end
-
-    // The pad rows follow the pin table. A moved output pin needs its row here.
-    function automatic integer pad_row(input integer lane);
-        case (lane)
-            0: pad_row = 14;
-            1: pad_row = 17;
-            2: pad_row = 20;
-            3: pad_row = 35;
-            4: pad_row = 38;
-            5: pad_row = 53;
-            6: pad_row = 56;
-            7: pad_row = 71;
-            default: pad_row = 74;
-        endcase
-    endfunction
-
-    genvar lane;
-    genvar position;
-    generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : held_groups
-            wire [1:0] load = lane < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot;
-            wire       frame = lane < NEIGHBOR_LANES ? neighbor_frame : sorter_frame;
-            wire       bc0 = lane < NEIGHBOR_LANES ? neighbor_bc0 : sorter_bc0;
-            wire [9:0] word = payload[10 * lane +: 10];
-            wire [7:0] upper = {(^{frame, word}) ^ !bc0, frame, word[9:4]};
-            wire [15:0] data = {later[8 * lane + 4 +: 4], upper, word[3:0]};
-            wire [15:0] held;
-
-            wire first_enable = slot == load;
-            wire later_enable = slot == slot_after(load);
-            wire last_enable = slot == slot_after(slot_after(load));
-
-            for (position = 0; position < 16; position = position + 1) begin : bits
-                pad_register #(
-                    .ROW(pad_row(lane)),
-                    .BIT(position)
-                ) hold (
-                    .clock(core_clock),
-                    .reset(core_reset),
-                    .enable(position < 4 ? first_enable : position < 12 ? later_enable : last_enable),
-                    .data(data[position]),
-                    .held(held[position])
-                );
-            end
-
-            assign first[4 * lane +: 4] = held[3:0];
-            assign later[8 * lane +: 8] = held[11:4];
-            assign last[4 * lane +: 4] = held[15:12];
-        end
-    endgenerate
 
     // RIGHT SIDE GROUP SELECT
     // The gearbox takes group 0 at the right edge that ends the slot after the load slot, and

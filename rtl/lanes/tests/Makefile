@@ -4,7 +4,7 @@ JOBS ?= 2
 CASES := $(ROOT)/tests/cases/lanes
 SHELL := /bin/bash
 
-RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v $(ROOT)/rtl/lanes/pad_register.v $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_counters.v \
+RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_counters.v \
        $(ROOT)/rtl/lanes/lane_receivers.v $(ROOT)/rtl/lanes/lane_transmitters.v
 MODELS := $(ROOT)/sim/ecp5/delayf.v $(ROOT)/sim/ecp5/iddrx2f.v $(ROOT)/sim/ecp5/oddrx2f.v
 BENCH := tb_lanes.sv
@@ -26,7 +26,7 @@ lint:
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v \
 	    $(ROOT)/rtl/lanes/lane_receiver.v $(ROOT)/rtl/lanes/lane_counters.v $(ROOT)/rtl/lanes/lane_receivers.v --top-module lane_receivers
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v \
-	    $(ROOT)/rtl/lanes/pad_register.v $(ROOT)/rtl/lanes/lane_transmitters.v --top-module lane_transmitters
+	    $(ROOT)/rtl/lanes/lane_transmitters.v --top-module lane_transmitters
 
 # The planted run expects the early tap one crossing too late, so the data check must fail.
 plant: $(BINARY)
