@@ -55,7 +55,7 @@ nextpnr does not time paths between core_clock and sclk_right, so nothing pulls 
 
 ## Next fixes
 
-- Fix the place of the transmitters' held registers and select LUTs next to their pads. Hand-instantiated TRELLIS_FF and LUT4 cells with a `BEL` attribute should do it, which we have not tried. A routed-delay constraint on the crossing would be the cleaner way, if nextpnr's SDC reader accepts one.
+- Fix the place of the transmitters' held registers and select LUTs next to their pads. Run 3c fixed the flip-flops with `BEL` attributes, and nextpnr aborted in its refinement. A routed-delay constraint on the crossing would be the cleaner way, if nextpnr's SDC reader accepts one.
 - Register the early tap's active gate inside each lane, or take the border words one slot later into `later` only, so the neighbor parity does not start from a lane's state register.
 
 ## What failed or went unchecked
