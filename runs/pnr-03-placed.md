@@ -13,7 +13,14 @@ Info: Running simulated annealing placer for refinement.
 Info:   at iteration #1: temp = 0.000000, timing cost = 1152, wirelen = 285579
 ```
 
-The flow sends nextpnr's standard error to nowhere, so the abort message was not kept. We did not find the cause in the time we had. The fixed flip-flops may leave slices that the refinement cannot legalise, for example a fixed pair whose slice has no room for the select LUT that feeds the pad.
+The flow sends nextpnr's standard error to nowhere. We ran seed 1 again by hand with the same netlist and kept it:
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+```
+
+The refinement tried to bind a cell to a site that was already taken, which points at the fixed flip-flops and the cells that the legaliser put into the same slices. We did not find the exact cause in the time we had.
 
 We reverted the change (commits 2c153f6 and f7d99d7), so the repository is back at the RTL of run 3b.
 
