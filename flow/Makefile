@@ -60,15 +60,15 @@ pack: synth pins
 	ln -sfn pack-$(PACK_KEY) $(BUILD)/pack
 
 # PLACE AND ROUTE
-PNR_KEY := $(shell $(KEY) $(PINS) $(DATABASE) "$(SYNTH_KEY) $(DEVICE) static $(SEED)" "$$(nextpnr-ecp5 --version 2>&1)")
+PNR_KEY := $(shell $(KEY) $(PINS) $(DATABASE) floorplan.py "$(SYNTH_KEY) $(DEVICE) static $(SEED)" "$$(nextpnr-ecp5 --version 2>&1)")
 PNR_DIR := $(BUILD)/pnr-$(PNR_KEY)
 
 pnr: synth pins
 	@if [ -f $(PNR_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pnr: cached in $(PNR_DIR)"; else \
 		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
 		start=$$(date +%s); ( nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_DIR)/l1mu_top.json --placer static --seed $(SEED) \
-			--threads 1 --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
-			--textcfg $(PNR_DIR)/board.config -l $(PNR_DIR)/pnr.log > /dev/null 2>&1; echo $$? > $(PNR_DIR)/status ); \
+			--pre-place floorplan.py --threads 1 --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
+			--textcfg $(PNR_DIR)/board.config -l $(PNR_DIR)/pnr.log > $(PNR_DIR)/stdout.txt 2>&1; echo $$? > $(PNR_DIR)/status ); \
 		echo "$$(( $$(date +%s) - start )) s" > $(PNR_DIR)/time.txt; \
 		if [ -f $(PNR_DIR)/routed.json ]; then python3 placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; fi; \
 		if [ "$$(cat $(PNR_DIR)/status)" = 0 ]; then ecppack $(PNR_DIR)/board.config $(PNR_DIR)/board.bit; fi; \

@@ -547,9 +547,15 @@ module lane_receiver #(
                    || (!offset_pending && !lag_fresh && lag_near && early_in_range && search_in_range);
 
     // MASKING
+    // The gate is registered so the border taps start from a flip-flop on their way across the die. A lane
+    // therefore enters or leaves service one core cycle after its state changes.
     reg margin_flag;
+    reg active_gate;
 
-    assign active = locked && in_time && !margin_flag && !mask;
+    always @(posedge clock)
+        active_gate <= locked && in_time && !margin_flag && !mask;
+
+    assign active = active_gate;
     assign early_word = EARLY_TAP != 0 && active ? deskew[early_index] : 10'd0;
     assign search_word = SEARCH_TAP != 0 && active ? deskew[search_index] : 10'd0;
 
