@@ -73,9 +73,10 @@ pnr: synth pins
 		if [ -f $(PNR_DIR)/routed.json ]; then python3 placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; fi; \
 		if [ "$$(cat $(PNR_DIR)/status)" = 0 ]; then ecppack $(PNR_DIR)/board.config $(PNR_DIR)/board.bit; fi; \
 		touch $(PNR_DIR)/done; fi
-	grep -E 'Max frequency for clock' $(PNR_DIR)/pnr.log | tail -3
-	python3 crossings.py $(PNR_DIR)/pnr.log --bounds crossings.csv | tee $(PNR_DIR)/crossings.txt
 	ln -sfn pnr-$(PNR_KEY) $(BUILD)/pnr-seed$(SEED)
+	grep -E 'Max frequency for clock' $(PNR_DIR)/pnr.log | tail -3
+	python3 crossings.py $(PNR_DIR)/pnr.log --bounds crossings.csv > $(PNR_DIR)/crossings.txt; status=$$?; \
+		cat $(PNR_DIR)/crossings.txt; exit $$status
 	test "$$(cat $(PNR_DIR)/status)" = 0 || { echo "pnr: nextpnr failed, seed $(SEED)"; exit 1; }
 	test -f $(PNR_DIR)/board.bit
 
