@@ -50,7 +50,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Requirement or target | Status | Figure | Source |
 |---|---|---|---|
 | Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 16 planted pin faults caught | `make pins` in CI |
-| Full-width trigger path: 30 receivers, 9 transmitters, 64 seeds in 8 slices, 16 momentum copies, duplicate removal and two-best | built | 64 DP16KD, 44,225 LUT4 with carries, 28,509 FF after synth_ecp5 | CI synthesis at 959c97f |
+| Full-width trigger path: 30 receivers, 9 transmitters, 64 seeds in 8 slices, 16 momentum copies, duplicate removal and two-best | built | 64 DP16KD, 43,940 LUT4 with carries (52.5 %), 28,539 FF after synth_ecp5 | CI synthesis at a4a1ef8 |
 | Bit-exact against the model, crossing by crossing | met in simulation | 14 of 14 top-level cases pass at CI length | top-level testbench at a4a1ef8 |
 | Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, a core reset and a clock loss | top-level testbench at a4a1ef8 |
 | Every clock met in the full device, committed seed and at least one other | met on seeds 1 and 3 | core clock 124.19 and 133.78 MHz against 120.02, system clock 156.74 and 165.40 MHz against 125, sclk_right 235.85 and 218.05 MHz | runs/pnr-04-floorplan.md, commit a4a1ef8 |
@@ -69,7 +69,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 - The lane receivers take about 18,800 LUT-equivalents for 30 lanes against the customer's 6,000. The duplicate removal takes about 6,300 against 2,500. Neither was cut to meet the estimate. The slices come in under theirs, and the device is at 58 % of its logic cells.
 - The crossing check reads one worst delay per clock pair. The right delay-line controls share the core_clock to sclk_right pair with the transmit hand-off and are not bounded on their own. The sampling margin of the 40 MHz phase reference is not checked, because nextpnr does not report it as a clock pair.
 - The netlist smoke test (`make -C tb netlist`) has run only on an older synthesis, and failed there without a diagnosis. The Icarus four-state run covers the lane units only.
-- Line coverage was measured once, 95.2 % over the CI cases, on the RTL of about 07:40 UTC on the day of this release, not on the current RTL.
+- Line coverage was measured once, 95.2 % over the CI cases, on the RTL before the latency and timing changes, not on the current RTL.
 - The Ethernet ports, the readout and the spy memory are not built. Their ports are tied off. The rules for dual-clock FIFO side resets, the event FIFO flush and the replay state on soft reset are in the specification and the protocol model, and their tests are planned.
 - The register bus grants one word at a time between its two host ports. Whole-request atomicity between two Ethernet ports needs the grant to be held for a whole request before the Ethernet ports are added.
 - The bridge model does not cover the newer core-ready qualification by the crossing PLL lock and clock presence, which the bridge testbench tests.
