@@ -1,10 +1,14 @@
 # Placement regions, run by nextpnr-ecp5 before placement.
+import re
 
-# TRANSMITTERS
-# The hand-off from core_clock to sclk_right is not timed by nextpnr, so the held group registers
-# and their select logic are kept in the columns next to the right-edge pads to bound that route.
-ctx.createRectangularRegion("transmit_edge", 116, 0, 125, 95)
+# RIGHT EDGE
+# The hand-offs from core_clock to sclk_right are not timed by nextpnr, so the transmitters' held group
+# registers and select logic, and the delay-line controls of the neighbor lanes, are kept in the columns
+# next to the right-edge pads to bound those routes.
+ctx.createRectangularRegion("right_edge", 116, 0, 125, 95)
+
+right_edge_cells = re.compile(r"transmitters\.|receivers\.lanes\[2[4-8]\]\.receiver\.delay_(move|direction)")
 
 for name, cell in ctx.cells:
-    if name.startswith("transmitters."):
-        ctx.constrainCellToRegion(name, "transmit_edge")
+    if right_edge_cells.match(name):
+        ctx.constrainCellToRegion(name, "right_edge")
