@@ -53,9 +53,9 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Full-width trigger path: 30 receivers, 9 transmitters, 64 seeds in 8 slices, 16 momentum copies, duplicate removal and two-best | built | 64 DP16KD, 43,940 LUT4 with carries (52.5 %), 28,539 FF after synth_ecp5 | CI synthesis at a4a1ef8 |
 | Bit-exact against the model, crossing by crossing | met in simulation | 14 of 14 top-level cases pass at CI length | top-level testbench at a4a1ef8 |
 | Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, a core reset and a clock loss | top-level testbench at a4a1ef8 |
-| Every clock met in the full device, committed seed and at least one other | met on seeds 1 and 3 | core clock 124.19 and 133.78 MHz against 120.02, system clock 156.74 and 165.40 MHz against 125, sclk_right 235.85 and 218.05 MHz | runs/pnr-04-floorplan.md, commit a4a1ef8 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 and 3, missed on seed 2 | core_clock to sclk_right 3.79 and 3.74 ns against 4.2 ns, seed 2 4.26 ns | runs/pnr-04-floorplan.md |
-| Bitstream packs | met on seeds 1 and 3 | ecppack on the routed design | runs/pnr-04-floorplan.md |
+| Every clock met in the full device, committed seed and at least one other | met on all four seeds | core clock 124.30, 122.22, 122.16 and 121.01 MHz against 120.02, system clock 161 to 176 MHz against 125, sclk_right 187 to 199 MHz | runs/pnr-05-right-edge.md, RTL of a4a1ef8 with the committed floorplan |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, per clock pair | core_clock to sclk_right 3.48 to 3.96 ns against 4.2 ns | runs/pnr-05-right-edge.md |
+| Bitstream packs | met on all four seeds | ecppack on the routed design | runs/pnr-05-right-edge.md |
 | Slice with momentum lookup alone at 160 MHz | met | 178.4, 185.2, 183.9 MHz on three seeds | runs/ooc-slice.md |
 | Duplicate removal alone at 160 MHz | met | 175.0, 180.2, 180.7 MHz on three seeds | runs/ooc-duplicate-removal.md |
 | Model efficiency and resolution | recorded | 0.767 central and 0.766 edge efficiency from 3 to 100 GeV | runs/model-01-efficiency.md |
@@ -65,7 +65,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 
 ## Known issues
 
-- Seed 2 of run 4 misses the core_clock to sclk_right bound by 0.06 ns on the delay-line direction control of neighbor lane 28. Hold is not reported by nextpnr-ecp5 and has not been checked.
+- The core clock closes with 0.8 % margin on the worst of four seeds (121.01 MHz), far below the third that the out-of-context runs kept. The remaining paths run from the neighbor lanes' input stage and the border taps across the die. Hold is not reported by nextpnr-ecp5 and has not been checked.
 - The lane receivers take about 18,800 LUT-equivalents for 30 lanes against the customer's 6,000. The duplicate removal takes about 6,300 against 2,500. Neither was cut to meet the estimate. The slices come in under theirs, and the device is at 58 % of its logic cells.
 - The crossing check reads one worst delay per clock pair. The right delay-line controls share the core_clock to sclk_right pair with the transmit hand-off and are not bounded on their own. The sampling margin of the 40 MHz phase reference is not checked, because nextpnr does not report it as a clock pair.
 - The netlist smoke test (`make -C tb netlist`) has run only on an older synthesis, and failed there without a diagnosis. The Icarus four-state run covers the lane units only.
