@@ -110,7 +110,7 @@ A result says pass or fail only where the test has run and its result file shows
      - medium
      - The neighbor inputs and all nine outputs cross between the core clock and the right-side clock through small buffers indexed by each side's own grid. The crossing is listed in the clock and reset plan with a bound on its routed delay.
      - Testbench case right_side_phase, right-grid phase sweep of the lane unit test, crossing delay check of the full-size run
-     - Case passes. Sweep passes from -8 to +9 ns with five transmit cycles, and at -8, +0.7 and +8 ns with six. Crossing check passes in run 4 on seeds 1 and 3 (3.79 and 3.74 ns against 4.2 ns) with the transmitters placed beside their pads, and fails on seed 2 by 0.06 ns on a delay-line control of neighbor lane 28
+     - Case passes. Sweep passes from -8 to +9 ns with five transmit cycles, and at -8, +0.7 and +8 ns with six. Crossing check passes in run 5 on four seeds (3.48 to 3.96 ns against 4.2 ns) with the transmitters and the neighbor lanes' delay-line controls placed beside their pads
 
 The review also worked through the following and found them sound: 40 pairs on each side with 20 A/B pairs on the right for the nine outputs, on-chip termination on every left and right pair, the 480 MHz VCO with two clock dividers per side, 13 PHY B signals in the 14 pins of bank 4, three row reads per accept on one EBR port, readout of about 22 to 24 MB/s against 125 MB/s, and about 38 core cycles of latency before margin.
 
@@ -138,6 +138,7 @@ Full-size place and route, run 2           ``make -C flow pnr-seeds``           
 Full-size place and route, run 3a          ``make -C flow pnr-seeds``              core clock 128.2, 120.4 and 119.8 MHz, seed 2 meets every clock and crossing
 Full-size place and route, run 3b          ``make -C flow pnr-seeds``              core clock 129.1, 123.6 and 126.2 MHz, crossing 4.30 to 4.35 ns fails
 Full-size place and route, run 4           ``make -C flow pnr-seeds``              core clock 124.2, 132.8 and 133.8 MHz, seeds 1 and 3 meet every clock and crossing
+Full-size place and route, run 5           ``make -C flow pnr-seeds``              core clock 124.3, 122.2, 122.2 and 121.0 MHz, every seed meets every clock and crossing
 ========================================== ======================================= ==================================================================
 
 We ran every top-level case in CI length (``make -C tb ci``) on commit 9c29f9f, which holds the core-ready fix, the registered core-block decode, the six-cycle transmitters and the border words loaded from the early tap. Every case compares every settled crossing with the model.
@@ -166,5 +167,5 @@ Earlier runs on the committed RTL, in CI and at full length, passed 13 of the 14
 Not covered yet:
 
 * Findings 3 and 14 and case soft_reset_replay wait for the readout and the Ethernet ports. Finding 10 is covered by the protocol model only.
-* Run 4 (commit a4a1ef8, runs/pnr-04-floorplan.md) meets every clock on three seeds and every crossing bound on seeds 1 and 3, with RTL that passes all 14 top-level cases. Seed 2 misses the crossing bound by 0.06 ns. Hold has not been checked in any run, because nextpnr-ecp5 does not report it.
+* Run 5 (RTL of commit a4a1ef8 with the committed floorplan) meets every clock and every crossing bound on four seeds, with RTL that passes all 14 top-level cases. Hold has not been checked in any run, because nextpnr-ecp5 does not report it.
 * The smoke case on the synthesized netlist has no result on the current RTL.

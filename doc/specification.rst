@@ -297,7 +297,7 @@ The neighbor lanes cross from the right-side clock to the core clock as raw four
 * The crossings are listed in the note "Clock and reset plan" with their registers.
 * Their bound is the routed delay from the written register to its reader. We plan half a core cycle, 4.2 ns, which leaves the other half for the skew between the two divided clocks. An entry or group is not written again for two more cycles, so hold has the same margin.
 * nextpnr does not time paths between the two clocks, so the flow reads the routed delay of each clock pair from the routed design and checks it against the bound.
-* The second full-size run, before the group registers, measured 6.25, 7.50 and 6.47 ns from core_clock to sclk_right on three seeds, from the sorter delay register through the quiet gate and the group select into an ODDRX2F input. It failed the bound. The group registers next to the gearboxes were added for this and cost the sixth transmit cycle (section "Latency"). With them run 3a measured 4.04 and 4.11 ns on seeds 2 and 3, within the bound. Once the border words came from the early tap, run 3b placed the group registers and their select near the middle of the chip and measured 4.30 to 4.35 ns on all three seeds, which fails. nextpnr does not time the crossing and so does not pull these cells toward the pads, and they have to be placed next to their pads by hand. A placement region in flow/floorplan.py keeps them beside the right-edge pads, and run 4 measured 3.79 and 3.74 ns on seeds 1 and 3, within the bound, and 4.26 ns on seed 2, where a delay-line control of neighbor lane 28 was the worst path.
+* The second full-size run, before the group registers, measured 6.25, 7.50 and 6.47 ns from core_clock to sclk_right on three seeds, from the sorter delay register through the quiet gate and the group select into an ODDRX2F input. It failed the bound. The group registers next to the gearboxes were added for this and cost the sixth transmit cycle (section "Latency"). With them run 3a measured 4.04 and 4.11 ns on seeds 2 and 3, within the bound. Once the border words came from the early tap, run 3b placed the group registers and their select near the middle of the chip and measured 4.30 to 4.35 ns on all three seeds, which fails. nextpnr does not time the crossing and so does not pull these cells toward the pads, and they have to be placed next to their pads by hand. A placement region in flow/floorplan.py keeps them beside the right-edge pads, and run 4 measured 3.79 and 3.74 ns on seeds 1 and 3, within the bound, and 4.26 ns on seed 2, where a delay-line control of neighbor lane 28 was the worst path. With those controls in the same region, run 5 measured 3.48 to 3.96 ns on four seeds.
 
 Readout and spy memory
 ----------------------
