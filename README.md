@@ -66,6 +66,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 ## Known issues
 
 - The core clock closes with 0.8 % margin on the worst of four seeds (121.01 MHz), far below the third that the out-of-context runs kept. The remaining paths run from the neighbor lanes' input stage and the border taps across the die. Hold is not reported by nextpnr-ecp5 and has not been checked.
+- Out of context at 160 MHz the whole trigger path reaches 156.4 and 146.6 MHz (runs/ooc-trigger-path.md) and the thirty lane receivers 126.0 MHz (runs/ooc-lanes.md), short of the third of margin. The slice and the duplicate removal alone meet 160 MHz.
 - The lane receivers take about 18,800 LUT-equivalents for 30 lanes against the customer's 6,000. The duplicate removal takes about 6,300 against 2,500. Neither was cut to meet the estimate. The slices come in under theirs, and the device is at 58 % of its logic cells.
 - The crossing check reads one worst delay per clock pair. The right delay-line controls share the core_clock to sclk_right pair with the transmit hand-off and are not bounded on their own. The sampling margin of the 40 MHz phase reference is not checked, because nextpnr does not report it as a clock pair.
 - The netlist smoke test (`make -C tb netlist`) has run only on an older synthesis, and failed there without a diagnosis. The Icarus four-state run covers the lane units only.
