@@ -61,7 +61,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Model efficiency and resolution | recorded | 0.767 central and 0.766 edge efficiency from 3 to 100 GeV | runs/model-01-efficiency.md |
 | Register protocol and core bridge model-checked | met | 4.56 M and 3.20 M states, each under five minutes | runs/model-01-efficiency.md |
 | Planted faults caught in CI | met | 6 of 6 table rows caught, runner self-test 4 of 4 | `make mutation` in CI |
-| CI within 20 minutes | met | 16 min 57 s for `.ci/run` on a clean clone with an empty HOME, machine shared with place-and-route runs | commit a4a1ef8 |
+| CI within 20 minutes | met | 19 min 4 s for `.ci/run` on a clean clone with an empty HOME (16 min 57 s at a4a1ef8) | commit c7fe272 |
 
 ## Known issues
 
