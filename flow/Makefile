@@ -81,12 +81,20 @@ pnr: synth pins
 	test -f $(PNR_DIR)/board.bit
 
 # SEEDS SIDE BY SIDE
+# Every seed runs to the end and is reported. The set passes only if the committed seed and at least
+# one other meet every clock and crossing.
 SEEDS ?= 1 2 3 4
 pnr-seeds: synth pins
 	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
+	@passed=0; committed=fail; for seed in $(SEEDS); do \
+		verdict=$$(cat $(BUILD)/pnr-seed$$seed.status); echo "seed $$seed: $$verdict"; \
+		if [ "$$verdict" = pass ]; then passed=$$((passed + 1)); [ "$$seed" = "$(SEED)" ] && committed=pass; fi; \
+	done; \
+	[ "$$committed" = pass ] && [ $$passed -ge 2 ] || { echo "pnr-seeds: committed seed $(SEED) $$committed, $$passed seeds pass"; exit 1; }
 
 pnr-seed-%:
-	-$(MAKE) pnr SEED=$*
+	@if $(MAKE) pnr SEED=$* > $(BUILD)/pnr-seed$*.out 2>&1; then echo pass; else echo fail; fi > $(BUILD)/pnr-seed$*.status
+	tail -16 $(BUILD)/pnr-seed$*.out
 
 # OUT OF CONTEXT
 ooc:

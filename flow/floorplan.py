@@ -1,4 +1,3 @@
-# Placement regions, run by nextpnr-ecp5 before placement.
 import re
 
 # RIGHT EDGE
