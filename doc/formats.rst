@@ -210,8 +210,10 @@ Address  Name                        Mode Content
 0x000001 FIRMWARE_VERSION            RO   build constant
 0x000002 GEOGRAPHIC_ADDRESS          RO   bits 0-4
 0x000003 SOFT_RESET                  WO   bit 0 system, 1 core, 2 PHY receive A, 3 PHY receive B
-0x000004 CLOCK_STATUS                RO   bit 0 crossing PLL locked, 1 system PLL locked, 2 core ready, 3 crossing clock present, 4 grid phase good, 5 right grid phase good
+0x000004 CLOCK_STATUS                RO   bit 0 crossing PLL locked, 1 system PLL locked, 2 core ready, 3 crossing clock present, 4 grid phase good, 5 right grid phase good, while scanning the grids' own verdicts
 0x000005 CROSSING_CLOCK_FREQUENCY    RO   crossing-clock cycles in the last 1 ms of system clock
+0x000006 CLOCK_CONTROL               RW   bit 0 scan (a lost grid verdict does not restart its divider), bit 1 re-arm both grids (self-clearing), bit 2 restart both dividers (self-clearing)
+0x000007 REFERENCE_PHASE             RW   write: bits 0-7 signed steps to move the phase reference, one eighth of a VCO period each, positive later. Read: bits 0-7 signed offset from the build's phase, bit 31 busy
 0x000008 SCRATCH                     RW   free
 0x000010 READOUT_CONTROL             RW   bit 0 enable, bit 1 send on port B instead of A
 0x000011 READOUT_DESTINATION         RW   IPv4 address of the readout host
@@ -229,6 +231,7 @@ Address  Name                        Mode Content
 0x000027 PACKETS_IGNORED(p)          RO   0x000027 + 0x10 p: good frames that no handler took
 0x000028 FRAMES_SENT(p)              RO   0x000028 + 0x10 p: frames sent
 0x000029 MDIO_ACCESS(p)              RW   0x000029 + 0x10 p: write starts a clause 22 access with bits 0-15 data, 16-20 register, 21-25 PHY address, 26 write. Read gives bits 0-15 last read data, bit 31 busy
+0x00002A PORT_RECEIVE_DELAY(p)       RW   0x00002A + 0x10 p: bits 0-7 signed receive delay in taps from the RGMII budget's delay. Read: bits 0-7 the delay reached, bit 31 busy
 ======== =========================== ==== ================================================
 
 Port p is 0 for port A and 1 for port B. The counters are 32 bits wide and wrap.

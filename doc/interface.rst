@@ -71,6 +71,8 @@ GEOGRAPHIC_ADDRESS       pins        geographic_address synchronized to the syst
 SOFT_RESET               0           reads zero, a one in a bit asserts that domain's reset
 CLOCK_STATUS             live        status bits, none latched, bit 2 low while bit 0 or bit 3 is low
 CROSSING_CLOCK_FREQUENCY 0           updated every 125,000 system cycles, 40,000 at 40.000 MHz
+CLOCK_CONTROL            0           cleared by a system reset, which ends a scan
+REFERENCE_PHASE          0           offset kept through every reset, zero only after configuration, like the PLL itself
 SCRATCH                  0           free
 READOUT_CONTROL          0           readout disabled, kept through a system reset
 READOUT_DESTINATION      0           kept through a system reset, as are READOUT_PORT and READOUT_MAC_*
@@ -80,9 +82,36 @@ PORT_MAC_*(p)            0           kept through a system reset, as is PORT_IP(
 PORT_STATUS(p)           live        from the port, none latched
 FRAMES_RECEIVED(p)       0           counts of the port, as are FRAMES_DROPPED, PACKETS_IGNORED and FRAMES_SENT, cleared by a system reset
 MDIO_ACCESS(p)           0           a write while bit 31 (busy) is set ends with a bus error and starts nothing
+PORT_RECEIVE_DELAY(p)    0           kept through a system reset, cleared at power-up with the delay line reloaded
 ======================== =========== =============================================================
 
 A write to SOFT_RESET completes on the register bus, and its reply is written into the reply cache, before the reset is asserted. The bus collects the bits that a port writes while it holds the grant and pulses them when the port lowers its claim, which the register protocol does after its cache update. Each bit then asserts its domain for 16 system cycles, and each domain is released by its own synchronizer. A pulse that sets bit 0 brings the system reset two cycles later. It clears the request state of both ports, so a request of the other port that waited for the grant is dropped before it starts and its repeat runs normally. The bus would also hold its grant for 64 system cycles after such a pulse, but the reset ends that hold at once. The reply to the SOFT_RESET write leaves after the claim falls, so the reset always cuts it, and the host collects it from the cache with its repeat.
+
+Reference phase and receive delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grids sample the 40 MHz phase reference, and their verdict is only as good as the reference's position between the samples (note "Clock and reset plan", section "Crossing grid"). REFERENCE_PHASE moves the reference at run time through the crossing PLL's dynamic phase ports, so a board whose clock insertion differs from our model can be centred without a new bitstream.
+
+* A write of n (bits 0-7, two's complement) sends |n| steps to the PLL, later for positive n. Each step moves the reference by one eighth of a VCO period, 260 ps at 481 MHz, and 96 steps make a whole reference period. The write completes at once and bit 31 reads high until the last step has been sent, 12 system cycles per step.
+* The read value is the sum of the steps sent since configuration, modulo 256. The PLL keeps its phase through every reset of the design, so the register does too.
+* A write while bit 31 is set ends with a bus error and sends nothing.
+* Steps while running move the samples with the reference. Once a sample crosses an edge of the reference, the grid's verdict turns bad and its divider restarts, which resets the core. The host therefore moves the reference only with RUN clear and requests a resync afterwards.
+
+CLOCK_CONTROL bit 0 (scan) keeps each divider in the phase it has. A grid that loses its verdict while scanning is not restarted, and CLOCK_STATUS bits 4 and 5 then show the verdicts of the two grids themselves. Bit 1 clears both verdicts and their history without touching the dividers, and each grid decides again after 23 crossings (7 to fill its history and 16 clean ones). Bit 2 restarts both dividers once, as a loss of the crossing PLL's lock would. The core is held in reset whenever either verdict is not good, so a scan always resets the core.
+
+The host centres the reference once per board with the following scan and keeps the result with the board's settings.
+
+#. Clear RUN and wait for CLOCK_STATUS bits 4 and 5.
+#. Set CLOCK_CONTROL bit 0 and write REFERENCE_PHASE -16.
+#. For each of 32 positions, write CLOCK_CONTROL with bits 0 and 1 set, wait at least 2 us (80 crossings), read CLOCK_STATUS bits 4 and 5, and write REFERENCE_PHASE +1. The 32 positions cover one core period.
+#. The positions with a good verdict form one run per side, which may wrap from the last position to the first. Take the positions good on both sides and move to the middle one, the lower of two middles.
+#. Clear CLOCK_CONTROL bit 0, wait for CLOCK_STATUS bits 4 and 5, request a resync and calibrate the read slots as in the table load sequence below.
+
+If no position is good on both sides, the two dividers hold opposite phases. The host moves to the middle of the left run, writes CLOCK_CONTROL bits 0 and 2, waits for bits 4 and 5 and scans again. A second scan without a common position means that the sides differ by more than half a window, which the side crossings do not allow.
+
+The window of one divider phase is 16 positions wide less the sampling aperture, and the scan covers twice that, so it finds the window for any insertion difference. A scan keeps the divider phase that the grids held before it, so the slot numbering and the reference time stay where they were whenever the grids were good before the scan. After every configuration the PLL starts again from the build's phase, and the host writes the stored REFERENCE_PHASE before it calibrates the read slots, so the restart controllers find the same divider phase at every power-up.
+
+PORT_RECEIVE_DELAY(p) sets the delay of port p's five RGMII receive pins in taps of the DELAYF delay line (25 ps each, an assumed figure) from the delay that the RGMII budget chooses (note "Ethernet ports", section "RGMII timing budget"). After a write the port moves its delay by one tap every 16 system cycles until it reaches the written value, and bit 31 reads high until then. The default delay lies at tap 39 of 128, so only offsets from -39 to +88 are reached exactly. A move shifts the sampling point under a running frame, and a frame that fails its FCS is dropped and counted as any other. A write while bit 31 is set ends with a bus error.
 
 Core block
 ~~~~~~~~~~
@@ -337,3 +366,9 @@ L1A and RESYNC in the same fast-command word
 
 EVENT_COUNTER_RESET and L1A in the same fast-command word
     The accept number is cleared first and the accept is then counted, so ACCEPT_COUNT reads 1 and the record carries accept number 1.
+
+A reference phase step while running
+    A step moves the samples of both grids by 260 ps. Inside the window nothing changes. A step that takes a sample across an edge of the reference turns that grid's verdict bad, its divider restarts and the core is reset, with the outcomes of a core reset above. While scanning, the divider keeps its phase and only the core reset remains.
+
+A receive delay move during a frame
+    The frame in flight may be received normally or fail its FCS, and a failed frame is dropped and counted in FRAMES_DROPPED. Frames that start after the move are received at the new delay. Register requests in a dropped frame are repeated by the host as for any lost datagram.
