@@ -101,7 +101,7 @@ CLOCK_CONTROL bit 0 (scan) keeps each divider in the phase it has. A grid that l
 
 The host centres the reference once per board with the following scan and keeps the result with the board's settings.
 
-#. Clear RUN and wait for CLOCK_STATUS bits 4 and 5.
+#. Clear RUN and wait up to 100 us for CLOCK_STATUS bits 4 and 5. Without them, write REFERENCE_PHASE +8, which moves the reference by half a window, and wait again.
 #. Set CLOCK_CONTROL bit 0 and write REFERENCE_PHASE -16.
 #. For each of 32 positions, write CLOCK_CONTROL with bits 0 and 1 set, wait at least 2 us (80 crossings), read CLOCK_STATUS bits 4 and 5, and write REFERENCE_PHASE +1. The 32 positions cover one core period.
 #. The positions with a good verdict form one run per side, which may wrap from the last position to the first. Take the positions good on both sides and move to the middle one, the lower of two middles.
