@@ -494,6 +494,14 @@ void Bench::compare(int64_t now) {
                                       std::to_string(-slack) + " UI late");
     }
 
+    // A board trimmed by the phase scan must show the latency of the nominal case with the same stimulus.
+    if (test_case.has("latency_expected") && measured > 0) {
+        const double expected_latency = test_case.real("latency_expected", 0.0);
+        if (std::fabs(lowest - expected_latency) > 0.25 / 12.0 || std::fabs(highest - expected_latency) > 0.25 / 12.0)
+            fail("latency_expected", "latency " + std::to_string(lowest) + " to " + std::to_string(highest) + " crossings, expected " +
+                                         std::to_string(expected_latency) + " within 0.25 UI");
+    }
+
     // Coverage
     long expected_count = 0;
     for (const auto& span : output_spans) expected_count += static_cast<long>(crossings_between(stimulus, span.first, span.second)) - 20;

@@ -4,6 +4,7 @@
 #include <stdexcept>
 
 #include "bench.hpp"
+#include "trim.hpp"
 #include "l1mu/readout.hpp"
 
 namespace bench {
@@ -408,10 +409,22 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
     if (system_reset) {
         note(name + ": frame counters not compared after a system or receive reset");
     } else {
-        if (dropped < static_cast<uint32_t>(cut) || dropped > static_cast<uint32_t>(cut + 2) ||
+        // Frames sent while the receive delay moved, or rested outside the data eye, may be dropped, but
+        // every frame sent must then be counted as received or dropped.
+        const ReceiveDelayTrack& moves = receive_delay_track(port);
+        const long at_risk = moves.frames_at_risk(phy.frame_times);
+        if (dropped < static_cast<uint32_t>(cut) || dropped > static_cast<uint32_t>(cut + 2 + at_risk) ||
             received + dropped > static_cast<uint32_t>(phy.frames_sent + 2))
             fail("ethernet", name + ": FRAMES_RECEIVED " + std::to_string(received) + " and FRAMES_DROPPED " + std::to_string(dropped) +
                                  " after " + std::to_string(phy.frames_sent) + " frames sent whole and " + std::to_string(cut) + " cut");
+        if (moves.moved()) {
+            note(name + ": " + std::to_string(at_risk) + " frames sent while the receive delay moved or lay outside the eye");
+            // Planted fault: frames that the PHY is taken to have sent on top of its own count
+            const long sent_whole = phy.frames_sent + test_case.integer("corrupt_frames_sent", 0);
+            if (received + dropped + 2 < static_cast<uint32_t>(sent_whole))
+                fail("ethernet", name + ": FRAMES_RECEIVED " + std::to_string(received) + " and FRAMES_DROPPED " + std::to_string(dropped) +
+                                     " leave frames of the " + std::to_string(sent_whole) + " sent uncounted after receive delay moves");
+        }
         if (sent + 2 < static_cast<uint32_t>(phy.frames_received) || sent > static_cast<uint32_t>(phy.frames_received + 2))
             fail("ethernet", name + ": FRAMES_SENT " + std::to_string(sent) + " after the PHY took " + std::to_string(phy.frames_received));
     }

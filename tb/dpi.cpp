@@ -21,7 +21,8 @@ const std::vector<std::string> actions = {
     "clear_counters", "expect_read_slots", "expect_arrival_step", "expect_locked", "expect_active",
     "wait_active", "host_resync", "expect_table", "expect_same_alignment", "event_counter_reset",
     "expect_accepts", "clock_stop", "expect_refused", "phy_stop", "scenario", "traffic", "host_port",
-    "spy_readback", "flip_span", "expect_cleared", "accept_burst", "wait_readout", "read_block"};
+    "spy_readback", "flip_span", "expect_cleared", "accept_burst", "wait_readout", "read_block",
+    "phase_scan", "wait_value", "core_down", "receive_delay"};
 
 const std::map<std::string, uint32_t> registers = {
     {"BOARD_ID", 0x000000},      {"SOFT_RESET", 0x000003},     {"CLOCK_STATUS", 0x000004},
@@ -35,7 +36,8 @@ const std::map<std::string, uint32_t> registers = {
     {"PORT_STATUS", 0x000024},   {"FRAMES_RECEIVED", 0x000025}, {"FRAMES_DROPPED", 0x000026},
     {"ACCEPT_LATENCY", 0x012000}, {"DROPPED_RECORDS", 0x012001}, {"RECORDS_WRITTEN", 0x012002},
     {"SPY_CONTROL", 0x012010},   {"SPY_STATUS", 0x012011},     {"SPY_STOP_DELAY", 0x012012},
-    {"SPY_MATCH", 0x012013},     {"SPY_ROW", 0x014000},        {"A", 0},                 {"B", 1}};
+    {"SPY_MATCH", 0x012013},     {"SPY_ROW", 0x014000},        {"A", 0},                 {"B", 1},
+    {"CLOCK_CONTROL", 0x000006}, {"REFERENCE_PHASE", 0x000007}, {"PORT_RECEIVE_DELAY", 0x00002A}};
 
 const bench::Event& event(int index) {
     return current->test_case.events.at(index);

@@ -163,6 +163,7 @@ public:
     PhySettings settings;
     long frames_sent = 0;              // to the board
     long frames_cut = 0;               // cut by a stopped receive clock
+    std::vector<std::pair<int64_t, int64_t>> frame_times;   // first and last edge of each frame sent whole
     long frames_received = 0;          // from the board, FCS good
     long bad_frames = 0;
     long timing_violations = 0;
@@ -190,6 +191,7 @@ private:
     std::deque<Bytes> queue_;
     Bytes wire_;                       // bytes of the frame on the wire, preamble to FCS
     size_t wire_at_ = 0;
+    int64_t wire_start_ = 0;
     int gap_bytes_ = 12;
     int edge_count_ = 0;
     double next_edge_ = 0.0;

@@ -97,6 +97,7 @@ void Phy::generate_edge() {
             const uint32_t crc = crc32(frame.data(), frame.size());
             for (int byte = 0; byte < 4; ++byte) wire_.push_back(static_cast<uint8_t>(crc >> (8 * byte)));
             queue_.pop_front();
+            wire_start_ = time;
         }
     }
     if (wire_at_ < wire_.size()) {
@@ -112,6 +113,7 @@ void Phy::generate_edge() {
             }
             if (wire_at_ == wire_.size()) {
                 ++frames_sent;
+                frame_times.emplace_back(wire_start_, time);
                 gap_bytes_ = 0;
             }
         }

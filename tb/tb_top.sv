@@ -4,6 +4,10 @@
 `define SYSTEM_CLOCK dut.system_clock
 `endif
 
+`ifndef CROSSING_PLL
+`define CROSSING_PLL dut.clocks.crossing_pll
+`endif
+
 module tb_top;
 
     // DPI
@@ -82,6 +86,11 @@ module tb_top;
     import "DPI-C" function void bench_ethernet_final(input longint now, input int port, input int status, input int received,
                                                       input int dropped, input int ignored, input int sent);
     import "DPI-C" function void bench_readout_final(input longint now, input int dropped, input int written);
+    import "DPI-C" function void bench_phase_scan_start(input int port, input int start_phase, input longint now);
+    import "DPI-C" function int bench_phase_scan_running(input longint now);
+    import "DPI-C" function int bench_phase_scan_phase();
+    import "DPI-C" function void bench_receive_delay_written(input int port, input longint start, input int taps);
+    import "DPI-C" function void bench_receive_delay_settled(input int port, input longint finish, input int taps);
 
     // REGISTERS
     localparam int BOARD_ID = 'h000000;
@@ -117,6 +126,9 @@ module tb_top;
     localparam int DROPPED_RECORDS = 'h012001;
     localparam int RECORDS_WRITTEN = 'h012002;
     localparam int SPY_ROW = 'h014000;
+    localparam int CLOCK_CONTROL = 'h000006;
+    localparam int REFERENCE_PHASE = 'h000007;
+    localparam int PORT_RECEIVE_DELAY = 'h00002A;
 
     // ACTIONS
     localparam int FLIP = 1, FLIP_BC0 = 2, SHIFT = 3, STOP = 4, START = 5, PHASE = 6;
@@ -128,6 +140,7 @@ module tb_top;
     localparam int CLOCK_STOP = 29, EXPECT_REFUSED = 30, PHY_STOP = 31, SCENARIO = 32, TRAFFIC = 33, HOST_PORT = 34;
     localparam int SPY_READBACK = 35, FLIP_SPAN = 36, EXPECT_CLEARED = 37, ACCEPT_BURST = 38, WAIT_READOUT = 39;
     localparam int READ_BLOCK = 40;
+    localparam int PHASE_SCAN = 41, WAIT_VALUE = 42, CORE_DOWN = 43, RECEIVE_DELAY = 44;
 
     // BOARD PINS
     logic        crossing_clock = 1'b0;
@@ -348,6 +361,7 @@ module tb_top;
     // The result line decides the case, so the simulation always ends normally once the bench has run.
     task automatic finish_case();
         opened = 1'b0;
+        check_crossing_pll();
         void'(bench_finish($time));
         $finish;
     endtask
@@ -423,6 +437,10 @@ module tb_top;
             #100ns;
         end
         bench_note($sformatf("both ports answered ARP and echo at %0d ns", $time / 1000));
+
+        // Reference phase trim before the core can come up
+        if (bench_real("not_ready_us", 0.0) > 0.0) expect_not_ready();
+        if (bench_integer("phase_scan", 0)) phase_scan(0);
 
         wait_register(CLOCK_STATUS, 'h17, 'h17, 4000, "crossing PLL, system PLL, core ready and grid phase");
         core_up = 1'b1;
@@ -563,6 +581,76 @@ module tb_top;
         wait_register(LANE_LOCKED, clean_lanes, clean_lanes, bench_integer("lock_crossings", 5 * orbit + 4000), "lanes locked");
     endtask
 
+    // REFERENCE PHASE AND RECEIVE DELAYS
+
+    // The PLL model takes the injected reference delay and jitter and counts steps that break its
+    // PHASESTEP rules. The netlist keeps no instance of that name, so it runs without them.
+    initial begin : reference_injection
+        wait (opened);
+`ifndef NETLIST
+        `CROSSING_PLL.reference_delay_ps = bench_integer("reference_delay_ps", 0);
+        `CROSSING_PLL.reference_jitter_ps = bench_integer("reference_jitter_ps", 0);
+        `CROSSING_PLL.phase_rule_ps = bench_integer("pll_rule_ps", 5000);
+`else
+        if (bench_integer("reference_delay_ps", 0) != 0 || bench_integer("reference_jitter_ps", 0) != 0)
+            bench_fail("bench", "the netlist has no crossing PLL model to inject the reference delay into");
+`endif
+    end
+
+    task automatic check_crossing_pll();
+`ifndef NETLIST
+        bench_note($sformatf("crossing PLL: %0d phase steps taken, %0d PHASESTEP rule violations",
+                             `CROSSING_PLL.phase_steps, `CROSSING_PLL.phase_violations));
+        if (`CROSSING_PLL.phase_violations != 0)
+            bench_fail("pll_phase", $sformatf("%0d PHASESTEP pulses broke the 5 ns rules of the PLL model", `CROSSING_PLL.phase_violations));
+`endif
+    endtask
+
+    // With the reference near a window edge the core must stay in reset until the scan.
+    task automatic expect_not_ready();
+        int seen = 0;
+        int reads = 0;
+        longint limit = $time + longint'(1e6 * bench_real("not_ready_us", 0.0));
+        while ($time < limit) begin
+            access(1'b0, CLOCK_STATUS, 0);
+            reads++;
+            if (!access_error) seen |= access_data;
+            if (!access_error && access_data[2]) begin
+                bench_fail("grid_start", $sformatf("core ready at %0d ns before the phase scan, CLOCK_STATUS 0x%02x", $time / 1000, access_data));
+                break;
+            end
+            repeat (25) @(posedge oscillator);
+        end
+        bench_note($sformatf("CLOCK_STATUS read %0d times before the phase scan, bits seen 0x%02x", reads, seen));
+    endtask
+
+    task automatic phase_scan(input int start_phase);
+        longint started = $time;
+        bench_phase_scan_start(host_port, start_phase, $time);
+        while (bench_phase_scan_running($time)) #100ns;
+        bench_observe(1, started, $time, 0);
+        run_value = 0;
+    endtask
+
+    // The delay moves one tap every 16 system cycles, so the host polls the busy bit.
+    task automatic receive_delay(input int port, input int taps);
+        int address = PORT_RECEIVE_DELAY + PORT_STRIDE * port;
+        longint started;
+        access(1'b1, address, taps & 'hFF);
+        if (access_error) begin
+            bench_fail("register", $sformatf("PORT_RECEIVE_DELAY write of %0d to port %s refused", taps, port ? "B" : "A"));
+            return;
+        end
+        started = access_start;
+        bench_receive_delay_written(port, access_start, taps);
+        wait_register(address, 'h80000000, 0, 2000, $sformatf("PORT_RECEIVE_DELAY of port %s idle", port ? "B" : "A"));
+        bench_receive_delay_settled(port, access_end, taps);
+        if ((access_data & 'h7FFFFFFF) != (taps & 'hFF))
+            bench_fail("register", $sformatf("PORT_RECEIVE_DELAY of port %s reads 0x%08x after a write of %0d", port ? "B" : "A", access_data, taps));
+        bench_note($sformatf("PORT_RECEIVE_DELAY of port %s at %0d taps, idle within %0d ns of the write", port ? "B" : "A", taps,
+                             (access_end - started) / 1000));
+    endtask
+
     // EVENTS
     task automatic perform(input int index);
         int code = bench_event_action(index);
@@ -598,6 +686,8 @@ module tb_top;
             WRITE: begin
                 access(1'b1, int'(first), int'(second));
                 if (!access_error) bench_spy_write(int'(first), int'(second), access_start, access_end);
+                if (!access_error && (first == PORT_RECEIVE_DELAY || first == PORT_RECEIVE_DELAY + PORT_STRIDE))
+                    bench_receive_delay_written(int'(first != PORT_RECEIVE_DELAY), access_start, int'(second));
                 if (access_error != (third != 0))
                     bench_fail("register", $sformatf("write to 0x%06x: error %0d, expected %0d", first, access_error, third));
             end
@@ -709,6 +799,23 @@ module tb_top;
                     bench_fail("register", $sformatf("block read at 0x%06x ended with status %0d after %0d words",
                                                      first, access_status, access_completed));
             end
+            PHASE_SCAN: begin
+                core_up = 1'b0;
+                bench_readout_restart($time);
+                read(REFERENCE_PHASE, data);
+                phase_scan(int'(signed'(data[7:0])));
+            end
+            WAIT_VALUE: begin
+                wait_register(int'(first), int'(second), int'(third), arguments > 3 ? int'(bench_event_argument(index, 3)) : 4000,
+                              $sformatf("event on line %0d", bench_event_line(index)));
+                if ((first == PORT_RECEIVE_DELAY || first == PORT_RECEIVE_DELAY + PORT_STRIDE) && !access_data[31])
+                    bench_receive_delay_settled(int'(first != PORT_RECEIVE_DELAY), access_end, int'(signed'(access_data[7:0])));
+            end
+            CORE_DOWN: begin
+                core_up = 1'b0;
+                bench_readout_restart($time);
+            end
+            RECEIVE_DELAY: receive_delay(int'(first), int'(second));
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase
     endtask
