@@ -68,6 +68,28 @@ Each grid samples the phase reference with its divided clock in the register ref
 
 The slot counter is set to slot 0 when the first high sample reaches the third history register, which is the cycle after slot 2, and otherwise counts freely. In slot 0 the last three samples must read low, high, low. After seven crossings to fill the history, 16 clean crossings set the grid's good verdict, and one mismatch sets its bad verdict until the divider is restarted.
 
+Phase window
+~~~~~~~~~~~~
+
+The check wants exactly one high sample among the three of a crossing. The samples lie one core period T apart (8.316 ns at the highest frequency) and the reference is high for half its period (12.474 ns), so the check holds while the reference rises between a sample and T/2 after it. The window of one divider phase is therefore T/2 = 4.158 ns wide, two VCO periods or 16 phase steps. The build puts the rise in its middle, 2.079 ns after the slot-0 sample, which tolerates a difference between the reference's route and the divided clock's insertion of 2.079 ns either way, less half the flip-flop's aperture. With the 0.38 ns that the crossing table keeps for setup and hold, that is the skew limit of 1.69 ns.
+
+* Beyond the window the samples of the other divider phase, T/2 later, straddle the rise instead. The restart controller settles on that phase, and the slot numbering and with it the reference time move by one link-clock period (2 UI at the pins).
+* Near either edge of the window the samples of both phases lie within the reference's jitter of an edge. No verdict then lasts 16 crossings, and the core stays in reset.
+
+nextpnr gives the clock network zero delay, so where the real window lies is known only on the board. The reference can therefore be moved at run time.
+
+Reference phase trim
+~~~~~~~~~~~~~~~~~~~~
+
+The crossing PLL runs with DPHASE_SOURCE enabled. REFERENCE_PHASE steps its CLKOS output through PHASEDIR and PHASESTEP with PHASESEL at 00, one eighth of a VCO period per step (260 ps at 481 MHz), from the system clock, so the trim works while the core is held. The controller raises PHASESTEP for two system cycles with PHASEDIR stable from two cycles before, and the PLL steps on the falling edge. That reading of the port timing comes from public designs for the device, not from the data sheet, and must be confirmed on hardware.
+
+The host centres the reference with the scan of the interface specification, section "Reference phase and receive delays". The dividers keep their phase through the scan (CLOCK_CONTROL bit 0), the scan records both verdicts at 32 positions, one core period, and the reference moves to the middle of the positions good on both sides.
+
+* The 32 positions hold the window of the held divider phase whatever the insertion difference, because the pattern repeats every core period.
+* The middle of the good positions lies within half a step (130 ps) of the window's centre, where an even aperture and jitter leave the most margin. After the trim each sample keeps 2.079 ns less 0.13 ns less half the aperture and jitter to the nearest edge.
+* A common position exists while the two sides' insertions differ by less than the window less the aperture, 3.8 ns, which the side crossings' limit of 4.15 ns nearly covers. If the two sides settled on opposite divider phases, the scan finds no common position, and the host restarts both dividers from the middle of the left window.
+* The scan keeps the divider phase that the grids held, so the reference time does not move on a board whose grids were already good. The host stores the result and writes it after each configuration, before the read slots are calibrated.
+
 Divider restart
 ~~~~~~~~~~~~~~~
 
@@ -75,7 +97,9 @@ A divider cannot check itself while it is held, because its own clock stops. Eac
 
 #. HOLD keeps CLKDIVF RST high for 8 system cycles, and longer while the crossing PLL is unlocked. RST also clears the grid's verdict asynchronously.
 #. SETTLE releases RST and waits up to 1,024 system cycles (8.2 us) for the verdict. A bad verdict or the time-out returns to HOLD.
-#. RUN reports the grid as good (CLOCK_STATUS bits 4 and 5). A lost good verdict or a lost PLL lock returns to HOLD.
+#. RUN reports the grid as good (CLOCK_STATUS bits 4 and 5). A lost good verdict or a lost PLL lock returns to HOLD, and so does CLOCK_CONTROL bit 2.
+
+While CLOCK_CONTROL bit 0 is set, RUN stays in RUN when the verdict is lost and reports the synchronized verdict instead. CLOCK_CONTROL bit 1 holds the grid alone in reset for 8 system cycles, as HOLD does but without the divider.
 
 The divider's phase after RST depends on where the release falls against the 240 MHz edge clock, which is not related to the system clock, so a restart picks either phase with about equal odds. HOLD lasts longer than the two-register verdict synchronizer, so SETTLE never acts on a verdict from before the restart.
 

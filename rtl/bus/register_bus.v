@@ -34,6 +34,13 @@ module register_bus #(
   input  wire [5:0]  clock_status,
   input  wire [31:0] crossing_clock_frequency,
   output reg  [3:0]  soft_reset,
+  output reg         clock_scan,
+  output reg         grid_rearm,
+  output reg         restart_dividers,
+  output reg         phase_start,
+  output reg  [7:0]  phase_steps,
+  input  wire [7:0]  phase_offset,
+  input  wire        phase_busy,
 
   // READOUT SETTINGS
   output reg  [1:0]  readout_control,
@@ -55,6 +62,10 @@ module register_bus #(
   output reg  [26:0] port_a_mdio_command,
   input  wire        port_a_mdio_busy,
   input  wire [15:0] port_a_mdio_read_data,
+  output reg         port_a_delay_start,
+  output reg  [7:0]  port_a_delay_target,
+  input  wire [7:0]  port_a_delay,
+  input  wire        port_a_delay_busy,
 
   // ETHERNET PORT B
   output wire        port_b_override,
@@ -69,6 +80,10 @@ module register_bus #(
   output reg  [26:0] port_b_mdio_command,
   input  wire        port_b_mdio_busy,
   input  wire [15:0] port_b_mdio_read_data,
+  output reg         port_b_delay_start,
+  output reg  [7:0]  port_b_delay_target,
+  input  wire [7:0]  port_b_delay,
+  input  wire        port_b_delay_busy,
 
   // CORE BRIDGE
   output reg         bridge_request,
@@ -88,6 +103,8 @@ module register_bus #(
   localparam [23:0] ADDRESS_SOFT_RESET = 24'h000003;
   localparam [23:0] ADDRESS_CLOCK_STATUS = 24'h000004;
   localparam [23:0] ADDRESS_CROSSING_CLOCK_FREQUENCY = 24'h000005;
+  localparam [23:0] ADDRESS_CLOCK_CONTROL = 24'h000006;
+  localparam [23:0] ADDRESS_REFERENCE_PHASE = 24'h000007;
   localparam [23:0] ADDRESS_SCRATCH = 24'h000008;
   localparam [23:0] ADDRESS_READOUT_CONTROL = 24'h000010;
   localparam [23:0] ADDRESS_READOUT_DESTINATION = 24'h000011;
@@ -108,6 +125,7 @@ module register_bus #(
   localparam [3:0] PACKETS_IGNORED = 4'd7;
   localparam [3:0] FRAMES_SENT = 4'd8;
   localparam [3:0] MDIO_ACCESS = 4'd9;
+  localparam [3:0] RECEIVE_DELAY = 4'd10;
 
   // Register that a local write changes, decoded in LOCAL and applied in ANSWER.
   localparam [3:0] TARGET_NONE = 4'd0;
@@ -123,6 +141,9 @@ module register_bus #(
   localparam [3:0] TARGET_PORT_MAC_LOW = 4'd10;
   localparam [3:0] TARGET_PORT_IP = 4'd11;
   localparam [3:0] TARGET_MDIO_ACCESS = 4'd12;
+  localparam [3:0] TARGET_CLOCK_CONTROL = 4'd13;
+  localparam [3:0] TARGET_REFERENCE_PHASE = 4'd14;
+  localparam [3:0] TARGET_RECEIVE_DELAY = 4'd15;
 
   localparam [2:0] IDLE = 3'd0;
   localparam [2:0] LOCAL = 3'd1;
@@ -165,7 +186,7 @@ module register_bus #(
   assign host_b_granted = owner_valid && owner;
 
   // SYSTEM BLOCK DECODE
-  wire       port_range = address[23:5] == 19'd1 && address[3:0] <= MDIO_ACCESS;
+  wire       port_range = address[23:5] == 19'd1 && address[3:0] <= RECEIVE_DELAY;
   wire       port_select = address[4];
   wire [3:0] port_register = address[3:0];
 
@@ -222,11 +243,17 @@ module register_bus #(
           port_read_data = port_select ? port_b_frames_sent : port_a_frames_sent;
           local_error = write;
         end
-        default: begin
+        MDIO_ACCESS: begin
           port_read_data = port_select ? {port_b_mdio_busy, 15'd0, port_b_mdio_read_data}
                                         : {port_a_mdio_busy, 15'd0, port_a_mdio_read_data};
           local_error = write && (port_select ? port_b_mdio_busy : port_a_mdio_busy);
           write_target = TARGET_MDIO_ACCESS;
+        end
+        default: begin
+          port_read_data = port_select ? {port_b_delay_busy, 23'd0, port_b_delay}
+                                        : {port_a_delay_busy, 23'd0, port_a_delay};
+          local_error = write && (port_select ? port_b_delay_busy : port_a_delay_busy);
+          write_target = TARGET_RECEIVE_DELAY;
         end
       endcase
     end else begin
@@ -252,6 +279,15 @@ module register_bus #(
         ADDRESS_CROSSING_CLOCK_FREQUENCY: begin
           system_read_data = crossing_clock_frequency;
           local_error = write;
+        end
+        ADDRESS_CLOCK_CONTROL: begin
+          system_read_data = {31'd0, clock_scan};
+          write_target = TARGET_CLOCK_CONTROL;
+        end
+        ADDRESS_REFERENCE_PHASE: begin
+          system_read_data = {phase_busy, 23'd0, phase_offset};
+          local_error = write && phase_busy;
+          write_target = TARGET_REFERENCE_PHASE;
         end
         ADDRESS_SCRATCH: begin
           system_read_data = scratch;
@@ -296,6 +332,11 @@ module register_bus #(
     soft_reset <= 4'd0;
     port_a_mdio_start <= 1'b0;
     port_b_mdio_start <= 1'b0;
+    port_a_delay_start <= 1'b0;
+    port_b_delay_start <= 1'b0;
+    grid_rearm <= 1'b0;
+    restart_dividers <= 1'b0;
+    phase_start <= 1'b0;
 
     if (!host_a_request)
       seen_low[0] <= 1'b1;
@@ -346,6 +387,24 @@ module register_bus #(
           scratch <= write_data;
         if (target == TARGET_SOFT_RESET)
           soft_reset_pending <= soft_reset_pending | write_data[3:0];
+        if (target == TARGET_CLOCK_CONTROL) begin
+          clock_scan <= write_data[0];
+          grid_rearm <= write_data[1];
+          restart_dividers <= write_data[2];
+        end
+        if (target == TARGET_REFERENCE_PHASE) begin
+          phase_start <= 1'b1;
+          phase_steps <= write_data[7:0];
+        end
+        if (target == TARGET_RECEIVE_DELAY) begin
+          if (port_select) begin
+            port_b_delay_start <= 1'b1;
+            port_b_delay_target <= write_data[7:0];
+          end else begin
+            port_a_delay_start <= 1'b1;
+            port_a_delay_target <= write_data[7:0];
+          end
+        end
         if (target == TARGET_MDIO_ACCESS) begin
           if (port_select) begin
             port_b_mdio_start <= 1'b1;
@@ -410,6 +469,15 @@ module register_bus #(
       port_b_mdio_start <= 1'b0;
       port_a_mdio_command <= 27'd0;
       port_b_mdio_command <= 27'd0;
+      port_a_delay_start <= 1'b0;
+      port_b_delay_start <= 1'b0;
+      port_a_delay_target <= 8'd0;
+      port_b_delay_target <= 8'd0;
+      clock_scan <= 1'b0;
+      grid_rearm <= 1'b0;
+      restart_dividers <= 1'b0;
+      phase_start <= 1'b0;
+      phase_steps <= 8'd0;
     end
   end
 

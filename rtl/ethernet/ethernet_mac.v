@@ -43,7 +43,13 @@ module ethernet_mac #(
     output wire        phy_configured,
     input  wire        mdio_access_write,
     input  wire [26:0] mdio_access_write_data,
-    output wire [31:0] mdio_access_read_data
+    output wire [31:0] mdio_access_read_data,
+
+    // RECEIVE DELAY
+    input  wire        delay_start,
+    input  wire [7:0]  delay_target,
+    output wire [7:0]  delay,
+    output wire        delay_busy
 );
 
     // RECEIVE POWER-UP RESET
@@ -62,13 +68,32 @@ module ethernet_mac #(
     wire       rx_data_valid;
     wire       rx_error;
 
+    wire delay_load_n;
+    wire delay_move;
+    wire delay_direction;
+
+    receive_delay rx_delay (
+        .clock     (system_clock),
+        .reset     (power_up_reset),
+        .start     (delay_start),
+        .target    (delay_target),
+        .load_n    (delay_load_n),
+        .move      (delay_move),
+        .direction (delay_direction),
+        .delay     (delay),
+        .busy      (delay_busy)
+    );
+
     rgmii_receiver rgmii_in (
-        .rx_clock      (rgmii_rx_clock),
-        .rgmii_data    (rgmii_rx_data),
-        .rgmii_control (rgmii_rx_control),
-        .data          (rx_data),
-        .data_valid    (rx_data_valid),
-        .error         (rx_error)
+        .rx_clock        (rgmii_rx_clock),
+        .rgmii_data      (rgmii_rx_data),
+        .rgmii_control   (rgmii_rx_control),
+        .delay_load_n    (delay_load_n),
+        .delay_move      (delay_move),
+        .delay_direction (delay_direction),
+        .data            (rx_data),
+        .data_valid      (rx_data_valid),
+        .error           (rx_error)
     );
 
     wire       fifo_write;

@@ -63,7 +63,13 @@ module ethernet_port #(
   input  wire        mdio_start,
   input  wire [26:0] mdio_command,
   output wire        mdio_busy,
-  output wire [15:0] mdio_read_data
+  output wire [15:0] mdio_read_data,
+
+  // RECEIVE DELAY
+  input  wire        receive_delay_start,
+  input  wire [7:0]  receive_delay_target,
+  output wire [7:0]  receive_delay,
+  output wire        receive_delay_busy
 );
 
   // PORT ADDRESSES
@@ -126,7 +132,11 @@ module ethernet_port #(
     .phy_configured         (phy_configured),
     .mdio_access_write      (mdio_start),
     .mdio_access_write_data (mdio_command),
-    .mdio_access_read_data  (mdio_status)
+    .mdio_access_read_data  (mdio_status),
+    .delay_start            (receive_delay_start),
+    .delay_target           (receive_delay_target),
+    .delay                  (receive_delay),
+    .delay_busy             (receive_delay_busy)
   );
 
   // TRANSMIT SLICE

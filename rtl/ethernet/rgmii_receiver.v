@@ -5,6 +5,9 @@ module rgmii_receiver (
     input  wire       rx_clock,
     input  wire [3:0] rgmii_data,
     input  wire       rgmii_control,
+    input  wire       delay_load_n,
+    input  wire       delay_move,
+    input  wire       delay_direction,
     output reg  [7:0] data,
     output reg        data_valid,
     output reg        error
@@ -13,7 +16,7 @@ module rgmii_receiver (
     // INPUT DELAY AND DDR CAPTURE
     // The PHY centres its clock in the data eye. SCLK_CENTERED delays the data by the primary
     // clock's insertion delay, so the I/O register sees the pin relationship (note "Ethernet
-    // ports", section "RGMII timing budget").
+    // ports", section "RGMII timing budget"). The host moves all five lines from there together.
     wire [4:0] pins = {rgmii_control, rgmii_data};
     wire [4:0] delayed;
     wire [4:0] rising;
@@ -22,11 +25,15 @@ module rgmii_receiver (
     genvar k;
     generate
         for (k = 0; k < 5; k = k + 1) begin : pin
-            DELAYG #(
+            DELAYF #(
                 .DEL_MODE ("SCLK_CENTERED")
             ) delay (
-                .A (pins[k]),
-                .Z (delayed[k])
+                .A         (pins[k]),
+                .LOADN     (delay_load_n),
+                .MOVE      (delay_move),
+                .DIRECTION (delay_direction),
+                .Z         (delayed[k]),
+                .CFLAG     ()
             );
 
             IDDRX1F capture (

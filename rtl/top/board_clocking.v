@@ -12,6 +12,13 @@ module board_clocking #(
     input  wire       crossing_clock,
     input  wire       oscillator,
     input  wire       power_up_reset,
+    input  wire       scan,
+    input  wire       rearm,
+    input  wire       restart,
+    input  wire       phase_start,
+    input  wire [7:0] phase_steps,
+    output wire [7:0] phase_offset,
+    output wire       phase_busy,
     output wire       eclk_left,
     output wire       core_clock,
     output wire       eclk_right,
@@ -29,9 +36,13 @@ module board_clocking #(
 
     // CROSSING PLL
     // VCO 480 MHz. CLKOP runs at 240 MHz for both edge clocks. CLKOS is the 40 MHz phase
-    // reference, REFERENCE_CPHASE - 11 VCO periods after CLKOP, sampled by both grids.
+    // reference, REFERENCE_CPHASE - 11 VCO periods after CLKOP, sampled by both grids. The host
+    // moves it from there in eighths of a VCO period through the dynamic phase ports, with
+    // PHASESEL at 00 for CLKOS.
     wire link_clock;
     wire phase_reference;
+    wire phase_direction;
+    wire phase_step;
 
     (* FREQUENCY_PIN_CLKI = "40" *)
     (* FREQUENCY_PIN_CLKOP = "240" *)
@@ -48,14 +59,15 @@ module board_clocking #(
         .CLKOP_FPHASE     (0),
         .CLKOS_CPHASE     (REFERENCE_CPHASE),
         .CLKOS_FPHASE     (REFERENCE_FPHASE),
+        .DPHASE_SOURCE    ("ENABLED"),
         .FEEDBK_PATH      ("CLKOP")
     ) crossing_pll (
         .CLKI         (crossing_clock),
         .CLKFB        (link_clock),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
-        .PHASEDIR     (1'b0),
-        .PHASESTEP    (1'b0),
+        .PHASEDIR     (phase_direction),
+        .PHASESTEP    (phase_step),
         .PHASELOADREG (1'b0),
         .STDBY        (1'b0),
         .PLLWAKESYNC  (1'b0),
@@ -72,6 +84,17 @@ module board_clocking #(
         .INTLOCK      (),
         .REFCLK       (),
         .CLKINTFB     ()
+    );
+
+    reference_phase reference_trim (
+        .clock           (system_clock),
+        .reset           (power_up_reset),
+        .start           (phase_start),
+        .steps           (phase_steps),
+        .phase_direction (phase_direction),
+        .phase_step      (phase_step),
+        .offset          (phase_offset),
+        .busy            (phase_busy)
     );
 
     // SYSTEM PLL
@@ -171,12 +194,14 @@ module board_clocking #(
     wire left_bad;
     wire right_good;
     wire right_bad;
+    wire left_grid_reset;
+    wire right_grid_reset;
 
     crossing_grid #(
         .GOOD_CROSSINGS (GOOD_CROSSINGS)
     ) left_grid (
         .clock          (core_clock),
-        .restart        (left_divider_reset),
+        .restart        (left_grid_reset),
         .reference      (phase_reference),
         .slot           (slot),
         .phase_good     (left_good),
@@ -187,7 +212,7 @@ module board_clocking #(
         .GOOD_CROSSINGS (GOOD_CROSSINGS)
     ) right_grid (
         .clock          (sclk_right),
-        .restart        (right_divider_reset),
+        .restart        (right_grid_reset),
         .reference      (phase_reference),
         .slot           (slot_right),
         .phase_good     (right_good),
@@ -207,9 +232,13 @@ module board_clocking #(
         .clock         (system_clock),
         .reset         (power_up_reset),
         .enable        (crossing_lock_system),
+        .scan          (scan),
+        .rearm         (rearm),
+        .restart       (restart),
         .phase_good    (left_good),
         .phase_bad     (left_bad),
         .divider_reset (left_divider_reset),
+        .grid_reset    (left_grid_reset),
         .grid_good     (grid_good)
     );
 
@@ -219,9 +248,13 @@ module board_clocking #(
         .clock         (system_clock),
         .reset         (power_up_reset),
         .enable        (crossing_lock_system),
+        .scan          (scan),
+        .rearm         (rearm),
+        .restart       (restart),
         .phase_good    (right_good),
         .phase_bad     (right_bad),
         .divider_reset (right_divider_reset),
+        .grid_reset    (right_grid_reset),
         .grid_good     (right_grid_good)
     );
 

@@ -8,9 +8,13 @@ module divider_restart #(
     input  wire clock,
     input  wire reset,
     input  wire enable,
+    input  wire scan,               // keep the divider phase through a lost verdict
+    input  wire rearm,              // clear the grid's verdict only
+    input  wire restart,            // restart the divider once
     input  wire phase_good,
     input  wire phase_bad,
     output reg  divider_reset,
+    output reg  grid_reset,
     output reg  grid_good
 );
 
@@ -30,20 +34,29 @@ module divider_restart #(
 
     // RESTART STATE
     // HOLD lasts longer than the verdict synchronizer, so SETTLE never sees a verdict from
-    // before the restart.
+    // before the restart. A re-arm holds the grid alone for as long, for the same reason.
     reg [1:0]  state;
     reg [10:0] count;
+    reg [3:0]  rearm_count;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             state <= HOLD;
             count <= 11'd0;
+            rearm_count <= 4'd0;
             divider_reset <= 1'b1;
+            grid_reset <= 1'b1;
             grid_good <= 1'b0;
         end else begin
+            if (rearm)
+                rearm_count <= RESET_CYCLES[3:0];
+            else if (rearm_count != 4'd0)
+                rearm_count <= rearm_count - 4'd1;
+
             case (state)
                 HOLD: begin
                     divider_reset <= 1'b1;
+                    grid_reset <= 1'b1;
                     grid_good <= 1'b0;
                     if (!enable) begin
                         count <= 11'd0;
@@ -51,27 +64,33 @@ module divider_restart #(
                         state <= SETTLE;
                         count <= 11'd0;
                         divider_reset <= 1'b0;
+                        grid_reset <= 1'b0;
                     end else begin
                         count <= count + 11'd1;
                     end
                 end
                 SETTLE: begin
                     count <= count + 11'd1;
-                    if (!enable || bad || count == SETTLE_CYCLES[10:0] - 11'd1) begin
+                    if (!enable || restart || bad || count == SETTLE_CYCLES[10:0] - 11'd1) begin
                         state <= HOLD;
                         count <= 11'd0;
                         divider_reset <= 1'b1;
+                        grid_reset <= 1'b1;
                     end else if (good) begin
                         state <= RUN;
                         grid_good <= 1'b1;
                     end
                 end
                 default: begin
-                    if (!enable || !good) begin
+                    grid_reset <= rearm || rearm_count != 4'd0;
+                    if (!enable || restart || (!good && !scan)) begin
                         state <= HOLD;
                         count <= 11'd0;
                         divider_reset <= 1'b1;
+                        grid_reset <= 1'b1;
                         grid_good <= 1'b0;
+                    end else if (scan) begin
+                        grid_good <= good && !rearm && rearm_count == 4'd0;
                     end
                 end
             endcase

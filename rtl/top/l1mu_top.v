@@ -52,10 +52,25 @@ module l1mu_top #(
     wire       right_grid_good;
     wire       power_up_reset;
 
+    wire       clock_scan;
+    wire       grid_rearm;
+    wire       restart_dividers;
+    wire       phase_start;
+    wire [7:0] phase_steps;
+    wire [7:0] phase_offset;
+    wire       phase_busy;
+
     board_clocking clocks (
         .crossing_clock       (crossing_clock),
         .oscillator           (oscillator),
         .power_up_reset       (power_up_reset),
+        .scan                 (clock_scan),
+        .rearm                (grid_rearm),
+        .restart              (restart_dividers),
+        .phase_start          (phase_start),
+        .phase_steps          (phase_steps),
+        .phase_offset         (phase_offset),
+        .phase_busy           (phase_busy),
         .eclk_left            (eclk_left),
         .core_clock           (core_clock),
         .eclk_right           (eclk_right),
@@ -358,6 +373,10 @@ module l1mu_top #(
     wire [26:0] port_a_mdio_command;
     wire        port_a_mdio_busy;
     wire [15:0] port_a_mdio_read_data;
+    wire        port_a_delay_start;
+    wire [7:0]  port_a_delay_target;
+    wire [7:0]  port_a_delay;
+    wire        port_a_delay_busy;
 
     wire        port_b_override;
     wire [47:0] port_b_mac;
@@ -371,6 +390,10 @@ module l1mu_top #(
     wire [26:0] port_b_mdio_command;
     wire        port_b_mdio_busy;
     wire [15:0] port_b_mdio_read_data;
+    wire        port_b_delay_start;
+    wire [7:0]  port_b_delay_target;
+    wire [7:0]  port_b_delay;
+    wire        port_b_delay_busy;
 
     register_bus #(
         .FIRMWARE_VERSION (FIRMWARE_VERSION)
@@ -400,6 +423,13 @@ module l1mu_top #(
         .clock_status             ({right_grid_good, grid_good, crossing_clock_present, core_ready, system_lock, crossing_lock_system}),
         .crossing_clock_frequency (crossing_clock_frequency),
         .soft_reset               (soft_reset),
+        .clock_scan               (clock_scan),
+        .grid_rearm               (grid_rearm),
+        .restart_dividers         (restart_dividers),
+        .phase_start              (phase_start),
+        .phase_steps              (phase_steps),
+        .phase_offset             (phase_offset),
+        .phase_busy               (phase_busy),
         .readout_control          (readout_control),
         .readout_destination      (readout_destination),
         .readout_port             (readout_port),
@@ -417,6 +447,10 @@ module l1mu_top #(
         .port_a_mdio_command      (port_a_mdio_command),
         .port_a_mdio_busy         (port_a_mdio_busy),
         .port_a_mdio_read_data    (port_a_mdio_read_data),
+        .port_a_delay_start       (port_a_delay_start),
+        .port_a_delay_target      (port_a_delay_target),
+        .port_a_delay             (port_a_delay),
+        .port_a_delay_busy        (port_a_delay_busy),
         .port_b_override          (port_b_override),
         .port_b_mac               (port_b_mac),
         .port_b_ip                (port_b_ip),
@@ -429,6 +463,10 @@ module l1mu_top #(
         .port_b_mdio_command      (port_b_mdio_command),
         .port_b_mdio_busy         (port_b_mdio_busy),
         .port_b_mdio_read_data    (port_b_mdio_read_data),
+        .port_b_delay_start       (port_b_delay_start),
+        .port_b_delay_target      (port_b_delay_target),
+        .port_b_delay             (port_b_delay),
+        .port_b_delay_busy        (port_b_delay_busy),
         .bridge_request           (bridge_request),
         .bridge_write             (bridge_write),
         .bridge_address           (bridge_address),
@@ -674,7 +712,11 @@ module l1mu_top #(
         .mdio_start           (port_a_mdio_start),
         .mdio_command         (port_a_mdio_command),
         .mdio_busy            (port_a_mdio_busy),
-        .mdio_read_data       (port_a_mdio_read_data)
+        .mdio_read_data       (port_a_mdio_read_data),
+        .receive_delay_start  (port_a_delay_start),
+        .receive_delay_target (port_a_delay_target),
+        .receive_delay        (port_a_delay),
+        .receive_delay_busy   (port_a_delay_busy)
     );
 
     ethernet_port #(
@@ -725,19 +767,30 @@ module l1mu_top #(
         .mdio_start           (port_b_mdio_start),
         .mdio_command         (port_b_mdio_command),
         .mdio_busy            (port_b_mdio_busy),
-        .mdio_read_data       (port_b_mdio_read_data)
+        .mdio_read_data       (port_b_mdio_read_data),
+        .receive_delay_start  (port_b_delay_start),
+        .receive_delay_target (port_b_delay_target),
+        .receive_delay        (port_b_delay),
+        .receive_delay_busy   (port_b_delay_busy)
     );
 
     assign phy_a_mdio = phy_a_mdio_enable ? phy_a_mdio_out : 1'bz;
     assign phy_b_mdio = phy_b_mdio_enable ? phy_b_mdio_out : 1'bz;
 
     // LEDS
+    // The core reset clears both lights at once, because it is asserted when the crossing clock
+    // stops and the core clock with it.
     reg core_running;
     reg lane_down;
 
-    always @(posedge core_clock) begin
-        core_running <= !core_reset && run;
-        lane_down <= !core_reset && !(&lane_locked);
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset) begin
+            core_running <= 1'b0;
+            lane_down <= 1'b0;
+        end else begin
+            core_running <= run;
+            lane_down <= !(&lane_locked);
+        end
     end
 
     assign led = {lane_down, core_running, system_lock, crossing_lock};

@@ -74,6 +74,8 @@ module bus_registers_tb;
     .host_b_read_data(b_read_data),
     .geographic_address(5'd19), .clock_status({4'b1011, core_ready_system, 1'b1}),
     .crossing_clock_frequency(32'd40000), .soft_reset(soft_reset),
+    .clock_scan(), .grid_rearm(), .restart_dividers(), .phase_start(), .phase_steps(),
+    .phase_offset(8'd0), .phase_busy(1'b0),
     .readout_control(readout_control), .readout_destination(readout_destination),
     .readout_port(readout_port), .readout_mac(readout_mac), .readout_datagrams(32'h0000_0D06),
     .port_a_override(port_a_override), .port_a_mac(port_a_mac), .port_a_ip(port_a_ip),
@@ -82,12 +84,14 @@ module bus_registers_tb;
     .port_a_frames_sent(32'hA000_0004), .port_a_mdio_start(port_a_mdio_start),
     .port_a_mdio_command(port_a_mdio_command), .port_a_mdio_busy(mdio_busy[0]),
     .port_a_mdio_read_data(16'h1A2B),
+    .port_a_delay_start(), .port_a_delay_target(), .port_a_delay(8'd0), .port_a_delay_busy(1'b0),
     .port_b_override(port_b_override), .port_b_mac(port_b_mac), .port_b_ip(port_b_ip),
     .port_b_status(2'b10), .port_b_frames_received(32'hB000_0001),
     .port_b_frames_dropped(32'hB000_0002), .port_b_packets_ignored(32'hB000_0003),
     .port_b_frames_sent(32'hB000_0004), .port_b_mdio_start(port_b_mdio_start),
     .port_b_mdio_command(port_b_mdio_command), .port_b_mdio_busy(mdio_busy[1]),
     .port_b_mdio_read_data(16'h3C4D),
+    .port_b_delay_start(), .port_b_delay_target(), .port_b_delay(8'd0), .port_b_delay_busy(1'b0),
     .bridge_request(bridge_request), .bridge_write(bridge_write),
     .bridge_address(bridge_address), .bridge_write_data(bridge_write_data),
     .bridge_done(bridge_done), .bridge_error(bridge_error), .bridge_read_data(bridge_read_data));
@@ -368,7 +372,7 @@ module bus_registers_tb;
     expect_write(24'h000008, 32'hDEADBEEF, 1'b0);
     expect_read(24'h000008, 32'hDEADBEEF);
     expect_write(24'h000000, 32'd1, 1'b1);
-    expect_read_error(24'h000006);
+    expect_read_error(24'h000009);
     expect_read_error(24'h00FFFF);
     expect_write(24'h000003, 32'hA, 1'b0);
     repeat (3) @(posedge system_clock);
@@ -508,7 +512,7 @@ module bus_registers_tb;
     expect_read(24'h000038, 32'hB0000004);
     for (k = 4; k < 9; k = k + 1)
       expect_write(24'h000020 + k, 32'd0, 1'b1);
-    expect_read_error(24'h00002A);
+    expect_read_error(24'h00002B);
     expect_read_error(24'h00003F);
     expect_read_error(24'h000016);
 

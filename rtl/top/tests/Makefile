@@ -1,6 +1,6 @@
 BUILD ?= ../../../build/top
 ROOT := ../../..
-SOURCES := clocking_tb.sv $(addprefix $(ROOT)/rtl/top/,board_clocking.v crossing_grid.v divider_restart.v reset_synchronizer.v level_synchronizer.v) \
+SOURCES := clocking_tb.sv $(addprefix $(ROOT)/rtl/top/,board_clocking.v crossing_grid.v divider_restart.v reference_phase.v reset_synchronizer.v level_synchronizer.v) \
 	$(addprefix $(ROOT)/sim/ecp5/,ehxplll.v clkdivf.v eclksyncb.v eclkbridgecs.v)
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module clocking_tb
 

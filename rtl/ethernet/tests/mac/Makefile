@@ -3,9 +3,9 @@ ROOT := ../../../..
 SHELL := /bin/bash
 
 RTL := $(addprefix $(ROOT)/rtl/ethernet/,ethernet_mac.v rgmii_receiver.v rgmii_transmitter.v mac_receiver.v mac_transmitter.v \
-	mac_crc_step.v mac_count_sync.v frame_fifo.v frame_fifo_handshake.v mdio_master.v)
-CLOCKING := $(addprefix $(ROOT)/rtl/top/,board_clocking.v crossing_grid.v divider_restart.v reset_synchronizer.v level_synchronizer.v)
-MODELS := $(addprefix $(ROOT)/sim/ecp5/,ehxplll.v clkdivf.v eclksyncb.v eclkbridgecs.v iddrx1f.v oddrx1f.v delayg.v)
+	mac_crc_step.v mac_count_sync.v frame_fifo.v frame_fifo_handshake.v mdio_master.v receive_delay.v)
+CLOCKING := $(addprefix $(ROOT)/rtl/top/,board_clocking.v crossing_grid.v divider_restart.v reference_phase.v reset_synchronizer.v level_synchronizer.v)
+MODELS := $(addprefix $(ROOT)/sim/ecp5/,ehxplll.v clkdivf.v eclksyncb.v eclkbridgecs.v iddrx1f.v oddrx1f.v delayf.v delayg.v)
 VERILATOR_FLAGS := --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module mac_tb
 
 .PHONY: test lint plant plant-fcs plant-flush plant-phase plant-duty plant-gap

@@ -29,6 +29,13 @@ module mac_pins_top (
         .crossing_clock       (crossing_clock),
         .oscillator           (oscillator),
         .power_up_reset       (power_up_reset),
+        .scan                 (1'b0),
+        .rearm                (1'b0),
+        .restart              (1'b0),
+        .phase_start          (1'b0),
+        .phase_steps          (8'd0),
+        .phase_offset         (),
+        .phase_busy           (),
         .eclk_left            (),
         .core_clock           (),
         .eclk_right           (),
@@ -110,7 +117,11 @@ module mac_pins_top (
         .phy_configured         (phy_configured),
         .mdio_access_write      (access_strobe == 2'b01),
         .mdio_access_write_data (access_value),
-        .mdio_access_read_data  (mdio_status)
+        .mdio_access_read_data  (mdio_status),
+        .delay_start            (1'b0),
+        .delay_target           (8'd0),
+        .delay                  (),
+        .delay_busy             ()
     );
 
     assign phy_a_mdio = mdio_enable ? mdio_out : 1'bz;

@@ -38,6 +38,13 @@ module mac_tb #(
         .crossing_clock       (1'b0),
         .oscillator           (oscillator),
         .power_up_reset       (clocking_reset),
+        .scan                 (1'b0),
+        .rearm                (1'b0),
+        .restart              (1'b0),
+        .phase_start          (1'b0),
+        .phase_steps          (8'd0),
+        .phase_offset         (),
+        .phase_busy           (),
         .eclk_left            (),
         .core_clock           (),
         .eclk_right           (),
@@ -116,7 +123,11 @@ module mac_tb #(
         .phy_configured         (phy_configured),
         .mdio_access_write      (mdio_access_write),
         .mdio_access_write_data (mdio_access_write_data),
-        .mdio_access_read_data  (mdio_access_read_data)
+        .mdio_access_read_data  (mdio_access_read_data),
+        .delay_start            (1'b0),
+        .delay_target           (8'd0),
+        .delay                  (),
+        .delay_busy             ()
     );
 
     // CHECKS

@@ -15,7 +15,7 @@ test: lint bench plant
 
 # The port is linted with the MAC and the register protocol, and only warnings in this layer's files fail.
 PORT_RTL := $(addprefix $(RTL_DIR)/,ethernet_port.v ethernet_mac.v rgmii_receiver.v rgmii_transmitter.v mac_receiver.v \
-  mac_transmitter.v mac_crc_step.v mac_count_sync.v frame_fifo.v frame_fifo_handshake.v mdio_master.v \
+  mac_transmitter.v mac_crc_step.v mac_count_sync.v frame_fifo.v frame_fifo_handshake.v mdio_master.v receive_delay.v \
   packet_layer.v packet_receiver.v packet_transmitter.v packet_slice.v register_protocol.v) ../../../top/reset_synchronizer.v
 
 lint:

@@ -85,7 +85,11 @@ module port_harness (
     .mdio_start           (inputs[243]),
     .mdio_command         (inputs[270:244]),
     .mdio_busy            (outputs[189]),
-    .mdio_read_data       (outputs[205:190])
+    .mdio_read_data       (outputs[205:190]),
+    .receive_delay_start  (1'b0),
+    .receive_delay_target (8'd0),
+    .receive_delay        (),
+    .receive_delay_busy   ()
   );
 
   // OUTPUT CHAIN

@@ -128,6 +128,13 @@ module protocol_tb;
         .clock_status             (6'b111111),
         .crossing_clock_frequency (32'd40000),
         .soft_reset               (soft_reset),
+        .clock_scan               (),
+        .grid_rearm               (),
+        .restart_dividers         (),
+        .phase_start              (),
+        .phase_steps              (),
+        .phase_offset             (8'd0),
+        .phase_busy               (1'b0),
         .readout_control          (),
         .readout_destination      (),
         .readout_port             (),
@@ -145,6 +152,10 @@ module protocol_tb;
         .port_a_mdio_command      (),
         .port_a_mdio_busy         (1'b0),
         .port_a_mdio_read_data    (16'd0),
+        .port_a_delay_start       (),
+        .port_a_delay_target      (),
+        .port_a_delay             (8'd0),
+        .port_a_delay_busy        (1'b0),
         .port_b_override          (),
         .port_b_mac               (),
         .port_b_ip                (),
@@ -157,6 +168,10 @@ module protocol_tb;
         .port_b_mdio_command      (),
         .port_b_mdio_busy         (1'b0),
         .port_b_mdio_read_data    (16'd0),
+        .port_b_delay_start       (),
+        .port_b_delay_target      (),
+        .port_b_delay             (8'd0),
+        .port_b_delay_busy        (1'b0),
         .bridge_request           (bridge_request),
         .bridge_write             (bridge_write),
         .bridge_address           (bridge_address),
@@ -619,7 +634,7 @@ module protocol_tb;
         exchange(0, 16'h2013, 8'd0, WRITE_BLOCK, 32'h0107FC, 16'd8, 8, 32'hE0000000, BUS_ERROR, 4, 16'h2014);
         check(model_memory[2047] == data_value(32'hE0000000, 3), "words mark the error written");
         check(model_accesses == mark + 5, "block stops at the refused word");
-        exchange(0, 16'h2014, 8'd0, READ_BLOCK, 32'h000004, 16'd4, 0, 0, BUS_ERROR, 2, 16'h2015);
+        exchange(0, 16'h2014, 8'd0, READ_BLOCK, 32'h000004, 16'd6, 0, 0, BUS_ERROR, 5, 16'h2015);
         check(reply_word(0, 0) == 32'h3F && reply_word(0, 1) == 32'd40000, "system block words mark the error");
 
         $display("case two ports on one bus");
