@@ -68,7 +68,6 @@ module EHXPLLL #(
     // assumes phase = (CPHASE - (DIV - 1)) + FPHASE / 8 VCO periods against CLKOP, plus the steps of
     // the dynamic phase ports, and ignores the trim settings.
     localparam integer TICKS = CLKFB_DIV * CLKOP_DIV;
-    localparam integer PHASE_RULE_PS = 5000;
 
     assign INTLOCK = LOCK;
     assign REFCLK = CLKI;
@@ -90,6 +89,7 @@ module EHXPLLL #(
     integer phase_eighths [0:3];
     integer phase_steps;
     integer phase_violations;
+    integer phase_rule_ps;
     realtime step_rise;
     realtime select_change;
     reg step_high;
@@ -119,6 +119,7 @@ module EHXPLLL #(
         phase_eighths[3] = 0;
         phase_steps = 0;
         phase_violations = 0;
+        phase_rule_ps = 5000;
         step_rise = 0;
         select_change = 0;
         step_high = 1'b0;
@@ -213,7 +214,8 @@ module EHXPLLL #(
     // selects by one eighth of a VCO period, later for PHASEDIR 0. PHASESEL and PHASEDIR must be
     // stable 5 ns before that edge. This is our reading of the primitive, not a measured behaviour.
     // A short pulse moves nothing, a step with a late PHASESEL or PHASEDIR is still taken, and both
-    // are counted in phase_violations, which the testbench reports.
+    // are counted in phase_violations, which the testbench reports. The testbench can raise the
+    // counting limit phase_rule_ps to plant a violation.
     always @(PHASESEL1 or PHASESEL0 or PHASEDIR)
         select_change = $realtime;
 
@@ -223,12 +225,12 @@ module EHXPLLL #(
             step_high = 1'b1;
         end else if (PHASESTEP === 1'b0 && step_high && DPHASE_SOURCE == "ENABLED") begin
             step_high = 1'b0;
-            if ($realtime - step_rise < PHASE_RULE_PS || $realtime - select_change < PHASE_RULE_PS) begin
+            if ($realtime - step_rise < phase_rule_ps || $realtime - select_change < phase_rule_ps) begin
                 phase_violations = phase_violations + 1;
-                $display("EHXPLLL %m: PHASESTEP high %0t ps, PHASESEL and PHASEDIR stable %0t ps before its fall at %0t, 5 ns needed",
-                         $realtime - step_rise, $realtime - select_change, $realtime);
+                $display("EHXPLLL %m: PHASESTEP high %0t ps, PHASESEL and PHASEDIR stable %0t ps before its fall at %0t, %0d ps needed",
+                         $realtime - step_rise, $realtime - select_change, $realtime, phase_rule_ps);
             end
-            if ($realtime - step_rise >= PHASE_RULE_PS) begin
+            if ($realtime - step_rise >= 5000) begin
                 phase_eighths[{PHASESEL1, PHASESEL0}] = phase_eighths[{PHASESEL1, PHASESEL0}] + (PHASEDIR ? -1 : 1);
                 phase_steps = phase_steps + 1;
             end
