@@ -227,8 +227,9 @@ module EHXPLLL #(
             step_high = 1'b0;
             if ($realtime - step_rise < phase_rule_ps || $realtime - select_change < phase_rule_ps) begin
                 phase_violations = phase_violations + 1;
-                $display("EHXPLLL %m: PHASESTEP high %0t ps, PHASESEL and PHASEDIR stable %0t ps before its fall at %0t, %0d ps needed",
-                         $realtime - step_rise, $realtime - select_change, $realtime, phase_rule_ps);
+                if (phase_violations <= 3)
+                    $display("EHXPLLL %m: PHASESTEP high %0t ps, PHASESEL and PHASEDIR stable %0t ps before its fall at %0t, %0d ps needed",
+                             $realtime - step_rise, $realtime - select_change, $realtime, phase_rule_ps);
             end
             if ($realtime - step_rise >= 5000) begin
                 phase_eighths[{PHASESEL1, PHASESEL0}] = phase_eighths[{PHASESEL1, PHASESEL0}] + (PHASEDIR ? -1 : 1);
