@@ -18,6 +18,7 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `ethernet_test.cpp` | self-test of the Ethernet side against a stand-in board written from the interface specification |
 | `run_cases.py` | runs every case as its own simulation process in parallel and prints one line per case |
 | `coverage_summary.py` | RTL line coverage from the merged Verilator coverage of all cases |
+| `trim.hpp`, `trim.cpp` | host scan of the reference phase, receive delay moves and the frames they may cost |
 
 ## Host procedure
 
@@ -112,6 +113,26 @@ L1A commands go out every `l1a_interval` crossings, 397 by default, so every cas
 
 A request sent from the pins cannot be placed in a chosen system cycle. Each reset case therefore keeps requests flowing on the other port through the reset and the release, and sends the next request of the host procedure as soon as the reset's reply is in. The exact first-cycle outcomes of the core bridge are tested in its unit testbench.
 
+## Reference phase and receive delays
+
+The primitive models of `sim/ecp5` take the crossing PLL's dynamic phase ports and the DELAYF moves as we read the primitives. Neither reading has been measured.
+
+* EHXPLLL with DPHASE_SOURCE "ENABLED" moves the output that PHASESEL selects (00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP) by one eighth of a VCO period on each falling edge of PHASESTEP that follows a high of at least 5 ns, later for PHASEDIR 0. PHASESEL and PHASEDIR must be stable 5 ns before that edge. A shorter pulse moves nothing, and every pulse that breaks a rule is counted. With DPHASE_SOURCE "DISABLED" the ports are ignored.
+* DELAYF in a named mode passes the data unchanged at tap 39, where LOADN puts it, and adds 25 ps for each tap above it. The model has no clock insertion to take a shorter delay from, so below tap 39 the data pass unchanged as well. Negative PORT_RECEIVE_DELAY settings are therefore checked at the registers only. In USER_DEFINED mode the delay is the tap times 25 ps as before.
+
+Two figures of the board are injected into the crossing PLL's CLKOS, the phase reference as it reaches both grids. Both are zero unless the case sets them, so every other case runs as before.
+
+| Key | What it stands for |
+|---|---|
+| `reference_delay_ps` | the difference between the reference's fabric route and the divided clocks' global insertion, which our model lacks, positive for a later reference. A negative value is applied as a delay of one reference period less its size |
+| `reference_jitter_ps` | jitter of the reference plus the sampling aperture of `reference_sample`, applied as a uniform offset of each reference edge within plus or minus this value |
+
+With the reference at the build's position the samples of the wanted divider phase lie 2.083 ns from the reference's edges. At a delay of 2.083 ns either way the samples of both divider phases sit on an edge, so with some jitter no restart keeps a verdict and the core never leaves reset. `not_ready_us` makes the host read CLOCK_STATUS for that long before anything else and fires `grid_start` if the core is ready.
+
+With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, waits up to 100 us for CLOCK_STATUS bits 4 and 5 and otherwise moves REFERENCE_PHASE by +8 and waits again, scans 32 positions from -16 with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each, moves to the middle of the positions good on both sides, clears scan mode and waits for both verdicts. Without a common position it moves to the middle of the left run, restarts both dividers and scans once more. The note has no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core and the read slot calibration.
+
+A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED or FRAMES_DROPPED.
+
 ## Receivers and checks
 
 The receivers measure the bit phase of each output lane from its transitions, sample every unit interval in its middle, and choose the word boundary that gives no frame errors. Crossing numbers come from the BC0 markers on each lane, so a compared span needs at least one orbit. A crossing is compared only when all nine words were found inside the spans that the case marks as settled.
@@ -139,6 +160,10 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `access` | the board refused an access that should succeed |
 | `lock` | a wait for lock, resync or activity ran out of time |
 | `coverage` | fewer than 90 % of the settled crossings were compared |
+| `grid_start` | the core was ready within `not_ready_us` of power-up, before the phase scan |
+| `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, or the scan ended more than `scan_tolerance` steps from `scan_expected` |
+| `pll_phase` | the crossing PLL model counted a PHASESTEP pulse that broke its 5 ns rules |
+| `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
 | `statistics` | the case's minimum of candidates, seeds, duplicates or edge candidates was not reached, or RUN was set outside the span whose momentum words were loaded |
 | `timeout`, `bench` | the simulation passed its time limit, or the bench could not run |
 
@@ -175,6 +200,11 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `readout`, `readout_port`, `readout_ip`, `readout_mac`, `readout_udp_port`, `accept_latency` | readout settings written at power-up (`readout = 0` leaves it disabled) |
 | `l1a_mean`, `l1a_minimum`, `l1a_start`, `minimum_dropped` | random accepts, and the records a case must see dropped |
 | `expect_fail` | the checks that must fire, and no others, for the case to pass |
+| `reference_delay_ps`, `reference_jitter_ps` | reference delay and jitter injected into the crossing PLL model |
+| `not_ready_us`, `phase_scan`, `scan_settle_us`, `scan_expected`, `scan_tolerance` | the wait that must see the core in reset, the scan at power-up, its settling time per position and where it must end |
+| `latency_expected` | the latency of the nominal case with the same stimulus |
+| `table_start_us` | time from power-up to the table load in the estimate of the loaded span, 60 by default and longer with a scan |
+| `pll_rule_ps`, `corrupt_frames_sent` | planted faults: a PHASESTEP counting limit above the RTL's pulse, and frames added to the PHY's count after receive delay moves |
 
 | Event | Action |
 |---|---|
@@ -193,6 +223,9 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
 | `expect <address> <mask> <value>`, `expect_counter <lane> <counter> <value> [at_least]`, `expect_table <address>`, `expect_refused <address>` | register checks |
 | `expect_locked`, `expect_active`, `wait_active`, `expect_arrival_step`, `expect_same_alignment`, `expect_read_slots` | lane status checks |
+| `phase_scan` | the scan above while running, from the REFERENCE_PHASE read back, which resets the core, so `restart` follows |
+| `wait_value <address> <mask> <value> [crossings]`, `core_down` | poll a register until the masked value appears, and tell the host that the core is about to reset |
+| `receive_delay <A or B> <taps>` | write PORT_RECEIVE_DELAY of a port through the host's port, wait until bit 31 falls and read the value back |
 
 Register names of the register map may be used as addresses, and `busiest<k>` names the k-th most used momentum word of the case.
 
@@ -226,6 +259,13 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `counter_clear` | counter clear while lane 5 counts a frame error on every word, from frame and parity bits flipped on every second word |
 | `lossy_network` | 3 % loss, repetition and reordering on both ports, PHYs at +100 and -100 ppm |
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
+| `reference_trim_nominal` | the scan at power-up with the reference at the build's position ends within one step of it |
+| `reference_trim_early`, `reference_trim_late` | the reference 2.083 ns early or late with 150 ps of jitter keeps the core in reset for 300 us, the scan finds the window, and the board runs at the nominal case's latency |
+| `reference_step_running` | three steps and back while running change nothing, and twelve steps reset the core, which returns at its latency once the reference is back and a resync has run |
+| `receive_delay_move` | both ports' receive delays moved inside the data eye under background requests, read back when done |
+| `receive_delay_edge` | port A's delay moved 84 taps for 100 us, past the eye, and back, with its requests repeated and every frame counted |
+| `trim_registers` | power-up values, bit 31 while a move runs, a write then refused and moving nothing, a sweep of a whole reference period, and the CLOCK_CONTROL bits that clear themselves |
+| `trim_self_test` | planted faults make `grid_start`, `pll_phase`, `phase_scan`, `latency_expected` and `ethernet` fire |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
