@@ -89,4 +89,6 @@ Figures name the commit and run that made them. Run records are in runs/.
 - The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. A first access in the exact first cycle after a reset and the refusal of a core access within 4 system cycles cannot be seen through Ethernet and are checked in the bus and bridge unit testbenches only.
 - The event FIFO's depth of 32 records rests on assumed trigger rules (1 accept in 3, 2 in 25, 3 in 100 and 4 in 240 crossings) and on register traffic using the other port. Readout rows are exact only while NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9, and other settings set error flag bit 4.
 - The neighbor exchange assumes a cable of at most 5 m (3 core cycles, an assumed figure). The latency budget has no spare cycle after the search crossing, so the trigger path may not grow past 18 cycles, and one cycle before it, which a register behind the neighbor side buffers would take.
+- The host's grid scan of the interface specification always moves the reference by +8 steps when the grids never come good. For a reference 2.08 ns late this centres the other divider phase, and the board then runs 2 UI earlier than a nominal one, constant and within 16 crossings (`reference_trim_late`, a listed miss, runs/tb-01-reference-trim.md). A reference 2.08 ns early returns to the nominal latency.
+- Frames taken while a port's receive delay lies past the data eye are counted in neither FRAMES_RECEIVED nor FRAMES_DROPPED (`receive_delay_edge`, a listed miss). The DELAYF model cannot delay data less than the named mode's tap, so negative receive delays are checked at the registers only.
 - With the new default tables the model finds 0.856 of the 3 to 100 GeV muons at one muon per crossing (0.767 before), with an RMS resolution of 0.97, a core of 0.17 and a tail of 6 %, but 40 % more candidates that match no muon and charge right in 0.963 of the cases instead of 0.984.

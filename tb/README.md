@@ -261,6 +261,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
 | `reference_trim_nominal` | the scan at power-up with the reference at the build's position ends within one step of it |
 | `reference_trim_early`, `reference_trim_late` | the reference 2.083 ns early or late with 150 ps of jitter keeps the core in reset for 300 us, the scan finds the window, and the board runs at the nominal case's latency |
+| `reference_late_untrimmed` | a reference 3.0 ns late without a scan comes up on the other divider phase, and `reference_offset` and `latency_expected` must fire |
 | `reference_step_running` | three steps and back while running change nothing, and twelve steps reset the core, which returns at its latency once the reference is back and a resync has run |
 | `receive_delay_move` | both ports' receive delays moved inside the data eye under background requests, read back when done |
 | `receive_delay_edge` | port A's delay moved 84 taps for 100 us, past the eye, and back, with its requests repeated and every frame counted |
