@@ -88,7 +88,6 @@ module tb_top;
     import "DPI-C" function void bench_readout_final(input longint now, input int dropped, input int written);
     import "DPI-C" function void bench_phase_scan_start(input int port, input int start_phase, input longint now);
     import "DPI-C" function int bench_phase_scan_running(input longint now);
-    import "DPI-C" function int bench_phase_scan_phase();
     import "DPI-C" function void bench_receive_delay_written(input int port, input longint start, input int taps);
     import "DPI-C" function void bench_receive_delay_settled(input int port, input longint finish, input int taps);
 
@@ -126,7 +125,6 @@ module tb_top;
     localparam int DROPPED_RECORDS = 'h012001;
     localparam int RECORDS_WRITTEN = 'h012002;
     localparam int SPY_ROW = 'h014000;
-    localparam int CLOCK_CONTROL = 'h000006;
     localparam int REFERENCE_PHASE = 'h000007;
     localparam int PORT_RECEIVE_DELAY = 'h00002A;
 

@@ -22,8 +22,8 @@ std::string signed_text(int value) { return (value > 0 ? "+" : "") + std::to_str
 PhaseScan::PhaseScan(Ethernet& ethernet, int port, int start_phase, double settle_us, FailFunction failure, NoteFunction note)
     : phase(start_phase), ethernet_(ethernet), port_(port), settle_us_(settle_us), fail_(failure), note_(note) {
     // Clear RUN and wait for both grids, moving half a window once if they never come good.
-    // RUN cannot be written while the grids hold the core in reset, and it is then kept clear
-    // through every reset since configuration, so a refused write is noted and passed over.
+    // RUN cannot be written while the grids hold the core in reset, for which the note has no
+    // rule. The host notes the refusal and goes on, which is safe at power-up, where RUN is clear.
     pending_.push_back(access(opcode_write, core_control_address, 0, [this](Transfer& done) {
         if (done.status == status_bus_error) note_("phase scan: RUN clear refused, the core is held in reset");
         else if (done.status != status_done) fail("RUN clear ended with status " + std::to_string(done.status));
@@ -327,8 +327,6 @@ int bench_phase_scan_running(long long now) {
     if (!scan->found) state.fail("phase_scan", "the scan found no position good on both sides");
     return 0;
 }
-
-int bench_phase_scan_phase() { return scan ? scan->phase : 0; }
 
 void bench_receive_delay_written(int port, long long start, int taps) {
     bench::receive_delay_track(port).written(start, taps);
