@@ -37,10 +37,10 @@ The scan took 395 us at the build's position and 503 us with the first wait of 1
 
 Three steps and back while running changed no output and kept the core ready. Twelve steps reset the core, whose lanes were still sweeping when it was ready again. After twelve steps back and a resync the latency equalled that of the first span (15.5334 crossings). A sweep of 96 steps kept bit 31 up long enough for a refused write, and REFERENCE_PHASE then read 0x60, so the refused write sent nothing.
 
-Receive delay moves of up to 79 taps inside the data eye lost no frame in the models, and PORT_RECEIVE_DELAY read back each value with bit 31 clear, 0xFF for -1. A write during a move of 79 or 88 taps ended with a bus error. With port A's delay 84 taps past the budget's tap for 100 us, port A's PHY sent 283 frames, of which the board counted 274 as received and none as dropped.
+Receive delay moves of up to 79 taps inside the data eye lost no frame in the models, and PORT_RECEIVE_DELAY read back each value with bit 31 clear, 0xFF for -1. A write during a move of 79 or 88 taps ended with a bus error. With port A's delay 84 taps past the budget's tap for 170 us and its client repeating every 30 us, port A's PHY sent 223 frames, of which the board counted 217 as received and none as dropped. The six lost frames were the six repeats.
 
 ```
-bench: FAIL ethernet: port A: FRAMES_RECEIVED 274 and FRAMES_DROPPED 0 leave frames of the 283 sent uncounted after receive delay moves
+bench: FAIL ethernet: port A: FRAMES_RECEIVED 217 and FRAMES_DROPPED 0 leave frames of the 223 sent uncounted after receive delay moves
 ```
 
 With the data 0.1 ns behind the receive clock's edge in the models, every nibble is taken one edge late, which moves the SFD across a byte boundary. We did not trace the MAC, but such frames appear in neither counter. The interface note counts frames that fail their FCS, and the case asks that every drop be counted. The case is a listed miss until the note or the MAC settles which of them holds.
@@ -51,4 +51,6 @@ With the data 0.1 ns behind the receive clock's edge in the models, every nibble
 * When the host clears RUN in the first step of the scan while the grids hold the core in reset, the write ends with a bus error. The note does not say what the host does then. RUN is clear after configuration, so our host notes the refusal and goes on.
 * Both grids see the same reference and clocks in our models, so the scan path for dividers in opposite phases, with the second scan, never ran.
 * Receive delays below the budget's tap cannot be modelled in time, so negative settings are checked at the registers only. The DELAYF step of 25 ps and tap 39 are the interface note's assumed figures.
-* The new cases ran at CI length. The full-length run of the new cases is recorded below if it finished.
+* At full length (`run_cases.py --mode full`) the new cases gave the same results, 188 to 384 s each: the same two listed misses with the same checks, the same latencies and the same chosen positions. A first version of `receive_delay_edge` with a 10 us client timeout never finished its full-length table load and was changed to 30 us.
+* A system reset in `trim_registers` cleared CLOCK_CONTROL and kept REFERENCE_PHASE and PORT_RECEIVE_DELAY, but it also stops the frame counter comparison of that case.
+* The netlist smoke test and the four seeds were not run with the new RTL and models.

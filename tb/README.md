@@ -264,7 +264,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `reference_late_untrimmed` | a reference 3.0 ns late without a scan comes up on the other divider phase, and `reference_offset` and `latency_expected` must fire |
 | `reference_step_running` | three steps and back while running change nothing, and twelve steps reset the core, which returns at its latency once the reference is back and a resync has run |
 | `receive_delay_move` | both ports' receive delays moved inside the data eye under background requests, read back when done |
-| `receive_delay_edge` | port A's delay moved 84 taps for 100 us, past the eye, and back, with its requests repeated and every frame counted |
+| `receive_delay_edge` | port A's delay moved 84 taps for 170 us, past the eye, and back, with its requests repeated every 30 us and every frame counted |
 | `trim_registers` | power-up values, bit 31 while a move runs, a write then refused and moving nothing, a sweep of a whole reference period, and the CLOCK_CONTROL bits that clear themselves |
 | `trim_self_test` | planted faults make `grid_start`, `pll_phase`, `phase_scan`, `latency_expected` and `ethernet` fire |
 
