@@ -1,6 +1,6 @@
 # Reference phase trim and receive delays, top-level testbench
 
-We ran the top-level testbench on the RTL of 860bc81, which adds REFERENCE_PHASE, CLOCK_CONTROL and PORT_RECEIVE_DELAY, with the testbench and primitive models of 2bf6b45. The crossing PLL model now takes dynamic phase steps, and the testbench can delay and jitter its CLKOS, the phase reference as it reaches both grids (testbench note, section "Reference phase and receive delays"). `make -C tb ci JOBS=4` ran all 34 cases at CI length in about 10 minutes, and the 8 new cases among them took 49 to 82 s each. `reference_late_untrimmed` was added after that run and ran alone in 110 s beside other simulations.
+We ran the top-level testbench on the RTL of 860bc81, which adds REFERENCE_PHASE, CLOCK_CONTROL and PORT_RECEIVE_DELAY, with the testbench and primitive models of eb68577. The crossing PLL model now takes dynamic phase steps, and the testbench can delay and jitter its CLKOS, the phase reference as it reaches both grids (testbench note, section "Reference phase and receive delays"). `make -C tb ci JOBS=4` ran all 35 cases at CI length in about 11 minutes. 33 passed and the two listed misses below failed as listed, and the 9 new cases took 48 to 66 s each.
 
 ## Before the trim
 

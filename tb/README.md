@@ -129,9 +129,9 @@ Two figures of the board are injected into the crossing PLL's CLKOS, the phase r
 
 With the reference at the build's position the samples of the wanted divider phase lie 2.083 ns from the reference's edges. At a delay of 2.083 ns either way the samples of both divider phases sit on an edge, so with some jitter no restart keeps a verdict and the core never leaves reset. `not_ready_us` makes the host read CLOCK_STATUS for that long before anything else and fires `grid_start` if the core is ready.
 
-With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, waits up to 100 us for CLOCK_STATUS bits 4 and 5 and otherwise moves REFERENCE_PHASE by +8 and waits again, scans 32 positions from -16 with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each, moves to the middle of the positions good on both sides, clears scan mode and waits for both verdicts. Without a common position it moves to the middle of the left run, restarts both dividers and scans once more. The note has no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core and the read slot calibration.
+With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, waits up to 100 us for CLOCK_STATUS bits 4 and 5 and otherwise moves REFERENCE_PHASE by +8 and waits again, scans 32 positions from -16 with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each, moves to the middle of the positions good on both sides, clears scan mode and waits for both verdicts. Without a common position it moves to the middle of the left run, restarts both dividers and scans once more. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core and the read slot calibration.
 
-A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED or FRAMES_DROPPED.
+A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED or FRAMES_DROPPED, within the two frames that the counter read may overtake.
 
 ## Receivers and checks
 
