@@ -778,22 +778,17 @@ module l1mu_top #(
     assign phy_b_mdio = phy_b_mdio_enable ? phy_b_mdio_out : 1'bz;
 
     // LEDS
-    // The core reset clears both lights at once, because it is asserted when the crossing clock
-    // stops and the core clock with it.
+    // The core lights are registers on the core clock, which stops with the crossing clock. The
+    // system side's core-ready flag therefore gates them, so both go dark while the core is lost.
     reg core_running;
     reg lane_down;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
-            core_running <= 1'b0;
-            lane_down <= 1'b0;
-        end else begin
-            core_running <= run;
-            lane_down <= !(&lane_locked);
-        end
+    always @(posedge core_clock) begin
+        core_running <= !core_reset && run;
+        lane_down <= !core_reset && !(&lane_locked);
     end
 
-    assign led = {lane_down, core_running, system_lock, crossing_lock};
+    assign led = {lane_down && core_ready, core_running && core_ready, system_lock, crossing_lock};
 
     // PHY RESETS
     // Both PHYs leave reset with the power-up domain, so their strap pins settle before the MDIO
