@@ -10,7 +10,7 @@ RGMII
 
 Both directions use the I/O cells of the pins, so no fabric register sits between a pin and its DDR register.
 
-* Receive. Each of RXD[3:0] and RX_CTL passes a DELAYG in SCLK_CENTERED mode and an IDDRX1F clocked by the PHY's receive clock on the primary network. Q0 holds the sample of the rising edge and Q1 that of the falling edge after it. One fabric register per receive clock cycle forms the byte ``{Q1[3:0], Q0[3:0]}``, RX_DV from the rising sample of RX_CTL and RX_ER from the exclusive or of both samples.
+* Receive. Each of RXD[3:0] and RX_CTL passes a DELAYF in SCLK_CENTERED mode and an IDDRX1F clocked by the PHY's receive clock on the primary network. Q0 holds the sample of the rising edge and Q1 that of the falling edge after it. One fabric register per receive clock cycle forms the byte ``{Q1[3:0], Q0[3:0]}``, RX_DV from the rising sample of RX_CTL and RX_ER from the exclusive or of both samples.
 * Transmit. TXD[3:0] and TX_CTL leave ODDRX1F cells on ``system_clock``. D0 carries bits 3:0 and TX_EN, D1 bits 7:4 and TX_EN xor TX_ER. TXC leaves an ODDRX1F with D0 high and D1 low on ``system_clock_shifted``, the CLKOS output of the system PLL, so the clock has the same output path as the data and lags it by the phase that the budget below chooses.
 
 The PHY must run in RGMII-ID mode in both directions. It delays its receive clock by itself, and it must not add a delay on TXC, because our clock already arrives centred.
@@ -152,7 +152,7 @@ The link runs at 125 MHz on both edges, so every bit has a unit interval of 4.0 
 Receive
 ~~~~~~~
 
-The PHY centres RXC in the data eye (RGMII-ID). The ECP5's generic DDR interface for a centred clock on a PCLK pin (GDDRX1_RX.SCLK.Centered) puts a DELAYG in SCLK_CENTERED mode on every data pin. That fixed delay matches the data to the clock's insertion delay through the PCLK buffer and the primary network, so the I/O register sees the relationship at the pins.
+The PHY centres RXC in the data eye (RGMII-ID). The ECP5's generic DDR interface for a centred clock on a PCLK pin (GDDRX1_RX.SCLK.Centered) puts a delay cell in SCLK_CENTERED mode on every data pin. That fixed delay matches the data to the clock's insertion delay through the PCLK buffer and the primary network, so the I/O register sees the relationship at the pins.
 
 ====================================================== ================ =======================================
 Item                                                   Setup / hold     Source
@@ -164,7 +164,7 @@ ECP5 requirement, GDDRX1 centred with SCLK_CENTERED    0.52 / 0.52 ns   data she
 Margin                                                 0.48 / 0.48 ns
 ====================================================== ================ =======================================
 
-Without the delay the data would reach the IDDRX1F after 0.83 to 0.88 ns of input buffer, while the clock arrives after the same buffer plus the primary network. The register's own hold of 0.20 ns would then grow by the whole network delay, which is several nanoseconds against 1.0 ns at the pins. We therefore use DELAYG with DEL_MODE SCLK_CENTERED on all five receive pins and no DELAYF, since the budget needs no run-time adjustment. The PHY's clock delay (1.5 to 2.0 ns in RGMII v2.0) and its duty cycle (45 to 55 %) are inside the TsetupT and TholdT that it guarantees.
+Without the delay the data would reach the IDDRX1F after 0.83 to 0.88 ns of input buffer, while the clock arrives after the same buffer plus the primary network. The register's own hold of 0.20 ns would then grow by the whole network delay, which is several nanoseconds against 1.0 ns at the pins. We therefore use a DELAYF with DEL_MODE SCLK_CENTERED on all five receive pins. Its reload value is the mode's delay, and PORT_RECEIVE_DELAY moves the five lines together from there in taps of 25 ps (assumed), so the host can centre a port whose clock insertion or board skew differs from the figures below without a new bitstream. A move costs at most the frame in flight (interface specification, section "Where requests meet"). The PHY's clock delay (1.5 to 2.0 ns in RGMII v2.0) and its duty cycle (45 to 55 %) are inside the TsetupT and TholdT that it guarantees.
 
 Transmit
 ~~~~~~~~
