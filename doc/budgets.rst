@@ -181,7 +181,7 @@ DELAYF at tap 0, bridge and global insertion     unknown      not in the databas
 Added at the pins                                2.43 ns      and the unknown part
 ================================================ ============ =====================================
 
-The latency is 45 cycles plus the time from the latest front-end bit to R plus 2.43 ns. The interface specification allows that bit anywhere in the 12 UI before R, and 48 cycles are exactly 16 crossings. A latest front-end lane in the first 2.43 ns of that window, 1.2 UI, therefore breaks the customer's 16 crossings by up to 2.43 ns, and the unknown insertion adds to it. The margin is negative at that edge of the window. The window that keeps 16 crossings is the last 10.8 UI before R, less the unknown part. The top-level testbench measured 15.30 to 15.55 crossings from the last input bit. Its lane timing therefore keeps at least 8.8 ns of the 16 crossings after the 2.43 ns are added.
+The latency is 45 cycles plus the time from the latest front-end bit to R plus 2.43 ns. The interface specification allows that bit anywhere in the 12 UI before R, and 48 cycles are exactly 16 crossings. A latest front-end lane in the first 2.43 ns of that window, 1.2 UI, therefore breaks the customer's 16 crossings by up to 2.43 ns, and the unknown insertion adds to it. The margin is negative at that edge of the window. The window that keeps 16 crossings is the last 10.8 UI before R, less the unknown part, and the interface specification therefore allows the latest front-end bit only in the last 10 UI. The top-level testbench measured 15.30 to 15.55 crossings from the last input bit. Its lane timing therefore keeps at least 8.8 ns of the 16 crossings after the 2.43 ns are added.
 
 Crossing-clock input
 --------------------

@@ -123,7 +123,7 @@ The fast-command lane is read at its read slot r, and a BC0 command there sets t
 Latency
 ~~~~~~~
 
-The last bit of crossing n's sorter words leaves exactly 15 crossings (45 core cycles) after the reference time of crossing n. Every output lane loads its words at a fixed slot offset from r, chosen so that the serializer's own delay completes the 45 cycles. The latency from the last input bit is 15 crossings plus the time from that bit to the reference time, so it stays within the 16 crossings that the requirements allow while the latest front-end lane delivers its last bit within the 12 unit intervals before the reference time. The host places the read slot of the fast-command lane 2 to 5 unit intervals after its arrival. Earlier front-end lanes wait in their deskew buffers. The output delay register, in whole crossings, holds the value that makes the 45 cycles exact, and the testbench measures it.
+The last bit of crossing n's sorter words leaves exactly 15 crossings (45 core cycles) after the reference time of crossing n. Every output lane loads its words at a fixed slot offset from r, chosen so that the serializer's own delay completes the 45 cycles. The latency from the last input bit is 15 crossings plus the time from that bit to the reference time, so it stays within the 16 crossings that the requirements allow while the latest front-end lane delivers its last bit within the 10 unit intervals before the reference time. The other 2 unit intervals are kept for the cell delays at the pins. The host places the read slot of the fast-command lane 2 to 5 unit intervals after its arrival. Earlier front-end lanes wait in their deskew buffers. The output delay register, in whole crossings, holds the value that makes the 45 cycles exact, and the testbench measures it.
 
 Windows
 -------

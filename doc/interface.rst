@@ -35,7 +35,7 @@ phy_a_reset_n             out       1     LVCMOS33   PHY reset, low resets the P
 phy_b_*                   as A      as A  as A       same signals for PHY B
 ========================= ========= ===== ========== ==============================================================
 
-Every LVDS link runs at 480 Mb/s with one 12-bit word per crossing, bit 0 first. The front-end lanes of a crossing must deliver their last bits within the 12 unit intervals before the reference time, and the neighbor lanes in time for the search tap. The sorter words of crossing n must end exactly 45 core cycles after the reference time of crossing n (Data formats, section "Latency"). The specification, section "Latency", derives the 45 cycles for the RTL with OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5, and the neighbor lanes must end their last bit by 15.75 core cycles after the reference time.
+Every LVDS link runs at 480 Mb/s with one 12-bit word per crossing, bit 0 first. The front-end lanes of a crossing must deliver their last bits to the pins within the 10 unit intervals before the reference time, and the neighbor lanes in time for the search tap. The 2 unit intervals kept at the early end hold the 2.43 ns that the input and output cells add at the pins and part of the clock insertion (note "Interface timing budgets", section "Latency at the pins"). The sorter words of crossing n must end exactly 45 core cycles after the reference time of crossing n (Data formats, section "Latency"). The specification, section "Latency", derives the 45 cycles for the RTL with OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5, and the neighbor lanes must end their last bit by 15.75 core cycles after the reference time.
 
 === ==========================================================
 LED Lit when

@@ -35,7 +35,7 @@ Eye centering
 
 Each input pair passes through a DELAYF with 128 taps before its IDDRX2F. We take 25 ps per tap as an assumed figure, so the 127 steps span 3,175 ps, about 1.52 unit intervals of 2,083 ps. Every sweep therefore contains one whole eye and at least one edge.
 
-After a core reset or a relock request (LANE_CONTROL bit 8) the lane sweeps the tap from 0 to 127. A shared tick every EYE_DWELL crossings paces all lanes. After each step the lane lets one tick pass while the delay line and its group pipeline settle, clears its error flags at the second tick and judges the tap at the third. A tap is error-free when at least one of the 12 bit alignments saw no frame or parity error in that dwell. We take the widest run of consecutive error-free taps and set the tap to its first tap plus half its length, rounded down. Between runs of equal width the one with the lower first tap wins. If no tap is error-free the sweep starts again. An EYE_DWELL below 3 is taken as 3, so that the settling dwell always covers the group pipeline.
+After a core reset or a relock request (LANE_CONTROL bit 8) the lane sweeps the tap from 0 to 127. A shared tick every EYE_DWELL crossings paces all lanes. After each step the lane lets one tick pass while the delay line and its group pipeline settle, clears its error flags at the second tick and judges the tap at the third. A tap is error-free when at least one of the 12 bit alignments saw no frame error and no two even words in a row in that dwell. A single even word is not counted, because the sweep cannot tell it from a BC0 marker. We take the widest run of consecutive error-free taps and set the tap to its first tap plus half its length, rounded down. Between runs of equal width the one with the lower first tap wins. If no tap is error-free the sweep starts again. An EYE_DWELL below 3 is taken as 3, so that the settling dwell always covers the group pipeline.
 
 A sweep takes 128 taps of three dwells, 384 x EYE_DWELL crossings. With the default EYE_DWELL of 64 that is 24,576 crossings, 0.61 ms.
 
@@ -233,7 +233,7 @@ The budget keeps one cycle on the early side of the search crossing and none aft
 * The trigger path may take no more than its 18 cycles, because its word must start by R + 39, the sorter load cycle itself. The sixth transmit cycle took the spare cycle that was here.
 * A neighbor word that ends earlier is read from an older entry at the same NEIGHBOR_READ_DELAY, down to D - L + f = 15.
 
-The latency from the last front-end bit is 45 cycles plus the time from that bit to R. The latest front-end lane delivers its last bit at most 12 unit intervals (3 cycles) before R, so this latency is at most 48 cycles, the customer's 16 crossings.
+The latency from the last front-end bit is 45 cycles plus the time from that bit to R. The latest front-end lane delivers its last bit at most 10 unit intervals (2.5 cycles) before R, so this latency is at most 47.5 cycles between the cells. The remaining 4.16 ns of the customer's 16 crossings hold the 2.43 ns that the input and output cells add at the pins and part of the clock insertion (note "Interface timing budgets", section "Latency at the pins").
 
 Resync
 ------
