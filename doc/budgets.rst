@@ -288,7 +288,7 @@ These pins need no timing beyond their synchronizers. The table says plainly wha
 RGMII
 -----
 
-The RGMII budget of both directions is in the note "Ethernet ports", section "RGMII timing budget". It leaves 0.48 ns of receive margin and 0.25 and 0.35 ns of transmit setup and hold margin over a duty cycle of 45 to 55 %, all on assumed PHY figures. The delay of the DELAYG in SCLK_CENTERED mode and the insertion difference between the receive clocks of port A and port B are not known, and the latter must stay within the receive margin.
+The RGMII budget of both directions is in the note "Ethernet ports", section "RGMII timing budget". It leaves 0.48 ns of receive margin and 0.25 and 0.35 ns of transmit setup and hold margin over a duty cycle of 45 to 55 %, all on assumed PHY figures. The delay of the DELAYF in SCLK_CENTERED mode, the reload value that PORT_RECEIVE_DELAY moves from, and the insertion difference between the receive clocks of port A and port B are not known, and the latter must stay within the receive margin.
 
 Figures to confirm on the board
 -------------------------------
@@ -404,7 +404,12 @@ Every assumed figure of these budgets, of the RGMII budget and of the clock plan
      - clock plan, grid, RGMII transmit phase
      - the reference lands a step away from its planned phase, and TXC moves against its data
      - reference phase trim, stepped until the grid passes and set to the middle of the passing steps
-   * - Delay of DELAYG in SCLK_CENTERED mode
+   * - Dynamic phase ports of the crossing PLL and the phase kept through a relock
+     - PHASESEL 00 selects CLKOS, PHASEDIR 0 later, a step on the falling edge of PHASESTEP, the stepped phase kept after a loss and return of the crossing clock
+     - reference phase trim, clock loss
+     - the trim moves another output or the wrong way, or the grid returns to the build's phase after a clock drop while REFERENCE_PHASE still shows the trim
+     - check the CLKOS phase on the board after a scan and after a clock drop, and scan again after each clock drop if the phase is lost
+   * - Delay of DELAYF in SCLK_CENTERED mode
      - DEL_VALUE 39, about 1 ns
      - RGMII receive
      - the receive margin of 0.48 ns shrinks

@@ -68,6 +68,19 @@ Each grid samples the phase reference with its divided clock in the register ref
 
 The slot counter is set to slot 0 when the first high sample reaches the third history register, which is the cycle after slot 2, and otherwise counts freely. In slot 0 the last three samples must read low, high, low. After seven crossings to fill the history, 16 clean crossings set the grid's good verdict, and one mismatch sets its bad verdict until the divider is restarted.
 
+Pairing check
+~~~~~~~~~~~~~
+
+The reference check ties each divider to the reference at its own sampler, but nothing in it ties the two dividers to each other. When the two sides' reference skews differ by D, a reference placed within D of a window edge passes the left divider in one phase and the right one in the other, and sclk_right then runs half a core period (4.16 ns plus the 0.15 ns between the sides) from the core clock. The side buffers and transmit groups would fail with that.
+
+Each grid therefore also samples the other side's slot_zero flag, a register that is high through that side's slot 0, through the same three registers as the reference, and the check wants low, high, low from it too.
+
+* With both dividers on the same link-clock edge the flag changes one clock-to-output and route delay after our own edge, so the sample at the start of slot 0 still reads the old low, the one at the start of slot 1 reads high and the one at the start of slot 2 low again.
+* A right divider half a period late reads the left flag already high at the start of its slot 0, and a right divider half a period early makes the left grid read the right flag high at the start of the left's slot 0. Either pairing fails on one side.
+* The flag's path must be longer than the skew between the sides plus the hold time and shorter than half a core period less the setup time, which the crossing rows bound at 4.15 ns like the other side crossings.
+
+Because each side's verdict now depends on the other side's clock, one controller restarts both dividers together. A restart of one side alone would stop its flag, fail the other side's check and restart that side in turn.
+
 Phase window
 ~~~~~~~~~~~~
 
@@ -83,23 +96,23 @@ Reference phase trim
 
 The crossing PLL runs with DPHASE_SOURCE enabled. REFERENCE_PHASE steps its CLKOS output through PHASEDIR and PHASESTEP with PHASESEL at 00, one eighth of a VCO period per step (260 ps at 481 MHz), from the system clock, so the trim works while the core is held. The controller raises PHASESTEP for two system cycles with PHASEDIR stable from two cycles before, and the PLL steps on the falling edge. That reading of the port timing comes from public designs for the device, not from the data sheet, and must be confirmed on hardware.
 
-The host centres the reference with the scan of the interface specification, section "Reference phase and receive delays". The dividers keep their phase through the scan (CLOCK_CONTROL bit 0), the scan records both verdicts at 32 positions, one core period, and the reference moves to the middle of the positions good on both sides.
+The host centres the reference with the scan of the interface specification, section "Reference phase and receive delays". The dividers keep their phases through the scan (CLOCK_CONTROL bit 0), the scan records both verdicts at 32 positions, one core period, and the reference moves to the middle of the positions good on both sides.
 
-* The 32 positions hold the window of the held divider phase whatever the insertion difference, because the pattern repeats every core period.
-* The middle of the good positions lies within half a step (130 ps) of the window's centre, where an even aperture and jitter leave the most margin. After the trim each sample keeps 2.079 ns less 0.13 ns less half the aperture and jitter to the nearest edge.
-* A common position exists while the two sides' insertions differ by less than the window less the aperture, 3.8 ns, which the side crossings' limit of 4.15 ns nearly covers. If the two sides settled on opposite divider phases, the scan finds no common position, and the host restarts both dividers from the middle of the left window.
-* The scan keeps the divider phase that the grids held, so the reference time does not move on a board whose grids were already good. The host stores the result and writes it after each configuration, before the read slots are calibrated.
+* The 32 positions hold the window of the held divider phases whatever the insertion difference, because the pattern repeats every core period.
+* With D the difference between the two sides' reference skews, the positions good on both sides span the window less D less the aperture. The middle lies within half a step (130 ps) of the common run's centre, so each sample keeps half the run less 0.13 ns to the nearest edge. The host accepts a run of 4 positions or more, which leaves each sample at least 0.39 ns.
+* With the dividers on opposite phases the pairing check fails everywhere, and with D beyond the window less the aperture (3.8 ns) no position passes both reference checks. The host then restarts both dividers from the middle of one side's run, and a second scan without 4 common positions marks the board as out of its specification.
+* The scan keeps the divider phases that the grids held, so the reference time does not move on a board whose grids were already good. The host stores the result and writes it after each configuration, before the read slots are calibrated.
 
 Divider restart
 ~~~~~~~~~~~~~~~
 
-A divider cannot check itself while it is held, because its own clock stops. Each divider therefore has a restart controller on the system clock.
+A divider cannot check itself while it is held, because its own clock stops. The two dividers therefore share one restart controller on the system clock.
 
-#. HOLD keeps CLKDIVF RST high for 8 system cycles, and longer while the crossing PLL is unlocked. RST also clears the grid's verdict asynchronously.
-#. SETTLE releases RST and waits up to 1,024 system cycles (8.2 us) for the verdict. A bad verdict or the time-out returns to HOLD.
-#. RUN reports the grid as good (CLOCK_STATUS bits 4 and 5). A lost good verdict or a lost PLL lock returns to HOLD, and so does CLOCK_CONTROL bit 2.
+#. HOLD keeps both CLKDIVF RST inputs high for 8 system cycles, and longer while the crossing PLL is unlocked. RST also clears both verdicts asynchronously.
+#. SETTLE releases RST and waits up to 1,024 system cycles (8.2 us) for both verdicts. A bad verdict on either side or the time-out returns to HOLD.
+#. RUN reports both grids as good (CLOCK_STATUS bits 4 and 5). A lost good verdict on either side or a lost PLL lock returns to HOLD, and so does CLOCK_CONTROL bit 2.
 
-While CLOCK_CONTROL bit 0 is set, RUN stays in RUN when the verdict is lost and reports the synchronized verdict instead. CLOCK_CONTROL bit 1 holds the grid alone in reset for 8 system cycles, as HOLD does but without the divider.
+While CLOCK_CONTROL bit 0 is set, SETTLE goes on to RUN on a bad verdict or the time-out instead of to HOLD, RUN stays in RUN when a verdict is lost, and bits 4 and 5 report the two synchronized verdicts. CLOCK_CONTROL bit 1 holds both grids alone in reset for 8 system cycles, as HOLD does but without the dividers.
 
 The divider's phase after RST depends on where the release falls against the 240 MHz edge clock, which is not related to the system clock, so a restart picks either phase with about equal odds. HOLD lasts longer than the two-register verdict synchronizer, so SETTLE never acts on a verdict from before the restart.
 

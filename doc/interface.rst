@@ -92,26 +92,31 @@ Reference phase and receive delays
 
 Both grids sample the 40 MHz phase reference, and their verdict is only as good as the reference's position between the samples (note "Clock and reset plan", section "Crossing grid"). REFERENCE_PHASE moves the reference at run time through the crossing PLL's dynamic phase ports, so a board whose clock insertion differs from our model can be centred without a new bitstream.
 
-* A write of n (bits 0-7, two's complement) sends |n| steps to the PLL, later for positive n. Each step moves the reference by one eighth of a VCO period, 260 ps at 481 MHz, and 96 steps make a whole reference period. The write completes at once and bit 31 reads high until the last step has been sent, 12 system cycles per step.
-* The read value is the sum of the steps sent since configuration, modulo 256. The PLL keeps its phase through every reset of the design, so the register does too.
+* A write of n (bits 0-7, two's complement) sends the magnitude of n in steps to the PLL, later for positive n. Each step moves the reference by one eighth of a VCO period, 260 ps at 481 MHz, and 96 steps make a whole reference period. The write completes at once and bit 31 reads high until the last step has been sent, 12 system cycles per step.
+* The read value is the sum of the steps sent since configuration, modulo 96, from -48 to +47. The PLL keeps its phase through every reset of the design, so the register does too.
 * A write while bit 31 is set ends with a bus error and sends nothing.
-* Steps while running move the samples with the reference. Once a sample crosses an edge of the reference, the grid's verdict turns bad and its divider restarts, which resets the core. The host therefore moves the reference only with RUN clear and requests a resync afterwards.
+* The host writes REFERENCE_PHASE only while CLOCK_STATUS bit 0 shows the crossing PLL locked. What the PLL does with steps while unlocked is not known.
+* Steps while running move the samples with the reference. Once a sample crosses an edge of the reference, a verdict turns bad and both dividers restart, which resets the core. The host therefore moves the reference only with RUN clear and requests a resync afterwards.
 
-CLOCK_CONTROL bit 0 (scan) keeps each divider in the phase it has. A grid that loses its verdict while scanning is not restarted, and CLOCK_STATUS bits 4 and 5 then show the verdicts of the two grids themselves. Bit 1 clears both verdicts and their history without touching the dividers, and each grid decides again after 23 crossings (7 to fill its history and 16 clean ones). Bit 2 restarts both dividers once, as a loss of the crossing PLL's lock would. The core is held in reset whenever either verdict is not good, so a scan always resets the core.
+CLOCK_CONTROL bit 0 (scan) keeps both dividers in the phases they have. A verdict that is lost while scanning restarts nothing, and CLOCK_STATUS bits 4 and 5 then show the verdicts of the left and the right grid themselves. A restart that is under way when bit 0 is set ends in RUN after at most 1,024 system cycles, whatever the verdicts. Bit 1 clears both verdicts and their history without touching the dividers, and each grid decides again after 23 crossings (7 to fill its history and 16 clean ones). Bit 2 restarts both dividers once, as a loss of the crossing PLL's lock would. The core is held in reset whenever either verdict is not good, so a scan always resets the core.
+
+Each grid also checks that the other side's slot 0 falls in the same core cycle as its own (note "Clock and reset plan", section "Crossing grid"), so a good verdict on both sides means the same divider phase on both sides.
 
 The host centres the reference once per board with the following scan and keeps the result with the board's settings.
 
-#. Clear RUN and wait up to 100 us for CLOCK_STATUS bits 4 and 5. Without them, write REFERENCE_PHASE +8, which moves the reference by half a window, and wait again.
-#. Set CLOCK_CONTROL bit 0 and write REFERENCE_PHASE -16.
-#. For each of 32 positions, write CLOCK_CONTROL with bits 0 and 1 set, wait at least 2 us (80 crossings), read CLOCK_STATUS bits 4 and 5, and write REFERENCE_PHASE +1. The 32 positions cover one core period.
-#. The positions with a good verdict form one run per side, which may wrap from the last position to the first. Take the positions good on both sides and move to the middle one, the lower of two middles.
-#. Clear CLOCK_CONTROL bit 0, wait for CLOCK_STATUS bits 4 and 5, request a resync and calibrate the read slots as in the table load sequence below.
+#. Clear RUN, write CLOCK_CONTROL 1 and wait 20 us. Both dividers then keep their phases.
+#. Write REFERENCE_PHASE -16.
+#. For each of 32 positions, write CLOCK_CONTROL 3, wait at least 2 us (80 crossings), read CLOCK_STATUS bits 4 and 5, and write REFERENCE_PHASE +1. The 32 positions cover one core period, and the last write returns the reference to where the scan started.
+#. The positions with a good verdict form one run per side, which may wrap from the last position to the first. When at least 4 positions are good on both sides, the host moves the reference to the middle one of them, the lower of two middles.
+#. Write CLOCK_CONTROL 0, wait up to 100 us for CLOCK_STATUS bits 4 and 5, request a resync and calibrate the read slots as in the table load sequence below.
 
-If no position is good on both sides, the two dividers hold opposite phases. The host moves to the middle of the left run, writes CLOCK_CONTROL bits 0 and 2, waits for bits 4 and 5 and scans again. A second scan without a common position means that the sides differ by more than half a window, which the side crossings do not allow.
+With fewer than 4 common positions the host moves the reference to the middle of the left run, or of the right run when the left has none, writes CLOCK_CONTROL 4 and waits up to 100 us for bits 4 and 5. The restart loop then settles both dividers on the phases that pass at that position, the pairing check included, and the host scans again from step 1. A second scan with fewer than 4 common positions means that the two sides' insertions differ by more than the window allows, and the board is out of its specification.
 
-The window of one divider phase is 16 positions wide less the sampling aperture, and the scan covers twice that, so it finds the window for any insertion difference. A scan keeps the divider phase that the grids held before it, so the slot numbering and the reference time stay where they were whenever the grids were good before the scan. After every configuration the PLL starts again from the build's phase, and the host writes the stored REFERENCE_PHASE before it calibrates the read slots, so the restart controllers find the same divider phase at every power-up.
+The window of one divider phase is 16 positions wide less the sampling aperture, and the scan covers twice that, so it finds the window for any insertion difference. Both sides sample the same reference, so the common run is the window less the difference between the two sides' insertions, and each sample keeps half of the run less half a position to the nearest edge. Four positions leave each sample at least 0.39 ns. A scan keeps the divider phases that it started with, so the slot numbering and the reference time stay where they were whenever the grids were good before the scan. After every configuration the PLL starts again from the build's phase, and the host writes the stored REFERENCE_PHASE before it calibrates the read slots, so the restart loop finds the same divider phases at every power-up.
 
-PORT_RECEIVE_DELAY(p) sets the delay of port p's five RGMII receive pins in taps of the DELAYF delay line (25 ps each, an assumed figure) from the delay that the RGMII budget chooses (note "Ethernet ports", section "RGMII timing budget"). After a write the port moves its delay by one tap every 16 system cycles until it reaches the written value, and bit 31 reads high until then. The default delay lies at tap 39 of 128, so only offsets from -39 to +88 are reached exactly. A move shifts the sampling point under a running frame, and a frame that fails its FCS is dropped and counted as any other. A write while bit 31 is set ends with a bus error.
+PORT_RECEIVE_DELAY(p) sets the delay of port p's five RGMII receive pins in taps of the DELAYF delay line (25 ps each, an assumed figure) from the delay that the RGMII budget chooses (note "Ethernet ports", section "RGMII timing budget"). The reload value lies at tap 39 of 128, so a write is clamped to -39 to +88 and the register reads back the clamped value once reached. After a write the port moves its delay by one tap every 16 system cycles, with DIRECTION set three cycles before MOVE rises, and bit 31 reads high until the delay is reached. A move shifts the sampling point under a running frame, and a frame that fails its FCS is dropped and counted as any other. A write while bit 31 is set ends with a bus error.
+
+The host centres a port's receive delay through the other port, because a delay outside the eye stops every request to the port being moved. It steps PORT_RECEIVE_DELAY(p) over the range in steps of 4 taps, sends 100 register reads to port p at each step, counts the replies and FRAMES_DROPPED(p), and sets the middle of the widest range of steps without a loss. A board with one port cabled keeps the default delay.
 
 Core block
 ~~~~~~~~~~
@@ -372,3 +377,9 @@ A reference phase step while running
 
 A receive delay move during a frame
     The frame in flight may be received normally or fail its FCS, and a failed frame is dropped and counted in FRAMES_DROPPED. Frames that start after the move are received at the new delay. Register requests in a dropped frame are repeated by the host as for any lost datagram.
+
+A reset during a phase or delay move
+    The step and delay controllers run on the power-up reset alone, so a system reset, a soft reset or a core reset neither stops a move nor changes REFERENCE_PHASE or PORT_RECEIVE_DELAY. A power-up reset (board_reset_n or the system PLL out of lock) stops a move at once. It returns the receive delays to the reload value, and a phase step whose 16 ns PHASESTEP pulse it cuts may move the PLL without being counted, so the host scans again after a board reset during a phase move.
+
+A loss of the crossing clock after a trim
+    The PLL relocks with the dynamic phase that it held, which is our reading of the primitive and must be confirmed on the board (note "Interface timing budgets", section "Figures to confirm on the board"). The restart loop then finds the same divider phases, and the board returns to its latency at the next resync.

@@ -17,8 +17,15 @@ module receive_delay (
     // DIRECTION settles four cycles before MOVE rises, and MOVE is high for four cycles.
     localparam [3:0] MOVE_CYCLES = 4'd15;
 
+    // The reload value lies at tap 39 of 128, so settings are clamped to the taps that exist.
+    localparam [7:0] LOWEST = 8'd217;    // -39
+    localparam [7:0] HIGHEST = 8'd88;
+
     reg [7:0] setting;
     reg [3:0] cycle;
+
+    wire [7:0] clamped = $signed(target) < $signed(LOWEST) ? LOWEST
+                       : $signed(target) > $signed(HIGHEST) ? HIGHEST : target;
 
     assign busy = setting != delay;
 
@@ -37,7 +44,7 @@ module receive_delay (
         end else begin
             load_n <= 1'b1;
             if (start && !busy)
-                setting <= target;
+                setting <= clamped;
 
             if (!busy) begin
                 cycle <= 4'd0;

@@ -190,36 +190,43 @@ module board_clocking #(
     );
 
     // GRIDS
-    wire left_good;
-    wire left_bad;
-    wire right_good;
-    wire right_bad;
-    wire left_grid_reset;
-    wire right_grid_reset;
+    wire [1:0] phase_good;
+    wire [1:0] phase_bad;
+    wire       left_zero;
+    wire       right_zero;
+    wire       grid_reset;
+    wire       divider_reset;
+
+    assign left_divider_reset = divider_reset;
+    assign right_divider_reset = divider_reset;
 
     crossing_grid #(
         .GOOD_CROSSINGS (GOOD_CROSSINGS)
     ) left_grid (
         .clock          (core_clock),
-        .restart        (left_grid_reset),
+        .restart        (grid_reset),
         .reference      (phase_reference),
+        .partner_zero   (right_zero),
         .slot           (slot),
-        .phase_good     (left_good),
-        .phase_bad      (left_bad)
+        .slot_zero      (left_zero),
+        .phase_good     (phase_good[0]),
+        .phase_bad      (phase_bad[0])
     );
 
     crossing_grid #(
         .GOOD_CROSSINGS (GOOD_CROSSINGS)
     ) right_grid (
         .clock          (sclk_right),
-        .restart        (right_grid_reset),
+        .restart        (grid_reset),
         .reference      (phase_reference),
+        .partner_zero   (left_zero),
         .slot           (slot_right),
-        .phase_good     (right_good),
-        .phase_bad      (right_bad)
+        .slot_zero      (right_zero),
+        .phase_good     (phase_good[1]),
+        .phase_bad      (phase_bad[1])
     );
 
-    // DIVIDER RESTARTS
+    // DIVIDER RESTART
     level_synchronizer lock_sync (
         .clock        (system_clock),
         .level        (crossing_lock),
@@ -228,34 +235,18 @@ module board_clocking #(
 
     divider_restart #(
         .SETTLE_CYCLES (SETTLE_CYCLES)
-    ) left_restart (
+    ) restart_control (
         .clock         (system_clock),
         .reset         (power_up_reset),
         .enable        (crossing_lock_system),
         .scan          (scan),
         .rearm         (rearm),
         .restart       (restart),
-        .phase_good    (left_good),
-        .phase_bad     (left_bad),
-        .divider_reset (left_divider_reset),
-        .grid_reset    (left_grid_reset),
-        .grid_good     (grid_good)
-    );
-
-    divider_restart #(
-        .SETTLE_CYCLES (SETTLE_CYCLES)
-    ) right_restart (
-        .clock         (system_clock),
-        .reset         (power_up_reset),
-        .enable        (crossing_lock_system),
-        .scan          (scan),
-        .rearm         (rearm),
-        .restart       (restart),
-        .phase_good    (right_good),
-        .phase_bad     (right_bad),
-        .divider_reset (right_divider_reset),
-        .grid_reset    (right_grid_reset),
-        .grid_good     (right_grid_good)
+        .phase_good    (phase_good),
+        .phase_bad     (phase_bad),
+        .divider_reset (divider_reset),
+        .grid_reset    (grid_reset),
+        .grid_good     ({right_grid_good, grid_good})
     );
 
 endmodule

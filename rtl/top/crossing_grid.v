@@ -7,7 +7,9 @@ module crossing_grid #(
     input  wire       clock,
     input  wire       restart,
     input  wire       reference,
+    input  wire       partner_zero,    // the other side's slot_zero
     output reg  [1:0] slot,
+    output reg        slot_zero,
     output reg        phase_good,
     output reg        phase_bad
 );
@@ -32,6 +34,19 @@ module crossing_grid #(
         history <= {history[1:0], reference_sample};
     end
 
+    // PAIRING CHECK
+    // The other side's slot-0 flag is sampled in the same way. With both dividers on the same edge
+    // it also reads low, high, low at the starts of slots 0, 1 and 2. A divider half a core period
+    // after its partner reads the flag one slot early, and its partner reads this side's flag one
+    // slot early when it is half a period before, so every wrong pairing fails on one side.
+    (* async_reg = "true" *) reg partner_sample;
+    reg [2:0] partner_history;
+
+    always @(posedge clock) begin
+        partner_sample <= partner_zero;
+        partner_history <= {partner_history[1:0], partner_sample};
+    end
+
     // SLOT COUNTER
     // The reference rises inside slot 0, so its first high sample is taken at the start of slot 1
     // and reaches history[0] two cycles later, at the end of slot 2.
@@ -40,14 +55,17 @@ module crossing_grid #(
     wire [1:0] slot_next = rising ? 2'd0 : slot_after;
 
     always @(posedge clock or posedge reset)
-        if (reset)
+        if (reset) begin
             slot <= 2'd0;
-        else
+            slot_zero <= 1'b0;
+        end else begin
             slot <= slot_next;
+            slot_zero <= slot_next == 2'd0;
+        end
 
     // PHASE CHECK
     // In slot 0 the history holds the samples taken at the starts of the previous crossing's
-    // slots 0, 1 and 2, which must read low, high, low.
+    // slots 0, 1 and 2, which must read low, high, low, and so must the partner's flag.
     // The verdict is reset asynchronously, because the divided clock is stopped while the
     // divider is held and a stale good verdict must not reach the restart controller.
     reg [2:0] primed;
@@ -62,7 +80,7 @@ module crossing_grid #(
         end else if (slot == 2'd0) begin
             if (primed != 3'd7) begin
                 primed <= primed + 3'd1;
-            end else if (history != 3'b010) begin
+            end else if (history != 3'b010 || partner_history != 3'b010) begin
                 phase_good <= 1'b0;
                 phase_bad <= 1'b1;
             end else if (!phase_bad) begin

@@ -1,21 +1,21 @@
-// Restarts a clock divider until its grid reports the wanted phase.
+// Restarts both clock dividers together until both grids report the wanted phase.
 `default_nettype none
 
 module divider_restart #(
     parameter integer RESET_CYCLES = 8,
     parameter integer SETTLE_CYCLES = 1024
 ) (
-    input  wire clock,
-    input  wire reset,
-    input  wire enable,
-    input  wire scan,               // keep the divider phase through a lost verdict
-    input  wire rearm,              // clear the grid's verdict only
-    input  wire restart,            // restart the divider once
-    input  wire phase_good,
-    input  wire phase_bad,
-    output reg  divider_reset,
-    output reg  grid_reset,
-    output reg  grid_good
+    input  wire       clock,
+    input  wire       reset,
+    input  wire       enable,
+    input  wire       scan,              // keep the divider phases through a lost verdict
+    input  wire       rearm,             // clear the grids' verdicts only
+    input  wire       restart,           // restart the dividers once
+    input  wire [1:0] phase_good,        // right, left
+    input  wire [1:0] phase_bad,
+    output reg        divider_reset,
+    output reg        grid_reset,
+    output reg  [1:0] grid_good
 );
 
     localparam [1:0] HOLD = 2'd0;
@@ -23,21 +23,34 @@ module divider_restart #(
     localparam [1:0] RUN = 2'd2;
 
     // VERDICT SYNCHRONIZERS
-    wire good;
-    wire bad;
+    wire [1:0] good;
+    wire [1:0] bad;
 
-    level_synchronizer #(.WIDTH(2)) verdict_sync (
+    level_synchronizer #(.WIDTH(2)) left_verdict_sync (
         .clock        (clock),
-        .level        ({phase_good, phase_bad}),
-        .synchronized ({good, bad})
+        .level        ({phase_good[0], phase_bad[0]}),
+        .synchronized ({good[0], bad[0]})
+    );
+
+    level_synchronizer #(.WIDTH(2)) right_verdict_sync (
+        .clock        (clock),
+        .level        ({phase_good[1], phase_bad[1]}),
+        .synchronized ({good[1], bad[1]})
     );
 
     // RESTART STATE
-    // HOLD lasts longer than the verdict synchronizer, so SETTLE never sees a verdict from
-    // before the restart. A re-arm holds the grid alone for as long, for the same reason.
+    // Each grid also checks the other side's slot, so a side held in restart makes the other
+    // side's verdict fail. Both dividers therefore restart together, or each restart would knock
+    // out the other side. HOLD lasts longer than the verdict synchronizers, so SETTLE never sees a
+    // verdict from before the restart, and a re-arm holds the grids for as long.
     reg [1:0]  state;
     reg [10:0] count;
     reg [3:0]  rearm_count;
+
+    wire both_good = &good;
+    wire any_bad = |bad;
+    wire settled = count == SETTLE_CYCLES[10:0] - 11'd1;
+    wire rearming = rearm || rearm_count != 4'd0;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -46,7 +59,7 @@ module divider_restart #(
             rearm_count <= 4'd0;
             divider_reset <= 1'b1;
             grid_reset <= 1'b1;
-            grid_good <= 1'b0;
+            grid_good <= 2'b00;
         end else begin
             if (rearm)
                 rearm_count <= RESET_CYCLES[3:0];
@@ -57,7 +70,7 @@ module divider_restart #(
                 HOLD: begin
                     divider_reset <= 1'b1;
                     grid_reset <= 1'b1;
-                    grid_good <= 1'b0;
+                    grid_good <= 2'b00;
                     if (!enable) begin
                         count <= 11'd0;
                     end else if (count == RESET_CYCLES[10:0] - 11'd1) begin
@@ -69,28 +82,32 @@ module divider_restart #(
                         count <= count + 11'd1;
                     end
                 end
+
+                // While scanning, a bad verdict or the time-out keeps the divider phases and
+                // goes on to RUN, so that the scan always runs on fixed dividers.
                 SETTLE: begin
                     count <= count + 11'd1;
-                    if (!enable || restart || bad || count == SETTLE_CYCLES[10:0] - 11'd1) begin
+                    if (!enable || restart || (!scan && (any_bad || settled))) begin
                         state <= HOLD;
                         count <= 11'd0;
                         divider_reset <= 1'b1;
                         grid_reset <= 1'b1;
-                    end else if (good) begin
+                    end else if (both_good || (scan && (any_bad || settled))) begin
                         state <= RUN;
-                        grid_good <= 1'b1;
+                        grid_good <= scan ? good : 2'b11;
                     end
                 end
+
                 default: begin
-                    grid_reset <= rearm || rearm_count != 4'd0;
-                    if (!enable || restart || (!good && !scan)) begin
+                    grid_reset <= rearming;
+                    if (!enable || restart || (!both_good && !scan)) begin
                         state <= HOLD;
                         count <= 11'd0;
                         divider_reset <= 1'b1;
                         grid_reset <= 1'b1;
-                        grid_good <= 1'b0;
-                    end else if (scan) begin
-                        grid_good <= good && !rearm && rearm_count == 4'd0;
+                        grid_good <= 2'b00;
+                    end else begin
+                        grid_good <= scan ? good & {2{!rearming}} : 2'b11;
                     end
                 end
             endcase

@@ -24,12 +24,20 @@ module reference_phase (
 
     // OFFSET
     // The offset mirrors the PLL, which no reset of the design returns to the build's phase, so it
-    // has a power-up value and no reset.
+    // has a power-up value and no reset. It counts modulo the 96 steps of a reference period and
+    // reads -48 to +47, so a stored value always names the same phase.
+    localparam [7:0] HIGHEST = 8'd47;
+    localparam [7:0] LOWEST = 8'd208;    // -48
+
     initial offset = 8'd0;
 
     always @(posedge clock)
-        if (busy && cycle == 4'd3)
-            offset <= phase_direction ? offset - 8'd1 : offset + 8'd1;
+        if (busy && cycle == 4'd3) begin
+            if (phase_direction)
+                offset <= offset == LOWEST ? HIGHEST : offset - 8'd1;
+            else
+                offset <= offset == HIGHEST ? LOWEST : offset + 8'd1;
+        end
 
     // STEP SEQUENCE
     always @(posedge clock or posedge reset) begin
