@@ -2,7 +2,9 @@ BUILD := $(abspath build)
 JOBS ?= 8
 UNITS := model bus protocol mac mac-plant packet slice dup lanes top timing readout flow memory fourstate
 
-.PHONY: ci implementation test unit $(addprefix unit-,$(UNITS)) lint pins synth pack tb mutation model ooc seeds sizes tb-full rate coverage netlist pnr full results clean
+RESULT_TARGETS := $(addprefix result-,ci model ooc seeds sizes tb-full rate coverage netlist)
+
+.PHONY: $(RESULT_TARGETS) ci implementation test unit $(addprefix unit-,$(UNITS)) lint pins synth pack tb mutation model ooc seeds sizes tb-full rate coverage netlist pnr full results clean
 
 # CI ENTRY
 # The unit tests, the implementation and the top-level testbench share no build folder, so they run
@@ -116,7 +118,24 @@ netlist: synth
 # Each part runs to its end and is reported, and make -k full runs the others after a failure.
 full: ooc seeds sizes tb-full rate coverage netlist
 
-results: ci model full
+# RELEASE RESULTS
+# CI runs first, because it builds the synthesis and the testbench that the other parts reuse. The
+# other parts then run side by side, each to its end, with its log and wall time in build/results.
+RESULT_PARTS := model ooc seeds sizes tb-full rate coverage netlist
+
+results:
+	rm -rf $(BUILD)/results && mkdir -p $(BUILD)/results
+	$(MAKE) result-ci
+	-$(MAKE) -k -j4 $(addprefix result-,$(RESULT_PARTS))
+	@cat $(BUILD)/results/*.verdict
+	@! grep -q ' fail ' $(BUILD)/results/*.verdict
+	@test $$(cat $(BUILD)/results/*.verdict | wc -l) -eq 9
+
+$(RESULT_TARGETS): result-%:
+	@start=$$(date +%s); \
+	if $(MAKE) $* > $(BUILD)/results/$*.log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	echo "$* $$verdict $$(( $$(date +%s) - start )) s" > $(BUILD)/results/$*.verdict; \
+	cat $(BUILD)/results/$*.verdict; test $$verdict = pass
 
 clean:
 	rm -rf $(BUILD)/*
