@@ -1,17 +1,63 @@
 BUILD ?= ../../../build/top
 ROOT := ../../..
-SOURCES := clocking_tb.sv $(addprefix $(ROOT)/rtl/top/,board_clocking.v crossing_grid.v divider_restart.v reference_phase.v reset_synchronizer.v level_synchronizer.v) \
-	$(addprefix $(ROOT)/sim/ecp5/,ehxplll.v clkdivf.v eclksyncb.v eclkbridgecs.v)
+RTL := $(addprefix $(ROOT)/rtl/top/,board_clocking.v divider_restart.v reference_phase.v reset_synchronizer.v level_synchronizer.v)
+MODELS := $(addprefix $(ROOT)/sim/ecp5/,ehxplll.v clkdivf.v eclksyncb.v eclkbridgecs.v)
+BENCH := clocking_tb.sv delayed_grid.sv
+SOURCES := $(BENCH) $(RTL) $(MODELS)
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module clocking_tb
+LATE_RIGHT := +clkdivf_late=clocking_tb.dut.right_divider
 
 .PHONY: test
-test: $(BUILD)/clocking/Vclocking_tb $(BUILD)/clocking_bad/Vclocking_tb
+test: $(BUILD)/clocking/Vclocking_tb $(BUILD)/clocking_bad/Vclocking_tb $(BUILD)/clocking_unpaired/Vclocking_tb \
+		$(BUILD)/clocking_short/Vclocking_tb $(BUILD)/clocking_scanless/Vclocking_tb
 	$(BUILD)/clocking/Vclocking_tb
+	@echo "settle time of 16 system cycles, SETTLE ends on the time-out"
+	$(BUILD)/clocking_short/Vclocking_tb +timeout
 	@echo "reference phase moved by two VCO periods, the position check must fail"
 	! $(BUILD)/clocking_bad/Vclocking_tb
+	@echo "right divider one edge-clock period late, the pairing check must keep both grids from good"
+	$(BUILD)/clocking/Vclocking_tb +pairing $(LATE_RIGHT)
+	@echo "grids without the pairing check, both grids must come good with the right divider late"
+	if $(BUILD)/clocking_unpaired/Vclocking_tb +pairing $(LATE_RIGHT) > $(BUILD)/clocking_unpaired/run.log; then \
+		cat $(BUILD)/clocking_unpaired/run.log; echo "planted grid passed"; exit 1; fi
+	cat $(BUILD)/clocking_unpaired/run.log
+	grep -q "^FAIL  grids paired wrongly never both good" $(BUILD)/clocking_unpaired/run.log
+	@echo "restart controller that leaves RUN on a lost verdict while scanning, the scan check must fail"
+	if $(BUILD)/clocking_scanless/Vclocking_tb > $(BUILD)/clocking_scanless/run.log; then \
+		cat $(BUILD)/clocking_scanless/run.log; echo "planted controller passed"; exit 1; fi
+	grep "^FAIL" $(BUILD)/clocking_scanless/run.log
+	grep -q "^FAIL  scan: right verdict lost, no divider restart" $(BUILD)/clocking_scanless/run.log
 
-$(BUILD)/clocking/Vclocking_tb: $(SOURCES)
-	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/clocking $(SOURCES)
+# GRID UNDER TEST
+# The bench's crossing_grid delays the reference and instantiates the RTL under a new name.
+$(BUILD)/grid/crossing_grid.v: $(ROOT)/rtl/top/crossing_grid.v
+	mkdir -p $(@D)
+	sed 's/^module crossing_grid #/module crossing_grid_rtl #/' $< > $@
+	grep -q '^module crossing_grid_rtl #' $@
 
-$(BUILD)/clocking_bad/Vclocking_tb: $(SOURCES)
-	verilator $(VERILATOR_FLAGS) -GREFERENCE_CPHASE=14 -Mdir $(BUILD)/clocking_bad $(SOURCES)
+$(BUILD)/grid_unpaired/crossing_grid.v: $(BUILD)/grid/crossing_grid.v
+	mkdir -p $(@D)
+	sed "s/history != 3'b010 || partner_history != 3'b010/history != 3'b010/" $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/restart_scanless/divider_restart.v: $(ROOT)/rtl/top/divider_restart.v
+	mkdir -p $(@D)
+	sed 's/if (!enable || restart || (!both_good \&\& !scan)) begin/if (!enable || restart || !both_good) begin/' $< > $@
+	! cmp -s $< $@
+
+# BENCHES
+$(BUILD)/clocking/Vclocking_tb: $(SOURCES) $(BUILD)/grid/crossing_grid.v
+	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(SOURCES) $(BUILD)/grid/crossing_grid.v
+
+$(BUILD)/clocking_bad/Vclocking_tb: $(SOURCES) $(BUILD)/grid/crossing_grid.v
+	verilator $(VERILATOR_FLAGS) -GREFERENCE_CPHASE=14 -Mdir $(@D) $(SOURCES) $(BUILD)/grid/crossing_grid.v
+
+$(BUILD)/clocking_short/Vclocking_tb: $(SOURCES) $(BUILD)/grid/crossing_grid.v
+	verilator $(VERILATOR_FLAGS) -GSETTLE_CYCLES=16 -Mdir $(@D) $(SOURCES) $(BUILD)/grid/crossing_grid.v
+
+$(BUILD)/clocking_unpaired/Vclocking_tb: $(SOURCES) $(BUILD)/grid_unpaired/crossing_grid.v
+	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(SOURCES) $(BUILD)/grid_unpaired/crossing_grid.v
+
+$(BUILD)/clocking_scanless/Vclocking_tb: $(SOURCES) $(BUILD)/grid/crossing_grid.v $(BUILD)/restart_scanless/divider_restart.v
+	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(filter-out %/divider_restart.v,$(SOURCES)) $(BUILD)/grid/crossing_grid.v \
+		$(BUILD)/restart_scanless/divider_restart.v
