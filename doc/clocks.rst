@@ -254,19 +254,56 @@ PHY receive A, B phy_x_rx_clock   power-up, receive clock missing, SOFT_RESET bi
 Verification
 ------------
 
-The unit test in rtl/top/tests runs both PLL models, the edge bridge, both dividers and both grids in Verilator.
+The unit test in rtl/top/tests runs both PLL models, the edge bridge, both dividers and both grids in Verilator. In simulation both dividers see the same RST and the same edge clock, and the reference reaches both grids without skew. Two bench options therefore stand in for the board.
 
-====================================================== ============================================
-Check                                                  Result
-====================================================== ============================================
-both PLLs lock, both grids good within 20 us           pass
-slot 0 starts within one core cycle after the crossing pass
-clock edge, right grid on the same slot
-grid kept through 50 ppm of drift                      pass
-clock loss drops lock and both grids                   pass
-grid back after the clock returns                      pass
-restart loop exercised (a rejected divider phase)      pass, 2 rejections in the run
-reference moved by two VCO periods                     the position check fails, as it must
-====================================================== ============================================
+* A wrapper around each grid delays its phase reference by a set amount, which plays that side's reference skew.
+* The CLKDIVF model starts one named divider one edge-clock period late after RST, which puts the two divided clocks on opposite phases.
+
+The PLL model has no dynamic phase ports yet, so the scan checks move one grid's reference with the wrapper delay instead of REFERENCE_PHASE steps. A delay of 1.5 VCO periods puts that side's rise half a VCO period past its window. The slot numbering stays where it was, so only that grid's own reference check fails and the other grid's pairing check still passes.
+
+The main bench settles in 256 system cycles.
+
+============================================================================ ============================================
+Check                                                                        Result
+============================================================================ ============================================
+both PLLs lock, both grids good within 20 us                                 pass
+slot 0 within one core cycle after the crossing edge, right grid alike       pass
+grid kept through 50 ppm of drift                                            pass
+clock loss drops lock and both grids                                         pass
+grid back after the clock returns                                            pass
+restart loop exercised (a rejected divider phase)                            pass, 3 rejections in the run
+scan set, one grid's reference out of its window, either side                pass, no divider restart, the status bits
+                                                                             show the grids' own verdicts
+re-arm with scan set clears both verdicts and leaves the dividers            pass
+verdicts back on the 23rd crossing after the grid reset                      listed miss, 21.67 crossings
+status bits back within 23 crossings, the hold and the synchronizers         pass, 26.56 crossings after the re-arm
+restart with scan set restarts both dividers once                            pass, RUN after 34 system cycles
+restart with scan clear, both grids good again                               pass, one restart
+scan set in HOLD or SETTLE, RUN within the settle time, dividers kept        pass, 79 and 23 system cycles
+re-arm with scan clear leaves the dividers                                   listed miss, both dividers restart once
+============================================================================ ============================================
+
+For the pairing run the right divider starts late, and the wrapper delays put the reference 1.75 VCO periods after the left slot-0 edge and 2.25 after the right one. The two skews then differ by D = 1.04 ns and the reference lies 0.52 ns inside a window edge on each side, so both reference checks pass exactly when the sides are paired wrongly. A second bench settles in 16 system cycles, shorter than the first verdict, so that SETTLE always ends on the time-out. Each planted fault is a sed copy of the RTL in the build folder.
+
+============================================================================ ============================================
+Check                                                                        Result
+============================================================================ ============================================
+right divider late, both reference checks pass                               pass, before 181 of 363 restarts in 100 us
+right divider late, never both grids good, the loop keeps restarting         pass
+scan set while that loop runs, RUN within the settle time, dividers kept     pass, 3 system cycles
+settle time 16, scan set in the first HOLD cycle, RUN within the settle time listed miss, 25 system cycles
+reference moved by two VCO periods (planted)                                 the position check fails, as it must
+grid without the pairing check (planted), right divider late                 both grids come good and the pairing check
+                                                                             fails, as it must
+controller that leaves RUN on a lost verdict while scanning (planted)        the scan checks fail, as they must
+============================================================================ ============================================
+
+A listed miss does not fail the unit test, and one that starts to pass does. The three misses are differences from the interface specification, section "Reference phase and receive delays".
+
+* The slot counter leaves its reset in slot 0, and that cycle counts as the first of the 7 that fill the history. The next slot 0 follows two cycles later at the first reference edge, so a grid decides 21.67 crossings after its reset is released instead of 23. The status bits are back 26.56 crossings after the re-arm pulse, well within the 2 us that the scan waits.
+* With bit 0 clear, RUN reads the verdicts that bit 1 clears as lost and restarts both dividers. The specification says bit 1 leaves the dividers, and the host only sets it together with bit 0.
+* With bit 0 set in the first HOLD cycle and no verdict during SETTLE, RUN follows after the 8 HOLD cycles, the whole settle time and one more cycle. With the build's settle time that is 1,033 system cycles against the stated 1,024. The main bench never reaches the time-out because both verdicts come within 23 crossings.
+
+We did not check phase steps through phase_start and phase_steps, a restart during which the crossing PLL loses lock, or the time-out at the build's 1,024 cycles.
 
 The PLL model follows the measured input period and re-aligns its outputs on every input edge. It takes phase = CPHASE - (DIV - 1) + FPHASE / 8 VCO periods, which is our reading of the primitive and is assumed, not measured. The grid's fixed phase must be confirmed on hardware.
