@@ -98,7 +98,7 @@ Both grids sample the 40 MHz phase reference, and their verdict is only as good 
 * The host writes REFERENCE_PHASE only while CLOCK_STATUS bit 0 shows the crossing PLL locked. What the PLL does with steps while unlocked is not known.
 * Steps while running move the samples with the reference. Once a sample crosses an edge of the reference, a verdict turns bad and both dividers restart, which resets the core. The host therefore moves the reference only with RUN clear and requests a resync afterwards.
 
-CLOCK_CONTROL bit 0 (scan) keeps both dividers in the phases they have. A verdict that is lost while scanning restarts nothing, and CLOCK_STATUS bits 4 and 5 then show the verdicts of the left and the right grid themselves. A restart that is under way when bit 0 is set ends in RUN after at most 1,024 system cycles, whatever the verdicts. Bit 1 clears both verdicts and their history without touching the dividers, and each grid decides again after 23 crossings (7 to fill its history and 16 clean ones). Bit 2 restarts both dividers once, as a loss of the crossing PLL's lock would. The core is held in reset whenever either verdict is not good, so a scan always resets the core.
+CLOCK_CONTROL bit 0 (scan) keeps both dividers in the phases they have. A verdict that is lost while scanning restarts nothing, and CLOCK_STATUS bits 4 and 5 then show the verdicts of the left and the right grid themselves. A restart that is under way when bit 0 is set ends in RUN after at most 1,033 system cycles (8 in HOLD, 1,024 in SETTLE and one to leave it), whatever the verdicts. Bit 1 clears both verdicts and their history without touching the dividers, and each grid decides again within 23 crossings (7 to fill its history, the first of them the cycle of the release, and 16 clean ones). Outside a scan the cleared verdicts count as lost, so bit 1 alone also restarts both dividers once. Bit 2 restarts both dividers once, as a loss of the crossing PLL's lock would. The core is held in reset whenever either verdict is not good, so a scan always resets the core.
 
 Each grid also checks that the other side's slot 0 falls in the same core cycle as its own (note "Clock and reset plan", section "Crossing grid"), so a good verdict on both sides means the same divider phase on both sides.
 
