@@ -1,7 +1,7 @@
 Design review
 =============
 
-The board's plan was reviewed before any design work, against the customer's requirements only. Each finding below is a concrete case that breaks the plan, worked through step by step, with its severity, the fix now in the design, the tests and runs that cover it and their latest result. Findings 1 to 12 come from the first review. Findings 13 to 16 come from a second review of the fixed plan. Findings 17 to 25 come from a third review of the Ethernet ports, the register protocol with the bus grant, and the readout and spy memory once they were built, in a table of their own below. A later change of the architecture gets the same review and adds rows here.
+The board's plan was reviewed before any design work, against the customer's requirements only. Each finding below is a concrete case that breaks the plan, worked through step by step, with its severity, the fix now in the design, the tests and runs that cover it and their latest result. Findings 1 to 12 come from the first review. Findings 13 to 16 come from a second review of the fixed plan. Findings 17 to 25 come from a third review of the Ethernet ports, the register protocol with the bus grant, and the readout and spy memory once they were built, and findings 26 to 34 from a fourth review of the run-time reference phase trim, each in a table of their own below. A later change of the architecture gets the same review and adds rows here.
 
 A result says pass or fail only where the test has run and its result file shows it. The runs are listed with their figures after the tables.
 
@@ -186,6 +186,78 @@ The built Ethernet ports, register protocol, bus grant, readout and spy memory w
      - Test passes. No test writes an address in the middle of a header
 
 The reviewer also worked through the following and found them sound: the order of the sequence rules, the cache key and the half switch at commit, bad requests and short payloads, round-robin grants with words taken only from the granted port, the frame FIFO's full limit, commit and side resets, frame drops counted once through a receive reset, FCS and padding, the MDIO frame and read timing, the UDP and ICMP checksums, gap-free payloads, 46 cycles per record with the chunk mapping of words 4 to 41, and an event FIFO that fills in 213 us of the densest trigger pattern while draining 3.1 records per 240 crossings.
+
+Review of the reference phase trim
+----------------------------------
+
+The run-time trim of the grid's phase reference and the register-set RGMII receive delays changed the clocking, so the plan of that change was reviewed again, by a reviewer who had the requirements and the plan only. The reviewer took the aperture as 0.38 ns, D as the right side's reference skew less the left side's (1.91 ns on run 6), and worked every case below from the plan's rules as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 6 27 17 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 26
+     - Nothing tied the two dividers to each other. With D = 1.91 ns and the left reference 3.0 ns after the left slot-0 sample, the left passes in its wanted phase and the right only in the other, so the restart loop settles with sclk_right 4.31 ns after the core clock. The side buffers then need 8.46 ns in a core period of 8.316 ns.
+     - high
+     - Each grid also samples the other side's slot-0 flag through three registers and wants low, high, low from it, which fails on one side for either half-period pairing. One controller restarts both dividers together, because one side's restart would fail the other side's check.
+     - Clocking unit test with the right divider one edge period late and a reference skew difference of 1.04 ns, planted grid without the check
+     - Never both grids good in 363 restarts, of which 181 passed both reference checks. The planted grid comes good and is caught
+   * - 27
+     - The scan read a missing common position as opposite divider phases, but with the same pairing and D = 3.9 ns there is none either, and with the wrong pairing at D = 1.0 ns it found about 2 positions and accepted them. The promised margin of 1.76 ns per sample ignored D.
+     - medium
+     - The margin is stated with D, as half the common run less 0.13 ns. The host accepts 4 common positions or more, at least 0.39 ns per sample. With the pairing check a missing common run means a pairing to restart or a D beyond the window.
+     - Interface specification, section "Reference phase and receive delays", top-level trim cases
+     - See the testbench results below
+   * - 28
+     - Scan step 1 had no outcome after a second failed wait, and bit 0 held a controller only in RUN, so a divider on a window edge could settle either way during the scan.
+     - medium
+     - With bit 0 set, SETTLE goes on to RUN on a bad verdict or its time-out, so every scan runs on fixed dividers. The scan sets bit 0 first and waits 20 us.
+     - Clocking unit test, scan set in HOLD, in SETTLE and in the unsettleable pairing loop
+     - Pass, RUN after at most 1,033 system cycles with the dividers kept
+   * - 29
+     - A PORT_RECEIVE_DELAY write outside -39 to +88 asks for a tap that does not exist, so bit 31 never clears and every later write of the register ends with a bus error until board_reset_n.
+     - medium
+     - The write is clamped to -39 to +88 and the register reads the clamped value once it is reached.
+     - Top-level receive delay case
+     - See the testbench results below
+   * - 30
+     - A host on one port that moves that port's receive delay out of the eye loses every later request to it and cannot move it back.
+     - medium
+     - The interface specification gives a centring procedure that moves a port's delay through the other port only, and a board with one port cabled keeps the default.
+     - Interface specification, section "Reference phase and receive delays"
+     - Procedure stated, not run on the board
+   * - 31
+     - The RGMII delay-line controls cross from the system clock into I/O cells on the receive clock and had no crossing row and no rule for DIRECTION before MOVE.
+     - medium
+     - DIRECTION settles three system cycles before MOVE rises, and the crossing table has a row for the controls.
+     - Structural crossing check in CI, routed sign-off
+     - See the run record of the full-size run
+   * - 32
+     - REFERENCE_PHASE counted modulo 256 while the reference repeats every 96 steps, so a stored +130 read back as -126 and named a phase two core periods away.
+     - low
+     - The offset counts modulo 96 and reads -48 to +47.
+     - Top-level register case
+     - See the testbench results below
+   * - 33
+     - A reset or a crossing PLL unlock during a phase or delay move, and the PLL's phase after a relock, had no stated outcome.
+     - low
+     - The interface specification states that only the power-up reset stops a move, that a cut step may go uncounted, that steps are written only while the PLL is locked, and that the relock keeps the phase, which is in the list of figures to confirm on the board.
+     - Interface specification, section "Where requests meet"
+     - Stated, the relock figure is not measured
+   * - 34
+     - The budgets note named the RGMII delay cell DELAYG while the Ethernet note uses DELAYF.
+     - low
+     - Both notes say DELAYF.
+     - Reading of both notes
+     - Corrected
+
+The reviewer also recomputed and found sound the window of 16 steps, the 2 us wait per position against the re-arm, 23 crossings and the synchronizers, the restart after a trim landing on the same phases, the load slots, the neighbor budget of 10.2 ns, the RGMII margins and the reading of the dynamic phase ports.
 
 Runs
 ----
