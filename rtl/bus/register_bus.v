@@ -185,6 +185,22 @@ module register_bus #(
   assign host_a_granted = owner_valid && !owner;
   assign host_b_granted = owner_valid && owner;
 
+  // BUSY FLAGS
+  // The busy flags come from the ports and the clocking, far from the bus, so they are registered
+  // before the decode. A start pulse leaves the bus at least three cycles before the next request
+  // of either port is decoded, so the flag is never seen late.
+  reg mdio_busy_held [0:1];
+  reg delay_busy_held [0:1];
+  reg phase_busy_held;
+
+  always @(posedge clock) begin
+    mdio_busy_held[0] <= port_a_mdio_busy;
+    mdio_busy_held[1] <= port_b_mdio_busy;
+    delay_busy_held[0] <= port_a_delay_busy;
+    delay_busy_held[1] <= port_b_delay_busy;
+    phase_busy_held <= phase_busy;
+  end
+
   // SYSTEM BLOCK DECODE
   wire       port_range = address[23:5] == 19'd1 && address[3:0] <= RECEIVE_DELAY;
   wire       port_select = address[4];
@@ -244,15 +260,15 @@ module register_bus #(
           local_error = write;
         end
         MDIO_ACCESS: begin
-          port_read_data = port_select ? {port_b_mdio_busy, 15'd0, port_b_mdio_read_data}
-                                        : {port_a_mdio_busy, 15'd0, port_a_mdio_read_data};
-          local_error = write && (port_select ? port_b_mdio_busy : port_a_mdio_busy);
+          port_read_data = port_select ? {mdio_busy_held[1], 15'd0, port_b_mdio_read_data}
+                                        : {mdio_busy_held[0], 15'd0, port_a_mdio_read_data};
+          local_error = write && mdio_busy_held[port_select];
           write_target = TARGET_MDIO_ACCESS;
         end
         default: begin
-          port_read_data = port_select ? {port_b_delay_busy, 23'd0, port_b_delay}
-                                        : {port_a_delay_busy, 23'd0, port_a_delay};
-          local_error = write && (port_select ? port_b_delay_busy : port_a_delay_busy);
+          port_read_data = port_select ? {delay_busy_held[1], 23'd0, port_b_delay}
+                                        : {delay_busy_held[0], 23'd0, port_a_delay};
+          local_error = write && delay_busy_held[port_select];
           write_target = TARGET_RECEIVE_DELAY;
         end
       endcase
@@ -285,8 +301,8 @@ module register_bus #(
           write_target = TARGET_CLOCK_CONTROL;
         end
         ADDRESS_REFERENCE_PHASE: begin
-          system_read_data = {phase_busy, 23'd0, phase_offset};
-          local_error = write && phase_busy;
+          system_read_data = {phase_busy_held, 23'd0, phase_offset};
+          local_error = write && phase_busy_held;
           write_target = TARGET_REFERENCE_PHASE;
         end
         ADDRESS_SCRATCH: begin
