@@ -19,6 +19,8 @@ BENCH_HEADERS := bench.hpp ethernet.hpp
 ETHERNET_TEST := $(BUILD_DIRECTORY)/ethernet_test
 KNOWN_MISSES ?= ../tests/cases/tb/known_misses.txt
 MISSES_CASES := ../tests/cases/tb/misses
+UNREACHABLE ?= ../tests/cases/tb/coverage_unreachable.txt
+COVERAGE_CASES := ../tests/cases/tb/coverage
 
 # The RTL is linted by its own flow, so its warnings are shown here but do not stop the build.
 # The PHY configuration waits 20 ms after the PHY reset on the board, so the bench shortens it
@@ -32,7 +34,7 @@ VERILATOR_FLAGS := --binary --timing --top-module tb_top -O2 --x-assign fast --x
 	-CFLAGS "-std=c++17 -O2 -I$(abspath ../model/include)" \
 	-LDFLAGS "$(MODEL_LIBRARY)"
 
-.PHONY: all model test misses-test ci full case rate coverage netlist clean
+.PHONY: all model test misses-test coverage-test ci full case rate coverage netlist clean
 
 all: $(SIMULATION)
 
@@ -78,8 +80,41 @@ misses-test:
 	done
 	@echo "misses-test: 4 of 4 list checks pass"
 
+# COVERAGE CHECK
+# The per-file check is played against a small counter with its own coverage data: the good list
+# passes, and a file below 90 %, a listed line that is hit, gone, ambiguous or no coverage point,
+# an unparsed list line, an unreadable coverage line and a file with procedural code but no data
+# each fail it. A file of wiring alone has no data and passes.
+COVERAGE_FIXED := --under $(COVERAGE_CASES)/rtl --sources $(COVERAGE_CASES)/rtl/counter.v $(COVERAGE_CASES)/rtl/wiring.v
+
+coverage-test:
+	@mkdir -p $(BUILD_DIRECTORY)/coverage-test
+	python3 coverage_summary.py $(COVERAGE_CASES)/counter.info --unreachable $(COVERAGE_CASES)/unreachable.txt \
+		$(COVERAGE_FIXED) > $(BUILD_DIRECTORY)/coverage-test/good.txt
+	@check() { \
+		name=$$1; pattern=$$2; shift 2; \
+		if python3 coverage_summary.py "$$@" > $(BUILD_DIRECTORY)/coverage-test/$$name.txt; then \
+			echo "coverage-test: $$name did not fail the check"; exit 1; fi; \
+		grep -q "$$pattern" $(BUILD_DIRECTORY)/coverage-test/$$name.txt || { \
+			echo "coverage-test: $$name failed without \"$$pattern\""; exit 1; }; \
+	}; \
+	check low "counter.v at 71.4 %" $(COVERAGE_CASES)/counter_low.info --unreachable $(COVERAGE_CASES)/unreachable.txt \
+		$(COVERAGE_FIXED) && \
+	check unlisted "counter.v at 70.0 %" $(COVERAGE_CASES)/counter.info $(COVERAGE_FIXED) && \
+	for list in covered:"was hit" gone:"has 0 lines" ambiguous:"has 2 lines" no_point:"no coverage point" \
+		unparsed:"needs a file"; do \
+		check $${list%%:*} "$${list#*:}" $(COVERAGE_CASES)/counter.info \
+			--unreachable $(COVERAGE_CASES)/unreachable_$${list%%:*}.txt $(COVERAGE_FIXED) || exit 1; \
+	done && \
+	check unreadable "unreadable line" $(COVERAGE_CASES)/counter_unreadable.info \
+		--unreachable $(COVERAGE_CASES)/unreachable.txt $(COVERAGE_FIXED) && \
+	check absent "absent.v has no coverage data" $(COVERAGE_CASES)/counter.info \
+		--unreachable $(COVERAGE_CASES)/unreachable.txt $(COVERAGE_FIXED) $(COVERAGE_CASES)/rtl/absent.v && \
+	check missing "coverage data" $(COVERAGE_CASES)/missing.info $(COVERAGE_FIXED) && \
+	echo "coverage-test: the good list passes and 10 of 10 bad inputs fail the check"
+
 # CASES
-ci: $(SIMULATION) misses-test
+ci: $(SIMULATION) misses-test coverage-test
 	python3 run_cases.py --simulation $(SIMULATION) --mode ci --jobs $(JOBS) --known-misses $(KNOWN_MISSES) \
 		--output $(BUILD_DIRECTORY)/ci --timeout 900 $(CASES)
 
@@ -102,7 +137,8 @@ coverage: $(COVERAGE_SIMULATION)
 	-python3 run_cases.py --simulation $(COVERAGE_SIMULATION) --mode ci --jobs $(JOBS) \
 		--output $(BUILD_DIRECTORY)/coverage --timeout 1800 $(CASES)
 	verilator_coverage --write-info $(BUILD_DIRECTORY)/coverage/merged.info $(BUILD_DIRECTORY)/coverage/*/coverage.dat
-	python3 coverage_summary.py $(BUILD_DIRECTORY)/coverage/merged.info --under ../rtl
+	python3 coverage_summary.py $(BUILD_DIRECTORY)/coverage/merged.info --under ../rtl \
+		--unreachable $(UNREACHABLE) --sources $(RTL)
 
 # Smoke case on the synthesized netlist, outside CI. The netlist needs the block RAM model of
 # sim/ecp5, which the sign-off flow supplies.
