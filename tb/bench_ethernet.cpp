@@ -400,7 +400,11 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
 
     // Frame counts, where only frames cut by a stopped clock or lost in reset may differ. A system
     // reset clears the counters, so they are compared only in cases without one.
-    const long cut = phy.frames_cut;
+    const long cut = phy.frames_cut + phy.frames_faulted;
+    const long answered = phy.frames_injected - phy.frames_faulted - phy.frames_skipped;
+    if (phy.frames_injected > 0 && host.echo_replies != 1 + answered)
+        fail("ethernet", name + ": " + std::to_string(host.echo_replies) + " echo replies after " + std::to_string(phy.frames_injected) +
+                             " faulty echo requests, expected the session's and " + std::to_string(answered));
     bool system_reset = false;
     for (const auto& item : test_case.events)
         system_reset = system_reset || (item.action == "soft_reset" && !item.arguments.empty() && (std::stol(item.arguments[0], nullptr, 0) & 0xD)) ||

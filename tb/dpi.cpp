@@ -21,7 +21,8 @@ const std::vector<std::string> actions = {
     "clear_counters", "expect_read_slots", "expect_arrival_step", "expect_locked", "expect_active",
     "wait_active", "host_resync", "expect_table", "expect_same_alignment", "event_counter_reset",
     "expect_accepts", "clock_stop", "expect_refused", "phy_stop", "scenario", "traffic", "host_port",
-    "spy_readback", "flip_span", "expect_cleared", "accept_burst", "wait_readout", "read_block"};
+    "spy_readback", "flip_span", "expect_cleared", "accept_burst", "wait_readout", "read_block",
+    "phy_fault"};
 
 const std::map<std::string, uint32_t> registers = {
     {"BOARD_ID", 0x000000},      {"SOFT_RESET", 0x000003},     {"CLOCK_STATUS", 0x000004},
@@ -173,6 +174,13 @@ void bench_clock_stop(int crossings) {
     stimulus.silent_until = stimulus.silent_from + crossings;
 }
 
+// The stop comes some crossings later, so that an access started after the event is in flight.
+void bench_clock_stop_after(int crossings, int after, long long now) {
+    auto& stimulus = current->stimulus;
+    stimulus.silent_from = std::max(stimulus.edges() + 1, stimulus.crossing_at(now) + after);
+    stimulus.silent_until = stimulus.silent_from + crossings;
+}
+
 // RECEIVERS
 
 void bench_output(long long now, int pins) {
@@ -203,6 +211,7 @@ long long bench_event_argument(int index, int position) {
         const std::string& text = event(index).arguments.at(position);
         // A scenario is named by text, which the host reads through bench_event_text.
         if (event(index).action == "scenario" && position == 0) return 0;
+        if (event(index).action == "phy_fault") return 0;
         auto named = registers.find(text);
         if (named != registers.end()) return named->second;
         if (text.rfind("busiest", 0) == 0) return current->busiest_entries.at(std::stoi(text.substr(7)));
@@ -331,6 +340,37 @@ void bench_phy_stop(int port, long long now, long long duration, int cut) {
     current->note("PHY " + std::string(1, static_cast<char>('A' + port)) + " receive clock stops for " +
                   std::to_string(duration / 1000) + " ns" + (cut >= 0 ? " after " + std::to_string(cut) + " bytes of a frame" : ""));
     current->ethernet.phys[port].stop_clock(now, duration, cut);
+}
+
+// The faulty frame is the host's echo request again, sent by the PHY ahead of its queue, so a
+// frame that the board keeps is answered like the session's echo.
+void bench_phy_fault(int index, long long now) try {
+    const auto& arguments = event(index).arguments;
+    if (arguments.empty() || (arguments[0] != "A" && arguments[0] != "B"))
+        throw std::runtime_error("phy_fault needs the port A or B");
+    const int port = arguments[0] == "A" ? 0 : 1;
+    bench::PhyFault fault;
+    for (size_t position = 1; position < arguments.size(); ++position) {
+        const std::string& kind = arguments[position];
+        if (kind == "fcs") {
+            fault.fcs = true;
+            continue;
+        }
+        if (position + 1 >= arguments.size()) throw std::runtime_error("phy_fault " + kind + " needs a value");
+        const int value = static_cast<int>(std::stol(arguments[++position], nullptr, 0));
+        if (kind == "preamble") fault.preamble = value;
+        else if (kind == "delimiter") fault.delimiter = value;
+        else if (kind == "error") fault.error_byte = value;
+        else if (kind == "length") fault.length = value;
+        else if (kind == "cut") fault.cut = value;
+        else throw std::runtime_error("phy_fault has no fault " + kind);
+    }
+    current->ethernet.phys[port].send_faulty(current->ethernet.hosts[port].echo_frame(), fault);
+    current->note("PHY " + std::string(1, static_cast<char>('A' + port)) + " sends an echo request that the board must " +
+                  (fault.skipped() ? "skip uncounted" : fault.dropped() ? "drop and count" : "answer"));
+    (void)now;
+} catch (const std::exception& error) {
+    report(error);
 }
 
 int bench_mdio_rise(int port, long long now, int level) { return current ? current->ethernet.phys[port].mdio_rise(now, level) : -1; }

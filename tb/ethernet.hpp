@@ -135,6 +135,20 @@ struct PhySettings {
     int phy_address = -1;              // -1 answers every MDIO address
 };
 
+// Faults of one received frame: preamble bytes, start delimiter, RX_ER on a frame byte, length
+// with the FCS (cut or padded, FCS recomputed), a flipped FCS bit, or RX_DV falling after some bytes.
+struct PhyFault {
+    int preamble = 7;
+    int delimiter = 0xD5;
+    int error_byte = -1;
+    int length = -1;
+    bool fcs = false;
+    int cut = -1;
+
+    bool skipped() const;              // no start delimiter, the MAC skips the burst uncounted
+    bool dropped() const;              // the MAC drops the frame and counts it
+};
+
 // One PHY with its receive pins towards the board, its transmit sampler and a clause 22 MDIO slave.
 class Phy {
 public:
@@ -145,6 +159,7 @@ public:
     uint32_t apply(int64_t now);
     void send(const Bytes& frame, int64_t now);
     void stop_clock(int64_t now, int64_t duration, int cut_after_bytes);
+    void send_faulty(const Bytes& frame, const PhyFault& fault);
     bool idle() const;
 
     // Transmit pins
@@ -163,6 +178,9 @@ public:
     PhySettings settings;
     long frames_sent = 0;              // to the board
     long frames_cut = 0;               // cut by a stopped receive clock
+    long frames_injected = 0;          // sent through send_faulty
+    long frames_faulted = 0;           // of those, frames that the board must drop and count
+    long frames_skipped = 0;           // of those, bursts without a start delimiter
     long frames_received = 0;          // from the board, FCS good
     long bad_frames = 0;
     long timing_violations = 0;
@@ -199,6 +217,8 @@ private:
     int64_t stop_until_ = -1;
     int64_t stop_length_ = 0;
     int cut_after_ = -1;
+    std::deque<std::pair<Bytes, int>> faulty_;   // whole wire bytes and the byte that carries RX_ER
+    int error_at_ = -1;
 
     // transmit direction
     int value_ = 0;
@@ -306,6 +326,7 @@ public:
     Endpoint board;
     bool arp_answered = false;
     bool echo_answered = false;
+    long echo_replies = 0;
     long retries = 0;
     long sequence_errors = 0;
     long stale_replies = 0;
@@ -320,6 +341,7 @@ public:
     std::function<bool(const RegisterReply&, int64_t)> on_reply;   // takes the reply when it returns true
 
     void send_raw(const RegisterRequest& request, int64_t now);
+    Bytes echo_frame();                // the session's echo request again, with the next identification
 
 private:
     void transmit(int64_t now);

@@ -131,6 +131,10 @@ void Host::transmit(int64_t now) {
     send(udp_frame(self, board, request_.encode(), identification_++), now);
 }
 
+Bytes Host::echo_frame() {
+    return icmp_echo_frame(8, self, board, static_cast<uint16_t>(0x4C00 + port), 1, echo_data_, identification_++);
+}
+
 // A session opens with a flagged request, and a timed-out request goes again with its own number.
 void Host::poll(int64_t now) {
     if (!arp_answered && arp_sent_ >= 0 && now - arp_sent_ > timeout_ps_) start_session(now);
@@ -177,7 +181,10 @@ void Host::receive(const Packet& packet, int64_t now) {
             fail("icmp", "echo reply with type " + std::to_string(packet.icmp_type) + ", identifier " +
                              std::to_string(packet.icmp_identifier) + " and " + std::to_string(packet.icmp_data.size()) +
                              " data bytes does not answer the request");
-        else echo_answered = true;
+        else {
+            echo_answered = true;
+            ++echo_replies;
+        }
         return;
     }
 

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 
@@ -88,8 +89,13 @@ void Phy::generate_edge() {
     if (rising && wire_at_ >= wire_.size()) {
         wire_.clear();
         wire_at_ = 0;
+        error_at_ = -1;
         if (gap_bytes_ < minimum_gap_bytes) ++gap_bytes_;
-        else if (!queue_.empty()) {
+        else if (!faulty_.empty()) {
+            wire_ = faulty_.front().first;
+            error_at_ = faulty_.front().second;
+            faulty_.pop_front();
+        } else if (!queue_.empty()) {
             const Bytes& frame = queue_.front();
             wire_.assign(7, 0x55);
             wire_.push_back(0xD5);
@@ -102,7 +108,7 @@ void Phy::generate_edge() {
     if (wire_at_ < wire_.size()) {
         const uint8_t byte = wire_[wire_at_];
         nibble = rising ? byte & 0xF : byte >> 4;
-        control = 1;
+        control = rising || static_cast<int>(wire_at_) != error_at_ ? 1 : 0;
         if (!rising) {
             ++wire_at_;
             if (cut_after_ >= 0 && static_cast<int>(wire_at_) == cut_after_ + 8) {
@@ -152,8 +158,38 @@ void Phy::stop_clock(int64_t now, int64_t duration, int cut_after_bytes) {
     stop_length_ = duration;
 }
 
+bool PhyFault::skipped() const {
+    return delimiter != 0xD5;
+}
+
+bool PhyFault::dropped() const {
+    return !skipped() && (fcs || error_byte >= 0 || cut >= 0 || (length >= 0 && (length < 64 || length > 1522)));
+}
+
+// A faulty frame goes out before the queued ones. RX_CTL carries RX_DV xor RX_ER on the falling
+// edge, so the error byte has RX_CTL low in its second half.
+void Phy::send_faulty(const Bytes& frame, const PhyFault& fault) {
+    if (in_reset) return;
+    Bytes data = frame;
+    if (fault.length >= 0) data.resize(static_cast<size_t>(std::max(0, fault.length - 4)), 0);
+    else if (data.size() < 60) data.resize(60, 0);
+    const uint32_t crc = crc32(data.data(), data.size());
+    for (int byte = 0; byte < 4; ++byte) data.push_back(static_cast<uint8_t>(crc >> (8 * byte)));
+    if (fault.fcs) data[data.size() - 4] ^= 0x01;
+
+    Bytes wire(static_cast<size_t>(fault.preamble), 0x55);
+    wire.push_back(static_cast<uint8_t>(fault.delimiter));
+    const int first = static_cast<int>(wire.size());
+    wire.insert(wire.end(), data.begin(), data.end());
+    if (fault.cut >= 0) wire.resize(static_cast<size_t>(first + fault.cut));
+    faulty_.emplace_back(wire, fault.error_byte >= 0 ? first + fault.error_byte : -1);
+    ++frames_injected;
+    if (fault.dropped()) ++frames_faulted;
+    if (fault.skipped()) ++frames_skipped;
+}
+
 bool Phy::idle() const {
-    return queue_.empty() && wire_at_ >= wire_.size();
+    return queue_.empty() && faulty_.empty() && wire_at_ >= wire_.size();
 }
 
 // TRANSMIT PINS

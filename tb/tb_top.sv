@@ -21,6 +21,7 @@ module tb_top;
     import "DPI-C" function int bench_fast_command(input int bits);
     import "DPI-C" function void bench_accepts(input longint start, input longint finish, output int minimum, output int maximum);
     import "DPI-C" function void bench_clock_stop(input int crossings);
+    import "DPI-C" function void bench_clock_stop_after(input int crossings, input int after, input longint now);
     import "DPI-C" function void bench_output(input longint now, input int pins);
     import "DPI-C" function int bench_event_count();
     import "DPI-C" function int bench_event_crossing(input int index);
@@ -49,6 +50,7 @@ module tb_top;
     import "DPI-C" function void bench_phy_edge(input int port, input longint now, input int level);
     import "DPI-C" function void bench_phy_reset(input int port, input longint now, input int level);
     import "DPI-C" function void bench_phy_stop(input int port, input longint now, input longint duration, input int cut);
+    import "DPI-C" function void bench_phy_fault(input int index, input longint now);
     import "DPI-C" function int bench_mdio_rise(input int port, input longint now, input int level);
     import "DPI-C" function void bench_mdio_fall(input int port, input longint now);
     import "DPI-C" function void bench_mdio_change(input int port, input longint now, input int level);
@@ -127,7 +129,7 @@ module tb_top;
     localparam int EXPECT_TABLE = 25, EXPECT_SAME_ALIGNMENT = 26, EVENT_COUNTER_RESET = 27, EXPECT_ACCEPTS = 28;
     localparam int CLOCK_STOP = 29, EXPECT_REFUSED = 30, PHY_STOP = 31, SCENARIO = 32, TRAFFIC = 33, HOST_PORT = 34;
     localparam int SPY_READBACK = 35, FLIP_SPAN = 36, EXPECT_CLEARED = 37, ACCEPT_BURST = 38, WAIT_READOUT = 39;
-    localparam int READ_BLOCK = 40;
+    localparam int READ_BLOCK = 40, PHY_FAULT = 41;
 
     // BOARD PINS
     logic        crossing_clock = 1'b0;
@@ -662,12 +664,13 @@ module tb_top;
             end
             CLOCK_STOP: begin
                 core_up = 1'b0;
-                bench_clock_stop(int'(first));
+                if (arguments > 1) bench_clock_stop_after(int'(first), int'(second), $time);
+                else bench_clock_stop(int'(first));
                 bench_readout_restart($time);
             end
             EXPECT_REFUSED: begin
                 access(1'b0, int'(first), 0);
-                if (!access_error) bench_fail("register", $sformatf("read of 0x%06x was answered while the core is down", first));
+                if (!access_error) bench_fail("register", $sformatf("read of 0x%06x was answered, expected a bus error", first));
             end
             PHY_STOP: bench_phy_stop(int'(first), $time, 1000 * second, arguments > 2 ? int'(third) : -1);
             SCENARIO: begin
@@ -705,10 +708,18 @@ module tb_top;
             READ_BLOCK: begin
                 int handle = bench_host_transfer(host_port, OPCODE_READ_BLOCK, int'(first), int'(second), 0);
                 finish_transfer(host_port, handle, $sformatf("block read of %0d words at 0x%06x", second, first));
-                if (access_status != 0 || access_completed != second)
+                // A block that must end early gives its status and stops short of its count.
+                if (arguments > 2) begin
+                    if (access_status != third || (third != 0) != (access_completed < second))
+                        bench_fail("register", $sformatf("block read at 0x%06x ended with status %0d after %0d words, expected status %0d",
+                                                         first, access_status, access_completed, third));
+                    else bench_note($sformatf("block read at 0x%06x ended with status %0d after %0d words", first, access_status,
+                                              access_completed));
+                end else if (access_status != 0 || access_completed != second)
                     bench_fail("register", $sformatf("block read at 0x%06x ended with status %0d after %0d words",
                                                      first, access_status, access_completed));
             end
+            PHY_FAULT: bench_phy_fault(index, $time);
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase
     endtask

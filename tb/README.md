@@ -17,7 +17,7 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `readout.cpp`, `bench_ethernet.cpp` | record check against the model's rows, readout and port counters at the end of a case |
 | `ethernet_test.cpp` | self-test of the Ethernet side against a stand-in board written from the interface specification |
 | `run_cases.py` | runs every case as its own simulation process in parallel and prints one line per case |
-| `coverage_summary.py` | RTL line coverage from the merged Verilator coverage of all cases |
+| `coverage_summary.py` | RTL line coverage of every file from the merged Verilator coverage of all cases, against the list of unreachable lines |
 
 ## Host procedure
 
@@ -62,6 +62,19 @@ The transmit pins are sampled on both edges of the board's transmit clock, `phy_
 The MDIO slave answers clause 22 reads and writes at PHY address `phy_address` (-1 answers every address) with registers 0, 1, 2, 3, 4 and 9, and records every write. It drives the line 100 ns after the rising MDC edge and checks a 32-bit preamble, the start and turnaround fields, an MDC period of at least 400 ns with 160 ns high and low, and 10 ns setup and hold of the board's MDIO. At the end of a case the writes must advertise 1000BASE-T full duplex in register 9, no 10 or 100 Mb/s abilities in register 4, and restart auto-negotiation with auto-negotiation enabled in register 0.
 
 `phy_stop` stops a receive clock, at once or a given number of bytes into the next frame, and restarts it. The cut frame is lost to the host, and the board must count it in FRAMES_DROPPED.
+
+`phy_fault` sends the host's echo request once more with a fault, ahead of the frames queued in the PHY. The faults follow the receive rules of the note "Ethernet ports", section "MAC".
+
+| Fault | Frame on the pins | Board must |
+|---|---|---|
+| `fcs` | bit 0 of the first FCS byte flipped | drop and count |
+| `error <byte>` | RX_CTL low in the second half of that frame byte, which is RX_ER | drop and count |
+| `length <bytes>` | frame cut or padded with zeros to that length with its FCS, which stays good | keep from 64 to 1,522 bytes, else drop and count |
+| `cut <bytes>` | RX_DV falls after that many frame bytes | drop and count |
+| `preamble <bytes>` | that many preamble bytes before the start delimiter | keep |
+| `delimiter <byte>` | that byte in place of the start delimiter | skip without a count |
+
+Several faults may go on one frame. At the end of a case with faulty frames, the host must have exactly one echo reply for the session's request and one for each kept frame, and FRAMES_DROPPED must count the dropped ones on top of the cut ones.
 
 ### Network and hosts
 
@@ -180,7 +193,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 |---|---|
 | `flip <lane> <mask>`, `flip_bc0 <lane> <mask>` | XOR the mask into the lane's next word, or its next BC0 word |
 | `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane>`, `start <lane>` | change a lane driver |
-| `clock_stop <crossings>` | stop the crossing clock and every lane |
+| `clock_stop <crossings> [after]` | stop the crossing clock and every lane, at once or that many crossings later, so that the next event's access is in flight |
 | `resync`, `host_resync` | RESYNC on the fast-command lane, or by CORE_CONTROL bit 1, and wait until it is done |
 | `event_counter_reset`, `expect_accepts` | EVENT_COUNTER_RESET on the fast-command lane, and a check of ACCEPT_COUNT against the L1A sent since |
 | `relock <lane>`, `soft_reset <bits>`, `restart` | relock request, SOFT_RESET write, and the bring-up after a core reset or clock loss |
@@ -188,8 +201,9 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `compare <0 or 1>` | end or start a span of compared crossings |
 | `host_port <A or B>`, `traffic <A or B> <0 or 1>`, `scenario <name> [A or B]` | port of the host procedure, background requests, and a scenario of the table above |
 | `phy_stop <A or B> <ns> [bytes]` | stop a PHY receive clock, at once or that many bytes into the next frame |
+| `phy_fault <A or B> <fault> [value] ...` | send a faulty echo request, section "PHY model" |
 | `accept_burst <count> <spacing>`, `wait_readout` | L1A commands in a burst, and a wait until no record has come for 20 us |
-| `spy_readback <rows> [first]`, `read_block <address> <count>` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block |
+| `spy_readback <rows> [first]`, `read_block <address> <count> [status]` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block, which must end with the given status and, if that is an error, short of its count |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
 | `expect <address> <mask> <value>`, `expect_counter <lane> <counter> <value> [at_least]`, `expect_table <address>`, `expect_refused <address>` | register checks |
 | `expect_locked`, `expect_active`, `wait_active`, `expect_arrival_step`, `expect_same_alignment`, `expect_read_slots` | lane status checks |
@@ -226,6 +240,9 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `counter_clear` | counter clear while lane 5 counts a frame error on every word, from frame and parity bits flipped on every second word |
 | `lossy_network` | 3 % loss, repetition and reordering on both ports, PHYs at +100 and -100 ppm |
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
+| `register_map` | every register of the system, core and readout blocks read and written, the bus errors of writes to read-only registers and of unmapped addresses, an MDIO read on each port and a refused second MDIO write, override addresses on both ports, spy rows refused while recording and never writable |
+| `receive_faults` | frames with a bad FCS, RX_ER, a runt, one byte too long and RX_DV falling early are dropped and counted, short preambles and the longest frame are answered, bursts without a start delimiter are skipped uncounted |
+| `bridge_clock_stop` | the crossing clock stops during a block read of the window table, which ends with a bus error short of its count, then core accesses are refused while the system block answers |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
@@ -234,13 +251,20 @@ The case `clock_loss` also keeps background requests on port B through the loss 
 ```
 make -C tb ci            # every case in CI length
 make -C tb full          # every case at full length
-make -C tb coverage      # RTL line coverage over the CI cases
+make -C tb coverage      # RTL line coverage over the CI cases, every file at least 90 %
+make -C tb coverage-test # the per-file coverage check on a stand-in file, also run before every CI run
 make -C tb netlist       # smoke case on the synthesized netlist, through signoff/netlist
 make -C tb case CASE=smoke MODE=full
 make -C tb test          # Ethernet self-test against the stand-in board, with planted faults
 make -C tb rate          # full-length readout run, outside CI
 make -C tb misses-test   # handling of the listed misses, also run before every CI run
 ```
+
+## Line coverage
+
+`make -C tb coverage` builds the simulation with Verilator's line coverage, runs every case at CI length and merges the data. Every RTL file must reach 90 % of its lines, and so must the whole. A file of wiring alone has no line to cover and is named as such, while any other file missing from the data fails.
+
+Lines that no input of the board can reach are listed in `tests/cases/tb/coverage_unreachable.txt`, one a line with the file below `rtl/`, the line's text in double quotes and the reason. A text that several lines share is written `file.v#k` for its k-th occurrence. Listed lines count neither way. A listed line that a case hits, a text that is missing, ambiguous or no coverage point, and a list line that cannot be read each fail the check, so the list cannot hide a line that tests reach. `coverage-test` runs the check on a stand-in counter with its own coverage data and needs the good list to pass and ten bad inputs to fail.
 
 ## Listed misses
 
