@@ -40,6 +40,12 @@ Bench::Bench(const std::string& case_path, const std::string& mode, const std::s
     if (mode != "ci" && mode != "full") throw std::runtime_error("mode must be ci or full");
     test_case.short_frames = mode == "ci";
     test_case.read(case_path);
+    // A table file is named from the case's folder.
+    if (test_case.has("table_file") && test_case.text("table_file", "").rfind('/', 0) != 0) {
+        const auto slash = case_path.find_last_of('/');
+        const std::string folder = slash == std::string::npos ? "." : case_path.substr(0, slash);
+        test_case.override_value("table_file=" + folder + "/" + test_case.text("table_file", ""));
+    }
     std::istringstream list(overrides);
     std::string assignment;
     while (std::getline(list, assignment, ';'))
@@ -127,6 +133,11 @@ void Bench::select_blocks(std::map<uint32_t, long>& used, double budget_us) {
 // compares exactly as long as the model gets the same partial table.
 void Bench::build_tables() {
     full_tables = l1mu::Tables::build(l1mu::PhysicsParameters());
+    if (test_case.has("table_file")) {
+        std::ifstream in(test_case.text("table_file", ""));
+        if (!in) throw std::runtime_error("cannot open table file " + test_case.text("table_file", ""));
+        full_tables = l1mu::Tables::read_load_file(in);
+    }
     const std::string load = test_case.text("momentum_load", "used");
 
     std::ostringstream file;
@@ -387,6 +398,7 @@ void Bench::compare(int64_t now) {
 
     // Payloads
     long compared = 0, candidates = 0, duplicates = 0, edge_candidates = 0, ambiguous = 0;
+    long ties = 0, window_edges = 0, clipped = 0, full_windows = 0;
     std::set<int> seeds;
     for (const auto& entry : found) {
         const int crossing = entry.first;
@@ -426,6 +438,33 @@ void Bench::compare(int64_t now) {
             const int seed = l1mu::candidate_seed(word);
             if (word) seeds.insert(seed);
             if (word && l1mu::candidate_border(word) && (seed < 8 || seed >= 56)) ++edge_candidates;
+        }
+
+        // Kept M1 and M2 hits of the sent candidates: a fired pad at the same distance on the
+        // other side, a hit on the window's first or last pad, a window reaching past the extended
+        // vector, and a window with every pad fired.
+        const auto input = stimulus.input(crossing);
+        const auto pads = l1mu::extend(l1mu::unpack_front_end(input), l1mu::unpack_upper_border(input),
+                                       l1mu::unpack_lower_border(input));
+        for (uint32_t word : reference.candidate) {
+            if (!word) continue;
+            const int seed = l1mu::candidate_seed(word);
+            const uint64_t record = reference.records[seed];
+            const auto entry = l1mu::WindowEntry::decode(table_versions.back().window[seed]);
+            for (int station : {l1mu::M1, l1mu::M2}) {
+                const int kept = station == l1mu::M1 ? l1mu::record_m1_pad(record) : l1mu::record_m2_pad(record);
+                const int lowest = station == l1mu::M1 ? -10 : -6;
+                const int highest = station == l1mu::M1 ? 77 : 73;
+                const int first = l1mu::projection(station, seed) + entry.start[station];
+                const int last = first + entry.effective_width(station) - 1;
+                const int mirror = 2 * seed - kept;
+                if (mirror != kept && mirror >= first && mirror <= last && pads.fired(station, mirror)) ++ties;
+                if (kept == first || kept == last) ++window_edges;
+                if (first < lowest || last > highest) ++clipped;
+                bool every = true;
+                for (int pad = std::max(first, lowest); pad <= std::min(last, highest); ++pad) every = every && pads.fired(station, pad);
+                if (every && last > first) ++full_windows;
+            }
         }
     }
 
@@ -509,11 +548,23 @@ void Bench::compare(int64_t now) {
         fail("statistics", "only " + std::to_string(duplicates) + " crossings had their second candidate changed by duplicate removal");
     if (edge_candidates < test_case.integer("minimum_edge_candidates", 0))
         fail("statistics", "only " + std::to_string(edge_candidates) + " edge-seed candidates with a border hit");
+    const std::vector<std::tuple<std::string, long, std::string>> hit_statistics = {
+        {"minimum_ties", ties, "kept hits with a fired pad at the same distance above"},
+        {"minimum_window_edges", window_edges, "kept hits on a window's first or last pad"},
+        {"minimum_clipped", clipped, "kept hits in windows clipped at the extended vector"},
+        {"minimum_full_windows", full_windows, "kept hits in windows with every pad fired"}};
+    for (const auto& statistic : hit_statistics)
+        if (std::get<1>(statistic) < test_case.integer(std::get<0>(statistic), 0))
+            fail("statistics", "only " + std::to_string(std::get<1>(statistic)) + " " + std::get<2>(statistic));
 
     char line[400];
     std::snprintf(line, sizeof line,
                   "compared %ld crossings (%ld with a candidate from %zu seeds, %ld changed by duplicate removal, %ld edge-seed border candidates, %ld with two possible states)",
                   compared, candidates, seeds.size(), duplicates, edge_candidates, ambiguous);
+    note(line);
+    std::snprintf(line, sizeof line,
+                  "kept M1 and M2 hits of the sent candidates: %ld ties, %ld on a window edge, %ld in clipped windows, %ld in full windows",
+                  ties, window_edges, clipped, full_windows);
     note(line);
     std::snprintf(line, sizeof line, "latency %.4f to %.4f crossings, border outputs %.4f to %.4f crossings",
                   lowest, highest, lowest_border, highest_border);
