@@ -43,7 +43,7 @@ Outside CI:
 | `make sizes` | LUTs, flip-flops and EBR of every unit of the customer's estimate in the synthesized netlist |
 | `make rate` | full-length readout run, about 2,000 accepts at a 100 kHz mean with register traffic on both ports |
 | `make netlist` | smoke case on the synthesized netlist |
-| `make coverage` | RTL line coverage over the CI cases |
+| `make coverage` | RTL line coverage over the CI cases, every file at least 90 % |
 | `make -k full` | all of the above but the models, and the long testbench cases, each part reported even when another fails |
 | `make results` | everything above from the committed files |
 
@@ -67,7 +67,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Bitstream packs | met on all four seeds | ecppack on each routed design | runs/pnr-07-closure.md |
 | Out of context at a third above the clock | met except the Ethernet port's system clock | slice 178-185 MHz, duplicate removal 175-181 MHz, 30 lanes 161.2-169.6 MHz, trigger path 160.1-164.5 MHz, readout 177.5-186.5 / 188.3-205.5 MHz, Ethernet port receive 207.6-216.3 MHz and system 145.7 / 159.9 / 172.0 MHz against 167 | runs/ooc-*.md |
 | RGMII timing budget in both directions | written, PHY figures assumed | transmit margins 0.25 / 0.35 ns over 45 to 55 % duty, receive 0.48 ns | doc/ethernet.rst, section "RGMII timing budget" |
-| RTL line coverage of at least 90 % | met | 93.7 % (2,460 of 2,626 lines) over the 26 CI cases, all passing | `make -C tb coverage` at c1e565a |
+| RTL line coverage of at least 90 % | met in every file | 97.8 % (2,548 of 2,606 lines) over the 30 CI cases, all passing, with 20 unreachable lines listed; lowest files lane_receiver 90.3 %, readout_packer 90.9 %, core_bridge 94.0 % | `make -C tb coverage` at 872510a, runs/coverage-01-units.md |
 | Netlist smoke test passes | met, with the PHY configuration check left out | smoke case on the netlist of the closed board (synthesis of 326d7b9): 12,747 crossings compared, latency 15.51 crossings, 110 readout records matched; the netlist keeps the PHY's 20 ms start-up wait, which the case cannot reach | signoff/README.rst, testbench of 957b9c5 |
 | Four-state run shows no unknown control output after reset | met | 15 output pins and 60 control signals known from 5 to 35 us after reset, 2 planted faults caught, in CI | `make -C signoff/fourstate test` |
 | Model efficiency and resolution | recorded | 0.856 central and 0.866 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 % | runs/model-02-efficiency.md |
@@ -84,7 +84,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm), but the simulations run at 40.000 MHz with 20 to 50 ppm of wander.
 - In the board's netlist the lane receivers take 14,529 LUT-equivalents for 30 lanes against the customer's 6,000, the duplicate removal 6,221 against 2,500, and the two Ethernet ports with the register bus 8,383 against 4,400, for 56,585 in all against 52,700. None was cut to meet the estimate. The trigger path's per-group index subtraction, which brought it to 160 MHz out of context, added 4,982 logic cells.
 - The netlist smoke test leaves the PHY configuration check out, because the synthesized top keeps the PHY's 20 ms start-up wait, which a smoke case cannot reach, so the MDIO start-up is not seen on the netlist. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
-- Line coverage is 93.7 % over the whole RTL, but the nearest-hit encoder (71 %), the readout registers (80 %) and the MAC receiver (83 %) stay below 90 % on their own.
+- Every RTL file reaches 90 % of its lines with 20 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. No case fills the frame FIFO of a receiving port, and no case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so those branches are not run.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
 - The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. A first access in the exact first cycle after a reset and the refusal of a core access within 4 system cycles cannot be seen through Ethernet and are checked in the bus and bridge unit testbenches only.
 - The event FIFO's depth of 32 records rests on assumed trigger rules (1 accept in 3, 2 in 25, 3 in 100 and 4 in 240 crossings) and on register traffic using the other port. Readout rows are exact only while NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9, and other settings set error flag bit 4.
