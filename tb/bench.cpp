@@ -398,7 +398,7 @@ void Bench::compare(int64_t now) {
 
     // Payloads
     long compared = 0, candidates = 0, duplicates = 0, edge_candidates = 0, ambiguous = 0;
-    long ties = 0, window_edges = 0, clipped = 0, full_windows = 0;
+    long ties = 0, window_edges = 0, clipped = 0, full_windows = 0, empty_windows = 0;
     std::set<int> seeds;
     for (const auto& entry : found) {
         const int crossing = entry.first;
@@ -465,6 +465,20 @@ void Bench::compare(int64_t now) {
                 for (int pad = std::max(first, lowest); pad <= std::min(last, highest); ++pad) every = every && pads.fired(station, pad);
                 if (every && last > first) ++full_windows;
             }
+        }
+
+        // Enabled seeds whose M3 pad fired while their M1 or M2 window stayed empty
+        for (int seed = 0; seed < l1mu::seed_count; ++seed) {
+            const auto entry = l1mu::WindowEntry::decode(table_versions.back().window[seed]);
+            if (!entry.enabled() || !pads.fired(l1mu::M3, seed)) continue;
+            bool empty = false;
+            for (int station : {l1mu::M1, l1mu::M2}) {
+                const int first = l1mu::projection(station, seed) + entry.start[station];
+                bool hit = false;
+                for (int pad = first; pad < first + entry.effective_width(station); ++pad) hit = hit || pads.fired(station, pad);
+                empty = empty || !hit;
+            }
+            if (empty) ++empty_windows;
         }
     }
 
@@ -552,7 +566,8 @@ void Bench::compare(int64_t now) {
         {"minimum_ties", ties, "kept hits with a fired pad at the same distance above"},
         {"minimum_window_edges", window_edges, "kept hits on a window's first or last pad"},
         {"minimum_clipped", clipped, "kept hits in windows clipped at the extended vector"},
-        {"minimum_full_windows", full_windows, "kept hits in windows with every pad fired"}};
+        {"minimum_full_windows", full_windows, "kept hits in windows with every pad fired"},
+        {"minimum_empty_windows", empty_windows, "fired M3 pads of enabled seeds with an empty M1 or M2 window"}};
     for (const auto& statistic : hit_statistics)
         if (std::get<1>(statistic) < test_case.integer(std::get<0>(statistic), 0))
             fail("statistics", "only " + std::to_string(std::get<1>(statistic)) + " " + std::get<2>(statistic));
@@ -563,8 +578,9 @@ void Bench::compare(int64_t now) {
                   compared, candidates, seeds.size(), duplicates, edge_candidates, ambiguous);
     note(line);
     std::snprintf(line, sizeof line,
-                  "kept M1 and M2 hits of the sent candidates: %ld ties, %ld on a window edge, %ld in clipped windows, %ld in full windows",
-                  ties, window_edges, clipped, full_windows);
+                  "kept M1 and M2 hits of the sent candidates: %ld ties, %ld on a window edge, %ld in clipped windows, %ld in full windows, "
+                  "and %ld fired seeds with an empty M1 or M2 window",
+                  ties, window_edges, clipped, full_windows, empty_windows);
     note(line);
     std::snprintf(line, sizeof line, "latency %.4f to %.4f crossings, border outputs %.4f to %.4f crossings",
                   lowest, highest, lowest_border, highest_border);

@@ -415,13 +415,13 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
         if (dropped < static_cast<uint32_t>(cut) || dropped > static_cast<uint32_t>(cut + 2) ||
             received + dropped > static_cast<uint32_t>(phy.frames_sent + 2))
             fail("ethernet", name + ": FRAMES_RECEIVED " + std::to_string(received) + " and FRAMES_DROPPED " + std::to_string(dropped) +
-                                 " after " + std::to_string(phy.frames_sent) + " frames sent whole and " + std::to_string(cut) + " cut");
+                                 " after " + std::to_string(phy.frames_sent) + " frames sent whole and " + std::to_string(cut) + " cut or faulty");
         if (sent + 2 < static_cast<uint32_t>(phy.frames_received) || sent > static_cast<uint32_t>(phy.frames_received + 2))
             fail("ethernet", name + ": FRAMES_SENT " + std::to_string(sent) + " after the PHY took " + std::to_string(phy.frames_received));
     }
     char line[400];
     std::snprintf(line, sizeof line,
-                  "%s: %ld frames to the board (%ld cut), %ld from it, FRAMES_RECEIVED %u, FRAMES_DROPPED %u, PACKETS_IGNORED %u, "
+                  "%s: %ld frames to the board (%ld cut or faulty), %ld from it, FRAMES_RECEIVED %u, FRAMES_DROPPED %u, PACKETS_IGNORED %u, "
                   "FRAMES_SENT %u, %ld retries, %ld stale replies, %ld sequence errors, transmit setup %.2f ns and hold %.2f ns at least, "
                   "%ld MDIO writes and %ld reads",
                   name.c_str(), phy.frames_sent, cut, phy.frames_received, received, dropped, ignored, sent, host.retries,

@@ -16,7 +16,7 @@ No access was ever in flight when the core clock stopped, so the bridge's refusa
 
 * `clock_stop` can now stop the clock some crossings after the event. In `bridge_clock_stop` a 128-word block read of the window table is cut after 22 words with a bus error, which `read_block` now checks.
 
-The nearest-hit encoder missed nine lines. All of them lie in the constant function that orders the offsets, which Verilator counts as lines but which runs only while the generate loop is elaborated. The run lines of the encoder were already covered. The case `nearest_hit` still tests the search directly with its own tables (key `table_file`, written by `nearest_hit_tables.py`) at 40 % pad occupancy. The bench counts the kept hits of the sent candidates in CI as 3,014 ties, 7,913 on a window edge, 7,126 in windows clipped at the extended vector and 1,186 in windows with every pad fired.
+The nearest-hit encoder missed nine lines. All of them lie in the constant function that orders the offsets, which Verilator counts as lines but which runs only while the generate loop is elaborated. The run lines of the encoder were already covered. The case `nearest_hit` still tests the search directly with its own tables (key `table_file`, written by `nearest_hit_tables.py`) at 40 % pad occupancy. The bench counts the kept hits of the sent candidates in CI as 3,014 ties, 7,913 on a window edge, 7,126 in windows clipped at the extended vector and 1,186 in windows with every pad fired, and 12,444 fired seeds with an empty M1 or M2 window.
 
 ```
   94.0 %    109 of   116  ok  bus/core_bridge.v
@@ -57,7 +57,7 @@ Every other file is at 94.8 % or more, and five files of wiring alone have no li
 
 * `make -C tb coverage-test` passes the good list and fails ten bad inputs, a file at 71.4 %, a file at 70.0 % without the list, a listed line that is hit, a text that is gone, ambiguous or no coverage point, an unparsed list line, an unreadable coverage line, a file with procedural code and no data, and a missing coverage file. With the covered line removed from its bad list, the self-test fails.
 * The real data with `--minimum 100` fails on core_bridge, mac_receiver, packet_receiver and readout_packer among others, and without the list it fails on mac_transmitter (86.4 %) and nearest_hit (71.0 %).
-* An RX_ER placed after the frame's end, which the bench takes for a drop while the board keeps the frame, fires `ethernet` twice (two echo replies for one expected, FRAMES_DROPPED 0 for 1 expected). A block read expected to end in a bus error with nothing to refuse it fires `register`. `nearest_hit` with a minimum of 100,000 full windows fires `statistics`. A missing table file fires `bench`, and that simulation then ends with status -11 after its result line.
+* An RX_ER placed after the frame's end, which the bench takes for a drop while the board keeps the frame, fires `ethernet` twice (two echo replies for one expected, FRAMES_DROPPED 0 for 1 expected). A block read expected to end in a bus error with nothing to refuse it fires `register`. `nearest_hit` with a minimum of 100,000 full windows, or of 100,000 empty windows, fires `statistics`. A missing table file fires `bench`, and that simulation then ends with status -11 after its result line.
 
 ## Not covered or not checked
 
@@ -65,5 +65,5 @@ Every other file is at 94.8 % or more, and five files of wiring alone have no li
 * core_bridge lines 138 to 142 and 180 and 181, the refusal while waiting for the previous acknowledge and the release timeout. They need the core clock to stop within a window of a few system cycles of one access. `bridge_clock_stop` hits the ready-lost timeout and the drain refusal, and a change of timing may move its stop into another phase of the access, which the per-file check would then report.
 * readout_packer (8 lines), lane_receiver (29), register_protocol (8), record_builder (2), spy_control (1) and packet_receiver (1) keep their misses, all above 90 %, and we did not study them.
 * `nearest_hit` sees only the two sent candidates of each crossing, so the kept hits of the other seeds show only through duplicate removal. Its statistics come from the model's records and not from the RTL.
-* In CI mode `register_map`, `receive_faults`, `bridge_clock_stop` and `nearest_hit` took 69, 57, 75 and 77 s, about 280 s of simulation or 35 s at 8 jobs. We did not rerun the whole CI stage.
+* `make -C tb ci JOBS=4` passes all 30 cases in 7 minutes 59 seconds, with the longest case `table_load_running` at 224 s. The four new cases took 44, 34, 60 and 58 s (`register_map`, `receive_faults`, `bridge_clock_stop`, `nearest_hit`), about 25 s more at the CI's 8 jobs. We did not run the CI at 8 jobs.
 * A coverage simulation built while a bench source was being edited came out newer than the edit and was not rebuilt, so our first run after the edit used the old bench. We deleted the binary and ran again for the figures above.

@@ -180,7 +180,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `table_file` | tables in the table load format, named from the case's folder, in place of the model's default tables |
 | `eye_dwell`, `neighbor_read_delay`, `output_delay` | register settings written before the tables |
 | `minimum_candidates`, `minimum_seeds`, `minimum_duplicates`, `minimum_edge_candidates` | statistics that the case must reach |
-| `minimum_ties`, `minimum_window_edges`, `minimum_clipped`, `minimum_full_windows` | kept M1 and M2 hits of the sent candidates that the case must reach: with a fired pad at the same distance above, on a window's first or last pad, in a window that reaches past the extended vector, and in a window with every pad fired |
+| `minimum_ties`, `minimum_window_edges`, `minimum_clipped`, `minimum_full_windows`, `minimum_empty_windows` | kept M1 and M2 hits of the sent candidates that the case must reach: with a fired pad at the same distance above, on a window's first or last pad, in a window that reaches past the extended vector, and in a window with every pad fired, and fired M3 pads of enabled seeds with an empty M1 or M2 window |
 | `corrupt_expected`, `corrupt_drop`, `corrupt_latency` | planted faults, each `<crossing after RUN> <value>`: flip bit 0 of the expected word of tx lane value, lose the received word of tx lane value, or add value UI to the crossing's sorter and border times |
 | `corrupt_record`, `drop_datagram`, `corrupt_reply`, `corrupt_spy` | planted faults after RUN: flip a row bit of that many records, lose that many readout datagrams without recording the loss, flip the address of that many register replies on port A, flip a payload bit of spy row `corrupt_spy` as it is read |
 | `table_budget_us`, `table_margin_crossings`, `table_gap_words`, `block_us`, `word_us` | table load: the load time allowed (800 in CI, none at full length), the margin of the loaded span, a fixed gap limit, and the cost figures of the estimate |
@@ -244,7 +244,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
 | `register_map` | every register of the system, core and readout blocks read and written, the bus errors of writes to read-only registers and of unmapped addresses, an MDIO read on each port and a refused second MDIO write, override addresses on both ports, spy rows refused while recording and never writable |
 | `receive_faults` | frames with a bad FCS, RX_ER, a runt, one byte too long and RX_DV falling early are dropped and counted, short preambles and the longest frame are answered, bursts without a start delimiter are skipped uncounted |
-| `nearest_hit` | the tables of `nearest_hit.tables` at 40 % pad occupancy, with windows clipped at both borders, ending on the last border pads, wider than the maximum, symmetric and narrow, at least 1,000 ties, 2,000 hits on a window edge and in clipped windows and 400 in full windows |
+| `nearest_hit` | the tables of `nearest_hit.tables` at 40 % pad occupancy, with windows clipped at both borders, ending on the last border pads, wider than the maximum, symmetric and narrow, at least 1,000 ties, 2,000 hits on a window edge and in clipped windows, 400 in full windows and 4,000 fired seeds with an empty M1 or M2 window |
 | `bridge_clock_stop` | the crossing clock stops during a block read of the window table, which ends with a bus error short of its count, then core accesses are refused while the system block answers |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
