@@ -65,5 +65,5 @@ Every other file is at 94.8 % or more, and five files of wiring alone have no li
 * core_bridge lines 138 to 142 and 180 and 181, the refusal while waiting for the previous acknowledge and the release timeout. They need the core clock to stop within a window of a few system cycles of one access. `bridge_clock_stop` hits the ready-lost timeout and the drain refusal, and a change of timing may move its stop into another phase of the access, which the per-file check would then report.
 * readout_packer (8 lines), lane_receiver (29), register_protocol (8), record_builder (2), spy_control (1) and packet_receiver (1) keep their misses, all above 90 %, and we did not study them.
 * `nearest_hit` sees only the two sent candidates of each crossing, so the kept hits of the other seeds show only through duplicate removal. Its statistics come from the model's records and not from the RTL.
-* `make -C tb ci JOBS=4` passes all 30 cases in 7 minutes 59 seconds, with the longest case `table_load_running` at 224 s. The four new cases took 44, 34, 60 and 58 s (`register_map`, `receive_faults`, `bridge_clock_stop`, `nearest_hit`), about 25 s more at the CI's 8 jobs. We did not run the CI at 8 jobs.
+* `make -C tb ci JOBS=4` at 48e1b8f passes all 30 cases in 7 minutes 59 seconds, with the longest case `table_load_running` at 224 s. The four new cases took 44, 34, 60 and 58 s (`register_map`, `receive_faults`, `bridge_clock_stop`, `nearest_hit`), about 25 s more at the CI's 8 jobs. We did not run the CI at 8 jobs.
 * A coverage simulation built while a bench source was being edited came out newer than the edit and was not rebuilt, so our first run after the edit used the old bench. We deleted the binary and ran again for the figures above.
