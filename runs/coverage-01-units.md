@@ -4,11 +4,11 @@
 
 ## Cause and fix
 
-No case read the readout registers other than the spy rows, wrote a read-only register, or touched an unmapped address, the port override registers or MDIO_ACCESS. Most of the register bus's system block, the core block's error branches and the readout register decode were therefore never run.
+No case used ACCEPT_LATENCY or SPY_MATCH, read back SPY_CONTROL or SPY_STOP_DELAY, wrote a read-only register or reached an unmapped address, and none used the port override registers or MDIO_ACCESS. Much of the register bus's system block, the core block's error branches and the readout register decode were therefore never run.
 
 * The case `register_map` reads and writes every register of the three blocks and expects the bus error of each write to a read-only register, of SPY_ROW writes, of SPY_ROW reads while recording and of unmapped addresses inside each range. It writes each port's override addresses equal to its geographic ones, so the host keeps its board.
 
-The PHY model sent only good frames, and stopped clocks. The MAC receiver's error, discard and skip branches were never taken.
+The PHY model sent only good frames, or cut them by stopping its clock. The MAC receiver's error, discard and skip branches were never taken.
 
 * The bench gains `phy_fault`, which sends the host's echo request again with a bad FCS, RX_ER on one byte, a chosen length, RX_DV falling early, a short preamble or a wrong start delimiter. The case `receive_faults` sends six frames that must be dropped, three that must be answered and two that must be skipped. The end check needs one echo reply for each kept frame and FRAMES_DROPPED equal to the dropped ones.
 
