@@ -134,11 +134,12 @@ rate: $(SIMULATION)
 # Line coverage of the RTL over every case at CI length, outside CI.
 coverage: $(COVERAGE_SIMULATION)
 	rm -f $(BUILD_DIRECTORY)/coverage/*/coverage.dat
-	-python3 run_cases.py --simulation $(COVERAGE_SIMULATION) --mode ci --jobs $(JOBS) \
-		--output $(BUILD_DIRECTORY)/coverage --timeout 1800 $(CASES)
+	python3 run_cases.py --simulation $(COVERAGE_SIMULATION) --mode ci --jobs $(JOBS) --known-misses $(KNOWN_MISSES) \
+		--output $(BUILD_DIRECTORY)/coverage --timeout 1800 $(CASES); echo $$? > $(BUILD_DIRECTORY)/coverage/cases.status
 	verilator_coverage --write-info $(BUILD_DIRECTORY)/coverage/merged.info $(BUILD_DIRECTORY)/coverage/*/coverage.dat
 	python3 coverage_summary.py $(BUILD_DIRECTORY)/coverage/merged.info --under ../rtl \
 		--unreachable $(UNREACHABLE) --sources $(RTL)
+	@test "$$(cat $(BUILD_DIRECTORY)/coverage/cases.status)" = 0 || { echo "coverage: a case failed, and its lines count in the figures above"; exit 1; }
 
 # Smoke case on the synthesized netlist, outside CI. The netlist needs the block RAM model of
 # sim/ecp5, which the sign-off flow supplies.
