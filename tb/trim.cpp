@@ -21,31 +21,31 @@ std::string signed_text(int value) { return (value > 0 ? "+" : "") + std::to_str
 
 PhaseScan::PhaseScan(Ethernet& ethernet, int port, int start_phase, double settle_us, FailFunction failure, NoteFunction note)
     : phase(start_phase), ethernet_(ethernet), port_(port), settle_us_(settle_us), fail_(failure), note_(note) {
-    // Clear RUN and wait for both grids, moving half a window once if they never come good.
-    // RUN cannot be written while the grids hold the core in reset, for which the note has no
-    // rule. The host notes the refusal and goes on, which is safe at power-up, where RUN is clear.
+    hold_dividers();
+    steps_.swap(pending_);
+}
+
+// Clear RUN, hold both dividers in their phases, wait 20 us and check the crossing PLL's lock,
+// which every REFERENCE_PHASE write needs. RUN cannot be written while the grids hold the core in
+// reset, for which the note has no rule. The host notes the refusal and goes on, which is safe at
+// power-up, where RUN is clear.
+void PhaseScan::hold_dividers() {
     pending_.push_back(access(opcode_write, core_control_address, 0, [this](Transfer& done) {
         if (done.status == status_bus_error) note_("phase scan: RUN clear refused, the core is held in reset");
         else if (done.status != status_done) fail("RUN clear ended with status " + std::to_string(done.status));
     }));
-    pending_.push_back(wait_for_grids(100.0, [this](bool good) {
-        if (good) {
-            scan();
+    pending_.push_back(access(opcode_write, clock_control_address, 1, [this](Transfer& done) {
+        if (done.status != status_done) fail("CLOCK_CONTROL scan ended with status " + std::to_string(done.status));
+    }));
+    pending_.push_back(pause(20.0));
+    pending_.push_back(access(opcode_read, clock_status_address, 0, [this](Transfer& done) {
+        if (done.status != status_done || done.result.empty() || !(done.result[0] & 1)) {
+            fail("crossing PLL not locked before the scan, CLOCK_STATUS read ended with status " + std::to_string(done.status));
+            abort_ = true;
             return;
         }
-        half_window_move = true;
-        note_("phase scan: no grid verdict in 100 us, REFERENCE_PHASE +8");
-        pending_.push_back(write_phase(8));
-        pending_.push_back(wait_for_grids(100.0, [this](bool good_after) {
-            if (!good_after) {
-                fail("no grid verdict in 100 us before and after the half-window move");
-                abort_ = true;
-                return;
-            }
-            scan();
-        }));
+        scan();
     }));
-    steps_.swap(pending_);
 }
 
 bool PhaseScan::step(int64_t now) {
@@ -120,7 +120,7 @@ PhaseScan::Step PhaseScan::pause(double microseconds) {
     return [this, microseconds](int64_t now) { return now - step_start_ >= static_cast<int64_t>(microseconds * 1e6); };
 }
 
-// Scan mode, 16 steps back, then 32 positions each re-armed, settled, read and stepped by one.
+// 16 steps back, then 32 positions each re-armed, settled, read and stepped by one.
 void PhaseScan::scan() {
     scans.emplace_back();
     chosen.push_back(-1);
@@ -129,7 +129,6 @@ void PhaseScan::scan() {
             if (done.status != status_done) fail(what + " ended with status " + std::to_string(done.status));
         };
     };
-    pending_.push_back(access(opcode_write, clock_control_address, 1, expect_done("CLOCK_CONTROL scan")));
     pending_.push_back(write_phase(-16));
     for (int position = 0; position < scan_positions; ++position) {
         pending_.push_back(access(opcode_write, clock_control_address, 3, expect_done("CLOCK_CONTROL re-arm")));
@@ -151,7 +150,7 @@ void PhaseScan::scan() {
 }
 
 // The positions good on both sides form one run, which may wrap from the last position to the
-// first. The host moves to its middle position, the lower of two middles.
+// first. With at least 4 of them the host moves to the middle one, the lower of two middles.
 void PhaseScan::choose() {
     const auto& positions = scans.back();
     const int number = static_cast<int>(scans.size());
@@ -187,43 +186,43 @@ void PhaseScan::choose() {
         return (best_start + (best_length - 1) / 2) % count;
     };
 
+    const int common = static_cast<int>(
+        std::count_if(positions.begin(), positions.end(), [](const ScanPosition& position) { return position.left && position.right; }));
     const int both = middle_of([](const ScanPosition& position) { return position.left && position.right; });
-    if (both >= 0) {
+    if (common >= 4) {
         chosen.back() = both;
         found = true;
         const int target = positions[both].phase;
-        note_("phase scan " + std::to_string(number) + " chose position " + std::to_string(both) + ", REFERENCE_PHASE " +
-              signed_text(target));
+        note_("phase scan " + std::to_string(number) + ": " + std::to_string(common) + " common positions, chose position " +
+              std::to_string(both) + ", REFERENCE_PHASE " + signed_text(target));
         pending_.push_back(write_phase(target - phase));
         finish_scan();
         return;
     }
     if (number > 1) {
-        fail("no position good on both sides in two scans");
+        fail("fewer than 4 positions good on both sides in two scans, " + std::to_string(common) + " in the second");
         abort_ = true;
         return;
     }
 
-    // Opposite divider phases: the middle of the left run, one restart of both dividers, and a second scan
-    const int left = middle_of([](const ScanPosition& position) { return position.left; });
-    if (left < 0) {
-        fail("no position good on the left side");
+    // The middle of the left run, or of the right one, one restart of both dividers, and a second scan
+    int side_middle = middle_of([](const ScanPosition& position) { return position.left; });
+    if (side_middle < 0) side_middle = middle_of([](const ScanPosition& position) { return position.right; });
+    if (side_middle < 0) {
+        fail("no position good on either side");
         abort_ = true;
         return;
     }
-    note_("phase scan 1: no common position, the dividers hold opposite phases, moving to the left run's middle, REFERENCE_PHASE " +
-          signed_text(positions[left].phase));
-    pending_.push_back(write_phase(positions[left].phase - phase));
-    pending_.push_back(access(opcode_write, clock_control_address, 5, [this](Transfer& done) {
+    restarted = true;
+    note_("phase scan 1: " + std::to_string(common) + " common positions, moving to REFERENCE_PHASE " +
+          signed_text(positions[side_middle].phase) + " and restarting both dividers");
+    pending_.push_back(write_phase(positions[side_middle].phase - phase));
+    pending_.push_back(access(opcode_write, clock_control_address, 4, [this](Transfer& done) {
         if (done.status != status_done) fail("CLOCK_CONTROL divider restart ended with status " + std::to_string(done.status));
     }));
     pending_.push_back(wait_for_grids(100.0, [this](bool good) {
-        if (!good) {
-            fail("no grid verdict in 100 us after the divider restart");
-            abort_ = true;
-            return;
-        }
-        scan();
+        if (!good) note_("phase scan: no grid verdict in 100 us after the divider restart");
+        hold_dividers();
     }));
 }
 
@@ -246,8 +245,10 @@ void PhaseScan::finish_scan() {
             return true;
         }
         if (read.result[0] & 0x80000000u) return false;
+        // The register counts modulo one reference period of 96 steps and reads -48 to +47.
         const int offset = static_cast<int8_t>(read.result[0] & 0xFF);
-        if ((read.result[0] & 0x7FFFFF00u) || offset != static_cast<int8_t>(phase & 0xFF))
+        const int expected = ((phase + 48) % 96 + 96) % 96 - 48;
+        if ((read.result[0] & 0x7FFFFF00u) || offset != expected)
             fail("REFERENCE_PHASE reads " + hex_word(read.result[0]) + " after the host wrote " + signed_text(phase) + " in all");
         return true;
     });
@@ -322,7 +323,7 @@ int bench_phase_scan_running(long long now) {
     }
     char line[200];
     std::snprintf(line, sizeof line, "phase scan ended at %lld ns at REFERENCE_PHASE %+d after %zu scan%s%s", now / 1000, scan->phase,
-                  scan->scans.size(), scan->scans.size() == 1 ? "" : "s", scan->half_window_move ? " and the half-window move" : "");
+                  scan->scans.size(), scan->scans.size() == 1 ? "" : "s", scan->restarted ? " and a divider restart" : "");
     state.note(line);
     if (!scan->found) state.fail("phase_scan", "the scan found no position good on both sides");
     return 0;

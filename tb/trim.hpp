@@ -34,7 +34,7 @@ public:
 
     int phase = 0;                           // REFERENCE_PHASE the host has written, from configuration on
     bool found = false;
-    bool half_window_move = false;
+    bool restarted = false;                  // the first scan found too few common positions
     std::vector<std::vector<ScanPosition>> scans;
     std::vector<int> chosen;                 // position index chosen in each scan, -1 for none
 
@@ -45,6 +45,7 @@ private:
     Step write_phase(int steps);
     Step wait_for_grids(double limit_us, std::function<void(bool)> done);
     Step pause(double microseconds);
+    void hold_dividers();
     void scan();
     void choose();
     void finish_scan();

@@ -17,7 +17,7 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `readout.cpp`, `bench_ethernet.cpp` | record check against the model's rows, readout and port counters at the end of a case |
 | `ethernet_test.cpp` | self-test of the Ethernet side against a stand-in board written from the interface specification |
 | `run_cases.py` | runs every case as its own simulation process in parallel and prints one line per case |
-| `coverage_summary.py` | RTL line coverage from the merged Verilator coverage of all cases |
+| `coverage_summary.py` | RTL line coverage of every file from the merged Verilator coverage of all cases, against the list of unreachable lines |
 | `trim.hpp`, `trim.cpp` | host scan of the reference phase, receive delay moves and the frames they may cost |
 
 ## Host procedure
@@ -63,6 +63,19 @@ The transmit pins are sampled on both edges of the board's transmit clock, `phy_
 The MDIO slave answers clause 22 reads and writes at PHY address `phy_address` (-1 answers every address) with registers 0, 1, 2, 3, 4 and 9, and records every write. It drives the line 100 ns after the rising MDC edge and checks a 32-bit preamble, the start and turnaround fields, an MDC period of at least 400 ns with 160 ns high and low, and 10 ns setup and hold of the board's MDIO. At the end of a case the writes must advertise 1000BASE-T full duplex in register 9, no 10 or 100 Mb/s abilities in register 4, and restart auto-negotiation with auto-negotiation enabled in register 0.
 
 `phy_stop` stops a receive clock, at once or a given number of bytes into the next frame, and restarts it. The cut frame is lost to the host, and the board must count it in FRAMES_DROPPED.
+
+`phy_fault` sends the host's echo request once more with a fault, ahead of the frames queued in the PHY. The faults follow the receive rules of the note "Ethernet ports", section "MAC".
+
+| Fault | Frame on the pins | Board must |
+|---|---|---|
+| `fcs` | bit 0 of the first FCS byte flipped | drop and count |
+| `error <byte>` | RX_CTL low in the second half of that frame byte, which is RX_ER | drop and count |
+| `length <bytes>` | frame cut or padded with zeros to that length with its FCS, which stays good | keep from 64 to 1,522 bytes, else drop and count |
+| `cut <bytes>` | RX_DV falls after that many frame bytes | drop and count |
+| `preamble <bytes>` | that many preamble bytes before the start delimiter | keep |
+| `delimiter <byte>` | that byte in place of the start delimiter | skip without a count |
+
+Several faults may go on one frame. At the end of a case with faulty frames, the host must have exactly one echo reply for the session's request and one for each kept frame, and FRAMES_DROPPED must count the dropped ones on top of the cut ones.
 
 ### Network and hosts
 
@@ -129,9 +142,11 @@ Two figures of the board are injected into the crossing PLL's CLKOS, the phase r
 
 With the reference at the build's position the samples of the wanted divider phase lie 2.083 ns from the reference's edges. At a delay of 2.083 ns either way the samples of both divider phases sit on an edge, so with some jitter no restart keeps a verdict and the core never leaves reset. `not_ready_us` makes the host read CLOCK_STATUS for that long before anything else and fires `grid_start` if the core is ready.
 
-With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, waits up to 100 us for CLOCK_STATUS bits 4 and 5 and otherwise moves REFERENCE_PHASE by +8 and waits again, scans 32 positions from -16 with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each, moves to the middle of the positions good on both sides, clears scan mode and waits for both verdicts. Without a common position it moves to the middle of the left run, restarts both dividers and scans once more. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core and the read slot calibration.
+With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, sets scan mode, waits 20 us and checks the crossing PLL's lock, steps back by 16 and scans 32 positions with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each. With at least 4 positions good on both sides it moves to their middle, clears scan mode and waits up to 100 us for both verdicts. With fewer it moves to the middle of the left run, or of the right one, restarts both dividers, waits for the verdicts and scans once more from the start. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core and the read slot calibration.
 
-A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED or FRAMES_DROPPED, within the two frames that the counter read may overtake.
+With the reference on a window edge the restart loop keeps restarting, and scan mode stops it in whichever divider phase it holds then. The scan keeps that phase, so the outcome depends on when the host's write lands. `reference_trim_late` and `reference_trim_late_other` differ only in that time.
+
+A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. The register reads the sum modulo 96, from -48 to +47. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED or FRAMES_DROPPED, within the two frames that the counter read may overtake.
 
 ## Receivers and checks
 
@@ -164,7 +179,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, or the scan ended more than `scan_tolerance` steps from `scan_expected` |
 | `pll_phase` | the crossing PLL model counted a PHASESTEP pulse that broke its 5 ns rules |
 | `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
-| `statistics` | the case's minimum of candidates, seeds, duplicates or edge candidates was not reached, or RUN was set outside the span whose momentum words were loaded |
+| `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates or kept-hit kinds was not reached, or RUN was set outside the span whose momentum words were loaded |
 | `timeout`, `bench` | the simulation passed its time limit, or the bench could not run |
 
 Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. RUN and table writes are placed between the request and the reply of their write. Sorter words are expected zero while RUN is clear.
@@ -189,8 +204,10 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `quiet_lanes`, `stopped_lanes` | lanes whose payload is forced to zero, and lanes that never toggle |
 | `l1a_interval` | crossings between L1A commands |
 | `momentum_load` | `used` (default), `sparse` (every non-zero word) or `full` |
+| `table_file` | tables in the table load format, named from the case's folder, in place of the model's default tables |
 | `eye_dwell`, `neighbor_read_delay`, `output_delay` | register settings written before the tables |
 | `minimum_candidates`, `minimum_seeds`, `minimum_duplicates`, `minimum_edge_candidates` | statistics that the case must reach |
+| `minimum_ties`, `minimum_window_edges`, `minimum_clipped`, `minimum_full_windows`, `minimum_empty_windows` | kept M1 and M2 hits of the sent candidates that the case must reach: with a fired pad at the same distance above, on a window's first or last pad, in a window that reaches past the extended vector, and in a window with every pad fired, and fired M3 pads of enabled seeds with an empty M1 or M2 window |
 | `corrupt_expected`, `corrupt_drop`, `corrupt_latency` | planted faults, each `<crossing after RUN> <value>`: flip bit 0 of the expected word of tx lane value, lose the received word of tx lane value, or add value UI to the crossing's sorter and border times |
 | `corrupt_record`, `drop_datagram`, `corrupt_reply`, `corrupt_spy` | planted faults after RUN: flip a row bit of that many records, lose that many readout datagrams without recording the loss, flip the address of that many register replies on port A, flip a payload bit of spy row `corrupt_spy` as it is read |
 | `table_budget_us`, `table_margin_crossings`, `table_gap_words`, `block_us`, `word_us` | table load: the load time allowed (800 in CI, none at full length), the margin of the loaded span, a fixed gap limit, and the cost figures of the estimate |
@@ -210,7 +227,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 |---|---|
 | `flip <lane> <mask>`, `flip_bc0 <lane> <mask>` | XOR the mask into the lane's next word, or its next BC0 word |
 | `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane>`, `start <lane>` | change a lane driver |
-| `clock_stop <crossings>` | stop the crossing clock and every lane |
+| `clock_stop <crossings> [after]` | stop the crossing clock and every lane, at once or that many crossings later, so that the next event's access is in flight |
 | `resync`, `host_resync` | RESYNC on the fast-command lane, or by CORE_CONTROL bit 1, and wait until it is done |
 | `event_counter_reset`, `expect_accepts` | EVENT_COUNTER_RESET on the fast-command lane, and a check of ACCEPT_COUNT against the L1A sent since |
 | `relock <lane>`, `soft_reset <bits>`, `restart` | relock request, SOFT_RESET write, and the bring-up after a core reset or clock loss |
@@ -218,8 +235,9 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `compare <0 or 1>` | end or start a span of compared crossings |
 | `host_port <A or B>`, `traffic <A or B> <0 or 1>`, `scenario <name> [A or B]` | port of the host procedure, background requests, and a scenario of the table above |
 | `phy_stop <A or B> <ns> [bytes]` | stop a PHY receive clock, at once or that many bytes into the next frame |
+| `phy_fault <A or B> <fault> [value] ...` | send a faulty echo request, section "PHY model" |
 | `accept_burst <count> <spacing>`, `wait_readout` | L1A commands in a burst, and a wait until no record has come for 20 us |
-| `spy_readback <rows> [first]`, `read_block <address> <count>` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block |
+| `spy_readback <rows> [first]`, `read_block <address> <count> [status]` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block, which must end with the given status and, if that is an error, short of its count |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
 | `expect <address> <mask> <value>`, `expect_counter <lane> <counter> <value> [at_least]`, `expect_table <address>`, `expect_refused <address>` | register checks |
 | `expect_locked`, `expect_active`, `wait_active`, `expect_arrival_step`, `expect_same_alignment`, `expect_read_slots` | lane status checks |
@@ -259,13 +277,18 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `counter_clear` | counter clear while lane 5 counts a frame error on every word, from frame and parity bits flipped on every second word |
 | `lossy_network` | 3 % loss, repetition and reordering on both ports, PHYs at +100 and -100 ppm |
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
+| `register_map` | every register of the system, core and readout blocks read and written, the bus errors of writes to read-only registers and of unmapped addresses, an MDIO read on each port and a refused second MDIO write, override addresses on both ports, spy rows refused while recording and never writable |
+| `receive_faults` | frames with a bad FCS, RX_ER, a runt, one byte too long and RX_DV falling early are dropped and counted, short preambles and the longest frame are answered, bursts without a start delimiter are skipped uncounted |
+| `nearest_hit` | the tables of `nearest_hit.tables` at 40 % pad occupancy, with windows clipped at both borders, ending on the last border pads, wider than the maximum, symmetric and narrow, at least 1,000 ties, 2,000 hits on a window edge and in clipped windows, 400 in full windows and 4,000 fired seeds with an empty M1 or M2 window |
+| `bridge_clock_stop` | the crossing clock stops during a block read of the window table, which ends with a bus error short of its count, then core accesses are refused while the system block answers |
 | `reference_trim_nominal` | the scan at power-up with the reference at the build's position ends within one step of it |
 | `reference_trim_early`, `reference_trim_late` | the reference 2.083 ns early or late with 150 ps of jitter keeps the core in reset for 300 us, the scan finds the window, and the board runs at the nominal case's latency |
+| `reference_trim_late_other` | as `reference_trim_late` with scan mode set 10 us later, when the other divider phase is held, and the board must still run at the nominal case's latency |
 | `reference_late_untrimmed` | a reference 3.0 ns late without a scan comes up on the other divider phase, and `reference_offset` and `latency_expected` must fire |
 | `reference_step_running` | three steps and back while running change nothing, and twelve steps reset the core, which returns at its latency once the reference is back and a resync has run |
 | `receive_delay_move` | both ports' receive delays moved inside the data eye under background requests, read back when done |
 | `receive_delay_edge` | port A's delay moved 84 taps for 170 us, past the eye, and back, with its requests repeated every 30 us and every frame counted |
-| `trim_registers` | power-up values, bit 31 while a move runs, a write then refused and moving nothing, a sweep of a whole reference period, and the CLOCK_CONTROL bits that clear themselves |
+| `trim_registers` | power-up values, bit 31 while a move runs, a write then refused and moving nothing, clamped receive delays, a sweep of a whole reference period and the count modulo 96, the CLOCK_CONTROL bits that clear themselves, and a system reset that clears CLOCK_CONTROL only |
 | `trim_self_test` | planted faults make `grid_start`, `pll_phase`, `phase_scan`, `latency_expected` and `ethernet` fire |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
@@ -275,13 +298,20 @@ The case `clock_loss` also keeps background requests on port B through the loss 
 ```
 make -C tb ci            # every case in CI length
 make -C tb full          # every case at full length
-make -C tb coverage      # RTL line coverage over the CI cases
+make -C tb coverage      # RTL line coverage over the CI cases, every file at least 90 %
+make -C tb coverage-test # the per-file coverage check on a stand-in file, also run before every CI run
 make -C tb netlist       # smoke case on the synthesized netlist, through signoff/netlist
 make -C tb case CASE=smoke MODE=full
 make -C tb test          # Ethernet self-test against the stand-in board, with planted faults
 make -C tb rate          # full-length readout run, outside CI
 make -C tb misses-test   # handling of the listed misses, also run before every CI run
 ```
+
+## Line coverage
+
+`make -C tb coverage` builds the simulation with Verilator's line coverage, runs every case at CI length and merges the data. Every RTL file must reach 90 % of its lines, and so must the whole. A file of wiring alone has no line to cover and is named as such, while any other file missing from the data fails.
+
+Lines that no input of the board can reach are listed in `tests/cases/tb/coverage_unreachable.txt`, one a line with the file below `rtl/`, the line's text in double quotes and the reason. A text that several lines share is written `file.v#k` for its k-th occurrence. Listed lines count neither way. A listed line that a case hits, a text that is missing, ambiguous or no coverage point, and a list line that cannot be read each fail the check, so the list cannot hide a line that tests reach. `coverage-test` runs the check on a stand-in counter with its own coverage data and needs the good list to pass and ten bad inputs to fail.
 
 ## Listed misses
 
