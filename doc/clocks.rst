@@ -237,8 +237,9 @@ Every domain is asserted asynchronously and released on the third edge of its ow
 ================ ================ ============================================================ ==============================================================
 Domain           Clock            Held by                                                      Holds
 ================ ================ ============================================================ ==============================================================
-power-up         system_clock     board_reset_n low, system PLL unlocked                       divider restart controllers, soft-reset stretchers, PHY resets
-system           system_clock     power-up, SOFT_RESET bit 0                                   register bus, system side of the bridge, clock monitor
+power-up         system_clock     board_reset_n low, system PLL unlocked                       divider restart controller, soft-reset stretchers, PHY resets,
+                                                                                               clock-present flags
+system           system_clock     power-up, SOFT_RESET bit 0                                   register bus, system side of the bridge, frequency meter
 core             core_clock       power-up, crossing PLL unlocked, either grid not good,       lane receivers, timing unit, trigger path, transmit load,
                                   SOFT_RESET bit 1                                             core registers' status, core side of the bridge
 right            sclk_right       same hold as the core                                        right IDDR and ODDR gearboxes

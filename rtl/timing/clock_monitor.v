@@ -7,6 +7,7 @@ module clock_monitor #(
 ) (
     input  wire        system_clock,
     input  wire        system_reset,
+    input  wire        power_up_reset,
     input  wire        crossing_clock,
     input  wire        phy_a_rx_clock,
     input  wire        phy_b_rx_clock,
@@ -58,23 +59,25 @@ module clock_monitor #(
     end
 
     // PRESENT FLAGS
+    // The flags hold the PHY receive domains and qualify the core's ready flag, so only the
+    // power-up reset clears them. A system reset would otherwise reset both receive domains too.
     clock_present #(.PRESENT_CYCLES(PRESENT_CYCLES)) crossing_present (
         .clock   (system_clock),
-        .reset   (system_reset),
+        .reset   (power_up_reset),
         .count   (crossing_count[3:0]),
         .present (crossing_clock_present)
     );
 
     clock_present #(.PRESENT_CYCLES(PRESENT_CYCLES)) phy_a_present (
         .clock   (system_clock),
-        .reset   (system_reset),
+        .reset   (power_up_reset),
         .count   (phy_a_count),
         .present (phy_a_rx_present)
     );
 
     clock_present #(.PRESENT_CYCLES(PRESENT_CYCLES)) phy_b_present (
         .clock   (system_clock),
-        .reset   (system_reset),
+        .reset   (power_up_reset),
         .count   (phy_b_count),
         .present (phy_b_rx_present)
     );

@@ -96,6 +96,7 @@ module l1mu_top #(
     clock_monitor monitor (
         .system_clock             (system_clock),
         .system_reset             (system_reset),
+        .power_up_reset           (power_up_reset),
         .crossing_clock           (crossing_clock),
         .phy_a_rx_clock           (phy_a_rx_clock),
         .phy_b_rx_clock           (phy_b_rx_clock),
