@@ -20,7 +20,7 @@ constexpr int reported_limit = 8;
 double crossings_between(const Stimulus& stimulus, int64_t from, int64_t to) {
     const int first = stimulus.crossing_at(from);
     const int last = stimulus.crossing_at(to);
-    if (first < 0 || last < 0 || last + 1 >= stimulus.edges()) return (to - from) / 25000.0;
+    if (first < 0 || last < 0 || last + 1 >= stimulus.edges()) return (to - from) / stimulus.nominal_period();
     const double head = (stimulus.edge(first + 1) - from) / stimulus.period(first);
     const double tail = (to - stimulus.edge(last)) / stimulus.period(last);
     return head + (last - first - 1) + tail;

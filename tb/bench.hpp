@@ -93,6 +93,7 @@ public:
     int64_t edge(int crossing) const { return edges_.at(crossing); }
     double period(int crossing) const { return periods_.at(crossing); }
     int edges() const { return static_cast<int>(edges_.size()); }
+    double nominal_period() const { return nominal_period_; }
 
     // Word that lane sends for crossing n, after error injection.
     uint16_t word(int lane, int crossing);

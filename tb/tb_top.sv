@@ -196,7 +196,19 @@ module tb_top;
     );
 
     // OSCILLATOR
-    always #4000 oscillator = ~oscillator;
+    // Edges are rounded to the picosecond from the start, so an offset in ppm does not accumulate
+    // rounding error.
+    initial begin : oscillator_driver
+        real half_period;
+        longint edges = 0;
+        wait (opened);
+        half_period = 4000.0 / (1.0 + 1e-6 * bench_real("oscillator_ppm", 0.0));
+        forever begin
+            edges++;
+            #(longint'(half_period * edges) - $time);
+            oscillator = ~oscillator;
+        end
+    end
 
     // LANE DRIVERS
     bit opened = 1'b0;

@@ -44,7 +44,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 
 ## Stimulus
 
-* The crossing clock has a nominal period of 25 ns and a sinusoidal period wander of 20 ppm over 2,500 crossings. The oscillator runs at 125 MHz.
+* The crossing clock has a nominal period of 25 ns (`period_ps`) and a sinusoidal period wander of 20 ppm over 2,500 crossings. The oscillator runs at 125 MHz with an offset of `oscillator_ppm` (0 by default), and the system clock follows it through the system PLL.
 * Each lane sends word n at the edge of crossing n plus its skew, which is given in unit intervals and may include whole crossings. Front-end skews are drawn from 0 to 6 UI, neighbor lanes arrive 3 crossings plus 0 to 11 UI later, and the fast-command lane has a skew of 8.5 UI. Every bit edge gets up to 8 ps of uniform jitter.
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
@@ -174,6 +174,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `host_port`, `host_timeout_us`, `sequence_errors` | port of the host procedure, the client's timeout, and whether a sequence error may answer a synchronized host |
 | `readout`, `readout_port`, `readout_ip`, `readout_mac`, `readout_udp_port`, `accept_latency` | readout settings written at power-up (`readout = 0` leaves it disabled) |
 | `l1a_mean`, `l1a_minimum`, `l1a_start`, `minimum_dropped` | random accepts, and the records a case must see dropped |
+| `period_ps`, `oscillator_ppm` | crossing-clock nominal period (25,000) and oscillator offset (0) |
 | `expect_fail` | the checks that must fire, and no others, for the case to pass |
 
 | Event | Action |
@@ -226,6 +227,8 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `counter_clear` | counter clear while lane 5 counts a frame error on every word, from frame and parity bits flipped on every second word |
 | `lossy_network` | 3 % loss, repetition and reordering on both ports, PHYs at +100 and -100 ppm |
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
+| `clock_fast_extreme` | crossing clock at 40.083 MHz without wander, oscillator at -50 ppm, PHY A at +100 and PHY B at -100 ppm, random accepts at a mean of 401 crossings (99.96 kHz) with background requests on both ports |
+| `clock_slow_extreme` | crossing clock at 40.075 MHz without wander, oscillator at +50 ppm, PHY A at -100 and PHY B at +100 ppm, accepts and requests as in the fast case |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
