@@ -21,7 +21,8 @@ const std::vector<std::string> actions = {
     "clear_counters", "expect_read_slots", "expect_arrival_step", "expect_locked", "expect_active",
     "wait_active", "host_resync", "expect_table", "expect_same_alignment", "event_counter_reset",
     "expect_accepts", "clock_stop", "expect_refused", "phy_stop", "scenario", "traffic", "host_port",
-    "spy_readback", "flip_span", "expect_cleared", "accept_burst", "wait_readout", "read_block"};
+    "spy_readback", "flip_span", "expect_cleared", "accept_burst", "wait_readout", "read_block",
+    "first_cycle"};
 
 const std::map<std::string, uint32_t> registers = {
     {"BOARD_ID", 0x000000},      {"SOFT_RESET", 0x000003},     {"CLOCK_STATUS", 0x000004},
@@ -202,7 +203,7 @@ long long bench_event_argument(int index, int position) {
     try {
         const std::string& text = event(index).arguments.at(position);
         // A scenario is named by text, which the host reads through bench_event_text.
-        if (event(index).action == "scenario" && position == 0) return 0;
+        if ((event(index).action == "scenario" || event(index).action == "first_cycle") && position == 0) return 0;
         auto named = registers.find(text);
         if (named != registers.end()) return named->second;
         if (text.rfind("busiest", 0) == 0) return current->busiest_entries.at(std::stoi(text.substr(7)));
@@ -505,6 +506,90 @@ void bench_accept_burst(int count, int spacing) {
         current->stimulus.fast_commands[first + index * spacing] |= l1mu::command_l1a;
     current->note("burst of " + std::to_string(count) + " accepts " + std::to_string(spacing) + " crossings apart from crossing " +
                   std::to_string(first));
+}
+
+// FIRST CYCLE AFTER A RESET
+
+// Domains are numbered 0 system, 1 core, 2 PHY receive A and 3 PHY receive B. Only the armed domain
+// is watched, so power-up and the other cases' resets pass unnoticed.
+struct FirstCycle {
+    int domain = -1;
+    int accept_crossings = 0;
+    int64_t assertion = -1;
+    int64_t release = -1;
+    int64_t commit[2] = {-1, -1};
+};
+FirstCycle first_cycle;
+
+void bench_first_cycle_arm(int domain, int accept_crossings) {
+    first_cycle = FirstCycle();
+    first_cycle.domain = domain;
+    first_cycle.accept_crossings = accept_crossings;
+}
+
+// An L1A goes into every fast-command word from the next one the stimulus has not built, so the
+// first core cycle after the release falls inside a word that carries one. A stopped crossing
+// clock sends none of them, so after a clock stop the words run on past its restart.
+void bench_reset_edge(int domain, long long now, int level) try {
+    if (domain != first_cycle.domain) return;
+    auto& stimulus = current->stimulus;
+    // The planted fault first_cycle_late_ps moves the frame or the L1As that much later.
+    const long late = current->test_case.integer("first_cycle_late_ps", 0);
+    if (level && domain == 1 && first_cycle.accept_crossings > 0) {
+        const int first = stimulus.first_ungenerated_word(bench::fast_command_lane) + 2 +
+                          static_cast<int>(std::llround(late / stimulus.nominal_period()));
+        const int last = std::max(first, stimulus.silent_until) + first_cycle.accept_crossings;
+        for (int crossing = first; crossing < last; ++crossing) stimulus.fast_commands[crossing] |= l1mu::command_l1a;
+        first_cycle.accept_crossings = 0;
+        current->note("core reset asserted at " + std::to_string(now / 1000) + " ns, L1A on crossings " + std::to_string(first) +
+                      " to " + std::to_string(last - 1));
+    }
+    if (level && first_cycle.assertion < 0) first_cycle.assertion = now;
+    if (!level && first_cycle.release < 0) {
+        first_cycle.release = now;
+        if (domain >= 2) current->ethernet.phys[domain - 2].hold(now + late);
+    }
+} catch (const std::exception& error) {
+    report(error);
+}
+
+void bench_commit_seen(int port, long long now) {
+    if (first_cycle.domain == 0 && first_cycle.commit[port] < 0) first_cycle.commit[port] = now;
+}
+
+long long bench_first_cycle_assertion() { return first_cycle.assertion; }
+long long bench_first_cycle_release() { return first_cycle.release; }
+long long bench_first_cycle_commit(int port) { return first_cycle.commit[port]; }
+
+void bench_first_cycle_disarm() { first_cycle.domain = -1; }
+
+void bench_phy_hold(int port, long long until) {
+    current->ethernet.phys[port].hold(until);
+}
+int bench_phy_queued(int port) { return static_cast<int>(current->ethernet.phys[port].queued()); }
+long long bench_phy_held_start(int port) { return current->ethernet.phys[port].held_frame_start; }
+int bench_host_retries(int port) { return static_cast<int>(current->ethernet.hosts[port].retries); }
+
+// Counts the fast-command words on the pins during the core cycle from the release that carry no
+// L1A, or returns -1 when no word covers it.
+int bench_first_cycle_missing_accepts(long long release) try {
+    auto& stimulus = current->stimulus;
+    const int grid = stimulus.crossing_at(release);
+    if (grid < 0) return -1;
+    const int64_t cycle_end = release + std::llround(stimulus.period(grid) / 3.0);
+    int covering = 0, missing = 0;
+    for (int crossing = std::max(0, grid - 3); crossing <= grid + 3; ++crossing) {
+        if (crossing >= static_cast<int>(stimulus.fast_command_end.size()) || !stimulus.fast_command_end[crossing]) continue;
+        const int64_t end = stimulus.fast_command_end[crossing];
+        const int64_t start = end - std::llround(stimulus.period(crossing));
+        if (end <= release || start >= cycle_end) continue;
+        ++covering;
+        if (!stimulus.accepts(crossing)) ++missing;
+    }
+    return covering ? missing : -1;
+} catch (const std::exception& error) {
+    report(error);
+    return -1;
 }
 
 // The last records are collected with no accept behind them.

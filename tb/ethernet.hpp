@@ -147,6 +147,11 @@ public:
     void stop_clock(int64_t now, int64_t duration, int cut_after_bytes);
     bool idle() const;
 
+    // Held frames start at the first rising edge from hold_until on, INT64_MAX holds them.
+    void hold(int64_t until) { hold_until_ = until; }
+    size_t queued() const { return queue_.size(); }
+    int64_t held_frame_start = -1;     // pin edge of the first nibble of the last frame that waited
+
     // Transmit pins
     void transmit_change(int64_t now, int data, int control);
     void transmit_edge(int64_t now, int level);
@@ -199,6 +204,7 @@ private:
     int64_t stop_until_ = -1;
     int64_t stop_length_ = 0;
     int cut_after_ = -1;
+    int64_t hold_until_ = -1;
 
     // transmit direction
     int value_ = 0;

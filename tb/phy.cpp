@@ -89,7 +89,9 @@ void Phy::generate_edge() {
         wire_.clear();
         wire_at_ = 0;
         if (gap_bytes_ < minimum_gap_bytes) ++gap_bytes_;
-        else if (!queue_.empty()) {
+        else if (!queue_.empty() && time >= hold_until_) {
+            if (hold_until_ >= 0) held_frame_start = time + std::llround(settings.clock_delay_ps);
+            hold_until_ = -1;
             const Bytes& frame = queue_.front();
             wire_.assign(7, 0x55);
             wire_.push_back(0xD5);

@@ -82,6 +82,18 @@ module tb_top;
     import "DPI-C" function void bench_ethernet_final(input longint now, input int port, input int status, input int received,
                                                       input int dropped, input int ignored, input int sent);
     import "DPI-C" function void bench_readout_final(input longint now, input int dropped, input int written);
+    import "DPI-C" function void bench_first_cycle_arm(input int domain, input int accept_crossings);
+    import "DPI-C" function void bench_first_cycle_disarm();
+    import "DPI-C" function void bench_reset_edge(input int domain, input longint now, input int level);
+    import "DPI-C" function void bench_commit_seen(input int port, input longint now);
+    import "DPI-C" function longint bench_first_cycle_assertion();
+    import "DPI-C" function longint bench_first_cycle_release();
+    import "DPI-C" function longint bench_first_cycle_commit(input int port);
+    import "DPI-C" function int bench_first_cycle_missing_accepts(input longint released_at);
+    import "DPI-C" function void bench_phy_hold(input int port, input longint start_from);
+    import "DPI-C" function int bench_phy_queued(input int port);
+    import "DPI-C" function longint bench_phy_held_start(input int port);
+    import "DPI-C" function int bench_host_retries(input int port);
 
     // REGISTERS
     localparam int BOARD_ID = 'h000000;
@@ -128,6 +140,7 @@ module tb_top;
     localparam int CLOCK_STOP = 29, EXPECT_REFUSED = 30, PHY_STOP = 31, SCENARIO = 32, TRAFFIC = 33, HOST_PORT = 34;
     localparam int SPY_READBACK = 35, FLIP_SPAN = 36, EXPECT_CLEARED = 37, ACCEPT_BURST = 38, WAIT_READOUT = 39;
     localparam int READ_BLOCK = 40;
+    localparam int FIRST_CYCLE = 41;
 
     // BOARD PINS
     logic        crossing_clock = 1'b0;
@@ -263,6 +276,18 @@ module tb_top;
     always @(phy_b_tx_clock) if (opened) bench_phy_edge(1, $time, phy_b_tx_clock);
     always @(phy_a_reset_n) if (opened) bench_phy_reset(0, $time, phy_a_reset_n);
     always @(phy_b_reset_n) if (opened) bench_phy_reset(1, $time, phy_b_reset_n);
+
+    // RESET RELEASES
+    // The first-cycle events watch the synchronized resets and the frame FIFOs' commit pointers
+    // inside the design. The netlist keeps none of these names, so there the events fail.
+`ifndef NETLIST
+    always @(dut.system_reset) if (opened) bench_reset_edge(0, $time, dut.system_reset);
+    always @(dut.core_reset) if (opened) bench_reset_edge(1, $time, dut.core_reset);
+    always @(dut.phy_a_rx_reset) if (opened) bench_reset_edge(2, $time, dut.phy_a_rx_reset);
+    always @(dut.phy_b_rx_reset) if (opened) bench_reset_edge(3, $time, dut.phy_b_rx_reset);
+    always @(dut.port_a.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(0, $time);
+    always @(dut.port_b.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(1, $time);
+`endif
 
     // The PHY drives MDIO 100 ns after the rising MDC edge, within the 300 ns that clause 22 allows.
     always @(posedge phy_a_mdc) if (opened) begin : mdio_a
@@ -575,6 +600,184 @@ module tb_top;
         wait_register(LANE_LOCKED, clean_lanes, clean_lanes, bench_integer("lock_crossings", 5 * orbit + 4000), "lanes locked");
     endtask
 
+    // FIRST CYCLE AFTER A RESET
+    localparam longint HELD = 64'h3FFF_FFFF_FFFF_FFFF;
+
+    task automatic read_on(input int port, input int address, output int data);
+        access_on(port, 1'b0, address, 0);
+        data = access_data;
+        if (access_error) bench_fail("access", $sformatf("read of 0x%06x on port %s refused at %0t", address, port ? "B" : "A", $time));
+    endtask
+
+    task automatic wait_release(input string what, input longint limit_us);
+        longint limit = $time + 1000000 * limit_us;
+`ifdef NETLIST
+        bench_fail("bench", $sformatf("%s: reset releases are not visible in the netlist", what));
+        return;
+`endif
+        while (bench_first_cycle_release() < 0) begin
+            if ($time > limit) begin
+                bench_fail("bench", $sformatf("%s: no release seen within %0d us", what, limit_us));
+                return;
+            end
+            #8ns;
+        end
+    endtask
+
+    // The port's PHY holds a BOARD_ID read while the other port writes SOFT_RESET, and starts it
+    // right after the release, so the first nibble with RX_DV high is sampled at the first rising
+    // receive clock edge after the release edge.
+    task automatic first_cycle_phy(input int port);
+        int other = 1 - port;
+        string name = port ? "B" : "A";
+        int received [2];
+        int dropped [2];
+        int handle;
+        longint released_at;
+        longint start;
+        longint timeout = longint'(1e6 * bench_real("host_timeout_us", 150.0));
+
+        read_on(other, FRAMES_RECEIVED + PORT_STRIDE * port, received[0]);
+        read_on(other, FRAMES_DROPPED + PORT_STRIDE * port, dropped[0]);
+        bench_first_cycle_arm(2 + port, 0);
+        bench_phy_hold(port, HELD);
+        handle = bench_host_transfer(port, OPCODE_READ, BOARD_ID, 1, 0);
+        access_on(other, 1'b1, SOFT_RESET, 4 << port);
+        if (access_error) bench_fail("access", $sformatf("SOFT_RESET write on port %s refused", other ? "B" : "A"));
+        wait_release($sformatf("PHY receive %s reset", name), 100);
+        released_at = bench_first_cycle_release();
+        if (released_at < 0) bench_phy_hold(port, 0);
+        finish_transfer(port, handle, $sformatf("BOARD_ID read held on port %s", name));
+        start = bench_phy_held_start(port);
+        bench_first_cycle_disarm();
+        if (released_at < 0) return;
+
+        // Placement
+        if (start <= released_at || start > released_at + 8100)
+            bench_fail("bench", $sformatf("port %s: held frame starts %0d ps after the receive reset's release, not in the first receive cycle",
+                                          name, start - released_at));
+        else bench_note($sformatf("port %s: receive reset released at %0d ps, first nibble of the held frame %0d ps later",
+                                  name, released_at, start - released_at));
+
+        // Outcome
+        if (access_status != 0 || access_data != 'h4C314D55 || access_end - access_start >= timeout)
+            bench_fail("register", $sformatf("port %s: BOARD_ID read in the first receive cycle ended with status %0d, data 0x%08x after %0d ns",
+                                              name, access_status, access_data, (access_end - access_start) / 1000));
+        read_on(other, FRAMES_RECEIVED + PORT_STRIDE * port, received[1]);
+        read_on(other, FRAMES_DROPPED + PORT_STRIDE * port, dropped[1]);
+        if (received[1] != received[0] + 1 || dropped[1] != dropped[0])
+            bench_fail("ethernet", $sformatf("port %s: FRAMES_RECEIVED %0d to %0d and FRAMES_DROPPED %0d to %0d over the receive reset, expected one frame received and none dropped",
+                                              name, received[0], received[1], dropped[0], dropped[1]));
+    endtask
+
+    // The other port writes SOFT_RESET bit 0 while this port sends a BOARD_ID read, both frames held
+    // in their PHYs and started at a chosen distance. An attempt finds the system cycle, counted
+    // from the release, in which the read's commit pointer reached the read side, and the next
+    // attempt moves the read by that many cycles. A read dropped before its commit is placed from
+    // the other frame's commit instead, because both frames have the same length. The PHY clocks
+    // must run at the oscillator's frequency, or the cycle drifts between attempts.
+    task automatic first_cycle_system(input int port);
+        int other = 1 - port;
+        string name = port ? "B" : "A";
+        real period = 8000.0 / (1.0 + 1e-6 * bench_real("oscillator_ppm", 0.0));
+        longint offset = longint'(bench_integer("first_cycle_offset_cycles", 116) * period);
+        int attempts = bench_integer("first_cycle_attempts", 4);
+
+        for (int attempt = 1; attempt <= attempts; attempt++) begin
+            int read_handle;
+            int write_handle;
+            int retries = bench_host_retries(port);
+            int cycle;
+            int status;
+            int data;
+            bit committed;
+            longint released_at;
+            longint asserted_at;
+            longint commit;
+            longint start [2];
+            longint limit = $time + 20us;
+
+            bench_first_cycle_arm(0, 0);
+            bench_phy_hold(port, HELD);
+            bench_phy_hold(other, HELD);
+            read_handle = bench_host_transfer(port, OPCODE_READ, BOARD_ID, 1, 0);
+            write_handle = bench_host_transfer(other, OPCODE_WRITE, SOFT_RESET, 1, 1);
+            while (!(bench_phy_queued(port) && bench_phy_queued(other)) && $time < limit) #8ns;
+            bench_phy_hold(other, $time + (offset < 0 ? -offset : 0));
+            bench_phy_hold(port, $time + (offset > 0 ? offset : 0));
+            wait_release("system reset", 100);
+            released_at = bench_first_cycle_release();
+            asserted_at = bench_first_cycle_assertion();
+            finish_transfer(port, read_handle, $sformatf("BOARD_ID read on port %s at the system reset", name));
+            status = access_status;
+            data = access_data;
+            retries = bench_host_retries(port) - retries;
+            start[port] = bench_phy_held_start(port);
+            start[other] = bench_phy_held_start(other);
+            finish_transfer(other, write_handle, "SOFT_RESET write");
+            if (access_status != 0) bench_fail("access", $sformatf("SOFT_RESET write ended with status %0d", access_status));
+            bench_readout_restart($time);
+            configure_readout();
+            bench_first_cycle_disarm();
+            if (released_at < 0 || bench_first_cycle_commit(other) < 0) begin
+                bench_fail("bench", $sformatf("attempt %0d: release at %0d ps, SOFT_RESET write committed at %0d ps",
+                                              attempt, released_at, bench_first_cycle_commit(other)));
+                return;
+            end
+
+            // A commit later than the frame's own length after its start belongs to the host's repeat.
+            commit = bench_first_cycle_commit(port);
+            committed = commit >= 0 && commit < start[port] + 2us;
+            if (!committed) commit = bench_first_cycle_commit(other) + start[port] - start[other];
+            cycle = int'(real'(commit - released_at) / period);
+            bench_note($sformatf("attempt %0d: read on port %s %s in system cycle %0d from the release, %0d repeats",
+                                 attempt, name, committed ? "committed" : "dropped, due to commit", cycle, retries));
+
+            // Outcome
+            if (!committed)
+                bench_fail("ethernet", $sformatf("port %s: read due in system cycle %0d from the system reset's release was dropped before the frame FIFO, which a system reset leaves unchanged on its write side",
+                                                  name, cycle));
+            else if (status != 0 || data != 'h4C314D55)
+                bench_fail("register", $sformatf("port %s: BOARD_ID read at the system reset ended with status %0d, data 0x%08x", name, status, data));
+            else if (cycle >= 0 && retries != 0)
+                bench_fail("register", $sformatf("port %s: read committed in system cycle %0d after the system reset's release needed %0d repeats",
+                                                  name, cycle, retries));
+            else if (cycle < 0 && commit >= asserted_at && retries == 0)
+                bench_fail("register", $sformatf("port %s: read committed in system cycle %0d, inside the system reset, was answered without a repeat",
+                                                  name, cycle));
+            if (cycle == 0) return;
+            offset -= longint'(cycle * period);
+        end
+        bench_fail("bench", $sformatf("no attempt of %0d put the read on port %s into the first system cycle after the release", attempts, name));
+    endtask
+
+    // After SOFT_RESET bit 1 an L1A goes into every fast-command word from the core reset's assertion
+    // on, so one is on the pins in the first core cycle after the release. A clock loss holds the
+    // core for several hundred crossings, more L1As than the record check can pass over, so there
+    // only the lane words are present. The lanes are unlocked then and take none of it.
+    task automatic first_cycle_core(input int stopped, input int accepts);
+        longint released_at;
+        int missing;
+        bench_first_cycle_arm(1, accepts);
+        if (stopped == 0) write(SOFT_RESET, 2);
+        else bench_clock_stop(stopped);
+        core_up = 1'b0;
+        bench_readout_restart($time);
+        wait_release("core reset", 100 + stopped / 40);
+        released_at = bench_first_cycle_release();
+        bench_first_cycle_disarm();
+        if (released_at < 0) return;
+        missing = accepts > 0 ? bench_first_cycle_missing_accepts(released_at) : 0;
+        if (missing != 0)
+            bench_fail("bench", $sformatf("core cycle after the release at %0d ps: %0d fast-command words without an L1A", released_at, missing));
+        else bench_note($sformatf("core reset released at %0d ps on crossing %0d, %s", released_at, bench_crossing(released_at),
+                                  accepts > 0 ? "an L1A on the fast-command lane" : "lane words on every driven lane"));
+
+        wait_register(CLOCK_STATUS, 'h4, 'h4, 4000, "core ready after the core reset");
+        expect_register(ACCEPT_COUNT, -1, 0, "ACCEPT_COUNT after the core reset");
+        expect_register(LANE_LOCKED, 'h3FFF_FFFF, 0, "lanes unlocked after the core reset");
+    endtask
+
     // EVENTS
     task automatic perform(input int index);
         int code = bench_event_action(index);
@@ -721,6 +924,12 @@ module tb_top;
                     bench_fail("register", $sformatf("block read at 0x%06x ended with status %0d after %0d words",
                                                      first, access_status, access_completed));
             end
+            FIRST_CYCLE:
+                if (bench_event_text(index, 0) == "phy") first_cycle_phy(int'(second));
+                else if (bench_event_text(index, 0) == "system") first_cycle_system(int'(second));
+                else if (bench_event_text(index, 0) == "core") first_cycle_core(0, int'(second));
+                else if (bench_event_text(index, 0) == "clock") first_cycle_core(int'(second), int'(third));
+                else bench_fail("bench", $sformatf("event on line %0d names no reset domain", bench_event_line(index)));
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase
     endtask
