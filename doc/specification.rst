@@ -89,7 +89,7 @@ Other parts of the design were written for 40.000 MHz.
 
 * The crossing PLL keeps its settings. Its VCO runs at 481.0 MHz, inside the ECP5 VCO range of 400 to 800 MHz.
 * CROSSING_CLOCK_FREQUENCY counts over 125,000 system cycles and reads about 40,079 on the LHC clock. The counter and the clock-presence rule do not depend on the frequency.
-* The clocking unit test and the top-level testbench run the crossing clock at 40.000 MHz with up to 50 ppm of drift. Neither runs it at 40.083 MHz, so the higher frequency is covered by the timing constraints only.
+* The clocking unit test runs the crossing clock at 40.000 MHz with up to 50 ppm of drift. The top-level testbench runs it at 40.000 MHz with 20 ppm of wander in most cases, and at 40.083 and 40.075 MHz without wander in two CI cases, each with the oscillator and both PHY receive clocks at their opposite tolerance limits (testbench note, section "Cases").
 
 Read slots
 ~~~~~~~~~~

@@ -61,7 +61,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss and the full-length run | top-level testbench at f1c12c6 |
 | Readout at the 100 kHz accept rate | met in simulation | 2,046 accepts at a 100 kHz mean, 2,041 records and 6,123 rows checked, none dropped, 16.66 MB/s of records against 15 MB/s, register traffic on both ports meanwhile | `make -C tb rate` at f1c12c6 |
 | Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset and lossy_network pass | unit test and testbench at f1c12c6 |
-| Reset of each clock domain alone and the first access after it | met in simulation, except the exact first cycle | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss pass; the first-cycle access and the refusal within 4 system cycles are checked in the bus and bridge unit testbenches | tb/README.md |
+| Reset of each clock domain alone and the first access after it | met in simulation, except the first cycle after a system reset | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss pass; first_cycle_phy and first_cycle_core put a frame, an L1A or lane words in the first cycle after the PHY receive and core resets and pass; first_cycle_system fails, because a system reset also resets both PHY receive domains (listed miss); the refusal within 4 system cycles is checked in the bridge unit testbench | tb/README.md, runs/tb-01-first-cycle.md |
 | Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on all four seeds | core clock 130.72, 130.57, 133.60 and 128.95 MHz against 120.28, system clock 132.0 to 140.4 MHz against 125.02, sclk_right 155 to 180 MHz, PHY receive clocks 175 to 216 MHz, worst hold slack 0.41 ns on every clock, no hold violation | runs/pnr-07-closure.md, RTL of 326d7b9 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, per register group | every crossing endpoint in a listed group, transmit groups 3.61 to 3.71 ns and side buffers 2.15 to 2.48 ns against 4.15 ns, phase reference 0.39 to 0.77 ns against 1.69 ns, 0.15 ns of skew between the sides | runs/pnr-07-closure.md, doc/clocks.rst |
 | Bitstream packs | met on all four seeds | ecppack on each routed design | runs/pnr-07-closure.md |
@@ -81,12 +81,13 @@ Figures name the commit and run that made them. Run records are in runs/.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. The phase-reference sample registers sit beside the crossing PLL, which brought the reference skew in nextpnr's model from 3.1 to 5.8 ns in run 6 down to 0.39 to 0.77 ns in run 7, against 1.69 ns.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
-- The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm), but the simulations run at 40.000 MHz with 20 to 50 ppm of wander.
+- The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
+- A system reset (SOFT_RESET bit 0) also holds both PHY receive domains in reset, which the specification does not list. The clock monitor's receive-clock presence flags clear with the system reset, and the PHY receive holds take them, so a frame that ends on the RGMII pins during the system reset is dropped before the frame FIFO and counted. The case `first_cycle_system` shows it and is a listed miss.
 - In the board's netlist the lane receivers take 14,529 LUT-equivalents for 30 lanes against the customer's 6,000, the duplicate removal 6,221 against 2,500, and the two Ethernet ports with the register bus 8,383 against 4,400, for 56,585 in all against 52,700. None was cut to meet the estimate. The trigger path's per-group index subtraction, which brought it to 160 MHz out of context, added 4,982 logic cells.
 - The netlist smoke test leaves the PHY configuration check out, because the synthesized top keeps the PHY's 20 ms start-up wait, which a smoke case cannot reach, so the MDIO start-up is not seen on the netlist. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
 - Line coverage is 93.7 % over the whole RTL, but the nearest-hit encoder (71 %), the readout registers (80 %) and the MAC receiver (83 %) stay below 90 % on their own.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
-- The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. A first access in the exact first cycle after a reset and the refusal of a core access within 4 system cycles cannot be seen through Ethernet and are checked in the bus and bridge unit testbenches only.
+- The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. The refusal of a core access within 4 system cycles cannot be seen through Ethernet and is checked in the bridge unit testbench only. The top-level first-cycle cases place a frame, a committed request or an L1A in the first cycle after each reset's release by watching the synchronized resets inside the design, so they run in RTL only.
 - The event FIFO's depth of 32 records rests on assumed trigger rules (1 accept in 3, 2 in 25, 3 in 100 and 4 in 240 crossings) and on register traffic using the other port. Readout rows are exact only while NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9, and other settings set error flag bit 4.
 - The neighbor exchange assumes a cable of at most 5 m (3 core cycles, an assumed figure). The latency budget has no spare cycle after the search crossing, so the trigger path may not grow past 18 cycles, and one cycle before it, which a register behind the neighbor side buffers would take.
 - With the new default tables the model finds 0.856 of the 3 to 100 GeV muons at one muon per crossing (0.767 before), with an RMS resolution of 0.97, a core of 0.17 and a tail of 6 %, but 40 % more candidates that match no muon and charge right in 0.963 of the cases instead of 0.984.

@@ -112,6 +112,21 @@ L1A commands go out every `l1a_interval` crossings, 397 by default, so every cas
 
 A request sent from the pins cannot be placed in a chosen system cycle. Each reset case therefore keeps requests flowing on the other port through the reset and the release, and sends the next request of the host procedure as soon as the reset's reply is in. The exact first-cycle outcomes of the core bridge are tested in its unit testbench.
 
+### First cycle after a reset
+
+The `first_cycle` events place a transfer at a domain's own port in the first cycle after the domain's release. The bench watches the synchronized resets (`system_reset`, `core_reset`, `phy_a_rx_reset`, `phy_b_rx_reset`) and the read-side commit pointer of each frame FIFO in the design's hierarchy, so the events run in RTL only and fail with `bench` on the netlist. Background requests must be off during them.
+
+| Domain | Port | How the transfer is placed | Outcome checked |
+|---|---|---|---|
+| PHY receive A, B | RGMII receive pins | The PHY holds a BOARD_ID read while the other port writes SOFT_RESET bit 2 or 3, and starts it at the release, so its first nibble with RX_DV high is sampled at the first rising receive clock edge after the release edge. | read answered without a repeat, FRAMES_RECEIVED up by one and FRAMES_DROPPED unchanged, read through the other port |
+| System | read side of the frame FIFO, where the commit pointer arrives | Both PHYs hold their frames, a BOARD_ID read on this port and a SOFT_RESET bit 0 write on the other, and start them a chosen time apart. Each attempt finds the system cycle in which the read's commit pointer reached the read side, counted from the release, and the next attempt moves the read by that many cycles, up to `first_cycle_attempts` (4). | a read committed at or after the release answered without a repeat, one committed inside the reset flushed and answered after one repeat, and the read never dropped before the FIFO |
+| Core, by SOFT_RESET bit 1 | fast-command lane | An L1A goes into every fast-command word from the core reset's assertion on, for the given number of crossings. | the word on the pins in the first core cycle carries an L1A, ACCEPT_COUNT reads 0 and no lane is locked once the core is ready |
+| Core, by clock loss | every receive lane | Every lane word is present when the core leaves reset. An L1A flood is not used here, because the core stays in reset for several hundred crossings after the clock returns and the record check passes over at most 256 accepts. | ACCEPT_COUNT reads 0 and no lane is locked once the core is ready |
+
+The packet receiver cannot be the system domain's port, because a frame's first byte is offered four system cycles after its commit pointer crosses, and a commit that early is flushed by the reset. The PHY clocks of `first_cycle_system` run at the oscillator's frequency, so the measured cycle does not drift between attempts. The first attempt starts the read `first_cycle_offset_cycles` (116) system cycles after the write, the distance from the write's commit to the release that we measured in the RTL.
+
+The specification does not say whether a lane's FRAME_ERRORS and PARITY_ERRORS count during the eye sweep that follows a core reset, so the events do not check the lane counters.
+
 ## Receivers and checks
 
 The receivers measure the bit phase of each output lane from its transitions, sample every unit interval in its middle, and choose the word boundary that gives no frame errors. Crossing numbers come from the BC0 markers on each lane, so a compared span needs at least one orbit. A crossing is compared only when all nine words were found inside the spans that the case marks as settled.
@@ -141,6 +156,8 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `coverage` | fewer than 90 % of the settled crossings were compared |
 | `statistics` | the case's minimum of candidates, seeds, duplicates or edge candidates was not reached, or RUN was set outside the span whose momentum words were loaded |
 | `timeout`, `bench` | the simulation passed its time limit, or the bench could not run |
+
+Latencies, margins and offsets are measured in crossings and unit intervals of the generated crossing-clock edges, so they keep their meaning at any `period_ps`. We ran `checker_self_test` and `ethernet_self_test` with the clock settings of `clock_fast_extreme` and of `clock_slow_extreme` (through the simulation's `+set` overrides, outside CI). At both limits every planted fault fired its check and no other, and the planted shift of 60 UI read as 5.000 crossings (latency 15.5471 to 20.5471 crossings).
 
 Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. RUN and table writes are placed between the request and the reply of their write. Sorter words are expected zero while RUN is clear.
 
@@ -175,6 +192,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `readout`, `readout_port`, `readout_ip`, `readout_mac`, `readout_udp_port`, `accept_latency` | readout settings written at power-up (`readout = 0` leaves it disabled) |
 | `l1a_mean`, `l1a_minimum`, `l1a_start`, `minimum_dropped` | random accepts, and the records a case must see dropped |
 | `period_ps`, `oscillator_ppm` | crossing-clock nominal period (25,000) and oscillator offset (0) |
+| `first_cycle_attempts`, `first_cycle_offset_cycles`, `first_cycle_late_ps` | tries and first distance of `first_cycle system`, and a planted fault that starts the held frame and the L1As of `first_cycle` that much later |
 | `expect_fail` | the checks that must fire, and no others, for the case to pass |
 
 | Event | Action |
@@ -192,6 +210,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `accept_burst <count> <spacing>`, `wait_readout` | L1A commands in a burst, and a wait until no record has come for 20 us |
 | `spy_readback <rows> [first]`, `read_block <address> <count>` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
+| `first_cycle phy <A or B>`, `first_cycle system <A or B>`, `first_cycle core <crossings>`, `first_cycle clock <crossings>` | a transfer in the first cycle after the release of a port's receive reset, of a system reset, of a core reset with L1As for that many crossings, or of the core reset of a clock stop that long (section "First cycle after a reset") |
 | `expect <address> <mask> <value>`, `expect_counter <lane> <counter> <value> [at_least]`, `expect_table <address>`, `expect_refused <address>` | register checks |
 | `expect_locked`, `expect_active`, `wait_active`, `expect_arrival_step`, `expect_same_alignment`, `expect_read_slots` | lane status checks |
 
@@ -229,6 +248,10 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
 | `clock_fast_extreme` | crossing clock at 40.083 MHz without wander, oscillator at -50 ppm, PHY A at +100 and PHY B at -100 ppm, random accepts at a mean of 401 crossings (99.96 kHz) with background requests on both ports |
 | `clock_slow_extreme` | crossing clock at 40.075 MHz without wander, oscillator at +50 ppm, PHY A at -100 and PHY B at +100 ppm, accepts and requests as in the fast case |
+| `first_cycle_phy` | a frame in the first receive cycle after each port's receive reset |
+| `first_cycle_system` | a read committed in the first system cycle after a system reset, on each port |
+| `first_cycle_core` | an L1A in the first core cycle after SOFT_RESET bit 1, lane words in the first core cycle after a 400-crossing clock stop, and the board back at its latency after each |
+| `first_cycle_self_test` | the planted `first_cycle_late_ps` makes both placement checks fire with `bench` |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
