@@ -515,6 +515,8 @@ void bench_accept_burst(int count, int spacing) {
 struct FirstCycle {
     int domain = -1;
     int accept_crossings = 0;
+    int first_accept = 0;
+    int last_accept = 0;
     int64_t assertion = -1;
     int64_t release = -1;
     int64_t commit[2] = {-1, -1};
@@ -527,27 +529,37 @@ void bench_first_cycle_arm(int domain, int accept_crossings) {
     first_cycle.accept_crossings = accept_crossings;
 }
 
-// An L1A goes into every fast-command word from the next one the stimulus has not built, so the
-// first core cycle after the release falls inside a word that carries one. A stopped crossing
-// clock sends none of them, so after a clock stop the words run on past its restart.
+// From the core reset's assertion an L1A goes into every fast-command word that the stimulus has
+// not built, so the first core cycle after the release falls inside a word that carries one. A
+// stopped crossing clock sends none of them, so after a clock stop the words run on past its
+// restart. The L1As after the words of the first core cycle are taken out again at the release.
+// A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 at the assertion, and the
+// L1As up to the host's next read of LANE_ACTIVE count as unseen.
 void bench_reset_edge(int domain, long long now, int level) try {
     if (domain != first_cycle.domain) return;
     auto& stimulus = current->stimulus;
     // The planted fault first_cycle_late_ps moves the frame or the L1As that much later.
     const long late = current->test_case.integer("first_cycle_late_ps", 0);
-    if (level && domain == 1 && first_cycle.accept_crossings > 0) {
-        const int first = stimulus.first_ungenerated_word(bench::fast_command_lane) + 2 +
-                          static_cast<int>(std::llround(late / stimulus.nominal_period()));
-        const int last = std::max(first, stimulus.silent_until) + first_cycle.accept_crossings;
-        for (int crossing = first; crossing < last; ++crossing) stimulus.fast_commands[crossing] |= l1mu::command_l1a;
-        first_cycle.accept_crossings = 0;
-        current->note("core reset asserted at " + std::to_string(now / 1000) + " ns, L1A on crossings " + std::to_string(first) +
-                      " to " + std::to_string(last - 1));
+    if (level && domain == 1 && first_cycle.accept_crossings > 0 && first_cycle.assertion < 0) {
+        first_cycle.first_accept = stimulus.first_ungenerated_word(bench::fast_command_lane) + 2 +
+                                   static_cast<int>(std::llround(late / stimulus.nominal_period()));
+        first_cycle.last_accept = std::max(first_cycle.first_accept, stimulus.silent_until) + first_cycle.accept_crossings;
+        for (int crossing = first_cycle.first_accept; crossing < first_cycle.last_accept; ++crossing)
+            stimulus.fast_commands[crossing] |= l1mu::command_l1a;
+        current->active_lanes.observe(now, now, 0);
     }
     if (level && first_cycle.assertion < 0) first_cycle.assertion = now;
     if (!level && first_cycle.release < 0) {
         first_cycle.release = now;
         if (domain >= 2) current->ethernet.phys[domain - 2].hold(now + late);
+        if (domain == 1 && first_cycle.last_accept > 0) {
+            const int kept = std::max(stimulus.first_ungenerated_word(bench::fast_command_lane), stimulus.crossing_at(now) + 4);
+            for (int crossing = std::max(kept, first_cycle.first_accept); crossing < first_cycle.last_accept; ++crossing)
+                stimulus.fast_commands[crossing] &= static_cast<uint16_t>(~l1mu::command_l1a);
+            first_cycle.last_accept = std::min(first_cycle.last_accept, std::max(kept, first_cycle.first_accept));
+            current->note("core reset asserted at " + std::to_string(first_cycle.assertion / 1000) + " ns, L1A on crossings " +
+                          std::to_string(first_cycle.first_accept) + " to " + std::to_string(first_cycle.last_accept - 1));
+        }
     }
 } catch (const std::exception& error) {
     report(error);
@@ -563,9 +575,7 @@ long long bench_first_cycle_commit(int port) { return first_cycle.commit[port]; 
 
 void bench_first_cycle_disarm() { first_cycle.domain = -1; }
 
-void bench_phy_hold(int port, long long until) {
-    current->ethernet.phys[port].hold(until);
-}
+void bench_phy_hold(int port, long long until) { current->ethernet.phys[port].hold(until); }
 int bench_phy_queued(int port) { return static_cast<int>(current->ethernet.phys[port].queued()); }
 long long bench_phy_held_start(int port) { return current->ethernet.phys[port].held_frame_start; }
 int bench_host_retries(int port) { return static_cast<int>(current->ethernet.hosts[port].retries); }

@@ -147,7 +147,7 @@ public:
     void stop_clock(int64_t now, int64_t duration, int cut_after_bytes);
     bool idle() const;
 
-    // Held frames start at the first rising edge from hold_until on, INT64_MAX holds them.
+    // A waiting frame starts at the first rising edge from the given time on.
     void hold(int64_t until) { hold_until_ = until; }
     size_t queued() const { return queue_.size(); }
     int64_t held_frame_start = -1;     // pin edge of the first nibble of the last frame that waited

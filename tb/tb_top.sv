@@ -751,10 +751,8 @@ module tb_top;
         bench_fail("bench", $sformatf("no attempt of %0d put the read on port %s into the first system cycle after the release", attempts, name));
     endtask
 
-    // After SOFT_RESET bit 1 an L1A goes into every fast-command word from the core reset's assertion
-    // on, so one is on the pins in the first core cycle after the release. A clock loss holds the
-    // core for several hundred crossings, more L1As than the record check can pass over, so there
-    // only the lane words are present. The lanes are unlocked then and take none of it.
+    // An L1A goes into every fast-command word from the core reset's assertion to the first core
+    // cycle after its release. The lanes are unlocked then and take none of them.
     task automatic first_cycle_core(input int stopped, input int accepts);
         longint released_at;
         int missing;
@@ -767,15 +765,16 @@ module tb_top;
         released_at = bench_first_cycle_release();
         bench_first_cycle_disarm();
         if (released_at < 0) return;
-        missing = accepts > 0 ? bench_first_cycle_missing_accepts(released_at) : 0;
+        missing = bench_first_cycle_missing_accepts(released_at);
         if (missing != 0)
             bench_fail("bench", $sformatf("core cycle after the release at %0d ps: %0d fast-command words without an L1A", released_at, missing));
-        else bench_note($sformatf("core reset released at %0d ps on crossing %0d, %s", released_at, bench_crossing(released_at),
-                                  accepts > 0 ? "an L1A on the fast-command lane" : "lane words on every driven lane"));
+        else bench_note($sformatf("core reset released at %0d ps on crossing %0d with an L1A on the fast-command lane",
+                                  released_at, bench_crossing(released_at)));
 
         wait_register(CLOCK_STATUS, 'h4, 'h4, 4000, "core ready after the core reset");
         expect_register(ACCEPT_COUNT, -1, 0, "ACCEPT_COUNT after the core reset");
         expect_register(LANE_LOCKED, 'h3FFF_FFFF, 0, "lanes unlocked after the core reset");
+        expect_register(LANE_ACTIVE, 'h3FFF_FFFF, 0, "lanes inactive after the core reset");
     endtask
 
     // EVENTS
@@ -927,8 +926,8 @@ module tb_top;
             FIRST_CYCLE:
                 if (bench_event_text(index, 0) == "phy") first_cycle_phy(int'(second));
                 else if (bench_event_text(index, 0) == "system") first_cycle_system(int'(second));
-                else if (bench_event_text(index, 0) == "core") first_cycle_core(0, int'(second));
-                else if (bench_event_text(index, 0) == "clock") first_cycle_core(int'(second), int'(third));
+                else if (bench_event_text(index, 0) == "core") first_cycle_core(0, 4000);
+                else if (bench_event_text(index, 0) == "clock") first_cycle_core(int'(second), 4000);
                 else bench_fail("bench", $sformatf("event on line %0d names no reset domain", bench_event_line(index)));
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase

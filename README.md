@@ -61,7 +61,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss and the full-length run | top-level testbench at f1c12c6 |
 | Readout at the 100 kHz accept rate | met in simulation | 2,046 accepts at a 100 kHz mean, 2,041 records and 6,123 rows checked, none dropped, 16.66 MB/s of records against 15 MB/s, register traffic on both ports meanwhile | `make -C tb rate` at f1c12c6 |
 | Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset and lossy_network pass | unit test and testbench at f1c12c6 |
-| Reset of each clock domain alone and the first access after it | met in simulation, except the first cycle after a system reset | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss pass; first_cycle_phy and first_cycle_core put a frame, an L1A or lane words in the first cycle after the PHY receive and core resets and pass; first_cycle_system fails, because a system reset also resets both PHY receive domains (listed miss); the refusal within 4 system cycles is checked in the bridge unit testbench | tb/README.md, runs/tb-01-first-cycle.md |
+| Reset of each clock domain alone and the first access after it | met in simulation, except the first cycle after a system reset | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss pass; first_cycle_phy and first_cycle_core put a frame or an L1A in the first cycle after the PHY receive resets, SOFT_RESET bit 1 and a clock loss and pass; first_cycle_system fails, because a system reset also resets both PHY receive domains (listed miss); the refusal within 4 system cycles is checked in the bridge unit testbench | tb/README.md, runs/tb-01-first-cycle.md |
 | Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on all four seeds | core clock 130.72, 130.57, 133.60 and 128.95 MHz against 120.28, system clock 132.0 to 140.4 MHz against 125.02, sclk_right 155 to 180 MHz, PHY receive clocks 175 to 216 MHz, worst hold slack 0.41 ns on every clock, no hold violation | runs/pnr-07-closure.md, RTL of 326d7b9 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, per register group | every crossing endpoint in a listed group, transmit groups 3.61 to 3.71 ns and side buffers 2.15 to 2.48 ns against 4.15 ns, phase reference 0.39 to 0.77 ns against 1.69 ns, 0.15 ns of skew between the sides | runs/pnr-07-closure.md, doc/clocks.rst |
 | Bitstream packs | met on all four seeds | ecppack on each routed design | runs/pnr-07-closure.md |

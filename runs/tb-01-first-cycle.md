@@ -29,12 +29,12 @@ For the second column we built the bench once more with a local copy of `board_r
 | `first_cycle_system`, port A | attempt 1 due in cycle -1 and attempt 2 due in cycle 0, both dropped before the FIFO, FAIL | attempt 1 committed in cycle -1, flushed, 1 repeat, attempt 2 committed in cycle 0, answered without a repeat, PASS |
 | `first_cycle_system`, port B | as port A, FAIL | as port A, PASS |
 | `first_cycle_core`, SOFT_RESET bit 1 | L1A in the first core cycle, ACCEPT_COUNT 0, no lane locked, latency kept after the restart, PASS | not run |
-| `first_cycle_core`, 400-crossing clock stop | lane words in the first core cycle, ACCEPT_COUNT 0, no lane locked, PASS | not run |
+| `first_cycle_core`, 400-crossing clock stop | L1A in the first core cycle (394 L1As from the clock's return to the release), ACCEPT_COUNT 0, no lane locked, latency kept after the restart, PASS | not run |
 | `first_cycle_self_test`, 500 ns planted delay | both placement checks fire with `bench`, PASS | not run |
 
 ## What went unchecked
 
-* After a clock loss the core stays in reset for about 390 crossings after the clock returns (PLL lock after 64 crossings, both grids good 327 crossings later in one run). An L1A in every word over that span would be more than the 256 accepts that the record check passes over, so the clock-loss event checks lane words only.
+* After a clock loss the core stays in reset for about 390 crossings after the clock returns (PLL lock after 64 crossings, both grids good 327 crossings later in one run). The record check passes over at most 256 accepts, so the bench counts the L1As of that span as unseen from its own entry of LANE_ACTIVE 0 at the core reset's assertion. A record built from one of them would find no accept to match, and ACCEPT_COUNT would not read 0.
 * The specification does not say whether FRAME_ERRORS and PARITY_ERRORS count during the eye sweep after a core reset, so no event checks the lane counters there.
 * A system reset cuts a frame that the board is transmitting, which the specification allows, but the PHY model reports it as a malformed frame. `first_cycle_system` therefore sends no L1A, so no readout datagram is on the wire at the reset.
 * The events need the design's hierarchy and do not run on the netlist.

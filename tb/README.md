@@ -120,8 +120,9 @@ The `first_cycle` events place a transfer at a domain's own port in the first cy
 |---|---|---|---|
 | PHY receive A, B | RGMII receive pins | The PHY holds a BOARD_ID read while the other port writes SOFT_RESET bit 2 or 3, and starts it at the release, so its first nibble with RX_DV high is sampled at the first rising receive clock edge after the release edge. | read answered without a repeat, FRAMES_RECEIVED up by one and FRAMES_DROPPED unchanged, read through the other port |
 | System | read side of the frame FIFO, where the commit pointer arrives | Both PHYs hold their frames, a BOARD_ID read on this port and a SOFT_RESET bit 0 write on the other, and start them a chosen time apart. Each attempt finds the system cycle in which the read's commit pointer reached the read side, counted from the release, and the next attempt moves the read by that many cycles, up to `first_cycle_attempts` (4). | a read committed at or after the release answered without a repeat, one committed inside the reset flushed and answered after one repeat, and the read never dropped before the FIFO |
-| Core, by SOFT_RESET bit 1 | fast-command lane | An L1A goes into every fast-command word from the core reset's assertion on, for the given number of crossings. | the word on the pins in the first core cycle carries an L1A, ACCEPT_COUNT reads 0 and no lane is locked once the core is ready |
-| Core, by clock loss | every receive lane | Every lane word is present when the core leaves reset. An L1A flood is not used here, because the core stays in reset for several hundred crossings after the clock returns and the record check passes over at most 256 accepts. | ACCEPT_COUNT reads 0 and no lane is locked once the core is ready |
+| Core, by SOFT_RESET bit 1 or a clock loss | fast-command lane | An L1A goes into every fast-command word from the core reset's assertion on, and those after the words of the first core cycle are taken out at the release. A stopped crossing clock sends none, so after a clock stop the L1As start with the clock's return. | the word on the pins in the first core cycle carries an L1A, ACCEPT_COUNT reads 0, and no lane is locked or active once the core is ready |
+
+A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 into its track of host-visible state at the assertion. The L1As up to the host's next read of LANE_ACTIVE then count as unseen, and the record check does not have to pass over several hundred of them after a clock loss.
 
 The packet receiver cannot be the system domain's port, because a frame's first byte is offered four system cycles after its commit pointer crosses, and a commit that early is flushed by the reset. The PHY clocks of `first_cycle_system` run at the oscillator's frequency, so the measured cycle does not drift between attempts. The first attempt starts the read `first_cycle_offset_cycles` (116) system cycles after the write, the distance from the write's commit to the release that we measured in the RTL.
 
@@ -210,7 +211,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `accept_burst <count> <spacing>`, `wait_readout` | L1A commands in a burst, and a wait until no record has come for 20 us |
 | `spy_readback <rows> [first]`, `read_block <address> <count>` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
-| `first_cycle phy <A or B>`, `first_cycle system <A or B>`, `first_cycle core <crossings>`, `first_cycle clock <crossings>` | a transfer in the first cycle after the release of a port's receive reset, of a system reset, of a core reset with L1As for that many crossings, or of the core reset of a clock stop that long (section "First cycle after a reset") |
+| `first_cycle phy <A or B>`, `first_cycle system <A or B>`, `first_cycle core`, `first_cycle clock <crossings>` | a transfer in the first cycle after the release of a port's receive reset, of a system reset, of a core reset by SOFT_RESET bit 1, or of the core reset of a clock stop that long (section "First cycle after a reset") |
 | `expect <address> <mask> <value>`, `expect_counter <lane> <counter> <value> [at_least]`, `expect_table <address>`, `expect_refused <address>` | register checks |
 | `expect_locked`, `expect_active`, `wait_active`, `expect_arrival_step`, `expect_same_alignment`, `expect_read_slots` | lane status checks |
 
@@ -250,7 +251,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `clock_slow_extreme` | crossing clock at 40.075 MHz without wander, oscillator at +50 ppm, PHY A at -100 and PHY B at +100 ppm, accepts and requests as in the fast case |
 | `first_cycle_phy` | a frame in the first receive cycle after each port's receive reset |
 | `first_cycle_system` | a read committed in the first system cycle after a system reset, on each port |
-| `first_cycle_core` | an L1A in the first core cycle after SOFT_RESET bit 1, lane words in the first core cycle after a 400-crossing clock stop, and the board back at its latency after each |
+| `first_cycle_core` | an L1A in the first core cycle after SOFT_RESET bit 1 and after a 400-crossing clock stop, and the board back at its latency after each |
 | `first_cycle_self_test` | the planted `first_cycle_late_ps` makes both placement checks fire with `bench` |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
