@@ -416,6 +416,8 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
         if (sent + 2 < static_cast<uint32_t>(phy.frames_received) || sent > static_cast<uint32_t>(phy.frames_received + 2))
             fail("ethernet", name + ": FRAMES_SENT " + std::to_string(sent) + " after the PHY took " + std::to_string(phy.frames_received));
     }
+    if (phy.frames_cut_by_reset)
+        note(name + ": " + std::to_string(phy.frames_cut_by_reset) + " frames from the board cut by a system reset");
     char line[400];
     std::snprintf(line, sizeof line,
                   "%s: %ld frames to the board (%ld cut), %ld from it, FRAMES_RECEIVED %u, FRAMES_DROPPED %u, PACKETS_IGNORED %u, "

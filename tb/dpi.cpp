@@ -536,6 +536,8 @@ void bench_first_cycle_arm(int domain, int accept_crossings) {
 // A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 at the assertion, and the
 // L1As up to the host's next read of LANE_ACTIVE count as unseen.
 void bench_reset_edge(int domain, long long now, int level) try {
+    if (domain == 0 && level)
+        for (auto& phy : current->ethernet.phys) phy.system_reset_at = now;
     if (domain != first_cycle.domain) return;
     auto& stimulus = current->stimulus;
     // The planted fault first_cycle_late_ps moves the frame or the L1As that much later.

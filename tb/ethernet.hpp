@@ -151,6 +151,8 @@ public:
     void hold(int64_t until) { hold_until_ = until; }
     size_t queued() const { return queue_.size(); }
     int64_t held_frame_start = -1;     // pin edge of the first nibble of the last frame that waited
+    int64_t system_reset_at = -1;      // last assertion of the board's system reset, seen in RTL runs
+    long frames_cut_by_reset = 0;
 
     // Transmit pins
     void transmit_change(int64_t now, int data, int control);

@@ -256,6 +256,11 @@ void Phy::end_frame(int64_t time) {
         if (crc != sent) problem = "FCS wrong";
     }
     if (problem.empty() && receiving_error_) problem = "TX_ER inside the frame";
+    // A system reset cuts the frame that the board is sending, which the specification allows.
+    if (!problem.empty() && system_reset_at >= 0 && time >= system_reset_at && time <= system_reset_at + 100000) {
+        ++frames_cut_by_reset;
+        return;
+    }
     if (!problem.empty()) {
         ++bad_frames;
         fail("ethernet_frame", problem + " at " + std::to_string(time) + " ps");

@@ -36,5 +36,5 @@ For the second column we built the bench once more with a local copy of `board_r
 
 * After a clock loss the core stays in reset for about 390 crossings after the clock returns (PLL lock after 64 crossings, both grids good 327 crossings later in one run). The record check passes over at most 256 accepts, so the bench counts the L1As of that span as unseen from its own entry of LANE_ACTIVE 0 at the core reset's assertion. A record built from one of them would find no accept to match, and ACCEPT_COUNT would not read 0.
 * The specification does not say whether FRAME_ERRORS and PARITY_ERRORS count during the eye sweep after a core reset, so no event checks the lane counters there.
-* A system reset cuts a frame that the board is transmitting, which the specification allows, but the PHY model reports it as a malformed frame. `first_cycle_system` therefore sends no L1A, so no readout datagram is on the wire at the reset.
+* A system reset cuts a frame that the board is transmitting, which the specification allows, and the PHY model reported it as a malformed frame. It now counts a malformed frame that ends within 100 ns after the assertion as cut. With the first attempt started together with the write (`--set first_cycle_offset_cycles=0`) it counted 2 such frames on port A and 1 on port B and fired no `ethernet_frame`. On the netlist the bench cannot see the reset, and such a frame still fails.
 * The events need the design's hierarchy and do not run on the netlist.

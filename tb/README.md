@@ -57,7 +57,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 
 Each PHY drives its receive clock at 125 MHz with its own offset (`phy_ppm`, +50 and -50 ppm by default) and a sinusoidal wander (`phy_drift_ppm`, 10 ppm over 500 us by default). It changes the data at its internal edge and puts the clock edge 2 ns later on the pins, as an RGMII-ID PHY does (figure assumed), so the board sees data centered on the clock. Rising edges carry the low nibble and RX_DV, falling edges the high nibble and RX_DV. Frames get seven preamble bytes, the SFD, padding to 60 bytes and the FCS, with at least 12 idle bytes between frames. A PHY whose reset pin is low drops the frames given to it.
 
-The transmit pins are sampled on both edges of the board's transmit clock, `phy_transmit_delay_ps` after the edge (0 by default, because the board shifts its forwarded clock by 1.75 ns). Every change of a data or control pin closer than `phy_setup_ps` before or `phy_hold_ps` after a sampling point fires `phy_timing` (1.0 ns each, assumed figures). The simulation has no pad or board delays, so the check covers the clock phase that the RTL chooses and not the I/O timing budget. Each frame from the board must have exactly seven preamble bytes and the SFD, 64 to 1,522 bytes with a good FCS, no TX_ER, and 12 idle bytes before it.
+The transmit pins are sampled on both edges of the board's transmit clock, `phy_transmit_delay_ps` after the edge (0 by default, because the board shifts its forwarded clock by 1.75 ns). Every change of a data or control pin closer than `phy_setup_ps` before or `phy_hold_ps` after a sampling point fires `phy_timing` (1.0 ns each, assumed figures). The simulation has no pad or board delays, so the check covers the clock phase that the RTL chooses and not the I/O timing budget. Each frame from the board must have exactly seven preamble bytes and the SFD, 64 to 1,522 bytes with a good FCS, no TX_ER, and 12 idle bytes before it. A system reset may cut the frame that the board is sending, so a malformed frame that ends within 100 ns after the system reset's assertion, which the bench sees inside the design in RTL runs, is counted as cut and does not fire.
 
 The MDIO slave answers clause 22 reads and writes at PHY address `phy_address` (-1 answers every address) with registers 0, 1, 2, 3, 4 and 9, and records every write. It drives the line 100 ns after the rising MDC edge and checks a 32-bit preamble, the start and turnaround fields, an MDC period of at least 400 ns with 160 ns high and low, and 10 ns setup and hold of the board's MDIO. At the end of a case the writes must advertise 1000BASE-T full duplex in register 9, no 10 or 100 Mb/s abilities in register 4, and restart auto-negotiation with auto-negotiation enabled in register 0.
 
