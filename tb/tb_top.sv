@@ -635,7 +635,7 @@ module tb_top;
         int handle;
         longint released_at;
         longint start;
-        longint timeout = longint'(1e6 * bench_real("host_timeout_us", 150.0));
+        int retries = bench_host_retries(port);
 
         read_on(other, FRAMES_RECEIVED + PORT_STRIDE * port, received[0]);
         read_on(other, FRAMES_DROPPED + PORT_STRIDE * port, dropped[0]);
@@ -648,6 +648,7 @@ module tb_top;
         released_at = bench_first_cycle_release();
         if (released_at < 0) bench_phy_hold(port, 0);
         finish_transfer(port, handle, $sformatf("BOARD_ID read held on port %s", name));
+        retries = bench_host_retries(port) - retries;
         start = bench_phy_held_start(port);
         bench_first_cycle_disarm();
         if (released_at < 0) return;
@@ -660,9 +661,9 @@ module tb_top;
                                   name, released_at, start - released_at));
 
         // Outcome
-        if (access_status != 0 || access_data != 'h4C314D55 || access_end - access_start >= timeout)
-            bench_fail("register", $sformatf("port %s: BOARD_ID read in the first receive cycle ended with status %0d, data 0x%08x after %0d ns",
-                                              name, access_status, access_data, (access_end - access_start) / 1000));
+        if (access_status != 0 || access_data != 'h4C314D55 || retries != 0)
+            bench_fail("register", $sformatf("port %s: BOARD_ID read in the first receive cycle ended with status %0d, data 0x%08x after %0d repeats",
+                                              name, access_status, access_data, retries));
         read_on(other, FRAMES_RECEIVED + PORT_STRIDE * port, received[1]);
         read_on(other, FRAMES_DROPPED + PORT_STRIDE * port, dropped[1]);
         if (received[1] != received[0] + 1 || dropped[1] != dropped[0])

@@ -57,7 +57,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 |---|---|---|---|
 | Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 17 planted pin faults caught, every input FREQUENCY equal to the clock plan | `make pins` in CI |
 | Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory | built | 102 DP16KD, 54,641 LUT4 with carries (65.3 %), 37,554 FF after synth_ecp5, 56,585 LUT-equivalents by unit in the specification's sizing table | CI synthesis at a100ac0 |
-| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met in simulation | 26 of 26 top-level cases pass at CI length through both Ethernet ports, known-misses list empty | top-level testbench at f1c12c6 |
+| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met in simulation | 31 of 32 top-level cases pass at CI length through both Ethernet ports, first_cycle_system fails as a listed miss for a reset fault, not a comparison | top-level testbench at 74bd821 |
 | Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss and the full-length run | top-level testbench at f1c12c6 |
 | Readout at the 100 kHz accept rate | met in simulation | 2,046 accepts at a 100 kHz mean, 2,041 records and 6,123 rows checked, none dropped, 16.66 MB/s of records against 15 MB/s, register traffic on both ports meanwhile | `make -C tb rate` at f1c12c6 |
 | Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset and lossy_network pass | unit test and testbench at f1c12c6 |
