@@ -103,11 +103,11 @@ L1A commands go out every `l1a_interval` crossings, 397 by default, so every cas
 
 | Domain | How the pins reset it alone | Case |
 |---|---|---|
-| System | SOFT_RESET bit 0 | `system_reset`, `soft_reset_replay` |
-| Core | SOFT_RESET bit 1 | `readout_reset_flush`, `read_slot_power_up` |
-| PHY receive A, B | SOFT_RESET bit 2 or 3, or a stopped receive clock | `phy_receive_reset`, `frame_fifo_side_reset` |
+| System | SOFT_RESET bit 0 | `system_reset`, `soft_reset_replay`, `first_cycle_system` |
+| Core | SOFT_RESET bit 1 | `readout_reset_flush`, `read_slot_power_up`, `first_cycle_core` |
+| PHY receive A, B | SOFT_RESET bit 2 or 3, or a stopped receive clock | `phy_receive_reset`, `frame_fifo_side_reset`, `first_cycle_phy` |
 | Right side | not alone, it is reset with the core | `readout_reset_flush`, `clock_loss` |
-| Core with the right side, crossing PLL unlocked | stopped crossing clock | `clock_loss` |
+| Core with the right side, crossing PLL unlocked | stopped crossing clock | `clock_loss`, `first_cycle_core` |
 | Power-up | not alone, only with `board_reset_n` | every case at its start |
 
 A request sent from the pins cannot be placed in a chosen system cycle. Each reset case therefore keeps requests flowing on the other port through the reset and the release, and sends the next request of the host procedure as soon as the reset's reply is in. The exact first-cycle outcomes of the core bridge are tested in its unit testbench.
