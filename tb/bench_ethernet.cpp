@@ -408,7 +408,8 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
     bool system_reset = false;
     for (const auto& item : test_case.events)
         system_reset = system_reset || (item.action == "soft_reset" && !item.arguments.empty() && (std::stol(item.arguments[0], nullptr, 0) & 0xD)) ||
-                       (item.action == "scenario" && !item.arguments.empty() && item.arguments[0] == "soft_reset_replay");
+                       (item.action == "scenario" && !item.arguments.empty() && item.arguments[0] == "soft_reset_replay") ||
+                       (item.action == "first_cycle" && !item.arguments.empty() && (item.arguments[0] == "system" || item.arguments[0] == "phy"));
     if (system_reset) {
         note(name + ": frame counters not compared after a system or receive reset");
     } else {
@@ -419,6 +420,8 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
         if (sent + 2 < static_cast<uint32_t>(phy.frames_received) || sent > static_cast<uint32_t>(phy.frames_received + 2))
             fail("ethernet", name + ": FRAMES_SENT " + std::to_string(sent) + " after the PHY took " + std::to_string(phy.frames_received));
     }
+    if (phy.frames_cut_by_reset)
+        note(name + ": " + std::to_string(phy.frames_cut_by_reset) + " frames from the board cut by a system reset");
     char line[400];
     std::snprintf(line, sizeof line,
                   "%s: %ld frames to the board (%ld cut or faulty), %ld from it, FRAMES_RECEIVED %u, FRAMES_DROPPED %u, PACKETS_IGNORED %u, "

@@ -162,6 +162,13 @@ public:
     void send_faulty(const Bytes& frame, const PhyFault& fault);
     bool idle() const;
 
+    // A waiting frame starts at the first rising edge from the given time on.
+    void hold(int64_t until) { hold_until_ = until; }
+    size_t queued() const { return queue_.size(); }
+    int64_t held_frame_start = -1;     // pin edge of the first nibble of the last frame that waited
+    int64_t system_reset_at = -1;      // last assertion of the board's system reset, seen in RTL runs
+    long frames_cut_by_reset = 0;
+
     // Transmit pins
     void transmit_change(int64_t now, int data, int control);
     void transmit_edge(int64_t now, int level);
@@ -219,6 +226,7 @@ private:
     int cut_after_ = -1;
     std::deque<std::pair<Bytes, int>> faulty_;   // whole wire bytes and the byte that carries RX_ER
     int error_at_ = -1;
+    int64_t hold_until_ = -1;
 
     // transmit direction
     int value_ = 0;

@@ -95,7 +95,9 @@ void Phy::generate_edge() {
             wire_ = faulty_.front().first;
             error_at_ = faulty_.front().second;
             faulty_.pop_front();
-        } else if (!queue_.empty()) {
+        } else if (!queue_.empty() && time >= hold_until_) {
+            if (hold_until_ >= 0) held_frame_start = time + std::llround(settings.clock_delay_ps);
+            hold_until_ = -1;
             const Bytes& frame = queue_.front();
             wire_.assign(7, 0x55);
             wire_.push_back(0xD5);
@@ -290,6 +292,11 @@ void Phy::end_frame(int64_t time) {
         if (crc != sent) problem = "FCS wrong";
     }
     if (problem.empty() && receiving_error_) problem = "TX_ER inside the frame";
+    // A system reset cuts the frame that the board is sending, which the specification allows.
+    if (!problem.empty() && system_reset_at >= 0 && time >= system_reset_at && time <= system_reset_at + 100000) {
+        ++frames_cut_by_reset;
+        return;
+    }
     if (!problem.empty()) {
         ++bad_frames;
         fail("ethernet_frame", problem + " at " + std::to_string(time) + " ps");

@@ -44,7 +44,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 
 ## Stimulus
 
-* The crossing clock has a nominal period of 25 ns and a sinusoidal period wander of 20 ppm over 2,500 crossings. The oscillator runs at 125 MHz.
+* The crossing clock has a nominal period of 25 ns (`period_ps`) and a sinusoidal period wander of 20 ppm over 2,500 crossings. The oscillator runs at 125 MHz with an offset of `oscillator_ppm` (0 by default), and the system clock follows it through the system PLL.
 * Each lane sends word n at the edge of crossing n plus its skew, which is given in unit intervals and may include whole crossings. Front-end skews are drawn from 0 to 6 UI, neighbor lanes arrive 3 crossings plus 0 to 11 UI later, and the fast-command lane has a skew of 8.5 UI. Every bit edge gets up to 8 ps of uniform jitter.
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
@@ -57,7 +57,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 
 Each PHY drives its receive clock at 125 MHz with its own offset (`phy_ppm`, +50 and -50 ppm by default) and a sinusoidal wander (`phy_drift_ppm`, 10 ppm over 500 us by default). It changes the data at its internal edge and puts the clock edge 2 ns later on the pins, as an RGMII-ID PHY does (figure assumed), so the board sees data centered on the clock. Rising edges carry the low nibble and RX_DV, falling edges the high nibble and RX_DV. Frames get seven preamble bytes, the SFD, padding to 60 bytes and the FCS, with at least 12 idle bytes between frames. A PHY whose reset pin is low drops the frames given to it.
 
-The transmit pins are sampled on both edges of the board's transmit clock, `phy_transmit_delay_ps` after the edge (0 by default, because the board shifts its forwarded clock by 1.75 ns). Every change of a data or control pin closer than `phy_setup_ps` before or `phy_hold_ps` after a sampling point fires `phy_timing` (1.0 ns each, assumed figures). The simulation has no pad or board delays, so the check covers the clock phase that the RTL chooses and not the I/O timing budget. Each frame from the board must have exactly seven preamble bytes and the SFD, 64 to 1,522 bytes with a good FCS, no TX_ER, and 12 idle bytes before it.
+The transmit pins are sampled on both edges of the board's transmit clock, `phy_transmit_delay_ps` after the edge (0 by default, because the board shifts its forwarded clock by 1.75 ns). Every change of a data or control pin closer than `phy_setup_ps` before or `phy_hold_ps` after a sampling point fires `phy_timing` (1.0 ns each, assumed figures). The simulation has no pad or board delays, so the check covers the clock phase that the RTL chooses and not the I/O timing budget. Each frame from the board must have exactly seven preamble bytes and the SFD, 64 to 1,522 bytes with a good FCS, no TX_ER, and 12 idle bytes before it. A system reset may cut the frame that the board is sending, so a malformed frame that ends within 100 ns after the system reset's assertion, which the bench sees inside the design in RTL runs, is counted as cut and does not fire.
 
 The MDIO slave answers clause 22 reads and writes at PHY address `phy_address` (-1 answers every address) with registers 0, 1, 2, 3, 4 and 9, and records every write. It drives the line 100 ns after the rising MDC edge and checks a 32-bit preamble, the start and turnaround fields, an MDC period of at least 400 ns with 160 ns high and low, and 10 ns setup and hold of the board's MDIO. At the end of a case the writes must advertise 1000BASE-T full duplex in register 9, no 10 or 100 Mb/s abilities in register 4, and restart auto-negotiation with auto-negotiation enabled in register 0.
 
@@ -116,14 +116,30 @@ L1A commands go out every `l1a_interval` crossings, 397 by default, so every cas
 
 | Domain | How the pins reset it alone | Case |
 |---|---|---|
-| System | SOFT_RESET bit 0 | `system_reset`, `soft_reset_replay` |
-| Core | SOFT_RESET bit 1 | `readout_reset_flush`, `read_slot_power_up` |
-| PHY receive A, B | SOFT_RESET bit 2 or 3, or a stopped receive clock | `phy_receive_reset`, `frame_fifo_side_reset` |
+| System | SOFT_RESET bit 0 | `system_reset`, `soft_reset_replay`, `first_cycle_system` |
+| Core | SOFT_RESET bit 1 | `readout_reset_flush`, `read_slot_power_up`, `first_cycle_core` |
+| PHY receive A, B | SOFT_RESET bit 2 or 3, or a stopped receive clock | `phy_receive_reset`, `frame_fifo_side_reset`, `first_cycle_phy` |
 | Right side | not alone, it is reset with the core | `readout_reset_flush`, `clock_loss` |
-| Core with the right side, crossing PLL unlocked | stopped crossing clock | `clock_loss` |
+| Core with the right side, crossing PLL unlocked | stopped crossing clock | `clock_loss`, `first_cycle_core` |
 | Power-up | not alone, only with `board_reset_n` | every case at its start |
 
 A request sent from the pins cannot be placed in a chosen system cycle. Each reset case therefore keeps requests flowing on the other port through the reset and the release, and sends the next request of the host procedure as soon as the reset's reply is in. The exact first-cycle outcomes of the core bridge are tested in its unit testbench.
+
+### First cycle after a reset
+
+The `first_cycle` events place a transfer at a domain's own port in the first cycle after the domain's release. The bench watches the synchronized resets (`system_reset`, `core_reset`, `phy_a_rx_reset`, `phy_b_rx_reset`) and the read-side commit pointer of each frame FIFO in the design's hierarchy, so the events run in RTL only and fail with `bench` on the netlist. Background requests must be off during them.
+
+| Domain | Port | How the transfer is placed | Outcome checked |
+|---|---|---|---|
+| PHY receive A, B | RGMII receive pins | The PHY holds a BOARD_ID read while the other port writes SOFT_RESET bit 2 or 3, and starts it at the release, so its first nibble with RX_DV high is sampled at the first rising receive clock edge after the release edge. | read answered without a repeat, FRAMES_RECEIVED up by one and FRAMES_DROPPED unchanged, read through the other port |
+| System | read side of the frame FIFO, where the commit pointer arrives | Both PHYs hold their frames, a BOARD_ID read on this port and a SOFT_RESET bit 0 write on the other, and start them a chosen time apart. Each attempt finds the system cycle in which the read's commit pointer reached the read side, counted from the release, and the next attempt moves the read by that many cycles, up to `first_cycle_attempts` (4). | a read committed at or after the release answered without a repeat, one committed inside the reset flushed and answered after one repeat, and the read never dropped before the FIFO |
+| Core, by SOFT_RESET bit 1 or a clock loss | fast-command lane | An L1A goes into every fast-command word from the core reset's assertion on, and those after the words of the first core cycle are taken out at the release. A stopped crossing clock sends none, so after a clock stop the L1As start with the clock's return. | the word on the pins in the first core cycle carries an L1A, ACCEPT_COUNT reads 0, and no lane is locked or active once the core is ready |
+
+A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 into its track of host-visible state at the assertion. The L1As up to the host's next read of LANE_ACTIVE then count as unseen, and the record check does not have to pass over several hundred of them after a clock loss.
+
+The packet receiver cannot be the system domain's port, because a frame's first byte is offered four system cycles after its commit pointer crosses, and a commit that early is flushed by the reset. The PHY clocks of `first_cycle_system` run at the oscillator's frequency, so the measured cycle does not drift between attempts. The first attempt starts the read `first_cycle_offset_cycles` (116) system cycles after the write, the distance from the write's commit to the release that we measured in the RTL.
+
+The specification does not say whether a lane's FRAME_ERRORS and PARITY_ERRORS count during the eye sweep that follows a core reset, so the events do not check the lane counters.
 
 ## Receivers and checks
 
@@ -154,6 +170,8 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `coverage` | fewer than 90 % of the settled crossings were compared |
 | `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates or kept-hit kinds was not reached, or RUN was set outside the span whose momentum words were loaded |
 | `timeout`, `bench` | the simulation passed its time limit, or the bench could not run |
+
+Latencies, margins and offsets are measured in crossings and unit intervals of the generated crossing-clock edges, so they keep their meaning at any `period_ps`. We ran `checker_self_test` and `ethernet_self_test` with the clock settings of `clock_fast_extreme` and of `clock_slow_extreme` (through the simulation's `+set` overrides, outside CI). At both limits every planted fault fired its check and no other, and the planted shift of 60 UI read as 5.000 crossings (latency 15.5471 to 20.5471 crossings).
 
 Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. RUN and table writes are placed between the request and the reply of their write. Sorter words are expected zero while RUN is clear.
 
@@ -189,6 +207,8 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `host_port`, `host_timeout_us`, `sequence_errors` | port of the host procedure, the client's timeout, and whether a sequence error may answer a synchronized host |
 | `readout`, `readout_port`, `readout_ip`, `readout_mac`, `readout_udp_port`, `accept_latency` | readout settings written at power-up (`readout = 0` leaves it disabled) |
 | `l1a_mean`, `l1a_minimum`, `l1a_start`, `minimum_dropped` | random accepts, and the records a case must see dropped |
+| `period_ps`, `oscillator_ppm` | crossing-clock nominal period (25,000) and oscillator offset (0) |
+| `first_cycle_attempts`, `first_cycle_offset_cycles`, `first_cycle_late_ps` | tries and first distance of `first_cycle system`, and a planted fault that starts the held frame and the L1As of `first_cycle` that much later |
 | `expect_fail` | the checks that must fire, and no others, for the case to pass |
 
 | Event | Action |
@@ -207,6 +227,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `accept_burst <count> <spacing>`, `wait_readout` | L1A commands in a burst, and a wait until no record has come for 20 us |
 | `spy_readback <rows> [first]`, `read_block <address> <count> [status]` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block, which must end with the given status and, if that is an error, short of its count |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
+| `first_cycle phy <A or B>`, `first_cycle system <A or B>`, `first_cycle core`, `first_cycle clock <crossings>` | a transfer in the first cycle after the release of a port's receive reset, of a system reset, of a core reset by SOFT_RESET bit 1, or of the core reset of a clock stop that long (section "First cycle after a reset") |
 | `expect <address> <mask> <value>`, `expect_counter <lane> <counter> <value> [at_least]`, `expect_table <address>`, `expect_refused <address>` | register checks |
 | `expect_locked`, `expect_active`, `wait_active`, `expect_arrival_step`, `expect_same_alignment`, `expect_read_slots` | lane status checks |
 
@@ -246,6 +267,12 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `receive_faults` | frames with a bad FCS, RX_ER, a runt, one byte too long and RX_DV falling early are dropped and counted, short preambles and the longest frame are answered, bursts without a start delimiter are skipped uncounted |
 | `nearest_hit` | the tables of `nearest_hit.tables` at 40 % pad occupancy, with windows clipped at both borders, ending on the last border pads, wider than the maximum, symmetric and narrow, at least 1,000 ties, 2,000 hits on a window edge and in clipped windows, 400 in full windows and 4,000 fired seeds with an empty M1 or M2 window |
 | `bridge_clock_stop` | the crossing clock stops during a block read of the window table, which ends with a bus error short of its count, then core accesses are refused while the system block answers |
+| `clock_fast_extreme` | crossing clock at 40.083 MHz without wander, oscillator at -50 ppm, PHY A at +100 and PHY B at -100 ppm, random accepts at a mean of 401 crossings (99.96 kHz) with background requests on both ports |
+| `clock_slow_extreme` | crossing clock at 40.075 MHz without wander, oscillator at +50 ppm, PHY A at -100 and PHY B at +100 ppm, accepts and requests as in the fast case |
+| `first_cycle_phy` | a frame in the first receive cycle after each port's receive reset |
+| `first_cycle_system` | a read committed in the first system cycle after a system reset, on each port |
+| `first_cycle_core` | an L1A in the first core cycle after SOFT_RESET bit 1 and after a 400-crossing clock stop, and the board back at its latency after each |
+| `first_cycle_self_test` | the planted `first_cycle_late_ps` makes both placement checks fire with `bench` |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
