@@ -11,7 +11,7 @@ PINS := $(ROOT)/constraints/pins.csv $(ROOT)/constraints/banks.csv $(ROOT)/const
 LPF := $(BUILD)/board.lpf
 KEY := $(ROOT)/flow/key.sh
 
-.PHONY: all rebuild pins pins-doc lint synth sizes pack pnr pnr-seeds ooc test
+.PHONY: all rebuild pins pins-doc lint synth sizes pack pnr pnr-seeds floorplan-report ooc test
 
 all: pins lint synth pack
 
@@ -103,6 +103,25 @@ pnr-seed-%:
 	@if $(MAKE) pnr SEED=$* > $(BUILD)/pnr-seed$*.out 2>&1; then echo pass; else echo fail; fi > $(BUILD)/pnr-seed$*.status
 	tail -16 $(BUILD)/pnr-seed$*.out
 
+# FLOORPLAN REPORT
+# Units, regions and device totals of a routed design, seed 1 of the pnr stage unless ROUTED names
+# another. The device's sites come from nextpnr itself on an empty netlist.
+ROUTED ?= $(BUILD)/pnr-seed$(SEED)/routed.json
+FLOORPLAN_DIR := $(BUILD)/floorplan
+SITES := $(FLOORPLAN_DIR)/device_bels.json
+IODB := $(dir $(DATABASE))iodb.json
+
+$(SITES): device_bels.py
+	mkdir -p $(FLOORPLAN_DIR)
+	printf '{"modules": {"top": {"ports": {}, "cells": {}, "netnames": {}}}}\n' > $(FLOORPLAN_DIR)/empty.json
+	DEVICE_BELS=$@.tmp nextpnr-ecp5 $(DEVICE) --json $(FLOORPLAN_DIR)/empty.json --pack-only --pre-pack device_bels.py \
+		-l $(FLOORPLAN_DIR)/device_bels.log > /dev/null 2>&1 || { tail -5 $(FLOORPLAN_DIR)/device_bels.log; exit 1; }
+	mv $@.tmp $@
+
+floorplan-report: $(SITES)
+	python3 floorplan_report.py --routed $(ROUTED) --sites $(SITES) --database $(IODB) --floorplan floorplan.py \
+		$(if $(LABEL),--label "$(LABEL)") --output $(FLOORPLAN_DIR)/floorplan_figures.rst
+
 # OUT OF CONTEXT
 ooc:
 	BUILD=$(BUILD)/ooc-slice $(ROOT)/rtl/trigger/tests/slice/ooc.sh
@@ -117,6 +136,7 @@ rebuild:
 CASES := $(ROOT)/tests/cases/flow
 SMALL_DEVICE := $(DEVICE) --lpf $(CASES)/hold.lpf --placer static --seed 1 --threads 1
 SMALL_SIGNOFF := python3 signoff.py --clocks $(CASES)/hold_clocks.csv
+FLOORPLAN_CASE := --sites $(SITES) --database $(IODB) --floorplan floorplan.py --log $(CASES)/floorplan_small.log
 
 test:
 	python3 test_pins.py
@@ -150,3 +170,19 @@ test:
 	grep -q '^Info: 1 Hold/min time violations' $(BUILD)/test/fabric_clock.log
 	! $(SMALL_SIGNOFF) --dump $(BUILD)/test/fabric_clock.dump.json --log $(BUILD)/test/fabric_clock.log \
 		--crossings $(CASES)/hold_crossings_fabric.csv
+
+	# FLOORPLAN REPORT
+	# The small case must pass, and a missing or cut design, a sample register outside its region and a
+	# log without its utilisation section must each fail.
+	$(MAKE) $(SITES)
+	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
+	grep -q '^phase_reference 2-6     2-8  1 ' $(BUILD)/test/floorplan.rst
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/no_such.json --output $(BUILD)/test/floorplan.rst
+	head -c 600 $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_cut.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_cut.json --output $(BUILD)/test/floorplan.rst
+	sed 's|X5/Y7/SLICEC.FF1|X7/Y7/SLICEC.FF1|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_outside.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_outside.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_outside.json --output $(BUILD)/test/floorplan.rst
+	sed '/Device utilisation/d' $(CASES)/floorplan_small.log > $(BUILD)/test/floorplan_no_section.log
+	! python3 floorplan_report.py --sites $(SITES) --database $(IODB) --floorplan floorplan.py \
+		--log $(BUILD)/test/floorplan_no_section.log --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst

@@ -1,0 +1,530 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+# UNITS
+# The prefixes of flow/placement_png.py and flow/unit_sizes.py, first match wins. The clocking unit's
+# instance is named clocks in the top level.
+UNITS = [
+    ("receivers", "Lane receivers", r"receivers\."),
+    ("transmitters", "Lane transmitters", r"transmitters\."),
+    ("trigger.slice", "Seed-and-search slices", r"trigger\.slice\["),
+    ("trigger.removal", "Duplicate removal", r"trigger\.removal\."),
+    ("trigger", "Trigger path registers", r"trigger\."),
+    ("timing", "Timing unit", r"timing\."),
+    ("bus", "Register bus", r"bus\."),
+    ("bridge", "Core bridge", r"bridge\."),
+    ("registers", "Core registers", r"registers\."),
+    ("clocking", "Clocking", r"clocks\."),
+    ("monitor", "Clock monitor", r"monitor\."),
+    ("resets", "Reset control", r"resets\."),
+    ("synchronizers", "Address and grid synchronizers", r"(address_sync|grid_sync)\."),
+    ("border", "Border select", r"border\."),
+    ("readout", "Readout", r"readout\."),
+    ("packer", "Readout packer", r"packer\."),
+    ("port_a", "Ethernet port A", r"port_a\."),
+    ("port_b", "Ethernet port B", r"port_b\."),
+]
+TOP_LEVEL = "top level"
+PATTERNS = [(key, re.compile(pattern)) for key, _, pattern in UNITS]
+LABELS = dict((key, label) for key, label, _ in UNITS)
+LABELS[TOP_LEVEL] = "Top-level nets, no unit"
+
+KINDS = ["LUT4", "FF", "EBR", "IO", "DELAYF", "PLL"]
+CELL_KIND = {"TRELLIS_COMB": "LUT4", "TRELLIS_FF": "FF", "DP16KD": "EBR", "TRELLIS_IO": "IO", "EHXPLLL": "PLL"}
+SITE_KIND = {"TRELLIS_COMB": "LUT4", "TRELLIS_FF": "FF", "DP16KD": "EBR", "TRELLIS_IO": "IO", "EHXPLLL": "PLL"}
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+LOG_TYPES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "EHXPLLL", "IOLOGIC", "SIOLOGIC"]
+
+BEL = re.compile(r"^X(\d+)/Y(\d+)/(\S+)$")
+UTILISATION = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%\s*$")
+
+# A net with more loads than this says nothing about where a cell belongs.
+NEIGHBOR_FANOUT = 16
+
+
+class ReportError(Exception):
+    pass
+
+
+def unit_of(name):
+    for key, pattern in PATTERNS:
+        if pattern.match(name):
+            return key
+    return None
+
+
+def load_json(path, what):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except OSError as error:
+        raise ReportError(f"cannot read the {what} {path} ({error.strerror})")
+    except ValueError as error:
+        raise ReportError(f"the {what} {path} is not valid JSON ({error})")
+
+
+# ROUTED DESIGN
+def read_design(path):
+    design = load_json(path, "routed design")
+    try:
+        modules = design["modules"]
+        top = modules["top"] if "top" in modules else next(iter(modules.values()))
+        cells = top["cells"]
+        netnames = top["netnames"]
+    except (KeyError, TypeError, StopIteration, AttributeError):
+        raise ReportError(f"{path} has no module with cells and netnames")
+    if not cells:
+        raise ReportError(f"{path} has no cells")
+
+    names_of_bit = defaultdict(list)
+    for name, net in netnames.items():
+        for bit in net.get("bits", []):
+            if isinstance(bit, int):
+                names_of_bit[bit].append(name)
+
+    placed = {}
+    for name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if bel is None:
+            raise ReportError(f"{path}: cell {name} is not placed")
+        match = BEL.match(bel)
+        if not match:
+            raise ReportError(f"{path}: cell {name} has an unparsed site {bel}")
+        placed[name] = (int(match.group(1)), int(match.group(2)), match.group(3))
+    return cells, names_of_bit, placed
+
+
+def cell_kind(cell):
+    kind = CELL_KIND.get(cell["type"])
+    if kind:
+        return kind
+    if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+        move = cell.get("connections", {}).get("MOVE", [])
+        if move and isinstance(move[0], int):
+            return "DELAYF"
+    return None
+
+
+# ATTRIBUTION
+# Cells keep the name of the net they drive, but nextpnr names the carry cells it splits itself
+# ($nextpnr_CCU2C_...) and the pads after the top-level ports. Those take the unit of their output
+# nets, else of most of their input nets, else of most of their low-fanout neighbours.
+def attribute(cells, names_of_bit):
+    unit = {}
+    how = {}
+    for name in cells:
+        found = unit_of(name)
+        if found:
+            unit[name], how[name] = found, "name"
+
+    def bits(cell, direction=None):
+        for port, connection in cell.get("connections", {}).items():
+            if direction and cell.get("port_directions", {}).get(port) != direction:
+                continue
+            for bit in connection:
+                if isinstance(bit, int):
+                    yield bit
+
+    def net_votes(cell, direction):
+        votes = Counter()
+        for bit in set(bits(cell, direction)):
+            found = next((unit_of(net) for net in names_of_bit[bit] if unit_of(net)), None)
+            if found:
+                votes[found] += 1
+        return votes
+
+    for name, cell in cells.items():
+        if name in unit:
+            continue
+        for direction in ("output", "input"):
+            votes = net_votes(cell, direction)
+            if votes:
+                unit[name], how[name] = votes.most_common(1)[0][0], direction + " net"
+                break
+
+    users = defaultdict(list)
+    for name, cell in cells.items():
+        for bit in set(bits(cell)):
+            users[bit].append(name)
+    for _ in range(4):
+        changed = False
+        for name, cell in cells.items():
+            if name in unit:
+                continue
+            votes = Counter()
+            for bit in set(bits(cell)):
+                if len(users[bit]) > NEIGHBOR_FANOUT or any(net.startswith("$glbnet") for net in names_of_bit[bit]):
+                    continue
+                for other in users[bit]:
+                    if other != name and other in unit:
+                        votes[unit[other]] += 1
+            if votes:
+                unit[name], how[name] = votes.most_common(1)[0][0], "neighbour"
+                changed = True
+        if not changed:
+            break
+
+    for name in cells:
+        if name not in unit:
+            unit[name], how[name] = TOP_LEVEL, "none"
+    return unit, how
+
+
+# FLOORPLAN
+class Context:
+    def __init__(self, names):
+        self.cells = [(name, None) for name in names]
+        self.regions = {}
+        self.members = defaultdict(list)
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.regions[name] = (x0, y0, x1, y1)
+
+    def constrainCellToRegion(self, cell, region):
+        if region not in self.regions:
+            raise ReportError(f"cell {cell} constrained to the unknown region {region}")
+        self.members[region].append(cell)
+
+
+def run_floorplan(path, names):
+    try:
+        source = open(path).read()
+    except OSError as error:
+        raise ReportError(f"cannot read the floorplan {path} ({error.strerror})")
+    context = Context(names)
+    exec(compile(source, path, "exec"), {"ctx": context, "__name__": "floorplan"})
+    if not context.regions:
+        raise ReportError(f"{path} creates no region")
+    return context
+
+
+# DEVICE
+def read_sites(path):
+    sites = load_json(path, "device site list")
+    if "TRELLIS_COMB" not in sites or "DP16KD" not in sites:
+        raise ReportError(f"{path} lists no logic or EBR sites")
+    spots = {}
+    for kind, places in sites.items():
+        spots[kind] = {tuple(int(value) for value in place.split(",")): count for place, count in places.items()}
+    return spots
+
+
+def read_banks(path, package):
+    database = load_json(path, "I/O database")
+    try:
+        balls = database["packages"][package]
+        metadata = database["pio_metadata"]
+    except KeyError:
+        raise ReportError(f"{path} has no package {package} or no PIO metadata")
+    bank_of = {(entry["col"], entry["row"], entry["pio"]): entry["bank"] for entry in metadata}
+    banks = defaultdict(list)
+    for ball, place in balls.items():
+        key = (place["col"], place["row"], place["pio"])
+        if key in bank_of:
+            banks[bank_of[key]].append(key)
+    return banks
+
+
+def read_log(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ReportError(f"cannot read the place-and-route log {path} ({error.strerror})")
+    try:
+        start = lines.index("Info: Device utilisation:")
+    except ValueError:
+        raise ReportError(f"{path} has no device utilisation section")
+    usage = {}
+    for line in lines[start + 1:]:
+        match = UTILISATION.match(line)
+        if not match:
+            break
+        usage[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    missing = [kind for kind in LOG_TYPES if kind not in usage]
+    if missing:
+        raise ReportError(f"{path}: device utilisation lacks {', '.join(missing)}")
+    return usage
+
+
+# TABLES
+def table(headers, rows):
+    text = [[str(cell) for cell in row] for row in [headers] + rows]
+    widths = [max(len(row[column]) for row in text) for column in range(len(headers))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(text[0], widths)).rstrip(), rule]
+    for row in text[1:]:
+        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def spans(values):
+    values = sorted(set(values))
+    parts = []
+    start = previous = values[0]
+    for value in values[1:] + [None]:
+        if value is not None and value == previous + 1:
+            previous = value
+            continue
+        parts.append(f"{start}" if start == previous else f"{start}-{previous}")
+        if value is not None:
+            start = previous = value
+    if len(parts) > 8:
+        return f"{values[0]}-{values[-1]}, {len(values)} of them"
+    return ", ".join(parts)
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[round(share * (len(ordered) - 1))]
+
+
+def spread(points):
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return {
+        "box": f"{min(xs)}-{max(xs)} / {min(ys)}-{max(ys)}",
+        "core": f"{percentile(xs, 0.05)}-{percentile(xs, 0.95)} / {percentile(ys, 0.05)}-{percentile(ys, 0.95)}",
+        "centroid": f"{sum(xs) / len(xs):.1f} / {sum(ys) / len(ys):.1f}",
+    }
+
+
+def share(number, total):
+    return f"{100.0 * number / total:.1f} %" if total else "-"
+
+
+# REPORT
+def report(arguments):
+    cells, names_of_bit, placed = read_design(arguments.routed)
+    sites = read_sites(arguments.sites)
+    banks = read_banks(arguments.database, arguments.package)
+    usage = read_log(arguments.log)
+    unit, how = attribute(cells, names_of_bit)
+
+    # DEVICE TOTALS
+    device = dict.fromkeys(KINDS, 0)
+    for kind, places in sites.items():
+        if kind in SITE_KIND:
+            device[SITE_KIND[kind]] += sum(places.values())
+    # Every I/O logic site carries one input delay cell.
+    device["DELAYF"] = sum(sites.get("IOLOGIC", {}).values()) + sum(sites.get("SIOLOGIC", {}).values())
+
+    # COUNTS BY UNIT
+    counts = defaultdict(Counter)
+    points = defaultdict(list)
+    by_type = Counter()
+    for name, cell in cells.items():
+        by_type[cell["type"]] += 1
+        kind = cell_kind(cell)
+        if kind:
+            counts[unit[name]][kind] += 1
+        if cell["type"] in FABRIC:
+            x, y, _ = placed[name]
+            points[unit[name]].append((x, y))
+    totals = Counter()
+    for key in counts:
+        totals.update(counts[key])
+
+    # CROSS-CHECK WITH THE LOG
+    delay_cells = sum(counts[key]["DELAYF"] for key in counts)
+    for kind in LOG_TYPES:
+        used, available = usage[kind]
+        if by_type[kind] != used:
+            raise ReportError(f"{kind}: {by_type[kind]} cells in the routed design, {used} in the log")
+        if sum(sites.get(kind, {}).values()) != available:
+            raise ReportError(f"{kind}: {sum(sites.get(kind, {}).values())} sites in the device list, {available} in the log")
+
+    # REGIONS
+    floorplan = run_floorplan(arguments.floorplan, list(cells))
+    renamed = {}
+    for name, cell in cells.items():
+        if name.startswith("$nextpnr_"):
+            outputs = [bit for port, connection in cell["connections"].items()
+                       if cell["port_directions"].get(port) == "output" for bit in connection if isinstance(bit, int)]
+            nets = [net for bit in outputs for net in names_of_bit[bit] if not net.startswith("$")]
+            renamed[name] = nets[0] if nets else name
+    by_net = run_floorplan(arguments.floorplan, [renamed.get(name, name) for name in cells])
+
+    region_rows = []
+    region_units = []
+    for region, (x0, y0, x1, y1) in floorplan.regions.items():
+        members = floorplan.members[region]
+        outside = [name for name in members if not (x0 <= placed[name][0] <= x1 and y0 <= placed[name][1] <= y1)]
+        if outside:
+            raise ReportError(f"region {region}: {len(outside)} constrained cells placed outside it, first {outside[0]}")
+        if not members:
+            raise ReportError(f"region {region} holds no cell")
+        missed = len(by_net.members[region]) - len(members)
+
+        inside = [name for name in cells if x0 <= placed[name][0] <= x1 and y0 <= placed[name][1] <= y1]
+        used = Counter(cell_kind(cells[name]) for name in inside)
+        capacity = Counter()
+        for kind, places in sites.items():
+            if kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
+                capacity[SITE_KIND[kind]] += sum(count for (x, y), count in places.items()
+                                                 if x0 <= x <= x1 and y0 <= y <= y1)
+        held = Counter(cell_kind(cells[name]) for name in members)
+        region_rows.append([
+            region, f"{x0}-{x1}", f"{y0}-{y1}", len(members), held["LUT4"], held["FF"], missed,
+            f"{used['LUT4']:,} of {capacity['LUT4']:,} ({share(used['LUT4'], capacity['LUT4'])})",
+            f"{used['FF']:,} of {capacity['FF']:,} ({share(used['FF'], capacity['FF'])})",
+            f"{used['EBR']} of {capacity['EBR']}",
+        ])
+        held_units = Counter(unit[name] for name in members)
+        free_units = Counter(unit[name] for name in inside if name not in set(members) and cells[name]["type"] in FABRIC)
+        region_units.append([
+            region,
+            ", ".join(f"{key} {number}" for key, number in held_units.most_common()),
+            ", ".join(f"{key} {number}" for key, number in free_units.most_common(5)) or "none",
+        ])
+
+    # DEVICE MAP
+    def places(kind):
+        return sorted(sites.get(kind, {}))
+
+    logic = places("TRELLIS_COMB")
+    ebr = places("DP16KD")
+    dsp = places("MULT18X18D")
+    map_rows = [
+        ["Logic slices (LUT4, FF)", spans(x for x, _ in logic), spans(y for _, y in logic), f"{device['LUT4']:,}"],
+        ["EBR (DP16KD)", spans(x for x, _ in ebr), spans(y for _, y in ebr), device["EBR"]],
+        ["Multipliers (MULT18X18D)", spans(x for x, _ in dsp), spans(y for _, y in dsp), sum(sites["MULT18X18D"].values())],
+    ]
+    for kind in ("EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DCCA"):
+        spots = places(kind)
+        map_rows.append([kind, spans(x for x, _ in spots), spans(y for _, y in spots), sum(sites[kind].values())])
+
+    column_last = max(x for x, _ in places("TRELLIS_IO"))
+    row_last = max(y for _, y in places("TRELLIS_IO"))
+    used_pads = Counter()
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_IO":
+            x, y, bel = placed[name]
+            used_pads[(x, y, bel[-1])] += 1
+    bank_rows = []
+    for bank in sorted(banks):
+        pads = banks[bank]
+        xs = [x for x, _, _ in pads]
+        ys = [y for _, y, _ in pads]
+        if all(x == 0 for x in xs):
+            side, where = "left", f"rows {min(ys)}-{max(ys)}"
+        elif all(x == column_last for x in xs):
+            side, where = "right", f"rows {min(ys)}-{max(ys)}"
+        elif all(y == 0 for y in ys):
+            side, where = "top", f"columns {min(xs)}-{max(xs)}"
+        elif all(y == row_last for y in ys):
+            side, where = "bottom", f"columns {min(xs)}-{max(xs)}"
+        else:
+            side, where = "mixed", f"columns {min(xs)}-{max(xs)}, rows {min(ys)}-{max(ys)}"
+        bank_rows.append([bank, side, where, len(pads), sum(used_pads[pad] for pad in pads)])
+
+    special_rows = []
+    for name, cell in sorted(cells.items(), key=lambda item: (item[1]["type"], item[0])):
+        if cell["type"] in ("EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DCCA"):
+            x, y, bel = placed[name]
+            special_rows.append([cell["type"], name, f"X{x}/Y{y}/{bel}"])
+
+    # UNIT TABLES
+    order = [key for key, _, _ in UNITS] + [TOP_LEVEL]
+    unit_rows = []
+    place_rows = []
+    for key in order:
+        if not counts[key] and not points[key]:
+            continue
+        row = counts[key]
+        unit_rows.append([LABELS[key], f"{row['LUT4']:,}", share(row["LUT4"], device["LUT4"]), f"{row['FF']:,}",
+                          share(row["FF"], device["FF"]), row["EBR"], row["IO"], row["DELAYF"], row["PLL"]])
+        if points[key]:
+            figures = spread(points[key])
+            place_rows.append([LABELS[key], len(points[key]), figures["box"], figures["core"], figures["centroid"]])
+    unit_rows.append(["Design", f"{totals['LUT4']:,}", share(totals["LUT4"], device["LUT4"]), f"{totals['FF']:,}",
+                      share(totals["FF"], device["FF"]), totals["EBR"], totals["IO"], totals["DELAYF"], totals["PLL"]])
+    unit_rows.append(["Device", f"{device['LUT4']:,}", "", f"{device['FF']:,}", "", device["EBR"], device["IO"],
+                      device["DELAYF"], device["PLL"]])
+    unit_rows.append(["Design share", "", "", "", "", share(totals["EBR"], device["EBR"]), share(totals["IO"], device["IO"]),
+                      share(totals["DELAYF"], device["DELAYF"]), share(totals["PLL"], device["PLL"])])
+
+    slice_points = defaultdict(list)
+    slice_counts = defaultdict(Counter)
+    for name, cell in cells.items():
+        match = re.match(r"trigger\.slice\[(\d+)\]", name) if unit[name] == "trigger.slice" else None
+        if not match and unit[name] == "trigger.slice":
+            nets = renamed.get(name, name)
+            match = re.match(r"trigger\.slice\[(\d+)\]", nets)
+        if not match:
+            continue
+        number = int(match.group(1))
+        kind = cell_kind(cell)
+        if kind:
+            slice_counts[number][kind] += 1
+        if cell["type"] in FABRIC:
+            slice_points[number].append(placed[name][:2])
+    slice_rows = []
+    for number in sorted(slice_points):
+        figures = spread(slice_points[number])
+        slice_rows.append([f"trigger.slice[{number}]", f"{slice_counts[number]['LUT4']:,}", f"{slice_counts[number]['FF']:,}",
+                           slice_counts[number]["EBR"], figures["box"], figures["core"], figures["centroid"]])
+
+    methods = Counter(how.values())
+
+    # OUTPUT
+    parts = [
+        ".. Generated by flow/floorplan_report.py, do not edit.\n",
+        f"Routed design ``{arguments.label}``, {len(cells):,} cells.\n",
+        "Device map\n~~~~~~~~~~\n",
+        table(["Resource", "Columns", "Rows", "Sites"], map_rows),
+        table(["Bank", "Side", "Pads at", "Pads in package", "Pads used"], bank_rows),
+        "Clock sites used\n~~~~~~~~~~~~~~~~\n",
+        table(["Type", "Cell", "Site"], special_rows),
+        "Utilization by unit\n~~~~~~~~~~~~~~~~~~~\n",
+        table(["Unit", "LUT4", "Share", "FF", "Share", "EBR", "IO", "DELAYF", "PLL"], unit_rows),
+        f"Cells attributed by their own name {methods['name']:,}, by their output nets {methods['output net']:,}, "
+        f"by their input nets {methods['input net']:,}, by their neighbours {methods['neighbour']:,}, "
+        f"to no unit {methods['none']:,}.\n",
+        "Placement by unit\n~~~~~~~~~~~~~~~~~\n",
+        "Columns / rows of the logic, flip-flop, distributed RAM and EBR cells of each unit. "
+        "The core box leaves out the outer 5 % on each axis.\n",
+        table(["Unit", "Cells", "Box", "Core box", "Centroid"], place_rows),
+        table(["Slice", "LUT4", "FF", "EBR", "Box", "Core box", "Centroid"], slice_rows),
+        "Regions\n~~~~~~~\n",
+        table(["Region", "Columns", "Rows", "Constrained", "LUT4", "FF", "Missed", "LUT4 used", "FF used", "EBR used"],
+              region_rows),
+        "Missed counts the carry cells that nextpnr renamed, whose output net matches the region's rule while "
+        "their own name does not.\n",
+        table(["Region", "Constrained cells by unit", "Other cells in the box, largest units"], region_units),
+    ]
+    text = "\n".join(parts)
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+    print(f"floorplan_report: {len(cells):,} cells, {len(floorplan.regions)} regions, {delay_cells} delay cells, "
+          f"written to {arguments.output}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--log")
+    parser.add_argument("--sites", required=True)
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--package", default="CABGA554")
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--label")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+    arguments.log = arguments.log or os.path.join(os.path.dirname(arguments.routed), "pnr.log")
+    arguments.label = arguments.label or arguments.routed
+    try:
+        report(arguments)
+    except ReportError as error:
+        print(f"floorplan_report: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
