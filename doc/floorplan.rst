@@ -89,7 +89,7 @@ phase_reference 2           0    2   0      270 of 280 (96.4 %)     137 of 280 (
 * phase_reference holds the 2 sample registers and 418 receiver cells.
 * Missed counts the carry cells that nextpnr renames to ``$nextpnr_CCU2C_...`` whose output net matches a region's rule while their own name does not. None does in run 9, but such a cell would escape its region.
 
-The report fails when a constrained cell lies outside its region. It does so on run 9 seed 4, where the left grid's reference_sample sits at X7/Y4, one column right of the region. Seeds 1 to 3 keep both registers inside. We have not found why the static placer left the region on seed 4. The skew there was still 0.38 ns on the left and 0.09 ns on the right.
+The report lists every constrained cell outside its region and then fails. It does so on run 9 seed 4, where the left grid's reference_sample sits at X7/Y4, one column right of the region. Seeds 1 to 3 keep both registers inside. We have not found why the static placer left the region on seed 4. Its strict legalisation is reported upstream to search for free sites without regard to a cell's region, which would explain it, but we have not confirmed that. The skew on seed 4 was still 0.38 ns on the left and 0.09 ns on the right.
 
 Where the units land
 --------------------

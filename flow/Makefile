@@ -172,8 +172,9 @@ test:
 		--crossings $(CASES)/hold_crossings_fabric.csv
 
 	# FLOORPLAN REPORT
-	# The small case must pass, and a missing or cut design, a sample register outside its region and a
-	# log without its utilisation section must each fail.
+	# The small case must pass, a renamed carry cell under the right-edge rule must count as missed, and a
+	# missing or cut design, a sample register outside its region and a log without its utilisation
+	# section must each fail.
 	$(MAKE) $(SITES)
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
 	grep -q '^phase_reference 2-6     2-8  1 ' $(BUILD)/test/floorplan.rst
@@ -183,6 +184,10 @@ test:
 	sed 's|X5/Y7/SLICEC.FF1|X7/Y7/SLICEC.FF1|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_outside.json
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_outside.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_outside.json --output $(BUILD)/test/floorplan.rst
+	grep -q 'X7/Y7/SLICEC.FF1, outside it' $(BUILD)/test/floorplan.rst
+	sed 's|"transmitters.select_LUT4_Z"|"$$nextpnr_CCU2C_9$$CCU2_COMB0"|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_renamed.json
+	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
+	grep -Eq '^right_edge +116-125 +0-95 +1 +0 +1 +1 ' $(BUILD)/test/floorplan.rst
 	sed '/Device utilisation/d' $(CASES)/floorplan_small.log > $(BUILD)/test/floorplan_no_section.log
 	! python3 floorplan_report.py --sites $(SITES) --database $(IODB) --floorplan floorplan.py \
 		--log $(BUILD)/test/floorplan_no_section.log --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst

@@ -352,11 +352,13 @@ def report(arguments):
 
     region_rows = []
     region_units = []
+    violations = []
     for region, (x0, y0, x1, y1) in floorplan.regions.items():
         members = floorplan.members[region]
         outside = [name for name in members if not (x0 <= placed[name][0] <= x1 and y0 <= placed[name][1] <= y1)]
-        if outside:
-            raise ReportError(f"region {region}: {len(outside)} constrained cells placed outside it, first {outside[0]}")
+        for name in outside:
+            x, y, bel = placed[name]
+            violations.append(f"region {region}: {name} placed at X{x}/Y{y}/{bel}, outside it")
         if not members:
             raise ReportError(f"region {region} holds no cell")
         missed = len(by_net.members[region]) - len(members)
@@ -498,11 +500,16 @@ def report(arguments):
         "their own name does not.\n",
         table(["Region", "Constrained cells by unit", "Other cells in the box, largest units"], region_units),
     ]
+    if violations:
+        parts.append("Constrained cells outside their region:\n\n" + "".join(f"* {line}\n" for line in violations))
     text = "\n".join(parts)
     with open(arguments.output, "w") as handle:
         handle.write(text)
     print(f"floorplan_report: {len(cells):,} cells, {len(floorplan.regions)} regions, {delay_cells} delay cells, "
           f"written to {arguments.output}")
+    for line in violations:
+        print(f"floorplan_report: {line}", file=sys.stderr)
+    return 1 if violations else 0
 
 
 def main():
@@ -519,11 +526,10 @@ def main():
     arguments.log = arguments.log or os.path.join(os.path.dirname(arguments.routed), "pnr.log")
     arguments.label = arguments.label or arguments.routed
     try:
-        report(arguments)
+        return report(arguments)
     except ReportError as error:
         print(f"floorplan_report: {error}", file=sys.stderr)
         return 1
-    return 0
 
 
 if __name__ == "__main__":
