@@ -48,7 +48,7 @@ The clock sites follow from the clock plan (note "Clock and reset plan").
 Regions
 -------
 
-``flow/floorplan.py`` runs before placement (``--pre-place``) and constrains cells by name. Both regions exist because nextpnr does not time the path they hold, so nothing else pulls those registers where their crossing bound needs them.
+``flow/floorplan.py`` runs before placement (``--pre-place``) and constrains cells by name. Both regions hold registers whose margin nextpnr does not check, so nothing in the placer pulls them to where their crossing bound needs them.
 
 =============== ======= ==== ======================================================== =========== =========
 Region          Columns Rows Holds                                                    LUT4 in box FF in box
