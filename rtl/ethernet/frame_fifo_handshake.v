@@ -9,7 +9,7 @@ module frame_fifo_handshake #(
     input  wire [WIDTH-1:0] source_value,
     input  wire             destination_clock,
     input  wire             destination_reset,  // power-up only, asserted without a clock
-    output reg  [WIDTH-1:0] destination_value
+    (* keep *) output reg  [WIDTH-1:0] destination_value    // keeps its name for the crossing table
 );
 
     // SOURCE

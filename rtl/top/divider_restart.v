@@ -11,7 +11,7 @@ module divider_restart #(
     input  wire phase_good,
     input  wire phase_bad,
     output reg  divider_reset,
-    output reg  grid_good
+    (* keep *) output reg  grid_good    // keeps its name for the crossing table
 );
 
     localparam [1:0] HOLD = 2'd0;

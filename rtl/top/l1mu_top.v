@@ -480,9 +480,16 @@ module l1mu_top #(
     wire        readout_register_error;
     wire [31:0] readout_register_read_data;
 
+    // Both verdicts are combined in a system register first, because a gate in front of the
+    // synchronizer could pass a glitch when one verdict rises as the other falls.
+    reg both_grids_good;
+
+    always @(posedge system_clock)
+        both_grids_good <= grid_good && right_grid_good;
+
     level_synchronizer grid_sync (
         .clock        (core_clock),
-        .level        (grid_good && right_grid_good),
+        .level        (both_grids_good),
         .synchronized (both_grids_core)
     );
 
