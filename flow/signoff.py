@@ -11,7 +11,8 @@ import clock_plan
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 TIMING = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
-COLUMNS = ["from", "to", "launch", "capture", "bound_ns", "bound_rule", "skew_ns", "skew_rule", "crossing"]
+COLUMNS = ["from", "to", "launch", "capture", "bound_ns", "bound_rule", "skew_ns", "skew_rule", "kind", "enable", "crossing"]
+KINDS = ("level", "reset", "data", "memory", "static", "timed", "output")
 ASYNC = "<async>"
 CLOCK_TREE = {"DCCA", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "TRELLIS_ECLKBUF", "EHXPLLL"}
 
@@ -359,7 +360,17 @@ def load_crossings(path, maximum):
                 if abs(float(row[value]) - derived) > 1e-9:
                     errors.append(f"{where}: {value} {row[value]} does not follow its rule '{row[rule]}', "
                                   f"which gives {derived:.2f}")
-        if not row["bound_ns"] and not row["skew_ns"]:
+        if row["kind"] not in KINDS:
+            errors.append(f"{where}: kind '{row['kind']}' is none of {', '.join(KINDS)}")
+        try:
+            re.compile(row["enable"])
+        except re.error as error:
+            errors.append(f"{where}: enable pattern does not compile: {error}")
+        # The words of a dual-clock block RAM cross inside the block, where no route can be timed.
+        if row["kind"] == "memory":
+            if row["bound_ns"] or row["skew_ns"]:
+                errors.append(f"{where}: a block RAM crossing has no routed path to bound")
+        elif not row["bound_ns"] and not row["skew_ns"]:
             errors.append(f"{where}: a crossing needs a bound or a skew limit")
     return rows, errors
 
@@ -419,6 +430,23 @@ def main():
         return 1
 
 
+# A block RAM row only has to find its blocks with the write port on the launch clock and the read
+# port on the capture clock. The pointer rows bound the handshake that guards the words.
+def memory_row(design, row):
+    name = f"{row['from']} -> {row['to']} {row['crossing']}"
+    blocks = [cell for cell, (kind, _) in design.cells.items() if kind == "DP16KD" and re.match(row["capture"], cell)]
+    wrong = []
+    for cell in blocks:
+        clocks = {design.insertion(cell, pin)[0] for pin in ("CLKA", "CLKB") if design.insertion(cell, pin)}
+        if clocks != {row["from"], row["to"]}:
+            wrong.append(f"{cell} on {', '.join(sorted(clocks))}")
+    if not blocks or wrong:
+        print(f"FAIL     {name}: " + (", ".join(wrong) if wrong else f"no block RAM of {row['capture']}"))
+        return 1
+    print(f"pass     {name}: {len(blocks)} block RAMs, words not timed, guarded by the pointer rows")
+    return 0
+
+
 def report(design, records, rows, fmax, nextpnr_violations, maximum, summary_path):
     failures = 0
     summary = {"hold": {}, "crossings": [], "clocks": {}}
@@ -468,6 +496,9 @@ def report(design, records, rows, fmax, nextpnr_violations, maximum, summary_pat
     for row in rows:
         capture = re.compile(row["capture"])
         launch = re.compile(row["launch"])
+        if row["kind"] == "memory":
+            failures += memory_row(design, row)
+            continue
         group = [record for record in records if record["capture"] == row["to"] and record["launch"] == row["from"]
                  and capture.match(record["cell"])]
         name = f"{row['from']} -> {row['to']} {row['crossing']}"
