@@ -2,7 +2,7 @@ BUILD := $(abspath build)
 JOBS ?= 8
 UNITS := model bus protocol mac mac-plant packet slice dup lanes top timing readout flow memory fourstate
 
-.PHONY: ci implementation test unit $(addprefix unit-,$(UNITS)) lint pins synth pack tb mutation model ooc seeds sizes tb-full rate coverage netlist pnr full results clean
+.PHONY: ci implementation test unit $(addprefix unit-,$(UNITS)) lint pins synth crossings pack tb mutation model ooc seeds sizes tb-full rate coverage netlist pnr full results clean
 
 # CI ENTRY
 # The unit tests, the implementation and the top-level testbench share no build folder, so they run
@@ -12,9 +12,10 @@ ci:
 	$(MAKE) mutation
 	@echo "ci: all stages passed"
 
-# One flow stage at a time, because synthesis and pack share their build folder.
+# One flow stage at a time, because synthesis and pack share their build folder. The crossing
+# check reads the synthesized netlist.
 implementation:
-	$(MAKE) -j1 lint pins synth pack
+	$(MAKE) -j1 lint pins synth crossings pack
 
 test: ci
 
@@ -72,7 +73,7 @@ unit-fourstate:
 	$(MAKE) -C signoff/fourstate test BUILD=$(BUILD)/fourstate
 
 # IMPLEMENTATION
-lint pins synth pack pnr:
+lint pins synth crossings pack pnr:
 	$(MAKE) -C flow $@ BUILD=$(BUILD)/flow
 
 # TOP-LEVEL TESTBENCH

@@ -11,9 +11,9 @@ PINS := $(ROOT)/constraints/pins.csv $(ROOT)/constraints/banks.csv $(ROOT)/const
 LPF := $(BUILD)/board.lpf
 KEY := $(ROOT)/flow/key.sh
 
-.PHONY: all rebuild pins pins-doc lint synth sizes pack pnr pnr-seeds ooc test
+.PHONY: all rebuild pins pins-doc lint synth crossings sizes pack pnr pnr-seeds ooc test
 
-all: pins lint synth pack
+all: pins lint synth crossings pack
 
 # PINS
 pins:
@@ -45,6 +45,13 @@ synth:
 		touch done; fi
 	python3 utilization.py $(SYNTH_DIR)/synth.log | tee $(SYNTH_DIR)/utilization.txt
 	ln -sfn synth-$(SYNTH_KEY) $(BUILD)/synth
+
+# STRUCTURAL CROSSINGS
+# Every path between clocks in the synthesized netlist must belong to a row of the crossing table
+# and have the structure of its kind, before any routing.
+crossings: synth
+	python3 crossing_check.py --netlist $(SYNTH_DIR)/l1mu_top.json > $(SYNTH_DIR)/crossings.txt; \
+		status=$$?; cat $(SYNTH_DIR)/crossings.txt; exit $$status
 
 # UNIT SIZES
 # LUTs and EBR of every unit of the customer's estimate, counted in the flattened netlist.
@@ -110,13 +117,23 @@ ooc:
 
 # FROM COMMITTED FILES
 rebuild:
-	$(MAKE) FORCE=1 pins lint synth pack pnr
+	$(MAKE) FORCE=1 pins lint synth crossings pack pnr
 
 # FLOW SELF-TEST
 # The utilization parser must refuse a log with an error and a log without statistics.
 CASES := $(ROOT)/tests/cases/flow
 SMALL_DEVICE := $(DEVICE) --lpf $(CASES)/hold.lpf --placer static --seed 1 --threads 1
 SMALL_SIGNOFF := python3 signoff.py --clocks $(CASES)/hold_clocks.csv
+CROSSING_CHECK := python3 crossing_check.py --clocks $(CASES)/crossing_clocks.csv
+CROSSING_TABLE := --crossings $(CASES)/crossing_crossings.csv
+
+# A planted netlist must fail the crossing check with the given message.
+define planted_crossing
+	cd $(BUILD)/test && yosys -q -p "read_verilog $(CASES)/crossing_top.v; chparam -set $(1) 1 crossing_top; \
+		synth_ecp5 -top crossing_top -json $(1).json"
+	! $(CROSSING_CHECK) $(CROSSING_TABLE) --netlist $(BUILD)/test/$(1).json > $(BUILD)/test/$(1).txt 2>&1
+	grep -qF '$(2)' $(BUILD)/test/$(1).txt
+endef
 
 test:
 	python3 test_pins.py
@@ -150,3 +167,27 @@ test:
 	grep -q '^Info: 1 Hold/min time violations' $(BUILD)/test/fabric_clock.log
 	! $(SMALL_SIGNOFF) --dump $(BUILD)/test/fabric_clock.dump.json --log $(BUILD)/test/fabric_clock.log \
 		--crossings $(CASES)/hold_crossings_fabric.csv
+
+	# STRUCTURAL CROSSINGS
+	# The planted netlist passes with its table. Each planted fault must fail for its own reason.
+	cd $(BUILD)/test && yosys -q -p "read_verilog $(CASES)/crossing_top.v; synth_ecp5 -top crossing_top -json crossing.json"
+	$(CROSSING_CHECK) $(CROSSING_TABLE) --netlist $(BUILD)/test/crossing.json
+	$(call planted_crossing,UNSYNCHRONIZED,unlisted crossing clock_a -> clock_b: other)
+	$(call planted_crossing,STRAY_ENABLE,does not depend on a handshake of acknowledge)
+	$(call planted_crossing,GATED_LEVEL,takes D through LUT4)
+	$(call planted_crossing,SECOND_READER,the second stage must be the only one)
+	$(call planted_crossing,FABRIC_CLOCK,not by a PLL)
+	sed '/held value/s/,acknowledge,/,stray,/' $(CASES)/crossing_crossings.csv > $(BUILD)/test/stray_handshake.csv
+	! $(CROSSING_CHECK) --netlist $(BUILD)/test/STRAY_ENABLE.json --crossings $(BUILD)/test/stray_handshake.csv \
+		> $(BUILD)/test/stray_handshake.txt 2>&1
+	grep -q 'handshake stray_TRELLIS_FF_Q is not fed from a synchronizer stage' $(BUILD)/test/stray_handshake.txt
+	sed '/^clock_a,clock_b,request,/s/,request_meta_sync,/,.*,/' $(CASES)/crossing_crossings.csv > $(BUILD)/test/widened.csv
+	! $(CROSSING_CHECK) --netlist $(BUILD)/test/crossing.json --crossings $(BUILD)/test/widened.csv > $(BUILD)/test/widened.txt 2>&1
+	grep -q "capture pattern '.\*' names no register group" $(BUILD)/test/widened.txt
+	sed '/^clock_a,clock_b,request,/s/,request_meta_sync,/,request_first_stage,/' $(CASES)/crossing_crossings.csv \
+		> $(BUILD)/test/renamed.csv
+	! $(CROSSING_CHECK) --netlist $(BUILD)/test/crossing.json --crossings $(BUILD)/test/renamed.csv > $(BUILD)/test/renamed.txt 2>&1
+	grep -q 'no capture of request_first_stage is reached from clock_a' $(BUILD)/test/renamed.txt
+	sed 's/"type": "LUT4"/"type": "LUT5"/' $(BUILD)/test/crossing.json > $(BUILD)/test/unknown_cell.json
+	! $(CROSSING_CHECK) $(CROSSING_TABLE) --netlist $(BUILD)/test/unknown_cell.json > $(BUILD)/test/unknown_cell.txt 2>&1
+	grep -q 'has type LUT5, which the check does not know' $(BUILD)/test/unknown_cell.txt
