@@ -39,6 +39,16 @@ CHECKS = [
 ]
 
 
+# Operators whose fault only a check of the synthesized netlist can see take that check instead.
+OPERATOR_CHECKS = {
+    "synchronizer_bypass": "make -C flow crossings",
+    "static_input_read": "make -C flow crossings",
+}
+
+# A check that synthesizes the whole design needs longer than the others.
+CHECK_TIMEOUTS = {"make -C flow crossings": 900}
+
+
 class TableError(Exception):
     pass
 
@@ -147,6 +157,74 @@ def swap_select(code):
     return None
 
 
+# CROSSING OPERATORS
+# The bypass reads the register in front of a synchronizer stage instead of the stage, and the
+# static input read adds a board pad to a register assignment. Both leave an unsynchronized path.
+SYNCHRONIZED = re.compile(r"\b(\w+?)_(?:meta_sync|stable_sync|sync_[01])\b")
+ASSIGNMENT = re.compile(r"^(\s*[\w\[\]:]+\s*<=\s*)(.+?);(\s*)$")
+STATIC_INPUT = "geographic_address[0]"
+
+
+DECLARATION = re.compile(r"^\s*(?:reg|wire|input|output)\b[^=]*?(\w+)\s*(?:\[[^\]]*\]\s*)?=")
+
+
+# Only a read is bypassed, never the register that an assignment or a declaration names.
+def bypassed_stage(code):
+    declared = DECLARATION.match(code)
+    if declared:
+        start = declared.end()
+    elif re.match(r"^\s*(?:reg|wire|input|output)\b", code):
+        return None
+    else:
+        cut = code.find("<=")
+        start = cut + 2 if cut >= 0 and ASSIGNMENT.match(code) else 0
+    return SYNCHRONIZED.search(code, start)
+
+
+def synchronizer_bypass(code):
+    match = bypassed_stage(code)
+    if not match:
+        return None
+    return code[:match.start()] + match.group(1) + code[match.end():]
+
+
+def static_input_read(code):
+    match = ASSIGNMENT.match(code)
+    if not match:
+        return None
+    return f"{match.group(1)}({match.group(2)}) ^ {STATIC_INPUT};{match.group(3)}"
+
+
+def declares(lines, name):
+    pattern = re.compile(rf"\b(?:reg|wire|input|output)\b[^;]*\b{re.escape(name)}\b")
+    return any(pattern.search(line) for line in lines)
+
+
+def clock_of_line(lines, number):
+    for line in reversed(lines[:number + 1]):
+        match = re.search(r"always\s*@\s*\(\s*posedge\s+(\w+)", line)
+        if match:
+            return match.group(1)
+    return None
+
+
+# A drawn line must give a mutant that builds and lands where the operator means it to.
+def bypass_fits(lines, number):
+    code, _ = split_code(lines[number])
+    match = bypassed_stage(code) if code else None
+    if match is None or not declares(lines, match.group(1)):
+        return False
+    target = DECLARATION.match(code) or ASSIGNMENT.match(code)
+    return not (target and re.search(rf"\b{match.group(1)}\b", target.group(1) if target.re is ASSIGNMENT else target.group(0)))
+
+
+def static_read_fits(lines, number):
+    return clock_of_line(lines, number) == "core_clock" and declares(lines, STATIC_INPUT.split("[")[0])
+
+
+FITS = {"synchronizer_bypass": bypass_fits, "static_input_read": static_read_fits}
+
+
 # CONSTRAINT AND SETTING OPERATORS
 def csv_operator(column, change):
     def apply(line):
@@ -216,10 +294,13 @@ OPERATORS = {
     "pin_frequency": csv_operator(8, pin_frequency),
     "bank_voltage": csv_operator(1, bank_voltage),
     "bound_increment": csv_operator(4, bound_increment),
+    "synchronizer_bypass": verilog_operator(synchronizer_bypass),
+    "static_input_read": verilog_operator(static_input_read),
 }
 
 FILE_OPERATORS = [
-    (r"rtl/\w+/\w+\.v$", ["compare_invert", "logic_swap", "constant_increment", "drop_inversion", "swap_select"]),
+    (r"rtl/\w+/\w+\.v$", ["compare_invert", "logic_swap", "constant_increment", "drop_inversion", "swap_select",
+                          "synchronizer_bypass", "static_input_read"]),
     (r"constraints/pins\.csv$", ["pin_ball", "pin_standard", "pin_termination", "pin_frequency"]),
     (r"constraints/banks\.csv$", ["bank_voltage"]),
     (r"flow/crossings\.csv$", ["bound_increment"]),
@@ -233,7 +314,9 @@ def operators_for(path):
     return []
 
 
-def check_for(path):
+def check_for(path, operator=None):
+    if operator in OPERATOR_CHECKS:
+        return OPERATOR_CHECKS[operator]
     for prefix, command in CHECKS:
         if path == prefix or (prefix.endswith("/") and path.startswith(prefix)):
             return command
@@ -288,9 +371,8 @@ def draw(arguments):
     taken = {(row["file"], row["anchor"].strip()) for row in rows}
     candidates = []
     for path in tracked_files(ROOT, arguments.paths):
-        names = operators_for(path)
-        command = check_for(path)
-        if not names or command is None:
+        names = [name for name in operators_for(path) if not arguments.operators or name in arguments.operators]
+        if not names or check_for(path) is None:
             continue
         with open(os.path.join(ROOT, path)) as handle:
             lines = handle.read().split("\n")
@@ -304,8 +386,9 @@ def draw(arguments):
             if (path, line.strip()) in taken:
                 continue
             for name in names:
-                if OPERATORS[name](line) is not None:
-                    candidates.append((path, line.strip(), name, command))
+                if OPERATORS[name](line) is None or (name in FITS and not FITS[name](lines, number)):
+                    continue
+                candidates.append((path, line.strip(), name, check_for(path, name)))
     if len(candidates) < arguments.count:
         raise TableError(f"only {len(candidates)} candidate faults left in {' '.join(arguments.paths)}")
 
@@ -365,7 +448,8 @@ def run_check(tree, command, log):
         try:
             status = subprocess.run(command.split() + [f"BUILD={build}"], cwd=tree, stdout=handle,
                                     stderr=subprocess.STDOUT, env=clean_environment(),
-                                    timeout=CHECK_TIMEOUT, start_new_session=True).returncode
+                                    timeout=CHECK_TIMEOUTS.get(command, CHECK_TIMEOUT),
+                                    start_new_session=True).returncode
         except subprocess.TimeoutExpired:
             status = None
     return status, time.time() - start
@@ -418,7 +502,7 @@ def run_row(build, row):
         return "error", problem, 0.0
     status, seconds = run_check(tree, row["check"], os.path.join(place, "check.log"))
     if status is None:
-        return "error", f"check timed out after {CHECK_TIMEOUT} s", seconds
+        return "error", f"check timed out after {CHECK_TIMEOUTS.get(row['check'], CHECK_TIMEOUT)} s", seconds
     if status == 0:
         return "not caught", "check passed on the mutant", seconds
     return "caught", f"check exit {status}", seconds
@@ -503,6 +587,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--paths", nargs="+", default=["rtl", "constraints", "flow"])
+    drawing.add_argument("--operators", nargs="+", choices=sorted(OPERATORS), help="draw only these operators")
     running = commands.add_parser("run")
     running.add_argument("--table", default="tests/cases/mutation/faults.csv")
     running.add_argument("--selftest")

@@ -36,8 +36,12 @@ The list is fixed. An operator changes the first place in the line where it appl
 | pin_frequency | pins.csv | The input frequency grows by 1 MHz |
 | bank_voltage | banks.csv | 2.5 V and 3.3 V swap |
 | bound_increment | crossings.csv | A crossing bound grows by 1 ns |
+| synchronizer_bypass | RTL | A read of `X_meta_sync`, `X_stable_sync` or `X_sync_0`/`_1` reads the register `X` in front of the synchronizer instead |
+| static_input_read | RTL | A register assignment in a `core_clock` block gains `^ geographic_address[0]`, a board pad |
 
 RTL operators skip comments and lines with strings or block comments. A `<=` is never touched, because it is also the nonblocking assignment.
+
+The two crossing operators leave a path that no simulation needs to notice, so their rows take `make -C flow crossings`, which synthesizes the mutant and runs the structural crossing check, whatever the file. The draw only offers a bypass where the register `X` is declared in the same file and is not the one assigned, and a static input read only in a file that has the pad and inside a `core_clock` block, so every drawn mutant builds.
 
 ## Drawing rows
 
@@ -45,7 +49,7 @@ RTL operators skip comments and lines with strings or block comments. A `<=` is 
 python3 flow/mutation.py draw --seed 4 --count 2 --paths rtl/bus/core_bridge.v
 ```
 
-The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table. A draw only appends rows.
+The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. `--operators` limits the draw to the named operators. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table, or from the operator for the crossing operators. A draw only appends rows.
 
 We commit the table on its own before its first run. A row leaves the table only when its mutant does not build or its logic is deleted from the design. A row shown to be equivalent stays with status `equivalent` and its reason, and we draw another. A real fault that the checks miss stays active and keeps `make mutation` failing until a check catches it.
 
@@ -61,7 +65,7 @@ Each active row gets a copy of the tracked files of the working tree under `buil
 | --- | --- | --- |
 | caught | Check fails on the mutant and passes on the unchanged copy | passed |
 | not caught | Check passes on the mutant | failed |
-| error | Anchor missing or found twice, operator changes nothing, mutant does not parse, check fails on the unchanged copy, or check runs past 300 s | failed |
+| error | Anchor missing or found twice, operator changes nothing, mutant does not parse, check fails on the unchanged copy, or check runs past its time limit (300 s, 900 s for `make -C flow crossings`) | failed |
 
 The run prints one line per row and closes with `N passed, N failed`. It exits non-zero on any failed row or when fewer than three rows are active.
 
@@ -86,6 +90,6 @@ The self-test rows gave their four expected verdicts. Run as a fault table of it
 
 ## Known gaps
 
-Rows M07 and M08 hold the two constraint faults that once passed every CI check. A crossing bound raised by 1 ns no longer follows its rule in the clock plan, which `make -C flow test` checks, and a crossing clock 1 MHz above the plan fails the frequency rule of `make -C flow pins`.
+Rows M07 and M08 are placed by hand and hold the two constraint faults that once passed every CI check. A crossing bound raised by 1 ns no longer follows its rule in the clock plan, which `make -C flow test` checks, and a crossing clock 1 MHz above the plan fails the frequency rule of `make -C flow pins`.
 
 `rtl/trigger/border_select.v` is pure wiring and offers no line to any operator.
