@@ -106,65 +106,115 @@ The neighbor load slot does not depend on TRANSMIT_CYCLES. The sixth transmit cy
 Clock crossings
 ---------------
 
-nextpnr times paths inside each clock domain only. It reports the largest delay between core_clock and sclk_right but checks it against nothing, and it does not time paths between unrelated clocks at all. Every crossing below is therefore bounded by its own register groups in the routed design (section "Sign-off from the routed delays"). The launch and capture groups are regular expressions on cell names in ``flow/crossings.csv``, one row per crossing.
+nextpnr times paths inside each clock domain only. It reports the largest delay between core_clock and sclk_right but checks it against nothing, and it does not time paths between unrelated clocks at all. Every crossing is therefore a row of ``flow/crossings.csv`` with its launch and capture groups, its kind and its bound. The groups are regular expressions on cell names, matched from the start of the name. nextpnr keeps the cell names of the synthesized netlist, so one pattern serves the structural check on that netlist (section "Structural check") and the sign-off on the routed design (section "Sign-off from the routed delays"). An I/O register takes the name of its pad, as nextpnr gives it (``sorter_out[0]$tr_io$IOL``).
 
-================================ ================ ======================================== ============================================== ====================
-From                             To               Method                                   Capture registers                              Bound
-================================ ================ ======================================== ============================================== ====================
-phase reference                  core_clock       sampled at a fixed phase                 clocks.left_grid.reference_sample              skew within 1.69 ns
-phase reference                  sclk_right       sampled at a fixed phase                 clocks.right_grid.reference_sample             skew within 1.69 ns
-core_clock                       sclk_right       transmit groups, held registers next to  ODDRX2F inputs of sorter_out and neighbor_out, 4.15 ns, skew
-                                                  the gearboxes, read at a fixed slot      launched by transmitters.first, .later, .last  within 4.15 ns
-                                                  offset
-core_clock                       sclk_right       transmit load slots, constant while      transmitters.*_right_load                      4.15 ns, skew
-                                                  running                                                                                 within 4.15 ns
-core_clock                       sclk_right       delay-line MOVE and DIRECTION of lanes   IOLOGIC of neighbor_lane, launched by          4.15 ns, skew
-                                                  24 to 28, DIRECTION one cycle before     receivers.lanes[24..28].receiver.delay_*       within 4.15 ns
-                                                  MOVE
-sclk_right                       core_clock       neighbor words, slot-indexed buffer      receivers.*.neighbor_side_buffer.read_data     4.15 ns, skew
-                                                                                                                                          within 4.15 ns
-core_clock, sclk_right           system_clock     grid verdict levels, two registers       clocks.*_restart.verdict_sync                  7.99 ns
-crossing PLL LOCK                system_clock     level, two registers                     clocks.lock_sync                               7.99 ns
-crossing_clock                   system_clock     20-bit Gray counter, two registers       monitor.crossing_meter.gray_meta_sync          7.99 ns
-system_clock                     core_clock       register bridge, four-phase request,     bridge.core_address, .core_write_data,         7.99 ns
-                                                  data held stable                         .core_write, .request_sync_0
-core_clock                       system_clock     bridge acknowledge and read data, held   bridge.system_read_data, .system_error,        7.99 ns
-                                                  until the acknowledge is seen            .acknowledge_sync_0, .ready_sync_0
-system_clock                     core_clock       both grids good for CORE_STATUS bit 1    grid_sync.meta_sync                            7.99 ns
-system_clock                     core_clock       core reset and left divider restart,     resets.core_sync, bridge.core_reset,           7.99 ns, release
-                                                  asynchronous assertion, release after    clocks.left_grid.reset and .restart_sync       only
-                                                  three edges
-system_clock                     sclk_right       right reset and right divider restart,   resets.right_sync, receivers.right_reset,      7.99 ns, release
-                                                  as above                                 clocks.right_grid.reset and .restart_sync      only
-phy_a_rx_clock, phy_b_rx_clock   system_clock     frame FIFO commit and read pointers as   port_x.mac.fifo (commit_crossing,              7.99 ns
-                                                  held values under a toggle handshake,    read_crossing, fetch, write_next)
-                                                  held two destination cycles
-phy_a_rx_clock, phy_b_rx_clock   system_clock     received and dropped frame counts,       port_x.mac.received_count, .dropped_count      7.99 ns
-                                                  Gray counters, two registers
-phy_a_rx_clock, phy_b_rx_clock   system_clock     receive-clock meters, 4-bit Gray         monitor.phy_x_meter.gray_meta_sync             7.99 ns
-                                                  counters, two registers
-system_clock                     phy_x_rx_clock   handshake acknowledges, receive resets,  port_x.mac, resets.phy_x_sync, phy_x_rx_reset  7.99 ns, resets
-                                                  asynchronous assertion, release after                                                   release only
-                                                  three edges
-core_clock                       system_clock     event FIFO commit pointer, 6-bit Gray,   readout.events.commit_gray_sync                7.99 ns
-                                                  one step per record, two registers
-system_clock                     core_clock       event FIFO read pointer, 6-bit Gray,     readout.events.read_gray_sync                  7.99 ns
-                                                  one step per record or flush cycle
-core_clock                       system_clock     event FIFO words in DP16KD, written      readout.events.memory                          by the commit
-                                                  before the commit pointer moves                                                         pointer's two stages
-================================ ================ ======================================== ============================================== ====================
+Each capture group holds only the registers that take the other clock: the first synchronizer stage, the reset synchronizer stages, or a held-data register whose enable comes from a synchronized handshake. The kind says how the crossing is made safe.
 
-Static inputs into the system clock, the MDC and MDIO outputs, the PHY resets and the status LEDs have rows of their own with one period of their clock. The event FIFO words need no bound of their own, because a word is read only after the commit pointer that covers it has crossed through two registers. The divider RST inputs of the CLKDIVF cells are not timed by nextpnr and have no row.
+======== ================================================================ =================================================================
+Kind     Method                                                           Structure the check requires
+======== ================================================================ =================================================================
+level    two-register synchronizer of a level, a toggle or a Gray count   D of the first stage straight from one launch register, no clock
+                                                                          enable, the second stage on the same clock its only reader
+reset    asynchronous assertion, release on the third edge                the other clock reaches only the asynchronous LSR of the stages
+data     held data taken under a synchronized handshake or at a fixed     clock enable or data select of every capture depends on a
+         slot of the crossing grid                                        register of the row's handshake group, which the first stage of a
+                                                                          level row on the capture clock feeds within four register stages
+memory   dual-clock DP16KD, written before the pointer that covers it     read address of the block depends on the handshake group through
+         moves                                                            at most one register stage, the group fed as for data
+static   constant while the capture domain runs                           launch and capture in the row's groups
+timed    related clocks at a fixed phase, held by the routed bound        launch and capture in the row's groups
+output   register to a board pad                                          launch and capture in the row's groups
+======== ================================================================ =================================================================
+
+The rows for port B, PHY B and the right side mirror those named for port A, PHY A and the left side. In the table, x stands for a or b.
+
+================== ================ ====== ========================================= ===================================================== =============
+From               To               Kind   Launch registers                          Capture registers                                     Bound
+================== ================ ====== ========================================= ===================================================== =============
+phase reference    core_clock       level  clocks.crossing_pll CLKOS                 clocks.left_grid.reference_sample                     skew 1.69 ns
+phase reference    sclk_right       level  clocks.crossing_pll CLKOS                 clocks.right_grid.reference_sample                    skew 1.69 ns
+core_clock         sclk_right       data   transmitters.first, .later, .last         ODDRX2F of sorter_out and neighbor_out, handshake     4.15 ns, skew
+                                                                                     transmitters.sorter_group and .neighbor_group         4.15 ns
+core_clock         sclk_right       static registers.read_slot                       transmitters.sorter_right_load, .neighbor_right_load  4.15 ns, skew
+                                                                                                                                           4.15 ns
+core_clock         sclk_right       timed  receivers.lanes[24..28].receiver          DELAYF of neighbor_lane                               4.15 ns, skew
+                                           .delay_move, .delay_direction                                                                   4.15 ns
+sclk_right         core_clock       data   neighbor_side_buffer.entry_0 to _2        neighbor_side_buffer.read_data, handshake             4.15 ns, skew
+                                                                                     clocks.left_grid.slot                                 4.15 ns
+core_clock         system_clock     level  clocks.left_grid.phase_good, .phase_bad   clocks.left_restart.verdict_sync.meta_sync            7.99 ns
+<async>            system_clock     level  clocks.crossing_pll LOCK                  clocks.lock_sync.meta_sync                            7.99 ns
+<async>            system_clock     reset  board_reset_n pad, system PLL LOCK        resets.power_up_sync, last stage bus.power_up_reset   7.99 ns
+<async>            system_clock     static clocks.system_pll LOCK                    bus.system_read_held (CLOCK_STATUS bit 1)             7.99 ns
+<async>            system_clock     level  geographic_address pads                   address_sync.meta_sync                                7.99 ns
+<async>            system_clock     level  phy_x_mdio pads                           port_x.mac.management.mdio_meta_sync                  7.99 ns
+crossing_clock     system_clock     level  monitor.crossing_meter.gray_source        monitor.crossing_meter.gray_meta_sync                 7.99 ns
+system_clock       core_clock       level  bridge.request                            bridge.request_sync_0                                 7.99 ns
+system_clock       core_clock       data   bridge.held_write, _address, _write_data  bridge.core_write, _address, _write_data, handshake   7.99 ns
+                                                                                     bridge.request_sync_1
+core_clock         system_clock     level  bridge.acknowledge, .core_ready           bridge.acknowledge_sync_0, .ready_sync_0              7.99 ns
+core_clock         system_clock     data   bridge.result_error, .result_read_data    bridge.system_error, .system_read_data, handshake     7.99 ns
+                                                                                     bridge.acknowledge_sync_1
+system_clock       core_clock       level  both_grids_good                           grid_sync.meta_sync                                   7.99 ns
+system_clock       core_clock       reset  resets.core_hold                          resets.core_sync, last stage                          7.99 ns,
+                                                                                     receivers.reset_stage_1.shared                        release only
+system_clock       core_clock       reset  clocks.left_restart.divider_reset         clocks.left_grid.restart_sync, last stage             7.99 ns,
+                                                                                     clocks.left_grid.reset                                release only
+system_clock       sclk_right       reset  resets.core_hold                          resets.right_sync, last stage receivers.right_reset   7.99 ns,
+                                                                                                                                           release only
+phy_x_rx_clock     system_clock     level  port_x.mac.fifo.commit_crossing.request   port_x.mac.fifo.commit_crossing.request_meta_sync     7.99 ns
+phy_x_rx_clock     system_clock     data   port_x.mac.fifo.commit_crossing.held      port_x.mac.fifo.commit_crossing.destination_value,    7.99 ns
+                                                                                     handshake its acknowledge
+phy_x_rx_clock     system_clock     level  port_x.mac.fifo.read_crossing.acknowledge port_x.mac.fifo.read_crossing.acknowledge_meta_sync   7.99 ns
+phy_x_rx_clock     system_clock     memory port_x.mac.fifo.memory                    port_x.mac.fifo.memory, handshake                     by the pointer
+                                                                                     commit_crossing.destination_value                     rows
+phy_x_rx_clock     system_clock     level  received_count, dropped_count gray        gray_meta_sync of both counts                         7.99 ns
+phy_x_rx_clock     system_clock     level  monitor.phy_x_meter.gray_source           monitor.phy_x_meter.gray_meta_sync                    7.99 ns
+system_clock       phy_x_rx_clock   level  commit_crossing.acknowledge,              acknowledge_meta_sync and request_meta_sync of the    7.99 ns
+                                           read_crossing.request                     two crossings
+system_clock       phy_x_rx_clock   data   port_x.mac.fifo.read_crossing.held        port_x.mac.fifo.read_crossing.destination_value,      7.99 ns
+                                                                                     handshake its acknowledge
+system_clock       phy_x_rx_clock   reset  resets.phy_x_hold                         resets.phy_x_sync, last stage phy_x_rx_reset          7.99 ns,
+                                                                                                                                           release only
+system_clock       phy_x_rx_clock   reset  bus.power_up_reset                        port_x.mac.rx_power_up_sync, last stage               7.99 ns,
+                                                                                     port_x.mac.dropped_count.source_reset                 release only
+core_clock         system_clock     level  readout.events.commit_gray                readout.events.commit_gray_sync.meta_sync             7.99 ns
+core_clock         system_clock     memory readout.events.memory                     readout.events.memory, handshake                      by the commit
+                                                                                     readout.events.any_waiting                            pointer row
+system_clock       core_clock       level  readout.events.read_gray                  readout.events.read_gray_sync.meta_sync               7.99 ns
+system_clock       <async>          output phy_x_reset_n, phy_x_mdc, MDIO driver     phy_x_reset_n, phy_x_mdc and phy_x_mdio pads          7.99 ns
+core_clock         <async>          output core_running, lane_down                   led pads                                              8.31 ns
+================== ================ ====== ========================================= ===================================================== =============
 
 * Every bound is derived from the shortest periods of the specification, section "Crossing-clock frequency", and ``flow/crossings.csv`` keeps the rule beside the bound. A bound that does not follow its rule fails ``make -C flow test``.
 * The reference skew is the phase reference's routed delay to reference_sample less the divided clock's insertion at that register. Within 1.69 ns it leaves 0.38 ns of the VCO period (2.079 ns at the highest crossing-clock frequency) for setup and hold. CLKOS_FPHASE moves the reference in steps of 260 ps, and CLKOS_CPHASE in whole VCO periods.
-* A bound of one system period (7.99 ns) on a Gray counter or a two-register level keeps every bit within one cycle of the faster clock, so the reader sees at most one code step in flight.
-* A release-only crossing needs no bound on the asserting edge. The release is timed inside the destination domain from the last synchronizer stage. These rows keep the 7.99 ns bound that they had as part of their clock pair.
-* The side-buffer bound of 4.15 ns is half of the shortest core period. The skew between core_clock and sclk_right must stay within the other half, and an entry is not written again for two more cycles, so hold has the same margin.
-* The transmit crossing has the same setup margin, 4 UI plus the right-grid phase from a held group register to the ODDRX2F input. Its bound includes one LUT level, the group select. The quiet gate now sits before the held registers. Each group is held 8 UI less the phase after it is taken.
-* The transmit load slots reach the right-side group select from the timing unit's read-slot register. They are constant while running, and they keep the transmit bound.
+* A bound of one system period (7.99 ns) on a Gray counter or a two-register level keeps every bit within one cycle of the faster clock, so the reader sees at most one code step in flight. Yosys merges the top bit of a 4-bit Gray count with the same bit of its binary count, so those launch groups also name the binary register.
+* A release-only crossing needs no bound on the asserting edge. The release is timed inside the destination domain from the last synchronizer stage. These rows keep the 7.99 ns bound that they had as part of their clock pair. Yosys names the last stage of a reset synchronizer after one of the nets it drives, which is why those groups name a second register.
+* The side-buffer bound of 4.15 ns is half of the shortest core period. The skew between core_clock and sclk_right must stay within the other half, and an entry is not written again for two more cycles, so hold has the same margin. The read select is the left grid's slot counter, which the left reference sample feeds.
+* The transmit crossing has the same setup margin, 4 UI plus the right-grid phase from a held group register to the ODDRX2F input. Its bound includes one LUT level, the group select, which the right grid's slot counter sets. The quiet gate now sits before the held registers. Each group is held 8 UI less the phase after it is taken.
+* The transmit load slots reach the right-side group select from the read-slot register of the core registers. They are constant while running, and they keep the transmit bound.
 * The delay-line controls of the right lanes need less than the transmit bound, because DIRECTION is held for a cycle before MOVE rises and a tap step only has to land before the next dwell tick. They keep the 4.15 ns bound. LOADN of the right lanes comes from a register on sclk_right and is not a crossing.
-* CLOCK_STATUS bit 1 (system PLL locked) is read without a synchronizer, because the system domain is in reset whenever it is low. It falls under the static inputs.
+* CLOCK_STATUS bit 1 (system PLL locked) is read without a synchronizer, because the system domain is in reset whenever it is low. It has a static row of its own.
+* The grid verdicts are combined in the system register both_grids_good before grid_sync, because a gate in front of a synchronizer can pass a glitch when one verdict rises as the other falls. The structural check found the gate.
+* A dual-clock block RAM has no bound, because its words cross inside the block. A word is read only after the pointer that covers it has crossed, so the pointer rows bound it. The sign-off only finds the blocks and their two clocks.
+* The RST inputs of the CLKDIVF cells are not timed by nextpnr and have no row. The structural check requires them to come straight from a register and lists them.
+* The LVDS and RGMII input pads reach only their own IDDR cells, through the DELAYF or DELAYG of the pin. These pin-to-register paths belong to the lane and RGMII budgets, not to this table.
+
+A new crossing gets its own row with its kind. A PLL dynamic-phase input (PHASESEL, PHASEDIR, PHASESTEP) driven from a register is taken as a capture without a clock (``<async>``), and a DELAYF control takes the clock of the IDDR behind it, so both fail the structural check until their rows exist.
+
+Structural check
+~~~~~~~~~~~~~~~~
+
+``flow/crossing_check.py`` reads the netlist after synth_ecp5 (``make -C flow crossings``, part of ``make ci`` after synthesis) and fails on any of the following.
+
+* A cell type, pin direction or clock that it cannot classify. A clock is traced from the register's clock pin through ECLKSYNCB and ECLKBRIDGECS to a PLL output, a CLKDIVF or an input pad, and the net there must carry exactly one name of the clock plan.
+* A launch register, PLL LOCK output or board pad that reaches a D, CE or LSR input of a register, a block RAM or I/O register input, a PLL dynamic input or an output pad on another clock, through any depth of logic, where no row of that clock pair takes both ends.
+* A row without a capture reached from its launch clock, which also shows a renamed register before any routing.
+* A capture that does not have the structure of its kind (table above).
+* A launch or capture pattern of ``.*``.
+
+The check takes 8 s on the board's netlist. ``make -C flow test`` runs it on a small two-clock design whose planted versions must each fail for their own reason: an unsynchronized register, a held value taken on a stray enable, a gate in front of a synchronizer, a second reader of a first stage and a clock from fabric logic. A handshake group that no synchronizer feeds, a widened row, a renamed capture and an unknown cell type must fail too.
+
+The check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds the data long enough or that its protocol is correct, that a static value is really constant while it is read, or that a timed crossing meets its bound. The unit testbenches, the Murphi models and the routed sign-off cover those. A data row only shows that the capture depends on the handshake, not that the handshake gates every capture.
 
 Sign-off from the routed delays
 -------------------------------
@@ -175,7 +225,10 @@ After routing, ``flow/route_dump.py`` runs inside nextpnr and writes every net's
 * nextpnr's own min-delay analysis reports a hold violation. It prints its count only when it is not zero, so we also require its frequency report after routing.
 * A clock runs below the clock plan's highest frequency, or the LPF constrains it lower.
 * A crossing row finds no capture register reached from its launch clock, or no launch register of its launch group. Its largest delay, from the launch clock pin through the data path to the capture pin plus setup, exceeds its bound. Its skew exceeds its limit.
+* A memory row finds no block RAM of its group, or a block whose two ports are not on the row's two clocks.
 * A register input reached from another clock belongs to no crossing row.
+
+The sign-off uses the same narrowed rows as the structural check. It assigns an input to a row by its capture group and clock pair, and uses the launch group for the skew, while the structural check also requires the launch group and the structure of the kind.
 
 Clock insertion is the routed delay from the clock's PLL output or pad through the edge clock, divider and DCCA to the register's clock pin. Cell delays come from the Trellis speed-8 database, the widest range of each arc class, which nextpnr's own delays lie inside or within a few picoseconds of. On run 6 our maximum frequency of each clock lies between 0.2 % above and 9 % below nextpnr's, and 19 % below it on the crossing clock's carry chain. The check uses nextpnr's frequency, and ours only as a cross-check.
 
