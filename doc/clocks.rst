@@ -199,7 +199,7 @@ core_clock         <async>          output core_running, lane_down              
 * The RST inputs of the CLKDIVF cells are not timed by nextpnr and have no row. The structural check requires them to come straight from a register and lists them.
 * The LVDS and RGMII input pads reach only their own IDDR cells, through the DELAYF or DELAYG of the pin. These pin-to-register paths belong to the lane and RGMII budgets, not to this table.
 
-A new crossing gets its own row with its kind. A PLL dynamic-phase input (PHASESEL, PHASEDIR, PHASESTEP) driven from a register is taken as a capture without a clock (``<async>``), and a DELAYF control takes the clock of the IDDR behind it, so both fail the structural check until their rows exist.
+A new crossing gets its own row with its kind. A PLL dynamic-phase input (PHASESEL, PHASEDIR, PHASESTEP) driven from a register is taken as a capture without a clock (``<async>``) by both checks, and a DELAYF control takes the clock of the IDDR behind it, so both fail until their rows exist. A row into ``<async>`` is an output, static or timed row.
 
 Structural check
 ~~~~~~~~~~~~~~~~
@@ -212,7 +212,7 @@ Structural check
 * A capture that does not have the structure of its kind (table above).
 * A launch or capture pattern of ``.*``.
 
-The check takes 8 s on the board's netlist. ``make -C flow test`` runs it on a small two-clock design whose planted versions must each fail for their own reason: an unsynchronized register, a held value taken on a stray enable, a gate in front of a synchronizer, a second reader of a first stage and a clock from fabric logic. A handshake group that no synchronizer feeds, a widened row, a renamed capture and an unknown cell type must fail too.
+The check takes 8 s on the board's netlist. ``make -C flow test`` runs it on a small two-clock design whose planted versions must each fail for their own reason: an unsynchronized register, a held value taken on a stray enable, a gate in front of a synchronizer, a second reader of a first stage, a clock from fabric logic and a register stepping a PLL's phase. A handshake group that no synchronizer feeds, a widened row, a renamed capture and an unknown cell type must fail too.
 
 The check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds the data long enough or that its protocol is correct, that a static value is really constant while it is read, or that a timed crossing meets its bound. The unit testbenches, the Murphi models and the routed sign-off cover those. A data row only shows that the capture depends on the handshake, not that the handshake gates every capture.
 

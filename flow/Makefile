@@ -177,6 +177,7 @@ test:
 	$(call planted_crossing,GATED_LEVEL,takes D through LUT4)
 	$(call planted_crossing,SECOND_READER,the second stage must be the only one)
 	$(call planted_crossing,FABRIC_CLOCK,not by a PLL)
+	$(call planted_crossing,PLL_TRIM,unlisted crossing clock_b -> <async>: stray)
 	sed '/held value/s/,acknowledge,/,stray,/' $(CASES)/crossing_crossings.csv > $(BUILD)/test/stray_handshake.csv
 	! $(CROSSING_CHECK) --netlist $(BUILD)/test/STRAY_ENABLE.json --crossings $(BUILD)/test/stray_handshake.csv \
 		> $(BUILD)/test/stray_handshake.txt 2>&1

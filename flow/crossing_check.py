@@ -50,8 +50,6 @@ REGISTERS = {
 DELAY_CONTROLS = r"LOADN|MOVE|DIRECTION"
 DELAYS = {"DELAYF", "DELAYG"}
 
-# Dynamic PLL inputs are sampled by the PLL itself, without a fabric clock.
-PLL_INPUTS = r"PHASESEL\d|PHASEDIR|PHASESTEP|PHASELOADREG|STDBY|PLLWAKESYNC|RST|ENCLKOP|ENCLKOS\d?"
 CLOCK_SOURCES = {"EHXPLLL": r"CLKOP|CLKOS\d?", "CLKDIVF": r"CDIVX"}
 CLOCK_BUFFERS = {"ECLKSYNCB": ("ECLKO", "ECLKI"), "ECLKBRIDGECS": ("ECSOUT", "CLK0")}
 
@@ -209,7 +207,7 @@ class Netlist:
             return None
         if kind == "DELAYF" and re.fullmatch(DELAY_CONTROLS, pin):
             return self.delay_clock(cell)
-        if kind == "EHXPLLL" and re.fullmatch(PLL_INPUTS, pin):
+        if kind == "EHXPLLL" and re.fullmatch(signoff.PLL_DYNAMIC, pin):
             return ASYNC
         return None
 
@@ -314,8 +312,10 @@ def load_rows(path, maximum):
             errors.append(f"{where}: a {row['kind']} row names its synchronized handshake in the enable column")
         if row["kind"] not in ("data", "memory") and row["enable"]:
             errors.append(f"{where}: only data and memory rows have a handshake")
-        if (row["kind"] == "output") != (row["to"] == ASYNC):
-            errors.append(f"{where}: a row into a pad is an output row, and only such a row")
+        if row["kind"] == "output" and row["to"] != ASYNC:
+            errors.append(f"{where}: an output row ends at a pad, without a clock")
+        if row["to"] == ASYNC and row["kind"] not in ("output", "static", "timed"):
+            errors.append(f"{where}: a capture without a clock cannot be a {row['kind']} crossing")
     return rows, errors
 
 

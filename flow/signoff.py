@@ -16,6 +16,9 @@ KINDS = ("level", "reset", "data", "memory", "static", "timed", "output")
 ASYNC = "<async>"
 CLOCK_TREE = {"DCCA", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "TRELLIS_ECLKBUF", "EHXPLLL"}
 
+# A PLL samples its dynamic phase and control inputs without a fabric clock.
+PLL_DYNAMIC = r"PHASESEL\d|PHASEDIR|PHASESTEP|PHASELOADREG|STDBY|PLLWAKESYNC|RST|ENCLKOP|ENCLKOS\d?"
+
 # The top and bottom banks' SIOLOGIC has no entries of its own in the database and takes IOLOGIC's.
 IO_LOGIC = {"IOLOGIC", "SIOLOGIC"}
 
@@ -282,7 +285,7 @@ class Design:
         for cell, pins in self.inputs.items():
             kind, mode = self.kind(cell)
             for port, net, delay in pins:
-                if kind == "TRELLIS_IO" and port in ("I", "T"):
+                if kind == "TRELLIS_IO" and port in ("I", "T") or kind == "EHXPLLL" and re.fullmatch(PLL_DYNAMIC, port):
                     capture, insertion = ASYNC, 0
                 else:
                     pin = self.model.clock_pin(kind, mode, port)

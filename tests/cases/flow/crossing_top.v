@@ -4,7 +4,8 @@ module crossing_top #(
     parameter STRAY_ENABLE = 0,
     parameter GATED_LEVEL = 0,
     parameter SECOND_READER = 0,
-    parameter FABRIC_CLOCK = 0
+    parameter FABRIC_CLOCK = 0,
+    parameter PLL_TRIM = 0
 ) (
     input  wire       clock_a,
     input  wire       clock_b,
@@ -65,6 +66,23 @@ module crossing_top #(
             acknowledge <= !acknowledge;
         end
     end
+
+    // PLL TRIM
+    // A register on clock B that steps the phase of a PLL is a crossing into the PLL.
+    generate
+        if (PLL_TRIM) begin : trim
+            (* keep *) EHXPLLL #(
+                .CLKI_DIV  (1),
+                .CLKFB_DIV (1),
+                .CLKOP_DIV (8)
+            ) pll (
+                .CLKI      (clock_a),
+                .CLKFB     (1'b0),
+                .PHASESTEP (stray),
+                .CLKOP     ()
+            );
+        end
+    endgenerate
 
     // OUTPUTS
     always @(posedge capture_clock) begin
