@@ -195,8 +195,8 @@ def static_input_read(code):
     return f"{match.group(1)}({match.group(2)}) ^ {STATIC_INPUT};{match.group(3)}"
 
 
-def declares(lines, name):
-    pattern = re.compile(rf"\b(?:reg|wire|input|output)\b[^;]*\b{re.escape(name)}\b")
+def declares(lines, name, kinds="reg|wire|input|output"):
+    pattern = re.compile(rf"\b(?:{kinds})\b[^;]*\b{re.escape(name)}\b")
     return any(pattern.search(line) for line in lines)
 
 
@@ -212,7 +212,7 @@ def clock_of_line(lines, number):
 def bypass_fits(lines, number):
     code, _ = split_code(lines[number])
     match = bypassed_stage(code) if code else None
-    if match is None or not declares(lines, match.group(1)):
+    if match is None or not declares(lines, match.group(1), "reg"):
         return False
     target = DECLARATION.match(code) or ASSIGNMENT.match(code)
     return not (target and re.search(rf"\b{match.group(1)}\b", target.group(1) if target.re is ASSIGNMENT else target.group(0)))

@@ -41,7 +41,7 @@ The list is fixed. An operator changes the first place in the line where it appl
 
 RTL operators skip comments and lines with strings or block comments. A `<=` is never touched, because it is also the nonblocking assignment.
 
-The two crossing operators leave a path that no simulation needs to notice, so their rows take `make -C flow crossings`, which synthesizes the mutant and runs the structural crossing check, whatever the file. The draw only offers a bypass where the register `X` is declared in the same file and is not the one assigned, and a static input read only in a file that has the pad and inside a `core_clock` block, so every drawn mutant builds.
+The two crossing operators leave a path that no simulation needs to notice, so their rows take `make -C flow crossings`, which synthesizes the mutant and runs the structural crossing check, whatever the file. The draw only offers a bypass where `X` is declared as a register in the same file and is not the one assigned, and a static input read only in a file that has the pad and inside a `core_clock` block, so every drawn mutant builds.
 
 ## Drawing rows
 
@@ -88,8 +88,16 @@ We ran the six rows of seeds 1 to 3 with the self-test table on 4 processes. The
 
 The self-test rows gave their four expected verdicts. Run as a fault table of its own, the self-test table ends with `1 passed, 3 failed` and exit status 1.
 
+## Crossing faults
+
+M13 (seed 6, `request_stable_sync <= request;` in the frame FIFO handshake) reads a PHY-receive register in the system domain through one register, and M14 (seed 7) reads `geographic_address[0]` into the core-clock LED register. We ran them with their baseline and M07 on three processes beside one place-and-route seed. Both were caught by the structural crossing check, M13 with 38 failures and M14 with one unlisted crossing from the pad to `core_running`. The synthesis dominates each check, 459 s for the baseline and 443 and 448 s for the two rows.
+
 ## Known gaps
 
 Rows M07 and M08 are placed by hand and hold the two constraint faults that once passed every CI check. A crossing bound raised by 1 ns no longer follows its rule in the clock plan, which `make -C flow test` checks, and a crossing clock 1 MHz above the plan fails the frequency rule of `make -C flow pins`.
 
 `rtl/trigger/border_select.v` is pure wiring and offers no line to any operator.
+
+The bypass operator relies on the naming of our synchronizers, where the stage `X_meta_sync` or `X_sync_0` samples the register `X`. Where the sampled register has another name (`gray_source`, `core_ready`, `mdio_in`), the draw offers no bypass.
+
+The baseline of `make -C flow crossings` synthesizes an unchanged copy, although CI has just synthesized the same tree. Taking that stage from the main build's cache would save one of the three syntheses.
