@@ -28,6 +28,17 @@ module divider_restart #(
         .synchronized ({good, bad})
     );
 
+    // ENABLE STAGE
+    // The PLL lock comes from its synchronizer beside the crossing PLL, which can sit across the
+    // device from this controller, so it is registered here before the state logic.
+    reg enabled;
+
+    always @(posedge clock or posedge reset)
+        if (reset)
+            enabled <= 1'b0;
+        else
+            enabled <= enable;
+
     // RESTART STATE
     // HOLD lasts longer than the verdict synchronizer, so SETTLE never sees a verdict from
     // before the restart.
@@ -45,7 +56,7 @@ module divider_restart #(
                 HOLD: begin
                     divider_reset <= 1'b1;
                     grid_good <= 1'b0;
-                    if (!enable) begin
+                    if (!enabled) begin
                         count <= 11'd0;
                     end else if (count == RESET_CYCLES[10:0] - 11'd1) begin
                         state <= SETTLE;
@@ -57,7 +68,7 @@ module divider_restart #(
                 end
                 SETTLE: begin
                     count <= count + 11'd1;
-                    if (!enable || bad || count == SETTLE_CYCLES[10:0] - 11'd1) begin
+                    if (!enabled || bad || count == SETTLE_CYCLES[10:0] - 11'd1) begin
                         state <= HOLD;
                         count <= 11'd0;
                         divider_reset <= 1'b1;
@@ -67,7 +78,7 @@ module divider_restart #(
                     end
                 end
                 default: begin
-                    if (!enable || !good) begin
+                    if (!enabled || !good) begin
                         state <= HOLD;
                         count <= 11'd0;
                         divider_reset <= 1'b1;
