@@ -531,9 +531,14 @@ def run(arguments):
 
     # MUTANTS AND BASELINES
     # Each check also runs once on the unchanged tree, because a check that already fails catches nothing.
+    # The checks with a long time limit start first, because they set the length of the run.
+    def first(command):
+        return -CHECK_TIMEOUTS.get(command, CHECK_TIMEOUT)
+
+    queued = sorted((row for row in active + selftest if row["status"] == "active"), key=lambda row: first(row["check"]))
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        baselines = {command: pool.submit(run_baseline, build, command) for command in commands}
-        mutants = {id(row): pool.submit(run_row, build, row) for row in active + selftest if row["status"] == "active"}
+        baselines = {command: pool.submit(run_baseline, build, command) for command in sorted(commands, key=first)}
+        mutants = {id(row): pool.submit(run_row, build, row) for row in queued}
         baseline = {command: future.result() for command, future in baselines.items()}
         verdicts = {key: future.result() for key, future in mutants.items()}
 

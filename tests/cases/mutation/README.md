@@ -59,7 +59,7 @@ We commit the table on its own before its first run. A row leaves the table only
 python3 flow/mutation.py --table tests/cases/mutation/faults.csv --selftest tests/cases/mutation/selftest.csv --build build/mutation
 ```
 
-Each active row gets a copy of the tracked files of the working tree under `build/mutation/<id>/tree`. The runner places the fault, parses a mutated Verilog file with Yosys, and runs the check with `BUILD` inside the copy. Each check also runs once on an unchanged copy. Up to four processes run side by side.
+Each active row gets a copy of the tracked files of the working tree under `build/mutation/<id>/tree`. Checks with a longer time limit start first. The runner places the fault, parses a mutated Verilog file with Yosys, and runs the check with `BUILD` inside the copy. Each check also runs once on an unchanged copy. Up to four processes run side by side.
 
 | Verdict | Condition | Counts as |
 | --- | --- | --- |
@@ -91,6 +91,8 @@ The self-test rows gave their four expected verdicts. Run as a fault table of it
 ## Crossing faults
 
 M13 (seed 6, `request_stable_sync <= request;` in the frame FIFO handshake) reads a PHY-receive register in the system domain through one register, and M14 (seed 7) reads `geographic_address[0]` into the core-clock LED register. We ran them with their baseline and M07 on three processes beside one place-and-route seed. Both were caught by the structural crossing check, M13 with 38 failures and M14 with one unlisted crossing from the pad to `core_running`. The synthesis dominates each check, 459 s for the baseline and 443 and 448 s for the two rows.
+
+The runner starts the checks with the longer time limit first, because they set the length of the run. The whole table with the self-test then took 7 min 42 s on three processes, with 345 s for the crossing baseline and 353 and 354 s for M13 and M14, against 8 min 47 s before the reordering.
 
 ## Known gaps
 
