@@ -228,6 +228,8 @@ After routing, ``flow/route_dump.py`` runs inside nextpnr and writes every net's
 * A memory row finds no block RAM of its group, or a block whose two ports are not on the row's two clocks.
 * A register input reached from another clock belongs to no crossing row.
 
+Seed 1 of the narrowed table (runs/crossings-01-structural.md, RTL of commit 32b53a2) passes all 52 rows, with every crossing endpoint in a listed group, the transmit groups at 3.77 ns, the side buffers at 2.20 ns and the phase reference skew at 0.82 and 0.23 ns. The other three seeds were not run with it.
+
 The sign-off uses the same narrowed rows as the structural check. It assigns an input to a row by its capture group and clock pair, and uses the launch group for the skew, while the structural check also requires the launch group and the structure of the kind.
 
 Clock insertion is the routed delay from the clock's PLL output or pad through the edge clock, divider and DCCA to the register's clock pin. Cell delays come from the Trellis speed-8 database, the widest range of each arc class, which nextpnr's own delays lie inside or within a few picoseconds of. On run 6 our maximum frequency of each clock lies between 0.2 % above and 9 % below nextpnr's, and 19 % below it on the crossing clock's carry chain. The check uses nextpnr's frequency, and ours only as a cross-check.
