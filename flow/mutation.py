@@ -162,10 +162,8 @@ def swap_select(code):
 # static input read adds a board pad to a register assignment. Both leave an unsynchronized path.
 SYNCHRONIZED = re.compile(r"\b(\w+?)_(?:meta_sync|stable_sync|sync_[01])\b")
 ASSIGNMENT = re.compile(r"^(\s*[\w\[\]:]+\s*<=\s*)(.+?);(\s*)$")
-STATIC_INPUT = "geographic_address[0]"
-
-
 DECLARATION = re.compile(r"^\s*(?:reg|wire|input|output)\b[^=]*?(\w+)\s*(?:\[[^\]]*\]\s*)?=")
+STATIC_INPUT = "geographic_address[0]"
 
 
 # Only a read is bypassed, never the register that an assignment or a declaration names.
@@ -214,8 +212,9 @@ def bypass_fits(lines, number):
     match = bypassed_stage(code) if code else None
     if match is None or not declares(lines, match.group(1), "reg"):
         return False
-    target = DECLARATION.match(code) or ASSIGNMENT.match(code)
-    return not (target and re.search(rf"\b{match.group(1)}\b", target.group(1) if target.re is ASSIGNMENT else target.group(0)))
+    target = ASSIGNMENT.match(code)
+    named = target.group(1) if target else code[:match.start()]
+    return not re.search(rf"\b{match.group(1)}\b", named)
 
 
 def static_read_fits(lines, number):
