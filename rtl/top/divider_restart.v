@@ -15,7 +15,7 @@ module divider_restart #(
     input  wire [1:0] phase_bad,
     output reg        divider_reset,
     output reg        grid_reset,
-    output reg  [1:0] grid_good
+    (* keep *) output reg  [1:0] grid_good    // keeps its name for the crossing table
 );
 
     localparam [1:0] HOLD = 2'd0;
@@ -37,6 +37,17 @@ module divider_restart #(
         .level        ({phase_good[1], phase_bad[1]}),
         .synchronized ({good[1], bad[1]})
     );
+
+    // ENABLE STAGE
+    // The PLL lock comes from its synchronizer beside the crossing PLL, which can sit across the
+    // device from this controller, so it is registered here before the state logic.
+    reg enabled;
+
+    always @(posedge clock or posedge reset)
+        if (reset)
+            enabled <= 1'b0;
+        else
+            enabled <= enable;
 
     // RESTART STATE
     // Each grid also checks the other side's slot, so a side held in restart makes the other
@@ -71,7 +82,7 @@ module divider_restart #(
                     divider_reset <= 1'b1;
                     grid_reset <= 1'b1;
                     grid_good <= 2'b00;
-                    if (!enable) begin
+                    if (!enabled) begin
                         count <= 11'd0;
                     end else if (count == RESET_CYCLES[10:0] - 11'd1) begin
                         state <= SETTLE;
@@ -87,7 +98,7 @@ module divider_restart #(
                 // goes on to RUN, so that the scan always runs on fixed dividers.
                 SETTLE: begin
                     count <= count + 11'd1;
-                    if (!enable || restart || (!scan && (any_bad || settled))) begin
+                    if (!enabled || restart || (!scan && (any_bad || settled))) begin
                         state <= HOLD;
                         count <= 11'd0;
                         divider_reset <= 1'b1;
@@ -100,7 +111,7 @@ module divider_restart #(
 
                 default: begin
                     grid_reset <= rearming;
-                    if (!enable || restart || (!both_good && !scan)) begin
+                    if (!enabled || restart || (!both_good && !scan)) begin
                         state <= HOLD;
                         count <= 11'd0;
                         divider_reset <= 1'b1;

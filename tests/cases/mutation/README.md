@@ -36,8 +36,12 @@ The list is fixed. An operator changes the first place in the line where it appl
 | pin_frequency | pins.csv | The input frequency grows by 1 MHz |
 | bank_voltage | banks.csv | 2.5 V and 3.3 V swap |
 | bound_increment | crossings.csv | A crossing bound grows by 1 ns |
+| synchronizer_bypass | RTL | A read of `X_meta_sync`, `X_stable_sync` or `X_sync_0`/`_1` reads the register `X` in front of the synchronizer instead |
+| static_input_read | RTL | A register assignment in a `core_clock` block gains `^ geographic_address[0]`, a board pad |
 
 RTL operators skip comments and lines with strings or block comments. A `<=` is never touched, because it is also the nonblocking assignment.
+
+The two crossing operators leave a path that no simulation needs to notice, so their rows take `make -C flow crossings`, which synthesizes the mutant and runs the structural crossing check, whatever the file. The draw only offers a bypass where `X` is declared as a register in the same file and is not the one assigned, and a static input read only in a file that has the pad and inside a `core_clock` block, so every drawn mutant builds.
 
 ## Drawing rows
 
@@ -45,7 +49,7 @@ RTL operators skip comments and lines with strings or block comments. A `<=` is 
 python3 flow/mutation.py draw --seed 4 --count 2 --paths rtl/bus/core_bridge.v
 ```
 
-The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table. A draw only appends rows.
+The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. `--operators` limits the draw to the named operators. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table, or from the operator for the crossing operators. A draw only appends rows.
 
 We commit the table on its own before its first run. A row leaves the table only when its mutant does not build or its logic is deleted from the design. A row shown to be equivalent stays with status `equivalent` and its reason, and we draw another. A real fault that the checks miss stays active and keeps `make mutation` failing until a check catches it.
 
@@ -55,13 +59,13 @@ We commit the table on its own before its first run. A row leaves the table only
 python3 flow/mutation.py --table tests/cases/mutation/faults.csv --selftest tests/cases/mutation/selftest.csv --build build/mutation
 ```
 
-Each active row gets a copy of the tracked files of the working tree under `build/mutation/<id>/tree`. The runner places the fault, parses a mutated Verilog file with Yosys, and runs the check with `BUILD` inside the copy. Each check also runs once on an unchanged copy. Up to four processes run side by side.
+Each active row gets a copy of the tracked files of the working tree under `build/mutation/<id>/tree`. Checks with a longer time limit start first. The runner places the fault, parses a mutated Verilog file with Yosys, and runs the check with `BUILD` inside the copy. Each check also runs once on an unchanged copy. Up to four processes run side by side.
 
 | Verdict | Condition | Counts as |
 | --- | --- | --- |
 | caught | Check fails on the mutant and passes on the unchanged copy | passed |
 | not caught | Check passes on the mutant | failed |
-| error | Anchor missing or found twice, operator changes nothing, mutant does not parse, check fails on the unchanged copy, or check runs past 300 s | failed |
+| error | Anchor missing or found twice, operator changes nothing, mutant does not parse, check fails on the unchanged copy, or check runs past its time limit (300 s, 900 s for `make -C flow crossings`) | failed |
 
 The run prints one line per row and closes with `N passed, N failed`. It exits non-zero on any failed row or when fewer than three rows are active.
 
@@ -84,8 +88,18 @@ We ran the six rows of seeds 1 to 3 with the self-test table on 4 processes. The
 
 The self-test rows gave their four expected verdicts. Run as a fault table of its own, the self-test table ends with `1 passed, 3 failed` and exit status 1.
 
+## Crossing faults
+
+M13 (seed 6, `request_stable_sync <= request;` in the frame FIFO handshake) reads a PHY-receive register in the system domain through one register, and M14 (seed 7) reads `geographic_address[0]` into the core-clock LED register. We ran them with their baseline and M07 on three processes beside one place-and-route seed. Both were caught by the structural crossing check, M13 with 38 failures and M14 with one unlisted crossing from the pad to `core_running`. The synthesis dominates each check, 459 s for the baseline and 443 and 448 s for the two rows.
+
+The runner starts the checks with the longer time limit first, because they set the length of the run. The whole table with the self-test then took 7 min 42 s on three processes, with 345 s for the crossing baseline and 353 and 354 s for M13 and M14, against 8 min 47 s before the reordering.
+
 ## Known gaps
 
-Rows M07 and M08 hold the two constraint faults that once passed every CI check. A crossing bound raised by 1 ns no longer follows its rule in the clock plan, which `make -C flow test` checks, and a crossing clock 1 MHz above the plan fails the frequency rule of `make -C flow pins`.
+Rows M07 and M08 are placed by hand and hold the two constraint faults that once passed every CI check. A crossing bound raised by 1 ns no longer follows its rule in the clock plan, which `make -C flow test` checks, and a crossing clock 1 MHz above the plan fails the frequency rule of `make -C flow pins`.
 
 `rtl/trigger/border_select.v` is pure wiring and offers no line to any operator.
+
+The bypass operator relies on the naming of our synchronizers, where the stage `X_meta_sync` or `X_sync_0` samples the register `X`. Where the sampled register has another name (`gray_source`, `core_ready`, `mdio_in`), the draw offers no bypass.
+
+The baseline of `make -C flow crossings` synthesizes an unchanged copy, although CI has just synthesized the same tree. Taking that stage from the main build's cache would save one of the three syntheses.
