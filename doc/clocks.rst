@@ -161,66 +161,77 @@ memory   dual-clock DP16KD, written before the pointer that covers it     read a
 static   constant while the capture domain runs                           launch and capture in the row's groups
 timed    related clocks at a fixed phase, held by the routed bound        launch and capture in the row's groups
 output   register to a board pad                                          launch and capture in the row's groups
+control  control of a delay line or a PLL phase port, taken by the cell   launch and capture in the row's groups
+         itself, its select settled cycles before its strobe
 ======== ================================================================ =================================================================
 
 The rows for port B, PHY B and the right side mirror those named for port A, PHY A and the left side. In the table, x stands for a or b.
 
-================== ================ ====== ========================================= ===================================================== =============
-From               To               Kind   Launch registers                          Capture registers                                     Bound
-================== ================ ====== ========================================= ===================================================== =============
-phase reference    core_clock       level  clocks.crossing_pll CLKOS                 clocks.left_grid.reference_sample                     skew 1.69 ns
-phase reference    sclk_right       level  clocks.crossing_pll CLKOS                 clocks.right_grid.reference_sample                    skew 1.69 ns
-core_clock         sclk_right       data   transmitters.first, .later, .last         ODDRX2F of sorter_out and neighbor_out, handshake     4.15 ns, skew
-                                                                                     transmitters.sorter_group and .neighbor_group         4.15 ns
-core_clock         sclk_right       static registers.read_slot                       transmitters.sorter_right_load, .neighbor_right_load  4.15 ns, skew
-                                                                                                                                           4.15 ns
-core_clock         sclk_right       timed  receivers.lanes[24..28].receiver          DELAYF of neighbor_lane                               4.15 ns, skew
-                                           .delay_move, .delay_direction                                                                   4.15 ns
-sclk_right         core_clock       data   neighbor_side_buffer.entry_0 to _2        neighbor_side_buffer.read_data, handshake             4.15 ns, skew
-                                                                                     clocks.left_grid.slot                                 4.15 ns
-core_clock         system_clock     level  clocks.left_grid.phase_good, .phase_bad   clocks.left_restart.verdict_sync.meta_sync            7.99 ns
-<async>            system_clock     level  clocks.crossing_pll LOCK                  clocks.lock_sync.meta_sync                            7.99 ns
-<async>            system_clock     reset  board_reset_n pad, system PLL LOCK        resets.power_up_sync, last stage bus.power_up_reset   7.99 ns
-<async>            system_clock     static clocks.system_pll LOCK                    bus.system_read_held (CLOCK_STATUS bit 1)             7.99 ns
-<async>            system_clock     level  geographic_address pads                   address_sync.meta_sync                                7.99 ns
-<async>            system_clock     level  phy_x_mdio pads                           port_x.mac.management.mdio_meta_sync                  7.99 ns
-crossing_clock     system_clock     level  monitor.crossing_meter.gray_source        monitor.crossing_meter.gray_meta_sync                 7.99 ns
-system_clock       core_clock       level  bridge.request                            bridge.request_sync_0                                 7.99 ns
-system_clock       core_clock       data   bridge.held_write, _address, _write_data  bridge.core_write, _address, _write_data, handshake   7.99 ns
-                                                                                     bridge.request_sync_1
-core_clock         system_clock     level  bridge.acknowledge, .core_ready           bridge.acknowledge_sync_0, .ready_sync_0              7.99 ns
-core_clock         system_clock     data   bridge.result_error, .result_read_data    bridge.system_error, .system_read_data, handshake     7.99 ns
-                                                                                     bridge.acknowledge_sync_1
-system_clock       core_clock       level  both_grids_good                           grid_sync.meta_sync                                   7.99 ns
-system_clock       core_clock       reset  resets.core_hold                          resets.core_sync, last stage                          7.99 ns,
-                                                                                     receivers.reset_stage_1.shared                        release only
-system_clock       core_clock       reset  clocks.left_restart.divider_reset         clocks.left_grid.restart_sync, last stage             7.99 ns,
-                                                                                     clocks.left_grid.reset                                release only
-system_clock       sclk_right       reset  resets.core_hold                          resets.right_sync, last stage receivers.right_reset   7.99 ns,
-                                                                                                                                           release only
-phy_x_rx_clock     system_clock     level  port_x.mac.fifo.commit_crossing.request   port_x.mac.fifo.commit_crossing.request_meta_sync     7.99 ns
-phy_x_rx_clock     system_clock     data   port_x.mac.fifo.commit_crossing.held      port_x.mac.fifo.commit_crossing.destination_value,    7.99 ns
-                                                                                     handshake its acknowledge
-phy_x_rx_clock     system_clock     level  port_x.mac.fifo.read_crossing.acknowledge port_x.mac.fifo.read_crossing.acknowledge_meta_sync   7.99 ns
-phy_x_rx_clock     system_clock     memory port_x.mac.fifo.memory                    port_x.mac.fifo.memory, handshake                     by the pointer
-                                                                                     commit_crossing.destination_value                     rows
-phy_x_rx_clock     system_clock     level  received_count, dropped_count gray        gray_meta_sync of both counts                         7.99 ns
-phy_x_rx_clock     system_clock     level  monitor.phy_x_meter.gray_source           monitor.phy_x_meter.gray_meta_sync                    7.99 ns
-system_clock       phy_x_rx_clock   level  commit_crossing.acknowledge,              acknowledge_meta_sync and request_meta_sync of the    7.99 ns
-                                           read_crossing.request                     two crossings
-system_clock       phy_x_rx_clock   data   port_x.mac.fifo.read_crossing.held        port_x.mac.fifo.read_crossing.destination_value,      7.99 ns
-                                                                                     handshake its acknowledge
-system_clock       phy_x_rx_clock   reset  resets.phy_x_hold                         resets.phy_x_sync, last stage phy_x_rx_reset          7.99 ns,
-                                                                                                                                           release only
-system_clock       phy_x_rx_clock   reset  bus.power_up_reset                        port_x.mac.rx_power_up_sync, last stage               7.99 ns,
-                                                                                     port_x.mac.dropped_count.source_reset                 release only
-core_clock         system_clock     level  readout.events.commit_gray                readout.events.commit_gray_sync.meta_sync             7.99 ns
-core_clock         system_clock     memory readout.events.memory                     readout.events.memory, handshake                      by the commit
-                                                                                     readout.events.any_waiting                            pointer row
-system_clock       core_clock       level  readout.events.read_gray                  readout.events.read_gray_sync.meta_sync               7.99 ns
-system_clock       <async>          output phy_x_reset_n, phy_x_mdc, MDIO driver     phy_x_reset_n, phy_x_mdc and phy_x_mdio pads          7.99 ns
-core_clock         <async>          output core_running, lane_down                   led pads                                              8.31 ns
-================== ================ ====== ========================================= ===================================================== =============
+================== ================ ======= ========================================= ===================================================== =============
+From               To               Kind    Launch registers                          Capture registers                                     Bound
+================== ================ ======= ========================================= ===================================================== =============
+phase reference    core_clock       level   clocks.crossing_pll CLKOS                 clocks.left_grid.reference_sample                     skew 1.69 ns
+phase reference    sclk_right       level   clocks.crossing_pll CLKOS                 clocks.right_grid.reference_sample                    skew 1.69 ns
+core_clock         sclk_right       data    transmitters.first, .later, .last         ODDRX2F of sorter_out and neighbor_out, handshake     4.15 ns, skew
+                                                                                      transmitters.sorter_group and .neighbor_group         4.15 ns
+core_clock         sclk_right       static  registers.read_slot                       transmitters.sorter_right_load, .neighbor_right_load  4.15 ns, skew
+                                                                                                                                            4.15 ns
+core_clock         sclk_right       timed   receivers.lanes[24..28].receiver          DELAYF of neighbor_lane                               4.15 ns, skew
+                                            .delay_move, .delay_direction                                                                   4.15 ns
+sclk_right         core_clock       data    neighbor_side_buffer.entry_0 to _2        neighbor_side_buffer.read_data, handshake             4.15 ns, skew
+                                                                                      clocks.left_grid.slot                                 4.15 ns
+core_clock         sclk_right       level   clocks.left_grid.slot_zero                clocks.right_grid.partner_sample                      4.15 ns, skew
+                                                                                                                                            4.15 ns
+sclk_right         core_clock       level   clocks.right_grid.slot_zero               clocks.left_grid.partner_sample                       4.15 ns, skew
+                                                                                                                                            4.15 ns
+core_clock         system_clock     level   clocks.left_grid.phase_good, .phase_bad   clocks.restart_control.left_verdict_sync.meta_sync    7.99 ns
+<async>            system_clock     level   clocks.crossing_pll LOCK                  clocks.lock_sync.meta_sync                            7.99 ns
+<async>            system_clock     reset   board_reset_n pad, system PLL LOCK        resets.power_up_sync, last stage bus.power_up_reset   7.99 ns
+<async>            system_clock     static  clocks.system_pll LOCK                    bus.system_read_held (CLOCK_STATUS bit 1)             7.99 ns
+<async>            system_clock     level   geographic_address pads                   address_sync.meta_sync                                7.99 ns
+<async>            system_clock     level   phy_x_mdio pads                           port_x.mac.management.mdio_meta_sync                  7.99 ns
+crossing_clock     system_clock     level   monitor.crossing_meter.gray_source        monitor.crossing_meter.gray_meta_sync                 7.99 ns
+system_clock       core_clock       level   bridge.request                            bridge.request_sync_0                                 7.99 ns
+system_clock       core_clock       data    bridge.held_write, _address, _write_data  bridge.core_write, _address, _write_data, handshake   7.99 ns
+                                                                                      bridge.request_sync_1
+core_clock         system_clock     level   bridge.acknowledge, .core_ready           bridge.acknowledge_sync_0, .ready_sync_0              7.99 ns
+core_clock         system_clock     data    bridge.result_error, .result_read_data    bridge.system_error, .system_read_data, handshake     7.99 ns
+                                                                                      bridge.acknowledge_sync_1
+system_clock       core_clock       level   both_grids_good                           grid_sync.meta_sync                                   7.99 ns
+system_clock       core_clock       reset   resets.core_hold                          resets.core_sync, last stage                          7.99 ns,
+                                                                                      receivers.reset_stage_1.shared                        release only
+system_clock       core_clock       reset   clocks.restart_control.grid_reset         clocks.left_grid.restart_sync, last stage             7.99 ns,
+                                                                                      clocks.left_grid.reset                                release only
+system_clock       sclk_right       reset   resets.core_hold                          resets.right_sync, last stage receivers.right_reset   7.99 ns,
+                                                                                                                                            release only
+phy_x_rx_clock     system_clock     level   port_x.mac.fifo.commit_crossing.request   port_x.mac.fifo.commit_crossing.request_meta_sync     7.99 ns
+phy_x_rx_clock     system_clock     data    port_x.mac.fifo.commit_crossing.held      port_x.mac.fifo.commit_crossing.destination_value,    7.99 ns
+                                                                                      handshake its acknowledge
+phy_x_rx_clock     system_clock     level   port_x.mac.fifo.read_crossing.acknowledge port_x.mac.fifo.read_crossing.acknowledge_meta_sync   7.99 ns
+phy_x_rx_clock     system_clock     memory  port_x.mac.fifo.memory                    port_x.mac.fifo.memory, handshake                     by the pointer
+                                                                                      commit_crossing.destination_value                     rows
+phy_x_rx_clock     system_clock     level   received_count, dropped_count gray        gray_meta_sync of both counts                         7.99 ns
+phy_x_rx_clock     system_clock     level   monitor.phy_x_meter.gray_source           monitor.phy_x_meter.gray_meta_sync                    7.99 ns
+system_clock       phy_x_rx_clock   level   commit_crossing.acknowledge,              acknowledge_meta_sync and request_meta_sync of the    7.99 ns
+                                            read_crossing.request                     two crossings
+system_clock       phy_x_rx_clock   data    port_x.mac.fifo.read_crossing.held        port_x.mac.fifo.read_crossing.destination_value,      7.99 ns
+                                                                                      handshake its acknowledge
+system_clock       phy_x_rx_clock   reset   resets.phy_x_hold                         resets.phy_x_sync, last stage phy_x_rx_reset          7.99 ns,
+                                                                                                                                            release only
+system_clock       phy_x_rx_clock   reset   bus.power_up_reset                        port_x.mac.rx_power_up_sync, last stage               7.99 ns,
+                                                                                      port_x.mac.dropped_count.source_reset                 release only
+core_clock         system_clock     level   readout.events.commit_gray                readout.events.commit_gray_sync.meta_sync             7.99 ns
+core_clock         system_clock     memory  readout.events.memory                     readout.events.memory, handshake                      by the commit
+                                                                                      readout.events.any_waiting                            pointer row
+system_clock       core_clock       level   readout.events.read_gray                  readout.events.read_gray_sync.meta_sync               7.99 ns
+system_clock       <async>          output  phy_x_reset_n, phy_x_mdc, MDIO driver     phy_x_reset_n, phy_x_mdc and phy_x_mdio pads          7.99 ns
+core_clock         <async>          output  core_running, lane_down                   led pads                                              8.31 ns
+system_clock       <async>          output  core_lights                               led pads of LEDs 2 and 3                              7.99 ns
+system_clock       <async>          control clocks.reference_trim.phase_direction,     clocks.crossing_pll PHASEDIR and PHASESTEP            7.99 ns
+                                            .phase_step
+system_clock       phy_x_rx_clock   control port_x.mac.rx_delay.move, .direction,      DELAYF of phy_x_rx_data and phy_x_rx_control          7.99 ns
+                                            .load_n
+================== ================ ======= ========================================= ===================================================== =============
 
 * Every bound is derived from the shortest periods of the specification, section "Crossing-clock frequency", and ``flow/crossings.csv`` keeps the rule beside the bound. A bound that does not follow its rule fails ``make -C flow test``.
 * The reference skew is the phase reference's routed delay to reference_sample less the divided clock's insertion at that register. Within 1.69 ns it leaves 0.38 ns of the VCO period (2.079 ns at the highest crossing-clock frequency) for setup and hold. CLKOS_FPHASE moves the reference in steps of 260 ps, and CLKOS_CPHASE in whole VCO periods.
@@ -233,10 +244,13 @@ core_clock         <async>          output core_running, lane_down              
 * CLOCK_STATUS bit 1 (system PLL locked) is read without a synchronizer, because the system domain is in reset whenever it is low. It has a static row of its own.
 * The grid verdicts are combined in the system register both_grids_good before grid_sync, because a gate in front of a synchronizer can pass a glitch when one verdict rises as the other falls. The structural check found the gate.
 * A dual-clock block RAM has no bound, because its words cross inside the block. A word is read only after the pointer that covers it has crossed, so the pointer rows bound it. The sign-off only finds the blocks and their two clocks.
+* Each grid's slot_zero flag reaches the other grid's partner_sample within the 4.15 ns of the side crossings. The pairing check also needs the flag to arrive later than the 0.15 ns of skew between the sides plus the hold time, so that the sample at the start of slot 0 still reads the old value. A clock-to-output delay alone exceeds that, and the sign-off reports the early side of every row.
+* The reference phase controller holds PHASEDIR for two system cycles before PHASESTEP rises and keeps PHASESTEP high for two, and the PLL acts on the falling edge. The receive delay controller sets DIRECTION three system cycles before MOVE rises and holds MOVE for four. Both rows keep one system period as their bound. A delay move shifts the RGMII sampling point under the receive clock, which the interface specification allows to cost the frame in flight.
+* Synthesis merges the PHY reset register with the delay lines' LOADN register, which has the same function, so the PHY reset row names both.
 * The RST inputs of the CLKDIVF cells are not timed by nextpnr and have no row. The structural check requires them to come straight from a register and lists them.
 * The LVDS and RGMII input pads reach only their own IDDR cells, through the DELAYF or DELAYG of the pin. These pin-to-register paths belong to the lane and RGMII budgets, not to this table.
 
-A new crossing gets its own row with its kind. A PLL dynamic-phase input (PHASESEL, PHASEDIR, PHASESTEP) driven from a register is taken as a capture without a clock (``<async>``) by both checks, and a DELAYF control takes the clock of the IDDR behind it, so both fail until their rows exist. A row into ``<async>`` is an output, static or timed row.
+A new crossing gets its own row with its kind. A PLL dynamic-phase input (PHASESEL, PHASEDIR, PHASESTEP) driven from a register is taken as a capture without a clock (``<async>``) by both checks, and a DELAYF control takes the clock of the IDDR behind it, so both fail until their rows exist. A row into ``<async>`` is an output, static, timed or control row.
 
 Structural check
 ~~~~~~~~~~~~~~~~

@@ -314,7 +314,7 @@ def load_rows(path, maximum):
             errors.append(f"{where}: only data and memory rows have a handshake")
         if row["kind"] == "output" and row["to"] != ASYNC:
             errors.append(f"{where}: an output row ends at a pad, without a clock")
-        if row["to"] == ASYNC and row["kind"] not in ("output", "static", "timed"):
+        if row["to"] == ASYNC and row["kind"] not in ("output", "static", "timed", "control"):
             errors.append(f"{where}: a capture without a clock cannot be a {row['kind']} crossing")
     return rows, errors
 

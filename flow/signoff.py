@@ -12,7 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 TIMING = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 COLUMNS = ["from", "to", "launch", "capture", "bound_ns", "bound_rule", "skew_ns", "skew_rule", "kind", "enable", "crossing"]
-KINDS = ("level", "reset", "data", "memory", "static", "timed", "output")
+KINDS = ("level", "reset", "data", "memory", "static", "timed", "output", "control")
 ASYNC = "<async>"
 CLOCK_TREE = {"DCCA", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "TRELLIS_ECLKBUF", "EHXPLLL"}
 

@@ -796,7 +796,12 @@ module l1mu_top #(
         lane_down <= !core_reset && !(&lane_locked);
     end
 
-    assign led = {lane_down && core_ready, core_running && core_ready, system_lock, crossing_lock};
+    reg core_lights;
+
+    always @(posedge system_clock)
+        core_lights <= core_ready;
+
+    assign led = {lane_down && core_lights, core_running && core_lights, system_lock, crossing_lock};
 
     // PHY RESETS
     // Both PHYs leave reset with the power-up domain, so their strap pins settle before the MDIO

@@ -7,6 +7,9 @@ SOURCES := $(BENCH) $(RTL) $(MODELS)
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module clocking_tb
 LATE_RIGHT := +clkdivf_late=clocking_tb.dut.right_divider
 
+# A planted copy whose sed did not apply must not survive the failed rule.
+.DELETE_ON_ERROR:
+
 .PHONY: test
 test: $(BUILD)/clocking/Vclocking_tb $(BUILD)/clocking_bad/Vclocking_tb $(BUILD)/clocking_unpaired/Vclocking_tb \
 		$(BUILD)/clocking_short/Vclocking_tb $(BUILD)/clocking_scanless/Vclocking_tb
@@ -42,7 +45,7 @@ $(BUILD)/grid_unpaired/crossing_grid.v: $(BUILD)/grid/crossing_grid.v
 
 $(BUILD)/restart_scanless/divider_restart.v: $(ROOT)/rtl/top/divider_restart.v
 	mkdir -p $(@D)
-	sed 's/if (!enable || restart || (!both_good \&\& !scan)) begin/if (!enable || restart || !both_good) begin/' $< > $@
+	sed 's/if (!enabled || restart || (!both_good \&\& !scan)) begin/if (!enabled || restart || !both_good) begin/' $< > $@
 	! cmp -s $< $@
 
 # BENCHES
