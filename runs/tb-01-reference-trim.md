@@ -1,6 +1,6 @@
 # Reference phase trim and receive delays, top-level testbench
 
-We ran the top-level testbench on the RTL of ffb1b9b, which has REFERENCE_PHASE, CLOCK_CONTROL and PORT_RECEIVE_DELAY and the revised scan controller, with the testbench and primitive models of this branch. The crossing PLL model now takes dynamic phase steps, and the testbench can delay and jitter its CLKOS, the phase reference as it reaches both grids (testbench note, section "Reference phase and receive delays"). The host runs the scan of the interface specification in C++ through port A, in the note's order.
+We ran the top-level testbench on the RTL of main at 5bccac0, which has REFERENCE_PHASE, CLOCK_CONTROL and PORT_RECEIVE_DELAY and the revised scan controller, with the testbench and primitive models of this branch. The crossing PLL model now takes dynamic phase steps, and the testbench can delay and jitter its CLKOS, the phase reference as it reaches both grids (testbench note, section "Reference phase and receive delays"). The host runs the scan of the interface specification in C++ through port A, in the note's order. `make -C tb ci JOBS=4` ran all 46 cases at CI length in about 14 minutes. 44 passed and the two listed misses below failed as listed, and the 10 new cases took 45 to 79 s each. After the merge of 93c41c3, which registers the LED gate, the 10 new cases, `smoke` and `first_cycle_phy` gave the same results.
 
 ## Before the trim
 
@@ -33,9 +33,9 @@ In the first run the wanted phase was held, the reference went 8 steps earlier a
 | `reference_trim_late_other` | +2.083 ns | 310 us | +8 | 5, 2 | 15.3797 to 15.3798 | -9.953 to -9.951 UI (2.05 UI modulo a crossing) |
 | `reference_late_untrimmed` | +3.0 ns, no scan | | 0 | 5, 2 | 15.3797 to 15.3798 | -9.953 to -9.951 UI |
 
-The scan took about 415 us through Ethernet at the network model's 0.5 us latency, 20 us of it the wait after scan mode is set. The RTL's PHASESTEP pulse is 16 ns high with PHASEDIR stable before its fall, and the PLL model counted no rule violation in the 64 steps of a scan or the 292 steps of `trim_registers`.
+The scan took about 415 us through Ethernet at the network model's 0.5 us latency, 20 us of it the wait after scan mode is set. The RTL's PHASESTEP pulse is 16 ns high with PHASEDIR stable before its fall, and the PLL model counted no rule violation in the 64 steps of a scan or the 200 steps of `trim_registers`.
 
-An earlier version of the note moved the reference +8 steps when the grids never came good, before setting scan mode. On the RTL of 860bc81 that put the late reference on the other divider phase every time (chose +8, latency 15.3797 crossings), while the early one returned to the nominal latency. The revised procedure replaced it, and the case for it became `reference_trim_late_other`.
+An earlier version of the note moved the reference +8 steps when the grids never came good, before setting scan mode. On the RTL of 860bc81 that put the late reference on the other divider phase in each of our four runs (chose +8, latency 15.3797 crossings), while the early one returned to the nominal latency. The revised procedure replaced it, and the case for it became `reference_trim_late_other`.
 
 ## Steps and receive delays
 
@@ -55,5 +55,5 @@ With the data 0.1 ns behind the receive clock's edge in the models, every nibble
 * When the host clears RUN in the first step of the scan while the grids hold the core in reset, the write ends with a bus error. The note does not say what the host does then. RUN is clear after configuration, so our host notes the refusal and goes on.
 * Both grids see the same reference and clocks in our models, so the path with fewer than 4 common positions, the divider restart and the second scan, never ran.
 * Receive delays below the budget's tap cannot be modelled in time, so negative settings are checked at the registers only. The DELAYF step of 25 ps and tap 39 are the interface note's assumed figures.
-* The full-length runs (`run_cases.py --mode full`) of the new cases were made on the RTL of 860bc81 with the first procedure, 188 to 384 s each, and gave the CI results. They were not repeated on ffb1b9b.
+* The full-length runs (`run_cases.py --mode full`) of the new cases were made on the RTL of 860bc81 with the first procedure, 188 to 384 s each, and gave the CI results. They were not repeated on the revised RTL.
 * The netlist smoke test and the four seeds were not run with the new RTL and models.
