@@ -104,7 +104,7 @@ Each grid also checks that the other side's slot 0 falls in the same core cycle 
 
 The host centres the reference once per board with the following scan and keeps the result with the board's settings.
 
-#. Clear RUN, write CLOCK_CONTROL 1 and wait 20 us. Both dividers then keep their phases.
+#. Clear RUN, write CLOCK_CONTROL 1 and wait 20 us. Both dividers then keep their phases. The RUN write ends with a bus error while the core is held in reset, and RUN is then already clear after configuration.
 #. Write REFERENCE_PHASE -16.
 #. For each of 32 positions, write CLOCK_CONTROL 3, wait at least 2 us (80 crossings), read CLOCK_STATUS bits 4 and 5, and write REFERENCE_PHASE +1. The 32 positions cover one core period, and the last write returns the reference to where the scan started.
 #. The positions with a good verdict form one run per side, which may wrap from the last position to the first. When at least 4 positions are good on both sides, the host moves the reference to the middle one of them, the lower of two middles.
@@ -112,9 +112,9 @@ The host centres the reference once per board with the following scan and keeps 
 
 With fewer than 4 common positions the host moves the reference to the middle of the left run, or of the right run when the left has none, writes CLOCK_CONTROL 4 and waits up to 100 us for bits 4 and 5. The restart loop then settles both dividers on the phases that pass at that position, the pairing check included, and the host scans again from step 1. A second scan with fewer than 4 common positions means that the two sides' insertions differ by more than the window allows, and the board is out of its specification.
 
-The window of one divider phase is 16 positions wide less the sampling aperture, and the scan covers twice that, so it finds the window for any insertion difference. Both sides sample the same reference, so the common run is the window less the difference between the two sides' insertions, and each sample keeps half of the run less half a position to the nearest edge. Four positions leave each sample at least 0.39 ns. A scan keeps the divider phases that it started with, so the slot numbering and the reference time stay where they were whenever the grids were good before the scan. After every configuration the PLL starts again from the build's phase, and the host writes the stored REFERENCE_PHASE before it calibrates the read slots, so the restart loop finds the same divider phases at every power-up.
+The window of one divider phase is 16 positions wide less the sampling aperture, and the scan covers twice that, so it finds the window for any insertion difference. Both sides sample the same reference, so the common run is the window less the difference between the two sides' insertions, and each sample keeps half of the run less half a position to the nearest edge. Four positions leave each sample at least 0.39 ns. A scan keeps the divider phases that it started with, so the slot numbering and the reference time stay where they were whenever the grids were good before the scan. When the build's phase lies on a window edge, the restart loop holds either phase when scan mode is set, and the two phases put the reference time one link-clock period (2 UI) apart. The grid verdicts cannot tell them apart, but the fast-command lane's arrival in LANE_STATUS(29) moves by 2 UI between them, so the host records the arrival with the trim. After every configuration the PLL starts again from the build's phase, and the host writes the stored REFERENCE_PHASE before it calibrates the read slots, so the restart loop finds the same divider phases at every power-up.
 
-PORT_RECEIVE_DELAY(p) sets the delay of port p's five RGMII receive pins in taps of the DELAYF delay line (25 ps each, an assumed figure) from the delay that the RGMII budget chooses (note "Ethernet ports", section "RGMII timing budget"). The reload value lies at tap 39 of 128, so a write is clamped to -39 to +88 and the register reads back the clamped value once reached. After a write the port moves its delay by one tap every 16 system cycles, with DIRECTION set three cycles before MOVE rises, and bit 31 reads high until the delay is reached. A move shifts the sampling point under a running frame, and a frame that fails its FCS is dropped and counted as any other. A write while bit 31 is set ends with a bus error.
+PORT_RECEIVE_DELAY(p) sets the delay of port p's five RGMII receive pins in taps of the DELAYF delay line (25 ps each, an assumed figure) from the delay that the RGMII budget chooses (note "Ethernet ports", section "RGMII timing budget"). The reload value lies at tap 39 of 128, so a write is clamped to -39 to +88 and the register reads back the clamped value once reached. After a write the port moves its delay by one tap every 16 system cycles, with DIRECTION set three cycles before MOVE rises, and bit 31 reads high until the delay is reached. A move shifts the sampling point under a running frame, and a frame that fails its FCS is dropped and counted as any other. A delay far outside the eye can also cost a burst its start delimiter, and the MAC skips such a burst without a count (note "Ethernet ports", section "MAC"), so the centring procedure below counts replies as well as FRAMES_DROPPED(p). A write while bit 31 is set ends with a bus error.
 
 The host centres a port's receive delay through the other port, because a delay outside the eye stops every request to the port being moved. It steps PORT_RECEIVE_DELAY(p) over the range in steps of 4 taps, sends 100 register reads to port p at each step, counts the replies and FRAMES_DROPPED(p), and sets the middle of the widest range of steps without a loss. A board with one port cabled keeps the default delay.
 
