@@ -212,8 +212,8 @@ The run-time trim of the grid's phase reference and the register-set RGMII recei
      - The scan read a missing common position as opposite divider phases, but with the same pairing and D = 3.9 ns there is none either, and with the wrong pairing at D = 1.0 ns it found about 2 positions and accepted them. The promised margin of 1.76 ns per sample ignored D.
      - medium
      - The margin is stated with D, as half the common run less 0.13 ns. The host accepts 4 common positions or more, at least 0.39 ns per sample. With the pairing check a missing common run means a pairing to restart or a D beyond the window.
-     - Interface specification, section "Reference phase and receive delays", top-level trim cases
-     - See the testbench results below
+     - Interface specification, section "Reference phase and receive delays", cases reference_trim_nominal, _early, _late and _late_other
+     - The nominal scan keeps position 0 of a 15-position window, and the early and late ones move 8 steps and match the nominal latency of 15.5464 crossings. reference_trim_late_other is a listed miss, because on a window edge the scan keeps the other divider phase and the outputs run 2 UI early. The path with fewer than 4 common positions never ran, because both grids behave alike in the models
    * - 28
      - Scan step 1 had no outcome after a second failed wait, and bit 0 held a controller only in RUN, so a divider on a window edge could settle either way during the scan.
      - medium
@@ -224,8 +224,8 @@ The run-time trim of the grid's phase reference and the register-set RGMII recei
      - A PORT_RECEIVE_DELAY write outside -39 to +88 asks for a tap that does not exist, so bit 31 never clears and every later write of the register ends with a bus error until board_reset_n.
      - medium
      - The write is clamped to -39 to +88 and the register reads the clamped value once it is reached.
-     - Top-level receive delay case
-     - See the testbench results below
+     - Case trim_registers
+     - Pass, writes of -50 and +100 read back -39 and +88
    * - 30
      - A host on one port that moves that port's receive delay out of the eye loses every later request to it and cannot move it back.
      - medium
@@ -237,13 +237,13 @@ The run-time trim of the grid's phase reference and the register-set RGMII recei
      - medium
      - DIRECTION settles three system cycles before MOVE rises, and the crossing table has a row for the controls.
      - Structural crossing check in CI, routed sign-off
-     - See the run record of the full-size run
+     - Both control rows pass the structural check. The routed sign-off is in the run record of run 10
    * - 32
      - REFERENCE_PHASE counted modulo 256 while the reference repeats every 96 steps, so a stored +130 read back as -126 and named a phase two core periods away.
      - low
      - The offset counts modulo 96 and reads -48 to +47.
-     - Top-level register case
-     - See the testbench results below
+     - Case trim_registers
+     - Pass, +50 reads back -46
    * - 33
      - A reset or a crossing PLL unlock during a phase or delay move, and the PLL's phase after a relock, had no stated outcome.
      - low
