@@ -293,7 +293,7 @@ The RGMII budget of both directions is in the note "Ethernet ports", section "RG
 Figures to confirm on the board
 -------------------------------
 
-Every assumed figure of these budgets, of the RGMII budget and of the clock plan is listed here. The last column names the board-side remedy where one exists. Two are being added, a run-time trim of the crossing PLL's reference phase in register-driven EHXPLLL steps of one eighth of a VCO period (260 ps) and register-set RGMII receive delays in DELAYF cells.
+Every assumed figure of these budgets, of the RGMII budget and of the clock plan is listed here. The last column names the board-side remedy where one exists. Two of the remedies are registers of the design, the run-time trim of the crossing PLL's reference phase (REFERENCE_PHASE, steps of one eighth of a VCO period, 260 ps) and the RGMII receive delays (PORT_RECEIVE_DELAY, DELAYF taps).
 
 .. list-table::
    :header-rows: 1
