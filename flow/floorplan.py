@@ -15,8 +15,9 @@ for name, cell in ctx.cells:
 # PHASE REFERENCE
 # The 40 MHz phase reference leaves the crossing PLL (X1/Y4) on fabric routing, and its sampling
 # margin depends on that route. Both sample registers sit in the columns beside the PLL, so the route
-# is short and the same on every seed.
-ctx.createRectangularRegion("phase_reference", 2, 2, 6, 8)
+# is short and the same on every seed. A region of 5 by 7 tiles, nearly full of other logic, left the
+# static placer's strict legalisation without an end on seed 1 of run 10, so the region is larger.
+ctx.createRectangularRegion("phase_reference", 2, 2, 9, 11)
 
 for name, cell in ctx.cells:
     if re.match(r"clocks\.(left|right)_grid\.reference_sample", name):
