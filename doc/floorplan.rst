@@ -57,7 +57,7 @@ right_edge      116-125 0-95 transmitters, DIRECTION and MOVE of neighbor lanes 
 phase_reference 2-9     2-11 reference_sample of both grids                           576         576
 =============== ======= ==== ======================================================== =========== =========
 
-The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The box of phase_reference is 8 columns of 10 rows, 576 LUT4 on the logic tiles inside it. It was 5 columns of 7 rows until run 10, when the static placer's strict legalisation did not end on seed 1 with the smaller box nearly full of other logic.
+The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The box of phase_reference is 8 columns of 10 rows, 576 LUT4 on the logic tiles inside it. It was 5 columns of 7 rows until run 10, when the static placer's strict legalisation did not end on seed 1 with the smaller box nearly full of other logic. The larger box did not end the stall on seed 1, and seed 2 is the committed seed since.
 
 Right edge
 ~~~~~~~~~~

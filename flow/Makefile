@@ -1,6 +1,7 @@
 BUILD ?= ../build/flow
 ROOT := $(abspath ..)
-SEED ?= 1
+# Seed 1 never ends the static placer's strict legalisation since run 10, so seed 2 is committed.
+SEED ?= 2
 DATABASE ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 DEVICE := --85k --package CABGA554 --speed 8
 
@@ -76,10 +77,13 @@ pack: synth pins
 PNR_KEY := $(shell $(KEY) $(PINS) $(DATABASE) floorplan.py route_dump.py "$(SYNTH_KEY) $(DEVICE) static $(SEED)" "$$(nextpnr-ecp5 --version 2>&1)")
 PNR_DIR := $(BUILD)/pnr-$(PNR_KEY)
 
+# A seed that runs past the limit fails, as a stalled legalisation must.
+PNR_TIMEOUT ?= 60m
+
 pnr: synth pins
 	@if [ -f $(PNR_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pnr: cached in $(PNR_DIR)"; else \
 		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
-		start=$$(date +%s); ( ROUTE_DUMP=$(PNR_DIR)/route_dump.json nextpnr-ecp5 $(DEVICE) --lpf $(LPF) \
+		start=$$(date +%s); ( ROUTE_DUMP=$(PNR_DIR)/route_dump.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) \
 			--json $(SYNTH_DIR)/l1mu_top.json --placer static --seed $(SEED) --pre-place floorplan.py --post-route route_dump.py \
 			--threads 1 --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
 			--textcfg $(PNR_DIR)/board.config -l $(PNR_DIR)/pnr.log > $(PNR_DIR)/stdout.txt 2>&1; echo $$? > $(PNR_DIR)/status ); \
@@ -111,7 +115,7 @@ pnr-seed-%:
 	tail -16 $(BUILD)/pnr-seed$*.out
 
 # FLOORPLAN REPORT
-# Units, regions and device totals of a routed design, seed 1 of the pnr stage unless ROUTED names
+# Units, regions and device totals of a routed design, the committed seed of the pnr stage unless ROUTED names
 # another. The device's sites come from nextpnr itself on an empty netlist.
 ROUTED ?= $(BUILD)/pnr-seed$(SEED)/routed.json
 FLOORPLAN_DIR := $(BUILD)/floorplan

@@ -40,14 +40,14 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package rumur), each under five minutes |
 | `make ooc` | every unit alone out of context at a third above its clock, three seeds: slice, duplicate removal, thirty lanes, trigger path, one Ethernet port, readout |
-| `make pnr` | full-size place and route on seed 1 with the sign-off check from the routed delays, placement picture, bitstream when every check passes |
-| `make seeds` | four seeds side by side (`make -C flow pnr-seeds`), passes only if the committed seed 1 and one other pass |
+| `make pnr` | full-size place and route on the committed seed 2 with the sign-off check from the routed delays, placement picture, bitstream when every check passes, failing after 60 minutes |
+| `make seeds` | seeds 1 to 4 side by side (`make -C flow pnr-seeds`), passes only if the committed seed 2 and one other pass |
 | `make sizes` | LUTs, flip-flops and EBR of every unit of the customer's estimate in the synthesized netlist |
 | `make rate` | full-length readout run, about 2,000 accepts at a 100 kHz mean with register traffic on both ports |
 | `make netlist` | smoke case on the synthesized netlist |
 | `make coverage` | RTL line coverage over the CI cases, every file at least 90 % |
 | `make -k full` | all of the above but the models, and the long testbench cases, each part reported even when another fails |
-| `make -C flow floorplan-report` | units and placement regions of the routed seed 1, failing on a cell outside its region |
+| `make -C flow floorplan-report` | units and placement regions of the routed committed seed, failing on a cell outside its region |
 | `make results` | CI, then the models and everything above side by side, each part's log, verdict and wall time in build/results |
 
 Every flow stage keeps its results under `build/flow/<stage>-<key>`, where the key is a hash of the stage's inputs and options, so an unchanged stage is taken from the cache.
@@ -59,33 +59,40 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Requirement or target | Status | Figure | Source |
 |---|---|---|---|
 | Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 17 planted pin faults caught, every input FREQUENCY equal to the clock plan | `make pins` in CI |
-| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory | built | 102 DP16KD, 54,641 LUT4 with carries (65.3 %), 37,554 FF after synth_ecp5, 56,585 LUT-equivalents by unit in the specification's sizing table | CI synthesis at a100ac0 |
-| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met in simulation | 31 of 32 top-level cases pass at CI length through both Ethernet ports, first_cycle_system fails as a listed miss for a reset fault, not a comparison | top-level testbench at 74bd821 |
-| Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss and the full-length run | top-level testbench at f1c12c6 |
+| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 102 DP16KD, 60,774 logic cells (72.7 %) and 37,650 FF after packing | run 9, RTL of 5394047 |
+| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met in simulation, two listed misses | 44 of 46 top-level cases pass at CI length through both Ethernet ports; reference_trim_late_other and receive_delay_edge fail as listed misses (known issues) | `.ci/run` on a clean clone at 8e302c8 |
+| Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim | testbench at 8e302c8 |
+| Clock extremes | met in simulation | crossing clock at 40.083 MHz with the oscillator at -50 ppm and at 40.075 MHz with it at +50 ppm, PHY clocks at opposite 100 ppm limits, readout at 100 kHz and register traffic on both ports, every crossing and record checked | cases clock_fast_extreme and clock_slow_extreme |
 | Readout at the 100 kHz accept rate | met in simulation | 2,046 accepts at a 100 kHz mean, 2,041 records and 6,123 rows checked, none dropped, 16.66 MB/s of records against 15 MB/s, register traffic on both ports meanwhile | `make -C tb rate` at f1c12c6 |
-| Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset and lossy_network pass | unit test and testbench at f1c12c6 |
-| Reset of each clock domain alone and the first access after it | met in simulation, except the first cycle after a system reset | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss pass; first_cycle_phy and first_cycle_core put a frame or an L1A in the first cycle after the PHY receive resets, SOFT_RESET bit 1 and a clock loss and pass; first_cycle_system fails, because a system reset also resets both PHY receive domains (listed miss); the refusal within 4 system cycles is checked in the bridge unit testbench | tb/README.md, runs/tb-01-first-cycle.md |
-| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on all four seeds | core clock 130.72, 130.57, 133.60 and 128.95 MHz against 120.28, system clock 132.0 to 140.4 MHz against 125.02, sclk_right 155 to 180 MHz, PHY receive clocks 175 to 216 MHz, worst hold slack 0.41 ns on every clock, no hold violation | runs/pnr-07-closure.md, RTL of 326d7b9 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, per register group | every crossing endpoint in a listed group, transmit groups 3.61 to 3.71 ns and side buffers 2.15 to 2.48 ns against 4.15 ns, phase reference 0.39 to 0.77 ns against 1.69 ns, 0.15 ns of skew between the sides | runs/pnr-07-closure.md, doc/clocks.rst |
-| Bitstream packs | met on all four seeds | ecppack on each routed design | runs/pnr-07-closure.md |
+| Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset, lossy_network and register_map pass | unit test and testbench at 8e302c8 |
+| Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core put a frame, a committed request or an L1A in the first cycle after each release, seen in the design's hierarchy; the first of them found that a system reset cleared the clock-present flags and with them both PHY receive domains, fixed in a6a30d7 | runs/tb-01-first-cycle.md |
+| Grid phase trimmable on the board | met in simulation | REFERENCE_PHASE steps the crossing PLL's reference by 260 ps; with the reference 2.083 ns late or early and 150 ps of jitter the core never becomes ready, and the scan finds the window and returns the nominal latency of 15.5464 crossings; on a window edge the scan may keep the other divider phase (listed miss) | runs/tb-01-reference-trim.md |
+| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on three seeds of run 10, seed 1 rerun with the enlarged phase-reference region | core clock 126.68, 130.94 and 125.34 MHz against 120.28, system clock 129.8 to 138.5 MHz against 125.02, PHY receive clocks 181.7 to 229.7 MHz, worst hold slack 0.41 ns, no hold violation; seed 1 did not end strict legalisation | runs/pnr-10-trim.md, RTL of 1d6625d |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on three seeds of run 10 | 58 rows narrowed to their first synchronizer stages, reset stages and held registers, each with its kind; the structural check on the synthesized netlist runs in CI and catches planted faults M13 and M14; routed: transmit groups 3.53 to 3.92 ns and side buffers 2.13 to 2.28 ns against 4.15 ns, pairing flags 0.92 to 1.17 ns, phase reference 0.26 to 0.92 ns against 1.69 ns | runs/crossings-01-structural.md, runs/pnr-10-trim.md |
+| Bitstream packs | met on three seeds of run 10 | ecppack on each routed design | runs/pnr-10-trim.md |
 | Out of context at a third above the clock | met except the Ethernet port's system clock | slice 178-185 MHz, duplicate removal 175-181 MHz, 30 lanes 161.2-169.6 MHz, trigger path 160.1-164.5 MHz, readout 177.5-186.5 / 188.3-205.5 MHz, Ethernet port receive 207.6-216.3 MHz and system 145.7 / 159.9 / 172.0 MHz against 167 | runs/ooc-*.md |
-| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.96 MHz, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the early edge of the front-end window is negative by up to 2.43 ns, so the interface now allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
-| RTL line coverage of at least 90 % | met in every file | 97.8 % (2,548 of 2,606 lines) over the 30 CI cases, all passing, with 20 unreachable lines listed; lowest files lane_receiver 90.3 %, readout_packer 90.9 %, core_bridge 94.0 % | `make -C tb coverage` at 872510a, runs/coverage-01-units.md |
+| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.96 MHz, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the early edge of the front-end window was negative by up to 2.43 ns, so the interface now allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
+| RTL line coverage of at least 90 % in every file | met in every file | 97.8 % (2,548 of 2,606 lines) over the 30 CI cases, all passing, with 20 unreachable lines listed; lowest files lane_receiver 90.3 %, readout_packer 90.9 %, core_bridge 94.0 % | `make -C tb coverage` at 872510a, runs/coverage-01-units.md |
 | Netlist smoke test passes | met, with the PHY configuration check left out | smoke case on the netlist of the closed board (synthesis of 326d7b9): 12,747 crossings compared, latency 15.51 crossings, 110 readout records matched; the netlist keeps the PHY's 20 ms start-up wait, which the case cannot reach | signoff/README.rst, testbench of 957b9c5 |
 | Four-state run shows no unknown control output after reset | met | 15 output pins and 60 control signals known from 5 to 35 us after reset, 2 planted faults caught, in CI | `make -C signoff/fourstate test` |
 | Model efficiency and resolution | recorded | 0.856 central and 0.866 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 % | runs/model-02-efficiency.md |
 | Register protocol and core bridge model-checked | met | 4.56 M and 9.07 M states, each under five minutes | doc/protocol.rst |
-| Planted faults caught in CI | met | 12 of 12 table rows caught, runner self-test 4 of 4, plus each unit test's own planted faults | `make mutation` in CI |
-| CI within 20 minutes | met | 8 min 32 s for `.ci/run` on a clean clone with an empty HOME (9 min 55 s at 69d9c9c while four place-and-route seeds ran beside it) | commit 957b9c5 |
+| Planted faults caught in CI | met | 14 of 14 table rows caught, runner self-test 4 of 4, plus each unit test's own planted faults | `make mutation` in CI |
+| CI within 20 minutes | met | 15 min 39 s for `.ci/run` on a clean clone with an empty HOME while four place-and-route seeds ran beside it | commit 8e302c8 |
 
 ## Known issues
 
 - One Ethernet port out of context reaches 167 MHz on its system clock on one seed of three (172.0 MHz), and 159.9 and 145.7 MHz on the others, after more than three attempts (runs/ooc-ethernet-port.md). The worst paths enable the packet transmitter's 336-bit header shift register and fan out to all its flip-flops. The receive clock meets 167 MHz on all three seeds.
-- Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. The phase-reference sample registers sit beside the crossing PLL, which brought the reference skew in nextpnr's model from 3.1 to 5.8 ns in run 6 down to 0.39 to 0.77 ns in run 7, against 1.69 ns.
+- Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. The same stall hit seed 1 of run 10 with the phase-reference region of 5 by 7 tiles and again with 8 by 10 tiles, while seeds 2 to 4 placed normally. The committed seed is therefore seed 2 from the release run on, all four seeds are still run and reported, and a seed that runs past 60 minutes fails. The public nextpnr issue "Region constraints are hard to use on a large design" describes the same loop, which samples around a cell's position and never reaches its region. On seed 4 of run 9 one sample register sat one column outside the small region. The phase-reference sample registers sit beside the crossing PLL, which brought the reference skew in nextpnr's model from 3.1 to 5.8 ns in run 6 down to 0.39 to 0.77 ns in run 7, against 1.69 ns.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
-- The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
+- The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
-- A system reset (SOFT_RESET bit 0) also holds both PHY receive domains in reset, which the specification does not list. The clock monitor's receive-clock presence flags clear with the system reset, and the PHY receive holds take them, so a frame that ends on the RGMII pins during the system reset is dropped before the frame FIFO and counted. The case `first_cycle_system` shows it and is a listed miss.
+- On a window edge the reference phase scan keeps whichever divider phase the restart loop held when scan mode was set, so two commissioning scans of one board may differ by one link-clock period (2 UI) at the outputs (case reference_trim_late_other, a listed miss). The grid cannot tell the two phases apart. The stored trim makes later power-ups repeat the first result, and the fast-command arrival shows which phase was kept. The scan's path with fewer than 4 common positions never ran, because both grids behave alike in the models.
+- The reading of the crossing PLL's dynamic phase ports (PHASESEL 00 for CLKOS, a step on the falling edge of PHASESTEP) and the PLL keeping its stepped phase through a relock come from public designs and are not measured.
+- A receive delay far outside the eye costs frames their start delimiter, and the MAC skips such bursts without counting them, so FRAMES_DROPPED does not show every loss (case receive_delay_edge, a listed miss). The centring procedure counts replies as well.
+- The structural crossing check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds its data long enough or that a static value stays constant, which the unit testbenches, the Murphi models and the routed bounds cover. Its groups follow Yosys's cell names, and synthesis merges the PHY reset register with the delay lines' LOADN register, so the PHY reset row names both.
+- From the interface budgets: the PHY resets follow board_reset_n without a stretch, so board_reset_n must last as long as the PHYs' minimum reset; nothing flags a crossing clock above the 42.96 MHz that the core clock supports; a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
+- The core clock keeps 4 to 9 % of margin on run 10 (125.34 to 130.94 MHz), down from 7 to 11 % on run 7.
 - In the board's netlist the lane receivers take 14,529 LUT-equivalents for 30 lanes against the customer's 6,000, the duplicate removal 6,221 against 2,500, and the two Ethernet ports with the register bus 8,383 against 4,400, for 56,585 in all against 52,700. None was cut to meet the estimate. The trigger path's per-group index subtraction, which brought it to 160 MHz out of context, added 4,982 logic cells.
 - The netlist smoke test leaves the PHY configuration check out, because the synthesized top keeps the PHY's 20 ms start-up wait, which a smoke case cannot reach, so the MDIO start-up is not seen on the netlist. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
 - Every RTL file reaches 90 % of its lines with 20 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. No case fills the frame FIFO of a receiving port, and no case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so those branches are not run.
