@@ -15,8 +15,8 @@ for name, cell in ctx.cells:
 # PHASE REFERENCE
 # The 40 MHz phase reference leaves the crossing PLL (X1/Y4) on fabric routing, and its sampling
 # margin depends on that route. Both sample registers sit in the columns beside the PLL, so the route
-# is short and the same on every seed. A region of 5 by 7 tiles, nearly full of other logic, left the
-# static placer's strict legalisation without an end on seed 1 of run 10, so the region is larger.
+# is short and the same on every seed. The region is 8 by 10 tiles, because the box of 5 by 7 tiles
+# was nearly full of other logic and the strict legalisation of the static placer needs room in it.
 ctx.createRectangularRegion("phase_reference", 2, 2, 9, 11)
 
 for name, cell in ctx.cells:

@@ -67,7 +67,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset, lossy_network and register_map pass | unit test and testbench at 8e302c8 |
 | Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core put a frame, a committed request or an L1A in the first cycle after each release, seen in the design's hierarchy; the first of them found that a system reset cleared the clock-present flags and with them both PHY receive domains, fixed in a6a30d7 | runs/tb-01-first-cycle.md |
 | Grid phase trimmable on the board | met in simulation | REFERENCE_PHASE steps the crossing PLL's reference by 260 ps; with the reference 2.083 ns late or early and 150 ps of jitter the core never becomes ready, and the scan finds the window and returns the nominal latency of 15.5464 crossings; on a window edge the scan may keep the other divider phase (listed miss) | runs/tb-01-reference-trim.md |
-| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on three seeds of run 10, seed 1 rerun with the enlarged phase-reference region | core clock 126.68, 130.94 and 125.34 MHz against 120.28, system clock 129.8 to 138.5 MHz against 125.02, PHY receive clocks 181.7 to 229.7 MHz, worst hold slack 0.41 ns, no hold violation; seed 1 did not end strict legalisation | runs/pnr-10-trim.md, RTL of 1d6625d |
+| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on seeds 2, 3 and 4 of run 10, seed 1 stalled | core clock 126.68, 130.94 and 125.34 MHz against 120.28, system clock 129.8 to 138.5 MHz against 125.02, PHY receive clocks 181.7 to 229.7 MHz, worst hold slack 0.41 ns, no hold violation; seed 1 did not end the static placer's strict legalisation | runs/pnr-10-trim.md, RTL of 1d6625d |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on three seeds of run 10 | 58 rows narrowed to their first synchronizer stages, reset stages and held registers, each with its kind; the structural check on the synthesized netlist runs in CI and catches planted faults M13 and M14; routed: transmit groups 3.53 to 3.92 ns and side buffers 2.13 to 2.28 ns against 4.15 ns, pairing flags 0.92 to 1.17 ns, phase reference 0.26 to 0.92 ns against 1.69 ns | runs/crossings-01-structural.md, runs/pnr-10-trim.md |
 | Bitstream packs | met on three seeds of run 10 | ecppack on each routed design | runs/pnr-10-trim.md |
 | Out of context at a third above the clock | met except the Ethernet port's system clock | slice 178-185 MHz, duplicate removal 175-181 MHz, 30 lanes 161.2-169.6 MHz, trigger path 160.1-164.5 MHz, readout 177.5-186.5 / 188.3-205.5 MHz, Ethernet port receive 207.6-216.3 MHz and system 145.7 / 159.9 / 172.0 MHz against 167 | runs/ooc-*.md |
