@@ -91,12 +91,15 @@ model:
 	$(MAKE) -C murphi all BUILD=$(BUILD)/murphi
 
 # Every unit out of context at a third above its clock, three seeds side by side.
+# Each unit runs even when an earlier one misses, and the target fails at the end.
 ooc:
-	$(MAKE) -C flow ooc BUILD=$(BUILD)/flow
-	$(MAKE) -C rtl/lanes/tests ooc-all SEEDS="1 2 3" BUILD=$(BUILD)/lanes-ooc
-	$(MAKE) -C rtl/trigger/tests/dup trigger-ooc TRIGGER_SEEDS="1 2 3" BUILD=$(BUILD)/trigger-ooc
-	$(MAKE) -C rtl/ethernet/tests/packet ooc OOC_BUILD=$(BUILD)/ethernet-ooc
-	BUILD=$(BUILD)/readout-ooc rtl/readout/tests/ooc.sh 1 2 3
+	status=0; \
+	$(MAKE) -C flow ooc BUILD=$(BUILD)/flow || status=1; \
+	$(MAKE) -C rtl/lanes/tests ooc-all SEEDS="1 2 3" BUILD=$(BUILD)/lanes-ooc || status=1; \
+	$(MAKE) -C rtl/trigger/tests/dup trigger-ooc TRIGGER_SEEDS="1 2 3" BUILD=$(BUILD)/trigger-ooc || status=1; \
+	$(MAKE) -C rtl/ethernet/tests/packet ooc OOC_BUILD=$(BUILD)/ethernet-ooc || status=1; \
+	BUILD=$(BUILD)/readout-ooc rtl/readout/tests/ooc.sh 1 2 3 || status=1; \
+	exit $$status
 
 seeds:
 	$(MAKE) -C flow pnr-seeds SEEDS="1 2 3 4" BUILD=$(BUILD)/flow

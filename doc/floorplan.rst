@@ -54,10 +54,10 @@ Regions
 Region          Columns Rows Holds                                                    LUT4 in box FF in box
 =============== ======= ==== ======================================================== =========== =========
 right_edge      116-125 0-95 transmitters, DIRECTION and MOVE of neighbor lanes 24-28 6,120       6,120
-phase_reference 2-9     2-11 reference_sample of both grids                           576         576
+phase_reference 2-6     2-8  reference_sample of both grids                           280         280
 =============== ======= ==== ======================================================== =========== =========
 
-The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The box of phase_reference is 8 columns of 10 rows, 576 LUT4 on the logic tiles inside it. It was 5 columns of 7 rows until run 10, when the static placer's strict legalisation did not end on seed 1 with the smaller box nearly full of other logic. The larger box did not end the stall on seed 1, and seed 2 is the committed seed since.
+The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The box of phase_reference is 5 columns of 7 rows, 280 LUT4. A box of 8 by 10 tiles, tried after seed 1 of run 10 stalled in the static placer's strict legalisation, did not end that stall, and on seeds 2 and 3 the placer spread the left lanes' lock control into it and missed the system and the core clock. The small box stays, and seed 2 is the committed seed.
 
 Right edge
 ~~~~~~~~~~

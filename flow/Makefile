@@ -78,7 +78,7 @@ PNR_KEY := $(shell $(KEY) $(PINS) $(DATABASE) floorplan.py route_dump.py "$(SYNT
 PNR_DIR := $(BUILD)/pnr-$(PNR_KEY)
 
 # A seed that runs past the limit fails, as a stalled legalisation must.
-PNR_TIMEOUT ?= 60m
+PNR_TIMEOUT ?= 45m
 
 pnr: synth pins
 	@if [ -f $(PNR_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pnr: cached in $(PNR_DIR)"; else \
@@ -198,14 +198,14 @@ test:
 	# section must each fail.
 	$(MAKE) $(SITES)
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
-	grep -q '^phase_reference 2-9     2-11 1 ' $(BUILD)/test/floorplan.rst
+	grep -q '^phase_reference 2-6     2-8  1 ' $(BUILD)/test/floorplan.rst
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/no_such.json --output $(BUILD)/test/floorplan.rst
 	head -c 600 $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_cut.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_cut.json --output $(BUILD)/test/floorplan.rst
-	sed 's|X5/Y7/SLICEC.FF1|X12/Y7/SLICEC.FF1|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_outside.json
+	sed 's|X5/Y7/SLICEC.FF1|X7/Y7/SLICEC.FF1|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_outside.json
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_outside.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_outside.json --output $(BUILD)/test/floorplan.rst
-	grep -q 'X12/Y7/SLICEC.FF1, outside it' $(BUILD)/test/floorplan.rst
+	grep -q 'X7/Y7/SLICEC.FF1, outside it' $(BUILD)/test/floorplan.rst
 	sed 's|"transmitters.select_LUT4_Z"|"$$nextpnr_CCU2C_9$$CCU2_COMB0"|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_renamed.json
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
 	grep -Eq '^right_edge +116-125 +0-95 +1 +0 +1 +1 ' $(BUILD)/test/floorplan.rst

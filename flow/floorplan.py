@@ -15,9 +15,9 @@ for name, cell in ctx.cells:
 # PHASE REFERENCE
 # The 40 MHz phase reference leaves the crossing PLL (X1/Y4) on fabric routing, and its sampling
 # margin depends on that route. Both sample registers sit in the columns beside the PLL, so the route
-# is short and the same on every seed. The region is 8 by 10 tiles, because the box of 5 by 7 tiles
-# was nearly full of other logic and the strict legalisation of the static placer needs room in it.
-ctx.createRectangularRegion("phase_reference", 2, 2, 9, 11)
+# is short and the same on every seed. A box of 8 by 10 tiles let the placer spread the left lanes'
+# lock control into it and cost seeds 2 and 3 their core or system clock, so the box stays small.
+ctx.createRectangularRegion("phase_reference", 2, 2, 6, 8)
 
 for name, cell in ctx.cells:
     if re.match(r"clocks\.(left|right)_grid\.reference_sample", name):
