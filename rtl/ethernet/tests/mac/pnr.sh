@@ -13,13 +13,13 @@ build=$(cd "$build" && pwd)
 # SYNTHESIS
 TMPDIR=/tmp yosys -q -l "$build/synth_mac.log" -p "
   read_verilog -sv $(ls $root/rtl/ethernet/ethernet_mac.v $root/rtl/ethernet/rgmii_*.v $root/rtl/ethernet/mac_*.v \
-    $root/rtl/ethernet/frame_fifo*.v $root/rtl/ethernet/mdio_master.v | tr '\n' ' ') $root/rtl/top/reset_synchronizer.v;
+    $root/rtl/ethernet/frame_fifo*.v $root/rtl/ethernet/mdio_master.v $root/rtl/ethernet/receive_delay.v | tr '\n' ' ') $root/rtl/top/reset_synchronizer.v;
   synth_ecp5 -top ethernet_mac;
   tee -o $build/utilization_mac.txt stat"
 
 TMPDIR=/tmp yosys -q -l "$build/synth.log" -p "
   read_verilog -sv $(ls $root/rtl/ethernet/ethernet_mac.v $root/rtl/ethernet/rgmii_*.v $root/rtl/ethernet/mac_*.v \
-    $root/rtl/ethernet/frame_fifo*.v $root/rtl/ethernet/mdio_master.v $root/rtl/top/*.v | grep -v l1mu_top | tr '\n' ' ') \
+    $root/rtl/ethernet/frame_fifo*.v $root/rtl/ethernet/mdio_master.v $root/rtl/ethernet/receive_delay.v $root/rtl/top/*.v | grep -v l1mu_top | tr '\n' ' ') \
     $here/mac_pins_top.v;
   synth_ecp5 -top mac_pins_top -json $build/mac_pins_top.json;
   tee -o $build/utilization.txt stat"

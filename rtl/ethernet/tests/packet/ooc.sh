@@ -14,7 +14,7 @@ build=$(cd "$build" && pwd)
 ethernet=$root/rtl/ethernet
 sources="$ethernet/ethernet_port.v $ethernet/ethernet_mac.v $ethernet/rgmii_receiver.v $ethernet/rgmii_transmitter.v
   $ethernet/mac_receiver.v $ethernet/mac_transmitter.v $ethernet/mac_crc_step.v $ethernet/mac_count_sync.v
-  $ethernet/frame_fifo.v $ethernet/frame_fifo_handshake.v $ethernet/mdio_master.v $ethernet/packet_layer.v $ethernet/packet_receiver.v
+  $ethernet/frame_fifo.v $ethernet/frame_fifo_handshake.v $ethernet/mdio_master.v $ethernet/receive_delay.v $ethernet/packet_layer.v $ethernet/packet_receiver.v
   $ethernet/packet_transmitter.v $ethernet/packet_slice.v $ethernet/register_protocol.v $root/rtl/top/reset_synchronizer.v"
 sources=$(echo $sources)
 
