@@ -3,9 +3,9 @@ Floorplan
 
 The board fills about three quarters of the LFE5U-85F's logic. The front-end lanes enter on the left banks, the neighbor lanes and every LVDS output use the right banks, and the two RGMII ports sit on the top and bottom banks. Placement is left to nextpnr's static placer except for two small regions. They keep the registers of the two timing-critical hand-offs that nextpnr does not time close to the clock sites and pads those hand-offs depend on.
 
-The figures in this note come from run 9 seed 1, the committed seed, on the RTL of commit 5394047. Run 9 is an interim run. Its sign-off failed on all four seeds. The crossing rows of the two grid verdicts found no endpoint and 38 crossing endpoints belonged to no listed group, and seed 4 also missed the system clock at 121.43 MHz. Its placement is complete and is what we describe here. The release run replaces every figure below.
+The placement, region and utilization figures in this note come from the release run of commit ab7f4f8, seed 2, which is the committed seed. Figures of earlier runs appear only as history. Seeds 2, 3 and 4 of that run placed, routed and passed the sign-off. Seed 1 stalls in the static placer's strict legalisation. It began legalising 61,398 cells four minutes into the run and printed nothing more, and the 45-minute limit on place and route ends it. The section "Other seeds" gives what seeds 3 and 4 do differently.
 
-We produce the figures with ``make -C flow floorplan-report ROUTED=<routed JSON>``, which writes ``build/flow/floorplan/floorplan_figures.rst``. Without ROUTED it reads the routed JSON of seed 1 of the pnr stage.
+We produce the figures with ``make -C flow floorplan-report``, which writes ``build/flow/floorplan/floorplan_figures.rst``. It reads the routed JSON of the committed seed, or the one named by ROUTED, and the ``pnr.log`` beside it. The make target always writes the same file, so for seeds 3 and 4 we ran ``flow/floorplan_report.py`` with the same arguments and another ``--output``.
 
 Device map
 ----------
@@ -57,12 +57,12 @@ right_edge      116-125 0-95 transmitters, DIRECTION and MOVE of neighbor lanes 
 phase_reference 2-6     2-8  reference_sample of both grids                           280         280
 =============== ======= ==== ======================================================== =========== =========
 
-The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The box of phase_reference is 5 columns of 7 rows, 280 LUT4. A box of 8 by 10 tiles, tried after seed 1 of run 10 stalled in the static placer's strict legalisation, did not end that stall, and on seeds 2 and 3 the placer spread the left lanes' lock control into it and missed the system and the core clock. The small box stays, and seed 2 is the committed seed.
+The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The box of phase_reference is 5 columns of 7 rows, 280 LUT4. A box of 8 by 10 tiles, tried after seed 1 of run 10 stalled in the static placer's strict legalisation, did not end that stall. In the first release attempt the placer spread the left lanes' lock control into it, and seed 2 missed the system clock at 123.37 MHz and seed 3 the core clock at 113.38 MHz. The small box stays, and seed 2 is the committed seed.
 
 Right edge
 ~~~~~~~~~~
 
-The transmitters hand their held group registers and group select from core_clock to the ODDRX2F gearboxes on sclk_right, and the delay-line controls of the neighbor lanes reach the right-edge DELAYF from the core. nextpnr times neither hand-off. In run 3b the placer moved the transmitters to column 78 and the transmit crossing failed its bound, and in run 4 one direction control of lane 28 lay 3.76 ns of route from its pad and missed the bound by 0.06 ns. The region keeps both groups in the ten columns beside the right-edge pads, and the crossing rows bound them as follows (note "Clock and reset plan", section "Crossings").
+The transmitters hand their held group registers and group select from core_clock to the ODDRX2F gearboxes on sclk_right, and the delay-line controls of the neighbor lanes reach the right-edge DELAYF from the core. nextpnr times neither hand-off. In run 3b the placer moved the transmitters to column 78 and the transmit crossing failed its bound, and in run 4 one direction control of lane 28 lay 3.76 ns of route from its pad and missed the bound by 0.06 ns. The region keeps both groups in the ten columns beside the right-edge pads, and the crossing rows bound them as follows (note "Clock and reset plan", section "Clock crossings").
 
 * Transmit groups, 4.15 ns, half of the shortest core period, with one LUT level for the group select.
 * Transmit load slots, 4.15 ns.
@@ -71,81 +71,142 @@ The transmitters hand their held group registers and group select from core_cloc
 Phase reference
 ~~~~~~~~~~~~~~~
 
-The 40 MHz phase reference leaves the crossing PLL on fabric routing. The grid's sampling margin depends on the reference's route to reference_sample less the divided clock's insertion, which must stay within 1.69 ns. In run 6 the sample registers lay wherever the placer put them and the skew came to 3.1 to 3.9 ns on the left and 5.0 to 5.8 ns on the right. The region puts both sample registers in the columns beside the PLL at X1/Y4, so the route is short and alike on every seed. Run 7 then measured 0.39 to 0.77 ns.
+The 40 MHz phase reference leaves the crossing PLL on fabric routing. The grid's sampling margin depends on the reference's route to reference_sample less the divided clock's insertion, which must stay within 1.69 ns. In run 6 the sample registers lay wherever the placer put them and the skew came to 3.1 to 3.9 ns on the left and 5.0 to 5.8 ns on the right. The region puts both sample registers in the columns beside the PLL at X1/Y4, so the route is short on every seed. Run 7 then measured 0.39 to 0.77 ns.
 
 Use of the regions
 ~~~~~~~~~~~~~~~~~~
 
-A region keeps its own cells in, but other cells may share it. In run 9 the placer filled the right-edge box with the duplicate removal, port B and the slices, and the reference box with receiver logic.
+A region keeps its own cells in, but other cells may share it. On seed 2 the placer filled the right-edge box with the slices, the two Ethernet ports and the duplicate removal, and the reference box with receiver logic.
 
 =============== =========== ==== === ====== ======================= ======================= ========
 Region          Constrained LUT4 FF  Missed LUT4 used in box        FF used in box          EBR used
 =============== =========== ==== === ====== ======================= ======================= ========
-right_edge      366         214  152 0      5,018 of 6,120 (82.0 %) 3,372 of 6,120 (55.1 %) 8 of 12
-phase_reference 2           0    2   0      270 of 280 (96.4 %)     137 of 280 (48.9 %)     0 of 0
+right_edge      423         271  152 4      5,016 of 6,120 (82.0 %) 3,270 of 6,120 (53.4 %) 6 of 12
+phase_reference 2           0    2   0      269 of 280 (96.1 %)     120 of 280 (42.9 %)     0 of 0
 =============== =========== ==== === ====== ======================= ======================= ========
 
-* right_edge holds 343 transmitter cells and 23 receiver cells. The largest other units in its box are the duplicate removal (2,517 cells), port B (2,324), the slices (1,081), the trigger path registers (933) and port A (674).
-* phase_reference holds the 2 sample registers and 418 receiver cells.
-* Missed counts the carry cells that nextpnr renames to ``$nextpnr_CCU2C_...`` whose output net matches a region's rule while their own name does not. None does in run 9, but such a cell would escape its region.
+* right_edge holds 338 transmitter cells and 85 receiver cells. The receiver cells are the 10 MOVE and DIRECTION registers of lanes 24 to 28 and 75 LUT4 that synthesis named after them. The largest other units in its box are the slices (2,563 cells), port B (1,991), port A (933), the duplicate removal (733) and the trigger path registers (720).
+* phase_reference holds the 2 sample registers, the left one at X6/Y8 and the right one at X2/Y7, and 387 receiver cells.
+* Missed counts the carry cells that nextpnr renames to ``$nextpnr_CCU2C_...`` whose output net matches a region's rule while their own name does not. Such a cell is not constrained. On the release run these are 4 carry cells of the direction logic of lanes 24 and 25 (``$nextpnr_CCU2C_533``, ``_535``, ``_543`` and ``_545``). On seeds 2 to 4 all four landed inside the right-edge box anyway, at X118 to X120 and Y3 to Y6 on seed 2.
 
-The report lists every constrained cell outside its region and then fails. It does so on run 9 seed 4, where the left grid's reference_sample sits at X7/Y4, one column right of the region. Seeds 1 to 3 keep both registers inside. We have not found why the static placer left the region on seed 4. Its strict legalisation is reported upstream to search for free sites without regard to a cell's region, which would explain it, but we have not confirmed that. The skew on seed 4 was still 0.38 ns on the left and 0.09 ns on the right.
+The report lists every constrained cell outside its region and then fails. It found none on seeds 2, 3 and 4. On seed 4 of run 9, an interim run, the left grid's reference_sample sat at X7/Y4, one column right of the region, and we never found why.
+
+The regions exist for the following margins, which the sign-off measured on the three seeds that passed. The bounds are those given above.
+
+========================================== ====== ====== ======
+Route delay or skew (ns)                   Seed 2 Seed 3 Seed 4
+========================================== ====== ====== ======
+Transmit groups into the gearboxes         3.53   3.83   3.92
+Transmit load slots                        3.16   3.23   3.60
+Delay-line MOVE and DIRECTION, right lanes 3.22   2.67   2.68
+Reference skew, left grid                  0.92   0.28   0.85
+Reference skew, right grid                 0.34   0.32   0.26
+========================================== ====== ====== ======
 
 Where the units land
 --------------------
 
-Every other unit is placed freely. The report attributes a cell to a unit by its instance path, and a renamed cell or a pad by its nets or its neighbours. That took 4,024 of the 99,010 cells of run 9 seed 1, and 13 cells belong to no unit. The box spans all logic, flip-flop, distributed RAM and EBR cells of a unit, and the core box leaves out the outer 5 % on each axis.
+Every other unit is placed freely. The report attributes a cell to a unit by its instance path, and a renamed cell or a pad by its nets or its neighbours. That took 4,048 of the 99,141 cells of seed 2, and 17 cells belong to no unit. The box spans all logic, flip-flop, distributed RAM and EBR cells of a unit, and the core box leaves out the outer 5 % on each axis.
 
 ============================== ===== =============== =============== ============
 Unit                           Cells Box             Core box        Centroid
 ============================== ===== =============== =============== ============
-Lane receivers                 22804 2-124 / 2-76    3-61 / 4-52     28.7 / 25.0
-Lane transmitters              364   116-124 / 26-59 116-123 / 31-53 118.9 / 42.1
-Seed-and-search slices         42308 2-124 / 30-93   7-112 / 38-92   60.0 / 67.0
-Duplicate removal              10143 71-124 / 53-93  79-123 / 62-92  102.5 / 77.8
-Trigger path registers         1659  15-124 / 33-79  27-124 / 42-60  100.4 / 52.1
-Timing unit                    202   40-62 / 26-40   44-61 / 30-38   50.7 / 34.1
-Register bus                   1568  68-124 / 2-30   72-122 / 3-28   98.5 / 16.4
-Core bridge                    426   50-90 / 7-45    64-74 / 16-32   69.5 / 22.8
-Core registers                 1181  21-99 / 2-76    26-72 / 23-43   58.2 / 31.9
-Clocking                       262   5-123 / 5-44    65-90 / 8-19    73.9 / 11.8
-Clock monitor                  462   63-124 / 4-45   64-123 / 6-40   89.6 / 14.8
-Reset control                  114   65-124 / 3-30   65-124 / 5-13   84.5 / 8.0
-Address and grid synchronizers 42    51-93 / 2-31    54-93 / 5-30    76.2 / 14.6
-Readout                        3185  10-116 / 17-53  35-70 / 32-51   50.2 / 42.8
-Readout packer                 636   67-105 / 15-37  69-101 / 16-30  81.1 / 23.4
-Ethernet port A                6731  62-124 / 2-30   70-120 / 2-17   94.3 / 8.5
-Ethernet port B                6760  74-124 / 4-90   81-123 / 13-39  106.5 / 25.0
+Lane receivers                 22759 2-124 / 2-73    4-73 / 3-47     33.4 / 21.4
+Lane transmitters              359   116-124 / 25-63 116-124 / 33-62 119.7 / 43.2
+Seed-and-search slices         42395 2-124 / 36-93   7-117 / 44-92   57.2 / 69.0
+Duplicate removal              10143 72-124 / 44-93  81-118 / 51-91  99.3 / 71.7
+Trigger path registers         1659  22-124 / 28-78  34-124 / 38-65  98.4 / 50.2
+Timing unit                    201   45-68 / 25-32   46-61 / 25-30   52.6 / 28.0
+Register bus                   1952  71-124 / 3-37   81-123 / 4-31   103.8 / 19.4
+Core bridge                    361   53-93 / 19-39   76-82 / 25-33   78.9 / 28.3
+Core registers                 1162  18-97 / 2-75    28-80 / 20-39   65.4 / 31.5
+Clocking                       322   2-123 / 2-39    77-96 / 6-21    84.2 / 12.7
+Clock monitor                  453   78-124 / 2-48   81-123 / 2-37   98.8 / 16.5
+Reset control                  91    60-124 / 2-38   82-124 / 2-37   99.8 / 23.0
+Address and grid synchronizers 21    51-95 / 2-28    51-95 / 2-26    67.8 / 15.7
+Readout                        3183  22-118 / 21-48  37-71 / 26-44   53.1 / 36.3
+Readout packer                 639   68-120 / 11-28  72-105 / 18-27  86.1 / 22.3
+Ethernet port A                6644  79-124 / 2-32   82-121 / 3-21   100.6 / 11.5
+Ethernet port B                6630  83-124 / 4-90   88-123 / 21-43  107.6 / 32.1
+Top-level nets, no unit        7     16-121 / 3-72   16-121 / 3-72   105.1 / 18.3
 ============================== ===== =============== =============== ============
 
-* The receivers fill the upper left beside banks 6 and 7, their core box reaching column 61 and row 52.
-* The slices take the lower half and the middle, each slice spread over most of the width. Their eight momentum-table copies use the EBR rows 46, 70 and 82.
-* The duplicate removal sits in the lower right, from column 79 and row 62 in its core box.
-* The readout lies between the receivers and the slices, around column 50 and row 43, with its 28 EBR in the EBR rows 22 and 46.
-* Port A and the register bus sit at the top right beside bank 1, where port A's pads are.
-* Port B sits beside port A at rows 13 to 39 of its core box, 56 rows or more from its RGMII pads in bank 4 on row 95. Its receive clock enters at the right in bank 3. The EBR of both ports lie in row 22.
+* The receivers fill the upper left beside banks 6 and 7 and reach across the top rows to column 73 in their core box.
+* The slices take the lower half, from row 44 in their core box. Their eight momentum-table copies use 64 EBR in the rows 46, 70 and 82.
+* The duplicate removal sits in the lower right, from column 81 and row 51 in its core box.
+* The readout lies between the receivers and the slices, around column 53 and row 36. Its 28 EBR lie in the rows 22 and 46.
+* Port A, the register bus and the clock monitor sit at the top right beside bank 1, where port A's pads are.
+* Port B sits below port A at rows 21 to 43 of its core box, 52 rows or more from its RGMII pads in bank 4 on row 95. Its receive clock enters at the right in bank 3. Port A's 5 EBR lie in row 22, and port B's in rows 22 and 46.
 
-================ ===== ===== === ============== ============== ===========
+Each slice is spread over much of the width, and the slices do not keep their order from top to bottom.
+
+================ ===== ===== === ============== ============== ============
 Slice            LUT4  FF    EBR Box            Core box       Centroid
-================ ===== ===== === ============== ============== ===========
-trigger.slice[0] 3,190 2,301 8   16-123 / 44-88 31-116 / 60-81 69.5 / 69.0
-trigger.slice[1] 3,205 2,275 8   26-124 / 31-72 33-118 / 33-63 88.4 / 47.2
-trigger.slice[2] 3,256 2,314 8   16-112 / 40-73 21-108 / 45-63 82.7 / 54.9
-trigger.slice[3] 3,157 2,259 8   2-95 / 30-75   5-91 / 32-66   65.8 / 49.6
-trigger.slice[4] 3,054 2,194 8   2-86 / 53-86   6-76 / 62-81   36.0 / 71.5
-trigger.slice[5] 2,963 2,124 8   2-90 / 44-93   3-81 / 67-93   43.1 / 85.5
-trigger.slice[6] 2,637 2,002 8   2-110 / 53-90  4-100 / 69-87  39.1 / 79.7
-trigger.slice[7] 2,381 1,882 8   14-118 / 53-93 17-103 / 67-93 42.7 / 86.4
-================ ===== ===== === ============== ============== ===========
+================ ===== ===== === ============== ============== ============
+trigger.slice[0] 3,172 2,301 8   2-107 / 37-77  4-99 / 47-68   36.2 / 59.2
+trigger.slice[1] 3,214 2,275 8   15-122 / 40-65 19-114 / 44-60 52.5 / 52.9
+trigger.slice[2] 3,249 2,314 8   2-96 / 36-85   3-82 / 51-80   34.3 / 70.4
+trigger.slice[3] 3,185 2,259 8   35-100 / 38-73 52-90 / 40-68  71.3 / 58.4
+trigger.slice[4] 3,096 2,194 8   17-93 / 38-93  22-87 / 40-92  51.3 / 76.3
+trigger.slice[5] 2,983 2,124 8   35-97 / 43-93  38-90 / 47-93  60.9 / 81.8
+trigger.slice[6] 2,648 2,002 8   2-108 / 43-93  4-99 / 47-93   50.6 / 81.2
+trigger.slice[7] 2,383 1,882 8   40-124 / 40-93 82-124 / 44-92 111.8 / 75.4
+================ ===== ===== === ============== ============== ============
 
-Seeds 2 and 3 of run 9 put the units in the same places to within a few columns. The duplicate removal moves left by about 10 columns, to a centroid near column 92.
+Other seeds
+-----------
+
+Seeds 3 and 4 put every unit in the same part of the device as seed 2, and their utilization by unit is identical. They differ in the following ways.
+
+* Seed 2 spreads the receivers wider and flatter. On seeds 3 and 4 their core box ends at column 62 or 63 and reaches row 52 or 51.
+* With the receivers narrower, port A, the clocking and the core bridge sit 5 to 10 columns further left on seeds 3 and 4.
+* The duplicate removal starts lower, at row 62 or 61 of its core box, and the readout about 5 rows lower.
+* Seed 4 keeps the transmitters in rows 27 to 48, a shorter strip than on seeds 2 and 3.
+* The single slices change places from seed to seed. slice[7] lies at column 111.8 on seed 2, 71.4 on seed 3 and 59.9 on seed 4, while the slices as a whole stay within 4 columns and 3 rows of each other.
+* In the right-edge box the duplicate removal is the largest other unit on seeds 3 and 4 (2,145 and 2,485 cells), where it is the slices on seed 2.
+
+============================== =============== ============ =============== ============
+Unit                           Seed 3 core box Centroid     Seed 4 core box Centroid
+============================== =============== ============ =============== ============
+Lane receivers                 3-62 / 3-52     28.8 / 24.8  4-63 / 4-51     29.7 / 24.2
+Lane transmitters              116-124 / 35-54 119.2 / 43.1 116-123 / 33-45 118.8 / 39.0
+Seed-and-search slices         7-113 / 39-92   60.8 / 66.9  7-110 / 40-92   59.5 / 67.8
+Duplicate removal              63-122 / 62-92  97.8 / 78.5  74-122 / 61-91  101.1 / 76.0
+Readout                        35-71 / 32-50   49.7 / 41.6  34-72 / 33-50   49.4 / 41.7
+Clocking                       64-91 / 9-18    74.8 / 12.7  66-91 / 9-18    75.8 / 13.3
+Core bridge                    65-72 / 18-30   69.6 / 24.3  66-73 / 14-28   70.2 / 22.7
+Ethernet port A                72-117 / 2-17   93.8 / 8.7   73-119 / 2-18   95.5 / 9.1
+Ethernet port B                79-123 / 16-39  105.1 / 26.1 80-123 / 17-54  106.4 / 29.2
+============================== =============== ============ =============== ============
+
+Both seeds keep the same 423 and 2 cells in their regions and have the same 4 missed carry cells, again inside the right-edge box.
+
+=============== ==== ==================== ==================== ========
+Region          Seed LUT4 used in box     FF used in box       EBR used
+=============== ==== ==================== ==================== ========
+right_edge      3    4,994 (81.6 %)       3,552 (58.0 %)       8
+right_edge      4    4,964 (81.1 %)       2,948 (48.2 %)       3
+phase_reference 3    262 (93.6 %)         117 (41.8 %)         0
+phase_reference 4    280 (100.0 %)        147 (52.5 %)         0
+=============== ==== ==================== ==================== ========
+
+The sample registers sit at X2/Y6 (left) and X4/Y2 (right) on seed 3, and at X5/Y7 and X5/Y6 on seed 4.
 
 Placement picture
 -----------------
 
 .. image:: ../runs/release-1.0-placement.png
 
-The picture comes with the release run. Until then ``make -C flow pnr`` writes the same picture for run 9 seed 1 as placement.png in its build folder, which we describe here and do not commit. Each tile takes the colour of the unit with most cells in it. The lanes are orange in the upper left, the readout yellow in the middle, the slices blue over the lower half, the duplicate removal purple in the lower right, the Ethernet ports and the register bus teal in the upper right, and the transmitters red in a narrow strip at the right edge between rows 26 and 59.
+``make -C flow pnr`` writes this picture as ``placement.png`` beside the routed design, and we took it from seed 2. Each tile is 4 by 4 pixels and takes the colour of the unit with most cells in it.
+
+* The receivers are orange. They cover the whole upper left, across to about column 78 in the top rows and down to about row 52 at the left edge.
+* The readout is yellow. It runs as a band from columns 68 to 81 near row 20 down to columns 35 to 68 in rows 29 to 45. The core registers are olive beside it, around columns 65 to 80 and rows 27 to 38.
+* The slices are blue over the lower half and reach up to about row 38 in the middle of the device.
+* The duplicate removal is purple in the lower right, from about column 95 near row 50 and column 78 near the bottom. A strip of slice tiles lies between it and the right edge below row 64, where slice[7] sits.
+* The Ethernet ports are teal in the upper right, with the register bus and the core bridge as dark grey patches among them.
+* The clocking is black, a cluster of tiles at columns 77 to 82 in rows 5 to 15 and a few near column 91 in rows 12 to 21. The two PLLs show as black tiles at X1/Y4 and X125/Y4 and the edge clock site at X0/Y46.
+* The trigger path registers are light blue, mainly in a band at rows 40 to 45 beside the ports and along the right edge between rows 47 and 66.
+* The transmitters are red in only 29 tiles at columns 116 to 124 between rows 25 and 62. Other units outnumber them in most tiles of the right-edge box.
 
 Utilization
 -----------
@@ -155,25 +216,25 @@ LUT4 counts every TRELLIS_COMB cell, logic, carry and distributed RAM alike. DEL
 ============================== ====== ====== ====== ====== === === ====== ===
 Unit                           LUT4   Share  FF     Share  EBR IO  DELAYF PLL
 ============================== ====== ====== ====== ====== === === ====== ===
-Lane receivers                 15,107 18.1 % 7,509  9.0 %  0   30  30     0
-Lane transmitters              222    0.3 %  142    0.2 %  0   9   0      0
-Seed-and-search slices         24,893 29.8 % 17,351 20.7 % 64  0   0      0
+Lane receivers                 15,062 18.0 % 7,509  9.0 %  0   30  30     0
+Lane transmitters              217    0.3 %  142    0.2 %  0   9   0      0
+Seed-and-search slices         24,980 29.9 % 17,351 20.7 % 64  0   0      0
 Duplicate removal              7,229  8.6 %  2,914  3.5 %  0   0   0      0
 Trigger path registers         621    0.7 %  1,038  1.2 %  0   0   0      0
-Timing unit                    112    0.1 %  90     0.1 %  0   0   0      0
-Register bus                   842    1.0 %  726    0.9 %  0   0   0      0
-Core bridge                    206    0.2 %  220    0.3 %  0   2   0      0
-Core registers                 775    0.9 %  358    0.4 %  0   0   0      0
-Clocking                       178    0.2 %  84     0.1 %  0   2   0      2
-Clock monitor                  228    0.3 %  234    0.3 %  0   0   0      0
-Reset control                  73     0.1 %  41     0.0 %  0   2   0      0
-Address and grid synchronizers 28     0.0 %  14     0.0 %  0   5   0      0
-Readout                        2,243  2.7 %  886    1.1 %  28  0   0      0
-Readout packer                 324    0.4 %  312    0.4 %  0   0   0      0
-Ethernet port A                3,829  4.6 %  2,867  3.4 %  5   14  5      0
-Ethernet port B                3,861  4.6 %  2,864  3.4 %  5   12  5      0
-Top-level nets, no unit        3      0.0 %  0      0.0 %  0   5   0      0
-Design                         60,774 72.7 % 37,650 45.0 % 102 81  40     2
+Timing unit                    111    0.1 %  90     0.1 %  0   0   0      0
+Register bus                   1,217  1.5 %  735    0.9 %  0   0   0      0
+Core bridge                    140    0.2 %  221    0.3 %  0   2   0      0
+Core registers                 756    0.9 %  358    0.4 %  0   0   0      0
+Clocking                       236    0.3 %  86     0.1 %  0   2   0      2
+Clock monitor                  219    0.3 %  234    0.3 %  0   0   0      0
+Reset control                  56     0.1 %  35     0.0 %  0   1   0      0
+Address and grid synchronizers 9      0.0 %  12     0.0 %  0   5   0      0
+Readout                        2,241  2.7 %  886    1.1 %  28  0   0      0
+Readout packer                 327    0.4 %  312    0.4 %  0   1   0      0
+Ethernet port A                3,751  4.5 %  2,858  3.4 %  5   12  5      0
+Ethernet port B                3,718  4.4 %  2,877  3.4 %  5   14  5      0
+Top-level nets, no unit        7      0.0 %  0      0.0 %  0   5   0      0
+Design                         60,897 72.8 % 37,658 45.0 % 102 81  40     2
 Device                         83,640        83,640        208 365 365    4
 ============================== ====== ====== ====== ====== === === ====== ===
 
@@ -182,19 +243,19 @@ The design takes 49.0 % of the EBR, 22.2 % of the pads, 11.0 % of the delay line
 What was tried and taken out
 ----------------------------
 
-Run C gave each Ethernet port a region beside its bank, port A at the top by bank 1 and port B at the bottom by bank 4. On three of its four seeds the static placer's strict legalisation ran for over 40 minutes without ending and the runs were stopped. On the fourth a cell named after port B that drives port A's transmitter was constrained into port B's region by its name, and the system clock failed at 118.5 MHz. We took both regions out again (commit 82c0533), and run 7 and later place the ports freely. Port B therefore lands at the top right, far from its pads, and its RGMII paths cross 56 rows of fabric or more.
+Run C gave each Ethernet port a region beside its bank, port A at the top by bank 1 and port B at the bottom by bank 4. On three of its four seeds the static placer's strict legalisation ran for over 40 minutes without ending and the runs were stopped. On the fourth a cell named after port B that drives port A's transmitter was constrained into port B's region by its name, and the system clock failed at 118.5 MHz. We took both regions out again (commit 82c0533), and run 7 and later place the ports freely. Port B therefore lands at the top right, far from its pads.
 
 What a later change must keep
 -----------------------------
 
 * Keep right_edge over the transmitters and the DIRECTION and MOVE registers of neighbor lanes 24 to 28. It protects the transmit group, transmit load slot and delay-line bounds of 4.15 ns, which nextpnr does not time.
 * Keep phase_reference beside the crossing PLL over both reference_sample registers. It protects the 1.69 ns reference skew limit. A move of the crossing PLL or a new name of the sample registers needs the region to follow.
-* The rules match cell names, so a renamed register drops out of its region silently. Run the floorplan report after a change of names and check that each region holds what the table above lists and that Missed stays 0.
+* The rules match cell names, so a renamed register drops out of its region silently. Run the floorplan report after a change of names and check that each region holds what the table above lists and that Missed stays 0. The release run does not meet the last point, see below.
 * A region for the Ethernet ports needs its rules to follow the nets they hold, not the cell names, and a bound on the legalisation time, before it is tried again.
 
 What is open
 ------------
 
-* Seed 4 of run 9 placed one reference_sample outside its region, and we have not found the cause.
+* Missed is 4 on the release run. The four carry cells of the direction logic of lanes 24 and 25 are not constrained and landed inside the right-edge box only by the placer's choice on seeds 2 to 4.
+* Seed 1 has not got past the strict legalisation since run 10, with either size of the phase-reference box, and we have not found why.
 * The attribution by nets and neighbours is a heuristic for 4 % of the cells, and the pads' units follow from it.
-* The figures are those of an interim run whose sign-off failed, and the release run must replace them.
