@@ -237,7 +237,7 @@ The run-time trim of the grid's phase reference and the register-set RGMII recei
      - medium
      - DIRECTION settles three system cycles before MOVE rises, and the crossing table has a row for the controls.
      - Structural crossing check in CI, routed sign-off
-     - Both control rows pass the structural check. The routed sign-off is in the run record of run 10
+     - Both control rows pass the structural check and the routed sign-off on seeds 2, 3 and 4 of the release run
    * - 32
      - REFERENCE_PHASE counted modulo 256 while the reference repeats every 96 steps, so a stored +130 read back as -126 and named a phase two core periods away.
      - low
@@ -284,13 +284,12 @@ Out of context at a third above the clock  ``make ooc``                         
 Full-size place and route, runs 1 to 5     ``make -C flow pnr-seeds``                    without the Ethernet ports and the readout, run 5 met every clock on four seeds
 Full-size place and route, run 6           ``make -C flow pnr-seeds``                    with the Ethernet ports and the readout, core and system clocks fail on four seeds, hold met
 Full-size place and route, run 7           ``make -C flow pnr-seeds``                    every clock, hold and crossing met on four seeds, core clock 128.95 to 133.60 MHz
+Full-size place and route, release 1.0     ``make results``                              every clock, hold and crossing met on seeds 2, 3 and 4, core clock 125.34 to 130.94 MHz, seed 1 stalls
 ========================================== ============================================= ==================================================================
 
-We ran every top-level case in CI length (``make -C tb ci``) on commit f1c12c6, with the host reaching the board only through its two Ethernet ports. Every case compares every settled crossing with the model and every readout record with the model's record of its crossing.
-
-All 26 cases pass: accept_burst, bc0_bit_error, checker_self_test, clock_loss, counter_clear, crowded_duplicates, edge_seeds, ethernet_self_test, frame_fifo_side_reset, lane_shift, lane_stop, lossy_network, orbit_wrap, phy_receive_reset, protocol_scenarios, quiet_lane_lock, read_slot_power_up, readout_reset_flush, resync_latency, right_side_phase, smoke, soft_reset_replay, spy_readback, system_reset, table_load_running and two_ports. The stage took 6 min 13 s with 15 jobs on a loaded machine. The full-length readout run (``make -C tb rate``) sent 2,046 accepts at a 100 kHz mean with register traffic on both ports, and checked 2,041 records and 6,123 rows against the model with no record dropped, at 16.66 MB/s of records against the 15 MB/s required.
+The release run of commit ab7f4f8 (run record "Release 1.0") ran every top-level case at CI length within ``make ci``, with the host reaching the board only through its two Ethernet ports. Every case compares every settled crossing with the model and every readout record with the model's record of its crossing. 44 of 46 cases pass, and reference_trim_late_other and receive_delay_edge fail as listed misses. At full length 42 pass, and lossy_network and soft_reset_replay also fail their readout record checks. The full-length readout run checked 825,350 crossings at 16.66 MB/s of records against the 15 MB/s required.
 
 Not covered yet:
 
-* The refusal of a core access within 4 system cycles and an access in the exact first cycle after a reset are checked in the bridge and bus unit testbenches only, because Ethernet hides cycle timing from the host.
+* The refusal of a core access within 4 system cycles is checked in the bridge unit testbench only, because Ethernet hides cycle timing from the host. The first cycle after each reset is placed from the design's hierarchy by the first-cycle cases, in RTL only.
 * The CI cases load the momentum words of their own crossings only, and unloaded words read zero in simulation, while the interface note calls them undefined.

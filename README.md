@@ -2,6 +2,8 @@
 
 FPGA image of the quadrant board of a forward muon spectrometer's level-1 trigger. One LFE5U-85F (speed grade 8, CABGA554) receives 24 front-end lanes, 5 neighbor lanes and a fast-command lane at 480 Mb/s, runs a 64-seed seed-and-search with momentum tables at 120 MHz, removes duplicates and sends the two best candidates of every crossing to the sorter a fixed 45 core cycles after the crossing's reference time. Our own border pads go to the two neighbor boards on five lanes. Two gigabit RGMII ports carry register access, the accept readout and the spy memory on a local 125 MHz oscillator, so they stay up when the crossing clock is lost.
 
+Release 1.0 is commit ab7f4f8. Its figures come from one `make results` run on a fresh clone with an empty build folder, recorded in runs/release-1.0.md. The status table below names that run, and the known issues list what it missed.
+
 ## Documents
 
 | Note | Content |
@@ -58,31 +60,35 @@ Figures name the commit and run that made them. Run records are in runs/.
 
 | Requirement or target | Status | Figure | Source |
 |---|---|---|---|
-| Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 17 planted pin faults caught, every input FREQUENCY equal to the clock plan | `make pins` in CI |
-| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 102 DP16KD, 60,774 logic cells (72.7 %) and 37,650 FF after packing | run 9, RTL of 5394047 |
-| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met in simulation, two listed misses | 44 of 46 top-level cases pass at CI length through both Ethernet ports; reference_trim_late_other and receive_delay_edge fail as listed misses (known issues) | `.ci/run` on a clean clone at 8e302c8 |
-| Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim | testbench at 8e302c8 |
+| Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 17 planted pin faults caught, every input FREQUENCY equal to the clock plan | release run, ci part |
+| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 55,129 LUT4 with carries (65.9 %), 37,658 FF, 102 DP16KD after synth_ecp5; 57,073 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
+| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length, two listed misses | 44 of 46 top-level cases pass through both Ethernet ports; reference_trim_late_other and receive_delay_edge fail as listed misses | release run, ci part |
+| Full-length cases | missed on two cases | 42 of 46 pass at full length; lossy_network and soft_reset_replay fail on their readout record checks, besides the two listed misses | release run, tb-full part |
+| Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim | release run, ci part |
 | Clock extremes | met in simulation | crossing clock at 40.083 MHz with the oscillator at -50 ppm and at 40.075 MHz with it at +50 ppm, PHY clocks at opposite 100 ppm limits, readout at 100 kHz and register traffic on both ports, every crossing and record checked | cases clock_fast_extreme and clock_slow_extreme |
-| Readout at the 100 kHz accept rate | met in simulation | 2,046 accepts at a 100 kHz mean, 2,041 records and 6,123 rows checked, none dropped, 16.66 MB/s of records against 15 MB/s, register traffic on both ports meanwhile | `make -C tb rate` at f1c12c6 |
-| Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset, lossy_network and register_map pass | unit test and testbench at 8e302c8 |
-| Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core put a frame, a committed request or an L1A in the first cycle after each release, seen in the design's hierarchy; the first of them found that a system reset cleared the clock-present flags and with them both PHY receive domains, fixed in a6a30d7 | runs/tb-01-first-cycle.md |
-| Grid phase trimmable on the board | met in simulation | REFERENCE_PHASE steps the crossing PLL's reference by 260 ps; with the reference 2.083 ns late or early and 150 ps of jitter the core never becomes ready, and the scan finds the window and returns the nominal latency of 15.5464 crossings; on a window edge the scan may keep the other divider phase (listed miss) | runs/tb-01-reference-trim.md |
-| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on seeds 2, 3 and 4 of run 10, seed 1 stalled | core clock 126.68, 130.94 and 125.34 MHz against 120.28, system clock 129.8 to 138.5 MHz against 125.02, PHY receive clocks 181.7 to 229.7 MHz, worst hold slack 0.41 ns, no hold violation; seed 1 did not end the static placer's strict legalisation | runs/pnr-10-trim.md, RTL of 1d6625d |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on three seeds of run 10 | 58 rows narrowed to their first synchronizer stages, reset stages and held registers, each with its kind; the structural check on the synthesized netlist runs in CI and catches planted faults M13 and M14; routed: transmit groups 3.53 to 3.92 ns and side buffers 2.13 to 2.28 ns against 4.15 ns, pairing flags 0.92 to 1.17 ns, phase reference 0.26 to 0.92 ns against 1.69 ns | runs/crossings-01-structural.md, runs/pnr-10-trim.md |
-| Bitstream packs | met on three seeds of run 10 | ecppack on each routed design | runs/pnr-10-trim.md |
-| Out of context at a third above the clock | met except the Ethernet port's system clock | slice 178-185 MHz, duplicate removal 175-181 MHz, 30 lanes 161.2-169.6 MHz, trigger path 160.1-164.5 MHz, readout 177.5-186.5 / 188.3-205.5 MHz, Ethernet port receive 207.6-216.3 MHz and system 145.7 / 159.9 / 172.0 MHz against 167 | runs/ooc-*.md |
-| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.96 MHz, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the early edge of the front-end window was negative by up to 2.43 ns, so the interface now allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
-| RTL line coverage of at least 90 % in every file | met in every file | 97.8 % (2,548 of 2,606 lines) over the 30 CI cases, all passing, with 20 unreachable lines listed; lowest files lane_receiver 90.3 %, readout_packer 90.9 %, core_bridge 94.0 % | `make -C tb coverage` at 872510a, runs/coverage-01-units.md |
-| Netlist smoke test passes | met, with the PHY configuration check left out | smoke case on the netlist of the closed board (synthesis of 326d7b9): 12,747 crossings compared, latency 15.51 crossings, 110 readout records matched; the netlist keeps the PHY's 20 ms start-up wait, which the case cannot reach | signoff/README.rst, testbench of 957b9c5 |
-| Four-state run shows no unknown control output after reset | met | 15 output pins and 60 control signals known from 5 to 35 us after reset, 2 planted faults caught, in CI | `make -C signoff/fourstate test` |
+| Readout at the 100 kHz accept rate | met in simulation | 16.66 MB/s of records against 15 MB/s over 825,350 compared crossings, register traffic on both ports meanwhile | release run, rate part |
+| Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset, lossy_network and register_map pass at CI length | release run, ci part |
+| Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core put a frame, a committed request or an L1A in the first cycle after each release, seen in the design's hierarchy | runs/tb-01-first-cycle.md |
+| Grid phase trimmable on the board | met in simulation, one listed miss | REFERENCE_PHASE steps the crossing PLL's reference by 260 ps; with the reference 2.083 ns late or early and 150 ps of jitter the core never becomes ready, and the scan finds the window and returns the nominal latency of 15.5464 crossings; on a window edge the scan may keep the other divider phase | runs/tb-01-reference-trim.md |
+| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on the committed seed 2 and on seeds 3 and 4, seed 1 fails | core clock 126.68, 130.94 and 125.34 MHz against 120.28, system clock 129.80 to 138.45 MHz against 125.02, PHY receive clocks 181.65 to 229.67 MHz, worst hold slack 0.41 ns; seed 1 stalls in the static placer's strict legalisation and fails on the 45-minute limit | runs/release-1.0.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 2, 3 and 4 | 58 rows narrowed to first synchronizer stages, reset stages and held registers with their kinds; structural check on the synthesized netlist in CI; routed transmit groups 3.53 to 3.92 ns and side buffers 2.13 to 2.28 ns against 4.15 ns, pairing flags 0.92 to 1.17 ns, phase reference 0.26 to 0.92 ns against 1.69 ns | runs/release-1.0.md, runs/crossings-01-structural.md |
+| Bitstream packs | met on seeds 2, 3 and 4 | ecppack on each routed design | runs/release-1.0.md |
+| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 189.7-195.5 MHz, duplicate removal 172.7-178.8 MHz, 30 lanes 167.5-174.7 MHz, readout 170.8-177.3 / 183.0-201.0 MHz; trigger path 155.1 / 157.3 / 159.2 MHz against 160; the Ethernet port did not build in the release run (source list, fixed after it, then 168.66 / 153.28 / 161.71 MHz system against 167) | runs/release-1.0.md |
+| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.96 MHz, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
+| RTL line coverage of at least 90 % in every file | met in every file | 97.9 % (2,670 of 2,728 lines) over the CI cases, 20 unreachable lines listed with their reasons | release run, coverage part |
+| Netlist smoke test passes | met, with the PHY configuration check left out | smoke case on the netlist of the release: 12,747 crossings compared, latency 15.51 crossings, readout records matched; the netlist keeps the PHY's 20 ms start-up wait, which the case cannot reach | release run, netlist part |
+| Four-state run shows no unknown control output after reset | met | output pins and control signals known after reset, 2 planted faults caught | release run, ci part |
 | Model efficiency and resolution | recorded | 0.856 central and 0.866 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 % | runs/model-02-efficiency.md |
-| Register protocol and core bridge model-checked | met | 4.56 M and 9.07 M states, each under five minutes | doc/protocol.rst |
-| Planted faults caught in CI | met | 14 of 14 table rows caught, runner self-test 4 of 4, plus each unit test's own planted faults | `make mutation` in CI |
-| CI within 20 minutes | met | 15 min 39 s for `.ci/run` on a clean clone with an empty HOME while four place-and-route seeds ran beside it | commit 8e302c8 |
+| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 138 and 44 s | release run, model part |
+| Planted faults caught in CI | met | 14 of 14 table rows caught, runner self-test 4 of 4, plus each unit test's own planted faults | release run, ci part |
+| CI within 20 minutes | met | 12 min 30 s for the ci part on a fresh clone with an empty build folder | release run |
 
 ## Known issues
 
 - One Ethernet port out of context reaches 167 MHz on its system clock on one seed of three (172.0 MHz), and 159.9 and 145.7 MHz on the others, after more than three attempts (runs/ooc-ethernet-port.md). The worst paths enable the packet transmitter's 336-bit header shift register and fan out to all its flip-flops. The receive clock meets 167 MHz on all three seeds.
+- The trigger path misses 160 MHz out of context in the release run (155.1, 157.3 and 159.2 MHz on three seeds). Its last record met 160.1 to 164.5 MHz before the nearest-hit encoder's loop variable was split (4f9ffcf), and we have not analysed the new paths. The whole board meets the core clock with 4 to 9 % of margin.
+- In the release run the Ethernet port's out-of-context build failed, because its source list missed receive_delay.v. The list is fixed after the release (cd61fd4), and a separate run of that commit gives 168.66, 153.28 and 161.71 MHz on the system clock and 217.6 to 231.5 MHz on the receive clock, against 167 MHz.
+- At full length the cases lossy_network and soft_reset_replay fail their readout record checks, while both pass at CI length. soft_reset_replay flags the first record after a system reset, whose accept number skips the records that the reset flushed, as a drop without flag bit 3. lossy_network also fires DROPPED_RECORDS and the bench's estimate of the loaded table span. Whether the bench or the RTL is at fault is not settled.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. The same stall hit seed 1 of run 10 with the phase-reference region of 5 by 7 tiles and again with 8 by 10 tiles, while seeds 2 to 4 placed normally. The committed seed is therefore seed 2 from the release run on, all four seeds are still run and reported, and a seed that runs past 60 minutes fails. The public nextpnr issue "Region constraints are hard to use on a large design" describes the same loop, which samples around a cell's position and never reaches its region. On seed 4 of run 9 one sample register sat one column outside the small region. The phase-reference sample registers sit beside the crossing PLL, which brought the reference skew in nextpnr's model from 3.1 to 5.8 ns in run 6 down to 0.39 to 0.77 ns in run 7, against 1.69 ns.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
