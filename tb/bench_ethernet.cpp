@@ -216,6 +216,8 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
         const int64_t to_time = stimulus.edge(std::max(0, to_crossing));
         for (int64_t restart : readout_restarts)
             if (restart >= from_time - 25000000 && restart <= to_time + 25000000) return true;
+        for (int64_t reset : ethernet.system_resets)
+            if (reset >= from_time - 25000000 && reset <= to_time + 25000000) return true;
         for (const auto& command : stimulus.fast_commands)
             if ((command.second & l1mu::command_event_counter_reset) && command.first > from_crossing && command.first <= to_crossing)
                 return true;

@@ -438,6 +438,7 @@ public:
     Host hosts[2];
     ReadoutReceiver readout;
     std::vector<uint32_t> window_restore;   // window words the block race writes back
+    std::vector<int64_t> system_resets;     // times at which a scenario sent a system reset
     long unexpected_frames = 0;
     long traffic_transfers = 0;
 

@@ -162,6 +162,10 @@ void Scenario::build() {
         steps_.push_back(send(opening));
         steps_.push_back(expect(n, status_done, static_cast<uint16_t>(n + 1), 0x11111111));
         steps_.push_back(send(reset));
+        steps_.push_back([this](int64_t now) {
+            ethernet_.system_resets.push_back(now);
+            return true;
+        });
         steps_.push_back(pause(ethernet_.settings.host_timeout_us));
         steps_.push_back([this, n](int64_t) {
             for (auto reply = replies_.begin(); reply != replies_.end();)
