@@ -65,7 +65,7 @@ The placement picture of the committed seed is runs/release-1.0-placement.png.
 - Seed 1 stalls in the static placer's strict legalisation, as in run 10, and fails on the 45-minute limit (`timeout` status 124, `signoff: error: ... no finished routing in the log`). Seeds 2 to 4 are identical to run 10, whose RTL differs only in comments.
 - The trigger path misses 160 MHz out of context on all three seeds. The last record of that unit (run 5, commit ebe03bf) met 160.1 to 164.5 MHz, and the nearest-hit encoder changed after it (4f9ffcf). We have not analysed the paths. The whole board meets the core clock with 4 to 9 % of margin.
 - The Ethernet port's out-of-context build failed, because its source list missed receive_delay.v. We fixed the list after the release (commit cd61fd4). A separate run of that commit, not part of this record's figures, gives 168.66, 153.28 and 161.71 MHz on the system clock against 167, one seed of three as before.
-- At full length lossy_network and soft_reset_replay fail. Both pass at CI length. soft_reset_replay flags the first record after a system reset, whose accept number skips the records that the reset flushed, while the bench counts that gap as a drop that should carry flag bit 3. The specification says a flush is not a drop. lossy_network fires the same record check, a DROPPED_RECORDS check and the bench's estimate of the loaded table span, which a lossy network delays. We have not confirmed whether the bench or the RTL is at fault, and both stay listed here.
+- At full length lossy_network and soft_reset_replay fail. Both pass at CI length. soft_reset_replay flags the first record after a system reset, whose accept number skips the records that the reset flushed, while the bench counts that gap as a drop that should carry flag bit 3. The specification says a flush is not a drop. lossy_network fires the same record check, a DROPPED_RECORDS check and the bench's estimate of the loaded table span, which a lossy network delays. We have not confirmed whether the bench or the RTL is at fault in lossy_network. For soft_reset_replay the bench did not know of the scenario's system reset, and after the release (commit ea78ad1) it does and the case passes at full length, which does not change this record's figures.
 - The first attempt of this run, on commit 03c742c with an 8 by 10 phase-reference region, missed the system clock on seed 2 (123.37 MHz) and the core clock on seed 3 (113.38 MHz). We stopped it, returned to the 5 by 7 region and started this run.
 
 ## Not run
