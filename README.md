@@ -81,7 +81,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Model efficiency and resolution | recorded | 0.856 central and 0.866 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 % | runs/model-02-efficiency.md |
 | Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 138 and 44 s | release run, model part |
 | Planted faults caught in CI | met | 14 of 14 table rows caught, runner self-test 4 of 4, plus each unit test's own planted faults | release run, ci part |
-| CI within 20 minutes | met | 12 min 30 s for the ci part on a fresh clone with an empty build folder | release run |
+| CI within 20 minutes | met | 12 min 30 s for the ci part of the release run on a fresh clone with an empty build folder, 9 min 44 s for `.ci/run` on a clean clone with an empty HOME at 85b0c16 | release run, CI dry run |
 
 ## Known issues
 
