@@ -1,7 +1,7 @@
 Design review
 =============
 
-The board's plan was reviewed before any design work, against the customer's requirements only. Each finding below is a concrete case that breaks the plan, worked through step by step, with its severity, the fix now in the design, the tests and runs that cover it and their latest result. Findings 1 to 12 come from the first review. Findings 13 to 16 come from a second review of the fixed plan. Findings 17 to 25 come from a third review of the Ethernet ports, the register protocol with the bus grant, and the readout and spy memory once they were built, and findings 26 to 34 from a fourth review of the run-time reference phase trim, each in a table of their own below. A later change of the architecture gets the same review and adds rows here.
+The board's plan was reviewed before any design work, against the customer's requirements only. Each finding below is a concrete case that breaks the plan, worked through step by step, with its severity, the fix now in the design, the tests and runs that cover it and their latest result. Findings 1 to 12 come from the first review. Findings 13 to 16 come from a second review of the fixed plan. Findings 17 to 25 come from a third review of the Ethernet ports, the register protocol with the bus grant, and the readout and spy memory once they were built, findings 26 to 34 from a fourth review of the run-time reference phase trim, and findings 35 to 39 from a fifth review of the charge-dependent windows, each in a table of their own below. A later change of the architecture gets the same review and adds rows here.
 
 A result says pass or fail only where the test has run and its result file shows it. The runs are listed with their figures after the tables.
 
@@ -258,6 +258,54 @@ The run-time trim of the grid's phase reference and the register-set RGMII recei
      - Corrected
 
 The reviewer also recomputed and found sound the window of 16 steps, the 2 us wait per position against the re-arm, 23 crossings and the synchronizers, the restart after a trim landing on the same phases, the load slots, the neighbor budget of 10.2 ns, the RGMII margins and the reading of the dynamic phase ports.
+
+Review of the charge-dependent windows
+--------------------------------------
+
+The plan of the charge-dependent M1 and M2 windows was reviewed, with the requirements and the specification of release 1.0, by a reviewer who had no part in it. Every case uses seed 20 with M1 windows of width 13 at starts -11 (set 0) and -1 (set 1) and M2 windows of width 9 at starts -7 and -1, offsets from the projected pad, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 6 27 17 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 35
+     - M1 fires at -3 and +3 and M2 at -6 and +2, so set 0 keeps -3 and -6 and set 1 keeps +3 and +2. The M1 distances are equal and M2 should give set 1. A set choice that reused the encoder's bit for b being at least as near as a picked set 0 and sent pT code 5 negative instead of 17 positive.
+     - medium
+     - Each station compares the distances of b and a with both outcomes, strictly nearer and equal, and the set choice takes M1, then M2, then set 0.
+     - Model unit tests, slice unit test of the charge windows, case charge_window_ties
+     - not yet run
+   * - 36
+     - Counted by the specification's rules, the second starts, the span, the membership compares, the equal compare, the set choice, the index from the winning start and the enable select come to about 109 LUT4 per engine, 327 per slice, 12.7 % of the slice alone (2,579) and 11.1 % in the board (2,933), above the customer's tenth.
+     - medium
+     - The added logic is counted part by part and the slice is measured out of context and in the board against release 1.0. A growth above a tenth is reported with its cause, and no function is cut.
+     - Specification, section "Main sizes", slice out of context and synthesis of the board
+     - not yet run
+   * - 37
+     - With CHARGE_WINDOWS in the core control register, a write of it together with RUN still sent up to six crossings searched with the bit at zero, and a release 1.0 script that writes 0x3 for a resync cleared the bit and was refused, so its resync was lost.
+     - medium
+     - The bit has its own register, SEARCH_CONTROL, whose writes are refused while RUN is one. The run gate takes RUN with CHARGE_WINDOWS at the search crossing start.
+     - Bus unit test, case search_control
+     - not yet run
+   * - 38
+     - The readout rows are 396 bits, exactly 11 by 36, so storing the two winners' sets needed one more DP16KD in each of the latency and spy memories and changed the record rows.
+     - low
+     - The set is not stored. The row holds every search input, and the model recomputes the set from the row and the loaded tables.
+     - Readout record check of every charge-window case against the model's rows
+     - not yet run
+   * - 39
+     - With M2 starts -4 and -16 and width 8, M2 firing only at 0 and M1 only at +5, the nearest hit in window 1 finds no M2 hit, while the one-sided compare keeps 0 with index 16, which wraps to 0 in the 4-bit field. The board sent a candidate that a model of the plain rule did not.
+     - low
+     - The one-sided membership with the index modulo its field is the definition for every window in the specification and the model. It equals the nearest hit in window q for covering windows, which the table generator writes.
+     - Model unit tests, slice unit test of the charge windows, case charge_window_non_covering
+     - not yet run
+
+The reviewer also found sound the release 1.0 results with CHARGE_WINDOWS zero, the nearest hit in each set's window for covering windows, indices of 5 and 4 bits and a 13-bit address with the shared widths, a span that fits the search vectors at every field limit, and the latency sums of 45 cycles from the reference time, 47.5 of 48 cycles from the latest front-end bit and 18 cycles in the trigger path with 9 in the slice.
 
 Runs
 ----

@@ -141,16 +141,16 @@ Bits  Field                   Range
 25-28 m4_width                0 to 8
 29-31 m5_start                signed, -4 to 3
 32-34 m5_width                0 to 4
-35-40 m1_start_alternate      reserved for the charge-dependent M1 window, zero
-41-45 m2_start_alternate      reserved for the charge-dependent M2 window, zero
+35-40 m1_start_alternate      signed, -32 to 31, M1 start of window set 1
+41-45 m2_start_alternate      signed, -16 to 15, M2 start of window set 1
 ===== ======================= ===============================================
 
-A width of zero in any station disables the seed. A width above its maximum is treated as the maximum.
+A width of zero in any station disables the seed. A width above its maximum is treated as the maximum. Window set 0 is m1_start and m2_start with their widths, and window set 1 is m1_start_alternate and m2_start_alternate with the same widths. Set 1 is used only while SEARCH_CONTROL bit 0 (CHARGE_WINDOWS) is set.
 
 Candidate rule
 ~~~~~~~~~~~~~~
 
-Seed i makes a candidate when M3 pad i fired, M4 and M5 each have at least one hit in their window, and M1 and M2 each have at least one hit in their window. The kept M1 hit is the one nearest to pad i, and on a tie the lower pad. The same holds for M2. The window index of a hit is ``p - (proj + start)``, 0 to width - 1.
+Seed i makes a candidate when M3 pad i fired, M4 and M5 each have at least one hit in their window, and M1 and M2 each have at least one hit in their window. The kept M1 hit is the one nearest to pad i, and on a tie the lower pad. The same holds for M2. The window index of a hit is ``p - (proj + start)``, 0 to width - 1. This is the rule while CHARGE_WINDOWS is zero. With it set, the two window sets are searched by the one-sided rule of the specification, section "Charge-dependent windows", the address takes the winning set in bit 12 and the indices count from that set's starts, modulo 32 in M1 and 16 in M2.
 
 Momentum table
 ~~~~~~~~~~~~~~
@@ -163,7 +163,7 @@ Address Field
 0-3     M2 window index
 4-8     M1 window index
 9-11    seed within the slice (i mod 8)
-12      window set, zero in this release
+12      winning window set, zero while CHARGE_WINDOWS is zero
 ======= ===============================
 
 ====== ============================================

@@ -313,6 +313,8 @@ Bytes Field     Content
 
 The packer sends a datagram as soon as it holds at least one committed record, with up to eight records. A gap in the datagram sequence shows a lost datagram, and a gap in the accept numbers shows records dropped at a full event FIFO.
 
+A record does not carry the window set of its candidates. A reader that needs it takes the search taps of the triggered crossing's row (bits 0 to 289, the front-end and neighbor pads as the search read them), rebuilds the extended M1 to M5 vectors of the Data formats note, and applies the search rule of the specification with the window entries and the CHARGE_WINDOWS value that were loaded for the run. The kept hits, the winning set and the momentum address follow, and the address read in the loaded momentum table gives the row's sorter words back.
+
 Where requests meet
 -------------------
 

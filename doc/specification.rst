@@ -156,7 +156,7 @@ Trigger algorithm
 Tables and words
 ~~~~~~~~~~~~~~~~
 
-The 46-bit window entry, the 8K x 9 momentum word and its address, the 20-bit sorter candidate and the 34-bit candidate record are defined in Data formats, sections "Windows", "Momentum table", "Candidate word" and "Internal interfaces". The fields m1_start_alternate and m2_start_alternate are reserved for the charge-dependent M1 and M2 windows of the next release. They are stored and read back, and the search ignores them. Bit 12 of the momentum address (window set) is zero in this release. The model's tables use 0.5 GeV per pT code, limited to 1 to 255.
+The 46-bit window entry, the 8K x 9 momentum word and its address, the 20-bit sorter candidate and the 34-bit candidate record are defined in Data formats, sections "Windows", "Momentum table", "Candidate word" and "Internal interfaces". The fields m1_start_alternate and m2_start_alternate are the starts of window set 1 (section "Charge-dependent windows"), and bit 12 of the momentum address is the winning window set. While SEARCH_CONTROL bit 0 (CHARGE_WINDOWS) is zero, both fields are stored and read back but not used, bit 12 is zero and every result is that of release 1.0. The model's tables use 0.5 GeV per pT code, limited to 1 to 255.
 
 Tables are written only while RUN is zero. A DP16KD read that meets a write to the same address returns undefined data, and the loader shares an engine port of each momentum copy, so a write while running is refused with an error and changes nothing. A momentum read uses the same port and is refused in the same way, while window reads are answered from a shadow copy at any time.
 
@@ -174,6 +174,35 @@ For seed i the window of station m covers the extended pads proj + start + j for
 The kept hit in M1 is the fired pad in the window nearest to pad i, and on equal distance the lower pad. The same rule gives the kept hit in M2. Pads outside the extended vector never fire, so a window that reaches beyond the border map is clipped without further logic. The window index of a kept hit is p - (proj + start), which lies between 0 and width - 1.
 
 The candidate word carries the momentum table's pT code and charge, the seed index, the bend (kept M2 pad minus i, saturated to -8 and 7) and the border flag. The border flag is set when the kept M1 pad or the kept M2 pad lies below pad 0 or above pad 63.
+
+This is the rule while CHARGE_WINDOWS is zero. With it set, the kept hits, the indices and the momentum address follow the next section, and the rest of this section holds unchanged.
+
+Charge-dependent windows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A muon's hits in M1 and M2 lie off the seed's line to the interaction point by about its charge times the station's bending over its pT, 27 pad GeV in M1 and 15 in M2 in the model. One window that serves both charges must reach as far to either side. With one window per charge, each reaches far on its own side only, so a noise hit on the wrong side no longer takes the place of the muon's own hit.
+
+Each seed keeps its one 46-bit entry. Window set 0 is the M1 and M2 start and width of release 1.0. Window set 1 takes m1_start_alternate and m2_start_alternate as its starts and shares the widths of set 0. M4 and M5 keep one window. The tables are meant for negative muons in set 0 and positive ones in set 1, but the board does not rely on that, because the charge comes from the momentum word. While CHARGE_WINDOWS is zero, set 1 is replaced by set 0.
+
+For seed i, M1 and M2 alike, with offsets counted from the projected pad i and window q covering the offsets start_q to end_q - 1, where end_q = start_q + width:
+
+#. The search span runs from min(start_0, start_1) to max(end_0, end_1) - 1. Pads outside it are masked.
+#. Two one-sided encoders search the span. The lower one finds b, the highest fired offset at or below 0. The upper one finds a, the lowest fired offset above 0.
+#. Under set q, b counts when b >= start_q, and a counts when a < end_q. The kept hit under q is the one that counts, the nearer one when both count, and b when their distances are equal. Its window index is (kept offset - start_q) modulo 32 in M1 and modulo 16 in M2.
+#. Set q has a candidate when M3 pad i fired, M4 and M5 have hits in their windows, and M1 and M2 both have a kept hit under q.
+#. When both sets have a candidate, the set whose kept M1 hit is nearer to pad i wins. On equal M1 distances the set whose kept M2 hit is nearer wins, and on equal M2 distances set 0 wins. When one set has a candidate, it wins.
+#. The momentum address is {winning set, i mod 8, M1 index, M2 index} with both indices taken under the winning set. The record's kept pads, bend and border flag are those of the winning set. The pT test, the ranking and the duplicate removal are unchanged.
+
+The kept hit under q is the nearest fired pad in window q whenever window q covers offset 0 or the two sets are equal, so with CHARGE_WINDOWS zero the rule gives release 1.0's nearest hit with ties to the lower pad. The one-sided rule is the definition for every window, covering or not, and the model follows it bit for bit. The model's table generator writes only covering windows.
+
+Each kept hit is b or a, so the set choice compares |b| with a in each station and needs both outcomes of the compare, nearer and equal. Two cases of seed 20, with M1 width 13 at starts -11 and -1 and M2 width 9 at starts -7 and -1, show why.
+
+* M1 fires at -3 and +3 and M2 at -6 and +2. Set 0 keeps -3 and -6, set 1 keeps +3 and +2. The M1 distances are equal, so M2 decides and set 1 wins with address bit 12 set. A compare that only tells whether b is at least as near would give set 0.
+* With M2 starts -4 and -16 and width 8, M2 firing only at 0 and M1 only at +5, set 1 keeps M2 offset 0 as b, because 0 >= -16, with index 16, which is 0 in the 4-bit field. The board sends that candidate, although window 1 (offsets -16 to -9) does not contain the hit.
+
+CHARGE_WINDOWS and RUN are both taken at the search crossing start of each crossing, and travel with it through the trigger path. All seeds of a crossing are searched with the CHARGE_WINDOWS taken at its start, and the crossing's sorter words are sent only when the RUN taken there was one. SEARCH_CONTROL refuses writes while RUN is one, so every candidate that is sent was searched with the settings of its run.
+
+The readout row stores every search input of its crossing but not the winning set, since the rows are full at 396 bits (11 DP16KD of 36 bits). A reader recomputes the set, the kept hits and the address from the row's search taps and the loaded tables with the rule above (interface specification, section "Readout datagrams").
 
 Ranking and duplicate removal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,6 +251,8 @@ Duplicate removal, records_valid to its outputs   7
 Run gate, output delay line and tap register      1
 Total                                             18
 ================================================= ======
+
+The run gate zeroes a crossing's sorter words unless the RUN taken at its search crossing start was one. That flag and CHARGE_WINDOWS enter the slices with the crossing's pads, so the gate needs no cycle of its own.
 
 A transmitter takes six cycles from the start of its load slot to the end of the last bit (TRANSMIT_CYCLES of the timing unit). In the load slot a register next to the gearbox takes bits 0 to 3, the ODDRX2F takes them at the right-side edge that ends the next slot, moves them to its shift register one cycle later, and the three groups of the word take three cycles on the wire. The register next to the gearbox is the sixth cycle. It keeps the transmit clock crossing to one short hop (section "Right-side clocking"). The border words load straight from the early tap, which keeps our last border bit at R + 11 with six transmit cycles. The load slots follow from these counts, the neighbor load slot at r + 2 and the sorter load slot at r (modulo 3), as the note "Clock and reset plan" derives them in its section "Load slots".
 
@@ -360,7 +391,7 @@ sorter words, RUN and resync in progress         350-389,     sorter load (grid 
 
 * The early parts wait in two distributed memories of 16 entries (34 and 30 bits), indexed by the low bits of the row pointer. They cover 6 + D + d up to 15, which holds while D + d is at most 9. The defaults give 11. Outside that range, or with D = 0, the rows of a record are not those of its crossings, so every record then carries error flag bit 4, and the readout bench checks the flag at D = 5 and d = 5.
 * The trigger path takes 18 cycles, six crossings, from search_start to the sorter load. A sorter word loaded in grid crossing g therefore belongs to crossing g - 6 - D - d, and the row of crossing n holds the candidates found in crossing n's data, also when a nonzero OUTPUT_DELAY sends them late.
-* RUN and the resync flag are taken in grid slot 0 of the sorter load's crossing, where the trigger path's run gate and the transmitters' quiet gate take them. The resync bit therefore marks rows whose sorter words were forced to zero.
+* The RUN bit is the run flag that the trigger path took at the crossing's search crossing start and that gated its sorter words, so a row with RUN zero carries zero sorter payload. The resync flag is taken in grid slot 0 of the sorter load's crossing, where the transmitters' quiet gate takes it, so the resync bit marks rows whose sorter words were forced to zero.
 * BC0 is the crossing counter reading zero, with or without counter set.
 
 Beside the pipeline, a header history of two DP16KD keeps the crossing number, orbit bits 0 to 29 and LANE_ACTIVE of every row, written in grid slot 0.
