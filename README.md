@@ -94,9 +94,9 @@ Figures name the commit and run that made them. Run records are in runs/.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
-- On a window edge the reference phase scan keeps whichever divider phase the restart loop held when scan mode was set, so two commissioning scans of one board may differ by one link-clock period (2 UI) at the outputs (case reference_trim_late_other, a listed miss). The grid cannot tell the two phases apart. The stored trim makes later power-ups repeat the first result, and the fast-command arrival shows which phase was kept. The scan's path with fewer than 4 common positions never ran, because both grids behave alike in the models.
+- On a window edge the reference phase scan keeps whichever divider phase the restart loop held when scan mode was set, so two commissioning scans of one board may differ by one link-clock period (2 UI) at the outputs (case `reference_trim_late_other`, a listed miss, runs/tb-01-reference-trim.md). With the other phase the board runs 2 UI earlier than a nominal one, constant and within 16 crossings. The grid cannot tell the two phases apart. The stored trim makes later power-ups repeat the first result, and the fast-command arrival shows which phase was kept. The scan's path with fewer than 4 common positions never ran, because both grids behave alike in the models.
 - The reading of the crossing PLL's dynamic phase ports (PHASESEL 00 for CLKOS, a step on the falling edge of PHASESTEP) and the PLL keeping its stepped phase through a relock come from public designs and are not measured.
-- A receive delay far outside the eye costs frames their start delimiter, and the MAC skips such bursts without counting them, so FRAMES_DROPPED does not show every loss (case receive_delay_edge, a listed miss). The centring procedure counts replies as well.
+- A receive delay far outside the eye costs frames their start delimiter, and the MAC skips such bursts without counting them, so FRAMES_DROPPED does not show every loss (case `receive_delay_edge`, a listed miss). The centring procedure counts replies as well. The DELAYF model cannot delay data less than the named mode's tap, so negative receive delays are checked at the registers only.
 - The structural crossing check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds its data long enough or that a static value stays constant, which the unit testbenches, the Murphi models and the routed bounds cover. Its groups follow Yosys's cell names, and synthesis merges the PHY reset register with the delay lines' LOADN register, so the PHY reset row names both.
 - From the interface budgets: the PHY resets follow board_reset_n without a stretch, so board_reset_n must last as long as the PHYs' minimum reset; nothing flags a crossing clock above the 42.96 MHz that the core clock supports; a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
 - The core clock keeps 4 to 9 % of margin on run 10 (125.34 to 130.94 MHz), down from 7 to 11 % on run 7.
@@ -107,6 +107,4 @@ Figures name the commit and run that made them. Run records are in runs/.
 - The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. The refusal of a core access within 4 system cycles cannot be seen through Ethernet and is checked in the bridge unit testbench only. The top-level first-cycle cases place a frame, a committed request or an L1A in the first cycle after each reset's release by watching the synchronized resets inside the design, so they run in RTL only.
 - The event FIFO's depth of 32 records rests on assumed trigger rules (1 accept in 3, 2 in 25, 3 in 100 and 4 in 240 crossings) and on register traffic using the other port. Readout rows are exact only while NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9, and other settings set error flag bit 4.
 - The neighbor exchange assumes a cable of at most 5 m (3 core cycles, an assumed figure). The latency budget has no spare cycle after the search crossing, so the trigger path may not grow past 18 cycles, and one cycle before it, which a register behind the neighbor side buffers would take.
-- For a reference on the edge of the grid window, the host's scan of the interface specification keeps whichever divider phase the restart loop held when scan mode was set. With the other phase the board runs 2 UI earlier than a nominal one, constant and within 16 crossings (`reference_trim_late_other`, a listed miss, runs/tb-01-reference-trim.md).
-- Frames taken while a port's receive delay lies past the data eye lose their start delimiter and are counted in neither FRAMES_RECEIVED nor FRAMES_DROPPED, as the Ethernet note's MAC rule has it (`receive_delay_edge`, a listed miss). The DELAYF model cannot delay data less than the named mode's tap, so negative receive delays are checked at the registers only.
 - With the new default tables the model finds 0.856 of the 3 to 100 GeV muons at one muon per crossing (0.767 before), with an RMS resolution of 0.97, a core of 0.17 and a tail of 6 %, but 40 % more candidates that match no muon and charge right in 0.963 of the cases instead of 0.984.
