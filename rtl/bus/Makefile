@@ -3,7 +3,7 @@ SOURCES = register_bus.v core_bridge.v core_registers.v
 TOPS = register_bus core_bridge core_registers
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-broken test-broken-bridge test-broken-bus lint synth clean
+.PHONY: all test test-broken test-broken-bridge test-broken-bus test-broken-core lint synth clean
 
 all: lint test test-broken synth
 
@@ -20,7 +20,7 @@ $(BUILD)/core_bridge_tb.result: tests/core_bridge_tb.v core_bridge.v
 $(BUILD)/bus_registers_tb.result: tests/bus_registers_tb.v $(SOURCES)
 	./tests/run_test.sh $(BUILD) tests/bus_registers_tb.v $(SOURCES)
 
-test-broken: test-broken-bridge test-broken-bus
+test-broken: test-broken-bridge test-broken-bus test-broken-core
 
 # Each mutant of the bridge must make the bridge test fail.
 MUTANTS = request_sync_low no_drain ready_lost_at_once ready_unqualified
@@ -50,6 +50,23 @@ test-broken-bus:
 	for mutant in $(BUS_MUTANTS); do \
 	  if cmp -s register_bus.v $(BUILD)/mutants/$$mutant.v; then echo "$$mutant: not applied"; exit 1; fi; \
 	  if ./tests/run_test.sh $(BUILD)/mutants/$$mutant tests/bus_registers_tb.v $(BUILD)/mutants/$$mutant.v core_bridge.v core_registers.v > /dev/null 2>&1; then \
+	    echo "$$mutant: not caught"; exit 1; \
+	  fi; \
+	  summary=$$(grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $(BUILD)/mutants/$$mutant/bus_registers_tb.log) || { echo "$$mutant: no failed check"; exit 1; }; \
+	  echo "$$mutant: caught, $$summary"; \
+	done
+
+# Each mutant of the core registers must make the register test fail.
+CORE_MUTANTS = search_control_while_running search_control_kept_in_reset search_control_in_core_control
+
+test-broken-core:
+	mkdir -p $(BUILD)/mutants
+	sed "s/^              else if (run)$$/              else if (1'b0)/" core_registers.v > $(BUILD)/mutants/search_control_while_running.v
+	sed "s/^      charge_windows <= 1'b0;/      charge_windows <= charge_windows;/" core_registers.v > $(BUILD)/mutants/search_control_kept_in_reset.v
+	sed "s/counter_clear <= core_write_data\[2\];/counter_clear <= core_write_data[2]; charge_windows <= core_write_data[3];/" core_registers.v > $(BUILD)/mutants/search_control_in_core_control.v
+	for mutant in $(CORE_MUTANTS); do \
+	  if cmp -s core_registers.v $(BUILD)/mutants/$$mutant.v; then echo "$$mutant: not applied"; exit 1; fi; \
+	  if ./tests/run_test.sh $(BUILD)/mutants/$$mutant tests/bus_registers_tb.v register_bus.v core_bridge.v $(BUILD)/mutants/$$mutant.v > /dev/null 2>&1; then \
 	    echo "$$mutant: not caught"; exit 1; \
 	  fi; \
 	  summary=$$(grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $(BUILD)/mutants/$$mutant/bus_registers_tb.log) || { echo "$$mutant: no failed check"; exit 1; }; \

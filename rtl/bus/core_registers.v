@@ -28,6 +28,7 @@ module core_registers #(
   output reg  [29:0]  lane_mask,
   output reg  [59:0]  read_slot,
   output reg  [29:0]  relock,
+  output reg          charge_windows,
 
   // STATUS
   input  wire         running,
@@ -77,6 +78,7 @@ module core_registers #(
   localparam [23:0] ADDRESS_CROSSING_COUNTER = 24'h010008;
   localparam [23:0] ADDRESS_ACCEPT_COUNT = 24'h010009;
   localparam [23:0] ADDRESS_EYE_DWELL = 24'h01000A;
+  localparam [23:0] ADDRESS_SEARCH_CONTROL = 24'h01000B;
 
   localparam [2:0] IDLE = 3'd0;
   localparam [2:0] LANE_READ = 3'd1;
@@ -133,6 +135,7 @@ module core_registers #(
   localparam [3:0] SELECT_CROSSING_COUNTER = 4'd8;
   localparam [3:0] SELECT_ACCEPT_COUNT = 4'd9;
   localparam [3:0] SELECT_EYE_DWELL = 4'd10;
+  localparam [3:0] SELECT_SEARCH_CONTROL = 4'd11;
   localparam [3:0] SELECT_NONE = 4'd15;
 
   reg        lane_block;
@@ -174,6 +177,7 @@ module core_registers #(
       ADDRESS_CROSSING_COUNTER: select <= SELECT_CROSSING_COUNTER;
       ADDRESS_ACCEPT_COUNT: select <= SELECT_ACCEPT_COUNT;
       ADDRESS_EYE_DWELL: select <= SELECT_EYE_DWELL;
+      ADDRESS_SEARCH_CONTROL: select <= SELECT_SEARCH_CONTROL;
       default: select <= SELECT_NONE;
     endcase
   end
@@ -300,6 +304,15 @@ module core_registers #(
                 eye_dwell <= core_write_data[15:0];
               else
                 core_read_data <= {16'd0, eye_dwell};
+            // The search takes CHARGE_WINDOWS with RUN at every crossing start, so a
+            // write while running is refused to keep each run on one set of windows.
+            SELECT_SEARCH_CONTROL:
+              if (!write_strobe)
+                core_read_data <= {31'd0, charge_windows};
+              else if (run)
+                core_error <= 1'b1;
+              else
+                charge_windows <= core_write_data[0];
             SELECT_CORE_STATUS:
               if (write_strobe)
                 core_error <= 1'b1;
@@ -381,6 +394,10 @@ module core_registers #(
       readout_request <= 1'b0;
       lane_select <= 5'd0;
       lane_register <= 3'd0;
+
+      // Unlike the settings, CHARGE_WINDOWS is cleared here, so every core reset
+      // returns the search to the release 1.0 windows while RUN is kept.
+      charge_windows <= 1'b0;
     end
   end
 

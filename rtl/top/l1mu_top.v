@@ -555,6 +555,7 @@ module l1mu_top #(
         .lane_mask           (lane_mask),
         .read_slot           (lane_read_slot),
         .relock              (relock),
+        .charge_windows      (),
         .running             (run),
         .grid_good           (both_grids_core),
         .counter_set         (counter_set),

@@ -114,7 +114,7 @@ module bus_registers_tb;
     .core_done(core_done), .core_error(core_error), .core_read_data(core_read_data));
 
   // CORE REGISTERS
-  wire        run, resync_request, counter_clear;
+  wire        run, resync_request, counter_clear, charge_windows;
   wire [11:0] orbit_length;
   wire [3:0]  output_delay;
   wire [2:0]  neighbor_read_delay;
@@ -142,7 +142,7 @@ module bus_registers_tb;
     .orbit_length(orbit_length), .output_delay(output_delay),
     .neighbor_read_delay(neighbor_read_delay), .eye_dwell(eye_dwell),
     .lane_mask(lane_mask), .read_slot(read_slot), .relock(relock),
-    .running(run), .grid_good(1'b1), .counter_set(1'b0), .resync_active(1'b1),
+    .charge_windows(charge_windows), .running(run), .grid_good(1'b1), .counter_set(1'b0), .resync_active(1'b1),
     .lane_locked(30'h2AAAAAAA), .lane_active(30'h15555555),
     .crossing_counter(32'h0007_0DEB), .accept_count(32'd12345),
     .lane_select(lane_select), .lane_register(lane_register), .lane_read_data(lane_read_data),
@@ -169,6 +169,8 @@ module bus_registers_tb;
   integer    window_writes = 0;
   integer    momentum_writes = 0;
   integer    relocks = 0;
+  integer    resyncs = 0;
+  integer    counter_clears = 0;
   reg [45:0] last_window_entry;
   reg [5:0]  last_window_seed;
   reg [2:0]  last_momentum_slice;
@@ -187,6 +189,10 @@ module bus_registers_tb;
     end
     if (|relock)
       relocks = relocks + 1;
+    if (resync_request)
+      resyncs = resyncs + 1;
+    if (counter_clear)
+      counter_clears = counter_clears + 1;
     if (momentum_read && !momentum_silent) begin
       momentum_delay <= 2'd3;
       momentum_read_slice <= momentum_slice;
@@ -301,6 +307,26 @@ module bus_registers_tb;
     end
   endtask
 
+  // One request of one word from port B.
+  reg b_result_error;
+
+  task access_b(input write, input [23:0] address, input [31:0] data);
+    begin
+      @(posedge system_clock);
+      b_claim <= 1'b1;
+      b_request <= 1'b1;
+      b_write <= write;
+      b_address <= address;
+      b_write_data <= data;
+      @(posedge system_clock);
+      while (!b_done) @(posedge system_clock);
+      b_result_error = b_error;
+      b_request <= 1'b0;
+      b_claim <= 1'b0;
+      @(posedge system_clock);
+    end
+  endtask
+
   // Block of words under one claim on port A.
   task block_a(input integer words, input [31:0] base);
     integer w;
@@ -351,6 +377,8 @@ module bus_registers_tb;
   integer first;
   integer wait_cycles;
   reg     granted_seen;
+  reg     accepted_seen;
+  reg     refused_seen;
 
   initial begin
     for (k = 0; k < 8192; k = k + 1)
@@ -390,8 +418,9 @@ module bus_registers_tb;
     expect_read(24'h010007, 32'h15555555);
     expect_read(24'h010008, 32'h00070DEB);
     expect_read(24'h010009, 32'd12345);
+    expect_read(24'h01000B, 32'd0);
     expect_write(24'h010006, 32'd1, 1'b1);
-    expect_read_error(24'h01000B);
+    expect_read_error(24'h01000C);
 
     $display("case core settings");
     expect_write(24'h010002, 32'd3000, 1'b0);
@@ -444,6 +473,99 @@ module bus_registers_tb;
     expect_write(24'h010000, 32'd6, 1'b0);
     check(!run, "run cleared");
 
+    $display("case search control while stopped");
+    expect_write(24'h01000B, 32'hFFFFFFFF, 1'b0);
+    expect_read(24'h01000B, 32'd1);
+    check(charge_windows, "charge windows set");
+    expect_write(24'h01000B, 32'hFFFFFFFE, 1'b0);
+    expect_read(24'h01000B, 32'd0);
+    check(!charge_windows, "charge windows cleared");
+
+    $display("case search control written before run");
+    expect_write(24'h01000B, 32'd1, 1'b0);
+    expect_write(24'h010000, 32'd1, 1'b0);
+    check(run && charge_windows, "run set with charge windows");
+    expect_read(24'h01000B, 32'd1);
+
+    $display("case search control refused while running");
+    expect_write(24'h01000B, 32'd0, 1'b1);
+    expect_write(24'h01000B, 32'd1, 1'b1);
+    expect_read(24'h01000B, 32'd1);
+    check(run && charge_windows, "refused writes change nothing");
+    expect_write(24'h011000, 32'd5, 1'b1);
+    expect_write(24'h011001, 32'd5, 1'b1);
+    expect_write(24'h020000, 32'd5, 1'b1);
+    check(window_writes == 1 && momentum_writes == 1, "tables still refused while running");
+
+    $display("case core control writes keep search control");
+    first = resyncs;
+    expect_write(24'h010000, 32'd3, 1'b0);
+    check(resyncs == first + 1 && run, "resync taken while running");
+    check(charge_windows, "resync keeps charge windows");
+    first = counter_clears;
+    expect_write(24'h010000, 32'd5, 1'b0);
+    check(counter_clears == first + 1 && charge_windows, "counter clear keeps charge windows");
+    expect_write(24'h010000, 32'd0, 1'b0);
+    check(!run && charge_windows, "stop keeps charge windows");
+    expect_write(24'h010000, 32'd2, 1'b0);
+    check(!run && charge_windows, "resync while stopped keeps charge windows");
+    expect_read(24'h01000B, 32'd1);
+
+    $display("case search control written after run");
+    expect_write(24'h01000B, 32'd0, 1'b0);
+    expect_write(24'h010000, 32'd1, 1'b0);
+    expect_write(24'h01000B, 32'd1, 1'b1);
+    check(run && !charge_windows, "write after run refused");
+    expect_read(24'h01000B, 32'd0);
+    expect_write(24'h010000, 32'd0, 1'b0);
+    expect_write(24'h01000B, 32'd1, 1'b0);
+    check(!run && charge_windows, "write taken once stopped");
+
+    // Port B's request starts early, together with or late against port A's RUN write. The bus
+    // grants whole requests, so the outcome is the order of the grants and never a mixture.
+    $display("case search control and run on two ports");
+    accepted_seen = 1'b0;
+    refused_seen = 1'b0;
+    for (k = 0; k < 6; k = k + 1) begin
+      expect_write(24'h010000, 32'd0, 1'b0);
+      expect_write(24'h01000B, 32'd0, 1'b0);
+      fork
+        begin
+          repeat (k < 2 ? 400 : 0) @(posedge system_clock);
+          expect_write(24'h010000, 32'd1, 1'b0);
+        end
+        begin
+          repeat (k >= 4 ? 400 : 0) @(posedge system_clock);
+          access_b(1'b1, 24'h01000B, 32'd1);
+        end
+      join
+      check(run, "run write from port A taken");
+      check(b_result_error == !charge_windows, "search control write either taken or refused whole");
+      if (b_result_error)
+        refused_seen = 1'b1;
+      else
+        accepted_seen = 1'b1;
+      expect_read(24'h01000B, {31'd0, !b_result_error});
+    end
+    check(accepted_seen && refused_seen, "both orders seen");
+
+    $display("case search control cleared by a core reset");
+    expect_write(24'h010000, 32'd0, 1'b0);
+    expect_write(24'h01000B, 32'd1, 1'b0);
+    expect_write(24'h010000, 32'd1, 1'b0);
+    @(posedge core_clock) core_reset <= 1'b1;
+    repeat (10) @(posedge system_clock);
+    check(!charge_windows, "charge windows cleared in reset");
+    @(posedge core_clock) core_reset <= 1'b0;
+    repeat (20) @(posedge system_clock);
+    expect_read(24'h01000B, 32'd0);
+    check(run, "run kept through the core reset");
+    expect_write(24'h01000B, 32'd1, 1'b1);
+    check(!charge_windows, "still refused while the kept run is set");
+    expect_write(24'h010000, 32'd0, 1'b0);
+    expect_write(24'h01000B, 32'd1, 1'b0);
+    check(charge_windows, "set again once stopped");
+
     $display("case settings kept through a core reset");
     @(posedge core_clock) core_reset <= 1'b1;
     repeat (10) @(posedge system_clock);
@@ -456,6 +578,7 @@ module bus_registers_tb;
     expect_read(24'h010005, 32'h20000001);
     expect_read(24'h010100 + 16 * 29, 32'd3);
     expect_read(24'h011001 + 2 * 45, 32'h2345);
+    expect_read(24'h01000B, 32'd0);
 
     $display("case two ports on one register");
     fork
