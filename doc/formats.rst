@@ -255,6 +255,7 @@ Address  Name                        Mode Content
 0x010008 CROSSING_COUNTER            RO   bits 0-11 crossing, 16-31 low bits of the orbit counter
 0x010009 ACCEPT_COUNT                RO   level-1 accepts since the last event counter reset
 0x01000A EYE_DWELL                   RW   crossings per eye-scan point, default 64
+0x01000B SEARCH_CONTROL              RW   bit 0 CHARGE_WINDOWS (one searches M1 and M2 in window sets 0 and 1, zero in set 0 alone), default 0
 0x010100 LANE_CONTROL(k)             RW   0x010100 + 16k: bits 0-1 read slot, bit 8 relock (self-clearing)
 0x010101 LANE_STATUS(k)              RO   bit 0 locked, 1 margin error, 2-4 state, 8-14 delay tap, 16-19 bit alignment, 20-23 arrival, 24-26 deskew offset
 0x010102 FRAME_ERRORS(k)             RO   count

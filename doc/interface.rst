@@ -121,7 +121,7 @@ The host centres a port's receive delay through the other port, because a delay 
 Core block
 ~~~~~~~~~~
 
-The RW registers of the core block and the window shadow have power-up values and no reset, so every reset keeps them, board_reset_n included. The board therefore returns to its calibrated latency after a clock loss without any register being written again. The error counters are cleared by counter clear and by a core reset.
+The RW registers of the core block and the window shadow have power-up values and no reset, so every reset keeps them, board_reset_n included. The board therefore returns to its calibrated latency after a clock loss without any register being written again. SEARCH_CONTROL is the exception, because a core reset clears it. The error counters are cleared by counter clear and by a core reset.
 
 =================== ========= ===========================================================
 Register            Power-up  Details
@@ -137,6 +137,7 @@ LANE_ACTIVE         0         cleared by a core reset
 CROSSING_COUNTER    0         bits 12-15 read zero, cleared by a core reset
 ACCEPT_COUNT        0         32 bits, cleared by EVENT_COUNTER_RESET and by a core reset
 EYE_DWELL           64        bits 0-15, values below 3 are taken as 3
+SEARCH_CONTROL      0         bit 0 CHARGE_WINDOWS, bits 1-31 read zero, cleared by a core reset, written only while RUN is zero, otherwise a bus error
 LANE_CONTROL(k)     0         read slot in bits 0-1, reads back the read slot only
 LANE_STATUS(k)      0         cleared by a core reset, state codes below, read through the lane unit
 FRAME_ERRORS(k)     0         16 bits, saturating at 0xFFFF
@@ -153,7 +154,9 @@ MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero,
 * A momentum read that gets no answer from the trigger path in 32 core cycles ends with a bus error.
 * Registers 1 to 5 of a lane (LANE_STATUS to MARGIN_ERRORS) are read through the lane unit, whose read data is valid LANE_READ_LATENCY core cycles after the register block selects the lane and register. The board top sets LANE_READ_LATENCY to 3, and the block waits that long before it answers. A write to these registers, or any access to offsets 6 to 15 of a lane, ends with a bus error.
 * The block decodes every access one core cycle after the request, so every core access takes one cycle more than its own step.
-* RUN guards only the window and momentum tables. Every other RW register takes a write while running.
+* RUN guards the window and momentum tables and SEARCH_CONTROL. Every other RW register takes a write while running. A refused SEARCH_CONTROL write changes nothing, and a read is answered at any time.
+* A CORE_CONTROL write (RUN, resync or counter clear) never changes SEARCH_CONTROL.
+* A core reset clears CHARGE_WINDOWS and keeps RUN. After a clock loss or a grid restart the board therefore runs on with window set 0 alone, which gives the release 1.0 results, and the host sees it in SEARCH_CONTROL. To restore the bit the host clears RUN, writes SEARCH_CONTROL and sets RUN again.
 * Readout rows are exact only while NEIGHBOR_READ_DELAY is at least 1 and NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9. Records built with other settings carry error flag bit 4.
 * The defaults of OUTPUT_DELAY (0) and NEIGHBOR_READ_DELAY (5) are the values that the specification derives for 45 cycles. The default of OUTPUT_DELAY is a parameter of the board top.
 
@@ -323,6 +326,15 @@ Two Ethernet ports on one register
 
 A table write while running
     A write to WINDOW_LOW, WINDOW_HIGH or MOMENTUM while RUN is set gets a bus error. The table and its shadow are unchanged. A MOMENTUM read while running also gets a bus error, while WINDOW reads are answered from the shadow at any time.
+
+A SEARCH_CONTROL write against RUN
+    A SEARCH_CONTROL write before the RUN write is taken, and every crossing that the run sends is searched with the new value. A SEARCH_CONTROL write after the RUN write gets a bus error, and the run keeps the value from before. When the two writes come from the two ports, the bus grants whole requests one at a time, so the order of the grants decides in the same way, and the order is free. The host writes SEARCH_CONTROL, reads it back and then sets RUN, and it reads SEARCH_CONTROL again after any bus error.
+
+A resync or stop write while CHARGE_WINDOWS is set
+    A resync write (CORE_CONTROL 0x3) while running requests the resync and keeps RUN and CHARGE_WINDOWS, and a counter clear (0x5) does the same. A stop write (0x0) clears RUN and keeps CHARGE_WINDOWS, so the next run searches with the same setting unless the host writes SEARCH_CONTROL before it. A resync write of 0x2 clears RUN as any write with bit 0 zero does, and CHARGE_WINDOWS stays set.
+
+A table load against CHARGE_WINDOWS
+    RUN guards the tables and SEARCH_CONTROL alike, so while RUN is zero the host loads the tables and writes SEARCH_CONTROL in either order with the same result, and while RUN is set both are refused. CHARGE_WINDOWS does not guard the tables. With the bit set, set 1 takes m1_start_alternate and m2_start_alternate as loaded and the momentum words with address bit 12 set, so a release 1.0 load, whose alternate starts are zero and whose upper halves are not written, searches set 1 from offset 0 against words that the load never wrote. The host therefore loads both window sets and both halves of the momentum tables before it sets the bit.
 
 Counter clear against an increment
     When counter clear and an increment reach a counter in the same core cycle, the clear wins and the increment is lost. Events still waiting in a lane's small count when the clear arrives are lost as well, and a cleared counter reads zero at once.
