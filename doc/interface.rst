@@ -156,7 +156,7 @@ MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero,
 * The block decodes every access one core cycle after the request, so every core access takes one cycle more than its own step.
 * RUN guards the window and momentum tables and SEARCH_CONTROL. Every other RW register takes a write while running. A refused SEARCH_CONTROL write changes nothing, and a read is answered at any time.
 * A CORE_CONTROL write (RUN, resync or counter clear) never changes SEARCH_CONTROL.
-* A core reset clears CHARGE_WINDOWS and keeps RUN. After a clock loss or a grid restart the board therefore runs on with window set 0 alone, which gives the release 1.0 results, and the host sees it in SEARCH_CONTROL. To restore the bit the host clears RUN, writes SEARCH_CONTROL and sets RUN again.
+* RUN is kept through the core reset that clears CHARGE_WINDOWS, so after a clock loss or a grid restart the board runs on with window set 0 alone, which gives the release 1.0 results. The host sees this in SEARCH_CONTROL and restores the bit by clearing RUN, writing SEARCH_CONTROL and setting RUN again.
 * Readout rows are exact only while NEIGHBOR_READ_DELAY is at least 1 and NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9. Records built with other settings carry error flag bit 4.
 * The defaults of OUTPUT_DELAY (0) and NEIGHBOR_READ_DELAY (5) are the values that the specification derives for 45 cycles. The default of OUTPUT_DELAY is a parameter of the board top.
 
