@@ -137,7 +137,7 @@ LANE_ACTIVE         0         cleared by a core reset
 CROSSING_COUNTER    0         bits 12-15 read zero, cleared by a core reset
 ACCEPT_COUNT        0         32 bits, cleared by EVENT_COUNTER_RESET and by a core reset
 EYE_DWELL           64        bits 0-15, values below 3 are taken as 3
-SEARCH_CONTROL      0         bit 0 CHARGE_WINDOWS, bits 1-31 read zero, cleared by a core reset, written only while RUN is zero, otherwise a bus error
+SEARCH_CONTROL      0         bit 0 CHARGE_WINDOWS, bits 1-31 read zero, kept through every reset like the other settings, written only while RUN is zero, otherwise a bus error
 LANE_CONTROL(k)     0         read slot in bits 0-1, reads back the read slot only
 LANE_STATUS(k)      0         cleared by a core reset, state codes below, read through the lane unit
 FRAME_ERRORS(k)     0         16 bits, saturating at 0xFFFF
@@ -156,7 +156,6 @@ MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero,
 * The block decodes every access one core cycle after the request, so every core access takes one cycle more than its own step.
 * RUN guards the window and momentum tables and SEARCH_CONTROL. Every other RW register takes a write while running. A refused SEARCH_CONTROL write changes nothing, and a read is answered at any time.
 * A CORE_CONTROL write (RUN, resync or counter clear) never changes SEARCH_CONTROL.
-* RUN is kept through the core reset that clears CHARGE_WINDOWS, so after a clock loss or a grid restart the board runs on with window set 0 alone, which gives the release 1.0 results. The host sees this in SEARCH_CONTROL and restores the bit by clearing RUN, writing SEARCH_CONTROL and setting RUN again.
 * Readout rows are exact only while NEIGHBOR_READ_DELAY is at least 1 and NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9. Records built with other settings carry error flag bit 4.
 * The defaults of OUTPUT_DELAY (0) and NEIGHBOR_READ_DELAY (5) are the values that the specification derives for 45 cycles. The default of OUTPUT_DELAY is a parameter of the board top.
 

@@ -57,12 +57,12 @@ test-broken-bus:
 	done
 
 # Each mutant of the core registers must make the register test fail.
-CORE_MUTANTS = search_control_while_running search_control_kept_in_reset search_control_in_core_control
+CORE_MUTANTS = search_control_while_running search_control_cleared_in_reset search_control_in_core_control
 
 test-broken-core:
 	mkdir -p $(BUILD)/mutants
 	sed "s/^              else if (run)$$/              else if (1'b0)/" core_registers.v > $(BUILD)/mutants/search_control_while_running.v
-	sed "s/^      charge_windows <= 1'b0;/      charge_windows <= charge_windows;/" core_registers.v > $(BUILD)/mutants/search_control_kept_in_reset.v
+	sed "s/^      lane_register <= 3'd0;$$/      lane_register <= 3'd0; charge_windows <= 1'b0;/" core_registers.v > $(BUILD)/mutants/search_control_cleared_in_reset.v
 	sed "s/counter_clear <= core_write_data\[2\];/counter_clear <= core_write_data[2]; charge_windows <= core_write_data[3];/" core_registers.v > $(BUILD)/mutants/search_control_in_core_control.v
 	for mutant in $(CORE_MUTANTS); do \
 	  if cmp -s core_registers.v $(BUILD)/mutants/$$mutant.v; then echo "$$mutant: not applied"; exit 1; fi; \

@@ -100,6 +100,7 @@ module core_registers #(
   // settings in the same way as the tables.
   initial begin
     run = 1'b0;
+    charge_windows = 1'b0;
     orbit_length = 12'd3564;
     output_delay = OUTPUT_DELAY_DEFAULT;
     neighbor_read_delay = 3'd5;
@@ -394,10 +395,6 @@ module core_registers #(
       readout_request <= 1'b0;
       lane_select <= 5'd0;
       lane_register <= 3'd0;
-
-      // Unlike the settings, CHARGE_WINDOWS is cleared here, so every core reset
-      // returns the search to the release 1.0 windows while RUN is kept.
-      charge_windows <= 1'b0;
     end
   end
 

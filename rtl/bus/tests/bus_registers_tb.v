@@ -549,22 +549,22 @@ module bus_registers_tb;
     end
     check(accepted_seen && refused_seen, "both orders seen");
 
-    $display("case search control cleared by a core reset");
+    $display("case search control kept through a core reset");
     expect_write(24'h010000, 32'd0, 1'b0);
     expect_write(24'h01000B, 32'd1, 1'b0);
     expect_write(24'h010000, 32'd1, 1'b0);
     @(posedge core_clock) core_reset <= 1'b1;
     repeat (10) @(posedge system_clock);
-    check(!charge_windows, "charge windows cleared in reset");
+    check(charge_windows, "charge windows kept in reset");
     @(posedge core_clock) core_reset <= 1'b0;
     repeat (20) @(posedge system_clock);
-    expect_read(24'h01000B, 32'd0);
+    expect_read(24'h01000B, 32'd1);
     check(run, "run kept through the core reset");
-    expect_write(24'h01000B, 32'd1, 1'b1);
-    check(!charge_windows, "still refused while the kept run is set");
+    expect_write(24'h01000B, 32'd0, 1'b1);
+    check(charge_windows, "still refused while the kept run is set");
     expect_write(24'h010000, 32'd0, 1'b0);
-    expect_write(24'h01000B, 32'd1, 1'b0);
-    check(charge_windows, "set again once stopped");
+    expect_write(24'h01000B, 32'd0, 1'b0);
+    check(!charge_windows, "cleared once stopped");
 
     $display("case settings kept through a core reset");
     @(posedge core_clock) core_reset <= 1'b1;
