@@ -124,7 +124,7 @@ Tables::Tables()
 
 bool Tables::operator==(const Tables& other) const
 {
-    return window == other.window && momentum == other.momentum;
+    return window == other.window && momentum == other.momentum && charge_windows == other.charge_windows;
 }
 
 void fit_window(int station, int seed, int& first, int& last)
@@ -159,6 +159,44 @@ void station_window(const PhysicsParameters& physics, int station, int seed, int
 
     start = first - projection(station, seed);
     width = std::max(0, last - first + 1);
+}
+
+// Pads reached by one charge only, bending to one side and scattering to both.
+void charge_window(const PhysicsParameters& physics, int station, int seed, int charge, int& first, int& last)
+{
+    const double scale = station_pads[station] / 64.0;
+    const double curvature = 1.0 / physics.window_pt;
+    const double bend = charge * physics.bending[station] * curvature;
+    const double margin = physics.window_sigmas * physics.scattering[station] * curvature;
+
+    first = static_cast<int>(std::floor(seed * scale + std::min(0.0, bend) - margin));
+    last = static_cast<int>(std::ceil((seed + 1) * scale + std::max(0.0, bend) + margin)) - 1;
+    fit_window(station, seed, first, last);
+}
+
+// Both sets share the larger width, so the narrower window grows towards the other charge's side.
+void charge_window_pair(const PhysicsParameters& physics, int station, int seed, int& start, int& alternate, int& width)
+{
+    std::array<int, 2> first{}, last{};
+    for (int q = 0; q < 2; ++q)
+        charge_window(physics, station, seed, q == 0 ? -1 : 1, first[q], last[q]);
+
+    width = std::max(last[0] - first[0], last[1] - first[1]) + 1;
+    const int lowest = -lower_border_pads[station];
+    const int highest = station_pads[station] + upper_border_pads[station] - 1;
+    const bool negative_below = physics.bending[station] >= 0.0;
+
+    for (int q = 0; q < 2; ++q) {
+        const int missing = width - (last[q] - first[q] + 1);
+        const bool grow_upward = (q == 0) == negative_below;
+        if (grow_upward)
+            first[q] = std::min(first[q], highest - width + 1);
+        else
+            first[q] = std::max(first[q] - missing, lowest);
+    }
+
+    start = first[0] - projection(station, seed);
+    alternate = first[1] - projection(station, seed);
 }
 
 // Combined curvature q/pT from the M1 and M2 offsets, weighted by pad size and scattering.
@@ -222,30 +260,45 @@ uint16_t momentum_entry(const PhysicsParameters& physics, int m1_offset, int m2_
 
 }  // namespace
 
-Tables Tables::build(const PhysicsParameters& physics)
+Tables Tables::build(const PhysicsParameters& physics, bool charge_windows)
 {
     Tables tables;
+    tables.charge_windows = charge_windows;
 
     for (int seed = 0; seed < seed_count; ++seed) {
         WindowEntry entry;
         for (int s : searched)
             station_window(physics, s, seed, entry.start[s], entry.width[s]);
+        if (charge_windows) {
+            charge_window_pair(physics, M1, seed, entry.start[M1], entry.m1_start_alternate, entry.width[M1]);
+            charge_window_pair(physics, M2, seed, entry.start[M2], entry.m2_start_alternate, entry.width[M2]);
+        }
         tables.window[seed] = entry.encode();
     }
 
-    for (int seed = 0; seed < seed_count; ++seed) {
-        const WindowEntry entry = WindowEntry::decode(tables.window[seed]);
-        auto& slice = tables.momentum[seed / seeds_per_slice];
-
-        for (int a = 0; a < entry.effective_width(M1); ++a)
-            for (int b = 0; b < entry.effective_width(M2); ++b) {
-                const int m1_offset = entry.start[M1] + a;
-                const int m2_offset = entry.start[M2] + b;
-                slice[momentum_address(0, seed % seeds_per_slice, a, b)] =
-                    momentum_entry(physics, m1_offset, m2_offset);
-            }
-    }
+    tables.fill_momentum(physics);
     return tables;
+}
+
+void Tables::fill_momentum(const PhysicsParameters& physics)
+{
+    for (auto& slice : momentum)
+        slice.assign(momentum_words, 0);
+
+    // One half of the momentum table per window set
+    const int sets = charge_windows ? 2 : 1;
+    for (int seed = 0; seed < seed_count; ++seed) {
+        const WindowEntry entry = WindowEntry::decode(window[seed]);
+        auto& slice = momentum[seed / seeds_per_slice];
+        const std::array<int, 2> m1_start = {entry.start[M1], entry.m1_start_alternate};
+        const std::array<int, 2> m2_start = {entry.start[M2], entry.m2_start_alternate};
+
+        for (int q = 0; q < sets; ++q)
+            for (int a = 0; a < entry.effective_width(M1); ++a)
+                for (int b = 0; b < entry.effective_width(M2); ++b)
+                    slice[momentum_address(q, seed % seeds_per_slice, a, b)] =
+                        momentum_entry(physics, m1_start[q] + a, m2_start[q] + b);
+    }
 }
 
 // LOAD FILE
@@ -291,6 +344,8 @@ void Tables::write_window_load_file(std::ostream& out) const
         write_line(out, window_low_address + 2 * seed, static_cast<uint32_t>(window[seed] & 0xFFFFFFFFu));
         write_line(out, window_high_address + 2 * seed, static_cast<uint32_t>(window[seed] >> 32));
     }
+    out << "# SEARCH_CONTROL\n";
+    write_line(out, search_control_address, charge_windows ? search_control_charge_windows : 0u);
 }
 
 void Tables::write_momentum_load_file(std::ostream& out, bool sparse) const
@@ -352,6 +407,10 @@ void Tables::apply_load_file(std::istream& in)
                     fail("WINDOW_HIGH data wider than 14 bits");
                 window[seed] = (data << 32) | low_register[seed];
             }
+        } else if (address == search_control_address) {
+            if (data & ~uint64_t{search_control_charge_windows})
+                fail("SEARCH_CONTROL data beyond bit 0");
+            charge_windows = data & search_control_charge_windows;
         } else if (address >= momentum_base_address && address < momentum_end) {
             if (data >> 9)
                 fail("MOMENTUM data wider than 9 bits");

@@ -64,35 +64,103 @@ static bool any_hit(const ExtendedPads& pads, int station_index, int first, int 
     return false;
 }
 
-uint64_t search_seed(const Tables& tables, const ExtendedPads& pads, int seed)
+StationSearch search_station(const ExtendedPads& pads, int station_index, int projected_pad,
+                             const std::array<int, 2>& start, int width)
 {
+    StationSearch search;
+    search.start = start;
+    search.width = width;
+    search.span_first = std::min(start[0], start[1]);
+    search.span_last = std::max(start[0], start[1]) + width - 1;
+
+    // One-sided encoders over the span
+    for (int offset = search.span_first; offset <= search.span_last; ++offset) {
+        if (!pads.fired(station_index, projected_pad + offset))
+            continue;
+        if (offset <= 0)
+            search.below = offset;
+        else if (search.above == no_offset)
+            search.above = offset;
+    }
+
+    // Kept hit under each set
+    const int index_mask = station_index == M1 ? 31 : 15;
+    for (int q = 0; q < 2; ++q) {
+        const bool below_counts = search.below != no_offset && search.below >= start[q];
+        const bool above_counts = search.above != no_offset && search.above < start[q] + width;
+        if (!below_counts && !above_counts)
+            continue;
+
+        // The lower pad wins on equal distance.
+        const bool take_below = below_counts && (!above_counts || -search.below <= search.above);
+        search.found[q] = true;
+        search.kept[q] = take_below ? search.below : search.above;
+        search.index[q] = (search.kept[q] - start[q]) & index_mask;
+    }
+    return search;
+}
+
+SeedSearch search_seed_detail(const Tables& tables, const ExtendedPads& pads, int seed)
+{
+    SeedSearch result;
     const WindowEntry entry = WindowEntry::decode(tables.window[seed]);
-    if (!entry.enabled() || !pads.fired(M3, seed))
-        return 0;
+    result.enabled = entry.enabled();
+    result.seed_fired = pads.fired(M3, seed);
 
     // Confirmation in M4 and M5
+    result.confirmed = true;
     for (int s : {M4, M5})
         if (!any_hit(pads, s, projection(s, seed) + entry.start[s], entry.effective_width(s)))
-            return 0;
+            result.confirmed = false;
 
-    // Nearest hits in M1 and M2
-    const int m1_first = seed + entry.start[M1];
-    const int m2_first = seed + entry.start[M2];
-    const int m1_pad = nearest_hit(pads, M1, m1_first, entry.effective_width(M1), seed);
-    const int m2_pad = nearest_hit(pads, M2, m2_first, entry.effective_width(M2), seed);
-    if (m1_pad == no_pad || m2_pad == no_pad)
-        return 0;
+    // Both window sets in M1 and M2
+    const bool alternate = tables.charge_windows;
+    const std::array<int, 2> m1_start = {entry.start[M1], alternate ? entry.m1_start_alternate : entry.start[M1]};
+    const std::array<int, 2> m2_start = {entry.start[M2], alternate ? entry.m2_start_alternate : entry.start[M2]};
+    result.m1 = search_station(pads, M1, projection(M1, seed), m1_start, entry.effective_width(M1));
+    result.m2 = search_station(pads, M2, projection(M2, seed), m2_start, entry.effective_width(M2));
+
+    const bool searched = result.enabled && result.seed_fired && result.confirmed;
+    for (int q = 0; q < 2; ++q)
+        result.candidate[q] = searched && result.m1.found[q] && result.m2.found[q];
+
+    // Set choice by M1 distance, then M2 distance, then set 0
+    if (result.candidate[0] && result.candidate[1]) {
+        const int m1_distance[2] = {std::abs(result.m1.kept[0]), std::abs(result.m1.kept[1])};
+        const int m2_distance[2] = {std::abs(result.m2.kept[0]), std::abs(result.m2.kept[1])};
+        if (m1_distance[1] != m1_distance[0])
+            result.winning_set = m1_distance[1] < m1_distance[0] ? 1 : 0;
+        else
+            result.winning_set = m2_distance[1] < m2_distance[0] ? 1 : 0;
+    } else if (result.candidate[0] || result.candidate[1]) {
+        result.winning_set = result.candidate[1] ? 1 : 0;
+    }
+    if (result.winning_set < 0)
+        return result;
 
     // Momentum lookup
-    const uint32_t address = momentum_address(0, seed % seeds_per_slice, m1_pad - m1_first, m2_pad - m2_first);
-    const uint16_t data = tables.momentum[seed / seeds_per_slice][address];
-    const int pt = data & 0xFF;
+    const int q = result.winning_set;
+    result.momentum_address = momentum_address(q, seed % seeds_per_slice, result.m1.index[q], result.m2.index[q]);
+    result.momentum_word = tables.momentum[seed / seeds_per_slice][result.momentum_address];
+    const int pt = result.momentum_word & 0xFF;
     if (pt == 0)
-        return 0;
+        return result;
 
+    // Record from the winning set
+    const int m1_pad = projection(M1, seed) + result.m1.kept[q];
+    const int m2_pad = projection(M2, seed) + result.m2.kept[q];
     const bool border = m1_pad < 0 || m1_pad >= station_pads[M1] || m2_pad < 0 || m2_pad >= station_pads[M2];
-    const uint32_t word = candidate_word(pt, (data >> 8) & 1, seed, m2_pad - seed, border);
-    return candidate_record(word, m1_pad, m2_pad);
+    const uint32_t word = candidate_word(pt, (result.momentum_word >> 8) & 1, seed, m2_pad - seed, border);
+    result.record = candidate_record(word, m1_pad, m2_pad);
+    return result;
+}
+
+uint64_t search_seed(const Tables& tables, const ExtendedPads& pads, int seed)
+{
+    // Most seeds end here, which keeps long efficiency runs short.
+    if (!pads.fired(M3, seed))
+        return 0;
+    return search_seed_detail(tables, pads, seed).record;
 }
 
 // RANKING AND DUPLICATE REMOVAL

@@ -163,15 +163,22 @@ double pt_of_code(int code, const PhysicsParameters& physics);
 struct Tables {
     std::array<uint64_t, seed_count> window{};
     std::array<std::vector<uint16_t>, slice_count> momentum;
+    bool charge_windows = false;  // SEARCH_CONTROL bit 0 CHARGE_WINDOWS
 
     Tables();  // all zero, every seed disabled
-    static Tables build(const PhysicsParameters& physics);
+
+    // With charge windows, set 0 serves negative muons and set 1 positive ones, and SEARCH_CONTROL is set.
+    static Tables build(const PhysicsParameters& physics, bool charge_windows = false);
+
+    // Rewrites the momentum words of the loaded windows, both halves when charge_windows is set.
+    void fill_momentum(const PhysicsParameters& physics);
 
     // Register writes in the table load format; sparse skips zero momentum words.
     void write_window_load_file(std::ostream& out) const;
     void write_momentum_load_file(std::ostream& out, bool sparse = false) const;
     void write_load_file(std::ostream& out, bool sparse = false) const;
 
+    // The window file ends with the SEARCH_CONTROL write.
     // Throws std::runtime_error with the line number on any malformed line or foreign address.
     void apply_load_file(std::istream& in);
     static Tables read_load_file(std::istream& in);
@@ -184,6 +191,8 @@ constexpr uint32_t window_low_address = 0x011000;
 constexpr uint32_t window_high_address = 0x011001;
 constexpr uint32_t momentum_base_address = 0x020000;
 constexpr uint32_t momentum_slice_stride = 0x2000;
+constexpr uint32_t search_control_address = 0x01000B;
+constexpr uint32_t search_control_charge_windows = 1u << 0;
 
 // TRIGGER
 
@@ -203,6 +212,40 @@ int record_m2_pad(uint64_t record);  // own pad numbering, -6 to 73
 
 // Result of one seed, its record zero when there is no candidate.
 uint64_t search_seed(const Tables& tables, const ExtendedPads& pads, int seed);
+
+// Offsets are from the projected pad. Set 1 equals set 0 when CHARGE_WINDOWS is zero.
+constexpr int no_offset = -1000;
+
+struct StationSearch {
+    std::array<int, 2> start{};   // window start of set 0 and set 1
+    int width = 0;                // shared by both sets, limited to the station maximum
+    int span_first = 0;
+    int span_last = 0;
+    int below = no_offset;        // highest fired offset <= 0 in the span
+    int above = no_offset;        // lowest fired offset > 0 in the span
+    std::array<bool, 2> found{};  // a kept hit under the set
+    std::array<int, 2> kept{no_offset, no_offset};
+    std::array<int, 2> index{};   // (kept - start) modulo the index field
+};
+
+struct SeedSearch {
+    bool enabled = false;         // every searched width non-zero
+    bool seed_fired = false;      // M3
+    bool confirmed = false;       // M4 and M5
+    StationSearch m1;
+    StationSearch m2;
+    std::array<bool, 2> candidate{};
+    int winning_set = -1;         // -1 when neither set has a candidate
+    uint32_t momentum_address = 0;
+    uint16_t momentum_word = 0;
+    uint64_t record = 0;          // zero also when the winning set's word has pT code zero
+};
+
+SeedSearch search_seed_detail(const Tables& tables, const ExtendedPads& pads, int seed);
+
+// One station under both sets of the rule, pad numbers from the projection.
+StationSearch search_station(const ExtendedPads& pads, int station_index, int projected_pad,
+                             const std::array<int, 2>& start, int width);
 
 // Nearest fired pad to target inside [first, first + width), ties to the lower pad; -1000 when none.
 constexpr int no_pad = -1000;

@@ -11,8 +11,10 @@ The interface is `include/l1mu/model.hpp`, namespace `l1mu`. The parts that the 
 | Function or type | Use |
 |---|---|
 | `process(tables, input, active_lane_mask)` | one crossing, pure function, gives `tx_payload[9]`, `records[64]` and `candidate[2]` |
-| `Tables::build(physics)` | window and momentum tables from the parametrization |
-| `Tables::write_load_file`, `read_load_file`, `apply_load_file` | table load format, both directions |
+| `Tables::build(physics, charge_windows)` | window and momentum tables from the parametrization, with one window set or two |
+| `Tables::fill_momentum(physics)` | momentum words of the windows already in the tables, both halves when `charge_windows` is set |
+| `Tables::write_load_file`, `read_load_file`, `apply_load_file` | table load format with SEARCH_CONTROL, both directions |
+| `search_seed_detail(tables, pads, seed)` | every step of one seed's search, see "Search of one seed" |
 | `EventGenerator(parameters, seed).next(crossing, &truth)` | receive payloads of one crossing and the generated muons |
 | `link_word(payload, bc0, frame)`, `check_link_word` | 12-bit link word with frame and parity |
 | `pack_input`, `pack_front_end`, `pack_neighbor_output`, `extend` | lane packing and border vectors |
@@ -23,6 +25,27 @@ The interface is `include/l1mu/model.hpp`, namespace `l1mu`. The parts that the 
 A receive lane whose bit is clear in the active lane mask contributes zero pads, as a masked or unlocked lane does on the board. The fast-command lane carries no pads, so its mask bit changes nothing in `process`. The neighbor outputs (tx 0 to 4) are built from our own pads after masking, and the sorter payloads (tx 5 to 8) from the two candidates. The model has no notion of RUN, latency or link lock. The testbench applies the RUN gate and the fixed latency itself.
 
 A seed without a candidate gives an all-zero record, so the kept-pad fields are zero too. This also holds when the momentum table returns a zero pT code.
+
+`Tables::charge_windows` stands for SEARCH_CONTROL bit 0 (CHARGE_WINDOWS), which the host writes together with the tables. `process` searches every seed of a crossing with the value held in the tables it is given, so a caller that follows a run's settings keeps one `Tables` per setting.
+
+### Search of one seed
+
+`search_seed_detail` returns a `SeedSearch`, and `search_seed` returns its `record`. All offsets are counted from the projected pad. When `charge_windows` is clear, set 1 is set 0, and every field of set 1 equals that of set 0.
+
+| Field | Content |
+|---|---|
+| `enabled`, `seed_fired`, `confirmed` | every searched width non-zero, M3 fired, M4 and M5 each with a hit in its window |
+| `m1`, `m2` | one `StationSearch` per station |
+| `m1.start[q]`, `m1.width` | window start of set q and the shared width, limited to the station maximum |
+| `m1.span_first`, `m1.span_last` | search span, from the lower start to the higher end |
+| `m1.below`, `m1.above` | highest fired offset at or below zero and lowest fired offset above zero in the span, `no_offset` when none |
+| `m1.found[q]`, `m1.kept[q]`, `m1.index[q]` | kept hit under set q, its offset and its window index modulo 32 (M1) or 16 (M2) |
+| `candidate[q]` | set q has a candidate before the momentum lookup |
+| `winning_set` | 0 or 1, and -1 when neither set has a candidate |
+| `momentum_address`, `momentum_word` | 13-bit address with the winning set in bit 12, and the word read there |
+| `record` | candidate record from the winning set's kept hits, zero when the word's pT code is zero |
+
+`search_station(pads, station, projected_pad, start, width)` gives the `StationSearch` of one station alone.
 
 ## World and generator
 
