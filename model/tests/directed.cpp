@@ -75,11 +75,30 @@ void set_window(Case& c, const std::vector<std::string>& words)
         c.tables.window.at(decimal(words[1])) = bits;
 }
 
+// Alternate starts of set 1 go into entries already written by window statements.
+void set_alternate(Case& c, const std::vector<std::string>& words)
+{
+    if (words.size() != 4)
+        throw std::runtime_error("alternate needs seed, M1 start and M2 start");
+    for (int seed = 0; seed < seed_count; ++seed) {
+        if (words[1] != "all" && decimal(words[1]) != seed)
+            continue;
+        WindowEntry entry = WindowEntry::decode(c.tables.window[seed]);
+        entry.m1_start_alternate = decimal(words[2]);
+        entry.m2_start_alternate = decimal(words[3]);
+        c.tables.window[seed] = entry.encode();
+    }
+}
+
 void set_momentum(Case& c, const std::vector<std::string>& words)
 {
-    if (words.size() != 5)
-        throw std::runtime_error("momentum needs seed, M1 index, M2 index and data");
+    const bool with_set = words.size() == 7 && words[5] == "set";
+    if (words.size() != 5 && !with_set)
+        throw std::runtime_error("momentum needs seed, M1 index, M2 index, data and an optional set");
     const uint16_t data = static_cast<uint16_t>(hex(words[4]));
+    const int window_set = with_set ? decimal(words[6]) : 0;
+    if (window_set != 0 && window_set != 1)
+        throw std::runtime_error("window set is 0 or 1");
 
     for (int seed = 0; seed < seed_count; ++seed) {
         if (words[1] != "all" && decimal(words[1]) != seed)
@@ -89,7 +108,8 @@ void set_momentum(Case& c, const std::vector<std::string>& words)
                 continue;
             for (int b = 0; b < 16; ++b)
                 if (words[3] == "*" || decimal(words[3]) == b)
-                    c.tables.momentum[seed / seeds_per_slice][momentum_address(0, seed % seeds_per_slice, a, b)] = data;
+                    c.tables.momentum[seed / seeds_per_slice][momentum_address(window_set, seed % seeds_per_slice, a, b)] =
+                        data;
         }
     }
 }
@@ -100,6 +120,8 @@ std::string check_case(const Case& c)
     for (const auto& raw : c.raw_payloads)
         input.rx_payload.at(raw.first) = raw.second;
     const CrossingOutput output = process(c.tables, input, c.mask);
+    const ExtendedPads pads = extend(unpack_front_end(input, c.mask), unpack_upper_border(input, c.mask),
+                                     unpack_lower_border(input, c.mask));
 
     std::ostringstream report;
     for (const auto& e : c.expectations) {
@@ -123,6 +145,14 @@ std::string check_case(const Case& c)
             const uint64_t record = output.records.at(decimal(e[2]));
             actual = record ? (static_cast<uint64_t>(record_m1_pad(record) + 100) << 8) | (record_m2_pad(record) + 100) : 0;
             expected = (static_cast<uint64_t>(decimal(e[3]) + 100) << 8) | (decimal(e[4]) + 100);
+        } else if (kind == "set" && e.size() == 4) {
+            // No winning set reads as f.
+            const int winning = search_seed_detail(c.tables, pads, decimal(e[2])).winning_set;
+            actual = winning < 0 ? 0xF : static_cast<uint64_t>(winning);
+            expected = e[3] == "none" ? 0xF : static_cast<uint64_t>(decimal(e[3]));
+        } else if (kind == "address" && e.size() == 4) {
+            actual = search_seed_detail(c.tables, pads, decimal(e[2])).momentum_address;
+            expected = hex(e[3]);
         } else {
             throw std::runtime_error("unknown expectation " + kind);
         }
@@ -176,8 +206,14 @@ std::vector<std::string> run_case_file(const std::string& path)
                 c.tables = Tables();
             else if (words[0] == "tables" && words.size() == 2 && words[1] == "standard")
                 c.tables = Tables::build(PhysicsParameters());
+            else if (words[0] == "tables" && words.size() == 2 && words[1] == "charge_windows")
+                c.tables = Tables::build(PhysicsParameters(), true);
             else if (words[0] == "window" && words.size() >= 2)
                 set_window(c, words);
+            else if (words[0] == "alternate")
+                set_alternate(c, words);
+            else if (words[0] == "charge_windows" && words.size() == 2 && (words[1] == "on" || words[1] == "off"))
+                c.tables.charge_windows = words[1] == "on";
             else if (words[0] == "momentum")
                 set_momentum(c, words);
             else if (words[0] == "fire" && words.size() >= 3)

@@ -223,6 +223,7 @@ TEST(directed_nearest_hit) { run_cases("nearest_hit.case"); }
 TEST(directed_candidate_rule) { run_cases("candidate_rule.case"); }
 TEST(directed_ranking_and_duplicates) { run_cases("ranking.case"); }
 TEST(directed_masking) { run_cases("masking.case"); }
+TEST(directed_charge_windows) { run_cases("charge_windows.case"); }
 
 TEST(directed_runner_reports_bad_cases)
 {
