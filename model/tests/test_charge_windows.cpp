@@ -221,8 +221,8 @@ std::pair<int, int> window_pads(const WindowEntry& entry, int station, int seed,
     return {first, first + entry.width[station] - 1};
 }
 
-// The review's windows on seed 20 of otherwise empty tables.
-Tables review_tables(int m2_start, int m2_alternate, int m2_width)
+// Windows of the tie case on seed 20 of otherwise empty tables.
+Tables tie_case_tables(int m2_start, int m2_alternate, int m2_width)
 {
     Tables tables;
     tables.charge_windows = true;
@@ -251,12 +251,12 @@ ExtendedPads seed_20_pads(const std::vector<int>& m1, const std::vector<int>& m2
 
 }  // namespace
 
-// REVIEW CASES
+// TIE AND NON-COVERING CASES
 
-TEST(review_tie_case_sends_the_positive_word)
+TEST(tie_case_sends_the_positive_word)
 {
     const PhysicsParameters physics;
-    const Tables tables = review_tables(-7, -1, 9);
+    const Tables tables = tie_case_tables(-7, -1, 9);
     const SeedSearch search = search_seed_detail(tables, seed_20_pads({-3, 3}, {-6, 2}), 20);
 
     CHECK_EQUAL(search.m1.kept[0], -3);
@@ -272,9 +272,9 @@ TEST(review_tie_case_sends_the_positive_word)
     CHECK_EQUAL(candidate_charge(record_word(search.record)), 1);
 }
 
-TEST(review_non_covering_case_wraps_the_m2_index)
+TEST(non_covering_case_wraps_the_m2_index)
 {
-    const Tables tables = review_tables(-4, -16, 8);
+    const Tables tables = tie_case_tables(-4, -16, 8);
     const ExtendedPads pads = seed_20_pads({5}, {0});
     const SeedSearch search = search_seed_detail(tables, pads, 20);
 

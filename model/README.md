@@ -30,6 +30,8 @@ A seed without a candidate gives an all-zero record, so the kept-pad fields are 
 
 ### Search of one seed
 
+The model follows the search rule of the specification, section "Charge-dependent windows". With CHARGE_WINDOWS clear it gives release 1.0's nearest hit in one window, ties to the lower pad. With it set, M1 and M2 are searched under both window sets with the two one-sided encoders, and the set with the nearer M1 hit, then the nearer M2 hit, then set 0 wins. Only the winning set's momentum word is read. When that word has pT code zero the seed has no candidate, even if the other set would have had a word.
+
 `search_seed_detail` returns a `SeedSearch`, and `search_seed` returns its `record`. All offsets are counted from the projected pad. When `charge_windows` is clear, set 1 is set 0, and every field of set 1 equals that of set 0.
 
 | Field | Content |
@@ -81,7 +83,7 @@ The window of seed i in station s holds every pad that a muon of pT at or above 
     first pad = floor(i × pads_s / 64 - reach)
     last pad  = ceil((i + 1) × pads_s / 64 + reach) - 1
 
-A window wider than the station maximum is trimmed from the side farther from the seed centre. It is then clipped to the extended vector. The entry stores start = first pad - projection and width = last - first + 1. The alternate starts are zero.
+A window wider than the station maximum is trimmed from the side farther from the seed centre. It is then clipped to the extended vector. The entry stores start = first pad - projection and width = last - first + 1. Without charge windows the alternate starts are zero.
 
 | Station | Reach (pads) | Width | Maximum | Spare | Seed 0 | Seed 63 reaches |
 |---|---|---|---|---|---|---|
@@ -104,7 +106,25 @@ iterated four times from k = 0. The 1/6 is the mean variance of a rounded pad of
 
 The one pad covers rounding, and the rest is three sigmas of scattering at the estimated pT.
 
-A pair that fails the test still gives a word. It takes the pT and charge of the station that bends more, k = d_s / b_s for whichever of M1 and M2 has the larger |d_s / b_s|, and M1 on a tie. The search keeps the nearest hit in each window, so a noise hit or another muon's hit displaces the true one only when it lies nearer the projection. Of two hits that disagree, the one farther out in bending units is therefore the likelier to be the muon's own, and its estimate is the lower pT, which is also the safer error for a trigger threshold. Indices outside the window and the whole of window set 1 are zero.
+A pair that fails the test still gives a word. It takes the pT and charge of the station that bends more, k = d_s / b_s for whichever of M1 and M2 has the larger |d_s / b_s|, and M1 on a tie. The search keeps the nearest hit in each window, so a noise hit or another muon's hit displaces the true one only when it lies nearer the projection. Of two hits that disagree, the one farther out in bending units is therefore the likelier to be the muon's own, and its estimate is the lower pT, which is also the safer error for a trigger threshold. Indices outside the window are zero, and so is the whole of window set 1 in tables without charge windows.
+
+### Charge windows
+
+With `--charge-windows` the builder writes one M1 and one M2 window per charge and sets SEARCH_CONTROL. A muon of charge q lands at q b_s / pT plus its scattering, so in M1 and M2, where b_s is positive, negative muons lie below the projection and positive ones above. Set 0 holds the negative muons' windows and set 1 the positive ones'. With the bending reversed, set 0 would lie above. Each window holds what one charge reaches at or above the window pT, with two scattering sigmas to both sides,
+
+    first pad = floor(i × pads_s / 64 + min(0, q b_s / 3 GeV) - 2 σ_s / 3 GeV)
+    last pad  = ceil((i + 1) × pads_s / 64 + max(0, q b_s / 3 GeV) + 2 σ_s / 3 GeV) - 1
+
+and it is trimmed and clipped like a release 1.0 window. Both sets share one width, so we take the larger of the two clipped widths and widen the narrower window on its inner side, towards the other charge. Where that would run past the border map, the window moves inward instead. Every window therefore covers its projected pad, and the one-sided search keeps the nearest hit of each window. M4 and M5 keep their release 1.0 windows.
+
+| Station | Bending reach | Margin | Set 0 | Set 1 | Width | Search span | Release 1.0 width |
+|---|---|---|---|---|---|---|---|
+| M1 | 9 | 2 | -11 to +2 | -2 to +11 | 14 | -11 to +11 | 23 |
+| M2 | 5 | 1.33 | -7 to +2 | -2 to +7 | 10 | -7 to +7 | 15 |
+
+The span of the two sets is the release 1.0 window, so the encoders see the same pads as before. Seed 0 loses pad -11 of its set 0 M1 window and pad -7 of its set 0 M2 window to the lower border, and both windows grow by one pad upward instead, to -10 to +3 and -6 to +3. Seed 63 reaches M1 pad 74 and M2 pad 70 in set 1 and is not clipped.
+
+The momentum table fills both halves, with bit 12 of the address equal to the set. The word of an index pair is the release 1.0 word of its M1 and M2 offsets under that set's starts, so the halves agree wherever the windows overlap. With the defaults, 17,920 words are in use, 140 pairs per set and seed.
 
 The pT code is pT / 0.5 GeV rounded to the nearest integer, limited to 1 to 255. A straight track (k = 0) and anything at or above 127.25 GeV get 255. The charge bit is one when k > 0, that is when the M1 and M2 hits lie above the projection. With the defaults, every one of the 22,043 pairs inside the windows has a non-zero word, and 6,839 of them pass the agreement test. The other rules for a failing pair (`--disagreement`) are kept for comparison: `reject` writes a zero word as the first tables did, `pair` keeps the combined estimate, and `m1` and `m2` always take that station.
 
@@ -117,7 +137,7 @@ The pT code is pT / 0.5 GeV rounded to the nearest integer, limited to 1 to 255.
 | `l1mu_model efficiency [--crossings 200000] [--seed 1] [--mask 3FFFFFFF]` | efficiency and resolution table |
 | `l1mu_model replay --in FILE [--mask HEX]` | recomputes every X line, exit status 1 on any mismatch |
 
-Every command takes the physics options, and `generate`, `efficiency` and `replay` take `--tables DIR` to use load files instead of built tables.
+Every command takes the physics options, and `generate`, `efficiency` and `replay` take `--tables DIR` to use load files instead of built tables. Loaded tables take CHARGE_WINDOWS from their SEARCH_CONTROL line, so `--charge-windows` beside `--tables` is refused.
 
 | Option | Default | Meaning |
 |---|---|---|
@@ -129,6 +149,7 @@ Every command takes the physics options, and `generate`, `efficiency` and `repla
 | `--consistency-pads` | 1 | rounding allowance of the M1 and M2 agreement |
 | `--disagreement` | lower-pt | word of a pair that fails the agreement: `reject`, `pair`, `m1`, `m2` or `lower-pt` |
 | `--pt-per-code` | 0.5 | GeV per pT code |
+| `--charge-windows` | off | build one M1 and one M2 window per charge and set CHARGE_WINDOWS |
 | `--pt-low`, `--pt-high` | 2, 100 | GeV, limits of the pT^-3 spectrum |
 | `--muons-per-crossing` | 1 | Poisson mean over the 96 generated M3 pads |
 | `--occupancy` | 0.005 | noise probability per pad per crossing |
@@ -139,7 +160,7 @@ Errors in the options or the files end the tool with exit status 2 and a message
 
 ### Load files
 
-Each line is `W <address> <data>`, a six-digit hexadecimal register address and eight-digit hexadecimal data, and `#` starts a comment. `windows.txt` writes WINDOW_LOW then WINDOW_HIGH for each of the 64 seeds, because the WINDOW_HIGH write commits the entry. `momentum.txt` writes all 65,536 MOMENTUM words, window set 1 included. With `--sparse` it leaves out zero words, which is only correct when the table memory starts at zero. The reader accepts an optional `0x` prefix, and it rejects any other command, field count, digit, oversized data or address outside the two tables.
+Each line is `W <address> <data>`, a six-digit hexadecimal register address and eight-digit hexadecimal data, and `#` starts a comment. `windows.txt` writes WINDOW_LOW then WINDOW_HIGH for each of the 64 seeds, because the WINDOW_HIGH write commits the entry, and ends with the SEARCH_CONTROL write (0x01000B, bit 0 CHARGE_WINDOWS). `momentum.txt` writes all 65,536 MOMENTUM words, window set 1 included. With `--sparse` it leaves out zero words, which is only correct when the table memory starts at zero. The reader accepts an optional `0x` prefix, and it rejects any other command, field count, digit, oversized data or address outside the two tables and SEARCH_CONTROL. A SEARCH_CONTROL write sets `charge_windows`, and a file without one leaves it as it was. Release 1.0 load files have no such line and load with charge windows off.
 
 ### Stimulus file
 
@@ -181,9 +202,11 @@ Sent candidates matching no muon come to 0.0048 per crossing. The statistical er
 
 The product of the five station efficiencies is 0.904, but two sent candidates per crossing cannot carry every muon. With perfect stations and no noise (`--efficiency 1 --occupancy 0`, 1,000,000 crossings), 0.941 of the 3-100 GeV central muons are found at one muon per crossing and 0.995 at a tenth of that. Times the station product that is 0.851 and 0.900. The defaults reach 0.856 and 0.889, so the noise and the nearest-hit rule now cost little. At a tenth of the muon density (`--muons-per-crossing 0.1`) the RMS falls to 0.33. The large RMS at high pT comes from the pad size. A 50 GeV muon bends by half an M1 pad, so its code and charge rest on one pad of rounding. The comparison with the other rules for a failing pair is kept in the run record "Model efficiency with one-station words".
 
+Charge windows at the same 3 GeV window pT (`--charge-windows`, 1,000,000 crossings, seed 1, commit e02917a) raise the central 3 to 100 GeV efficiency from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, and change the RMS, core and tail by at most 0.002 and the candidates matching no muon by 0.2 %. Between 2 and 3 GeV the efficiency falls from 0.496 to 0.486, because a far hit on the wrong side no longer stands in for a soft muon's own M1 hit. The run record "Model efficiency with charge-dependent windows" has the figures without noise and the cause.
+
 ## Tests
 
-`make test` runs 56 tests and ends with `N passed, N failed`. The directed cases are text files in `tests/cases/model`, one `case` block per check, with `fire`, `window`, `momentum`, `mask` and `expect` statements.
+`make test` runs 68 tests and ends with `N passed, N failed`. The directed cases are text files in `tests/cases/model`, one `case` block per check, with `fire`, `window`, `alternate`, `charge_windows`, `momentum`, `mask` and `expect` statements.
 
 | Group | What is checked |
 |---|---|
@@ -194,15 +217,18 @@ The product of the five station efficiencies is 0.904, but two sent candidates p
 | Selection | ranking ties to the lower seed, shared M1 and shared M2 directed cases, two-pass equals rank-order removal on 20,000 crowded random crossings (the runner-up is dropped in 4,647 of them) and on 2,000 dense searched crossings |
 | Masking | masking a lane equals zeroing its payload on 300 generated crossings, directed cases for front-end, neighbor and fast-command lanes |
 | Generator | fixed random stream, series exponential, Poisson mean, determinism, BC0 on crossing 0 only, world and border agreement, spectrum, charge and position fractions, resolution core and tail of a known residual set |
-| Tool | tables read back equal, `generate` equals the committed `generate_seed1.txt`, `replay` passes it and fails a copy with one flipped sorter bit, an unknown `--disagreement` rule is refused |
+| Charge windows | the tie case (set 1 wins on M2 and sends code 17 positive, not 5 negative) and non-covering case (M2 offset 0 kept with index 16, wrapped to 0), nearer M1 in either set, equal M1 and nearer M2 in either set, equal M1 and M2 to set 0, equal distance inside a set to the lower pad, hits on one side only, M1 and M2 on opposite sides, sets that differ only in M2, a zero word of the winning set, alternates ignored with the bit clear, built windows at both borders |
+| Charge rule | the search against a reference written from the rule text on 200,000 random seeds with random starts and widths, covering or not, charge windows off equal to a release 1.0 reference on 3,000 dense crossings, covering windows keep each set's nearest hit, built windows cover their projected pad and reach the window pT on their side, both momentum halves (17,920 words), SEARCH_CONTROL in the load file, last write wins, bit 1 rejected |
+| Tool | tables read back equal with and without `--charge-windows`, `--charge-windows` refused beside `--tables`, `generate` equals the committed `generate_seed1.txt`, `replay` passes it and fails a copy with one flipped sorter bit, an unknown `--disagreement` rule is refused |
 
 We have seen the main checks fail on bad input. The equality check is run against a rule that drops only M1 sharers, and it differs on 2,475 of 20,000 crossings. The directed runner must report a case with a wrong expectation, an unknown statement and a missing file. Inverting the parity, moving the lower-edge border map by one pad, breaking the tie rule or dropping the M2 comparison from the duplicate rule each fails at least two tests. Both selection functions share the pad comparison, so a fault in it is caught by the directed cases and not by the equality check. Taking the station that bends less for a disagreeing pair fails four tests. A core measured from the median instead of the 16th percentile, or tails counted from zero instead of the median, fails the resolution test.
+
+The reference comparison of the charge rule is run against four wrong rules. Letting M1 alone decide the set differs on 942 of 20,000 seeds, the nearest hit inside each window on 8,007, ties kept on the upper pad on 304 and an address without the set bit on 5,579. Planted in a copy of the model, a set choice without M2, ties kept on the upper pad and an address without the set bit fail 4, 8 and 5 tests. A span of set 0 alone, alternates ignored and a strict compare at a window start fail 6, 5 and 7. A 5-bit M2 index field fails only the non-covering case, because the momentum address keeps 4 bits of it anyway.
 
 `tests/cases/model/generate_seed1.txt` is generated by `l1mu_model generate --crossings 64 --seed 1`. It must be regenerated with that command whenever the parametrization or the generator changes on purpose.
 
 ## Left out
 
 - Clusters of two or more pads per muon, hits from other crossings, and correlated scattering between stations.
-- The charge-dependent windows of the next release. The alternate starts are written as zero and ignored.
-- Link errors, word lock, deskew, latency and the RUN gate. These belong to the testbench.
+- Link errors, word lock, deskew, latency and the RUN gate. These belong to the testbench, and so does taking CHARGE_WINDOWS at each crossing's start.
 - The neighbors' own search. Only their border pads are modelled, not their candidates.
