@@ -191,7 +191,7 @@ For seed i, M1 and M2 alike, with offsets counted from the projected pad i and w
 #. Under set q, b counts when b >= start_q, and a counts when a < end_q. The kept hit under q is the one that counts, the nearer one when both count, and b when their distances are equal. Its window index is (kept offset - start_q) modulo 32 in M1 and modulo 16 in M2.
 #. Set q has a candidate when M3 pad i fired, M4 and M5 have hits in their windows, and M1 and M2 both have a kept hit under q.
 #. When both sets have a candidate, the set whose kept M1 hit is nearer to pad i wins. On equal M1 distances the set whose kept M2 hit is nearer wins, and on equal M2 distances set 0 wins. When one set has a candidate, it wins.
-#. The momentum address is {winning set, i mod 8, M1 index, M2 index} with both indices taken under the winning set. The record's kept pads, bend and border flag are those of the winning set. The pT test, the ranking and the duplicate removal are unchanged.
+#. The momentum address is {winning set, i mod 8, M1 index, M2 index} with both indices taken under the winning set. The record's kept pads, bend and border flag are those of the winning set. Only the winning set's momentum word is read, so a zero pT code there rejects the seed even when the other set has a candidate. The ranking and the duplicate removal are unchanged.
 
 The kept hit under q is the nearest fired pad in window q whenever window q covers offset 0 or the two sets are equal, so with CHARGE_WINDOWS zero the rule gives release 1.0's nearest hit with ties to the lower pad. The one-sided rule is the definition for every window, covering or not, and the model follows it bit for bit. The model's table generator writes only covering windows.
 
