@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <fstream>
 #include <sstream>
 #include <stdexcept>
@@ -57,8 +58,9 @@ Bench::Bench(const std::string& case_path, const std::string& mode, const std::s
                                      test_case.real("run_orbits", 0.0) * stimulus.orbit);
     if (run_crossings <= 0) throw std::runtime_error("case runs no crossings");
     build_tables();
-    table_version.observe(0, 0, 0);
-    run.observe(0, 0, 0);
+    table_version.write(0, 0, 0);
+    run.write(0, 0, 0);
+    run_register.change(0, 0);
 }
 
 // Keeps the blocks of used words with the most uses per microsecond of load time until the budget
@@ -132,11 +134,14 @@ void Bench::select_blocks(std::map<uint32_t, long>& used, double budget_us) {
 // Momentum entries that the case never addresses stay zero on both sides, so a partial load
 // compares exactly as long as the model gets the same partial table.
 void Bench::build_tables() {
-    full_tables = l1mu::Tables::build(l1mu::PhysicsParameters());
+    // The load file ends with the SEARCH_CONTROL write, so the host sets CHARGE_WINDOWS with the tables.
+    const bool charge_windows = test_case.integer("charge_windows", 0) != 0;
+    full_tables = l1mu::Tables::build(l1mu::PhysicsParameters(), charge_windows);
     if (test_case.has("table_file")) {
         std::ifstream in(test_case.text("table_file", ""));
         if (!in) throw std::runtime_error("cannot open table file " + test_case.text("table_file", ""));
         full_tables = l1mu::Tables::read_load_file(in);
+        if (test_case.has("charge_windows")) full_tables.charge_windows = charge_windows;
     }
     const std::string load = test_case.text("momentum_load", "used");
 
@@ -154,6 +159,13 @@ void Bench::build_tables() {
     }
 
     // MOMENTUM WORDS OF EACH CROSSING
+    // A case that writes SEARCH_CONTROL runs under both settings, so it loads the words of both.
+    bool switched = false;
+    for (const auto& event : test_case.events)
+        switched = switched || (event.action == "table_write" && !event.arguments.empty() &&
+                                (event.arguments[0] == "SEARCH_CONTROL" || std::strtoul(event.arguments[0].c_str(), nullptr, 0) == l1mu::search_control_address));
+    l1mu::Tables other_tables = full_tables;
+    other_tables.charge_windows = !full_tables.charge_windows;
     const double period_us = 25e-3;
     const int eye_dwell = static_cast<int>(test_case.integer("eye_dwell", 4));
     const double start_us = test_case.real("table_start_us", 60.0);
@@ -164,16 +176,19 @@ void Bench::build_tables() {
         while (static_cast<int>(addresses.size()) <= crossing) {
             const auto output = l1mu::process(full_tables, stimulus.input(static_cast<int>(addresses.size())));
             std::vector<uint32_t> list;
-            for (int seed = 0; seed < l1mu::seed_count; ++seed) {
-                const uint64_t record = output.records[seed];
-                if (!record) continue;
-                const auto entry = l1mu::WindowEntry::decode(full_tables.window[seed]);
-                const int m1 = l1mu::record_m1_pad(record) - (l1mu::projection(l1mu::M1, seed) + entry.start[l1mu::M1]);
-                const int m2 = l1mu::record_m2_pad(record) - (l1mu::projection(l1mu::M2, seed) + entry.start[l1mu::M2]);
-                list.push_back(l1mu::momentum_base_address + l1mu::momentum_slice_stride * (seed / 8) +
-                               l1mu::momentum_address(0, seed % 8, m1, m2));
-                address_seed[list.back()] = seed;
-            }
+            const auto& input = stimulus.input(static_cast<int>(addresses.size()));
+            const auto pads = l1mu::extend(l1mu::unpack_front_end(input), l1mu::unpack_upper_border(input),
+                                           l1mu::unpack_lower_border(input));
+            auto add = [&](const l1mu::Tables& tables, const l1mu::CrossingOutput& result) {
+                for (int seed = 0; seed < l1mu::seed_count; ++seed) {
+                    if (!result.records[seed]) continue;
+                    const auto search = l1mu::search_seed_detail(tables, pads, seed);
+                    list.push_back(l1mu::momentum_base_address + l1mu::momentum_slice_stride * (seed / 8) + search.momentum_address);
+                    address_seed[list.back()] = seed;
+                }
+            };
+            add(full_tables, output);
+            if (switched) add(other_tables, l1mu::process(other_tables, input));
             addresses.push_back(list);
         }
         return addresses[crossing];
@@ -277,12 +292,47 @@ void Bench::note(const std::string& message) {
     std::fflush(stdout);
 }
 
+// RUN STATE
+
+// The search crossing of crossing n starts at R + 21 core cycles, grid slot 1 seven crossings
+// after the read slot that takes its fast-command word. Without that word the crossing has no
+// reference time, and the start is taken nine crossings after its edge.
+int64_t Bench::search_start_time(int crossing) const {
+    const int64_t fallback = stimulus.edge(crossing) + std::llround(9.0 * stimulus.period(crossing));
+    if (read_slot < 0 || crossing >= static_cast<int>(stimulus.fast_command_end.size())) return fallback;
+    const int64_t arrival = stimulus.fast_command_end[crossing];
+    if (!arrival) return fallback;
+    int grid = stimulus.crossing_at(arrival);
+    if (grid < 0 || grid + 8 >= stimulus.edges()) return fallback;
+    if (stimulus.edge(grid) + read_slot * stimulus.period(grid) / 3.0 < arrival) ++grid;
+    return stimulus.edge(grid + 7) + std::llround(read_slot * stimulus.period(grid + 7) / 3.0);
+}
+
+// The gate takes RUN in the core cycle that starts there. The reference time is known to 1.5 UI
+// (check reference_offset), so the cycle is widened by 2 UI on both sides. Netlist runs see RUN
+// only through the host's writes.
+std::set<uint64_t> Bench::runs_at(int crossing) const {
+    const int64_t start = search_start_time(crossing);
+    const int64_t interval = std::llround(stimulus.period(crossing) / 12.0);
+    if (run_probe) return run_register.possible(start - 2 * interval, start + 6 * interval);
+    return run.possible(start - 2 * interval, start + 6 * interval);
+}
+
+bool Bench::run_edge(int crossing) const {
+    if (!run_probe) return false;
+    const int64_t start = search_start_time(crossing);
+    const int64_t interval = std::llround(stimulus.period(crossing) / 12.0);
+    const int64_t load = start + 72 * interval;
+    return run_register.possible(start - 2 * interval, start + 6 * interval) !=
+           run_register.possible(load - 2 * interval, load + 6 * interval);
+}
+
 // Every combination of the host-visible state around a crossing gives one expected vector.
-std::vector<l1mu::CrossingOutput> Bench::expected(int crossing) {
+std::vector<l1mu::CrossingOutput> Bench::expected(int crossing, std::vector<uint64_t>* option_versions) {
     const int64_t start = stimulus.edge(crossing);
     const int64_t period = std::llround(stimulus.period(crossing));
     const auto masks = active_lanes.possible(start - period, start + 9 * period);
-    const auto runs = run.possible(start, start + 17 * period);
+    const auto runs = runs_at(crossing);
     const auto versions = table_version.possible(start, start + 17 * period);
 
     std::vector<l1mu::CrossingOutput> result;
@@ -294,6 +344,7 @@ std::vector<l1mu::CrossingOutput> Bench::expected(int crossing) {
                 if (!running)
                     for (int lane = sorter_first; lane < transmit_lanes; ++lane) output.tx_payload[lane] = 0;
                 result.push_back(output);
+                if (option_versions) option_versions->push_back(version);
             }
     return result;
 }
@@ -399,24 +450,32 @@ void Bench::compare(int64_t now) {
     // Payloads
     long compared = 0, candidates = 0, duplicates = 0, edge_candidates = 0, ambiguous = 0;
     long ties = 0, window_edges = 0, clipped = 0, full_windows = 0, empty_windows = 0;
+    long set_one = 0, both_sets = 0, m1_decides = 0, m2_decides = 0, m2_set_one = 0, set_ties = 0;
+    long both_sides = 0, far_side = 0, outside = 0, wraps = 0, clipped_sets = 0, charge_crossings = 0;
+    long setting_changes = 0, run_edges = 0;
+    const bool count_setting_changes = test_case.has("minimum_setting_changes");
     std::set<int> seeds;
     for (const auto& entry : found) {
         const int crossing = entry.first;
         const auto& got = entry.second;
         if (std::count(got.begin(), got.end(), -1)) continue;
 
-        auto options = expected(crossing);
+        std::vector<uint64_t> option_versions;
+        auto options = expected(crossing, &option_versions);
         if (crossing == corrupt_crossing)
             for (auto& option : options) option.tx_payload[static_cast<int>(corrupt_lane)] ^= 1;
         if (options.size() > 1) ++ambiguous;
 
         bool match = false;
-        for (const auto& option : options) {
+        size_t matched = 0;
+        for (size_t index = 0; index < options.size(); ++index) {
             bool same = true;
-            for (int lane = 0; lane < transmit_lanes; ++lane) same = same && option.tx_payload[lane] == got[lane];
+            for (int lane = 0; lane < transmit_lanes; ++lane) same = same && options[index].tx_payload[lane] == got[lane];
+            if (same && !match) matched = index;
             match = match || same;
         }
         ++compared;
+        run_edges += run_edge(crossing);
         if (!match) {
             std::string differences;
             for (int lane = 0; lane < transmit_lanes; ++lane)
@@ -464,6 +523,51 @@ void Bench::compare(int64_t now) {
                 bool every = true;
                 for (int pad = std::max(first, lowest); pad <= std::min(last, highest); ++pad) every = every && pads.fired(station, pad);
                 if (every && last > first) ++full_windows;
+            }
+        }
+
+        // Set choice of the sent candidates under the charge rule: the winning set, a candidate in
+        // both sets decided by M1, by M2 or by neither, fired pads on both sides of the projection,
+        // a kept hit that is not the nearer of the two, and a kept hit outside its window, whose
+        // index may wrap in its field.
+        const auto& tables = table_versions.at(option_versions.at(matched));
+        const bool sent = std::any_of(options[matched].tx_payload.begin() + sorter_first, options[matched].tx_payload.end(),
+                                      [](uint16_t payload) { return payload != 0; });
+        if (tables.charge_windows && sent) ++charge_crossings;
+        if (count_setting_changes && sent) {
+            l1mu::Tables other = tables;
+            other.charge_windows = !tables.charge_windows;
+            setting_changes += l1mu::process(other, input).candidate != options[matched].candidate;
+        }
+        for (uint32_t word : options[matched].candidate) {
+            if (!word || !tables.charge_windows || !sent) continue;
+            const auto search = l1mu::search_seed_detail(tables, pads, l1mu::candidate_seed(word));
+            const int set = search.winning_set;
+            if (set < 0) continue;
+            set_one += set == 1;
+            if (search.candidate[0] && search.candidate[1]) {
+                ++both_sets;
+                if (std::abs(search.m1.kept[0]) != std::abs(search.m1.kept[1])) ++m1_decides;
+                else if (std::abs(search.m2.kept[0]) != std::abs(search.m2.kept[1])) {
+                    ++m2_decides;
+                    m2_set_one += set == 1;
+                } else ++set_ties;
+            }
+            const int seed = l1mu::candidate_seed(word);
+            for (const auto* station : {&search.m1, &search.m2}) {
+                const int kept = station->kept[set];
+                const int shift = kept - station->start[set];
+                const int first = seed + station->start[set];
+                const int lowest = station == &search.m1 ? -10 : -6;
+                const int highest = station == &search.m1 ? 77 : 73;
+                if (first < lowest || first + station->width - 1 > highest) ++clipped_sets;
+                if (station->below != l1mu::no_offset && station->above != l1mu::no_offset) {
+                    ++both_sides;
+                    const int nearer = -station->below <= station->above ? station->below : station->above;
+                    far_side += kept != nearer;
+                }
+                if (shift < 0 || shift >= station->width) ++outside;
+                if (shift != station->index[set]) ++wraps;
             }
         }
 
@@ -575,7 +679,21 @@ void Bench::compare(int64_t now) {
         {"minimum_window_edges", window_edges, "kept hits on a window's first or last pad"},
         {"minimum_clipped", clipped, "kept hits in windows clipped at the extended vector"},
         {"minimum_full_windows", full_windows, "kept hits in windows with every pad fired"},
-        {"minimum_empty_windows", empty_windows, "fired M3 pads of enabled seeds with an empty M1 or M2 window"}};
+        {"minimum_empty_windows", empty_windows, "fired M3 pads of enabled seeds with an empty M1 or M2 window"},
+        {"minimum_charge_crossings", charge_crossings, "sent crossings searched with CHARGE_WINDOWS set"},
+        {"minimum_set_one", set_one, "sent candidates from window set 1"},
+        {"minimum_both_sets", both_sets, "sent candidates with a candidate in both sets"},
+        {"minimum_m1_decides", m1_decides, "set choices decided by the M1 distance"},
+        {"minimum_m2_decides", m2_decides, "set choices decided by the M2 distance"},
+        {"minimum_m2_set_one", m2_set_one, "set choices won by set 1 on the M2 distance"},
+        {"minimum_set_ties", set_ties, "set choices with equal M1 and M2 distances"},
+        {"minimum_both_sides", both_sides, "kept hits with fired pads on both sides of the projection"},
+        {"minimum_far_side", far_side, "kept hits farther than the fired pad on the other side"},
+        {"minimum_outside", outside, "kept hits outside the winning set's window"},
+        {"minimum_wraps", wraps, "window indices wrapped in their field"},
+        {"minimum_clipped_sets", clipped_sets, "kept hits in a winning window clipped at the extended vector"},
+        {"minimum_setting_changes", setting_changes, "sent candidates that the other CHARGE_WINDOWS setting would change"},
+        {"minimum_run_edges", run_edges, "compared crossings with RUN changed between their search start and their sorter load"}};
     for (const auto& statistic : hit_statistics)
         if (std::get<1>(statistic) < test_case.integer(std::get<0>(statistic), 0))
             fail("statistics", "only " + std::to_string(std::get<1>(statistic)) + " " + std::get<2>(statistic));
@@ -590,6 +708,21 @@ void Bench::compare(int64_t now) {
                   "and %ld fired seeds with an empty M1 or M2 window",
                   ties, window_edges, clipped, full_windows, empty_windows);
     note(line);
+    if (charge_crossings > 0) {
+        std::snprintf(line, sizeof line,
+                      "set choice of the sent candidates in %ld sent crossings with CHARGE_WINDOWS set: %ld from set 1, %ld with both sets, "
+                      "decided by M1 %ld, by M2 %ld (set 1 %ld), equal in both %ld",
+                      charge_crossings, set_one, both_sets, m1_decides, m2_decides, m2_set_one, set_ties);
+        note(line);
+        std::snprintf(line, sizeof line,
+                      "kept hits under the charge rule: %ld with fired pads on both sides, %ld farther than the other side's, "
+                      "%ld outside their window, %ld with a wrapped index, %ld in a clipped window",
+                      both_sides, far_side, outside, wraps, clipped_sets);
+        note(line);
+    }
+    if (count_setting_changes) note("sent candidates that the other CHARGE_WINDOWS setting would change: " + std::to_string(setting_changes));
+    if (run_probe)
+        note("compared crossings with RUN changed between their search start and their sorter load: " + std::to_string(run_edges));
     std::snprintf(line, sizeof line, "latency %.4f to %.4f crossings, border outputs %.4f to %.4f crossings",
                   lowest, highest, lowest_border, highest_border);
     note(line);

@@ -69,6 +69,30 @@ private:
     std::vector<Segment> segments_;   // runs of equal reads in time order
 };
 
+// Register values written by the host, each taking effect between the request and the done.
+class WriteTrack {
+public:
+    void write(int64_t start, int64_t end, uint64_t value);
+    std::set<uint64_t> possible(int64_t from, int64_t to) const;
+private:
+    struct Write {
+        int64_t start;
+        int64_t end;
+        uint64_t value;
+    };
+    std::vector<Write> writes_;   // in time order
+};
+
+// A register level seen inside the design, exact at every change.
+class LevelTrack {
+public:
+    void change(int64_t time, uint64_t value);
+    std::set<uint64_t> possible(int64_t from, int64_t to) const;
+    bool empty() const { return changes_.empty(); }
+private:
+    std::vector<std::pair<int64_t, uint64_t>> changes_;
+};
+
 // STIMULUS
 
 struct LaneDriver {
@@ -136,6 +160,8 @@ private:
     std::unique_ptr<l1mu::EventGenerator> generator_;
     std::vector<l1mu::CrossingInput> inputs_;
     std::set<int> quiet_lanes_;
+    std::vector<std::vector<std::pair<int, int>>> patterns_;   // station and extended pad of each fired pad
+    int pattern_every_ = 0;
     std::mt19937_64 accept_random_;
     std::set<int> random_accepts_;
     int accept_horizon_ = 0;
@@ -185,8 +211,10 @@ public:
     std::vector<uint32_t> busiest_entries;   // momentum addresses, most used first
 
     StateTrack active_lanes;
-    StateTrack run;
-    StateTrack table_version;
+    WriteTrack run;
+    WriteTrack table_version;
+    LevelTrack run_register;   // RUN inside the design, RTL runs only
+    bool run_probe = false;
     std::vector<std::pair<int64_t, int64_t>> compare_spans;
     int64_t compare_from = -1;
     int read_slot = -1;
@@ -220,6 +248,13 @@ public:
     void check_spy(int first, int rows);
     void check_ethernet(int port, uint32_t status, uint32_t received, uint32_t dropped, uint32_t ignored, uint32_t sent);
 
+    // RUN as the run gate took it at the crossing's search crossing start.
+    int64_t search_start_time(int crossing) const;
+    std::set<uint64_t> runs_at(int crossing) const;
+    // RUN differs between the search crossing start and the sorter load, where release 1.0 took it.
+    bool run_edge(int crossing) const;
+    long run_edge_rows = 0;
+
 private:
     void configure_ethernet();
     std::vector<AcceptSent> accepts_sent(int64_t from);
@@ -228,7 +263,7 @@ private:
     void build_tables();
     void select_blocks(std::map<uint32_t, long>& used, double budget_us);
     void compare(int64_t now);
-    std::vector<l1mu::CrossingOutput> expected(int crossing);
+    std::vector<l1mu::CrossingOutput> expected(int crossing, std::vector<uint64_t>* versions = nullptr);
 
     std::map<std::string, int> fired_;
     std::vector<std::string> notes_;

@@ -145,7 +145,7 @@ int Bench::row_check(int crossing, const Bytes& row, Bytes* expected) {
 
     const int64_t period = std::llround(stimulus.period(crossing));
     const auto masks = active_lanes.possible(start - period, start + 9 * period);
-    const auto runs = run.possible(start, start + 17 * period);
+    const auto runs = runs_at(crossing);
     const auto versions = table_version.possible(start, start + 17 * period);
     l1mu::CrossingInput input = stimulus.input(crossing);
     auto command = stimulus.fast_commands.find(crossing);
@@ -200,7 +200,11 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
 
     RecordHooks hooks;
     hooks.position = [this](int crossing) { return stimulus.position(crossing); };
-    hooks.row_check = [this](int crossing, const Bytes& row, Bytes* expected) { return row_check(crossing, row, expected); };
+    hooks.row_check = [this](int crossing, const Bytes& row, Bytes* expected) {
+        const int verdict = row_check(crossing, row, expected);
+        if (verdict >= 0) run_edge_rows += run_edge(crossing);
+        return verdict;
+    };
     hooks.masks = [this](int crossing) {
         std::set<uint32_t> result;
         if (crossing < 0 || crossing + 1 >= stimulus.edges()) return result;
@@ -258,6 +262,10 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
     if (check.skipped_accepts < test_case.integer("minimum_dropped", 0))
         fail("readout_count", "only " + std::to_string(check.skipped_accepts) + " records were dropped, the case needs an overflow of at least " +
                                   std::to_string(test_case.integer("minimum_dropped", 0)));
+
+    if (run_edge_rows < test_case.integer("minimum_run_edge_rows", 0))
+        fail("statistics", "only " + std::to_string(run_edge_rows) + " readout rows checked with RUN changed between their search start and their sorter load");
+    if (run_probe) note("readout rows checked with RUN changed between their search start and their sorter load: " + std::to_string(run_edge_rows));
 
     // Throughput
     const auto& received = ethernet.readout.records;
@@ -320,8 +328,6 @@ std::string Bench::spy_row_mismatch(int crossing, int row) {
 
     // Flag bits 390 to 395 lie in bits 6 to 11 of word 12.
     const uint32_t flags = (words[12] >> 6) & 0x3F;
-    const int64_t start = stimulus.edge(crossing);
-    const int64_t period = std::llround(stimulus.period(crossing));
     auto command = stimulus.fast_commands.find(crossing);
     const uint16_t commands = command == stimulus.fast_commands.end() ? 0 : command->second;
     uint32_t want = (stimulus.position(crossing) == 0 ? 1u : 0u) | (stimulus.accepts(crossing) ? 2u : 0u) |
@@ -332,7 +338,7 @@ std::string Bench::spy_row_mismatch(int crossing, int row) {
         lenient = lenient || (crossing >= from && crossing <= from + 2 * stimulus.orbit + 40);
     }
     const uint32_t loose = lenient ? 0x30u : 0x00u;
-    for (uint64_t running : run.possible(start, start + 17 * period))
+    for (uint64_t running : runs_at(crossing))
         if (((flags ^ (want | (running ? 8u : 0u))) & ~loose) == 0) return "";
     char text[120];
     std::snprintf(text, sizeof text, "flags 390-395 read 0x%02x, expected 0x%02x with RUN as set then", flags, want);

@@ -169,4 +169,33 @@ std::set<uint64_t> StateTrack::possible(int64_t from, int64_t to) const {
     return result;
 }
 
+void WriteTrack::write(int64_t start, int64_t end, uint64_t value) {
+    writes_.push_back({start, end, value});
+}
+
+// A written value may hold from its request to the done of the next write.
+std::set<uint64_t> WriteTrack::possible(int64_t from, int64_t to) const {
+    std::set<uint64_t> result;
+    for (size_t i = 0; i < writes_.size(); ++i) {
+        if (writes_[i].start > to) break;
+        if (i + 1 < writes_.size() && writes_[i + 1].end < from) continue;
+        result.insert(writes_[i].value);
+    }
+    return result;
+}
+
+void LevelTrack::change(int64_t time, uint64_t value) {
+    if (!changes_.empty() && changes_.back().second == value) return;
+    changes_.emplace_back(time, value);
+}
+
+// Nothing is known before the first change, so the power-up level is recorded at time zero.
+std::set<uint64_t> LevelTrack::possible(int64_t from, int64_t to) const {
+    std::set<uint64_t> result;
+    auto after = std::upper_bound(changes_.begin(), changes_.end(), std::make_pair(from, UINT64_MAX));
+    if (after != changes_.begin()) result.insert(std::prev(after)->second);
+    for (; after != changes_.end() && after->first <= to; ++after) result.insert(after->second);
+    return result;
+}
+
 }  // namespace bench

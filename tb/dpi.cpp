@@ -38,7 +38,8 @@ const std::map<std::string, uint32_t> registers = {
     {"ACCEPT_LATENCY", 0x012000}, {"DROPPED_RECORDS", 0x012001}, {"RECORDS_WRITTEN", 0x012002},
     {"SPY_CONTROL", 0x012010},   {"SPY_STATUS", 0x012011},     {"SPY_STOP_DELAY", 0x012012},
     {"SPY_MATCH", 0x012013},     {"SPY_ROW", 0x014000},        {"A", 0},                 {"B", 1},
-    {"CLOCK_CONTROL", 0x000006}, {"REFERENCE_PHASE", 0x000007}, {"PORT_RECEIVE_DELAY", 0x00002A}};
+    {"CLOCK_CONTROL", 0x000006}, {"REFERENCE_PHASE", 0x000007}, {"PORT_RECEIVE_DELAY", 0x00002A},
+    {"SEARCH_CONTROL", 0x01000B}};
 
 const bench::Event& event(int index) {
     return current->test_case.events.at(index);
@@ -241,6 +242,8 @@ int bench_table_data(int index) { return static_cast<int>(current->table_load.at
 
 int bench_table_read(int address) try {
     const auto& tables = current->table_versions.back();
+    if (static_cast<uint32_t>(address) == l1mu::search_control_address)
+        return tables.charge_windows ? static_cast<int>(l1mu::search_control_charge_windows) : 0;
     const uint32_t window_offset = static_cast<uint32_t>(address) - l1mu::window_low_address;
     if (window_offset < 2 * l1mu::seed_count) {
         const uint64_t entry = tables.window.at(window_offset / 2);
@@ -268,7 +271,7 @@ void bench_table_write(int address, int data, long long start, long long end) tr
     l1mu::Tables tables = current->table_versions.back();
     tables.apply_load_file(in);
     current->table_versions.push_back(tables);
-    current->table_version.observe(start, end, current->table_versions.size() - 1);
+    current->table_version.write(start, end, current->table_versions.size() - 1);
 } catch (const std::exception& error) {
     report(error);
 }
@@ -276,8 +279,12 @@ void bench_table_write(int address, int data, long long start, long long end) tr
 // Kind 0 is LANE_ACTIVE as read, kind 1 the RUN bit as written.
 void bench_observe(int kind, long long start, long long end, long long value) {
     if (kind == 0) current->active_lanes.observe(start, end, static_cast<uint64_t>(value));
-    else current->run.observe(start, end, static_cast<uint64_t>(value));
+    else current->run.write(start, end, static_cast<uint64_t>(value));
 }
+
+// RTL runs follow RUN inside the design, so the run gate is checked to the core cycle.
+void bench_run_probe() { current->run_probe = true; }
+void bench_run_edge(long long now, int value) { if (current) current->run_register.change(now, static_cast<uint64_t>(value)); }
 
 void bench_compare(int on, long long now) try {
     auto& state = *current;

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cmath>
+#include <sstream>
 #include <stdexcept>
 
 #include "bench.hpp"
@@ -30,6 +31,35 @@ std::vector<int> integers(const std::string& text) {
         at += used;
     }
     return result;
+}
+
+// Groups "<seed> M1 <offsets> M2 <offsets> [M4 <offsets>] [M5 <offsets>]" split by ';', offsets
+// from the seed's projection. M3 fires at the seed, and M4 and M5 at their projection unless given.
+std::vector<std::pair<int, int>> parse_pattern(const std::string& text) {
+    std::vector<std::pair<int, int>> pads;
+    std::istringstream groups(text);
+    std::string group;
+    while (std::getline(groups, group, ';')) {
+        std::istringstream fields(group);
+        int seed = 0;
+        if (!(fields >> seed) || seed < 0 || seed >= l1mu::seed_count) throw std::runtime_error("pattern group needs a seed: " + group);
+        pads.emplace_back(l1mu::M3, seed);
+        std::set<int> given;
+        int station = -1;
+        std::string field;
+        while (fields >> field) {
+            if (field == "M1" || field == "M2" || field == "M4" || field == "M5") {
+                station = field == "M1" ? l1mu::M1 : field == "M2" ? l1mu::M2 : field == "M4" ? l1mu::M4 : l1mu::M5;
+                given.insert(station);
+                continue;
+            }
+            if (station < 0) throw std::runtime_error("pattern offset before a station: " + group);
+            pads.emplace_back(station, l1mu::projection(station, seed) + std::stoi(field));
+        }
+        for (int confirming : {l1mu::M4, l1mu::M5})
+            if (!given.count(confirming)) pads.emplace_back(confirming, l1mu::projection(confirming, seed));
+    }
+    return pads;
 }
 
 }  // namespace
@@ -85,6 +115,11 @@ void Stimulus::configure(const Case& test_case) {
     for (int lane : integers(test_case.text("quiet_lanes", ""))) quiet_lanes_.insert(lane);
     for (int lane : integers(test_case.text("stopped_lanes", ""))) lanes.at(lane).stopped = true;
 
+    // Directed pads
+    pattern_every_ = static_cast<int>(test_case.integer("pattern_every", 0));
+    for (const auto& entry : test_case.all("pattern")) patterns_.push_back(parse_pattern(entry));
+    if (pattern_every_ > 0 && patterns_.empty()) throw std::runtime_error("pattern_every needs a pattern");
+
     // Latency start lanes
     std::set<int> excluded;
     for (int lane : integers(test_case.text("latency_exclude", ""))) excluded.insert(lane);
@@ -106,6 +141,18 @@ const l1mu::CrossingInput& Stimulus::input(int crossing) {
         const int number = static_cast<int>(inputs_.size());
         l1mu::GeneratedTruth truth;
         l1mu::CrossingInput generated = generator_->next(position(number), &truth);
+
+        // Directed crossings carry their pattern's pads alone.
+        if (pattern_every_ > 0 && number % pattern_every_ == 0) {
+            std::array<l1mu::PadVector, 3> world{};
+            for (const auto& pad : patterns_[(number / pattern_every_) % patterns_.size()]) {
+                const int pads = l1mu::station_pads[pad.first];
+                const int quadrant = floor_divide(pad.second, pads) + 1;
+                if (quadrant < 0 || quadrant > 2) throw std::runtime_error("pattern pad beyond the neighbor quadrants");
+                l1mu::set_own_pad(world[quadrant], pad.first, pad.second - (quadrant - 1) * pads);
+            }
+            generated = l1mu::pack_input(world[0], world[1], world[2], generated.rx_payload[fast_command_lane]);
+        }
 
         // Edge tracks keep only muons seeded at 0-7 or 56-63 with a border hit in M1 or M2.
         if (edge_tracks) {

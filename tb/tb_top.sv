@@ -91,6 +91,8 @@ module tb_top;
     import "DPI-C" function void bench_first_cycle_arm(input int domain, input int accept_crossings);
     import "DPI-C" function void bench_first_cycle_disarm();
     import "DPI-C" function void bench_reset_edge(input int domain, input longint now, input int level);
+    import "DPI-C" function void bench_run_probe();
+    import "DPI-C" function void bench_run_edge(input longint now, input int value);
     import "DPI-C" function void bench_commit_seen(input int port, input longint now);
     import "DPI-C" function longint bench_first_cycle_assertion();
     import "DPI-C" function longint bench_first_cycle_release();
@@ -290,9 +292,10 @@ module tb_top;
     always @(phy_a_reset_n) if (opened) bench_phy_reset(0, $time, phy_a_reset_n);
     always @(phy_b_reset_n) if (opened) bench_phy_reset(1, $time, phy_b_reset_n);
 
-    // RESET RELEASES
+    // RESET RELEASES AND RUN
     // The first-cycle events watch the synchronized resets and the frame FIFOs' commit pointers
-    // inside the design. The netlist keeps none of these names, so there the events fail.
+    // inside the design, and the run gate check watches RUN. The netlist keeps none of these names,
+    // so there the events fail and RUN is known from the host's writes alone.
 `ifndef NETLIST
     always @(dut.system_reset) if (opened) bench_reset_edge(0, $time, dut.system_reset);
     always @(dut.core_reset) if (opened) bench_reset_edge(1, $time, dut.core_reset);
@@ -300,6 +303,7 @@ module tb_top;
     always @(dut.phy_b_rx_reset) if (opened) bench_reset_edge(3, $time, dut.phy_b_rx_reset);
     always @(dut.port_a.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(0, $time);
     always @(dut.port_b.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(1, $time);
+    always @(dut.run) if (opened) bench_run_edge($time, dut.run);
 `endif
 
     // The PHY drives MDIO 100 ns after the rising MDC edge, within the 300 ns that clause 22 allows.
@@ -1114,6 +1118,9 @@ module tb_top;
         if (!$value$plusargs("set=%s", overrides)) overrides = "";
         if (bench_open(case_path, mode, overrides) != 0) $finish;
         opened = 1'b1;
+`ifndef NETLIST
+        bench_run_probe();
+`endif
         orbit = bench_orbit();
         for (int lane = 0; lane < 30; lane++) begin
             if (!bench_lane_stopped(lane)) expected_lanes |= 1 << lane;
