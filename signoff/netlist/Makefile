@@ -2,7 +2,9 @@ BUILD ?= ../../build/signoff
 ROOT := ../..
 TB := $(ROOT)/tb
 NETLIST_JSON ?= $(ROOT)/build/flow/synth/l1mu_top.json
-CASE ?= smoke
+# The second case runs the search with CHARGE_WINDOWS set, so the netlist's charge-dependent
+# windows are seen too.
+CASE ?= smoke charge_window_random
 # The netlist keeps the PHY's 20 ms start-up wait, which the smoke case never reaches, because the
 # synthesized top takes no parameter. The bench therefore leaves the PHY configuration check out.
 CASE_SETTINGS ?= --set phy_configuration_check=0
@@ -60,8 +62,8 @@ test:
 
 # SMOKE CASE ON THE NETLIST
 netlist: $(SIMULATION)
-	python3 $(TB)/run_cases.py --simulation $(SIMULATION) --mode ci --jobs 1 $(CASE_SETTINGS) \
-		--output $(NETLIST_DIRECTORY)/cases --timeout 7200 $(ROOT)/tests/cases/tb/$(CASE).case
+	python3 $(TB)/run_cases.py --simulation $(SIMULATION) --mode ci --jobs $(words $(CASE)) $(CASE_SETTINGS) \
+		--output $(NETLIST_DIRECTORY)/cases --timeout 7200 $(addprefix $(ROOT)/tests/cases/tb/,$(addsuffix .case,$(CASE)))
 
 simulation: $(SIMULATION)
 

@@ -26,7 +26,7 @@ The host works as a board's host would, through the register map of the note "Da
 
 1. Release `board_reset_n`. Resolve the board's address on both ports with ARP, check the ARP reply, and send one ICMP echo on each port. Wait until CLOCK_STATUS shows both PLLs locked, the core ready and the grid phase good. Check BOARD_ID and GEOGRAPHIC_ADDRESS.
 2. Write ORBIT_LENGTH and EYE_DWELL (4 crossings unless the case says otherwise), then the READOUT registers, so records flow from the first accept on.
-3. Clear RUN and load the window and momentum tables from the load file that the model writes (`tables.txt` in the case's output folder), in block writes of up to 256 words.
+3. Clear RUN and load the window and momentum tables from the load file that the model writes (`tables.txt` in the case's output folder), in block writes of up to 256 words. The window part ends with the SEARCH_CONTROL write, so CHARGE_WINDOWS is set or cleared with the tables, while RUN is still clear.
 4. Wait until every driven lane is locked.
 5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error.
 6. Send RESYNC on the fast-command lane, wait for CORE_STATUS to show the counter set and no resync in progress, and wait for the lanes to be active.
@@ -34,6 +34,8 @@ The host works as a board's host would, through the register map of the note "Da
 8. At the end, check that the error counters of every lane that no event touched are zero and that those lanes are still locked, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's five counters in one block read.
 
 ### Table load
+
+The load file's SEARCH_CONTROL value comes from the tables. `charge_windows = 1` builds the model's default tables with one window set per charge, or overrides the value of a `table_file`, and the model searches with the same setting. A SEARCH_CONTROL write between runs goes through `table_write SEARCH_CONTROL <value> <error>`, so the model's copy of the tables follows it, and `expect_table SEARCH_CONTROL` reads it back against that copy.
 
 Most cases load only the momentum words that the crossings of their run address. Every other word stays zero in the board and in the model's copy, so the comparison is still exact, but a crossing whose words were not loaded gives no candidate. At full length `table_load_running` and `smoke` load all 65,536 momentum words and the 128 window words. In CI `table_load_running` loads the 22,171 nonzero momentum words, which is the whole table because the others read zero after configuration in the simulation.
 
@@ -51,6 +53,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
 * Errors are injected per lane: bit flips on a chosen word or on the next BC0 word, a shift by whole crossings, a phase step, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
 * Words that a stopped lane does not send are given to the model as zero pads.
+* With `pattern_every = k`, every k-th crossing carries the pads of the next `pattern` line alone, in turn. A line holds groups `<seed> M1 <offsets> M2 <offsets> [M4 <offsets>] [M5 <offsets>]` split by `;`, with offsets from the seed's projection. M3 fires at the seed, and M4 and M5 at their projection unless the group names them. Offsets past our own pads go to the neighbor quadrants, so they reach us on the border lanes.
 
 ## Ethernet ports
 
@@ -195,12 +198,33 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, or the scan ended more than `scan_tolerance` steps from `scan_expected` |
 | `pll_phase` | the crossing PLL model counted a PHASESTEP pulse that broke its 5 ns rules |
 | `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
-| `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates or kept-hit kinds was not reached, or RUN was set outside the span whose momentum words were loaded |
+| `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates, kept-hit kinds, set choices or run edges was not reached, or RUN was set outside the span whose momentum words were loaded |
 | `timeout`, `bench` | the simulation passed its time limit, or the bench could not run |
 
 Latencies, margins and offsets are measured in crossings and unit intervals of the generated crossing-clock edges, so they keep their meaning at any `period_ps`. We ran `checker_self_test` and `ethernet_self_test` with the clock settings of `clock_fast_extreme` and of `clock_slow_extreme` (through the simulation's `+set` overrides, outside CI). At both limits every planted fault fired its check and no other, and the planted shift of 60 UI read as 5.000 crossings (latency 15.5471 to 20.5471 crossings).
 
-Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. RUN and table writes are placed between the request and the reply of their write. Sorter words are expected zero while RUN is clear.
+Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. A RUN, table or SEARCH_CONTROL write takes effect between its request and its reply, so the value before it holds up to the reply and the new one from the request on. Table contents count from the crossing's edge to 17 crossings later.
+
+### Run gate
+
+The trigger path takes RUN and CHARGE_WINDOWS at each crossing's search crossing start, grid slot 1 at R + 21 core cycles (specification, sections "Latency" and "Charge-dependent windows"). A crossing's sorter words are expected zero, and the RUN bit of its readout and spy rows clear, unless RUN was one there. The bench places that start seven crossings after the reference time that it computes for the `reference_offset` check, which holds it to 1.5 UI, and takes the RUN values possible from 2 UI before the start to 2 UI after the end of that core cycle.
+
+In RTL runs the bench follows RUN inside the design (`run` of the top), so every crossing has one RUN value unless RUN changes within that window. The netlist keeps no such name, and there RUN is known from the host's writes only, with the uncertainty of their request and reply, about 130 crossings on a quiet port. Release 1.0 took RUN in the last cycle before the output, 18 cycles later. On that RTL `table_load_running` fails `compare` on the crossings between the two points, which shows the check. `minimum_run_edges` and `minimum_run_edge_rows` count the compared crossings and the checked readout rows whose RUN differs between the two points, so a case can require them.
+
+### Charge-dependent windows
+
+With CHARGE_WINDOWS set the model searches both window sets by the one-sided rule, and the bench compares outputs and rows as before. The model's per-seed detail of each sent candidate gives the set-choice statistics below, which the case's `minimum_` keys of the same name require. They count only crossings that were sent.
+
+| Statistic | Counts |
+|---|---|
+| `charge_crossings` | sent crossings searched with CHARGE_WINDOWS set |
+| `set_one` | sent candidates from window set 1 |
+| `both_sets` | sent candidates with a candidate in both sets |
+| `m1_decides`, `m2_decides`, `m2_set_one`, `set_ties` | set choices decided by the M1 distance, by the M2 distance, won by set 1 on the M2 distance, and tied in both stations for set 0 |
+| `both_sides`, `far_side` | kept M1 and M2 hits with fired pads on both sides of the projection in the span, and kept hits farther than the fired pad on the other side |
+| `outside`, `wraps` | kept hits outside the winning set's window, and window indices that wrapped in their 5 or 4 bit field |
+| `clipped_sets` | kept hits in a winning window that reaches past the extended vector |
+| `setting_changes` | sent crossings whose candidates the other CHARGE_WINDOWS setting would change |
 
 A readout record must carry an accept number that counts every L1A sent between it and the record before. An L1A sent while the fast-command lane was inactive is not seen by the board, so it is left out, and one sent while the lane may have been either is allowed to be missing from the count. Datagram numbers start again at zero after a system reset, so a number seen before with another payload opens a new run of numbers, and each run is checked for gaps alone. A number seen before with the same payload is a repeat in the network.
 
@@ -223,9 +247,13 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `l1a_interval` | crossings between L1A commands |
 | `momentum_load` | `used` (default), `sparse` (every non-zero word) or `full` |
 | `table_file` | tables in the table load format, named from the case's folder, in place of the model's default tables |
+| `charge_windows` | SEARCH_CONTROL bit 0 of the table load, with the model's default tables built for it when no `table_file` is named |
+| `pattern_every`, `pattern` | directed crossings and their pads, section "Stimulus" |
 | `eye_dwell`, `neighbor_read_delay`, `output_delay` | register settings written before the tables |
 | `minimum_candidates`, `minimum_seeds`, `minimum_duplicates`, `minimum_edge_candidates` | statistics that the case must reach |
-| `minimum_ties`, `minimum_window_edges`, `minimum_clipped`, `minimum_full_windows`, `minimum_empty_windows` | kept M1 and M2 hits of the sent candidates that the case must reach: with a fired pad at the same distance above, on a window's first or last pad, in a window that reaches past the extended vector, and in a window with every pad fired, and fired M3 pads of enabled seeds with an empty M1 or M2 window |
+| `minimum_ties`, `minimum_window_edges`, `minimum_clipped`, `minimum_full_windows`, `minimum_empty_windows` | kept M1 and M2 hits of the sent candidates that the case must reach: with a fired pad at the same distance above, on a window's first or last pad, in a window that reaches past the extended vector, and in a window with every pad fired, and fired M3 pads of enabled seeds with an empty M1 or M2 window, all in window set 0 |
+| `minimum_charge_crossings`, `minimum_set_one`, `minimum_both_sets`, `minimum_m1_decides`, `minimum_m2_decides`, `minimum_m2_set_one`, `minimum_set_ties`, `minimum_both_sides`, `minimum_far_side`, `minimum_outside`, `minimum_wraps`, `minimum_clipped_sets`, `minimum_setting_changes` | set-choice statistics, section "Charge-dependent windows" |
+| `minimum_run_edges`, `minimum_run_edge_rows` | compared crossings and checked readout rows with RUN changed between the search crossing start and the sorter load, RTL runs only |
 | `corrupt_expected`, `corrupt_drop`, `corrupt_latency` | planted faults, each `<crossing after RUN> <value>`: flip bit 0 of the expected word of tx lane value, lose the received word of tx lane value, or add value UI to the crossing's sorter and border times |
 | `corrupt_record`, `drop_datagram`, `corrupt_reply`, `corrupt_spy` | planted faults after RUN: flip a row bit of that many records, lose that many readout datagrams without recording the loss, flip the address of that many register replies on port A, flip a payload bit of spy row `corrupt_spy` as it is read |
 | `table_budget_us`, `table_margin_crossings`, `table_gap_words`, `block_us`, `word_us` | table load: the load time allowed (800 in CI, none at full length), the margin of the loaded span, a fixed gap limit, and the cost figures of the estimate |
@@ -317,6 +345,12 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `receive_delay_edge` | port A's delay moved 84 taps for 170 us, past the eye, and back, with its requests repeated every 30 us and every frame counted |
 | `trim_registers` | power-up values, bit 31 while a move runs, a write then refused and moving nothing, clamped receive delays, a sweep of a whole reference period and the count modulo 96, the CLOCK_CONTROL bits that clear themselves, and a system reset that clears CLOCK_CONTROL only |
 | `trim_self_test` | planted faults make `grid_start`, `pll_phase`, `phase_scan`, `latency_expected` and `ethernet` fire |
+| `charge_window_sides` | CHARGE_WINDOWS set, seeds with set 0 below and set 1 above the projected pad, noise at 15 % and every third crossing a muon whose nearer hit lies on the other side, which its own set passes over for the farther one |
+| `charge_window_ties` | the review's case at seed 20 (M1 width 13 at -11 and -1, M2 width 9 at -7 and -1, M1 at -3 and +3, M2 at -6 and +2, set 1 wins on M2), the tie in both stations for set 0, each set winning on M1 and on M2, sets that differ only in M2 or only in M1 |
+| `charge_window_borders` | window sets clipped at the lower and upper end of the extended vector in either set, hits on the last border pads |
+| `charge_window_non_covering` | the review's case with M2 at -4 and -16, width 8, where set 1 keeps M2 offset 0 with index 16, 0 in the field, and sends the candidate, and windows that leave out the projected pad with kept hits outside them and wrapped indices |
+| `search_control` | a SEARCH_CONTROL write refused while running, SEARCH_CONTROL before RUN taken and after it refused, the bit cleared and set between runs with each run compared under its setting, table writes taken whatever the bit and refused with SEARCH_CONTROL while running, a resync write (CORE_CONTROL 0x3), a counter clear and a core reset that keep the bit, and accepts around every RUN write for the rows' RUN bit |
+| `charge_window_random` | the model's default tables with one window set per charge, muons and noise at all 64 seeds as in `smoke`, also the second netlist smoke case |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
@@ -327,7 +361,7 @@ make -C tb ci            # every case in CI length
 make -C tb full          # every case at full length
 make -C tb coverage      # RTL line coverage over the CI cases, every file at least 90 %
 make -C tb coverage-test # the per-file coverage check on a stand-in file, also run before every CI run
-make -C tb netlist       # smoke case on the synthesized netlist, through signoff/netlist
+make -C tb netlist       # smoke and charge_window_random on the synthesized netlist, through signoff/netlist
 make -C tb case CASE=smoke MODE=full
 make -C tb test          # Ethernet self-test against the stand-in board, with planted faults
 make -C tb rate          # full-length readout run, outside CI
