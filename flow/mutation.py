@@ -360,6 +360,17 @@ def tracked_files(root, paths):
     return [name for name in output.split("\0") if name]
 
 
+# Line numbers, from 0, that the working tree's file adds against a revision.
+def added_lines(root, path, revision):
+    output = subprocess.run(["git", "-C", root, "diff", "--unified=0", revision, "--", path],
+                            check=True, capture_output=True).stdout.decode()
+    added = set()
+    for hunk in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", output, re.MULTILINE):
+        first, count = int(hunk.group(1)), int(hunk.group(2) or "1")
+        added.update(range(first - 1, first - 1 + count))
+    return added
+
+
 def find_anchor(lines, anchor):
     return [number for number, line in enumerate(lines) if line.strip() == anchor.strip()]
 
@@ -378,9 +389,12 @@ def draw(arguments):
         counts = {}
         for line in lines:
             counts[line.strip()] = counts.get(line.strip(), 0) + 1
+        added = added_lines(ROOT, path, arguments.since) if arguments.since else None
         for number, line in enumerate(lines):
             # Anchors must be unique in their file, and the header of a table is no anchor.
             if counts[line.strip()] != 1 or (path.endswith(".csv") and number == 0):
+                continue
+            if added is not None and number not in added:
                 continue
             if (path, line.strip()) in taken:
                 continue
@@ -592,6 +606,7 @@ def main():
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--paths", nargs="+", default=["rtl", "constraints", "flow"])
     drawing.add_argument("--operators", nargs="+", choices=sorted(OPERATORS), help="draw only these operators")
+    drawing.add_argument("--since", help="draw only lines added since this revision")
     running = commands.add_parser("run")
     running.add_argument("--table", default="tests/cases/mutation/faults.csv")
     running.add_argument("--selftest")

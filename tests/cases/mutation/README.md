@@ -49,7 +49,7 @@ The two crossing operators leave a path that no simulation needs to notice, so t
 python3 flow/mutation.py draw --seed 4 --count 2 --paths rtl/bus/core_bridge.v
 ```
 
-The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. `--operators` limits the draw to the named operators. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table, or from the operator for the crossing operators. A draw only appends rows.
+The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. `--operators` limits the draw to the named operators, and `--since <revision>` to the lines that the files add against that revision, so that a draw lands in new logic. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table, or from the operator for the crossing operators. A draw only appends rows.
 
 We commit the table on its own before its first run. A row leaves the table only when its mutant does not build or its logic is deleted from the design. A row shown to be equivalent stays with status `equivalent` and its reason, and we draw another. A real fault that the checks miss stays active and keeps `make mutation` failing until a check catches it.
 
