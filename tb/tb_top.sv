@@ -102,6 +102,8 @@ module tb_top;
     import "DPI-C" function int bench_host_retries(input int port);
     import "DPI-C" function void bench_phase_scan_start(input int port, input int start_phase, input longint now);
     import "DPI-C" function int bench_phase_scan_running(input longint now);
+    import "DPI-C" function int bench_phase_check_holds(input longint now);
+    import "DPI-C" function int bench_phase_check_running(input longint now);
     import "DPI-C" function void bench_receive_delay_written(input int port, input longint start, input int taps);
     import "DPI-C" function void bench_receive_delay_settled(input int port, input longint finish, input int taps);
 
@@ -503,7 +505,10 @@ module tb_top;
         longint started = $time;
         set_run(0);
         for (int block = 0; block < blocks; block++) begin
-            int handle = bench_host_table_block(host_port, block);
+            int handle;
+            // The trim's arrival check runs beside the load, and a move to the wanted phase resets the core.
+            while (bench_phase_check_holds($time)) #100ns;
+            handle = bench_host_table_block(host_port, block);
             finish_transfer(host_port, handle, $sformatf("table block %0d", block));
             if (access_status != 0) bench_fail("access", $sformatf("table block %0d ended with status %0d", block, access_status));
         end
@@ -847,6 +852,10 @@ module tb_top;
         run_value = 0;
     endtask
 
+    task automatic finish_phase_check();
+        while (bench_phase_check_running($time)) #100ns;
+    endtask
+
     // The delay moves one tap every 16 system cycles, so the host polls the busy bit.
     task automatic receive_delay(input int port, input int taps);
         int address = PORT_RECEIVE_DELAY + PORT_STRIDE * port;
@@ -1034,6 +1043,7 @@ module tb_top;
                 bench_readout_restart($time);
                 read(REFERENCE_PHASE, data);
                 phase_scan(int'(signed'(data[7:0])));
+                finish_phase_check();
             end
             WAIT_VALUE: begin
                 wait_register(int'(first), int'(second), int'(third), arguments > 3 ? int'(bench_event_argument(index, 3)) : 4000,
@@ -1136,6 +1146,7 @@ module tb_top;
         configure();
         configure_readout();
         load_tables();
+        finish_phase_check();
         read(OUTPUT_DELAY, data);
         bench_note($sformatf("OUTPUT_DELAY %0d", data));
         read(NEIGHBOR_READ_DELAY, data);

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <climits>
+#include <cmath>
 #include <cstdio>
 #include <memory>
 
@@ -11,7 +12,11 @@ namespace bench {
 namespace {
 
 constexpr int scan_positions = 32;
+constexpr int half_core_period_steps = 16;
 constexpr uint32_t grid_bits = 0x30;
+constexpr uint32_t ready_bits = 0x34;
+constexpr double lock_limit_us = 1000.0;
+constexpr double lock_poll_us = 10.0;
 
 std::string signed_text(int value) { return (value > 0 ? "+" : "") + std::to_string(value); }
 
@@ -19,8 +24,9 @@ std::string signed_text(int value) { return (value > 0 ? "+" : "") + std::to_str
 
 // GRID SCAN
 
-PhaseScan::PhaseScan(Ethernet& ethernet, int port, int start_phase, double settle_us, FailFunction failure, NoteFunction note)
-    : phase(start_phase), ethernet_(ethernet), port_(port), settle_us_(settle_us), fail_(failure), note_(note) {
+PhaseScan::PhaseScan(Ethernet& ethernet, const PhaseScanSettings& settings, FailFunction failure, NoteFunction note, ResetFunction core_reset)
+    : phase(settings.start_phase), ethernet_(ethernet), settings_(settings), port_(settings.port), fail_(failure), note_(note),
+      core_reset_(core_reset) {
     hold_dividers();
     steps_.swap(pending_);
 }
@@ -91,10 +97,10 @@ PhaseScan::Step PhaseScan::write_phase(int steps) {
     });
 }
 
-// Reads CLOCK_STATUS back to back until bits 4 and 5 are set or the limit has passed.
-PhaseScan::Step PhaseScan::wait_for_grids(double limit_us, std::function<void(bool)> done) {
+// Reads CLOCK_STATUS back to back until the bits are set or the limit has passed.
+PhaseScan::Step PhaseScan::wait_for_status(uint32_t bits, double limit_us, std::function<void(bool)> done) {
     auto handle = std::make_shared<int>(-1);
-    return [this, limit_us, done, handle](int64_t now) {
+    return [this, bits, limit_us, done, handle](int64_t now) {
         if (*handle < 0) *handle = ethernet_.transfer(port_, opcode_read, clock_status_address, 1, {});
         if (!ethernet_.hosts[port_].finished(*handle)) return false;
         const Transfer& read = ethernet_.hosts[port_].transfer(*handle);
@@ -104,7 +110,7 @@ PhaseScan::Step PhaseScan::wait_for_grids(double limit_us, std::function<void(bo
             done(false);
             return true;
         }
-        if ((read.result.at(0) & grid_bits) == grid_bits) {
+        if ((read.result.at(0) & bits) == bits) {
             done(true);
             return true;
         }
@@ -132,7 +138,7 @@ void PhaseScan::scan() {
     pending_.push_back(write_phase(-16));
     for (int position = 0; position < scan_positions; ++position) {
         pending_.push_back(access(opcode_write, clock_control_address, 3, expect_done("CLOCK_CONTROL re-arm")));
-        pending_.push_back(pause(settle_us_));
+        pending_.push_back(pause(settings_.settle_us));
         pending_.push_back(access(opcode_read, clock_status_address, 0, [this](Transfer& done) {
             if (done.status != status_done || done.result.empty()) {
                 fail("CLOCK_STATUS read in the scan ended with status " + std::to_string(done.status));
@@ -220,7 +226,7 @@ void PhaseScan::choose() {
     pending_.push_back(access(opcode_write, clock_control_address, 4, [this](Transfer& done) {
         if (done.status != status_done) fail("CLOCK_CONTROL divider restart ended with status " + std::to_string(done.status));
     }));
-    pending_.push_back(wait_for_grids(100.0, [this](bool good) {
+    pending_.push_back(wait_for_status(grid_bits, 100.0, [this](bool good) {
         if (!good) note_("phase scan: no grid verdict in 100 us after the divider restart");
         hold_dividers();
     }));
@@ -231,11 +237,16 @@ void PhaseScan::finish_scan() {
     pending_.push_back(access(opcode_write, clock_control_address, 0, [this](Transfer& done) {
         if (done.status != status_done) fail("CLOCK_CONTROL clear ended with status " + std::to_string(done.status));
     }));
-    pending_.push_back(wait_for_grids(100.0, [this](bool good) {
+    pending_.push_back(wait_for_status(grid_bits, 100.0, [this](bool good) {
         if (!good) fail("no grid verdict in 100 us after the scan");
     }));
+    pending_.push_back(settle_phase());
+}
+
+// REFERENCE_PHASE read until its last step has been sent, and checked against the steps written.
+PhaseScan::Step PhaseScan::settle_phase() {
     auto handle = std::make_shared<int>(-1);
-    pending_.push_back([this, handle](int64_t) {
+    return [this, handle](int64_t) {
         if (*handle < 0) *handle = ethernet_.transfer(port_, opcode_read, reference_phase_address, 1, {});
         if (!ethernet_.hosts[port_].finished(*handle)) return false;
         const Transfer& read = ethernet_.hosts[port_].transfer(*handle);
@@ -250,6 +261,107 @@ void PhaseScan::finish_scan() {
         const int expected = ((phase + 48) % 96 + 96) % 96 - 48;
         if ((read.result[0] & 0x7FFFFF00u) || offset != expected)
             fail("REFERENCE_PHASE reads " + hex_word(read.result[0]) + " after the host wrote " + signed_text(phase) + " in all");
+        return true;
+    };
+}
+
+// ARRIVAL CHECK
+
+// Core ready and the fast-command lane locked, then its arrival tells which divider phase the scan
+// kept.
+void PhaseScan::begin_check() {
+    check_started = true;
+    port_ = settings_.check_port;
+    pending_.push_back(wait_for_status(ready_bits, 100.0, [this](bool good) {
+        if (good) return;
+        fail("core not ready within 100 us after the scan");
+        abort_ = true;
+    }));
+    pending_.push_back(wait_for_lock(lock_limit_us));
+    steps_.insert(steps_.end(), pending_.begin(), pending_.end());
+    pending_.clear();
+}
+
+// Reads LANE_STATUS(29) every 10 us until bit 0 is set. A read refused while the core is held
+// counts as not locked.
+PhaseScan::Step PhaseScan::wait_for_lock(double limit_us) {
+    auto handle = std::make_shared<int>(-1);
+    auto next = std::make_shared<int64_t>(0);
+    return [this, limit_us, handle, next](int64_t now) {
+        if (*handle < 0) {
+            if (now < *next) return false;
+            *handle = ethernet_.transfer(port_, opcode_read, fast_command_status_address, 1, {});
+        }
+        if (!ethernet_.hosts[port_].finished(*handle)) return false;
+        const Transfer& read = ethernet_.hosts[port_].transfer(*handle);
+        *handle = -1;
+        if (read.status == status_done && !read.result.empty() && (read.result[0] & 1)) {
+            judge(static_cast<int>((read.result[0] >> 20) & 0xF));
+            return true;
+        }
+        if (now - step_start_ > static_cast<int64_t>(limit_us * 1e6)) {
+            fail("fast-command lane not locked within " + std::to_string(static_cast<int>(limit_us)) + " us after the scan");
+            abort_ = true;
+            return true;
+        }
+        *next = now + static_cast<int64_t>(lock_poll_us * 1e6);
+        return false;
+    };
+}
+
+// The two divider phases put slot 0 one link-clock period apart, and a reference moved by a whole
+// core period only renumbers the slots, so the arrival modulo 4 UI names the phase.
+void PhaseScan::judge(int arrival) {
+    arrivals.push_back(arrival);
+    const int distance = ((arrival - settings_.expected_arrival) % 4 + 4) % 4;
+    const std::string heard = "fast-command arrival " + std::to_string(arrival) + " at REFERENCE_PHASE " + signed_text(phase);
+    if (distance == 0) {
+        note_("phase check: " + heard + ", the installation's divider phase (arrival " + std::to_string(settings_.expected_arrival) +
+              " modulo 4)");
+        return;
+    }
+    if (distance == 2 && moves == 0) {
+        move_to_wanted_phase();
+        return;
+    }
+    if (distance == 2)
+        fail(heard + " after the move is still the other divider phase's, installation arrival " + std::to_string(settings_.expected_arrival));
+    else
+        fail(heard + " matches neither divider phase of the installation arrival " + std::to_string(settings_.expected_arrival));
+}
+
+// Half a core period toward the scan's start lands in the middle of the wanted phase's window,
+// where the other phase fails its check at once, so the restart loop can only settle on the wanted
+// one. No core access may start until the core is ready again.
+void PhaseScan::move_to_wanted_phase() {
+    const int steps = phase >= settings_.start_phase ? -half_core_period_steps : half_core_period_steps;
+    const int before = arrivals.back();
+    ++moves;
+    holding = true;
+    note_("phase check: fast-command arrival " + std::to_string(before) + " is the other divider phase's, moving REFERENCE_PHASE " +
+          signed_text(steps) + " to " + signed_text(phase + steps) + " and restarting both dividers");
+    pending_.push_back([this](int64_t now) {
+        core_reset_(now);
+        return true;
+    });
+    pending_.push_back(write_phase(steps));
+    pending_.push_back(settle_phase());
+    pending_.push_back(access(opcode_write, clock_control_address, 4, [this](Transfer& done) {
+        if (done.status != status_done) fail("CLOCK_CONTROL divider restart ended with status " + std::to_string(done.status));
+    }));
+    pending_.push_back(wait_for_status(ready_bits, 100.0, [this](bool good) {
+        holding = false;
+        if (good) return;
+        fail("grids and core not ready within 100 us after the move to the wanted phase");
+        abort_ = true;
+    }));
+    pending_.push_back(wait_for_lock(lock_limit_us));
+    pending_.push_back([this, before, steps](int64_t) {
+        // The check above has judged the new arrival, which must lie 2 UI from the old one.
+        const int expected = ((before - steps / 8) % 12 + 12) % 12;
+        if (!arrivals.empty() && arrivals.back() != expected)
+            fail("fast-command arrival " + std::to_string(arrivals.back()) + " after a move of " + signed_text(steps) + " steps from arrival " +
+                 std::to_string(before) + ", expected " + std::to_string(expected));
         return true;
     });
 }
@@ -292,6 +404,52 @@ ReceiveDelayTrack& receive_delay_track(int port) {
 namespace {
 
 std::unique_ptr<bench::PhaseScan> scan;
+int trims = 0;
+
+// The installation's fast-command arrival, unless the case plants another: the build starts slot 0
+// at the crossing-clock edge at the pins, and the word's last bit comes 11 UI after its first.
+int installation_arrival(const bench::Case& test_case) {
+    const double skew = test_case.real("fast_command_skew", 8.5);
+    const long derived = (static_cast<long>(std::floor(skew + 11.0)) % 12 + 12) % 12;
+    return static_cast<int>(test_case.integer("scan_arrival", derived));
+}
+
+// The trim's end: REFERENCE_PHASE against scan_expected within scan_tolerance, and the moves to the
+// wanted phase against the case's scan_moves entry of this trim.
+void end_trim(long long now) {
+    auto& state = *bench::current;
+    const int number = trims++;
+    char line[200];
+    std::snprintf(line, sizeof line, "trim %d ended at %lld ns at REFERENCE_PHASE %+d with %d move%s to the wanted phase", number + 1,
+                  now / 1000, scan->phase, scan->moves, scan->moves == 1 ? "" : "s");
+    state.note(line);
+    if (scan->found && state.test_case.has("scan_expected")) {
+        const long expected = state.test_case.integer("scan_expected", 0);
+        const long tolerance = state.test_case.integer("scan_tolerance", 1);
+        if (std::labs(scan->phase - expected) > tolerance)
+            state.fail("phase_scan", "scan ended at REFERENCE_PHASE " + std::to_string(scan->phase) + ", expected " +
+                                         std::to_string(expected) + " within " + std::to_string(tolerance));
+    }
+    if (state.test_case.has("scan_moves")) {
+        const auto moves = state.test_case.reals("scan_moves");
+        if (number >= static_cast<int>(moves.size()))
+            state.fail("phase_scan", "trim " + std::to_string(number + 1) + " has no scan_moves entry");
+        else if (scan->moves != static_cast<int>(moves[number]))
+            state.fail("phase_scan", "trim " + std::to_string(number + 1) + " made " + std::to_string(scan->moves) + " moves, expected " +
+                                         std::to_string(static_cast<int>(moves[number])));
+    }
+    scan.reset();
+}
+
+// Steps the arrival check and returns whether it still runs.
+bool check_running(long long now) {
+    bench::current->ethernet.advance(now);
+    if (!scan) return false;
+    if (!scan->check_started) scan->begin_check();
+    if (!scan->step(now)) return true;
+    end_trim(now);
+    return false;
+}
 
 }  // namespace
 
@@ -300,34 +458,44 @@ extern "C" {
 void bench_phase_scan_start(int port, int start_phase, long long now) {
     auto& state = *bench::current;
     state.note("phase scan on port " + std::string(1, static_cast<char>('A' + port)) + " from REFERENCE_PHASE " + std::to_string(start_phase));
+    bench::PhaseScanSettings settings;
+    settings.port = port;
+    settings.check_port = 1 - port;
+    settings.start_phase = start_phase;
+    settings.settle_us = state.test_case.real("scan_settle_us", 2.0);
+    settings.expected_arrival = installation_arrival(state.test_case);
     scan = std::make_unique<bench::PhaseScan>(
-        state.ethernet, port, start_phase, state.test_case.real("scan_settle_us", 2.0),
-        [](const std::string& check, const std::string& message) { bench::current->fail(check, message); },
-        [](const std::string& message) { bench::current->note(message); });
+        state.ethernet, settings, [](const std::string& check, const std::string& message) { bench::current->fail(check, message); },
+        [](const std::string& message) { bench::current->note(message); },
+        [](int64_t at) { bench::current->readout_restarts.push_back(at); });
     scan->step(now);
 }
 
-// Returns 1 while the scan runs. At its end the chosen REFERENCE_PHASE is checked against the
-// case's scan_expected, within scan_tolerance steps.
+// Returns 1 while the scan runs. A scan that found its position leaves the arrival check to follow.
 int bench_phase_scan_running(long long now) {
     auto& state = *bench::current;
     state.ethernet.advance(now);
-    if (!scan) return 0;
+    if (!scan || scan->check_started) return 0;
     if (!scan->step(now)) return 1;
-    if (scan->found && state.test_case.has("scan_expected")) {
-        const long expected = state.test_case.integer("scan_expected", 0);
-        const long tolerance = state.test_case.integer("scan_tolerance", 1);
-        if (std::labs(scan->phase - expected) > tolerance)
-            state.fail("phase_scan", "scan ended at REFERENCE_PHASE " + std::to_string(scan->phase) + ", expected " +
-                                         std::to_string(expected) + " within " + std::to_string(tolerance));
-    }
     char line[200];
     std::snprintf(line, sizeof line, "phase scan ended at %lld ns at REFERENCE_PHASE %+d after %zu scan%s%s", now / 1000, scan->phase,
                   scan->scans.size(), scan->scans.size() == 1 ? "" : "s", scan->restarted ? " and a divider restart" : "");
     state.note(line);
-    if (!scan->found) state.fail("phase_scan", "the scan found no position good on both sides");
+    if (!scan->found) {
+        state.fail("phase_scan", "the scan found no position good on both sides");
+        end_trim(now);
+    }
     return 0;
 }
+
+// The host calls this between table blocks, and waits while it returns 1, when a move to the
+// wanted phase resets the core.
+int bench_phase_check_holds(long long now) {
+    return check_running(now) && scan->holding ? 1 : 0;
+}
+
+// Returns 1 until the arrival check has ended.
+int bench_phase_check_running(long long now) { return check_running(now) ? 1 : 0; }
 
 void bench_receive_delay_written(int port, long long start, int taps) {
     bench::receive_delay_track(port).written(start, taps);
