@@ -101,7 +101,7 @@ The host centres the reference with the scan of the interface specification, sec
 * The 32 positions hold the window of the held divider phases whatever the insertion difference, because the pattern repeats every core period.
 * With D the difference between the two sides' reference skews, the positions good on both sides span the window less D less the aperture. The middle lies within half a step (130 ps) of the common run's centre, so each sample keeps half the run less 0.13 ns to the nearest edge. The host accepts a run of 4 positions or more, which leaves each sample at least 0.39 ns.
 * With the dividers on opposite phases the pairing check fails everywhere, and with D beyond the window less the aperture (3.8 ns) no position passes both reference checks. The host then restarts both dividers from the middle of one side's run, and a second scan without 4 common positions marks the board as out of its specification.
-* The scan keeps the divider phases that the grids held, so the reference time does not move on a board whose grids were already good. The host stores the result and writes it after each configuration, before the read slots are calibrated.
+* The scan keeps the divider phases that the grids held, which on a window edge may be either. The host then reads the fast-command arrival, and on the other phase it moves the reference by 16 steps, half a core period, and restarts both dividers, so every trim ends on the installation's phase. The host stores the result and writes it after each configuration, before the read slots are calibrated.
 
 Divider restart
 ~~~~~~~~~~~~~~~

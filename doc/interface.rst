@@ -108,11 +108,33 @@ The host centres the reference once per board with the following scan and keeps 
 #. Write REFERENCE_PHASE -16.
 #. For each of 32 positions, write CLOCK_CONTROL 3, wait at least 2 us (80 crossings), read CLOCK_STATUS bits 4 and 5, and write REFERENCE_PHASE +1. The 32 positions cover one core period, and the last write returns the reference to where the scan started.
 #. The positions with a good verdict form one run per side, which may wrap from the last position to the first. When at least 4 positions are good on both sides, the host moves the reference to the middle one of them, the lower of two middles.
-#. Write CLOCK_CONTROL 0, wait up to 100 us for CLOCK_STATUS bits 4 and 5, request a resync and calibrate the read slots as in the table load sequence below.
+#. Write CLOCK_CONTROL 0 and wait up to 100 us for CLOCK_STATUS bits 4 and 5.
+#. Wait up to 1 ms for the fast-command lane to lock (LANE_STATUS(29) bit 0) and read its arrival a. When a equals the installation's arrival a0 modulo 4, the trim is done.
+#. When a differs from a0 by 2 modulo 4, the scan kept the other divider phase. Write REFERENCE_PHASE -16 if the chosen position lies at or after the scan's start, +16 otherwise, and wait until bit 31 falls. Write CLOCK_CONTROL 4, wait up to 100 us for CLOCK_STATUS bits 2, 4 and 5 and read the arrival again once the lane has locked. It must now be a + 2 after -16 and a - 2 after +16, modulo 12.
+#. Request a resync and calibrate the read slots as in the table load sequence below.
+
+The host may load the tables while the lanes lock. The move and the restart of step 7 reset the core, so no table write may be in flight from the REFERENCE_PHASE write until CLOCK_STATUS bit 2 is back, or it ends with a bus error.
 
 With fewer than 4 common positions the host moves the reference to the middle of the left run, or of the right run when the left has none, writes CLOCK_CONTROL 4 and waits up to 100 us for bits 4 and 5. The restart loop then settles both dividers on the phases that pass at that position, the pairing check included, and the host scans again from step 1. A second scan with fewer than 4 common positions means that the two sides' insertions differ by more than the window allows, and the board is out of its specification.
 
-The window of one divider phase is 16 positions wide less the sampling aperture, and the scan covers twice that, so it finds the window for any insertion difference. Both sides sample the same reference, so the common run is the window less the difference between the two sides' insertions, and each sample keeps half of the run less half a position to the nearest edge. Four positions leave each sample at least 0.39 ns. A scan keeps the divider phases that it started with, so the slot numbering and the reference time stay where they were whenever the grids were good before the scan. When the build's phase lies on a window edge, the restart loop holds either phase when scan mode is set, and the two phases put the reference time one link-clock period (2 UI) apart. The grid verdicts cannot tell them apart, but the fast-command lane's arrival in LANE_STATUS(29) moves by 2 UI between them, so the host records the arrival with the trim. After every configuration the PLL starts again from the build's phase, and the host writes the stored REFERENCE_PHASE before it calibrates the read slots, so the restart loop finds the same divider phases at every power-up.
+The window of one divider phase is 16 positions wide less the sampling aperture, and the scan covers twice that, so it finds the window for any insertion difference. Both sides sample the same reference, so the common run is the window less the difference between the two sides' insertions, and each sample keeps half of the run less half a position to the nearest edge. Four positions leave each sample at least 0.39 ns. A scan keeps the divider phases that it started with. When the build's phase lies on a window edge, the restart loop holds either phase when scan mode is set, and the two phases put the reference time one link-clock period (2 UI) apart. The grid verdicts cannot tell them apart, so steps 6 and 7 settle it from the fast-command arrival. After every configuration the PLL starts again from the build's phase, and the host writes the stored REFERENCE_PHASE before it calibrates the read slots. Only the wanted phase passes there, so the restart loop finds it at every power-up.
+
+The wanted phase is the one that puts the reference time where the installation expects it against the fast command, and so the sorter and neighbor words where the receivers downstream take them.
+
+* Every board of an installation receives the fast command at the same phase against the crossing clock at its connector. The arrival a0 that the build's phase gives is therefore one installation setting, which the host keeps with the timing system's settings and not with a board's trim.
+* We derive a0 = floor(p + 11) mod 12, where p is the timing system's documented delay from the crossing-clock edge at the connector to the fast-command word's first bit, in UI. In our models the build's phase starts slot 0 at that edge, and the word's last bit comes 11 UI after its first. The testbench's skew of 8.5 UI gives a0 = 7.
+* On a board the offset between that edge and slot 0 also holds the LVDS input buffer and the clock insertion, which our models leave out (note "Interface timing budgets", section "Arrival and read slots"). The first board of an installation confirms a0 by the phase at which the receivers downstream take its words.
+
+The two divider phases start slot 0 one edge-clock period apart, so their arrivals always differ by 2 UI. A reference moved by a whole core period (32 steps) keeps the phase and only renumbers the slots, which moves the arrival by 4 UI, and the read slot calibration then finds the same R. The host therefore compares a with a0 modulo 4, and with a0 = 7 the other phase reads 5 or 9.
+
+An arrival an odd number of UI from a0 matches neither phase. The fast command then reaches the board about a UI from where the installation's setting puts it, through its cable, the timing system or a wrong a0, and no move of the reference corrects that. The host stores no trim and reports the board. A second move in one trim, or an arrival after the move that is not 2 UI from the first, is treated the same way.
+
+The move of step 7 needs no second scan.
+
+* The scan's 32 positions are one core period, and the other phase samples one edge-clock period later, half a core period or 16 positions. The windows of the two phases therefore alternate every 16 positions, each 16 positions wide less the aperture.
+* Both sides and both phases shift alike, so the middle of the kept phase's common run lies 16 positions from the middle of the wanted phase's, and the move keeps the scan's margin of half the run less half a position.
+* There the other phase's samples lie 8 steps (2.08 ns) from both edges of its window. A restart that picks it gets a bad verdict once the grid's history is full, about 8 crossings after the release, and the controller returns to HOLD. The wanted phase passes within 23 crossings (note "Clock and reset plan", section "Divider restart"). Each restart picks either phase with about equal odds, so the loop settles on the wanted phase after two restarts on average, well inside the 100 us wait.
+* Moving toward the scan's start keeps the reference among the positions scanned. Either direction gives the same R.
 
 PORT_RECEIVE_DELAY(p) sets the delay of port p's five RGMII receive pins in taps of the DELAYF delay line (25 ps each, an assumed figure) from the delay that the RGMII budget chooses (note "Ethernet ports", section "RGMII timing budget"). The reload value lies at tap 39 of 128, so a write is clamped to -39 to +88 and the register reads back the clamped value once reached. After a write the port moves its delay by one tap every 16 system cycles, with DIRECTION set three cycles before MOVE rises, and bit 31 reads high until the delay is reached. A move shifts the sampling point under a running frame, and a frame that fails its FCS is dropped and counted as any other. A delay far outside the eye can also cost a burst its start delimiter, and the MAC skips such a burst without a count (note "Ethernet ports", section "MAC"), so the centring procedure below counts replies as well as FRAMES_DROPPED(p). A write while bit 31 is set ends with a bus error.
 

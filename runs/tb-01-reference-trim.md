@@ -51,7 +51,7 @@ With the data 0.1 ns behind the receive clock's edge in the models, every nibble
 
 ## What failed or went unchecked
 
-* `reference_trim_late_other` and `receive_delay_edge` fail and are listed misses, for the reasons above.
+* `reference_trim_late_other` and `receive_delay_edge` fail and are listed misses, for the reasons above. The arrival check of the record "Reference trim ends on the installation's divider phase" later made `reference_trim_late_other` pass.
 * When the host clears RUN in the first step of the scan while the grids hold the core in reset, the write ends with a bus error. The note does not say what the host does then. RUN is clear after configuration, so our host notes the refusal and goes on.
 * Both grids see the same reference and clocks in our models, so the path with fewer than 4 common positions, the divider restart and the second scan, never ran.
 * Receive delays below the budget's tap cannot be modelled in time, so negative settings are checked at the registers only. The DELAYF step of 25 ps and tap 39 are the interface note's assumed figures.

@@ -18,7 +18,7 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `ethernet_test.cpp` | self-test of the Ethernet side against a stand-in board written from the interface specification |
 | `run_cases.py` | runs every case as its own simulation process in parallel and prints one line per case |
 | `coverage_summary.py` | RTL line coverage of every file from the merged Verilator coverage of all cases, against the list of unreachable lines |
-| `trim.hpp`, `trim.cpp` | host scan of the reference phase, receive delay moves and the frames they may cost |
+| `trim.hpp`, `trim.cpp` | host scan of the reference phase and its arrival check, receive delay moves and the frames they may cost |
 
 ## Host procedure
 
@@ -158,9 +158,9 @@ Two figures of the board are injected into the crossing PLL's CLKOS, the phase r
 
 With the reference at the build's position the samples of the wanted divider phase lie 2.083 ns from the reference's edges. At a delay of 2.083 ns either way the samples of both divider phases sit on an edge, so with some jitter no restart keeps a verdict and the core never leaves reset. `not_ready_us` makes the host read CLOCK_STATUS for that long before anything else and fires `grid_start` if the core is ready.
 
-With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, sets scan mode, waits 20 us and checks the crossing PLL's lock, steps back by 16 and scans 32 positions with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each. With at least 4 positions good on both sides it moves to their middle, clears scan mode and waits up to 100 us for both verdicts. With fewer it moves to the middle of the left run, or of the right one, restarts both dividers, waits for the verdicts and scans once more from the start. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core and the read slot calibration.
+With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, sets scan mode, waits 20 us and checks the crossing PLL's lock, steps back by 16 and scans 32 positions with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each. With at least 4 positions good on both sides it moves to their middle, clears scan mode and waits up to 100 us for both verdicts. With fewer it moves to the middle of the left run, or of the right one, restarts both dividers, waits for the verdicts and scans once more from the start. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core, the table load and the read slot calibration.
 
-With the reference on a window edge the restart loop keeps restarting, and scan mode stops it in whichever divider phase it holds then. The scan keeps that phase, so the outcome depends on when the host's write lands. `reference_trim_late` and `reference_trim_late_other` differ only in that time.
+With the reference on a window edge the restart loop keeps restarting, and scan mode stops it in whichever divider phase it holds then. The scan keeps that phase, which depends on when the host's write lands. `reference_trim_late` and `reference_trim_late_other` differ only in that time. The arrival check of the specification then reads the fast-command arrival and, on the other phase, moves the reference by 16 steps toward the scan's start and restarts both dividers. It runs on the other port beside the table load, whose next block waits while the move and the restart hold the core in reset, and the host finishes it before the lock wait. The installation's arrival is `scan_arrival`, or else follows from `fast_command_skew` with slot 0 starting at the crossing-clock edge at the pins, 7 for the default of 8.5 UI.
 
 A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. The register reads the sum modulo 96, from -48 to +47. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED or FRAMES_DROPPED, within the two frames that the counter read may overtake.
 
@@ -192,7 +192,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `lock` | a wait for lock, resync or activity ran out of time |
 | `coverage` | fewer than 90 % of the settled crossings were compared |
 | `grid_start` | the core was ready within `not_ready_us` of power-up, before the phase scan |
-| `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, or the scan ended more than `scan_tolerance` steps from `scan_expected` |
+| `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, the fast-command arrival matched neither divider phase or was still the other one or not 2 UI away after the move, the trim ended more than `scan_tolerance` steps from `scan_expected`, or it made other moves than `scan_moves` gives |
 | `pll_phase` | the crossing PLL model counted a PHASESTEP pulse that broke its 5 ns rules |
 | `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
 | `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates or kept-hit kinds was not reached, or RUN was set outside the span whose momentum words were loaded |
@@ -238,7 +238,8 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `first_cycle_attempts`, `first_cycle_offset_cycles`, `first_cycle_late_ps` | tries and first distance of `first_cycle system`, and a planted fault that starts the held frame and the L1As of `first_cycle` that much later |
 | `expect_fail` | the checks that must fire, and no others, for the case to pass |
 | `reference_delay_ps`, `reference_jitter_ps` | reference delay and jitter injected into the crossing PLL model |
-| `not_ready_us`, `phase_scan`, `scan_settle_us`, `scan_expected`, `scan_tolerance` | the wait that must see the core in reset, the scan at power-up, its settling time per position and where it must end |
+| `not_ready_us`, `phase_scan`, `scan_settle_us`, `scan_expected`, `scan_tolerance` | the wait that must see the core in reset, the scan at power-up, its settling time per position and where the trim must end |
+| `scan_arrival`, `scan_moves` | the installation's fast-command arrival given to the host, and the moves to the wanted phase that each trim of the case must make, in order |
 | `latency_expected` | the latency of the nominal case with the same stimulus |
 | `table_start_us` | time from power-up to the table load in the estimate of the loaded span, 60 by default and longer with a scan |
 | `pll_rule_ps`, `corrupt_frames_sent` | planted faults: a PHASESTEP counting limit above the RTL's pulse, and frames added to the PHY's count after receive delay moves |
@@ -311,6 +312,8 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `reference_trim_nominal` | the scan at power-up with the reference at the build's position ends within one step of it |
 | `reference_trim_early`, `reference_trim_late` | the reference 2.083 ns early or late with 150 ps of jitter keeps the core in reset for 300 us, the scan finds the window, and the board runs at the nominal case's latency |
 | `reference_trim_late_other` | as `reference_trim_late` with scan mode set 10 us later, when the other divider phase is held, and the board must still run at the nominal case's latency |
+| `reference_trim_both_phases` | the trim of `reference_trim_late`, which moves nothing, then the reference 16 steps later in the other phase's window and a second trim from there, which moves once and ends at the same REFERENCE_PHASE, arrival and latency |
+| `reference_trim_arrival_fault` | a planted installation arrival one UI from the board's and a planted move count make `phase_scan` fire |
 | `reference_late_untrimmed` | a reference 3.0 ns late without a scan comes up on the other divider phase, and `reference_offset` and `latency_expected` must fire |
 | `reference_step_running` | three steps and back while running change nothing, and twelve steps reset the core, which returns at its latency once the reference is back and a resync has run |
 | `receive_delay_move` | both ports' receive delays moved inside the data eye under background requests, read back when done |
