@@ -443,8 +443,8 @@ void end_trim(long long now) {
 
 // Steps the arrival check and returns whether it still runs.
 bool check_running(long long now) {
-    bench::current->ethernet.advance(now);
     if (!scan) return false;
+    bench::current->ethernet.advance(now);
     if (!scan->check_started) scan->begin_check();
     if (!scan->step(now)) return true;
     end_trim(now);
