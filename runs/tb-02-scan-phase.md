@@ -1,6 +1,6 @@
 # Reference trim ends on the installation's divider phase
 
-We ran the top-level testbench at CI length on the RTL of main at cf88587 with the host procedure of commit c0512dc and the cases of aa6b114. `make -C tb ci JOBS=4` ran all 48 cases in 14 minutes 49 seconds. 47 passed and `receive_delay_edge` failed as its listed miss. The before runs used the testbench of cf88587 on the same RTL, through `run_cases.py --mode ci`.
+We ran the top-level testbench at CI length on the RTL of main at cf88587 with the host procedure of commit c0512dc and the cases of aa6b114. `make -C tb ci JOBS=4` ran all 48 cases in 14 minutes 49 seconds. 47 passed and `receive_delay_edge` failed as its listed miss. The before runs used the testbench of cf88587 on the same RTL, through `run_cases.py --mode ci`. At ba0db20, which leaves the Ethernet model alone between table blocks when no trim runs, `reference_trim_late_other`, `reference_trim_both_phases`, `reference_trim_arrival_fault` and `smoke` gave the same results again.
 
 ## Cause and fix
 
