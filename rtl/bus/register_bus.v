@@ -56,6 +56,7 @@ module register_bus #(
   input  wire [1:0]  port_a_status,
   input  wire [31:0] port_a_frames_received,
   input  wire [31:0] port_a_frames_dropped,
+  input  wire [31:0] port_a_bursts_unframed,
   input  wire [31:0] port_a_packets_ignored,
   input  wire [31:0] port_a_frames_sent,
   output reg         port_a_mdio_start,
@@ -74,6 +75,7 @@ module register_bus #(
   input  wire [1:0]  port_b_status,
   input  wire [31:0] port_b_frames_received,
   input  wire [31:0] port_b_frames_dropped,
+  input  wire [31:0] port_b_bursts_unframed,
   input  wire [31:0] port_b_packets_ignored,
   input  wire [31:0] port_b_frames_sent,
   output reg         port_b_mdio_start,
@@ -126,6 +128,7 @@ module register_bus #(
   localparam [3:0] FRAMES_SENT = 4'd8;
   localparam [3:0] MDIO_ACCESS = 4'd9;
   localparam [3:0] RECEIVE_DELAY = 4'd10;
+  localparam [3:0] BURSTS_UNFRAMED = 4'd11;
 
   // Register that a local write changes, decoded in LOCAL and applied in ANSWER.
   localparam [3:0] TARGET_NONE = 4'd0;
@@ -202,7 +205,7 @@ module register_bus #(
   end
 
   // SYSTEM BLOCK DECODE
-  wire       port_range = address[23:5] == 19'd1 && address[3:0] <= RECEIVE_DELAY;
+  wire       port_range = address[23:5] == 19'd1 && address[3:0] <= BURSTS_UNFRAMED;
   wire       port_select = address[4];
   wire [3:0] port_register = address[3:0];
 
@@ -265,11 +268,15 @@ module register_bus #(
           local_error = write && mdio_busy_held[port_select];
           write_target = TARGET_MDIO_ACCESS;
         end
-        default: begin
+        RECEIVE_DELAY: begin
           port_read_data = port_select ? {delay_busy_held[1], 23'd0, port_b_delay}
                                         : {delay_busy_held[0], 23'd0, port_a_delay};
           local_error = write && delay_busy_held[port_select];
           write_target = TARGET_RECEIVE_DELAY;
+        end
+        default: begin
+          port_read_data = port_select ? port_b_bursts_unframed : port_a_bursts_unframed;
+          local_error = write;
         end
       endcase
     end else begin

@@ -39,6 +39,7 @@ module ethernet_mac #(
     // STATUS AND MDIO_ACCESS
     output wire [31:0] frames_received,
     output wire [31:0] frames_dropped,
+    output wire [31:0] bursts_unframed,
     output reg  [31:0] frames_sent,
     output wire        phy_configured,
     input  wire        mdio_access_write,
@@ -103,6 +104,7 @@ module ethernet_mac #(
     wire       fifo_full;
     wire       frame_good;
     wire       frame_dropped;
+    wire       burst_unframed;
 
     mac_receiver receiver (
         .clock           (rgmii_rx_clock),
@@ -116,7 +118,8 @@ module ethernet_mac #(
         .fifo_discard    (fifo_discard),
         .fifo_full       (fifo_full),
         .frame_good      (frame_good),
-        .frame_dropped   (frame_dropped)
+        .frame_dropped   (frame_dropped),
+        .burst_unframed  (burst_unframed)
     );
 
     frame_fifo fifo (
@@ -156,6 +159,16 @@ module ethernet_mac #(
         .power_up_reset (power_up_reset),
         .reset          (system_reset),
         .count          (frames_dropped)
+    );
+
+    mac_count_sync unframed_count (
+        .source_clock   (rgmii_rx_clock),
+        .source_reset   (rx_power_up_reset),
+        .event_pulse    (burst_unframed),
+        .clock          (system_clock),
+        .power_up_reset (power_up_reset),
+        .reset          (system_reset),
+        .count          (bursts_unframed)
     );
 
     // TRANSMIT

@@ -55,6 +55,7 @@ module ethernet_port #(
   // COUNTS AND STATUS
   output wire [31:0] frames_received,
   output wire [31:0] frames_dropped,
+  output wire [31:0] bursts_unframed,
   output wire [31:0] packets_ignored,
   output wire [31:0] frames_sent,
   output wire        phy_configured,
@@ -128,6 +129,7 @@ module ethernet_port #(
     .transmit_ready         (transmit_ready),
     .frames_received        (frames_received),
     .frames_dropped         (frames_dropped),
+    .bursts_unframed        (bursts_unframed),
     .frames_sent            (frames_sent),
     .phy_configured         (phy_configured),
     .mdio_access_write      (mdio_start),

@@ -16,7 +16,8 @@ module mac_receiver #(
     output reg        fifo_discard,
     input  wire       fifo_full,
     output reg        frame_good,
-    output reg        frame_dropped
+    output reg        frame_dropped,
+    output reg        burst_unframed
 );
 
     localparam [7:0] PREAMBLE_BYTE = 8'h55;
@@ -57,6 +58,7 @@ module mac_receiver #(
         fifo_discard <= 1'b0;
         frame_good <= 1'b0;
         frame_dropped <= 1'b0;
+        burst_unframed <= 1'b0;
 
         // RESET
         // A frame cut by the reset, or one that starts while it lasts, is dropped and counted once.
@@ -75,14 +77,22 @@ module mac_receiver #(
                     receive_error <= 1'b0;
                     overflow <= 1'b0;
                     held_count <= 3'd0;
-                    if (!data_valid)
+
+                    // START DELIMITER SEARCH
+                    // A burst without the delimiter is counted once, when the MAC gives it up: at
+                    // its first byte that is neither preamble nor delimiter, or at the fall of
+                    // RX_DV after preamble only.
+                    if (!data_valid) begin
                         state <= IDLE;
-                    else if (data == START_BYTE)
+                        burst_unframed <= state == PREAMBLE;
+                    end else if (data == START_BYTE) begin
                         state <= FRAME;
-                    else if (data == PREAMBLE_BYTE)
+                    end else if (data == PREAMBLE_BYTE) begin
                         state <= PREAMBLE;
-                    else
+                    end else begin
                         state <= SKIP;
+                        burst_unframed <= 1'b1;
+                    end
                 end
 
                 // FRAME BYTES

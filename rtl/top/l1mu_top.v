@@ -368,6 +368,7 @@ module l1mu_top #(
     wire        port_a_configured;
     wire [31:0] port_a_frames_received;
     wire [31:0] port_a_frames_dropped;
+    wire [31:0] port_a_bursts_unframed;
     wire [31:0] port_a_packets_ignored;
     wire [31:0] port_a_frames_sent;
     wire        port_a_mdio_start;
@@ -385,6 +386,7 @@ module l1mu_top #(
     wire        port_b_configured;
     wire [31:0] port_b_frames_received;
     wire [31:0] port_b_frames_dropped;
+    wire [31:0] port_b_bursts_unframed;
     wire [31:0] port_b_packets_ignored;
     wire [31:0] port_b_frames_sent;
     wire        port_b_mdio_start;
@@ -442,6 +444,7 @@ module l1mu_top #(
         .port_a_status            ({port_a_configured, phy_a_rx_present}),
         .port_a_frames_received   (port_a_frames_received),
         .port_a_frames_dropped    (port_a_frames_dropped),
+        .port_a_bursts_unframed   (port_a_bursts_unframed),
         .port_a_packets_ignored   (port_a_packets_ignored),
         .port_a_frames_sent       (port_a_frames_sent),
         .port_a_mdio_start        (port_a_mdio_start),
@@ -458,6 +461,7 @@ module l1mu_top #(
         .port_b_status            ({port_b_configured, phy_b_rx_present}),
         .port_b_frames_received   (port_b_frames_received),
         .port_b_frames_dropped    (port_b_frames_dropped),
+        .port_b_bursts_unframed   (port_b_bursts_unframed),
         .port_b_packets_ignored   (port_b_packets_ignored),
         .port_b_frames_sent       (port_b_frames_sent),
         .port_b_mdio_start        (port_b_mdio_start),
@@ -714,6 +718,7 @@ module l1mu_top #(
         .readout_length       (readout_stream_length),
         .frames_received      (port_a_frames_received),
         .frames_dropped       (port_a_frames_dropped),
+        .bursts_unframed      (port_a_bursts_unframed),
         .packets_ignored      (port_a_packets_ignored),
         .frames_sent          (port_a_frames_sent),
         .phy_configured       (port_a_configured),
@@ -769,6 +774,7 @@ module l1mu_top #(
         .readout_length       (readout_stream_length),
         .frames_received      (port_b_frames_received),
         .frames_dropped       (port_b_frames_dropped),
+        .bursts_unframed      (port_b_bursts_unframed),
         .packets_ignored      (port_b_packets_ignored),
         .frames_sent          (port_b_frames_sent),
         .phy_configured       (port_b_configured),

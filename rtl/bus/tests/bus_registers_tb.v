@@ -81,6 +81,7 @@ module bus_registers_tb;
     .port_a_override(port_a_override), .port_a_mac(port_a_mac), .port_a_ip(port_a_ip),
     .port_a_status(2'b01), .port_a_frames_received(32'hA000_0001),
     .port_a_frames_dropped(32'hA000_0002), .port_a_packets_ignored(32'hA000_0003),
+    .port_a_bursts_unframed(32'hA000_000B),
     .port_a_frames_sent(32'hA000_0004), .port_a_mdio_start(port_a_mdio_start),
     .port_a_mdio_command(port_a_mdio_command), .port_a_mdio_busy(mdio_busy[0]),
     .port_a_mdio_read_data(16'h1A2B),
@@ -88,6 +89,7 @@ module bus_registers_tb;
     .port_b_override(port_b_override), .port_b_mac(port_b_mac), .port_b_ip(port_b_ip),
     .port_b_status(2'b10), .port_b_frames_received(32'hB000_0001),
     .port_b_frames_dropped(32'hB000_0002), .port_b_packets_ignored(32'hB000_0003),
+    .port_b_bursts_unframed(32'hB000_000B),
     .port_b_frames_sent(32'hB000_0004), .port_b_mdio_start(port_b_mdio_start),
     .port_b_mdio_command(port_b_mdio_command), .port_b_mdio_busy(mdio_busy[1]),
     .port_b_mdio_read_data(16'h3C4D),
@@ -510,9 +512,12 @@ module bus_registers_tb;
     expect_read(24'h000036, 32'hB0000002);
     expect_read(24'h000027, 32'hA0000003);
     expect_read(24'h000038, 32'hB0000004);
+    expect_read(24'h00002B, 32'hA000000B);
+    expect_read(24'h00003B, 32'hB000000B);
     for (k = 4; k < 9; k = k + 1)
       expect_write(24'h000020 + k, 32'd0, 1'b1);
-    expect_read_error(24'h00002B);
+    expect_write(24'h00002B, 32'd0, 1'b1);
+    expect_read_error(24'h00002C);
     expect_read_error(24'h00003F);
     expect_read_error(24'h000016);
 

@@ -8,7 +8,7 @@ CLOCKING := $(addprefix $(ROOT)/rtl/top/,board_clocking.v crossing_grid.v divide
 MODELS := $(addprefix $(ROOT)/sim/ecp5/,ehxplll.v clkdivf.v eclksyncb.v eclkbridgecs.v iddrx1f.v oddrx1f.v delayf.v delayg.v)
 VERILATOR_FLAGS := --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module mac_tb
 
-.PHONY: test lint plant plant-fcs plant-flush plant-phase plant-duty plant-gap
+.PHONY: test lint plant plant-fcs plant-flush plant-phase plant-duty plant-gap plant-unframed
 
 test: lint $(BUILD)/tb/Vmac_tb
 	set -o pipefail; $(BUILD)/tb/Vmac_tb +ppm=100 | tee $(BUILD)/test_fast.log
@@ -24,7 +24,7 @@ lint:
 
 # PLANTED FAULTS
 # Each planted build must fail, and fail on the check named after it. Run them with make -j3 plant.
-plant: plant-fcs plant-flush plant-phase plant-duty plant-gap
+plant: plant-fcs plant-flush plant-phase plant-duty plant-gap plant-unframed
 
 define planted
 	@if $(BUILD)/$(1)/Vmac_tb > $(BUILD)/$(1).log 2>&1; then echo "$(1): planted fault not caught"; exit 1; \
@@ -40,6 +40,15 @@ plant-fcs: $(RTL) $(CLOCKING) $(MODELS) mac_tb.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/fcs $(MODELS) $(CLOCKING) $(filter-out %/mac_receiver.v,$(RTL)) \
 		$(BUILD)/fcs/rtl/mac_receiver.v mac_tb.sv > $(BUILD)/fcs/build.log
 	$(call planted,fcs,good frames delivered whole)
+
+# A burst that leaves the preamble on a byte other than the delimiter is skipped without a count.
+plant-unframed: $(RTL) $(CLOCKING) $(MODELS) mac_tb.sv
+	mkdir -p $(BUILD)/unframed/rtl
+	sed "s/burst_unframed <= 1'b1;/burst_unframed <= 1'b0;/" $(ROOT)/rtl/ethernet/mac_receiver.v > $(BUILD)/unframed/rtl/mac_receiver.v
+	! cmp -s $(ROOT)/rtl/ethernet/mac_receiver.v $(BUILD)/unframed/rtl/mac_receiver.v
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/unframed $(MODELS) $(CLOCKING) $(filter-out %/mac_receiver.v,$(RTL)) \
+		$(BUILD)/unframed/rtl/mac_receiver.v mac_tb.sv > $(BUILD)/unframed/build.log
+	$(call planted,unframed,burst with its start delimiter a nibble late)
 
 # A read-side reset keeps the read pointer instead of loading the commit pointer.
 plant-flush: $(RTL) $(CLOCKING) $(MODELS) mac_tb.sv

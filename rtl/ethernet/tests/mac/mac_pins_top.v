@@ -81,6 +81,7 @@ module mac_pins_top (
     wire        frame_ready;
     wire [31:0] frames_received;
     wire [31:0] frames_dropped;
+    wire [31:0] bursts_unframed;
     wire [31:0] frames_sent;
     wire [31:0] mdio_status;
     wire        phy_configured;
@@ -113,6 +114,7 @@ module mac_pins_top (
         .transmit_ready         (frame_ready),
         .frames_received        (frames_received),
         .frames_dropped         (frames_dropped),
+        .bursts_unframed        (bursts_unframed),
         .frames_sent            (frames_sent),
         .phy_configured         (phy_configured),
         .mdio_access_write      (access_strobe == 2'b01),
@@ -130,7 +132,7 @@ module mac_pins_top (
     reg [3:0] lights;
 
     always @(posedge system_clock)
-        lights <= {^frames_received, ^frames_dropped, ^frames_sent, ^mdio_status ^ phy_configured};
+        lights <= {^frames_received, ^frames_dropped ^ ^bursts_unframed, ^frames_sent, ^mdio_status ^ phy_configured};
 
     assign led = lights;
 

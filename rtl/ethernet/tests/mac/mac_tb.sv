@@ -1,4 +1,4 @@
-// MAC layer test: RGMII frames both ways, frame FIFO side resets and full, MDIO against a PHY model.
+// MAC layer test: RGMII frames both ways, bursts without a start delimiter, frame FIFO side resets and full, MDIO against a PHY model.
 `timescale 1ps/100fs
 
 module mac_tb #(
@@ -85,6 +85,7 @@ module mac_tb #(
 
     wire [31:0] frames_received;
     wire [31:0] frames_dropped;
+    wire [31:0] bursts_unframed;
     wire [31:0] frames_sent;
     wire        phy_configured;
     logic       mdio_access_write = 1'b0;
@@ -119,6 +120,7 @@ module mac_tb #(
         .transmit_ready         (transmit_ready),
         .frames_received        (frames_received),
         .frames_dropped         (frames_dropped),
+        .bursts_unframed        (bursts_unframed),
         .frames_sent            (frames_sent),
         .phy_configured         (phy_configured),
         .mdio_access_write      (mdio_access_write),
@@ -184,13 +186,9 @@ module mac_tb #(
         rgmii_rx_control <= rx_current[8] ^ rx_current[9];
     end
 
-    // Options: corrupt the FCS, raise RX_ER on byte error_at, leave a gap of gap idle bytes.
-    task automatic phy_send(input logic [7:0] payload[$], input bit bad_fcs = 0, input int error_at = -1,
-                            input int gap = 12);
-        logic [7:0] wire_bytes[$];
+    function automatic void frame_bytes(ref logic [7:0] wire_bytes[$], input logic [7:0] payload[$]);
         logic [31:0] fcs = reference_fcs(payload);
-        if (bad_fcs)
-            fcs = fcs ^ 32'h0000_0100;
+        wire_bytes.delete();
         for (int i = 0; i < 7; i++)
             wire_bytes.push_back(8'h55);
         wire_bytes.push_back(8'hD5);
@@ -198,8 +196,46 @@ module mac_tb #(
             wire_bytes.push_back(payload[i]);
         for (int i = 0; i < 4; i++)
             wire_bytes.push_back(fcs[8 * i +: 8]);
+    endfunction
+
+    // Options: corrupt the FCS, raise RX_ER on byte error_at, leave a gap of gap idle bytes.
+    task automatic phy_send(input logic [7:0] payload[$], input bit bad_fcs = 0, input int error_at = -1,
+                            input int gap = 12);
+        logic [7:0] wire_bytes[$];
+        frame_bytes(wire_bytes, payload);
+        if (bad_fcs)
+            wire_bytes[wire_bytes.size() - 3] ^= 8'h01;
         foreach (wire_bytes[i])
             rx_queue.push_back({i == error_at + 8 ? 1'b1 : 1'b0, 1'b1, wire_bytes[i]});
+        for (int i = 0; i < gap; i++)
+            rx_queue.push_back(10'd0);
+    endtask
+
+    // One burst of the given bytes with RX_DV high and no RX_ER.
+    task automatic phy_burst(input logic [7:0] bytes[$], input int gap = 12);
+        foreach (bytes[i])
+            rx_queue.push_back({2'b01, bytes[i]});
+        for (int i = 0; i < gap; i++)
+            rx_queue.push_back(10'd0);
+    endtask
+
+    // A frame as the MAC samples it when every nibble is taken one edge late, as with the receive
+    // delay past the data eye. Each byte pairs its own low nibble with the high nibble of the byte
+    // before, RX_CTL's rising sample is the falling one before it, so RX_DV lasts one byte longer
+    // and that byte carries RX_ER, and the start delimiter reads 0x?D.
+    task automatic phy_send_late(input logic [7:0] payload[$], input int gap = 12);
+        logic [7:0] wire_bytes[$];
+        logic [9:0] previous;
+        logic [9:0] current;
+        logic       valid;
+        frame_bytes(wire_bytes, payload);
+        previous = 10'd0;
+        for (int k = 0; k <= wire_bytes.size(); k++) begin
+            current = k < wire_bytes.size() ? {2'b01, wire_bytes[k]} : 10'd0;
+            valid = previous[8] ^ previous[9];
+            rx_queue.push_back({valid ^ current[8], valid, current[3:0], previous[7:4]});
+            previous = current;
+        end
         for (int i = 0; i < gap; i++)
             rx_queue.push_back(10'd0);
     endtask
@@ -434,7 +470,10 @@ module mac_tb #(
         logic [7:0] payload[$];
         integer received_before;
         integer dropped_before;
+        integer unframed_before;
+        integer delivered_before;
         integer sent_before;
+        logic [7:0] burst[$];
         integer lengths[$];
         frame_t sent_frames[$];
         bit good;
@@ -473,6 +512,7 @@ module mac_tb #(
         // GOOD AND BAD FRAMES
         received_before = frames_received;
         dropped_before = frames_dropped;
+        unframed_before = bursts_unframed;
         lengths = '{60, 61, 100, 1000, 1518, 64, 333};
         foreach (lengths[i]) begin
             random_payload(payload, lengths[i]);
@@ -495,7 +535,49 @@ module mac_tb #(
                  frames_received - received_before, frames_dropped - dropped_before);
         check("good frames delivered whole, bad FCS, runt, oversize and RX_ER dropped",
               expected.size() == 0 && receive_errors == 0 && frames_received - received_before == 8
-              && frames_dropped - dropped_before == 4);
+              && frames_dropped - dropped_before == 4 && bursts_unframed == unframed_before);
+
+        // BURSTS WITHOUT A START DELIMITER
+        received_before = frames_received;
+        dropped_before = frames_dropped;
+        unframed_before = bursts_unframed;
+        delivered_before = delivered;
+        random_payload(payload, 100);
+        phy_send_late(payload);
+        phy_drain();
+        $display("info  %0d received, %0d dropped, %0d unframed", frames_received - received_before,
+                 frames_dropped - dropped_before, bursts_unframed - unframed_before);
+        check("burst with its start delimiter a nibble late counted once as unframed",
+              bursts_unframed - unframed_before == 1 && frames_received == received_before
+              && frames_dropped == dropped_before && delivered == delivered_before && receive_errors == 0);
+
+        // The bad first byte is followed by a whole good frame, which the MAC must not look for.
+        random_payload(payload, 100);
+        frame_bytes(burst, payload);
+        burst.push_front(8'h1F);
+        phy_burst(burst);
+        phy_drain();
+        check("burst with a bad first byte counted once as unframed, the frame inside it not taken",
+              bursts_unframed - unframed_before == 2 && frames_received == received_before
+              && frames_dropped == dropped_before && delivered == delivered_before && receive_errors == 0);
+
+        // Preamble alone one idle byte ahead of a good frame, then a delimiter with nothing after it
+        burst = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55};
+        phy_burst(burst, 1);
+        random_payload(payload, 100);
+        phy_send(payload);
+        expect_frame(payload);
+        burst = '{8'h55, 8'h55, 8'hD5};
+        phy_burst(burst);
+        random_payload(payload, 64);
+        phy_send(payload);
+        expect_frame(payload);
+        phy_drain();
+        check("burst of preamble only counted once as unframed",
+              bursts_unframed - unframed_before == 3);
+        check("good frames after unframed bursts received whole, a delimiter alone dropped",
+              expected.size() == 0 && receive_errors == 0 && frames_received - received_before == 2
+              && frames_dropped - dropped_before == 1);
 
         // BACK TO BACK AT THE MINIMUM GAP WITH A STALLING READER
         random_ready = 1;
@@ -534,6 +616,7 @@ module mac_tb #(
         receive_ready <= 1'b0;
         received_before = frames_received;
         dropped_before = frames_dropped;
+        unframed_before = bursts_unframed;
         for (int i = 0; i < 2; i++) begin
             random_payload(payload, 400);
             phy_send(payload);
@@ -552,7 +635,7 @@ module mac_tb #(
         wait_system(1500);
         check("receive reset in mid-frame drops that frame once, committed frames survive whole",
               expected.size() == 0 && receive_errors == 0 && frames_received - received_before == 3
-              && frames_dropped - dropped_before == 1);
+              && frames_dropped - dropped_before == 1 && bursts_unframed == unframed_before);
 
         // READ-SIDE RESET WITH COMMITTED FRAMES
         receive_ready <= 1'b0;
@@ -570,7 +653,7 @@ module mac_tb #(
         delivered = 0;
         wait_system(2000);
         check("read-side reset flushes the committed frames", delivered == 0 && collected.size() == 0
-              && frames_received == 0 && frames_dropped == 0);
+              && frames_received == 0 && frames_dropped == 0 && bursts_unframed == 0);
         random_payload(payload, 90);
         phy_send(payload);
         expect_frame(payload);

@@ -17,7 +17,7 @@ module port_harness (
 );
 
   localparam integer INPUT_BITS = 274;
-  localparam integer OUTPUT_BITS = 206;
+  localparam integer OUTPUT_BITS = 238;
 
   wire system_clock = oscillator;
 
@@ -79,6 +79,7 @@ module port_harness (
     .readout_length       (inputs[242:227]),
     .frames_received      (outputs[91:60]),
     .frames_dropped       (outputs[123:92]),
+    .bursts_unframed      (outputs[237:206]),
     .packets_ignored      (outputs[155:124]),
     .frames_sent          (outputs[187:156]),
     .phy_configured       (outputs[188]),
