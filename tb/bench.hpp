@@ -218,7 +218,8 @@ public:
     void check_readout(int64_t now, uint32_t dropped, uint32_t written);
     void spy_write(uint32_t address, uint32_t data, int64_t start, int64_t end);
     void check_spy(int first, int rows);
-    void check_ethernet(int port, uint32_t status, uint32_t received, uint32_t dropped, uint32_t ignored, uint32_t sent);
+    void check_ethernet(int port, uint32_t status, uint32_t received, uint32_t dropped, uint32_t ignored, uint32_t sent,
+                        uint32_t unframed);
 
 private:
     void configure_ethernet();

@@ -379,7 +379,8 @@ void Bench::check_spy(int first_row, int rows) {
                     std::to_string(best) + " with " + std::to_string(best_rows) + " rows, " + best_text);
 }
 
-void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_t dropped, uint32_t ignored, uint32_t sent) {
+void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_t dropped, uint32_t ignored, uint32_t sent,
+                           uint32_t unframed) {
     const Phy& phy = ethernet.phys[port];
     const Host& host = ethernet.hosts[port];
     const std::string name = std::string("port ") + static_cast<char>('A' + port);
@@ -404,6 +405,7 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
     // Frame counts, where only frames cut by a stopped clock or lost in reset may differ. A system
     // reset clears the counters, so they are compared only in cases without one.
     const long cut = phy.frames_cut + phy.frames_faulted;
+    const long skipped = phy.frames_skipped;
     const long answered = phy.frames_injected - phy.frames_faulted - phy.frames_skipped;
     if (phy.frames_injected > 0 && host.echo_replies != 1 + answered)
         fail("ethernet", name + ": " + std::to_string(host.echo_replies) + " echo replies after " + std::to_string(phy.frames_injected) +
@@ -416,21 +418,28 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
     if (system_reset) {
         note(name + ": frame counters not compared after a system or receive reset");
     } else {
-        // Frames sent while the receive delay moved, or rested outside the data eye, may be dropped, but
-        // every frame sent must then be counted as received or dropped.
+        // Frames sent while the receive delay moved, or rested outside the data eye, may be dropped or
+        // lose their start delimiter, but every frame sent must then be counted as received, dropped
+        // or unframed. Without a move only the bursts sent without a delimiter are unframed.
         const ReceiveDelayTrack& moves = receive_delay_track(port);
         const long at_risk = moves.frames_at_risk(phy.frame_times);
-        if (dropped < static_cast<uint32_t>(cut) || dropped > static_cast<uint32_t>(cut + 2 + at_risk) ||
-            received + dropped > static_cast<uint32_t>(phy.frames_sent + 2))
-            fail("ethernet", name + ": FRAMES_RECEIVED " + std::to_string(received) + " and FRAMES_DROPPED " + std::to_string(dropped) +
-                                 " after " + std::to_string(phy.frames_sent) + " frames sent whole and " + std::to_string(cut) + " cut or faulty");
+        const uint32_t counted = received + dropped + unframed;
+        if (dropped < static_cast<uint32_t>(cut) || dropped + unframed > static_cast<uint32_t>(cut + skipped + 2 + at_risk) ||
+            counted > static_cast<uint32_t>(phy.frames_sent + 2))
+            fail("ethernet", name + ": FRAMES_RECEIVED " + std::to_string(received) + ", FRAMES_DROPPED " + std::to_string(dropped) +
+                                 " and BURSTS_UNFRAMED " + std::to_string(unframed) + " after " + std::to_string(phy.frames_sent) +
+                                 " frames sent whole and " + std::to_string(cut) + " cut or faulty");
+        if (unframed < static_cast<uint32_t>(skipped) || unframed > static_cast<uint32_t>(skipped + at_risk))
+            fail("ethernet", name + ": BURSTS_UNFRAMED " + std::to_string(unframed) + " after " + std::to_string(skipped) +
+                                 " bursts sent without a start delimiter and " + std::to_string(at_risk) + " frames at risk");
         if (moves.moved()) {
             note(name + ": " + std::to_string(at_risk) + " frames sent while the receive delay moved or lay outside the eye");
             // Planted fault: frames that the PHY is taken to have sent on top of its own count
             const long sent_whole = phy.frames_sent + test_case.integer("corrupt_frames_sent", 0);
-            if (received + dropped + 2 < static_cast<uint32_t>(sent_whole))
-                fail("ethernet", name + ": FRAMES_RECEIVED " + std::to_string(received) + " and FRAMES_DROPPED " + std::to_string(dropped) +
-                                     " leave frames of the " + std::to_string(sent_whole) + " sent uncounted after receive delay moves");
+            if (counted + 2 < static_cast<uint32_t>(sent_whole))
+                fail("ethernet", name + ": FRAMES_RECEIVED " + std::to_string(received) + ", FRAMES_DROPPED " + std::to_string(dropped) +
+                                     " and BURSTS_UNFRAMED " + std::to_string(unframed) + " leave frames of the " +
+                                     std::to_string(sent_whole) + " sent uncounted after receive delay moves");
         }
         if (sent + 2 < static_cast<uint32_t>(phy.frames_received) || sent > static_cast<uint32_t>(phy.frames_received + 2))
             fail("ethernet", name + ": FRAMES_SENT " + std::to_string(sent) + " after the PHY took " + std::to_string(phy.frames_received));
@@ -439,10 +448,10 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
         note(name + ": " + std::to_string(phy.frames_cut_by_reset) + " frames from the board cut by a system reset");
     char line[400];
     std::snprintf(line, sizeof line,
-                  "%s: %ld frames to the board (%ld cut or faulty), %ld from it, FRAMES_RECEIVED %u, FRAMES_DROPPED %u, PACKETS_IGNORED %u, "
-                  "FRAMES_SENT %u, %ld retries, %ld stale replies, %ld sequence errors, transmit setup %.2f ns and hold %.2f ns at least, "
-                  "%ld MDIO writes and %ld reads",
-                  name.c_str(), phy.frames_sent, cut, phy.frames_received, received, dropped, ignored, sent, host.retries,
+                  "%s: %ld frames to the board (%ld cut or faulty), %ld from it, FRAMES_RECEIVED %u, FRAMES_DROPPED %u, BURSTS_UNFRAMED %u, "
+                  "PACKETS_IGNORED %u, FRAMES_SENT %u, %ld retries, %ld stale replies, %ld sequence errors, transmit setup %.2f ns and "
+                  "hold %.2f ns at least, %ld MDIO writes and %ld reads",
+                  name.c_str(), phy.frames_sent, cut, phy.frames_received, received, dropped, unframed, ignored, sent, host.retries,
                   host.stale_replies, host.sequence_errors, phy.lowest_setup_ps / 1000.0, phy.lowest_hold_ps / 1000.0,
                   static_cast<long>(phy.mdio_writes.size()), phy.mdio_reads);
     note(line);

@@ -38,7 +38,8 @@ const std::map<std::string, uint32_t> registers = {
     {"ACCEPT_LATENCY", 0x012000}, {"DROPPED_RECORDS", 0x012001}, {"RECORDS_WRITTEN", 0x012002},
     {"SPY_CONTROL", 0x012010},   {"SPY_STATUS", 0x012011},     {"SPY_STOP_DELAY", 0x012012},
     {"SPY_MATCH", 0x012013},     {"SPY_ROW", 0x014000},        {"A", 0},                 {"B", 1},
-    {"CLOCK_CONTROL", 0x000006}, {"REFERENCE_PHASE", 0x000007}, {"PORT_RECEIVE_DELAY", 0x00002A}};
+    {"CLOCK_CONTROL", 0x000006}, {"REFERENCE_PHASE", 0x000007}, {"PORT_RECEIVE_DELAY", 0x00002A},
+    {"BURSTS_UNFRAMED", 0x00002B}};
 
 const bench::Event& event(int index) {
     return current->test_case.events.at(index);
@@ -369,7 +370,7 @@ void bench_phy_fault(int index, long long now) try {
     }
     current->ethernet.phys[port].send_faulty(current->ethernet.hosts[port].echo_frame(), fault);
     current->note("PHY " + std::string(1, static_cast<char>('A' + port)) + " sends an echo request that the board must " +
-                  (fault.skipped() ? "skip uncounted" : fault.dropped() ? "drop and count" : "answer"));
+                  (fault.skipped() ? "skip and count as unframed" : fault.dropped() ? "drop and count" : "answer"));
     (void)now;
 } catch (const std::exception& error) {
     report(error);
@@ -658,10 +659,10 @@ void bench_readout_final(long long now, int dropped, int written) try {
     report(error);
 }
 
-void bench_ethernet_final(long long now, int port, int status, int received, int dropped, int ignored, int sent) try {
+void bench_ethernet_final(long long now, int port, int status, int received, int dropped, int ignored, int sent, int unframed) try {
     (void)now;
     current->check_ethernet(port, static_cast<uint32_t>(status), static_cast<uint32_t>(received), static_cast<uint32_t>(dropped),
-                            static_cast<uint32_t>(ignored), static_cast<uint32_t>(sent));
+                            static_cast<uint32_t>(ignored), static_cast<uint32_t>(sent), static_cast<uint32_t>(unframed));
 } catch (const std::exception& error) {
     report(error);
 }

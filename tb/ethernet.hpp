@@ -145,7 +145,7 @@ struct PhyFault {
     bool fcs = false;
     int cut = -1;
 
-    bool skipped() const;              // no start delimiter, the MAC skips the burst uncounted
+    bool skipped() const;              // no start delimiter, the MAC skips the burst and counts it unframed
     bool dropped() const;              // the MAC drops the frame and counts it
 };
 

@@ -86,7 +86,7 @@ module tb_top;
     import "DPI-C" function void bench_accept_burst(input int count, input int spacing);
     import "DPI-C" function void bench_accepts_stop();
     import "DPI-C" function void bench_ethernet_final(input longint now, input int port, input int status, input int received,
-                                                      input int dropped, input int ignored, input int sent);
+                                                      input int dropped, input int ignored, input int sent, input int unframed);
     import "DPI-C" function void bench_readout_final(input longint now, input int dropped, input int written);
     import "DPI-C" function void bench_first_cycle_arm(input int domain, input int accept_crossings);
     import "DPI-C" function void bench_first_cycle_disarm();
@@ -1079,19 +1079,19 @@ module tb_top;
     endtask
 
     // Each port's status and frame counters come in one block read through that port, both ports
-    // at the same time.
+    // at the same time. The block runs from PORT_STATUS to BURSTS_UNFRAMED.
     task automatic check_ports();
         int handle [2];
         for (int port = 0; port < 2; port++)
-            handle[port] = bench_host_transfer(port, OPCODE_READ_BLOCK, PORT_STATUS + PORT_STRIDE * port, 5, 0);
+            handle[port] = bench_host_transfer(port, OPCODE_READ_BLOCK, PORT_STATUS + PORT_STRIDE * port, 8, 0);
         for (int port = 0; port < 2; port++) begin
             finish_transfer(port, handle[port], $sformatf("status and counters of port %s", port ? "B" : "A"));
-            if (access_status != 0 || access_completed != 5)
+            if (access_status != 0 || access_completed != 8)
                 bench_fail("access", $sformatf("status and counters of port %s: status %0d after %0d words", port ? "B" : "A",
                                                access_status, access_completed));
             bench_ethernet_final($time, port, bench_host_word(port, handle[port], 0), bench_host_word(port, handle[port], 1),
                                  bench_host_word(port, handle[port], 2), bench_host_word(port, handle[port], 3),
-                                 bench_host_word(port, handle[port], 4));
+                                 bench_host_word(port, handle[port], 4), bench_host_word(port, handle[port], 7));
         end
     endtask
 

@@ -31,7 +31,7 @@ The host works as a board's host would, through the register map of the note "Da
 5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error.
 6. Send RESYNC on the fast-command lane, wait for CORE_STATUS to show the counter set and no resync in progress, and wait for the lanes to be active.
 7. Clear the counters, set RUN, and run the case's events while polling LANE_ACTIVE.
-8. At the end, check that the error counters of every lane that no event touched are zero and that those lanes are still locked, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's five counters in one block read.
+8. At the end, check that the error counters of every lane that no event touched are zero and that those lanes are still locked, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame and burst counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's eight words from PORT_STATUS to BURSTS_UNFRAMED in one block read.
 
 ### Table load
 
@@ -73,9 +73,9 @@ The MDIO slave answers clause 22 reads and writes at PHY address `phy_address` (
 | `length <bytes>` | frame cut or padded with zeros to that length with its FCS, which stays good | keep from 64 to 1,522 bytes, else drop and count |
 | `cut <bytes>` | RX_DV falls after that many frame bytes | drop and count |
 | `preamble <bytes>` | that many preamble bytes before the start delimiter | keep |
-| `delimiter <byte>` | that byte in place of the start delimiter | skip without a count |
+| `delimiter <byte>` | that byte in place of the start delimiter | skip and count in BURSTS_UNFRAMED |
 
-Several faults may go on one frame. At the end of a case with faulty frames, the host must have exactly one echo reply for the session's request and one for each kept frame, and FRAMES_DROPPED must count the dropped ones on top of the cut ones.
+Several faults may go on one frame. At the end of a case with faulty frames, the host must have exactly one echo reply for the session's request and one for each kept frame, FRAMES_DROPPED must count the dropped ones on top of the cut ones, and BURSTS_UNFRAMED the skipped ones.
 
 ### Network and hosts
 
@@ -162,7 +162,7 @@ With `phase_scan = 1` the host then runs the scan of the interface specification
 
 With the reference on a window edge the restart loop keeps restarting, and scan mode stops it in whichever divider phase it holds then. The scan keeps that phase, so the outcome depends on when the host's write lands. `reference_trim_late` and `reference_trim_late_other` differ only in that time.
 
-A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. The register reads the sum modulo 96, from -48 to +47. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED or FRAMES_DROPPED, within the two frames that the counter read may overtake.
+A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. The register reads the sum modulo 96, from -48 to +47. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped or unframed, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED, FRAMES_DROPPED or BURSTS_UNFRAMED, within the two frames that the counter read may overtake. BURSTS_UNFRAMED must count every skipped faulty frame, and beyond those only frames sent within such spans.
 
 ## Receivers and checks
 
