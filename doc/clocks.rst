@@ -210,7 +210,8 @@ phy_x_rx_clock     system_clock     data    port_x.mac.fifo.commit_crossing.held
 phy_x_rx_clock     system_clock     level   port_x.mac.fifo.read_crossing.acknowledge port_x.mac.fifo.read_crossing.acknowledge_meta_sync   7.99 ns
 phy_x_rx_clock     system_clock     memory  port_x.mac.fifo.memory                    port_x.mac.fifo.memory, handshake                     by the pointer
                                                                                       commit_crossing.destination_value                     rows
-phy_x_rx_clock     system_clock     level   received_count, dropped_count gray        gray_meta_sync of both counts                         7.99 ns
+phy_x_rx_clock     system_clock     level   received_count, dropped_count,            gray_meta_sync of the three counts                    7.99 ns
+                                            unframed_count gray
 phy_x_rx_clock     system_clock     level   monitor.phy_x_meter.gray_source           monitor.phy_x_meter.gray_meta_sync                    7.99 ns
 system_clock       phy_x_rx_clock   level   commit_crossing.acknowledge,              acknowledge_meta_sync and request_meta_sync of the    7.99 ns
                                             read_crossing.request                     two crossings

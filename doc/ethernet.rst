@@ -18,7 +18,7 @@ The PHY must run in RGMII-ID mode in both directions. It delays its receive cloc
 MAC
 ---
 
-The receive MAC runs on the PHY's receive clock. It waits for RX_DV, skips the preamble bytes (0x55) and starts a frame after the start delimiter (0xD5). A burst that starts with any other byte is skipped and not counted. The CRC-32 runs over every byte up to and including the FCS, and a good frame leaves the register at 0xDEBB20E3.
+The receive MAC runs on the PHY's receive clock. It takes one burst, a period of RX_DV high, at a time. It skips the preamble bytes (0x55) and starts a frame after the start delimiter (0xD5). The CRC-32 runs over every byte up to and including the FCS, and a good frame leaves the register at 0xDEBB20E3.
 
 A frame is good when all of the following hold at the fall of RX_DV.
 
@@ -29,7 +29,16 @@ A frame is good when all of the following hold at the fall of RX_DV.
 
 Each byte waits in a five-byte delay line and is written into the FIFO when the next byte arrives. When RX_DV falls, the four bytes in the line behind the oldest are the FCS, and the oldest is the last data byte. It is written with its last flag in the same cycle as the commit. The FCS never enters the FIFO. A good frame is committed and counted in FRAMES_RECEIVED. Any other frame is discarded, which returns the write pointer to the commit pointer, and counted in FRAMES_DROPPED.
 
-A receive reset drops the frame in progress and counts it once. A frame that starts while the reset lasts is also counted once, and the rest of a burst still running at the release is skipped without a second count. The first frame that starts after the release is received normally.
+A burst that never shows the start delimiter is unframed. The MAC skips it up to the fall of RX_DV and counts it once in BURSTS_UNFRAMED when it gives the burst up.
+
+* A burst is counted at its first byte that is neither preamble nor the delimiter, whether that byte follows preamble or opens the burst. The MAC does not look for a delimiter later in the burst, so a whole frame behind such a byte is lost with it.
+* A burst of preamble alone is counted at the fall of RX_DV.
+* A burst that shows the delimiter is a frame however short it is, and is received or dropped as above. The delimiter alone is a dropped frame.
+* RX_ER with RX_DV low is no burst and is not counted.
+
+Every burst is therefore counted once, in FRAMES_RECEIVED, FRAMES_DROPPED or BURSTS_UNFRAMED, the receive resets below included. A receive delay past the data eye takes every nibble one edge late. Each byte that the MAC sees then holds the high nibble of one wire byte in its low half and the low nibble of the next in its high half. The preamble still reads 0x55, but the byte after it has D in its low half where the delimiter 0xD5 has 5, so each such frame counts in BURSTS_UNFRAMED.
+
+A receive reset drops the frame in progress and counts it once in FRAMES_DROPPED, a burst still in its preamble included. A frame that starts while the reset lasts is also counted once, and the rest of a burst still running at the release is skipped without a second count. A burst that was already counted as unframed is not counted again. The first frame that starts after the release is received normally.
 
 The transmit MAC runs on ``system_clock``. When ``transmit_valid`` rises it sends seven preamble bytes and the start delimiter with ``transmit_ready`` low, then takes one byte per cycle with ``transmit_ready`` high until ``transmit_last``. It pads with zeros to 60 bytes, appends the FCS with its lowest byte first, and keeps TX_EN low for 12 cycles before the next preamble. FRAMES_SENT counts a frame when its last FCS byte leaves.
 
@@ -109,6 +118,7 @@ receive_*              8+3   out/in    system_clock         receive frame stream
 transmit_*             8+3   in/out    system_clock         transmit frame stream, prefix ``transmit``
 frames_received        32    out       system_clock         FRAMES_RECEIVED(p)
 frames_dropped         32    out       system_clock         FRAMES_DROPPED(p)
+bursts_unframed        32    out       system_clock         BURSTS_UNFRAMED(p)
 frames_sent            32    out       system_clock         FRAMES_SENT(p)
 phy_configured         1     out       system_clock         PORT_STATUS(p) bit 1
 mdio_access_write      1     in        system_clock         one-cycle strobe of a write of MDIO_ACCESS(p)
@@ -116,7 +126,7 @@ mdio_access_write_data 27    in        system_clock         bits 0-26 of that wr
 mdio_access_read_data  32    out       system_clock         MDIO_ACCESS(p) as read
 ====================== ===== ========= ==================== ===================================================
 
-The three counts are 32 bits, wrap, and are cleared by a system reset. PORT_STATUS(p) bit 0 comes from the clock monitor's receive-clock presence flag.
+The four counts are 32 bits, wrap, and are cleared by a system reset. PORT_STATUS(p) bit 0 comes from the clock monitor's receive-clock presence flag.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -131,8 +141,9 @@ phy_x_rx_clock system_clock   frame FIFO commit pointer, held value under  fifo.
 system_clock   phy_x_rx_clock frame FIFO read pointer, as above            fifo.read_crossing.held,                         8 ns
                                                                            fifo.read_crossing.request_*_sync
 both           both           handshake acknowledges, two registers        fifo.*_crossing.acknowledge_*_sync               8 ns
-phy_x_rx_clock system_clock   good and dropped frame counts, 4-bit Gray    received_count.gray_*_sync,                      8 ns
-                              counters, two registers                      dropped_count.gray_*_sync
+phy_x_rx_clock system_clock   good and dropped frame counts and unframed   received_count.gray_*_sync,                      8 ns
+                              burst count, 4-bit Gray counters, two        dropped_count.gray_*_sync,
+                              registers                                    unframed_count.gray_*_sync
 phy_x_rx_clock system_clock   frame FIFO memory, DP16KD written on the     fifo.memory                                      none, see
                               receive clock and read on the system clock                                                    above
 system_clock   phy_x_rx_clock receive power-up reset, asynchronous         rx_power_up_sync.stages                          release only
@@ -271,6 +282,7 @@ override_mac[47:0], override_ip     in        PORT_MAC_HIGH(p), PORT_MAC_LOW(p) 
 host_*                              both      register bus host port with claim and grant
 readout_*                           both      readout datagram stream from the readout packer
 frames_received, frames_dropped     out       FRAMES_RECEIVED(p) and FRAMES_DROPPED(p) from the MAC
+bursts_unframed                     out       BURSTS_UNFRAMED(p) from the MAC
 packets_ignored                     out       PACKETS_IGNORED(p)
 frames_sent                         out       FRAMES_SENT(p) from the MAC
 phy_configured                      out       PORT_STATUS(p) bit 1

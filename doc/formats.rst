@@ -232,6 +232,7 @@ Address  Name                        Mode Content
 0x000028 FRAMES_SENT(p)              RO   0x000028 + 0x10 p: frames sent
 0x000029 MDIO_ACCESS(p)              RW   0x000029 + 0x10 p: write starts a clause 22 access with bits 0-15 data, 16-20 register, 21-25 PHY address, 26 write. Read gives bits 0-15 last read data, bit 31 busy
 0x00002A PORT_RECEIVE_DELAY(p)       RW   0x00002A + 0x10 p: bits 0-7 signed receive delay in taps from the RGMII budget's delay. Read: bits 0-7 the delay reached, bit 31 busy
+0x00002B BURSTS_UNFRAMED(p)          RO   0x00002B + 0x10 p: receive bursts that never showed the start delimiter
 ======== =========================== ==== ================================================
 
 Port p is 0 for port A and 1 for port B. The counters are 32 bits wide and wrap.

@@ -80,9 +80,10 @@ READOUT_DATAGRAMS        0           count of the readout packer, cleared by a s
 PORT_CONTROL(p)          0           geographic addresses, kept through a system reset
 PORT_MAC_*(p)            0           kept through a system reset, as is PORT_IP(p)
 PORT_STATUS(p)           live        from the port, none latched
-FRAMES_RECEIVED(p)       0           counts of the port, as are FRAMES_DROPPED, PACKETS_IGNORED and FRAMES_SENT, cleared by a system reset
+FRAMES_RECEIVED(p)       0           counts of the port, as are FRAMES_DROPPED, PACKETS_IGNORED, FRAMES_SENT and BURSTS_UNFRAMED, cleared by a system reset
 MDIO_ACCESS(p)           0           a write while bit 31 (busy) is set ends with a bus error and starts nothing
 PORT_RECEIVE_DELAY(p)    0           kept through a system reset, cleared at power-up with the delay line reloaded
+BURSTS_UNFRAMED(p)       0           receive bursts without a start delimiter, as the note "Ethernet ports", section "MAC" defines them
 ======================== =========== =============================================================
 
 A write to SOFT_RESET completes on the register bus, and its reply is written into the reply cache, before the reset is asserted. The bus collects the bits that a port writes while it holds the grant and pulses them when the port lowers its claim, which the register protocol does after its cache update. Each bit then asserts its domain for 16 system cycles, and each domain is released by its own synchronizer. A pulse that sets bit 0 brings the system reset two cycles later. It clears the request state of both ports, so a request of the other port that waited for the grant is dropped before it starts and its repeat runs normally. The bus would also hold its grant for 64 system cycles after such a pulse, but the reset ends that hold at once. The reply to the SOFT_RESET write leaves after the claim falls, so the reset always cuts it, and the host collects it from the cache with its repeat.
@@ -114,9 +115,9 @@ With fewer than 4 common positions the host moves the reference to the middle of
 
 The window of one divider phase is 16 positions wide less the sampling aperture, and the scan covers twice that, so it finds the window for any insertion difference. Both sides sample the same reference, so the common run is the window less the difference between the two sides' insertions, and each sample keeps half of the run less half a position to the nearest edge. Four positions leave each sample at least 0.39 ns. A scan keeps the divider phases that it started with, so the slot numbering and the reference time stay where they were whenever the grids were good before the scan. When the build's phase lies on a window edge, the restart loop holds either phase when scan mode is set, and the two phases put the reference time one link-clock period (2 UI) apart. The grid verdicts cannot tell them apart, but the fast-command lane's arrival in LANE_STATUS(29) moves by 2 UI between them, so the host records the arrival with the trim. After every configuration the PLL starts again from the build's phase, and the host writes the stored REFERENCE_PHASE before it calibrates the read slots, so the restart loop finds the same divider phases at every power-up.
 
-PORT_RECEIVE_DELAY(p) sets the delay of port p's five RGMII receive pins in taps of the DELAYF delay line (25 ps each, an assumed figure) from the delay that the RGMII budget chooses (note "Ethernet ports", section "RGMII timing budget"). The reload value lies at tap 39 of 128, so a write is clamped to -39 to +88 and the register reads back the clamped value once reached. After a write the port moves its delay by one tap every 16 system cycles, with DIRECTION set three cycles before MOVE rises, and bit 31 reads high until the delay is reached. A move shifts the sampling point under a running frame, and a frame that fails its FCS is dropped and counted as any other. A delay far outside the eye can also cost a burst its start delimiter, and the MAC skips such a burst without a count (note "Ethernet ports", section "MAC"), so the centring procedure below counts replies as well as FRAMES_DROPPED(p). A write while bit 31 is set ends with a bus error.
+PORT_RECEIVE_DELAY(p) sets the delay of port p's five RGMII receive pins in taps of the DELAYF delay line (25 ps each, an assumed figure) from the delay that the RGMII budget chooses (note "Ethernet ports", section "RGMII timing budget"). The reload value lies at tap 39 of 128, so a write is clamped to -39 to +88 and the register reads back the clamped value once reached. After a write the port moves its delay by one tap every 16 system cycles, with DIRECTION set three cycles before MOVE rises, and bit 31 reads high until the delay is reached. A move shifts the sampling point under a running frame, and a frame that fails its FCS is dropped and counted as any other. A delay past the data eye takes every nibble one edge late, which moves the start delimiter across a byte boundary. The MAC then skips the whole burst and counts it in BURSTS_UNFRAMED(p), not in FRAMES_DROPPED(p) (note "Ethernet ports", section "MAC"). A write while bit 31 is set ends with a bus error.
 
-The host centres a port's receive delay through the other port, because a delay outside the eye stops every request to the port being moved. It steps PORT_RECEIVE_DELAY(p) over the range in steps of 4 taps, sends 100 register reads to port p at each step, counts the replies and FRAMES_DROPPED(p), and sets the middle of the widest range of steps without a loss. A board with one port cabled keeps the default delay.
+The host centres a port's receive delay through the other port, because a delay outside the eye stops every request to the port being moved. It steps PORT_RECEIVE_DELAY(p) over the range in steps of 4 taps. At each step it waits for bit 31 to clear, reads FRAMES_DROPPED(p) and BURSTS_UNFRAMED(p), sends 100 register reads to port p and reads both counters again. A step is without a loss when all 100 replies came and neither counter moved. The host sets the middle of the widest range of steps without a loss. A board with one port cabled keeps the default delay.
 
 Core block
 ~~~~~~~~~~
@@ -376,7 +377,7 @@ A reference phase step while running
     A step moves the samples of both grids by 260 ps. Inside the window nothing changes. A step that takes a sample across an edge of the reference turns that grid's verdict bad, its divider restarts and the core is reset, with the outcomes of a core reset above. While scanning, the divider keeps its phase and only the core reset remains.
 
 A receive delay move during a frame
-    The frame in flight may be received normally or fail its FCS, and a failed frame is dropped and counted in FRAMES_DROPPED. Frames that start after the move are received at the new delay. Register requests in a dropped frame are repeated by the host as for any lost datagram.
+    The frame in flight may be received normally or fail its FCS, and a failed frame is dropped and counted in FRAMES_DROPPED. Frames that start after the move are received at the new delay, and at a delay past the data eye they lose their start delimiter and count in BURSTS_UNFRAMED. Register requests in a dropped frame are repeated by the host as for any lost datagram.
 
 A reset during a phase or delay move
     The step and delay controllers run on the power-up reset alone, so a system reset, a soft reset or a core reset neither stops a move nor changes REFERENCE_PHASE or PORT_RECEIVE_DELAY. A power-up reset (board_reset_n or the system PLL out of lock) stops a move at once. It returns the receive delays to the reload value, and a phase step whose 16 ns PHASESTEP pulse it cuts may move the PLL without being counted, so the host scans again after a board reset during a phase move.

@@ -299,7 +299,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `lossy_network` | 3 % loss, repetition and reordering on both ports, PHYs at +100 and -100 ppm |
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
 | `register_map` | every register of the system, core and readout blocks read and written, the bus errors of writes to read-only registers and of unmapped addresses, an MDIO read on each port and a refused second MDIO write, override addresses on both ports, spy rows refused while recording and never writable |
-| `receive_faults` | frames with a bad FCS, RX_ER, a runt, one byte too long and RX_DV falling early are dropped and counted, short preambles and the longest frame are answered, bursts without a start delimiter are skipped uncounted |
+| `receive_faults` | frames with a bad FCS, RX_ER, a runt, one byte too long and RX_DV falling early are dropped and counted, short preambles and the longest frame are answered, bursts without a start delimiter are skipped and counted in BURSTS_UNFRAMED |
 | `nearest_hit` | the tables of `nearest_hit.tables` at 40 % pad occupancy, with windows clipped at both borders, ending on the last border pads, wider than the maximum, symmetric and narrow, at least 1,000 ties, 2,000 hits on a window edge and in clipped windows, 400 in full windows and 4,000 fired seeds with an empty M1 or M2 window |
 | `bridge_clock_stop` | the crossing clock stops during a block read of the window table, which ends with a bus error short of its count, then core accesses are refused while the system block answers |
 | `clock_fast_extreme` | crossing clock at 40.083 MHz without wander, oscillator at -50 ppm, PHY A at +100 and PHY B at -100 ppm, random accepts at a mean of 401 crossings (99.96 kHz) with background requests on both ports |
