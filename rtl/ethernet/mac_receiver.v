@@ -79,9 +79,8 @@ module mac_receiver #(
                     held_count <= 3'd0;
 
                     // START DELIMITER SEARCH
-                    // A burst without the delimiter is counted once, when the MAC gives it up: at
-                    // its first byte that is neither preamble nor delimiter, or at the fall of
-                    // RX_DV after preamble only.
+                    // A burst without the delimiter is counted once, at its first byte that is
+                    // neither preamble nor delimiter or at the fall of RX_DV after preamble alone.
                     if (!data_valid) begin
                         state <= IDLE;
                         burst_unframed <= state == PREAMBLE;
