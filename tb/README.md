@@ -18,7 +18,7 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `ethernet_test.cpp` | self-test of the Ethernet side against a stand-in board written from the interface specification |
 | `run_cases.py` | runs every case as its own simulation process in parallel and prints one line per case |
 | `coverage_summary.py` | RTL line coverage of every file from the merged Verilator coverage of all cases, against the list of unreachable lines |
-| `trim.hpp`, `trim.cpp` | host scan of the reference phase, receive delay moves and the frames they may cost |
+| `trim.hpp`, `trim.cpp` | host scan of the reference phase and its arrival check, receive delay moves and the frames they may cost |
 
 ## Host procedure
 
@@ -31,7 +31,7 @@ The host works as a board's host would, through the register map of the note "Da
 5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error.
 6. Send RESYNC on the fast-command lane, wait for CORE_STATUS to show the counter set and no resync in progress, and wait for the lanes to be active.
 7. Clear the counters, set RUN, and run the case's events while polling LANE_ACTIVE.
-8. At the end, check that the error counters of every lane that no event touched are zero and that those lanes are still locked, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's five counters in one block read.
+8. At the end, check that the error counters of every lane that no event touched are zero and that those lanes are still locked, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame and burst counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's eight words from PORT_STATUS to BURSTS_UNFRAMED in one block read.
 
 ### Table load
 
@@ -76,9 +76,9 @@ The MDIO slave answers clause 22 reads and writes at PHY address `phy_address` (
 | `length <bytes>` | frame cut or padded with zeros to that length with its FCS, which stays good | keep from 64 to 1,522 bytes, else drop and count |
 | `cut <bytes>` | RX_DV falls after that many frame bytes | drop and count |
 | `preamble <bytes>` | that many preamble bytes before the start delimiter | keep |
-| `delimiter <byte>` | that byte in place of the start delimiter | skip without a count |
+| `delimiter <byte>` | that byte in place of the start delimiter | skip and count in BURSTS_UNFRAMED |
 
-Several faults may go on one frame. At the end of a case with faulty frames, the host must have exactly one echo reply for the session's request and one for each kept frame, and FRAMES_DROPPED must count the dropped ones on top of the cut ones.
+Several faults may go on one frame. At the end of a case with faulty frames, the host must have exactly one echo reply for the session's request and one for each kept frame, FRAMES_DROPPED must count the dropped ones on top of the cut ones, and BURSTS_UNFRAMED the skipped ones.
 
 ### Network and hosts
 
@@ -161,11 +161,11 @@ Two figures of the board are injected into the crossing PLL's CLKOS, the phase r
 
 With the reference at the build's position the samples of the wanted divider phase lie 2.083 ns from the reference's edges. At a delay of 2.083 ns either way the samples of both divider phases sit on an edge, so with some jitter no restart keeps a verdict and the core never leaves reset. `not_ready_us` makes the host read CLOCK_STATUS for that long before anything else and fires `grid_start` if the core is ready.
 
-With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, sets scan mode, waits 20 us and checks the crossing PLL's lock, steps back by 16 and scans 32 positions with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each. With at least 4 positions good on both sides it moves to their middle, clears scan mode and waits up to 100 us for both verdicts. With fewer it moves to the middle of the left run, or of the right one, restarts both dividers, waits for the verdicts and scans once more from the start. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core and the read slot calibration.
+With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, sets scan mode, waits 20 us and checks the crossing PLL's lock, steps back by 16 and scans 32 positions with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each. With at least 4 positions good on both sides it moves to their middle, clears scan mode and waits up to 100 us for both verdicts. With fewer it moves to the middle of the left run, or of the right one, restarts both dividers, waits for the verdicts and scans once more from the start. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core, the table load and the read slot calibration.
 
-With the reference on a window edge the restart loop keeps restarting, and scan mode stops it in whichever divider phase it holds then. The scan keeps that phase, so the outcome depends on when the host's write lands. `reference_trim_late` and `reference_trim_late_other` differ only in that time.
+With the reference on a window edge the restart loop keeps restarting, and scan mode stops it in whichever divider phase it holds then. The scan keeps that phase, which depends on when the host's write lands. `reference_trim_late` and `reference_trim_late_other` differ only in that time. The arrival check of the specification then reads the fast-command arrival and, on the other phase, moves the reference by 16 steps toward the scan's start and restarts both dividers. It runs on the other port beside the table load, whose next block waits while the move and the restart hold the core in reset, and the host finishes it before the lock wait. The installation's arrival is `scan_arrival`, or else follows from `fast_command_skew` with slot 0 starting at the crossing-clock edge at the pins, 7 for the default of 8.5 UI.
 
-A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. The register reads the sum modulo 96, from -48 to +47. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED or FRAMES_DROPPED, within the two frames that the counter read may overtake.
+A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. The register reads the sum modulo 96, from -48 to +47. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped or unframed, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED, FRAMES_DROPPED or BURSTS_UNFRAMED, within the two frames that the counter read may overtake. BURSTS_UNFRAMED must count every skipped faulty frame, and beyond those only frames sent within such spans.
 
 ## Receivers and checks
 
@@ -195,7 +195,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `lock` | a wait for lock, resync or activity ran out of time |
 | `coverage` | fewer than 90 % of the settled crossings were compared |
 | `grid_start` | the core was ready within `not_ready_us` of power-up, before the phase scan |
-| `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, or the scan ended more than `scan_tolerance` steps from `scan_expected` |
+| `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, the fast-command arrival matched neither divider phase or was still the other one or not 2 UI away after the move, the trim ended more than `scan_tolerance` steps from `scan_expected`, or it made other moves than `scan_moves` gives |
 | `pll_phase` | the crossing PLL model counted a PHASESTEP pulse that broke its 5 ns rules |
 | `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
 | `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates, kept-hit kinds, set choices or run edges was not reached, or RUN was set outside the span whose momentum words were loaded |
@@ -266,7 +266,8 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `first_cycle_attempts`, `first_cycle_offset_cycles`, `first_cycle_late_ps` | tries and first distance of `first_cycle system`, and a planted fault that starts the held frame and the L1As of `first_cycle` that much later |
 | `expect_fail` | the checks that must fire, and no others, for the case to pass |
 | `reference_delay_ps`, `reference_jitter_ps` | reference delay and jitter injected into the crossing PLL model |
-| `not_ready_us`, `phase_scan`, `scan_settle_us`, `scan_expected`, `scan_tolerance` | the wait that must see the core in reset, the scan at power-up, its settling time per position and where it must end |
+| `not_ready_us`, `phase_scan`, `scan_settle_us`, `scan_expected`, `scan_tolerance` | the wait that must see the core in reset, the scan at power-up, its settling time per position and where the trim must end |
+| `scan_arrival`, `scan_moves` | the installation's fast-command arrival given to the host, and the moves to the wanted phase that each trim of the case must make, in order |
 | `latency_expected` | the latency of the nominal case with the same stimulus |
 | `table_start_us` | time from power-up to the table load in the estimate of the loaded span, 60 by default and longer with a scan |
 | `pll_rule_ps`, `corrupt_frames_sent` | planted faults: a PHASESTEP counting limit above the RTL's pulse, and frames added to the PHY's count after receive delay moves |
@@ -327,7 +328,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `lossy_network` | 3 % loss, repetition and reordering on both ports, PHYs at +100 and -100 ppm |
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
 | `register_map` | every register of the system, core and readout blocks read and written, the bus errors of writes to read-only registers and of unmapped addresses, an MDIO read on each port and a refused second MDIO write, override addresses on both ports, spy rows refused while recording and never writable |
-| `receive_faults` | frames with a bad FCS, RX_ER, a runt, one byte too long and RX_DV falling early are dropped and counted, short preambles and the longest frame are answered, bursts without a start delimiter are skipped uncounted |
+| `receive_faults` | frames with a bad FCS, RX_ER, a runt, one byte too long and RX_DV falling early are dropped and counted, short preambles and the longest frame are answered, bursts without a start delimiter are skipped and counted in BURSTS_UNFRAMED |
 | `nearest_hit` | the tables of `nearest_hit.tables` at 40 % pad occupancy, with windows clipped at both borders, ending on the last border pads, wider than the maximum, symmetric and narrow, at least 1,000 ties, 2,000 hits on a window edge and in clipped windows, 400 in full windows and 4,000 fired seeds with an empty M1 or M2 window |
 | `bridge_clock_stop` | the crossing clock stops during a block read of the window table, which ends with a bus error short of its count, then core accesses are refused while the system block answers |
 | `clock_fast_extreme` | crossing clock at 40.083 MHz without wander, oscillator at -50 ppm, PHY A at +100 and PHY B at -100 ppm, random accepts at a mean of 401 crossings (99.96 kHz) with background requests on both ports |
@@ -339,6 +340,8 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `reference_trim_nominal` | the scan at power-up with the reference at the build's position ends within one step of it |
 | `reference_trim_early`, `reference_trim_late` | the reference 2.083 ns early or late with 150 ps of jitter keeps the core in reset for 300 us, the scan finds the window, and the board runs at the nominal case's latency |
 | `reference_trim_late_other` | as `reference_trim_late` with scan mode set 10 us later, when the other divider phase is held, and the board must still run at the nominal case's latency |
+| `reference_trim_both_phases` | the trim of `reference_trim_late`, which moves nothing, then the reference 16 steps later in the other phase's window and a second trim from there, which moves once and ends at the same REFERENCE_PHASE, arrival and latency |
+| `reference_trim_arrival_fault` | a planted installation arrival one UI from the board's and a planted move count make `phase_scan` fire |
 | `reference_late_untrimmed` | a reference 3.0 ns late without a scan comes up on the other divider phase, and `reference_offset` and `latency_expected` must fire |
 | `reference_step_running` | three steps and back while running change nothing, and twelve steps reset the core, which returns at its latency once the reference is back and a resync has run |
 | `receive_delay_move` | both ports' receive delays moved inside the data eye under background requests, read back when done |
