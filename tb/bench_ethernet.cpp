@@ -205,6 +205,10 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
         if (verdict >= 0) run_edge_rows += run_edge(crossing);
         return verdict;
     };
+    hooks.runs = [this](int crossing) {
+        if (crossing < 0 || crossing + 1 >= stimulus.edges()) return std::set<uint64_t>();
+        return runs_at(crossing);
+    };
     hooks.masks = [this](int crossing) {
         std::set<uint32_t> result;
         if (crossing < 0 || crossing + 1 >= stimulus.edges()) return result;
@@ -264,8 +268,8 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
                                   std::to_string(test_case.integer("minimum_dropped", 0)));
 
     if (run_edge_rows < test_case.integer("minimum_run_edge_rows", 0))
-        fail("statistics", "only " + std::to_string(run_edge_rows) + " readout rows checked with RUN changed between their search start and their sorter load");
-    if (run_probe) note("readout rows checked with RUN changed between their search start and their sorter load: " + std::to_string(run_edge_rows));
+        fail("statistics", "only " + std::to_string(run_edge_rows) + " record and spy rows checked with RUN changed between their search start and their sorter load");
+    if (run_probe) note("record and spy rows checked with RUN changed between their search start and their sorter load: " + std::to_string(run_edge_rows));
 
     // Throughput
     const auto& received = ethernet.readout.records;
@@ -338,10 +342,12 @@ std::string Bench::spy_row_mismatch(int crossing, int row) {
         lenient = lenient || (crossing >= from && crossing <= from + 2 * stimulus.orbit + 40);
     }
     const uint32_t loose = lenient ? 0x30u : 0x00u;
-    for (uint64_t running : runs_at(crossing))
+    const auto runs = runs_at(crossing);
+    for (uint64_t running : runs)
         if (((flags ^ (want | (running ? 8u : 0u))) & ~loose) == 0) return "";
-    char text[120];
-    std::snprintf(text, sizeof text, "flags 390-395 read 0x%02x, expected 0x%02x with RUN as set then", flags, want);
+    char text[160];
+    std::snprintf(text, sizeof text, "flags 390-395 read 0x%02x, expected 0x%02x with RUN %s at the search crossing start", flags,
+                  want | (*runs.begin() ? 8u : 0u), runs.size() > 1 ? "0 or 1" : *runs.begin() ? "1" : "0");
     return text;
 }
 
@@ -376,6 +382,7 @@ void Bench::check_spy(int first_row, int rows) {
     }
     const int request = stimulus.crossing_at(spy_trigger_end);
     if (best_rows == rows) {
+        for (int row = first_row; row < first_row + rows; ++row) run_edge_rows += run_edge(best - 511 + spy_stop_delay + row);
         note("spy: rows " + std::to_string(first_row) + " to " + std::to_string(first_row + rows - 1) +
              " equal the model's rows of crossings " + std::to_string(best - 511 + spy_stop_delay + first_row) + " on, trigger crossing " +
              std::to_string(best) + ", " + std::to_string(request - best) + " crossings before the trigger write's reply");

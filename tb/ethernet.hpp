@@ -473,6 +473,8 @@ struct RecordHooks {
     std::function<int(int crossing, const Bytes& row, Bytes* expected)> row_check;
     std::function<std::set<uint32_t>(int crossing)> masks;
     std::function<bool(int from, int to)> number_reset_between;
+    // RUN values that the accepted crossing's row may hold, none when the bench does not know
+    std::function<std::set<uint64_t>(int crossing)> runs = [](int) { return std::set<uint64_t>(); };
     // Records lost in the network with accept numbers strictly between the two
     std::function<long(uint32_t from, uint32_t to)> lost_between = [](uint32_t, uint32_t) { return 0L; };
 };

@@ -88,6 +88,10 @@ void RecordCheck::check(const std::vector<Record>& records, const std::vector<Ac
         last_accept = static_cast<int>(found);
 
         // Header and rows
+        const auto runs = hooks.runs(crossing);
+        if (!runs.empty() && !runs.count((flags & 1) ? 0 : 1))
+            fail("readout_record", name + " (crossing " + std::to_string(crossing) + "): RUN-low flag " + std::to_string(flags & 1) +
+                                       ", but RUN at the crossing's search start was " + std::to_string(*runs.begin()));
         const auto masks = hooks.masks(crossing);
         if (!masks.empty() && !masks.count(mask)) {
             char text[160];
