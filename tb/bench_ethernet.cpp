@@ -59,6 +59,16 @@ void Bench::configure_ethernet() {
     accept_latency = static_cast<int>(test_case.integer("accept_latency", 0));
     ethernet.configure(settings, [this](const std::string& check, const std::string& message) { fail(check, message); });
     for (int port = 0; port < 2; ++port) ethernet.hosts[port].allow_sequence_errors = test_case.integer("sequence_errors", 0) != 0;
+
+    // Trace
+    if (test_case.integer("network_trace", 0)) {
+        for (int port = 0; port < 2; ++port) {
+            const std::string name = std::string("trace: port ") + static_cast<char>('A' + port) + ": ";
+            ethernet.networks[port].trace = [this, name](const std::string& text) { note(name + text); };
+            ethernet.hosts[port].trace = [this, name](const std::string& text) { note(name + text); };
+        }
+        ethernet.readout.trace = [this](const std::string& text) { note("trace: readout: " + text); };
+    }
 }
 
 // Runs of table words become block writes, and a gap of up to gap_limit words inside a run is
@@ -185,11 +195,17 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
     ethernet.readout.check_sequence(ethernet.networks[ethernet.settings.readout_port].lost_readout,
                                     ethernet.settings.network[ethernet.settings.readout_port].repeat > 0);
 
-    // Records checked are those that left after RUN was set and carry a set counter.
+    // Records checked are those that left after RUN was set and carry a set counter. A datagram
+    // that arrived before RUN left before it, and so did every datagram numbered below it.
+    const auto ordered = ethernet.readout.in_sequence();
+    auto key = [](const Record& record) { return static_cast<uint64_t>(record.run) << 32 | record.datagram; };
+    int64_t last_early = -1;
+    for (const auto& record : ordered)
+        if (record.arrival < run_start_time) last_early = std::max<int64_t>(last_early, static_cast<int64_t>(key(record)));
     std::vector<Record> records;
     long early = 0;
-    for (const auto& record : ethernet.readout.records) {
-        if (record.arrival < run_start_time) ++early;
+    for (const auto& record : ordered) {
+        if (static_cast<int64_t>(key(record)) <= last_early) ++early;
         else records.push_back(record);
     }
     int64_t from = run_start_time;

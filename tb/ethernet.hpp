@@ -287,6 +287,7 @@ public:
     long corrupt_next_reply = 0;       // planted faults
     long corrupt_next_record = 0;
     long drop_next_readout = 0;
+    std::function<void(const std::string&)> trace;   // set by network_trace
 
 private:
     void carry(std::multimap<int64_t, Bytes>& queue, const Bytes& frame, int64_t now, bool towards_hosts);
@@ -349,6 +350,7 @@ public:
     std::vector<uint16_t> executed_numbers;
     std::function<void(int handle, Transfer&)> on_done;
     std::function<bool(const RegisterReply&, int64_t)> on_reply;   // takes the reply when it returns true
+    std::function<void(const std::string&)> trace;
 
     void send_raw(const RegisterRequest& request, int64_t now);
     Bytes echo_frame();                // the session's echo request again, with the next identification
@@ -372,6 +374,7 @@ private:
 // READOUT
 
 struct Record {
+    uint32_t run = 0;                  // run of datagram numbers, one more after each system reset
     uint32_t datagram = 0;
     int index = 0;
     int64_t arrival = 0;
@@ -383,6 +386,7 @@ public:
     void configure(const Endpoint& self, FailFunction fail);
     void receive(const Packet& packet, int64_t now);
     void check_sequence(const std::set<uint32_t>& lost_in_network, bool repeats_allowed);
+    std::vector<Record> in_sequence() const;
 
     Endpoint self;
     std::vector<Record> records;
@@ -391,6 +395,7 @@ public:
     long repeated = 0;
     long gaps = 0;
     Endpoint expected_source;
+    std::function<void(const std::string&)> trace;
 
 private:
     void fail(const std::string& check, const std::string& message);

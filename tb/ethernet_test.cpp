@@ -545,16 +545,20 @@ void test_mdio() {
 }
 
 void test_readout(const std::string& name, const std::set<int>& dropped, const std::set<int>& silent, int corrupt_record,
-                  long network_drops, const std::set<std::string>& expected) {
-    Bed bed(default_settings());
+                  long network_drops, const std::set<std::string>& expected, const NetworkSettings& network = NetworkSettings(),
+                  bool arrival_order = false) {
+    EthernetSettings settings = default_settings();
+    settings.network[0] = network;
+    Bed bed(settings);
     bed.verbose = !expected.empty();
     bed.ethernet.networks[0].drop_next_readout = network_drops;
     open_session(bed);
     std::vector<AcceptSent> accepts;
     readout_run(bed, dropped, silent, corrupt_record, &accepts);
-    bed.ethernet.readout.check_sequence(bed.ethernet.networks[0].lost_readout, false);
+    bed.ethernet.readout.check_sequence(bed.ethernet.networks[0].lost_readout, network.repeat > 0);
+    if (network.reorder > 0 && !bed.ethernet.networks[0].reordered) bed.fired["reorder"]++;
     RecordCheck check;
-    check.check(bed.ethernet.readout.records, accepts, synthetic_hooks(),
+    check.check(arrival_order ? bed.ethernet.readout.records : bed.ethernet.readout.in_sequence(), accepts, synthetic_hooks(),
                 [&](const std::string& which, const std::string& message) {
                     if (bed.fired[which]++ < 2) std::printf("    %s: %s\n", which.c_str(), message.c_str());
                 });
@@ -583,11 +587,16 @@ int main() {
     test_mdio();
     test_readout("readout datagrams and records", {}, {}, -1, 0, {});
     test_readout("readout with records dropped at the board", {5, 6, 20}, {}, -1, 0, {});
+    NetworkSettings disordered;
+    disordered.reorder = 0.3;
+    disordered.repeat = 0.1;
+    test_readout("readout over a network that reorders and repeats", {5}, {}, -1, 0, {}, disordered);
 
     // Planted faults
     test_readout("planted: corrupted record byte", {}, {}, 9, 0, {"readout_record"});
     test_readout("planted: datagram lost outside the network model", {}, {}, -1, 1, {"readout_sequence"});
     test_readout("planted: record dropped without a gap in accept numbers", {}, {7}, -1, 0, {"readout_gap"});
+    test_readout("planted: reordered records checked in arrival order", {5}, {}, -1, 0, {"readout_record"}, disordered, true);
     test_planted("planted: wrong reply address", [](Bed& bed) { bed.ethernet.networks[0].corrupt_next_reply = 2; }, {"reply"});
     test_planted("planted: wrong reply data", [](Bed& bed) { bed.responders[1].corrupt_reply_data = 1; }, {"register"});
     test_planted("planted: transmit clock 0.5 ns after the data", [](Bed& bed) { bed.responders[0].clock_shift_ps = 500; },

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstdio>
+#include <tuple>
 
 #include "ethernet.hpp"
 
@@ -13,6 +14,18 @@ bool readout_datagram(const Packet& packet) {
 
 bool register_reply(const Packet& packet) {
     return packet.udp && packet.source_port == register_udp_port;
+}
+
+std::string microseconds(int64_t time) {
+    char text[32];
+    std::snprintf(text, sizeof text, "%.3f us", time * 1e-6);
+    return text;
+}
+
+std::string frame_name(const Packet& packet) {
+    if (readout_datagram(packet)) return "datagram " + std::to_string(get32(packet.payload, 0));
+    if (packet.payload.size() < 2) return "frame";
+    return (register_reply(packet) ? "reply " : "request ") + std::to_string(get16(packet.payload, 0));
 }
 
 }  // namespace
@@ -49,8 +62,10 @@ void Network::carry(std::multimap<int64_t, Bytes>& queue, const Bytes& frame, in
         queue.emplace(now + latency, copy);
         return;
     }
+    const std::string direction = towards_hosts ? " to the host" : " to the board";
     if (uniform(random_) < settings.loss) {
         ++lost;
+        if (trace) trace(frame_name(packet) + direction + " lost at " + microseconds(now));
         if (towards_hosts && readout_datagram(packet)) {
             lost_readout.insert(get32(packet.payload, 0));
             const uint32_t count = packet.payload.size() >= 8 ? get16(packet.payload, 4) : 0;
@@ -64,6 +79,7 @@ void Network::carry(std::multimap<int64_t, Bytes>& queue, const Bytes& frame, in
         ++repeated;
         copies = 2;
     }
+    std::vector<int64_t> delays;
     for (int index = 0; index < copies; ++index) {
         int64_t delay = latency;
         if (index > 0 || uniform(random_) < settings.reorder) {
@@ -71,6 +87,12 @@ void Network::carry(std::multimap<int64_t, Bytes>& queue, const Bytes& frame, in
             if (index == 0) ++reordered;
         }
         queue.emplace(now + delay, copy);
+        delays.push_back(delay);
+    }
+    if (trace && (copies > 1 || delays[0] != latency)) {
+        std::string text = frame_name(packet) + direction + " sent at " + microseconds(now) + " arrives at";
+        for (int64_t delay : delays) text += " " + microseconds(now + delay);
+        trace(text);
     }
 }
 
@@ -144,6 +166,7 @@ void Host::poll(int64_t now) {
     }
     if (outstanding_ >= 0 && now - sent_at_ > timeout_ps_) {
         ++retries;
+        if (trace) trace("request " + std::to_string(request_.sequence) + " repeated at " + microseconds(now));
         transmit(now);
     }
     if (outstanding_ < 0 && !pending_.empty() && !suspended) {
@@ -297,14 +320,34 @@ void ReadoutReceiver::receive(const Packet& packet, int64_t now) {
     datagrams[key] = now;
     payloads_[key] = payload;
     arrivals.emplace_back(now, key);
+    if (trace) {
+        std::string text = "datagram " + std::to_string(sequence) + " arrives at " + microseconds(now) + " with accept numbers";
+        for (uint32_t index = 0; index < count; ++index) {
+            const size_t at = 8 + index * record_bytes;
+            text += " " + std::to_string(get32(payload, at + 8)) + " (crossing " + std::to_string(get16(payload, at + 2)) +
+                    ", flags " + std::to_string(get16(payload, at + 16)) + ")";
+        }
+        trace(text);
+    }
     for (uint32_t index = 0; index < count; ++index) {
         Record record;
+        record.run = run_;
         record.datagram = sequence;
         record.index = static_cast<int>(index);
         record.arrival = now;
         record.bytes.assign(payload.begin() + 8 + index * record_bytes, payload.begin() + 8 + (index + 1) * record_bytes);
         records.push_back(record);
     }
+}
+
+// The board sends its datagrams in number order and the network may reorder them, so the records
+// are put back in that order, which is accept order.
+std::vector<Record> ReadoutReceiver::in_sequence() const {
+    std::vector<Record> ordered = records;
+    std::stable_sort(ordered.begin(), ordered.end(), [](const Record& first, const Record& second) {
+        return std::tie(first.run, first.datagram, first.index) < std::tie(second.run, second.datagram, second.index);
+    });
+    return ordered;
 }
 
 // Sequence numbers restart at zero after a system reset, so each run of numbers is checked alone.

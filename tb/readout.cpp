@@ -10,8 +10,9 @@ Bytes record_row(const Bytes& record, int row) {
     return Bytes(start, start + row_bytes);
 }
 
-// Records come in accept order, so each one is matched to the first later accept of its orbit
-// position, and the accepts passed over are records that the board dropped.
+// Records are taken in datagram number order, which is accept order, so each one is matched to the
+// first later accept of its orbit position, and the accepts passed over are records that the board
+// dropped.
 void RecordCheck::check(const std::vector<Record>& records, const std::vector<AcceptSent>& accepts,
                         const RecordHooks& hooks, FailFunction fail) {
     size_t next = 0;
