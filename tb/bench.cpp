@@ -187,7 +187,22 @@ void Bench::build_tables() {
     // RUN is set outside it.
     // RUN follows the resync by one to a little over two orbits, so the estimate takes one and a
     // half and the margin an orbit and ten microseconds.
-    const int margin = static_cast<int>(test_case.integer("table_margin_crossings", 400 + stimulus.orbit));
+    // A lost request or reply costs the host timeout, and a reordered frame half of
+    // network_reorder_us on average. The transfers that the host waits for before RUN are 12 of
+    // power-up and set-up, the table blocks and 67 after the load, where the calibration's rounds
+    // count both ports. The margin covers four standard deviations of the repeats on top.
+    const NetworkSettings& network = ethernet.settings.network[test_case.integer("host_port", 0)];
+    const double timeout_us = ethernet.settings.host_timeout_us;
+    const double attempt_lost = 1.0 - (1.0 - network.loss) * (1.0 - network.loss);
+    const double transfer_us = timeout_us * attempt_lost / (1.0 - attempt_lost) + network.reorder * network.reorder_us;
+    const double repeat_variance = attempt_lost / ((1.0 - attempt_lost) * (1.0 - attempt_lost));
+    const int setup_transfers = 12;
+    const int calibration_transfers = 67;
+    auto margin_of = [&](size_t blocks) {
+        const double spread_us = 4.0 * timeout_us * std::sqrt(repeat_variance * (setup_transfers + blocks + calibration_transfers));
+        return static_cast<int>(test_case.integer("table_margin_crossings", 400 + stimulus.orbit + std::lround(spread_us / period_us)));
+    };
+    int margin = margin_of(0);
     const double budget_us = test_case.real("table_budget_us", test_case.short_frames ? 800.0 : 0.0);
     std::map<uint32_t, long> used;
     long uses = 0;
@@ -216,7 +231,15 @@ void Bench::build_tables() {
         for (const auto& entry : used) words.emplace_back(entry.first, 0);
         if (load != "used") words = file_words;
         const double load_us = table_load_time(words, &table_gap_words);
-        estimate = static_cast<int>((std::max(start_us + load_us, lock_us) + after_us) / period_us);
+        const size_t blocks = table_blocks_of(words, static_cast<uint32_t>(table_gap_words)).size();
+        const double loaded_us = start_us + setup_transfers * transfer_us + load_us + blocks * transfer_us;
+        estimate = static_cast<int>((std::max(loaded_us, lock_us) + after_us + calibration_transfers * transfer_us) / period_us);
+        margin = margin_of(blocks);
+        if (test_case.integer("network_trace", 0))
+            note("trace: estimate round " + std::to_string(round) + ": " + std::to_string(blocks) + " blocks loaded by " +
+                 std::to_string(loaded_us) + " us, lock " + std::to_string(lock_us) + " us, after " + std::to_string(after_us) +
+                 " us, repeats " + std::to_string(transfer_us) + " us a transfer, RUN at crossing " + std::to_string(estimate) +
+                 ", margin " + std::to_string(margin));
     }
     gather(estimate);
     loaded_from = first;

@@ -40,6 +40,7 @@ Most cases load only the momentum words that the crossings of their run address.
 A table word costs about 0.21 us of simulated time through the register bus and the core bridge, and a block write about 3.3 us more, the time of a single access (fitted to three loads of 17 to 129 blocks in the CI run at 2d444a4). A full load therefore takes 13.8 ms, and the used words of a case at one muon per crossing lay so far apart that loading them took 4 to 5 ms, five times the rest of a CI case. We cut it in three ways.
 
 * The crossing at which RUN is set follows from the load time, which follows from the words loaded. The bench estimates that crossing from the load's blocks and words, the lock and the calibration, repeats the estimate four times, and loads the words of the crossings from that estimate to the end of the run, widened by an orbit and 400 crossings on both sides. RUN comes one to a little over two orbits after the resync, which the margin covers. When RUN is set outside the loaded span, `statistics` fires.
+* On a lossy network the host repeats a register transfer one `host_timeout_us` after its request whenever the request or the reply was lost. With q = 1 - (1 - `network_loss`)² lost attempts, the estimate adds q / (1 - q) timeouts for every transfer that the host waits for before RUN, and half of `network_reorder_us` for every reordered request or reply. These transfers are 12 of power-up and set-up, the table blocks, and 67 after the load, where the calibration's 60 on both ports count as if they ran in turn. The margin grows by four standard deviations of the repeats.
 * Neighbouring words share a block, and the gap limit (0 to 255 words written as zeros between them) that gives the shortest load is chosen.
 * In CI the load has a budget of 800 us (`table_budget_us`, 1,600 us in `smoke`). Each seed first gets its most used block, and then the blocks with the most uses per microsecond follow until the budget is spent. The log gives the share of the span's momentum uses that the load covers. In the CI run at f1c12c6 it was 18 to 25 % in the cases at one to two muons per crossing, 30 % in `quiet_lane_lock`, 33 % in `smoke` and all of it in `edge_seeds`.
 
@@ -107,7 +108,7 @@ The old-datagram case of the protocol note (a copy that survives 65,536 requests
 
 A readout receiver listens on the port that `readout_port` names (A by default) at MAC 02:00:00:00:01:00, IPv4 10.76.9.200 and UDP port 50100, which the host writes into the READOUT registers. Each datagram must come from the board's port address and UDP port 50002, carry 1 to 8 records of 168 bytes, and have the next sequence number. A missing sequence number must be one that the network lost, and the numbers start again at zero after a system reset.
 
-Records that left before RUN was set are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
+The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
 
 Each row of a record is compared with the row that the model's `readout_row` builds from the crossing's input payloads masked by LANE_ACTIVE and the model's outputs, for every combination of lane mask, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must be one of the LANE_ACTIVE values possible at the crossing, except near a resync.
 
@@ -231,6 +232,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `table_budget_us`, `table_margin_crossings`, `table_gap_words`, `block_us`, `word_us` | table load: the load time allowed (800 in CI, none at full length), the margin of the loaded span, a fixed gap limit, and the cost figures of the estimate |
 | `phy_ppm`, `phy_drift_ppm`, `phy_drift_us`, `phy_clock_delay_ps`, `phy_transmit_delay_ps`, `phy_setup_ps`, `phy_hold_ps`, `phy_address` | PHY models, `phy_ppm` as two values for A and B |
 | `network_loss`, `network_repeat`, `network_reorder`, `network_latency_us`, `network_reorder_us` | network model of both ports |
+| `network_trace` | log every lost, repeated or reordered UDP frame, every repeat of the hosts, every readout datagram with its accept numbers, and the rounds of the RUN estimate |
 | `host_port`, `host_timeout_us`, `sequence_errors` | port of the host procedure, the client's timeout, and whether a sequence error may answer a synchronized host |
 | `readout`, `readout_port`, `readout_ip`, `readout_mac`, `readout_udp_port`, `accept_latency` | readout settings written at power-up (`readout = 0` leaves it disabled) |
 | `l1a_mean`, `l1a_minimum`, `l1a_start`, `minimum_dropped` | random accepts, and the records a case must see dropped |
@@ -344,7 +346,7 @@ Lines that no input of the board can reach are listed in `tests/cases/tb/coverag
 
 A case that fails for a design fault that is not yet fixed is named in `tests/cases/tb/known_misses.txt`, one line each with the case name and the fault in a few words. It still runs and prints `FAIL (listed miss)` with that reason, and it does not fail the run. A listed case that passes fails the run, and so does a line without a reason or with a name that has no case file, so the list holds only the cases that still fail. `misses-test` plays the runner against `stand_in_simulation.py`, which answers with the result a case names, and checks all four outcomes. With the line that turns a listed pass into a pass planted in the runner, it fails.
 
-The self-test runs the PHY, network, host and readout code against a stand-in board written from the interface specification, through the RGMII pins at +100 and -100 ppm. It plays every scenario, a lossy network, a receive clock stopped inside a frame, an MDIO write and read, and readout datagrams with and without dropped records. Seven planted faults must each fire their check: a corrupted record byte, a datagram lost behind the network model, a record dropped without a gap in accept numbers, a reply with a wrong address, a reply with wrong data, a transmit clock 0.5 ns after the data, and a bad FCS.
+The self-test runs the PHY, network, host and readout code against a stand-in board written from the interface specification, through the RGMII pins at +100 and -100 ppm. It plays every scenario, a lossy network, a receive clock stopped inside a frame, an MDIO write and read, and readout datagrams with and without dropped records, once over a network that reorders and repeats them. Eight planted faults must each fire their check: a corrupted record byte, a datagram lost behind the network model, a record dropped without a gap in accept numbers, reordered records taken in arrival order, a reply with a wrong address, a reply with wrong data, a transmit clock 0.5 ns after the data, and a bad FCS.
 
 The board's PHY configuration waits 20 ms after the PHY reset. The bench shortens it to 2,000 system cycles through the top's parameter `MDIO_STARTUP_CYCLES`, which the Makefile passes only when the top has it. Without it no CI case lasts long enough to see the configuration, and `phy_configuration_check = 0` leaves the MDIO writes and PORT_STATUS bit 1 unchecked and says so in the log.
 
