@@ -88,7 +88,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 - One Ethernet port out of context reaches 167 MHz on its system clock on one seed of three (172.0 MHz), and 159.9 and 145.7 MHz on the others, after more than three attempts (runs/ooc-ethernet-port.md). The worst paths enable the packet transmitter's 336-bit header shift register and fan out to all its flip-flops. The receive clock meets 167 MHz on all three seeds.
 - The trigger path misses 160 MHz out of context in the release run (155.1, 157.3 and 159.2 MHz on three seeds). Its last record met 160.1 to 164.5 MHz before the nearest-hit encoder's loop variable was split (4f9ffcf), and we have not analysed the new paths. The whole board meets the core clock with 4 to 9 % of margin.
 - In the release run the Ethernet port's out-of-context build failed, because its source list missed receive_delay.v. The list is fixed after the release (cd61fd4), and a separate run of that commit gives 168.66, 153.28 and 161.71 MHz on the system clock and 217.6 to 231.5 MHz on the receive clock, against 167 MHz.
-- In the release run the cases lossy_network and soft_reset_replay failed their readout record checks at full length, while both pass at CI length. soft_reset_replay took the first record after a system reset, whose accept number skips the records that the reset flushed, for a drop without flag bit 3. The bench did not know of the scenario's system reset, and since ea78ad1 it does, and the case passes at full length. lossy_network still fails at full length on a record whose crossing no accept matches, on DROPPED_RECORDS and on the bench's estimate of the loaded table span, and whether the bench or the RTL is at fault is not settled.
+- In the release run the cases lossy_network and soft_reset_replay failed their readout record checks at full length, while both pass at CI length. soft_reset_replay took the first record after a system reset, whose accept number skips the records that the reset flushed, for a drop without flag bit 3. The bench did not know of the scenario's system reset, and since ea78ad1 it does, and the case passes at full length. lossy_network failed on the bench's side as well, for two reasons. The record check took the readout datagrams in arrival order, which the network may change, and the estimate of the loaded table span left out the host's repeats of lost requests. Since 1f28f41 the check takes the datagrams in number order and the estimate counts the repeats, and the case passes at full length (run record "Top-level testbench, run 2").
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. The same stall hit seed 1 of run 10 with the phase-reference region of 5 by 7 tiles and again with 8 by 10 tiles, while seeds 2 to 4 placed normally. The committed seed is therefore seed 2 from the release run on, all four seeds are still run and reported, and a seed that runs past 60 minutes fails. The public nextpnr issue "Region constraints are hard to use on a large design" describes the same loop, which samples around a cell's position and never reaches its region. On seed 4 of run 9 one sample register sat one column outside the small region. The phase-reference sample registers sit beside the crossing PLL, which brought the reference skew in nextpnr's model from 3.1 to 5.8 ns in run 6 down to 0.39 to 0.77 ns in run 7, against 1.69 ns.
 - Four carry cells of the right lanes' direction logic are renamed by nextpnr and escape the right-edge rule, so they sit in that region only by chance (note "Floorplan"). A seed that runs past the place-and-route limit keeps its folder marked done, so a rerun reports it failed again unless FORCE is set.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
