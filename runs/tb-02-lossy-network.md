@@ -77,10 +77,20 @@ We ran every case at CI length on 1f28f41 with `make -C tb ci JOBS=3`, which als
 | datagrams behind their successor after RUN | none, or the check would have fired | 3, checked in number order |
 | wall time of the case | 87 s | 123 s |
 
+We also ran the case with seeds 32 to 35 at both lengths (`--set seed=N`), which changes the muons and the network's draws. Every run passes, and RUN falls well inside the margin of about 93,000 crossings at full length and 92,000 in CI. RUN comes 12,200 crossings before the estimate on average at full length and 9,400 in CI, about half a standard deviation, which fits the overstatements listed below.
+
+| Seed | full length, RUN minus estimate | CI length, RUN minus estimate |
+|---|---|---|
+| 31 | -6,185 | -10,592 |
+| 32 | -28,463 | +6,879 |
+| 33 | +13,447 | -10,378 |
+| 34 | -12,269 | -16,475 |
+| 35 | -27,647 | -16,262 |
+
 ## What went unchecked
 
 * The transfer counts of the estimate, 12 before the load and 67 after it, are read from the host procedure and not counted by the bench. The calibration's rounds wait for the slower of two ports, and counting both ports' transfers in turn overstates their repeats by about 3 %. Polls that end a wait count once, although a poll lost late in a long wait costs part of a timeout.
 * A repeat after a lost reply is answered from the reply cache without running the block again, so it costs less than a timeout. The estimate counts the whole timeout.
 * In CI the load budget of 800 us is still spent by the clean cost figures, so the load there takes longer than 800 us on a lossy network.
 * A datagram from before a system reset that the network delays past the first datagrams after it would be put into the new run of numbers. No case combines a system reset with a reordering network.
-* We ran one seed of the case at each length. The margin rests on the statistics above and not on a spread of seeds.
+* Five seeds at each length are too few to test the margin's tails. The margin rests on the statistics above.
