@@ -5,7 +5,7 @@ module search_engine #(
   parameter ENGINE = 0
 ) (
   input  wire            clock,
-  input  wire [1:0]      slot,            // grid slot of this cycle
+  input  wire            crossing_start,
   input  wire [3*40-1:0] entries,         // decoded window entries of this engine's seeds by slot
   input  wire [86:0]     m1_relative,     // M1 offsets -32 to 54 around the seed, one cycle after its slot
   input  wire [46:0]     m2_relative,     // M2 offsets -16 to 30 around the seed, one cycle after its slot
@@ -57,30 +57,52 @@ module search_engine #(
     end
   endgenerate
 
+  // SLOT COUNTER
+  // Each engine counts the grid slots itself, so its slot multiplexers hang on a register beside
+  // them and not on a decoder shared with the other engines. The keep stops synthesis from
+  // merging the counters.
+  (* keep *) reg [1:0] slot;
+
+  always @(posedge clock)
+    slot <= crossing_start || slot == 2'd2 ? {1'b0, crossing_start} : slot + 2'd1;
+
+  // NEXT ENTRY
+  // Entries only change while the trigger is stopped, so the entry of the next slot is taken one
+  // cycle early and its window bounds are decoded in the slot's own cycle. After a crossing start
+  // off the grid the first crossing takes wrong entries, and that crossing is wrong anyway.
+  reg [39:0] entry_next;
+
+  always @(posedge clock)
+    case (slot)
+      2'd0:    entry_next <= entries[79:40];
+      2'd1:    entry_next <= entries[119:80];
+      default: entry_next <= entries[39:0];
+    endcase
+
   reg [1:0]         slot_0;
-  reg [39:0]        entry_0;
   reg [22:0]        m4_relative_0;
   reg [10:0]        m5_relative_0;
   reg               m3_hit_0;
+  reg [4:0]         m1_low_0;
+  reg [3:0]         m2_low_0;
 
   always @(posedge clock) begin
-    slot_0 <= slot;
+    slot_0   <= slot;
+    m1_low_0 <= entry_next[4:0];
+    m2_low_0 <= entry_next[16:13];
 
     case (slot)
       2'd0: begin
-        entry_0       <= entries[39:0];
         m4_relative_0 <= m4_choices[22:0];
         m5_relative_0 <= m5_choices[10:0];
         m3_hit_0      <= m3_choices[0];
       end
       2'd1: begin
-        entry_0       <= entries[79:40];
         m4_relative_0 <= m4_choices[45:23];
         m5_relative_0 <= m5_choices[21:11];
         m3_hit_0      <= m3_choices[1];
       end
       default: begin
-        entry_0       <= entries[119:80];
         m4_relative_0 <= m4_choices[68:46];
         m5_relative_0 <= m5_choices[32:22];
         m3_hit_0      <= m3_choices[2];
@@ -89,14 +111,14 @@ module search_engine #(
   end
 
   // Window bounds are bit numbers of the relative vectors, the window covering low to high - 1.
-  wire [5:0] m1_low  = entry_0[5:0];
-  wire [6:0] m1_high = entry_0[12:6];
-  wire [4:0] m2_low  = entry_0[17:13];
-  wire [5:0] m2_high = entry_0[23:18];
-  wire [3:0] m4_low  = entry_0[27:24];
-  wire [4:0] m4_high = entry_0[32:28];
-  wire [2:0] m5_low  = entry_0[35:33];
-  wire [3:0] m5_high = entry_0[39:36];
+  wire [5:0] m1_low  = entry_next[5:0];
+  wire [6:0] m1_high = entry_next[12:6];
+  wire [4:0] m2_low  = entry_next[17:13];
+  wire [5:0] m2_high = entry_next[23:18];
+  wire [3:0] m4_low  = entry_next[27:24];
+  wire [4:0] m4_high = entry_next[32:28];
+  wire [2:0] m5_low  = entry_next[35:33];
+  wire [3:0] m5_high = entry_next[39:36];
 
   // WINDOW MASKS
   wire [86:0] m1_window;
@@ -105,6 +127,7 @@ module search_engine #(
   wire [10:0] m5_window;
 
   window_mask #(.SIZE(87)) m1_mask (
+    .clock  (clock),
     .hits   (m1_relative),
     .low    ({2'b00, m1_low}),
     .high   ({1'b0, m1_high}),
@@ -112,6 +135,7 @@ module search_engine #(
   );
 
   window_mask #(.SIZE(47)) m2_mask (
+    .clock  (clock),
     .hits   (m2_relative),
     .low    ({3'b000, m2_low}),
     .high   ({2'b00, m2_high}),
@@ -119,6 +143,7 @@ module search_engine #(
   );
 
   window_mask #(.SIZE(23)) m4_mask (
+    .clock  (clock),
     .hits   (m4_relative_0),
     .low    ({4'b0000, m4_low}),
     .high   ({3'b000, m4_high}),
@@ -126,6 +151,7 @@ module search_engine #(
   );
 
   window_mask #(.SIZE(11)) m5_mask (
+    .clock  (clock),
     .hits   (m5_relative_0),
     .low    ({5'b00000, m5_low}),
     .high   ({4'b0000, m5_high}),
@@ -144,8 +170,8 @@ module search_engine #(
     m2_window_1 <= m2_window;
     confirmed_1 <= m3_hit_0 && |m4_window && |m5_window;
     slot_1      <= slot_0;
-    m1_low_1    <= m1_low[4:0];
-    m2_low_1    <= m2_low[3:0];
+    m1_low_1    <= m1_low_0;
+    m2_low_1    <= m2_low_0;
   end
 
   // NEAREST HITS

@@ -46,8 +46,8 @@ module search_slice #(
   always @(posedge clock)
     start_delay <= {start_delay[LATENCY-1:1], crossing_start};
 
-  // The slot counter runs on its own and is set again by every crossing start, so the wide slot
-  // multiplexers hang on a register and not on the crossing_start input.
+  // The slot counter runs on its own and is set again by every crossing start, so the search
+  // register loads hang on a register and not on the crossing_start input. Each engine keeps its own.
   reg [1:0] slot;
 
   always @(posedge clock)
@@ -177,7 +177,7 @@ module search_slice #(
 
       search_engine #(.SLICE(SLICE), .ENGINE(e)) search (
         .clock            (clock),
-        .slot             (slot),
+        .crossing_start   (crossing_start),
         .entries          (entries),
         .m1_relative      (m1_search[e +: 87]),
         .m2_relative      (m2_search[e +: 47]),

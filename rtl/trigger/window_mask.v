@@ -1,11 +1,12 @@
-// Keeps the hits at positions low to high - 1, built from thermometer codes without carry chains.
+// Keeps the hits at positions low to high - 1 by thermometer codes registered a cycle ahead of the hits.
 
 module window_mask #(
   parameter SIZE = 87
 ) (
-  input  wire [SIZE-1:0] hits,
-  input  wire [7:0]      low,
+  input  wire            clock,
+  input  wire [7:0]      low,      // bounds for the hits of the next cycle
   input  wire [7:0]      high,
+  input  wire [SIZE-1:0] hits,
   output wire [SIZE-1:0] window
 );
 
@@ -14,12 +15,21 @@ module window_mask #(
   // THERMOMETER CODES
   // Position n is at or above a value when its group of eight is above the value's group, or is the
   // same group and its place in the group is at or above.
-  wire [GROUPS-1:0] low_group_above  = {{GROUPS-1{1'b1}}, 1'b0} << low[7:3];
-  wire [GROUPS-1:0] low_group_equal  = {{GROUPS-1{1'b0}}, 1'b1} << low[7:3];
-  wire [7:0]        low_place        = 8'hff << low[2:0];
-  wire [GROUPS-1:0] high_group_above = {{GROUPS-1{1'b1}}, 1'b0} << high[7:3];
-  wire [GROUPS-1:0] high_group_equal = {{GROUPS-1{1'b0}}, 1'b1} << high[7:3];
-  wire [7:0]        high_place       = 8'hff << high[2:0];
+  reg [GROUPS-1:0] low_group_above;
+  reg [GROUPS-1:0] low_group_equal;
+  reg [7:0]        low_place;
+  reg [GROUPS-1:0] high_group_above;
+  reg [GROUPS-1:0] high_group_equal;
+  reg [7:0]        high_place;
+
+  always @(posedge clock) begin
+    low_group_above  <= {{GROUPS-1{1'b1}}, 1'b0} << low[7:3];
+    low_group_equal  <= {{GROUPS-1{1'b0}}, 1'b1} << low[7:3];
+    low_place        <= 8'hff << low[2:0];
+    high_group_above <= {{GROUPS-1{1'b1}}, 1'b0} << high[7:3];
+    high_group_equal <= {{GROUPS-1{1'b0}}, 1'b1} << high[7:3];
+    high_place       <= 8'hff << high[2:0];
+  end
 
   // MASK
   genvar n;
