@@ -6,7 +6,8 @@ module search_engine #(
 ) (
   input  wire            clock,
   input  wire            crossing_start,
-  input  wire [3*40-1:0] entries,         // decoded window entries of this engine's seeds by slot
+  input  wire            charge_windows,  // taken at the crossing start, held through its three slots
+  input  wire [3*66-1:0] entries,         // decoded window entries of this engine's seeds by slot
   input  wire [86:0]     m1_relative,     // M1 offsets -32 to 54 around the seed, one cycle after its slot
   input  wire [46:0]     m2_relative,     // M2 offsets -16 to 30 around the seed, one cycle after its slot
   input  wire [7:0]      m3_pads,
@@ -70,26 +71,52 @@ module search_engine #(
   // Entries only change while the trigger is stopped, so the entry of the next slot is taken one
   // cycle early and its window bounds are decoded in the slot's own cycle. After a crossing start
   // off the grid the first crossing takes wrong entries, and that crossing is wrong anyway.
-  reg [39:0] entry_next;
+  reg [65:0] entry_next;
 
   always @(posedge clock)
     case (slot)
-      2'd0:    entry_next <= entries[79:40];
-      2'd1:    entry_next <= entries[119:80];
-      default: entry_next <= entries[39:0];
+      2'd0:    entry_next <= entries[131:66];
+      2'd1:    entry_next <= entries[197:132];
+      default: entry_next <= entries[65:0];
     endcase
 
-  reg [1:0]         slot_0;
-  reg [22:0]        m4_relative_0;
-  reg [10:0]        m5_relative_0;
-  reg               m3_hit_0;
-  reg [4:0]         m1_low_0;
-  reg [3:0]         m2_low_0;
+  // Window bounds are bit numbers of the relative vectors, the window covering low to high - 1.
+  wire [5:0] m1_low            = entry_next[5:0];
+  wire [6:0] m1_high           = entry_next[12:6];
+  wire [4:0] m2_low            = entry_next[17:13];
+  wire [5:0] m2_high           = entry_next[23:18];
+  wire [3:0] m4_low            = entry_next[27:24];
+  wire [4:0] m4_high           = entry_next[32:28];
+  wire [2:0] m5_low            = entry_next[35:33];
+  wire [3:0] m5_high           = entry_next[39:36];
+  wire [5:0] m1_low_alternate  = entry_next[45:40];
+  wire [6:0] m1_high_alternate = entry_next[52:46];
+  wire [4:0] m2_low_alternate  = entry_next[57:53];
+  wire [5:0] m2_high_alternate = entry_next[63:58];
+  wire       m1_alternate_upper = entry_next[64];   // set 1 starts above set 0
+  wire       m2_alternate_upper = entry_next[65];
+
+  // SEARCH SPANS
+  // Both sets share their widths, so the set with the higher start also has the higher end.
+  wire [5:0] m1_span_low  = charge_windows && !m1_alternate_upper ? m1_low_alternate : m1_low;
+  wire [6:0] m1_span_high = charge_windows && m1_alternate_upper ? m1_high_alternate : m1_high;
+  wire [4:0] m2_span_low  = charge_windows && !m2_alternate_upper ? m2_low_alternate : m2_low;
+  wire [5:0] m2_span_high = charge_windows && m2_alternate_upper ? m2_high_alternate : m2_high;
+
+  // SLOT INPUTS AND SET BOUNDS
+  reg [1:0]  slot_0;
+  reg [22:0] m4_relative_0;
+  reg [10:0] m5_relative_0;
+  reg        m3_hit_0;
+  reg        charge_0;
+  reg [25:0] m1_bounds_0;                    // {high_alternate, low_alternate, high, low}
+  reg [21:0] m2_bounds_0;
 
   always @(posedge clock) begin
-    slot_0   <= slot;
-    m1_low_0 <= entry_next[4:0];
-    m2_low_0 <= entry_next[16:13];
+    slot_0      <= slot;
+    charge_0    <= charge_windows;
+    m1_bounds_0 <= {m1_high_alternate, m1_low_alternate, m1_high, m1_low};
+    m2_bounds_0 <= {m2_high_alternate, m2_low_alternate, m2_high, m2_low};
 
     case (slot)
       2'd0: begin
@@ -110,105 +137,192 @@ module search_engine #(
     endcase
   end
 
-  // Window bounds are bit numbers of the relative vectors, the window covering low to high - 1.
-  wire [5:0] m1_low  = entry_next[5:0];
-  wire [6:0] m1_high = entry_next[12:6];
-  wire [4:0] m2_low  = entry_next[17:13];
-  wire [5:0] m2_high = entry_next[23:18];
-  wire [3:0] m4_low  = entry_next[27:24];
-  wire [4:0] m4_high = entry_next[32:28];
-  wire [2:0] m5_low  = entry_next[35:33];
-  wire [3:0] m5_high = entry_next[39:36];
-
   // WINDOW MASKS
+  // M1 and M2 keep one bound on each side of the projected pad, since a hit beyond a set's start
+  // never counts under it.
   wire [86:0] m1_window;
   wire [46:0] m2_window;
   wire [22:0] m4_window;
   wire [10:0] m5_window;
 
-  window_mask #(.SIZE(87)) m1_mask (
+  window_mask #(.SIZE(87), .SPLIT(32)) m1_mask (
     .clock  (clock),
+    .low    ({2'b00, m1_span_low}),
+    .high   ({1'b0, m1_span_high}),
     .hits   (m1_relative),
-    .low    ({2'b00, m1_low}),
-    .high   ({1'b0, m1_high}),
     .window (m1_window)
   );
 
-  window_mask #(.SIZE(47)) m2_mask (
+  window_mask #(.SIZE(47), .SPLIT(16)) m2_mask (
     .clock  (clock),
+    .low    ({3'b000, m2_span_low}),
+    .high   ({2'b00, m2_span_high}),
     .hits   (m2_relative),
-    .low    ({3'b000, m2_low}),
-    .high   ({2'b00, m2_high}),
     .window (m2_window)
   );
 
   window_mask #(.SIZE(23)) m4_mask (
     .clock  (clock),
-    .hits   (m4_relative_0),
     .low    ({4'b0000, m4_low}),
     .high   ({3'b000, m4_high}),
+    .hits   (m4_relative_0),
     .window (m4_window)
   );
 
   window_mask #(.SIZE(11)) m5_mask (
     .clock  (clock),
-    .hits   (m5_relative_0),
     .low    ({5'b00000, m5_low}),
     .high   ({4'b0000, m5_high}),
+    .hits   (m5_relative_0),
     .window (m5_window)
   );
 
-  reg [86:0]        m1_window_1;
-  reg [46:0]        m2_window_1;
-  reg               confirmed_1;
-  reg [1:0]         slot_1;
-  reg [4:0]         m1_low_1;
-  reg [3:0]         m2_low_1;
+  reg        confirmed_1;
+  reg [1:0]  slot_1;
+  reg        charge_1;
+  reg [25:0] m1_bounds_1;
+  reg [21:0] m2_bounds_1;
 
   always @(posedge clock) begin
-    m1_window_1 <= m1_window;
-    m2_window_1 <= m2_window;
     confirmed_1 <= m3_hit_0 && |m4_window && |m5_window;
     slot_1      <= slot_0;
-    m1_low_1    <= m1_low_0;
-    m2_low_1    <= m2_low_0;
+    charge_1    <= charge_0;
+    m1_bounds_1 <= m1_bounds_0;
+    m2_bounds_1 <= m2_bounds_0;
   end
 
   // NEAREST HITS
-  wire              m1_found;
-  wire [7:0]        m1_position;
-  wire [4:0]        m1_index;
-  wire              m2_found;
-  wire [7:0]        m2_position;
-  wire [3:0]        m2_index;
+  wire       m1_below_0;
+  wire       m1_below_1;
+  wire       m1_above_0;
+  wire       m1_above_1;
+  wire       m1_above_nearer;
+  wire       m1_equal;
+  wire [4:0] m1_below_index_0;
+  wire [4:0] m1_below_index_1;
+  wire [4:0] m1_above_index_0;
+  wire [4:0] m1_above_index_1;
+  wire [7:0] m1_below_position;
+  wire [7:0] m1_above_position;
+  wire       m2_below_0;
+  wire       m2_below_1;
+  wire       m2_above_0;
+  wire       m2_above_1;
+  wire       m2_above_nearer;
+  wire       m2_equal;
+  wire [3:0] m2_below_index_0;
+  wire [3:0] m2_below_index_1;
+  wire [3:0] m2_above_index_0;
+  wire [3:0] m2_above_index_1;
+  // M2 bit numbers stay below 64.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [7:0] m2_below_position;
+  wire [7:0] m2_above_position;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   nearest_hit #(.BELOW(32), .ABOVE(54), .INDEX(5)) m1_nearest (
-    .clock    (clock),
-    .hits     (m1_window_1),
-    .low      (m1_low_1),
-    .found    (m1_found),
-    .position (m1_position),
-    .index    (m1_index)
+    .clock          (clock),
+    .hits           (m1_window),
+    .low_0          ({2'b00, m1_bounds_1[5:0]}),
+    .high_0         ({1'b0, m1_bounds_1[12:6]}),
+    .low_1          ({2'b00, m1_bounds_1[18:13]}),
+    .high_1         ({1'b0, m1_bounds_1[25:19]}),
+    .below_0        (m1_below_0),
+    .below_1        (m1_below_1),
+    .above_0        (m1_above_0),
+    .above_1        (m1_above_1),
+    .above_nearer   (m1_above_nearer),
+    .equal          (m1_equal),
+    .below_index_0  (m1_below_index_0),
+    .below_index_1  (m1_below_index_1),
+    .above_index_0  (m1_above_index_0),
+    .above_index_1  (m1_above_index_1),
+    .below_position (m1_below_position),
+    .above_position (m1_above_position)
   );
 
   nearest_hit #(.BELOW(16), .ABOVE(30), .INDEX(4)) m2_nearest (
-    .clock    (clock),
-    .hits     (m2_window_1),
-    .low      (m2_low_1),
-    .found    (m2_found),
-    .position (m2_position),
-    .index    (m2_index)
+    .clock          (clock),
+    .hits           (m2_window),
+    .low_0          ({3'b000, m2_bounds_1[4:0]}),
+    .high_0         ({2'b00, m2_bounds_1[10:5]}),
+    .low_1          ({3'b000, m2_bounds_1[15:11]}),
+    .high_1         ({2'b00, m2_bounds_1[21:16]}),
+    .below_0        (m2_below_0),
+    .below_1        (m2_below_1),
+    .above_0        (m2_above_0),
+    .above_1        (m2_above_1),
+    .above_nearer   (m2_above_nearer),
+    .equal          (m2_equal),
+    .below_index_0  (m2_below_index_0),
+    .below_index_1  (m2_below_index_1),
+    .above_index_0  (m2_above_index_0),
+    .above_index_1  (m2_above_index_1),
+    .below_position (m2_below_position),
+    .above_position (m2_above_position)
   );
 
-  reg               confirmed_2;
-  reg               confirmed_3;
-  reg [1:0]         slot_2;
-  reg [2:0]         seed_in_slice_3;
+  reg       confirmed_2;
+  reg [1:0] slot_2;
+  reg       charge_2;
 
   always @(posedge clock) begin
     confirmed_2 <= confirmed_1;
-    confirmed_3 <= confirmed_2;
     slot_2      <= slot_1;
+    charge_2    <= charge_1;
+  end
+
+  // KEPT HITS
+  // Under each set the kept hit is the counting one, the nearer if both count, the lower on a tie.
+  wire m1_keep_below_0 = m1_below_0 && !(m1_above_0 && m1_above_nearer);
+  wire m1_keep_below_1 = m1_below_1 && !(m1_above_1 && m1_above_nearer);
+  wire m2_keep_below_0 = m2_below_0 && !(m2_above_0 && m2_above_nearer);
+  wire m2_keep_below_1 = m2_below_1 && !(m2_above_1 && m2_above_nearer);
+
+  // SET CHOICE
+  // Kept hits of the two sets are the same hit, or one is below and one above, so the distance
+  // compare of the hits below and above orders them. Set 1 only counts with charge windows on,
+  // and every tie goes to set 0.
+  wire candidate_0 = confirmed_2 && (m1_below_0 || m1_above_0) && (m2_below_0 || m2_above_0);
+  wire candidate_1 = confirmed_2 && charge_2 && (m1_below_1 || m1_above_1) && (m2_below_1 || m2_above_1);
+
+  wire m1_nearer_1 = m1_keep_below_0 ? !m1_keep_below_1 && m1_above_nearer
+                                     : m1_keep_below_1 && !m1_above_nearer && !m1_equal;
+  wire m2_nearer_1 = m2_keep_below_0 ? !m2_keep_below_1 && m2_above_nearer
+                                     : m2_keep_below_1 && !m2_above_nearer && !m2_equal;
+  wire m1_same     = m1_keep_below_0 == m1_keep_below_1 || m1_equal;
+
+  wire set_1 = candidate_1 && (!candidate_0 || m1_nearer_1 || m1_same && m2_nearer_1);
+
+  // WINDOW INDICES
+  wire [4:0] m1_index_0 = m1_keep_below_0 ? m1_below_index_0 : m1_above_index_0;
+  wire [4:0] m1_index_1 = m1_keep_below_1 ? m1_below_index_1 : m1_above_index_1;
+  wire [3:0] m2_index_0 = m2_keep_below_0 ? m2_below_index_0 : m2_above_index_0;
+  wire [3:0] m2_index_1 = m2_keep_below_1 ? m2_below_index_1 : m2_above_index_1;
+
+  reg       candidate_3;
+  reg       set_3;
+  reg [4:0] m1_index_3;
+  reg [3:0] m2_index_3;
+  reg       m1_keep_below_3;
+  reg       m2_keep_below_3;
+  reg [7:0] m1_below_3;
+  reg [7:0] m1_above_3;
+  reg [5:0] m2_below_3;
+  reg [5:0] m2_above_3;
+  reg [2:0] seed_in_slice_3;
+
+  always @(posedge clock) begin
+    candidate_3     <= candidate_0 || candidate_1;
+    set_3           <= set_1;
+    m1_index_3      <= set_1 ? m1_index_1 : m1_index_0;
+    m2_index_3      <= set_1 ? m2_index_1 : m2_index_0;
+    m1_keep_below_3 <= set_1 ? m1_keep_below_1 : m1_keep_below_0;
+    m2_keep_below_3 <= set_1 ? m2_keep_below_1 : m2_keep_below_0;
+    m1_below_3      <= m1_below_position;
+    m1_above_3      <= m1_above_position;
+    m2_below_3      <= m2_below_position[5:0];
+    m2_above_3      <= m2_above_position[5:0];
 
     case (slot_2)
       2'd0:    seed_in_slice_3 <= ENGINE;
@@ -219,10 +333,13 @@ module search_engine #(
 
   // MOMENTUM ADDRESS
   // Every field comes straight from a register, and the table read starts in this cycle.
-  assign momentum_address = {1'b0, seed_in_slice_3, m1_index, m2_index};
+  assign momentum_address = {set_3, seed_in_slice_3, m1_index_3, m2_index_3};
 
   // CANDIDATE FIELDS
   // The record fields are formed while the table is read, off the address path.
+  wire [7:0] m1_position = m1_keep_below_3 ? m1_below_3 : m1_above_3;
+  wire [5:0] m2_position = m2_keep_below_3 ? m2_below_3 : m2_above_3;
+
   reg        candidate_4;
   reg [5:0]  seed_4;
   reg [7:0]  m1_sum_4;                       // seed plus bit number, 32 more than the pad
@@ -230,11 +347,11 @@ module search_engine #(
   reg [5:0]  m2_position_4;
 
   always @(posedge clock) begin
-    candidate_4   <= confirmed_3 && m1_found && m2_found;
+    candidate_4   <= candidate_3;
     seed_4        <= {SLICE[2:0], seed_in_slice_3};
     m1_sum_4      <= {2'b00, SLICE[2:0], seed_in_slice_3} + m1_position;
-    m2_sum_4      <= {2'b00, SLICE[2:0], seed_in_slice_3} + m2_position;
-    m2_position_4 <= m2_position[5:0];
+    m2_sum_4      <= {2'b00, SLICE[2:0], seed_in_slice_3} + {2'b00, m2_position};
+    m2_position_4 <= m2_position;
   end
 
   wire [6:0] m1_extended = m1_sum_4[6:0] - 7'd22;

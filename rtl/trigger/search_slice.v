@@ -6,6 +6,7 @@ module search_slice #(
 ) (
   input  wire            clock,
   input  wire            crossing_start,
+  input  wire            charge_windows,  // taken at the crossing start, held through its three slots
   input  wire [87:0]     m1_pads,
   input  wire [79:0]     m2_pads,
   input  wire [7:0]      m3_pads,
@@ -71,18 +72,26 @@ module search_slice #(
   wire [4:0] m4_high = {1'b0, m4_low} + {1'b0, m4_width};
   wire [3:0] m5_high = {1'b0, m5_low} + {1'b0, m5_width};
 
-  // The alternate starts are reserved and zero in this release, so we do not store them.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [10:0] alternate_starts = window_entry[45:35];
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Set 1 shares the widths of set 0. With a zero width its start is taken from set 0, so the
+  // search span of both sets stays empty and the seed stays disabled.
+  wire [5:0] m1_low_entry      = {!window_entry[40], window_entry[39:35]};
+  wire [4:0] m2_low_entry      = {!window_entry[45], window_entry[44:41]};
+  wire [5:0] m1_low_alternate  = m1_width == 5'd0 ? m1_low : m1_low_entry;
+  wire [4:0] m2_low_alternate  = m2_width == 5'd0 ? m2_low : m2_low_entry;
+  wire [6:0] m1_high_alternate = {1'b0, m1_low_alternate} + {2'b00, m1_width};
+  wire [5:0] m2_high_alternate = {1'b0, m2_low_alternate} + {1'b0, m2_width};
+  wire       m1_alternate_upper = m1_low_alternate > m1_low;
+  wire       m2_alternate_upper = m2_low_alternate > m2_low;
 
-  wire [39:0] decoded_entry = {m5_high, m5_low, m4_high, m4_low, m2_high, m2_low, m1_high, m1_low};
+  wire [65:0] decoded_entry = {m2_alternate_upper, m1_alternate_upper, m2_high_alternate, m2_low_alternate,
+                               m1_high_alternate, m1_low_alternate,
+                               m5_high, m5_low, m4_high, m4_low, m2_high, m2_low, m1_high, m1_low};
 
   // The decoded entry is registered before it is written, since synthesis shares one decoder among
   // the eight slices and its route crosses the device.
   reg        entry_write;
   reg [5:0]  entry_seed;
-  reg [39:0] entry;
+  reg [65:0] entry;
 
   always @(posedge clock) begin
     entry_write <= window_write;
@@ -90,13 +99,13 @@ module search_slice #(
     entry       <= decoded_entry;
   end
 
-  reg [8*40-1:0] window_table;
+  reg [8*66-1:0] window_table;
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : window
       always @(posedge clock)
         if (entry_write && entry_seed == 8 * SLICE + s)
-          window_table[40*s +: 40] <= entry;
+          window_table[66*s +: 66] <= entry;
     end
   endgenerate
 
@@ -167,17 +176,18 @@ module search_slice #(
 
   generate
     for (e = 0; e < 3; e = e + 1) begin : engine
-      wire [3*40-1:0] entries;
+      wire [3*66-1:0] entries;
 
       if (e + 6 < 8) begin : three_seeds
-        assign entries = {window_table[40*(e+6) +: 40], window_table[40*(e+3) +: 40], window_table[40*e +: 40]};
+        assign entries = {window_table[66*(e+6) +: 66], window_table[66*(e+3) +: 66], window_table[66*e +: 66]};
       end else begin : two_seeds
-        assign entries = {40'd0, window_table[40*(e+3) +: 40], window_table[40*e +: 40]};
+        assign entries = {66'd0, window_table[66*(e+3) +: 66], window_table[66*e +: 66]};
       end
 
       search_engine #(.SLICE(SLICE), .ENGINE(e)) search (
         .clock            (clock),
         .crossing_start   (crossing_start),
+        .charge_windows   (charge_windows),
         .entries          (entries),
         .m1_relative      (m1_search[e +: 87]),
         .m2_relative      (m2_search[e +: 47]),

@@ -6,6 +6,7 @@ module trigger_path #(
   input  wire         clock,
   input  wire         crossing_start,
   input  wire         run,
+  input  wire         charge_windows,
   input  wire [239:0] early_pads,
   input  wire         early_bc0,
   input  wire [239:0] search_pads,
@@ -54,6 +55,16 @@ module trigger_path #(
   reg [18:0] m5_pads;
   reg        slice_start;
 
+  // CROSSING SETTINGS
+  // RUN and CHARGE_WINDOWS are taken at the crossing start and travel with the crossing. Each slice
+  // gets its own copy of CHARGE_WINDOWS, held through the crossing's three slots, and the keep stops
+  // synthesis from merging the copies.
+  (* keep *) reg [7:0] slice_charge;
+
+  always @(posedge clock)
+    if (crossing_start)
+      slice_charge <= {8{charge_windows}};
+
   always @(posedge clock) begin
     m1_pads <= {upper_border[13:0], search_pads[63:0], lower_border[9:0]};
     m2_pads <= {upper_border[23:14], search_pads[127:64], lower_border[15:10]};
@@ -95,6 +106,7 @@ module trigger_path #(
       search_slice #(.SLICE(s), .LATENCY(SEARCH_LATENCY)) search (
         .clock(clock),
         .crossing_start(slice_start),
+        .charge_windows(slice_charge[s]),
         .m1_pads(m1_pads),
         .m2_pads(m2_pads),
         .m3_pads(m3_pads[8*s +: 8]),
@@ -144,16 +156,19 @@ module trigger_path #(
     .second(second),
     .valid(candidates_valid));
 
-  // BC0 ALONGSIDE
-  // The flag is taken with the search tap and delayed by the slice and duplicate removal depth.
+  // BC0 AND RUN ALONGSIDE
+  // Both flags are taken with the search tap and delayed by the slice and duplicate removal depth.
   reg [CANDIDATE_LATENCY:1] bc0_delay;
+  reg [CANDIDATE_LATENCY:1] run_delay;
 
-  always @(posedge clock)
+  always @(posedge clock) begin
     bc0_delay <= {bc0_delay[CANDIDATE_LATENCY-1:1], search_bc0 & crossing_start};
+    run_delay <= {run_delay[CANDIDATE_LATENCY-1:1], run & crossing_start};
+  end
 
   // RUN GATE AND OUTPUT DELAY
   // The gate, the delay line and its tap share one register stage.
-  wire [40:0] sorter_word = {bc0_delay[CANDIDATE_LATENCY], run ? {second, best} : 40'd0};
+  wire [40:0] sorter_word = {bc0_delay[CANDIDATE_LATENCY], run_delay[CANDIDATE_LATENCY] ? {second, best} : 40'd0};
   wire [40:0] delayed_word;
   reg         word_start;
 

@@ -65,6 +65,7 @@ int main(int argc, char** argv) {
     dut.clock = 0;
     dut.crossing_start = 0;
     dut.run = 0;
+    dut.charge_windows = 0;
     dut.output_delay = 0;
     dut.eval();
 
@@ -123,6 +124,9 @@ int main(int argc, char** argv) {
         for (int n = 0; n < 3 * 80; n++) {
             int slot = cycle % 3;
             dut.crossing_start = slot == 0;
+
+            // From phase 4 on RUN turns over between crossing starts, and only its value at the start counts.
+            dut.run = phase >= 4 && slot != 0 ? !run : run;
 
             if (slot == 0) {
                 Crossing entry;

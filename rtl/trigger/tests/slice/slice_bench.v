@@ -5,6 +5,7 @@ module slice_bench #(
 ) (
   input  wire            clock,
   input  wire            crossing_start,
+  input  wire            charge_windows,
   input  wire [87:0]     m1_pads,
   input  wire [79:0]     m2_pads,
   input  wire [63:0]     m3_pads,
@@ -32,6 +33,7 @@ module slice_bench #(
       search_slice #(.SLICE(s), .LATENCY(LATENCY)) search (
         .clock               (clock),
         .crossing_start      (crossing_start),
+        .charge_windows      (charge_windows),
         .m1_pads             (m1_pads),
         .m2_pads             (m2_pads),
         .m3_pads             (m3_pads[8*s +: 8]),

@@ -170,6 +170,7 @@ struct Bench {
   }
 
   void idle_controls() {
+    top.charge_windows = 0;
     top.window_write = 0;
     top.momentum_write = 0;
     top.momentum_read = 0;
@@ -239,6 +240,8 @@ int main(int argc, char** argv) {
         entry |= uint64_t(start & ((1 << station->start_bits) - 1)) << station->start_bit;
         entry |= uint64_t(width) << station->width_bit;
       }
+      // The alternate starts are random, since with charge windows off they must not matter.
+      entry |= uint64_t(random() & 0x7ff) << 35;
       windows[s] = entry;
     }
     for (int s = 0; s < 64; ++s) {
