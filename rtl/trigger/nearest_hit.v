@@ -1,7 +1,7 @@
 // Nearest fired pads at or below and above the projected pad, and how they stand in both window sets.
 
 module nearest_hit #(
-  parameter BELOW = 32,                  // offsets below the projected pad, a multiple of 8
+  parameter BELOW = 32,                  // offsets below the projected pad, a power of two from 16
   parameter ABOVE = 54,                  // offsets above the projected pad
   parameter INDEX = 5                    // window index bits
 ) (
@@ -16,7 +16,7 @@ module nearest_hit #(
   output reg                    above_0, // the hit above counts under set 0
   output reg                    above_1,
   output reg                    above_nearer,
-  output reg                    equal,   // both hits at the same distance
+  output wire                   equal,   // both hits at the same distance
   output reg  [INDEX-1:0]       below_index_0,
   output reg  [INDEX-1:0]       below_index_1,
   output reg  [INDEX-1:0]       above_index_0,
@@ -26,29 +26,40 @@ module nearest_hit #(
 );
 
   localparam integer TOP          = BELOW + ABOVE;
-  localparam integer FIRST_ABOVE  = (BELOW + 1) / 8;  // group of the first offset above
-  localparam integer GROUPS_BELOW = BELOW / 8 + 1;
-  localparam integer GROUPS_ABOVE = TOP / 8 - FIRST_ABOVE + 1;
+  localparam integer SIZE         = 16;                  // pads per group
+  localparam integer PLACE        = 4;                   // place bits in a group
+  localparam integer FIRST_ABOVE  = (BELOW + 1) / SIZE;  // group of the first offset above
+  localparam integer GROUPS_BELOW = BELOW / SIZE + 1;
+  localparam integer GROUPS_ABOVE = TOP / SIZE - FIRST_ABOVE + 1;
   localparam integer TWICE        = 2 * BELOW;
+  localparam integer SUM_BITS     = $clog2(TWICE);
+
+  // POWER OF TWO CHECK
+  generate
+    if ((BELOW & (BELOW - 1)) != 0) begin : below_not_power_of_two
+      $fatal(1, "nearest_hit: BELOW must be a power of two");
+    end
+  endgenerate
 
   genvar p;
 
-  // GROUPS OF EIGHT
+  // GROUPS OF SIXTEEN
   // Groups are aligned to the bit numbers, so a hit's bit number is its group and its place. Below
-  // the projected pad each group keeps its highest hit, above it each keeps its lowest.
-  wire [8*GROUPS_BELOW-1:0] below_bits;
-  wire [8*GROUPS_ABOVE-1:0] above_bits;
+  // the projected pad each group keeps its highest hit, above it each keeps its lowest. Groups of
+  // sixteen leave at most four groups a side to the select, which keeps the next stage short.
+  wire [SIZE*GROUPS_BELOW-1:0] below_bits;
+  wire [SIZE*GROUPS_ABOVE-1:0] above_bits;
 
   generate
-    for (p = 0; p < 8 * GROUPS_BELOW; p = p + 1) begin : below_input
+    for (p = 0; p < SIZE * GROUPS_BELOW; p = p + 1) begin : below_input
       if (p <= BELOW) begin : used
         assign below_bits[p] = hits[p];
       end else begin : unused
         assign below_bits[p] = 1'b0;
       end
     end
-    for (p = 0; p < 8 * GROUPS_ABOVE; p = p + 1) begin : above_input
-      localparam integer POSITION = 8 * FIRST_ABOVE + p;
+    for (p = 0; p < SIZE * GROUPS_ABOVE; p = p + 1) begin : above_input
+      localparam integer POSITION = SIZE * FIRST_ABOVE + p;
       if (POSITION > BELOW && POSITION <= TOP) begin : used
         assign above_bits[p] = hits[POSITION];
       end else begin : unused
@@ -58,9 +69,9 @@ module nearest_hit #(
   endgenerate
 
   reg [GROUPS_BELOW-1:0]   below_found_1;
-  reg [3*GROUPS_BELOW-1:0] below_place_1;
+  reg [PLACE*GROUPS_BELOW-1:0] below_place_1;
   reg [GROUPS_ABOVE-1:0]   above_found_1;
-  reg [3*GROUPS_ABOVE-1:0] above_place_1;
+  reg [PLACE*GROUPS_ABOVE-1:0] above_place_1;
 
   integer below_group;
   integer below_bit;
@@ -69,20 +80,20 @@ module nearest_hit #(
 
   always @(posedge clock)
     for (below_group = 0; below_group < GROUPS_BELOW; below_group = below_group + 1) begin
-      below_found_1[below_group] <= |below_bits[8*below_group +: 8];
-      below_place_1[3*below_group +: 3] <= 3'd0;
-      for (below_bit = 0; below_bit < 8; below_bit = below_bit + 1)
-        if (below_bits[8*below_group + below_bit])
-          below_place_1[3*below_group +: 3] <= below_bit[2:0];
+      below_found_1[below_group] <= |below_bits[SIZE*below_group +: SIZE];
+      below_place_1[PLACE*below_group +: PLACE] <= {PLACE{1'b0}};
+      for (below_bit = 0; below_bit < SIZE; below_bit = below_bit + 1)
+        if (below_bits[SIZE*below_group + below_bit])
+          below_place_1[PLACE*below_group +: PLACE] <= below_bit[PLACE-1:0];
     end
 
   always @(posedge clock)
     for (above_group = 0; above_group < GROUPS_ABOVE; above_group = above_group + 1) begin
-      above_found_1[above_group] <= |above_bits[8*above_group +: 8];
-      above_place_1[3*above_group +: 3] <= 3'd0;
-      for (above_bit = 7; above_bit >= 0; above_bit = above_bit - 1)
-        if (above_bits[8*above_group + above_bit])
-          above_place_1[3*above_group +: 3] <= above_bit[2:0];
+      above_found_1[above_group] <= |above_bits[SIZE*above_group +: SIZE];
+      above_place_1[PLACE*above_group +: PLACE] <= {PLACE{1'b0}};
+      for (above_bit = SIZE - 1; above_bit >= 0; above_bit = above_bit - 1)
+        if (above_bits[SIZE*above_group + above_bit])
+          above_place_1[PLACE*above_group +: PLACE] <= above_bit[PLACE-1:0];
     end
 
   // NEAREST GROUP
@@ -98,29 +109,36 @@ module nearest_hit #(
     below = 8'd0;
     for (m = 0; m < GROUPS_BELOW; m = m + 1)
       if (below_found_1[m])
-        below = {m[4:0], below_place_1[3*m +: 3]};
+        below = {m[7-PLACE:0], below_place_1[PLACE*m +: PLACE]};
   end
 
   always @* begin
     above = 8'hff;
     for (n = FIRST_ABOVE + GROUPS_ABOVE - 1; n >= FIRST_ABOVE; n = n - 1)
       if (above_found_1[n - FIRST_ABOVE])
-        above = {n[4:0], above_place_1[3*(n - FIRST_ABOVE) +: 3]};
+        above = {n[7-PLACE:0], above_place_1[PLACE*(n - FIRST_ABOVE) +: PLACE]};
   end
 
   // MEMBERSHIP, DISTANCE AND INDICES
   // The hit below counts under a set when it lies at or above the set's start, the hit above when
   // it lies below the set's end. The sum of both bit numbers against twice the projected pad's bit
-  // number compares their distances without a subtraction of each.
-  wire [8:0] sum = {1'b0, above} + {1'b0, below};
+  // number compares their distances without a subtraction of each. The hit below lies under twice
+  // that bit number, so the hit above is nearer when its upper bits are zero and the sum of the
+  // lower bits does not carry, which keeps the carry chain short. The equal test on the sum
+  // follows its register, since after the group select and the adder it misses the clock.
+  wire [SUM_BITS:0] low_sum = {1'b0, above[SUM_BITS-1:0]} + {1'b0, below[SUM_BITS-1:0]};
+  wire [8:0]        sum     = {1'b0, above} + {1'b0, below};
+  reg  [8:0]        sum_2;
+
+  assign equal = sum_2 == TWICE[8:0];
 
   always @(posedge clock) begin
     below_0        <= {below_found, below} >= {1'b1, low_0};
     below_1        <= {below_found, below} >= {1'b1, low_1};
     above_0        <= above < high_0;
     above_1        <= above < high_1;
-    above_nearer   <= sum < TWICE[8:0];
-    equal          <= sum == TWICE[8:0];
+    above_nearer   <= above[7:SUM_BITS] == 0 && !low_sum[SUM_BITS];
+    sum_2          <= sum;
     below_index_0  <= below[INDEX-1:0] - low_0[INDEX-1:0];
     below_index_1  <= below[INDEX-1:0] - low_1[INDEX-1:0];
     above_index_0  <= above[INDEX-1:0] - low_0[INDEX-1:0];

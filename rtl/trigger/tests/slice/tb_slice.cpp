@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -93,30 +94,52 @@ struct Statistics {
   long border = 0;
   long saturated_bend = 0;
   long ties = 0;
+  long set_1 = 0;      // both sets had a candidate and set 1 won
 };
 
-uint64_t reference_record(const Pads& pads, const std::vector<uint64_t>& windows,
-                          const std::vector<std::vector<int>>& momentum, int seed,
-                          Statistics& statistics) {
-  uint64_t entry = windows[seed];
-  if (!pads.m3[seed]) return 0;
-  if (!any_hit(pads.m4, m4, window_of(entry, m4, seed >> 1))) return 0;
-  if (!any_hit(pads.m5, m5, window_of(entry, m5, seed >> 2))) return 0;
-  Window window1 = window_of(entry, m1, seed);
-  Window window2 = window_of(entry, m2, seed);
-  int index1 = nearest(pads.m1, m1, window1, seed, statistics.ties);
-  int index2 = nearest(pads.m2, m2, window2, seed, statistics.ties);
-  if (index1 < 0 || index2 < 0) return 0;
+// CHARGE-DEPENDENT WINDOWS
+// Set 1 takes the alternate starts with the widths of set 0. The search keeps the nearest fired pad
+// at or below the projection and the nearest above it within the span of both windows, and a set
+// counts the one below from its start on and the one above up to its end.
+struct Kept {
+  bool found[2] = {false, false};
+  int pad[2] = {0, 0};
+  int index[2] = {0, 0};
+};
 
-  int address = ((seed % 8) << 9) | (index1 << 4) | index2;
-  int word = momentum[seed / 8][address];
+Kept one_sided(const std::vector<int>& vector, const Station& station, uint64_t entry, int alternate_bit,
+               int alternate_bits, int index_bits, int seed) {
+  Kept kept;
+  int width = field(entry, station.width_bit, station.width_bits);
+  if (width > station.width_maximum) width = station.width_maximum;
+  if (width == 0) return kept;
+  int start[2] = {signed_field(entry, station.start_bit, station.start_bits),
+                  signed_field(entry, alternate_bit, alternate_bits)};
+  int low = std::min(start[0], start[1]);
+  int high = std::max(start[0], start[1]) + width - 1;
+  bool has_below = false, has_above = false;
+  int below = 0, above = 0;
+  for (int offset = std::min(0, high); offset >= low && !has_below; --offset)
+    if (fired(vector, station, seed + offset)) has_below = true, below = offset;
+  for (int offset = std::max(1, low); offset <= high && !has_above; ++offset)
+    if (fired(vector, station, seed + offset)) has_above = true, above = offset;
+  for (int q = 0; q < 2; ++q) {
+    bool b = has_below && below >= start[q];
+    bool a = has_above && above < start[q] + width;
+    if (!a && !b) continue;
+    int offset = b && (!a || -below <= above) ? below : above;
+    kept.found[q] = true;
+    kept.pad[q] = seed + offset;
+    kept.index[q] = (offset - start[q]) & ((1 << index_bits) - 1);
+  }
+  return kept;
+}
+
+uint64_t record_from(int word, int seed, int pad1, int pad2, Statistics& statistics) {
   if ((word & 0xff) == 0) {
     ++statistics.rejected_by_pt;
     return 0;
   }
-
-  int pad1 = window1.first + index1;
-  int pad2 = window2.first + index2;
   int bend = pad2 - seed;
   if (bend > 7 || bend < -8) ++statistics.saturated_bend;
   bend = bend > 7 ? 7 : bend < -8 ? -8 : bend;
@@ -127,6 +150,42 @@ uint64_t reference_record(const Pads& pads, const std::vector<uint64_t>& windows
   uint64_t candidate = uint64_t(word) | uint64_t(seed) << 9 | uint64_t(bend & 15) << 15 |
                        uint64_t(border) << 19;
   return candidate | uint64_t(pad1 + 10) << 20 | uint64_t(pad2 + 6) << 27;
+}
+
+uint64_t reference_record(const Pads& pads, const std::vector<uint64_t>& windows,
+                          const std::vector<std::vector<int>>& momentum, int seed, bool charge_windows,
+                          Statistics& statistics) {
+  uint64_t entry = windows[seed];
+  if (!pads.m3[seed]) return 0;
+  if (!any_hit(pads.m4, m4, window_of(entry, m4, seed >> 1))) return 0;
+  if (!any_hit(pads.m5, m5, window_of(entry, m5, seed >> 2))) return 0;
+
+  if (charge_windows) {
+    Kept kept1 = one_sided(pads.m1, m1, entry, 35, 6, 5, seed);
+    Kept kept2 = one_sided(pads.m2, m2, entry, 41, 5, 4, seed);
+    bool candidate[2] = {kept1.found[0] && kept2.found[0], kept1.found[1] && kept2.found[1]};
+    if (!candidate[0] && !candidate[1]) return 0;
+    int set = candidate[0] ? 0 : 1;
+    if (candidate[0] && candidate[1]) {
+      int m1_distance[2] = {std::abs(kept1.pad[0] - seed), std::abs(kept1.pad[1] - seed)};
+      int m2_distance[2] = {std::abs(kept2.pad[0] - seed), std::abs(kept2.pad[1] - seed)};
+      set = m1_distance[1] < m1_distance[0] ||
+            (m1_distance[1] == m1_distance[0] && m2_distance[1] < m2_distance[0]);
+      statistics.set_1 += set;
+    }
+    int address = set << 12 | (seed % 8) << 9 | kept1.index[set] << 4 | kept2.index[set];
+    return record_from(momentum[seed / 8][address], seed, kept1.pad[set], kept2.pad[set], statistics);
+  }
+
+  Window window1 = window_of(entry, m1, seed);
+  Window window2 = window_of(entry, m2, seed);
+  int index1 = nearest(pads.m1, m1, window1, seed, statistics.ties);
+  int index2 = nearest(pads.m2, m2, window2, seed, statistics.ties);
+  if (index1 < 0 || index2 < 0) return 0;
+
+  int address = ((seed % 8) << 9) | (index1 << 4) | index2;
+  return record_from(momentum[seed / 8][address], seed, window1.first + index1, window2.first + index2,
+                     statistics);
 }
 
 // BENCH ACCESS
@@ -221,28 +280,45 @@ int main(int argc, char** argv) {
   for (int round = 0; round < rounds; ++round) {
     // WINDOW ENTRIES
     // Half the entries are centred on the projection, so that candidates are common, and half take
-    // any field value, including widths above the maximum and zero.
+    // any field value, including widths above the maximum and zero. Odd rounds search with charge
+    // windows on, where a centred entry's alternate start lies near its start.
+    bool charge = round % 2 == 1;
     std::vector<uint64_t> windows(64);
     const Station* stations[4] = {&m1, &m2, &m4, &m5};
+    const int alternate_bits[2] = {35, 41};
     for (int s = 0; s < 64; ++s) {
       uint64_t entry = 0;
       bool centred = chance(0.5);
-      for (const Station* station : stations) {
-        int width, start;
+      for (int k = 0; k < 4; ++k) {
+        const Station* station = stations[k];
+        int width, start, alternate;
+        int lowest = -(1 << (station->start_bits - 1)), highest = (1 << (station->start_bits - 1)) - 1;
         if (centred) {
           width = uniform(1, station->width_maximum);
           start = -width / 2 + uniform(-1, 1);
+          alternate = std::max(lowest, std::min(highest, start + uniform(-width, width)));
           if (chance(0.05)) width = 0;
         } else {
           width = uniform(0, (1 << station->width_bits) - 1);
-          start = uniform(-(1 << (station->start_bits - 1)), (1 << (station->start_bits - 1)) - 1);
+          start = uniform(lowest, highest);
+          alternate = uniform(lowest, highest);
         }
         entry |= uint64_t(start & ((1 << station->start_bits) - 1)) << station->start_bit;
         entry |= uint64_t(width) << station->width_bit;
+        if (k < 2) entry |= uint64_t(alternate & ((1 << station->start_bits) - 1)) << alternate_bits[k];
       }
-      // The alternate starts are random, since with charge windows off they must not matter.
-      entry |= uint64_t(random() & 0x7ff) << 35;
       windows[s] = entry;
+    }
+
+    // Seeds 20 and 44 hold the review's tie and non-covering windows in the charge rounds.
+    auto review_entry = [](int m2_start, int m2_alternate, int m2_width) {
+      return uint64_t(-11 & 63) | uint64_t(13) << 6 | uint64_t(m2_start & 31) << 11 | uint64_t(m2_width) << 16 |
+             uint64_t(-2 & 15) << 21 | uint64_t(4) << 25 | uint64_t(-1 & 7) << 29 | uint64_t(2) << 32 |
+             uint64_t(-1 & 63) << 35 | uint64_t(m2_alternate & 31) << 41;
+    };
+    if (charge) {
+      windows[20] = review_entry(-7, -1, 9);
+      windows[44] = review_entry(-4, -16, 8);
     }
     for (int s = 0; s < 64; ++s) {
       top.window_write = 1;
@@ -256,6 +332,8 @@ int main(int argc, char** argv) {
     std::vector<std::vector<int>> momentum(8, std::vector<int>(8192));
     for (auto& table : momentum)
       for (int& word : table) word = chance(0.1) ? int(random() & 0x100) : int(random() & 0x1ff);
+    momentum[2][1 << 12 | 4 << 9 | 4 << 4 | 3] = 0x111;  // seed 20, set 1, kept +3 and +2
+    momentum[5][1 << 12 | 4 << 9 | 6 << 4 | 0] = 0x022;  // seed 44, set 1, kept +5 and 0
     for (int address = 0; address < 8192; ++address) {
       top.momentum_write = 0xff;
       top.momentum_address = address;
@@ -288,6 +366,7 @@ int main(int argc, char** argv) {
 
     // CROSSINGS
     while (bench.slot != 0) bench.tick();
+    top.charge_windows = charge;
     const double densities[] = {0.0, 0.01, 0.03, 0.1, 0.25, 0.5, 0.8, 1.0};
     std::deque<std::pair<uint64_t, std::vector<uint64_t>>> expected;  // start cycle, records
     std::vector<uint64_t> held(64, 0);
@@ -306,8 +385,32 @@ int main(int argc, char** argv) {
       fill(pads.m3, 64, m3_density);
       fill(pads.m4, 39, density);
       fill(pads.m5, 19, density);
+      // REVIEW CASES
+      // The first crossing of a charge round fires only the review cases' pads around seeds 20 and 44.
+      bool review = charge && crossing == 0;
+      if (review) {
+        for (auto* vector : {&pads.m1, &pads.m2, &pads.m3, &pads.m4, &pads.m5})
+          std::fill(vector->begin(), vector->end(), 0);
+        for (int seed : {20, 44}) {
+          pads.m3[seed] = 1;
+          pads.m4[(seed >> 1) + m4.shift] = 1;
+          pads.m5[(seed >> 2) + m5.shift] = 1;
+        }
+        for (int offset : {-3, 3}) pads.m1[20 + offset + m1.shift] = 1;
+        for (int offset : {-6, 2}) pads.m2[20 + offset + m2.shift] = 1;
+        pads.m1[44 + 5 + m1.shift] = 1;
+        pads.m2[44 + m2.shift] = 1;
+      }
+
       std::vector<uint64_t> records(64);
-      for (int s = 0; s < 64; ++s) records[s] = reference_record(pads, windows, momentum, s, statistics);
+      for (int s = 0; s < 64; ++s) records[s] = reference_record(pads, windows, momentum, s, charge, statistics);
+
+      // Set 1 keeps M1 pad 23 and M2 pad 22 for seed 20, and M1 pad 49 and M2 pad 44 for seed 44.
+      if (review) {
+        uint64_t tie = records[20] >> 20, covering = records[44] >> 20;
+        if (tie != (uint64_t(22 + 6) << 7 | (23 + 10))) fail("review tie case reference", 2, 4, tie, 0);
+        if (covering != (uint64_t(44 + 6) << 7 | (49 + 10))) fail("review covering case reference", 5, 4, covering, 0);
+      }
       expected.emplace_back(bench.cycle, records);
       drive_pads(bench, pads);
 
@@ -359,9 +462,9 @@ int main(int argc, char** argv) {
   }
 
   std::printf("latency %d cycles (localparam %d), %ld candidates, %ld rejected by pT, %ld border, "
-              "%ld saturated bends, %ld nearest-hit ties\n",
+              "%ld saturated bends, %ld nearest-hit ties, %ld set 1 wins over a set 0 candidate\n",
               latency, expected_latency, statistics.candidates, statistics.rejected_by_pt,
-              statistics.border, statistics.saturated_bend, statistics.ties);
+              statistics.border, statistics.saturated_bend, statistics.ties, statistics.set_1);
   std::printf("%ld passed, %ld failed\n", passed, failed);
   return failed == 0 && passed > 0 ? 0 : 1;
 }
