@@ -1,103 +1,150 @@
-// Nearest fired pad to the projected pad, ties to the lower pad, in two pipeline stages.
+// Nearest fired pads at or below and above the projected pad, and how they stand in both window sets.
 
 module nearest_hit #(
-  parameter BELOW = 32,                  // offsets below the projected pad, at most ABOVE
+  parameter BELOW = 32,                  // offsets below the projected pad, a power of two from 16
   parameter ABOVE = 54,                  // offsets above the projected pad
   parameter INDEX = 5                    // window index bits
 ) (
   input  wire                   clock,
-  input  wire [BELOW+ABOVE:0]   hits,    // bit n holds offset n - BELOW
-  input  wire [INDEX-1:0]       low,     // bit number of the window's first pad, with hits
-  output reg                    found,
-  output reg  [7:0]             position, // bit number of the kept hit
-  output reg  [INDEX-1:0]       index     // position - low, exact inside the window
+  input  wire [BELOW+ABOVE:0]   hits,    // bit n holds offset n - BELOW, masked to the search span
+  input  wire [7:0]             low_0,   // bit numbers of the window starts and ends of both sets,
+  input  wire [7:0]             high_0,  // one cycle after the hits
+  input  wire [7:0]             low_1,
+  input  wire [7:0]             high_1,
+  output reg                    below_0, // the hit below counts under set 0
+  output reg                    below_1,
+  output reg                    above_0, // the hit above counts under set 0
+  output reg                    above_1,
+  output reg                    above_nearer,
+  output wire                   equal,   // both hits at the same distance
+  output reg  [INDEX-1:0]       below_index_0,
+  output reg  [INDEX-1:0]       below_index_1,
+  output reg  [INDEX-1:0]       above_index_0,
+  output reg  [INDEX-1:0]       above_index_1,
+  output reg  [7:0]             below_position,
+  output reg  [7:0]             above_position
 );
 
-  localparam integer COUNT  = BELOW + ABOVE + 1;
-  localparam integer GROUPS = (COUNT + 7) / 8;
+  localparam integer TOP          = BELOW + ABOVE;
+  localparam integer SIZE         = 16;                  // pads per group
+  localparam integer PLACE        = 4;                   // place bits in a group
+  localparam integer FIRST_ABOVE  = (BELOW + 1) / SIZE;  // group of the first offset above
+  localparam integer GROUPS_BELOW = BELOW / SIZE + 1;
+  localparam integer GROUPS_ABOVE = TOP / SIZE - FIRST_ABOVE + 1;
+  localparam integer TWICE        = 2 * BELOW;
+  localparam integer SUM_BITS     = $clog2(TWICE);
 
-  // Bit number at place q of the search order by offset 0, -1, +1, -2, +2 and so on.
-  function integer order_position(input integer q);
-    begin
-      if (q == 0)
-        order_position = BELOW;
-      else if (q > 2 * BELOW)
-        order_position = q;
-      else if (q % 2 == 1)
-        order_position = BELOW - (q + 1) / 2;
-      else
-        order_position = BELOW + q / 2;
-    end
-  endfunction
-
-  // DISTANCE ORDER
-  wire [8*GROUPS-1:0]   ordered;
-  wire [64*GROUPS-1:0]  codes;              // bit number of each place
-
-  genvar q;
+  // POWER OF TWO CHECK
   generate
-    for (q = 0; q < 8 * GROUPS; q = q + 1) begin : order
-      localparam integer POSITION = order_position(q);
-      localparam [7:0]   CODE     = POSITION[7:0];
+    if ((BELOW & (BELOW - 1)) != 0) begin : below_not_power_of_two
+      $fatal(1, "nearest_hit: BELOW must be a power of two");
+    end
+  endgenerate
 
-      assign codes[8*q +: 8] = CODE;
+  genvar p;
 
-      if (q < COUNT) begin : used
-        assign ordered[q] = hits[POSITION];
-      end else begin : padding
-        assign ordered[q] = 1'b0;
+  // GROUPS OF SIXTEEN
+  // Groups are aligned to the bit numbers, so a hit's bit number is its group and its place. Below
+  // the projected pad each group keeps its highest hit, above it each keeps its lowest. Groups of
+  // sixteen leave at most four groups a side to the select, which keeps the next stage short.
+  wire [SIZE*GROUPS_BELOW-1:0] below_bits;
+  wire [SIZE*GROUPS_ABOVE-1:0] above_bits;
+
+  generate
+    for (p = 0; p < SIZE * GROUPS_BELOW; p = p + 1) begin : below_input
+      if (p <= BELOW) begin : used
+        assign below_bits[p] = hits[p];
+      end else begin : unused
+        assign below_bits[p] = 1'b0;
+      end
+    end
+    for (p = 0; p < SIZE * GROUPS_ABOVE; p = p + 1) begin : above_input
+      localparam integer POSITION = SIZE * FIRST_ABOVE + p;
+      if (POSITION > BELOW && POSITION <= TOP) begin : used
+        assign above_bits[p] = hits[POSITION];
+      end else begin : unused
+        assign above_bits[p] = 1'b0;
       end
     end
   endgenerate
 
-  // FIRST HIT IN EACH GROUP
-  // Each group subtracts the window's first bit number beside its priority encoder, so the
-  // second stage only selects.
-  reg [GROUPS-1:0]       group_found;
-  reg [8*GROUPS-1:0]     group_position;
-  reg [INDEX*GROUPS-1:0] group_index;
-  reg [8*GROUPS-1:0]     group_code;
+  reg [GROUPS_BELOW-1:0]   below_found_1;
+  reg [PLACE*GROUPS_BELOW-1:0] below_place_1;
+  reg [GROUPS_ABOVE-1:0]   above_found_1;
+  reg [PLACE*GROUPS_ABOVE-1:0] above_place_1;
 
-  integer c;
-  integer g;
-  integer b;
-  integer h;
+  integer below_group;
+  integer below_bit;
+  integer above_group;
+  integer above_bit;
 
-  always @* begin
-    group_code = {8*GROUPS{1'b0}};
-    for (c = 0; c < GROUPS; c = c + 1)
-      for (b = 7; b >= 0; b = b - 1)
-        if (ordered[8*c + b])
-          group_code[8*c +: 8] = codes[8*(8*c + b) +: 8];
-  end
-
-  always @(posedge clock) begin
-    for (g = 0; g < GROUPS; g = g + 1) begin
-      group_found[g] <= |ordered[8*g +: 8];
-      group_position[8*g +: 8] <= group_code[8*g +: 8];
-      group_index[INDEX*g +: INDEX] <= group_code[8*g +: INDEX] - low;
+  always @(posedge clock)
+    for (below_group = 0; below_group < GROUPS_BELOW; below_group = below_group + 1) begin
+      below_found_1[below_group] <= |below_bits[SIZE*below_group +: SIZE];
+      below_place_1[PLACE*below_group +: PLACE] <= {PLACE{1'b0}};
+      for (below_bit = 0; below_bit < SIZE; below_bit = below_bit + 1)
+        if (below_bits[SIZE*below_group + below_bit])
+          below_place_1[PLACE*below_group +: PLACE] <= below_bit[PLACE-1:0];
     end
-  end
 
-  // FIRST GROUP
-  reg [7:0]       first_position;
-  reg [INDEX-1:0] first_index;
+  always @(posedge clock)
+    for (above_group = 0; above_group < GROUPS_ABOVE; above_group = above_group + 1) begin
+      above_found_1[above_group] <= |above_bits[SIZE*above_group +: SIZE];
+      above_place_1[PLACE*above_group +: PLACE] <= {PLACE{1'b0}};
+      for (above_bit = SIZE - 1; above_bit >= 0; above_bit = above_bit - 1)
+        if (above_bits[SIZE*above_group + above_bit])
+          above_place_1[PLACE*above_group +: PLACE] <= above_bit[PLACE-1:0];
+    end
+
+  // NEAREST GROUP
+  // Without a hit above, the position is all ones and lies past every window end.
+  reg       below_found;
+  reg [7:0] below;
+  reg [7:0] above;
+  integer   m;
+  integer   n;
 
   always @* begin
-    first_position = 8'd0;
-    first_index = {INDEX{1'b0}};
-    for (h = GROUPS - 1; h >= 0; h = h - 1)
-      if (group_found[h]) begin
-        first_position = group_position[8*h +: 8];
-        first_index = group_index[INDEX*h +: INDEX];
-      end
+    below_found = |below_found_1;
+    below = 8'd0;
+    for (m = 0; m < GROUPS_BELOW; m = m + 1)
+      if (below_found_1[m])
+        below = {m[7-PLACE:0], below_place_1[PLACE*m +: PLACE]};
   end
 
-  // The window index leaves with the position, so the momentum address needs no stage of its own.
+  always @* begin
+    above = 8'hff;
+    for (n = FIRST_ABOVE + GROUPS_ABOVE - 1; n >= FIRST_ABOVE; n = n - 1)
+      if (above_found_1[n - FIRST_ABOVE])
+        above = {n[7-PLACE:0], above_place_1[PLACE*(n - FIRST_ABOVE) +: PLACE]};
+  end
+
+  // MEMBERSHIP, DISTANCE AND INDICES
+  // The hit below counts under a set when it lies at or above the set's start, the hit above when
+  // it lies below the set's end. The sum of both bit numbers against twice the projected pad's bit
+  // number compares their distances without a subtraction of each. The hit below lies under twice
+  // that bit number, so the hit above is nearer when its upper bits are zero and the sum of the
+  // lower bits does not carry, which keeps the carry chain short. The equal test on the sum
+  // follows its register, since after the group select and the adder it misses the clock.
+  wire [SUM_BITS:0] low_sum = {1'b0, above[SUM_BITS-1:0]} + {1'b0, below[SUM_BITS-1:0]};
+  wire [8:0]        sum     = {1'b0, above} + {1'b0, below};
+  reg  [8:0]        sum_2;
+
+  assign equal = sum_2 == TWICE[8:0];
+
   always @(posedge clock) begin
-    found    <= |group_found;
-    position <= first_position;
-    index    <= first_index;
+    below_0        <= {below_found, below} >= {1'b1, low_0};
+    below_1        <= {below_found, below} >= {1'b1, low_1};
+    above_0        <= above < high_0;
+    above_1        <= above < high_1;
+    above_nearer   <= above[7:SUM_BITS] == 0 && !low_sum[SUM_BITS];
+    sum_2          <= sum;
+    below_index_0  <= below[INDEX-1:0] - low_0[INDEX-1:0];
+    below_index_1  <= below[INDEX-1:0] - low_1[INDEX-1:0];
+    above_index_0  <= above[INDEX-1:0] - low_0[INDEX-1:0];
+    above_index_1  <= above[INDEX-1:0] - low_1[INDEX-1:0];
+    below_position <= below;
+    above_position <= above;
   end
 
 endmodule
