@@ -137,6 +137,7 @@ module l1mu_top #(
 
     // CORE REGISTER OUTPUTS
     wire        run;
+    wire        search_charge_windows;
     wire        resync_request;
     wire        counter_clear;
     wire [11:0] orbit_length;
@@ -261,6 +262,7 @@ module l1mu_top #(
         .clock                 (core_clock),
         .crossing_start        (search_start),
         .run                   (run),
+        .charge_windows        (search_charge_windows),
         .early_pads            (early_pads),
         .early_bc0             (early_bc0),
         .search_pads           (search_pads),
@@ -559,7 +561,7 @@ module l1mu_top #(
         .lane_mask           (lane_mask),
         .read_slot           (lane_read_slot),
         .relock              (relock),
-        .charge_windows      (),
+        .charge_windows      (search_charge_windows),
         .running             (run),
         .grid_good           (both_grids_core),
         .counter_set         (counter_set),
