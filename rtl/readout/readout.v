@@ -14,7 +14,7 @@ module readout #(
     input  wire         accept,
     input  wire [31:0]  accept_count,
     input  wire         spy_trigger,
-    input  wire         run,
+    input  wire         sorter_run,          // gate flag of sorter_payload, valid with it
     input  wire         counter_clear,
     input  wire [29:0]  lane_active,
     input  wire [2:0]   neighbor_read_delay,
@@ -62,12 +62,10 @@ module readout #(
     reg [9:0] fast_command_held;
     reg       neighbor_quiet;
     reg       sorter_quiet;
-    reg       sorter_run;
 
     initial begin
         neighbor_quiet = 1'b1;
         sorter_quiet = 1'b1;
-        sorter_run = 1'b0;
     end
 
     always @(posedge clock) begin
@@ -77,7 +75,6 @@ module readout #(
         end
         if (grid_slot == 2'd0) begin
             sorter_quiet <= resync_active;
-            sorter_run <= run;
         end
     end
 

@@ -256,6 +256,7 @@ module l1mu_top #(
     // TRIGGER PATH
     wire [39:0] sorter_payload;
     wire        sorter_bc0;
+    wire        sorter_run;
     wire        sorter_crossing_start;
 
     trigger_path trigger (
@@ -284,6 +285,7 @@ module l1mu_top #(
         .neighbor_bc0          (),
         .sorter_payload        (sorter_payload),
         .sorter_bc0            (sorter_bc0),
+        .sorter_run            (sorter_run),
         .sorter_crossing_start (sorter_crossing_start)
     );
 
@@ -609,7 +611,7 @@ module l1mu_top #(
         .accept              (accept),
         .accept_count        (accept_count),
         .spy_trigger         (spy_trigger),
-        .run                 (run),
+        .sorter_run          (sorter_run),
         .counter_clear       (counter_clear),
         .lane_active         (lane_active),
         .neighbor_read_delay (neighbor_read_delay),

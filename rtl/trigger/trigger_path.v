@@ -28,6 +28,7 @@ module trigger_path #(
   output reg          neighbor_bc0,
   output wire [39:0]  sorter_payload,
   output wire         sorter_bc0,
+  output wire         sorter_run,            // RUN taken at the payload's search crossing start
   output wire         sorter_crossing_start
 );
 
@@ -168,11 +169,12 @@ module trigger_path #(
 
   // RUN GATE AND OUTPUT DELAY
   // The gate, the delay line and its tap share one register stage.
-  wire [40:0] sorter_word = {bc0_delay[CANDIDATE_LATENCY], run_delay[CANDIDATE_LATENCY] ? {second, best} : 40'd0};
-  wire [40:0] delayed_word;
+  wire [41:0] sorter_word = {run_delay[CANDIDATE_LATENCY], bc0_delay[CANDIDATE_LATENCY],
+                             run_delay[CANDIDATE_LATENCY] ? {second, best} : 40'd0};
+  wire [41:0] delayed_word;
   reg         word_start;
 
-  output_delay #(.WIDTH(41)) sorter_delay (
+  output_delay #(.WIDTH(42)) sorter_delay (
     .clock(clock),
     .shift(candidates_valid),
     .data(sorter_word),
@@ -184,6 +186,7 @@ module trigger_path #(
 
   assign sorter_payload = delayed_word[39:0];
   assign sorter_bc0 = delayed_word[40];
+  assign sorter_run = delayed_word[41];
   assign sorter_crossing_start = word_start;
 
 endmodule

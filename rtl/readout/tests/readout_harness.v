@@ -147,7 +147,7 @@ module readout_harness (
         .accept              (accept_held),
         .accept_count        (accept_count_held),
         .spy_trigger         (spy_trigger_held),
-        .run                 (run_held),
+        .sorter_run          (run_held),
         .counter_clear       (counter_clear_held),
         .lane_active         (lane_active_held),
         .neighbor_read_delay (neighbor_read_delay_held),

@@ -184,7 +184,7 @@ void drive_core()
     top->orbit_count = now.orbit;
     top->counter_set = now.counter_set;
     top->resync_active = now.resync;
-    top->run = now.run;
+    top->sorter_run = now.run;
     top->lane_active = now.lane_active;
 
     top->accept = 0;
@@ -201,7 +201,7 @@ void drive_core()
             fresh.sorter = (fresh.sorter & ~uint64_t(0xFF)) | uint64_t(match_at[grid]);
         top->counter_set = now.counter_set;
         top->resync_active = now.resync;
-        top->run = now.run;
+        top->sorter_run = now.run;
         if (now.accept || now.event_counter_reset) {
             if (now.event_counter_reset)
                 accept_count = 0;
