@@ -137,6 +137,7 @@ module l1mu_top #(
 
     // CORE REGISTER OUTPUTS
     wire        run;
+    wire        search_charge_windows;
     wire        resync_request;
     wire        counter_clear;
     wire [11:0] orbit_length;
@@ -255,12 +256,14 @@ module l1mu_top #(
     // TRIGGER PATH
     wire [39:0] sorter_payload;
     wire        sorter_bc0;
+    wire        sorter_run;
     wire        sorter_crossing_start;
 
     trigger_path trigger (
         .clock                 (core_clock),
         .crossing_start        (search_start),
         .run                   (run),
+        .charge_windows        (search_charge_windows),
         .early_pads            (early_pads),
         .early_bc0             (early_bc0),
         .search_pads           (search_pads),
@@ -282,6 +285,7 @@ module l1mu_top #(
         .neighbor_bc0          (),
         .sorter_payload        (sorter_payload),
         .sorter_bc0            (sorter_bc0),
+        .sorter_run            (sorter_run),
         .sorter_crossing_start (sorter_crossing_start)
     );
 
@@ -559,7 +563,7 @@ module l1mu_top #(
         .lane_mask           (lane_mask),
         .read_slot           (lane_read_slot),
         .relock              (relock),
-        .charge_windows      (),
+        .charge_windows      (search_charge_windows),
         .running             (run),
         .grid_good           (both_grids_core),
         .counter_set         (counter_set),
@@ -607,7 +611,7 @@ module l1mu_top #(
         .accept              (accept),
         .accept_count        (accept_count),
         .spy_trigger         (spy_trigger),
-        .run                 (run),
+        .sorter_run          (sorter_run),
         .counter_clear       (counter_clear),
         .lane_active         (lane_active),
         .neighbor_read_delay (neighbor_read_delay),

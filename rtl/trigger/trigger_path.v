@@ -6,6 +6,7 @@ module trigger_path #(
   input  wire         clock,
   input  wire         crossing_start,
   input  wire         run,
+  input  wire         charge_windows,
   input  wire [239:0] early_pads,
   input  wire         early_bc0,
   input  wire [239:0] search_pads,
@@ -27,6 +28,7 @@ module trigger_path #(
   output reg          neighbor_bc0,
   output wire [39:0]  sorter_payload,
   output wire         sorter_bc0,
+  output wire         sorter_run,            // RUN taken at the payload's search crossing start
   output wire         sorter_crossing_start
 );
 
@@ -53,6 +55,16 @@ module trigger_path #(
   reg [38:0] m4_pads;
   reg [18:0] m5_pads;
   reg        slice_start;
+
+  // CROSSING SETTINGS
+  // RUN and CHARGE_WINDOWS are taken at the crossing start and travel with the crossing. Each slice
+  // gets its own copy of CHARGE_WINDOWS, held through the crossing's three slots, and the keep stops
+  // synthesis from merging the copies.
+  (* keep *) reg [7:0] slice_charge;
+
+  always @(posedge clock)
+    if (crossing_start)
+      slice_charge <= {8{charge_windows}};
 
   always @(posedge clock) begin
     m1_pads <= {upper_border[13:0], search_pads[63:0], lower_border[9:0]};
@@ -95,6 +107,7 @@ module trigger_path #(
       search_slice #(.SLICE(s), .LATENCY(SEARCH_LATENCY)) search (
         .clock(clock),
         .crossing_start(slice_start),
+        .charge_windows(slice_charge[s]),
         .m1_pads(m1_pads),
         .m2_pads(m2_pads),
         .m3_pads(m3_pads[8*s +: 8]),
@@ -144,20 +157,24 @@ module trigger_path #(
     .second(second),
     .valid(candidates_valid));
 
-  // BC0 ALONGSIDE
-  // The flag is taken with the search tap and delayed by the slice and duplicate removal depth.
+  // BC0 AND RUN ALONGSIDE
+  // Both flags are taken with the search tap and delayed by the slice and duplicate removal depth.
   reg [CANDIDATE_LATENCY:1] bc0_delay;
+  reg [CANDIDATE_LATENCY:1] run_delay;
 
-  always @(posedge clock)
+  always @(posedge clock) begin
     bc0_delay <= {bc0_delay[CANDIDATE_LATENCY-1:1], search_bc0 & crossing_start};
+    run_delay <= {run_delay[CANDIDATE_LATENCY-1:1], run & crossing_start};
+  end
 
   // RUN GATE AND OUTPUT DELAY
   // The gate, the delay line and its tap share one register stage.
-  wire [40:0] sorter_word = {bc0_delay[CANDIDATE_LATENCY], run ? {second, best} : 40'd0};
-  wire [40:0] delayed_word;
+  wire [41:0] sorter_word = {run_delay[CANDIDATE_LATENCY], bc0_delay[CANDIDATE_LATENCY],
+                             run_delay[CANDIDATE_LATENCY] ? {second, best} : 40'd0};
+  wire [41:0] delayed_word;
   reg         word_start;
 
-  output_delay #(.WIDTH(41)) sorter_delay (
+  output_delay #(.WIDTH(42)) sorter_delay (
     .clock(clock),
     .shift(candidates_valid),
     .data(sorter_word),
@@ -169,6 +186,7 @@ module trigger_path #(
 
   assign sorter_payload = delayed_word[39:0];
   assign sorter_bc0 = delayed_word[40];
+  assign sorter_run = delayed_word[41];
   assign sorter_crossing_start = word_start;
 
 endmodule
