@@ -1,6 +1,6 @@
 BUILD := $(abspath build)
 JOBS ?= 8
-UNITS := model bus protocol mac mac-plant packet slice dup lanes top timing readout flow memory fourstate
+UNITS := model bus protocol mac mac-plant packet slice engine dup lanes top timing readout flow memory fourstate
 
 RESULT_TARGETS := $(addprefix result-,ci model ooc seeds sizes tb-full rate coverage netlist)
 
@@ -47,6 +47,9 @@ unit-packet:
 
 unit-slice:
 	$(MAKE) -C rtl/trigger/tests/slice test BUILD=$(BUILD)/slice
+
+unit-engine:
+	$(MAKE) -C rtl/trigger/tests/engine test BUILD=$(BUILD)/engine
 
 unit-dup:
 	$(MAKE) -C rtl/trigger/tests/dup test BUILD=$(BUILD)/dup
