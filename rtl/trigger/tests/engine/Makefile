@@ -37,13 +37,13 @@ test-bench: $(BUILD)/bench/charge_bench
 # A copy of the engine whose set choice ignores equal M1 distances between the hit below and the
 # hit above, the compare the review's tie case needs. The bench must fail on it.
 $(BUILD)/planted/search_engine.v: $(SOURCE)/search_engine.v
-	mkdir -p $(@D)
+	@mkdir -p $(@D)
 	sed 's/ m1_keep_below_0 == m1_keep_below_1 || m1_equal;$$/ m1_keep_below_0 == m1_keep_below_1;/' $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "the planted fault no longer matches the engine"; rm -f $@; exit 1; }
 
 $(BUILD)/planted/%.v: $(SOURCE)/%.v
-	mkdir -p $(@D)
-	cp $< $@
+	@mkdir -p $(@D)
+	@cp $< $@
 
 $(BUILD)/planted/bench/charge_bench: $(addprefix $(BUILD)/planted/,$(RTL_FILES)) $(BENCH) $(MODEL) $(HEADER)
 	$(MAKE) $@ SOURCE=$(BUILD)/planted BUILD=$(BUILD)/planted

@@ -112,6 +112,13 @@ Kept one_sided(const bool* fired, const int start[2], int width, int q) {
   return {};
 }
 
+uint64_t record_of(int word, int seed, int pad1, int pad2) {
+  int bend = std::max(-8, std::min(7, pad2 - seed));
+  bool border = pad1 < 0 || pad1 > 63 || pad2 < 0 || pad2 > 63;
+  return uint64_t(word) | uint64_t(seed) << 9 | uint64_t(bend & 15) << 15 | uint64_t(border) << 19 |
+         uint64_t(pad1 + 10) << 20 | uint64_t(pad2 + 6) << 27;
+}
+
 struct Outcome {
   std::array<bool, 2> candidate{};
   int set = -1;
@@ -215,12 +222,7 @@ Outcome rule(const Flat& pads, uint64_t bits, const Momentum& momentum, int seed
   outcome.address = uint32_t(q) << 12 | uint32_t(seed % 8) << 9 | index1 << 4 | index2;
   int word = momentum[seed / 8][outcome.address];
   if ((word & 0xff) == 0) return outcome;
-  int pad1 = seed + outcome.m1[q].offset;
-  int pad2 = seed + outcome.m2[q].offset;
-  int bend = std::max(-8, std::min(7, pad2 - seed));
-  bool border = pad1 < 0 || pad1 > 63 || pad2 < 0 || pad2 > 63;
-  outcome.record = uint64_t(word) | uint64_t(seed) << 9 | uint64_t(bend & 15) << 15 | uint64_t(border) << 19 |
-                   uint64_t(pad1 + 10) << 20 | uint64_t(pad2 + 6) << 27;
+  outcome.record = record_of(word, seed, seed + outcome.m1[q].offset, seed + outcome.m2[q].offset);
   return outcome;
 }
 
@@ -311,6 +313,7 @@ struct Pending {
   bool charge_windows;
   std::vector<l1mu::SeedSearch> search;
   std::vector<bool> targeted;   // seeds whose case the plan counts
+  ExtendedPads pads;
 };
 
 // The record of seed e + 3t leaves engine e this many cycles after slot t, and the table word two
@@ -363,10 +366,21 @@ class Bench {
   void fail(const char* what, int seed, const Pending& crossing, uint64_t got, uint64_t wanted) {
     ++statistics.failed;
     ++statistics.failures[std::string(what) + (crossing.charge_windows ? ", charge windows on" : ", charge windows off")];
-    if (statistics.shown++ < 16)
-      std::printf("FAIL %s seed %d crossing at cycle %llu charge_windows %d: got %llx expected %llx\n", what, seed,
-                  (unsigned long long)crossing.start, crossing.charge_windows, (unsigned long long)got,
-                  (unsigned long long)wanted);
+    if (statistics.shown++ >= 16) return;
+    std::printf("FAIL %s seed %d crossing at cycle %llu charge_windows %d: got %llx expected %llx\n", what, seed,
+                (unsigned long long)crossing.start, crossing.charge_windows, (unsigned long long)got,
+                (unsigned long long)wanted);
+
+    // VECTOR OF THE FAILING SEED
+    std::printf("  entry %012llx, fired offsets", (unsigned long long)tables_on.window[seed]);
+    const int reach[2][2] = {{-32, 54}, {-16, 30}};
+    for (int station : {M1, M2}) {
+      std::printf(" M%d", station + 1);
+      for (int offset = reach[station][0]; offset <= reach[station][1]; ++offset)
+        if (crossing.pads.fired(station, seed + offset)) std::printf(" %+d", offset);
+    }
+    std::printf(", M3 %d, M4 and M5 confirmed %d\n", int(crossing.pads.fired(M3, seed)),
+                int(seed < int(crossing.search.size()) && crossing.search[seed].confirmed));
   }
 
   void check(bool good, const char* what, int seed, const Pending& crossing, uint64_t got, uint64_t wanted) {
@@ -435,7 +449,7 @@ class Bench {
   // CROSSINGS
   void crossing(const ExtendedPads& pads, bool charge_windows, const std::vector<bool>& targeted = {}) {
     while (slot != 0) tick();
-    Pending entry{cycle, charge_windows, {}, targeted};
+    Pending entry{cycle, charge_windows, {}, targeted, pads};
     const l1mu::Tables& tables = charge_windows ? tables_on : tables_off;
     Flat flat(pads);
     for (int s = 0; s < 64; ++s) {
@@ -500,11 +514,7 @@ class Bench {
       uint64_t wanted = search.record;
       if (candidate && !accepted && slot_of_seed == 2) {
         int q = search.winning_set;
-        int pad1 = s + search.m1.kept[q], pad2 = s + search.m2.kept[q];
-        int bend = std::max(-8, std::min(7, pad2 - s));
-        bool border = pad1 < 0 || pad1 > 63 || pad2 < 0 || pad2 > 63;
-        wanted = uint64_t(search.momentum_word) | uint64_t(s) << 9 | uint64_t(bend & 15) << 15 |
-                 uint64_t(border) << 19 | uint64_t(pad1 + 10) << 20 | uint64_t(pad2 + 6) << 27;
+        wanted = record_of(search.momentum_word, s, s + search.m1.kept[q], s + search.m2.kept[q]);
       }
       ++statistics.records;
       check(got == wanted, "record", s, crossing, got, wanted);
@@ -529,8 +539,6 @@ class Bench {
 };
 
 // STIMULUS
-
-ExtendedPads empty_pads() { return ExtendedPads(); }
 
 void fire(ExtendedPads& pads, int station, int pad) { pads.set(station, pad, true); }
 
@@ -587,7 +595,7 @@ int directed(Bench& bench, const char* path) {
     entries[seed] = encode(entry);
     bench.load_windows(entries);
 
-    ExtendedPads pads = empty_pads();
+    ExtendedPads pads = ExtendedPads();
     fire(pads, M3, seed);
     fire(pads, M4, seed >> 1);
     fire(pads, M5, seed >> 2);
@@ -597,8 +605,9 @@ int directed(Bench& bench, const char* path) {
     // RTL against the hand expectation
     long failed_before = bench.statistics.failed;
     bench.crossing(pads, charge_windows);
-    Pending expected{0, bool(charge_windows), {}, {}};
-    l1mu::SeedSearch& hand = expected.search.emplace_back();
+    Pending expected{0, bool(charge_windows), std::vector<l1mu::SeedSearch>(64), {}, pads};
+    l1mu::SeedSearch& hand = expected.search[seed];
+    hand.confirmed = true;
     if (set != "none") {
       hand.winning_set = std::stoi(set);
       hand.momentum_address = uint32_t(std::stoul(address, nullptr, 0));
@@ -689,7 +698,7 @@ long exhaustive(Bench& bench, const Space& space, const std::vector<Pairing>& pa
     for (int group = 0; group < space.frame_size; ++group)
       for (int k = 0; k < patterns_per_case; ++k)
         for (bool charge_windows : {true, false}) {
-          ExtendedPads pads = empty_pads();
+          ExtendedPads pads = ExtendedPads();
           for (int p = 0; p < 64; ++p) fire(pads, M3, p);
           for (int p = -3; p < 36; ++p) fire(pads, M4, p);
           for (int p = -1; p < 18; ++p) fire(pads, M5, p);
@@ -778,12 +787,21 @@ void random_rounds(Bench& bench, std::mt19937_64& random, int rounds, int crossi
     bench.load_momentum(momentum_words(random, 0.1));
 
     for (int k = 0; k < crossings; ++k) {
-      ExtendedPads pads = empty_pads();
+      ExtendedPads pads = ExtendedPads();
       double density = densities[uniform(0, 7)];
       double seed_density = chance(0.3) ? 1.0 : density;
       for (int s = 0; s < l1mu::station_count; ++s)
         for (size_t p = 0; p < pads.station[s].size(); ++p)
           pads.station[s][p] = chance(s == M3 ? seed_density : s == M4 || s == M5 ? std::max(0.3, density) : density);
+
+      // A few hits per station give every seed between two of them equal or nearly equal distances
+      // on both sides, far out as well as near.
+      if (chance(0.3)) {
+        for (int s : {M1, M2}) {
+          pads.station[s].assign(pads.station[s].size(), false);
+          for (int hit = uniform(1, 4); hit > 0; --hit) pads.station[s][uniform(0, int(pads.station[s].size()) - 1)] = true;
+        }
+      }
       bench.crossing(pads, chance(0.5));
     }
   }
