@@ -332,6 +332,7 @@ struct Statistics {
   long candidates = 0;
   long set_1_wins = 0;
   long flag_matters = 0;   // flag-off seeds whose result the flag would change
+  long winner_rejects = 0;  // zero pT code under the winning set and not under the other one
   long targeted = 0;
   long crossings = 0;
   std::map<std::string, long> failures;   // by check and CHARGE_WINDOWS
@@ -525,6 +526,11 @@ class Bench {
       ++statistics.flags;
       check(got_candidate == candidate && got_accepted == accepted, "candidate and accept flags", s, crossing,
             got_candidate << 1 | got_accepted, candidate << 1 | accepted);
+      if (crossing.charge_windows && candidate && !accepted && search.candidate[0] && search.candidate[1]) {
+        int other = 1 - search.winning_set;
+        uint32_t other_address = l1mu::momentum_address(other, s % 8, search.m1.index[other], search.m2.index[other]);
+        statistics.winner_rejects += (tables_on.momentum[slice][other_address] & 0xff) != 0;
+      }
       if (candidate) {
         ++statistics.addresses;
         ++statistics.candidates;
@@ -877,6 +883,12 @@ int main(int argc, char** argv) {
   std::printf("%ld candidates, %ld won by set 1, %ld seeds searched with charge windows off that the flag would "
               "change\n",
               statistics.candidates, statistics.set_1_wins, statistics.flag_matters);
+  std::printf("%ld seeds rejected by a zero pT code under the winning set with a word under the other\n",
+              statistics.winner_rejects);
+  if (statistics.winner_rejects == 0 && rounds > 0 && stages.find("random") != std::string::npos) {
+    std::printf("FAIL no seed was rejected by the winning set's word alone\n");
+    ++failed;
+  }
   if (statistics.flag_matters == 0) {
     std::printf("FAIL no seed searched with charge windows off had alternate starts that matter\n");
     ++failed;
