@@ -86,7 +86,7 @@ module tb_top;
     import "DPI-C" function void bench_accept_burst(input int count, input int spacing);
     import "DPI-C" function void bench_accepts_stop();
     import "DPI-C" function void bench_ethernet_final(input longint now, input int port, input int status, input int received,
-                                                      input int dropped, input int ignored, input int sent);
+                                                      input int dropped, input int ignored, input int sent, input int unframed);
     import "DPI-C" function void bench_readout_final(input longint now, input int dropped, input int written);
     import "DPI-C" function void bench_first_cycle_arm(input int domain, input int accept_crossings);
     import "DPI-C" function void bench_first_cycle_disarm();
@@ -102,6 +102,8 @@ module tb_top;
     import "DPI-C" function int bench_host_retries(input int port);
     import "DPI-C" function void bench_phase_scan_start(input int port, input int start_phase, input longint now);
     import "DPI-C" function int bench_phase_scan_running(input longint now);
+    import "DPI-C" function int bench_phase_check_holds(input longint now);
+    import "DPI-C" function int bench_phase_check_running(input longint now);
     import "DPI-C" function void bench_receive_delay_written(input int port, input longint start, input int taps);
     import "DPI-C" function void bench_receive_delay_settled(input int port, input longint finish, input int taps);
 
@@ -503,7 +505,10 @@ module tb_top;
         longint started = $time;
         set_run(0);
         for (int block = 0; block < blocks; block++) begin
-            int handle = bench_host_table_block(host_port, block);
+            int handle;
+            // The trim's arrival check runs beside the load, and a move to the wanted phase resets the core.
+            while (bench_phase_check_holds($time)) #100ns;
+            handle = bench_host_table_block(host_port, block);
             finish_transfer(host_port, handle, $sformatf("table block %0d", block));
             if (access_status != 0) bench_fail("access", $sformatf("table block %0d ended with status %0d", block, access_status));
         end
@@ -847,6 +852,10 @@ module tb_top;
         run_value = 0;
     endtask
 
+    task automatic finish_phase_check();
+        while (bench_phase_check_running($time)) #100ns;
+    endtask
+
     // The delay moves one tap every 16 system cycles, so the host polls the busy bit.
     task automatic receive_delay(input int port, input int taps);
         int address = PORT_RECEIVE_DELAY + PORT_STRIDE * port;
@@ -1034,6 +1043,7 @@ module tb_top;
                 bench_readout_restart($time);
                 read(REFERENCE_PHASE, data);
                 phase_scan(int'(signed'(data[7:0])));
+                finish_phase_check();
             end
             WAIT_VALUE: begin
                 wait_register(int'(first), int'(second), int'(third), arguments > 3 ? int'(bench_event_argument(index, 3)) : 4000,
@@ -1079,19 +1089,19 @@ module tb_top;
     endtask
 
     // Each port's status and frame counters come in one block read through that port, both ports
-    // at the same time.
+    // at the same time. The block runs from PORT_STATUS to BURSTS_UNFRAMED.
     task automatic check_ports();
         int handle [2];
         for (int port = 0; port < 2; port++)
-            handle[port] = bench_host_transfer(port, OPCODE_READ_BLOCK, PORT_STATUS + PORT_STRIDE * port, 5, 0);
+            handle[port] = bench_host_transfer(port, OPCODE_READ_BLOCK, PORT_STATUS + PORT_STRIDE * port, 8, 0);
         for (int port = 0; port < 2; port++) begin
             finish_transfer(port, handle[port], $sformatf("status and counters of port %s", port ? "B" : "A"));
-            if (access_status != 0 || access_completed != 5)
+            if (access_status != 0 || access_completed != 8)
                 bench_fail("access", $sformatf("status and counters of port %s: status %0d after %0d words", port ? "B" : "A",
                                                access_status, access_completed));
             bench_ethernet_final($time, port, bench_host_word(port, handle[port], 0), bench_host_word(port, handle[port], 1),
                                  bench_host_word(port, handle[port], 2), bench_host_word(port, handle[port], 3),
-                                 bench_host_word(port, handle[port], 4));
+                                 bench_host_word(port, handle[port], 4), bench_host_word(port, handle[port], 7));
         end
     endtask
 
@@ -1136,6 +1146,7 @@ module tb_top;
         configure();
         configure_readout();
         load_tables();
+        finish_phase_check();
         read(OUTPUT_DELAY, data);
         bench_note($sformatf("OUTPUT_DELAY %0d", data));
         read(NEIGHBOR_READ_DELAY, data);

@@ -137,6 +137,7 @@ module l1mu_top #(
 
     // CORE REGISTER OUTPUTS
     wire        run;
+    wire        search_charge_windows;
     wire        resync_request;
     wire        counter_clear;
     wire [11:0] orbit_length;
@@ -261,6 +262,7 @@ module l1mu_top #(
         .clock                 (core_clock),
         .crossing_start        (search_start),
         .run                   (run),
+        .charge_windows        (search_charge_windows),
         .early_pads            (early_pads),
         .early_bc0             (early_bc0),
         .search_pads           (search_pads),
@@ -368,6 +370,7 @@ module l1mu_top #(
     wire        port_a_configured;
     wire [31:0] port_a_frames_received;
     wire [31:0] port_a_frames_dropped;
+    wire [31:0] port_a_bursts_unframed;
     wire [31:0] port_a_packets_ignored;
     wire [31:0] port_a_frames_sent;
     wire        port_a_mdio_start;
@@ -385,6 +388,7 @@ module l1mu_top #(
     wire        port_b_configured;
     wire [31:0] port_b_frames_received;
     wire [31:0] port_b_frames_dropped;
+    wire [31:0] port_b_bursts_unframed;
     wire [31:0] port_b_packets_ignored;
     wire [31:0] port_b_frames_sent;
     wire        port_b_mdio_start;
@@ -442,6 +446,7 @@ module l1mu_top #(
         .port_a_status            ({port_a_configured, phy_a_rx_present}),
         .port_a_frames_received   (port_a_frames_received),
         .port_a_frames_dropped    (port_a_frames_dropped),
+        .port_a_bursts_unframed   (port_a_bursts_unframed),
         .port_a_packets_ignored   (port_a_packets_ignored),
         .port_a_frames_sent       (port_a_frames_sent),
         .port_a_mdio_start        (port_a_mdio_start),
@@ -458,6 +463,7 @@ module l1mu_top #(
         .port_b_status            ({port_b_configured, phy_b_rx_present}),
         .port_b_frames_received   (port_b_frames_received),
         .port_b_frames_dropped    (port_b_frames_dropped),
+        .port_b_bursts_unframed   (port_b_bursts_unframed),
         .port_b_packets_ignored   (port_b_packets_ignored),
         .port_b_frames_sent       (port_b_frames_sent),
         .port_b_mdio_start        (port_b_mdio_start),
@@ -555,7 +561,7 @@ module l1mu_top #(
         .lane_mask           (lane_mask),
         .read_slot           (lane_read_slot),
         .relock              (relock),
-        .charge_windows      (),
+        .charge_windows      (search_charge_windows),
         .running             (run),
         .grid_good           (both_grids_core),
         .counter_set         (counter_set),
@@ -715,6 +721,7 @@ module l1mu_top #(
         .readout_length       (readout_stream_length),
         .frames_received      (port_a_frames_received),
         .frames_dropped       (port_a_frames_dropped),
+        .bursts_unframed      (port_a_bursts_unframed),
         .packets_ignored      (port_a_packets_ignored),
         .frames_sent          (port_a_frames_sent),
         .phy_configured       (port_a_configured),
@@ -770,6 +777,7 @@ module l1mu_top #(
         .readout_length       (readout_stream_length),
         .frames_received      (port_b_frames_received),
         .frames_dropped       (port_b_frames_dropped),
+        .bursts_unframed      (port_b_bursts_unframed),
         .packets_ignored      (port_b_packets_ignored),
         .frames_sent          (port_b_frames_sent),
         .phy_configured       (port_b_configured),
