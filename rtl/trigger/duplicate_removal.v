@@ -74,29 +74,28 @@ module duplicate_removal #(
 
   // PAD COMPARE
   // A candidate that keeps the winner's M1 or M2 pad drops out, the winner with it. An empty record
-  // drops out too, so its pads never matter. The two pad matches are registered apart and joined
-  // with the held nonzero flag in the second tournament's first round, which keeps the winner's
-  // long route to the 64 compares in front of two LUT levels.
+  // drops out too, so its pads never matter. The nonzero flag is held with the items, and the keeps
+  // make each pad match its own two LUT levels, so the winner's long route to the 64 compares meets
+  // three levels where synthesis gave five.
   reg [63:0] held_nonzero;
-  reg [63:0] m1_shared;
-  reg [63:0] m2_shared;
+  reg [63:0] eligible;
 
   generate
     for (k = 0; k < 64; k = k + 1) begin : compare
       wire [6:0] m1_pad = held_items[28*k+14 +: 7];
       wire [6:0] m2_pad = held_items[28*k+21 +: 7];
 
+      (* keep *) wire m1_shared = m1_pad == first_pads[6:0];
+      (* keep *) wire m2_shared = m2_pad == first_pads[13:7];
+
       always @(posedge clock) begin
         if (stage_valid[2])
           held_nonzero[k] <= items[28*k +: 8] != 8'd0;
 
-        m1_shared[k] <= m1_pad == first_pads[6:0];
-        m2_shared[k] <= m2_pad == first_pads[13:7];
+        eligible[k] <= held_nonzero[k] && !m1_shared && !m2_shared;
       end
     end
   endgenerate
-
-  wire [63:0] eligible = held_nonzero & ~m1_shared & ~m2_shared;
 
   // SECOND TOURNAMENT
   // Items are {border, bend, charge, eligible, pT} with eligible and pT as key,

@@ -58,14 +58,19 @@ module search_engine #(
     end
   endgenerate
 
-  // SLOT COUNTER
-  // Each engine counts the grid slots itself, so its slot multiplexers hang on a register beside
-  // them and not on a decoder shared with the other engines. The keep stops synthesis from
-  // merging the counters.
-  (* keep *) reg [1:0] slot;
+  // SLOT COUNTER AND CHARGE WINDOWS
+  // Each engine counts the grid slots and takes CHARGE_WINDOWS itself, so its slot multiplexers and
+  // set choice hang on registers beside them and not on copies shared with the other engines. The
+  // keep on the process stops synthesis from merging the registers, which a keep on the signal
+  // does not.
+  reg [1:0] slot;
+  reg       charge_0;
 
-  always @(posedge clock)
-    slot <= crossing_start || slot == 2'd2 ? {1'b0, crossing_start} : slot + 2'd1;
+  (* keep *)
+  always @(posedge clock) begin
+    slot     <= crossing_start || slot == 2'd2 ? {1'b0, crossing_start} : slot + 2'd1;
+    charge_0 <= charge_windows;
+  end
 
   // NEXT ENTRY
   // Entries only change while the trigger is stopped, so the entry of the next slot is taken one
@@ -108,13 +113,11 @@ module search_engine #(
   reg [22:0] m4_relative_0;
   reg [10:0] m5_relative_0;
   reg        m3_hit_0;
-  reg        charge_0;
   reg [25:0] m1_bounds_0;                    // {high_alternate, low_alternate, high, low}
   reg [21:0] m2_bounds_0;
 
   always @(posedge clock) begin
     slot_0      <= slot;
-    charge_0    <= charge_windows;
     m1_bounds_0 <= {m1_high_alternate, m1_low_alternate, m1_high, m1_low};
     m2_bounds_0 <= {m2_high_alternate, m2_low_alternate, m2_high, m2_low};
 
@@ -192,10 +195,10 @@ module search_engine #(
   end
 
   // NEAREST HITS
-  wire       m1_below_0;
-  wire       m1_below_1;
-  wire       m1_above_0;
-  wire       m1_above_1;
+  wire       m1_kept_0;
+  wire       m1_kept_1;
+  wire       m1_keep_below_0;
+  wire       m1_keep_below_1;
   wire       m1_above_nearer;
   wire       m1_equal;
   wire [4:0] m1_below_index_0;
@@ -204,10 +207,10 @@ module search_engine #(
   wire [4:0] m1_above_index_1;
   wire [7:0] m1_below_position;
   wire [7:0] m1_above_position;
-  wire       m2_below_0;
-  wire       m2_below_1;
-  wire       m2_above_0;
-  wire       m2_above_1;
+  wire       m2_kept_0;
+  wire       m2_kept_1;
+  wire       m2_keep_below_0;
+  wire       m2_keep_below_1;
   wire       m2_above_nearer;
   wire       m2_equal;
   wire [3:0] m2_below_index_0;
@@ -227,10 +230,10 @@ module search_engine #(
     .high_0         ({1'b0, m1_bounds_1[12:6]}),
     .low_1          ({2'b00, m1_bounds_1[18:13]}),
     .high_1         ({1'b0, m1_bounds_1[25:19]}),
-    .below_0        (m1_below_0),
-    .below_1        (m1_below_1),
-    .above_0        (m1_above_0),
-    .above_1        (m1_above_1),
+    .kept_0         (m1_kept_0),
+    .kept_1         (m1_kept_1),
+    .keep_below_0   (m1_keep_below_0),
+    .keep_below_1   (m1_keep_below_1),
     .above_nearer   (m1_above_nearer),
     .equal          (m1_equal),
     .below_index_0  (m1_below_index_0),
@@ -248,10 +251,10 @@ module search_engine #(
     .high_0         ({2'b00, m2_bounds_1[10:5]}),
     .low_1          ({3'b000, m2_bounds_1[15:11]}),
     .high_1         ({2'b00, m2_bounds_1[21:16]}),
-    .below_0        (m2_below_0),
-    .below_1        (m2_below_1),
-    .above_0        (m2_above_0),
-    .above_1        (m2_above_1),
+    .kept_0         (m2_kept_0),
+    .kept_1         (m2_kept_1),
+    .keep_below_0   (m2_keep_below_0),
+    .keep_below_1   (m2_keep_below_1),
     .above_nearer   (m2_above_nearer),
     .equal          (m2_equal),
     .below_index_0  (m2_below_index_0),
@@ -272,27 +275,22 @@ module search_engine #(
     charge_2    <= charge_1;
   end
 
-  // KEPT HITS
-  // Under each set the kept hit is the counting one, the nearer if both count, the lower on a tie.
-  wire m1_keep_below_0 = m1_below_0 && !(m1_above_0 && m1_above_nearer);
-  wire m1_keep_below_1 = m1_below_1 && !(m1_above_1 && m1_above_nearer);
-  wire m2_keep_below_0 = m2_below_0 && !(m2_above_0 && m2_above_nearer);
-  wire m2_keep_below_1 = m2_below_1 && !(m2_above_1 && m2_above_nearer);
-
   // SET CHOICE
   // Kept hits of the two sets are the same hit, or one is below and one above, so the distance
   // compare of the hits below and above orders them. Set 1 only counts with charge windows on,
-  // and every tie goes to set 0.
-  wire candidate_0 = confirmed_2 && (m1_below_0 || m1_above_0) && (m2_below_0 || m2_above_0);
-  wire candidate_1 = confirmed_2 && charge_2 && (m1_below_1 || m1_above_1) && (m2_below_1 || m2_above_1);
+  // and every tie goes to set 0. Set 1 is nearer when its kept hit is the nearer one of the two
+  // and they differ in distance, and the equal tests enter last, as they come latest.
+  wire candidate_0 = confirmed_2 && m1_kept_0 && m2_kept_0;
+  wire candidate_1 = confirmed_2 && charge_2 && m1_kept_1 && m2_kept_1;
 
-  wire m1_nearer_1 = m1_keep_below_0 ? !m1_keep_below_1 && m1_above_nearer
-                                     : m1_keep_below_1 && !m1_above_nearer && !m1_equal;
-  wire m2_nearer_1 = m2_keep_below_0 ? !m2_keep_below_1 && m2_above_nearer
-                                     : m2_keep_below_1 && !m2_above_nearer && !m2_equal;
-  wire m1_same     = m1_keep_below_0 == m1_keep_below_1 || m1_equal;
+  wire m1_set_1_nearer = m1_keep_below_0 ? !m1_keep_below_1 && m1_above_nearer
+                                         : m1_keep_below_1 && !m1_above_nearer;
+  wire m2_set_1_nearer = m2_keep_below_0 ? !m2_keep_below_1 && m2_above_nearer
+                                         : m2_keep_below_1 && !m2_above_nearer;
+  wire m1_alike        = m1_keep_below_0 == m1_keep_below_1;
 
-  wire set_1 = candidate_1 && (!candidate_0 || m1_nearer_1 || m1_same && m2_nearer_1);
+  wire set_1 = candidate_1 && (!candidate_0 || m1_set_1_nearer && !m1_equal ||
+                               (m1_alike || m1_equal) && m2_set_1_nearer && !m2_equal);
 
   // WINDOW INDICES
   wire [4:0] m1_index_0 = m1_keep_below_0 ? m1_below_index_0 : m1_above_index_0;

@@ -88,24 +88,24 @@ module search_slice #(
                                m5_high, m5_low, m4_high, m4_low, m2_high, m2_low, m1_high, m1_low};
 
   // The decoded entry is registered before it is written, since synthesis shares one decoder among
-  // the eight slices and its route crosses the device.
-  reg        entry_write;
-  reg [5:0]  entry_seed;
+  // the eight slices and its route crosses the device. Each seed's write strobe is decoded into a
+  // register of its own, so the clock enables of its 66 table flip-flops hang on one register.
   reg [65:0] entry;
+  reg [7:0]  entry_write;
 
-  always @(posedge clock) begin
-    entry_write <= window_write;
-    entry_seed  <= window_seed;
-    entry       <= decoded_entry;
-  end
+  always @(posedge clock)
+    entry <= decoded_entry;
 
   reg [8*66-1:0] window_table;
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : window
-      always @(posedge clock)
-        if (entry_write && entry_seed == 8 * SLICE + s)
+      always @(posedge clock) begin
+        entry_write[s] <= window_write && window_seed == 8 * SLICE + s;
+
+        if (entry_write[s])
           window_table[66*s +: 66] <= entry;
+      end
     end
   endgenerate
 

@@ -57,13 +57,18 @@ module trigger_path #(
 
   // CROSSING SETTINGS
   // RUN and CHARGE_WINDOWS are taken at the crossing start and travel with the crossing. Each slice
-  // gets its own copy of CHARGE_WINDOWS, held through the crossing's three slots, and the keep stops
-  // synthesis from merging the copies.
-  (* keep *) reg [7:0] slice_charge;
+  // gets its own copy of CHARGE_WINDOWS, held through the crossing's three slots, and the keep on
+  // the process stops synthesis from merging the copies.
+  reg [7:0] slice_charge;
 
-  always @(posedge clock)
-    if (crossing_start)
-      slice_charge <= {8{charge_windows}};
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : charge_copy
+      (* keep *)
+      always @(posedge clock)
+        if (crossing_start)
+          slice_charge[s] <= charge_windows;
+    end
+  endgenerate
 
   always @(posedge clock) begin
     m1_pads <= {upper_border[13:0], search_pads[63:0], lower_border[9:0]};
@@ -159,16 +164,31 @@ module trigger_path #(
   // BC0 AND RUN ALONGSIDE
   // Both flags are taken with the search tap and delayed by the slice and duplicate removal depth.
   reg [CANDIDATE_LATENCY:1] bc0_delay;
-  reg [CANDIDATE_LATENCY:1] run_delay;
+  reg [CANDIDATE_LATENCY-1:1] run_delay;
 
   always @(posedge clock) begin
     bc0_delay <= {bc0_delay[CANDIDATE_LATENCY-1:1], search_bc0 & crossing_start};
-    run_delay <= {run_delay[CANDIDATE_LATENCY-1:1], run & crossing_start};
+    run_delay <= {run_delay[CANDIDATE_LATENCY-2:1], run & crossing_start};
   end
 
   // RUN GATE AND OUTPUT DELAY
-  // The gate, the delay line and its tap share one register stage.
-  wire [40:0] sorter_word = {bc0_delay[CANDIDATE_LATENCY], run_delay[CANDIDATE_LATENCY] ? {second, best} : 40'd0};
+  // The gate, the delay line and its tap share one register stage. The last RUN stage is kept in
+  // five copies of eight word bits each, so none of them drives the whole delay line.
+  wire [39:0] candidates = {second, best};
+  reg  [4:0]  run_gate;
+  wire [39:0] gated_word;
+
+  generate
+    for (s = 0; s < 5; s = s + 1) begin : gate
+      (* keep *)
+      always @(posedge clock)
+        run_gate[s] <= run_delay[CANDIDATE_LATENCY-1];
+
+      assign gated_word[8*s +: 8] = run_gate[s] ? candidates[8*s +: 8] : 8'd0;
+    end
+  endgenerate
+
+  wire [40:0] sorter_word = {bc0_delay[CANDIDATE_LATENCY], gated_word};
   wire [40:0] delayed_word;
   reg         word_start;
 
