@@ -194,21 +194,31 @@ test:
 
 	# FLOORPLAN REPORT
 	# The small case must pass, a renamed carry cell under the right-edge rule must count as missed, and a
-	# missing or cut design, a sample register outside its region and a log without its utilisation
-	# section must each fail.
+	# missing or cut design, a sample register off its pin, another flip-flop in a reference tile, a design
+	# without one of the sample registers and a log without its utilisation section must each fail.
 	$(MAKE) $(SITES)
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
-	grep -q '^phase_reference 2-6     2-8  1 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^clocks\.right_grid\.reference_sample_TRELLIS_FF_Q +X2/Y7/SLICEA\.FF0 +X2/Y7/SLICEA\.FF0 +0 ' $(BUILD)/test/floorplan.rst
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/no_such.json --output $(BUILD)/test/floorplan.rst
 	head -c 600 $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_cut.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_cut.json --output $(BUILD)/test/floorplan.rst
-	sed 's|X5/Y7/SLICEC.FF1|X7/Y7/SLICEC.FF1|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_outside.json
-	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_outside.json
-	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_outside.json --output $(BUILD)/test/floorplan.rst
-	grep -q 'X7/Y7/SLICEC.FF1, outside it' $(BUILD)/test/floorplan.rst
+	sed 's|X2/Y6/SLICEA.FF0|X2/Y8/SLICEA.FF0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_off_pin.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_off_pin.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_off_pin.json --output $(BUILD)/test/floorplan.rst
+	grep -q 'placed at X2/Y8/SLICEA.FF0, pinned to X2/Y6/SLICEA.FF0' $(BUILD)/test/floorplan.rst
+	sed 's|X40/Y60/SLICEB.FF0|X2/Y6/SLICEB.FF0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_shared.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_shared.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_shared.json --output $(BUILD)/test/floorplan.rst
+	grep -q 'search.count_TRELLIS_FF_Q shares its tile X2/Y6' $(BUILD)/test/floorplan.rst
+	sed 's|clocks.right_grid.reference_sample_TRELLIS_FF_Q|clocks.right_grid.sample_TRELLIS_FF_Q|' $(CASES)/floorplan_small.json \
+		> $(BUILD)/test/floorplan_unpinned.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_unpinned.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_unpinned.json --output $(BUILD)/test/floorplan.rst \
+		2> $(BUILD)/test/floorplan_unpinned.txt
+	grep -q 'no reference_sample register of right_grid' $(BUILD)/test/floorplan_unpinned.txt
 	sed 's|"transmitters.select_LUT4_Z"|"$$nextpnr_CCU2C_9$$CCU2_COMB0"|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_renamed.json
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
-	grep -Eq '^right_edge +116-125 +0-95 +1 +0 +1 +1 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^right_edge +116-125 +0-95 +none +1 +0 +1 +1 ' $(BUILD)/test/floorplan.rst
 	sed '/Device utilisation/d' $(CASES)/floorplan_small.log > $(BUILD)/test/floorplan_no_section.log
 	! python3 floorplan_report.py --sites $(SITES) --database $(IODB) --floorplan floorplan.py \
 		--log $(BUILD)/test/floorplan_no_section.log --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst

@@ -14,11 +14,40 @@ for name, cell in ctx.cells:
 
 # PHASE REFERENCE
 # The 40 MHz phase reference leaves the crossing PLL (X1/Y4) on fabric routing, and its sampling
-# margin depends on that route. Both sample registers sit in the columns beside the PLL, so the route
-# is short and the same on every seed. A box of 8 by 10 tiles let the placer spread the left lanes'
-# lock control into it and cost seeds 2 and 3 their core or system clock, so the box stays small.
-ctx.createRectangularRegion("phase_reference", 2, 2, 6, 8)
+# margin depends on that route. Each grid's sample register is pinned to a tile of its own beside the
+# PLL, so the route is short and the same on every seed.
+reference_sites = {
+    "left_grid": "X2/Y6/SLICEA.FF0",
+    "right_grid": "X2/Y7/SLICEA.FF0",
+}
+pinned = set()
 
 for name, cell in ctx.cells:
-    if re.match(r"clocks\.(left|right)_grid\.reference_sample", name):
-        ctx.constrainCellToRegion(name, "phase_reference")
+    match = re.match(r"clocks\.(left_grid|right_grid)\.reference_sample", name)
+    if match:
+        cell.setAttr("BEL", reference_sites[match.group(1)])
+        pinned.add(match.group(1))
+
+if pinned != set(reference_sites):
+    raise RuntimeError(f"no reference_sample register of {', '.join(sorted(set(reference_sites) - pinned))}")
+
+reference_tiles = set()
+for site in reference_sites.values():
+    column, row = re.match(r"X(\d+)/Y(\d+)/", site).groups()
+    reference_tiles.add((int(column), int(row)))
+
+# FLIP-FLOP KEEP-OUT
+# nextpnr gives the eight flip-flops of a logic tile one clock and one LSR net, and its static legaliser
+# evicts an unclustered flip-flop to make room for another. In a box shared with the receivers, the
+# right sample register lost its tile on seed 1, found no other, and the legaliser looped. Every other
+# flip-flop is kept out of the two reference tiles, so nothing can evict a sample register.
+ctx.createRectangularRegion("flip_flops", 3, 0, 126, 95)
+
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    if location.x < 3 and (location.x, location.y) not in reference_tiles:
+        ctx.addBelToRegion("flip_flops", bel)
+
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and "BEL" not in cell.attrs and not right_edge_cells.match(name):
+        ctx.constrainCellToRegion(name, "flip_flops")

@@ -176,14 +176,58 @@ def attribute(cells, names_of_bit):
 
 
 # FLOORPLAN
+# The floorplan runs against this stand-in for nextpnr's context. A region is its rectangle and the
+# tiles added to it one site at a time, and a pinned cell is one given a BEL attribute.
+class Cell:
+    def __init__(self, name, kind, pins):
+        self.name = name
+        self.type = kind
+        self.attrs = {}
+        self.pins = pins
+
+    def setAttr(self, key, value):
+        self.attrs[key] = value
+        if key == "BEL":
+            self.pins[self.name] = value
+
+
+class Site:
+    def __init__(self, x, y):
+        self.x = x
+        self.y = y
+
+
+class Region:
+    def __init__(self, x0, y0, x1, y1):
+        self.rectangle = (x0, y0, x1, y1)
+        self.tiles = set()
+
+    def contains(self, x, y):
+        x0, y0, x1, y1 = self.rectangle
+        return (x0 <= x <= x1 and y0 <= y <= y1) or (x, y) in self.tiles
+
+
 class Context:
-    def __init__(self, names):
-        self.cells = [(name, None) for name in names]
+    def __init__(self, cells, sites):
+        self.pins = {}
+        self.cells = [(name, Cell(name, kind, self.pins)) for name, kind in cells]
+        self.sites = sorted(set(place for places in sites.values() for place in places))
         self.regions = {}
         self.members = defaultdict(list)
 
     def createRectangularRegion(self, name, x0, y0, x1, y1):
-        self.regions[name] = (x0, y0, x1, y1)
+        self.regions[name] = Region(x0, y0, x1, y1)
+
+    def getBels(self):
+        return [Site(x, y) for x, y in self.sites]
+
+    def getBelLocation(self, site):
+        return site
+
+    def addBelToRegion(self, name, site):
+        if name not in self.regions:
+            raise ReportError(f"site X{site.x}/Y{site.y} added to the unknown region {name}")
+        self.regions[name].tiles.add((site.x, site.y))
 
     def constrainCellToRegion(self, cell, region):
         if region not in self.regions:
@@ -191,13 +235,16 @@ class Context:
         self.members[region].append(cell)
 
 
-def run_floorplan(path, names):
+def run_floorplan(path, cells, sites):
     try:
         source = open(path).read()
     except OSError as error:
         raise ReportError(f"cannot read the floorplan {path} ({error.strerror})")
-    context = Context(names)
-    exec(compile(source, path, "exec"), {"ctx": context, "__name__": "floorplan"})
+    context = Context(cells, sites)
+    try:
+        exec(compile(source, path, "exec"), {"ctx": context, "__name__": "floorplan"})
+    except (RuntimeError, AttributeError, KeyError, TypeError, ValueError) as error:
+        raise ReportError(f"{path} failed on this design ({error})")
     if not context.regions:
         raise ReportError(f"{path} creates no region")
     return context
@@ -340,7 +387,7 @@ def report(arguments):
             raise ReportError(f"{kind}: {sum(sites.get(kind, {}).values())} sites in the device list, {available} in the log")
 
     # REGIONS
-    floorplan = run_floorplan(arguments.floorplan, list(cells))
+    floorplan = run_floorplan(arguments.floorplan, [(name, cell["type"]) for name, cell in cells.items()], sites)
     renamed = {}
     for name, cell in cells.items():
         if name.startswith("$nextpnr_"):
@@ -348,42 +395,69 @@ def report(arguments):
                        if cell["port_directions"].get(port) == "output" for bit in connection if isinstance(bit, int)]
             nets = [net for bit in outputs for net in names_of_bit[bit] if not net.startswith("$")]
             renamed[name] = nets[0] if nets else name
-    by_net = run_floorplan(arguments.floorplan, [renamed.get(name, name) for name in cells])
+    by_net = run_floorplan(arguments.floorplan, [(renamed.get(name, name), cell["type"]) for name, cell in cells.items()],
+                           sites)
 
+    logic_tiles = set(sites["TRELLIS_COMB"])
     region_rows = []
     region_units = []
     violations = []
-    for region, (x0, y0, x1, y1) in floorplan.regions.items():
+    for region, shape in floorplan.regions.items():
         members = floorplan.members[region]
-        outside = [name for name in members if not (x0 <= placed[name][0] <= x1 and y0 <= placed[name][1] <= y1)]
-        for name in outside:
-            x, y, bel = placed[name]
-            violations.append(f"region {region}: {name} placed at X{x}/Y{y}/{bel}, outside it")
         if not members:
             raise ReportError(f"region {region} holds no cell")
+        member_set = set(members)
+        for name in members:
+            x, y, bel = placed[name]
+            if not shape.contains(x, y):
+                violations.append(f"region {region}: {name} placed at X{x}/Y{y}/{bel}, outside it")
         missed = len(by_net.members[region]) - len(members)
 
-        inside = [name for name in cells if x0 <= placed[name][0] <= x1 and y0 <= placed[name][1] <= y1]
+        x0, y0, x1, y1 = shape.rectangle
+        columns = [x0, x1] + [x for x, _ in shape.tiles]
+        rows = [y0, y1] + [y for _, y in shape.tiles]
+        left_out = sorted((x, y) for x, y in logic_tiles if not shape.contains(x, y)
+                          and min(columns) <= x <= max(columns) and min(rows) <= y <= max(rows))
+        inside = [name for name in cells if shape.contains(*placed[name][:2])]
         used = Counter(cell_kind(cells[name]) for name in inside)
         capacity = Counter()
         for kind, places in sites.items():
             if kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
-                capacity[SITE_KIND[kind]] += sum(count for (x, y), count in places.items()
-                                                 if x0 <= x <= x1 and y0 <= y <= y1)
+                capacity[SITE_KIND[kind]] += sum(count for place, count in places.items() if shape.contains(*place))
         held = Counter(cell_kind(cells[name]) for name in members)
         region_rows.append([
-            region, f"{x0}-{x1}", f"{y0}-{y1}", len(members), held["LUT4"], held["FF"], missed,
+            region, f"{min(columns)}-{max(columns)}", f"{min(rows)}-{max(rows)}",
+            ", ".join(f"X{x}/Y{y}" for x, y in left_out) or "none", f"{len(members):,}", f"{held['LUT4']:,}",
+            f"{held['FF']:,}", missed,
             f"{used['LUT4']:,} of {capacity['LUT4']:,} ({share(used['LUT4'], capacity['LUT4'])})",
             f"{used['FF']:,} of {capacity['FF']:,} ({share(used['FF'], capacity['FF'])})",
             f"{used['EBR']} of {capacity['EBR']}",
         ])
         held_units = Counter(unit[name] for name in members)
-        free_units = Counter(unit[name] for name in inside if name not in set(members) and cells[name]["type"] in FABRIC)
+        free_units = Counter(unit[name] for name in inside if name not in member_set and cells[name]["type"] in FABRIC)
         region_units.append([
             region,
-            ", ".join(f"{key} {number}" for key, number in held_units.most_common()),
-            ", ".join(f"{key} {number}" for key, number in free_units.most_common(5)) or "none",
+            ", ".join(f"{key} {number:,}" for key, number in held_units.most_common(5)),
+            ", ".join(f"{key} {number:,}" for key, number in free_units.most_common(5)) or "none",
         ])
+
+    # PINNED CELLS
+    # A pinned cell must sit on its site, and no other flip-flop may share its tile.
+    pin_rows = []
+    for name, site in sorted(floorplan.pins.items()):
+        match = BEL.match(site)
+        if not match:
+            raise ReportError(f"{arguments.floorplan}: {name} is pinned to an unparsed site {site}")
+        x, y, bel = placed[name]
+        if f"X{x}/Y{y}/{bel}" != site:
+            violations.append(f"pin {name}: placed at X{x}/Y{y}/{bel}, pinned to {site}")
+        tile = (int(match.group(1)), int(match.group(2)))
+        sharing = [other for other, spot in placed.items() if spot[:2] == tile and other != name]
+        other_ff = [other for other in sharing if cells[other]["type"] == "TRELLIS_FF"]
+        for other in other_ff:
+            violations.append(f"pin {name}: flip-flop {other} shares its tile X{tile[0]}/Y{tile[1]}")
+        pin_rows.append([name, site, f"X{x}/Y{y}/{bel}", len(other_ff),
+                         sum(1 for other in sharing if cells[other]["type"] == "TRELLIS_COMB")])
 
     # DEVICE MAP
     def places(kind):
@@ -494,19 +568,22 @@ def report(arguments):
         table(["Unit", "Cells", "Box", "Core box", "Centroid"], place_rows),
         table(["Slice", "LUT4", "FF", "EBR", "Box", "Core box", "Centroid"], slice_rows),
         "Regions\n~~~~~~~\n",
-        table(["Region", "Columns", "Rows", "Constrained", "LUT4", "FF", "Missed", "LUT4 used", "FF used", "EBR used"],
-              region_rows),
-        "Missed counts the carry cells that nextpnr renamed, whose output net matches the region's rule while "
-        "their own name does not.\n",
-        table(["Region", "Constrained cells by unit", "Other cells in the box, largest units"], region_units),
+        table(["Region", "Columns", "Rows", "Less", "Constrained", "LUT4", "FF", "Missed", "LUT4 used", "FF used",
+               "EBR used"], region_rows),
+        "Less lists the logic tiles in a region's box that the region leaves out. Missed counts the carry cells "
+        "that nextpnr renamed, whose output net matches the region's rule while their own name does not.\n",
+        table(["Region", "Constrained cells by unit, largest", "Other cells in the box, largest units"], region_units),
+        "Pinned cells\n~~~~~~~~~~~~\n",
+        table(["Cell", "Pinned to", "Placed at", "Other FF in tile", "LUT4 in tile"], pin_rows) if pin_rows
+        else "No cell is pinned.\n",
     ]
     if violations:
-        parts.append("Constrained cells outside their region:\n\n" + "".join(f"* {line}\n" for line in violations))
+        parts.append("Cells outside their region or off their pin:\n\n" + "".join(f"* {line}\n" for line in violations))
     text = "\n".join(parts)
     with open(arguments.output, "w") as handle:
         handle.write(text)
-    print(f"floorplan_report: {len(cells):,} cells, {len(floorplan.regions)} regions, {delay_cells} delay cells, "
-          f"written to {arguments.output}")
+    print(f"floorplan_report: {len(cells):,} cells, {len(floorplan.regions)} regions, {len(floorplan.pins)} pinned cells, "
+          f"{delay_cells} delay cells, written to {arguments.output}")
     for line in violations:
         print(f"floorplan_report: {line}", file=sys.stderr)
     return 1 if violations else 0
