@@ -37,10 +37,11 @@ for site in reference_sites.values():
     reference_tiles.add((int(column), int(row)))
 
 # FLIP-FLOP KEEP-OUT
-# nextpnr gives the eight flip-flops of a logic tile one clock and one LSR net, and its static legaliser
-# evicts an unclustered flip-flop to make room for another. In a box shared with the receivers, the
-# right sample register lost its tile on seed 1, found no other, and the legaliser looped. Every other
-# flip-flop is kept out of the two reference tiles, so nothing can evict a sample register.
+# nextpnr gives the eight flip-flops of a logic tile one clock and one LSR net. The static legaliser
+# places clusters before single cells and never evicts a clustered flip-flop, so on seed 1 the receivers'
+# LUT and flip-flop pairs left the right sample register no tile in a shared box, and the legaliser
+# looped. It does evict a single flip-flop, even a pinned one, so every other flip-flop is kept out of
+# the two reference tiles.
 ctx.createRectangularRegion("flip_flops", 3, 0, 126, 95)
 
 for bel in ctx.getBels():
