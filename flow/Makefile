@@ -1,6 +1,6 @@
 BUILD ?= ../build/flow
 ROOT := $(abspath ..)
-# Seed 1 never ends the static placer's strict legalisation since run 10, so seed 2 is committed.
+# The committed seed. pnr-seeds runs the other seeds beside it.
 SEED ?= 2
 DATABASE ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 DEVICE := --85k --package CABGA554 --speed 8

@@ -399,6 +399,7 @@ def report(arguments):
                            sites)
 
     logic_tiles = set(sites["TRELLIS_COMB"])
+    flip_flop_tiles = set(placed[name][:2] for name, cell in cells.items() if cell["type"] == "TRELLIS_FF")
     region_rows = []
     region_units = []
     violations = []
@@ -425,13 +426,15 @@ def report(arguments):
             if kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
                 capacity[SITE_KIND[kind]] += sum(count for place, count in places.items() if shape.contains(*place))
         held = Counter(cell_kind(cells[name]) for name in members)
+        # A tile without a flip-flop is the only kind that takes a flip-flop of any clock and LSR net.
+        spare = sum(1 for tile in sites["TRELLIS_FF"] if shape.contains(*tile) and tile not in flip_flop_tiles)
         region_rows.append([
             region, f"{min(columns)}-{max(columns)}", f"{min(rows)}-{max(rows)}",
             ", ".join(f"X{x}/Y{y}" for x, y in left_out) or "none", f"{len(members):,}", f"{held['LUT4']:,}",
             f"{held['FF']:,}", missed,
             f"{used['LUT4']:,} of {capacity['LUT4']:,} ({share(used['LUT4'], capacity['LUT4'])})",
             f"{used['FF']:,} of {capacity['FF']:,} ({share(used['FF'], capacity['FF'])})",
-            f"{used['EBR']} of {capacity['EBR']}",
+            f"{used['EBR']} of {capacity['EBR']}", f"{spare:,}",
         ])
         held_units = Counter(unit[name] for name in members)
         free_units = Counter(unit[name] for name in inside if name not in member_set and cells[name]["type"] in FABRIC)
@@ -569,9 +572,11 @@ def report(arguments):
         table(["Slice", "LUT4", "FF", "EBR", "Box", "Core box", "Centroid"], slice_rows),
         "Regions\n~~~~~~~\n",
         table(["Region", "Columns", "Rows", "Less", "Constrained", "LUT4", "FF", "Missed", "LUT4 used", "FF used",
-               "EBR used"], region_rows),
+               "EBR used", "Tiles without FF"], region_rows),
         "Less lists the logic tiles in a region's box that the region leaves out. Missed counts the carry cells "
-        "that nextpnr renamed, whose output net matches the region's rule while their own name does not.\n",
+        "that nextpnr renamed, whose output net matches the region's rule while their own name does not. Tiles "
+        "without FF counts the region's logic tiles that hold no flip-flop, the only ones that take a flip-flop "
+        "of any clock and LSR net.\n",
         table(["Region", "Constrained cells by unit, largest", "Other cells in the box, largest units"], region_units),
         "Pinned cells\n~~~~~~~~~~~~\n",
         table(["Cell", "Pinned to", "Placed at", "Other FF in tile", "LUT4 in tile"], pin_rows) if pin_rows
