@@ -1,9 +1,9 @@
 Floorplan
 =========
 
-The board fills about three quarters of the LFE5U-85F's logic. The front-end lanes enter on the left banks, the neighbor lanes and every LVDS output use the right banks, and the two RGMII ports sit on the top and bottom banks. Placement is left to nextpnr's static placer except for two small regions. They keep the registers of the two timing-critical hand-offs that nextpnr does not time close to the clock sites and pads those hand-offs depend on.
+The board fills about three quarters of the LFE5U-85F's logic. The front-end lanes enter on the left banks, the neighbor lanes and every LVDS output use the right banks, and the two RGMII ports sit on the top and bottom banks. Placement is left to nextpnr's static placer except for one region and two pinned registers. They keep the registers of the two timing-critical hand-offs that nextpnr does not time close to the clock sites and pads those hand-offs depend on.
 
-The placement, region and utilization figures in this note come from the release run of commit ab7f4f8, seed 2, which is the committed seed. Figures of earlier runs appear only as history. Seeds 2, 3 and 4 of that run placed, routed and passed the sign-off. Seed 1 stalls in the static placer's strict legalisation. It began legalising 61,398 cells four minutes into the run and printed nothing more, and the 45-minute limit on place and route ends it. The section "Other seeds" gives what seeds 3 and 4 do differently.
+The placement, unit and utilization figures in this note come from the release run of commit ab7f4f8, seed 2, which is the committed seed. Seeds 2, 3 and 4 of that run passed the sign-off, and seed 1 looped in the static placer's strict legalisation until the 45-minute limit ended it. The section "Other seeds" gives what seeds 3 and 4 do differently. The figures of the regions and pinned registers come from run 11 of commit 65cbbec on the same netlist, in which all four seeds pass, and its repeat on commit 37008d5 gave the same routed designs. Figures of earlier runs appear only as history.
 
 We produce the figures with ``make -C flow floorplan-report``, which writes ``build/flow/floorplan/floorplan_figures.rst``. It reads the routed JSON of the committed seed, or the one named by ROUTED, and the ``pnr.log`` beside it. The make target always writes the same file, so for seeds 3 and 4 we ran ``flow/floorplan_report.py`` with the same arguments and another ``--output``.
 
@@ -48,16 +48,26 @@ The clock sites follow from the clock plan (note "Clock and reset plan").
 Regions
 -------
 
-``flow/floorplan.py`` runs before placement (``--pre-place``) and constrains cells by name. Both regions hold registers whose margin nextpnr does not check, so nothing in the placer pulls them to where their crossing bound needs them.
+``flow/floorplan.py`` runs before placement (``--pre-place``). It holds the registers of the two hand-offs that nextpnr does not time, since nothing in the placer pulls them to where their crossing bound needs them.
 
-=============== ======= ==== ======================================================== =========== =========
-Region          Columns Rows Holds                                                    LUT4 in box FF in box
-=============== ======= ==== ======================================================== =========== =========
-right_edge      116-125 0-95 transmitters, DIRECTION and MOVE of neighbor lanes 24-28 6,120       6,120
-phase_reference 2-6     2-8  reference_sample of both grids                           280         280
-=============== ======= ==== ======================================================== =========== =========
+* The region right_edge takes the transmitters and the delay-line controls of the neighbor lanes by name.
+* Each grid's reference_sample register is pinned to one flip-flop site beside the crossing PLL. The region flip_flops takes every other flip-flop and leaves out the two tiles of those sites.
 
-The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The box of phase_reference is 5 columns of 7 rows, 280 LUT4. A box of 8 by 10 tiles, tried after seed 1 of run 10 stalled in the static placer's strict legalisation, did not end that stall. In the first release attempt the placer spread the left lanes' lock control into it, and seed 2 missed the system clock at 123.37 MHz and seed 3 the core clock at 113.38 MHz. The small box stays, and seed 2 is the committed seed.
+========== ======= ==== ============ ======================================================== =========== =========
+Region     Columns Rows Less         Holds                                                    LUT4 in box FF in box
+========== ======= ==== ============ ======================================================== =========== =========
+right_edge 116-125 0-95 none         transmitters, DIRECTION and MOVE of neighbor lanes 24-28 6,120       6,120
+flip_flops 0-126   0-95 X2/Y6, X2/Y7 every flip-flop not pinned and not in right_edge         83,624      83,624
+========== ======= ==== ============ ======================================================== =========== =========
+
+=========================== ================
+Pinned register             Site
+=========================== ================
+left_grid.reference_sample  X2/Y6/SLICEA.FF0
+right_grid.reference_sample X2/Y7/SLICEA.FF0
+=========================== ================
+
+The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The region flip_flops is the whole device less the two pinned tiles, so it costs 14 flip-flop sites. It constrains flip-flops only, and lookup tables may still use the pinned tiles.
 
 Right edge
 ~~~~~~~~~~
@@ -71,37 +81,67 @@ The transmitters hand their held group registers and group select from core_cloc
 Phase reference
 ~~~~~~~~~~~~~~~
 
-The 40 MHz phase reference leaves the crossing PLL on fabric routing. The grid's sampling margin depends on the reference's route to reference_sample less the divided clock's insertion, which must stay within 1.69 ns. In run 6 the sample registers lay wherever the placer put them and the skew came to 3.1 to 3.9 ns on the left and 5.0 to 5.8 ns on the right. The region puts both sample registers in the columns beside the PLL at X1/Y4, so the route is short on every seed. Run 7 then measured 0.39 to 0.77 ns.
+The 40 MHz phase reference leaves the crossing PLL on fabric routing. The grid's sampling margin depends on the reference's route to reference_sample less the divided clock's insertion, which must stay within 1.69 ns. In run 6 the sample registers lay wherever the placer put them and the skew came to 3.1 to 3.9 ns on the left and 5.0 to 5.8 ns on the right. From run 7 to the release run a box of 5 by 7 tiles beside the PLL at X1/Y4 held both registers, and the skew came to 0.26 to 0.92 ns. Run 11 pins them to tiles X2/Y6 and X2/Y7, where seeds 3 and 2 of the release run had put them with 0.28 and 0.34 ns.
+
+Why the sample registers are pinned
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seed 1 looped in the strict legalisation with the box of 5 by 7 tiles in run 10 and in the release run, and with a box of 8 by 10 tiles in run 10. We ran seed 1 of the release netlist again and read the placer's state from the stalled process through nextpnr's Python, called from a debugger. The box was not too small. What it held left one of its two registers no legal site.
+
+* Capacity is not short. The box offers 280 LUT4 and 280 flip-flops for 2 constrained flip-flops, and right_edge offers 6,120 of each for 271 LUT4 and 152 flip-flops. Neither region holds an EBR, a clock buffer or a pad-side cell, and no constrained carry chain has to be placed whole.
+* nextpnr's ECP5 model gives the eight flip-flops of a logic tile one clock and one LSR net, and the two of a slice one clock enable. The left register (core_clock, no reset, no enable) fits only where every flip-flop of the tile is of that kind. The right register runs on sclk_right, which no other logic near the PLL uses, so it fits only into a tile without any other flip-flop.
+* The legaliser places the clusters first, largest first, which include every LUT and flip-flop pair, and the single cells after them. The two registers therefore come among the last 1,850 cells, when receiver logic of lanes 10 and 11 fills the box. To make room it may evict a single cell, but never a member of a cluster, and its search for one cell has no limit.
+
+When the legaliser reached the right register on seed 1, the receivers held flip-flops in all 35 tiles of the box. The 10 tiles with a single flip-flop hold it as part of a LUT and flip-flop pair, so neither a free site nor an eviction gave the register a legal place, and the legaliser searched the box for it without end. The unplaced cells stayed at 1,848 from 2 to 8 minutes into the step, with the left register among them, waiting behind the right one.
+
+============================================ ============= ==============
+Sites in the box of 35 tiles, stalled seed 1 Left register Right register
+============================================ ============= ==============
+Free flip-flop sites it can take             0             0
+Sites after evicting a single flip-flop      29            0
+Sites after evicting a clustered flip-flop   17            10
+============================================ ============= ==============
+
+The samples of the stalled process show the search trying sites inside the box, so it did reach the region. The loop of the public nextpnr issue "Region constraints are hard to use on a large design", whose search never reaches the region, is therefore not what stopped seed 1.
+
+The seeds that passed had no margin either. In the routed release designs the right register's tile was the only one in the box that could take it on seeds 2 and 3, and one of three on seed 4, and no tile of the box was free of flip-flops on seeds 2 and 3. A larger box helps only while the receivers leave some of it free, and in the first release attempt the placer spread the left lanes' lock control into the box of 8 by 10 tiles as well.
+
+A pinned cell is fixed before placement and the legaliser never takes it up. It can still lose its site, because the legaliser evicts a single flip-flop, pinned or not, to make room for another and then places the evicted one again. Only a flip-flop can evict a flip-flop, so with every other flip-flop out of the two pinned tiles nothing can evict a sample register. The floorplan stops with an error when it finds no sample register of a grid, where a renamed register used to drop out of its region silently.
+
+right_edge shares the hazard with far more room. Its constrained flip-flops are 139 on core_clock with core_reset, 8 on sclk_right and the 5 MOVE registers of the right lanes, each with an LSR net of its own. A MOVE register that lost its site would need one of the tiles without a flip-flop, which the floorplan report counts (table in the section "Use of the regions"). The release run left 27 to 92 of them.
 
 Use of the regions
 ~~~~~~~~~~~~~~~~~~
 
-A region keeps its own cells in, but other cells may share it. On seed 2 the placer filled the right-edge box with the slices, the two Ethernet ports and the duplicate removal, and the reference box with receiver logic.
+A region keeps its own cells in, but other cells may share it. On seed 2 of run 11 the placer filled the right-edge box with the duplicate removal, port B, the trigger path registers, port A and the slices.
 
-=============== =========== ==== === ====== ======================= ======================= ========
-Region          Constrained LUT4 FF  Missed LUT4 used in box        FF used in box          EBR used
-=============== =========== ==== === ====== ======================= ======================= ========
-right_edge      423         271  152 4      5,016 of 6,120 (82.0 %) 3,270 of 6,120 (53.4 %) 6 of 12
-phase_reference 2           0    2   0      269 of 280 (96.1 %)     120 of 280 (42.9 %)     0 of 0
-=============== =========== ==== === ====== ======================= ======================= ========
+========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
+Region     Seed Constrained LUT4 FF     Missed LUT4 used in box        FF used in box          EBR used   Tiles without FF
+========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
+right_edge 1    423         271  152    4      4,945 of 6,120 (80.8 %) 3,468 of 6,120 (56.7 %) 9 of 12    35 of 765
+right_edge 2    423         271  152    4      4,913 of 6,120 (80.3 %) 3,416 of 6,120 (55.8 %) 5 of 12    62 of 765
+right_edge 3    423         271  152    4      5,111 of 6,120 (83.5 %) 2,973 of 6,120 (48.6 %) 2 of 12    33 of 765
+right_edge 4    423         271  152    4      5,061 of 6,120 (82.7 %) 3,072 of 6,120 (50.2 %) 2 of 12    34 of 765
+flip_flops 1-4  37,504      0    37,504 0      60,881 to 60,885        37,656 of 83,624        102 of 208 554 to 644 of 10,453
+========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
 
-* right_edge holds 338 transmitter cells and 85 receiver cells. The receiver cells are the 10 MOVE and DIRECTION registers of lanes 24 to 28 and 75 LUT4 that synthesis named after them. The largest other units in its box are the slices (2,563 cells), port B (1,991), port A (933), the duplicate removal (733) and the trigger path registers (720).
-* phase_reference holds the 2 sample registers, the left one at X6/Y8 and the right one at X2/Y7, and 387 receiver cells.
-* Missed counts the carry cells that nextpnr renames to ``$nextpnr_CCU2C_...`` whose output net matches a region's rule while their own name does not. Such a cell is not constrained. On the release run these are 4 carry cells of the direction logic of lanes 24 and 25 (``$nextpnr_CCU2C_533``, ``_535``, ``_543`` and ``_545``). On seeds 2 to 4 all four landed inside the right-edge box anyway, at X118 to X120 and Y3 to Y6 on seed 2.
+* right_edge holds 338 transmitter cells and 85 receiver cells. The receiver cells are the 10 MOVE and DIRECTION registers of lanes 24 to 28 and 75 LUT4 that synthesis named after them. The largest other units in its box on seed 2 are the duplicate removal (2,670 cells), port B (1,828), the trigger path registers (1,166), port A (784) and the slices (606).
+* Missed counts the carry cells that nextpnr renames to ``$nextpnr_CCU2C_...`` whose output net matches a region's rule while their own name does not. Such a cell is not constrained. These are 4 carry cells of the direction logic of lanes 24 and 25 (``$nextpnr_CCU2C_533``, ``_535``, ``_543`` and ``_545``). They landed inside the right-edge box anyway on all four seeds of run 11, at X117 to X121 and Y9 to Y19.
+* Both sample registers sit on their sites on all four seeds, with no other flip-flop in their tiles and 4 to 8 LUT4 of other logic.
 
-The report lists every constrained cell outside its region and then fails. It found none on seeds 2, 3 and 4. On seed 4 of run 9, an interim run, the left grid's reference_sample sat at X7/Y4, one column right of the region, and we never found why.
+The report lists every constrained cell outside its region, every pinned cell off its site and every other flip-flop in a pinned tile, and then fails. It found none on the four seeds of run 11.
 
-The regions exist for the following margins, which the sign-off measured on the three seeds that passed. The bounds are those given above.
+The region and the pins exist for the following margins, which the sign-off measured on run 11. The bounds are those given above.
 
-========================================== ====== ====== ======
-Route delay or skew (ns)                   Seed 2 Seed 3 Seed 4
-========================================== ====== ====== ======
-Transmit groups into the gearboxes         3.53   3.83   3.92
-Transmit load slots                        3.16   3.23   3.60
-Delay-line MOVE and DIRECTION, right lanes 3.22   2.67   2.68
-Reference skew, left grid                  0.92   0.28   0.85
-Reference skew, right grid                 0.34   0.32   0.26
-========================================== ====== ====== ======
+========================================== ====== ====== ====== ======
+Route delay or skew (ns)                   Seed 1 Seed 2 Seed 3 Seed 4
+========================================== ====== ====== ====== ======
+Transmit groups into the gearboxes         3.93   3.86   3.66   3.24
+Transmit load slots                        3.37   2.88   3.50   3.29
+Delay-line MOVE and DIRECTION, right lanes 2.67   2.86   3.08   2.83
+Reference skew, left grid                  0.29   0.29   0.29   0.28
+Reference skew, right grid                 0.34   0.34   0.34   0.34
+========================================== ====== ====== ====== ======
 
 Where the units land
 --------------------
@@ -179,18 +219,7 @@ Ethernet port A                72-117 / 2-17   93.8 / 8.7   73-119 / 2-18   95.5
 Ethernet port B                79-123 / 16-39  105.1 / 26.1 80-123 / 17-54  106.4 / 29.2
 ============================== =============== ============ =============== ============
 
-Both seeds keep the same 423 and 2 cells in their regions and have the same 4 missed carry cells, again inside the right-edge box.
-
-=============== ==== ==================== ==================== ========
-Region          Seed LUT4 used in box     FF used in box       EBR used
-=============== ==== ==================== ==================== ========
-right_edge      3    4,994 (81.6 %)       3,552 (58.0 %)       8
-right_edge      4    4,964 (81.1 %)       2,948 (48.2 %)       3
-phase_reference 3    262 (93.6 %)         117 (41.8 %)         0
-phase_reference 4    280 (100.0 %)        147 (52.5 %)         0
-=============== ==== ==================== ==================== ========
-
-The sample registers sit at X2/Y6 (left) and X4/Y2 (right) on seed 3, and at X5/Y7 and X5/Y6 on seed 4.
+Both seeds keep the same 423 cells in right_edge and have the same 4 missed carry cells, again inside the right-edge box. In the release run the sample registers sat in the box of 5 by 7 tiles, at X2/Y6 (left) and X4/Y2 (right) on seed 3 and at X5/Y7 and X5/Y6 on seed 4.
 
 Placement picture
 -----------------
@@ -243,19 +272,22 @@ The design takes 49.0 % of the EBR, 22.2 % of the pads, 11.0 % of the delay line
 What was tried and taken out
 ----------------------------
 
-Run C gave each Ethernet port a region beside its bank, port A at the top by bank 1 and port B at the bottom by bank 4. On three of its four seeds the static placer's strict legalisation ran for over 40 minutes without ending and the runs were stopped. On the fourth a cell named after port B that drives port A's transmitter was constrained into port B's region by its name, and the system clock failed at 118.5 MHz. We took both regions out again (commit 82c0533), and run 7 and later place the ports freely. Port B therefore lands at the top right, far from its pads.
+Run C gave each Ethernet port a region beside its bank, port A at the top by bank 1 and port B at the bottom by bank 4. On three of its four seeds the static placer's strict legalisation ran for over 40 minutes without ending and the runs were stopped. On the fourth a cell named after port B that drives port A's transmitter was constrained into port B's region by its name, and the system clock failed at 118.5 MHz. We took both regions out again (commit 82c0533), and run 7 and later place the ports freely. Port B therefore lands at the top right, far from its pads. Their flip-flops run on the PHY receive clocks, which little else near a bank uses, the situation of the section "Why the sample registers are pinned", but we have not run those regions again to confirm that cause.
+
+The box of 5 by 7 tiles for the sample registers, from run 7 to the release run, and the box of 8 by 10 tiles of run 10 were replaced by the pins in run 11.
 
 What a later change must keep
 -----------------------------
 
 * Keep right_edge over the transmitters and the DIRECTION and MOVE registers of neighbor lanes 24 to 28. It protects the transmit group, transmit load slot and delay-line bounds of 4.15 ns, which nextpnr does not time.
-* Keep phase_reference beside the crossing PLL over both reference_sample registers. It protects the 1.69 ns reference skew limit. A move of the crossing PLL or a new name of the sample registers needs the region to follow.
-* The rules match cell names, so a renamed register drops out of its region silently. Run the floorplan report after a change of names and check that each region holds what the table above lists and that Missed stays 0. The release run does not meet the last point, see below.
-* A region for the Ethernet ports needs its rules to follow the nets they hold, not the cell names, and a bound on the legalisation time, before it is tried again.
+* Keep both reference_sample registers pinned beside the crossing PLL, and every other flip-flop out of their tiles. The pins protect the 1.69 ns reference skew limit, and the keep-out stops the legaliser from looping. A move of the crossing PLL needs the sites to follow. A new name of the sample registers makes the floorplan fail.
+* Do not constrain a flip-flop into a box shared with other logic unless its clock and LSR net can find a tile there. Count the tiles that take each constrained control set, as in the section "Why the sample registers are pinned".
+* The right-edge rule matches cell names, so a renamed register drops out of it silently. Run the floorplan report after a change of names and check that right_edge holds what the table above lists and that Missed stays 0. Run 11 does not meet the last point, see below.
+* A region for the Ethernet ports needs its rules to follow the nets they hold, not the cell names, and room for the receive clocks' flip-flops, before it is tried again.
 
 What is open
 ------------
 
-* Missed is 4 on the release run. The four carry cells of the direction logic of lanes 24 and 25 are not constrained and landed inside the right-edge box only by the placer's choice on seeds 2 to 4.
-* Seed 1 has not got past the strict legalisation since run 10, with either size of the phase-reference box, and we have not found why.
+* Missed is 4 on the release run and on run 11. The four carry cells of the direction logic of lanes 24 and 25 are not constrained and land inside the right-edge box only by the placer's choice.
+* right_edge keeps the legaliser hazard of a shared box, bounded only by its tiles without a flip-flop. The larger search slices of the charge-dependent windows will take some of them, and the report counts them without a limit to fail on.
 * The attribution by nets and neighbours is a heuristic for 4 % of the cells, and the pads' units follow from it.
