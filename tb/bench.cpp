@@ -134,7 +134,7 @@ void Bench::select_blocks(std::map<uint32_t, long>& used, double budget_us) {
 // Momentum entries that the case never addresses stay zero on both sides, so a partial load
 // compares exactly as long as the model gets the same partial table.
 void Bench::build_tables() {
-    // The load file ends with the SEARCH_CONTROL write, so the host sets CHARGE_WINDOWS with the tables.
+    // The window part of the load file ends with the SEARCH_CONTROL write, so the host sets CHARGE_WINDOWS with the tables.
     const bool charge_windows = test_case.integer("charge_windows", 0) != 0;
     full_tables = l1mu::Tables::build(l1mu::PhysicsParameters(), charge_windows);
     if (test_case.has("table_file")) {

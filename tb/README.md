@@ -208,9 +208,9 @@ Where the host-visible state changes near a crossing, every combination of the p
 
 ### Run gate
 
-The trigger path takes RUN and CHARGE_WINDOWS at each crossing's search crossing start, grid slot 1 at R + 21 core cycles (specification, sections "Latency" and "Charge-dependent windows"). A crossing's sorter words are expected zero, and the RUN bit of its readout and spy rows clear, unless RUN was one there. The bench places that start seven crossings after the reference time that it computes for the `reference_offset` check, which holds it to 1.5 UI, and takes the RUN values possible from 2 UI before the start to 2 UI after the end of that core cycle.
+The trigger path takes RUN and CHARGE_WINDOWS at each crossing's search crossing start, grid slot 1 at R + 21 core cycles (specification, sections "Latency" and "Charge-dependent windows"). A crossing's sorter words are expected zero, the RUN bit of its spy row clear and the RUN-low flag of its record set, unless RUN was one there. The bench places that start seven crossings after the reference time that it computes for the `reference_offset` check, which holds it to 1.5 UI, and takes the RUN values possible from 2 UI before the start to 2 UI after the end of that core cycle.
 
-In RTL runs the bench follows RUN inside the design (`run` of the top), so every crossing has one RUN value unless RUN changes within that window. The netlist keeps no such name, and there RUN is known from the host's writes only, with the uncertainty of their request and reply, about 130 crossings on a quiet port. Release 1.0 took RUN in the last cycle before the output, 18 cycles later. On that RTL `table_load_running` fails `compare` on the crossings between the two points, which shows the check. `minimum_run_edges` and `minimum_run_edge_rows` count the compared crossings and the checked readout rows whose RUN differs between the two points, so a case can require them.
+In RTL runs the bench follows RUN inside the design (`run` of the top), so every crossing has one RUN value unless RUN changes within that window. The netlist keeps no such name, and there RUN is known from the host's writes only, with the uncertainty of their request and reply, about 130 crossings on a quiet port. Release 1.0 took RUN at the end of the trigger path, 17 cycles later. On that RTL `table_load_running` fails `compare` on the crossings between the two points, which shows the check. `minimum_run_edges` and `minimum_run_edge_rows` count the compared crossings and the checked record and spy rows whose RUN differs between the two points, so a case can require them.
 
 ### Charge-dependent windows
 

@@ -94,6 +94,23 @@ M13 (seed 6, `request_stable_sync <= request;` in the frame FIFO handshake) read
 
 The runner starts the checks with the longer time limit first, because they set the length of the run. The whole table with the self-test then took 7 min 42 s on three processes, with 345 s for the crossing baseline and 353 and 354 s for M13 and M14, against 8 min 47 s before the reordering.
 
+## Charge-dependent windows
+
+Rows M15 to M27 sit in the lines that SEARCH_CONTROL and the charge-dependent search added, drawn with `--since` (seed 8 against 04aa88c, seeds 9 to 12 against 99dc911). M17 and M20 are equivalent. A group of the window mask above the high bound's group is already above it, and every instance of the mask sets SIZE. M27 was drawn in place of M17, and M23 to M26 in place of M20 and to reach the set choice and the run gate, which the first draw missed. We ran the whole table with the self-test on two processes at cc8e95a, with M19, M25 and M26 re-anchored after the trigger path closure, in 12 min 14 s. Every active row was caught (25 passed, 0 failed), and the self-test gave its four verdicts.
+
+| Row | Fault | Caught by |
+| --- | --- | --- |
+| M15 | Read and write branches of SEARCH_CONTROL swapped | Register bench, 42 of 744 checks fail |
+| M16 | SEARCH_CONTROL at 0x01000C | Register bench, 45 of 744 checks fail |
+| M18 | The low bound's own group of eight taken as above it | Slice bench, 42,006 of 384,216 checks fail |
+| M19 | High part of the equal-distance match inverted | Slice bench, 668 of 384,216 checks fail |
+| M21 | Upper encoder's loop over its groups never runs | Slice bench, 28,522 of 384,216 checks fail |
+| M22 | M1 and M2 windows lose their low bound | Slice bench, 23,992 of 384,216 checks fail |
+| M23, M27 | M1 high bound of set 1 and set 0 raised by 128 | Slice bench, 3,829 and 12,585 of 384,216 checks fail |
+| M24 | M1 low bound of set 0 raised by 64 | Slice bench, 56,340 of 384,216 checks fail |
+| M25 | M2 set compare takes either condition | Slice bench, 1,330 of 384,216 checks fail |
+| M26 | Run gate sends a nonzero word while RUN is clear | Duplicate-removal and trigger path bench, 58 of 4,269 checks fail |
+
 ## Known gaps
 
 Rows M07 and M08 are placed by hand and hold the two constraint faults that once passed every CI check. A crossing bound raised by 1 ns no longer follows its rule in the clock plan, which `make -C flow test` checks, and a crossing clock 1 MHz above the plan fails the frequency rule of `make -C flow pins`.
