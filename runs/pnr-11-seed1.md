@@ -78,3 +78,4 @@ Every seed meets every clock, hold and crossing row, and nextpnr's min-delay ana
 - right_edge keeps the same hazard with more room. 33 to 62 of its 765 tiles held no flip-flop at the end of run 11. The floorplan report now counts them, but nothing fails on a low count.
 - The history registers behind each sample register lie 10 to 70 columns away on every seed, in the release run too. Nothing bounds that route.
 - We did not run the Ethernet regions of run C again to see whether their stall had the same cause.
+- We placed the RTL of main at 526bf31, with the charge-dependent windows and 41,529 flip-flops, once with this floorplan, from a merge of 526bf31 and this branch that is no commit. All four seeds passed the strict legalisation and kept both pins and every right-edge cell in place, with 48 to 127 right-edge tiles without a flip-flop. The core clock failed on all four (118.85, 119.32, 115.69 and 106.92 MHz against 120.28 MHz), and every other clock, hold and crossing row passed. We have not analysed those paths. The worst, on seed 4, runs through the logic of neighbor lane 28 between its right-edge registers and column 51.
