@@ -49,7 +49,7 @@ The two crossing operators leave a path that no simulation needs to notice, so t
 python3 flow/mutation.py draw --seed 4 --count 2 --paths rtl/bus/core_bridge.v
 ```
 
-The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. `--operators` limits the draw to the named operators. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table, or from the operator for the crossing operators. A draw only appends rows.
+The draw lists every line of the given tracked files that is unique in its file and not yet in the table, pairs it with each operator that changes it, shuffles the pairs with the seed and keeps one fault per line. `--operators` limits the draw to the named operators, and `--since <revision>` to the lines that the files add against that revision, so that a draw lands in new logic. The check comes from the file, for example `make -C rtl/trigger/tests/dup test` for duplicate removal and `make -C flow pins` for the pin table, or from the operator for the crossing operators. A draw only appends rows.
 
 We commit the table on its own before its first run. A row leaves the table only when its mutant does not build or its logic is deleted from the design. A row shown to be equivalent stays with status `equivalent` and its reason, and we draw another. A real fault that the checks miss stays active and keeps `make mutation` failing until a check catches it.
 
@@ -93,6 +93,23 @@ The self-test rows gave their four expected verdicts. Run as a fault table of it
 M13 (seed 6, `request_stable_sync <= request;` in the frame FIFO handshake) reads a PHY-receive register in the system domain through one register, and M14 (seed 7) reads `geographic_address[0]` into the core-clock LED register. We ran them with their baseline and M07 on three processes beside one place-and-route seed. Both were caught by the structural crossing check, M13 with 38 failures and M14 with one unlisted crossing from the pad to `core_running`. The synthesis dominates each check, 459 s for the baseline and 443 and 448 s for the two rows.
 
 The runner starts the checks with the longer time limit first, because they set the length of the run. The whole table with the self-test then took 7 min 42 s on three processes, with 345 s for the crossing baseline and 353 and 354 s for M13 and M14, against 8 min 47 s before the reordering.
+
+## Charge-dependent windows
+
+Rows M15 to M27 sit in the lines that SEARCH_CONTROL and the charge-dependent search added, drawn with `--since` (seed 8 against 04aa88c, seeds 9 to 12 against 99dc911). M17 and M20 are equivalent. A group of the window mask above the high bound's group is already above it, and every instance of the mask sets SIZE. M27 was drawn in place of M17, and M23 to M26 in place of M20 and to reach the set choice and the run gate, which the first draw missed. We ran the whole table with the self-test on two processes at cc8e95a, with M19, M25 and M26 re-anchored after the trigger path closure, in 12 min 14 s. Every active row was caught (25 passed, 0 failed), and the self-test gave its four verdicts.
+
+| Row | Fault | Caught by |
+| --- | --- | --- |
+| M15 | Read and write branches of SEARCH_CONTROL swapped | Register bench, 42 of 744 checks fail |
+| M16 | SEARCH_CONTROL at 0x01000C | Register bench, 45 of 744 checks fail |
+| M18 | The low bound's own group of eight taken as above it | Slice bench, 42,006 of 384,216 checks fail |
+| M19 | High part of the equal-distance match inverted | Slice bench, 668 of 384,216 checks fail |
+| M21 | Upper encoder's loop over its groups never runs | Slice bench, 28,522 of 384,216 checks fail |
+| M22 | M1 and M2 windows lose their low bound | Slice bench, 23,992 of 384,216 checks fail |
+| M23, M27 | M1 high bound of set 1 and set 0 raised by 128 | Slice bench, 3,829 and 12,585 of 384,216 checks fail |
+| M24 | M1 low bound of set 0 raised by 64 | Slice bench, 56,340 of 384,216 checks fail |
+| M25 | M2 set compare takes either condition | Slice bench, 1,330 of 384,216 checks fail |
+| M26 | Run gate sends a nonzero word while RUN is clear | Duplicate-removal and trigger path bench, 58 of 4,269 checks fail |
 
 ## Known gaps
 
