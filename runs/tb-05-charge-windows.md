@@ -53,6 +53,16 @@ PASS  smoke                  836.5 s  readout throughput 69.27 MB/s; compared 13
 
 The netlist's `charge_window_random` gave the same compared crossings and set choices as the RTL run, 1,385 sent candidates from set 1 and 423 with both sets.
 
+## Full length
+
+The six new cases ran once at full length on the simulation of cc8e95a (`run_cases.py --mode full`, four jobs). Five passed. `charge_window_random` fired `statistics`, because RUN came at crossing 264,338 and the bench had loaded the momentum words for RUN at 260,023 with a margin of 3,964 crossings:
+
+```
+bench: FAIL statistics: RUN set at crossing 264338, but the momentum words loaded are those of crossings 256059 to 278243
+```
+
+Its readout datagrams every 97 crossings share port A with the calibration, which then takes about 150 us longer than the estimate, as in `smoke`. The case set that allowance for CI only. With `calibration_us = 250` at both lengths the estimate is crossing 266,426, RUN came at 264,338 again, and the case passed in 233 s with 19,756 crossings compared. The CI setting is unchanged.
+
 ## Results
 
 | Check | Before | After |
@@ -67,6 +77,5 @@ The netlist's `charge_window_random` gave the same compared crossings and set ch
 
 * The netlist keeps no name for RUN, so `make netlist` knows RUN from the host's writes only and cannot see the run gate to the cycle.
 * The bench has no check of its own that SEARCH_CONTROL writes from two ports are ordered by the bus grant. The register bench covers both orders on one and on two ports.
-* No case runs at full length yet, and the charge-window cases have no full-length settings beyond `run_orbits = 2`.
 * `charge_window_random` loads 35 % of the momentum uses of its span within the CI budget of 1,600 us, so many of its crossings carry no candidate.
 * The slice bench checks the engines, and the planted-fault rows take it as their check. The top-level cases were not run on those mutants.
