@@ -36,7 +36,7 @@ The cases load tables from `charge_window_tables.py`, in which every index pair 
 
 `charge_window_borders` kept 3,892 hits in a winning window clipped at the extended vector. In `search_control` 14,324 sent crossings would have changed under the other CHARGE_WINDOWS setting, 41 compared crossings and 13 record and spy rows had RUN changed between the search start and the sorter load, and 128 spy rows across a RUN clear matched the model.
 
-Two inputs showed that the checks fire. With `--set charge_windows=0` the host clears the bit and the model follows, so every crossing compares, and `charge_window_ties` and `charge_window_non_covering` failed `statistics` on every set-choice minimum. With the M1 tie taken out of the engine's set choice in a local copy (`m1_same` without `m1_equal`, not committed), `charge_window_ties` and `charge_window_random` failed `compare`, first on the review's case:
+Two inputs showed that the checks fire, both with the bench of 00fba76 on the engine branch's RTL. With `--set charge_windows=0` the host clears the bit and the model follows, so every crossing compares, and `charge_window_ties` and `charge_window_non_covering` failed `statistics` on every set-choice minimum. With the M1 tie taken out of the engine's set choice in a local copy (`m1_same` without `m1_equal`, not committed), `charge_window_ties` and `charge_window_random` failed `compare`, first on the review's case:
 
 ```
 bench: FAIL compare: crossing 43264 (orbit position 496): tx5 got 0x00c expected 0x11d tx6 got 0x14a expected 0x04a
