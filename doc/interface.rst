@@ -144,7 +144,7 @@ The host centres a port's receive delay through the other port, because a delay 
 Core block
 ~~~~~~~~~~
 
-The RW registers of the core block and the window shadow have power-up values and no reset, so every reset keeps them, board_reset_n included. The board therefore returns to its calibrated latency after a clock loss without any register being written again. SEARCH_CONTROL is the exception, because a core reset clears it. The error counters are cleared by counter clear and by a core reset.
+The RW registers of the core block and the window shadow have power-up values and no reset, so every reset keeps them, board_reset_n included. The board therefore returns to its calibrated latency after a clock loss without any register being written again. The error counters are cleared by counter clear and by a core reset.
 
 =================== ========= ===========================================================
 Register            Power-up  Details
