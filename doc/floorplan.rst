@@ -51,13 +51,12 @@ Regions
 ``flow/floorplan.py`` runs before placement (``--pre-place``). It holds the registers of the two hand-offs that nextpnr does not time, since nothing in the placer pulls them to where their crossing bound needs them.
 
 * The region right_edge takes the transmitters and the delay-line controls of the neighbor lanes by name.
-* Each grid's reference_sample register is pinned to one flip-flop site beside the crossing PLL. The region flip_flops takes every other flip-flop and leaves out the two tiles of those sites.
+* Each grid's reference_sample register is pinned to one flip-flop site beside the crossing PLL.
 
 ========== ======= ==== ============ ======================================================== =========== =========
 Region     Columns Rows Less         Holds                                                    LUT4 in box FF in box
 ========== ======= ==== ============ ======================================================== =========== =========
 right_edge 116-125 0-95 none         transmitters, DIRECTION and MOVE of neighbor lanes 24-28 6,120       6,120
-flip_flops 0-126   0-95 X2/Y6, X2/Y7 every flip-flop not pinned and not in right_edge         83,624      83,624
 ========== ======= ==== ============ ======================================================== =========== =========
 
 =========================== ================
@@ -67,7 +66,7 @@ left_grid.reference_sample  X2/Y6/SLICEA.FF0
 right_grid.reference_sample X2/Y7/SLICEA.FF0
 =========================== ================
 
-The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4. The region flip_flops is the whole device less the two pinned tiles, so it costs 14 flip-flop sites. It constrains flip-flops only, and lookup tables may still use the pinned tiles.
+The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4.
 
 Right edge
 ~~~~~~~~~~
@@ -106,7 +105,7 @@ The samples of the stalled process show the search trying sites inside the box, 
 
 The seeds that passed had no margin either. In the routed release designs the right register's tile was the only one in the box that could take it on seeds 2 and 3, and one of three on seed 4, and no tile of the box was free of flip-flops on seeds 2 and 3. A larger box helps only while the receivers leave some of it free, and in the first release attempt the placer spread the left lanes' lock control into the box of 8 by 10 tiles as well.
 
-A pinned cell is fixed before placement and the legaliser never takes it up. It can still lose its site, because the legaliser evicts a single flip-flop, pinned or not, to make room for another and then places the evicted one again. Only a flip-flop can evict a flip-flop, so with every other flip-flop out of the two pinned tiles nothing can evict a sample register. The floorplan stops with an error when it finds no sample register of a grid, where a renamed register used to drop out of its region silently.
+A pinned cell is fixed before placement and the legaliser never takes it up. It can still lose its site, because the legaliser evicts a single flip-flop, pinned or not, to make room for another and then places the evicted one again. Only a flip-flop of the same clock and LSR net can take a register's site. The right register is the only sclk_right flip-flop outside right_edge, and the left one shares its tile with other core_clock flip-flops without leaving its site on every seed of run 12c. Run 11 also held every other flip-flop out of the two tiles with a region, but on the netlist of the charge-dependent windows that region cost the core and system clocks two of four seeds (run 12 against run 12c, runs/pnr-12-keep-out.md), so it was taken out. The floorplan report fails on a register off its site and on a flip-flop of another clock in its tile. The floorplan stops with an error when it finds no sample register of a grid, where a renamed register used to drop out of its region silently.
 
 right_edge shares the hazard with far more room. Its constrained flip-flops are 139 on core_clock with core_reset, 8 on sclk_right and the 5 MOVE registers of the right lanes, each with an LSR net of its own. A MOVE register that lost its site would need one of the tiles without a flip-flop, which the floorplan report counts (table in the section "Use of the regions"). The release run left 27 to 92 of them.
 
@@ -122,7 +121,6 @@ right_edge 1    423         271  152    4      4,945 of 6,120 (80.8 %) 3,468 of 
 right_edge 2    423         271  152    4      4,913 of 6,120 (80.3 %) 3,416 of 6,120 (55.8 %) 5 of 12    62 of 765
 right_edge 3    423         271  152    4      5,111 of 6,120 (83.5 %) 2,973 of 6,120 (48.6 %) 2 of 12    33 of 765
 right_edge 4    423         271  152    4      5,061 of 6,120 (82.7 %) 3,072 of 6,120 (50.2 %) 2 of 12    34 of 765
-flip_flops 1-4  37,504      0    37,504 0      60,881 to 60,885        37,656 of 83,624        102 of 208 554 to 644 of 10,453
 ========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
 
 * right_edge holds 338 transmitter cells and 85 receiver cells. The receiver cells are the 10 MOVE and DIRECTION registers of lanes 24 to 28 and 75 LUT4 that synthesis named after them. The largest other units in its box on seed 2 are the duplicate removal (2,670 cells), port B (1,828), the trigger path registers (1,166), port A (784) and the slices (606).
@@ -280,7 +278,7 @@ What a later change must keep
 -----------------------------
 
 * Keep right_edge over the transmitters and the DIRECTION and MOVE registers of neighbor lanes 24 to 28. It protects the transmit group, transmit load slot and delay-line bounds of 4.15 ns, which nextpnr does not time.
-* Keep both reference_sample registers pinned beside the crossing PLL, and every other flip-flop out of their tiles. The pins protect the 1.69 ns reference skew limit, and the keep-out stops the legaliser from looping. A move of the crossing PLL needs the sites to follow. A new name of the sample registers makes the floorplan fail.
+* Keep both reference_sample registers pinned beside the crossing PLL, without a region over every other flip-flop. The pins protect the 1.69 ns reference skew limit and keep the legaliser from looping. A move of the crossing PLL needs the sites to follow. A new name of the sample registers makes the floorplan fail.
 * Do not constrain a flip-flop into a box shared with other logic unless its clock and LSR net can find a tile there. Count the tiles that take each constrained control set, as in the section "Why the sample registers are pinned".
 * The right-edge rule matches cell names, so a renamed register drops out of it silently. Run the floorplan report after a change of names and check that right_edge holds what the table above lists and that Missed stays 0. Run 11 does not meet the last point, see below.
 * A region for the Ethernet ports needs its rules to follow the nets they hold, not the cell names, and room for the receive clocks' flip-flops, before it is tried again.

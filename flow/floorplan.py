@@ -30,25 +30,3 @@ for name, cell in ctx.cells:
 
 if pinned != set(reference_sites):
     raise RuntimeError(f"no reference_sample register of {', '.join(sorted(set(reference_sites) - pinned))}")
-
-reference_tiles = set()
-for site in reference_sites.values():
-    column, row = re.match(r"X(\d+)/Y(\d+)/", site).groups()
-    reference_tiles.add((int(column), int(row)))
-
-# FLIP-FLOP KEEP-OUT
-# nextpnr gives the eight flip-flops of a logic tile one clock and one LSR net. The static legaliser
-# places clusters before single cells and never evicts a clustered flip-flop, so on seed 1 the receivers'
-# LUT and flip-flop pairs left the right sample register no tile in a shared box, and the legaliser
-# looped. It does evict a single flip-flop, even a pinned one, so every other flip-flop is kept out of
-# the two reference tiles.
-ctx.createRectangularRegion("flip_flops", 3, 0, 126, 95)
-
-for bel in ctx.getBels():
-    location = ctx.getBelLocation(bel)
-    if location.x < 3 and (location.x, location.y) not in reference_tiles:
-        ctx.addBelToRegion("flip_flops", bel)
-
-for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_FF" and "BEL" not in cell.attrs and not right_edge_cells.match(name):
-        ctx.constrainCellToRegion(name, "flip_flops")
