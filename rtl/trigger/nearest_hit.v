@@ -11,12 +11,8 @@ module nearest_hit #(
   input  wire [7:0]             high_0,  // one cycle after the hits
   input  wire [7:0]             low_1,
   input  wire [7:0]             high_1,
-  output reg                    kept_0,  // set 0 keeps a hit
-  output reg                    kept_1,
-  output reg                    keep_below_0, // the hit set 0 keeps is the one below
-  output reg                    keep_below_1,
-  output reg                    above_nearer,
-  output wire                   equal,   // both hits at the same distance
+  output reg  [7:0]             standing,      // kept hits of both sets, see STANDING below
+  output reg  [7:0]             standing_copy, // the same for the other station's set choice
   output reg  [INDEX-1:0]       below_index_0,
   output reg  [INDEX-1:0]       below_index_1,
   output reg  [INDEX-1:0]       above_index_0,
@@ -125,13 +121,10 @@ module nearest_hit #(
   // number compares their distances without a subtraction of each. The hit below lies under twice
   // that bit number, so the hit above is nearer when its upper bits are zero and the sum of the
   // lower bits does not carry, which keeps the carry chain short. The equal test on the sum is
-  // registered as three matches of three bits each and joined after the register, since the whole
+  // registered as three matches of three bits each and joined by the set choice, since the whole
   // test after the group select and the adder misses the clock.
   wire [SUM_BITS:0] low_sum = {1'b0, above[SUM_BITS-1:0]} + {1'b0, below[SUM_BITS-1:0]};
   wire [8:0]        sum     = {1'b0, above} + {1'b0, below};
-  reg  [2:0]        sum_matches;
-
-  assign equal = &sum_matches;
 
   wire below_0 = {below_found, below} >= {1'b1, low_0};
   wire below_1 = {below_found, below} >= {1'b1, low_1};
@@ -139,15 +132,25 @@ module nearest_hit #(
   wire above_1 = above < high_1;
   wire nearer  = above[7:SUM_BITS] == 0 && !low_sum[SUM_BITS];
 
-  // KEPT HITS
-  // Under each set the kept hit is the counting one, the nearer if both count, the lower on a tie.
+  // STANDING
+  // Bits 0 and 1 show that set 0 and set 1 keep a hit, bits 2 and 3 that the kept hit is the one
+  // below, bit 4 that the hit above is nearer and bits 5 to 7 the matches of the equal test. Under
+  // each set the kept hit is the counting one, the nearer if both count, the lower on a tie.
+  wire [7:0] standing_next = {sum[8:6] == TWICE[8:6], sum[5:3] == TWICE[5:3], sum[2:0] == TWICE[2:0],
+                              nearer, below_1 && !(above_1 && nearer), below_0 && !(above_0 && nearer),
+                              below_1 || above_1, below_0 || above_0};
+
+  // The copy goes to the set choice beside the other station, which the placer sets far away, so
+  // each set choice has one long route. The keeps stop synthesis from merging the two.
+  (* keep *)
+  always @(posedge clock)
+    standing <= standing_next;
+
+  (* keep *)
+  always @(posedge clock)
+    standing_copy <= standing_next;
+
   always @(posedge clock) begin
-    kept_0         <= below_0 || above_0;
-    kept_1         <= below_1 || above_1;
-    keep_below_0   <= below_0 && !(above_0 && nearer);
-    keep_below_1   <= below_1 && !(above_1 && nearer);
-    above_nearer   <= nearer;
-    sum_matches    <= {sum[8:6] == TWICE[8:6], sum[5:3] == TWICE[5:3], sum[2:0] == TWICE[2:0]};
     below_index_0  <= below[INDEX-1:0] - low_0[INDEX-1:0];
     below_index_1  <= below[INDEX-1:0] - low_1[INDEX-1:0];
     above_index_0  <= above[INDEX-1:0] - low_0[INDEX-1:0];

@@ -195,24 +195,16 @@ module search_engine #(
   end
 
   // NEAREST HITS
-  wire       m1_kept_0;
-  wire       m1_kept_1;
-  wire       m1_keep_below_0;
-  wire       m1_keep_below_1;
-  wire       m1_above_nearer;
-  wire       m1_equal;
+  wire [7:0] m1_standing;
+  wire [7:0] m1_standing_copy;
   wire [4:0] m1_below_index_0;
   wire [4:0] m1_below_index_1;
   wire [4:0] m1_above_index_0;
   wire [4:0] m1_above_index_1;
   wire [7:0] m1_below_position;
   wire [7:0] m1_above_position;
-  wire       m2_kept_0;
-  wire       m2_kept_1;
-  wire       m2_keep_below_0;
-  wire       m2_keep_below_1;
-  wire       m2_above_nearer;
-  wire       m2_equal;
+  wire [7:0] m2_standing;
+  wire [7:0] m2_standing_copy;
   wire [3:0] m2_below_index_0;
   wire [3:0] m2_below_index_1;
   wire [3:0] m2_above_index_0;
@@ -230,12 +222,8 @@ module search_engine #(
     .high_0         ({1'b0, m1_bounds_1[12:6]}),
     .low_1          ({2'b00, m1_bounds_1[18:13]}),
     .high_1         ({1'b0, m1_bounds_1[25:19]}),
-    .kept_0         (m1_kept_0),
-    .kept_1         (m1_kept_1),
-    .keep_below_0   (m1_keep_below_0),
-    .keep_below_1   (m1_keep_below_1),
-    .above_nearer   (m1_above_nearer),
-    .equal          (m1_equal),
+    .standing       (m1_standing),
+    .standing_copy  (m1_standing_copy),
     .below_index_0  (m1_below_index_0),
     .below_index_1  (m1_below_index_1),
     .above_index_0  (m1_above_index_0),
@@ -251,12 +239,8 @@ module search_engine #(
     .high_0         ({2'b00, m2_bounds_1[10:5]}),
     .low_1          ({3'b000, m2_bounds_1[15:11]}),
     .high_1         ({2'b00, m2_bounds_1[21:16]}),
-    .kept_0         (m2_kept_0),
-    .kept_1         (m2_kept_1),
-    .keep_below_0   (m2_keep_below_0),
-    .keep_below_1   (m2_keep_below_1),
-    .above_nearer   (m2_above_nearer),
-    .equal          (m2_equal),
+    .standing       (m2_standing),
+    .standing_copy  (m2_standing_copy),
     .below_index_0  (m2_below_index_0),
     .below_index_1  (m2_below_index_1),
     .above_index_0  (m2_above_index_0),
@@ -280,23 +264,27 @@ module search_engine #(
   // compare of the hits below and above orders them. Set 1 only counts with charge windows on,
   // and every tie goes to set 0. Set 1 is nearer when its kept hit is the nearer one of the two
   // and they differ in distance, and the equal tests enter last, as they come latest.
-  wire candidate_0 = confirmed_2 && m1_kept_0 && m2_kept_0;
-  wire candidate_1 = confirmed_2 && charge_2 && m1_kept_1 && m2_kept_1;
+  function set_1_wins(input [7:0] m1, input [7:0] m2, input confirmed, input charge);
+    reg m1_set_1_nearer;
+    reg m2_set_1_nearer;
+    begin
+      m1_set_1_nearer = m1[2] ? !m1[3] && m1[4] : m1[3] && !m1[4];
+      m2_set_1_nearer = m2[2] ? !m2[3] && m2[4] : m2[3] && !m2[4];
+      set_1_wins = confirmed && charge && m1[1] && m2[1] &&
+                   (!(m1[0] && m2[0]) || m1_set_1_nearer && !(&m1[7:5]) ||
+                    (m1[2] == m1[3] || &m1[7:5]) && m2_set_1_nearer && !(&m2[7:5]));
+    end
+  endfunction
 
-  wire m1_set_1_nearer = m1_keep_below_0 ? !m1_keep_below_1 && m1_above_nearer
-                                         : m1_keep_below_1 && !m1_above_nearer;
-  wire m2_set_1_nearer = m2_keep_below_0 ? !m2_keep_below_1 && m2_above_nearer
-                                         : m2_keep_below_1 && !m2_above_nearer;
-  wire m1_alike        = m1_keep_below_0 == m1_keep_below_1;
-
-  wire set_1 = candidate_1 && (!candidate_0 || m1_set_1_nearer && !m1_equal ||
-                               (m1_alike || m1_equal) && m2_set_1_nearer && !m2_equal);
+  // The choice is made twice, beside each station's indices, from the other station's copy.
+  wire m1_set_1 = set_1_wins(m1_standing, m2_standing_copy, confirmed_2, charge_2);
+  wire m2_set_1 = set_1_wins(m1_standing_copy, m2_standing, confirmed_2, charge_2);
 
   // WINDOW INDICES
-  wire [4:0] m1_index_0 = m1_keep_below_0 ? m1_below_index_0 : m1_above_index_0;
-  wire [4:0] m1_index_1 = m1_keep_below_1 ? m1_below_index_1 : m1_above_index_1;
-  wire [3:0] m2_index_0 = m2_keep_below_0 ? m2_below_index_0 : m2_above_index_0;
-  wire [3:0] m2_index_1 = m2_keep_below_1 ? m2_below_index_1 : m2_above_index_1;
+  wire [4:0] m1_index_0 = m1_standing[2] ? m1_below_index_0 : m1_above_index_0;
+  wire [4:0] m1_index_1 = m1_standing[3] ? m1_below_index_1 : m1_above_index_1;
+  wire [3:0] m2_index_0 = m2_standing[2] ? m2_below_index_0 : m2_above_index_0;
+  wire [3:0] m2_index_1 = m2_standing[3] ? m2_below_index_1 : m2_above_index_1;
 
   reg       candidate_3;
   reg       set_3;
@@ -311,12 +299,13 @@ module search_engine #(
   reg [2:0] seed_in_slice_3;
 
   always @(posedge clock) begin
-    candidate_3     <= candidate_0 || candidate_1;
-    set_3           <= set_1;
-    m1_index_3      <= set_1 ? m1_index_1 : m1_index_0;
-    m2_index_3      <= set_1 ? m2_index_1 : m2_index_0;
-    m1_keep_below_3 <= set_1 ? m1_keep_below_1 : m1_keep_below_0;
-    m2_keep_below_3 <= set_1 ? m2_keep_below_1 : m2_keep_below_0;
+    candidate_3     <= confirmed_2 && (m1_standing[0] && m2_standing[0] ||
+                                       charge_2 && m1_standing[1] && m2_standing[1]);
+    set_3           <= m1_set_1;
+    m1_index_3      <= m1_set_1 ? m1_index_1 : m1_index_0;
+    m2_index_3      <= m2_set_1 ? m2_index_1 : m2_index_0;
+    m1_keep_below_3 <= m1_set_1 ? m1_standing[3] : m1_standing[2];
+    m2_keep_below_3 <= m2_set_1 ? m2_standing[3] : m2_standing[2];
     m1_below_3      <= m1_below_position;
     m1_above_3      <= m1_above_position;
     m2_below_3      <= m2_below_position[5:0];
