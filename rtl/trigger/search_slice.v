@@ -72,16 +72,21 @@ module search_slice #(
   wire [4:0] m4_high = {1'b0, m4_low} + {1'b0, m4_width};
   wire [3:0] m5_high = {1'b0, m5_low} + {1'b0, m5_width};
 
-  // Set 1 shares the widths of set 0. With a zero width its start is taken from set 0, so the
-  // search span of both sets stays empty and the seed stays disabled.
+  // Set 1 shares the widths of set 0. With a zero width set 1 takes the bounds of set 0, so the
+  // search span of both sets stays empty and the seed stays disabled. The selects follow the adders
+  // and compares, so that the decoder, which the slices share, keeps one carry chain deep.
   wire [5:0] m1_low_entry      = {!window_entry[40], window_entry[39:35]};
   wire [4:0] m2_low_entry      = {!window_entry[45], window_entry[44:41]};
-  wire [5:0] m1_low_alternate  = m1_width == 5'd0 ? m1_low : m1_low_entry;
-  wire [4:0] m2_low_alternate  = m2_width == 5'd0 ? m2_low : m2_low_entry;
-  wire [6:0] m1_high_alternate = {1'b0, m1_low_alternate} + {2'b00, m1_width};
-  wire [5:0] m2_high_alternate = {1'b0, m2_low_alternate} + {1'b0, m2_width};
-  wire       m1_alternate_upper = m1_low_alternate > m1_low;
-  wire       m2_alternate_upper = m2_low_alternate > m2_low;
+  wire [6:0] m1_high_entry     = {1'b0, m1_low_entry} + {2'b00, m1_width};
+  wire [5:0] m2_high_entry     = {1'b0, m2_low_entry} + {1'b0, m2_width};
+  wire       m1_open           = m1_width != 5'd0;
+  wire       m2_open           = m2_width != 5'd0;
+  wire [5:0] m1_low_alternate  = m1_open ? m1_low_entry : m1_low;
+  wire [4:0] m2_low_alternate  = m2_open ? m2_low_entry : m2_low;
+  wire [6:0] m1_high_alternate = m1_open ? m1_high_entry : m1_high;
+  wire [5:0] m2_high_alternate = m2_open ? m2_high_entry : m2_high;
+  wire       m1_alternate_upper = m1_open && m1_low_entry > m1_low;
+  wire       m2_alternate_upper = m2_open && m2_low_entry > m2_low;
 
   wire [65:0] decoded_entry = {m2_alternate_upper, m1_alternate_upper, m2_high_alternate, m2_low_alternate,
                                m1_high_alternate, m1_low_alternate,
