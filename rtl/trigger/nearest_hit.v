@@ -11,7 +11,7 @@ module nearest_hit #(
   input  wire [7:0]             high_0,  // one cycle after the hits
   input  wire [7:0]             low_1,
   input  wire [7:0]             high_1,
-  output reg  [7:0]             standing,      // kept hits of both sets, see STANDING below
+  output reg  [7:0]             standing,      // hits of both sets, see STANDING below
   output reg  [7:0]             standing_copy, // the same for the other station's set choice
   output reg  [INDEX-1:0]       below_index_0,
   output reg  [INDEX-1:0]       below_index_1,
@@ -133,12 +133,12 @@ module nearest_hit #(
   wire nearer  = above[7:SUM_BITS] == 0 && !low_sum[SUM_BITS];
 
   // STANDING
-  // Bits 0 and 1 show that set 0 and set 1 keep a hit, bits 2 and 3 that the kept hit is the one
-  // below, bit 4 that the hit above is nearer and bits 5 to 7 the matches of the equal test. Under
-  // each set the kept hit is the counting one, the nearer if both count, the lower on a tie.
+  // Bits 0 and 1 show that the hit below counts under set 0 and set 1, bits 2 and 3 the same for
+  // the hit above, bit 4 that the hit above is nearer and bits 5 to 7 the matches of the equal
+  // test. The kept hits follow from these after the register, which leaves the carry chains
+  // without a LUT behind them.
   wire [7:0] standing_next = {sum[8:6] == TWICE[8:6], sum[5:3] == TWICE[5:3], sum[2:0] == TWICE[2:0],
-                              nearer, below_1 && !(above_1 && nearer), below_0 && !(above_0 && nearer),
-                              below_1 || above_1, below_0 || above_0};
+                              nearer, above_1, above_0, below_1, below_0};
 
   // The copy goes to the set choice beside the other station, which the placer sets far away, so
   // each set choice has one long route. The keeps stop synthesis from merging the two.

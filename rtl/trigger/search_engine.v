@@ -276,15 +276,29 @@ module search_engine #(
     end
   endfunction
 
+  // KEPT HITS
+  // Under each set the kept hit is the counting one, the nearer if both count, the lower on a tie.
+  // Bits 0 and 1 show that set 0 and set 1 keep a hit and bits 2 and 3 that it is the one below.
+  function [7:0] kept(input [7:0] standing);
+    kept = {standing[7:4], standing[1] && !(standing[3] && standing[4]),
+            standing[0] && !(standing[2] && standing[4]), standing[1] || standing[3],
+            standing[0] || standing[2]};
+  endfunction
+
+  wire [7:0] m1_kept      = kept(m1_standing);
+  wire [7:0] m2_kept      = kept(m2_standing);
+  wire [7:0] m1_kept_copy = kept(m1_standing_copy);
+  wire [7:0] m2_kept_copy = kept(m2_standing_copy);
+
   // The choice is made twice, beside each station's indices, from the other station's copy.
-  wire m1_set_1 = set_1_wins(m1_standing, m2_standing_copy, confirmed_2, charge_2);
-  wire m2_set_1 = set_1_wins(m1_standing_copy, m2_standing, confirmed_2, charge_2);
+  wire m1_set_1 = set_1_wins(m1_kept, m2_kept_copy, confirmed_2, charge_2);
+  wire m2_set_1 = set_1_wins(m1_kept_copy, m2_kept, confirmed_2, charge_2);
 
   // WINDOW INDICES
-  wire [4:0] m1_index_0 = m1_standing[2] ? m1_below_index_0 : m1_above_index_0;
-  wire [4:0] m1_index_1 = m1_standing[3] ? m1_below_index_1 : m1_above_index_1;
-  wire [3:0] m2_index_0 = m2_standing[2] ? m2_below_index_0 : m2_above_index_0;
-  wire [3:0] m2_index_1 = m2_standing[3] ? m2_below_index_1 : m2_above_index_1;
+  wire [4:0] m1_index_0 = m1_kept[2] ? m1_below_index_0 : m1_above_index_0;
+  wire [4:0] m1_index_1 = m1_kept[3] ? m1_below_index_1 : m1_above_index_1;
+  wire [3:0] m2_index_0 = m2_kept[2] ? m2_below_index_0 : m2_above_index_0;
+  wire [3:0] m2_index_1 = m2_kept[3] ? m2_below_index_1 : m2_above_index_1;
 
   reg       candidate_3;
   reg       set_3;
@@ -299,13 +313,13 @@ module search_engine #(
   reg [2:0] seed_in_slice_3;
 
   always @(posedge clock) begin
-    candidate_3     <= confirmed_2 && (m1_standing[0] && m2_standing[0] ||
-                                       charge_2 && m1_standing[1] && m2_standing[1]);
+    candidate_3     <= confirmed_2 && (m1_kept[0] && m2_kept[0] ||
+                                       charge_2 && m1_kept[1] && m2_kept[1]);
     set_3           <= m1_set_1;
     m1_index_3      <= m1_set_1 ? m1_index_1 : m1_index_0;
     m2_index_3      <= m2_set_1 ? m2_index_1 : m2_index_0;
-    m1_keep_below_3 <= m1_set_1 ? m1_standing[3] : m1_standing[2];
-    m2_keep_below_3 <= m2_set_1 ? m2_standing[3] : m2_standing[2];
+    m1_keep_below_3 <= m1_set_1 ? m1_kept[3] : m1_kept[2];
+    m2_keep_below_3 <= m2_set_1 ? m2_kept[3] : m2_kept[2];
     m1_below_3      <= m1_below_position;
     m1_above_3      <= m1_above_position;
     m2_below_3      <= m2_below_position[5:0];
