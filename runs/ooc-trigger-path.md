@@ -118,3 +118,69 @@ The per-group subtraction costs 4,982 logic cells and 1,803 flip-flops over the 
 - Table writes only happen while RUN is zero, so the load paths could be multicycle, but nextpnr times them as single-cycle paths and we keep them so.
 - Hold time was not checked.
 - The DP16KD instance is simulated through a behavioural model, and the synthesized netlist was not simulated.
+
+## Run 6
+
+The release 1.0 run of ab7f4f8 missed 160 MHz on all three seeds, with 157.31, 155.11 and 159.24 MHz. Between run 5 (ebe03bf) and the release only 4f9ffcf touched the trigger path, and it gave the nearest-hit encoder's combinational group select a loop variable of its own. Its netlist differs from run 5's by 9 LUT4 and 8 CCU2C (25,664 against 25,655 LUT4, 2,376 against 2,368 CCU2C, 21,355 flip-flops in both), and none of the three worst paths runs through the encoder. All three lie in logic that ebe03bf left as it was, where run 5 kept 0.1 % on its third seed. The release run therefore shows the spread of the placement on paths without margin, and we fixed the paths themselves.
+
+- Seed 1, the first winner's pads through five LUT levels to the eligible flags. In 655536d the two pad matches are registered apart and joined with a held nonzero flag in the second tournament's first round. From run 7 C on the eligible flags are registered again, with the nonzero flag held beside the items and keeps on the two pad matches, so the winner's route to the 64 compares meets three LUT levels.
+- Seed 2, the slice's slot register through a shared decoder into every engine's slot multiplexers. Each engine counts the slots itself. A counter feeds back on itself, so synthesis cannot merge the copies.
+- Seed 3, an engine's entry register through six LUT levels of the window mask. Window entries only change while the trigger is stopped, so each engine takes the entry of the next slot a cycle early and registers the thermometer codes of its bounds in the slot's own cycle. The mask stage is left with the AND of the hits and the codes.
+
+Run 6 (655536d) meets 160 MHz on two seeds. Seed 1 misses by 0.14 ns in the second tournament's last round, a compare chain and three LUT levels with 4.6 ns of routing. The duplicate removal meets 172.7 to 178.8 MHz alone.
+
+```
+Info:   clk-to-q  0.40  0.40 Source removal.second_round_two[2].group.winner_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.39 Source removal.second_round_three.winner_TRELLIS_FF_Q_7.DI
+Info: 1.81 ns logic, 4.58 ns routing
+ERROR: Max frequency for clock 'clock': 156.52 MHz (FAIL at 160.00 MHz)
+```
+
+## Run 7, charge windows
+
+Release 1.1 adds the charge-dependent M1 and M2 windows (specification, section "Charge-dependent windows"), and trigger_path takes RUN and the new input charge_windows at the crossing start. RUN gates the crossing's sorter words 17 cycles later, and each slice holds its copy of CHARGE_WINDOWS through the crossing's three slots. The latency stays at 45 cycles with 18 in the trigger path. The slice alone meets 160 MHz (record "Search slice out of context at 160 MHz"), and the whole path does not. We ran it seven times.
+
+- A, ef470c5, 129.2 to 141.8 MHz. Synthesis had merged the CHARGE_WINDOWS registers of all 24 engines into one, whose route crossed the device in 4.68 ns. A keep on the signal does not stop the merge, and a keep on the process does. The run also showed the pad matches of 655536d feeding the second tournament's first round through one more LUT, and the set choice joining the M1 and M2 encoders after the equal-distance test.
+- B, not committed, 130.1 to 146.1 MHz. The window table's shared write decoder now drove 66 clock enables per seed. The run gate, a register now where it was an untimed input port before, drove the whole output delay line from 4.4 ns away.
+- C, 9f884e3, 127.3 to 156.0 MHz. Each seed's write strobe is its own register, the run gate is kept in five copies, and the encoders register the kept side and hit of each set. Seeds 2 and 3 ended in the set choice, and its LUTs sat 30 to 50 columns from both encoders of the engine, which the placer sets far apart, M1 near the M1 pads and M2 near the M2 pads.
+- D, ed71d92, 148.1 to 156.3 MHz. The set choice is made twice, beside each station's indices, each from the other station's kept copy of its standing. Every seed now ends in an encoder's select stage.
+- D', not committed, 139.7 to 152.3 MHz. A keep on the range test of the hit above gave each kept flag one LUT after the chains. One seed ended in the shared table decoder and one in a 3.55 ns route from an engine's M2 thermometer codes to its M2 encoder, and the keep went again.
+- E, 1f5ff55, 148.8 to 154.9 MHz. The zero-width selects of the shared table decoder follow its adder and compare.
+- F, 8e54d20, 154.1 to 158.2 MHz. The encoders register the membership and distance flags straight from their carry chains, and each set choice forms the kept hits in its own cycle. Seeds 1 and 3 end in an encoder's select stage and seed 2 in the first tournament's last round.
+
+```
+Info:   clk-to-q  0.40  0.40 Source slice[3].search.engine[2].search.m1_nearest.above_found_1_TRELLIS_FF_Q_2.Q
+Info:    routing  1.10  3.30 Net slice[3].search.engine[2].search.m1_nearest.above_LUT4_Z_6_D[2] (79,32) -> (78,29)
+Info:      logic  0.33  5.18 Source $nextpnr_CCU2C_829$CCU2_COMB0.F
+Info:      setup  0.00  6.49 Source slice[3].search.engine[2].search.m1_nearest.standing_TRELLIS_FF_Q_2.M
+Info: 1.91 ns logic, 4.58 ns routing
+ERROR: Max frequency for clock 'clock': 154.13 MHz (FAIL at 160.00 MHz)
+
+Info:   clk-to-q  0.40  0.40 Source removal.first_round_two[2].group.winner_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.32 Source removal.first_round_three.winner_TRELLIS_FF_Q_27.DI
+Info: 1.79 ns logic, 4.53 ns routing
+ERROR: Max frequency for clock 'clock': 158.20 MHz (FAIL at 160.00 MHz)
+```
+
+| Run | RTL | LUT4 | CCU2C | FF | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|---|---|---|---|
+| release | ab7f4f8, 18 cycles | 25,664 | 2,376 | 21,355 | 32,830 | 157.31 | 155.11 | 159.24 | eligible flags, slot decoder, window mask |
+| 6 | 655536d, 18 cycles | 26,109 | 2,368 | 24,682 | 33,251 | 156.52 | 162.92 | 161.21 | second tournament, old encoder |
+| 7 A | ef470c5, charge windows | 22,620 | 2,978 | 25,086 | 31,430 | 141.78 | 139.08 | 129.22 | merged CHARGE_WINDOWS, set choice |
+| 7 B | not committed | 22,652 | 2,903 | 24,810 | 31,312 | 146.07 | 130.14 | 133.35 | table write decoder, run gate |
+| 7 C | 9f884e3 | 22,589 | 2,903 | 24,871 | 31,249 | 155.98 | 130.51 | 127.26 | set choice between the stations |
+| 7 D | ed71d92 | 22,819 | 2,908 | 25,255 | 31,493 | 156.27 | 148.06 | 154.23 | encoder select to the kept flags |
+| 7 D' | not committed | 22,819 | 2,908 | 25,255 | 31,493 | 145.35 | 139.70 | 152.28 | M2 codes to encoder, table decoder |
+| 7 E | 1f5ff55 | 22,825 | 2,903 | 25,255 | 31,485 | 151.93 | 148.79 | 154.87 | encoder select, first tournament |
+| 7 F | 8e54d20 | 22,991 | 2,908 | 25,255 | 31,665 | 154.13 | 158.20 | 155.09 | encoder select, first tournament |
+
+Frequencies are the routed Fmax in MHz, and every run uses 64 DP16KD. Run F takes 2,673 fewer LUT4 and 532 more CCU2C than release 1.0, 1,609 fewer LUT-equivalents, and 3,900 more flip-flops, which hold the thermometer codes and the bounds of both sets.
+
+The remaining paths in the engines run from an encoder's group registers through the group select, three LUT levels where synthesis builds one select bit from another, into a membership carry chain and its register. In the slice alone they leave 169.0 to 176.2 MHz, and across the whole path the engines spread wider, with 4.6 ns of routing. The duplicate removal's tournament rounds missed in run 6 and in run F by 0.14 and 0.07 ns. We see one way on that we did not try. The group select could take the first found group from a one-hot register of the stage before, a few LUT4 per group.
+
+### Not met or not checked in runs 6 and 7
+
+- Run 6 misses 160 MHz on seed 1 by 0.14 ns. Run 7 F misses on all three seeds, by 0.07 to 0.24 ns. The board's core clock is 120.28 MHz, and the trigger path was not placed in the board here.
+- Paths from the input ports and to the output ports are still not timed. RUN and CHARGE_WINDOWS come from the core registers in the board, and their first register here is taken at the crossing start.
+- The report gives only the worst path of each seed, so the paths behind it are known only from the next run.
+- Hold was not checked, and the synthesized netlist was not simulated.
