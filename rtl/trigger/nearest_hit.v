@@ -64,10 +64,37 @@ module nearest_hit #(
     end
   endgenerate
 
-  reg [GROUPS_BELOW-1:0]   below_found_1;
-  reg [PLACE*GROUPS_BELOW-1:0] below_place_1;
-  reg [GROUPS_ABOVE-1:0]   above_found_1;
-  reg [PLACE*GROUPS_ABOVE-1:0] above_place_1;
+  // Each group also registers whether it is the nearest group with a hit, so the select in the
+  // next stage is one AND-OR level per bit and not a priority chain.
+  wire [GROUPS_BELOW-1:0]      below_any;
+  wire [GROUPS_ABOVE-1:0]      above_any;
+  reg  [GROUPS_BELOW-1:0]      below_first_1;
+  reg  [PLACE*GROUPS_BELOW-1:0] below_place_1;
+  reg  [GROUPS_ABOVE-1:0]      above_first_1;
+  reg  [PLACE*GROUPS_ABOVE-1:0] above_place_1;
+
+  wire [GROUPS_BELOW-1:0]      below_nearer_any;  // a hit in a group nearer the projected pad
+  wire [GROUPS_ABOVE-1:0]      above_nearer_any;
+
+  genvar g;
+  generate
+    for (g = 0; g < GROUPS_BELOW; g = g + 1) begin : below_group_hit
+      assign below_any[g] = |below_bits[SIZE*g +: SIZE];
+      if (g == GROUPS_BELOW - 1) begin : nearest
+        assign below_nearer_any[g] = 1'b0;
+      end else begin : farther
+        assign below_nearer_any[g] = |below_any[GROUPS_BELOW-1:g+1];
+      end
+    end
+    for (g = 0; g < GROUPS_ABOVE; g = g + 1) begin : above_group_hit
+      assign above_any[g] = |above_bits[SIZE*g +: SIZE];
+      if (g == 0) begin : nearest
+        assign above_nearer_any[g] = 1'b0;
+      end else begin : farther
+        assign above_nearer_any[g] = |above_any[g-1:0];
+      end
+    end
+  endgenerate
 
   integer below_group;
   integer below_bit;
@@ -76,7 +103,7 @@ module nearest_hit #(
 
   always @(posedge clock)
     for (below_group = 0; below_group < GROUPS_BELOW; below_group = below_group + 1) begin
-      below_found_1[below_group] <= |below_bits[SIZE*below_group +: SIZE];
+      below_first_1[below_group] <= below_any[below_group] && !below_nearer_any[below_group];
       below_place_1[PLACE*below_group +: PLACE] <= {PLACE{1'b0}};
       for (below_bit = 0; below_bit < SIZE; below_bit = below_bit + 1)
         if (below_bits[SIZE*below_group + below_bit])
@@ -85,7 +112,7 @@ module nearest_hit #(
 
   always @(posedge clock)
     for (above_group = 0; above_group < GROUPS_ABOVE; above_group = above_group + 1) begin
-      above_found_1[above_group] <= |above_bits[SIZE*above_group +: SIZE];
+      above_first_1[above_group] <= above_any[above_group] && !above_nearer_any[above_group];
       above_place_1[PLACE*above_group +: PLACE] <= {PLACE{1'b0}};
       for (above_bit = SIZE - 1; above_bit >= 0; above_bit = above_bit - 1)
         if (above_bits[SIZE*above_group + above_bit])
@@ -101,18 +128,17 @@ module nearest_hit #(
   integer   n;
 
   always @* begin
-    below_found = |below_found_1;
+    below_found = |below_first_1;
     below = 8'd0;
     for (m = 0; m < GROUPS_BELOW; m = m + 1)
-      if (below_found_1[m])
-        below = {m[7-PLACE:0], below_place_1[PLACE*m +: PLACE]};
+      below = below | {8{below_first_1[m]}} & {m[7-PLACE:0], below_place_1[PLACE*m +: PLACE]};
   end
 
   always @* begin
-    above = 8'hff;
-    for (n = FIRST_ABOVE + GROUPS_ABOVE - 1; n >= FIRST_ABOVE; n = n - 1)
-      if (above_found_1[n - FIRST_ABOVE])
-        above = {n[7-PLACE:0], above_place_1[PLACE*(n - FIRST_ABOVE) +: PLACE]};
+    above = {8{above_first_1 == 0}};
+    for (n = FIRST_ABOVE; n < FIRST_ABOVE + GROUPS_ABOVE; n = n + 1)
+      above = above | {8{above_first_1[n - FIRST_ABOVE]}} &
+                      {n[7-PLACE:0], above_place_1[PLACE*(n - FIRST_ABOVE) +: PLACE]};
   end
 
   // MEMBERSHIP, DISTANCE AND INDICES
