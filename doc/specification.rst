@@ -536,17 +536,18 @@ Search span bounds by CHARGE_WINDOWS              24 two-way selects            
 Membership of the hits below and above, both sets (7 + 8) + (6 + 7) bits of compare         28
 Distance compare, sum and equal test              (9 + 7 + 9) / 2 + (9 + 6 + 9) / 2 + 2     27
 Kept hit of each set, beside each set choice      4 flags per station, 4 times              16
+Nearest group with a hit                          11 groups                                 11
 Set choice, twice                                 2 x 7, candidate flag 2                   16
 Index from the start of each set, winning index   8 subtractions of 5 or 4 bits, 27 selects 45
 Record fields of the winning set                  14 position bits and 2 sides              16
 Share of the slice's table decoder                (13 + 11) / 2 + 26, over three engines    13
-Added                                                                                       224
+Added                                                                                       235
 M1 and M2 masks with one bound per position       87 + 47 positions                         -134
 Per-group index subtraction                       11 x 5 / 2 + 6 x 4 / 2                    -40
-Net                                                                                         50
+Net                                                                                         61
 ================================================= ========================================= ====
 
-The added parts come to 672 LUT4 a slice, a quarter of the 2,579 LUT-equivalents of the slice before the per-group subtraction and more than the customer's tenth. The entry select of 26 more bits, the indices of both sets and the second set choice take most of it. Net of the parts that go, the count is 150 LUT4 a slice, 6 % of 2,579. The encoders of 16-pad groups with a 4-bit place each are smaller than the old ones with an 8-bit code each, which the count does not cover. The measured slice is in the table below.
+The added parts come to 705 LUT4 a slice, more than a quarter of the 2,579 LUT-equivalents of the slice before the per-group subtraction and more than the customer's tenth. The entry select of 26 more bits, the indices of both sets and the second set choice take most of it. Net of the parts that go, the count is 183 LUT4 a slice, 7 % of 2,579. The encoders of 16-pad groups with a 4-bit place each are smaller than the old ones with an 8-bit code each, which the count does not cover. The measured slice is in the table below.
 
 The duplicate removal uses two tournaments of 63 matches. A match compares 8-bit pT codes (8 LUT4) and passes on the winner's pT code and seed index (8 + L LUT4 at level L), so a tournament costs 63 x 16 + 120 = 1,128 LUT4. The winner's pads and candidate fields are fetched by its index afterwards.
 
@@ -590,7 +591,7 @@ Unit                                        Arithmetic         Planned Alone    
 =========================================== ================== ======= ========= ======== ===== ========= ====
 Lane receivers                              24 x 392 + 6 x 340 11,450  14,888    14,529   24 %  6,000     0
 Lane transmitters                           9 x 40             360     243       204      0 %   900       0
-Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  22,920    23,466   39 %  35,200    64
+Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  22,776    23,466   39 %  35,200    64
 Duplicate removal and two-best sort                            4,180   6,301     6,221    10 %  2,500     0
 Trigger path registers and output delay                                          621      1 %
 Latency pipeline, spy memory, readout       customer figure    2,500   2,232     2,408    4 %   2,500     28
@@ -602,8 +603,8 @@ Total                                                          46,890           
 Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make -C flow sizes`` on the synthesis of commit a100ac0, whose RTL is that of 326d7b9), by the instance path of each cell, and 56 cells named after top-level nets belong to no unit. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
 
 * The receivers alone are the 30 lanes with their counters and the shared sweep tracker, 12,162 LUT4, 634 CCU2C and 243 TRELLIS_DPR16X4 at commit 2d444a4 (lane note "Lane receivers and transmitters", section "Resources"). The transmitters are 243 LUT4 with their group registers.
-* The slice figure alone is eight times the out-of-context run of one slice with the charge-dependent windows at 9 cycles (commit 8e54d20), 2,413 LUT4 and 226 CCU2C, 2,865 LUT-equivalents a slice. The release 1.0 slice (commit ab7f4f8) takes 2,830 LUT4 and 163 CCU2C, 3,156 LUT-equivalents, with the nearest-hit encoders' per-group index subtraction of commit ebe03bf. The 2,579 of commit 41f3ad7 came before that subtraction, and the board column is still the synthesis of release 1.0.
-* The per-group subtraction let the trigger path meet 160 MHz out of context on three seeds in the run of ebe03bf (160.1 to 164.5 MHz). The release 1.0 run of ab7f4f8 missed on all three (155.1, 157.3 and 159.2 MHz), commit 655536d met on two (156.5, 162.9 and 161.2 MHz), and with the charge-dependent windows commit 8e54d20 misses on all three (154.1, 158.2 and 155.1 MHz, record "Trigger path out of context at 160 MHz").
+* The slice figure alone is eight times the out-of-context run of one slice with the charge-dependent windows at 9 cycles (commit 65d43e4), 2,405 LUT4 and 221 CCU2C, 2,847 LUT-equivalents a slice. The release 1.0 slice (commit ab7f4f8) takes 2,830 LUT4 and 163 CCU2C, 3,156 LUT-equivalents, with the nearest-hit encoders' per-group index subtraction of commit ebe03bf. The 2,579 of commit 41f3ad7 came before that subtraction, and the board column is still the synthesis of release 1.0.
+* The per-group subtraction let the trigger path meet 160 MHz out of context on three seeds in the run of ebe03bf (160.1 to 164.5 MHz). The release 1.0 run of ab7f4f8 missed on all three (155.1, 157.3 and 159.2 MHz), commit 655536d met on two (156.5, 162.9 and 161.2 MHz), and with the charge-dependent windows commit 65d43e4 meets on all three (162.0, 167.3 and 161.7 MHz, record "Trigger path out of context at 160 MHz").
 * The duplicate removal is its out-of-context run at 7 cycles, 3,781 LUT4 and 1,260 CCU2C.
 * The readout figure alone is its synthesis at commit 934bda3. The Ethernet figure alone is two ports at 3,420 LUT-equivalents each with the register bus at 717.
 

@@ -106,7 +106,7 @@ The engine now works in these stages, still 6 cycles from its slot to the record
 |---|---|
 | one before | entry of the next slot taken from the window table |
 | 0 | search span of both sets by CHARGE_WINDOWS, thermometer codes of the span registered |
-| 1 | one-sided masks, highest hit at or below and lowest hit above the projected pad in each group of 16 |
+| 1 | one-sided masks, highest hit at or below and lowest hit above the projected pad in each group of 16, nearest group with a hit |
 | 2 | group select, membership compares under both sets, distance compare by the sum of both bit numbers, index under each set and side |
 | 3 | kept hit of each set, set choice, index of the winning set, address registers |
 | 4 to 6 | table read and record fields, as in release 1.0 |
@@ -120,13 +120,13 @@ Info: 1.98 ns logic, 4.72 ns routing
 ERROR: Max frequency for clock 'clock': 149.37 MHz (FAIL at 160.00 MHz)
 ```
 
-We moved the equal test behind its register as three 3-bit matches, took the nearer test from the carry of the low bits of the sum, and grouped the pads by 16 instead of 8, so the select has at most four groups a side (ef470c5). Groups of 32 moved the worst path into the mask stage at 132 to 135 MHz, and we kept 16. The set choice is made twice, beside the M1 and the M2 indices (ed71d92), for the trigger path's sake. Then the shared table decoder lost a carry chain (1f5ff55), and the kept hits moved into the set choice's cycle, so the membership chains end in registers (8e54d20). Every path that now limits the slice runs from the group registers through the select and a membership carry chain into the standing register:
+We moved the equal test behind its register as three 3-bit matches, took the nearer test from the carry of the low bits of the sum, and grouped the pads by 16 instead of 8, so the select has at most four groups a side (ef470c5). Groups of 32 moved the worst path into the mask stage at 132 to 135 MHz, and we kept 16. The set choice is made twice, beside the M1 and the M2 indices (ed71d92), for the trigger path's sake. Then the shared table decoder lost a carry chain (1f5ff55), and the kept hits moved into the set choice's cycle, so the membership chains end in registers (8e54d20). Up to there every limiting path ran from the group registers through the group select, three LUT levels where synthesis built one select bit from another, and a membership chain. Last, each group registers whether it is the nearest group with a hit, and the select became one AND-OR level per bit (65d43e4). The limiting paths now end in those flags, from the thermometer codes through the mask and the OR of the groups nearer the projected pad:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source engine[0].search.m1_nearest.above_found_1_TRELLIS_FF_Q_3.Q
-Info:      setup  0.00  5.92 Source engine[0].search.m1_nearest.standing_TRELLIS_FF_Q_2.M
-Info: 1.91 ns logic, 4.01 ns routing
-Info: Max frequency for clock 'clock': 168.98 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source engine[0].search.m1_mask.low_group_equal_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.85 Source engine[0].search.m1_nearest.above_first_1_TRELLIS_FF_Q_2.DI
+Info: 1.48 ns logic, 4.37 ns routing
+Info: Max frequency for clock 'clock': 171.00 MHz (PASS at 160.00 MHz)
 ```
 
 | RTL | LUT4 | CCU2C | LUT-equivalents | FF | Seed 1 | Seed 2 | Seed 3 |
@@ -138,22 +138,23 @@ Info: Max frequency for clock 'clock': 168.98 MHz (PASS at 160.00 MHz)
 | ed71d92, set choice twice | 2,382 | 218 | 2,818 | 2,811 | 164.39 | 172.65 | 174.86 |
 | 1f5ff55, table decoder | 2,394 | 226 | 2,846 | 2,811 | 161.73 | 172.00 | 169.58 |
 | 8e54d20, kept hits after the register | 2,413 | 226 | 2,865 | 2,811 | 173.85 | 168.98 | 176.21 |
+| 65d43e4, nearest group flags | 2,405 | 221 | 2,847 | 2,811 | 181.19 | 171.00 | 178.86 |
 
-Frequencies are in MHz, and every run uses 8 DP16KD. With the charge windows the slice takes 291 LUT-equivalents (9.2 %) less than release 1.0 and 286 (11.1 %) more than the 2,579 of 41f3ad7. The one-sided masks need one LUT per position where the two-sided ones took two, and the encoders keep a 4-bit place per group where the old ones kept an 8-bit code and a subtraction. The 430 more flip-flops than release 1.0 hold the thermometer codes and the bounds of both sets on their way to the compares. The specification, section "Main sizes", counts the added logic by part.
+Frequencies are in MHz, and every run uses 8 DP16KD. With the charge windows the slice takes 309 LUT-equivalents (9.8 %) less than release 1.0 and 268 (10.4 %) more than the 2,579 of 41f3ad7. The one-sided masks need one LUT per position where the two-sided ones took two, and the encoders keep a 4-bit place per group where the old ones kept an 8-bit code and a subtraction. The 430 more flip-flops than release 1.0 hold the thermometer codes and the bounds of both sets on their way to the compares. The specification, section "Main sizes", counts the added logic by part.
 
 A synthesis of each version without flattening (`synth_ecp5 -nowidelut -noflatten`) splits one engine as follows, in LUT-equivalents.
 
-| Part of engine 0 | ab7f4f8 | 8e54d20 |
+| Part of engine 0 | ab7f4f8 | 65d43e4 |
 |---|---|---|
 | Engine's own logic (entry select, span, kept hits and set choice, indices, fields) | 195 | 345 |
 | M1, M2, M4 and M5 masks | 529 | 289 |
-| M1 and M2 encoders with compares and indices | 454 | 341 |
-| Engine total | 1,178 | 975 |
+| M1 and M2 encoders with compares and indices | 454 | 345 |
+| Engine total | 1,178 | 979 |
 
 The slice's own logic, with the table decoder, grows from 210 to 270.
 
 ### Checked and not checked
 
-- The slice bench runs rounds 0 and 2 with CHARGE_WINDOWS off and random alternate starts, and all records match the release 1.0 rule. Round 1 runs with it on against the bench's own reading of the rule, and seeds 20 and 44 carry the review's tie and non-covering windows in its first crossing. All 384,216 checks pass on 8e54d20, and 7,858 candidates took set 1 over a set 0 candidate. With the slices' CHARGE_WINDOWS held at zero in round 1 the bench failed 14,703 checks on e22bb46, so it sees the rule. The independent test of the rule against the model is not part of this record.
+- The slice bench runs rounds 0 and 2 with CHARGE_WINDOWS off and random alternate starts, and all records match the release 1.0 rule. Round 1 runs with it on against the bench's own reading of the rule, and seeds 20 and 44 carry the review's tie and non-covering windows in its first crossing. All 384,216 checks pass on 65d43e4, and 7,858 candidates took set 1 over a set 0 candidate. With the slices' CHARGE_WINDOWS held at zero in round 1 the bench failed 14,703 checks on e22bb46, so it sees the rule. The independent test of the rule against the model is not part of this record.
 - With a zero width in M1 or M2 set 1 takes the bounds of set 0, so the seed stays disabled as the data formats demand. The one-sided rule alone would let two different starts keep a hit with zero width.
 - Inputs and outputs are not timed out of context, and hold was not checked, as before.

@@ -138,7 +138,7 @@ ERROR: Max frequency for clock 'clock': 156.52 MHz (FAIL at 160.00 MHz)
 
 ## Run 7, charge windows
 
-Release 1.1 adds the charge-dependent M1 and M2 windows (specification, section "Charge-dependent windows"), and trigger_path takes RUN and the new input charge_windows at the crossing start. RUN gates the crossing's sorter words 17 cycles later, and each slice holds its copy of CHARGE_WINDOWS through the crossing's three slots. The latency stays at 45 cycles with 18 in the trigger path. The slice alone meets 160 MHz (record "Search slice out of context at 160 MHz"), and the whole path does not. We ran it seven times.
+Release 1.1 adds the charge-dependent M1 and M2 windows (specification, section "Charge-dependent windows"), and trigger_path takes RUN and the new input charge_windows at the crossing start. RUN gates the crossing's sorter words 17 cycles later, and each slice holds its copy of CHARGE_WINDOWS through the crossing's three slots. The latency stays at 45 cycles with 18 in the trigger path. The slice alone meets 160 MHz (record "Search slice out of context at 160 MHz"), and the whole path took eight runs to meet it.
 
 - A, ef470c5, 129.2 to 141.8 MHz. Synthesis had merged the CHARGE_WINDOWS registers of all 24 engines into one, whose route crossed the device in 4.68 ns. A keep on the signal does not stop the merge, and a keep on the process does. The run also showed the pad matches of 655536d feeding the second tournament's first round through one more LUT, and the set choice joining the M1 and M2 encoders after the equal-distance test.
 - B, not committed, 130.1 to 146.1 MHz. The window table's shared write decoder now drove 66 clock enables per seed. The run gate, a register now where it was an untimed input port before, drove the whole output delay line from 4.4 ns away.
@@ -146,20 +146,26 @@ Release 1.1 adds the charge-dependent M1 and M2 windows (specification, section 
 - D, ed71d92, 148.1 to 156.3 MHz. The set choice is made twice, beside each station's indices, each from the other station's kept copy of its standing. Every seed now ends in an encoder's select stage.
 - D', not committed, 139.7 to 152.3 MHz. A keep on the range test of the hit above gave each kept flag one LUT after the chains. One seed ended in the shared table decoder and one in a 3.55 ns route from an engine's M2 thermometer codes to its M2 encoder, and the keep went again.
 - E, 1f5ff55, 148.8 to 154.9 MHz. The zero-width selects of the shared table decoder follow its adder and compare.
-- F, 8e54d20, 154.1 to 158.2 MHz. The encoders register the membership and distance flags straight from their carry chains, and each set choice forms the kept hits in its own cycle. Seeds 1 and 3 end in an encoder's select stage and seed 2 in the first tournament's last round.
+- F, 8e54d20, 154.1 to 158.2 MHz. The encoders register the membership and distance flags straight from their carry chains, and each set choice forms the kept hits in its own cycle. Seeds 1 and 3 end in an encoder's select stage, three LUT levels where synthesis built one select bit from another, and seed 2 in the first tournament's last round.
+- G, 65d43e4, 161.7 to 167.3 MHz, met on three seeds. Each group of the encoders registers whether it is the nearest group with a hit, and the select became one AND-OR level per bit. Seeds 1 and 3 end in those flags, from the M1 search register or the mask codes through the mask and the OR of the nearer groups, and seed 2 in the duplicate removal's first round.
+
+Run F, seed 1, and run G, seeds 3 and 2:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source slice[3].search.engine[2].search.m1_nearest.above_found_1_TRELLIS_FF_Q_2.Q
-Info:    routing  1.10  3.30 Net slice[3].search.engine[2].search.m1_nearest.above_LUT4_Z_6_D[2] (79,32) -> (78,29)
-Info:      logic  0.33  5.18 Source $nextpnr_CCU2C_829$CCU2_COMB0.F
 Info:      setup  0.00  6.49 Source slice[3].search.engine[2].search.m1_nearest.standing_TRELLIS_FF_Q_2.M
 Info: 1.91 ns logic, 4.58 ns routing
 ERROR: Max frequency for clock 'clock': 154.13 MHz (FAIL at 160.00 MHz)
 
-Info:   clk-to-q  0.40  0.40 Source removal.first_round_two[2].group.winner_TRELLIS_FF_Q_1.Q
-Info:      setup  0.00  6.32 Source removal.first_round_three.winner_TRELLIS_FF_Q_27.DI
-Info: 1.79 ns logic, 4.53 ns routing
-ERROR: Max frequency for clock 'clock': 158.20 MHz (FAIL at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source slice[1].search.engine[0].search.m1_mask.low_group_above_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.18 Source slice[1].search.engine[0].search.m1_nearest.above_first_1_TRELLIS_FF_Q_3.DI
+Info: 1.48 ns logic, 4.71 ns routing
+Info: Max frequency for clock 'clock': 161.71 MHz (PASS at 160.00 MHz)
+
+Info:   clk-to-q  0.40  0.40 Source slice[6].search.records_TRELLIS_FF_Q_197.Q
+Info:      setup  0.00  5.98 Source removal.first_round_one[13].group.winner_TRELLIS_FF_Q_9.DI
+Info: 1.79 ns logic, 4.19 ns routing
+Info: Max frequency for clock 'clock': 167.31 MHz (PASS at 160.00 MHz)
 ```
 
 | Run | RTL | LUT4 | CCU2C | FF | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Worst path |
@@ -173,14 +179,15 @@ ERROR: Max frequency for clock 'clock': 158.20 MHz (FAIL at 160.00 MHz)
 | 7 D' | not committed | 22,819 | 2,908 | 25,255 | 31,493 | 145.35 | 139.70 | 152.28 | M2 codes to encoder, table decoder |
 | 7 E | 1f5ff55 | 22,825 | 2,903 | 25,255 | 31,485 | 151.93 | 148.79 | 154.87 | encoder select, first tournament |
 | 7 F | 8e54d20 | 22,991 | 2,908 | 25,255 | 31,665 | 154.13 | 158.20 | 155.09 | encoder select, first tournament |
+| 7 G | 65d43e4 | 22,974 | 2,934 | 25,267 | 31,700 | 161.97 | 167.31 | 161.71 | nearest group flags, first tournament |
 
-Frequencies are the routed Fmax in MHz, and every run uses 64 DP16KD. Run F takes 2,673 fewer LUT4 and 532 more CCU2C than release 1.0, 1,609 fewer LUT-equivalents, and 3,900 more flip-flops, which hold the thermometer codes and the bounds of both sets.
+Frequencies are the routed Fmax in MHz, and every run uses 64 DP16KD. Run G takes 2,690 fewer LUT4 and 558 more CCU2C than release 1.0, 1,574 fewer LUT-equivalents, and 3,912 more flip-flops, which hold the thermometer codes and the bounds of both sets.
 
-The remaining paths in the engines run from an encoder's group registers through the group select, three LUT levels where synthesis builds one select bit from another, into a membership carry chain and its register. In the slice alone they leave 169.0 to 176.2 MHz, and across the whole path the engines spread wider, with 4.6 ns of routing. The duplicate removal's tournament rounds missed in run 6 and in run F by 0.14 and 0.07 ns. We see one way on that we did not try. The group select could take the first found group from a one-hot register of the stage before, a few LUT4 per group.
+Run G keeps 1.1 to 4.6 % above 160 MHz. Its worst paths carry 4.2 to 4.7 ns of routing against 1.5 to 1.8 ns of logic, so the placement decides the margin, as in run 5. The duplicate removal's tournament rounds, which missed in run 6 and in run F by 0.14 and 0.07 ns, did not change and remain the next paths in line.
 
 ### Not met or not checked in runs 6 and 7
 
-- Run 6 misses 160 MHz on seed 1 by 0.14 ns. Run 7 F misses on all three seeds, by 0.07 to 0.24 ns. The board's core clock is 120.28 MHz, and the trigger path was not placed in the board here.
+- Run 6 misses 160 MHz on seed 1 by 0.14 ns. Run 7 G meets it on three seeds, and the steps before it missed as listed. The trigger path was not placed in the board here, where the core clock is 120.28 MHz.
 - Paths from the input ports and to the output ports are still not timed. RUN and CHARGE_WINDOWS come from the core registers in the board, and their first register here is taken at the crossing start.
 - The report gives only the worst path of each seed, so the paths behind it are known only from the next run.
 - Hold was not checked, and the synthesized netlist was not simulated.
