@@ -38,7 +38,7 @@ test-bench: $(BUILD)/bench/charge_bench
 # hit above, the compare the review's tie case needs. The bench must fail on it.
 $(BUILD)/planted/search_engine.v: $(SOURCE)/search_engine.v
 	@mkdir -p $(@D)
-	sed 's/(m1_alike || m1_equal) \&\& m2_set_1_nearer/m1_alike \&\& m2_set_1_nearer/' $< > $@
+	sed 's/(m1\[2\] == m1\[3\] || \&m1\[7:5\]) \&\& m2_set_1_nearer/m1[2] == m1[3] \&\& m2_set_1_nearer/' $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "the planted fault no longer matches the engine"; rm -f $@; exit 1; }
 
 $(BUILD)/planted/%.v: $(SOURCE)/%.v
