@@ -32,7 +32,7 @@ The test command is
 make ci
 ```
 
-which `.ci/run` calls after installing what is missing. It runs the unit testbenches side by side (model, bus and bridge, register protocol, MAC, packet layer, slice, duplicate removal, lanes, clocking, timing, readout, flow self-test, block RAM model check and the four-state run of the whole top, each with its planted faults), Verilator lint of the whole RTL, the pin check against the Trellis database, synthesis with synth_ecp5, the structural crossing check on the synthesized netlist, packing with nextpnr-ecp5 and the top-level testbench through both Ethernet ports on short frames at the default orbit of 3,564 crossings, and then the planted-fault table. The testbench prints one line per case and closes with `N passed, N failed`.
+which `.ci/run` calls after installing what is missing. It runs the unit testbenches side by side (model, bus and bridge, register protocol, MAC, packet layer, slice, charge-dependent windows of the slice against the model, duplicate removal, lanes, clocking, timing, readout, flow self-test, block RAM model check and the four-state run of the whole top, each with its planted faults), Verilator lint of the whole RTL, the pin check against the Trellis database, synthesis with synth_ecp5, the structural crossing check on the synthesized netlist, packing with nextpnr-ecp5 and the top-level testbench through both Ethernet ports on short frames at the default orbit of 3,564 crossings, and then the planted-fault table. The testbench prints one line per case and closes with `N passed, N failed`.
 
 The tools are Yosys 0.69 (synth_ecp5), nextpnr-ecp5 0.11.1 with ecppack, Verilator 5.046, Icarus Verilog 13, g++ with C++17 and Python 3. The Trellis database is read from /usr/local/share/trellis/database, and DATABASE overrides the path.
 
@@ -42,11 +42,11 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package rumur), each under five minutes |
 | `make ooc` | every unit alone out of context at a third above its clock, three seeds: slice, duplicate removal, thirty lanes, trigger path, one Ethernet port, readout |
-| `make pnr` | full-size place and route on the committed seed 2 with the sign-off check from the routed delays, placement picture, bitstream when every check passes, failing after 60 minutes |
+| `make pnr` | full-size place and route on the committed seed 2 with the sign-off check from the routed delays, placement picture, bitstream when every check passes, failing after 45 minutes |
 | `make seeds` | seeds 1 to 4 side by side (`make -C flow pnr-seeds`), passes only if the committed seed 2 and one other pass |
 | `make sizes` | LUTs, flip-flops and EBR of every unit of the customer's estimate in the synthesized netlist |
 | `make rate` | full-length readout run, about 2,000 accepts at a 100 kHz mean with register traffic on both ports |
-| `make netlist` | smoke case on the synthesized netlist |
+| `make netlist` | smoke case and charge_window_random on the synthesized netlist |
 | `make coverage` | RTL line coverage over the CI cases, every file at least 90 % |
 | `make -k full` | all of the above but the models, and the long testbench cases, each part reported even when another fails |
 | `make -C flow floorplan-report` | units and placement regions of the routed committed seed, failing on a cell outside its region |
