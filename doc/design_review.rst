@@ -212,8 +212,8 @@ The run-time trim of the grid's phase reference and the register-set RGMII recei
      - The scan read a missing common position as opposite divider phases, but with the same pairing and D = 3.9 ns there is none either, and with the wrong pairing at D = 1.0 ns it found about 2 positions and accepted them. The promised margin of 1.76 ns per sample ignored D.
      - medium
      - The margin is stated with D, as half the common run less 0.13 ns. The host accepts 4 common positions or more, at least 0.39 ns per sample. With the pairing check a missing common run means a pairing to restart or a D beyond the window.
-     - Interface specification, section "Reference phase and receive delays", cases reference_trim_nominal, _early, _late and _late_other
-     - The nominal scan keeps position 0 of a 15-position window, and the early and late ones move 8 steps and match the nominal latency of 15.5464 crossings. reference_trim_late_other is a listed miss, because on a window edge the scan keeps the other divider phase and the outputs run 2 UI early. The path with fewer than 4 common positions never ran, because both grids behave alike in the models
+     - Interface specification, section "Reference phase and receive delays", cases reference_trim_nominal, _early, _late, _late_other and _both_phases
+     - The nominal scan keeps position 0 of a 15-position window, and the early and late ones move 8 steps and match the nominal latency of 15.5464 crossings. On a window edge the scan first keeps either divider phase, and since the host checks the fast-command arrival afterwards and moves the reference half a core period and restarts on the other phase, reference_trim_late_other and reference_trim_both_phases end at the nominal latency in the release 1.1 run. The path with fewer than 4 common positions never ran, because both grids behave alike in the models
    * - 28
      - Scan step 1 had no outcome after a second failed wait, and bit 0 held a controller only in RUN, so a divider on a window edge could settle either way during the scan.
      - medium
@@ -279,31 +279,31 @@ The plan of the charge-dependent M1 and M2 windows was reviewed, with the requir
      - medium
      - Each station compares the distances of b and a with both outcomes, strictly nearer and equal, and the set choice takes M1, then M2, then set 0.
      - Model unit tests, slice unit test of the charge windows, case charge_window_ties
-     - not yet run
+     - Pass in the release 1.1 run. The model's unit tests give set 1 for the review's case, the engine bench checks every set-choice outcome against the model with its planted tie fault caught, and charge_window_ties sends pT code and charge of set 1
    * - 36
      - Counted by the specification's rules, the second starts, the span, the membership compares, the equal compare, the set choice, the index from the winning start and the enable select come to about 109 LUT4 per engine, 327 per slice, 12.7 % of the slice alone (2,579) and 11.1 % in the board (2,933), above the customer's tenth.
      - medium
      - The added logic is counted part by part and the slice is measured out of context and in the board against release 1.0. A growth above a tenth is reported with its cause, and no function is cut.
      - Specification, section "Main sizes", slice out of context and synthesis of the board
-     - not yet run
+     - Missed against the tenth. By the count 705 LUT4 a slice are added and 522 go, 183 net, 7 % of 2,579. The slice alone measures 2,847 LUT-equivalents, 10.4 % above 2,579 and 9.8 % below the release 1.0 slice as built (3,156), and 2,782 in the board against 2,933
    * - 37
      - With CHARGE_WINDOWS in the core control register, a write of it together with RUN still sent up to six crossings searched with the bit at zero, and a release 1.0 script that writes 0x3 for a resync cleared the bit and was refused, so its resync was lost.
      - medium
      - The bit has its own register, SEARCH_CONTROL, whose writes are refused while RUN is one. The run gate takes RUN with CHARGE_WINDOWS at the search crossing start.
      - Bus unit test, case search_control
-     - not yet run
+     - Pass in the release 1.1 run. The bus bench covers both orders on one and on two ports, resync and stop writes and the kept value through a core reset, with 3 planted faults caught, and search_control passes
    * - 38
      - The readout rows are 396 bits, exactly 11 by 36, so storing the two winners' sets needed one more DP16KD in each of the latency and spy memories and changed the record rows.
      - low
      - The set is not stored. The row holds every search input, and the model recomputes the set from the row and the loaded tables.
      - Readout record check of every charge-window case against the model's rows
-     - not yet run
+     - Pass in the release 1.1 run. Every record and spy row of the six charge-window cases matches the model's row, and the set is not stored
    * - 39
      - With M2 starts -4 and -16 and width 8, M2 firing only at 0 and M1 only at +5, the nearest hit in window 1 finds no M2 hit, while the one-sided compare keeps 0 with index 16, which wraps to 0 in the 4-bit field. The board sent a candidate that a model of the plain rule did not.
      - low
      - The one-sided membership with the index modulo its field is the definition for every window in the specification and the model. It equals the nearest hit in window q for covering windows, which the table generator writes.
      - Model unit tests, slice unit test of the charge windows, case charge_window_non_covering
-     - not yet run
+     - Pass in the release 1.1 run. The model's unit test and the engine bench's hand case give the wrapped index 0, and in charge_window_non_covering the sent candidates keep 4,960 hits outside their window, 1,893 with a wrapped index, every crossing matching the model
 
 The reviewer also found sound the release 1.0 results with CHARGE_WINDOWS zero, the nearest hit in each set's window for covering windows, indices of 5 and 4 bits and a 13-bit address with the shared widths, a span that fits the search vectors at every field limit, and the latency sums of 45 cycles from the reference time, 47.5 of 48 cycles from the latest front-end bit and 18 cycles in the trigger path with 9 in the slice.
 
@@ -313,29 +313,31 @@ Runs
 ========================================== ============================================= ==================================================================
 Test or run                                Command                                       Latest result
 ========================================== ============================================= ==================================================================
-Model unit tests                           ``make -C model test``                        56 passed, 0 failed
+Model unit tests                           ``make -C model test``                        68 passed, 0 failed
 Duplicate removal unit test                ``make -C rtl/trigger/tests/dup``             20,010 checks pass against removal in rank order
 Trigger path unit test                     ``make -C rtl/trigger/tests/dup``             4,269 checks pass, depths 18 and 1 cycles
 Slice unit test                            ``make -C rtl/trigger/tests/slice``           384,216 checks pass, the planted tie-rule flip fails as it must
+Charge-window unit test                    ``make -C rtl/trigger/tests/engine``          39,848,729 checks pass, every set-choice outcome met, planted tie fault caught
 Murphi model of the register protocol      ``make model``                                4,561,716 states, no error, liveness holds
 Murphi model of the core bridge            ``make model``                                9,074,800 states in 60 s, no error, liveness holds
-Bridge and bus testbenches                 ``make -C rtl/bus``                           405 and 578 checks pass, 6 planted faults caught
+Bridge and bus testbenches                 ``make -C rtl/bus``                           405 and 744 checks pass, 9 planted faults caught
 Register protocol unit test                ``make -C rtl/ethernet/tests/protocol``       198 checks pass, 7 planted faults caught
-MAC unit test                              ``make -C rtl/ethernet/tests/mac``            16 checks at +100 and -100 ppm, 5 planted faults caught
+MAC unit test                              ``make -C rtl/ethernet/tests/mac``            22 checks at +100 and -100 ppm, 6 planted faults caught
 Packet layer unit test                     ``make -C rtl/ethernet/tests/packet``         23 checks pass, 3 planted faults caught
 Readout unit test                          ``make -C rtl/readout/tests``                 7,975 and 1,030 checks pass, 7 planted faults caught
 Lane unit test                             ``make -C rtl/lanes/tests test``              25 checks pass, planted faults caught, four-state run passes
 Four-state run of the whole top            ``make -C signoff/fourstate test``            3,750 samples without X or Z, 2 planted resets caught
 Pin check                                  ``make -C flow pins``                         committed table passes, 17 planted faults each caught
-Model efficiency, 3 to 100 GeV             ``l1mu_model efficiency``                     0.856 central, 0.866 edge seeds
+Model efficiency, 3 to 100 GeV             ``l1mu_model efficiency``                     0.856 central, 0.871 edge, 0.857 with charge windows
 Out of context at a third above the clock  ``make ooc``                                  slice, duplicate removal, 30 lanes, trigger path and readout meet on three seeds, the Ethernet port's system clock on one
 Full-size place and route, runs 1 to 5     ``make -C flow pnr-seeds``                    without the Ethernet ports and the readout, run 5 met every clock on four seeds
 Full-size place and route, run 6           ``make -C flow pnr-seeds``                    with the Ethernet ports and the readout, core and system clocks fail on four seeds, hold met
 Full-size place and route, run 7           ``make -C flow pnr-seeds``                    every clock, hold and crossing met on four seeds, core clock 128.95 to 133.60 MHz
 Full-size place and route, release 1.0     ``make results``                              every clock, hold and crossing met on seeds 2, 3 and 4, core clock 125.34 to 130.94 MHz, seed 1 stalls
+Full-size place and route, release 1.1     ``make results``                              every clock, hold and crossing met on seeds 2 and 3, core clock 127.34 and 129.02 MHz; seed 1 core clock, seed 4 board reset row
 ========================================== ============================================= ==================================================================
 
-The release run of commit ab7f4f8 (run record "Release 1.0") ran every top-level case at CI length within ``make ci``, with the host reaching the board only through its two Ethernet ports. Every case compares every settled crossing with the model and every readout record with the model's record of its crossing. 44 of 46 cases pass, and reference_trim_late_other and receive_delay_edge fail as listed misses. At full length 42 pass, and lossy_network and soft_reset_replay also fail their readout record checks. The full-length readout run checked 825,350 crossings at 16.66 MB/s of records against the 15 MB/s required.
+The release run of commit 542616b (run record "Release 1.1") ran every top-level case at CI length within ``make ci``, with the host reaching the board only through its two Ethernet ports. Every case compares every settled crossing with the model and every readout record with the model's record of its crossing. All 54 cases pass at CI length and at full length, six of them with CHARGE_WINDOWS set, and no miss is listed. The full-length readout run checked 825,363 crossings at 16.66 MB/s of records against the 15 MB/s required. In the release 1.0 run of ab7f4f8, 44 of 46 cases passed at CI length and 42 at full length.
 
 Not covered yet:
 

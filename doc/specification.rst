@@ -620,26 +620,26 @@ The plan column counts LUT4. The measured columns count LUT-equivalents (defined
 =========================================== ================== ======= ========= ======== ===== ========= ====
 Unit                                        Arithmetic         Planned Alone     In board Share Customer  EBR
 =========================================== ================== ======= ========= ======== ===== ========= ====
-Lane receivers                              24 x 392 + 6 x 340 11,450  14,888    14,529   24 %  6,000     0
-Lane transmitters                           9 x 40             360     243       204      0 %   900       0
-Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  22,776    23,466   39 %  35,200    64
-Duplicate removal and two-best sort                            4,180   6,301     6,221    10 %  2,500     0
-Trigger path registers and output delay                                          621      1 %
-Latency pipeline, spy memory, readout       customer figure    2,500   2,232     2,408    4 %   2,500     28
-Ethernet ports, MAC and register bus        customer figure    4,400   7,557     8,383    14 %  4,400     10
-Timing, fast commands, clock monitor        customer figure    1,200             697      1 %   1,200     0
-Total                                                          46,890            56,585   100 % 52,700    102
+Lane receivers                              24 x 392 + 6 x 340 11,450  14,888    14,702   26 %  6,000     0
+Lane transmitters                           9 x 40             360     243       202      0 %   900       0
+Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  22,776    22,252   40 %  35,200    64
+Duplicate removal and two-best sort                            4,180   6,368     6,285    11 %  2,500     0
+Trigger path registers and output delay                                          637      1 %
+Latency pipeline, spy memory, readout       customer figure    2,500   2,232     2,446    4 %   2,500     28
+Ethernet ports, MAC and register bus        customer figure    4,400   7,557     9,051    16 %  4,400     10
+Timing, fast commands, clock monitor        customer figure    1,200             641      1 %   1,200     0
+Total                                                          46,890            56,270   100 % 52,700    102
 =========================================== ================== ======= ========= ======== ===== ========= ====
 
-Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make -C flow sizes`` on the synthesis of commit a100ac0, whose RTL is that of 326d7b9), by the instance path of each cell, and 56 cells named after top-level nets belong to no unit. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
+Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make sizes`` in the release 1.1 run of commit 542616b), by the instance path of each cell, and 54 cells named after top-level nets belong to no unit. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
 
 * The receivers alone are the 30 lanes with their counters and the shared sweep tracker, 12,162 LUT4, 634 CCU2C and 243 TRELLIS_DPR16X4 at commit 2d444a4 (lane note "Lane receivers and transmitters", section "Resources"). The transmitters are 243 LUT4 with their group registers.
-* The slice figure alone is eight times the out-of-context run of one slice with the charge-dependent windows at 9 cycles (commit 65d43e4), 2,405 LUT4 and 221 CCU2C, 2,847 LUT-equivalents a slice. The release 1.0 slice (commit ab7f4f8) takes 2,830 LUT4 and 163 CCU2C, 3,156 LUT-equivalents, with the nearest-hit encoders' per-group index subtraction of commit ebe03bf. The 2,579 of commit 41f3ad7 came before that subtraction, and the board column is still the synthesis of release 1.0.
-* The per-group subtraction let the trigger path meet 160 MHz out of context on three seeds in the run of ebe03bf (160.1 to 164.5 MHz). The release 1.0 run of ab7f4f8 missed on all three (155.1, 157.3 and 159.2 MHz), commit 655536d met on two (156.5, 162.9 and 161.2 MHz), and with the charge-dependent windows commit 65d43e4 meets on all three (162.0, 167.3 and 161.7 MHz, record "Trigger path out of context at 160 MHz").
-* The duplicate removal is its out-of-context run at 7 cycles, 3,781 LUT4 and 1,260 CCU2C.
+* The slice figure alone is eight times the out-of-context run of one slice with the charge-dependent windows at 9 cycles (commit 65d43e4), 2,405 LUT4 and 221 CCU2C, 2,847 LUT-equivalents a slice. The release 1.0 slice (commit ab7f4f8) takes 2,830 LUT4 and 163 CCU2C, 3,156 LUT-equivalents, with the nearest-hit encoders' per-group index subtraction of commit ebe03bf. The 2,579 of commit 41f3ad7 came before that subtraction. In the board a slice takes 2,782 LUT-equivalents, against 2,933 in release 1.0.
+* The per-group subtraction let the trigger path meet 160 MHz out of context on three seeds in the run of ebe03bf (160.1 to 164.5 MHz). The release 1.0 run of ab7f4f8 missed on all three (155.1, 157.3 and 159.2 MHz), commit 655536d met on two (156.5, 162.9 and 161.2 MHz), with the charge-dependent windows commit 65d43e4 met on all three (162.0, 167.3 and 161.7 MHz, record "Trigger path out of context at 160 MHz"), and the release 1.1 run of 542616b, which also carries the run flag through the output delay line, meets on one (164.2, 153.1 and 157.1 MHz).
+* The duplicate removal is its out-of-context run at 7 cycles in the release 1.1 run, 3,848 LUT4 and 1,260 CCU2C.
 * The readout figure alone is its synthesis at commit 934bda3. The Ethernet figure alone is two ports at 3,420 LUT-equivalents each with the register bus at 717.
 
-The board comes to 56,585 LUT-equivalents, 68 % of the 83,640 LUT4 in the device, against the customer's 52,700 and our plan's 46,890. Synthesis reports 54,641 LUT4 with carries (65.3 %), 37,554 FF and 102 DP16KD.
+The board comes to 56,270 LUT-equivalents, 67 % of the 83,640 LUT4 in the device, against the customer's 52,700 and our plan's 46,890. Synthesis reports 54,326 LUT4 with carries (65.0 %), 41,710 FF and 102 DP16KD.
 
 * The duplicate removal grows past the plan because its four-way tournament rounds make all six compares of four items side by side to reach 160 MHz, 252 compares instead of 126. Each compare is the borrow of a 9-bit subtraction on 5 CCU2C.
 * The lane receivers are about 2.5 times the customer's figure and 1.3 times the plan. Besides alignment, framing, parity and counters, each lane holds the twelve-alignment checkers, the tap sweep's delay-line control, the lock and BC0 state, the read-slot capture and margin logic, a two-tap deskew buffer with its range checks and 32 kept copies of the timing registers. The run tracking of the sweep, the counters and the register read are shared between the lanes.
