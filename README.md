@@ -2,7 +2,7 @@
 
 FPGA image of the quadrant board of a forward muon spectrometer's level-1 trigger. One LFE5U-85F (speed grade 8, CABGA554) receives 24 front-end lanes, 5 neighbor lanes and a fast-command lane at 480 Mb/s, runs a 64-seed seed-and-search with momentum tables at 120 MHz, removes duplicates and sends the two best candidates of every crossing to the sorter a fixed 45 core cycles after the crossing's reference time. Our own border pads go to the two neighbor boards on five lanes. Two gigabit RGMII ports carry register access, the accept readout and the spy memory on a local 125 MHz oscillator, so they stay up when the crossing clock is lost.
 
-Release 1.0 is commit ab7f4f8. Its figures come from one `make results` run on a fresh clone with an empty build folder, recorded in runs/release-1.0.md. The status table below names that run, and the known issues list what it missed.
+Release 1.1 is commit 542616b. It adds charge-dependent M1 and M2 windows, switched by SEARCH_CONTROL, on the same pins and clocks. Its figures come from one `make results` run on a fresh clone with an empty build folder, recorded in runs/release-1.1.md. The status table below names that run, and the known issues list what it missed. Release 1.0 was commit ab7f4f8, recorded in runs/release-1.0.md, whose figures are kept there as history.
 
 ## Documents
 
@@ -56,55 +56,59 @@ Every flow stage keeps its results under `build/flow/<stage>-<key>`, where the k
 
 ## Status
 
-Figures name the commit and run that made them. Run records are in runs/.
+Figures name the commit and run that made them. Run records are in runs/. "Release run" is the release 1.1 run of 542616b.
 
 | Requirement or target | Status | Figure | Source |
 |---|---|---|---|
 | Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 17 planted pin faults caught, every input FREQUENCY equal to the clock plan | release run, ci part |
-| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 55,129 LUT4 with carries (65.9 %), 37,658 FF, 102 DP16KD after synth_ecp5; 57,073 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
-| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length, two listed misses | 44 of 46 top-level cases pass through both Ethernet ports; reference_trim_late_other and receive_delay_edge fail as listed misses | release run, ci part |
-| Full-length cases | missed on two cases | 42 of 46 pass at full length; lossy_network and soft_reset_replay fail on their readout record checks, besides the two listed misses | release run, tb-full part |
+| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 54,326 LUT4 with carries (65.0 %), 41,710 FF, 102 DP16KD after synth_ecp5; 56,270 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
+| Charge-dependent asymmetric windows in M1 and M2, within the existing window tables, on the same pins and clocks | built, growth above a tenth by one of three measures | window set 1 from the alternate starts, one-sided encoders, set choice, address bit 12, SEARCH_CONTROL; no EBR, pin or clock added, latency 45 cycles; slice 2,847 LUT-equivalents alone (10.4 % above the 2,579 the specification names, 9.8 % below release 1.0 as built) and 2,782 in the board (5.1 % below 2,933); by the specification's count 705 LUT4 added and 183 net per slice | release run, sizes and ooc parts, specification "Main sizes" |
+| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length | 54 of 54 top-level cases pass through both Ethernet ports, six of them with CHARGE_WINDOWS set; no listed miss | release run, ci part |
+| Full-length cases | met | 54 of 54 pass at full length | release run, tb-full part |
 | Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim | release run, ci part |
 | Clock extremes | met in simulation | crossing clock at 40.083 MHz with the oscillator at -50 ppm and at 40.075 MHz with it at +50 ppm, PHY clocks at opposite 100 ppm limits, readout at 100 kHz and register traffic on both ports, every crossing and record checked | cases clock_fast_extreme and clock_slow_extreme |
-| Readout at the 100 kHz accept rate | met in simulation | 16.66 MB/s of records against 15 MB/s over 825,350 compared crossings, register traffic on both ports meanwhile | release run, rate part |
-| Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test 198 checks and 7 planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset, lossy_network and register_map pass at CI length | release run, ci part |
-| Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core put a frame, a committed request or an L1A in the first cycle after each release, seen in the design's hierarchy | runs/tb-01-first-cycle.md |
-| Grid phase trimmable on the board | met in simulation, one listed miss | REFERENCE_PHASE steps the crossing PLL's reference by 260 ps; with the reference 2.083 ns late or early and 150 ps of jitter the core never becomes ready, and the scan finds the window and returns the nominal latency of 15.5464 crossings; on a window edge the scan may keep the other divider phase | runs/tb-01-reference-trim.md |
-| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on the committed seed 2 and on seeds 3 and 4, seed 1 fails | core clock 126.68, 130.94 and 125.34 MHz against 120.28, system clock 129.80 to 138.45 MHz against 125.02, PHY receive clocks 181.65 to 229.67 MHz, worst hold slack 0.41 ns; seed 1 stalls in the static placer's strict legalisation and fails on the 45-minute limit | runs/release-1.0.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 2, 3 and 4 | 58 rows narrowed to first synchronizer stages, reset stages and held registers with their kinds; structural check on the synthesized netlist in CI; routed transmit groups 3.53 to 3.92 ns and side buffers 2.13 to 2.28 ns against 4.15 ns, pairing flags 0.92 to 1.17 ns, phase reference 0.26 to 0.92 ns against 1.69 ns | runs/release-1.0.md, runs/crossings-01-structural.md |
-| Bitstream packs | met on seeds 2, 3 and 4 | ecppack on each routed design | runs/release-1.0.md |
-| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 189.7-195.5 MHz, duplicate removal 172.7-178.8 MHz, 30 lanes 167.5-174.7 MHz, readout 170.8-177.3 / 183.0-201.0 MHz; trigger path 155.1 / 157.3 / 159.2 MHz against 160; the Ethernet port did not build in the release run (source list, fixed after it, then 168.66 / 153.28 / 161.71 MHz system against 167) | runs/release-1.0.md |
+| Readout at the 100 kHz accept rate | met in simulation | 16.66 MB/s of records against 15 MB/s over 825,363 compared crossings, register traffic on both ports meanwhile | release run, rate part |
+| Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test and planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset, lossy_network and register_map pass at CI and full length | release run, ci and tb-full parts |
+| Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core | runs/tb-01-first-cycle.md |
+| Grid phase trimmable on the board, one output phase from every scan | met in simulation | the scan checks the fast-command arrival and on the other divider phase moves the reference 16 steps and restarts; reference_trim_late_other and reference_trim_both_phases end at the nominal 15.5464 crossings | release run, ci part, runs/tb-02-scan-phase.md |
+| Every receive burst counted | met in simulation | BURSTS_UNFRAMED(p) counts bursts without a start delimiter; receive_delay_edge accounts for every frame sent (6 unframed on port A) | release run, ci part, runs/tb-03-unframed-bursts.md |
+| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on the committed seed 2 and on seed 3, seeds 1 and 4 fail | core clock 127.34 and 129.02 MHz against 120.28, system clock 132.35 and 134.72 MHz against 125.02, worst hold slack 0.41 ns; seed 1 misses the core clock (102.98 MHz), seed 4 the board reset row (8.25 ns against 7.99) | runs/release-1.1.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 2 and 3 | 60 rows; structural check on the synthesized netlist in CI; transmit groups 3.53 to 3.89 ns and side buffers 2.18 to 2.33 ns against 4.15 ns, phase reference 0.28 to 0.34 ns against 1.69 ns | runs/release-1.1.md |
+| Bitstream packs | met on seeds 2 and 3 | ecppack on each passing routed design | runs/release-1.1.md |
+| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, 30 lanes 167.5-174.7 MHz, readout 185.7-195.1 / 180.9-196.1 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.13 / 170.94 / 168.80 MHz against 167 | release run, ooc part |
 | Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.96 MHz, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
-| RTL line coverage of at least 90 % in every file | met in every file | 97.9 % (2,670 of 2,728 lines) over the CI cases, 20 unreachable lines listed with their reasons | release run, coverage part |
-| Netlist smoke test passes | met, with the PHY configuration check left out | smoke case on the netlist of the release: 12,747 crossings compared, latency 15.51 crossings, readout records matched; the netlist keeps the PHY's 20 ms start-up wait, which the case cannot reach | release run, netlist part |
+| RTL line coverage of at least 90 % in every file | met in every file, the release run's part failed on its list | 97.9 % (2,755 of 2,814 lines) over the CI cases, lowest file 90.3 %; the part failed on ten stale rows of the list of unreachable lines, and `make coverage` on 74646d1, which fixes the list, passes with 11 listed lines | release run, coverage part, runs/release-1.1.md |
+| Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of the release: 13,016 and 9,257 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
 | Four-state run shows no unknown control output after reset | met | output pins and control signals known after reset, 2 planted faults caught | release run, ci part |
-| Model efficiency and resolution | recorded | 0.856 central and 0.866 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 % | runs/model-02-efficiency.md |
-| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 138 and 44 s | release run, model part |
-| Planted faults caught in CI | met | 14 of 14 table rows caught, runner self-test 4 of 4, plus each unit test's own planted faults | release run, ci part |
-| CI within 20 minutes | met | 12 min 30 s for the ci part of the release run on a fresh clone with an empty build folder, 9 min 44 s for `.ci/run` on a clean clone with an empty HOME at 85b0c16 | release run, CI dry run |
+| Model efficiency and resolution | recorded | release 1.0 windows 0.8558 central and 0.8710 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 %; charge-dependent windows 0.8567 and 0.8712, charge right 0.967 instead of 0.963, unmatched candidates unchanged | runs/model-02-efficiency.md, runs/model-03-charge-windows.md |
+| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 162 and 51 s | release run, model part |
+| Planted faults caught in CI | met | 25 active table rows caught, 2 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults | release run, ci part |
+| CI within 20 minutes | met | 15 min 55 s for the ci part of the release run on a fresh clone with an empty build folder | release run, ci part |
 
 ## Known issues
 
-- One Ethernet port out of context reaches 167 MHz on its system clock on one seed of three (172.0 MHz), and 159.9 and 145.7 MHz on the others, after more than three attempts (runs/ooc-ethernet-port.md). The worst paths enable the packet transmitter's 336-bit header shift register and fan out to all its flip-flops. The receive clock meets 167 MHz on all three seeds.
-- The trigger path misses 160 MHz out of context in the release run (155.1, 157.3 and 159.2 MHz on three seeds). Its last record met 160.1 to 164.5 MHz before the nearest-hit encoder's loop variable was split (4f9ffcf), and we have not analysed the new paths. The whole board meets the core clock with 4 to 9 % of margin.
-- In the release run the Ethernet port's out-of-context build failed, because its source list missed receive_delay.v. The list is fixed after the release (cd61fd4), and a separate run of that commit gives 168.66, 153.28 and 161.71 MHz on the system clock and 217.6 to 231.5 MHz on the receive clock, against 167 MHz.
-- In the release run the cases lossy_network and soft_reset_replay failed their readout record checks at full length, while both pass at CI length. soft_reset_replay took the first record after a system reset, whose accept number skips the records that the reset flushed, for a drop without flag bit 3. The bench did not know of the scenario's system reset, and since ea78ad1 it does, and the case passes at full length. lossy_network failed on the bench's side as well, for two reasons. The record check took the readout datagrams in arrival order, which the network may change, and the estimate of the loaded table span left out the host's repeats of lost requests. Since 1f28f41 the check takes the datagrams in number order and the estimate counts the repeats, and the case passes at full length (run record "Top-level testbench, run 2").
-- Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. The same stall hit seed 1 of run 10 with the phase-reference region of 5 by 7 tiles and again with 8 by 10 tiles, while seeds 2 to 4 placed normally. The committed seed is therefore seed 2 from the release run on, all four seeds are still run and reported, and a seed that runs past 60 minutes fails. The public nextpnr issue "Region constraints are hard to use on a large design" describes the same loop, which samples around a cell's position and never reaches its region. On seed 4 of run 9 one sample register sat one column outside the small region. The phase-reference sample registers sit beside the crossing PLL, which brought the reference skew in nextpnr's model from 3.1 to 5.8 ns in run 6 down to 0.39 to 0.77 ns in run 7, against 1.69 ns.
+- The trigger path misses 160 MHz out of context in the release run on two seeds of three (164.2, 153.1 and 157.1 MHz). The release 1.0 miss did not come from the encoder change of 4f9ffcf, whose netlist differs by 9 LUT4 and 8 CCU2C, but from paths without margin, which 655536d and the charge-window closure shortened (runs/ooc-trigger-path.md, runs 6 and 7 A to G). Run 7 G (65d43e4) met all three seeds at 161.97 to 167.31 MHz, and the release adds only the run flag to the output delay line. The worst paths carry 4.6 to 4.9 ns of routing against 1.6 to 1.7 ns of logic, so placement decides the last 3 %.
+- One Ethernet port out of context reaches 167 MHz on its system clock on two seeds of three in the release run (170.94 and 168.80 MHz) and 161.13 MHz on the third, after more than three attempts (runs/ooc-ethernet-port.md). The worst path runs from the transmit slice into the packet transmitter's header register. The receive clock meets 167 MHz on all three seeds.
+- In the full device seeds 1 and 4 fail. Seed 1 misses the core clock at 102.98 MHz on receive lane 26's eye sweep control, whose control lookup tables the placer put at X51 to X53 while the lane's registers sit at X100 to X110. Seed 4 misses the board reset row by 0.26 ns between the board_reset_n pad and the power-up reset's synchronizer. The passing seeds keep 5.9 to 7.3 % on the core clock (127.34 and 129.02 MHz) and 5.9 to 7.8 % on the system clock. Run 12 showed that a region over every flip-flop cost two seeds on this netlist, so the pins of the phase-reference registers stand alone (runs/pnr-12-keep-out.md).
+- The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
+- With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
+- The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. The branch for an arrival still wrong after the move, or not 2 UI away, never ran. The scan's path with fewer than 4 common positions never ran either, because both grids behave alike in the models.
+- No case runs the receive delay centring procedure that now reads BURSTS_UNFRAMED, and no case stops a receive clock inside a preamble, which the MAC counts as unframed while the bench would expect a dropped frame.
+- The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. A datagram delayed across a system reset would join the new run of sequence numbers, and no case combines the two.
+- The bench takes a LANE_ACTIVE value as held from the start of the previous different read to the end of the next one, so where reads are sparse a later inactive reading can cover earlier crossings. search_control reads LANE_ACTIVE explicitly before its resync, and the other cases keep the weakness.
+- SEARCH_CONTROL writes from both ports are not raced at top level. The bus unit test covers both orders.
+- Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
 - Four carry cells of the right lanes' direction logic are renamed by nextpnr and escape the right-edge rule, so they sit in that region only by chance (note "Floorplan"). A seed that runs past the place-and-route limit keeps its folder marked done, so a rerun reports it failed again unless FORCE is set.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
-- On a window edge the reference phase scan keeps whichever divider phase the restart loop held when scan mode was set, so two commissioning scans of one board may differ by one link-clock period (2 UI) at the outputs (case `reference_trim_late_other`, a listed miss, runs/tb-01-reference-trim.md). With the other phase the board runs 2 UI earlier than a nominal one, constant and within 16 crossings. The grid cannot tell the two phases apart. The stored trim makes later power-ups repeat the first result, and the fast-command arrival shows which phase was kept. The scan's path with fewer than 4 common positions never ran, because both grids behave alike in the models.
-- The reading of the crossing PLL's dynamic phase ports (PHASESEL 00 for CLKOS, a step on the falling edge of PHASESTEP) and the PLL keeping its stepped phase through a relock come from public designs and are not measured.
-- A receive delay far outside the eye costs frames their start delimiter, and the MAC skips such bursts without counting them, so FRAMES_DROPPED does not show every loss (case `receive_delay_edge`, a listed miss). The centring procedure counts replies as well. The DELAYF model cannot delay data less than the named mode's tap, so negative receive delays are checked at the registers only.
+- The reading of the crossing PLL's dynamic phase ports (PHASESEL 00 for CLKOS, a step on the falling edge of PHASESTEP) and the PLL keeping its stepped phase through a relock come from public designs and are not measured. The DELAYF model cannot delay data less than the named mode's tap, so negative receive delays are checked at the registers only.
 - The structural crossing check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds its data long enough or that a static value stays constant, which the unit testbenches, the Murphi models and the routed bounds cover. Its groups follow Yosys's cell names, and synthesis merges the PHY reset register with the delay lines' LOADN register, so the PHY reset row names both.
 - From the interface budgets: the PHY resets follow board_reset_n without a stretch, so board_reset_n must last as long as the PHYs' minimum reset; nothing flags a crossing clock above the 42.96 MHz that the core clock supports; a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
-- The core clock keeps 4 to 9 % of margin on run 10 (125.34 to 130.94 MHz), down from 7 to 11 % on run 7.
-- In the board's netlist the lane receivers take 14,529 LUT-equivalents for 30 lanes against the customer's 6,000, the duplicate removal 6,221 against 2,500, and the two Ethernet ports with the register bus 8,383 against 4,400, for 56,585 in all against 52,700. None was cut to meet the estimate. The trigger path's per-group index subtraction, which brought it to 160 MHz out of context, added 4,982 logic cells.
-- The netlist smoke test leaves the PHY configuration check out, because the synthesized top keeps the PHY's 20 ms start-up wait, which a smoke case cannot reach, so the MDIO start-up is not seen on the netlist. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
-- Every RTL file reaches 90 % of its lines with 20 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. No case fills the frame FIFO of a receiving port, and no case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so those branches are not run.
+- In the board's netlist the lane receivers take 14,702 LUT-equivalents for 30 lanes against the customer's 6,000, the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 9,051 against 4,400, for 56,270 in all against 52,700. None was cut to meet the estimate.
+- The netlist smoke test leaves the PHY configuration check out, because the synthesized top keeps the PHY's 20 ms start-up wait, which a smoke case cannot reach, so the MDIO start-up is not seen on the netlist. The netlist has no RUN signal for the bench to watch, so the run gate is checked to the cycle in RTL runs only. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
+- Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. The release run's coverage part failed on ten stale rows of that list, fixed in 74646d1 and passing on a rerun. No case fills the frame FIFO of a receiving port, and no case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so those branches are not run.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
 - The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. The refusal of a core access within 4 system cycles cannot be seen through Ethernet and is checked in the bridge unit testbench only. The top-level first-cycle cases place a frame, a committed request or an L1A in the first cycle after each reset's release by watching the synchronized resets inside the design, so they run in RTL only.
 - The event FIFO's depth of 32 records rests on assumed trigger rules (1 accept in 3, 2 in 25, 3 in 100 and 4 in 240 crossings) and on register traffic using the other port. Readout rows are exact only while NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9, and other settings set error flag bit 4.
 - The neighbor exchange assumes a cable of at most 5 m (3 core cycles, an assumed figure). The latency budget has no spare cycle after the search crossing, so the trigger path may not grow past 18 cycles, and one cycle before it, which a register behind the neighbor side buffers would take.
-- With the new default tables the model finds 0.856 of the 3 to 100 GeV muons at one muon per crossing (0.767 before), with an RMS resolution of 0.97, a core of 0.17 and a tail of 6 %, but 40 % more candidates that match no muon and charge right in 0.963 of the cases instead of 0.984.
