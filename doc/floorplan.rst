@@ -3,6 +3,8 @@ Floorplan
 
 The board fills about three quarters of the LFE5U-85F's logic. The front-end lanes enter on the left banks, the neighbor lanes and every LVDS output use the right banks, and the two RGMII ports sit on the top and bottom banks. Placement is left to nextpnr's static placer except for one region and two pinned registers. They keep the registers of the two timing-critical hand-offs that nextpnr does not time close to the clock sites and pads those hand-offs depend on.
 
+The release 1.1 run of commit 542616b (run record "Release 1.1") keeps right_edge and the two pins and drops the region over every flip-flop (section "Why the sample registers are pinned"). The floorplan report on its passing seeds 2 and 3 finds every constrained cell in its region and both sample registers on their sites, the left one with 7 core_clock flip-flops in its tile and the right one alone. Placement uses 60,546 TRELLIS_COMB (72.4 %) and 41,710 flip-flops (49.9 %), the slices 24,096 LUT4 and the duplicate removal 7,293. right_edge holds 488 constrained cells, and Missed counts 8 renamed carry cells, against 4 in release 1.0. The tables below are still those of release 1.0 unless they name a later run.
+
 The placement, unit and utilization figures in this note come from the release run of commit ab7f4f8, seed 2, which is the committed seed. Seeds 2, 3 and 4 of that run passed the sign-off, and seed 1 looped in the static placer's strict legalisation until the 45-minute limit ended it. The section "Other seeds" gives what seeds 3 and 4 do differently. The figures of the regions and pinned registers come from run 11 of commit 65cbbec on the same netlist, in which all four seeds pass, and its repeat on commit 37008d5 gave the same routed designs. Figures of earlier runs appear only as history.
 
 We produce the figures with ``make -C flow floorplan-report``, which writes ``build/flow/floorplan/floorplan_figures.rst``. It reads the routed JSON of the committed seed, or the one named by ROUTED, and the ``pnr.log`` beside it. The make target always writes the same file, so for seeds 3 and 4 we ran ``flow/floorplan_report.py`` with the same arguments and another ``--output``.
