@@ -98,7 +98,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - The bench takes a LANE_ACTIVE value as held from the start of the previous different read to the end of the next one, so where reads are sparse a later inactive reading can cover earlier crossings. search_control reads LANE_ACTIVE explicitly before its resync, and the other cases keep the weakness.
 - SEARCH_CONTROL writes from both ports are not raced at top level. The bus unit test covers both orders.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
-- Four carry cells of the right lanes' direction logic are renamed by nextpnr and escape the right-edge rule, so they sit in that region only by chance (note "Floorplan"). A seed that runs past the place-and-route limit keeps its folder marked done, so a rerun reports it failed again unless FORCE is set.
+- Eight carry cells of the right lanes' direction logic (four in release 1.0) are renamed by nextpnr and escape the right-edge rule, so they sit in that region only by chance (note "Floorplan"). A seed that runs past the place-and-route limit keeps its folder marked done, so a rerun reports it failed again unless FORCE is set.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
