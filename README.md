@@ -83,7 +83,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 | Model efficiency and resolution | recorded | release 1.0 windows 0.8558 central and 0.8710 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 %; charge-dependent windows 0.8567 and 0.8712, charge right 0.967 instead of 0.963, unmatched candidates unchanged | runs/model-02-efficiency.md, runs/model-03-charge-windows.md |
 | Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 162 and 51 s | release run, model part |
 | Planted faults caught in CI | met | 25 active table rows caught, 2 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults | release run, ci part |
-| CI within 20 minutes | met | 15 min 55 s for the ci part of the release run on a fresh clone with an empty build folder | release run, ci part |
+| CI within 20 minutes | met | 15 min 55 s for the ci part of the release run on a fresh clone with an empty build folder, 12 min 56 s for `.ci/run` on a clean clone with an empty HOME at b742a6f | release run, ci part, CI dry run |
 
 ## Known issues
 
