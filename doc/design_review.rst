@@ -1,7 +1,7 @@
 Design review
 =============
 
-The board's plan was reviewed before any design work, against the customer's requirements only. Each finding below is a concrete case that breaks the plan, worked through step by step, with its severity, the fix now in the design, the tests and runs that cover it and their latest result. Findings 1 to 12 come from the first review. Findings 13 to 16 come from a second review of the fixed plan. Findings 17 to 25 come from a third review of the Ethernet ports, the register protocol with the bus grant, and the readout and spy memory once they were built, findings 26 to 34 from a fourth review of the run-time reference phase trim, and findings 35 to 39 from a fifth review of the charge-dependent windows, each in a table of their own below. A later change of the architecture gets the same review and adds rows here.
+The board's plan was reviewed before any design work, against the customer's requirements only. Each finding below is a concrete case that breaks the plan, worked through step by step, with its severity, the fix now in the design, the tests and runs that cover it and their latest result. Findings 1 to 12 come from the first review. Findings 13 to 16 come from a second review of the fixed plan. Findings 17 to 25 come from a third review of the Ethernet ports, the register protocol with the bus grant, and the readout and spy memory once they were built, findings 26 to 34 from a fourth review of the run-time reference phase trim, findings 35 to 39 from a fifth review of the charge-dependent windows, and findings 40 to 44 from a sixth review of the operation hardening of release 1.2, each in a table of their own below. A later change of the architecture gets the same review and adds rows here.
 
 A result says pass or fail only where the test has run and its result file shows it. The runs are listed with their figures after the tables.
 
@@ -306,6 +306,54 @@ The plan of the charge-dependent M1 and M2 windows was reviewed, with the requir
      - Pass in the release 1.1 run. The model's unit test and the engine bench's hand case give the wrapped index 0, and in charge_window_non_covering the sent candidates keep 4,960 hits outside their window, 1,893 with a wrapped index, every crossing matching the model
 
 The reviewer also found sound the release 1.0 results with CHARGE_WINDOWS zero, the nearest hit in each set's window for covering windows, indices of 5 and 4 bits and a 13-bit address with the shared widths, a span that fits the search vectors at every field limit, and the latency sums of 45 cycles from the reference time, 47.5 of 48 cycles from the latest front-end bit and 18 cycles in the trigger path with 9 in the slice.
+
+Review of the operation hardening
+---------------------------------
+
+Release 1.2 masks and counts bad lanes on the board, guards the crossing clock's frequency and stretches the PHY resets. Its plan was reviewed, with the requirements, the specification, the clock and reset plan, the budgets and the lane notes, by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 6 27 17 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 40
+     - Lane 29 drifts past LANE_ERROR_LIMIT while running and sweeps again. The sweep and the lock orbit take about 24,600 crossings, some 0.8 ms without commands, so about 80 accepts are lost at 100 kHz, and a RESYNC or counter reset in that time is lost too. ACCEPT_COUNT and the records show nothing, and every later accept number lies about 80 below the other boards'. Zeroing failing words also drops an L1A on a bit error anywhere in its word.
+     - high
+     - Dropped fast-command words and crossings with lane 29 inactive are counted in COMMAND_ERRORS and set error flag bit 5 in the next record. While RUN is one, lane 29 past its limit only raises CORE_STATUS bit 4, and the host relocks it at a resync.
+     - Case command_drops, lane unit test of the word checks
+     - Not run yet
+   * - 41
+     - A frame check against the previous word's frame bit fails word n and word n + 1 for one flipped frame bit on word n. Two words are zeroed, three errors counted, and a command in word n + 1 is lost.
+     - medium
+     - After lock the frame bit is checked against a toggle phase taken at lock, and each failing word is counted once in WORD_ERRORS.
+     - Case frame_bit_flip, lane unit test of the word checks
+     - Not run yet
+   * - 42
+     - A test stand at 38.0 MHz turns the guard off in CLOCK_CONTROL. The scan's first step writes CLOCK_CONTROL 1 as a whole word and clears the bit, the next measurement trips the guard, the fast-command lane never locks and the trim fails. A system reset clears the bit too.
+     - medium
+     - The guard's enable is bit 0 of its own register, CLOCK_GUARD, kept through every reset and cleared only at configuration.
+     - Case with the guard off during a scan, clock monitor unit test
+     - Not run yet
+   * - 43
+     - Counting the PHY reset stretch on the oscillator pad adds a clock that the clock table does not name, so the crossing check stops on it, and three crossings (board reset into the counter, the stretch into the system clock, the PHY reset outputs) have no row.
+     - medium
+     - The stretch counts on the system clock in the power-up domain after the power-up release. While the system PLL is unlocked the power-up reset already holds the PHYs, so no clock or crossing is added.
+     - Structural crossing check, case with a board_reset_n pulse of one system cycle, reset unit test
+     - Not run yet
+   * - 44
+     - A crossing clock at 43.5 MHz trips the guard. A soft reset clears the meter and releases the guard, and for up to 1 ms the core runs above its routed limit, accepts table and lane writes that every reset keeps, and can send candidates.
+     - medium
+     - The guard's verdict, its count of measurements in the band and the last measurement are kept through every reset. Only two successive measurements in the band release it.
+     - Case with a soft reset while the guard is tripped, clock monitor unit test
+     - Not run yet
+
+The reviewer also found sound a tracker per side, which waits at most 13 cycles for a judgement (3 on the right) against 27 cycles between a lane's judgements, the zeroing in the capture stage, which keeps the early tap and the latency of 45 cycles, the deskew lag taken again at the BC0 that completes a relock with the fast-command read slot unchanged, the band of 39.0 to 41.0 MHz, which holds 40.083 MHz and lies below 42.96 MHz, the guard joining the reset row of the PLL lock, and about 20 to 25 LUT4 per lane with the device at 67 %.
 
 Runs
 ----

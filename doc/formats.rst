@@ -111,6 +111,8 @@ A lane declares word lock only after one full orbit with no frame or parity erro
 
 A lane that is not locked, is masked by the host, or has an arrival margin error delivers zero pads.
 
+Once locked, a lane checks the frame bit of every word against a toggle phase taken at lock, and the marker against its expected position. A word that fails either check is delivered as zero pads, and a failing fast-command word decodes no command. A lane with more than LANE_ERROR_LIMIT failing words in one of its orbits is masked, counts the trip and a lock loss, sweeps its eye again and relocks. The fast-command lane does not trip while RUN is one.
+
 Crossing grid and read points
 -----------------------------
 
@@ -210,11 +212,12 @@ Address  Name                        Mode Content
 0x000001 FIRMWARE_VERSION            RO   build constant
 0x000002 GEOGRAPHIC_ADDRESS          RO   bits 0-4
 0x000003 SOFT_RESET                  WO   bit 0 system, 1 core, 2 PHY receive A, 3 PHY receive B
-0x000004 CLOCK_STATUS                RO   bit 0 crossing PLL locked, 1 system PLL locked, 2 core ready, 3 crossing clock present, 4 grid phase good, 5 right grid phase good, while scanning the grids' own verdicts
+0x000004 CLOCK_STATUS                RO   bit 0 crossing PLL locked, 1 system PLL locked, 2 core ready, 3 crossing clock present, 4 grid phase good, 5 right grid phase good, while scanning the grids' own verdicts, 6 crossing clock guard tripped
 0x000005 CROSSING_CLOCK_FREQUENCY    RO   crossing-clock cycles in the last 1 ms of system clock
 0x000006 CLOCK_CONTROL               RW   bit 0 scan (a lost grid verdict does not restart its divider), bit 1 re-arm both grids (self-clearing), bit 2 restart both dividers (self-clearing)
 0x000007 REFERENCE_PHASE             RW   write: bits 0-7 signed steps to move the phase reference, one eighth of a VCO period each, positive later. Read: bits 0-7 signed offset from the build's phase, bit 31 busy
 0x000008 SCRATCH                     RW   free
+0x00000B CLOCK_GUARD                 RW   bit 0 guard off. Read: bit 0 as written, bit 1 guard tripped
 0x000010 READOUT_CONTROL             RW   bit 0 enable, bit 1 send on port B instead of A
 0x000011 READOUT_DESTINATION         RW   IPv4 address of the readout host
 0x000012 READOUT_PORT                RW   bits 0-15, UDP port of the readout host
@@ -246,7 +249,7 @@ These are reached through the core bridge. An access while the core is not ready
 Address  Name                        Mode Content
 ======== =========================== ==== ================================================
 0x010000 CORE_CONTROL                RW   bit 0 RUN (candidates are sent only while set), bit 1 resync request (self-clearing), bit 2 counter clear (self-clearing)
-0x010001 CORE_STATUS                 RO   bit 0 running, 1 grid good, 2 crossing counter set, 3 resync in progress
+0x010001 CORE_STATUS                 RO   bit 0 running, 1 grid good, 2 crossing counter set, 3 resync in progress, 4 fast-command lane past LANE_ERROR_LIMIT while running
 0x010002 ORBIT_LENGTH                RW   crossings per orbit, default 3564
 0x010003 OUTPUT_DELAY                RW   crossings added before the sorter transmitters, default from the latency derivation
 0x010004 NEIGHBOR_READ_DELAY         RW   crossings from reference time to the search read, default 5
@@ -257,12 +260,15 @@ Address  Name                        Mode Content
 0x010009 ACCEPT_COUNT                RO   level-1 accepts since the last event counter reset
 0x01000A EYE_DWELL                   RW   crossings per eye-scan point, default 64
 0x01000B SEARCH_CONTROL              RW   bit 0 CHARGE_WINDOWS (one searches M1 and M2 in window sets 0 and 1, zero in set 0 alone), default 0
+0x01000D LANE_ERROR_LIMIT            RW   bits 0-11, failing words per orbit above which a lane is masked and swept again, default 2047
+0x01000E COMMAND_ERRORS              RO   bits 0-15 fast-command words dropped, 16-31 crossings with lane 29 inactive
 0x010100 LANE_CONTROL(k)             RW   0x010100 + 16k: bits 0-1 read slot, bit 8 relock (self-clearing)
 0x010101 LANE_STATUS(k)              RO   bit 0 locked, 1 margin error, 2-4 state, 8-14 delay tap, 16-19 bit alignment, 20-23 arrival, 24-26 deskew offset
-0x010102 FRAME_ERRORS(k)             RO   count
+0x010102 FRAME_ERRORS(k)             RO   count, frame bits against the toggle phase taken at lock
 0x010103 PARITY_ERRORS(k)            RO   count, misplaced BC0 markers included
 0x010104 LOCK_LOSSES(k)              RO   count
 0x010105 MARGIN_ERRORS(k)            RO   count
+0x010107 WORD_ERRORS(k)              RO   bits 0-15 failing words, each counted once, 16-31 LIMIT_TRIPS, times the lane passed LANE_ERROR_LIMIT
 0x011000 WINDOW_LOW(i)               RW   0x011000 + 2i: entry bits 0-31 of seed i
 0x011001 WINDOW_HIGH(i)              RW   0x011001 + 2i: entry bits 32-45, writing it updates the entry
 0x012000 ACCEPT_LATENCY              RW   bits 0-7, crossings from the accepted crossing to its L1A

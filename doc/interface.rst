@@ -69,9 +69,10 @@ BOARD_ID                 0x4C314D55  "L1MU" in ASCII
 FIRMWARE_VERSION         build       build constant
 GEOGRAPHIC_ADDRESS       pins        geographic_address synchronized to the system clock
 SOFT_RESET               0           reads zero, a one in a bit asserts that domain's reset
-CLOCK_STATUS             live        status bits, none latched, bit 2 low while bit 0 or bit 3 is low
-CROSSING_CLOCK_FREQUENCY 0           updated every 125,000 system cycles, 40,000 at 40.000 MHz
+CLOCK_STATUS             live        status bits, none latched, bit 2 low while bit 0 or bit 3 is low or bit 6 is high
+CROSSING_CLOCK_FREQUENCY 0           updated every 125,000 system cycles, 40,000 at 40.000 MHz, kept through every reset, zero only after configuration
 CLOCK_CONTROL            0           cleared by a system reset, which ends a scan
+CLOCK_GUARD              0           bit 0 guard off, kept through every reset, zero only after configuration. Read: bit 0 as written, bit 1 guard tripped
 REFERENCE_PHASE          0           offset kept through every reset, zero only after configuration, like the PLL itself
 SCRATCH                  0           free
 READOUT_CONTROL          0           readout disabled, kept through a system reset
@@ -114,6 +115,8 @@ The host centres the reference once per board with the following scan and keeps 
 #. When a differs from a0 by 2 modulo 4, the scan kept the other divider phase. Write REFERENCE_PHASE -16 if the chosen position lies at or after the scan's start, +16 otherwise, and wait until bit 31 falls. Write CLOCK_CONTROL 4, wait up to 100 us for CLOCK_STATUS bits 2, 4 and 5 and read the arrival again once the lane has locked. It must now be a + 2 after -16 and a - 2 after +16, modulo 12.
 #. Request a resync and calibrate the read slots as in the table load sequence below.
 
+A crossing clock guard trip during the scan holds the core in reset, so the fast-command lane cannot lock and a grid verdict read then means nothing. Before each step the host reads CLOCK_STATUS bit 6, and when it is set it waits for the guard's release and starts the scan again from step 1. The scan writes CLOCK_CONTROL as a whole word, which leaves the guard alone, because the guard's enable lives in CLOCK_GUARD.
+
 The host may load the tables while the lanes lock. The move and the restart of step 7 reset the core, so no table write may be in flight from the REFERENCE_PHASE write until CLOCK_STATUS bit 2 is back, or it ends with a bus error.
 
 With fewer than 4 common positions the host moves the reference to the middle of the left run, or of the right run when the left has none, writes CLOCK_CONTROL 4 and waits up to 100 us for bits 4 and 5. The restart loop then settles both dividers on the phases that pass at that position, the pairing check included, and the host scans again from step 1. A second scan with fewer than 4 common positions means that the two sides' insertions differ by more than the window allows, and the board is out of its specification.
@@ -150,7 +153,7 @@ The RW registers of the core block and the window shadow have power-up values an
 Register            Power-up  Details
 =================== ========= ===========================================================
 CORE_CONTROL        0         bit 0 RUN, kept through every reset
-CORE_STATUS         0         bit 0 reads RUN, bits 1-3 live
+CORE_STATUS         0         bit 0 reads RUN, bits 1-3 live, bit 4 the fast-command lane passed LANE_ERROR_LIMIT while running, cleared by a relock of lane 29 and by a core reset
 ORBIT_LENGTH        3564      bits 0-11
 OUTPUT_DELAY        0         bits 0-3, whole crossings
 NEIGHBOR_READ_DELAY 5         bits 0-2, crossings
@@ -161,12 +164,15 @@ CROSSING_COUNTER    0         bits 12-15 read zero, cleared by a core reset
 ACCEPT_COUNT        0         32 bits, cleared by EVENT_COUNTER_RESET and by a core reset
 EYE_DWELL           64        bits 0-15, values below 3 are taken as 3
 SEARCH_CONTROL      0         bit 0 CHARGE_WINDOWS, bits 1-31 read zero, kept through every reset like the other settings, written only while RUN is zero, otherwise a bus error
+LANE_ERROR_LIMIT    2047      bits 0-11, failing words per orbit that a lane may show, kept through every reset, written at any time
+COMMAND_ERRORS      0         bits 0-15 dropped fast-command words, bits 16-31 crossings with lane 29 inactive, each 16 bits, saturating, cleared by counter clear and by a core reset
 LANE_CONTROL(k)     0         read slot in bits 0-1, reads back the read slot only
 LANE_STATUS(k)      0         cleared by a core reset, state codes below, read through the lane unit
 FRAME_ERRORS(k)     0         16 bits, saturating at 0xFFFF
 PARITY_ERRORS(k)    0         16 bits, saturating
 LOCK_LOSSES(k)      0         16 bits, saturating
 MARGIN_ERRORS(k)    0         16 bits, saturating, one count each time the error appears
+WORD_ERRORS(k)      0         bits 0-15 failing words, bits 16-31 LIMIT_TRIPS, each 16 bits, saturating
 WINDOW_LOW(i)       0         write stages bits 0-31, read returns the committed entry
 WINDOW_HIGH(i)      0         write commits bits 32-45 with the staged low word
 MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero, otherwise a bus error
@@ -175,7 +181,7 @@ MOMENTUM(s, a)      undefined bits 0-8, read and written only while RUN is zero,
 * One staging register holds the last WINDOW_LOW write for all seeds, so the low and high words of one entry are written back to back.
 * A read slot of 3 is stored but matches no grid slot, so the lane then captures no word and decodes no fast command. The host writes only 0 to 2.
 * A momentum read that gets no answer from the trigger path in 32 core cycles ends with a bus error.
-* Registers 1 to 5 of a lane (LANE_STATUS to MARGIN_ERRORS) are read through the lane unit, whose read data is valid LANE_READ_LATENCY core cycles after the register block selects the lane and register. The board top sets LANE_READ_LATENCY to 3, and the block waits that long before it answers. A write to these registers, or any access to offsets 6 to 15 of a lane, ends with a bus error.
+* Registers 1 to 5 and 7 of a lane (LANE_STATUS to MARGIN_ERRORS, and WORD_ERRORS) are read through the lane unit, whose read data is valid LANE_READ_LATENCY core cycles after the register block selects the lane and register. The board top sets LANE_READ_LATENCY to 3, and the block waits that long before it answers. A write to these registers, or any access to offset 6 or to offsets 8 to 15 of a lane, ends with a bus error.
 * The block decodes every access one core cycle after the request, so every core access takes one cycle more than its own step.
 * RUN guards the window and momentum tables and SEARCH_CONTROL. Every other RW register takes a write while running. A refused SEARCH_CONTROL write changes nothing, and a read is answered at any time.
 * A CORE_CONTROL write (RUN, resync or counter clear) never changes SEARCH_CONTROL.
@@ -397,7 +403,34 @@ A write to a LANE_CONTROL read slot while running
     The new slot takes effect in the next core cycle, for the margin check, the capture and the deskew write, and the lane is not moved or corrected. A data lane may then deliver the word of a neighboring crossing, raise margin errors, or lose lock through misplaced markers. A new slot on the fast-command lane moves the reference time, the transmitters' load slot and so the output timing. Outputs are defined again after the next resync. The host changes read slots only while RUN is zero.
 
 A relock request during lock
-    The request restarts the lane from tap 0 of the eye sweep, whatever stage it was in. LOCK_LOSSES counts only a lock lost under the two-orbit marker rule, so a relock is never counted, locked or not.
+    The request restarts the lane from tap 0 of the eye sweep, whatever stage it was in. LOCK_LOSSES counts only a lock lost under the two-orbit marker rule or by the error limit, so a relock is never counted, locked or not.
+
+A relock request against a lane's own sweep after a trip
+    A relock write while the lane sweeps after passing LANE_ERROR_LIMIT restarts the sweep from tap 0. A trip and a relock in the same core cycle give one sweep, and LIMIT_TRIPS and LOCK_LOSSES count the trip. A relock of lane 29 clears CORE_STATUS bit 4.
+
+A resync during a lane's sweep
+    The resync does not reach a lane that is not locked. The lane takes its deskew offset from its first BC0 marker after it has locked again, so it returns at its fixed latency whether the resync came before or after, and outputs are defined again after the resync as usual.
+
+A LANE_ERROR_LIMIT write while running
+    Every lane compares its count of the present orbit with the new limit within three core cycles of the write. The count is not cleared, so a lower limit trips a lane whose count already passes it, at its next failing word.
+
+A crossing clock guard trip
+    The core is held in reset from the trip, with the outcomes of a core reset above, and CLOCK_STATUS bits 2 and 6 show it. The system block keeps answering. The core is released after two successive measurements in the band, or at once when the host writes CLOCK_GUARD bit 0, and the board is back at its fixed latency after the next resync.
+
+A guard trip during a phase-reference scan
+    The point being scanned gives no lock, because the core is held. The host sees CLOCK_STATUS bit 6 before the next step, waits for the release and starts the scan again from its first step (section "Reference phase and receive delays").
+
+A guard trip together with a clock loss
+    The stopped clock measures low and trips the guard, and the PLL loses lock. The core is released only when the PLL has locked, both grids are good and two successive measurements lie in the band, whichever comes last, which is 2 to 3 ms after the clock returns.
+
+A soft reset while the guard is tripped
+    A system reset keeps the verdict, the count of measurements in the band and CROSSING_CLOCK_FREQUENCY, so it releases nothing. A core soft reset ends with the core still held until the guard releases.
+
+The guard's enable written while tripped
+    Writing CLOCK_GUARD bit 0 releases the guard at once, and the core follows as after any release. Writing the bit back to zero arms the guard, and the next measurement outside the band trips it again.
+
+A system reset during the PHY reset stretch
+    The stretch and the MDIO start-up run in the power-up domain, so a system reset changes neither. The PHY reset pins rise PHY_RESET_CYCLES system cycles after the power-up release, and the MDIO start-up writes begin 20 ms later, whatever system resets come between. A board_reset_n pulse restarts both.
 
 RESYNC and BC0 in the same fast-command word
     The RESYNC is applied first, so the BC0 of the same word is the resync's BC0. It sets the counter at once, and the grid crossing that the word starts counts 0.

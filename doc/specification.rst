@@ -23,12 +23,49 @@ A lane declares word lock by the rule in Data formats, section "Lock rule". The 
 After lock the lane keeps its own orbit position and checks every word against it.
 
 * Every word whose parity disagrees with the marker expected at that position counts one parity error. A single bit error therefore counts one, on a BC0 word or any other, and never unlocks the lane. A marker that moved within the orbit counts two, one where it is missing and one where it appears.
+* The frame bit is checked against a toggle phase taken from the word that completed the lock, not against the previous word. One flipped frame bit therefore fails one word.
 * A marker that is missing from its expected position in two successive orbits unlocks the lane and counts one lock loss. The lane has then moved by whole crossings, and its old deskew offset would deliver the wrong crossing.
 * A marker whose deskew position disagrees with the offset taken at lock also counts one parity error, and two such markers in successive orbits unlock the lane in the same way.
 * An unlocked lane is masked at once. It runs the lock rule again at the same tap and alignment, and on success takes a new deskew offset from its next BC0 marker.
-* Frame errors are counted and never unlock a lane on their own.
+* Frame errors never unlock a lane by the marker rule. They count towards the error limit below.
 
 A lane delivers zero pads while it is unlocked, masked in LANE_MASK, flagged with an arrival margin error, without a valid deskew offset, or with its offset outside the range of a tap (section "Deskew"). LANE_ACTIVE shows the lanes that deliver data. The fast-command lane obeys the same rules. While it is not active no fast command is decoded, and the crossing counter runs on unchecked.
+
+Failing words
+~~~~~~~~~~~~~
+
+A locked lane checks every word it stores. A word fails when its frame bit differs from the toggle phase or its marker disagrees with the marker expected at its position. A failing word is delivered as zero pads for its crossing, at both deskew taps, and a failing fast-command word decodes no command. The check and the zeroing sit in the lane's capture stage, which writes the word's flag beside it and clears the payload on its way into the deskew buffer, so no latency cycle is added. The model zeroes the same words, and the testbench still compares crossing by crossing.
+
+Each failing word is counted once in WORD_ERRORS(k), whatever number of checks it fails. FRAME_ERRORS(k) and PARITY_ERRORS(k) count the checks as before.
+
+* A flipped payload or parity bit fails one word and counts one parity error.
+* A flipped frame bit also breaks the parity, so it fails one word and counts one frame error and one parity error.
+* Two flipped payload bits keep the parity and the frame bit, so the word passes with a wrong payload. The checks cannot see it.
+
+Error limit
+~~~~~~~~~~~
+
+A locked front-end or neighbor lane counts its failing words from the start of each of its own orbits. When the count passes LANE_ERROR_LIMIT, the lane trips. It leaves lock and is masked from the next core cycle, counts the trip in LIMIT_TRIPS(k) and in LOCK_LOSSES(k), and sweeps its eye from tap 0 as a relock request would. It then relocks and takes its deskew offset from its next BC0 marker, as after every relock, so it returns at its fixed latency without a host write.
+
+LANE_ERROR_LIMIT is 2,047 after configuration and lies in 0 to 4,095. The default trips a lane whose words fail more often than not within an orbit. A lane whose sampling point has crossed a bit edge reads every word one bit off. With busy payloads about three words in four then fail, because half the frame bits and half the parities come out wrong, which is 2,673 of 3,564. A quiet lane one bit off passes both checks except around BC0 (section "Link word and lock"), and the marker rule unlocks it. A lane with a worn eye and sparse errors keeps its tap, and only its failing words are lost. A host that wants a lane centred again sooner writes a lower limit.
+
+The fast-command lane follows the same rule while RUN is zero. While RUN is one it does not trip, because a sweep takes about 0.8 ms with the default EYE_DWELL, some 80 accepts at 100 kHz, in which no command would be decoded. Passing the limit then sets CORE_STATUS bit 4, which stays set until the lane is relocked or the core is reset, and the host relocks the lane at its next resync. Its read slot is never moved by the board.
+
+Lost commands
+~~~~~~~~~~~~~
+
+A lost L1A shifts every later accept number against the other boards, so the timing unit counts what it could not decode. At the command read of every grid crossing (grid slot 2) it counts a dropped command word when lane 29 is active and its word failed, and a crossing with lane 29 inactive otherwise. Both counts are kept in COMMAND_ERRORS. Either event raises a pending flag, which the next accept queued takes into its record as error flag bit 5 and which is then cleared. Counter clear and a core reset clear the flag.
+
+After a core reset COMMAND_ERRORS counts every crossing until lane 29 is active again, so the host clears the counters before it sets RUN, as its procedure does.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A relock write while a lane sweeps after a trip starts the sweep again from tap 0, as every relock does.
+* A trip and a relock write in the same core cycle give one sweep, and the trip is counted.
+* A resync while a lane sweeps does not reach the lane. The lane takes its offset from its first BC0 marker after lock, as it would without the resync.
+* A LANE_ERROR_LIMIT write while running takes effect within three core cycles in every lane. The count of the present orbit is kept and compared with the new limit.
+* A relock of lane 29 while RUN is one clears CORE_STATUS bit 4 at once, and the lane sweeps as usual.
 
 Eye centering
 ~~~~~~~~~~~~~
@@ -90,6 +127,26 @@ Other parts of the design were written for 40.000 MHz.
 * The crossing PLL keeps its settings. Its VCO runs at 481.0 MHz, inside the ECP5 VCO range of 400 to 800 MHz.
 * CROSSING_CLOCK_FREQUENCY counts over 125,000 system cycles and reads about 40,079 on the LHC clock. The counter and the clock-presence rule do not depend on the frequency.
 * The clocking unit test runs the crossing clock at 40.000 MHz with up to 50 ppm of drift. The top-level testbench runs it at 40.000 MHz with 20 ppm of wander in most cases, and at 40.083 and 40.075 MHz without wander in two CI cases, each with the oscillator and both PHY receive clocks at their opposite tolerance limits (testbench note, section "Cases").
+
+Crossing clock guard
+~~~~~~~~~~~~~~~~~~~~
+
+A crossing clock inside the PLL's lock range but above 42.96 MHz, the highest frequency that the routed core supports (note "Interface timing budgets"), passes every grid check while core paths fail. The clock monitor therefore judges each measurement of CROSSING_CLOCK_FREQUENCY against a fixed band of 39,000 to 41,000 counts, 39.0 to 41.0 MHz, both limits inside the band. The band holds the highest crossing clock of 40.083 MHz and lies below 42.96 MHz.
+
+* While the guard is on, one measurement outside the band trips it. CLOCK_STATUS bit 6 rises and the core is held in reset as a loss of the crossing PLL's lock holds it.
+* Two successive measurements inside the band release it. The lanes then sweep and relock, and the board is back at its fixed latency at the next resync, as after a clock loss.
+* The guard is released after configuration, so a board starts without waiting 2 ms for measurements.
+* The verdict, the count of successive measurements in the band and the last measurement are kept through every reset and set only at configuration, so a soft reset cannot release a tripped guard. The meter's window restarts at a system reset.
+* CLOCK_GUARD bit 0 turns the guard off. The bit is kept through every reset and cleared only at configuration, so the scan procedures, which write CLOCK_CONTROL as a whole word, and a system reset leave it alone. Turning the guard off releases it at once, and turning it on again lets the next measurement judge.
+
+A measurement takes 1 ms, so a trip follows a frequency step after 1 to 2 ms and a release after 2 to 3 ms. A stopped clock measures low and trips the guard too, unless the stop lasts less than about 25 us, which costs fewer than 1,000 counts.
+
+Requests that meet:
+
+* A trip during a phase-reference scan holds the core, so the point being measured gives no lock. The host's scan reads CLOCK_STATUS bit 6, waits for the release and starts the scan again from its first step.
+* A trip together with a clock loss holds the core until the PLL has locked, both grids are good and two successive measurements lie in the band, whichever comes last.
+* A system reset while the guard is tripped keeps the verdict. A core soft reset then ends with the core still held until the guard releases.
+* Writing CLOCK_GUARD bit 0 while the guard is tripped releases it at once. Writing it back to zero arms the guard for the next measurement, which trips it again if the clock is still out of the band.
 
 Read slots
 ~~~~~~~~~~
@@ -299,9 +356,9 @@ The board has one reset per clock domain, released synchronously in that domain.
    * - System
      - board_reset_n, power-up until the system PLL locks, SOFT_RESET bit 0
      - register bus, system side of the core bridge, system block registers, clock monitor, MAC transmitters, readout packer and event FIFO read side
-     - core block settings, sequence state and reply caches of both ports, the PORT_* and READOUT_* settings, the MDIO master and its PHY configuration, event FIFO write side and commit pointer
+     - core block settings, sequence state and reply caches of both ports, the PORT_* and READOUT_* settings, the MDIO master and its PHY configuration, the PHY reset stretch, CLOCK_GUARD, the guard's verdict and the last frequency measurement, event FIFO write side and commit pointer
    * - Core
-     - board_reset_n, system PLL unlocked, crossing PLL unlocked, either grid phase check failing, SOFT_RESET bit 1
+     - board_reset_n, system PLL unlocked, crossing PLL unlocked, crossing clock guard tripped, either grid phase check failing, SOFT_RESET bit 1
      - lane receivers (unlocked, masked, counters cleared), timing unit (counter not set, accept number cleared), trigger pipeline, transmitters, core side of the bridge, spy (stopped), event FIFO write side
      - window and momentum tables, window shadow, every RW register of the core block (LANE_CONTROL read slots, LANE_MASK, RUN and the others)
    * - PHY receive A, B
@@ -310,6 +367,8 @@ The board has one reset per clock domain, released synchronously in that domain.
      - frame FIFO read side and committed frames, the other port
 
 The RW registers of the core block have power-up values and no reset at all, so board_reset_n keeps them too. A SOFT_RESET bit asserts its domain for 16 system cycles.
+
+The PHY reset pins follow the power-up domain with a stretch. They stay low while the power-up reset is asserted and for PHY_RESET_CYCLES more system cycles after its release (1,250,000, 10 ms, an assumed PHY figure), so a pulse of one system cycle on board_reset_n still gives each PHY its whole reset. The count runs on the system clock in the power-up domain, and while the system PLL is unlocked the power-up reset already holds the PHYs, so no clock or crossing is added. The MDIO start-up waits its 20 ms from the end of the stretch. A system reset during the stretch touches neither.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -415,6 +474,8 @@ Bit   Set when
 1     row n has the counter not set
 2     row n has the resync bit, or resync_active was high when the L1A was read
 3     a record was dropped, at the queue or at the event FIFO, since the previous record in accept order
+4     the delay settings lie outside the rows' range (section "Latency pipeline")
+5     a fast-command word was dropped or lane 29 was inactive since the previous accept queued (section "Lost commands")
 ===== =====================================================================================
 
 Bit 2 covers an L1A read together with a RESYNC at any ACCEPT_LATENCY, because the timing unit raises resync_active in the cycle of the accept pulse. EVENT_COUNTER_RESET and L1A in one word give accept number 1, because the timing unit clears the count before it counts the accept.
@@ -434,7 +495,7 @@ Bytes   Field          Content
 12-15   lane mask      LANE_ACTIVE at crossing n, bit k for receive lane k
 16-17   error flags    bit 0 RUN low, 1 counter not set, 2 resync in progress, 3 records
                        dropped since the previous record, 4 delay settings outside the
-                       rows' range, others zero
+                       rows' range, 5 commands lost, others zero
 18-67   row n - 1      bits 0-389 of the latency pipeline row
 68-117  row n          bits 0-389 of the latency pipeline row
 118-167 row n + 1      bits 0-389 of the latency pipeline row
