@@ -47,7 +47,7 @@ Error limit
 
 A locked front-end or neighbor lane counts its failing words from the start of each of its own orbits. When the count passes LANE_ERROR_LIMIT, the lane trips. It leaves lock and is masked from the next core cycle, counts the trip in LIMIT_TRIPS(k) and in LOCK_LOSSES(k), and sweeps its eye from tap 0 as a relock request would. It then relocks and takes its deskew offset from its next BC0 marker, as after every relock, so it returns at its fixed latency without a host write.
 
-LANE_ERROR_LIMIT is 2,047 after configuration and lies in 0 to 4,095. The default trips a lane whose words fail more often than not within an orbit. A lane whose sampling point has crossed a bit edge reads every word one bit off. With busy payloads about three words in four then fail, because half the frame bits and half the parities come out wrong, which is 2,673 of 3,564. A quiet lane one bit off passes both checks except around BC0 (section "Link word and lock"), and the marker rule unlocks it. A lane with a worn eye and sparse errors keeps its tap, and only its failing words are lost. A host that wants a lane centred again sooner writes a lower limit.
+LANE_ERROR_LIMIT is 2,047 after configuration and lies in 0 to 4,095. The default trips a lane whose words fail more often than not within an orbit. A lane whose sampling point has crossed a bit edge reads every word one bit off. With busy payloads about three words in four then fail, because half the frame bits and half the parities come out wrong, which is 2,673 of 3,564. A quiet lane one bit off fails at least every second word, because its frame position then holds a payload bit, which stays zero, or the parity bit, which toggles in the opposite phase. A lane with a worn eye and sparse errors keeps its tap, and only its failing words are lost. A host that wants a lane centred again sooner writes a lower limit.
 
 The fast-command lane follows the same rule while RUN is zero. While RUN is one it does not trip, because a sweep takes about 0.8 ms with the default EYE_DWELL, some 80 accepts at 100 kHz, in which no command would be decoded. Passing the limit then sets CORE_STATUS bit 4, which stays set until the lane is relocked or the core is reset, and the host relocks the lane at its next resync. Its read slot is never moved by the board.
 
