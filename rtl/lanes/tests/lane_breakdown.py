@@ -67,7 +67,7 @@ def classify(name, single=False, strict=True):
         return "lane %d" % int(match.group(1)), function
     if name.startswith("counters."):
         return "shared", "error counters"
-    if name.startswith("input_pads["):
+    if name.startswith("input_pads[") or name.startswith("reset_stage_"):
         return "shared", "input stage"
     if re.match(r"^(lane_read_data|group_status|group_index|group_register|counter_value|lane_valid|selected_)", name):
         return "shared", "register read"
