@@ -29,6 +29,7 @@ module core_registers #(
   output reg  [59:0]  read_slot,
   output reg  [29:0]  relock,
   output reg          charge_windows,
+  output reg  [11:0]  lane_error_limit,
 
   // STATUS
   input  wire         running,
@@ -39,6 +40,8 @@ module core_registers #(
   input  wire [29:0]  lane_active,
   input  wire [31:0]  crossing_counter,
   input  wire [31:0]  accept_count,
+  input  wire         command_lane_limit,
+  input  wire [31:0]  command_errors,
 
   // LANE REGISTERS
   output reg  [4:0]   lane_select,
@@ -79,6 +82,8 @@ module core_registers #(
   localparam [23:0] ADDRESS_ACCEPT_COUNT = 24'h010009;
   localparam [23:0] ADDRESS_EYE_DWELL = 24'h01000A;
   localparam [23:0] ADDRESS_SEARCH_CONTROL = 24'h01000B;
+  localparam [23:0] ADDRESS_LANE_ERROR_LIMIT = 24'h01000D;
+  localparam [23:0] ADDRESS_COMMAND_ERRORS = 24'h01000E;
 
   localparam [2:0] IDLE = 3'd0;
   localparam [2:0] LANE_READ = 3'd1;
@@ -107,6 +112,7 @@ module core_registers #(
     eye_dwell = 16'd64;
     lane_mask = 30'd0;
     read_slot = 60'd0;
+    lane_error_limit = 12'd2047;
   end
 
   // WINDOW SHADOW
@@ -137,6 +143,8 @@ module core_registers #(
   localparam [3:0] SELECT_ACCEPT_COUNT = 4'd9;
   localparam [3:0] SELECT_EYE_DWELL = 4'd10;
   localparam [3:0] SELECT_SEARCH_CONTROL = 4'd11;
+  localparam [3:0] SELECT_LANE_ERROR_LIMIT = 4'd13;
+  localparam [3:0] SELECT_COMMAND_ERRORS = 4'd14;
   localparam [3:0] SELECT_NONE = 4'd15;
 
   reg        lane_block;
@@ -159,7 +167,7 @@ module core_registers #(
     lane <= address_lane;
     lane_hit <= 30'd1 << address_lane;
     lane_slot_register <= core_address[3:0] == 4'd0;
-    lane_unit_register <= core_address[3:0] != 4'd0 && core_address[3:0] <= 4'd5;
+    lane_unit_register <= core_address[3:0] != 4'd0 && (core_address[3:0] <= 4'd5 || core_address[3:0] == 4'd7);
     window_block <= core_address >= 24'h011000 && core_address < 24'h011080;
     momentum_block <= core_address >= 24'h020000 && core_address < 24'h030000;
     readout_block <= core_address >= 24'h012000 && core_address < 24'h016000;
@@ -179,6 +187,8 @@ module core_registers #(
       ADDRESS_ACCEPT_COUNT: select <= SELECT_ACCEPT_COUNT;
       ADDRESS_EYE_DWELL: select <= SELECT_EYE_DWELL;
       ADDRESS_SEARCH_CONTROL: select <= SELECT_SEARCH_CONTROL;
+      ADDRESS_LANE_ERROR_LIMIT: select <= SELECT_LANE_ERROR_LIMIT;
+      ADDRESS_COMMAND_ERRORS: select <= SELECT_COMMAND_ERRORS;
       default: select <= SELECT_NONE;
     endcase
   end
@@ -305,6 +315,11 @@ module core_registers #(
                 eye_dwell <= core_write_data[15:0];
               else
                 core_read_data <= {16'd0, eye_dwell};
+            SELECT_LANE_ERROR_LIMIT:
+              if (write_strobe)
+                lane_error_limit <= core_write_data[11:0];
+              else
+                core_read_data <= {20'd0, lane_error_limit};
             // The search takes CHARGE_WINDOWS with RUN at every crossing start, so a
             // write while running is refused to keep each run on one set of windows.
             SELECT_SEARCH_CONTROL:
@@ -318,7 +333,7 @@ module core_registers #(
               if (write_strobe)
                 core_error <= 1'b1;
               else
-                core_read_data <= {28'd0, resync_active, counter_set, grid_good, running};
+                core_read_data <= {27'd0, command_lane_limit, resync_active, counter_set, grid_good, running};
             SELECT_LANE_LOCKED:
               if (write_strobe)
                 core_error <= 1'b1;
@@ -339,6 +354,11 @@ module core_registers #(
                 core_error <= 1'b1;
               else
                 core_read_data <= accept_count;
+            SELECT_COMMAND_ERRORS:
+              if (write_strobe)
+                core_error <= 1'b1;
+              else
+                core_read_data <= command_errors;
             default:
               core_error <= 1'b1;
           endcase

@@ -1,10 +1,11 @@
-// Word lock, eye centering, read-slot capture and deskew for one receive lane.
+// Word lock, word checks, eye centering, read-slot capture and deskew for one receive lane.
 `default_nettype none
 
 module lane_receiver #(
     parameter EARLY_TAP = 1,
     parameter SEARCH_TAP = 1,
-    parameter RIGHT_SIDE = 0
+    parameter RIGHT_SIDE = 0,
+    parameter FAST_COMMAND = 0
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -29,8 +30,10 @@ module lane_receiver #(
     input  wire [1:0]  read_slot,
     input  wire        relock,
     input  wire        mask,
+    input  wire [11:0] error_limit,           // LANE_ERROR_LIMIT, copied locally below
+    input  wire        run,                   // RUN, taken only by the fast-command lane
 
-    // Eye sweep judgements go to the shared run tracker, which returns the center of the widest run.
+    // Eye sweep judgements go to the run tracker of the lane's side, which returns the center of the widest run.
     output reg         tap_judged,
     output reg         tap_judged_good,
     output reg         tap_judged_first,
@@ -43,13 +46,17 @@ module lane_receiver #(
     output wire [9:0]  search_word,
     output reg  [9:0]  captured_payload,
     output reg         captured_marker,
+    output reg         captured_failed,
     output wire        locked,
     output wire        active,
     output wire [31:0] status,
     output reg         frame_event,
     output wire        parity_count,
-    output reg         lock_loss_event,
-    output wire        margin_event
+    output wire        lock_loss_count,       // lock losses and limit trips
+    output wire        margin_event,
+    output reg         word_error_event,
+    output reg         trip_event,
+    output reg         limit_passed_running   // fast-command lane past its limit while RUN is one
 );
 
     localparam [2:0] STATE_IDLE    = 3'd0;
@@ -94,16 +101,28 @@ module lane_receiver #(
                search_read_delay, orbit_end_count, resync_seen, dwell})
     );
 
+    wire [11:0] limit;
+
+    local_copy #(
+        .WIDTH(12)
+    ) limit_copy (
+        .clock(clock),
+        .shared(error_limit),
+        .copy(limit)
+    );
+
     // HOST SETTINGS
     // Settings from the register block are registered here, so they take effect one cycle later.
     reg  [1:0] read_slot_held;
     reg        relock_held;
     reg        mask_held;
+    reg        run_held;
 
     always @(posedge clock) begin
         read_slot_held <= read_slot;
         relock_held <= relock;
         mask_held <= mask;
+        run_held <= FAST_COMMAND != 0 && run;
     end
 
     // BIT STREAM
@@ -206,6 +225,7 @@ module lane_receiver #(
     wire [1:0]  word_offset = alignment[1:0];
     wire        word_event = slot == alignment[3:2];
     wire [9:0]  word_payload = candidate[word_offset][9:0];
+    wire        word_frame = candidate[word_offset][10];
     wire        word_frame_error = frame_error[word_offset];
     wire        word_marker = marker[word_offset];
 
@@ -215,11 +235,14 @@ module lane_receiver #(
     // orbit count are up to date again when the next word is stored.
     reg         check_event;
     reg         check_marker;
+    reg         check_frame;
     reg         check_frame_error;
+    reg         frame_expected;
 
     always @(posedge clock) begin
         check_event <= !reset && word_event;
         check_marker <= word_marker;
+        check_frame <= word_frame;
         check_frame_error <= word_frame_error;
     end
 
@@ -293,8 +316,8 @@ module lane_receiver #(
         capture_previous <= placed[5];
     end
 
-    reg  [11:0] last_word;
-    reg  [11:0] previous_word;
+    reg  [12:0] last_word;
+    reg  [12:0] previous_word;
 
     // SCAN, ALIGNMENT AND LOCK CONTROL
     reg  [2:0]  state;
@@ -309,6 +332,7 @@ module lane_receiver #(
     reg         count_zero;
     reg         count_orbit_end;
     reg         count_timeout;
+    reg         lock_loss_event;
 
     wire [11:0] count_next = count + 12'd1;
     wire        counting = state == STATE_ACQUIRE || state == STATE_LOCKED;
@@ -332,6 +356,9 @@ module lane_receiver #(
     reg       lock_start;
     reg       tries_clear;
     reg       tries_step;
+
+    // A relock request or a limit trip, registered in one flip-flop, starts a new eye scan.
+    reg       rescan;
 
     // ALIGNMENT CHOICE
     // The clean flag of the present alignment is registered, so the choice waits one cycle after the lane
@@ -457,7 +484,7 @@ module lane_receiver #(
                 end
         endcase
 
-        if (relock_held) begin
+        if (rescan) begin
             state_next = STATE_SCAN;
             step_next = STEP_SETTLE;
             tap_action = TAP_ZERO;
@@ -469,11 +496,13 @@ module lane_receiver #(
 
     // SWEEP TRACKER HAND-OFF
     // Both directions are registered in the lane, so the tracker's paths across the chip end in flip-flops.
+    // The last-tap judgement is taken from the lane's own flag one cycle later. Taken from the target, it was
+    // merged with that flag, and the merged register sat between the tracker and the lock control.
     always @(posedge clock) begin
         tap_judged <= !reset && scan_evaluate;
         tap_judged_good <= scan_good;
         tap_judged_first <= tap_target == 7'd0;
-        tap_judged_last <= tap_target == 7'd127;
+        tap_judged_last <= target_last;
         sweep_ready <= !reset && sweep_done;
         if (sweep_done) begin
             sweep_good <= sweep_found;
@@ -502,25 +531,20 @@ module lane_receiver #(
             state <= state_next;
             step <= step_next;
 
-            // Count flags are taken from the next count, so no compare lies between the count and the lock
-            // control. A new ORBIT_LENGTH reaches the orbit-end flag at the next word. The count rests at
-            // zero outside a lock attempt, so the lock control clears it only on words and lock losses.
-            if (!counting) begin
+            // The count flags are registered from the present count, one cycle after it changes. Words come
+            // three cycles apart, so the flags are up to date before the next word is stored and checked, and no
+            // path runs through both a compare and the lock control. The count rests at zero outside a lock
+            // attempt, so the lock control clears it only on words and lock losses.
+            if (!counting)
                 count <= 12'd0;
-                count_zero <= 1'b1;
-                count_orbit_end <= orbit_end_count == 12'd0;
-                count_timeout <= 1'b0;
-            end else if (count_clear) begin
+            else if (count_clear)
                 count <= {11'd0, count_one};
-                count_zero <= !count_one;
-                count_orbit_end <= orbit_end_count == {11'd0, count_one};
-                count_timeout <= 1'b0;
-            end else if (count_step) begin
+            else if (count_step)
                 count <= count_next;
-                count_zero <= count_next == 12'd0;
-                count_orbit_end <= count_next == orbit_end_count;
-                count_timeout <= count_next == MARKER_TIMEOUT;
-            end
+
+            count_zero <= count == 12'd0;
+            count_orbit_end <= count == orbit_end_count;
+            count_timeout <= count == MARKER_TIMEOUT;
 
             if (tries_clear)
                 tries <= 4'd0;
@@ -531,7 +555,7 @@ module lane_receiver #(
 
             // Cleared from the present step rather than the next one, which keeps the word checks of
             // the lock attempt out of this path. The mark is only ever set in the settle step.
-            if (step != STEP_SETTLE || !tap_ready || (dwell && tick_seen) || relock_held)
+            if (step != STEP_SETTLE || !tap_ready || (dwell && tick_seen) || rescan)
                 tick_seen <= 1'b0;
             else if (tick_mark)
                 tick_seen <= 1'b1;
@@ -582,7 +606,7 @@ module lane_receiver #(
     assign locked = state == STATE_LOCKED;
 
     wire        capture_event = slot == capture_slot;
-    wire [11:0] chosen_word = capture_previous ? previous_word : last_word;
+    wire [2:0]  chosen_flags = capture_previous ? previous_word[12:10] : last_word[12:10];
     wire        write_bc0 = bc0_delay[1] && locked;
     wire        word_bc0 = state == STATE_ACQUIRE ? found_marker && orbit_end && word_marker && !word_frame_error
                          : locked && expected_marker;
@@ -592,11 +616,11 @@ module lane_receiver #(
     wire        reference_lost = write_bc0 && !offset_pending && lag_mismatch;
 
     always @(posedge clock) begin
-        frame_event <= word_checked && check_frame_error;
+        frame_event <= word_checked && check_frame != frame_expected;
         parity_event <= word_checked && (expected_marker ? !marker_good : check_marker);
         reference_event <= reference_lost;
-        lock_loss_event <= !reset && !relock_held && ((marker_lost && missed_orbit) || (reference_lost && missed_reference));
-        bc0_delay <= reset ? 2'd0 : {bc0_delay[0], capture_event && chosen_word[11]};
+        lock_loss_event <= !reset && !rescan && ((marker_lost && missed_orbit) || (reference_lost && missed_reference));
+        bc0_delay <= reset ? 2'd0 : {bc0_delay[0], capture_event && chosen_flags[1]};
         lag_fresh <= !reset && write_bc0 && offset_pending && lag_valid_reference;
 
         if (lock_start || !locked) begin
@@ -613,7 +637,7 @@ module lane_receiver #(
             offset_pending <= 1'b1;
             lag <= 5'sd0;
             lag_near <= 1'b0;
-        end else if (relock_held || lock_start || !locked) begin
+        end else if (rescan || lock_start || !locked) begin
             offset_pending <= 1'b1;
         end else if (resync_seen) begin
             offset_pending <= 1'b1;
@@ -624,14 +648,58 @@ module lane_receiver #(
         end
     end
 
+    // WORD CHECKS AFTER LOCK
+    // Until lock the expected frame bit follows each checked word, so the lock takes it from its BC0 word. Once
+    // locked it toggles with every word, so one flipped frame bit fails one word only. The result is stored with
+    // the word.
+    wire word_failed = locked && (word_frame != frame_expected || word_marker != expected_marker);
+    wire check_failed = last_word[12];
+    wire word_failing = word_checked && check_failed;
+
+    always @(posedge clock)
+        if (check_event)
+            frame_expected <= locked ? !frame_expected : !check_frame;
+
+    // ERROR LIMIT
+    // The count restarts with the word at position 0 of the lane's orbit. It is compared with the limit in
+    // every cycle, so a limit written while running applies to the present orbit.
+    reg  [11:0] failures;
+
+    wire over_limit = failures > limit;
+
+    // The fast-command lane does not trip while RUN is one. It raises its flag instead.
+    wire trip = !reset && locked && !rescan && over_limit && !run_held;
+
+    always @(posedge clock) begin
+        if (!locked || (word_checked && expected_marker))
+            failures <= {11'd0, word_failing};
+        else if (word_failing)
+            failures <= failures + 12'd1;
+
+        rescan <= relock || trip;
+        trip_event <= trip;
+        word_error_event <= word_failing;
+
+        if (reset || relock_held)
+            limit_passed_running <= 1'b0;
+        else if (locked && over_limit && run_held)
+            limit_passed_running <= 1'b1;
+    end
+
+    assign lock_loss_count = lock_loss_event || trip_event;
+
     // WORD HISTORY AND CAPTURE
+    // A failing word is delivered as zero payload, the older word cleared as it moves on and the newer one
+    // at the capture, so the capture keeps one LUT level.
+    wire [9:0] chosen_payload = capture_previous ? previous_word[9:0] : check_failed ? 10'd0 : last_word[9:0];
+
     always @(posedge clock) begin
         if (word_event) begin
-            previous_word <= last_word;
-            last_word <= {word_bc0, word_marker, word_payload};
+            previous_word <= {last_word[12:10], check_failed ? 10'd0 : last_word[9:0]};
+            last_word <= {word_failed, word_bc0, word_marker, word_payload};
         end
         if (capture_event)
-            {captured_marker, captured_payload} <= chosen_word[10:0];
+            {captured_failed, captured_marker, captured_payload} <= {chosen_flags[2], chosen_flags[0], chosen_payload};
     end
 
     // DESKEW BUFFER
@@ -659,7 +727,7 @@ module lane_receiver #(
 
     always @(posedge clock)
         if (capture_event)
-            deskew[write_pointer] <= chosen_word[9:0];
+            deskew[write_pointer] <= chosen_payload;
 
     // The range flags follow a new lag one cycle later, so the lane waits that cycle before it is in time.
     wire in_time = EARLY_TAP + SEARCH_TAP == 0

@@ -23,6 +23,8 @@ module lane_receivers (
     input  wire [29:0]  relock,
     input  wire [15:0]  eye_dwell,
     input  wire [2:0]   neighbor_read_delay,
+    input  wire [11:0]  lane_error_limit,
+    input  wire         run,
     input  wire         counter_clear,
     input  wire [4:0]   lane_select,
     input  wire [2:0]   lane_register,
@@ -36,6 +38,8 @@ module lane_receivers (
     output wire [9:0]   fast_command_word,
     output wire         fast_command_valid,
     output wire         fast_command_bc0_marker,
+    output wire         fast_command_failed,
+    output wire         fast_command_past_limit,
     output wire [29:0]  lane_locked,
     output wire [29:0]  lane_active
 );
@@ -188,14 +192,16 @@ module lane_receivers (
         reference_valid <= !core_reset && counter_set;
     end
 
-    // Search range and orbit end are the same for every lane.
+    // Search range, orbit end and error limit are the same for every lane.
     reg  [2:0]  search_delay;
     reg  [11:0] orbit_last;
+    reg  [11:0] error_limit;
     reg         resync_held;
 
     always @(posedge core_clock) begin
         search_delay <= neighbor_read_delay;
         orbit_last <= orbit_length - 12'd1;
+        error_limit <= lane_error_limit;
         resync_held <= !core_reset && resync;
     end
 
@@ -239,6 +245,8 @@ module lane_receivers (
     wire [299:0] early_word;
     wire [299:0] search_word;
     wire [299:0] captured_payload;
+    wire [29:0]  captured_failed;
+    wire [29:0]  limit_passed_running;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [29:0]  captured_marker;
     wire [959:0] status;
@@ -246,20 +254,29 @@ module lane_receivers (
     wire [29:0]  parity_event;
     wire [29:0]  lock_loss_event;
     wire [29:0]  margin_event;
+    wire [29:0]  word_error_event;
+    wire [29:0]  trip_event;
     wire [29:0]  tap_judged;
     wire [29:0]  tap_judged_good;
     wire [29:0]  tap_judged_first;
     wire [29:0]  tap_judged_last;
-    wire [13:0]  sweep_center;
-    wire [1:0]   sweep_found;
     wire [29:0]  sweep_done;
+    wire [13:0]  sweep_left_center;
+    wire [1:0]   sweep_left_found;
+    wire [13:0]  sweep_right_center;
+    wire [1:0]   sweep_right_found;
 
     generate
         for (k = 0; k < LANES; k = k + 1) begin : lanes
+            // Bank of the lane in its side's sweep tracker
+            localparam integer RIGHT = k >= 24 && k < FAST_COMMAND ? 1 : 0;
+            localparam integer BANK = RIGHT != 0 ? (k - 24) % 2 : k == FAST_COMMAND ? 0 : k % 2;
+
             lane_receiver #(
                 .EARLY_TAP(k < 24 ? 1 : 0),
                 .SEARCH_TAP(k < FAST_COMMAND ? 1 : 0),
-                .RIGHT_SIDE(k >= 24 && k < FAST_COMMAND ? 1 : 0)
+                .RIGHT_SIDE(RIGHT),
+                .FAST_COMMAND(k == FAST_COMMAND ? 1 : 0)
             ) receiver (
                 .clock(core_clock),
                 .reset(core_reset),
@@ -281,41 +298,63 @@ module lane_receivers (
                 .read_slot(read_slot[2 * k +: 2]),
                 .relock(relock[k]),
                 .mask(lane_mask[k]),
+                .error_limit(error_limit),
+                .run(run),
                 .tap_judged(tap_judged[k]),
                 .tap_judged_good(tap_judged_good[k]),
                 .tap_judged_first(tap_judged_first[k]),
                 .tap_judged_last(tap_judged_last[k]),
                 .sweep_done(sweep_done[k]),
-                .sweep_found(sweep_found[k % 2]),
-                .sweep_center(sweep_center[7 * (k % 2) +: 7]),
+                .sweep_found(RIGHT != 0 ? sweep_right_found[BANK] : sweep_left_found[BANK]),
+                .sweep_center(RIGHT != 0 ? sweep_right_center[7 * BANK +: 7] : sweep_left_center[7 * BANK +: 7]),
                 .early_word(early_word[10 * k +: 10]),
                 .search_word(search_word[10 * k +: 10]),
                 .captured_payload(captured_payload[10 * k +: 10]),
                 .captured_marker(captured_marker[k]),
+                .captured_failed(captured_failed[k]),
                 .locked(lane_locked[k]),
                 .active(lane_active[k]),
                 .status(status[32 * k +: 32]),
                 .frame_event(frame_event[k]),
                 .parity_count(parity_event[k]),
-                .lock_loss_event(lock_loss_event[k]),
-                .margin_event(margin_event[k])
+                .lock_loss_count(lock_loss_event[k]),
+                .margin_event(margin_event[k]),
+                .word_error_event(word_error_event[k]),
+                .trip_event(trip_event[k]),
+                .limit_passed_running(limit_passed_running[k])
             );
         end
     endgenerate
 
     // EYE SWEEP RUNS
+    // One tracker per side, so no lane's sweep logic crosses the die. The left tracker serves lanes 0 to 23
+    // as its lanes 0 to 23 and the fast-command lane as its lane 24, the right tracker lanes 24 to 28.
     sweep_tracker #(
-        .LANES(LANES)
-    ) sweep (
+        .LANES(25)
+    ) sweep_left (
         .clock(core_clock),
         .reset(core_reset),
-        .judged(tap_judged),
-        .judged_good(tap_judged_good),
-        .judged_first(tap_judged_first),
-        .judged_last(tap_judged_last),
-        .center(sweep_center),
-        .found(sweep_found),
-        .done(sweep_done)
+        .judged({tap_judged[FAST_COMMAND], tap_judged[23:0]}),
+        .judged_good({tap_judged_good[FAST_COMMAND], tap_judged_good[23:0]}),
+        .judged_first({tap_judged_first[FAST_COMMAND], tap_judged_first[23:0]}),
+        .judged_last({tap_judged_last[FAST_COMMAND], tap_judged_last[23:0]}),
+        .center(sweep_left_center),
+        .found(sweep_left_found),
+        .done({sweep_done[FAST_COMMAND], sweep_done[23:0]})
+    );
+
+    sweep_tracker #(
+        .LANES(5)
+    ) sweep_right (
+        .clock(core_clock),
+        .reset(core_reset),
+        .judged(tap_judged[28:24]),
+        .judged_good(tap_judged_good[28:24]),
+        .judged_first(tap_judged_first[28:24]),
+        .judged_last(tap_judged_last[28:24]),
+        .center(sweep_right_center),
+        .found(sweep_right_found),
+        .done(sweep_done[28:24])
     );
 
     // TAP OUTPUTS
@@ -328,6 +367,8 @@ module lane_receivers (
     assign fast_command_word = captured_payload[10 * FAST_COMMAND +: 10];
     assign fast_command_bc0_marker = captured_marker[FAST_COMMAND];
     assign fast_command_valid = lane_active[FAST_COMMAND];
+    assign fast_command_failed = captured_failed[FAST_COMMAND];
+    assign fast_command_past_limit = limit_passed_running[FAST_COMMAND];
 
     // ERROR COUNTERS
     reg  [4:0]  selected_lane;
@@ -336,6 +377,9 @@ module lane_receivers (
     wire [15:0] parity_errors;
     wire [15:0] lock_losses;
     wire [15:0] margin_errors;
+    wire [15:0] word_errors;
+    wire [15:0] limit_trips;
+    wire        counters_cleared;
 
     lane_counters #(
         .LANES(LANES)
@@ -347,11 +391,16 @@ module lane_receivers (
         .parity_event(parity_event),
         .lock_loss_event(lock_loss_event),
         .margin_event(margin_event),
+        .word_event(word_error_event),
+        .trip_event(trip_event),
         .read_lane(selected_lane),
         .frame_errors(frame_errors),
         .parity_errors(parity_errors),
         .lock_losses(lock_losses),
-        .margin_errors(margin_errors)
+        .margin_errors(margin_errors),
+        .word_errors(word_errors),
+        .limit_trips(limit_trips),
+        .read_cleared(counters_cleared)
     );
 
     // LANE REGISTERS
@@ -365,7 +414,8 @@ module lane_receivers (
     reg  [32 * GROUPS - 1:0] group_status;
     reg  [2:0]  group_index;
     reg  [2:0]  group_register;
-    reg  [15:0] counter_value;
+    reg  [31:0] counter_value;
+    reg         counter_cleared;
     reg         lane_valid;
 
     wire [4:0] member_offset = lane_select >= 5'd24 ? lane_select - 5'd24 : lane_select >= 5'd18 ? lane_select - 5'd18
@@ -389,11 +439,13 @@ module lane_receivers (
         group_index <= selected_group;
         group_register <= selected_register;
         lane_valid <= selected_lane < LANES;
+        counter_cleared <= counters_cleared;
         case (selected_register)
-            3'd2: counter_value <= frame_errors;
-            3'd3: counter_value <= parity_errors;
-            3'd4: counter_value <= lock_losses;
-            default: counter_value <= margin_errors;
+            3'd2: counter_value <= {16'd0, frame_errors};
+            3'd3: counter_value <= {16'd0, parity_errors};
+            3'd4: counter_value <= {16'd0, lock_losses};
+            3'd5: counter_value <= {16'd0, margin_errors};
+            default: counter_value <= {limit_trips, word_errors};
         endcase
 
         // OUTPUT STAGE
@@ -401,7 +453,7 @@ module lane_receivers (
         if (lane_valid)
             case (group_register)
                 3'd1: lane_read_data <= group_status[32 * group_index +: 32];
-                3'd2, 3'd3, 3'd4, 3'd5: lane_read_data <= {16'd0, counter_value};
+                3'd2, 3'd3, 3'd4, 3'd5, 3'd7: lane_read_data <= counter_cleared ? 32'd0 : counter_value;
                 default: lane_read_data <= 32'd0;
             endcase
     end

@@ -1,4 +1,4 @@
-// Widest run of good delay taps for every receive lane, kept in distributed memory and served two lanes a cycle.
+// Widest run of good delay taps for the receive lanes of one side, kept in distributed memory and served two lanes a cycle.
 `default_nettype none
 
 module sweep_tracker #(
@@ -106,6 +106,12 @@ module sweep_tracker #(
             wire [2:0] group = lane >= 5'd24 ? 3'd4 : lane >= 5'd18 ? 3'd3 : lane >= 5'd12 ? 3'd2
                              : lane >= 5'd6 ? 3'd1 : 3'd0;
 
+            // The gathered flags are padded to the eight codes of the group number, for a side with one group.
+            wire [7:0] pending_groups = {{(8 - GROUPS){1'b0}}, group_pending};
+            wire [7:0] good_groups = {{(8 - GROUPS){1'b0}}, group_good};
+            wire [7:0] first_groups = {{(8 - GROUPS){1'b0}}, group_first};
+            wire [7:0] last_groups = {{(8 - GROUPS){1'b0}}, group_last};
+
             reg         taken;
             reg         taken_good;
             reg         taken_first;
@@ -115,10 +121,10 @@ module sweep_tracker #(
             reg  [36:0] taken_entry;
 
             always @(posedge clock) begin
-                taken <= !reset && group_pending[group];
-                taken_good <= group_good[group];
-                taken_first <= group_first[group];
-                taken_last <= group_last[group];
+                taken <= !reset && pending_groups[group];
+                taken_good <= good_groups[group];
+                taken_first <= first_groups[group];
+                taken_last <= last_groups[group];
                 taken_index <= gathered;
                 taken_lane <= lane;
                 taken_entry <= entry[gathered];
@@ -142,8 +148,8 @@ module sweep_tracker #(
                                    run_best ? run_next : best_length};
 
             // WRITE
-            // The updated entry is registered before the write. The bank reads an entry only every 15 cycles,
-            // so the write lands long before the next read.
+            // The updated entry is registered before the write. The bank reads an entry every BANK_LANES cycles,
+            // three or more, and the write lands two cycles after the read.
             reg         written;
             reg  [3:0]  written_index;
             reg  [36:0] written_entry;

@@ -13,6 +13,7 @@ module readout #(
     input  wire [31:0]  orbit_count,
     input  wire         accept,
     input  wire [31:0]  accept_count,
+    input  wire         commands_lost,
     input  wire         spy_trigger,
     input  wire         sorter_run,          // gate flag of sorter_payload, valid with it
     input  wire         counter_clear,
@@ -179,6 +180,7 @@ module readout #(
         .resync_active    (resync_active),
         .accept_latency   (accept_latency),
         .delay_range_error(delay_range_error),
+        .commands_lost    (commands_lost),
         .row_read_address (latency_read_address),
         .row_read_data    (latency_read_data),
         .fifo_space       (fifo_space),

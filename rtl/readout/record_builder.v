@@ -15,6 +15,7 @@ module record_builder (
     input  wire         resync_active,
     input  wire [7:0]   accept_latency,
     input  wire         delay_range_error,   // delay settings outside the rows' range
+    input  wire         commands_lost,       // dropped command word or lane 29 inactive at a command read
     output reg  [8:0]   row_read_address,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [395:0] row_read_data,       // bits 390-392 are not in the record
@@ -54,11 +55,13 @@ module record_builder (
     // ACCEPT QUEUE
     // Sixteen accepts wait for their rows. An accept that finds the queue full is dropped, and
     // the next accept queued carries the drop, so bit 3 lands on the next record in accept order.
-    (* ram_style = "distributed" *) reg [42:0] queue [0:QUEUE_DEPTH-1];
+    // Lost commands wait in the same way for bit 5.
+    (* ram_style = "distributed" *) reg [43:0] queue [0:QUEUE_DEPTH-1];
     reg  [4:0] queue_write;
     reg  [4:0] queue_read;
     reg  [1:0] head_stale;
     reg        queued_drop;             // an accept was dropped at the queue since the last one queued
+    reg        queued_lost;             // a command was lost since the last accept queued
 
     initial begin
         queue_write = 5'd0;
@@ -71,9 +74,9 @@ module record_builder (
 
     always @(posedge clock)
         if (accept && !queue_full)
-            queue[queue_write[3:0]] <= {queued_drop, resync_active, accept_count, row - {1'b0, accept_latency}};
+            queue[queue_write[3:0]] <= {queued_lost, queued_drop, resync_active, accept_count, row - {1'b0, accept_latency}};
 
-    wire [42:0] head = queue[queue_read[3:0]];
+    wire [43:0] head = queue[queue_read[3:0]];
     wire [8:0]  head_row = head[8:0];
 
     // HEAD CHECK
@@ -109,6 +112,7 @@ module record_builder (
     reg        accepted_resync;
     reg        drop_pending;            // a record was dropped at the FIFO since the last one built
     reg        dropped_flag;
+    reg        lost_flag;
 
     wire decide = head_ready && head_stale == 2'b00 && !building && !pipeline_busy;
     wire start = decide && fifo_space;
@@ -142,6 +146,7 @@ module record_builder (
                 accepted_number <= head[40:9];
                 accepted_resync <= head[41];
                 dropped_flag <= drop_pending || head[42];
+                lost_flag <= head[43];
             end else if (last_issue) begin
                 building <= 1'b0;
             end else if (building) begin
@@ -158,6 +163,13 @@ module record_builder (
             else if (start)
                 drop_pending <= 1'b0;
         end
+
+        if (reset || counter_clear)
+            queued_lost <= 1'b0;
+        else if (commands_lost)
+            queued_lost <= 1'b1;
+        else if (accept && !queue_full)
+            queued_lost <= 1'b0;
     end
 
     // ROW READS
@@ -227,7 +239,8 @@ module record_builder (
             row_flags <= {row_read_data[395], row_read_data[394], row_read_data[393]};
     end
 
-    wire [15:0] error_flags = {11'd0, delay_range_error, dropped_flag, accepted_resync || row_flags[1], !row_flags[2], !row_flags[0]};
+    wire [15:0] error_flags = {10'd0, lost_flag, delay_range_error, dropped_flag, accepted_resync || row_flags[1], !row_flags[2],
+                               !row_flags[0]};
 
     // WORD REGISTER
     always @(posedge clock) begin

@@ -1,4 +1,4 @@
-// Fast-command decode, crossing and orbit counters, resync and accept counting on the core grid.
+// Fast-command decode, crossing and orbit counters, resync, accept and command-error counting on the core grid.
 `default_nettype none
 
 module timing_unit #(
@@ -18,8 +18,10 @@ module timing_unit #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        fast_command_valid,
     input  wire        fast_command_bc0_marker,
+    input  wire        fast_command_failed,
     input  wire [11:0] orbit_length,
     input  wire        resync_request,
+    input  wire        counter_clear,
     output reg  [1:0]  grid_slot,
     output reg         search_start,
     output wire [1:0]  neighbor_load_slot,
@@ -32,7 +34,10 @@ module timing_unit #(
     output reg  [31:0] accept_count,
     output reg  [15:0] bc0_mismatches,
     output reg         accept,
-    output reg         spy_trigger
+    output reg         spy_trigger,
+    output reg  [15:0] dropped_commands,
+    output reg  [15:0] inactive_crossings,
+    output reg         commands_lost           // one cycle after the command read, as accept
 );
 
     // PROCESSING GRID
@@ -149,6 +154,25 @@ module timing_unit #(
                 accept_count <= accept_count + 32'd1;
             accept <= accept_command;
             spy_trigger <= spy_command;
+        end
+    end
+
+    // COMMAND ERRORS
+    // A failing word reaches the decode as zero, so it is counted here and decodes no command.
+    wire dropped_command = crossing_end && fast_command_valid && fast_command_failed;
+    wire inactive_crossing = crossing_end && !fast_command_valid;
+
+    always @(posedge clock) begin
+        commands_lost <= !reset && (dropped_command || inactive_crossing);
+
+        if (reset || counter_clear) begin
+            dropped_commands <= 16'd0;
+            inactive_crossings <= 16'd0;
+        end else begin
+            if (dropped_command && dropped_commands != 16'hffff)
+                dropped_commands <= dropped_commands + 16'd1;
+            if (inactive_crossing && inactive_crossings != 16'hffff)
+                inactive_crossings <= inactive_crossings + 16'd1;
         end
     end
 

@@ -147,6 +147,7 @@ module l1mu_top #(
     wire [59:0] lane_read_slot;
     wire [29:0] relock;
     wire [15:0] eye_dwell;
+    wire [11:0] lane_error_limit;
     wire [4:0]  lane_select;
     wire [2:0]  lane_register;
     wire [31:0] lane_read_data;
@@ -165,6 +166,8 @@ module l1mu_top #(
     wire [9:0]  fast_command_word;
     wire        fast_command_valid;
     wire        fast_command_bc0_marker;
+    wire        fast_command_failed;
+    wire        fast_command_past_limit;
     wire [1:0]  grid_slot;
     wire        search_start;
     wire [1:0]  neighbor_load_slot;
@@ -178,6 +181,9 @@ module l1mu_top #(
     wire [15:0] bc0_mismatches;
     wire        accept;
     wire        spy_trigger;
+    wire [15:0] dropped_commands;
+    wire [15:0] inactive_crossings;
+    wire        commands_lost;
 
     timing_unit timing (
         .clock                   (core_clock),
@@ -187,8 +193,10 @@ module l1mu_top #(
         .fast_command_word       (fast_command_word),
         .fast_command_valid      (fast_command_valid),
         .fast_command_bc0_marker (fast_command_bc0_marker),
+        .fast_command_failed     (fast_command_failed),
         .orbit_length            (orbit_length),
         .resync_request          (resync_request),
+        .counter_clear           (counter_clear),
         .grid_slot               (grid_slot),
         .search_start            (search_start),
         .neighbor_load_slot      (neighbor_load_slot),
@@ -201,7 +209,10 @@ module l1mu_top #(
         .accept_count            (accept_count),
         .bc0_mismatches          (bc0_mismatches),
         .accept                  (accept),
-        .spy_trigger             (spy_trigger)
+        .spy_trigger             (spy_trigger),
+        .dropped_commands        (dropped_commands),
+        .inactive_crossings      (inactive_crossings),
+        .commands_lost           (commands_lost)
     );
 
     // LANE RECEIVERS
@@ -236,6 +247,8 @@ module l1mu_top #(
         .relock                  (relock),
         .eye_dwell               (eye_dwell),
         .neighbor_read_delay     (neighbor_read_delay),
+        .lane_error_limit        (lane_error_limit),
+        .run                     (run),
         .counter_clear           (counter_clear),
         .lane_select             (lane_select),
         .lane_register           (lane_register),
@@ -249,6 +262,8 @@ module l1mu_top #(
         .fast_command_word       (fast_command_word),
         .fast_command_valid      (fast_command_valid),
         .fast_command_bc0_marker (fast_command_bc0_marker),
+        .fast_command_failed     (fast_command_failed),
+        .fast_command_past_limit (fast_command_past_limit),
         .lane_locked             (lane_locked),
         .lane_active             (lane_active)
     );
@@ -564,6 +579,7 @@ module l1mu_top #(
         .read_slot           (lane_read_slot),
         .relock              (relock),
         .charge_windows      (search_charge_windows),
+        .lane_error_limit    (lane_error_limit),
         .running             (run),
         .grid_good           (both_grids_core),
         .counter_set         (counter_set),
@@ -572,6 +588,8 @@ module l1mu_top #(
         .lane_active         (lane_active),
         .crossing_counter    ({orbit_count[15:0], 4'd0, reference_crossing}),
         .accept_count        (accept_count),
+        .command_lane_limit  (fast_command_past_limit),
+        .command_errors      ({inactive_crossings, dropped_commands}),
         .lane_select         (lane_select),
         .lane_register       (lane_register),
         .lane_read_data      (lane_read_data),
@@ -610,6 +628,7 @@ module l1mu_top #(
         .orbit_count         (orbit_count),
         .accept              (accept),
         .accept_count        (accept_count),
+        .commands_lost       (commands_lost),
         .spy_trigger         (spy_trigger),
         .sorter_run          (sorter_run),
         .counter_clear       (counter_clear),

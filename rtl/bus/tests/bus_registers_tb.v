@@ -121,6 +121,7 @@ module bus_registers_tb;
   wire [3:0]  output_delay;
   wire [2:0]  neighbor_read_delay;
   wire [15:0] eye_dwell;
+  wire [11:0] lane_error_limit;
   wire [29:0] lane_mask, relock;
   wire [59:0] read_slot;
   wire [4:0]  lane_select;
@@ -144,9 +145,11 @@ module bus_registers_tb;
     .orbit_length(orbit_length), .output_delay(output_delay),
     .neighbor_read_delay(neighbor_read_delay), .eye_dwell(eye_dwell),
     .lane_mask(lane_mask), .read_slot(read_slot), .relock(relock),
-    .charge_windows(charge_windows), .running(run), .grid_good(1'b1), .counter_set(1'b0), .resync_active(1'b1),
+    .charge_windows(charge_windows), .lane_error_limit(lane_error_limit),
+    .running(run), .grid_good(1'b1), .counter_set(1'b0), .resync_active(1'b1),
     .lane_locked(30'h2AAAAAAA), .lane_active(30'h15555555),
     .crossing_counter(32'h0007_0DEB), .accept_count(32'd12345),
+    .command_lane_limit(1'b0), .command_errors(32'h0003_0002),
     .lane_select(lane_select), .lane_register(lane_register), .lane_read_data(lane_read_data),
     .window_write(window_write), .window_seed(window_seed), .window_entry(window_entry),
     .momentum_write(momentum_write), .momentum_slice(momentum_slice),

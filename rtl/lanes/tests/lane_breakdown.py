@@ -13,17 +13,18 @@ COUNTED = ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF")
 LANE_FUNCTIONS = [
     ("timing copies", r"^timing_copy|^(slot|grid_slot|write_pointer|lag_reference|lag_near_reference|"
                       r"lag_valid_reference|search_read_delay|orbit_end_count|resync_seen|dwell)$"),
-    ("host settings", r"^(read_slot_held|relock_held|mask_held)$"),
-    ("word checks", r"^(history|history_parity|marker_history|word_check|check_)"),
+    ("host settings", r"^(read_slot_held|relock_held|mask_held|run_held)$"),
+    ("word checks", r"^(history|history_parity|marker_history|word_check|check_|frame_expected)"),
     ("alignment flags", r"^alignment_errors"),
     ("delay-line driver", r"^(tap|tap_ready|target_last|delay_loadn|delay_move|delay_direction|tap_target|tap_down)$"),
     ("eye sweep", r"^(center|sweep_ready|sweep_good|tap_judged|run_start|run_length|run_reaches_best|best_start|best_length|tick_seen|step|scan_)"),
     ("lock control", r"^(state|count|found_marker|alignment|lock_|tries|choose_wait)"),
     ("arrival and margin", r"^(tap_interval|arrival|margin_bad|margin_flag|capture_previous)"),
-    ("capture", r"^(last_word|previous_word|captured_payload|captured_marker|write_first|capture_)"),
+    ("capture", r"^(last_word|previous_word|captured_payload|captured_marker|captured_failed|write_first|capture_)"),
     ("deskew", r"^(deskew|early_index|search_index|pointer_ahead|search_ahead|early_in_range|search_in_range|early_word|search_word)"),
     ("BC0 tracking", r"^(missed_orbit|missed_reference|offset_pending|lag|lag_near|parity_event|reference_event|"
                      r"bc0_delay|lag_fresh|frame_event|lock_loss_event|reference_carry)$"),
+    ("error limit", r"^(failures|limit|word_error_event|trip_event)"),
     ("masking", r"^active_gate"),
     ("status", r"^status"),
 ]
@@ -35,6 +36,7 @@ PLAN_ROWS = [
     ("Eye sweep", ["delay-line driver", "eye sweep"], ["eye sweep"]),
     ("Bit and word alignment, frame and parity", ["word checks", "alignment flags", "capture"], ["input stage"]),
     ("Lock state, BC0 tracking, orbit position", ["lock control", "BC0 tracking", "host settings"], []),
+    ("Failing-word count and error limit", ["error limit"], []),
     ("Arrival and margin check", ["arrival and margin"], []),
     ("Deskew read and range", ["deskew"], []),
     ("Masking", ["masking"], ["unit outputs"]),
@@ -69,10 +71,10 @@ def classify(name, single=False, strict=True):
         return "shared", "error counters"
     if name.startswith("input_pads[") or name.startswith("reset_stage_"):
         return "shared", "input stage"
-    if re.match(r"^(lane_read_data|group_status|group_index|group_register|counter_value|lane_valid|selected_)", name):
+    if re.match(r"^(lane_read_data|group_status|group_index|group_register|counter_value|counter_cleared|lane_valid|selected_)", name):
         return "shared", "register read"
     if re.match(r"^(slot_ahead|grid_ahead|pointer_ahead|search_ahead|reference_|search_lowest|search_highest|"
-                r"orbit_last|resync_held|search_bc0|search_delay|dwell_|right_loadn|early_bc0)", name):
+                r"orbit_last|error_limit|resync_held|search_bc0|search_delay|dwell_|right_loadn|early_bc0)", name):
         return "shared", "grid and timing"
     if re.match(r"^(sweep|eye_)", name):
         return "shared", "eye sweep"

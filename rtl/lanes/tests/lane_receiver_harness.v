@@ -21,7 +21,7 @@ module lane_receiver_harness (
     wire [9:0]  search_word;
     wire [9:0]  captured_payload;
     wire [31:0] status;
-    wire [10:0] flags;
+    wire [15:0] flags;
 
     lane_receiver receiver (
         .clock(clock),
@@ -44,6 +44,8 @@ module lane_receiver_harness (
         .read_slot(noise[48:47]),
         .relock(noise[49] & noise[50] & noise[51] & noise[52]),
         .mask(noise[53]),
+        .error_limit(noise[21:10]),
+        .run(noise[40]),
         .tap_judged(flags[7]),
         .tap_judged_good(flags[8]),
         .tap_judged_first(flags[9]),
@@ -55,13 +57,17 @@ module lane_receiver_harness (
         .search_word(search_word),
         .captured_payload(captured_payload),
         .captured_marker(flags[3]),
+        .captured_failed(flags[11]),
         .locked(flags[4]),
         .active(flags[5]),
         .status(status),
         .frame_event(flags[6]),
         .parity_count(),
-        .lock_loss_event(),
-        .margin_event()
+        .lock_loss_count(flags[12]),
+        .margin_event(),
+        .word_error_event(flags[13]),
+        .trip_event(flags[14]),
+        .limit_passed_running(flags[15])
     );
 
     // OUTPUT FOLD

@@ -46,7 +46,7 @@ module lane_receivers_harness (
     wire [9:0]   fast_command_word;
     wire [29:0]  lane_locked;
     wire [29:0]  lane_active;
-    wire [4:0]   flags;
+    wire [6:0]   flags;
 
     lane_receivers receivers (
         .core_clock(clock),
@@ -70,6 +70,8 @@ module lane_receivers_harness (
         .relock({noise[5] & noise[6] & noise[7] & noise[8], 29'd0}),
         .eye_dwell(16'd64),
         .neighbor_read_delay(noise[11:9]),
+        .lane_error_limit(noise[35:24]),
+        .run(noise[36]),
         .counter_clear(noise[12] & noise[13]),
         .lane_select(noise[18:14]),
         .lane_register(noise[21:19]),
@@ -83,6 +85,8 @@ module lane_receivers_harness (
         .fast_command_word(fast_command_word),
         .fast_command_valid(flags[2]),
         .fast_command_bc0_marker(flags[3]),
+        .fast_command_failed(flags[5]),
+        .fast_command_past_limit(flags[6]),
         .lane_locked(lane_locked),
         .lane_active(lane_active)
     );
@@ -95,7 +99,7 @@ module lane_receivers_harness (
     reg [239:0] early_held;
     reg [239:0] search_held;
     reg [49:0]  border_held;
-    reg [74:0]  status_held;
+    reg [76:0]  status_held;
     reg [31:0]  spread;
     reg [31:0]  partial;
 
@@ -106,7 +110,7 @@ module lane_receivers_harness (
             spread[j % 32] = spread[j % 32] ^ early_held[j] ^ search_held[j];
         for (j = 0; j < 50; j = j + 1)
             spread[j % 32] = spread[j % 32] ^ border_held[j];
-        for (j = 0; j < 75; j = j + 1)
+        for (j = 0; j < 77; j = j + 1)
             spread[j % 32] = spread[j % 32] ^ status_held[j];
     end
 

@@ -23,6 +23,8 @@ module tb_four_state;
     wire         search_bc0;
     wire         fast_command_valid;
     wire         fast_command_bc0_marker;
+    wire         fast_command_failed;
+    wire         fast_command_past_limit;
     wire [29:0]  lane_locked;
     wire [29:0]  lane_active;
     wire [4:0]   neighbor_out;
@@ -34,10 +36,12 @@ module tb_four_state;
         .fast_command_lane(1'b0), .slot(slot), .grid_slot(slot), .slot_right(slot),
         .reference_crossing(12'd0), .counter_set(1'b0), .resync(1'b0), .orbit_length(12'd3564),
         .lane_mask(30'd0), .read_slot(60'd0), .relock(30'd0), .eye_dwell(16'd4), .neighbor_read_delay(3'd5),
+        .lane_error_limit(12'd2047), .run(1'b0),
         .counter_clear(1'b0), .lane_select(5'd3), .lane_register(3'd1), .lane_read_data(lane_read_data),
         .early_pads(early_pads), .early_bc0(early_bc0), .search_pads(search_pads), .upper_border(upper_border),
         .lower_border(lower_border), .search_bc0(search_bc0), .fast_command_word(fast_command_word),
         .fast_command_valid(fast_command_valid), .fast_command_bc0_marker(fast_command_bc0_marker),
+        .fast_command_failed(fast_command_failed), .fast_command_past_limit(fast_command_past_limit),
         .lane_locked(lane_locked), .lane_active(lane_active)
     );
 
@@ -55,8 +59,8 @@ module tb_four_state;
         core_reset = 1'b0;
         repeat (300) begin
             @(negedge core_clock);
-            if (^{lane_locked, lane_active, fast_command_valid, early_bc0, search_bc0, early_pads, search_pads,
-                  upper_border, lower_border, lane_read_data, neighbor_out, sorter_out} === 1'bx)
+            if (^{lane_locked, lane_active, fast_command_valid, fast_command_past_limit, early_bc0, search_bc0,
+                  early_pads, search_pads, upper_border, lower_border, lane_read_data, neighbor_out, sorter_out} === 1'bx)
                 failures = failures + 1;
         end
         $display("%0d passed, %0d failed", failures == 0, failures != 0);

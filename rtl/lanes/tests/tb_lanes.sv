@@ -94,6 +94,8 @@ module tb_lanes;
     logic [59:0]  read_slot = 60'd0;
     logic [29:0]  relock = 30'd0;
     logic [15:0]  eye_dwell = 16'd8;
+    logic [11:0]  lane_error_limit = 12'd2047;
+    logic         run = 1'b0;
     logic         counter_clear = 1'b0;
     logic [4:0]   lane_select = 5'd0;
     logic [2:0]   lane_register = 3'd0;
@@ -107,6 +109,8 @@ module tb_lanes;
     logic [9:0]   fast_command_word;
     logic         fast_command_valid;
     logic         fast_command_bc0_marker;
+    logic         fast_command_failed;
+    logic         fast_command_past_limit;
     logic [29:0]  lane_locked;
     logic [29:0]  lane_active;
     logic [49:0]  neighbor_payload = 50'd0;
@@ -138,6 +142,8 @@ module tb_lanes;
         .relock(relock),
         .eye_dwell(eye_dwell),
         .neighbor_read_delay(3'(SEARCH_DELAY)),
+        .lane_error_limit(lane_error_limit),
+        .run(run),
         .counter_clear(counter_clear),
         .lane_select(lane_select),
         .lane_register(lane_register),
@@ -151,6 +157,8 @@ module tb_lanes;
         .fast_command_word(fast_command_word),
         .fast_command_valid(fast_command_valid),
         .fast_command_bc0_marker(fast_command_bc0_marker),
+        .fast_command_failed(fast_command_failed),
+        .fast_command_past_limit(fast_command_past_limit),
         .lane_locked(lane_locked),
         .lane_active(lane_active)
     );
@@ -468,27 +476,50 @@ module tb_lanes;
 
     // REGISTERED LOCK CONTROL FLAGS
     // The count flags, the tap ready flag, the last-tap flag and the clean flag of the alignment are
-    // registered in the lane. The count flags must equal their compares in every cycle, the ready flag may
-    // only lag and the last-tap flag must hold while the lane dwells. A choice must see the flag of its own
-    // alignment from the cycle before. The sweep tracker must have taken a lane's judgement before the
-    // lane judges its next tap.
+    // registered in the lane. The count flags must equal the compares of the count one cycle earlier, and
+    // those of the present count whenever a lock attempt or a locked lane checks a word, or stores one
+    // while locked or after the first marker. The ready flag may only lag and the last-tap flag must hold while the lane dwells. A choice
+    // must see the flag of its own alignment from the cycle before. The sweep tracker of the lane's side
+    // must have taken a lane's judgement before the lane judges its next tap.
     int flag_mismatches = 0;
 
     for (genvar k = 0; k < LANES; k++) begin : registered_flags
         logic [11:0] previous_errors;
         logic [3:0]  previous_alignment;
+        logic [11:0] previous_count;
+        logic        judgement_overrun;
+        logic        flags_used;
+        logic [2:0]  flags_seen;
+        logic [2:0]  flags_earlier;
+        logic [2:0]  flags_now;
+
+        assign flags_used = receivers.lanes[k].receiver.counting
+                            && (receivers.lanes[k].receiver.check_event
+                                || (receivers.lanes[k].receiver.word_event
+                                    && (receivers.lanes[k].receiver.locked || receivers.lanes[k].receiver.found_marker)));
+        assign flags_seen = {receivers.lanes[k].receiver.count_zero, receivers.lanes[k].receiver.count_orbit_end,
+                             receivers.lanes[k].receiver.count_timeout};
+        assign flags_earlier = {previous_count == 12'd0, previous_count == 12'(ORBIT - 1), previous_count == 12'd4094};
+        assign flags_now = {receivers.lanes[k].receiver.count == 12'd0, receivers.lanes[k].receiver.count == 12'(ORBIT - 1),
+                            receivers.lanes[k].receiver.count == 12'd4094};
+
+        // The left tracker holds the fast-command lane as its lane 24.
+        if (k >= 24 && k < FAST) begin : right_tracker
+            assign judgement_overrun = receivers.sweep_right.judged[k - 24] && receivers.sweep_right.pending[k - 24];
+        end else begin : left_tracker
+            localparam integer INDEX = k == FAST ? 24 : k;
+            assign judgement_overrun = receivers.sweep_left.judged[INDEX] && receivers.sweep_left.pending[INDEX];
+        end
 
         always @(posedge core_clock) begin
             previous_errors <= receivers.lanes[k].receiver.alignment_errors;
             previous_alignment <= receivers.lanes[k].receiver.alignment;
+            previous_count <= receivers.lanes[k].receiver.count;
         end
 
         always @(posedge core_clock)
             if (!core_reset) begin
-                if (receivers.lanes[k].receiver.count_zero != (receivers.lanes[k].receiver.count == 12'd0)
-                    || receivers.lanes[k].receiver.count_orbit_end
-                       != (receivers.lanes[k].receiver.count == 12'(ORBIT - 1))
-                    || receivers.lanes[k].receiver.count_timeout != (receivers.lanes[k].receiver.count == 12'd4094)
+                if (flags_seen != flags_earlier || (flags_used && flags_seen != flags_now)
                     || (receivers.lanes[k].receiver.state == 3'd2 && receivers.lanes[k].receiver.step == 2'd2
                         && !receivers.lanes[k].receiver.choose_wait
                         && (receivers.lanes[k].receiver.alignment != previous_alignment
@@ -498,7 +529,7 @@ module tb_lanes;
                             || receivers.lanes[k].receiver.delay_move))
                     || (receivers.lanes[k].receiver.step == 2'd1
                         && receivers.lanes[k].receiver.target_last != (receivers.lanes[k].receiver.tap_target == 7'd127))
-                    || (receivers.sweep.judged[k] && receivers.sweep.pending[k]))
+                    || judgement_overrun)
                     flag_mismatches++;
             end
     end

@@ -11,6 +11,7 @@ module readout_harness (
     input  wire [31:0]  orbit_count,
     input  wire         accept,
     input  wire [31:0]  accept_count,
+    input  wire         commands_lost,
     input  wire         spy_trigger,
     input  wire         run,
     input  wire         counter_clear,
@@ -60,6 +61,7 @@ module readout_harness (
     reg [31:0]  orbit_count_held;
     reg         accept_held;
     reg [31:0]  accept_count_held;
+    reg         commands_lost_held;
     reg         spy_trigger_held;
     reg         run_held;
     reg         counter_clear_held;
@@ -87,6 +89,7 @@ module readout_harness (
         orbit_count_held <= orbit_count;
         accept_held <= accept;
         accept_count_held <= accept_count;
+        commands_lost_held <= commands_lost;
         spy_trigger_held <= spy_trigger;
         run_held <= run;
         counter_clear_held <= counter_clear;
@@ -146,6 +149,7 @@ module readout_harness (
         .orbit_count         (orbit_count_held),
         .accept              (accept_held),
         .accept_count        (accept_count_held),
+        .commands_lost       (commands_lost_held),
         .spy_trigger         (spy_trigger_held),
         .sorter_run          (run_held),
         .counter_clear       (counter_clear_held),

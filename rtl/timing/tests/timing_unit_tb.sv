@@ -12,15 +12,17 @@ module timing_unit_tb;
     logic [9:0] fast_command_word = 10'd0;
     logic fast_command_valid = 1'b1;
     logic fast_command_bc0_marker = 1'b0;
+    logic fast_command_failed = 1'b0;
     logic [11:0] orbit_length;
     logic resync_request = 1'b0;
+    logic counter_clear = 1'b0;
 
     wire [1:0] grid_slot, neighbor_load_slot, sorter_load_slot;
     wire search_start;
     wire [11:0] reference_crossing;
-    wire counter_set, resync, resync_active, accept, spy_trigger;
+    wire counter_set, resync, resync_active, accept, spy_trigger, commands_lost;
     wire [31:0] orbit_count, accept_count;
-    wire [15:0] bc0_mismatches;
+    wire [15:0] bc0_mismatches, dropped_commands, inactive_crossings;
 
     timing_unit dut (.*);
 
