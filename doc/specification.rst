@@ -615,7 +615,7 @@ Front-end lane total                                                            
 Neighbor or fast-command lane total, one tap                                        340                      571       465
 ==================================================== ============================== ==== ========= ========= ========= =========
 
-The plan column counts LUT4. The measured columns count LUT-equivalents (defined below the next table) from ``make breakdown`` in rtl/lanes/tests, a synthesis of the 30 receivers alone in which every cell is charged to the function of the registers it feeds. The counters, the register read, the shared sweep tracker and the grid registers are spread evenly over the 30 lanes. Before is the RTL of commit 73e6156, after is commit 2d444a4. The fast-command lane went from 504 to 418. The eye sweep lost its run tracking to the shared tracker, and the arrival and margin check lost its carry chains to tables.
+The plan column counts LUT4. The measured columns count LUT-equivalents (defined below the next table) from ``make breakdown`` in rtl/lanes/tests, a synthesis of the 30 receivers alone in which every cell is charged to the function of the registers it feeds. The counters, the register read, the shared sweep tracker and the grid registers are spread evenly over the 30 lanes. Before is the RTL of commit 73e6156, after is commit 2d444a4. The fast-command lane went from 504 to 418. The eye sweep lost its run tracking to the shared tracker, and the arrival and margin check lost its carry chains to tables. The word checks after lock, the error limit, WORD_ERRORS and the second sweep tracker are not in this table. The lane note ("Lane receivers and transmitters", section "Resources") derives what they add part by part.
 
 =========================================== ================== ======= ========= ======== ===== ========= ====
 Unit                                        Arithmetic         Planned Alone     In board Share Customer  EBR
