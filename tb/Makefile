@@ -28,9 +28,14 @@ COVERAGE_CASES := ../tests/cases/tb/coverage
 MDIO_STARTUP ?= 2000
 MDIO_DEFINE := $(shell grep -q MDIO_STARTUP_CYCLES ../rtl/top/l1mu_top.v && echo +define+MDIO_STARTUP=$(MDIO_STARTUP))
 
+# The PHY reset lasts 10 ms on the board. The bench's PHYs drop frames while in reset, so the
+# stretch must end before the host opens its session 2,000 system cycles after the board reset.
+PHY_RESET ?= 1000
+PHY_RESET_DEFINE := $(shell grep -q PHY_RESET_CYCLES ../rtl/top/l1mu_top.v && echo +define+PHY_RESET=$(PHY_RESET))
+
 VERILATOR_FLAGS := --binary --timing --top-module tb_top -O2 --x-assign fast --x-initial fast \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(JOBS) \
-	+define+SYSTEM_CLOCK=$(SYSTEM_CLOCK) $(MDIO_DEFINE) \
+	+define+SYSTEM_CLOCK=$(SYSTEM_CLOCK) $(MDIO_DEFINE) $(PHY_RESET_DEFINE) \
 	-CFLAGS "-std=c++17 -O2 -I$(abspath ../model/include)" \
 	-LDFLAGS "$(MODEL_LIBRARY)"
 

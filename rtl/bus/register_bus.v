@@ -31,8 +31,9 @@ module register_bus #(
 
   // SYSTEM BLOCK
   input  wire [4:0]  geographic_address,
-  input  wire [5:0]  clock_status,
+  input  wire [6:0]  clock_status,
   input  wire [31:0] crossing_clock_frequency,
+  output reg         clock_guard_off,
   output reg  [3:0]  soft_reset,
   output reg         clock_scan,
   output reg         grid_rearm,
@@ -108,6 +109,7 @@ module register_bus #(
   localparam [23:0] ADDRESS_CLOCK_CONTROL = 24'h000006;
   localparam [23:0] ADDRESS_REFERENCE_PHASE = 24'h000007;
   localparam [23:0] ADDRESS_SCRATCH = 24'h000008;
+  localparam [23:0] ADDRESS_CLOCK_GUARD = 24'h00000B;
   localparam [23:0] ADDRESS_READOUT_CONTROL = 24'h000010;
   localparam [23:0] ADDRESS_READOUT_DESTINATION = 24'h000011;
   localparam [23:0] ADDRESS_READOUT_PORT = 24'h000012;
@@ -131,22 +133,23 @@ module register_bus #(
   localparam [3:0] BURSTS_UNFRAMED = 4'd11;
 
   // Register that a local write changes, decoded in LOCAL and applied in ANSWER.
-  localparam [3:0] TARGET_NONE = 4'd0;
-  localparam [3:0] TARGET_SCRATCH = 4'd1;
-  localparam [3:0] TARGET_SOFT_RESET = 4'd2;
-  localparam [3:0] TARGET_READOUT_CONTROL = 4'd3;
-  localparam [3:0] TARGET_READOUT_DESTINATION = 4'd4;
-  localparam [3:0] TARGET_READOUT_PORT = 4'd5;
-  localparam [3:0] TARGET_READOUT_MAC_HIGH = 4'd6;
-  localparam [3:0] TARGET_READOUT_MAC_LOW = 4'd7;
-  localparam [3:0] TARGET_PORT_CONTROL = 4'd8;
-  localparam [3:0] TARGET_PORT_MAC_HIGH = 4'd9;
-  localparam [3:0] TARGET_PORT_MAC_LOW = 4'd10;
-  localparam [3:0] TARGET_PORT_IP = 4'd11;
-  localparam [3:0] TARGET_MDIO_ACCESS = 4'd12;
-  localparam [3:0] TARGET_CLOCK_CONTROL = 4'd13;
-  localparam [3:0] TARGET_REFERENCE_PHASE = 4'd14;
-  localparam [3:0] TARGET_RECEIVE_DELAY = 4'd15;
+  localparam [4:0] TARGET_NONE = 5'd0;
+  localparam [4:0] TARGET_SCRATCH = 5'd1;
+  localparam [4:0] TARGET_SOFT_RESET = 5'd2;
+  localparam [4:0] TARGET_READOUT_CONTROL = 5'd3;
+  localparam [4:0] TARGET_READOUT_DESTINATION = 5'd4;
+  localparam [4:0] TARGET_READOUT_PORT = 5'd5;
+  localparam [4:0] TARGET_READOUT_MAC_HIGH = 5'd6;
+  localparam [4:0] TARGET_READOUT_MAC_LOW = 5'd7;
+  localparam [4:0] TARGET_PORT_CONTROL = 5'd8;
+  localparam [4:0] TARGET_PORT_MAC_HIGH = 5'd9;
+  localparam [4:0] TARGET_PORT_MAC_LOW = 5'd10;
+  localparam [4:0] TARGET_PORT_IP = 5'd11;
+  localparam [4:0] TARGET_MDIO_ACCESS = 5'd12;
+  localparam [4:0] TARGET_CLOCK_CONTROL = 5'd13;
+  localparam [4:0] TARGET_REFERENCE_PHASE = 5'd14;
+  localparam [4:0] TARGET_RECEIVE_DELAY = 5'd15;
+  localparam [4:0] TARGET_CLOCK_GUARD = 5'd16;
 
   localparam [2:0] IDLE = 3'd0;
   localparam [2:0] LOCAL = 3'd1;
@@ -164,7 +167,7 @@ module register_bus #(
   reg [31:0] write_data;
   reg [31:0] scratch;
   reg        local_refused;        // decode result, registered for timing
-  reg [3:0]  target;
+  reg [4:0]  target;
   reg [3:0]  soft_reset_pending;
   reg [5:0]  hold_count;
 
@@ -212,7 +215,7 @@ module register_bus #(
   // The port and system groups are decoded side by side and registered apart, so that the read
   // multiplexer is split over LOCAL and ANSWER.
   reg        local_error;
-  reg [3:0]  write_target;
+  reg [4:0]  write_target;
   reg [31:0] port_read_data;
   reg [31:0] system_read_data;
   reg [31:0] port_read_held;
@@ -296,7 +299,7 @@ module register_bus #(
         ADDRESS_SOFT_RESET:
           write_target = TARGET_SOFT_RESET;
         ADDRESS_CLOCK_STATUS: begin
-          system_read_data = {26'd0, clock_status};
+          system_read_data = {25'd0, clock_status};
           local_error = write;
         end
         ADDRESS_CROSSING_CLOCK_FREQUENCY: begin
@@ -315,6 +318,10 @@ module register_bus #(
         ADDRESS_SCRATCH: begin
           system_read_data = scratch;
           write_target = TARGET_SCRATCH;
+        end
+        ADDRESS_CLOCK_GUARD: begin
+          system_read_data = {30'd0, clock_status[6], clock_guard_off};
+          write_target = TARGET_CLOCK_GUARD;
         end
         ADDRESS_READOUT_CONTROL: begin
           system_read_data = {30'd0, readout_control};
@@ -346,7 +353,7 @@ module register_bus #(
     end
   end
 
-  wire [3:0] write_now = state == ANSWER ? target : TARGET_NONE;
+  wire [4:0] write_now = state == ANSWER ? target : TARGET_NONE;
 
   // REQUEST SEQUENCE
   always @(posedge clock) begin
@@ -503,6 +510,15 @@ module register_bus #(
       phase_steps <= 8'd0;
     end
   end
+
+  // CLOCK GUARD
+  // The guard's enable has a configuration value and no reset at all, so a reset never arms a guard
+  // that the host turned off.
+  initial clock_guard_off = 1'b0;
+
+  always @(posedge clock)
+    if (write_now == TARGET_CLOCK_GUARD)
+      clock_guard_off <= write_data[0];
 
   // PORT AND READOUT SETTINGS
   always @(posedge clock) begin : settings

@@ -23,6 +23,7 @@ module ethernet_mac #(
     input  wire        system_clock_shifted,
     input  wire        system_reset,
     input  wire        power_up_reset,
+    input  wire        management_reset,
 
     // RECEIVE FRAME STREAM
     output wire [7:0]  receive_data,
@@ -214,7 +215,7 @@ module ethernet_mac #(
         .STARTUP_CYCLES (MDIO_STARTUP_CYCLES)
     ) management (
         .clock          (system_clock),
-        .reset          (power_up_reset),
+        .reset          (management_reset),
         .mdc            (mdc),
         .mdio_out       (mdio_out),
         .mdio_enable    (mdio_enable),

@@ -24,6 +24,7 @@ module ethernet_port #(
   input  wire        system_clock_shifted,
   input  wire        system_reset,
   input  wire        power_up_reset,
+  input  wire        management_reset,
 
   // ADDRESS SETTINGS
   input  wire [4:0]  geographic_address,      // synchronized to the system clock
@@ -119,6 +120,7 @@ module ethernet_port #(
     .system_clock_shifted   (system_clock_shifted),
     .system_reset           (system_reset),
     .power_up_reset         (power_up_reset),
+    .management_reset       (management_reset),
     .receive_data           (receive_data),
     .receive_valid          (receive_valid),
     .receive_last           (receive_last),

@@ -7,7 +7,7 @@ module mdio_master #(
     parameter integer STARTUP_CYCLES = 2500000  // 20 ms from the PHY reset release
 ) (
     input  wire        clock,
-    input  wire        reset,                   // power-up reset, which also holds the PHY in reset
+    input  wire        reset,                   // power-up reset or the PHY reset still low
     output reg         mdc,
     output reg         mdio_out,
     output reg         mdio_enable,

@@ -2,7 +2,8 @@
 `default_nettype none
 
 module board_resets #(
-    parameter integer SOFT_CYCLES = 16
+    parameter integer SOFT_CYCLES = 16,
+    parameter integer PHY_RESET_CYCLES = 1250000    // 10 ms, 1 to 2,097,152
 ) (
     input  wire       system_clock,
     input  wire       core_clock,
@@ -14,6 +15,7 @@ module board_resets #(
     input  wire       crossing_lock_system,
     input  wire       grid_good,
     input  wire       right_grid_good,
+    input  wire       guard_tripped,
     input  wire [3:0] soft_reset,
     input  wire       phy_a_rx_present,
     input  wire       phy_b_rx_present,
@@ -22,7 +24,9 @@ module board_resets #(
     output wire       core_reset,
     output wire       right_reset,
     output wire       phy_a_rx_reset,
-    output wire       phy_b_rx_reset
+    output wire       phy_b_rx_reset,
+    output reg        phy_reset_n,
+    output wire       management_reset
 );
 
     // POWER-UP
@@ -78,7 +82,7 @@ module board_resets #(
         if (power_up_reset)
             core_hold <= 1'b1;
         else
-            core_hold <= !crossing_lock_system || !grid_good || !right_grid_good || soft_hold[1];
+            core_hold <= !crossing_lock_system || !grid_good || !right_grid_good || guard_tripped || soft_hold[1];
     end
 
     reset_synchronizer core_sync (
@@ -118,6 +122,23 @@ module board_resets #(
         .hold  (phy_b_hold),
         .reset (phy_b_rx_reset)
     );
+
+    // PHY RESET STRETCH
+    // The count starts at 2^21 - PHY_RESET_CYCLES, so its carry out ends the stretch without a compare.
+    localparam [21:0] PHY_RESET_START = 22'h200000 - PHY_RESET_CYCLES[21:0];
+
+    reg [20:0] phy_reset_count;
+
+    always @(posedge system_clock or posedge power_up_reset) begin
+        if (power_up_reset) begin
+            phy_reset_count <= PHY_RESET_START[20:0];
+            phy_reset_n <= 1'b0;
+        end else if (!phy_reset_n) begin
+            {phy_reset_n, phy_reset_count} <= {1'b0, phy_reset_count} + 22'd1;
+        end
+    end
+
+    assign management_reset = power_up_reset || !phy_reset_n;
 
 endmodule
 

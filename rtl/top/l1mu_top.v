@@ -4,7 +4,8 @@
 module l1mu_top #(
     parameter [31:0] FIRMWARE_VERSION = 32'h0001_0000,
     parameter [3:0]  OUTPUT_DELAY_DEFAULT = 4'd0,
-    parameter integer MDIO_STARTUP_CYCLES = 2500000    // 20 ms of PHY start-up, shortened in simulation
+    parameter integer MDIO_STARTUP_CYCLES = 2500000,   // 20 ms of PHY start-up, shortened in simulation
+    parameter integer PHY_RESET_CYCLES = 1250000       // 10 ms of PHY reset, shortened in simulation
 ) (
     input  wire        crossing_clock,
     input  wire [23:0] frontend_lane,
@@ -92,6 +93,8 @@ module l1mu_top #(
     wire        crossing_clock_present;
     wire        phy_a_rx_present;
     wire        phy_b_rx_present;
+    wire        clock_guard_off;
+    wire        guard_tripped;
 
     clock_monitor monitor (
         .system_clock             (system_clock),
@@ -100,7 +103,9 @@ module l1mu_top #(
         .crossing_clock           (crossing_clock),
         .phy_a_rx_clock           (phy_a_rx_clock),
         .phy_b_rx_clock           (phy_b_rx_clock),
+        .guard_off                (clock_guard_off),
         .crossing_clock_frequency (crossing_clock_frequency),
+        .guard_tripped            (guard_tripped),
         .crossing_clock_present   (crossing_clock_present),
         .phy_a_rx_present         (phy_a_rx_present),
         .phy_b_rx_present         (phy_b_rx_present)
@@ -112,8 +117,12 @@ module l1mu_top #(
     wire       right_reset;
     wire       phy_a_rx_reset;
     wire       phy_b_rx_reset;
+    wire       phy_reset_n;
+    wire       management_reset;
 
-    board_resets resets (
+    board_resets #(
+        .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+    ) resets (
         .system_clock         (system_clock),
         .core_clock           (core_clock),
         .sclk_right           (sclk_right),
@@ -124,6 +133,7 @@ module l1mu_top #(
         .crossing_lock_system (crossing_lock_system),
         .grid_good            (grid_good),
         .right_grid_good      (right_grid_good),
+        .guard_tripped        (guard_tripped),
         .soft_reset           (soft_reset),
         .phy_a_rx_present     (phy_a_rx_present),
         .phy_b_rx_present     (phy_b_rx_present),
@@ -132,7 +142,9 @@ module l1mu_top #(
         .core_reset           (core_reset),
         .right_reset          (right_reset),
         .phy_a_rx_reset       (phy_a_rx_reset),
-        .phy_b_rx_reset       (phy_b_rx_reset)
+        .phy_b_rx_reset       (phy_b_rx_reset),
+        .phy_reset_n          (phy_reset_n),
+        .management_reset     (management_reset)
     );
 
     // CORE REGISTER OUTPUTS
@@ -427,8 +439,10 @@ module l1mu_top #(
         .host_b_error             (host_b_error),
         .host_b_read_data         (host_b_read_data),
         .geographic_address       (geographic_address_system),
-        .clock_status             ({right_grid_good, grid_good, crossing_clock_present, core_ready, system_lock, crossing_lock_system}),
+        .clock_status             ({guard_tripped, right_grid_good, grid_good, crossing_clock_present, core_ready, system_lock,
+                                    crossing_lock_system}),
         .crossing_clock_frequency (crossing_clock_frequency),
+        .clock_guard_off          (clock_guard_off),
         .soft_reset               (soft_reset),
         .clock_scan               (clock_scan),
         .grid_rearm               (grid_rearm),
@@ -505,7 +519,7 @@ module l1mu_top #(
         .system_error      (bridge_error),
         .system_read_data  (bridge_read_data),
         .core_ready_system (core_ready),
-        .core_clock_good   (crossing_lock_system && crossing_clock_present),
+        .core_clock_good   (crossing_lock_system && crossing_clock_present && !guard_tripped),
         .core_clock        (core_clock),
         .core_reset        (core_reset),
         .core_request      (core_request),
@@ -700,6 +714,7 @@ module l1mu_top #(
         .system_clock_shifted (system_clock_shifted),
         .system_reset         (system_reset),
         .power_up_reset       (power_up_reset),
+        .management_reset     (management_reset),
         .geographic_address   (geographic_address_system),
         .address_override     (port_a_override),
         .override_mac         (port_a_mac),
@@ -756,6 +771,7 @@ module l1mu_top #(
         .system_clock_shifted (system_clock_shifted),
         .system_reset         (system_reset),
         .power_up_reset       (power_up_reset),
+        .management_reset     (management_reset),
         .geographic_address   (geographic_address_system),
         .address_override     (port_b_override),
         .override_mac         (port_b_mac),
@@ -815,17 +831,6 @@ module l1mu_top #(
     assign led = {lane_down && core_lights, core_running && core_lights, system_lock, crossing_lock};
 
     // PHY RESETS
-    // Both PHYs leave reset with the power-up domain, so their strap pins settle before the MDIO
-    // configuration starts.
-    reg phy_reset_n;
-
-    always @(posedge system_clock or posedge power_up_reset) begin
-        if (power_up_reset)
-            phy_reset_n <= 1'b0;
-        else
-            phy_reset_n <= 1'b1;
-    end
-
     assign phy_a_reset_n = phy_reset_n;
     assign phy_b_reset_n = phy_reset_n;
 

@@ -8,6 +8,7 @@ module tb_four_state;
     parameter integer SETTLE = 5_000_000;
     parameter integer CHECKED = 30_000_000;
     parameter integer MDIO_STARTUP = 1250;
+    parameter integer PHY_RESET = 250;
 
     // BOARD PINS
     reg         crossing_clock = 1'b0;
@@ -66,7 +67,9 @@ module tb_four_state;
         .phy_b_reset_n      (phy_b_reset_n)
     );
 
-    // The PHY configuration waits 20 ms on the board. A short wait lets the MDIO master run here.
+    // The PHY reset lasts 10 ms and the PHY configuration waits 20 ms more on the board. Short
+    // waits release the PHY resets before the window and let the MDIO master run in it.
+    defparam dut.PHY_RESET_CYCLES = PHY_RESET;
     defparam dut.port_a.MDIO_STARTUP_CYCLES = MDIO_STARTUP;
     defparam dut.port_b.MDIO_STARTUP_CYCLES = MDIO_STARTUP;
 

@@ -72,7 +72,7 @@ module bus_registers_tb;
     .host_b_request(b_request), .host_b_write(b_write), .host_b_address(b_address),
     .host_b_write_data(b_write_data), .host_b_done(b_done), .host_b_error(b_error),
     .host_b_read_data(b_read_data),
-    .geographic_address(5'd19), .clock_status({4'b1011, core_ready_system, 1'b1}),
+    .geographic_address(5'd19), .clock_status({5'b01011, core_ready_system, 1'b1}), .clock_guard_off(),
     .crossing_clock_frequency(32'd40000), .soft_reset(soft_reset),
     .clock_scan(), .grid_rearm(), .restart_dividers(), .phase_start(), .phase_steps(),
     .phase_offset(8'd0), .phase_busy(1'b0),

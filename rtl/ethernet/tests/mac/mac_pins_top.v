@@ -104,6 +104,7 @@ module mac_pins_top (
         .system_clock_shifted   (system_clock_shifted),
         .system_reset           (power_up_reset),
         .power_up_reset         (power_up_reset),
+        .management_reset       (power_up_reset),
         .receive_data           (frame_data),
         .receive_valid          (frame_valid),
         .receive_last           (frame_last),

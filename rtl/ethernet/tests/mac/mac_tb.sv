@@ -110,6 +110,7 @@ module mac_tb #(
         .system_clock_shifted   (system_clock_shifted),
         .system_reset           (system_reset),
         .power_up_reset         (power_up_reset),
+        .management_reset       (power_up_reset),
         .receive_data           (receive_data),
         .receive_valid          (receive_valid),
         .receive_last           (receive_last),

@@ -56,6 +56,7 @@ module port_harness (
     .system_clock_shifted (system_clock),
     .system_reset         (inputs[272]),
     .power_up_reset       (inputs[271]),
+    .management_reset     (inputs[271]),
     .geographic_address   (inputs[4:0]),
     .address_override     (inputs[5]),
     .override_mac         (inputs[53:6]),

@@ -24,6 +24,7 @@ module protocol_tb;
         .crossing_lock_system (1'b1),
         .grid_good            (1'b1),
         .right_grid_good      (1'b1),
+        .guard_tripped        (1'b0),
         .soft_reset           (soft_reset | forced_soft_reset),
         .phy_a_rx_present     (1'b1),
         .phy_b_rx_present     (1'b1),
@@ -32,7 +33,9 @@ module protocol_tb;
         .core_reset           (),
         .right_reset          (),
         .phy_a_rx_reset       (),
-        .phy_b_rx_reset       ()
+        .phy_b_rx_reset       (),
+        .phy_reset_n          (),
+        .management_reset     ()
     );
 
     // REQUEST AND REPLY STREAMS
@@ -125,8 +128,9 @@ module protocol_tb;
         .host_b_error             (host_error[1]),
         .host_b_read_data         (host_read_data[1]),
         .geographic_address       (5'd7),
-        .clock_status             (6'b111111),
+        .clock_status             (7'b0111111),
         .crossing_clock_frequency (32'd40000),
+        .clock_guard_off          (),
         .soft_reset               (soft_reset),
         .clock_scan               (),
         .grid_rearm               (),
