@@ -119,8 +119,10 @@ rate:
 coverage:
 	$(MAKE) -C tb coverage BUILD=$(BUILD)/tb MODEL_BUILD=$(BUILD)/tb-model JOBS=$(JOBS)
 
-netlist: synth
-	$(MAKE) -C signoff/netlist netlist NETLIST_JSON=$(BUILD)/flow/synth/l1mu_top.json BUILD=$(BUILD)/netlist
+# The smoke netlist is synthesized with the bench's short PHY waits (flow/Makefile, SMOKE NETLIST).
+netlist:
+	$(MAKE) -C flow synth-smoke BUILD=$(BUILD)/flow
+	$(MAKE) -C signoff/netlist netlist NETLIST_JSON=$(BUILD)/flow/synth-smoke/l1mu_top.json BUILD=$(BUILD)/netlist
 
 # Each part runs to its end and is reported, and make -k full runs the others after a failure.
 full: ooc seeds sizes tb-full rate coverage netlist

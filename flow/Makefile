@@ -12,7 +12,7 @@ PINS := $(ROOT)/constraints/pins.csv $(ROOT)/constraints/banks.csv $(ROOT)/const
 LPF := $(BUILD)/board.lpf
 KEY := $(ROOT)/flow/key.sh
 
-.PHONY: all rebuild pins pins-doc lint synth crossings sizes pack pnr pnr-seeds floorplan-report ooc test
+.PHONY: all rebuild pins pins-doc lint synth synth-smoke crossings sizes pack pnr pnr-seeds floorplan-report ooc test
 
 all: pins lint synth crossings pack
 
@@ -46,6 +46,24 @@ synth:
 		touch done; fi
 	python3 utilization.py $(SYNTH_DIR)/synth.log | tee $(SYNTH_DIR)/utilization.txt
 	ln -sfn synth-$(SYNTH_KEY) $(BUILD)/synth
+
+# SMOKE NETLIST
+# The netlist smoke test cannot wait out the PHY's 10 ms reset and 20 ms start-up, so it runs on a
+# second synthesis with the top-level bench's waits. Only the two counts differ from the board's netlist.
+BENCH_WAIT = $(shell sed -n 's/^$(1) ?= \([0-9][0-9]*\)$$/\1/p' $(ROOT)/tb/Makefile)
+SMOKE_PARAMETERS := -set PHY_RESET_CYCLES $(call BENCH_WAIT,PHY_RESET) -set MDIO_STARTUP_CYCLES $(call BENCH_WAIT,MDIO_STARTUP)
+SMOKE_KEY := $(shell $(KEY) $(RTL) synth.ys "$$(yosys -V) $(SMOKE_PARAMETERS)")
+SMOKE_DIR := $(BUILD)/synth-smoke-$(SMOKE_KEY)
+
+synth-smoke:
+	@test $(words $(SMOKE_PARAMETERS)) = 6 || { echo "synth-smoke: no PHY_RESET or MDIO_STARTUP in tb/Makefile"; exit 1; }
+	@if [ -f $(SMOKE_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "synth-smoke: cached in $(SMOKE_DIR)"; else \
+		rm -rf $(SMOKE_DIR) && mkdir -p $(SMOKE_DIR) && \
+		printf 'read_verilog -sv %s\n' $(RTL) > $(SMOKE_DIR)/sources.ys && \
+		cd $(SMOKE_DIR) && TMPDIR=/tmp yosys -q -l synth.log \
+			-p "script sources.ys; chparam $(SMOKE_PARAMETERS) l1mu_top; script $(ROOT)/flow/synth.ys" > /dev/null && \
+		touch done; fi
+	ln -sfn synth-smoke-$(SMOKE_KEY) $(BUILD)/synth-smoke
 
 # STRUCTURAL CROSSINGS
 # Every path between clocks in the synthesized netlist must belong to a row of the crossing table

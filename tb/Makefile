@@ -9,7 +9,7 @@ MODEL_DIRECTORY := $(abspath $(MODEL_BUILD))
 MODEL_LIBRARY := $(MODEL_DIRECTORY)/libl1mu_model.a
 SIMULATION := $(BUILD_DIRECTORY)/obj/Vtb_top
 COVERAGE_SIMULATION := $(BUILD_DIRECTORY)/coverage/obj/Vtb_top
-NETLIST_JSON ?= ../build/flow/synth/l1mu_top.json
+NETLIST_JSON ?= ../build/flow/synth-smoke/l1mu_top.json
 
 RTL ?= $(shell find ../rtl -name '*.v' -not -path '*/tests/*' | sort)
 PRIMITIVES ?= $(sort $(wildcard ../sim/ecp5/*.v))

@@ -1,13 +1,13 @@
 BUILD ?= ../../build/signoff
 ROOT := ../..
 TB := $(ROOT)/tb
-NETLIST_JSON ?= $(ROOT)/build/flow/synth/l1mu_top.json
+# The smoke netlist has the bench's short PHY reset and start-up waits, which the board's netlist
+# would keep for 30 ms of simulated time.
+NETLIST_JSON ?= $(ROOT)/build/flow/synth-smoke/l1mu_top.json
 # The second case runs the search with CHARGE_WINDOWS set, so the netlist's charge-dependent
 # windows are seen too.
 CASE ?= smoke charge_window_random
-# The netlist keeps the PHY's 20 ms start-up wait, which the smoke case never reaches, because the
-# synthesized top takes no parameter. The bench therefore leaves the PHY configuration check out.
-CASE_SETTINGS ?= --set phy_configuration_check=0
+CASE_SETTINGS ?=
 JOBS ?= 2
 COMPILE_OPT ?= -O0
 YOSYS_ECP5 ?= $(shell yosys-config --datdir)/ecp5
