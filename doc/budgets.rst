@@ -206,6 +206,12 @@ VCO at least 400 MHz                                            33.3 MHz       d
 
 The board works from 33.3 to 42.96 MHz at these figures. The upper end is 7.2 % above the required 40.083 MHz, the same margin as the worst core clock of 128.95 MHz against its constraint of 120.28 MHz, and is set by the routed design, whose global network nextpnr takes as zero delay. The lower end is the PLL's, assumed to lock over its whole VCO range. Below 39.7 or above 40.3 MHz the arrival table's tap steps move by more than one tap, which only makes the arrival report one UI off near taps 42 and 125.
 
+The crossing clock guard holds the core in reset outside its band of 39.0 to 41.0 MHz (specification, section "Crossing clock guard"), so the core runs only in the middle of the working range.
+
+* The upper limit lies 2.3 % above the required 40.083 MHz and 4.6 % below the routed limit of 42.96 MHz. A slow system oscillator makes the meter read high, by 50 ppm or 2 counts at the limit, which moves neither margin.
+* The lower limit lies 2.7 % below 40.075 MHz, the lowest required frequency, and far above the VCO's 33.3 MHz.
+* The meter counts whole cycles, so a measurement is 1 count off at most. The band's limits therefore hold to 1 in 39,000, well inside the margins above.
+
 Jitter
 ~~~~~~
 
@@ -214,10 +220,11 @@ We assume that the crossing PLL keeps lock with 1 ns peak-to-peak period jitter 
 Outside the range
 ~~~~~~~~~~~~~~~~~
 
-* A clock between 42.96 and 66.7 MHz locks the PLL and passes the grid checks, but the core clock runs past its routed limit and paths fail in an unpredictable way. Nothing on the board flags it. The host sees the frequency in CROSSING_CLOCK_FREQUENCY (about 40,079 on the LHC clock, 42,960 at the limit) and has to compare it itself.
+* A clock between 42.96 and 66.7 MHz locks the PLL and passes the grid checks, but the core clock runs past its routed limit and paths fail in an unpredictable way. The guard trips at the first measurement above 41,000 counts and holds the core in reset, so such a clock runs the core for 2 ms at most. CLOCK_STATUS bit 6 shows the trip, and CROSSING_CLOCK_FREQUENCY shows the frequency (about 40,079 on the LHC clock, 42,960 at the limit).
+* A clock between 33.3 and 39.0 MHz or between 41.0 and 42.96 MHz would run the core correctly, but the guard holds it in reset all the same. The host turns the guard off with CLOCK_GUARD bit 0 to run the board on such a clock.
 * Outside the VCO range the PLL does not lock. CLOCK_STATUS bit 0 and LED 0 stay low, the core is held in reset, and the registers and both Ethernet ports run on.
 * A clock missing for 64 system cycles (512 ns) drops CLOCK_STATUS bit 3, as section "Clock loss" of the specification describes.
-* A jump within the range that unlocks the PLL resets the core. The lanes sweep and relock, and the board returns to its latency at the next resync.
+* A jump within the range that unlocks the PLL resets the core. The lanes sweep and relock, and the board returns to its latency at the next resync. A jump out of the band does the same after the guard releases.
 
 Fast-command lane
 -----------------
@@ -279,11 +286,11 @@ These pins need no timing beyond their synchronizers. The table says plainly wha
      - core clock registers
      - None. They freeze when the crossing clock stops, so LED 2 can stay lit after a clock loss although the core is in reset.
    * - phy_a_reset_n, phy_b_reset_n, outputs
-     - one system clock register, cleared asynchronously by the power-up reset and released one edge after it
-     - Low for as long as the power-up reset, with no stretch. After a board reset that is the low time of board_reset_n plus 3 to 4 system cycles.
+     - one system clock register, cleared asynchronously by the power-up reset and set PHY_RESET_CYCLES system cycles after its release
+     - Low for as long as the power-up reset and 10 ms (1,250,000 cycles) more. After a board reset that is the low time of board_reset_n plus 10 ms and 3 to 4 system cycles.
 
-* The PHYs need a minimum reset pulse, which we assume to be 10 ms. At power-up the FPGA does not drive the reset pins while it configures, so the board needs pull-downs on them to hold the PHYs in reset until the power-up reset takes over. After that, board_reset_n must be held low at least 10 ms when it is meant to reset the PHYs, because the RTL does not stretch it.
-* After the release the MDIO master waits 20 ms before its first frame (note "Ethernet ports", section "MDIO").
+* The PHYs need a minimum reset pulse, which we assume to be 10 ms. The stretch gives them that after every power-up reset, so any board_reset_n pulse that sets the power-up synchronizer resets the PHYs fully. At power-up the FPGA does not drive the reset pins while it configures, so the board still needs pull-downs on them to hold the PHYs in reset until the power-up reset takes over.
+* After the PHY reset pins rise the MDIO master waits 20 ms before its first frame (note "Ethernet ports", section "MDIO"), so the PHY configuration starts 30 ms after the power-up release.
 
 RGMII
 -----
@@ -388,7 +395,7 @@ Every assumed figure of these budgets, of the RGMII budget and of the clock plan
      - 100 ppm
      - clock plan, constraints, crossing bounds
      - the closed design holds up to 42.96 MHz
-     - the host reads CROSSING_CLOCK_FREQUENCY
+     - the crossing clock guard holds the core in reset outside 39.0 to 41.0 MHz
    * - System oscillator tolerance
      - 50 ppm
      - clock plan, constraints
@@ -446,9 +453,9 @@ Every assumed figure of these budgets, of the RGMII budget and of the clock plan
      - the host repeats them through MDIO_ACCESS
    * - PHY minimum reset pulse
      - 10 ms
-     - PHY resets
-     - a short board reset leaves the PHY in an unknown state
-     - board_reset_n held low for 10 ms
+     - PHY reset stretch
+     - a PHY that needs a longer pulse may leave reset in an unknown state
+     - PHY_RESET_CYCLES at build time, or board_reset_n held low for the difference
    * - MDIO pull-up and bus capacitance
      - 1.5 kohm, 30 pF
      - MDIO

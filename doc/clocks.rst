@@ -225,7 +225,8 @@ core_clock         system_clock     level   readout.events.commit_gray          
 core_clock         system_clock     memory  readout.events.memory                     readout.events.memory, handshake                      by the commit
                                                                                       readout.events.any_waiting                            pointer row
 system_clock       core_clock       level   readout.events.read_gray                  readout.events.read_gray_sync.meta_sync               7.99 ns
-system_clock       <async>          output  phy_x_reset_n, phy_x_mdc, MDIO driver     phy_x_reset_n, phy_x_mdc and phy_x_mdio pads          7.99 ns
+system_clock       <async>          output  resets.phy_reset_n, phy_x_mdc,            phy_x_reset_n, phy_x_mdc and phy_x_mdio pads          7.99 ns
+                                            MDIO driver
 core_clock         <async>          output  core_running, lane_down                   led pads                                              8.31 ns
 system_clock       <async>          output  core_lights                               led pads of LEDs 2 and 3                              7.99 ns
 system_clock       <async>          control clocks.reference_trim.phase_direction,     clocks.crossing_pll PHASEDIR and PHASESTEP            7.99 ns
@@ -247,7 +248,6 @@ system_clock       phy_x_rx_clock   control port_x.mac.rx_delay.move, .direction
 * A dual-clock block RAM has no bound, because its words cross inside the block. A word is read only after the pointer that covers it has crossed, so the pointer rows bound it. The sign-off only finds the blocks and their two clocks.
 * Each grid's slot_zero flag reaches the other grid's partner_sample within the 4.15 ns of the side crossings. The pairing check also needs the flag to arrive later than the 0.15 ns of skew between the sides plus the hold time, so that the sample at the start of slot 0 still reads the old value. A clock-to-output delay alone exceeds that, and the sign-off reports the early side of every row.
 * The reference phase controller holds PHASEDIR for two system cycles before PHASESTEP rises and keeps PHASESTEP high for two, and the PLL acts on the falling edge. The receive delay controller sets DIRECTION three system cycles before MOVE rises and holds MOVE for four. Both rows keep one system period as their bound. A delay move shifts the RGMII sampling point under the receive clock, which the interface specification allows to cost the frame in flight.
-* Synthesis merges the PHY reset register with the delay lines' LOADN register, which has the same function, so the PHY reset row names both.
 * The RST inputs of the CLKDIVF cells are not timed by nextpnr and have no row. The structural check requires them to come straight from a register and lists them.
 * The LVDS and RGMII input pads reach only their own IDDR cells, through the DELAYF or DELAYG of the pin. These pin-to-register paths belong to the lane and RGMII budgets, not to this table.
 
@@ -307,11 +307,12 @@ Every domain is asserted asynchronously and released on the third edge of its ow
 ================ ================ ============================================================ ==============================================================
 Domain           Clock            Held by                                                      Holds
 ================ ================ ============================================================ ==============================================================
-power-up         system_clock     board_reset_n low, system PLL unlocked                       divider restart controller, soft-reset stretchers, PHY resets,
-                                                                                               clock-present flags
-system           system_clock     power-up, SOFT_RESET bit 0                                   register bus, system side of the bridge, frequency meter
+power-up         system_clock     board_reset_n low, system PLL unlocked                       divider restart controller, soft-reset stretchers, PHY reset
+                                                                                               stretch, clock-present flags
+system           system_clock     power-up, SOFT_RESET bit 0                                   register bus, system side of the bridge, frequency meter's
+                                                                                               window
 core             core_clock       power-up, crossing PLL unlocked, either grid not good,       lane receivers, timing unit, trigger path, transmit load,
-                                  SOFT_RESET bit 1                                             core registers' status, core side of the bridge
+                                  crossing clock guard tripped, SOFT_RESET bit 1               core registers' status, core side of the bridge
 right            sclk_right       same hold as the core                                        right IDDR and ODDR gearboxes
 grid (per side)  divided clock    its divider held by the restart controller                   slot counter and verdict
 PHY receive A, B phy_x_rx_clock   power-up, receive clock missing, SOFT_RESET bit 2 or 3       RGMII receiver, MAC receiver, frame FIFO write side
@@ -319,8 +320,40 @@ PHY receive A, B phy_x_rx_clock   power-up, receive clock missing, SOFT_RESET bi
 
 * A SOFT_RESET bit is a one-cycle pulse from the register bus. It is stretched to 16 system cycles outside the system reset, so bit 0 also resets the bus that wrote it.
 * A receive clock counts as missing when its Gray counter has not changed for 64 system cycles (512 ns). The crossing clock uses the same rule for CLOCK_STATUS bit 3.
-* The PHY reset pins (phy_a_reset_n, phy_b_reset_n) are released with the power-up domain.
 * CROSSING_CLOCK_FREQUENCY counts crossing-clock cycles over 125,000 system cycles (1 ms), 40,000 at 40 MHz and about 40,079 on the LHC clock.
+
+Some state belongs to no domain. It has a value from configuration and no reset input, so no reset of the board can change it.
+
+============================================= ====================== ==========================
+Register                                      Unit                   Value after configuration
+============================================= ====================== ==========================
+CLOCK_GUARD bit 0, guard off                  bus                    0
+guard verdict, guard_tripped                  monitor                released
+successive in-band measurements               monitor                0
+last measurement, CROSSING_CLOCK_FREQUENCY    monitor                0
+============================================= ====================== ==========================
+
+synth_ecp5 turns these initial values into the flip-flops' REGSET, which the device loads at configuration. In the synthesized netlist all 24 of these flip-flops have REGSET RESET and no reset net. The verdict and the count use LSR as a synchronous clear from their own logic, which clears to the same value.
+
+Crossing clock guard
+~~~~~~~~~~~~~~~~~~~~
+
+The clock monitor judges each measurement against the fixed band of the specification, section "Crossing clock guard". The verdict is a system register, and board_resets takes it into core_hold beside the crossing PLL lock and the grid verdicts. The core and right resets therefore follow it through their existing rows, asserted asynchronously and released on the third edge of core_clock or sclk_right, and the guard adds no crossing. A trip during a core soft reset keeps the core held after the soft reset's 16 cycles, because both enter the same register.
+
+The verdict also clears the bridge's clock-good input, as a lost PLL lock does. CLOCK_STATUS bit 2 therefore falls in the cycle in which bit 6 rises, and core accesses are refused from then on, some cycles before the held core drops its own ready flag.
+
+The meter's window restarts with the system reset and its first measurement comes 1 ms after the release. A system reset therefore delays the next judgement by up to 1 ms but changes no verdict.
+
+A planted copy that feeds the verdict to core_sync beside core_hold, instead of into it, fails the structural check with three unlisted system_clock to core_clock paths, one into each core reset stage.
+
+PHY reset stretch
+~~~~~~~~~~~~~~~~~
+
+phy_a_reset_n and phy_b_reset_n come from one register in board_resets, which the power-up reset clears asynchronously. A counter beside it sets the register PHY_RESET_CYCLES system cycles after the power-up release, 1,250,000 or 10 ms on the board. The count needs 21 bits, since 2^20 < 1,250,000 < 2^21. It starts at 2^21 less PHY_RESET_CYCLES and its carry out sets the register, so no compare is needed, and PHY_RESET_CYCLES may lie from 1 to 2,097,152.
+
+* Counter and register are in the power-up domain, so a system reset during the stretch changes nothing, and while the system PLL is unlocked the power-up reset holds the pins low without the counter.
+* The MDIO masters of both ports take the OR of the power-up reset and the running stretch as their asynchronous reset, so their 20 ms start-up wait begins when the PHYs leave reset. The stretch is asserted whenever the power-up reset is and ends on a system clock edge, so the OR cannot glitch.
+* The stretch adds no clock and no crossing. The PHY reset output row launches from resets.phy_reset_n.
 
 Verification
 ------------

@@ -76,7 +76,7 @@ MDIO
 
 ``mdio_master`` runs on ``system_clock`` from the power-up reset, so a system reset neither interrupts an access nor reconfigures the PHY. MDC is the system clock divided by 64, 1.95 MHz. MDIO changes with the falling MDC edge and is sampled through two registers at the rising edge, which takes the pin about 16 ns before that edge, well after the PHY's output delay of at most 300 ns.
 
-After the power-up reset, which also holds the PHY in reset, the master waits 20 ms (MDIO_STARTUP_CYCLES, an assumed PHY figure) and then runs five frames to PHY address 1 (PHY_ADDRESS, assumed strapped on the board).
+The master is held while the PHY reset pin is low, which is the power-up reset and the 10 ms stretch after it (note "Clock and reset plan", section "PHY reset stretch"). It then waits 20 ms (MDIO_STARTUP_CYCLES, an assumed PHY figure) and runs five frames to PHY address 1 (PHY_ADDRESS, assumed strapped on the board).
 
 === ============= ======== =======================================================================
 #   Operation     Register Value

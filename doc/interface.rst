@@ -46,7 +46,7 @@ LED Lit when
 3   any receive lane not locked while the core is out of reset
 === ==========================================================
 
-Both PHY resets are released once the system PLL has locked and board_reset_n is high. Each port then configures its PHY through MDIO for 1000 Mb/s full duplex only (note "Ethernet ports", section "MDIO"). MDIO needs a pull-up on the board.
+Both PHY resets are released PHY_RESET_CYCLES system cycles (10 ms) after the system PLL has locked and board_reset_n is high. Each port then configures its PHY through MDIO for 1000 Mb/s full duplex only (note "Ethernet ports", section "MDIO"). MDIO needs a pull-up on the board.
 
 Registers
 ---------

@@ -59,7 +59,7 @@ Core bridge
 
 The system side raises ``request`` with the address and data held in registers, the core side answers with ``acknowledge`` and holds its result in registers, and both levels return to zero before the next access. The core side drives ``core_ready``, which is high once the core has left reset and has seen the request low.
 
-The system side treats the core as ready only while the synchronized flag is high, the crossing PLL is locked and the clock monitor sees the crossing clock. The core flag cannot fall while the crossing clock is stopped, because the core reset is released and taken on core clock edges. Without the two system-domain conditions the bridge would keep sending accesses into a frozen core and CLOCK_STATUS bit 2 would stay set.
+The system side treats the core as ready only while the synchronized flag is high, the crossing PLL is locked and the clock monitor sees the crossing clock. The core flag cannot fall while the crossing clock is stopped, because the core reset is released and taken on core clock edges. Without the two system-domain conditions the bridge would keep sending accesses into a frozen core and CLOCK_STATUS bit 2 would stay set. A tripped crossing clock guard counts as a clock that is not good too, so bit 2 falls in the cycle in which bit 6 rises, a few cycles before the core's own flag.
 
 ========================= ====================================================================
 System state              Action

@@ -46,7 +46,7 @@ Outside CI:
 | `make seeds` | seeds 1 to 4 side by side (`make -C flow pnr-seeds`), passes only if the committed seed 2 and one other pass |
 | `make sizes` | LUTs, flip-flops and EBR of every unit of the customer's estimate in the synthesized netlist |
 | `make rate` | full-length readout run, about 2,000 accepts at a 100 kHz mean with register traffic on both ports |
-| `make netlist` | smoke case and charge_window_random on the synthesized netlist |
+| `make netlist` | smoke case and charge_window_random on the smoke synthesis, the board's netlist with the bench's short PHY reset and start-up waits |
 | `make coverage` | RTL line coverage over the CI cases, every file at least 90 % |
 | `make -k full` | all of the above but the models, and the long testbench cases, each part reported even when another fails |
 | `make -C flow floorplan-report` | units and placement regions of the routed committed seed, failing on a cell outside its region |
@@ -103,10 +103,10 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
 - The reading of the crossing PLL's dynamic phase ports (PHASESEL 00 for CLKOS, a step on the falling edge of PHASESTEP) and the PLL keeping its stepped phase through a relock come from public designs and are not measured. The DELAYF model cannot delay data less than the named mode's tap, so negative receive delays are checked at the registers only.
-- The structural crossing check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds its data long enough or that a static value stays constant, which the unit testbenches, the Murphi models and the routed bounds cover. Its groups follow Yosys's cell names, and synthesis merges the PHY reset register with the delay lines' LOADN register, so the PHY reset row names both.
-- From the interface budgets: the PHY resets follow board_reset_n without a stretch, so board_reset_n must last as long as the PHYs' minimum reset; nothing flags a crossing clock above the 42.96 MHz that the core clock supports; a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
+- The structural crossing check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds its data long enough or that a static value stays constant, which the unit testbenches, the Murphi models and the routed bounds cover. Its groups follow Yosys's cell names.
+- From the interface budgets: a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
 - In the board's netlist the lane receivers take 14,702 LUT-equivalents for 30 lanes against the customer's 6,000, the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 9,051 against 4,400, for 56,270 in all against 52,700. None was cut to meet the estimate.
-- The netlist smoke test leaves the PHY configuration check out, because the synthesized top keeps the PHY's 20 ms start-up wait, which a smoke case cannot reach, so the MDIO start-up is not seen on the netlist. The netlist has no RUN signal for the bench to watch, so the run gate is checked to the cycle in RTL runs only. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
+- The netlist smoke test runs on a second synthesis with the bench's short PHY reset and start-up waits, so the board's own netlist and the full 10 ms and 20 ms counts are not simulated. The netlist has no RUN signal for the bench to watch, so the run gate is checked to the cycle in RTL runs only. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
 - Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. The release run's coverage part failed on ten stale rows of that list, fixed in 74646d1 and passing on a rerun. No case fills the frame FIFO of a receiving port, and no case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so those branches are not run.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
 - The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. The refusal of a core access within 4 system cycles cannot be seen through Ethernet and is checked in the bridge unit testbench only. The top-level first-cycle cases place a frame, a committed request or an L1A in the first cycle after each reset's release by watching the synchronized resets inside the design, so they run in RTL only.
