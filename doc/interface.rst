@@ -412,7 +412,7 @@ A resync during a lane's sweep
     The resync does not reach a lane that is not locked. The lane takes its deskew offset from its first BC0 marker after it has locked again, so it returns at its fixed latency whether the resync came before or after, and outputs are defined again after the resync as usual.
 
 A LANE_ERROR_LIMIT write while running
-    Every lane compares its count of the present orbit with the new limit within three core cycles of the write. The count is not cleared, so a lower limit trips a lane whose count already passes it, at its next failing word.
+    Every lane compares its count of the present orbit with the new limit from the fourth core cycle after the register write on. The count is not cleared, so a lower limit trips a lane whose count already passes it in that cycle.
 
 A crossing clock guard trip
     The core is held in reset from the trip, with the outcomes of a core reset above, and CLOCK_STATUS bits 2 and 6 show it. The system block keeps answering. The core is released after two successive measurements in the band, or at once when the host writes CLOCK_GUARD bit 0, and the board is back at its fixed latency after the next resync.

@@ -64,7 +64,7 @@ Requests that meet
 * A relock write while a lane sweeps after a trip starts the sweep again from tap 0, as every relock does.
 * A trip and a relock write in the same core cycle give one sweep, and the trip is counted.
 * A resync while a lane sweeps does not reach the lane. The lane takes its offset from its first BC0 marker after lock, as it would without the resync.
-* A LANE_ERROR_LIMIT write while running takes effect within three core cycles in every lane. The count of the present orbit is kept and compared with the new limit.
+* A LANE_ERROR_LIMIT write while running takes effect in every lane in the fourth core cycle after the register write. The count of the present orbit is kept and compared with the new limit, so a lane whose count already passes it trips then.
 * A relock of lane 29 while RUN is one clears CORE_STATUS bit 4 at once, and the lane sweeps as usual.
 
 Eye centering
