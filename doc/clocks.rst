@@ -329,11 +329,11 @@ Register                                      Unit                   Value after
 ============================================= ====================== ==========================
 CLOCK_GUARD bit 0, guard off                  bus                    0
 guard verdict, guard_tripped                  monitor                released
-successive in-band measurements               monitor                0
+previous measurement in band                  monitor                no
 last measurement, CROSSING_CLOCK_FREQUENCY    monitor                0
 ============================================= ====================== ==========================
 
-synth_ecp5 turns these initial values into the flip-flops' REGSET, which the device loads at configuration. In the synthesized netlist all 24 of these flip-flops have REGSET RESET and no reset net. The verdict and the count use LSR as a synchronous clear from their own logic, which clears to the same value.
+synth_ecp5 turns these initial values into the flip-flops' REGSET, which the device loads at configuration. In the synthesized netlist all 23 of these flip-flops have REGSET RESET and no reset net. The verdict uses LSR as the synchronous clear from CLOCK_GUARD bit 0, which clears to the same value.
 
 Crossing clock guard
 ~~~~~~~~~~~~~~~~~~~~

@@ -83,24 +83,25 @@ module clock_monitor #(
 
     // GUARD
     // The last measurement, the verdict and the run of in-band measurements have configuration
-    // values and no reset, so no reset of any domain releases a guard that holds the core.
-    reg [1:0] in_band_count;
+    // values and no reset, so no reset of any domain releases a guard that holds the core. The run
+    // matters only up to one measurement before the present one, so a flag keeps it.
+    reg previous_in_band;
 
     initial begin
         measurement = 20'd0;
         guard_tripped = 1'b0;
-        in_band_count = 2'd0;
+        previous_in_band = 1'b0;
     end
 
     always @(posedge system_clock) begin
         if (judge)
-            in_band_count <= !in_band ? 2'd0 : in_band_count == 2'd2 ? 2'd2 : in_band_count + 2'd1;
+            previous_in_band <= in_band;
 
         if (guard_off)
             guard_tripped <= 1'b0;
         else if (judge && !in_band)
             guard_tripped <= 1'b1;
-        else if (judge && in_band_count != 2'd0)
+        else if (judge && previous_in_band)
             guard_tripped <= 1'b0;
     end
 
