@@ -120,6 +120,48 @@ bool link_word_marks_bc0(uint16_t word)
     return (ones(word & 0xFFF) & 1) == 0;
 }
 
+// WORD CHECKS OF A LOCKED LANE
+
+WordCheck check_locked_word(uint16_t word, bool expected_frame, bool expected_marker)
+{
+    WordCheck check;
+    check.frame_error = static_cast<bool>((word >> 10) & 1) != expected_frame;
+    check.marker_error = link_word_marks_bc0(word) != expected_marker;
+    return check;
+}
+
+uint16_t delivered_payload(uint16_t word, const WordCheck& check)
+{
+    return check.failed() ? 0 : static_cast<uint16_t>(word & 0x3FF);
+}
+
+bool parity_error(uint16_t word, uint16_t previous, bool expected_marker)
+{
+    if (!expected_marker)
+        return link_word_marks_bc0(word);
+    const bool frame_repeated = ((word ^ previous) & 0x400) == 0;
+    return !link_word_marks_bc0(word) || frame_repeated;
+}
+
+uint16_t slipped_word(uint16_t word, uint16_t previous, int bits)
+{
+    if (bits <= 0)
+        return static_cast<uint16_t>(word & 0xFFF);
+    if (bits >= 12)
+        return slipped_word(previous, 0, bits - 12);
+    const uint32_t stream = static_cast<uint32_t>(word & 0xFFF) << 12 | (previous & 0xFFF);
+    return static_cast<uint16_t>((stream >> (12 - bits)) & 0xFFF);
+}
+
+bool ErrorLimit::count(bool failed, bool orbit_start)
+{
+    if (orbit_start)
+        failures_ = 0;
+    if (failed)
+        ++failures_;
+    return failures_ > limit;
+}
+
 // LANE PACKING
 
 std::array<uint16_t, front_end_lanes> pack_front_end(const PadVector& own)

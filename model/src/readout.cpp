@@ -40,7 +40,7 @@ Row readout_row(const CrossingInput& input, const std::array<uint16_t, transmit_
     return row;
 }
 
-uint16_t record_error_flags(const Row& accepted, bool resync_at_accept, bool dropped_before)
+uint16_t record_error_flags(const Row& accepted, bool resync_at_accept, bool dropped_before, bool commands_lost)
 {
     uint16_t flags = 0;
     if (!accepted[393])
@@ -51,6 +51,8 @@ uint16_t record_error_flags(const Row& accepted, bool resync_at_accept, bool dro
         flags |= error_resync;
     if (dropped_before)
         flags |= error_records_dropped;
+    if (commands_lost)
+        flags |= error_commands_lost;
     return flags;
 }
 

@@ -65,3 +65,91 @@ TEST(link_word_over_an_orbit)
     }
     CHECK_EQUAL(markers, 2);
 }
+
+// WORD CHECKS OF A LOCKED LANE
+
+TEST(locked_word_checks)
+{
+    const uint16_t word = link_word(0x155, false, true);
+    CHECK(!check_locked_word(word, true, false).failed());
+    CHECK_EQUAL(delivered_payload(word, check_locked_word(word, true, false)), 0x155);
+
+    // A flipped frame bit also breaks the parity, so both checks fail and the word is zeroed.
+    const WordCheck flipped = check_locked_word(static_cast<uint16_t>(word ^ 0x400), true, false);
+    CHECK(flipped.frame_error);
+    CHECK(flipped.marker_error);
+    CHECK_EQUAL(delivered_payload(static_cast<uint16_t>(word ^ 0x400), flipped), 0);
+
+    // A good word at the wrong toggle phase fails its frame check alone.
+    const WordCheck phase = check_locked_word(word, false, false);
+    CHECK(phase.frame_error);
+    CHECK(!phase.marker_error);
+
+    // A BC0 word fails away from position 0, and a plain word fails at it.
+    const uint16_t bc0 = link_word(0x001, true, false);
+    CHECK(!check_locked_word(bc0, false, true).failed());
+    CHECK(check_locked_word(bc0, false, false).marker_error);
+    CHECK(check_locked_word(link_word(0x001, false, false), false, true).marker_error);
+}
+
+TEST(parity_error_rule)
+{
+    const uint16_t before = link_word(0, false, true);
+    CHECK(!parity_error(link_word(0, true, false), before, true));
+    CHECK(parity_error(link_word(0, true, true), before, true));
+    CHECK(parity_error(link_word(0, false, false), before, true));
+    CHECK(parity_error(link_word(0, true, false), before, false));
+    CHECK(!parity_error(link_word(0, false, false), before, false));
+}
+
+TEST(slipped_word_takes_the_end_of_the_word_before)
+{
+    CHECK_EQUAL(slipped_word(0x123, 0x800, 0), 0x123);
+    CHECK_EQUAL(slipped_word(0x123, 0x800, 1), 0x247);
+    CHECK_EQUAL(slipped_word(0x123, 0x000, 1), 0x246);
+    CHECK_EQUAL(slipped_word(0xFFF, 0x000, 4), 0xFF0);
+    CHECK_EQUAL(slipped_word(0x123, 0x456, 12), 0x456);
+    CHECK_EQUAL(slipped_word(0x123, 0x456, 13), 0x8AC);
+}
+
+TEST(slipped_lane_fails_most_words)
+{
+    // A lane read one unit interval late fails about three words in four with random payloads, and
+    // nearly all of them with the sparse pads of a front-end lane, so it passes the default limit.
+    Random random(7);
+    const int orbit = 3564;
+    int failed_random = 0;
+    int failed_sparse = 0;
+    uint16_t previous_random = link_word(0, false, true);
+    uint16_t previous_sparse = previous_random;
+    for (int crossing = 0; crossing < orbit; ++crossing) {
+        const bool bc0 = crossing == 0;
+        const bool frame = crossing & 1;
+        const uint16_t random_word = link_word(static_cast<uint16_t>(random.next() & 0x3FF), bc0, frame);
+        const uint16_t sparse_word = link_word(static_cast<uint16_t>(random.below(50) == 0 ? 0x010 : 0), bc0, frame);
+        failed_random += check_locked_word(slipped_word(random_word, previous_random, 1), frame, bc0).failed();
+        failed_sparse += check_locked_word(slipped_word(sparse_word, previous_sparse, 1), frame, bc0).failed();
+        previous_random = random_word;
+        previous_sparse = sparse_word;
+    }
+    CHECK(failed_random > 2500 && failed_random < 2850);
+    CHECK(failed_sparse > 3400);
+    CHECK(failed_random > default_error_limit);
+}
+
+TEST(error_limit_counts_per_orbit)
+{
+    ErrorLimit limit(3);
+    CHECK(!limit.count(true, true));
+    CHECK(!limit.count(true, false));
+    CHECK(!limit.count(false, false));
+    CHECK(!limit.count(true, false));
+    CHECK_EQUAL(limit.failures(), 3);
+
+    // The count restarts with the word at position 0, which counts itself.
+    CHECK(!limit.count(true, true));
+    CHECK_EQUAL(limit.failures(), 1);
+    CHECK(!limit.count(true, false));
+    CHECK(!limit.count(true, false));
+    CHECK(limit.count(true, false));
+}

@@ -152,3 +152,12 @@ TEST(readout_error_flags)
     row[394] = true;
     CHECK_EQUAL(record_error_flags(row, false, false), error_resync);
 }
+
+TEST(commands_lost_flag)
+{
+    Row row;
+    row[393] = true;
+    row[395] = true;
+    CHECK_EQUAL(record_error_flags(row, false, false, true), error_commands_lost);
+    CHECK_EQUAL(record_error_flags(row, false, true, true), error_commands_lost | error_records_dropped);
+}

@@ -69,6 +69,44 @@ uint16_t link_word(uint16_t payload, bool bc0, bool frame);
 bool check_link_word(uint16_t word, bool bc0, bool frame);
 bool link_word_marks_bc0(uint16_t word);
 
+// WORD CHECKS OF A LOCKED LANE
+
+constexpr int default_error_limit = 2047;
+
+// A locked lane expects its frame bit to toggle from the value taken at lock, and a marker exactly at
+// position 0 of its own orbit count. A word that fails either check is delivered as zero payload.
+struct WordCheck {
+    bool frame_error = false;
+    bool marker_error = false;
+    bool failed() const { return frame_error || marker_error; }
+};
+
+WordCheck check_locked_word(uint16_t word, bool expected_frame, bool expected_marker);
+uint16_t delivered_payload(uint16_t word, const WordCheck& check);
+
+// PARITY_ERRORS keeps its release 1.1 rule: at position 0 a marker counts as missing when its frame
+// bit equals that of the word before, and anywhere else every marker counts.
+bool parity_error(uint16_t word, uint16_t previous, bool expected_marker);
+
+// Word read by a receiver whose lane arrives later by whole unit intervals: the low bits come from
+// the end of the word before. Twelve bits or more take the earlier words whole.
+uint16_t slipped_word(uint16_t word, uint16_t previous, int bits);
+
+// Failing words since the start of the lane's present orbit, the word at position 0 included. The
+// lane trips on the word that takes the count above LANE_ERROR_LIMIT.
+class ErrorLimit {
+public:
+    explicit ErrorLimit(int limit = default_error_limit) : limit(limit) {}
+    bool count(bool failed, bool orbit_start);
+    void restart() { failures_ = 0; }
+    int failures() const { return failures_; }
+
+    int limit;
+
+private:
+    int failures_ = 0;
+};
+
 // LANE PACKING
 
 enum FastCommand : uint16_t {

@@ -40,6 +40,7 @@ enum RecordError : uint16_t {
     error_resync = 1u << 2,
     error_records_dropped = 1u << 3,
     error_delay_range = 1u << 4,
+    error_commands_lost = 1u << 5,
 };
 
 struct RecordHeader {
@@ -50,9 +51,10 @@ struct RecordHeader {
     uint16_t error_flags = 0;
 };
 
-// Error flags from the accepted crossing's row, the resync state when the L1A was read and
-// whether a record was dropped since the previous one.
-uint16_t record_error_flags(const Row& accepted, bool resync_at_accept, bool dropped_before);
+// Error flags from the accepted crossing's row, the resync state when the L1A was read, whether a
+// record was dropped since the previous one, and whether a fast-command word was dropped or the
+// fast-command lane was inactive since the previous queued accept's command read.
+uint16_t record_error_flags(const Row& accepted, bool resync_at_accept, bool dropped_before, bool commands_lost = false);
 
 using Record = std::array<uint8_t, record_bytes>;
 
