@@ -350,20 +350,24 @@ bool Bench::run_edge(int crossing) const {
            run_register.possible(load - 2 * interval, load + 6 * interval);
 }
 
-// Every combination of the host-visible state around a crossing gives one expected vector.
-std::vector<l1mu::CrossingOutput> Bench::expected(int crossing, std::vector<uint64_t>* option_versions) {
+// Every combination of the host-visible state and the lane payloads around a crossing gives one
+// expected vector. A lane that is inactive or whose word fails its checks delivers zero pads.
+std::vector<l1mu::CrossingOutput> Bench::expected(int crossing, std::vector<uint64_t>* option_versions, bool* unknown) {
     const int64_t start = stimulus.edge(crossing);
     const int64_t period = std::llround(stimulus.period(crossing));
-    const auto masks = active_lanes.possible(start - period, start + 9 * period);
+    bool unpredictable = false;
+    const auto payloads = lanes.inputs(*this, crossing, &unpredictable);
+    if (unknown) *unknown = unpredictable;
     const auto runs = runs_at(crossing);
     const auto versions = table_version.possible(start, start + 17 * period);
 
     std::vector<l1mu::CrossingOutput> result;
-    for (uint64_t mask : masks)
+    for (const auto& payload : payloads)
         for (uint64_t version : versions)
             for (uint64_t running : runs) {
-                auto output = l1mu::process(table_versions.at(version), stimulus.input(crossing),
-                                            static_cast<uint32_t>(mask));
+                l1mu::CrossingInput input;
+                std::copy(payload.begin(), payload.end(), input.rx_payload.begin());
+                auto output = l1mu::process(table_versions.at(version), input, l1mu::all_lanes);
                 if (!running)
                     for (int lane = sorter_first; lane < transmit_lanes; ++lane) output.tx_payload[lane] = 0;
                 result.push_back(output);
@@ -475,7 +479,7 @@ void Bench::compare(int64_t now) {
     long ties = 0, window_edges = 0, clipped = 0, full_windows = 0, empty_windows = 0;
     long set_one = 0, both_sets = 0, m1_decides = 0, m2_decides = 0, m2_set_one = 0, set_ties = 0;
     long both_sides = 0, far_side = 0, outside = 0, wraps = 0, clipped_sets = 0, charge_crossings = 0;
-    long setting_changes = 0, run_edges = 0;
+    long setting_changes = 0, run_edges = 0, unpredictable = 0;
     const bool count_setting_changes = test_case.has("minimum_setting_changes");
     std::set<int> seeds;
     for (const auto& entry : found) {
@@ -484,7 +488,15 @@ void Bench::compare(int64_t now) {
         if (std::count(got.begin(), got.end(), -1)) continue;
 
         std::vector<uint64_t> option_versions;
-        auto options = expected(crossing, &option_versions);
+        bool unknown = false;
+        auto options = expected(crossing, &option_versions, &unknown);
+        if (unknown) {
+            ++unpredictable;
+            if (unpredictable <= 4)
+                fail("bench", "crossing " + std::to_string(crossing) +
+                                  " cannot be predicted: a lane may deliver a word sampled on a bit edge, or too many lane states combine");
+            continue;
+        }
         if (crossing == corrupt_crossing)
             for (auto& option : options) option.tx_payload[static_cast<int>(corrupt_lane)] ^= 1;
         if (options.size() > 1) ++ambiguous;
@@ -746,6 +758,9 @@ void Bench::compare(int64_t now) {
     if (count_setting_changes) note("sent candidates that the other CHARGE_WINDOWS setting would change: " + std::to_string(setting_changes));
     if (run_probe)
         note("compared crossings with RUN changed between their search start and their sorter load: " + std::to_string(run_edges));
+    note("LANE_ACTIVE: " + std::to_string(lanes.unexplained()) + " lane changes between reads without a known cause, taken as possible over the whole gap");
+    if (unpredictable)
+        note(std::to_string(unpredictable) + " crossings not compared, a lane word sampled on a bit edge or too many lane combinations");
     std::snprintf(line, sizeof line, "latency %.4f to %.4f crossings, border outputs %.4f to %.4f crossings",
                   lowest, highest, lowest_border, highest_border);
     note(line);

@@ -7,6 +7,7 @@
 #include <random>
 #include <set>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "ethernet.hpp"
@@ -53,22 +54,6 @@ private:
 
 // OBSERVED STATE
 
-// Register values seen by the host, each valid somewhere between the request and the done.
-class StateTrack {
-public:
-    void observe(int64_t start, int64_t end, uint64_t value);
-    std::set<uint64_t> possible(int64_t from, int64_t to) const;
-private:
-    struct Segment {
-        int64_t start;        // first read of the run
-        int64_t first_end;
-        int64_t last_start;   // last read of the run
-        int64_t end;
-        uint64_t value;
-    };
-    std::vector<Segment> segments_;   // runs of equal reads in time order
-};
-
 // Register values written by the host, each taking effect between the request and the done.
 class WriteTrack {
 public:
@@ -95,6 +80,18 @@ private:
 
 // STIMULUS
 
+// A run of slots in which a lane drives its words at one skew, or holds its pin low. Bit b of the
+// word of crossing c is stream bit 12 c + b and starts 12 c + total + b unit intervals after the
+// first crossing-clock edge.
+struct Regime {
+    int first_slot = 0;
+    double total = 0.0;
+    bool low = false;
+    int64_t first_bit = -1;        // first stream bit driven
+    int64_t last_bit = -1;         // last stream bit driven so far
+    double start = 0.0;            // unit interval at which the regime takes the pin
+};
+
 struct LaneDriver {
     double skew_ui = 0.0;          // total skew, whole crossings included
     int shift = 0;                 // crossings added by lane_shift events
@@ -103,6 +100,9 @@ struct LaneDriver {
     int level = 0;
     int64_t last_time = 0;
     std::deque<std::pair<int64_t, int>> pending;
+    std::vector<Regime> regimes;
+    double last_bit_ui = -1e18;    // start of the last bit driven
+    double last_change_ui = -1e18; // start of the last level change
 };
 
 class Stimulus {
@@ -121,6 +121,12 @@ public:
 
     // Word that lane sends for crossing n, after error injection.
     uint16_t word(int lane, int crossing);
+
+    // Pin level of a lane at a unit interval, and the twelve bits that a receiver locked on regime
+    // `reference` reads as the word of crossing n. A sample within the jitter of an edge is not certain.
+    int pin(int lane, double interval, bool* certain);
+    uint16_t received(int lane, int crossing, int reference, bool* certain);
+    int64_t regime_time(int lane, int regime) const;
 
     const l1mu::CrossingInput& input(int crossing);
     int position(int crossing) const;
@@ -167,6 +173,103 @@ private:
     int accept_horizon_ = 0;
 };
 
+// RECEIVE LANES
+
+// States one receive lane may be in: inactive, or active and reading its pins as locked on one of
+// the listed regimes.
+struct LaneState {
+    bool active = false;
+    bool inactive = false;
+    std::vector<int> references;
+};
+
+// Payloads that a lane may deliver for one crossing, zero for an inactive lane or a failing word,
+// and whether a word sampled on a bit edge leaves it unknown.
+struct LaneWords {
+    std::vector<uint16_t> payloads;
+    bool unknown = false;
+};
+
+// Least and most of each count that a crossing adds to a lane's registers.
+struct LaneCounts {
+    int frame[2] = {0, 0};
+    int parity[2] = {0, 0};
+    int word[2] = {0, 0};
+    int trip[2] = {0, 0};
+    int loss[2] = {0, 0};
+    int dropped[2] = {0, 0};       // fast-command words dropped while active
+};
+
+class Bench;
+
+class LaneTrack {
+public:
+    void observe(int64_t start, int64_t end, uint32_t value);
+    void relock(int lane, int64_t start, int64_t end);
+    void setting(int lane, int64_t start, int64_t end);    // lane -1 for all lanes
+    void clear(int64_t start, int64_t end);
+    void limit(int64_t start, int64_t end, int value);
+    void update(Bench& bench);
+
+    LaneState state(int lane, int64_t from, int64_t to) const;
+    LaneState at_crossing(const Stimulus& stimulus, int lane, int crossing) const;
+    LaneWords words(Bench& bench, int lane, int crossing);
+    std::vector<std::vector<uint16_t>> inputs(Bench& bench, int crossing, bool* unknown);
+    std::set<uint32_t> masks(const Stimulus& stimulus, int crossing) const;
+    // Fast commands that the timing unit may decode from the crossing's word, none when inactive.
+    std::set<uint16_t> commands(Bench& bench, int crossing);
+    void count(Bench& bench, int lane, int64_t clear_start, int64_t clear_end, int64_t read_start, int64_t read_end,
+               LaneCounts* minimum, LaneCounts* maximum);
+    void command_errors(Bench& bench, int64_t from_start, int64_t from_end, int64_t read_start, int64_t read_end,
+                        long* dropped, long* inactive);
+    // Error flag bit 5 values possible for an accept after the previous record's accept.
+    std::set<int> commands_lost(Bench& bench, int previous, int accept);
+    long unexplained() const { return unexplained_; }
+    std::vector<std::pair<int64_t, int64_t>> clears;
+    std::vector<int64_t> core_resets;
+
+private:
+    struct Read {
+        int64_t start;
+        int64_t end;
+        uint32_t value;
+    };
+    struct Segment {
+        int64_t start;
+        bool active;
+        bool inactive;
+        std::vector<int> references;
+    };
+    struct Window {
+        int64_t start;
+        int64_t end;
+        bool relocks;              // the lane certainly leaves lock inside
+    };
+    struct Loss {
+        int crossing;
+        bool certain;
+        bool trip;                 // error limit, or else the marker rule
+    };
+
+    void build(Bench& bench, int lane);
+    void predict(Bench& bench, int lane);
+    int64_t active_read_after(int lane, int64_t time) const;
+    int64_t read_after(int64_t time) const;
+    int64_t check_time(const Stimulus& stimulus, int lane, int crossing) const;
+    bool may_fail(Bench& bench, int lane) const;
+
+    std::vector<Read> reads_;
+    std::vector<std::vector<Window>> windows_ = std::vector<std::vector<Window>>(30);
+    std::vector<std::vector<Window>> lane_causes_ = std::vector<std::vector<Window>>(30);
+    std::vector<std::vector<Segment>> segments_ = std::vector<std::vector<Segment>>(30);
+    std::vector<std::vector<Loss>> losses_ = std::vector<std::vector<Loss>>(30);
+    std::vector<std::map<int, LaneCounts>> counts_ = std::vector<std::map<int, LaneCounts>>(30);
+    std::vector<std::tuple<int64_t, int64_t, int>> limits_;
+    bool dirty_ = true;
+    int updated_edges_ = -1;
+    long unexplained_ = 0;
+};
+
 // RECEIVER
 
 struct OutputWord {
@@ -210,7 +313,7 @@ public:
     std::vector<std::pair<uint32_t, uint32_t>> table_load;
     std::vector<uint32_t> busiest_entries;   // momentum addresses, most used first
 
-    StateTrack active_lanes;
+    LaneTrack lanes;
     WriteTrack run;
     WriteTrack table_version;
     LevelTrack run_register;   // RUN inside the design, RTL runs only
@@ -264,7 +367,7 @@ private:
     void build_tables();
     void select_blocks(std::map<uint32_t, long>& used, double budget_us);
     void compare(int64_t now);
-    std::vector<l1mu::CrossingOutput> expected(int crossing, std::vector<uint64_t>* versions = nullptr);
+    std::vector<l1mu::CrossingOutput> expected(int crossing, std::vector<uint64_t>* versions = nullptr, bool* unknown = nullptr);
 
     std::map<std::string, int> fired_;
     std::vector<std::string> notes_;

@@ -120,18 +120,19 @@ void Bench::build_table_blocks() {
 
 // READOUT CHECK
 
+// The board sees no L1A while the fast-command lane is inactive or its word fails a check, and may
+// decode one from a word that a slipped lane reads with a passing check. Before RUN the host's
+// reads may not yet show the lane, so an L1A sent then may always have been seen.
 std::vector<AcceptSent> Bench::accepts_sent(int64_t from) {
     std::vector<AcceptSent> result;
-    for (int crossing = 0; crossing < static_cast<int>(stimulus.fast_command_end.size()); ++crossing) {
+    const int last = std::min(static_cast<int>(stimulus.fast_command_end.size()), stimulus.edges() - 12);
+    for (int crossing = 0; crossing < last; ++crossing) {
         const int64_t end = stimulus.fast_command_end[crossing];
-        if (!end || end < from || !stimulus.accepts(crossing)) continue;
-        // The board sees no L1A while the fast-command lane is inactive.
-        const int64_t start = stimulus.edge(crossing);
-        const int64_t period = std::llround(stimulus.period(crossing));
-        int active = 0, inactive = 0;
-        for (uint64_t mask : active_lanes.possible(start - period, start + 9 * period)) ++((mask >> fast_command_lane) & 1 ? active : inactive);
-        if (!active && start > run_start_time) continue;
-        result.push_back({crossing - accept_latency, end, inactive > 0});
+        if (!end || end < from) continue;
+        const auto commands = lanes.commands(*this, crossing);
+        const long seen = std::count_if(commands.begin(), commands.end(), [](uint16_t word) { return word & l1mu::command_l1a; });
+        if (!seen && (stimulus.edge(crossing) > run_start_time || !stimulus.accepts(crossing))) continue;
+        result.push_back({crossing - accept_latency, end, seen < static_cast<long>(commands.size())});
     }
     return result;
 }
@@ -154,22 +155,19 @@ int Bench::row_check(int crossing, const Bytes& row, Bytes* expected) {
     }
 
     const int64_t period = std::llround(stimulus.period(crossing));
-    const auto masks = active_lanes.possible(start - period, start + 9 * period);
+    bool unknown = false;
+    const auto payloads = lanes.inputs(*this, crossing, &unknown);
+    if (unknown) return -1;
     const auto runs = runs_at(crossing);
     const auto versions = table_version.possible(start, start + 17 * period);
-    l1mu::CrossingInput input = stimulus.input(crossing);
-    auto command = stimulus.fast_commands.find(crossing);
-    if (command != stimulus.fast_commands.end()) input.rx_payload[fast_command_lane] |= command->second;
-    if (stimulus.accepts(crossing)) input.rx_payload[fast_command_lane] |= l1mu::command_l1a;
 
     bool first = true;
-    for (uint64_t mask : masks)
+    for (const auto& payload : payloads)
         for (uint64_t version : versions)
             for (uint64_t running : runs) {
-                const auto output = l1mu::process(table_versions.at(version), input, static_cast<uint32_t>(mask));
-                l1mu::CrossingInput masked = input;
-                for (int lane = 0; lane < receive_lanes; ++lane)
-                    if (!((mask >> lane) & 1)) masked.rx_payload[lane] = 0;
+                l1mu::CrossingInput masked;
+                std::copy(payload.begin(), payload.end(), masked.rx_payload.begin());
+                const auto output = l1mu::process(table_versions.at(version), masked, l1mu::all_lanes);
                 l1mu::RowFlags flags;
                 flags.run = running != 0;
                 const l1mu::Row model_row = l1mu::readout_row(masked, output.tx_payload, flags, false);
@@ -183,7 +181,7 @@ int Bench::row_check(int crossing, const Bytes& row, Bytes* expected) {
                 for (int field = 0; field < receive_lanes + transmit_lanes && fits; ++field) {
                     const int bit = field < receive_lanes ? 10 * field : 300 + 10 * (field - receive_lanes);
                     const uint32_t got = get_field(row, bit);
-                    const uint32_t want = field < receive_lanes ? input.rx_payload[field] & 0x3FF : get_field(option, bit);
+                    const uint32_t want = field < receive_lanes ? payload[field] & 0x3FF : get_field(option, bit);
                     fits = got == want || got == 0;
                 }
                 if (fits) return 1;
@@ -227,13 +225,17 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
     };
     hooks.masks = [this](int crossing) {
         std::set<uint32_t> result;
-        if (crossing < 0 || crossing + 1 >= stimulus.edges()) return result;
+        if (crossing < 0 || crossing + 12 >= stimulus.edges()) return result;
         const int64_t start = stimulus.edge(crossing);
         const int64_t period = std::llround(stimulus.period(crossing));
         for (int64_t resync : resync_times)
             if (std::abs(start - resync) < (2LL * stimulus.orbit + 40) * period) return result;
-        for (uint64_t mask : active_lanes.possible(start - period, start + 9 * period)) result.insert(static_cast<uint32_t>(mask));
-        return result;
+        lanes.update(*this);
+        return lanes.masks(stimulus, crossing);
+    };
+    hooks.commands_lost = [this](int previous, int crossing, bool passed_over) {
+        if (passed_over) return std::set<int>{0, 1};
+        return lanes.commands_lost(*this, previous < 0 ? -1 : previous + accept_latency, crossing + accept_latency);
     };
     hooks.number_reset_between = [this](int from_crossing, int to_crossing) {
         const int64_t from_time = stimulus.edge(std::max(0, from_crossing));
@@ -346,12 +348,13 @@ std::string Bench::spy_row_mismatch(int crossing, int row) {
         return text;
     }
 
-    // Flag bits 390 to 395 lie in bits 6 to 11 of word 12.
+    // Flag bits 390 to 395 lie in bits 6 to 11 of word 12. The accept and spy trigger bits are the
+    // commands decoded from the crossing's fast-command word.
     const uint32_t flags = (words[12] >> 6) & 0x3F;
-    auto command = stimulus.fast_commands.find(crossing);
-    const uint16_t commands = command == stimulus.fast_commands.end() ? 0 : command->second;
-    uint32_t want = (stimulus.position(crossing) == 0 ? 1u : 0u) | (stimulus.accepts(crossing) ? 2u : 0u) |
-                    ((commands & l1mu::command_spy_trigger) ? 4u : 0u) | 0x20u;
+    std::set<uint32_t> decoded;
+    for (uint16_t command : lanes.commands(*this, crossing))
+        decoded.insert(((command & l1mu::command_l1a) ? 2u : 0u) | ((command & l1mu::command_spy_trigger) ? 4u : 0u));
+    uint32_t want = (stimulus.position(crossing) == 0 ? 1u : 0u) | *decoded.begin() | 0x20u;
     bool lenient = false;
     for (int64_t resync : resync_times) {
         const int from = stimulus.crossing_at(resync) - 2;
@@ -360,7 +363,8 @@ std::string Bench::spy_row_mismatch(int crossing, int row) {
     const uint32_t loose = lenient ? 0x30u : 0x00u;
     const auto runs = runs_at(crossing);
     for (uint64_t running : runs)
-        if (((flags ^ (want | (running ? 8u : 0u))) & ~loose) == 0) return "";
+        for (uint32_t commands : decoded)
+            if (((flags ^ ((want & ~6u) | commands | (running ? 8u : 0u))) & ~loose) == 0) return "";
     char text[160];
     std::snprintf(text, sizeof text, "flags 390-395 read 0x%02x, expected 0x%02x with RUN %s at the search crossing start", flags,
                   want | (*runs.begin() ? 8u : 0u), runs.size() > 1 ? "0 or 1" : *runs.begin() ? "1" : "0");

@@ -139,36 +139,6 @@ int64_t parse_time(const std::string& text, int* orbits, int* crossings) {
 
 // OBSERVED STATE
 
-void StateTrack::observe(int64_t start, int64_t end, uint64_t value) {
-    if (!segments_.empty() && segments_.back().value == value) {
-        segments_.back().last_start = start;
-        segments_.back().end = end;
-        return;
-    }
-    segments_.push_back({start, end, start, end, value});
-}
-
-// A run of equal reads may have held from the start of the last read before it, which read
-// another value, to the end of the first read after it, so every value whose widened run meets
-// [from, to] is possible.
-std::set<uint64_t> StateTrack::possible(int64_t from, int64_t to) const {
-    std::set<uint64_t> result;
-    const size_t count = segments_.size();
-    auto widened_end = [&](size_t i) { return i + 1 == count ? INT64_MAX : segments_[i + 1].first_end; };
-    size_t low = 0, high = count;
-    while (low < high) {
-        const size_t middle = (low + high) / 2;
-        if (widened_end(middle) < from) low = middle + 1;
-        else high = middle;
-    }
-    for (size_t i = low; i < count; ++i) {
-        const int64_t widened_start = i == 0 ? INT64_MIN : segments_[i - 1].last_start;
-        if (widened_start > to) break;
-        result.insert(segments_[i].value);
-    }
-    return result;
-}
-
 void WriteTrack::write(int64_t start, int64_t end, uint64_t value) {
     writes_.push_back({start, end, value});
 }

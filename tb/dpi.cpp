@@ -25,6 +25,17 @@ const std::vector<std::string> actions = {
     "phy_fault",
     "first_cycle", "phase_scan", "wait_value", "core_down", "receive_delay"};
 
+// Lane word-check events take codes 60 to 79 of the ACTIONS list.
+const std::vector<std::string> lane_actions = {
+    "drift", "expect_lane_errors", "expect_command_errors", "flip_accepts", "quiet"};
+constexpr int lane_action_base = 60;
+
+const std::string& action_name(int code) {
+    if (code >= lane_action_base && code < lane_action_base + static_cast<int>(lane_actions.size()))
+        return lane_actions[code - lane_action_base];
+    return actions.at(code);
+}
+
 const std::map<std::string, uint32_t> registers = {
     {"BOARD_ID", 0x000000},      {"SOFT_RESET", 0x000003},     {"CLOCK_STATUS", 0x000004},
     {"SCRATCH", 0x000008},       {"CORE_CONTROL", 0x010000},   {"CORE_STATUS", 0x010001},
@@ -39,7 +50,8 @@ const std::map<std::string, uint32_t> registers = {
     {"SPY_CONTROL", 0x012010},   {"SPY_STATUS", 0x012011},     {"SPY_STOP_DELAY", 0x012012},
     {"SPY_MATCH", 0x012013},     {"SPY_ROW", 0x014000},        {"A", 0},                 {"B", 1},
     {"CLOCK_CONTROL", 0x000006}, {"REFERENCE_PHASE", 0x000007}, {"PORT_RECEIVE_DELAY", 0x00002A},
-    {"BURSTS_UNFRAMED", 0x00002B}, {"SEARCH_CONTROL", 0x01000B}};
+    {"BURSTS_UNFRAMED", 0x00002B}, {"SEARCH_CONTROL", 0x01000B}, {"LANE_ERROR_LIMIT", 0x01000D},
+    {"COMMAND_ERRORS", 0x01000E}, {"WORD_ERRORS", 0x010107}};
 
 const bench::Event& event(int index) {
     return current->test_case.events.at(index);
@@ -63,6 +75,7 @@ int bench_open(const char* case_path, const char* mode, const char* overrides) {
         for (const auto& item : current->test_case.events) {
             bool known = false;
             for (const auto& name : actions) known = known || name == item.action;
+            for (const auto& name : lane_actions) known = known || name == item.action;
             if (!known) throw std::runtime_error("line " + std::to_string(item.line) + ": unknown action " + item.action);
         }
         return 0;
@@ -103,8 +116,9 @@ int bench_lane_disturbed(int lane) try {
             continue;
         const bool lane_action = item.action == "flip" || item.action == "flip_bc0" || item.action == "shift" ||
                                  item.action == "stop" || item.action == "start" || item.action == "phase" ||
-                                 item.action == "relock" || item.action == "flip_span";
+                                 item.action == "relock" || item.action == "flip_span" || item.action == "drift";
         if (lane_action && std::stoi(item.arguments[0]) == lane) return 1;
+        if (item.action == "flip_accepts" && lane == bench::fast_command_lane) return 1;
     }
     return current->stimulus.lanes.at(lane).stopped ? 1 : 0;
 } catch (const std::exception& error) {
@@ -126,7 +140,7 @@ int bench_crossing(long long now) { return current->stimulus.crossing_at(now); }
 void bench_lane_action(int code, int lane, double value) try {
     auto& stimulus = current->stimulus;
     auto& driver = stimulus.lanes.at(lane);
-    const std::string& name = actions.at(code);
+    const std::string& name = action_name(code);
     const int next = stimulus.first_ungenerated_word(lane) + 1;
     if (name == "flip") {
         stimulus.flips[{lane, next}] ^= static_cast<uint16_t>(value);
@@ -141,7 +155,9 @@ void bench_lane_action(int code, int lane, double value) try {
         driver.stopped = true;
     } else if (name == "start") {
         driver.stopped = false;
-    } else if (name == "phase") {
+        const int64_t now = stimulus.edge(stimulus.edges() - 1);
+        current->lanes.relock(lane, now, now);
+    } else if (name == "phase" || name == "drift") {
         driver.skew_ui += value;
     }
 } catch (const std::exception& error) {
@@ -157,18 +173,23 @@ int bench_fast_command(int bits) {
 }
 
 // Accepts since the last EVENT_COUNTER_RESET whose fast-command word ended a crossing before the
-// read started are certain, and those that ended before the read finished may be counted.
-void bench_accepts(long long start, long long end, int* minimum, int* maximum) {
+// read started are certain, and those that ended before the read finished may be counted. An L1A
+// counts where the timing unit decodes it, which a failing word or an inactive lane prevents.
+void bench_accepts(long long start, long long end, int* minimum, int* maximum) try {
     auto& stimulus = current->stimulus;
     *minimum = 0;
     *maximum = 0;
-    const int last = std::min(stimulus.crossing_at(end), static_cast<int>(stimulus.fast_command_end.size()) - 1);
+    const int last = std::min({stimulus.crossing_at(end), static_cast<int>(stimulus.fast_command_end.size()) - 1, stimulus.edges() - 13});
     for (int crossing = std::max(0, stimulus.accept_reset); crossing <= last; ++crossing) {
-        if (!stimulus.accepts(crossing)) continue;
+        const auto commands = current->lanes.commands(*current, crossing);
+        const long seen = std::count_if(commands.begin(), commands.end(), [](uint16_t word) { return word & l1mu::command_l1a; });
+        if (!seen) continue;
         const int64_t arrival = stimulus.fast_command_end[crossing];
-        if (arrival && arrival < start - 25000) ++*minimum;
+        if (arrival && arrival < start - 25000 && seen == static_cast<long>(commands.size())) ++*minimum;
         if (arrival && arrival < end) ++*maximum;
     }
+} catch (const std::exception& error) {
+    report(error);
 }
 
 void bench_clock_stop(int crossings) {
@@ -201,6 +222,8 @@ int bench_event_crossing(int index) {
 int bench_event_action(int index) {
     for (size_t code = 0; code < actions.size(); ++code)
         if (actions[code] == event(index).action) return static_cast<int>(code);
+    for (size_t code = 0; code < lane_actions.size(); ++code)
+        if (lane_actions[code] == event(index).action) return lane_action_base + static_cast<int>(code);
     return 0;
 }
 
@@ -278,7 +301,7 @@ void bench_table_write(int address, int data, long long start, long long end) tr
 
 // Kind 0 is LANE_ACTIVE as read, kind 1 the RUN bit as written.
 void bench_observe(int kind, long long start, long long end, long long value) {
-    if (kind == 0) current->active_lanes.observe(start, end, static_cast<uint64_t>(value));
+    if (kind == 0) current->lanes.observe(start, end, static_cast<uint32_t>(value));
     else current->run.write(start, end, static_cast<uint64_t>(value));
 }
 
@@ -496,6 +519,19 @@ void bench_spy_row(int row, int word, int data) {
 
 void bench_spy_write(int address, int data, long long start, long long end) {
     current->spy_write(static_cast<uint32_t>(address), static_cast<uint32_t>(data), start, end);
+    if (address == 0x01000D) current->lanes.limit(start, end, data & 0xFFF);
+    // Only lanes whose LANE_MASK bit changes may change state.
+    static uint32_t lane_mask = 0;
+    if (address == 0x010005) {
+        for (int lane = 0; lane < bench::receive_lanes; ++lane)
+            if (((lane_mask ^ static_cast<uint32_t>(data)) >> lane) & 1) current->lanes.setting(lane, start, end);
+        lane_mask = static_cast<uint32_t>(data);
+    }
+    const int offset = address - 0x010100;
+    if (offset >= 0 && offset < 16 * bench::receive_lanes && offset % 16 == 0) {
+        if (data & 0x100) current->lanes.relock(offset / 16, start, end);
+        else current->lanes.setting(offset / 16, start, end);
+    }
 }
 
 void bench_spy_check(int first, int rows) try {
@@ -511,41 +547,19 @@ void bench_flip_span(int lane, int mask, int crossings, int every) {
         stimulus.flips[{lane, crossing}] ^= static_cast<uint16_t>(mask);
 }
 
-// The frame bit only has to toggle, so a frame error is a word whose frame-bit flip differs from
-// that of the word before, and a parity error a word with an odd number of flipped bits. Errors
-// that reached the pins between the clear and the read count for certain, and those from the start
-// of the clear request to the end of the read may count. Eight crossings of lane pipeline are
-// allowed on both sides.
+// A locked lane counts a frame error for every word whose frame bit differs from the toggle phase
+// taken at lock, and a parity error for a misplaced or missing marker, from the words as the lane
+// reads them. Errors that reached the pins between the clear and the read count for certain, and
+// those from the start of the clear request to the end of the read may count. Eight crossings of
+// lane pipeline are allowed on both sides.
 void bench_flip_range(int lane, int counter, long long clear_start, long long clear_end, long long read_start, long long read_end,
-                      int* minimum, int* maximum) {
-    auto& stimulus = current->stimulus;
-    const int64_t margin = 8 * 25000;
-    *minimum = 0;
-    *maximum = 0;
-    const double skew = stimulus.lanes.at(lane).skew_ui + 12.0 * stimulus.lanes.at(lane).shift;
-    std::set<int> errors;
-    for (const auto& flip : stimulus.flips) {
-        if (flip.first.first != lane) continue;
-        const int crossing = flip.first.second;
-        if (counter == 0x010103) {
-            if (__builtin_popcount(flip.second & 0xFFF) & 1) errors.insert(crossing);
-            continue;
-        }
-        for (int word : {crossing, crossing + 1}) {
-            const auto before = stimulus.flips.find({lane, word - 1});
-            const auto here = stimulus.flips.find({lane, word});
-            const int flipped_before = before == stimulus.flips.end() ? 0 : (before->second >> 10) & 1;
-            const int flipped_here = here == stimulus.flips.end() ? 0 : (here->second >> 10) & 1;
-            if (flipped_before != flipped_here) errors.insert(word);
-        }
-    }
-    for (int crossing : errors) {
-        const int slot = crossing + static_cast<int>(std::floor(skew / 12.0));
-        if (slot < 0 || slot + 1 >= stimulus.edges()) continue;
-        const int64_t arrival = stimulus.edge(slot) + std::llround((skew - 12.0 * std::floor(skew / 12.0) + 12.0) * stimulus.period(slot) / 12.0);
-        if (arrival > clear_end + margin && arrival < read_start - margin) ++*minimum;
-        if (arrival > clear_start - margin && arrival < read_end) ++*maximum;
-    }
+                      int* minimum, int* maximum) try {
+    bench::LaneCounts least, most;
+    current->lanes.count(*current, lane, clear_start, clear_end, read_start, read_end, &least, &most);
+    *minimum = counter == 0x010103 ? least.parity[0] : least.frame[0];
+    *maximum = counter == 0x010103 ? most.parity[0] : most.frame[0];
+} catch (const std::exception& error) {
+    report(error);
 }
 
 void bench_accept_burst(int count, int spacing) {
@@ -554,6 +568,83 @@ void bench_accept_burst(int count, int spacing) {
         current->stimulus.fast_commands[first + index * spacing] |= l1mu::command_l1a;
     current->note("burst of " + std::to_string(count) + " accepts " + std::to_string(spacing) + " crossings apart from crossing " +
                   std::to_string(first));
+}
+
+// LANE WORD CHECKS
+
+// A core reset unlocks every lane and clears the lane counters and the commands-lost flag.
+void bench_core_reset(long long now) {
+    current->lanes.observe(now, now, 0);
+    current->lanes.core_resets.push_back(now);
+}
+
+void bench_counters_cleared(long long start, long long end) { current->lanes.clear(start, end); }
+
+void bench_lane_relock(int lane, long long start, long long end) { current->lanes.relock(lane, start, end); }
+
+// Flips the fast-command words of the next accepts, so that their L1As are lost.
+int bench_flip_accepts(int count, int mask) try {
+    auto& stimulus = current->stimulus;
+    int crossing = stimulus.first_ungenerated_word(bench::fast_command_lane) + 2;
+    const int first = crossing;
+    for (int flipped = 0; flipped < count; ++crossing)
+        if (stimulus.accepts(crossing)) {
+            stimulus.flips[{bench::fast_command_lane, crossing}] ^= static_cast<uint16_t>(mask);
+            ++flipped;
+        }
+    current->note("fast-command words of " + std::to_string(count) + " accepts flipped from crossing " + std::to_string(first) +
+                  " to " + std::to_string(crossing - 1));
+    return first;
+} catch (const std::exception& error) {
+    report(error);
+    return 0;
+}
+
+namespace {
+
+// Latest counter clear or core reset before a read, as the span in which it took effect.
+std::pair<int64_t, int64_t> last_clear(int64_t before) {
+    std::pair<int64_t, int64_t> result(0, 0);
+    for (const auto& clear : current->lanes.clears)
+        if (clear.second < before && clear.first > result.first) result = clear;
+    for (int64_t reset : current->lanes.core_resets)
+        if (reset < before && reset > result.first) result = {reset, reset};
+    return result;
+}
+
+void check_range(const std::string& what, long value, long least, long most) {
+    char text[200];
+    std::snprintf(text, sizeof text, "%s reads %ld, expected %ld to %ld", what.c_str(), value, least, most);
+    if (value < least || value > most) current->fail("register", text);
+    else current->note(text);
+}
+
+}  // namespace
+
+// The lane's counters against the words as the lane read them since the last clear.
+void bench_check_lane_errors(int lane, long long read_start, long long read_end, int frame, int parity, int losses,
+                             int word_errors) try {
+    const auto clear = last_clear(read_start);
+    bench::LaneCounts least, most;
+    current->lanes.count(*current, lane, clear.first, clear.second, read_start, read_end, &least, &most);
+    const std::string name = "lane " + std::to_string(lane) + " ";
+    check_range(name + "FRAME_ERRORS", frame & 0xFFFF, least.frame[0], most.frame[0]);
+    check_range(name + "PARITY_ERRORS", parity & 0xFFFF, least.parity[0], most.parity[0]);
+    check_range(name + "LOCK_LOSSES", losses & 0xFFFF, least.loss[0], most.loss[0]);
+    check_range(name + "WORD_ERRORS failing words", word_errors & 0xFFFF, least.word[0], most.word[0]);
+    check_range(name + "WORD_ERRORS limit trips", (word_errors >> 16) & 0xFFFF, least.trip[0], most.trip[0]);
+} catch (const std::exception& error) {
+    report(error);
+}
+
+void bench_check_command_errors(long long read_start, long long read_end, int value) try {
+    const auto clear = last_clear(read_start);
+    long dropped[2], inactive[2];
+    current->lanes.command_errors(*current, clear.first, clear.second, read_start, read_end, dropped, inactive);
+    check_range("COMMAND_ERRORS dropped command words", value & 0xFFFF, dropped[0], dropped[1]);
+    check_range("COMMAND_ERRORS crossings with the fast-command lane inactive", (value >> 16) & 0xFFFF, inactive[0], inactive[1]);
+} catch (const std::exception& error) {
+    report(error);
 }
 
 // FIRST CYCLE AFTER A RESET
@@ -586,6 +677,7 @@ void bench_first_cycle_arm(int domain, int accept_crossings) {
 void bench_reset_edge(int domain, long long now, int level) try {
     if (domain == 0 && level)
         for (auto& phy : current->ethernet.phys) phy.system_reset_at = now;
+    if (domain == 1 && level) bench_core_reset(now);
     if (domain != first_cycle.domain) return;
     auto& stimulus = current->stimulus;
     // The planted fault first_cycle_late_ps moves the frame or the L1As that much later.
@@ -596,7 +688,7 @@ void bench_reset_edge(int domain, long long now, int level) try {
         first_cycle.last_accept = std::max(first_cycle.first_accept, stimulus.silent_until) + first_cycle.accept_crossings;
         for (int crossing = first_cycle.first_accept; crossing < first_cycle.last_accept; ++crossing)
             stimulus.fast_commands[crossing] |= l1mu::command_l1a;
-        current->active_lanes.observe(now, now, 0);
+        current->lanes.observe(now, now, 0);
     }
     if (level && first_cycle.assertion < 0) first_cycle.assertion = now;
     if (!level && first_cycle.release < 0) {

@@ -482,6 +482,11 @@ struct RecordHooks {
     std::function<std::set<uint64_t>(int crossing)> runs = [](int) { return std::set<uint64_t>(); };
     // Records lost in the network with accept numbers strictly between the two
     std::function<long(uint32_t from, uint32_t to)> lost_between = [](uint32_t, uint32_t) { return 0L; };
+    // Values of error flag bit 5 possible for a record after the previous matched one (-1 for none),
+    // with records passed over between them or not
+    std::function<std::set<int>(int previous, int crossing, bool passed_over)> commands_lost = [](int, int, bool) {
+        return std::set<int>{0};
+    };
 };
 
 class RecordCheck {

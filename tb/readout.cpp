@@ -27,7 +27,7 @@ void RecordCheck::check(const std::vector<Record>& records, const std::vector<Ac
         const uint32_t mask = get32(bytes, 12);
         const uint32_t flags = get16(bytes, 16);
         const std::string name = "record " + std::to_string(record.index) + " of datagram " + std::to_string(record.datagram);
-        if (length != record_bytes || crossing_field > 0xFFF || (flags & ~0xFu) || (mask >> 30)) {
+        if (length != record_bytes || crossing_field > 0xFFF || (flags & ~0x2Fu) || (mask >> 30)) {
             fail("readout_record", name + " has length " + std::to_string(length) + ", crossing field " +
                                        std::to_string(crossing_field) + ", flags " + std::to_string(flags) + " and mask " +
                                        std::to_string(mask));
@@ -58,6 +58,14 @@ void RecordCheck::check(const std::vector<Record>& records, const std::vector<Ac
         }
         const int crossing = accepts[found].crossing;
         ++matched;
+
+        // Commands lost
+        // A dropped command word or an inactive fast-command lane since the previous queued accept
+        // sets bit 5. Records passed over may have taken the flag with them.
+        const auto lost = hooks.commands_lost(previous_number >= 0 ? previous_crossing : -1, crossing, found > next || unset > 0);
+        if (!lost.empty() && !lost.count((flags >> 5) & 1))
+            fail("readout_record", name + " (crossing " + std::to_string(crossing) + "): commands-lost flag " +
+                                       std::to_string((flags >> 5) & 1) + ", expected " + std::to_string(*lost.begin()));
 
         // Gaps
         // An accept sent while the fast-command lane may have been inactive may be missing from

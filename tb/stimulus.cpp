@@ -124,7 +124,8 @@ void Stimulus::configure(const Case& test_case) {
     std::set<int> excluded;
     for (int lane : integers(test_case.text("latency_exclude", ""))) excluded.insert(lane);
     for (const auto& event : test_case.events)
-        if ((event.action == "shift" || event.action == "stop" || event.action == "phase") && !event.arguments.empty())
+        if ((event.action == "shift" || event.action == "stop" || event.action == "phase" || event.action == "drift") &&
+            !event.arguments.empty())
             excluded.insert(std::stoi(event.arguments[0]));
     for (int lane = 0; lane < front_end_lanes; ++lane)
         lanes[lane].in_latency_set = !lanes[lane].stopped && !excluded.count(lane);
@@ -257,8 +258,21 @@ void Stimulus::generate_slot() {
         const double fraction = total - 12.0 * whole;
         const int crossing = slot - whole;
 
+        // Regimes
+        const bool low = lane.stopped || silent;
+        if (lane.regimes.empty() || lane.regimes.back().low != low || (!low && lane.regimes.back().total != total)) {
+            Regime regime;
+            regime.first_slot = slot;
+            regime.total = total;
+            regime.low = low;
+            regime.start = low ? std::max(12.0 * slot, lane.last_change_ui) : 0.0;
+            lane.regimes.push_back(regime);
+        }
+        Regime& regime = lane.regimes.back();
+
         // A stopped lane delivers no pads, so the model sees zeros for the words it did not send.
-        if (lane.stopped || silent) {
+        if (low) {
+            if (lane.level) lane.last_change_ui = 12.0 * slot;
             schedule(lane, std::llround(start), 0);
             if (crossing >= 0) {
                 input(crossing);
@@ -267,10 +281,23 @@ void Stimulus::generate_slot() {
             continue;
         }
 
+        // A step later by less than a crossing can carry the pin back over bits already driven, so
+        // such bits are left out and the pin holds the bit before, as a sampling point that slips
+        // over a bit edge reads one bit twice.
         const uint16_t bits = word(index, crossing);
         for (int bit = 0; bit < 12; ++bit) {
+            const double position = 12.0 * slot + fraction + bit;
+            if (position < lane.last_bit_ui + 0.5) continue;
+            const int level = (bits >> bit) & 1;
+            if (level != lane.level) lane.last_change_ui = position;
+            lane.last_bit_ui = position;
+            if (regime.first_bit < 0) {
+                regime.first_bit = 12LL * crossing + bit;
+                regime.start = position;
+            }
+            regime.last_bit = 12LL * crossing + bit;
             const double time = start + (fraction + bit) * interval + jitter(random_);
-            schedule(lane, std::llround(time), (bits >> bit) & 1);
+            schedule(lane, std::llround(time), level);
         }
 
         const int64_t end = std::llround(start + (fraction + 12.0) * interval);
@@ -309,6 +336,63 @@ uint32_t Stimulus::apply(int64_t now) {
         if (level) pins_ |= 1u << index;
     }
     return pins_;
+}
+
+// PINS AS A RECEIVER READS THEM
+
+int Stimulus::pin(int lane, double interval, bool* certain) {
+    const auto& regimes = lanes.at(lane).regimes;
+    const double edge_margin = 0.05;
+    for (int index = static_cast<int>(regimes.size()) - 1; index >= 0; --index) {
+        const Regime& regime = regimes[index];
+        if (regime.first_bit < 0 && !regime.low) continue;
+        if (regime.start > interval) continue;
+        const double next = index + 1 < static_cast<int>(regimes.size()) && (regimes[index + 1].first_bit >= 0 || regimes[index + 1].low)
+                                ? regimes[index + 1].start
+                                : 1e18;
+        if (interval - regime.start < edge_margin || next - interval < edge_margin) *certain = false;
+        if (regime.low) return 0;
+        int64_t bit = static_cast<int64_t>(std::floor(interval - regime.total));
+        if (bit >= regime.last_bit) {
+            bit = regime.last_bit;
+        } else {
+            const double from = bit + regime.total;
+            if (interval - from < edge_margin || from + 1.0 - interval < edge_margin) *certain = false;
+        }
+        const int crossing = static_cast<int>(bit >= 0 ? bit / 12 : -((-bit + 11) / 12));
+        return (word(lane, crossing) >> (bit - 12LL * crossing)) & 1;
+    }
+    return 0;
+}
+
+// A receiver locked on a regime samples the middle of each bit as that regime placed it.
+uint16_t Stimulus::received(int lane, int crossing, int reference, bool* certain) {
+    const auto& regimes = lanes.at(lane).regimes;
+    *certain = true;
+    if (reference < 0 || reference >= static_cast<int>(regimes.size()) || regimes[reference].low) return 0;
+    const double first = 12.0 * crossing + regimes[reference].total + 0.5;
+
+    // Inside one regime and clear of its ends, the word is the one sent.
+    for (int index = static_cast<int>(regimes.size()) - 1; index >= 0; --index) {
+        const Regime& regime = regimes[index];
+        if (regime.low || regime.first_bit < 0 || regime.start > first - 0.5) continue;
+        const bool last = index + 1 == static_cast<int>(regimes.size());
+        if (regime.total == regimes[reference].total && 12LL * crossing >= regime.first_bit && 12LL * crossing + 11 <= regime.last_bit &&
+            (last || regimes[index + 1].start >= first + 12.0))
+            return word(lane, crossing);
+        break;
+    }
+
+    uint16_t result = 0;
+    for (int bit = 0; bit < 12; ++bit) result |= static_cast<uint16_t>(pin(lane, first + bit, certain) << bit);
+    return result;
+}
+
+int64_t Stimulus::regime_time(int lane, int regime) const {
+    const auto& regimes = lanes.at(lane).regimes;
+    if (regime >= static_cast<int>(regimes.size())) return INT64_MAX;
+    const int slot = regimes[regime].first_slot;
+    return slot < static_cast<int>(edges_.size()) ? edges_[slot] : INT64_MAX;
 }
 
 int Stimulus::crossing_at(int64_t time) const {

@@ -108,6 +108,12 @@ module tb_top;
     import "DPI-C" function int bench_phase_check_running(input longint now);
     import "DPI-C" function void bench_receive_delay_written(input int port, input longint start, input int taps);
     import "DPI-C" function void bench_receive_delay_settled(input int port, input longint finish, input int taps);
+    import "DPI-C" function void bench_counters_cleared(input longint start, input longint finish);
+    import "DPI-C" function void bench_lane_relock(input int lane, input longint start, input longint finish);
+    import "DPI-C" function int bench_flip_accepts(input int count, input int mask);
+    import "DPI-C" function void bench_check_lane_errors(input int lane, input longint start, input longint finish, input int frame,
+                                                         input int parity, input int losses, input int word_errors);
+    import "DPI-C" function void bench_check_command_errors(input longint start, input longint finish, input int value);
 
     // REGISTERS
     localparam int BOARD_ID = 'h000000;
@@ -145,6 +151,8 @@ module tb_top;
     localparam int SPY_ROW = 'h014000;
     localparam int REFERENCE_PHASE = 'h000007;
     localparam int PORT_RECEIVE_DELAY = 'h00002A;
+    localparam int COMMAND_ERRORS = 'h01000E;
+    localparam int WORD_ERRORS = 'h010107;
 
     // ACTIONS
     localparam int FLIP = 1, FLIP_BC0 = 2, SHIFT = 3, STOP = 4, START = 5, PHASE = 6;
@@ -158,6 +166,7 @@ module tb_top;
     localparam int READ_BLOCK = 40, PHY_FAULT = 41;
     localparam int FIRST_CYCLE = 42;
     localparam int PHASE_SCAN = 43, WAIT_VALUE = 44, CORE_DOWN = 45, RECEIVE_DELAY = 46;
+    localparam int DRIFT = 60, EXPECT_LANE_ERRORS = 61, EXPECT_COMMAND_ERRORS = 62, FLIP_ACCEPTS = 63, QUIET = 64;
 
     // BOARD PINS
     logic        crossing_clock = 1'b0;
@@ -619,6 +628,7 @@ module tb_top;
 
     task automatic clear_counters();
         write(CORE_CONTROL, run_value | 4);
+        bench_counters_cleared(access_start, access_end);
     endtask
 
     task automatic bring_up();
@@ -889,6 +899,10 @@ module tb_top;
         int data;
         int address;
         bench_note($sformatf("event on line %0d at crossing %0d", bench_event_line(index), crossing_now()));
+        if (code >= DRIFT) begin
+            perform_lane_event(index, code);
+            return;
+        end
 
         case (code)
             FLIP, FLIP_BC0: bench_lane_action(code, int'(first), arguments > 1 ? real'(second) : 2048.0);
@@ -896,7 +910,10 @@ module tb_top;
             STOP, START: bench_lane_action(code, int'(first), 0.0);
             RESYNC: resync();
             HOST_RESYNC: host_resync();
-            RELOCK: write(LANE_CONTROL + LANE_STRIDE * int'(first), read_slot[first] | 'h100);
+            RELOCK: begin
+                write(LANE_CONTROL + LANE_STRIDE * int'(first), read_slot[first] | 'h100);
+                bench_lane_relock(int'(first), access_start, access_end);
+            end
             SOFT_RESET_ACTION: begin
                 write(SOFT_RESET, int'(first));
                 bench_note($sformatf("SOFT_RESET 0x%x written, reply at %0d ns", first, access_end / 1000));
@@ -1010,6 +1027,7 @@ module tb_top;
                 write(CORE_CONTROL, run_value | 4);
                 clear_start = access_start;
                 clear_end = access_end;
+                bench_counters_cleared(clear_start, clear_end);
                 repeat (int'(third)) @(posedge oscillator);
                 address = int'(second) + LANE_STRIDE * int'(first);
                 read(address, data);
@@ -1062,6 +1080,59 @@ module tb_top;
             RECEIVE_DELAY: receive_delay(int'(first), int'(second));
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase
+    endtask
+
+    // LANE WORD CHECKS
+    task automatic perform_lane_event(input int index, input int code);
+        int arguments = bench_event_arguments(index);
+        longint first = arguments > 0 ? bench_event_argument(index, 0) : 0;
+        longint second = arguments > 1 ? bench_event_argument(index, 1) : 0;
+        int data;
+        case (code)
+            DRIFT: bench_lane_action(code, int'(first), arguments > 1 ? bench_event_real(index, 1) : 1.0);
+            EXPECT_LANE_ERRORS: expect_lane_errors(int'(first));
+            EXPECT_COMMAND_ERRORS: begin
+                read(COMMAND_ERRORS, data);
+                bench_check_command_errors(access_start, access_end, data);
+            end
+            FLIP_ACCEPTS: void'(bench_flip_accepts(int'(first), arguments > 1 ? int'(second) : 'h400));
+            // The host waits without reading LANE_ACTIVE, so a lane may leave and regain lock unseen.
+            QUIET: begin
+                int target = crossing_now() + int'(first);
+                while (crossing_now() < target) repeat (25) @(posedge oscillator);
+            end
+            default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
+        endcase
+    endtask
+
+    // FRAME_ERRORS to MARGIN_ERRORS come in one block read, WORD_ERRORS alone past the unmapped offset 6.
+    task automatic expect_lane_errors(input int lane);
+        int handle;
+        longint started;
+        int counters [4];
+        handle = bench_host_transfer(host_port, OPCODE_READ_BLOCK, FRAME_ERRORS + LANE_STRIDE * lane, 4, 0);
+        finish_transfer(host_port, handle, $sformatf("error counters of lane %0d", lane));
+        started = access_start;
+        if (access_status != 0 || access_completed != 4)
+            bench_fail("access", $sformatf("error counters of lane %0d: status %0d after %0d words", lane, access_status, access_completed));
+        for (int counter = 0; counter < 4; counter++) counters[counter] = bench_host_word(host_port, handle, counter);
+        read(WORD_ERRORS + LANE_STRIDE * lane, counters[3]);
+        bench_check_lane_errors(lane, started, access_end, counters[0], counters[1], counters[2], counters[3]);
+    endtask
+
+    // WORD_ERRORS of the lanes that no event touched must read zero, and COMMAND_ERRORS must hold the
+    // dropped command words and inactive crossings since the last clear.
+    task automatic check_word_errors();
+        int data;
+        for (int lane = 0; lane < 30; lane++) begin
+            if (bench_lane_disturbed(lane)) continue;
+            read(WORD_ERRORS + LANE_STRIDE * lane, data);
+            if (data != 0)
+                bench_fail("register", $sformatf("lane %0d WORD_ERRORS: 0x%06x reads 0x%08x, expected 0", lane,
+                                                 WORD_ERRORS + LANE_STRIDE * lane, data));
+        end
+        read(COMMAND_ERRORS, data);
+        bench_check_command_errors(access_start, access_end, data);
     endtask
 
     // Error counters of the lanes that no event touched must stay at zero. Each lane's registers
@@ -1182,6 +1253,7 @@ module tb_top;
 
         // Final checks
         if (bench_integer("counter_check", 1)) check_clean_lanes();
+        if (bench_integer("counter_check", 1)) check_word_errors();
         bench_accepts_stop();
         wait_readout();
         read(DROPPED_RECORDS, data);

@@ -1,0 +1,566 @@
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <stdexcept>
+
+#include "bench.hpp"
+
+namespace bench {
+
+namespace {
+
+constexpr int64_t forever = INT64_MAX / 4;
+constexpr int64_t counter_margin_ps = 8 * 25000;
+constexpr int trip_margin = 12;        // crossings from a trip to the inactive gate, either way
+constexpr size_t option_limit = 4096;
+
+int orbit_number(const Stimulus& stimulus, int crossing) {
+    return (crossing - stimulus.position(crossing)) / stimulus.orbit;
+}
+
+}  // namespace
+
+// OBSERVATIONS
+
+void LaneTrack::observe(int64_t start, int64_t end, uint32_t value) {
+    reads_.push_back({start, end, value});
+    dirty_ = true;
+}
+
+void LaneTrack::relock(int lane, int64_t start, int64_t end) {
+    lane_causes_.at(lane).push_back({start, end, true});
+    dirty_ = true;
+}
+
+void LaneTrack::setting(int lane, int64_t start, int64_t end) {
+    for (int index = lane < 0 ? 0 : lane; index < (lane < 0 ? receive_lanes : lane + 1); ++index)
+        lane_causes_.at(index).push_back({start, end, false});
+    dirty_ = true;
+}
+
+void LaneTrack::clear(int64_t start, int64_t end) {
+    clears.emplace_back(start, end);
+}
+
+void LaneTrack::limit(int64_t start, int64_t end, int value) {
+    limits_.emplace_back(start, end, value);
+    dirty_ = true;
+}
+
+// TIMELINE
+
+// End of the first read that starts after the given time.
+int64_t LaneTrack::read_after(int64_t time) const {
+    for (const Read& read : reads_)
+        if (read.start > time) return read.end;
+    return forever;
+}
+
+// End of the first read that starts after the given time and finds the lane active.
+int64_t LaneTrack::active_read_after(int lane, int64_t time) const {
+    for (const Read& read : reads_)
+        if (read.start > time && ((read.value >> lane) & 1)) return read.end;
+    return forever;
+}
+
+bool LaneTrack::may_fail(Bench& bench, int lane) const {
+    const auto& stimulus = bench.stimulus;
+    if (stimulus.lanes.at(lane).regimes.size() > 1) return true;
+    const auto first = stimulus.flips.lower_bound({lane, INT32_MIN});
+    return first != stimulus.flips.end() && first->first.first == lane;
+}
+
+// Runs of equal reads hold their value between the end of their first read and the start of their
+// last one. A lane changes state only inside a window of a known cause: a resync, a core reset, a
+// relock or a lane register write, a lane started, or a loss of lock that the word checks predict.
+// Between two runs that differ, the lane may be in either state inside those windows, or over the
+// whole gap when none lies there. Inside a window it may also have left and regained its state
+// unseen, however the reads around agree, or regained and lost it again between two losses. A lane that may be active reads its pins as locked on the
+// regime of its last lock, which changes only where it may have been inactive, and for certain after
+// a stretch in which it was inactive or certainly left lock.
+void LaneTrack::build(Bench& bench, int lane) {
+    const auto& stimulus = bench.stimulus;
+    struct Run {
+        int64_t first_end;
+        int64_t last_start;
+        int value;
+    };
+    std::vector<Run> runs;
+    for (const Read& read : reads_) {
+        const int value = (read.value >> lane) & 1;
+        if (!runs.empty() && runs.back().value == value) runs.back().last_start = read.start;
+        else runs.push_back({read.end, read.start, value});
+    }
+    if (runs.empty()) runs.push_back({-forever, forever, 1});
+
+    // PAINT THE STATES
+    struct Paint {
+        int64_t start;
+        int64_t end;
+        int states;                // bit 0 active, bit 1 inactive
+    };
+    std::vector<Paint> paints;
+    const auto& windows = windows_[lane];
+    auto state_of = [](int value) { return value ? 1 : 2; };
+    for (size_t index = 0; index < runs.size(); ++index) {
+        const int64_t low = index == 0 ? -forever : runs[index].first_end;
+        const int64_t high = index + 1 == runs.size() ? forever : runs[index].last_start;
+        if (low <= high) paints.push_back({low, high, state_of(runs[index].value)});
+        if (index == 0) continue;
+        const int64_t gap_start = runs[index - 1].last_start;
+        const int64_t gap_end = runs[index].first_end;
+        int64_t change_start = forever, change_end = -forever;
+        for (const auto& window : windows)
+            if (window.start <= gap_end && window.end >= gap_start) {
+                change_start = std::min(change_start, std::max(window.start, gap_start));
+                change_end = std::max(change_end, std::min(window.end, gap_end));
+            }
+        if (change_start > change_end) {
+            change_start = gap_start;
+            change_end = gap_end;
+            ++unexplained_;
+        }
+        paints.push_back({gap_start, change_start, state_of(runs[index - 1].value)});
+        paints.push_back({change_start, change_end, 3});
+        paints.push_back({change_end, gap_end, state_of(runs[index].value)});
+    }
+    // A window that makes the lane leave lock holds one loss and one new lock, so between two
+    // readings of it inactive the lane stays inactive, unless another loss lies between them.
+    std::vector<int64_t> losses;
+    for (const auto& window : windows)
+        if (window.relocks) losses.push_back(window.start);
+    for (const auto& window : windows) {
+        std::vector<const Read*> inactive;
+        if (window.relocks)
+            for (const Read& read : reads_)
+                if (read.start >= window.start && read.end <= window.end && !((read.value >> lane) & 1)) inactive.push_back(&read);
+        if (inactive.empty()) {
+            paints.push_back({window.start, window.end, 3});
+            continue;
+        }
+        paints.push_back({window.start, inactive.front()->end, 3});
+        for (size_t index = 1; index < inactive.size(); ++index) {
+            const int64_t from = inactive[index - 1]->start, to = inactive[index]->end;
+            if (std::any_of(losses.begin(), losses.end(), [&](int64_t loss) { return loss > from && loss <= to; }))
+                paints.push_back({from, to, 3});
+        }
+        paints.push_back({inactive.back()->start, window.end, 3});
+    }
+
+    const auto& regimes = stimulus.lanes.at(lane).regimes;
+    std::vector<int64_t> points = {-forever};
+    for (const auto& paint : paints) {
+        points.push_back(paint.start);
+        points.push_back(paint.end + 1);
+    }
+    if (regimes.size() > 1)
+        for (size_t index = 1; index < regimes.size(); ++index) points.push_back(stimulus.regime_time(lane, static_cast<int>(index)));
+    std::sort(points.begin(), points.end());
+    points.erase(std::unique(points.begin(), points.end()), points.end());
+
+    // The regimes a receiver could lock on while the pins held them
+    auto regimes_during = [&](int64_t from, int64_t to) {
+        std::set<int> result;
+        for (size_t index = 0; index < regimes.size(); ++index) {
+            if (regimes[index].low) continue;
+            const int64_t begin = stimulus.regime_time(lane, static_cast<int>(index));
+            const int64_t finish = stimulus.regime_time(lane, static_cast<int>(index) + 1);
+            if (begin < to && finish > from) result.insert(static_cast<int>(index));
+        }
+        return result;
+    };
+    std::set<int> references;
+    for (size_t index = 0; index < regimes.size(); ++index)
+        if (!regimes[index].low) {
+            references.insert(static_cast<int>(index));
+            break;
+        }
+
+    // SEGMENTS AND REFERENCES
+    auto& segments = segments_[lane];
+    segments.clear();
+    std::set<int> pending;
+    bool stretch = false;
+    bool relocked = false;
+    for (size_t index = 0; index < points.size(); ++index) {
+        const int64_t start = points[index];
+        const int64_t end = index + 1 < points.size() ? points[index + 1] : forever;
+        if (start >= forever) break;
+        int states = 0;
+        for (const auto& paint : paints)
+            if (paint.start <= start && paint.end >= start) states |= paint.states;
+        if (!states) states = 3;
+        bool window_relocks = false;
+        for (const auto& window : windows)
+            if (window.start <= start && window.end >= start) window_relocks = window_relocks || window.relocks;
+
+        Segment segment{start, (states & 1) != 0, (states & 2) != 0, {}};
+        const auto during = regimes.size() > 1 ? regimes_during(start, end) : std::set<int>();
+        if (segment.active && !segment.inactive) {
+            if (stretch) {
+                if (relocked && !pending.empty()) references = pending;
+                else references.insert(pending.begin(), pending.end());
+            }
+            stretch = false;
+            relocked = false;
+            pending.clear();
+            segment.references.assign(references.begin(), references.end());
+        } else if (!segment.active) {
+            stretch = true;
+            relocked = true;
+            pending = during;
+        } else {
+            if (!stretch) pending.clear();
+            stretch = true;
+            relocked = relocked || window_relocks;
+            pending.insert(during.begin(), during.end());
+            std::set<int> possible = references;
+            possible.insert(pending.begin(), pending.end());
+            segment.references.assign(possible.begin(), possible.end());
+        }
+        segments.push_back(segment);
+    }
+}
+
+LaneState LaneTrack::state(int lane, int64_t from, int64_t to) const {
+    LaneState result;
+    const auto& segments = segments_.at(lane);
+    auto after = std::upper_bound(segments.begin(), segments.end(), from,
+                                  [](int64_t time, const Segment& segment) { return time < segment.start; });
+    if (after != segments.begin()) --after;
+    std::set<int> references;
+    for (; after != segments.end() && after->start <= to; ++after) {
+        result.active = result.active || after->active;
+        result.inactive = result.inactive || after->inactive;
+        if (after->active) references.insert(after->references.begin(), after->references.end());
+    }
+    result.references.assign(references.begin(), references.end());
+    return result;
+}
+
+// A crossing takes the lane's state from a crossing before its edge to nine after, which covers the
+// deskew taps and the search.
+LaneState LaneTrack::at_crossing(const Stimulus& stimulus, int lane, int crossing) const {
+    const int64_t start = stimulus.edge(crossing);
+    const int64_t period = std::llround(stimulus.period(crossing));
+    return state(lane, start - period, start + 9 * period);
+}
+
+// The lane's word checks reach its counters a crossing after the word's last bit at the pins.
+int64_t LaneTrack::check_time(const Stimulus& stimulus, int lane, int crossing) const {
+    double total = 0.0;
+    for (const auto& regime : stimulus.lanes.at(lane).regimes)
+        if (!regime.low && regime.first_slot - static_cast<int>(std::floor(regime.total / 12.0)) <= crossing) total = regime.total;
+    const int whole = static_cast<int>(std::floor(total / 12.0));
+    const int slot = crossing + whole;
+    if (slot < 0) return -forever;
+    if (slot + 1 >= stimulus.edges()) return forever;
+    return stimulus.edge(slot) + std::llround((total - 12.0 * whole + 12.0) * stimulus.period(slot) / 12.0);
+}
+
+// PREDICTION
+
+// Counts the lane's failing words per orbit of its own count and finds where it may leave lock:
+// by passing LANE_ERROR_LIMIT (the fast-command lane only while RUN is zero), or by missing its
+// marker at position 0 in two successive orbits. Least counts take words that fail under every
+// regime the lane may be locked on while it is certainly active, most counts every word that may fail.
+void LaneTrack::predict(Bench& bench, int lane) {
+    auto& stimulus = bench.stimulus;
+    losses_[lane].clear();
+    counts_[lane].clear();
+    const auto& regimes = stimulus.lanes.at(lane).regimes;
+
+    std::set<int> candidates;
+    const int last = std::min(stimulus.first_ungenerated_word(lane) - 2, stimulus.edges() - 12);
+    if (regimes.size() > 1) {
+        const int whole = static_cast<int>(std::floor(regimes[1].total / 12.0));
+        for (int crossing = std::max(1, regimes[1].first_slot - whole - 2); crossing <= last; ++crossing) candidates.insert(crossing);
+    }
+    for (auto flip = stimulus.flips.lower_bound({lane, INT32_MIN}); flip != stimulus.flips.end() && flip->first.first == lane; ++flip)
+        for (int crossing : {flip->first.second, flip->first.second + 1})
+            if (crossing >= 1 && crossing <= last) candidates.insert(crossing);
+
+    auto limits_at = [&](int64_t time) {
+        int low = l1mu::default_error_limit, high = l1mu::default_error_limit;
+        bool first = true;
+        for (size_t index = 0; index < limits_.size(); ++index) {
+            const auto& write = limits_[index];
+            if (std::get<0>(write) > time) break;
+            const bool later = index + 1 < limits_.size() && std::get<1>(limits_[index + 1]) < time;
+            if (later) continue;
+            const int value = std::get<2>(write);
+            if (std::get<1>(write) >= time && first) {
+                low = std::min(low, value);
+                high = std::max(high, value);
+            } else {
+                low = high = value;
+            }
+            first = false;
+        }
+        return std::make_pair(low, high);
+    };
+
+    int orbit = -1;
+    int counted[2] = {0, 0};
+    std::map<int, std::pair<bool, bool>> missed;   // orbit, missing marker at least and at most
+    int64_t resume = -forever;
+    for (int crossing : candidates) {
+        const int64_t edge = stimulus.edge(crossing);
+        if (edge <= resume) continue;
+        if (orbit_number(stimulus, crossing) != orbit) {
+            orbit = orbit_number(stimulus, crossing);
+            counted[0] = counted[1] = 0;
+        }
+        const LaneState state = at_crossing(stimulus, lane, crossing);
+        if (!state.active) continue;
+        const bool position_zero = stimulus.position(crossing) == 0;
+
+        bool all[3] = {true, true, true};   // frame, parity, word under every reference, certain
+        bool any[3] = {false, false, false};
+        for (int reference : state.references) {
+            bool certain = true;
+            const uint16_t word = stimulus.received(lane, crossing, reference, &certain);
+            const uint16_t previous = stimulus.received(lane, crossing - 1, reference, &certain);
+            const auto check = l1mu::check_locked_word(word, crossing & 1, position_zero);
+            const bool results[3] = {check.frame_error, l1mu::parity_error(word, previous, position_zero), check.failed()};
+            for (int kind = 0; kind < 3; ++kind) {
+                all[kind] = all[kind] && certain && results[kind];
+                any[kind] = any[kind] || !certain || results[kind];
+            }
+        }
+        if (state.references.empty()) all[0] = all[1] = all[2] = false;
+        const bool sure = !state.inactive;
+        LaneCounts counts;
+        counts.frame[0] = sure && all[0];
+        counts.frame[1] = any[0];
+        counts.parity[0] = sure && all[1];
+        counts.parity[1] = any[1];
+        counts.word[0] = sure && all[2];
+        counts.word[1] = any[2];
+        counts.dropped[0] = counts.word[0];
+        counts.dropped[1] = counts.word[1];
+        counted[0] += counts.word[0];
+        counted[1] += counts.word[1];
+        if (position_zero) missed[orbit] = {sure && all[1], any[1]};
+
+        // Leaving lock
+        const auto limit = limits_at(edge);
+        bool trip_possible = counted[1] > limit.first;
+        bool trip_certain = counted[0] > limit.second;
+        if (lane == fast_command_lane && trip_possible) {
+            // While RUN is one the fast-command lane raises CORE_STATUS bit 4 and stays locked.
+            const auto runs = bench.runs_at(crossing);
+            if (!runs.count(0)) trip_possible = trip_certain = false;
+            else if (runs.count(1)) trip_certain = false;
+        }
+        const auto before = missed.find(orbit - 1);
+        const bool loss_possible = position_zero && any[1] && before != missed.end() && before->second.second;
+        const bool loss_certain = position_zero && sure && all[1] && before != missed.end() && before->second.first;
+        if (trip_possible || loss_possible) {
+            const bool certain = trip_certain || loss_certain;
+            counts.trip[0] = trip_certain;
+            counts.trip[1] = trip_possible;
+            counts.loss[0] = certain;
+            counts.loss[1] = 1;
+            losses_[lane].push_back({crossing, certain, trip_possible});
+            const int64_t window_start = stimulus.edge(std::max(0, crossing - trip_margin));
+            const int64_t window_end = active_read_after(lane, stimulus.edge(std::min(stimulus.edges() - 1, crossing + trip_margin)));
+            windows_[lane].push_back({window_start, window_end, certain});
+            resume = window_end;
+            counted[0] = counted[1] = 0;
+            missed.clear();
+        }
+        if (counts.word[1] || counts.loss[1] || counts.parity[1] || counts.frame[1]) counts_[lane][crossing] = counts;
+    }
+}
+
+void LaneTrack::update(Bench& bench) {
+    if (!dirty_ && updated_edges_ == bench.stimulus.edges()) return;
+    dirty_ = false;
+    updated_edges_ = bench.stimulus.edges();
+    unexplained_ = 0;
+    std::stable_sort(reads_.begin(), reads_.end(), [](const Read& a, const Read& b) { return a.start < b.start; });
+    const auto& stimulus = bench.stimulus;
+    const int64_t period = std::llround(stimulus.nominal_period());
+    for (int lane = 0; lane < receive_lanes; ++lane) {
+        // CAUSES
+        // A resync holds every lane with a deskew buffer out of service until its next BC0 after the
+        // counter is set, up to two orbits, and a lane read active after the resync has come back.
+        // After a core reset, a relock, a lane register write or a started lane, the lane may lock
+        // at any time up to the host's next reading of it active.
+        std::vector<Window> causes;
+        if (lane != fast_command_lane)
+            for (int64_t resync : bench.resync_times)
+                causes.push_back({resync - 20 * period,
+                                  std::min<int64_t>(resync + (2LL * stimulus.orbit + 200) * period, active_read_after(lane, resync + 10 * period)), false});
+        for (int64_t reset : core_resets) causes.push_back({reset, active_read_after(lane, reset), true});
+        for (const auto& cause : lane_causes_[lane])
+            causes.push_back({cause.start, cause.relocks ? active_read_after(lane, cause.end) : read_after(cause.end), cause.relocks});
+        windows_[lane] = causes;
+        losses_[lane].clear();
+        counts_[lane].clear();
+        build(bench, lane);
+        if (!may_fail(bench, lane)) continue;
+        size_t previous = SIZE_MAX;
+        for (int round = 0; round < 4; ++round) {
+            windows_[lane] = causes;
+            predict(bench, lane);
+            build(bench, lane);
+            if (losses_[lane].size() == previous) break;
+            previous = losses_[lane].size();
+        }
+    }
+}
+
+// QUERIES
+
+LaneWords LaneTrack::words(Bench& bench, int lane, int crossing) {
+    auto& stimulus = bench.stimulus;
+    LaneWords result;
+    const LaneState state = at_crossing(stimulus, lane, crossing);
+    std::set<uint16_t> payloads;
+    if (state.inactive || (state.active && state.references.empty())) payloads.insert(0);
+    if (state.active)
+        for (int reference : state.references) {
+            bool certain = true;
+            const uint16_t word = stimulus.received(lane, crossing, reference, &certain);
+            const auto check = l1mu::check_locked_word(word, crossing & 1, stimulus.position(crossing) == 0);
+            payloads.insert(l1mu::delivered_payload(word, check));
+            result.unknown = result.unknown || !certain;
+        }
+    result.payloads.assign(payloads.begin(), payloads.end());
+    return result;
+}
+
+// Every combination of the payloads that the lanes may deliver, the first one taking each lane's
+// first choice. Too many combinations leave the crossing unknown.
+std::vector<std::vector<uint16_t>> LaneTrack::inputs(Bench& bench, int crossing, bool* unknown) {
+    update(bench);
+    std::vector<std::vector<uint16_t>> options(1, std::vector<uint16_t>(receive_lanes, 0));
+    *unknown = false;
+    for (int lane = 0; lane < receive_lanes; ++lane) {
+        const LaneWords lane_words = words(bench, lane, crossing);
+        *unknown = *unknown || lane_words.unknown;
+        for (auto& option : options) option[lane] = lane_words.payloads.front();
+        const size_t count = options.size();
+        for (size_t choice = 1; choice < lane_words.payloads.size(); ++choice)
+            for (size_t index = 0; index < count; ++index) {
+                if (options.size() >= option_limit) {
+                    *unknown = true;
+                    options.resize(1);
+                    return options;
+                }
+                options.push_back(options[index]);
+                options.back()[lane] = lane_words.payloads[choice];
+            }
+    }
+    return options;
+}
+
+// LANE_ACTIVE values possible at a crossing, none when more than ten lanes may be either.
+std::set<uint32_t> LaneTrack::masks(const Stimulus& stimulus, int crossing) const {
+    uint32_t base = 0;
+    std::vector<int> either;
+    for (int lane = 0; lane < receive_lanes; ++lane) {
+        const LaneState state = at_crossing(stimulus, lane, crossing);
+        if (state.active && state.inactive) either.push_back(lane);
+        else if (state.active) base |= 1u << lane;
+    }
+    std::set<uint32_t> result;
+    if (either.size() > 10) return result;
+    for (uint32_t combination = 0; combination < (1u << either.size()); ++combination) {
+        uint32_t mask = base;
+        for (size_t bit = 0; bit < either.size(); ++bit)
+            if ((combination >> bit) & 1) mask |= 1u << either[bit];
+        result.insert(mask);
+    }
+    return result;
+}
+
+std::set<uint16_t> LaneTrack::commands(Bench& bench, int crossing) {
+    update(bench);
+    const auto lane_words = words(bench, fast_command_lane, crossing);
+    return std::set<uint16_t>(lane_words.payloads.begin(), lane_words.payloads.end());
+}
+
+// Counts of the words checked between a counter clear and a read: at least those checked after
+// the clear's reply and before the read's request, at most those from the clear's request to the
+// read's reply, each widened by eight crossings of lane pipeline.
+void LaneTrack::count(Bench& bench, int lane, int64_t clear_start, int64_t clear_end, int64_t read_start, int64_t read_end,
+                      LaneCounts* minimum, LaneCounts* maximum) {
+    update(bench);
+    *minimum = LaneCounts();
+    *maximum = LaneCounts();
+    for (const auto& entry : counts_[lane]) {
+        const int64_t time = check_time(bench.stimulus, lane, entry.first);
+        const LaneCounts& counts = entry.second;
+        const bool least = time > clear_end + counter_margin_ps && time < read_start - counter_margin_ps;
+        const bool most = time > clear_start - counter_margin_ps && time < read_end;
+        const int* fields[6] = {counts.frame, counts.parity, counts.word, counts.trip, counts.loss, counts.dropped};
+        int* low[6] = {minimum->frame, minimum->parity, minimum->word, minimum->trip, minimum->loss, minimum->dropped};
+        int* high[6] = {maximum->frame, maximum->parity, maximum->word, maximum->trip, maximum->loss, maximum->dropped};
+        for (int field = 0; field < 6; ++field) {
+            if (least) low[field][0] += fields[field][0];
+            if (most) high[field][0] += fields[field][1];
+        }
+    }
+}
+
+// COMMAND_ERRORS counts at every grid crossing's command read, from its last clear.
+void LaneTrack::command_errors(Bench& bench, int64_t from_start, int64_t from_end, int64_t read_start, int64_t read_end,
+                               long* dropped, long* inactive) {
+    update(bench);
+    auto& stimulus = bench.stimulus;
+    LaneCounts minimum, maximum;
+    count(bench, fast_command_lane, from_start, from_end, read_start, read_end, &minimum, &maximum);
+    dropped[0] = minimum.dropped[0];
+    dropped[1] = maximum.dropped[0];
+    inactive[0] = inactive[1] = 0;
+    const int first = std::max(0, stimulus.crossing_at(from_start) - 10);
+    const int last = std::min(stimulus.crossing_at(read_end) + 1, stimulus.edges() - 12);
+    for (int crossing = first; crossing <= last; ++crossing) {
+        const int64_t time = check_time(stimulus, fast_command_lane, crossing);
+        const LaneState state = at_crossing(stimulus, fast_command_lane, crossing);
+        if (!state.active && time > from_end + counter_margin_ps && time < read_start - counter_margin_ps) ++inactive[0];
+        if (state.inactive && time > from_start - counter_margin_ps && time < read_end) ++inactive[1];
+    }
+    for (int side = 0; side < 2; ++side) {
+        dropped[side] = std::min(dropped[side], 0xFFFFL);
+        inactive[side] = std::min(inactive[side], 0xFFFFL);
+    }
+}
+
+// A dropped command word or a crossing with the fast-command lane inactive between two accepts
+// sets the flag of the later one. A counter clear or a core reset between them clears what came
+// before it.
+std::set<int> LaneTrack::commands_lost(Bench& bench, int previous, int accept) {
+    update(bench);
+    auto& stimulus = bench.stimulus;
+    if (previous < 0 || accept <= previous + 1 || accept + 12 >= stimulus.edges()) return {0, 1};
+    int64_t certain_from = stimulus.edge(previous);
+    int64_t possible_from = certain_from;
+    const int64_t until = stimulus.edge(accept);
+    for (const auto& clear : clears)
+        if (clear.first < until && clear.second > certain_from) {
+            certain_from = std::max(certain_from, clear.second + counter_margin_ps);
+            possible_from = std::max(possible_from, clear.first - counter_margin_ps);
+        }
+    for (int64_t reset : core_resets)
+        if (reset < until && reset > possible_from) certain_from = possible_from = reset;
+    bool certain = false, possible = false;
+    for (int crossing = previous + 1; crossing < accept; ++crossing) {
+        const int64_t time = stimulus.edge(crossing);
+        if (time < possible_from) continue;
+        const LaneState state = at_crossing(stimulus, fast_command_lane, crossing);
+        const auto found = counts_[fast_command_lane].find(crossing);
+        const bool dropped_least = found != counts_[fast_command_lane].end() && found->second.dropped[0];
+        const bool dropped_most = found != counts_[fast_command_lane].end() && found->second.dropped[1];
+        possible = possible || state.inactive || dropped_most;
+        certain = certain || (time > certain_from && (!state.active || dropped_least));
+    }
+    if (certain) return {1};
+    if (possible) return {0, 1};
+    return {0};
+}
+
+}  // namespace bench
