@@ -11,7 +11,7 @@ namespace {
 
 constexpr int64_t forever = INT64_MAX / 4;
 constexpr int64_t counter_margin_ps = 8 * 25000;
-constexpr int trip_margin = 12;        // crossings from a trip to the inactive gate, either way
+constexpr int trip_margin = 12;        // crossings from a trip until a read surely sees it
 constexpr size_t option_limit = 4096;
 
 int orbit_number(const Stimulus& stimulus, int crossing) {
@@ -280,24 +280,16 @@ void LaneTrack::predict(Bench& bench, int lane) {
         for (int crossing : {flip->first.second, flip->first.second + 1})
             if (crossing >= 1 && crossing <= last) candidates.insert(crossing);
 
+    // LANE_ERROR_LIMIT reaches the lanes within a few core cycles of its write.
+    const int64_t limit_margin = 10 * std::llround(stimulus.nominal_period());
     auto limits_at = [&](int64_t time) {
-        int low = l1mu::default_error_limit, high = l1mu::default_error_limit;
-        bool first = true;
-        for (size_t index = 0; index < limits_.size(); ++index) {
-            const auto& write = limits_[index];
+        std::set<int> values = {l1mu::default_error_limit};
+        for (const auto& write : limits_) {
             if (std::get<0>(write) > time) break;
-            const bool later = index + 1 < limits_.size() && std::get<1>(limits_[index + 1]) < time;
-            if (later) continue;
-            const int value = std::get<2>(write);
-            if (std::get<1>(write) >= time && first) {
-                low = std::min(low, value);
-                high = std::max(high, value);
-            } else {
-                low = high = value;
-            }
-            first = false;
+            if (std::get<1>(write) + limit_margin < time) values.clear();
+            values.insert(std::get<2>(write));
         }
-        return std::make_pair(low, high);
+        return std::make_pair(*values.begin(), *values.rbegin());
     };
 
     int orbit = -1;
@@ -311,7 +303,9 @@ void LaneTrack::predict(Bench& bench, int lane) {
             orbit = orbit_number(stimulus, crossing);
             counted[0] = counted[1] = 0;
         }
-        const LaneState state = at_crossing(stimulus, lane, crossing);
+        // The lane checks the word as it arrives, so its state then decides whether it counts.
+        const int64_t checked = check_time(stimulus, lane, crossing);
+        const LaneState state = this->state(lane, checked, checked);
         if (!state.active) continue;
         const bool position_zero = stimulus.position(crossing) == 0;
 
@@ -363,8 +357,8 @@ void LaneTrack::predict(Bench& bench, int lane) {
             counts.loss[0] = certain;
             counts.loss[1] = 1;
             losses_[lane].push_back({crossing, certain, trip_possible});
-            const int64_t window_start = stimulus.edge(std::max(0, crossing - trip_margin));
-            const int64_t window_end = active_read_after(lane, stimulus.edge(std::min(stimulus.edges() - 1, crossing + trip_margin)));
+            const int64_t window_start = checked + 1;
+            const int64_t window_end = active_read_after(lane, checked + trip_margin * std::llround(stimulus.nominal_period()));
             windows_[lane].push_back({window_start, window_end, certain});
             resume = window_end;
             counted[0] = counted[1] = 0;
