@@ -95,7 +95,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. The branch for an arrival still wrong after the move, or not 2 UI away, never ran. The scan's path with fewer than 4 common positions never ran either, because both grids behave alike in the models.
 - No case runs the receive delay centring procedure that now reads BURSTS_UNFRAMED, and no case stops a receive clock inside a preamble, which the MAC counts as unframed while the bench would expect a dropped frame.
 - The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. A datagram delayed across a system reset would join the new run of sequence numbers, and no case combines the two.
-- The bench takes a LANE_ACTIVE value as held from the start of the previous different read to the end of the next one, so where reads are sparse a later inactive reading can cover earlier crossings. search_control reads LANE_ACTIVE explicitly before its resync, and the other cases keep the weakness.
+- The bench takes LANE_ACTIVE per lane and lets a lane change state only inside windows of known causes, among them the trips and marker losses it predicts from the words it sends. It does not predict the lag mismatch rule, takes a change without a known cause as possible over the whole gap between two reads, and cannot bound the counters of a lane that is locked but inactive, because it does not follow LANE_LOCKED.
 - SEARCH_CONTROL writes from both ports are not raced at top level. The bus unit test covers both orders.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
 - Eight carry cells of the right lanes' direction logic (four in release 1.0) are renamed by nextpnr and escape the right-edge rule, so they sit in that region only by chance (note "Floorplan"). A seed that runs past the place-and-route limit keeps its folder marked done, so a rerun reports it failed again unless FORCE is set.

@@ -17,16 +17,33 @@ The interface is `include/l1mu/model.hpp`, namespace `l1mu`. The parts that the 
 | `search_seed_detail(tables, pads, seed)` | every step of one seed's search, see "Search of one seed" |
 | `EventGenerator(parameters, seed).next(crossing, &truth)` | receive payloads of one crossing and the generated muons |
 | `link_word(payload, bc0, frame)`, `check_link_word` | 12-bit link word with frame and parity |
+| `check_locked_word`, `delivered_payload`, `parity_error`, `slipped_word`, `ErrorLimit` | word checks of a locked lane, see "Word checks of a locked lane" |
 | `pack_input`, `pack_front_end`, `pack_neighbor_output`, `extend` | lane packing and border vectors |
 | `select_two`, `select_two_by_rank_order` | two-pass duplicate removal and its rank-order reference |
 | `measure_efficiency` (in `efficiency.hpp`) | efficiency and resolution tables |
 | `read_stimulus`, `write_stimulus` (in `stimulus.hpp`) | the stimulus file of the tool |
 
-A receive lane whose bit is clear in the active lane mask contributes zero pads, as a masked or unlocked lane does on the board. The fast-command lane carries no pads, so its mask bit changes nothing in `process`. The neighbor outputs (tx 0 to 4) are built from our own pads after masking, and the sorter payloads (tx 5 to 8) from the two candidates. The model has no notion of RUN, latency or link lock. The testbench applies the RUN gate and the fixed latency itself.
+A receive lane whose bit is clear in the active lane mask contributes zero pads, as a masked or unlocked lane does on the board. The fast-command lane carries no pads, so its mask bit changes nothing in `process`. The neighbor outputs (tx 0 to 4) are built from our own pads after masking, and the sorter payloads (tx 5 to 8) from the two candidates. The model has no notion of RUN, latency or link lock. The testbench applies the RUN gate and the fixed latency itself, and gives `process` the payloads that each lane delivers after its word checks.
 
 A seed without a candidate gives an all-zero record, so the kept-pad fields are zero too. This also holds when the momentum table returns a zero pT code.
 
 `Tables::charge_windows` stands for SEARCH_CONTROL bit 0 (CHARGE_WINDOWS), which the host writes together with the tables. `process` searches every seed of a crossing with the value held in the tables it is given, so a caller that follows a run's settings keeps one `Tables` per setting.
+
+### Word checks of a locked lane
+
+Once locked, a lane checks every word against two expectations. Its frame bit must equal the one the lane expects, which is taken from the BC0 word that completes the lock and toggles with every later word. Its marker, even parity, must appear exactly at position 0 of the lane's own orbit count. A word that fails either check is delivered as zero payload.
+
+| Function or type | Result |
+|---|---|
+| `check_locked_word(word, expected_frame, expected_marker)` | `WordCheck` with `frame_error`, `marker_error` and `failed()` |
+| `delivered_payload(word, check)` | the word's payload, or zero when it failed |
+| `parity_error(word, previous, expected_marker)` | one PARITY_ERRORS count: a marker away from position 0, or at position 0 a missing marker or one whose frame bit repeats the previous word's |
+| `slipped_word(word, previous, bits)` | the word read by a receiver whose lane arrives later by whole unit intervals, its low bits from the end of the previous word |
+| `ErrorLimit(limit)` | failing words since position 0, the word there included; `count` returns true on the word that takes the count above the limit |
+
+A flipped frame bit also breaks the parity, so it fails both checks of one word. A lane read one unit interval late fails about three words in four with random payloads, since the frame check reads payload bit 9 and the marker check sees even parity whenever the parity bits of two neighbouring words agree. With the sparse pads of a front-end lane nearly every word fails (over 3,400 an orbit in `slipped_lane_fails_most_words`), so such a lane passes the default LANE_ERROR_LIMIT of 2,047 (`default_error_limit`) within an orbit of its count.
+
+`record_error_flags` takes a fourth argument for error flag bit 5, `error_commands_lost`, set when a fast-command word was dropped or the fast-command lane was inactive since the previous queued accept.
 
 ### Search of one seed
 

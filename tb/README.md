@@ -8,7 +8,8 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `stimulus.cpp` | crossing clock with drift, 30 lane drivers with skew, jitter and injected errors, payloads from the model's generator |
 | `receiver.cpp` | output receivers that sample the nine lanes on the crossing-clock grid and find the word boundary |
 | `bench.cpp` | table load list, expected outputs from `l1mu::process`, comparison, latency and coverage checks |
-| `case.cpp` | case file reader and the tracks of host-visible state (LANE_ACTIVE, RUN, table contents) |
+| `case.cpp` | case file reader and the tracks of host-visible writes (RUN, table contents) |
+| `lanes.cpp` | words as each receiver reads them, their checks, LANE_ACTIVE per lane, predicted losses of lock and the lane counters |
 | `dpi.cpp` | DPI functions called from `tb_top.sv` |
 | `ethernet.hpp`, `packets.cpp` | CRC-32, Ethernet, ARP, IPv4, ICMP and UDP frames, register protocol requests and replies |
 | `phy.cpp` | RGMII PHY model with its receive clock, transmit sampler and clause 22 MDIO slave |
@@ -31,7 +32,7 @@ The host works as a board's host would, through the register map of the note "Da
 5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error.
 6. Send RESYNC on the fast-command lane, wait for CORE_STATUS to show the counter set and no resync in progress, and wait for the lanes to be active.
 7. Clear the counters, set RUN, and run the case's events while polling LANE_ACTIVE.
-8. At the end, check that the error counters of every lane that no event touched are zero and that those lanes are still locked, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame and burst counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's eight words from PORT_STATUS to BURSTS_UNFRAMED in one block read.
+8. At the end, check that the error counters and WORD_ERRORS of every lane that no event touched are zero and that those lanes are still locked, check COMMAND_ERRORS against the bench's count since the last clear, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame and burst counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's eight words from PORT_STATUS to BURSTS_UNFRAMED in one block read.
 
 ### Table load
 
@@ -52,9 +53,56 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * Each lane sends word n at the edge of crossing n plus its skew, which is given in unit intervals and may include whole crossings. Front-end skews are drawn from 0 to 6 UI, neighbor lanes arrive 3 crossings plus 0 to 11 UI later, and the fast-command lane has a skew of 8.5 UI. Every bit edge gets up to 8 ps of uniform jitter.
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
-* Errors are injected per lane: bit flips on a chosen word or on the next BC0 word, a shift by whole crossings, a phase step, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
-* Words that a stopped lane does not send are given to the model as zero pads.
+* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
+* A drift moves a lane's bits one unit interval later from its next word, as a sampling point that drifts over the bit edge by more than the jitter reads one bit twice. A phase step of any size does the same for its own size. When a step carries the pin back over bits already driven, those bits are left out and the pin holds the bit before.
+* Words that a stopped lane does not send are given to the generator's inputs as zero pads.
 * With `pattern_every = k`, every k-th crossing carries the pads of the next `pattern` line alone, in turn. A line holds groups `<seed> M1 <offsets> M2 <offsets> [M4 <offsets>] [M5 <offsets>]` split by `;`, with offsets from the seed's projection. M3 fires at the seed, and M4 and M5 at their projection unless the group names them. Offsets past our own pads go to the neighbor quadrants, so they reach us on the border lanes.
+
+## Lane word checks
+
+A locked lane checks every word against the frame bit it expects, which toggles from the value taken at lock, and against a marker expected exactly at position 0 of its own orbit count. A failing word reaches the search, the border outputs, the rows and, on the fast-command lane, the command decode as zero. The bench therefore compares every crossing with the words that each lane reads, not with the words sent.
+
+### Words as a receiver reads them
+
+The stimulus records each lane's regimes, the runs of slots in which it drives at one skew or holds its pin low. Bit b of the word of crossing n is stream bit 12 n + b, and a regime of total skew T starts it 12 n + T + b unit intervals after the first crossing-clock edge. A receiver locked on a regime reads the middle of each bit as that regime placed it, so the word it reads for crossing n is the pin level at 12 n + T + i + 1/2 for i = 0 to 11, whatever regime drives the pin then.
+
+* Inside its own regime the lane reads the words sent, with their injected flips.
+* After a drift, or any step later by whole unit intervals, the lane reads each word with its low bits taken from the end of the word before, which the model's `slipped_word` gives. With the sparse pads of a front-end or neighbor lane nearly every such word fails (over 3,400 an orbit in the model's test), so the lane passes the default LANE_ERROR_LIMIT of 2,047 within an orbit of its own count. The few words that pass go into the search with their wrong payload, as on the board.
+* After a shift by whole crossings the lane reads the words of earlier crossings, and its markers arrive at the wrong count.
+* A sample within 0.05 unit intervals of a bit edge is not predictable with 8 ps of jitter. A compared crossing at which an active lane may deliver such a word fires `bench`, so a fractional phase step needs `compare 0` until the lane has relocked.
+
+Each word is then checked with the model's `check_locked_word`, with the frame bit of crossing n expected to be n mod 2 and the marker expected at orbit position 0, and `delivered_payload` gives the payload. PARITY_ERRORS follows the model's `parity_error`, which keeps its release 1.1 rule.
+
+### LANE_ACTIVE per lane
+
+The bench takes each lane's state from the host's reads, bounded by the causes that can change it, and never assumes a value held between sparse reads.
+
+* A run of equal reads holds its value from the end of its first read to the start of its last one.
+* A lane changes state only inside a window of a known cause. A resync holds every lane with a deskew buffer out of service until its next BC0 after the counter is set, so its window runs two orbits and 200 crossings, or up to the first read after it that finds the lane active. A core reset (seen inside the design, RTL runs only), a relock write, a started lane and a predicted loss of lock open a window up to the first read that finds the lane active. A LANE_MASK bit that changes, or a LANE_CONTROL write, opens one up to the next read.
+* Between two runs that differ the lane may be in either state inside those windows, or over the whole gap when none lies there. The log counts such changes without a known cause.
+* Inside a window the lane may be in either state however the reads around it agree, so a lane that trips and returns between two reads is covered. A window that makes the lane leave lock holds one loss and one new lock, so two reads of it inactive in between pin it inactive, unless another loss lies between them.
+* A lane that may be active reads its pins as locked on the regime of its last lock. That regime changes only where the lane may have been inactive, and for certain after a stretch in which it was read inactive or certainly left lock.
+
+A crossing takes every state that its lanes may have from a crossing before its edge to nine after, and every combination of the distinct payloads that they may deliver gives one expected vector. More than 4,096 combinations leave the crossing unpredictable, which fires `bench` where it is compared.
+
+### Predicted losses of lock
+
+For every lane with flips or more than one regime the bench follows the lane's count of failing words from each position 0, in the lane's state at the moment it checks each word. A lane passes the limit on the word that takes the count above LANE_ERROR_LIMIT, whose value follows the host's writes with a margin of ten crossings. The fast-command lane passes it without a trip while RUN is one. A marker missing at position 0 in two successive orbits is a lock loss by the marker rule. The lag mismatch rule is not predicted. A loss opens a window from the checked word to the first read that finds the lane active at least 12 crossings later, and the count restarts after it.
+
+Least counts take words that fail under every regime the lane may be locked on, while it is certainly active. Most counts take every word that may fail while the lane may be active. A lane that is locked but inactive, late or masked, counts its failing words on the board and in neither bound here, because the bench does not follow LANE_LOCKED. The counters then lie in the following ranges, with eight crossings of lane pipeline on both sides of the clear and the read.
+
+| Register | Least | Most |
+|---|---|---|
+| FRAME_ERRORS, PARITY_ERRORS, WORD_ERRORS bits 0-15 | words checked after the clear's reply and before the read's request | words checked from the clear's request to the read's reply |
+| LOCK_LOSSES, WORD_ERRORS bits 16-31 | certain trips and losses in that span | possible ones |
+| COMMAND_ERRORS bits 0-15 | fast-command words that fail while the lane is certainly active | those that may fail while it may be active |
+| COMMAND_ERRORS bits 16-31 | crossings with the fast-command lane certainly inactive | crossings with it possibly inactive |
+
+The span starts at the last counter clear (CORE_CONTROL bit 2) or core reset before the read. COMMAND_ERRORS counts at every grid crossing.
+
+### Fast commands
+
+The timing unit decodes the fast-command word that lane 29 delivers, so an L1A in a failing word or in a crossing with the lane inactive is lost, and a slipped word that passes decodes its shifted bits. ACCEPT_COUNT, the accepts that records are matched to and the spy rows' L1A and SPY_TRIGGER bits follow the decoded words. Error flag bit 5 of a record must be set when a dropped command word or a crossing with lane 29 inactive lies between the previous matched record's accept and its own, and clear when none may. Either is allowed when records were passed over or carry the counter-not-set flag in between, or for the first record checked. A counter clear or a core reset in between clears what came before it.
 
 ## Ethernet ports
 
@@ -113,7 +161,7 @@ A readout receiver listens on the port that `readout_port` names (A by default) 
 
 The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
 
-Each row of a record is compared with the row that the model's `readout_row` builds from the crossing's input payloads masked by LANE_ACTIVE and the model's outputs, for every combination of lane mask, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must be one of the LANE_ACTIVE values possible at the crossing, except near a resync.
+Each row of a record is compared with the row that the model's `readout_row` builds from the payloads that the lanes deliver at the crossing and the model's outputs, for every combination of lane payloads, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must be one of the LANE_ACTIVE values possible at the crossing, except near a resync.
 
 L1A commands go out every `l1a_interval` crossings, 397 by default, so every case carries a readout at about 100 kHz. `l1a_mean` draws random spacings of at least `l1a_minimum` crossings instead.
 
@@ -140,7 +188,7 @@ The `first_cycle` events place a transfer at a domain's own port in the first cy
 | System | read side of the frame FIFO, where the commit pointer arrives | Both PHYs hold their frames, a BOARD_ID read on this port and a SOFT_RESET bit 0 write on the other, and start them a chosen time apart. Each attempt finds the system cycle in which the read's commit pointer reached the read side, counted from the release, and the next attempt moves the read by that many cycles, up to `first_cycle_attempts` (4). | a read committed at or after the release answered without a repeat, one committed inside the reset flushed and answered after one repeat, and the read never dropped before the FIFO |
 | Core, by SOFT_RESET bit 1 or a clock loss | fast-command lane | An L1A goes into every fast-command word from the core reset's assertion on, and those after the words of the first core cycle are taken out at the release. A stopped crossing clock sends none, so after a clock stop the L1As start with the clock's return. | the word on the pins in the first core cycle carries an L1A, ACCEPT_COUNT reads 0, and no lane is locked or active once the core is ready |
 
-A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 into its track of host-visible state at the assertion. The L1As up to the host's next read of LANE_ACTIVE then count as unseen, and the record check does not have to pass over several hundred of them after a clock loss.
+A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 for every lane at the assertion. The L1As up to the host's next read of LANE_ACTIVE then count as unseen, and the record check does not have to pass over several hundred of them after a clock loss.
 
 The packet receiver cannot be the system domain's port, because a frame's first byte is offered four system cycles after its commit pointer crosses, and a commit that early is flushed by the reset. The PHY clocks of `first_cycle_system` run at the oscillator's frequency, so the measured cycle does not drift between attempts. The first attempt starts the read `first_cycle_offset_cycles` (116) system cycles after the write, the distance from the write's commit to the release that we measured in the RTL.
 
@@ -200,11 +248,11 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `pll_phase` | the crossing PLL model counted a PHASESTEP pulse that broke its 5 ns rules |
 | `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
 | `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates, kept-hit kinds, set choices or run edges was not reached, or RUN was set outside the span whose momentum words were loaded |
-| `timeout`, `bench` | the simulation passed its time limit, or the bench could not run |
+| `timeout`, `bench` | the simulation passed its time limit, or the bench could not run, a compared crossing among them whose lane words it cannot predict |
 
 Latencies, margins and offsets are measured in crossings and unit intervals of the generated crossing-clock edges, so they keep their meaning at any `period_ps`. We ran `checker_self_test` and `ethernet_self_test` with the clock settings of `clock_fast_extreme` and of `clock_slow_extreme` (through the simulation's `+set` overrides, outside CI). At both limits every planted fault fired its check and no other, and the planted shift of 60 UI read as 5.000 crossings (latency 15.5471 to 20.5471 crossings).
 
-Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. A RUN, table or SEARCH_CONTROL write takes effect between its request and its reply, so the value before it holds up to the reply and the new one from the request on. Table contents count from the crossing's edge to 17 crossings later.
+Where the host-visible state changes near a crossing, every combination of the possible states is expected. LANE_ACTIVE is taken per lane as section "Lane word checks" gives, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. A RUN, table or SEARCH_CONTROL write takes effect between its request and its reply, so the value before it holds up to the reply and the new one from the request on. Table contents count from the crossing's edge to 17 crossings later.
 
 ### Run gate
 
@@ -227,7 +275,7 @@ With CHARGE_WINDOWS set the model searches both window sets by the one-sided rul
 | `clipped_sets` | kept hits in a winning window that reaches past the extended vector |
 | `setting_changes` | sent crossings whose candidates the other CHARGE_WINDOWS setting would change |
 
-A readout record must carry an accept number that counts every L1A sent between it and the record before. An L1A sent while the fast-command lane was inactive is not seen by the board, so it is left out, and one sent while the lane may have been either is allowed to be missing from the count. Datagram numbers start again at zero after a system reset, so a number seen before with another payload opens a new run of numbers, and each run is checked for gaps alone. A number seen before with the same payload is a repeat in the network.
+A readout record must carry an accept number that counts every L1A decoded between it and the record before. An L1A sent in a failing word or while the fast-command lane was inactive is not seen by the board, so it is left out, and one that may have been either is allowed to be missing from the count. Datagram numbers start again at zero after a system reset, so a number seen before with another payload opens a new run of numbers, and each run is checked for gaps alone. A number seen before with the same payload is a repeat in the network.
 
 Spy rows are compared with the model. SPY_ROW(r) holds crossing T - 511 + SPY_STOP_DELAY + r, where the trigger crossing T is the one in which the trigger write lands. The host knows T only to within its request, so every T from 8 crossings before the request to 2 after its reply is tried, and one must fit every row read in all 396 bits. Bits 0 to 389 are compared as the record rows are, with every host-visible state possible then, and bits 390 to 395 against the crossing's BC0, L1A and SPY_TRIGGER, the RUN values possible and the counter set.
 
@@ -290,6 +338,9 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `accept_burst <count> <spacing>`, `wait_readout` | L1A commands in a burst, and a wait until no record has come for 20 us |
 | `spy_readback <rows> [first]`, `read_block <address> <count> [status]` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block, which must end with the given status and, if that is an error, short of its count |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
+| `drift <lane> [UI]`, `flip_accepts <count> [mask]` | move a lane's bits one unit interval (or UI) later from its next word, and XOR the mask (0x400 by default) into the fast-command words of the next accepts |
+| `expect_lane_errors <lane>`, `expect_command_errors` | read the lane's FRAME_ERRORS to MARGIN_ERRORS and WORD_ERRORS, or COMMAND_ERRORS, and check each count against the bench's range since the last clear |
+| `quiet <crossings>` | wait without reading LANE_ACTIVE |
 | `first_cycle phy <A or B>`, `first_cycle system <A or B>`, `first_cycle core`, `first_cycle clock <crossings>` | a transfer in the first cycle after the release of a port's receive reset, of a system reset, of a core reset by SOFT_RESET bit 1, or of the core reset of a clock stop that long (section "First cycle after a reset") |
 | `expect <address> <mask> <value>`, `expect_counter <lane> <counter> <value> [at_least]`, `expect_table <address>`, `expect_refused <address>` | register checks |
 | `expect_locked`, `expect_active`, `wait_active`, `expect_arrival_step`, `expect_same_alignment`, `expect_read_slots` | lane status checks |
@@ -326,7 +377,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `protocol_scenarios` | scenarios `stale_resync` on port A and `sequence_wrap` on port B |
 | `accept_burst` | 16 accepts in consecutive crossings, accepts during a resync, and a burst of 160 that overflows the event FIFO (at least 40 records dropped whole and counted) |
 | `spy_readback` | register trigger, 32 spy rows read twice with a second trigger between them, which is ignored, and the rows around the trigger crossing, all equal to the model's rows |
-| `counter_clear` | counter clear while lane 5 counts a frame error on every word, from frame and parity bits flipped on every second word |
+| `counter_clear` | counter clear while lane 5 counts a frame error on every second word, from frame and parity bits flipped on every second word |
 | `lossy_network` | 3 % loss, repetition and reordering on both ports, PHYs at +100 and -100 ppm |
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
 | `register_map` | every register of the system, core and readout blocks read and written, the bus errors of writes to read-only registers and of unmapped addresses, an MDIO read on each port and a refused second MDIO write, override addresses on both ports, spy rows refused while recording and never writable |
@@ -356,6 +407,11 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `charge_window_non_covering` | the review's case with M2 at -4 and -16, width 8, where set 1 keeps M2 offset 0 with index 16, 0 in the field, and sends the candidate, and windows that leave out the projected pad with kept hits outside them and wrapped indices |
 | `search_control` | a SEARCH_CONTROL write refused while running, SEARCH_CONTROL before RUN taken and after it refused, the bit cleared and set between runs with each run compared under its setting, table writes taken whatever the bit and refused with SEARCH_CONTROL while running, a resync write (CORE_CONTROL 0x3), a counter clear and a core reset that keep the bit, and accepts around every RUN write for the rows' RUN bit |
 | `charge_window_random` | the model's default tables with one window set per charge, muons and noise at all 64 seeds as in `smoke`, also the second netlist smoke case |
+| `frame_bit_flip` | one flipped frame bit on lane 6, which carries an M1 hit in every crossing, zeroes that word alone and counts one frame error, one parity error and one failing word |
+| `sparse_errors` | a payload bit of every 31st word of lane 17 flipped over 3,000 crossings zeroes 97 words, counted as parity errors and failing words, with the lane active throughout and no count after a clear |
+| `lane_drift` | lane 11 drifts one unit interval in mid-run with the host not reading LANE_ACTIVE, trips after 2,048 failing words, scans and returns one unit interval later at the fixed latency with no host write, counting one trip and one lock loss |
+| `neighbor_drift` | the same on neighbor lane 26, whose words the drift carries into the next crossing, read masked while it scans |
+| `command_drops` | L1As lost in three failing fast-command words and 72 words dropped by parity flips, checked in flag bit 5, ACCEPT_COUNT and COMMAND_ERRORS. At a LANE_ERROR_LIMIT of 1,000 lane 29 past its limit while running sets CORE_STATUS bit 4 and stays locked until the host relocks it at a resync, and the same errors with RUN clear trip it |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
