@@ -249,6 +249,9 @@ private:
         int crossing;
         bool certain;
         bool trip;                 // error limit, or else the marker rule
+        bool operator==(const Loss& other) const {
+            return crossing == other.crossing && certain == other.certain && trip == other.trip;
+        }
     };
 
     void build(Bench& bench, int lane);
@@ -268,6 +271,7 @@ private:
     bool dirty_ = true;
     int updated_edges_ = -1;
     long unexplained_ = 0;
+    std::vector<long> unexplained_lanes_ = std::vector<long>(30, 0);
 };
 
 // RECEIVER

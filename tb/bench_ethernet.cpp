@@ -233,9 +233,16 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
         lanes.update(*this);
         return lanes.masks(stimulus, crossing);
     };
-    hooks.commands_lost = [this](int previous, int crossing, bool passed_over) {
+    // Planted fault: the flag expected the other way in that many records
+    long inverted = test_case.integer("corrupt_commands_lost", 0);
+    hooks.commands_lost = [this, &inverted](int previous, int crossing, bool passed_over) {
         if (passed_over) return std::set<int>{0, 1};
-        return lanes.commands_lost(*this, previous < 0 ? -1 : previous + accept_latency, crossing + accept_latency);
+        auto result = lanes.commands_lost(*this, previous < 0 ? -1 : previous + accept_latency, crossing + accept_latency);
+        if (result.size() == 1 && inverted > 0) {
+            --inverted;
+            result = {1 - *result.begin()};
+        }
+        return result;
     };
     hooks.number_reset_between = [this](int from_crossing, int to_crossing) {
         const int64_t from_time = stimulus.edge(std::max(0, from_crossing));
@@ -305,6 +312,8 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
                   check.rows_checked,
                   check.rows_unchecked, check.skipped_accepts, dropped, written,
                   static_cast<long>(ethernet.networks[ethernet.settings.readout_port].lost_readout.size()));
+    note(line);
+    std::snprintf(line, sizeof line, "readout: flag bit 5 checked set in %ld records and clear in %ld", check.commands_lost, check.commands_kept);
     note(line);
     std::snprintf(line, sizeof line, "readout throughput %.2f MB/s of records, requirement 15 MB/s", rate);
     note(line);

@@ -612,7 +612,11 @@ std::pair<int64_t, int64_t> last_clear(int64_t before) {
     return result;
 }
 
+// The planted fault corrupt_counts moves every range up by its value.
 void check_range(const std::string& what, long value, long least, long most) {
+    const long planted = current->test_case.integer("corrupt_counts", 0);
+    least += planted;
+    most += planted;
     char text[200];
     std::snprintf(text, sizeof text, "%s reads %ld, expected %ld to %ld", what.c_str(), value, least, most);
     if (value < least || value > most) current->fail("register", text);

@@ -501,6 +501,8 @@ public:
     long number_gaps = 0;
     long unmatched = 0;
     long counter_not_set = 0;      // records with error flag bit 1, not matched
+    long commands_lost = 0;        // records whose flag bit 5 had to be set
+    long commands_kept = 0;        // records whose flag bit 5 had to be clear
     int last_accept = -1;          // index in the accept list of the last matched record
 };
 

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cmath>
+#include <numeric>
 #include <cstdio>
 #include <stdexcept>
 
@@ -101,6 +102,7 @@ void LaneTrack::build(Bench& bench, int lane) {
     };
     std::vector<Paint> paints;
     const auto& windows = windows_[lane];
+    long unexplained = 0;
     auto state_of = [](int value) { return value ? 1 : 2; };
     for (size_t index = 0; index < runs.size(); ++index) {
         const int64_t low = index == 0 ? -forever : runs[index].first_end;
@@ -118,7 +120,7 @@ void LaneTrack::build(Bench& bench, int lane) {
         if (change_start > change_end) {
             change_start = gap_start;
             change_end = gap_end;
-            ++unexplained_;
+            ++unexplained;
         }
         paints.push_back({gap_start, change_start, state_of(runs[index - 1].value)});
         paints.push_back({change_start, change_end, 3});
@@ -220,6 +222,7 @@ void LaneTrack::build(Bench& bench, int lane) {
         }
         segments.push_back(segment);
     }
+    unexplained_lanes_[lane] = unexplained;
 }
 
 LaneState LaneTrack::state(int lane, int64_t from, int64_t to) const {
@@ -269,7 +272,6 @@ void LaneTrack::predict(Bench& bench, int lane) {
     losses_[lane].clear();
     counts_[lane].clear();
     const auto& regimes = stimulus.lanes.at(lane).regimes;
-
     std::set<int> candidates;
     const int last = std::min(stimulus.first_ungenerated_word(lane) - 2, stimulus.edges() - 12);
     if (regimes.size() > 1) {
@@ -359,7 +361,7 @@ void LaneTrack::predict(Bench& bench, int lane) {
             losses_[lane].push_back({crossing, certain, trip_possible});
             const int64_t window_start = checked + 1;
             const int64_t window_end = active_read_after(lane, checked + trip_margin * std::llround(stimulus.nominal_period()));
-            windows_[lane].push_back({window_start, window_end, certain});
+            if (!bench.test_case.integer("corrupt_windows", 0)) windows_[lane].push_back({window_start, window_end, certain});
             resume = window_end;
             counted[0] = counted[1] = 0;
             missed.clear();
@@ -372,7 +374,6 @@ void LaneTrack::update(Bench& bench) {
     if (!dirty_ && updated_edges_ == bench.stimulus.edges()) return;
     dirty_ = false;
     updated_edges_ = bench.stimulus.edges();
-    unexplained_ = 0;
     std::stable_sort(reads_.begin(), reads_.end(), [](const Read& a, const Read& b) { return a.start < b.start; });
     const auto& stimulus = bench.stimulus;
     const int64_t period = std::llround(stimulus.nominal_period());
@@ -395,15 +396,20 @@ void LaneTrack::update(Bench& bench) {
         counts_[lane].clear();
         build(bench, lane);
         if (!may_fail(bench, lane)) continue;
-        size_t previous = SIZE_MAX;
-        for (int round = 0; round < 4; ++round) {
+
+        // The losses place windows that change the states the prediction reads, so it runs until
+        // it finds the losses whose windows it ran with.
+        std::vector<Loss> previous;
+        bool settled = false;
+        for (int round = 0; round < 6 && !settled; ++round) {
             windows_[lane] = causes;
             predict(bench, lane);
-            build(bench, lane);
-            if (losses_[lane].size() == previous) break;
-            previous = losses_[lane].size();
+            settled = round > 0 && losses_[lane] == previous;
+            previous = losses_[lane];
+            if (!settled) build(bench, lane);
         }
     }
+    unexplained_ = std::accumulate(unexplained_lanes_.begin(), unexplained_lanes_.end(), 0L);
 }
 
 // QUERIES

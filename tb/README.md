@@ -100,6 +100,8 @@ Least counts take words that fail under every regime the lane may be locked on, 
 
 The span starts at the last counter clear (CORE_CONTROL bit 2) or core reset before the read. COMMAND_ERRORS counts at every grid crossing.
 
+The prediction reads the lane states that its own windows shape, so it runs again until it finds the losses whose windows it ran with. With the windows left out (`corrupt_windows = 1`), `lane_drift` fires `compare` on the crossings of the lane's scan, `readout_record` on the lane masks of the records then and `register` on its counters, which shows what the windows cover.
+
 ### Fast commands
 
 The timing unit decodes the fast-command word that lane 29 delivers, so an L1A in a failing word or in a crossing with the lane inactive is lost, and a slipped word that passes decodes its shifted bits. ACCEPT_COUNT, the accepts that records are matched to and the spy rows' L1A and SPY_TRIGGER bits follow the decoded words. Error flag bit 5 of a record must be set when a dropped command word or a crossing with lane 29 inactive lies between the previous matched record's accept and its own, and clear when none may. Either is allowed when records were passed over or carry the counter-not-set flag in between, or for the first record checked. A counter clear or a core reset in between clears what came before it.
@@ -304,6 +306,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `minimum_charge_crossings`, `minimum_set_one`, `minimum_both_sets`, `minimum_m1_decides`, `minimum_m2_decides`, `minimum_m2_set_one`, `minimum_set_ties`, `minimum_both_sides`, `minimum_far_side`, `minimum_outside`, `minimum_wraps`, `minimum_clipped_sets`, `minimum_setting_changes` | set-choice statistics, section "Charge-dependent windows" |
 | `minimum_run_edges`, `minimum_run_edge_rows` | compared crossings and checked readout rows with RUN changed between the search crossing start and the sorter load, RTL runs only |
 | `corrupt_expected`, `corrupt_drop`, `corrupt_latency` | planted faults, each `<crossing after RUN> <value>`: flip bit 0 of the expected word of tx lane value, lose the received word of tx lane value, or add value UI to the crossing's sorter and border times |
+| `corrupt_commands_lost`, `corrupt_counts`, `corrupt_windows` | planted faults of the word checks: flag bit 5 expected the other way in that many records, every counter range moved up by the value, and the windows of predicted losses of lock left out |
 | `corrupt_record`, `drop_datagram`, `corrupt_reply`, `corrupt_spy` | planted faults after RUN: flip a row bit of that many records, lose that many readout datagrams without recording the loss, flip the address of that many register replies on port A, flip a payload bit of spy row `corrupt_spy` as it is read |
 | `table_budget_us`, `table_margin_crossings`, `table_gap_words`, `block_us`, `word_us` | table load: the load time allowed (800 in CI, none at full length), the margin of the loaded span, a fixed gap limit, and the cost figures of the estimate |
 | `phy_ppm`, `phy_drift_ppm`, `phy_drift_us`, `phy_clock_delay_ps`, `phy_transmit_delay_ps`, `phy_setup_ps`, `phy_hold_ps`, `phy_address` | PHY models, `phy_ppm` as two values for A and B |
@@ -411,6 +414,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `sparse_errors` | a payload bit of every 31st word of lane 17 flipped over 3,000 crossings zeroes 97 words, counted as parity errors and failing words, with the lane active throughout and no count after a clear |
 | `lane_drift` | lane 11 drifts one unit interval in mid-run with the host not reading LANE_ACTIVE, trips after 2,048 failing words, scans and returns one unit interval later at the fixed latency with no host write, counting one trip and one lock loss |
 | `neighbor_drift` | the same on neighbor lane 26, whose words the drift carries into the next crossing, read masked while it scans |
+| `word_checks_self_test` | planted faults make `readout_record` and `register` fire on flag bit 5 and on the ranges of COMMAND_ERRORS and the lane counters |
 | `command_drops` | L1As lost in three failing fast-command words and 72 words dropped by parity flips, checked in flag bit 5, ACCEPT_COUNT and COMMAND_ERRORS. At a LANE_ERROR_LIMIT of 1,000 lane 29 past its limit while running sets CORE_STATUS bit 4 and stays locked until the host relocks it at a resync, and the same errors with RUN clear trip it |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
