@@ -482,6 +482,11 @@ struct RecordHooks {
     std::function<std::set<uint64_t>(int crossing)> runs = [](int) { return std::set<uint64_t>(); };
     // Records lost in the network with accept numbers strictly between the two
     std::function<long(uint32_t from, uint32_t to)> lost_between = [](uint32_t, uint32_t) { return 0L; };
+    // Values of error flag bit 5 possible for a record after the previous matched one (-1 for none),
+    // with records passed over between them or not
+    std::function<std::set<int>(int previous, int crossing, bool passed_over)> commands_lost = [](int, int, bool) {
+        return std::set<int>{0};
+    };
 };
 
 class RecordCheck {
@@ -496,6 +501,8 @@ public:
     long number_gaps = 0;
     long unmatched = 0;
     long counter_not_set = 0;      // records with error flag bit 1, not matched
+    long commands_lost = 0;        // records whose flag bit 5 had to be set
+    long commands_kept = 0;        // records whose flag bit 5 had to be clear
     int last_accept = -1;          // index in the accept list of the last matched record
 };
 
