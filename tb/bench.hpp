@@ -222,8 +222,9 @@ public:
                LaneCounts* minimum, LaneCounts* maximum);
     void command_errors(Bench& bench, int64_t from_start, int64_t from_end, int64_t read_start, int64_t read_end,
                         long* dropped, long* inactive);
-    // Error flag bit 5 values possible for an accept after the previous record's accept.
-    std::set<int> commands_lost(Bench& bench, int previous, int accept);
+    // Error flag bit 5 values possible for an accept after the previous record's accept and after
+    // the accept sent before it, -1 for none.
+    std::set<int> commands_lost(Bench& bench, int previous_record, int previous_accept, int accept);
     long unexplained() const { return unexplained_; }
     std::vector<std::pair<int64_t, int64_t>> clears;
     std::vector<int64_t> core_resets;

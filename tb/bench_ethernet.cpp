@@ -235,9 +235,9 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
     };
     // Planted fault: the flag expected the other way in that many records
     long inverted = test_case.integer("corrupt_commands_lost", 0);
-    hooks.commands_lost = [this, &inverted](int previous, int crossing, bool passed_over) {
-        if (passed_over) return std::set<int>{0, 1};
-        auto result = lanes.commands_lost(*this, previous < 0 ? -1 : previous + accept_latency, crossing + accept_latency);
+    hooks.commands_lost = [this, &inverted](int previous_record, int previous_accept, int crossing) {
+        auto result = lanes.commands_lost(*this, previous_record < 0 ? -1 : previous_record + accept_latency,
+                                          previous_accept < 0 ? -1 : previous_accept + accept_latency, crossing + accept_latency);
         if (result.size() == 1 && inverted > 0) {
             --inverted;
             result = {1 - *result.begin()};

@@ -482,9 +482,9 @@ struct RecordHooks {
     std::function<std::set<uint64_t>(int crossing)> runs = [](int) { return std::set<uint64_t>(); };
     // Records lost in the network with accept numbers strictly between the two
     std::function<long(uint32_t from, uint32_t to)> lost_between = [](uint32_t, uint32_t) { return 0L; };
-    // Values of error flag bit 5 possible for a record after the previous matched one (-1 for none),
-    // with records passed over between them or not
-    std::function<std::set<int>(int previous, int crossing, bool passed_over)> commands_lost = [](int, int, bool) {
+    // Values of error flag bit 5 possible for a record, given the previous matched record's accept
+    // and the accept sent just before its own (-1 for none)
+    std::function<std::set<int>(int previous_record, int previous_accept, int crossing)> commands_lost = [](int, int, int) {
         return std::set<int>{0};
     };
 };

@@ -530,27 +530,32 @@ void LaneTrack::command_errors(Bench& bench, int64_t from_start, int64_t from_en
     }
 }
 
-// A dropped command word or a crossing with the fast-command lane inactive between two accepts
-// sets the flag of the later one. A counter clear or a core reset between them clears what came
-// before it.
-std::set<int> LaneTrack::commands_lost(Bench& bench, int previous, int accept) {
+// A dropped command word or a crossing with the fast-command lane inactive sets a pending flag that
+// the next queued accept takes. Events after the accept sent just before this one set its flag for
+// certain, and with none since the previous record's accept it is clear. The first record checked
+// looks back to the last clear. A counter clear or a core reset clears what came before it.
+std::set<int> LaneTrack::commands_lost(Bench& bench, int previous_record, int previous_accept, int accept) {
     update(bench);
     auto& stimulus = bench.stimulus;
-    if (previous < 0 || accept <= previous + 1 || accept + 12 >= stimulus.edges()) return {0, 1};
-    int64_t certain_from = stimulus.edge(previous);
-    int64_t possible_from = certain_from;
+    if (accept <= 0 || accept + 12 >= stimulus.edges()) return {0, 1};
     const int64_t until = stimulus.edge(accept);
+    int64_t possible_from = previous_record >= 0 ? stimulus.edge(previous_record) : -forever;
+    int64_t certain_from = previous_accept >= 0 ? stimulus.edge(previous_accept) : forever;
     for (const auto& clear : clears)
-        if (clear.first < until && clear.second > certain_from) {
-            certain_from = std::max(certain_from, clear.second + counter_margin_ps);
+        if (clear.first < until) {
             possible_from = std::max(possible_from, clear.first - counter_margin_ps);
+            certain_from = std::max(certain_from, clear.second + counter_margin_ps);
         }
     for (int64_t reset : core_resets)
-        if (reset < until && reset > possible_from) certain_from = possible_from = reset;
+        if (reset < until) {
+            possible_from = std::max(possible_from, reset);
+            certain_from = std::max(certain_from, reset);
+        }
+    if (possible_from == -forever) return {0, 1};
+
     bool certain = false, possible = false;
-    for (int crossing = previous + 1; crossing < accept; ++crossing) {
+    for (int crossing = std::max(1, stimulus.crossing_at(possible_from) + 1); crossing < accept; ++crossing) {
         const int64_t time = stimulus.edge(crossing);
-        if (time < possible_from) continue;
         const LaneState state = at_crossing(stimulus, fast_command_lane, crossing);
         const auto found = counts_[fast_command_lane].find(crossing);
         const bool dropped_least = found != counts_[fast_command_lane].end() && found->second.dropped[0];

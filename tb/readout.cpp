@@ -61,8 +61,10 @@ void RecordCheck::check(const std::vector<Record>& records, const std::vector<Ac
 
         // Commands lost
         // A dropped command word or an inactive fast-command lane since the previous queued accept
-        // sets bit 5. Records passed over may have taken the flag with them.
-        const auto lost = hooks.commands_lost(previous_number >= 0 ? previous_crossing : -1, crossing, found > next || unset > 0);
+        // sets bit 5. An accept passed over may have taken the flag with it, but not one that came
+        // after the accept sent just before this one.
+        const auto lost = hooks.commands_lost(previous_number >= 0 ? previous_crossing : -1, found > 0 ? accepts[found - 1].crossing : -1,
+                                              crossing);
         if (lost.size() == 1) ++(*lost.begin() ? commands_lost : commands_kept);
         if (!lost.empty() && !lost.count((flags >> 5) & 1))
             fail("readout_record", name + " (crossing " + std::to_string(crossing) + "): commands-lost flag " +

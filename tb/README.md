@@ -104,7 +104,7 @@ The prediction reads the lane states that its own windows shape, so it runs agai
 
 ### Fast commands
 
-The timing unit decodes the fast-command word that lane 29 delivers, so an L1A in a failing word or in a crossing with the lane inactive is lost, and a slipped word that passes decodes its shifted bits. ACCEPT_COUNT, the accepts that records are matched to and the spy rows' L1A and SPY_TRIGGER bits follow the decoded words. Error flag bit 5 of a record must be set when a dropped command word or a crossing with lane 29 inactive lies between the previous matched record's accept and its own, and clear when none may. Either is allowed when records were passed over or carry the counter-not-set flag in between, or for the first record checked. A counter clear or a core reset in between clears what came before it.
+The timing unit decodes the fast-command word that lane 29 delivers, so an L1A in a failing word or in a crossing with the lane inactive is lost, and a slipped word that passes decodes its shifted bits. ACCEPT_COUNT, the accepts that records are matched to and the spy rows' L1A and SPY_TRIGGER bits follow the decoded words. Such an event sets a pending flag that the next queued accept takes into its record as error flag bit 5. A record's flag must be set when a dropped command word or a crossing with lane 29 inactive certainly lies after the accept sent just before its own, and clear when none may lie after the previous matched record's accept. An accept passed over may have taken the flag with it, so events before it leave either value allowed, and so does a lane 29 that may have been either. The first record checked looks back to the last counter clear. A counter clear or a core reset clears what came before it.
 
 ## Ethernet ports
 
