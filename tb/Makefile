@@ -14,7 +14,7 @@ NETLIST_JSON ?= ../build/flow/synth/l1mu_top.json
 RTL ?= $(shell find ../rtl -name '*.v' -not -path '*/tests/*' | sort)
 PRIMITIVES ?= $(sort $(wildcard ../sim/ecp5/*.v))
 ETHERNET_SOURCES := $(abspath packets.cpp phy.cpp host.cpp scenario.cpp readout.cpp)
-BENCH_SOURCES := $(abspath bench.cpp bench_ethernet.cpp case.cpp stimulus.cpp receiver.cpp dpi.cpp trim.cpp) $(ETHERNET_SOURCES)
+BENCH_SOURCES := $(abspath bench.cpp bench_ethernet.cpp case.cpp stimulus.cpp receiver.cpp dpi.cpp trim.cpp procedures.cpp) $(ETHERNET_SOURCES)
 BENCH_HEADERS := bench.hpp ethernet.hpp trim.hpp
 ETHERNET_TEST := $(BUILD_DIRECTORY)/ethernet_test
 KNOWN_MISSES ?= ../tests/cases/tb/known_misses.txt

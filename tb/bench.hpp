@@ -115,6 +115,7 @@ public:
     int crossing_at(int64_t time) const;
     int first_ungenerated_word(int lane) const;
     int64_t edge(int crossing) const { return edges_.at(crossing); }
+    void change_period(int from, double target_ps, int crossings);
     double period(int crossing) const { return periods_.at(crossing); }
     int edges() const { return static_cast<int>(edges_.size()); }
     double nominal_period() const { return nominal_period_; }
@@ -142,6 +143,13 @@ public:
     int silent_until = -1;
 
 private:
+    struct PeriodChange {
+        int from;
+        double target;
+        int crossings;
+        double start;
+    };
+    double base_period(int slot);
     void generate_slot();
     void schedule(LaneDriver& lane, int64_t time, int level);
     void record_end(std::vector<int64_t>& table, int crossing, int64_t time, bool latest);
@@ -165,6 +173,7 @@ private:
     std::mt19937_64 accept_random_;
     std::set<int> random_accepts_;
     int accept_horizon_ = 0;
+    std::vector<PeriodChange> period_changes_;
 };
 
 // RECEIVER
@@ -276,5 +285,9 @@ std::vector<std::pair<uint32_t, std::vector<uint32_t>>> table_blocks_of(const st
                                                                         uint32_t gap_limit);
 
 int64_t parse_time(const std::string& text, int* orbits, int* crossings);
+
+// Event codes from 80 on and the register names that the procedures add
+int procedure_action(const std::string& name);
+long procedure_register(const std::string& name);
 
 }  // namespace bench

@@ -433,8 +433,8 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
 
     // Frame counts, where only frames cut by a stopped clock or lost in reset may differ. A system
     // reset clears the counters, so they are compared only in cases without one.
-    const long cut = phy.frames_cut + phy.frames_faulted;
-    const long skipped = phy.frames_skipped;
+    const long cut = phy.frames_cut + phy.frames_faulted + phy.frames_overflowed;
+    const long skipped = phy.frames_skipped + phy.frames_cut_unframed;
     const long answered = phy.frames_injected - phy.frames_faulted - phy.frames_skipped;
     if (phy.frames_injected > 0 && host.echo_replies != 1 + answered)
         fail("ethernet", name + ": " + std::to_string(host.echo_replies) + " echo replies after " + std::to_string(phy.frames_injected) +

@@ -63,6 +63,7 @@ int bench_open(const char* case_path, const char* mode, const char* overrides) {
         for (const auto& item : current->test_case.events) {
             bool known = false;
             for (const auto& name : actions) known = known || name == item.action;
+            known = known || bench::procedure_action(item.action) != 0;
             if (!known) throw std::runtime_error("line " + std::to_string(item.line) + ": unknown action " + item.action);
         }
         return 0;
@@ -199,6 +200,7 @@ int bench_event_crossing(int index) {
 }
 
 int bench_event_action(int index) {
+    if (const int code = bench::procedure_action(event(index).action)) return code;
     for (size_t code = 0; code < actions.size(); ++code)
         if (actions[code] == event(index).action) return static_cast<int>(code);
     return 0;
@@ -215,8 +217,10 @@ long long bench_event_argument(int index, int position) {
         // A scenario is named by text, which the host reads through bench_event_text.
         if ((event(index).action == "scenario" || event(index).action == "first_cycle") && position == 0) return 0;
         if (event(index).action == "phy_fault") return 0;
+        if (event(index).action == "race_search_control" && position == 2) return 0;
         auto named = registers.find(text);
         if (named != registers.end()) return named->second;
+        if (bench::procedure_register(text) >= 0) return bench::procedure_register(text);
         if (text.rfind("busiest", 0) == 0) return current->busiest_entries.at(std::stoi(text.substr(7)));
         return std::stoll(text, nullptr, 0);
     } catch (const std::exception& error) {

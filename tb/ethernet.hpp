@@ -159,7 +159,9 @@ public:
     uint32_t apply(int64_t now);
     void send(const Bytes& frame, int64_t now);
     void stop_clock(int64_t now, int64_t duration, int cut_after_bytes);
+    void stop_in_preamble(int64_t duration, int preamble_bytes);
     void send_faulty(const Bytes& frame, const PhyFault& fault);
+    void send_back_to_back(const Bytes& frame);
     bool idle() const;
 
     // A waiting frame starts at the first rising edge from the given time on.
@@ -188,6 +190,9 @@ public:
     long frames_injected = 0;          // sent through send_faulty
     long frames_faulted = 0;           // of those, frames that the board must drop and count
     long frames_skipped = 0;           // of those, bursts without a start delimiter
+    long frames_cut_unframed = 0;      // cut inside the preamble by a stop too short for a receive reset
+    long frames_back_to_back = 0;      // sent through send_back_to_back
+    long frames_overflowed = 0;        // of those, frames that the board must drop at a full frame FIFO
     std::vector<std::pair<int64_t, int64_t>> frame_times;   // first and last edge of each frame sent whole
     long frames_received = 0;          // from the board, FCS good
     long bad_frames = 0;
@@ -201,6 +206,14 @@ public:
     std::vector<std::pair<int, uint16_t>> mdio_writes;
     long mdio_reads = 0;
     long mdio_errors = 0;
+
+    // Reset pin edges, and for the last release the MDC rise that took the first start field after
+    // it, the MDC period, MDC rises while in reset and the MDIO writes taken before the release
+    std::vector<std::pair<int64_t, int>> reset_edges;
+    int64_t first_start_after_release = -1;
+    int64_t mdc_period = 0;
+    long mdc_in_reset = 0;
+    size_t writes_before_release = 0;
 
 private:
     void generate_edge();
@@ -229,6 +242,7 @@ private:
     std::deque<std::pair<Bytes, int>> faulty_;   // whole wire bytes and the byte that carries RX_ER
     int error_at_ = -1;
     int64_t hold_until_ = -1;
+    int preamble_cut_ = -1;
 
     // transmit direction
     int value_ = 0;
@@ -288,6 +302,12 @@ public:
     long corrupt_next_record = 0;
     long drop_next_readout = 0;
     std::function<void(const std::string&)> trace;   // set by network_trace
+
+    // A readout datagram held back by delay_next_readout_us, and the board's send time of each datagram
+    double delay_next_readout_us = 0.0;
+    int64_t delayed_departure = -1;
+    uint32_t delayed_sequence = 0;
+    std::map<Bytes, int64_t> readout_departures;
 
 private:
     void carry(std::multimap<int64_t, Bytes>& queue, const Bytes& frame, int64_t now, bool towards_hosts);
@@ -396,6 +416,8 @@ public:
     long gaps = 0;
     Endpoint expected_source;
     std::function<void(const std::string&)> trace;
+    // Run of datagram numbers from the datagram's send time, when the bench knows the system resets
+    std::function<int64_t(const Bytes& payload)> run_of;
 
 private:
     void fail(const std::string& check, const std::string& message);
@@ -443,7 +465,7 @@ public:
     Host hosts[2];
     ReadoutReceiver readout;
     std::vector<uint32_t> window_restore;   // window words the block race writes back
-    std::vector<int64_t> system_resets;     // times at which a scenario sent a system reset
+    std::vector<int64_t> system_resets;     // system resets sent by a scenario or seen in the design
     long unexpected_frames = 0;
     long traffic_transfers = 0;
 

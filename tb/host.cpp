@@ -62,6 +62,19 @@ void Network::carry(std::multimap<int64_t, Bytes>& queue, const Bytes& frame, in
         queue.emplace(now + latency, copy);
         return;
     }
+
+    // Send time of each readout datagram, and one held back across a system reset
+    int64_t held = 0;
+    if (towards_hosts && readout_datagram(packet)) {
+        readout_departures.emplace(packet.payload, now);
+        if (delay_next_readout_us > 0.0) {
+            held = static_cast<int64_t>(delay_next_readout_us * 1e6);
+            delay_next_readout_us = 0.0;
+            delayed_departure = now;
+            delayed_sequence = get32(packet.payload, 0);
+            if (trace) trace(frame_name(packet) + " to the host held back until " + microseconds(now + latency + held));
+        }
+    }
     const std::string direction = towards_hosts ? " to the host" : " to the board";
     if (uniform(random_) < settings.loss) {
         ++lost;
@@ -81,7 +94,7 @@ void Network::carry(std::multimap<int64_t, Bytes>& queue, const Bytes& frame, in
     }
     std::vector<int64_t> delays;
     for (int index = 0; index < copies; ++index) {
-        int64_t delay = latency;
+        int64_t delay = latency + held;
         if (index > 0 || uniform(random_) < settings.reorder) {
             delay += static_cast<int64_t>(uniform(random_) * settings.reorder_us * 1e6);
             if (index == 0) ++reordered;
@@ -89,7 +102,7 @@ void Network::carry(std::multimap<int64_t, Bytes>& queue, const Bytes& frame, in
         queue.emplace(now + delay, copy);
         delays.push_back(delay);
     }
-    if (trace && (copies > 1 || delays[0] != latency)) {
+    if (trace && (copies > 1 || delays[0] != latency + held)) {
         std::string text = frame_name(packet) + direction + " sent at " + microseconds(now) + " arrives at";
         for (int64_t delay : delays) text += " " + microseconds(now + delay);
         trace(text);
@@ -307,13 +320,17 @@ void ReadoutReceiver::receive(const Packet& packet, int64_t now) {
         return;
     }
     // A number seen before with the same payload is a repeat in the network. With another payload
-    // it is the board's count starting again after a system reset, which opens a new run.
+    // it is the board's count starting again after a system reset, which opens a new run. Where the
+    // bench knows the system resets, the datagram's send time names its run, so a datagram of the
+    // old run that arrives late goes back to that run.
+    if (run_of) run_ = static_cast<uint32_t>(run_of(payload));
     auto seen = datagrams.find(static_cast<uint64_t>(run_) << 32 | sequence);
     if (seen != datagrams.end()) {
         if (payloads_[seen->first] == payload) {
             ++repeated;
             return;
         }
+        if (run_of) fail("readout_sequence", "datagram " + std::to_string(sequence) + " came twice with different records in one run of numbers");
         ++run_;
     }
     const uint64_t key = static_cast<uint64_t>(run_) << 32 | sequence;

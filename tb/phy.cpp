@@ -15,6 +15,13 @@ constexpr int64_t mdio_hold_ps = 10000;
 constexpr int64_t mdc_period_ps = 400000;
 constexpr int64_t mdc_pulse_ps = 160000;
 
+// The board's clock-present flag falls after 64 system cycles without a receive clock edge and then
+// holds the receive domain in reset. A shorter stop leaves the MAC running, so a burst cut in its
+// preamble ends when RX_DV is seen low after the restart.
+constexpr int64_t receive_reset_after_ps = 512000;
+constexpr int64_t short_stop_ps = 450000;
+constexpr int64_t long_stop_ps = 650000;
+
 std::string nanoseconds(double ps) {
     char text[32];
     std::snprintf(text, sizeof text, "%.3f ns", ps / 1000.0);
@@ -50,8 +57,12 @@ void Phy::reset_pin(int64_t now, int level) {
         mdio_reset();
         queue_.clear();
     }
+    if (!reset && in_reset) {
+        first_start_after_release = -1;
+        writes_before_release = mdio_writes.size();
+    }
     in_reset = reset;
-    (void)now;
+    reset_edges.emplace_back(now, level);
 }
 
 // RECEIVE PINS
@@ -68,7 +79,9 @@ void Phy::generate_edge() {
     // Stopped clock
     if (stop_from_ >= 0 && time >= stop_from_ && time < stop_until_) {
         if (wire_at_ < wire_.size()) {
-            ++frames_cut;
+            const bool framed = std::find(wire_.begin(), wire_.begin() + static_cast<long>(wire_at_), 0xD5) != wire_.begin() + static_cast<long>(wire_at_);
+            if (!framed && stop_until_ - stop_from_ < short_stop_ps) ++frames_cut_unframed;
+            else ++frames_cut;
             wire_.clear();
             wire_at_ = 0;
         }
@@ -114,6 +127,11 @@ void Phy::generate_edge() {
         control = rising || static_cast<int>(wire_at_) != error_at_ ? 1 : 0;
         if (!rising) {
             ++wire_at_;
+            if (preamble_cut_ >= 0 && static_cast<int>(wire_at_) == preamble_cut_) {
+                stop_from_ = time + std::llround(half_period_ps);
+                stop_until_ = stop_from_ + stop_length_;
+                preamble_cut_ = -1;
+            }
             if (cut_after_ >= 0 && static_cast<int>(wire_at_) == cut_after_ + 8) {
                 stop_from_ = time + std::llround(half_period_ps);
                 stop_until_ = stop_from_ + stop_length_;
@@ -160,6 +178,31 @@ void Phy::stop_clock(int64_t now, int64_t duration, int cut_after_bytes) {
     stop_from_ = cut_after_bytes < 0 ? now : -1;
     stop_until_ = cut_after_bytes < 0 ? now + duration : INT64_MAX / 2;
     stop_length_ = duration;
+}
+
+// The clock stops after that many preamble bytes of the next frame. A stop close to the board's
+// clock-present limit could end the burst either way, so it is refused.
+void Phy::stop_in_preamble(int64_t duration, int preamble_bytes) {
+    if (preamble_bytes < 1 || preamble_bytes > 7)
+        fail("bench", "a stop inside the preamble needs 1 to 7 preamble bytes, not " + std::to_string(preamble_bytes));
+    if (duration >= short_stop_ps && duration <= long_stop_ps)
+        fail("bench", "a receive clock stop of " + nanoseconds(static_cast<double>(duration)) + " lies too close to the " +
+                          nanoseconds(static_cast<double>(receive_reset_after_ps)) + " after which the board resets the receive domain");
+    preamble_cut_ = preamble_bytes;
+    stop_length_ = duration;
+}
+
+// Frames that go out ahead of the queue with the shortest gap, so that they can fill the board's frame FIFO.
+void Phy::send_back_to_back(const Bytes& frame) {
+    if (in_reset) return;
+    Bytes wire(7, 0x55);
+    wire.push_back(0xD5);
+    wire.insert(wire.end(), frame.begin(), frame.end());
+    if (wire.size() < 68) wire.resize(68, 0);
+    const uint32_t crc = crc32(wire.data() + 8, wire.size() - 8);
+    for (int byte = 0; byte < 4; ++byte) wire.push_back(static_cast<uint8_t>(crc >> (8 * byte)));
+    faulty_.emplace_back(wire, -1);
+    ++frames_back_to_back;
 }
 
 bool PhyFault::skipped() const {
@@ -317,9 +360,11 @@ int Phy::mdio_rise(int64_t now, int level) {
         fail("mdio_timing", "MDC low for " + nanoseconds(static_cast<double>(now - mdio_fall_time_)));
     if (!mdio_driving_ && mdio_change_time_ >= 0 && now - mdio_change_time_ < mdio_setup_ps)
         fail("mdio_timing", "MDIO changed " + nanoseconds(static_cast<double>(now - mdio_change_time_)) + " before MDC rose");
+    if (mdio_last_rise_ >= 0) mdc_period = now - mdio_last_rise_;
     mdio_last_rise_ = now;
     mdio_rise_time_ = now;
     if (in_reset) {
+        ++mdc_in_reset;
         mdio_reset();
         return -1;
     }
@@ -331,8 +376,10 @@ int Phy::mdio_rise(int64_t now, int level) {
             ++mdio_ones_;
             return -1;
         }
-        if (mdio_ones_ >= 32) mdio_state_ = 1;
-        else {
+        if (mdio_ones_ >= 32) {
+            mdio_state_ = 1;
+            if (first_start_after_release < 0) first_start_after_release = now;
+        } else {
             ++mdio_errors;
             fail("mdio", "frame after a preamble of " + std::to_string(mdio_ones_) + " ones");
         }

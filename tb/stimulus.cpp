@@ -237,7 +237,7 @@ void Stimulus::record_end(std::vector<int64_t>& table, int crossing, int64_t tim
 void Stimulus::generate_slot() {
     const int slot = static_cast<int>(edges_.size());
     const double pi = 3.14159265358979323846;
-    const double period = nominal_period_ * (1.0 + 1e-6 * drift_ppm_ * std::sin(2.0 * pi * slot / drift_crossings_));
+    const double period = base_period(slot) * (1.0 + 1e-6 * drift_ppm_ * std::sin(2.0 * pi * slot / drift_crossings_));
     const double start = next_edge_;
     edges_.push_back(std::llround(start));
     periods_.push_back(period);

@@ -108,6 +108,21 @@ module tb_top;
     import "DPI-C" function int bench_phase_check_running(input longint now);
     import "DPI-C" function void bench_receive_delay_written(input int port, input longint start, input int taps);
     import "DPI-C" function void bench_receive_delay_settled(input int port, input longint finish, input int taps);
+    import "DPI-C" function void bench_procedures_open(input int probe);
+    import "DPI-C" function void bench_system_reset_seen(input longint now);
+    import "DPI-C" function void bench_bus_change(input longint now, input int bits);
+    import "DPI-C" function int bench_procedure_running(input longint now);
+    import "DPI-C" function void bench_centring_start(input int port, input longint now);
+    import "DPI-C" function void bench_race_start(input int search_port, input int value, input int search_first, input longint now);
+    import "DPI-C" function void bench_fifo_fill_start(input int port, input int frames, input longint now);
+    import "DPI-C" function void bench_phy_stop_preamble(input int port, input longint duration, input int bytes);
+    import "DPI-C" function void bench_delay_datagram(input real microseconds);
+    import "DPI-C" function int bench_datagram_held(input longint now);
+    import "DPI-C" function void bench_clock_period(input real target_ps, input int ramp, input int after, input longint now);
+    import "DPI-C" function void bench_phy_reset_cycles(input int stretch, input int startup);
+    import "DPI-C" function void bench_board_edge(input longint now, input int level);
+    import "DPI-C" function void bench_board_reset_begin();
+    import "DPI-C" function int bench_board_reset_checked(input longint now);
 
     // REGISTERS
     localparam int BOARD_ID = 'h000000;
@@ -158,6 +173,8 @@ module tb_top;
     localparam int READ_BLOCK = 40, PHY_FAULT = 41;
     localparam int FIRST_CYCLE = 42;
     localparam int PHASE_SCAN = 43, WAIT_VALUE = 44, CORE_DOWN = 45, RECEIVE_DELAY = 46;
+    localparam int CENTRE_RECEIVE_DELAY = 80, PHY_STOP_PREAMBLE = 81, RACE_SEARCH_CONTROL = 82, FRAME_FIFO_FILL = 83;
+    localparam int DELAY_DATAGRAM = 84, CLOCK_PERIOD = 85, EXPECT_WITHIN = 86, WAIT_WITHIN = 87, BOARD_RESET = 88;
 
     // BOARD PINS
     logic        crossing_clock = 1'b0;
@@ -306,6 +323,9 @@ module tb_top;
     always @(dut.port_a.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(0, $time);
     always @(dut.port_b.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(1, $time);
     always @(dut.run) if (opened) bench_run_edge($time, dut.run);
+    always @(posedge dut.system_reset) if (opened) bench_system_reset_seen($time);
+    always @(dut.host_a_claim or dut.host_a_granted or dut.host_b_claim or dut.host_b_granted)
+        if (opened) bench_bus_change($time, {28'd0, dut.host_b_granted, dut.host_b_claim, dut.host_a_granted, dut.host_a_claim});
 `endif
 
     // The PHY drives MDIO 100 ns after the rising MDC edge, within the 300 ns that clause 22 allows.
@@ -879,6 +899,85 @@ module tb_top;
                              (access_end - started) / 1000));
     endtask
 
+    // PROCEDURES
+    // The bench measures the PHY reset stretch against the shortened figures of the simulation.
+    initial begin : phy_reset_figures
+        wait (opened);
+`ifdef PHY_RESET
+        bench_phy_reset_cycles(`PHY_RESET, `MDIO_STARTUP);
+`endif
+    end
+
+    always @(board_reset_n) if (opened) bench_board_edge($time, board_reset_n);
+
+    // Reads a register until its value lies in a range, failing after a number of crossings.
+    task automatic wait_within(input int address, input longint low, input longint high, input int crossings, input string what);
+        int limit = crossing_now() + crossings;
+        forever begin
+            access(1'b0, address, 0);
+            if (!access_error && longint'(unsigned'(access_data)) >= low && longint'(unsigned'(access_data)) <= high) break;
+            if (crossing_now() >= limit) begin
+                bench_fail("register", $sformatf("%s: 0x%06x reads %0d, expected %0d to %0d", what, address, access_data, low, high));
+                break;
+            end
+            repeat (25) @(posedge oscillator);
+        end
+    endtask
+
+    // board_reset_n low for the given time, then the PHY reset pins and the first MDIO frame after
+    // them. The power-up domain clears the readout settings, which the host writes again.
+    task automatic board_reset(input longint low_ps);
+        longint limit;
+        bench_board_reset_begin();
+        core_up = 1'b0;
+        bench_readout_restart($time);
+        board_reset_n = 1'b0;
+        #(low_ps);
+        board_reset_n = 1'b1;
+        limit = $time + 1000us;
+        while (!bench_board_reset_checked($time) && $time < limit) #1us;
+        if ($time >= limit) bench_fail("phy_reset", "no MDIO frame within 1 ms of the board reset");
+        configure_readout();
+    endtask
+
+    task automatic finish_procedure();
+        while (bench_procedure_running($time)) #100ns;
+    endtask
+
+    task automatic perform_procedure(input int index, input int code, input longint first, input longint second, input longint third);
+        longint limit;
+
+        case (code)
+            CENTRE_RECEIVE_DELAY: begin
+                bench_centring_start(int'(first), $time);
+                finish_procedure();
+            end
+            PHY_STOP_PREAMBLE: bench_phy_stop_preamble(int'(first), 1000 * second, int'(third));
+            RACE_SEARCH_CONTROL: begin
+                bench_race_start(int'(first), int'(second), bench_event_text(index, 2) == "search", $time);
+                finish_procedure();
+                run_value = 1;
+            end
+            FRAME_FIFO_FILL: begin
+                bench_fifo_fill_start(int'(first), int'(second), $time);
+                finish_procedure();
+            end
+            DELAY_DATAGRAM: begin
+                limit = $time + 500us;
+                bench_delay_datagram(bench_event_real(index, 0));
+                while (!bench_datagram_held($time) && $time < limit) #100ns;
+                if ($time >= limit) bench_fail("bench", "no readout datagram left the board within 500 us to be held back");
+            end
+            CLOCK_PERIOD: bench_clock_period(bench_event_real(index, 0), int'(second), int'(third), $time);
+            EXPECT_WITHIN: wait_within(int'(first), second, third, 0, $sformatf("event on line %0d", bench_event_line(index)));
+            WAIT_WITHIN: wait_within(int'(first), second, third,
+                                     bench_event_arguments(index) > 3 ? int'(bench_event_argument(index, 3)) : 4000,
+                                     $sformatf("event on line %0d", bench_event_line(index)));
+            BOARD_RESET: board_reset(1000 * first);
+            default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
+        endcase
+    endtask
+
     // EVENTS
     task automatic perform(input int index);
         int code = bench_event_action(index);
@@ -889,6 +988,10 @@ module tb_top;
         int data;
         int address;
         bench_note($sformatf("event on line %0d at crossing %0d", bench_event_line(index), crossing_now()));
+        if (code >= CENTRE_RECEIVE_DELAY) begin
+            perform_procedure(index, code, first, second, third);
+            return;
+        end
 
         case (code)
             FLIP, FLIP_BC0: bench_lane_action(code, int'(first), arguments > 1 ? real'(second) : 2048.0);
@@ -1130,6 +1233,9 @@ module tb_top;
         opened = 1'b1;
 `ifndef NETLIST
         bench_run_probe();
+        bench_procedures_open(1);
+`else
+        bench_procedures_open(0);
 `endif
         orbit = bench_orbit();
         for (int lane = 0; lane < 30; lane++) begin
