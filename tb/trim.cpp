@@ -2,7 +2,9 @@
 #include <climits>
 #include <cmath>
 #include <cstdio>
+#include <iterator>
 #include <memory>
+#include <sstream>
 
 #include "bench.hpp"
 #include "trim.hpp"
@@ -15,6 +17,8 @@ constexpr int scan_positions = 32;
 constexpr int half_core_period_steps = 16;
 constexpr uint32_t grid_bits = 0x30;
 constexpr uint32_t ready_bits = 0x34;
+constexpr uint32_t guard_bit = 0x40;
+constexpr double guard_limit_us = 10000.0;
 constexpr double lock_limit_us = 1000.0;
 constexpr double lock_poll_us = 10.0;
 
@@ -97,10 +101,10 @@ PhaseScan::Step PhaseScan::write_phase(int steps) {
     });
 }
 
-// Reads CLOCK_STATUS back to back until the bits are set or the limit has passed.
-PhaseScan::Step PhaseScan::wait_for_status(uint32_t bits, double limit_us, std::function<void(bool)> done) {
+// Reads CLOCK_STATUS back to back until the bits read the value or the limit has passed.
+PhaseScan::Step PhaseScan::wait_for_bits(uint32_t bits, uint32_t value, double limit_us, std::function<void(bool)> done) {
     auto handle = std::make_shared<int>(-1);
-    return [this, bits, limit_us, done, handle](int64_t now) {
+    return [this, bits, value, limit_us, done, handle](int64_t now) {
         if (*handle < 0) *handle = ethernet_.transfer(port_, opcode_read, clock_status_address, 1, {});
         if (!ethernet_.hosts[port_].finished(*handle)) return false;
         const Transfer& read = ethernet_.hosts[port_].transfer(*handle);
@@ -110,7 +114,7 @@ PhaseScan::Step PhaseScan::wait_for_status(uint32_t bits, double limit_us, std::
             done(false);
             return true;
         }
-        if ((read.result.at(0) & bits) == bits) {
+        if ((read.result.at(0) & bits) == value) {
             done(true);
             return true;
         }
@@ -122,6 +126,14 @@ PhaseScan::Step PhaseScan::wait_for_status(uint32_t bits, double limit_us, std::
     };
 }
 
+PhaseScan::Step PhaseScan::wait_for_status(uint32_t bits, double limit_us, std::function<void(bool)> done) {
+    return wait_for_bits(bits, bits, limit_us, done);
+}
+
+PhaseScan::Step PhaseScan::wait_for_clear(uint32_t bits, double limit_us, std::function<void(bool)> done) {
+    return wait_for_bits(bits, 0, limit_us, done);
+}
+
 PhaseScan::Step PhaseScan::pause(double microseconds) {
     return [this, microseconds](int64_t now) { return now - step_start_ >= static_cast<int64_t>(microseconds * 1e6); };
 }
@@ -130,29 +142,58 @@ PhaseScan::Step PhaseScan::pause(double microseconds) {
 void PhaseScan::scan() {
     scans.emplace_back();
     chosen.push_back(-1);
+    scan_start_phase_ = phase;
+    abandoned_ = false;
     auto expect_done = [this](const std::string& what) {
         return [this, what](Transfer& done) {
             if (done.status != status_done) fail(what + " ended with status " + std::to_string(done.status));
         };
     };
+    // A tripped crossing clock guard abandons the scan, whose remaining steps then pass at once.
+    auto unless_abandoned = [this](Step step) {
+        return [this, step](int64_t now) { return abandoned_ || step(now); };
+    };
     pending_.push_back(write_phase(-16));
     for (int position = 0; position < scan_positions; ++position) {
-        pending_.push_back(access(opcode_write, clock_control_address, 3, expect_done("CLOCK_CONTROL re-arm")));
-        pending_.push_back(pause(settings_.settle_us));
-        pending_.push_back(access(opcode_read, clock_status_address, 0, [this](Transfer& done) {
+        pending_.push_back(unless_abandoned(access(opcode_write, clock_control_address, 3, expect_done("CLOCK_CONTROL re-arm"))));
+        pending_.push_back(unless_abandoned(pause(settings_.settle_us)));
+        pending_.push_back(unless_abandoned(access(opcode_read, clock_status_address, 0, [this](Transfer& done) {
             if (done.status != status_done || done.result.empty()) {
                 fail("CLOCK_STATUS read in the scan ended with status " + std::to_string(done.status));
                 scans.back().push_back({phase, false, false});
                 return;
             }
+            if (done.result[0] & guard_bit) abandoned_ = true;
             scans.back().push_back({phase, (done.result[0] & 0x10) != 0, (done.result[0] & 0x20) != 0});
-        }));
-        pending_.push_back(write_phase(1));
+        })));
+        pending_.push_back(unless_abandoned(write_phase(1)));
     }
     pending_.push_back([this](int64_t) {
-        choose();
+        if (abandoned_) restart_after_guard();
+        else choose();
         return true;
     });
+}
+
+// The interface specification has the host wait for the guard's release and start the scan again
+// from its first step. The host first returns the reference to where the abandoned scan started,
+// so that the new scan covers the same positions.
+void PhaseScan::restart_after_guard() {
+    ++guard_restarts;
+    note_("phase scan " + std::to_string(scans.size()) + " abandoned after " + std::to_string(scans.back().size()) +
+          " positions: CLOCK_STATUS bit 6 shows the crossing clock guard tripped");
+    scans.pop_back();
+    chosen.pop_back();
+    pending_.push_back(wait_for_clear(guard_bit, guard_limit_us, [this](bool released) {
+        if (!released) {
+            fail("crossing clock guard still tripped " + std::to_string(static_cast<int>(guard_limit_us)) + " us into the scan");
+            abort_ = true;
+            return;
+        }
+        note_("phase scan: guard released, returning to REFERENCE_PHASE " + signed_text(scan_start_phase_) + " and scanning again");
+        pending_.push_back(write_phase(scan_start_phase_ - phase));
+        hold_dividers();
+    }));
 }
 
 // The positions good on both sides form one run, which may wrap from the last position to the
@@ -205,9 +246,15 @@ void PhaseScan::choose() {
         finish_scan();
         return;
     }
+    // The specification calls the board out of its specification here and says no more. The host
+    // returns the reference to where the second scan started, the middle of the first scan's run,
+    // ends scan mode and stores no trim. The scan's last step leaves it a core period from its
+    // first position, which is the middle of the other divider phase's window.
     if (number > 1) {
-        fail("fewer than 4 positions good on both sides in two scans, " + std::to_string(common) + " in the second");
-        abort_ = true;
+        report("out_of_specification", "fewer than 4 positions good on both sides in two scans, " + std::to_string(common) +
+                                           " in the second, the board is out of its specification");
+        pending_.push_back(write_phase(scan_start_phase_ - phase));
+        finish_scan();
         return;
     }
 
@@ -215,6 +262,7 @@ void PhaseScan::choose() {
     int side_middle = middle_of([](const ScanPosition& position) { return position.left; });
     if (side_middle < 0) side_middle = middle_of([](const ScanPosition& position) { return position.right; });
     if (side_middle < 0) {
+        outcome = "no_window";
         fail("no position good on either side");
         abort_ = true;
         return;
@@ -311,10 +359,19 @@ PhaseScan::Step PhaseScan::wait_for_lock(double limit_us) {
 
 // The two divider phases put slot 0 one link-clock period apart, and a reference moved by a whole
 // core period only renumbers the slots, so the arrival modulo 4 UI names the phase.
+// After the move the arrival must lie 2 UI from the first one. Otherwise, and for an arrival an odd
+// number of UI from the installation's, the host stores no trim and reports the board, as the
+// interface specification states. It leaves the reference where it is.
 void PhaseScan::judge(int arrival) {
     arrivals.push_back(arrival);
     const int distance = ((arrival - settings_.expected_arrival) % 4 + 4) % 4;
     const std::string heard = "fast-command arrival " + std::to_string(arrival) + " at REFERENCE_PHASE " + signed_text(phase);
+    const std::string installation = ", installation arrival " + std::to_string(settings_.expected_arrival);
+    if (moves > 0 && arrival != expected_after_move_) {
+        report("moved_arrival", heard + " after the move, expected " + std::to_string(expected_after_move_) + " 2 UI from the first" +
+                                    (distance == 2 ? ", still the other divider phase's" : "") + installation);
+        return;
+    }
     if (distance == 0) {
         note_("phase check: " + heard + ", the installation's divider phase (arrival " + std::to_string(settings_.expected_arrival) +
               " modulo 4)");
@@ -324,10 +381,12 @@ void PhaseScan::judge(int arrival) {
         move_to_wanted_phase();
         return;
     }
-    if (distance == 2)
-        fail(heard + " after the move is still the other divider phase's, installation arrival " + std::to_string(settings_.expected_arrival));
-    else
-        fail(heard + " matches neither divider phase of the installation arrival " + std::to_string(settings_.expected_arrival));
+    report("neither_phase", heard + " matches neither divider phase" + installation);
+}
+
+void PhaseScan::report(const std::string& reason, const std::string& message) {
+    outcome = reason;
+    note_("phase check: " + message + ", the host stores no trim and reports the board");
 }
 
 // Half a core period toward the scan's start lands in the middle of the wanted phase's window,
@@ -336,6 +395,7 @@ void PhaseScan::judge(int arrival) {
 void PhaseScan::move_to_wanted_phase() {
     const int steps = phase >= settings_.start_phase ? -half_core_period_steps : half_core_period_steps;
     const int before = arrivals.back();
+    expected_after_move_ = ((before - steps / 8) % 12 + 12) % 12;
     ++moves;
     holding = true;
     note_("phase check: fast-command arrival " + std::to_string(before) + " is the other divider phase's, moving REFERENCE_PHASE " +
@@ -356,14 +416,6 @@ void PhaseScan::move_to_wanted_phase() {
         abort_ = true;
     }));
     pending_.push_back(wait_for_lock(lock_limit_us));
-    pending_.push_back([this, before, steps](int64_t) {
-        // The check above has judged the new arrival, which must lie 2 UI from the old one.
-        const int expected = ((before - steps / 8) % 12 + 12) % 12;
-        if (!arrivals.empty() && arrivals.back() != expected)
-            fail("fast-command arrival " + std::to_string(arrivals.back()) + " after a move of " + signed_text(steps) + " steps from arrival " +
-                 std::to_string(before) + ", expected " + std::to_string(expected));
-        return true;
-    });
 }
 
 // RECEIVE DELAY MOVES
@@ -423,7 +475,12 @@ void end_trim(long long now) {
     std::snprintf(line, sizeof line, "trim %d ended at %lld ns at REFERENCE_PHASE %+d with %d move%s to the wanted phase", number + 1,
                   now / 1000, scan->phase, scan->moves, scan->moves == 1 ? "" : "s");
     state.note(line);
-    if (scan->found && state.test_case.has("scan_expected")) {
+    std::istringstream fields(state.test_case.text("scan_outcomes", ""));
+    const std::vector<std::string> outcomes{std::istream_iterator<std::string>(fields), std::istream_iterator<std::string>()};
+    const std::string expected_outcome = number < static_cast<int>(outcomes.size()) ? outcomes[number] : "trimmed";
+    if (scan->outcome != expected_outcome)
+        state.fail("phase_scan", "trim " + std::to_string(number + 1) + " ended with outcome " + scan->outcome + ", expected " + expected_outcome);
+    if (scan->found && scan->outcome == "trimmed" && state.test_case.has("scan_expected")) {
         const long expected = state.test_case.integer("scan_expected", 0);
         const long tolerance = state.test_case.integer("scan_tolerance", 1);
         if (std::labs(scan->phase - expected) > tolerance)
@@ -467,7 +524,18 @@ void bench_phase_scan_start(int port, int start_phase, long long now) {
     scan = std::make_unique<bench::PhaseScan>(
         state.ethernet, settings, [](const std::string& check, const std::string& message) { bench::current->fail(check, message); },
         [](const std::string& message) { bench::current->note(message); },
-        [](int64_t at) { bench::current->readout_restarts.push_back(at); });
+        [](int64_t at) {
+            auto& state = *bench::current;
+            state.readout_restarts.push_back(at);
+            // The fast command reaches the board that many UI later from the move on, once per case.
+            static bool stepped = false;
+            const double step = state.test_case.real("scan_arrival_step_ui", 0.0);
+            if (step != 0.0 && !stepped) {
+                stepped = true;
+                state.stimulus.lanes.at(bench::fast_command_lane).skew_ui += step;
+                state.note("fast-command lane moved by " + std::to_string(step) + " UI with the move to the wanted phase");
+            }
+        });
     scan->step(now);
 }
 
@@ -482,7 +550,7 @@ int bench_phase_scan_running(long long now) {
                   scan->scans.size(), scan->scans.size() == 1 ? "" : "s", scan->restarted ? " and a divider restart" : "");
     state.note(line);
     if (!scan->found) {
-        state.fail("phase_scan", "the scan found no position good on both sides");
+        if (scan->outcome == "trimmed") state.fail("phase_scan", "the scan found no position good on both sides");
         end_trim(now);
     }
     return 0;

@@ -55,12 +55,18 @@ public:
     int moves = 0;
     std::vector<int> arrivals;               // fast-command arrivals read by the check
 
+    // trimmed, or the reason why the host reports the board and stores no trim
+    std::string outcome = "trimmed";
+    int guard_restarts = 0;                  // scans abandoned for a tripped crossing clock guard
+
 private:
     using Step = std::function<bool(int64_t)>;
 
     Step access(uint8_t opcode, uint32_t address, uint32_t data, std::function<void(Transfer&)> done);
     Step write_phase(int steps);
+    Step wait_for_bits(uint32_t bits, uint32_t value, double limit_us, std::function<void(bool)> done);
     Step wait_for_status(uint32_t bits, double limit_us, std::function<void(bool)> done);
+    Step wait_for_clear(uint32_t bits, double limit_us, std::function<void(bool)> done);
     Step wait_for_lock(double limit_us);
     Step settle_phase();
     Step pause(double microseconds);
@@ -70,6 +76,8 @@ private:
     void finish_scan();
     void judge(int arrival);
     void move_to_wanted_phase();
+    void report(const std::string& reason, const std::string& message);
+    void restart_after_guard();
     void fail(const std::string& message) { fail_("phase_scan", message); }
 
     Ethernet& ethernet_;
@@ -84,6 +92,9 @@ private:
     bool abort_ = false;
     int64_t step_start_ = 0;
     int64_t started_ = -1;
+    int scan_start_phase_ = 0;
+    bool abandoned_ = false;
+    int expected_after_move_ = -1;
 };
 
 // RECEIVE DELAY MOVES
