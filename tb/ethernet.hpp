@@ -193,6 +193,7 @@ public:
     long frames_cut_unframed = 0;      // cut inside the preamble by a stop too short for a receive reset
     long frames_back_to_back = 0;      // sent through send_back_to_back
     long frames_overflowed = 0;        // of those, frames that the board must drop at a full frame FIFO
+    bool preamble_cuts_dropped = false;   // planted fault: every cut counts as dropped
     std::vector<std::pair<int64_t, int64_t>> frame_times;   // first and last edge of each frame sent whole
     long frames_received = 0;          // from the board, FCS good
     long bad_frames = 0;

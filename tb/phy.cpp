@@ -80,7 +80,7 @@ void Phy::generate_edge() {
     if (stop_from_ >= 0 && time >= stop_from_ && time < stop_until_) {
         if (wire_at_ < wire_.size()) {
             const bool framed = std::find(wire_.begin(), wire_.begin() + static_cast<long>(wire_at_), 0xD5) != wire_.begin() + static_cast<long>(wire_at_);
-            if (!framed && stop_until_ - stop_from_ < short_stop_ps) ++frames_cut_unframed;
+            if (!framed && stop_until_ - stop_from_ < short_stop_ps && !preamble_cuts_dropped) ++frames_cut_unframed;
             else ++frames_cut;
             wire_.clear();
             wire_at_ = 0;

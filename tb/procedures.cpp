@@ -416,8 +416,10 @@ private:
         if (!met) fail("bench", "race: the second claim came after the first grant ended, so the requests did not meet");
         if ((first == search_port_) != search_first_)
             fail("bench", "race: the bus granted port " + port_name(first) + " first, but the case sent " + wanted);
-        if (taken != (first == search_port_))
-            fail("register", "SEARCH_CONTROL write on port " + port_name(search_port_) + (taken ? " taken" : " refused") + " with port " +
+        // Planted fault: the SEARCH_CONTROL outcome read the other way
+        const bool outcome = taken != (state_.test_case.integer("corrupt_race_outcome", 0) != 0);
+        if (outcome != (first == search_port_))
+            fail("register", "SEARCH_CONTROL write on port " + port_name(search_port_) + (outcome ? " taken" : " refused") + " with port " +
                                  port_name(first) + " granted first");
     }
 
@@ -518,6 +520,8 @@ private:
         const long other_dropped = static_cast<long>(other_after_[1]) - static_cast<long>(other_before_[1]);
         const long retries = ethernet_.hosts[other_].retries - retries_;
         ethernet_.phys[port_].frames_overflowed += std::max(0L, dropped);
+        // Planted fault: flooding frames that the bench takes as sent on top of its own
+        const long sent = frames_ + state_.test_case.integer("corrupt_overflow_frames", 0);
         char line[300];
         std::snprintf(line, sizeof line,
                       "frame FIFO fill on port %s: %d frames, %ld answered, FRAMES_DROPPED +%ld, FRAMES_RECEIVED +%ld, own read in %d attempt%s; "
@@ -525,8 +529,8 @@ private:
                       port_name(port_).c_str(), frames_, replies_, dropped, received, own.attempts, own.attempts == 1 ? "" : "s",
                       port_name(other_).c_str(), other_dropped, retries);
         note(line);
-        if (dropped + replies_ != frames_)
-            fail("ethernet", "port " + port_name(port_) + ": " + std::to_string(replies_) + " of " + std::to_string(frames_) +
+        if (dropped + replies_ != sent)
+            fail("ethernet", "port " + port_name(port_) + ": " + std::to_string(replies_) + " of " + std::to_string(sent) +
                                  " flooding frames answered and FRAMES_DROPPED +" + std::to_string(dropped) + ", which leaves frames uncounted");
         if (dropped < state_.test_case.integer("minimum_overflow", 1))
             fail("ethernet", "port " + port_name(port_) + ": FRAMES_DROPPED +" + std::to_string(dropped) + ", the frame FIFO did not overflow as the case needs");
@@ -614,9 +618,11 @@ bool check_phy_reset(Bench& state, int64_t board_fall, int64_t board_rise) {
         state.note(line);
         if (board_fall > 0 && fall - board_fall > 1000)
             state.fail("phy_reset", name + ": reset pin fell " + std::to_string(fall - board_fall) + " ps after board_reset_n");
-        if (stretch <= stretch_cycles + 2 - 0.01 || stretch > stretch_cycles + 3 + 0.01)
+        // Planted fault: a stretch expected that many cycles longer
+        const long expected = stretch_cycles + state.test_case.integer("corrupt_phy_reset_cycles", 0);
+        if (stretch <= expected + 2 - 0.01 || stretch > expected + 3 + 0.01)
             state.fail("phy_reset", name + ": reset pin rose " + std::to_string(stretch) + " system cycles after board_reset_n, expected " +
-                                        std::to_string(stretch_cycles) + " after the power-up release on the third edge");
+                                        std::to_string(expected) + " after the power-up release on the third edge");
         if (std::fabs(launch - startup_cycles) > 1.5 * phy.mdc_period / cycle)
             state.fail("phy_reset", name + ": first MDIO frame " + std::to_string(launch) + " system cycles after the reset pin rose, expected " +
                                         std::to_string(startup_cycles));
@@ -643,7 +649,8 @@ extern "C" {
 void bench_procedures_open(int probe) {
     auto& state = *bench::current;
     bench::bus_probe = probe != 0;
-    if (!probe) return;
+    // Planted fault: the receiver opens a run at a repeated number with another payload, as before.
+    if (!probe || state.test_case.integer("corrupt_readout_runs", 0)) return;
     const int readout_port = state.ethernet.settings.readout_port;
     auto highest = std::make_shared<std::map<int64_t, uint32_t>>();
     state.ethernet.readout.run_of = [readout_port, highest](const bench::Bytes& payload) -> int64_t {
@@ -739,7 +746,9 @@ int bench_board_reset_checked(long long now) {
 }
 
 void bench_phy_stop_preamble(int port, long long duration, int bytes) {
-    bench::current->ethernet.phys[port].stop_in_preamble(duration, bytes);
+    auto& phy = bench::current->ethernet.phys[port];
+    phy.preamble_cuts_dropped = bench::current->test_case.integer("corrupt_preamble_cuts", 0) != 0;
+    phy.stop_in_preamble(duration, bytes);
 }
 
 // The next readout datagram is held in the network, and the host waits until it has left the board.
