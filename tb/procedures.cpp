@@ -504,6 +504,7 @@ private:
             frame.resize(1514, 0);
             ethernet_.phys[port_].send_back_to_back(frame);
         }
+        flooded_ = ethernet_.phys[port_].next_time();
         note("frame FIFO fill: " + std::to_string(frames_) + " frames of 1,514 bytes back to back on port " + port_name(port_) +
              " while both ports wait for spy blocks");
     }
@@ -522,12 +523,12 @@ private:
         ethernet_.phys[port_].frames_overflowed += std::max(0L, dropped);
         // Planted fault: flooding frames that the bench takes as sent on top of its own
         const long sent = frames_ + state_.test_case.integer("corrupt_overflow_frames", 0);
-        char line[300];
+        char line[400];
         std::snprintf(line, sizeof line,
-                      "frame FIFO fill on port %s: %d frames, %ld answered, FRAMES_DROPPED +%ld, FRAMES_RECEIVED +%ld, own read in %d attempt%s; "
-                      "port %s FRAMES_DROPPED +%ld, %ld repeats",
+                      "frame FIFO fill on port %s: %d frames, %ld answered, FRAMES_DROPPED +%ld, FRAMES_RECEIVED +%ld, own block in %d attempt%s "
+                      "answered %.1f us and the other port's %.1f us after the frames began; port %s FRAMES_DROPPED +%ld, %ld repeats",
                       port_name(port_).c_str(), frames_, replies_, dropped, received, own.attempts, own.attempts == 1 ? "" : "s",
-                      port_name(other_).c_str(), other_dropped, retries);
+                      (own.end - flooded_) * 1e-6, (other.end - flooded_) * 1e-6, port_name(other_).c_str(), other_dropped, retries);
         note(line);
         if (dropped + replies_ != sent)
             fail("ethernet", "port " + port_name(port_) + ": " + std::to_string(replies_) + " of " + std::to_string(sent) +
@@ -551,6 +552,7 @@ private:
     int own_read_ = -1;
     int other_read_ = -1;
     int64_t last_reply_ = 0;
+    int64_t flooded_ = 0;
     std::vector<uint32_t> before_, after_, other_before_, other_after_;
 };
 

@@ -92,11 +92,9 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - In the full device seeds 1 and 4 fail. Seed 1 misses the core clock at 102.98 MHz on receive lane 26's eye sweep control, whose control lookup tables the placer put at X51 to X53 while the lane's registers sit at X100 to X110. Seed 4 misses the board reset row by 0.26 ns between the board_reset_n pad and the power-up reset's synchronizer. The passing seeds keep 5.9 to 7.3 % on the core clock (127.34 and 129.02 MHz) and 5.9 to 7.8 % on the system clock. Run 12 showed that a region over every flip-flop cost two seeds on this netlist, so the pins of the phase-reference registers stand alone (runs/pnr-12-keep-out.md).
 - The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
-- The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. The branch for an arrival still wrong after the move, or not 2 UI away, never ran. The scan's path with fewer than 4 common positions never ran either, because both grids behave alike in the models.
-- No case runs the receive delay centring procedure that now reads BURSTS_UNFRAMED, and no case stops a receive clock inside a preamble, which the MAC counts as unframed while the bench would expect a dropped frame.
-- The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. A datagram delayed across a system reset would join the new run of sequence numbers, and no case combines the two.
+- The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
+- The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. In netlist runs a readout datagram delayed across a system reset would join the new run of sequence numbers, and in every run a datagram lost from the end of a run just before a system reset shows in no check.
 - The bench takes a LANE_ACTIVE value as held from the start of the previous different read to the end of the next one, so where reads are sparse a later inactive reading can cover earlier crossings. search_control reads LANE_ACTIVE explicitly before its resync, and the other cases keep the weakness.
-- SEARCH_CONTROL writes from both ports are not raced at top level. The bus unit test covers both orders.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
 - Eight carry cells of the right lanes' direction logic (four in release 1.0) are renamed by nextpnr and escape the right-edge rule, so they sit in that region only by chance (note "Floorplan"). A seed that runs past the place-and-route limit keeps its folder marked done, so a rerun reports it failed again unless FORCE is set.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
@@ -107,7 +105,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - From the interface budgets: the PHY resets follow board_reset_n without a stretch, so board_reset_n must last as long as the PHYs' minimum reset; nothing flags a crossing clock above the 42.96 MHz that the core clock supports; a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
 - In the board's netlist the lane receivers take 14,702 LUT-equivalents for 30 lanes against the customer's 6,000, the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 9,051 against 4,400, for 56,270 in all against 52,700. None was cut to meet the estimate.
 - The netlist smoke test leaves the PHY configuration check out, because the synthesized top keeps the PHY's 20 ms start-up wait, which a smoke case cannot reach, so the MDIO start-up is not seen on the netlist. The netlist has no RUN signal for the bench to watch, so the run gate is checked to the cycle in RTL runs only. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
-- Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. The release run's coverage part failed on ten stale rows of that list, fixed in 74646d1 and passing on a rerun. No case fills the frame FIFO of a receiving port, and no case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so those branches are not run.
+- Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. The release run's coverage part failed on ten stale rows of that list, fixed in 74646d1 and passing on a rerun. No case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so that branch is not run.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
 - The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. The refusal of a core access within 4 system cycles cannot be seen through Ethernet and is checked in the bridge unit testbench only. The top-level first-cycle cases place a frame, a committed request or an L1A in the first cycle after each reset's release by watching the synchronized resets inside the design, so they run in RTL only.
 - The event FIFO's depth of 32 records rests on assumed trigger rules (1 accept in 3, 2 in 25, 3 in 100 and 4 in 240 crossings) and on register traffic using the other port. Readout rows are exact only while NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9, and other settings set error flag bit 4.

@@ -19,6 +19,7 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `run_cases.py` | runs every case as its own simulation process in parallel and prints one line per case |
 | `coverage_summary.py` | RTL line coverage of every file from the merged Verilator coverage of all cases, against the list of unreachable lines |
 | `trim.hpp`, `trim.cpp` | host scan of the reference phase and its arrival check, receive delay moves and the frames they may cost |
+| `procedures.cpp` | host procedures through both ports (receive delay centring, frame FIFO fill, SEARCH_CONTROL against RUN), crossing-clock period changes and the check of the PHY reset stretch |
 
 ## Host procedure
 
@@ -53,6 +54,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
 * Errors are injected per lane: bit flips on a chosen word or on the next BC0 word, a shift by whole crossings, a phase step, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
+* `clock_period` moves the crossing clock's nominal period to a new value, at once or linearly over a number of crossings, from the next crossing the stimulus builds or a given number of crossings later. Every lane follows, because a word's twelve bits divide its crossing.
 * Words that a stopped lane does not send are given to the model as zero pads.
 * With `pattern_every = k`, every k-th crossing carries the pads of the next `pattern` line alone, in turn. A line holds groups `<seed> M1 <offsets> M2 <offsets> [M4 <offsets>] [M5 <offsets>]` split by `;`, with offsets from the seed's projection. M3 fires at the seed, and M4 and M5 at their projection unless the group names them. Offsets past our own pads go to the neighbor quadrants, so they reach us on the border lanes.
 
@@ -67,6 +69,12 @@ The transmit pins are sampled on both edges of the board's transmit clock, `phy_
 The MDIO slave answers clause 22 reads and writes at PHY address `phy_address` (-1 answers every address) with registers 0, 1, 2, 3, 4 and 9, and records every write. It drives the line 100 ns after the rising MDC edge and checks a 32-bit preamble, the start and turnaround fields, an MDC period of at least 400 ns with 160 ns high and low, and 10 ns setup and hold of the board's MDIO. At the end of a case the writes must advertise 1000BASE-T full duplex in register 9, no 10 or 100 Mb/s abilities in register 4, and restart auto-negotiation with auto-negotiation enabled in register 0.
 
 `phy_stop` stops a receive clock, at once or a given number of bytes into the next frame, and restarts it. The cut frame is lost to the host, and the board must count it in FRAMES_DROPPED.
+
+`phy_stop_preamble` stops the clock a given number of bytes into the next frame's preamble. The PHY drives RX_DV low as the clock stops, but no edge takes it, so the count depends on the stop's length.
+
+* A stop shorter than the 64 system cycles (512 ns) after which the board's clock-present flag falls leaves the receive domain running. The restarted clock shows RX_DV low after preamble alone, and the MAC counts the burst in BURSTS_UNFRAMED.
+* A longer stop lets the flag fall, and the receive reset counts the burst in FRAMES_DROPPED, as the note "Ethernet ports" states for a burst still in its preamble.
+* The bench expects the count from the length and refuses a stop of 450 to 650 ns, which could end either way.
 
 `phy_fault` sends the host's echo request once more with a fault, ahead of the frames queued in the PHY. The faults follow the receive rules of the note "Ethernet ports", section "MAC".
 
@@ -111,7 +119,9 @@ The old-datagram case of the protocol note (a copy that survives 65,536 requests
 
 A readout receiver listens on the port that `readout_port` names (A by default) at MAC 02:00:00:00:01:00, IPv4 10.76.9.200 and UDP port 50100, which the host writes into the READOUT registers. Each datagram must come from the board's port address and UDP port 50002, carry 1 to 8 records of 168 bytes, and have the next sequence number. A missing sequence number must be one that the network lost, and the numbers start again at zero after a system reset.
 
-The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
+The numbers of each system reset form a run, which is checked for gaps alone. In RTL runs the bench sees every assertion of the system reset inside the design and names a datagram's run by the time its last byte left the board. A datagram that the network holds across a reset (`delay_datagram`) then goes back to its own run, even when the new run has passed its number before it arrives. The netlist has no such signal, and there a number seen again with another payload opens a new run, which a datagram delayed across a system reset breaks. With the planted `corrupt_readout_runs` the RTL runs use that rule too, and `readout_late_datagram` fails `readout_sequence` and `readout_record`.
+
+The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in run and datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. A system reset flushes the records committed before it ends, so the bench allows the gap within 25 us of a system reset that a scenario sent or that it saw in the design. A datagram lost from the end of a run therefore shows neither as a gap in numbers nor as a gap in accepts, and the bench does not see it. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
 
 Each row of a record is compared with the row that the model's `readout_row` builds from the crossing's input payloads masked by LANE_ACTIVE and the model's outputs, for every combination of lane mask, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must be one of the LANE_ACTIVE values possible at the crossing, except near a resync.
 
@@ -164,9 +174,51 @@ With the reference at the build's position the samples of the wanted divider pha
 
 With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, sets scan mode, waits 20 us and checks the crossing PLL's lock, steps back by 16 and scans 32 positions with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each. With at least 4 positions good on both sides it moves to their middle, clears scan mode and waits up to 100 us for both verdicts. With fewer it moves to the middle of the left run, or of the right one, restarts both dividers, waits for the verdicts and scans once more from the start. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core, the table load and the read slot calibration.
 
+The interface specification names the outcomes in which the host stores no trim and reports the board, and the bench's host ends each trim with one of them. `scan_outcomes` lists the outcome that each trim of the case must end with, `trimmed` unless the case says otherwise, and `phase_scan` fires on any other.
+
+| Outcome | When | Where the host leaves the reference |
+|---|---|---|
+| `trimmed` | the arrival check finds the installation's divider phase, with or without the move | where the trim put it |
+| `neither_phase` | an arrival an odd number of UI from the installation's | at the scan's choice |
+| `moved_arrival` | an arrival after the move that is not 2 UI from the first, also one still the other phase's | at the moved position |
+| `out_of_specification` | a second scan with fewer than 4 positions good on both sides | at the middle of the first scan's left or right run, scan mode cleared |
+| `no_window` | no position good on either side, which the specification does not name | where the scan ended, and `phase_scan` fires |
+
+The specification does not say where the reference stays after a report. Our host leaves it where the last step put it, except after the second narrow scan. The scan's 32 steps of +1 end one core period after its first position, 16 steps from where it started, which is the middle of the other divider phase's window. The host therefore returns to the scan's start before it clears scan mode. `reference_trim_moved_arrival` moves the fast-command lane 2 UI earlier with the move (`scan_arrival_step_ui`), so the arrival after it equals the one before. `reference_scan_narrow` runs with 1.8 ns of reference jitter, which leaves each grid three good positions around the build's phase. Both sides sample one reference with one jitter in our model, so a narrow common run comes from jitter and not from a difference between the sides' insertions, which the specification names as the cause.
+
+The host reads CLOCK_STATUS bit 6 with every position's verdicts. When the crossing clock guard has tripped, the host abandons the scan, waits up to 10 ms for bit 6 to clear, returns the reference to where the abandoned scan started and starts again from step 1. The specification asks for the restart from step 1 and does not say where that step starts, so without the return the new scan would lie as many steps later as the abandoned one had made.
+
 With the reference on a window edge the restart loop keeps restarting, and scan mode stops it in whichever divider phase it holds then. The scan keeps that phase, which depends on when the host's write lands. `reference_trim_late` and `reference_trim_late_other` differ only in that time. The arrival check of the specification then reads the fast-command arrival and, on the other phase, moves the reference by 16 steps toward the scan's start and restarts both dividers. It runs on the other port beside the table load, whose next block waits while the move and the restart hold the core in reset, and the host finishes it before the lock wait. The installation's arrival is `scan_arrival`, or else follows from `fast_command_skew` with slot 0 starting at the crossing-clock edge at the pins, 7 for the default of 8.5 UI.
 
 A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. The register reads the sum modulo 96, from -48 to +47. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped or unframed, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED, FRAMES_DROPPED or BURSTS_UNFRAMED, within the two frames that the counter read may overtake. BURSTS_UNFRAMED must count every skipped faulty frame, and beyond those only frames sent within such spans.
+
+## Procedures through both ports
+
+These procedures run in C++ (`procedures.cpp`) beside the host procedure, through the clients of both ports, and write every step to the case log.
+
+### Receive delay centring
+
+`centre_receive_delay` runs the centring of the interface specification, section "Reference phase and receive delays", on one port through the other. The host steps PORT_RECEIVE_DELAY(p) from -39 to +85 in steps of 4 taps, 32 steps. At each step it waits for bit 31 to fall, reads the port's six counters from FRAMES_DROPPED to BURSTS_UNFRAMED in one block, sends `centring_reads` BOARD_ID reads to the port one after another and reads the counters again. A step is without a loss when every read is answered at its first attempt within `centring_read_limit_us` and neither counter moves. A read left unanswered stays with the client, which repeats it after `host_timeout_us`, so the next step first waits that long for it. The host sets the middle of the widest loss-free range.
+
+The PHY model's eye ends where the delay passes its 2 ns of receive clock delay, 80 taps of 25 ps above the reload tap. Steps from -39 to +77 therefore lose nothing, while +81 and +85 lose every read, whose frames lose their start delimiter and count in BURSTS_UNFRAMED. The widest range runs from -39 to +77, and its middle is +19. The DELAYF model cannot delay data less than at the reload tap, so the eye has no lower end in simulation, and the lower steps only show that the moves are taken.
+
+`centring` fires when a step's verdict differs from the model's eye, when a step past the eye leaves BURSTS_UNFRAMED unmoved or moves FRAMES_DROPPED, or when the chosen delay differs from the middle of the model's eye or from `centring_expected`.
+
+### Frame FIFO fill
+
+`frame_fifo_fill` fills one port's frame FIFO while the other port works. The other port starts a block read of 256 spy words, and 3 us after it has gone out the port's own block of 256 spy words follows and waits for the grant. Each block takes about 50 us, and the spy memory, stopped after configuration, answers while the run goes on. 3 us later the port's PHY sends the frames back to back, each a BOARD_ID read padded to 1,514 bytes and numbered 20,000 above the host's number, which the port refuses with a sequence error without executing it.
+
+| Step | Bytes | Time from the first frame's start |
+|---|---|---|
+| Two frames in the packet buffer, which then holds the FIFO | 3,028 | 24.6 us |
+| FIFO full at 4,094 bytes, in the fifth frame | 7,122 | 58 us |
+| Own block answered, the FIFO drains at line rate | | 98 us |
+
+Each frame takes 1,538 bytes with its preamble and gap, so ten frames span 123 us, and the fifth to the eighth find the FIFO full and are dropped. The procedure reads FRAMES_RECEIVED and FRAMES_DROPPED of both ports through the other port before and after. Every frame must be answered or counted in FRAMES_DROPPED, the drops must reach `minimum_overflow`, both blocks must finish at their first attempt, and the other port must drop and repeat nothing, or `ethernet` fires. The drops join the port's frame accounting at the end of the case.
+
+### SEARCH_CONTROL against RUN
+
+`race_search_control` writes SEARCH_CONTROL through the named port and CORE_CONTROL 1 through the other, while RUN is clear. Both PHYs hold their frames until both are queued and start them `race_lead_ns` apart, the named request first. In RTL runs the bench records the claims and grants of both ports on the register bus, so it knows which port held the grant first and that the second claim rose under that grant. The SEARCH_CONTROL write must then be taken when its port was granted first and refused otherwise, as the interface specification states, or `register` fires. `bench` fires when the requests did not meet or met in the other order. The model's copy of the tables takes the value only from a write that was taken, so the run is compared under the setting that the order leaves. The netlist has no record of the bus, and there the outcome comes from the write's status alone.
 
 ## Receivers and checks
 
@@ -196,7 +248,8 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `lock` | a wait for lock, resync or activity ran out of time |
 | `coverage` | fewer than 90 % of the settled crossings were compared |
 | `grid_start` | the core was ready within `not_ready_us` of power-up, before the phase scan |
-| `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, the fast-command arrival matched neither divider phase or was still the other one or not 2 UI away after the move, the trim ended more than `scan_tolerance` steps from `scan_expected`, or it made other moves than `scan_moves` gives |
+| `phase_scan` | a scan access ended badly, no position was good on either side, REFERENCE_PHASE read back differs from the steps written, a trim ended with another outcome than `scan_outcomes` gives, more than `scan_tolerance` steps from `scan_expected`, or with other moves than `scan_moves` gives |
+| `centring` | a receive delay centring step disagrees with the PHY model's eye, a step past the eye moves FRAMES_DROPPED or leaves BURSTS_UNFRAMED, or the chosen delay is not the middle of the model's eye or `centring_expected` |
 | `pll_phase` | the crossing PLL model counted a PHASESTEP pulse that broke its 5 ns rules |
 | `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
 | `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates, kept-hit kinds, set choices or run edges was not reached, or RUN was set outside the span whose momentum words were loaded |
@@ -227,7 +280,7 @@ With CHARGE_WINDOWS set the model searches both window sets by the one-sided rul
 | `clipped_sets` | kept hits in a winning window that reaches past the extended vector |
 | `setting_changes` | sent crossings whose candidates the other CHARGE_WINDOWS setting would change |
 
-A readout record must carry an accept number that counts every L1A sent between it and the record before. An L1A sent while the fast-command lane was inactive is not seen by the board, so it is left out, and one sent while the lane may have been either is allowed to be missing from the count. Datagram numbers start again at zero after a system reset, so a number seen before with another payload opens a new run of numbers, and each run is checked for gaps alone. A number seen before with the same payload is a repeat in the network.
+A readout record must carry an accept number that counts every L1A sent between it and the record before. An L1A sent while the fast-command lane was inactive is not seen by the board, so it is left out, and one sent while the lane may have been either is allowed to be missing from the count. Each run of datagram numbers is checked for gaps alone (section "Readout check"). A number seen again with the same payload is a repeat in the network.
 
 Spy rows are compared with the model. SPY_ROW(r) holds crossing T - 511 + SPY_STOP_DELAY + r, where the trigger crossing T is the one in which the trigger write lands. The host knows T only to within its request, so every T from 8 crossings before the request to 2 after its reply is tried, and one must fit every row read in all 396 bits. Bits 0 to 389 are compared as the record rows are, with every host-visible state possible then, and bits 390 to 395 against the crossing's BC0, L1A and SPY_TRIGGER, the RUN values possible and the counter set.
 
@@ -273,6 +326,10 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `latency_expected` | the latency of the nominal case with the same stimulus |
 | `table_start_us` | time from power-up to the table load in the estimate of the loaded span, 60 by default and longer with a scan |
 | `pll_rule_ps`, `corrupt_frames_sent` | planted faults: a PHASESTEP counting limit above the RTL's pulse, and frames added to the PHY's count after receive delay moves |
+| `scan_outcomes`, `scan_arrival_step_ui` | the outcome that each trim must end with, in order (section "Reference phase and receive delays"), and a move of the fast-command lane by that many UI together with the trim's move to the wanted phase |
+| `centring_reads`, `centring_read_limit_us`, `centring_expected` | reads at each centring step (100), the time each may take (10 us), and the delay that the centring must set |
+| `race_lead_ns`, `minimum_overflow` | start of a race's second request after its first (100), and the frames that a frame FIFO fill must see dropped (1) |
+| `corrupt_overflow_frames`, `corrupt_preamble_cuts`, `corrupt_race_outcome`, `corrupt_readout_runs` | planted faults: flooding frames taken as sent on top of the real ones, short stops inside a preamble expected as dropped frames, a race's SEARCH_CONTROL outcome read the other way, and runs of datagram numbers opened by a repeated number |
 
 | Event | Action |
 |---|---|
@@ -296,6 +353,13 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `phase_scan` | the scan above while running, from the REFERENCE_PHASE read back, which resets the core, so `restart` follows |
 | `wait_value <address> <mask> <value> [crossings]`, `core_down` | poll a register until the masked value appears, and tell the host that the core is about to reset |
 | `receive_delay <A or B> <taps>` | write PORT_RECEIVE_DELAY of a port through the host's port, wait until bit 31 falls and read the value back |
+| `centre_receive_delay <A or B>` | centre a port's receive delay through the other port (section "Receive delay centring") |
+| `phy_stop_preamble <A or B> <ns> <bytes>` | stop a receive clock that many bytes into the next frame's preamble |
+| `frame_fifo_fill <A or B> <frames>` | fill a port's frame FIFO with that many frames (section "Frame FIFO fill") |
+| `race_search_control <A or B> <value> <search or run>` | SEARCH_CONTROL through that port against RUN through the other, the named one first (section "SEARCH_CONTROL against RUN") |
+| `delay_datagram <us>` | hold the next readout datagram that long in the network, and wait until it has left the board |
+| `clock_period <ps> [crossings] [after]` | move the crossing clock's period, over that many crossings, that many crossings from now |
+| `expect_within <address> <low> <high>`, `wait_within <address> <low> <high> [crossings]` | a register read that must lie in the range, once or polled until it does |
 
 Register names of the register map may be used as addresses, and `busiest<k>` names the k-th most used momentum word of the case.
 
@@ -350,6 +414,14 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `receive_delay_edge` | port A's delay moved 84 taps for 170 us, past the eye, and back, with its requests repeated every 30 us and every frame counted |
 | `trim_registers` | power-up values, bit 31 while a move runs, a write then refused and moving nothing, clamped receive delays, a sweep of a whole reference period and the count modulo 96, the CLOCK_CONTROL bits that clear themselves, and a system reset that clears CLOCK_CONTROL only |
 | `trim_self_test` | planted faults make `grid_start`, `pll_phase`, `phase_scan`, `latency_expected` and `ethernet` fire |
+| `reference_trim_moved_arrival` | as `reference_trim_late_other`, with the fast command 2 UI earlier from the move on, so the arrival after the move is still the other phase's and the trim ends `moved_arrival` at the moved position |
+| `reference_scan_narrow` | 1.8 ns of reference jitter leaves three common positions, the host moves to the left run's middle, restarts the dividers, scans again, ends `out_of_specification` at REFERENCE_PHASE 0, and the board runs at the nominal latency |
+| `receive_delay_centring` | the centring of each port through the other, steps from -39 to +77 without a loss, +81 and +85 with every read unframed, both ports set to +19, with 100 reads a step at full length and 5 in CI |
+| `receive_clock_preamble_stop` | each receive clock stopped 4 bytes into a preamble, for 200 ns counted in BURSTS_UNFRAMED and for 5 us in FRAMES_DROPPED, under background requests on both ports |
+| `frame_fifo_fill` | port A's frame FIFO filled by ten frames of 1,514 bytes while both ports wait for spy blocks, 4 dropped and 6 answered, port B without a loss or a repeat |
+| `readout_late_datagram` | a first system reset starts the datagram numbers again, and a datagram held 150 us across a second one arrives after the next run has passed its number and is checked in its own run |
+| `search_control_race` | SEARCH_CONTROL against RUN from each port in both orders, taken when granted first and refused when granted second, each run compared under the setting it leaves |
+| `procedure_self_test` | planted faults make `centring`, `ethernet` (a flooding frame and a preamble stop) and `register` fire |
 | `charge_window_sides` | CHARGE_WINDOWS set, seeds with set 0 below and set 1 above the projected pad, noise at 15 % and every third crossing a muon whose nearer hit lies on the other side, which its own set passes over for the farther one |
 | `charge_window_ties` | the review's case at seed 20 (M1 width 13 at -11 and -1, M2 width 9 at -7 and -1, M1 at -3 and +3, M2 at -6 and +2, set 1 wins on M2), the tie in both stations for set 0, each set winning on M1 and on M2, sets that differ only in M2 or only in M1 |
 | `charge_window_borders` | window sets clipped at the lower and upper end of the extended vector in either set, hits on the last border pads |
