@@ -9,7 +9,7 @@ MODEL_DIRECTORY := $(abspath $(MODEL_BUILD))
 MODEL_LIBRARY := $(MODEL_DIRECTORY)/libl1mu_model.a
 SIMULATION := $(BUILD_DIRECTORY)/obj/Vtb_top
 COVERAGE_SIMULATION := $(BUILD_DIRECTORY)/coverage/obj/Vtb_top
-NETLIST_JSON ?= ../build/flow/synth/l1mu_top.json
+NETLIST_JSON ?= ../build/flow/synth-smoke/l1mu_top.json
 
 RTL ?= $(shell find ../rtl -name '*.v' -not -path '*/tests/*' | sort)
 PRIMITIVES ?= $(sort $(wildcard ../sim/ecp5/*.v))
@@ -28,9 +28,14 @@ COVERAGE_CASES := ../tests/cases/tb/coverage
 MDIO_STARTUP ?= 2000
 MDIO_DEFINE := $(shell grep -q MDIO_STARTUP_CYCLES ../rtl/top/l1mu_top.v && echo +define+MDIO_STARTUP=$(MDIO_STARTUP))
 
+# The PHY reset lasts 10 ms on the board. The bench's PHYs drop frames while in reset, so the
+# stretch must end before the host opens its session 2,000 system cycles after the board reset.
+PHY_RESET ?= 1000
+PHY_RESET_DEFINE := $(shell grep -q PHY_RESET_CYCLES ../rtl/top/l1mu_top.v && echo +define+PHY_RESET=$(PHY_RESET))
+
 VERILATOR_FLAGS := --binary --timing --top-module tb_top -O2 --x-assign fast --x-initial fast \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(JOBS) \
-	+define+SYSTEM_CLOCK=$(SYSTEM_CLOCK) $(MDIO_DEFINE) \
+	+define+SYSTEM_CLOCK=$(SYSTEM_CLOCK) $(MDIO_DEFINE) $(PHY_RESET_DEFINE) \
 	-CFLAGS "-std=c++17 -O2 -I$(abspath ../model/include)" \
 	-LDFLAGS "$(MODEL_LIBRARY)"
 
