@@ -443,7 +443,8 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
     for (const auto& item : test_case.events)
         system_reset = system_reset || (item.action == "soft_reset" && !item.arguments.empty() && (std::stol(item.arguments[0], nullptr, 0) & 0xD)) ||
                        (item.action == "scenario" && !item.arguments.empty() && item.arguments[0] == "soft_reset_replay") ||
-                       (item.action == "first_cycle" && !item.arguments.empty() && (item.arguments[0] == "system" || item.arguments[0] == "phy"));
+                       (item.action == "first_cycle" && !item.arguments.empty() && (item.arguments[0] == "system" || item.arguments[0] == "phy")) ||
+                       item.action == "board_reset";
     if (system_reset) {
         note(name + ": frame counters not compared after a system or receive reset");
     } else {

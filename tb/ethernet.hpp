@@ -272,6 +272,7 @@ private:
     int64_t mdio_fall_time_ = -1;
     int64_t mdio_change_time_ = -1;
     int64_t mdio_last_rise_ = -1;
+    int64_t short_high_ = -1;
 };
 
 // NETWORK

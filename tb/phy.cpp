@@ -56,6 +56,7 @@ void Phy::reset_pin(int64_t now, int level) {
     if (reset && !in_reset) {
         mdio_reset();
         queue_.clear();
+        if (mdio_fall_time_ == now) short_high_ = -1;
     }
     if (!reset && in_reset) {
         first_start_after_release = -1;
@@ -360,6 +361,8 @@ int Phy::mdio_rise(int64_t now, int level) {
         fail("mdio_timing", "MDC low for " + nanoseconds(static_cast<double>(now - mdio_fall_time_)));
     if (!mdio_driving_ && mdio_change_time_ >= 0 && now - mdio_change_time_ < mdio_setup_ps)
         fail("mdio_timing", "MDIO changed " + nanoseconds(static_cast<double>(now - mdio_change_time_)) + " before MDC rose");
+    if (short_high_ >= 0) fail("mdio_timing", "MDC high for " + nanoseconds(static_cast<double>(short_high_)));
+    short_high_ = -1;
     if (mdio_last_rise_ >= 0) mdc_period = now - mdio_last_rise_;
     mdio_last_rise_ = now;
     mdio_rise_time_ = now;
@@ -465,9 +468,10 @@ int Phy::mdio_rise(int64_t now, int level) {
     }
 }
 
+// The board's reset cuts MDC short in the same instant in which it pulls the PHY's reset pin, in
+// either order of the two calls, so a short high is judged at the next rise, unless the pin fell.
 void Phy::mdio_fall(int64_t now) {
-    if (mdio_rise_time_ >= 0 && now - mdio_rise_time_ < mdc_pulse_ps)
-        fail("mdio_timing", "MDC high for " + nanoseconds(static_cast<double>(now - mdio_rise_time_)));
+    if (!in_reset && mdio_rise_time_ >= 0 && now - mdio_rise_time_ < mdc_pulse_ps) short_high_ = now - mdio_rise_time_;
     mdio_fall_time_ = now;
 }
 

@@ -32,7 +32,7 @@ std::string signed_text(int value) { return (value > 0 ? "+" : "") + std::to_str
 const std::vector<std::pair<int, std::string>> procedure_actions = {
     {80, "centre_receive_delay"}, {81, "phy_stop_preamble"}, {82, "race_search_control"}, {83, "frame_fifo_fill"},
     {84, "delay_datagram"},       {85, "clock_period"},      {86, "expect_within"},       {87, "wait_within"},
-    {88, "board_reset"}};
+    {88, "board_reset"},          {89, "run_for"}};
 
 const std::map<std::string, uint32_t> procedure_registers = {
     {"CROSSING_CLOCK_FREQUENCY", 0x000005}, {"CLOCK_GUARD", 0x00000B}, {"FRAMES_RECEIVED", 0x000025},
@@ -624,7 +624,7 @@ bool check_phy_reset(Bench& state, int64_t board_fall, int64_t board_rise) {
         const long expected = stretch_cycles + state.test_case.integer("corrupt_phy_reset_cycles", 0);
         if (stretch <= expected + 2 - 0.01 || stretch > expected + 3 + 0.01)
             state.fail("phy_reset", name + ": reset pin rose " + std::to_string(stretch) + " system cycles after board_reset_n, expected " +
-                                        std::to_string(expected) + " after the power-up release on the third edge");
+                                        std::to_string(expected) + " after the power-up release, which comes on the third edge");
         if (std::fabs(launch - startup_cycles) > 1.5 * phy.mdc_period / cycle)
             state.fail("phy_reset", name + ": first MDIO frame " + std::to_string(launch) + " system cycles after the reset pin rose, expected " +
                                         std::to_string(startup_cycles));
@@ -679,6 +679,13 @@ void bench_system_reset_seen(long long now) {
 }
 
 void bench_bus_change(long long now, int bits) { bench::bus_changes.push_back({now, bits}); }
+
+// A core reset after RUN starts the accept numbers again, whatever brought it, a guard trip that
+// the host cannot time included, so the record check takes it from the design's reset.
+void bench_core_reset_seen(long long now) {
+    auto& state = *bench::current;
+    if (state.run_start >= 0) state.readout_restarts.push_back(now);
+}
 
 int bench_procedure_running(long long now) {
     bench::current->ethernet.advance(now);

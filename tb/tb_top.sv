@@ -110,6 +110,7 @@ module tb_top;
     import "DPI-C" function void bench_receive_delay_settled(input int port, input longint finish, input int taps);
     import "DPI-C" function void bench_procedures_open(input int probe);
     import "DPI-C" function void bench_system_reset_seen(input longint now);
+    import "DPI-C" function void bench_core_reset_seen(input longint now);
     import "DPI-C" function void bench_bus_change(input longint now, input int bits);
     import "DPI-C" function int bench_procedure_running(input longint now);
     import "DPI-C" function void bench_centring_start(input int port, input longint now);
@@ -174,7 +175,7 @@ module tb_top;
     localparam int FIRST_CYCLE = 42;
     localparam int PHASE_SCAN = 43, WAIT_VALUE = 44, CORE_DOWN = 45, RECEIVE_DELAY = 46;
     localparam int CENTRE_RECEIVE_DELAY = 80, PHY_STOP_PREAMBLE = 81, RACE_SEARCH_CONTROL = 82, FRAME_FIFO_FILL = 83;
-    localparam int DELAY_DATAGRAM = 84, CLOCK_PERIOD = 85, EXPECT_WITHIN = 86, WAIT_WITHIN = 87, BOARD_RESET = 88;
+    localparam int DELAY_DATAGRAM = 84, CLOCK_PERIOD = 85, EXPECT_WITHIN = 86, WAIT_WITHIN = 87, BOARD_RESET = 88, RUN_FOR = 89;
 
     // BOARD PINS
     logic        crossing_clock = 1'b0;
@@ -324,6 +325,11 @@ module tb_top;
     always @(dut.port_b.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(1, $time);
     always @(dut.run) if (opened) bench_run_edge($time, dut.run);
     always @(posedge dut.system_reset) if (opened) bench_system_reset_seen($time);
+    always @(posedge dut.core_reset) if (opened) bench_core_reset_seen($time);
+    always @(`CROSSING_PLL.LOCK)
+        if (opened && $time > 0)
+            bench_note(`CROSSING_PLL.LOCK ? $sformatf("crossing PLL locked at %0d ns", $time / 1000)
+                                          : $sformatf("crossing PLL out of lock at %0d ns", $time / 1000));
     always @(dut.host_a_claim or dut.host_a_granted or dut.host_b_claim or dut.host_b_granted)
         if (opened) bench_bus_change($time, {28'd0, dut.host_b_granted, dut.host_b_claim, dut.host_a_granted, dut.host_a_claim});
 `endif
@@ -974,6 +980,7 @@ module tb_top;
                                      bench_event_arguments(index) > 3 ? int'(bench_event_argument(index, 3)) : 4000,
                                      $sformatf("event on line %0d", bench_event_line(index)));
             BOARD_RESET: board_reset(1000 * first);
+            RUN_FOR: wait_crossing(crossing_now() + int'(first));
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase
     endtask

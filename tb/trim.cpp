@@ -487,6 +487,9 @@ void end_trim(long long now) {
             state.fail("phase_scan", "scan ended at REFERENCE_PHASE " + std::to_string(scan->phase) + ", expected " +
                                          std::to_string(expected) + " within " + std::to_string(tolerance));
     }
+    if (state.test_case.has("scan_guard_restarts") && scan->guard_restarts != state.test_case.integer("scan_guard_restarts", 0))
+        state.fail("phase_scan", "trim " + std::to_string(number + 1) + " restarted " + std::to_string(scan->guard_restarts) +
+                                     " times for the crossing clock guard, expected " + std::to_string(state.test_case.integer("scan_guard_restarts", 0)));
     if (state.test_case.has("scan_moves")) {
         const auto moves = state.test_case.reals("scan_moves");
         if (number >= static_cast<int>(moves.size()))
