@@ -136,7 +136,7 @@ L1A commands go out every `l1a_interval` crossings, 397 by default, so every cas
 | PHY receive A, B | SOFT_RESET bit 2 or 3, or a stopped receive clock | `phy_receive_reset`, `frame_fifo_side_reset`, `first_cycle_phy` |
 | Right side | not alone, it is reset with the core | `readout_reset_flush`, `clock_loss` |
 | Core with the right side, crossing PLL unlocked | stopped crossing clock | `clock_loss`, `first_cycle_core` |
-| Power-up | not alone, only with `board_reset_n` | every case at its start |
+| Power-up | not alone, only with `board_reset_n` | every case at its start, `board_reset_pulse` |
 
 A request sent from the pins cannot be placed in a chosen system cycle. Each reset case therefore keeps requests flowing on the other port through the reset and the release, and sends the next request of the host procedure as soon as the reset's reply is in. The exact first-cycle outcomes of the core bridge are tested in its unit testbench.
 
@@ -220,6 +220,33 @@ Each frame takes 1,538 bytes with its preamble and gap, so ten frames span 123 u
 
 `race_search_control` writes SEARCH_CONTROL through the named port and CORE_CONTROL 1 through the other, while RUN is clear. Both PHYs hold their frames until both are queued and start them `race_lead_ns` apart, the named request first. In RTL runs the bench records the claims and grants of both ports on the register bus, so it knows which port held the grant first and that the second claim rose under that grant. The SEARCH_CONTROL write must then be taken when its port was granted first and refused otherwise, as the interface specification states, or `register` fires. `bench` fires when the requests did not meet or met in the other order. The model's copy of the tables takes the value only from a write that was taken, so the run is compared under the setting that the order leaves. The netlist has no record of the bus, and there the outcome comes from the write's status alone.
 
+## Crossing clock guard and PHY reset
+
+### Crossing clock steps
+
+The crossing PLL model measures each input period and follows any frequency. A period that differs from the one before by more than 1 % drops LOCK for 64 input periods, after which the model locks at the new frequency. A step from 40 to 43.5 MHz therefore costs 1.5 us of lock, with the core held as at a clock loss, and a ramp over 400 crossings, 0.02 % a period, keeps the lock. The VCO runs at 456 MHz at 38 MHz and 522 MHz at 43.5 MHz, inside the ECP5's range, and the model does not check that range. Reference steps scale with the VCO period, so a scan at another frequency still covers one core period.
+
+The monitor counts crossing-clock edges in windows of 125,000 system cycles, and the guard judges every window against 39,000 to 41,000 (interface specification, section "Where requests meet").
+
+| Stimulus | CROSSING_CLOCK_FREQUENCY |
+|---|---|
+| 25,000 ps, 40.000 MHz | 40,000 |
+| 22,989 ps, 43.499 MHz | 43,499, and a window that holds the step reads between, 43,216 in `clock_guard_high` |
+| 26,316 ps, 37.999 MHz | 37,999 or 38,000 |
+
+A step trips the guard at the end of the first window that holds enough of the new frequency, within 2 ms. After the return, the release takes two whole windows in the band, 2 to 3 ms. The core is held meanwhile, and the host restarts the board with `restart`, which waits for the core, resyncs and sets RUN as after a clock loss. In RTL runs the bench takes every core reset after RUN from the design, because the accept numbers start again at 1 after it, also after a trip that the host cannot time. The record check reaches 256 accepts past the last record, so the guard cases send an L1A every 1,000 crossings to span the hold.
+
+### PHY reset stretch
+
+The bench measures the stretch at the pins after the power-up release and after every `board_reset` pulse, against the shortened PHY_RESET_CYCLES and MDIO_STARTUP_CYCLES that the Makefile passes. `phy_reset` fires when a PHY reset pin falls more than 1 ns after board_reset_n, rises outside 2 to 3 system cycles plus PHY_RESET_CYCLES after board_reset_n rises (the power-up release comes on the third edge), starts its first MDIO frame more than 1.5 MDC periods from MDIO_STARTUP_CYCLES after it rises, or sees MDC edges while low. The frame's start is taken 32 MDC periods of preamble before the rise that samples its start field.
+
+| Release | Pins high after board_reset_n rose | First MDIO frame after the pins rose |
+|---|---|---|
+| power-up | 1,002.5 system cycles | 2,017 system cycles |
+| one-cycle pulse of board_reset_n while running | 1,002.5 system cycles | 2,017 system cycles |
+
+A board reset restarts every domain. The hosts open new sessions with flagged requests, because the ports' sequence state starts again, and write the readout settings again once the first MDIO frame after the pulse has started. The core block kept its settings, so `restart` brings the board back at its latency. The board's reset cuts MDC short in the same instant in which it pulls the PHY's reset pin, so the PHY model judges a short MDC high only at the next rise and forgets it when its reset pin fell then. With the planted `corrupt_phy_reset_cycles = 1`, `board_reset_pulse` fails `phy_reset`.
+
 ## Receivers and checks
 
 The receivers measure the bit phase of each output lane from its transitions, sample every unit interval in its middle, and choose the word boundary that gives no frame errors. Crossing numbers come from the BC0 markers on each lane, so a compared span needs at least one orbit. A crossing is compared only when all nine words were found inside the spans that the case marks as settled.
@@ -241,6 +268,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `ethernet`, `ethernet_frame`, `ethernet_gap` | a port's status or frame counters, a malformed frame, a frame to an unknown host, or an inter-frame gap below 12 bytes |
 | `phy_timing` | a transmit pin changed inside the PHY's sampling window, or the transmit clock has a short half period |
 | `mdio`, `mdio_timing` | a malformed MDIO frame or a missing PHY configuration, or MDC and MDIO timing |
+| `phy_reset` | the PHY reset pins' stretch or the first MDIO frame after it differs from the shortened figures, or MDC runs while the pins are low (section "PHY reset stretch") |
 | `readout_layout`, `readout_sequence` | a datagram's addresses or header, or a datagram missing that the network did not lose |
 | `readout_record`, `readout_gap`, `readout_count` | a record's header, flags or rows, accept numbers that skip more or fewer accepts than were sent, or records missing at the end |
 | `spy` | a spy row differs from the model's row of its crossing, a row read twice while stopped differs, words 13 to 15 are not zero, or a block of spy rows was refused |
@@ -329,7 +357,8 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `scan_outcomes`, `scan_arrival_step_ui` | the outcome that each trim must end with, in order (section "Reference phase and receive delays"), and a move of the fast-command lane by that many UI together with the trim's move to the wanted phase |
 | `centring_reads`, `centring_read_limit_us`, `centring_expected` | reads at each centring step (100), the time each may take (10 us), and the delay that the centring must set |
 | `race_lead_ns`, `minimum_overflow` | start of a race's second request after its first (100), and the frames that a frame FIFO fill must see dropped (1) |
-| `corrupt_overflow_frames`, `corrupt_preamble_cuts`, `corrupt_race_outcome`, `corrupt_readout_runs` | planted faults: flooding frames taken as sent on top of the real ones, short stops inside a preamble expected as dropped frames, a race's SEARCH_CONTROL outcome read the other way, and runs of datagram numbers opened by a repeated number |
+| `corrupt_overflow_frames`, `corrupt_preamble_cuts`, `corrupt_race_outcome`, `corrupt_readout_runs`, `corrupt_phy_reset_cycles` | planted faults: flooding frames taken as sent on top of the real ones, short stops inside a preamble expected as dropped frames, a race's SEARCH_CONTROL outcome read the other way, runs of datagram numbers opened by a repeated number, and a PHY reset stretch expected that many cycles longer |
+| `scan_guard_restarts` | the scans that each trim must abandon for a tripped crossing clock guard |
 
 | Event | Action |
 |---|---|
@@ -360,6 +389,8 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `delay_datagram <us>` | hold the next readout datagram that long in the network, and wait until it has left the board |
 | `clock_period <ps> [crossings] [after]` | move the crossing clock's period, over that many crossings, that many crossings from now |
 | `expect_within <address> <low> <high>`, `wait_within <address> <low> <high> [crossings]` | a register read that must lie in the range, once or polled until it does |
+| `board_reset <ns>` | board_reset_n low that long, the PHY reset stretch checked, new host sessions and the readout settings written again |
+| `run_for <crossings>` | wait that many crossings, reading LANE_ACTIVE, so that a compared span follows the event before |
 
 Register names of the register map may be used as addresses, and `busiest<k>` names the k-th most used momentum word of the case.
 
@@ -422,6 +453,10 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `readout_late_datagram` | a first system reset starts the datagram numbers again, and a datagram held 150 us across a second one arrives after the next run has passed its number and is checked in its own run |
 | `search_control_race` | SEARCH_CONTROL against RUN from each port in both orders, taken when granted first and refused when granted second, each run compared under the setting it leaves |
 | `procedure_self_test` | planted faults make `centring`, `ethernet` (a flooding frame and a preamble stop) and `register` fire |
+| `clock_guard_high` | a step to 43.5 MHz trips the guard and holds the core, a system reset and a core soft reset while tripped keep the verdict, the hold and the measurement, and after the return the board runs at its latency again |
+| `clock_guard_low_off` | with the guard off a ramp to 38.0 MHz trips nothing and the board is compared at 38 MHz, the guard armed there trips, CLOCK_GUARD bit 0 releases it at once, and back at 40 MHz the armed guard stays released |
+| `clock_guard_scan` | a ramp to 43.5 MHz during a phase scan while running, the host abandons the scan on CLOCK_STATUS bit 6 and scans again after the release, and the trim ends at the build's position |
+| `board_reset_pulse` | board_reset_n low for one system cycle while running, the PHY reset stretch and the MDIO start-up as at power-up, and the board back at its latency |
 | `charge_window_sides` | CHARGE_WINDOWS set, seeds with set 0 below and set 1 above the projected pad, noise at 15 % and every third crossing a muon whose nearer hit lies on the other side, which its own set passes over for the farther one |
 | `charge_window_ties` | the review's case at seed 20 (M1 width 13 at -11 and -1, M2 width 9 at -7 and -1, M1 at -3 and +3, M2 at -6 and +2, set 1 wins on M2), the tie in both stations for set 0, each set winning on M1 and on M2, sets that differ only in M2 or only in M1 |
 | `charge_window_borders` | window sets clipped at the lower and upper end of the extended vector in either set, hits on the last border pads |
@@ -457,7 +492,7 @@ A case that fails for a design fault that is not yet fixed is named in `tests/ca
 
 The self-test runs the PHY, network, host and readout code against a stand-in board written from the interface specification, through the RGMII pins at +100 and -100 ppm. It plays every scenario, a lossy network, a receive clock stopped inside a frame, an MDIO write and read, and readout datagrams with and without dropped records, once over a network that reorders and repeats them. Eight planted faults must each fire their check: a corrupted record byte, a datagram lost behind the network model, a record dropped without a gap in accept numbers, reordered records taken in arrival order, a reply with a wrong address, a reply with wrong data, a transmit clock 0.5 ns after the data, and a bad FCS.
 
-The board's PHY configuration waits 20 ms after the PHY reset. The bench shortens it to 2,000 system cycles through the top's parameter `MDIO_STARTUP_CYCLES`, which the Makefile passes only when the top has it. Without it no CI case lasts long enough to see the configuration, and `phy_configuration_check = 0` leaves the MDIO writes and PORT_STATUS bit 1 unchecked and says so in the log.
+The board's PHY configuration waits 20 ms after the PHY reset. The bench shortens it to 2,000 system cycles through the top's parameter `MDIO_STARTUP_CYCLES`, which the Makefile passes only when the top has it, and the PHY reset stretch of 10 ms to 1,000 system cycles through `PHY_RESET_CYCLES` in the same way, so that the stretch ends before the host opens its session. Without it no CI case lasts long enough to see the configuration, and `phy_configuration_check = 0` leaves the MDIO writes and PORT_STATUS bit 1 unchecked and says so in the log.
 
 The netlist run hands the flow's `l1mu_top.json` (`NETLIST_JSON`) to the sign-off flow in signoff/netlist, which converts it to Verilog and simulates it on the yosys ECP5 cell models, the block RAM model and the other primitive models of `sim/ecp5` (note "Simulation sign-off").
 
