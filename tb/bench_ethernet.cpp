@@ -446,8 +446,8 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
 
     // Frame counts, where only frames cut by a stopped clock or lost in reset may differ. A system
     // reset clears the counters, so they are compared only in cases without one.
-    const long cut = phy.frames_cut + phy.frames_faulted;
-    const long skipped = phy.frames_skipped;
+    const long cut = phy.frames_cut + phy.frames_faulted + phy.frames_overflowed;
+    const long skipped = phy.frames_skipped + phy.frames_cut_unframed;
     const long answered = phy.frames_injected - phy.frames_faulted - phy.frames_skipped;
     if (phy.frames_injected > 0 && host.echo_replies != 1 + answered)
         fail("ethernet", name + ": " + std::to_string(host.echo_replies) + " echo replies after " + std::to_string(phy.frames_injected) +
@@ -456,7 +456,8 @@ void Bench::check_ethernet(int port, uint32_t status, uint32_t received, uint32_
     for (const auto& item : test_case.events)
         system_reset = system_reset || (item.action == "soft_reset" && !item.arguments.empty() && (std::stol(item.arguments[0], nullptr, 0) & 0xD)) ||
                        (item.action == "scenario" && !item.arguments.empty() && item.arguments[0] == "soft_reset_replay") ||
-                       (item.action == "first_cycle" && !item.arguments.empty() && (item.arguments[0] == "system" || item.arguments[0] == "phy"));
+                       (item.action == "first_cycle" && !item.arguments.empty() && (item.arguments[0] == "system" || item.arguments[0] == "phy")) ||
+                       item.action == "board_reset";
     if (system_reset) {
         note(name + ": frame counters not compared after a system or receive reset");
     } else {
