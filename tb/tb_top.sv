@@ -1009,6 +1009,7 @@ module tb_top;
         bench_note($sformatf("event on line %0d at crossing %0d", bench_event_line(index), crossing_now()));
         if (code >= CENTRE_RECEIVE_DELAY) begin
             perform_procedure(index, code, first, second, third);
+            return;
         end else if (code >= DRIFT) begin
             perform_lane_event(index, code);
             return;
