@@ -193,12 +193,15 @@ test:
 		--crossings $(CASES)/hold_crossings_fabric.csv
 
 	# FLOORPLAN REPORT
-	# The small case must pass, a renamed carry cell under the right-edge rule must count as missed, and a
-	# missing or cut design, a sample register off its pin, another flip-flop in a reference tile, a design
-	# without one of the sample registers and a log without its utilisation section must each fail.
+	# The small case must pass with the carry cell that nextpnr names at the end of a right-edge chain in
+	# the region. A missing or cut design, a sample register off its pin, another flip-flop in a reference
+	# tile, a design without one of the sample registers, a renamed cell outside the right-edge rule, a
+	# chain cell outside the region or left out by the floorplan, and a log without its utilisation
+	# section must each fail.
 	$(MAKE) $(SITES)
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
 	grep -Eq '^clocks\.right_grid\.reference_sample_TRELLIS_FF_Q +X2/Y7/SLICEA\.FF0 +X2/Y7/SLICEA\.FF0 +0 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^right_edge +116-125 +0-95 +none +4 +3 +1 +0 ' $(BUILD)/test/floorplan.rst
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/no_such.json --output $(BUILD)/test/floorplan.rst
 	head -c 600 $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_cut.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_cut.json --output $(BUILD)/test/floorplan.rst
@@ -217,8 +220,18 @@ test:
 		2> $(BUILD)/test/floorplan_unpinned.txt
 	grep -q 'no reference_sample register of right_grid' $(BUILD)/test/floorplan_unpinned.txt
 	sed 's|"transmitters.select_LUT4_Z"|"$$nextpnr_CCU2C_9$$CCU2_COMB0"|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_renamed.json
-	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
-	grep -Eq '^right_edge +116-125 +0-95 +none +1 +0 +1 +1 ' $(BUILD)/test/floorplan.rst
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
+	grep -Eq '^right_edge +116-125 +0-95 +none +3 +2 +1 +1 ' $(BUILD)/test/floorplan.rst
+	grep -qF '$$nextpnr_CCU2C_9$$CCU2_COMB0 drives transmitters.select but is not constrained' $(BUILD)/test/floorplan.rst
+	sed 's|X120/Y23/SLICEB.K0|X60/Y23/SLICEB.K0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_chain_out.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_chain_out.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_chain_out.json --output $(BUILD)/test/floorplan.rst
+	grep -qF '$$nextpnr_CCU2C_689$$CCU2_COMB0 placed at X60/Y23/SLICEB.K0, outside it' $(BUILD)/test/floorplan.rst
+	sed 's|right_edge.update(carry_chain(cell))|right_edge[name] = cell|' floorplan.py > $(BUILD)/test/floorplan_by_name.py
+	! cmp -s floorplan.py $(BUILD)/test/floorplan_by_name.py
+	! python3 floorplan_report.py --sites $(SITES) --database $(IODB) --floorplan $(BUILD)/test/floorplan_by_name.py \
+		--log $(CASES)/floorplan_small.log --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
+	grep -qF '$$nextpnr_CCU2C_689$$CCU2_COMB0 in the carry chain of receivers.lanes[24]' $(BUILD)/test/floorplan.rst
 	sed '/Device utilisation/d' $(CASES)/floorplan_small.log > $(BUILD)/test/floorplan_no_section.log
 	! python3 floorplan_report.py --sites $(SITES) --database $(IODB) --floorplan floorplan.py \
 		--log $(BUILD)/test/floorplan_no_section.log --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst

@@ -1,5 +1,35 @@
 import re
 
+
+# NETLIST
+def port_net(cell, port):
+    for name, info in cell.ports:
+        if name == port:
+            return info.net
+    return None
+
+
+def carry_chain(cell):
+    chain = {cell.name: cell}
+    pending = [cell]
+    while pending:
+        current = pending.pop()
+        linked = []
+        incoming = port_net(current, "FCI")
+        if incoming is not None and incoming.driver.cell is not None and incoming.driver.port == "FCO":
+            linked.append(incoming.driver.cell)
+        outgoing = port_net(current, "FCO")
+        if outgoing is not None:
+            for user in outgoing.users:
+                if user.port == "FCI":
+                    linked.append(user.cell)
+        for other in linked:
+            if other.name not in chain:
+                chain[other.name] = other
+                pending.append(other)
+    return chain
+
+
 # RIGHT EDGE
 # The hand-offs from core_clock to sclk_right are not timed by nextpnr, so the transmitters' held group
 # registers and select logic, and the delay-line controls of the neighbor lanes, are kept in the columns
@@ -8,9 +38,15 @@ ctx.createRectangularRegion("right_edge", 116, 0, 125, 95)
 
 right_edge_cells = re.compile(r"transmitters\.|receivers\.lanes\[2[4-8]\]\.receiver\.delay_(move|direction)")
 
+# nextpnr adds a carry cell of its own at each end of a chain and names it $nextpnr_CCU2C_<n>, so a
+# matched cell brings its whole chain into the region.
+right_edge = {}
 for name, cell in ctx.cells:
     if right_edge_cells.match(name):
-        ctx.constrainCellToRegion(name, "right_edge")
+        right_edge.update(carry_chain(cell))
+
+for name in right_edge:
+    ctx.constrainCellToRegion(name, "right_edge")
 
 # PHASE REFERENCE
 # The 40 MHz phase reference leaves the crossing PLL (X1/Y4) on fabric routing, and its sampling

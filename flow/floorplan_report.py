@@ -177,12 +177,32 @@ def attribute(cells, names_of_bit):
 
 # FLOORPLAN
 # The floorplan runs against this stand-in for nextpnr's context. A region is its rectangle and the
-# tiles added to it one site at a time, and a pinned cell is one given a BEL attribute.
+# tiles added to it one site at a time, and a pinned cell is one given a BEL attribute. Cells and nets
+# carry the routed design's connections, so rules that follow nets see what nextpnr would show them.
+class Reference:
+    def __init__(self, cell, port):
+        self.cell = cell
+        self.port = port
+
+
+class Net:
+    def __init__(self, name):
+        self.name = name
+        self.driver = Reference(None, None)
+        self.users = []
+
+
+class Port:
+    def __init__(self, net):
+        self.net = net
+
+
 class Cell:
     def __init__(self, name, kind, pins):
         self.name = name
         self.type = kind
         self.attrs = {}
+        self.ports = []
         self.pins = pins
 
     def setAttr(self, key, value):
@@ -208,12 +228,30 @@ class Region:
 
 
 class Context:
-    def __init__(self, cells, sites):
+    def __init__(self, cells, names_of_bit, sites, names):
         self.pins = {}
-        self.cells = [(name, Cell(name, kind, self.pins)) for name, kind in cells]
+        self.cells = []
         self.sites = sorted(set(place for places in sites.values() for place in places))
         self.regions = {}
         self.members = defaultdict(list)
+
+        nets = {}
+        for name, cell in cells.items():
+            stand_in = Cell(names.get(name, name), cell["type"], self.pins)
+            self.cells.append((stand_in.name, stand_in))
+            for port, connection in cell.get("connections", {}).items():
+                for bit in connection:
+                    if not isinstance(bit, int):
+                        continue
+                    if bit not in nets:
+                        nets[bit] = Net(names_of_bit[bit][0] if names_of_bit[bit] else f"$bit{bit}")
+                    net = nets[bit]
+                    if cell.get("port_directions", {}).get(port) == "output":
+                        net.driver = Reference(stand_in, port)
+                    else:
+                        net.users.append(Reference(stand_in, port))
+                    stand_in.ports.append((port, Port(net)))
+        self.nets = [(net.name, net) for net in nets.values()]
 
     def createRectangularRegion(self, name, x0, y0, x1, y1):
         self.regions[name] = Region(x0, y0, x1, y1)
@@ -235,12 +273,12 @@ class Context:
         self.members[region].append(cell)
 
 
-def run_floorplan(path, cells, sites):
+def run_floorplan(path, cells, names_of_bit, sites, names=None):
     try:
         source = open(path).read()
     except OSError as error:
         raise ReportError(f"cannot read the floorplan {path} ({error.strerror})")
-    context = Context(cells, sites)
+    context = Context(cells, names_of_bit, sites, names or {})
     try:
         exec(compile(source, path, "exec"), {"ctx": context, "__name__": "floorplan"})
     except (RuntimeError, AttributeError, KeyError, TypeError, ValueError) as error:
@@ -248,6 +286,33 @@ def run_floorplan(path, cells, sites):
     if not context.regions:
         raise ReportError(f"{path} creates no region")
     return context
+
+
+# CARRY CHAINS
+# Cells joined through FCO and FCI share a chain number.
+def carry_chains(cells):
+    drivers = {}
+    for name, cell in cells.items():
+        for bit in cell.get("connections", {}).get("FCO", []):
+            if isinstance(bit, int):
+                drivers[bit] = name
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    for name, cell in cells.items():
+        for bit in cell.get("connections", {}).get("FCI", []):
+            if isinstance(bit, int) and bit in drivers:
+                parent[root(name)] = root(drivers[bit])
+    chains = defaultdict(set)
+    for name, cell in cells.items():
+        connections = cell.get("connections", {})
+        if any(isinstance(bit, int) for port in ("FCI", "FCO") for bit in connections.get(port, [])):
+            chains[root(name)].add(name)
+    return {name: members for members in chains.values() for name in members}
 
 
 # DEVICE
@@ -387,16 +452,20 @@ def report(arguments):
             raise ReportError(f"{kind}: {sum(sites.get(kind, {}).values())} sites in the device list, {available} in the log")
 
     # REGIONS
-    floorplan = run_floorplan(arguments.floorplan, [(name, cell["type"]) for name, cell in cells.items()], sites)
+    # A region must hold every cell of a carry chain that it holds a cell of, and the second run, with the
+    # cells that nextpnr named itself called after their output nets, must not find more.
+    floorplan = run_floorplan(arguments.floorplan, cells, names_of_bit, sites)
     renamed = {}
     for name, cell in cells.items():
         if name.startswith("$nextpnr_"):
             outputs = [bit for port, connection in cell["connections"].items()
                        if cell["port_directions"].get(port) == "output" for bit in connection if isinstance(bit, int)]
             nets = [net for bit in outputs for net in names_of_bit[bit] if not net.startswith("$")]
-            renamed[name] = nets[0] if nets else name
-    by_net = run_floorplan(arguments.floorplan, [(renamed.get(name, name), cell["type"]) for name, cell in cells.items()],
-                           sites)
+            if nets:
+                renamed[name] = nets[0]
+    by_net = run_floorplan(arguments.floorplan, cells, names_of_bit, sites, renamed)
+    original = {renamed.get(name, name): name for name in cells}
+    chains = carry_chains(cells)
 
     logic_tiles = set(sites["TRELLIS_COMB"])
     flip_flop_tiles = set(placed[name][:2] for name, cell in cells.items() if cell["type"] == "TRELLIS_FF")
@@ -412,7 +481,16 @@ def report(arguments):
             x, y, bel = placed[name]
             if not shape.contains(x, y):
                 violations.append(f"region {region}: {name} placed at X{x}/Y{y}/{bel}, outside it")
-        missed = len(by_net.members[region]) - len(members)
+        missed = {}
+        for name in members:
+            for other in chains.get(name, ()):
+                if other not in member_set:
+                    missed[other] = f"in the carry chain of {name}"
+        for name in by_net.members[region]:
+            if original[name] not in member_set:
+                missed.setdefault(original[name], f"drives {name}")
+        for name, reason in sorted(missed.items()):
+            violations.append(f"region {region}: {name} {reason} but is not constrained")
 
         x0, y0, x1, y1 = shape.rectangle
         columns = [x0, x1] + [x for x, _ in shape.tiles]
@@ -431,7 +509,7 @@ def report(arguments):
         region_rows.append([
             region, f"{min(columns)}-{max(columns)}", f"{min(rows)}-{max(rows)}",
             ", ".join(f"X{x}/Y{y}" for x, y in left_out) or "none", f"{len(members):,}", f"{held['LUT4']:,}",
-            f"{held['FF']:,}", missed,
+            f"{held['FF']:,}", len(missed),
             f"{used['LUT4']:,} of {capacity['LUT4']:,} ({share(used['LUT4'], capacity['LUT4'])})",
             f"{used['FF']:,} of {capacity['FF']:,} ({share(used['FF'], capacity['FF'])})",
             f"{used['EBR']} of {capacity['EBR']}", f"{spare:,}",
@@ -577,8 +655,9 @@ def report(arguments):
         "Regions\n~~~~~~~\n",
         table(["Region", "Columns", "Rows", "Less", "Constrained", "LUT4", "FF", "Missed", "LUT4 used", "FF used",
                "EBR used", "Tiles without FF"], region_rows),
-        "Less lists the logic tiles in a region's box that the region leaves out. Missed counts the carry cells "
-        "that nextpnr renamed, whose output net matches the region's rule while their own name does not. Tiles "
+        "Less lists the logic tiles in a region's box that the region leaves out. Missed counts the cells that the "
+        "region leaves out although they share a carry chain with a constrained cell or, named by nextpnr, drive "
+        "a net that the region's rule matches. Any such cell fails the report. Tiles "
         "without FF counts the region's logic tiles that hold no flip-flop, the only ones that take a flip-flop "
         "of any clock and LSR net.\n",
         table(["Region", "Constrained cells by unit, largest", "Other cells in the box, largest units"], region_units),
