@@ -194,13 +194,14 @@ test:
 
 	# FLOORPLAN REPORT
 	# The small case must pass with the carry cell that nextpnr names at the end of a right-edge chain in
-	# the region. A missing or cut design, a sample register off its pin, another flip-flop in a reference
-	# tile, a design without one of the sample registers, a renamed cell outside the right-edge rule, a
-	# chain cell outside the region or left out by the floorplan, and a log without its utilisation
-	# section must each fail.
+	# the region. A missing or cut design, a sample register or power-up stage off its pin, another
+	# flip-flop in a reference tile, a design without one of the sample registers or without the power-up
+	# hold, a renamed cell outside the right-edge rule, a chain cell outside the region or left out by the
+	# floorplan, and a log without its utilisation section must each fail.
 	$(MAKE) $(SITES)
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
 	grep -Eq '^clocks\.right_grid\.reference_sample_TRELLIS_FF_Q +X2/Y7/SLICEA\.FF0 +X2/Y7/SLICEA\.FF0 +0 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^resets\.power_up_hold_LUT4_Z +X71/Y5/SLICED\.K0 +X71/Y5/SLICED\.K0 +3 ' $(BUILD)/test/floorplan.rst
 	grep -Eq '^right_edge +116-125 +0-95 +none +4 +3 +1 +0 ' $(BUILD)/test/floorplan.rst
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/no_such.json --output $(BUILD)/test/floorplan.rst
 	head -c 600 $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_cut.json
@@ -209,6 +210,11 @@ test:
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_off_pin.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_off_pin.json --output $(BUILD)/test/floorplan.rst
 	grep -q 'placed at X2/Y8/SLICEA.FF0, pinned to X2/Y6/SLICEA.FF0' $(BUILD)/test/floorplan.rst
+	sed 's|X71/Y5/SLICEB.FF0|X72/Y5/SLICEB.FF0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_stage_off_pin.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_stage_off_pin.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_stage_off_pin.json \
+		--output $(BUILD)/test/floorplan.rst
+	grep -q 'stages_TRELLIS_FF_Q_1: placed at X72/Y5/SLICEB.FF0, pinned to X71/Y5/SLICEB.FF0' $(BUILD)/test/floorplan.rst
 	sed 's|X40/Y60/SLICEB.FF0|X2/Y6/SLICEB.FF0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_shared.json
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_shared.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_shared.json --output $(BUILD)/test/floorplan.rst
@@ -219,6 +225,12 @@ test:
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_unpinned.json --output $(BUILD)/test/floorplan.rst \
 		2> $(BUILD)/test/floorplan_unpinned.txt
 	grep -q 'no reference_sample register of right_grid' $(BUILD)/test/floorplan_unpinned.txt
+	sed 's|"D": \[14\]|"D": [15]|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_no_hold.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_no_hold.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_no_hold.json --output $(BUILD)/test/floorplan.rst \
+		2> $(BUILD)/test/floorplan_no_hold.txt
+	grep -q 'expected one power-up hold on the board_reset_n pad with 3 synchronizer stages, found none' \
+		$(BUILD)/test/floorplan_no_hold.txt
 	sed 's|"transmitters.select_LUT4_Z"|"$$nextpnr_CCU2C_9$$CCU2_COMB0"|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_renamed.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
 	grep -Eq '^right_edge +116-125 +0-95 +none +3 +2 +1 +1 ' $(BUILD)/test/floorplan.rst

@@ -66,3 +66,39 @@ for name, cell in ctx.cells:
 
 if pinned != set(reference_sites):
     raise RuntimeError(f"no reference_sample register of {', '.join(sorted(set(reference_sites) - pinned))}")
+
+# POWER-UP RESET
+# The power-up hold joins the board_reset_n pad (X18/Y0) and the system PLL's lock (X125/Y4) and sets the
+# three synchronizer stages asynchronously, a route bounded by one system period. The hold and the stages
+# share one tile halfway between the two sources, so neither route crosses the device twice.
+hold_site = "X71/Y5/SLICED.K0"
+stage_sites = ["X71/Y5/SLICEA.FF0", "X71/Y5/SLICEA.FF1", "X71/Y5/SLICEB.FF0"]
+
+holds = {}
+for name, cell in ctx.cells:
+    if name == "board_reset_n$tr_io":
+        pad_net = port_net(cell, "O")
+        if pad_net is not None:
+            for user in pad_net.users:
+                if user.cell.type == "TRELLIS_COMB":
+                    holds[user.cell.name] = user.cell
+
+found = []
+for name, hold in holds.items():
+    stages = {}
+    hold_net = port_net(hold, "F")
+    if hold_net is not None:
+        for user in hold_net.users:
+            if user.port == "LSR" and user.cell.type == "TRELLIS_FF":
+                stages[user.cell.name] = user.cell
+    if stages:
+        found.append((hold, stages))
+
+if len(found) != 1 or len(found[0][1]) != len(stage_sites):
+    raise RuntimeError(f"expected one power-up hold on the board_reset_n pad with {len(stage_sites)} synchronizer "
+                       f"stages, found {', '.join(f'{hold.name} with {len(stages)}' for hold, stages in found) or 'none'}")
+
+hold, stages = found[0]
+hold.setAttr("BEL", hold_site)
+for name, site in zip(sorted(stages), stage_sites):
+    stages[name].setAttr("BEL", site)

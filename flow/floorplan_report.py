@@ -523,8 +523,8 @@ def report(arguments):
         ])
 
     # PINNED CELLS
-    # A pinned cell must sit on its site, and no flip-flop on another clock may share its tile. A clock
-    # that the netlist does not give counts as another clock.
+    # A pinned cell must sit on its site, and no flip-flop on another clock may share the tile of a pinned
+    # flip-flop. A clock that the netlist does not give counts as another clock.
     pin_rows = []
     for name, site in sorted(floorplan.pins.items()):
         match = BEL.match(site)
@@ -536,11 +536,12 @@ def report(arguments):
         tile = (int(match.group(1)), int(match.group(2)))
         sharing = [other for other, spot in placed.items() if spot[:2] == tile and other != name]
         other_ff = [other for other in sharing if cells[other]["type"] == "TRELLIS_FF"]
-        own_clock = cells[name].get("connections", {}).get("CLK")
-        for other in other_ff:
-            other_clock = cells[other].get("connections", {}).get("CLK")
-            if own_clock is None or other_clock != own_clock:
-                violations.append(f"pin {name}: flip-flop {other} shares its tile X{tile[0]}/Y{tile[1]} on another clock")
+        if cells[name]["type"] == "TRELLIS_FF":
+            own_clock = cells[name].get("connections", {}).get("CLK")
+            for other in other_ff:
+                other_clock = cells[other].get("connections", {}).get("CLK")
+                if own_clock is None or other_clock != own_clock:
+                    violations.append(f"pin {name}: flip-flop {other} shares its tile X{tile[0]}/Y{tile[1]} on another clock")
         pin_rows.append([name, site, f"X{x}/Y{y}/{bel}", len(other_ff),
                          sum(1 for other in sharing if cells[other]["type"] == "TRELLIS_COMB")])
 
