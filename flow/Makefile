@@ -77,11 +77,14 @@ pack: synth pins
 PNR_KEY := $(shell $(KEY) $(PINS) $(DATABASE) floorplan.py route_dump.py "$(SYNTH_KEY) $(DEVICE) static $(SEED)" "$$(nextpnr-ecp5 --version 2>&1)")
 PNR_DIR := $(BUILD)/pnr-$(PNR_KEY)
 
-# A seed that runs past the limit fails, as a stalled legalisation must.
+# A seed that runs past the limit fails, as a stalled legalisation must. A time-out is no result, so the
+# next call runs the seed again, also where an older flow marked the folder done.
 PNR_TIMEOUT ?= 45m
+TIMED_OUT := 124
 
 pnr: synth pins
-	@if [ -f $(PNR_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pnr: cached in $(PNR_DIR)"; else \
+	@if [ -f $(PNR_DIR)/done ] && [ "$$(cat $(PNR_DIR)/status)" != $(TIMED_OUT) ] && [ -z "$(FORCE)" ]; then \
+		echo "pnr: cached in $(PNR_DIR)"; else \
 		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
 		start=$$(date +%s); ( ROUTE_DUMP=$(PNR_DIR)/route_dump.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) \
 			--json $(SYNTH_DIR)/l1mu_top.json --placer static --seed $(SEED) --pre-place floorplan.py --post-route route_dump.py \
@@ -90,8 +93,9 @@ pnr: synth pins
 		echo "$$(( $$(date +%s) - start )) s" > $(PNR_DIR)/time.txt; \
 		if [ -f $(PNR_DIR)/routed.json ]; then python3 placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; fi; \
 		if [ "$$(cat $(PNR_DIR)/status)" = 0 ]; then ecppack $(PNR_DIR)/board.config $(PNR_DIR)/board.bit; fi; \
-		touch $(PNR_DIR)/done; fi
+		if [ "$$(cat $(PNR_DIR)/status)" != $(TIMED_OUT) ]; then touch $(PNR_DIR)/done; fi; fi
 	ln -sfn pnr-$(PNR_KEY) $(BUILD)/pnr-seed$(SEED)
+	test "$$(cat $(PNR_DIR)/status)" != $(TIMED_OUT) || { echo "pnr: seed $(SEED) ran past $(PNR_TIMEOUT), not cached"; exit 1; }
 	grep -E 'Max frequency for clock' $(PNR_DIR)/pnr.log | tail -3
 	python3 signoff.py --dump $(PNR_DIR)/route_dump.json --log $(PNR_DIR)/pnr.log --summary $(PNR_DIR)/signoff.json \
 		> $(PNR_DIR)/signoff.txt; status=$$?; cat $(PNR_DIR)/signoff.txt; exit $$status
