@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The board fills about three quarters of the LFE5U-85F's logic. The front-end lanes enter on the left banks, the neighbor lanes and every LVDS output use the right banks, and the two RGMII ports sit on the top and bottom banks. Placement is left to nextpnr's static placer except for one region and two pinned registers. They keep the registers of the two timing-critical hand-offs that nextpnr does not time close to the clock sites and pads those hand-offs depend on.
+The board fills about three quarters of the LFE5U-85F's logic. The front-end lanes enter on the left banks, the neighbor lanes and every LVDS output use the right banks, and the two RGMII ports sit on the top and bottom banks. Placement is left to nextpnr's static placer except for one region and six pinned cells. They keep the registers of the two timing-critical hand-offs that nextpnr does not time close to the clock sites and pads those hand-offs depend on, and the power-up reset between its two asynchronous sources.
 
 The release 1.1 run of commit 542616b (run record "Release 1.1") keeps right_edge and the two pins and drops the region over every flip-flop (section "Why the sample registers are pinned"). The floorplan report on its passing seeds 2 and 3 finds every constrained cell in its region and both sample registers on their sites, the left one with 7 core_clock flip-flops in its tile and the right one alone. Placement uses 60,546 TRELLIS_COMB (72.4 %) and 41,710 flip-flops (49.9 %), the slices 24,096 LUT4 and the duplicate removal 7,293. right_edge holds 488 constrained cells, and Missed counts 8 renamed carry cells, against 4 in release 1.0. The tables below are still those of release 1.0 unless they name a later run.
 
@@ -50,10 +50,11 @@ The clock sites follow from the clock plan (note "Clock and reset plan").
 Regions
 -------
 
-``flow/floorplan.py`` runs before placement (``--pre-place``). It holds the registers of the two hand-offs that nextpnr does not time, since nothing in the placer pulls them to where their crossing bound needs them.
+``flow/floorplan.py`` runs before placement (``--pre-place``). It holds the registers of the two hand-offs that nextpnr does not time, since nothing in the placer pulls them to where their crossing bound needs them, and the power-up reset, which the placer split across the device on one seed.
 
-* The region right_edge takes the transmitters and the delay-line controls of the neighbor lanes by name.
+* The region right_edge takes the transmitters and the delay-line controls of the neighbor lanes by name, each with the whole carry chain it belongs to.
 * Each grid's reference_sample register is pinned to one flip-flop site beside the crossing PLL.
+* The power-up hold and its three synchronizer stages are pinned to one tile halfway between the board_reset_n pad and the system PLL.
 
 ========== ======= ==== ============ ======================================================== =========== =========
 Region     Columns Rows Less         Holds                                                    LUT4 in box FF in box
@@ -61,12 +62,14 @@ Region     Columns Rows Less         Holds                                      
 right_edge 116-125 0-95 none         transmitters, DIRECTION and MOVE of neighbor lanes 24-28 6,120       6,120
 ========== ======= ==== ============ ======================================================== =========== =========
 
-=========================== ================
-Pinned register             Site
-=========================== ================
-left_grid.reference_sample  X2/Y6/SLICEA.FF0
-right_grid.reference_sample X2/Y7/SLICEA.FF0
-=========================== ================
+=================================== ===========================================
+Pinned cell                         Site
+=================================== ===========================================
+left_grid.reference_sample          X2/Y6/SLICEA.FF0
+right_grid.reference_sample         X2/Y7/SLICEA.FF0
+power-up hold                       X71/Y5/SLICED.K0
+power-up synchronizer, three stages X71/Y5/SLICEA.FF0, SLICEA.FF1 and SLICEB.FF0
+=================================== ===========================================
 
 The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4.
 
@@ -79,10 +82,33 @@ The transmitters hand their held group registers and group select from core_cloc
 * Transmit load slots, 4.15 ns.
 * Delay-line controls of the right lanes, 4.15 ns.
 
+The direction logic of lanes 24 to 28 holds eight carry chains. nextpnr adds a carry cell of its own at each end of a chain, two lookup tables each, and names them ``$nextpnr_CCU2C_<n>``, so the name rule missed 32 cells, of which the report counted the 8 that drive a named net. The floorplan therefore takes every cell joined to a matched cell through FCO and FCI. The 32 cells are constrained from run 13 on, and right_edge holds 520 cells on the netlist of release 1.1.
+
 Phase reference
 ~~~~~~~~~~~~~~~
 
 The 40 MHz phase reference leaves the crossing PLL on fabric routing. The grid's sampling margin depends on the reference's route to reference_sample less the divided clock's insertion, which must stay within 1.69 ns. In run 6 the sample registers lay wherever the placer put them and the skew came to 3.1 to 3.9 ns on the left and 5.0 to 5.8 ns on the right. From run 7 to the release run a box of 5 by 7 tiles beside the PLL at X1/Y4 held both registers, and the skew came to 0.26 to 0.92 ns. Run 11 pins them to tiles X2/Y6 and X2/Y7, where seeds 3 and 2 of the release run had put them with 0.28 and 0.34 ns.
+
+Power-up reset
+~~~~~~~~~~~~~~
+
+The power-up hold is one lookup table that is high while board_reset_n is low or the system PLL is unlocked, and it sets the three stages of the power-up synchronizer asynchronously. Two crossing rows bound its routes by one system period, 7.99 ns, from the pad and from the PLL's lock through the hold to the stages' LSR inputs. The sign-off takes the latest arrival of any asynchronous source at the stages, so both rows print the same figure, which on every seed of release 1.1 was the lock's.
+
+The two sources sit at opposite ends of the top edge. Ball A9 is PIO B of column 18 in row 0 in the Trellis I/O database of the LFE5U-85F, bank 0, and the system PLL is the upper-right PLL at X125/Y4. On seed 4 of release 1.1 the placer put the hold at X19/Y4 beside the pad and the stages at X71/Y5 and X76/Y11, so the lock crossed 106 columns to the hold and the hold's output crossed back 57.
+
+======================================= ============== ========================
+Seed 4 of release 1.1 (ns)              From the pad   From the system PLL lock
+======================================= ============== ========================
+Route to the hold                       1.05           4.48
+Hold, lookup table                      0.18           0.18
+Route from the hold to the last stage   3.30           3.30
+LSR setup                               0.29           0.29
+Row delay (bound 7.99)                  4.82           8.25
+======================================= ============== ========================
+
+We pin the hold and the stages to tile X71/Y5, halfway between column 18 and column 125. Each source then has about 53 columns to cover, which the release seeds routed in 2.5 to 2.9 ns where they had to, and the hold reaches the stages inside the tile in 0.24 ns, so we expect about 3.7 ns against the 7.99 ns bound on any seed. Beside the pad the lock would cross 107 columns, 4.48 ns on seed 4, and the last stage, which sets 742 system_clock flip-flops between columns 55 and 124 as the power-up reset, would start from column 19.
+
+The three stages have an LSR net of their own, so the other five flip-flop sites of the tile stay empty. Lookup tables of other logic still use the tile. The floorplan takes as the hold the lookup table on the board_reset_n pad that drives flip-flop LSR inputs, and stops with an error unless it finds exactly one with three stages. It matches no cell name, so a change of board_resets.v that keeps the structure keeps the pins.
 
 Why the sample registers are pinned
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,15 +305,15 @@ The box of 5 by 7 tiles for the sample registers, from run 7 to the release run,
 What a later change must keep
 -----------------------------
 
-* Keep right_edge over the transmitters and the DIRECTION and MOVE registers of neighbor lanes 24 to 28. It protects the transmit group, transmit load slot and delay-line bounds of 4.15 ns, which nextpnr does not time.
+* Keep right_edge over the transmitters and the DIRECTION and MOVE registers of neighbor lanes 24 to 28, with their carry chains. It protects the transmit group, transmit load slot and delay-line bounds of 4.15 ns, which nextpnr does not time.
 * Keep both reference_sample registers pinned beside the crossing PLL, without a region over every other flip-flop. The pins protect the 1.69 ns reference skew limit and keep the legaliser from looping. A move of the crossing PLL needs the sites to follow. A new name of the sample registers makes the floorplan fail.
+* Keep the power-up hold and its three stages in one tile between the board_reset_n pad and the system PLL. A move of either source needs the site to follow.
 * Do not constrain a flip-flop into a box shared with other logic unless its clock and LSR net can find a tile there. Count the tiles that take each constrained control set, as in the section "Why the sample registers are pinned".
-* The right-edge rule matches cell names, so a renamed register drops out of it silently. Run the floorplan report after a change of names and check that right_edge holds what the table above lists and that Missed stays 0. Run 11 does not meet the last point, see below.
+* The right-edge rule matches cell names, so a renamed register drops out of it silently. Run the floorplan report after a change of names and check that right_edge holds what the table above lists. The report fails when a region leaves out a cell of a chain it holds or a cell named by nextpnr that drives a net of its rule.
 * A region for the Ethernet ports needs its rules to follow the nets they hold, not the cell names, and room for the receive clocks' flip-flops, before it is tried again.
 
 What is open
 ------------
 
-* Missed is 4 on the release run and on run 11. The four carry cells of the direction logic of lanes 24 and 25 are not constrained and land inside the right-edge box only by the placer's choice.
 * right_edge keeps the legaliser hazard of a shared box, bounded only by its tiles without a flip-flop. The larger search slices of the charge-dependent windows will take some of them, and the report counts them without a limit to fail on.
 * The attribution by nets and neighbours is a heuristic for 4 % of the cells, and the pads' units follow from it.
