@@ -72,7 +72,7 @@ module bus_registers_tb;
     .host_b_request(b_request), .host_b_write(b_write), .host_b_address(b_address),
     .host_b_write_data(b_write_data), .host_b_done(b_done), .host_b_error(b_error),
     .host_b_read_data(b_read_data),
-    .geographic_address(5'd19), .clock_status({4'b1011, core_ready_system, 1'b1}),
+    .geographic_address(5'd19), .clock_status({5'b01011, core_ready_system, 1'b1}), .clock_guard_off(),
     .crossing_clock_frequency(32'd40000), .soft_reset(soft_reset),
     .clock_scan(), .grid_rearm(), .restart_dividers(), .phase_start(), .phase_steps(),
     .phase_offset(8'd0), .phase_busy(1'b0),
@@ -121,6 +121,7 @@ module bus_registers_tb;
   wire [3:0]  output_delay;
   wire [2:0]  neighbor_read_delay;
   wire [15:0] eye_dwell;
+  wire [11:0] lane_error_limit;
   wire [29:0] lane_mask, relock;
   wire [59:0] read_slot;
   wire [4:0]  lane_select;
@@ -144,9 +145,11 @@ module bus_registers_tb;
     .orbit_length(orbit_length), .output_delay(output_delay),
     .neighbor_read_delay(neighbor_read_delay), .eye_dwell(eye_dwell),
     .lane_mask(lane_mask), .read_slot(read_slot), .relock(relock),
-    .charge_windows(charge_windows), .running(run), .grid_good(1'b1), .counter_set(1'b0), .resync_active(1'b1),
+    .charge_windows(charge_windows), .lane_error_limit(lane_error_limit),
+    .running(run), .grid_good(1'b1), .counter_set(1'b0), .resync_active(1'b1),
     .lane_locked(30'h2AAAAAAA), .lane_active(30'h15555555),
     .crossing_counter(32'h0007_0DEB), .accept_count(32'd12345),
+    .command_lane_limit(1'b0), .command_errors(32'h0003_0002),
     .lane_select(lane_select), .lane_register(lane_register), .lane_read_data(lane_read_data),
     .window_write(window_write), .window_seed(window_seed), .window_entry(window_entry),
     .momentum_write(momentum_write), .momentum_slice(momentum_slice),
