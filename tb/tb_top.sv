@@ -108,6 +108,28 @@ module tb_top;
     import "DPI-C" function int bench_phase_check_running(input longint now);
     import "DPI-C" function void bench_receive_delay_written(input int port, input longint start, input int taps);
     import "DPI-C" function void bench_receive_delay_settled(input int port, input longint finish, input int taps);
+    import "DPI-C" function void bench_counters_cleared(input longint start, input longint finish);
+    import "DPI-C" function void bench_lane_relock(input int lane, input longint start, input longint finish);
+    import "DPI-C" function int bench_flip_accepts(input int count, input int mask);
+    import "DPI-C" function void bench_check_lane_errors(input int lane, input longint start, input longint finish, input int frame,
+                                                         input int parity, input int losses, input int word_errors);
+    import "DPI-C" function void bench_check_command_errors(input longint start, input longint finish, input int value);
+    import "DPI-C" function void bench_procedures_open(input int probe);
+    import "DPI-C" function void bench_system_reset_seen(input longint now);
+    import "DPI-C" function void bench_core_reset_seen(input longint now);
+    import "DPI-C" function void bench_bus_change(input longint now, input int bits);
+    import "DPI-C" function int bench_procedure_running(input longint now);
+    import "DPI-C" function void bench_centring_start(input int port, input longint now);
+    import "DPI-C" function void bench_race_start(input int search_port, input int value, input int search_first, input longint now);
+    import "DPI-C" function void bench_fifo_fill_start(input int port, input int frames, input longint now);
+    import "DPI-C" function void bench_phy_stop_preamble(input int port, input longint duration, input int bytes);
+    import "DPI-C" function void bench_delay_datagram(input real microseconds);
+    import "DPI-C" function int bench_datagram_held(input longint now);
+    import "DPI-C" function void bench_clock_period(input real target_ps, input int ramp, input int after, input longint now);
+    import "DPI-C" function void bench_phy_reset_cycles(input int stretch, input int startup);
+    import "DPI-C" function void bench_board_edge(input longint now, input int level);
+    import "DPI-C" function void bench_board_reset_begin();
+    import "DPI-C" function int bench_board_reset_checked(input longint now);
 
     // REGISTERS
     localparam int BOARD_ID = 'h000000;
@@ -145,6 +167,8 @@ module tb_top;
     localparam int SPY_ROW = 'h014000;
     localparam int REFERENCE_PHASE = 'h000007;
     localparam int PORT_RECEIVE_DELAY = 'h00002A;
+    localparam int COMMAND_ERRORS = 'h01000E;
+    localparam int WORD_ERRORS = 'h010107;
 
     // ACTIONS
     localparam int FLIP = 1, FLIP_BC0 = 2, SHIFT = 3, STOP = 4, START = 5, PHASE = 6;
@@ -158,6 +182,9 @@ module tb_top;
     localparam int READ_BLOCK = 40, PHY_FAULT = 41;
     localparam int FIRST_CYCLE = 42;
     localparam int PHASE_SCAN = 43, WAIT_VALUE = 44, CORE_DOWN = 45, RECEIVE_DELAY = 46;
+    localparam int DRIFT = 60, EXPECT_LANE_ERRORS = 61, EXPECT_COMMAND_ERRORS = 62, FLIP_ACCEPTS = 63, QUIET = 64;
+    localparam int CENTRE_RECEIVE_DELAY = 80, PHY_STOP_PREAMBLE = 81, RACE_SEARCH_CONTROL = 82, FRAME_FIFO_FILL = 83;
+    localparam int DELAY_DATAGRAM = 84, CLOCK_PERIOD = 85, EXPECT_WITHIN = 86, WAIT_WITHIN = 87, BOARD_RESET = 88, RUN_FOR = 89;
 
     // BOARD PINS
     logic        crossing_clock = 1'b0;
@@ -190,7 +217,9 @@ module tb_top;
     wire         phy_b_mdio;
     wire         phy_b_reset_n;
 
-`ifdef MDIO_STARTUP
+`ifdef PHY_RESET
+    l1mu_top #(.MDIO_STARTUP_CYCLES(`MDIO_STARTUP), .PHY_RESET_CYCLES(`PHY_RESET)) dut (
+`elsif MDIO_STARTUP
     l1mu_top #(.MDIO_STARTUP_CYCLES(`MDIO_STARTUP)) dut (
 `else
     l1mu_top dut (
@@ -306,6 +335,14 @@ module tb_top;
     always @(dut.port_a.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(0, $time);
     always @(dut.port_b.mac.fifo.commit_pointer_sync) if (opened) bench_commit_seen(1, $time);
     always @(dut.run) if (opened) bench_run_edge($time, dut.run);
+    always @(posedge dut.system_reset) if (opened) bench_system_reset_seen($time);
+    always @(posedge dut.core_reset) if (opened) bench_core_reset_seen($time);
+    always @(`CROSSING_PLL.LOCK)
+        if (opened && $time > 0)
+            bench_note(`CROSSING_PLL.LOCK ? $sformatf("crossing PLL locked at %0d ns", $time / 1000)
+                                          : $sformatf("crossing PLL out of lock at %0d ns", $time / 1000));
+    always @(dut.host_a_claim or dut.host_a_granted or dut.host_b_claim or dut.host_b_granted)
+        if (opened) bench_bus_change($time, {28'd0, dut.host_b_granted, dut.host_b_claim, dut.host_a_granted, dut.host_a_claim});
 `endif
 
     // The PHY drives MDIO 100 ns after the rising MDC edge, within the 300 ns that clause 22 allows.
@@ -619,6 +656,7 @@ module tb_top;
 
     task automatic clear_counters();
         write(CORE_CONTROL, run_value | 4);
+        bench_counters_cleared(access_start, access_end);
     endtask
 
     task automatic bring_up();
@@ -879,6 +917,86 @@ module tb_top;
                              (access_end - started) / 1000));
     endtask
 
+    // PROCEDURES
+    // The bench measures the PHY reset stretch against the shortened figures of the simulation.
+    initial begin : phy_reset_figures
+        wait (opened);
+`ifdef PHY_RESET
+        bench_phy_reset_cycles(`PHY_RESET, `MDIO_STARTUP);
+`endif
+    end
+
+    always @(board_reset_n) if (opened) bench_board_edge($time, board_reset_n);
+
+    // Reads a register until its value lies in a range, failing after a number of crossings.
+    task automatic wait_within(input int address, input longint low, input longint high, input int crossings, input string what);
+        int limit = crossing_now() + crossings;
+        forever begin
+            access(1'b0, address, 0);
+            if (!access_error && longint'(unsigned'(access_data)) >= low && longint'(unsigned'(access_data)) <= high) break;
+            if (crossing_now() >= limit) begin
+                bench_fail("register", $sformatf("%s: 0x%06x reads %0d, expected %0d to %0d", what, address, access_data, low, high));
+                break;
+            end
+            repeat (25) @(posedge oscillator);
+        end
+    endtask
+
+    // board_reset_n low for the given time, then the PHY reset pins and the first MDIO frame after
+    // them. The power-up domain clears the readout settings, which the host writes again.
+    task automatic board_reset(input longint low_ps);
+        longint limit;
+        bench_board_reset_begin();
+        core_up = 1'b0;
+        bench_readout_restart($time);
+        board_reset_n = 1'b0;
+        #(low_ps);
+        board_reset_n = 1'b1;
+        limit = $time + 1000us;
+        while (!bench_board_reset_checked($time) && $time < limit) #1us;
+        if ($time >= limit) bench_fail("phy_reset", "no MDIO frame within 1 ms of the board reset");
+        configure_readout();
+    endtask
+
+    task automatic finish_procedure();
+        while (bench_procedure_running($time)) #100ns;
+    endtask
+
+    task automatic perform_procedure(input int index, input int code, input longint first, input longint second, input longint third);
+        longint limit;
+
+        case (code)
+            CENTRE_RECEIVE_DELAY: begin
+                bench_centring_start(int'(first), $time);
+                finish_procedure();
+            end
+            PHY_STOP_PREAMBLE: bench_phy_stop_preamble(int'(first), 1000 * second, int'(third));
+            RACE_SEARCH_CONTROL: begin
+                bench_race_start(int'(first), int'(second), bench_event_text(index, 2) == "search", $time);
+                finish_procedure();
+                run_value = 1;
+            end
+            FRAME_FIFO_FILL: begin
+                bench_fifo_fill_start(int'(first), int'(second), $time);
+                finish_procedure();
+            end
+            DELAY_DATAGRAM: begin
+                limit = $time + 500us;
+                bench_delay_datagram(bench_event_real(index, 0));
+                while (!bench_datagram_held($time) && $time < limit) #100ns;
+                if ($time >= limit) bench_fail("bench", "no readout datagram left the board within 500 us to be held back");
+            end
+            CLOCK_PERIOD: bench_clock_period(bench_event_real(index, 0), int'(second), int'(third), $time);
+            EXPECT_WITHIN: wait_within(int'(first), second, third, 0, $sformatf("event on line %0d", bench_event_line(index)));
+            WAIT_WITHIN: wait_within(int'(first), second, third,
+                                     bench_event_arguments(index) > 3 ? int'(bench_event_argument(index, 3)) : 4000,
+                                     $sformatf("event on line %0d", bench_event_line(index)));
+            BOARD_RESET: board_reset(1000 * first);
+            RUN_FOR: wait_crossing(crossing_now() + int'(first));
+            default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
+        endcase
+    endtask
+
     // EVENTS
     task automatic perform(input int index);
         int code = bench_event_action(index);
@@ -889,6 +1007,12 @@ module tb_top;
         int data;
         int address;
         bench_note($sformatf("event on line %0d at crossing %0d", bench_event_line(index), crossing_now()));
+        if (code >= CENTRE_RECEIVE_DELAY) begin
+            perform_procedure(index, code, first, second, third);
+        end else if (code >= DRIFT) begin
+            perform_lane_event(index, code);
+            return;
+        end
 
         case (code)
             FLIP, FLIP_BC0: bench_lane_action(code, int'(first), arguments > 1 ? real'(second) : 2048.0);
@@ -896,7 +1020,10 @@ module tb_top;
             STOP, START: bench_lane_action(code, int'(first), 0.0);
             RESYNC: resync();
             HOST_RESYNC: host_resync();
-            RELOCK: write(LANE_CONTROL + LANE_STRIDE * int'(first), read_slot[first] | 'h100);
+            RELOCK: begin
+                write(LANE_CONTROL + LANE_STRIDE * int'(first), read_slot[first] | 'h100);
+                bench_lane_relock(int'(first), access_start, access_end);
+            end
             SOFT_RESET_ACTION: begin
                 write(SOFT_RESET, int'(first));
                 bench_note($sformatf("SOFT_RESET 0x%x written, reply at %0d ns", first, access_end / 1000));
@@ -1010,6 +1137,7 @@ module tb_top;
                 write(CORE_CONTROL, run_value | 4);
                 clear_start = access_start;
                 clear_end = access_end;
+                bench_counters_cleared(clear_start, clear_end);
                 repeat (int'(third)) @(posedge oscillator);
                 address = int'(second) + LANE_STRIDE * int'(first);
                 read(address, data);
@@ -1062,6 +1190,59 @@ module tb_top;
             RECEIVE_DELAY: receive_delay(int'(first), int'(second));
             default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
         endcase
+    endtask
+
+    // LANE WORD CHECKS
+    task automatic perform_lane_event(input int index, input int code);
+        int arguments = bench_event_arguments(index);
+        longint first = arguments > 0 ? bench_event_argument(index, 0) : 0;
+        longint second = arguments > 1 ? bench_event_argument(index, 1) : 0;
+        int data;
+        case (code)
+            DRIFT: bench_lane_action(code, int'(first), arguments > 1 ? bench_event_real(index, 1) : 1.0);
+            EXPECT_LANE_ERRORS: expect_lane_errors(int'(first));
+            EXPECT_COMMAND_ERRORS: begin
+                read(COMMAND_ERRORS, data);
+                bench_check_command_errors(access_start, access_end, data);
+            end
+            FLIP_ACCEPTS: void'(bench_flip_accepts(int'(first), arguments > 1 ? int'(second) : 'h400));
+            // The host waits without reading LANE_ACTIVE, so a lane may leave and regain lock unseen.
+            QUIET: begin
+                int target = crossing_now() + int'(first);
+                while (crossing_now() < target) repeat (25) @(posedge oscillator);
+            end
+            default: bench_fail("bench", $sformatf("event on line %0d has no action", bench_event_line(index)));
+        endcase
+    endtask
+
+    // FRAME_ERRORS to MARGIN_ERRORS come in one block read, WORD_ERRORS alone past the unmapped offset 6.
+    task automatic expect_lane_errors(input int lane);
+        int handle;
+        longint started;
+        int counters [4];
+        handle = bench_host_transfer(host_port, OPCODE_READ_BLOCK, FRAME_ERRORS + LANE_STRIDE * lane, 4, 0);
+        finish_transfer(host_port, handle, $sformatf("error counters of lane %0d", lane));
+        started = access_start;
+        if (access_status != 0 || access_completed != 4)
+            bench_fail("access", $sformatf("error counters of lane %0d: status %0d after %0d words", lane, access_status, access_completed));
+        for (int counter = 0; counter < 4; counter++) counters[counter] = bench_host_word(host_port, handle, counter);
+        read(WORD_ERRORS + LANE_STRIDE * lane, counters[3]);
+        bench_check_lane_errors(lane, started, access_end, counters[0], counters[1], counters[2], counters[3]);
+    endtask
+
+    // WORD_ERRORS of the lanes that no event touched must read zero, and COMMAND_ERRORS must hold the
+    // dropped command words and inactive crossings since the last clear.
+    task automatic check_word_errors();
+        int data;
+        for (int lane = 0; lane < 30; lane++) begin
+            if (bench_lane_disturbed(lane)) continue;
+            read(WORD_ERRORS + LANE_STRIDE * lane, data);
+            if (data != 0)
+                bench_fail("register", $sformatf("lane %0d WORD_ERRORS: 0x%06x reads 0x%08x, expected 0", lane,
+                                                 WORD_ERRORS + LANE_STRIDE * lane, data));
+        end
+        read(COMMAND_ERRORS, data);
+        bench_check_command_errors(access_start, access_end, data);
     endtask
 
     // Error counters of the lanes that no event touched must stay at zero. Each lane's registers
@@ -1130,6 +1311,9 @@ module tb_top;
         opened = 1'b1;
 `ifndef NETLIST
         bench_run_probe();
+        bench_procedures_open(1);
+`else
+        bench_procedures_open(0);
 `endif
         orbit = bench_orbit();
         for (int lane = 0; lane < 30; lane++) begin
@@ -1182,6 +1366,7 @@ module tb_top;
 
         // Final checks
         if (bench_integer("counter_check", 1)) check_clean_lanes();
+        if (bench_integer("counter_check", 1)) check_word_errors();
         bench_accepts_stop();
         wait_readout();
         read(DROPPED_RECORDS, data);

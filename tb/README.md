@@ -8,7 +8,8 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `stimulus.cpp` | crossing clock with drift, 30 lane drivers with skew, jitter and injected errors, payloads from the model's generator |
 | `receiver.cpp` | output receivers that sample the nine lanes on the crossing-clock grid and find the word boundary |
 | `bench.cpp` | table load list, expected outputs from `l1mu::process`, comparison, latency and coverage checks |
-| `case.cpp` | case file reader and the tracks of host-visible state (LANE_ACTIVE, RUN, table contents) |
+| `case.cpp` | case file reader and the tracks of host-visible writes (RUN, table contents) |
+| `lanes.cpp` | words as each receiver reads them, their checks, LANE_ACTIVE per lane, predicted losses of lock and the lane counters |
 | `dpi.cpp` | DPI functions called from `tb_top.sv` |
 | `ethernet.hpp`, `packets.cpp` | CRC-32, Ethernet, ARP, IPv4, ICMP and UDP frames, register protocol requests and replies |
 | `phy.cpp` | RGMII PHY model with its receive clock, transmit sampler and clause 22 MDIO slave |
@@ -19,6 +20,7 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `run_cases.py` | runs every case as its own simulation process in parallel and prints one line per case |
 | `coverage_summary.py` | RTL line coverage of every file from the merged Verilator coverage of all cases, against the list of unreachable lines |
 | `trim.hpp`, `trim.cpp` | host scan of the reference phase and its arrival check, receive delay moves and the frames they may cost |
+| `procedures.cpp` | host procedures through both ports (receive delay centring, frame FIFO fill, SEARCH_CONTROL against RUN), crossing-clock period changes and the check of the PHY reset stretch |
 
 ## Host procedure
 
@@ -31,7 +33,7 @@ The host works as a board's host would, through the register map of the note "Da
 5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error.
 6. Send RESYNC on the fast-command lane, wait for CORE_STATUS to show the counter set and no resync in progress, and wait for the lanes to be active.
 7. Clear the counters, set RUN, and run the case's events while polling LANE_ACTIVE.
-8. At the end, check that the error counters of every lane that no event touched are zero and that those lanes are still locked, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame and burst counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's eight words from PORT_STATUS to BURSTS_UNFRAMED in one block read.
+8. At the end, check that the error counters and WORD_ERRORS of every lane that no event touched are zero and that those lanes are still locked, check COMMAND_ERRORS against the bench's count since the last clear, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame and burst counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's eight words from PORT_STATUS to BURSTS_UNFRAMED in one block read.
 
 ### Table load
 
@@ -52,9 +54,59 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * Each lane sends word n at the edge of crossing n plus its skew, which is given in unit intervals and may include whole crossings. Front-end skews are drawn from 0 to 6 UI, neighbor lanes arrive 3 crossings plus 0 to 11 UI later, and the fast-command lane has a skew of 8.5 UI. Every bit edge gets up to 8 ps of uniform jitter.
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
-* Errors are injected per lane: bit flips on a chosen word or on the next BC0 word, a shift by whole crossings, a phase step, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
-* Words that a stopped lane does not send are given to the model as zero pads.
+* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
+* A drift moves a lane's bits one unit interval later from its next word, as a sampling point that drifts over the bit edge by more than the jitter reads one bit twice. A phase step of any size does the same for its own size. When a step carries the pin back over bits already driven, those bits are left out and the pin holds the bit before.
+* `clock_period` moves the crossing clock's nominal period to a new value, at once or linearly over a number of crossings, from the next crossing the stimulus builds or a given number of crossings later. Every lane follows, because a word's twelve bits divide its crossing.
+* Words that a stopped lane does not send are given to the generator's inputs as zero pads.
 * With `pattern_every = k`, every k-th crossing carries the pads of the next `pattern` line alone, in turn. A line holds groups `<seed> M1 <offsets> M2 <offsets> [M4 <offsets>] [M5 <offsets>]` split by `;`, with offsets from the seed's projection. M3 fires at the seed, and M4 and M5 at their projection unless the group names them. Offsets past our own pads go to the neighbor quadrants, so they reach us on the border lanes.
+
+## Lane word checks
+
+A locked lane checks every word against the frame bit it expects, which toggles from the value taken at lock, and against a marker expected exactly at position 0 of its own orbit count. A failing word reaches the search, the border outputs, the rows and, on the fast-command lane, the command decode as zero. The bench therefore compares every crossing with the words that each lane reads, not with the words sent.
+
+### Words as a receiver reads them
+
+The stimulus records each lane's regimes, the runs of slots in which it drives at one skew or holds its pin low. Bit b of the word of crossing n is stream bit 12 n + b, and a regime of total skew T starts it 12 n + T + b unit intervals after the first crossing-clock edge. A receiver locked on a regime reads the middle of each bit as that regime placed it, so the word it reads for crossing n is the pin level at 12 n + T + i + 1/2 for i = 0 to 11, whatever regime drives the pin then.
+
+* Inside its own regime the lane reads the words sent, with their injected flips.
+* After a drift, or any step later by whole unit intervals, the lane reads each word with its low bits taken from the end of the word before, which the model's `slipped_word` gives. With the sparse pads of a front-end or neighbor lane nearly every such word fails (over 3,400 an orbit in the model's test), so the lane passes the default LANE_ERROR_LIMIT of 2,047 within an orbit of its own count. The few words that pass go into the search with their wrong payload, as on the board.
+* After a shift by whole crossings the lane reads the words of earlier crossings, and its markers arrive at the wrong count.
+* A sample within 0.05 unit intervals of a bit edge is not predictable with 8 ps of jitter. A compared crossing at which an active lane may deliver such a word fires `bench`, so a fractional phase step needs `compare 0` until the lane has relocked.
+
+Each word is then checked with the model's `check_locked_word`, with the frame bit of crossing n expected to be n mod 2 and the marker expected at orbit position 0, and `delivered_payload` gives the payload. PARITY_ERRORS follows the model's `parity_error`, which keeps its release 1.1 rule.
+
+### LANE_ACTIVE per lane
+
+The bench takes each lane's state from the host's reads, bounded by the causes that can change it, and never assumes a value held between sparse reads.
+
+* A run of equal reads holds its value from the end of its first read to the start of its last one.
+* A lane changes state only inside a window of a known cause. A resync holds every lane with a deskew buffer out of service until its next BC0 after the counter is set, so its window runs two orbits and 200 crossings, or up to the first read after it that finds the lane active. A core reset (seen inside the design, RTL runs only), a relock write, a started lane and a predicted loss of lock open a window up to the first read that finds the lane active. A LANE_MASK bit that changes, or a LANE_CONTROL write, opens one up to the next read.
+* Between two runs that differ the lane may be in either state inside those windows, or over the whole gap when none lies there. The log counts such changes without a known cause.
+* Inside a window the lane may be in either state however the reads around it agree, so a lane that trips and returns between two reads is covered. A window that makes the lane leave lock holds one loss and one new lock, so two reads of it inactive in between pin it inactive, unless another loss lies between them.
+* A lane that may be active reads its pins as locked on the regime of its last lock. That regime changes only where the lane may have been inactive, and for certain after a stretch in which it was read inactive or certainly left lock.
+
+A crossing takes every state that its lanes may have from a crossing before its edge to nine after, and every combination of the distinct payloads that they may deliver gives one expected vector. More than 4,096 combinations leave the crossing unpredictable, which fires `bench` where it is compared.
+
+### Predicted losses of lock
+
+For every lane with flips or more than one regime the bench follows the lane's count of failing words from each position 0, in the lane's state at the moment it checks each word. A lane passes the limit on the word that takes the count above LANE_ERROR_LIMIT, whose value follows the host's writes with a margin of ten crossings. The fast-command lane passes it without a trip while RUN is one. A marker missing at position 0 in two successive orbits is a lock loss by the marker rule. The lag mismatch rule is not predicted. A loss opens a window from the checked word to the first read that finds the lane active at least 12 crossings later, and the count restarts after it.
+
+Least counts take words that fail under every regime the lane may be locked on, while it is certainly active. Most counts take every word that may fail while the lane may be active. A lane that is locked but inactive, late or masked, counts its failing words on the board and in neither bound here, because the bench does not follow LANE_LOCKED. The counters then lie in the following ranges, with eight crossings of lane pipeline on both sides of the clear and the read.
+
+| Register | Least | Most |
+|---|---|---|
+| FRAME_ERRORS, PARITY_ERRORS, WORD_ERRORS bits 0-15 | words checked after the clear's reply and before the read's request | words checked from the clear's request to the read's reply |
+| LOCK_LOSSES, WORD_ERRORS bits 16-31 | certain trips and losses in that span | possible ones |
+| COMMAND_ERRORS bits 0-15 | fast-command words that fail while the lane is certainly active | those that may fail while it may be active |
+| COMMAND_ERRORS bits 16-31 | crossings with the fast-command lane certainly inactive | crossings with it possibly inactive |
+
+The span starts at the last counter clear (CORE_CONTROL bit 2) or core reset before the read. COMMAND_ERRORS counts at every grid crossing.
+
+The prediction reads the lane states that its own windows shape, so it runs again until it finds the losses whose windows it ran with. With the windows left out (`corrupt_windows = 1`), `lane_drift` fires `compare` on the crossings of the lane's scan, `readout_record` on the lane masks of the records then and `register` on its counters, which shows what the windows cover.
+
+### Fast commands
+
+The timing unit decodes the fast-command word that lane 29 delivers, so an L1A in a failing word or in a crossing with the lane inactive is lost, and a slipped word that passes decodes its shifted bits. ACCEPT_COUNT, the accepts that records are matched to and the spy rows' L1A and SPY_TRIGGER bits follow the decoded words. Such an event sets a pending flag that the next queued accept takes into its record as error flag bit 5. A record's flag must be set when a dropped command word or a crossing with lane 29 inactive certainly lies after the accept sent just before its own, and clear when none may lie after the previous matched record's accept. An accept passed over may have taken the flag with it, so events before it leave either value allowed, and so does a lane 29 that may have been either. The first record checked looks back to the last counter clear. A counter clear or a core reset clears what came before it.
 
 ## Ethernet ports
 
@@ -67,6 +119,12 @@ The transmit pins are sampled on both edges of the board's transmit clock, `phy_
 The MDIO slave answers clause 22 reads and writes at PHY address `phy_address` (-1 answers every address) with registers 0, 1, 2, 3, 4 and 9, and records every write. It drives the line 100 ns after the rising MDC edge and checks a 32-bit preamble, the start and turnaround fields, an MDC period of at least 400 ns with 160 ns high and low, and 10 ns setup and hold of the board's MDIO. At the end of a case the writes must advertise 1000BASE-T full duplex in register 9, no 10 or 100 Mb/s abilities in register 4, and restart auto-negotiation with auto-negotiation enabled in register 0.
 
 `phy_stop` stops a receive clock, at once or a given number of bytes into the next frame, and restarts it. The cut frame is lost to the host, and the board must count it in FRAMES_DROPPED.
+
+`phy_stop_preamble` stops the clock a given number of bytes into the next frame's preamble. The PHY drives RX_DV low as the clock stops, but no edge takes it, so the count depends on the stop's length.
+
+* A stop shorter than the 64 system cycles (512 ns) after which the board's clock-present flag falls leaves the receive domain running. The restarted clock shows RX_DV low after preamble alone, and the MAC counts the burst in BURSTS_UNFRAMED.
+* A longer stop lets the flag fall, and the receive reset counts the burst in FRAMES_DROPPED, as the note "Ethernet ports" states for a burst still in its preamble.
+* The bench expects the count from the length and refuses a stop of 450 to 650 ns, which could end either way.
 
 `phy_fault` sends the host's echo request once more with a fault, ahead of the frames queued in the PHY. The faults follow the receive rules of the note "Ethernet ports", section "MAC".
 
@@ -111,9 +169,11 @@ The old-datagram case of the protocol note (a copy that survives 65,536 requests
 
 A readout receiver listens on the port that `readout_port` names (A by default) at MAC 02:00:00:00:01:00, IPv4 10.76.9.200 and UDP port 50100, which the host writes into the READOUT registers. Each datagram must come from the board's port address and UDP port 50002, carry 1 to 8 records of 168 bytes, and have the next sequence number. A missing sequence number must be one that the network lost, and the numbers start again at zero after a system reset.
 
-The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
+The numbers of each system reset form a run, which is checked for gaps alone. In RTL runs the bench sees every assertion of the system reset inside the design and names a datagram's run by the time its last byte left the board. A datagram that the network holds across a reset (`delay_datagram`) then goes back to its own run, even when the new run has passed its number before it arrives. The netlist has no such signal, and there a number seen again with another payload opens a new run, which a datagram delayed across a system reset breaks. With the planted `corrupt_readout_runs` the RTL runs use that rule too, and `readout_late_datagram` fails `readout_sequence` and `readout_record`.
 
-Each row of a record is compared with the row that the model's `readout_row` builds from the crossing's input payloads masked by LANE_ACTIVE and the model's outputs, for every combination of lane mask, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must be one of the LANE_ACTIVE values possible at the crossing, except near a resync.
+The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in run and datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. A system reset flushes the records committed before it ends, so the bench allows the gap within 25 us of a system reset that a scenario sent or that it saw in the design. A datagram lost from the end of a run therefore shows neither as a gap in numbers nor as a gap in accepts, and the bench does not see it. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
+
+Each row of a record is compared with the row that the model's `readout_row` builds from the payloads that the lanes deliver at the crossing and the model's outputs, for every combination of lane payloads, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must be one of the LANE_ACTIVE values possible at the crossing, except near a resync.
 
 L1A commands go out every `l1a_interval` crossings, 397 by default, so every case carries a readout at about 100 kHz. `l1a_mean` draws random spacings of at least `l1a_minimum` crossings instead.
 
@@ -126,7 +186,7 @@ L1A commands go out every `l1a_interval` crossings, 397 by default, so every cas
 | PHY receive A, B | SOFT_RESET bit 2 or 3, or a stopped receive clock | `phy_receive_reset`, `frame_fifo_side_reset`, `first_cycle_phy` |
 | Right side | not alone, it is reset with the core | `readout_reset_flush`, `clock_loss` |
 | Core with the right side, crossing PLL unlocked | stopped crossing clock | `clock_loss`, `first_cycle_core` |
-| Power-up | not alone, only with `board_reset_n` | every case at its start |
+| Power-up | not alone, only with `board_reset_n` | every case at its start, `board_reset_pulse` |
 
 A request sent from the pins cannot be placed in a chosen system cycle. Each reset case therefore keeps requests flowing on the other port through the reset and the release, and sends the next request of the host procedure as soon as the reset's reply is in. The exact first-cycle outcomes of the core bridge are tested in its unit testbench.
 
@@ -140,7 +200,7 @@ The `first_cycle` events place a transfer at a domain's own port in the first cy
 | System | read side of the frame FIFO, where the commit pointer arrives | Both PHYs hold their frames, a BOARD_ID read on this port and a SOFT_RESET bit 0 write on the other, and start them a chosen time apart. Each attempt finds the system cycle in which the read's commit pointer reached the read side, counted from the release, and the next attempt moves the read by that many cycles, up to `first_cycle_attempts` (4). | a read committed at or after the release answered without a repeat, one committed inside the reset flushed and answered after one repeat, and the read never dropped before the FIFO |
 | Core, by SOFT_RESET bit 1 or a clock loss | fast-command lane | An L1A goes into every fast-command word from the core reset's assertion on, and those after the words of the first core cycle are taken out at the release. A stopped crossing clock sends none, so after a clock stop the L1As start with the clock's return. | the word on the pins in the first core cycle carries an L1A, ACCEPT_COUNT reads 0, and no lane is locked or active once the core is ready |
 
-A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 into its track of host-visible state at the assertion. The L1As up to the host's next read of LANE_ACTIVE then count as unseen, and the record check does not have to pass over several hundred of them after a clock loss.
+A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 for every lane at the assertion. The L1As up to the host's next read of LANE_ACTIVE then count as unseen, and the record check does not have to pass over several hundred of them after a clock loss.
 
 The packet receiver cannot be the system domain's port, because a frame's first byte is offered four system cycles after its commit pointer crosses, and a commit that early is flushed by the reset. The PHY clocks of `first_cycle_system` run at the oscillator's frequency, so the measured cycle does not drift between attempts. The first attempt starts the read `first_cycle_offset_cycles` (116) system cycles after the write, the distance from the write's commit to the release that we measured in the RTL.
 
@@ -164,9 +224,78 @@ With the reference at the build's position the samples of the wanted divider pha
 
 With `phase_scan = 1` the host then runs the scan of the interface specification, section "Reference phase and receive delays", through its port, in C++ (`PhaseScan`). It clears RUN, sets scan mode, waits 20 us and checks the crossing PLL's lock, steps back by 16 and scans 32 positions with a re-arm, 2 us (`scan_settle_us`) and a CLOCK_STATUS read at each. With at least 4 positions good on both sides it moves to their middle, clears scan mode and waits up to 100 us for both verdicts. With fewer it moves to the middle of the left run, or of the right one, restarts both dividers, waits for the verdicts and scans once more from the start. The specification gives no rule for a RUN write refused while the core is in reset, which is the case at power-up with the reference on an edge. RUN is clear then anyway, so the host notes the refusal and goes on. Every position, its verdicts and the chosen REFERENCE_PHASE are written to the case log. The normal host procedure then resumes with the wait for the core, the table load and the read slot calibration.
 
+The interface specification names the outcomes in which the host stores no trim and reports the board, and the bench's host ends each trim with one of them. `scan_outcomes` lists the outcome that each trim of the case must end with, `trimmed` unless the case says otherwise, and `phase_scan` fires on any other.
+
+| Outcome | When | Where the host leaves the reference |
+|---|---|---|
+| `trimmed` | the arrival check finds the installation's divider phase, with or without the move | where the trim put it |
+| `neither_phase` | an arrival an odd number of UI from the installation's | at the scan's choice |
+| `moved_arrival` | an arrival after the move that is not 2 UI from the first, also one still the other phase's | at the moved position |
+| `out_of_specification` | a second scan with fewer than 4 positions good on both sides | at the middle of the first scan's left or right run, scan mode cleared |
+| `no_window` | no position good on either side, which the specification does not name | where the scan ended, and `phase_scan` fires |
+
+The specification does not say where the reference stays after a report. Our host leaves it where the last step put it, except after the second narrow scan. The scan's 32 steps of +1 end one core period after its first position, 16 steps from where it started, which is the middle of the other divider phase's window. The host therefore returns to the scan's start before it clears scan mode. `reference_trim_moved_arrival` moves the fast-command lane 2 UI earlier with the move (`scan_arrival_step_ui`), so the arrival after it equals the one before. `reference_scan_narrow` runs with 1.8 ns of reference jitter, which leaves each grid three good positions around the build's phase. Both sides sample one reference with one jitter in our model, so a narrow common run comes from jitter and not from a difference between the sides' insertions, which the specification names as the cause.
+
+The host reads CLOCK_STATUS bit 6 with every position's verdicts. When the crossing clock guard has tripped, the host abandons the scan, waits up to 10 ms for bit 6 to clear, returns the reference to where the abandoned scan started and starts again from step 1. The specification asks for the restart from step 1 and does not say where that step starts, so without the return the new scan would lie as many steps later as the abandoned one had made.
+
 With the reference on a window edge the restart loop keeps restarting, and scan mode stops it in whichever divider phase it holds then. The scan keeps that phase, which depends on when the host's write lands. `reference_trim_late` and `reference_trim_late_other` differ only in that time. The arrival check of the specification then reads the fast-command arrival and, on the other phase, moves the reference by 16 steps toward the scan's start and restarts both dividers. It runs on the other port beside the table load, whose next block waits while the move and the restart hold the core in reset, and the host finishes it before the lock wait. The installation's arrival is `scan_arrival`, or else follows from `fast_command_skew` with slot 0 starting at the crossing-clock edge at the pins, 7 for the default of 8.5 UI.
 
 A REFERENCE_PHASE write of n sends |n| steps, so 96 steps make one reference period and 32 one core period. The register reads the sum modulo 96, from -48 to +47. A receive delay move takes 16 system cycles per tap. The PHY model puts its data 2 ns before its receive clock, so the port samples good data up to 79 taps above the budget's tap. The bench keeps each span from a PORT_RECEIVE_DELAY write to the read that finds the move done, extended while the delay lies outside that eye. Frames that the PHY sends within such a span may be dropped or unframed, and after any move every frame that the PHY sent must show up in FRAMES_RECEIVED, FRAMES_DROPPED or BURSTS_UNFRAMED, within the two frames that the counter read may overtake. BURSTS_UNFRAMED must count every skipped faulty frame, and beyond those only frames sent within such spans.
+
+## Procedures through both ports
+
+These procedures run in C++ (`procedures.cpp`) beside the host procedure, through the clients of both ports, and write every step to the case log.
+
+### Receive delay centring
+
+`centre_receive_delay` runs the centring of the interface specification, section "Reference phase and receive delays", on one port through the other. The host steps PORT_RECEIVE_DELAY(p) from -39 to +85 in steps of 4 taps, 32 steps. At each step it waits for bit 31 to fall, reads the port's six counters from FRAMES_DROPPED to BURSTS_UNFRAMED in one block, sends `centring_reads` BOARD_ID reads to the port one after another and reads the counters again. A step is without a loss when every read is answered at its first attempt within `centring_read_limit_us` and neither counter moves. A read left unanswered stays with the client, which repeats it after `host_timeout_us`, so the next step first waits that long for it. The host sets the middle of the widest loss-free range.
+
+The PHY model's eye ends where the delay passes its 2 ns of receive clock delay, 80 taps of 25 ps above the reload tap. Steps from -39 to +77 therefore lose nothing, while +81 and +85 lose every read, whose frames lose their start delimiter and count in BURSTS_UNFRAMED. The widest range runs from -39 to +77, and its middle is +19. The DELAYF model cannot delay data less than at the reload tap, so the eye has no lower end in simulation, and the lower steps only show that the moves are taken.
+
+`centring` fires when a step's verdict differs from the model's eye, when a step past the eye leaves BURSTS_UNFRAMED unmoved or moves FRAMES_DROPPED, or when the chosen delay differs from the middle of the model's eye or from `centring_expected`.
+
+### Frame FIFO fill
+
+`frame_fifo_fill` fills one port's frame FIFO while the other port works. The other port starts a block read of 256 spy words, and 3 us after it has gone out the port's own block of 256 spy words follows and waits for the grant. Each block takes about 50 us, and the spy memory, stopped after configuration, answers while the run goes on. 3 us later the port's PHY sends the frames back to back, each a BOARD_ID read padded to 1,514 bytes and numbered 20,000 above the host's number, which the port refuses with a sequence error without executing it.
+
+| Step | Bytes | Time from the first frame's start |
+|---|---|---|
+| Two frames in the packet buffer, which then holds the FIFO | 3,028 | 24.6 us |
+| FIFO full at 4,094 bytes, in the fifth frame | 7,122 | 58 us |
+| Own block answered, the FIFO drains at line rate | | 98 us |
+
+Each frame takes 1,538 bytes with its preamble and gap, so ten frames span 123 us, and the fifth to the eighth find the FIFO full and are dropped. The procedure reads FRAMES_RECEIVED and FRAMES_DROPPED of both ports through the other port before and after. Every frame must be answered or counted in FRAMES_DROPPED, the drops must reach `minimum_overflow`, both blocks must finish at their first attempt, and the other port must drop and repeat nothing, or `ethernet` fires. The drops join the port's frame accounting at the end of the case.
+
+### SEARCH_CONTROL against RUN
+
+`race_search_control` writes SEARCH_CONTROL through the named port and CORE_CONTROL 1 through the other, while RUN is clear. Both PHYs hold their frames until both are queued and start them `race_lead_ns` apart, the named request first. In RTL runs the bench records the claims and grants of both ports on the register bus, so it knows which port held the grant first and that the second claim rose under that grant. The SEARCH_CONTROL write must then be taken when its port was granted first and refused otherwise, as the interface specification states, or `register` fires. `bench` fires when the requests did not meet or met in the other order. The model's copy of the tables takes the value only from a write that was taken, so the run is compared under the setting that the order leaves. The netlist has no record of the bus, and there the outcome comes from the write's status alone.
+
+## Crossing clock guard and PHY reset
+
+### Crossing clock steps
+
+The crossing PLL model measures each input period and follows any frequency. A period that differs from the one before by more than 1 % drops LOCK for 64 input periods, after which the model locks at the new frequency. A step from 40 to 43.5 MHz therefore costs 1.5 us of lock, with the core held as at a clock loss, and a ramp over 400 crossings, 0.02 % a period, keeps the lock. The VCO runs at 456 MHz at 38 MHz and 522 MHz at 43.5 MHz, inside the ECP5's range, and the model does not check that range. Reference steps scale with the VCO period, so a scan at another frequency still covers one core period.
+
+The monitor counts crossing-clock edges in windows of 125,000 system cycles, and the guard judges every window against 39,000 to 41,000 (interface specification, section "Where requests meet").
+
+| Stimulus | CROSSING_CLOCK_FREQUENCY |
+|---|---|
+| 25,000 ps, 40.000 MHz | 40,000 |
+| 22,989 ps, 43.499 MHz | 43,499, and a window that holds the step reads between, 43,216 in `clock_guard_high` |
+| 26,316 ps, 37.999 MHz | 37,999 or 38,000 |
+
+A step trips the guard at the end of the first window that holds enough of the new frequency, within 2 ms. After the return, the release takes two whole windows in the band, 2 to 3 ms. The core is held meanwhile, and the host restarts the board with `restart`, which waits for the core, resyncs and sets RUN as after a clock loss. In RTL runs the bench takes every core reset after RUN from the design, because the accept numbers start again at 1 after it, also after a trip that the host cannot time. The record check reaches 256 accepts past the last record, so the guard cases send an L1A every 1,000 crossings to span the hold.
+
+### PHY reset stretch
+
+The bench measures the stretch at the pins after the power-up release and after every `board_reset` pulse, against the shortened PHY_RESET_CYCLES and MDIO_STARTUP_CYCLES that the Makefile passes. `phy_reset` fires when a PHY reset pin falls more than 1 ns after board_reset_n, rises outside 2 to 3 system cycles plus PHY_RESET_CYCLES after board_reset_n rises (the power-up release comes on the third edge), starts its first MDIO frame more than 1.5 MDC periods from MDIO_STARTUP_CYCLES after it rises, or sees MDC edges while low. The frame's start is taken 32 MDC periods of preamble before the rise that samples its start field.
+
+| Release | Pins high after board_reset_n rose | First MDIO frame after the pins rose |
+|---|---|---|
+| power-up | 1,002.5 system cycles | 2,017 system cycles |
+| one-cycle pulse of board_reset_n while running | 1,002.5 system cycles | 2,017 system cycles |
+
+A board reset restarts every domain. The hosts open new sessions with flagged requests, because the ports' sequence state starts again, and write the readout settings again once the first MDIO frame after the pulse has started. The core block kept its settings, so `restart` brings the board back at its latency. The board's reset cuts MDC short in the same instant in which it pulls the PHY's reset pin, so the PHY model judges a short MDC high only at the next rise and forgets it when its reset pin fell then. With the planted `corrupt_phy_reset_cycles = 1`, `board_reset_pulse` fails `phy_reset`.
 
 ## Receivers and checks
 
@@ -189,6 +318,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `ethernet`, `ethernet_frame`, `ethernet_gap` | a port's status or frame counters, a malformed frame, a frame to an unknown host, or an inter-frame gap below 12 bytes |
 | `phy_timing` | a transmit pin changed inside the PHY's sampling window, or the transmit clock has a short half period |
 | `mdio`, `mdio_timing` | a malformed MDIO frame or a missing PHY configuration, or MDC and MDIO timing |
+| `phy_reset` | the PHY reset pins' stretch or the first MDIO frame after it differs from the shortened figures, or MDC runs while the pins are low (section "PHY reset stretch") |
 | `readout_layout`, `readout_sequence` | a datagram's addresses or header, or a datagram missing that the network did not lose |
 | `readout_record`, `readout_gap`, `readout_count` | a record's header, flags or rows, accept numbers that skip more or fewer accepts than were sent, or records missing at the end |
 | `spy` | a spy row differs from the model's row of its crossing, a row read twice while stopped differs, words 13 to 15 are not zero, or a block of spy rows was refused |
@@ -196,15 +326,16 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `lock` | a wait for lock, resync or activity ran out of time |
 | `coverage` | fewer than 90 % of the settled crossings were compared |
 | `grid_start` | the core was ready within `not_ready_us` of power-up, before the phase scan |
-| `phase_scan` | a scan access ended badly, no position was good on both sides, REFERENCE_PHASE read back differs from the steps written, the fast-command arrival matched neither divider phase or was still the other one or not 2 UI away after the move, the trim ended more than `scan_tolerance` steps from `scan_expected`, or it made other moves than `scan_moves` gives |
+| `phase_scan` | a scan access ended badly, no position was good on either side, REFERENCE_PHASE read back differs from the steps written, a trim ended with another outcome than `scan_outcomes` gives, more than `scan_tolerance` steps from `scan_expected`, or with other moves than `scan_moves` gives |
+| `centring` | a receive delay centring step disagrees with the PHY model's eye, a step past the eye moves FRAMES_DROPPED or leaves BURSTS_UNFRAMED, or the chosen delay is not the middle of the model's eye or `centring_expected` |
 | `pll_phase` | the crossing PLL model counted a PHASESTEP pulse that broke its 5 ns rules |
 | `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
 | `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates, kept-hit kinds, set choices or run edges was not reached, or RUN was set outside the span whose momentum words were loaded |
-| `timeout`, `bench` | the simulation passed its time limit, or the bench could not run |
+| `timeout`, `bench` | the simulation passed its time limit, or the bench could not run, a compared crossing among them whose lane words it cannot predict |
 
 Latencies, margins and offsets are measured in crossings and unit intervals of the generated crossing-clock edges, so they keep their meaning at any `period_ps`. We ran `checker_self_test` and `ethernet_self_test` with the clock settings of `clock_fast_extreme` and of `clock_slow_extreme` (through the simulation's `+set` overrides, outside CI). At both limits every planted fault fired its check and no other, and the planted shift of 60 UI read as 5.000 crossings (latency 15.5471 to 20.5471 crossings).
 
-Where the host-visible state changes near a crossing, every combination of the possible states is expected. A LANE_ACTIVE value is taken to hold from the start of the previous different read to the end of the next different read, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. A RUN, table or SEARCH_CONTROL write takes effect between its request and its reply, so the value before it holds up to the reply and the new one from the request on. Table contents count from the crossing's edge to 17 crossings later.
+Where the host-visible state changes near a crossing, every combination of the possible states is expected. LANE_ACTIVE is taken per lane as section "Lane word checks" gives, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. A RUN, table or SEARCH_CONTROL write takes effect between its request and its reply, so the value before it holds up to the reply and the new one from the request on. Table contents count from the crossing's edge to 17 crossings later.
 
 ### Run gate
 
@@ -227,7 +358,7 @@ With CHARGE_WINDOWS set the model searches both window sets by the one-sided rul
 | `clipped_sets` | kept hits in a winning window that reaches past the extended vector |
 | `setting_changes` | sent crossings whose candidates the other CHARGE_WINDOWS setting would change |
 
-A readout record must carry an accept number that counts every L1A sent between it and the record before. An L1A sent while the fast-command lane was inactive is not seen by the board, so it is left out, and one sent while the lane may have been either is allowed to be missing from the count. Datagram numbers start again at zero after a system reset, so a number seen before with another payload opens a new run of numbers, and each run is checked for gaps alone. A number seen before with the same payload is a repeat in the network.
+A readout record must carry an accept number that counts every L1A decoded between it and the record before. An L1A sent in a failing word or while the fast-command lane was inactive is not seen by the board, so it is left out, and one that may have been either is allowed to be missing from the count. Each run of datagram numbers is checked for gaps alone (section "Readout check"). A number seen again with the same payload is a repeat in the network.
 
 Spy rows are compared with the model. SPY_ROW(r) holds crossing T - 511 + SPY_STOP_DELAY + r, where the trigger crossing T is the one in which the trigger write lands. The host knows T only to within its request, so every T from 8 crossings before the request to 2 after its reply is tried, and one must fit every row read in all 396 bits. Bits 0 to 389 are compared as the record rows are, with every host-visible state possible then, and bits 390 to 395 against the crossing's BC0, L1A and SPY_TRIGGER, the RUN values possible and the counter set.
 
@@ -256,6 +387,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `minimum_charge_crossings`, `minimum_set_one`, `minimum_both_sets`, `minimum_m1_decides`, `minimum_m2_decides`, `minimum_m2_set_one`, `minimum_set_ties`, `minimum_both_sides`, `minimum_far_side`, `minimum_outside`, `minimum_wraps`, `minimum_clipped_sets`, `minimum_setting_changes` | set-choice statistics, section "Charge-dependent windows" |
 | `minimum_run_edges`, `minimum_run_edge_rows` | compared crossings and checked readout rows with RUN changed between the search crossing start and the sorter load, RTL runs only |
 | `corrupt_expected`, `corrupt_drop`, `corrupt_latency` | planted faults, each `<crossing after RUN> <value>`: flip bit 0 of the expected word of tx lane value, lose the received word of tx lane value, or add value UI to the crossing's sorter and border times |
+| `corrupt_commands_lost`, `corrupt_counts`, `corrupt_windows` | planted faults of the word checks: flag bit 5 expected the other way in that many records, every counter range moved up by the value, and the windows of predicted losses of lock left out |
 | `corrupt_record`, `drop_datagram`, `corrupt_reply`, `corrupt_spy` | planted faults after RUN: flip a row bit of that many records, lose that many readout datagrams without recording the loss, flip the address of that many register replies on port A, flip a payload bit of spy row `corrupt_spy` as it is read |
 | `table_budget_us`, `table_margin_crossings`, `table_gap_words`, `block_us`, `word_us` | table load: the load time allowed (800 in CI, none at full length), the margin of the loaded span, a fixed gap limit, and the cost figures of the estimate |
 | `phy_ppm`, `phy_drift_ppm`, `phy_drift_us`, `phy_clock_delay_ps`, `phy_transmit_delay_ps`, `phy_setup_ps`, `phy_hold_ps`, `phy_address` | PHY models, `phy_ppm` as two values for A and B |
@@ -273,6 +405,11 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `latency_expected` | the latency of the nominal case with the same stimulus |
 | `table_start_us` | time from power-up to the table load in the estimate of the loaded span, 60 by default and longer with a scan |
 | `pll_rule_ps`, `corrupt_frames_sent` | planted faults: a PHASESTEP counting limit above the RTL's pulse, and frames added to the PHY's count after receive delay moves |
+| `scan_outcomes`, `scan_arrival_step_ui` | the outcome that each trim must end with, in order (section "Reference phase and receive delays"), and a move of the fast-command lane by that many UI together with the trim's move to the wanted phase |
+| `centring_reads`, `centring_read_limit_us`, `centring_expected` | reads at each centring step (100), the time each may take (10 us), and the delay that the centring must set |
+| `race_lead_ns`, `minimum_overflow` | start of a race's second request after its first (100), and the frames that a frame FIFO fill must see dropped (1) |
+| `corrupt_overflow_frames`, `corrupt_preamble_cuts`, `corrupt_race_outcome`, `corrupt_readout_runs`, `corrupt_phy_reset_cycles` | planted faults: flooding frames taken as sent on top of the real ones, short stops inside a preamble expected as dropped frames, a race's SEARCH_CONTROL outcome read the other way, runs of datagram numbers opened by a repeated number, and a PHY reset stretch expected that many cycles longer |
+| `scan_guard_restarts` | the scans that each trim must abandon for a tripped crossing clock guard |
 
 | Event | Action |
 |---|---|
@@ -290,12 +427,24 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `accept_burst <count> <spacing>`, `wait_readout` | L1A commands in a burst, and a wait until no record has come for 20 us |
 | `spy_readback <rows> [first]`, `read_block <address> <count> [status]` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block, which must end with the given status and, if that is an error, short of its count |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
+| `drift <lane> [UI]`, `flip_accepts <count> [mask]` | move a lane's bits one unit interval (or UI) later from its next word, and XOR the mask (0x400 by default) into the fast-command words of the next accepts |
+| `expect_lane_errors <lane>`, `expect_command_errors` | read the lane's FRAME_ERRORS to MARGIN_ERRORS and WORD_ERRORS, or COMMAND_ERRORS, and check each count against the bench's range since the last clear |
+| `quiet <crossings>` | wait without reading LANE_ACTIVE |
 | `first_cycle phy <A or B>`, `first_cycle system <A or B>`, `first_cycle core`, `first_cycle clock <crossings>` | a transfer in the first cycle after the release of a port's receive reset, of a system reset, of a core reset by SOFT_RESET bit 1, or of the core reset of a clock stop that long (section "First cycle after a reset") |
 | `expect <address> <mask> <value>`, `expect_counter <lane> <counter> <value> [at_least]`, `expect_table <address>`, `expect_refused <address>` | register checks |
 | `expect_locked`, `expect_active`, `wait_active`, `expect_arrival_step`, `expect_same_alignment`, `expect_read_slots` | lane status checks |
 | `phase_scan` | the scan above while running, from the REFERENCE_PHASE read back, which resets the core, so `restart` follows |
 | `wait_value <address> <mask> <value> [crossings]`, `core_down` | poll a register until the masked value appears, and tell the host that the core is about to reset |
 | `receive_delay <A or B> <taps>` | write PORT_RECEIVE_DELAY of a port through the host's port, wait until bit 31 falls and read the value back |
+| `centre_receive_delay <A or B>` | centre a port's receive delay through the other port (section "Receive delay centring") |
+| `phy_stop_preamble <A or B> <ns> <bytes>` | stop a receive clock that many bytes into the next frame's preamble |
+| `frame_fifo_fill <A or B> <frames>` | fill a port's frame FIFO with that many frames (section "Frame FIFO fill") |
+| `race_search_control <A or B> <value> <search or run>` | SEARCH_CONTROL through that port against RUN through the other, the named one first (section "SEARCH_CONTROL against RUN") |
+| `delay_datagram <us>` | hold the next readout datagram that long in the network, and wait until it has left the board |
+| `clock_period <ps> [crossings] [after]` | move the crossing clock's period, over that many crossings, that many crossings from now |
+| `expect_within <address> <low> <high>`, `wait_within <address> <low> <high> [crossings]` | a register read that must lie in the range, once or polled until it does |
+| `board_reset <ns>` | board_reset_n low that long, the PHY reset stretch checked, new host sessions and the readout settings written again |
+| `run_for <crossings>` | wait that many crossings, reading LANE_ACTIVE, so that a compared span follows the event before |
 
 Register names of the register map may be used as addresses, and `busiest<k>` names the k-th most used momentum word of the case.
 
@@ -326,7 +475,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `protocol_scenarios` | scenarios `stale_resync` on port A and `sequence_wrap` on port B |
 | `accept_burst` | 16 accepts in consecutive crossings, accepts during a resync, and a burst of 160 that overflows the event FIFO (at least 40 records dropped whole and counted) |
 | `spy_readback` | register trigger, 32 spy rows read twice with a second trigger between them, which is ignored, and the rows around the trigger crossing, all equal to the model's rows |
-| `counter_clear` | counter clear while lane 5 counts a frame error on every word, from frame and parity bits flipped on every second word |
+| `counter_clear` | counter clear while lane 5 counts a frame error on every second word, from frame and parity bits flipped on every second word |
 | `lossy_network` | 3 % loss, repetition and reordering on both ports, PHYs at +100 and -100 ppm |
 | `ethernet_self_test` | planted faults make `readout_record`, `readout_sequence`, `reply`, `phy_timing` and `spy` fire |
 | `register_map` | every register of the system, core and readout blocks read and written, the bus errors of writes to read-only registers and of unmapped addresses, an MDIO read on each port and a refused second MDIO write, override addresses on both ports, spy rows refused while recording and never writable |
@@ -350,12 +499,30 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `receive_delay_edge` | port A's delay moved 84 taps for 170 us, past the eye, and back, with its requests repeated every 30 us and every frame counted |
 | `trim_registers` | power-up values, bit 31 while a move runs, a write then refused and moving nothing, clamped receive delays, a sweep of a whole reference period and the count modulo 96, the CLOCK_CONTROL bits that clear themselves, and a system reset that clears CLOCK_CONTROL only |
 | `trim_self_test` | planted faults make `grid_start`, `pll_phase`, `phase_scan`, `latency_expected` and `ethernet` fire |
+| `reference_trim_moved_arrival` | as `reference_trim_late_other`, with the fast command 2 UI earlier from the move on, so the arrival after the move is still the other phase's and the trim ends `moved_arrival` at the moved position |
+| `reference_scan_narrow` | 1.8 ns of reference jitter leaves three common positions, the host moves to the left run's middle, restarts the dividers, scans again, ends `out_of_specification` at REFERENCE_PHASE 0, and the board runs at the nominal latency |
+| `receive_delay_centring` | the centring of each port through the other, steps from -39 to +77 without a loss, +81 and +85 with every read unframed, both ports set to +19, with 100 reads a step at full length and 5 in CI |
+| `receive_clock_preamble_stop` | each receive clock stopped 4 bytes into a preamble, for 200 ns counted in BURSTS_UNFRAMED and for 5 us in FRAMES_DROPPED, under background requests on both ports |
+| `frame_fifo_fill` | port A's frame FIFO filled by ten frames of 1,514 bytes while both ports wait for spy blocks, 4 dropped and 6 answered, port B without a loss or a repeat |
+| `readout_late_datagram` | a first system reset starts the datagram numbers again, and a datagram held 150 us across a second one arrives after the next run has passed its number and is checked in its own run |
+| `search_control_race` | SEARCH_CONTROL against RUN from each port in both orders, taken when granted first and refused when granted second, each run compared under the setting it leaves |
+| `procedure_self_test` | planted faults make `centring`, `ethernet` (a flooding frame and a preamble stop) and `register` fire |
+| `clock_guard_high` | a step to 43.5 MHz trips the guard and holds the core, a system reset and a core soft reset while tripped keep the verdict, the hold and the measurement, and after the return the board runs at its latency again |
+| `clock_guard_low_off` | with the guard off a ramp to 38.0 MHz trips nothing and the board is compared at 38 MHz, the guard armed there trips, CLOCK_GUARD bit 0 releases it at once, and back at 40 MHz the armed guard stays released |
+| `clock_guard_scan` | a ramp to 43.5 MHz during a phase scan while running, the host abandons the scan on CLOCK_STATUS bit 6 and scans again after the release, and the trim ends at the build's position |
+| `board_reset_pulse` | board_reset_n low for one system cycle while running, the PHY reset stretch and the MDIO start-up as at power-up, and the board back at its latency |
 | `charge_window_sides` | CHARGE_WINDOWS set, seeds with set 0 below and set 1 above the projected pad, noise at 15 % and every third crossing a muon whose nearer hit lies on the other side, which its own set passes over for the farther one |
 | `charge_window_ties` | the review's case at seed 20 (M1 width 13 at -11 and -1, M2 width 9 at -7 and -1, M1 at -3 and +3, M2 at -6 and +2, set 1 wins on M2), the tie in both stations for set 0, each set winning on M1 and on M2, sets that differ only in M2 or only in M1 |
 | `charge_window_borders` | window sets clipped at the lower and upper end of the extended vector in either set, hits on the last border pads |
 | `charge_window_non_covering` | the review's case with M2 at -4 and -16, width 8, where set 1 keeps M2 offset 0 with index 16, 0 in the field, and sends the candidate, and windows that leave out the projected pad with kept hits outside them and wrapped indices |
 | `search_control` | a SEARCH_CONTROL write refused while running, SEARCH_CONTROL before RUN taken and after it refused, the bit cleared and set between runs with each run compared under its setting, table writes taken whatever the bit and refused with SEARCH_CONTROL while running, a resync write (CORE_CONTROL 0x3), a counter clear and a core reset that keep the bit, and accepts around every RUN write for the rows' RUN bit |
 | `charge_window_random` | the model's default tables with one window set per charge, muons and noise at all 64 seeds as in `smoke`, also the second netlist smoke case |
+| `frame_bit_flip` | one flipped frame bit on lane 6, which carries an M1 hit in every crossing, zeroes that word alone and counts one frame error, one parity error and one failing word |
+| `sparse_errors` | a payload bit of every 31st word of lane 17 flipped over 3,000 crossings zeroes 97 words, counted as parity errors and failing words, with the lane active throughout and no count after a clear |
+| `lane_drift` | lane 11 drifts one unit interval in mid-run with the host not reading LANE_ACTIVE, trips after 2,048 failing words, scans and returns one unit interval later at the fixed latency with no host write, counting one trip and one lock loss |
+| `neighbor_drift` | the same on neighbor lane 26, whose words the drift carries into the next crossing, read masked while it scans |
+| `word_checks_self_test` | planted faults make `readout_record` and `register` fire on flag bit 5 and on the ranges of COMMAND_ERRORS and the lane counters |
+| `command_drops` | L1As lost in three failing fast-command words and 72 words dropped by parity flips, checked in flag bit 5, ACCEPT_COUNT and COMMAND_ERRORS. At a LANE_ERROR_LIMIT of 1,000 lane 29 past its limit while running sets CORE_STATUS bit 4 and stays locked until the host relocks it at a resync, and the same errors with RUN clear trip it |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
@@ -385,7 +552,7 @@ A case that fails for a design fault that is not yet fixed is named in `tests/ca
 
 The self-test runs the PHY, network, host and readout code against a stand-in board written from the interface specification, through the RGMII pins at +100 and -100 ppm. It plays every scenario, a lossy network, a receive clock stopped inside a frame, an MDIO write and read, and readout datagrams with and without dropped records, once over a network that reorders and repeats them. Eight planted faults must each fire their check: a corrupted record byte, a datagram lost behind the network model, a record dropped without a gap in accept numbers, reordered records taken in arrival order, a reply with a wrong address, a reply with wrong data, a transmit clock 0.5 ns after the data, and a bad FCS.
 
-The board's PHY configuration waits 20 ms after the PHY reset. The bench shortens it to 2,000 system cycles through the top's parameter `MDIO_STARTUP_CYCLES`, which the Makefile passes only when the top has it. Without it no CI case lasts long enough to see the configuration, and `phy_configuration_check = 0` leaves the MDIO writes and PORT_STATUS bit 1 unchecked and says so in the log.
+The board's PHY configuration waits 20 ms after the PHY reset. The bench shortens it to 2,000 system cycles through the top's parameter `MDIO_STARTUP_CYCLES`, which the Makefile passes only when the top has it, and the PHY reset stretch of 10 ms to 1,000 system cycles through `PHY_RESET_CYCLES` in the same way, so that the stretch ends before the host opens its session. Without it no CI case lasts long enough to see the configuration, and `phy_configuration_check = 0` leaves the MDIO writes and PORT_STATUS bit 1 unchecked and says so in the log.
 
 The netlist run hands the flow's `l1mu_top.json` (`NETLIST_JSON`) to the sign-off flow in signoff/netlist, which converts it to Verilog and simulates it on the yosys ECP5 cell models, the block RAM model and the other primitive models of `sim/ecp5` (note "Simulation sign-off").
 
