@@ -95,11 +95,14 @@ pack: synth pins
 PNR_KEY := $(shell $(KEY) $(PINS) $(DATABASE) floorplan.py route_dump.py "$(SYNTH_KEY) $(DEVICE) static $(SEED)" "$$(nextpnr-ecp5 --version 2>&1)")
 PNR_DIR := $(BUILD)/pnr-$(PNR_KEY)
 
-# A seed that runs past the limit fails, as a stalled legalisation must.
+# A seed that runs past the limit fails, as a stalled legalisation must. A time-out is no result, so the
+# next call runs the seed again, also where an older flow marked the folder done.
 PNR_TIMEOUT ?= 45m
+TIMED_OUT := 124
 
 pnr: synth pins
-	@if [ -f $(PNR_DIR)/done ] && [ -z "$(FORCE)" ]; then echo "pnr: cached in $(PNR_DIR)"; else \
+	@if [ -f $(PNR_DIR)/done ] && [ "$$(cat $(PNR_DIR)/status)" != $(TIMED_OUT) ] && [ -z "$(FORCE)" ]; then \
+		echo "pnr: cached in $(PNR_DIR)"; else \
 		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
 		start=$$(date +%s); ( ROUTE_DUMP=$(PNR_DIR)/route_dump.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) \
 			--json $(SYNTH_DIR)/l1mu_top.json --placer static --seed $(SEED) --pre-place floorplan.py --post-route route_dump.py \
@@ -108,8 +111,9 @@ pnr: synth pins
 		echo "$$(( $$(date +%s) - start )) s" > $(PNR_DIR)/time.txt; \
 		if [ -f $(PNR_DIR)/routed.json ]; then python3 placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; fi; \
 		if [ "$$(cat $(PNR_DIR)/status)" = 0 ]; then ecppack $(PNR_DIR)/board.config $(PNR_DIR)/board.bit; fi; \
-		touch $(PNR_DIR)/done; fi
+		if [ "$$(cat $(PNR_DIR)/status)" != $(TIMED_OUT) ]; then touch $(PNR_DIR)/done; fi; fi
 	ln -sfn pnr-$(PNR_KEY) $(BUILD)/pnr-seed$(SEED)
+	test "$$(cat $(PNR_DIR)/status)" != $(TIMED_OUT) || { echo "pnr: seed $(SEED) ran past $(PNR_TIMEOUT), not cached"; exit 1; }
 	grep -E 'Max frequency for clock' $(PNR_DIR)/pnr.log | tail -3
 	python3 signoff.py --dump $(PNR_DIR)/route_dump.json --log $(PNR_DIR)/pnr.log --summary $(PNR_DIR)/signoff.json \
 		> $(PNR_DIR)/signoff.txt; status=$$?; cat $(PNR_DIR)/signoff.txt; exit $$status
@@ -211,12 +215,16 @@ test:
 		--crossings $(CASES)/hold_crossings_fabric.csv
 
 	# FLOORPLAN REPORT
-	# The small case must pass, a renamed carry cell under the right-edge rule must count as missed, and a
-	# missing or cut design, a sample register off its pin, another flip-flop in a reference tile, a design
-	# without one of the sample registers and a log without its utilisation section must each fail.
+	# The small case must pass with the carry cell that nextpnr names at the end of a right-edge chain in
+	# the region. A missing or cut design, a sample register or power-up stage off its pin, another
+	# flip-flop in a reference tile, a design without one of the sample registers or without the power-up
+	# hold, a renamed cell outside the right-edge rule, a chain cell outside the region or left out by the
+	# floorplan, and a log without its utilisation section must each fail.
 	$(MAKE) $(SITES)
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
 	grep -Eq '^clocks\.right_grid\.reference_sample_TRELLIS_FF_Q +X2/Y7/SLICEA\.FF0 +X2/Y7/SLICEA\.FF0 +0 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^resets\.power_up_hold_LUT4_Z +X71/Y5/SLICED\.K0 +X71/Y5/SLICED\.K0 +3 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^right_edge +116-125 +0-95 +none +4 +3 +1 +0 ' $(BUILD)/test/floorplan.rst
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/no_such.json --output $(BUILD)/test/floorplan.rst
 	head -c 600 $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_cut.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_cut.json --output $(BUILD)/test/floorplan.rst
@@ -224,6 +232,11 @@ test:
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_off_pin.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_off_pin.json --output $(BUILD)/test/floorplan.rst
 	grep -q 'placed at X2/Y8/SLICEA.FF0, pinned to X2/Y6/SLICEA.FF0' $(BUILD)/test/floorplan.rst
+	sed 's|X71/Y5/SLICEB.FF0|X72/Y5/SLICEB.FF0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_stage_off_pin.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_stage_off_pin.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_stage_off_pin.json \
+		--output $(BUILD)/test/floorplan.rst
+	grep -q 'stages_TRELLIS_FF_Q_1: placed at X72/Y5/SLICEB.FF0, pinned to X71/Y5/SLICEB.FF0' $(BUILD)/test/floorplan.rst
 	sed 's|X40/Y60/SLICEB.FF0|X2/Y6/SLICEB.FF0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_shared.json
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_shared.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_shared.json --output $(BUILD)/test/floorplan.rst
@@ -234,9 +247,25 @@ test:
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_unpinned.json --output $(BUILD)/test/floorplan.rst \
 		2> $(BUILD)/test/floorplan_unpinned.txt
 	grep -q 'no reference_sample register of right_grid' $(BUILD)/test/floorplan_unpinned.txt
+	sed 's|"D": \[14\]|"D": [15]|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_no_hold.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_no_hold.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_no_hold.json --output $(BUILD)/test/floorplan.rst \
+		2> $(BUILD)/test/floorplan_no_hold.txt
+	grep -q 'expected one power-up hold on the board_reset_n pad with 3 synchronizer stages, found none' \
+		$(BUILD)/test/floorplan_no_hold.txt
 	sed 's|"transmitters.select_LUT4_Z"|"$$nextpnr_CCU2C_9$$CCU2_COMB0"|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_renamed.json
-	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
-	grep -Eq '^right_edge +116-125 +0-95 +none +1 +0 +1 +1 ' $(BUILD)/test/floorplan.rst
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
+	grep -Eq '^right_edge +116-125 +0-95 +none +3 +2 +1 +1 ' $(BUILD)/test/floorplan.rst
+	grep -qF '$$nextpnr_CCU2C_9$$CCU2_COMB0 drives transmitters.select but is not constrained' $(BUILD)/test/floorplan.rst
+	sed 's|X120/Y23/SLICEB.K0|X60/Y23/SLICEB.K0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_chain_out.json
+	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_chain_out.json
+	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_chain_out.json --output $(BUILD)/test/floorplan.rst
+	grep -qF '$$nextpnr_CCU2C_689$$CCU2_COMB0 placed at X60/Y23/SLICEB.K0, outside it' $(BUILD)/test/floorplan.rst
+	sed 's|right_edge.update(carry_chain(cell))|right_edge[name] = cell|' floorplan.py > $(BUILD)/test/floorplan_by_name.py
+	! cmp -s floorplan.py $(BUILD)/test/floorplan_by_name.py
+	! python3 floorplan_report.py --sites $(SITES) --database $(IODB) --floorplan $(BUILD)/test/floorplan_by_name.py \
+		--log $(CASES)/floorplan_small.log --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
+	grep -qF '$$nextpnr_CCU2C_689$$CCU2_COMB0 in the carry chain of receivers.lanes[24]' $(BUILD)/test/floorplan.rst
 	sed '/Device utilisation/d' $(CASES)/floorplan_small.log > $(BUILD)/test/floorplan_no_section.log
 	! python3 floorplan_report.py --sites $(SITES) --database $(IODB) --floorplan floorplan.py \
 		--log $(BUILD)/test/floorplan_no_section.log --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
