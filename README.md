@@ -72,8 +72,8 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 | Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core | runs/tb-01-first-cycle.md |
 | Grid phase trimmable on the board, one output phase from every scan | met in simulation | the scan checks the fast-command arrival and on the other divider phase moves the reference 16 steps and restarts; reference_trim_late_other and reference_trim_both_phases end at the nominal 15.5464 crossings | release run, ci part, runs/tb-02-scan-phase.md |
 | Every receive burst counted | met in simulation | BURSTS_UNFRAMED(p) counts bursts without a start delimiter; receive_delay_edge accounts for every frame sent (6 unframed on port A) | release run, ci part, runs/tb-03-unframed-bursts.md |
-| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on the committed seed 2 and on seed 3, seeds 1 and 4 fail | core clock 127.34 and 129.02 MHz against 120.28, system clock 132.35 and 134.72 MHz against 125.02, worst hold slack 0.41 ns; seed 1 misses the core clock (102.98 MHz), seed 4 the board reset row (8.25 ns against 7.99) | runs/release-1.1.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 2 and 3 | 60 rows; structural check on the synthesized netlist in CI; transmit groups 3.53 to 3.89 ns and side buffers 2.18 to 2.33 ns against 4.15 ns, phase reference 0.28 to 0.34 ns against 1.69 ns | runs/release-1.1.md |
+| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | missed on the committed seed 2 in run 13, met on seeds 1, 3 and 4 | run 13 (88aeac5): core clock 123.27, 123.70, 123.53 and 128.14 MHz against 120.28, system clock 142.13, 129.53, 129.60 and 138.27 MHz against 125.02, worst hold slack 0.20 to 0.41 ns; seed 2 misses the transmit group row (4.22 ns against 4.15); release 1.1 met seeds 2 and 3 | runs/pnr-13-four-seeds.md, runs/release-1.1.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4 in run 13, missed on seed 2 | transmit groups 3.41 to 3.79 ns on seeds 1, 3 and 4 and 4.22 ns on seed 2 against 4.15 ns, board reset row 3.65 to 4.41 ns against 7.99 ns on all four | runs/pnr-13-four-seeds.md |
 | Bitstream packs | met on seeds 2 and 3 | ecppack on each passing routed design | runs/release-1.1.md |
 | Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, 30 lanes 167.5-174.7 MHz, readout 185.7-195.1 / 180.9-196.1 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.13 / 170.94 / 168.80 MHz against 167 | release run, ooc part |
 | Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.96 MHz, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
@@ -89,14 +89,15 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 
 - The trigger path misses 160 MHz out of context in the release run on two seeds of three (164.2, 153.1 and 157.1 MHz). The release 1.0 miss did not come from the encoder change of 4f9ffcf, whose netlist differs by 9 LUT4 and 8 CCU2C, but from paths without margin, which 655536d and the charge-window closure shortened (runs/ooc-trigger-path.md, runs 6 and 7 A to G). Run 7 G (65d43e4) met all three seeds at 161.97 to 167.31 MHz, and the release adds only the run flag to the output delay line. The worst paths carry 4.6 to 4.9 ns of routing against 1.6 to 1.7 ns of logic, so placement decides the last 3 %.
 - One Ethernet port out of context reaches 167 MHz on its system clock on two seeds of three in the release run (170.94 and 168.80 MHz) and 161.13 MHz on the third, after more than three attempts (runs/ooc-ethernet-port.md). The worst path runs from the transmit slice into the packet transmitter's header register. The receive clock meets 167 MHz on all three seeds.
-- In the full device seeds 1 and 4 fail. Seed 1 misses the core clock at 102.98 MHz on receive lane 26's eye sweep control, whose control lookup tables the placer put at X51 to X53 while the lane's registers sit at X100 to X110. Seed 4 misses the board reset row by 0.26 ns between the board_reset_n pad and the power-up reset's synchronizer. The passing seeds keep 5.9 to 7.3 % on the core clock (127.34 and 129.02 MHz) and 5.9 to 7.8 % on the system clock. Run 12 showed that a region over every flip-flop cost two seeds on this netlist, so the pins of the phase-reference registers stand alone (runs/pnr-12-keep-out.md).
+- In run 13 (88aeac5) the committed seed 2 misses the transmit group row by 0.07 ns (4.22 ns against 4.15), on one endpoint whose output select the placer put 29 rows from its pad inside the right-edge region. A box around each output pad for its select is the next step and has not been run. Seeds 1, 3 and 4 meet every clock and row. The sweep tracker per side closed the seed 1 miss of release 1.1 and the pinned power-up reset the seed 4 miss. The core clock now keeps only 2.5 to 6.5 % (123.27 to 128.14 MHz). Run 12 showed that a region over every flip-flop cost two seeds on this netlist, so the pins of the phase-reference registers stand alone (runs/pnr-12-keep-out.md).
 - The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
 - The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. In netlist runs a readout datagram delayed across a system reset would join the new run of sequence numbers, and in every run a datagram lost from the end of a run just before a system reset shows in no check.
 - The bench takes LANE_ACTIVE per lane and lets a lane change state only inside windows of known causes, among them the trips and marker losses it predicts from the words it sends. It does not predict the lag mismatch rule, takes a change without a known cause as possible over the whole gap between two reads, and cannot bound the counters of a lane that is locked but inactive, because it does not follow LANE_LOCKED.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
-- Eight carry cells of the right lanes' direction logic (four in release 1.0) are renamed by nextpnr and escape the right-edge rule, so they sit in that region only by chance (note "Floorplan"). A seed that runs past the place-and-route limit keeps its folder marked done, so a rerun reports it failed again unless FORCE is set.
+- Release 1.2 has not been made. The full-length cases, the coverage run, the netlist run and the out-of-context timing of the merged design have not been run on the current main, and the floorplan report has not been run on the run 13 seeds.
+- Unit benches written from the specification for the word checks, the sweep trackers, the clock guard and the PHY reset stretch, and planted faults M28 to M38 of the new logic, are drawn but not yet on main.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
