@@ -4,14 +4,14 @@ We placed and routed the full board on seeds 1 to 4 (static placer, one thread e
 
 ## Causes and fixes
 
-- Seed 1 of release 1.1 missed the core clock at 102.98 MHz on receive lane 26's sweep control, placed at X51 to X53 while the lane's registers sit at X100 to X110. Each side now has its own sweep tracker beside its lanes (left lanes 0 to 23 and 29, right lanes 24 to 28). Seed 1 now reaches 123.27 MHz and no sweep path is among the worst.
+- Seed 1 of release 1.1 missed the core clock at 102.98 MHz on receive lane 26's sweep control, placed at X51 to X53 while the lane's registers sit at X100 to X110. Each side now has its own sweep tracker beside its lanes (left lanes 0 to 23 and 29, right lanes 24 to 28). Seed 1 now reaches 123.27 MHz, and its worst core path in the nextpnr report runs from lane 6's deskew memory into the transmitters' payload select, not through a sweep tracker.
 - Seed 4 of release 1.1 missed the board reset row by 0.26 ns, because the power-up hold sat beside the board_reset_n pad and the system PLL's lock crossed the device to it. The hold and the three synchronizer stages are pinned to tile X71/Y5, halfway between the pad and the PLL (note "Floorplan", section "Power-up reset"). The row now measures 3.65 to 4.41 ns on all four seeds against 7.99 ns.
 - The right-edge rule takes each matched cell's whole carry chain, so the carry cells that nextpnr adds and renames are constrained. The floorplan report fails on a chain cell outside its region (flow test, FLOORPLAN REPORT).
 - A seed that runs past the place-and-route limit no longer marks its folder done, so the next call runs it again.
 
 ## New miss on seed 2
 
-Seed 2, the committed seed, now misses the transmit group row by 0.07 ns (4.22 ns against 4.15 ns). Only one of its 36 endpoints is above 3.75 ns. The output select of sorter_out[2] bit 3 (two lookup tables and a PFUMX) sits at X121/Y42 while the pad's IOLOGIC is at X126/Y71, so its last route takes 2.32 ns. The right-edge region spans rows 0 to 95 and leaves the rows of each output select free. A box of a few rows around each output pad for its select would bound this route. We have not run that change.
+Seed 2, the committed seed, now misses the transmit group row by 0.07 ns (4.22 ns against 4.15 ns). The next endpoint of the row arrives 0.38 ns earlier. The output select of sorter_out[2] bit 3 (two lookup tables and a PFUMX) sits at X121/Y42 while the pad's IOLOGIC is at X126/Y71, so its last route takes 2.32 ns. The right-edge region spans rows 0 to 95 and leaves the rows of each output select free. A box of a few rows around each output pad for its select would bound this route. We have not run that change.
 
 ```
 FAIL     core_clock -> sclk_right transmit groups into the gearboxes: 36 endpoints, delay  4.22 ns (bound 4.15), skew -0.15 to -0.15 ns (limit 4.15), with skew  4.07 ns, hold side  1.72 ns  delay above 4.15 ns
@@ -37,4 +37,4 @@ Every other crossing row and every hold check passes on all four seeds. The core
 
 - Seed 2 fails the transmit group row as above, so three seeds pass and the committed seed does not.
 - The floorplan report was not run on these seeds, so the count of cells in right_edge on this netlist is not measured.
-- The worst core_clock paths of seeds 2 to 4 were not read path by path in this run.
+- Of the core_clock paths only the worst one of seed 1 was read. Those of seeds 2 to 4 were not read.
