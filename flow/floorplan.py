@@ -45,8 +45,91 @@ for name, cell in ctx.cells:
     if right_edge_cells.match(name):
         right_edge.update(carry_chain(cell))
 
+# OUTPUT PADS
+# Inside right_edge the placer may still put a gearbox's group select 30 rows from its pad, which cost
+# seed 2 the transmit group bound in run 13. Each output gearbox therefore gets a box of seven rows
+# around its pad for the select logic and held group registers that feed it alone.
+PAD_ROWS = 3
+LOGIC_ROWS = (2, 93)
+
+
+def attribute(cell, key):
+    for name, value in cell.attrs:
+        if str(name) == key:
+            return str(value)
+    return None
+
+
+def users_of(cell):
+    users = []
+    for name, info in cell.ports:
+        if info.net is not None and info.net.driver.cell is not None and info.net.driver.cell.name == cell.name:
+            for user in info.net.users:
+                if user.cell is not None:
+                    users.append(user.cell)
+    return users
+
+
+def drivers_of(cell):
+    drivers = []
+    for name, info in cell.ports:
+        if info.net is not None and info.net.driver.cell is not None and info.net.driver.cell.name != cell.name:
+            drivers.append(info.net.driver.cell)
+    return drivers
+
+
+# A cell joins a pad's cone only when the cone or the pad takes all of its combinational users, so the
+# group select registers and any decode shared between lanes stay with right_edge.
+def output_cone(gearbox):
+    cone = {}
+    for name, info in gearbox.ports:
+        if name.startswith("TXDATA") and info.net is not None:
+            driver = info.net.driver.cell
+            if driver is not None and driver.type == "TRELLIS_COMB" and right_edge_cells.match(driver.name):
+                cone[driver.name] = driver
+    pending = list(cone.values())
+    while pending:
+        current = pending.pop()
+        for driver in drivers_of(current):
+            if driver.name in cone or driver.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+                continue
+            if not right_edge_cells.match(driver.name):
+                continue
+            combinational = [user for user in users_of(driver) if user.type != "TRELLIS_FF"]
+            if all(user.name in cone or user.name == gearbox.name for user in combinational):
+                cone[driver.name] = driver
+                if driver.type == "TRELLIS_COMB":
+                    pending.append(driver)
+    return cone
+
+
+output_pads = {}
+for name, cell in ctx.cells:
+    if cell.type != "IOLOGIC":
+        continue
+    cone = output_cone(cell)
+    if not cone:
+        continue
+    site = attribute(cell, "BEL")
+    match = re.match(r"X(\d+)/Y(\d+)/", site or "")
+    if match is None:
+        raise RuntimeError(f"output gearbox {name} has no site before placement ({site})")
+    output_pads[name] = (int(match.group(2)), cone)
+
+if any(name.startswith("transmitters.") for name in right_edge) and not output_pads:
+    raise RuntimeError("no output gearbox fed by the transmitters")
+
+boxed = set()
+for name, (row, cone) in sorted(output_pads.items()):
+    region = "output_" + name.split("$")[0]
+    ctx.createRectangularRegion(region, 116, max(row - PAD_ROWS, LOGIC_ROWS[0]), 125, min(row + PAD_ROWS, LOGIC_ROWS[1]))
+    for member in cone:
+        ctx.constrainCellToRegion(member, region)
+        boxed.add(member)
+
 for name in right_edge:
-    ctx.constrainCellToRegion(name, "right_edge")
+    if name not in boxed:
+        ctx.constrainCellToRegion(name, "right_edge")
 
 # PHASE REFERENCE
 # The 40 MHz phase reference leaves the crossing PLL (X1/Y4) on fabric routing, and its sampling

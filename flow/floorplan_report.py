@@ -197,11 +197,17 @@ class Port:
         self.net = net
 
 
+# nextpnr's attribute map yields pairs when iterated.
+class Attributes(dict):
+    def __iter__(self):
+        return iter(list(self.items()))
+
+
 class Cell:
     def __init__(self, name, kind, pins):
         self.name = name
         self.type = kind
-        self.attrs = {}
+        self.attrs = Attributes()
         self.ports = []
         self.pins = pins
 
@@ -227,6 +233,9 @@ class Region:
         return (x0 <= x <= x1 and y0 <= y <= y1) or (x, y) in self.tiles
 
 
+PACKED_SITES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC")
+
+
 class Context:
     def __init__(self, cells, names_of_bit, sites, names):
         self.pins = {}
@@ -238,6 +247,9 @@ class Context:
         nets = {}
         for name, cell in cells.items():
             stand_in = Cell(names.get(name, name), cell["type"], self.pins)
+            # The packer places the I/O cells from the LPF, so the floorplan sees their sites.
+            if cell["type"] in PACKED_SITES and "NEXTPNR_BEL" in cell.get("attributes", {}):
+                stand_in.attrs["BEL"] = cell["attributes"]["NEXTPNR_BEL"]
             self.cells.append((stand_in.name, stand_in))
             for port, connection in cell.get("connections", {}).items():
                 for bit in connection:
