@@ -225,8 +225,8 @@ test:
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
 	grep -Eq '^clocks\.right_grid\.reference_sample_TRELLIS_FF_Q +X2/Y7/SLICEA\.FF0 +X2/Y7/SLICEA\.FF0 +0 ' $(BUILD)/test/floorplan.rst
 	grep -Eq '^resets\.power_up_hold_LUT4_Z +X71/Y5/SLICED\.K0 +X71/Y5/SLICED\.K0 +3 ' $(BUILD)/test/floorplan.rst
-	grep -Eq '^right_edge +116-125 +0-95 +none +4 +3 +1 +0 ' $(BUILD)/test/floorplan.rst
-	grep -Eq '^output_sorter_out\[2\] +116-125 +68-74 +none +2 +1 +1 +0 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^right_edge +116-125 +0-95 +none +5 +3 +2 +0 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^output_sorter_out\[2\] +116-125 +67-75 +none +1 +1 +0 +0 ' $(BUILD)/test/floorplan.rst
 	sed 's|X124/Y72/SLICEA.K0|X121/Y42/SLICEA.K0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_select_far.json
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_select_far.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_select_far.json --output $(BUILD)/test/floorplan.rst
@@ -267,7 +267,7 @@ test:
 		$(BUILD)/test/floorplan_no_hold.txt
 	sed 's|"transmitters.select_LUT4_Z"|"$$nextpnr_CCU2C_9$$CCU2_COMB0"|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_renamed.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_renamed.json --output $(BUILD)/test/floorplan.rst
-	grep -Eq '^right_edge +116-125 +0-95 +none +3 +2 +1 +1 ' $(BUILD)/test/floorplan.rst
+	grep -Eq '^right_edge +116-125 +0-95 +none +4 +2 +2 +1 ' $(BUILD)/test/floorplan.rst
 	grep -qF '$$nextpnr_CCU2C_9$$CCU2_COMB0 drives transmitters.select but is not constrained' $(BUILD)/test/floorplan.rst
 	sed 's|X120/Y23/SLICEB.K0|X60/Y23/SLICEB.K0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_chain_out.json
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_chain_out.json

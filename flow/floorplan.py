@@ -47,9 +47,11 @@ for name, cell in ctx.cells:
 
 # OUTPUT PADS
 # Inside right_edge the placer may still put a gearbox's group select 30 rows from its pad, which cost
-# seed 2 the transmit group bound in run 13. Each output gearbox therefore gets a box of seven rows
-# around its pad for the select logic and held group registers that feed it alone.
-PAD_ROWS = 3
+# seed 2 the transmit group bound in run 13. Each output gearbox therefore gets a box of nine rows
+# around its pad for the select logic that feeds it alone. The held group registers stay with
+# right_edge, because flip-flops in small boxes stalled the static placer's strict legalisation on all
+# four seeds, as the phase-reference box did in run 10.
+PAD_ROWS = 4
 LOGIC_ROWS = (2, 93)
 
 
@@ -78,8 +80,8 @@ def drivers_of(cell):
     return drivers
 
 
-# A cell joins a pad's cone only when the cone or the pad takes all of its combinational users, so the
-# group select registers and any decode shared between lanes stay with right_edge.
+# A lookup table joins a pad's cone only when the cone or the pad takes all of its users, so any decode
+# shared between lanes stays with right_edge.
 def output_cone(gearbox):
     cone = {}
     for name, info in gearbox.ports:
@@ -91,15 +93,11 @@ def output_cone(gearbox):
     while pending:
         current = pending.pop()
         for driver in drivers_of(current):
-            if driver.name in cone or driver.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+            if driver.name in cone or driver.type != "TRELLIS_COMB" or not right_edge_cells.match(driver.name):
                 continue
-            if not right_edge_cells.match(driver.name):
-                continue
-            combinational = [user for user in users_of(driver) if user.type != "TRELLIS_FF"]
-            if all(user.name in cone or user.name == gearbox.name for user in combinational):
+            if all(user.name in cone or user.name == gearbox.name for user in users_of(driver)):
                 cone[driver.name] = driver
-                if driver.type == "TRELLIS_COMB":
-                    pending.append(driver)
+                pending.append(driver)
     return cone
 
 
