@@ -1,7 +1,8 @@
 BUILD ?= ../../../build/top
 SOURCES := timing_unit_tb.sv ../timing_unit.v
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module timing_unit_tb
-GUARD_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module guard_tb -y .. -y ../../top
+GUARD_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module guard_tb -y .. -y ../../top \
+	+incdir+../../../sim/checks
 GUARD := $(BUILD)/guard
 
 .PHONY: test guard-figures
@@ -30,10 +31,10 @@ guard-figures: $(GUARD)/Vguard_tb
 $(BUILD)/timing/Vtiming_unit_tb: $(SOURCES)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/timing $(SOURCES)
 
-$(GUARD)/Vguard_tb: guard_tb.sv ../clock_monitor.v ../../top/board_resets.v
+$(GUARD)/Vguard_tb: guard_tb.sv ../../../sim/checks/planted_checks.svh ../clock_monitor.v ../../top/board_resets.v
 	mkdir -p $(@D)
 	verilator $(GUARD_FLAGS) -Mdir $(@D) guard_tb.sv
 
-$(BUILD)/guard_wide/Vguard_tb: guard_tb.sv ../clock_monitor.v ../../top/board_resets.v
+$(BUILD)/guard_wide/Vguard_tb: guard_tb.sv ../../../sim/checks/planted_checks.svh ../clock_monitor.v ../../top/board_resets.v
 	mkdir -p $(@D)
 	verilator $(GUARD_FLAGS) -GMONITOR_BAND_LOW=38999 -GMONITOR_BAND_HIGH=41001 -Mdir $(@D) guard_tb.sv

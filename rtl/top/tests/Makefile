@@ -5,7 +5,8 @@ MODELS := $(addprefix $(ROOT)/sim/ecp5/,ehxplll.v clkdivf.v eclksyncb.v eclkbrid
 BENCH := clocking_tb.sv delayed_grid.sv
 SOURCES := $(BENCH) $(RTL) $(MODELS)
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module clocking_tb
-STRETCH_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module stretch_tb -y $(ROOT)/rtl/top -y $(ROOT)/rtl/ethernet
+STRETCH_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module stretch_tb -y $(ROOT)/rtl/top -y $(ROOT)/rtl/ethernet \
+	+incdir+$(ROOT)/sim/checks
 STRETCH := $(BUILD)/stretch
 LATE_RIGHT := +clkdivf_late=clocking_tb.dut.right_divider
 
@@ -81,10 +82,12 @@ $(BUILD)/clocking_scanless/Vclocking_tb: $(SOURCES) $(BUILD)/grid/crossing_grid.
 	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(filter-out %/divider_restart.v,$(SOURCES)) $(BUILD)/grid/crossing_grid.v \
 		$(BUILD)/restart_scanless/divider_restart.v
 
-$(STRETCH)/Vstretch_tb: stretch_tb.sv $(ROOT)/rtl/top/board_resets.v $(ROOT)/rtl/ethernet/mdio_master.v
+$(STRETCH)/Vstretch_tb: stretch_tb.sv $(ROOT)/sim/checks/planted_checks.svh $(ROOT)/rtl/top/board_resets.v \
+		$(ROOT)/rtl/ethernet/mdio_master.v
 	mkdir -p $(@D)
 	verilator $(STRETCH_FLAGS) -Mdir $(@D) stretch_tb.sv
 
-$(BUILD)/stretch_short/Vstretch_tb: stretch_tb.sv $(ROOT)/rtl/top/board_resets.v $(ROOT)/rtl/ethernet/mdio_master.v
+$(BUILD)/stretch_short/Vstretch_tb: stretch_tb.sv $(ROOT)/sim/checks/planted_checks.svh $(ROOT)/rtl/top/board_resets.v \
+		$(ROOT)/rtl/ethernet/mdio_master.v
 	mkdir -p $(@D)
 	verilator $(STRETCH_FLAGS) -GDEVICE_STRETCH=199 -Mdir $(@D) stretch_tb.sv

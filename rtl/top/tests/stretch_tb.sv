@@ -105,34 +105,14 @@ module stretch_tb #(
     end
 
     // CHECKS
-    // With +plant every check expects a wrong value, and each of them must then fail.
-    bit plant;
-    integer passed = 0;
-    integer failed = 0;
-
-    task automatic check(input string name, input bit condition);
-        if (condition) begin
-            passed = passed + 1;
-            $display("PASS %s", name);
-        end else begin
-            failed = failed + 1;
-            $display("FAIL %s", name);
-        end
-    endtask
-
-    function automatic bit equal(input longint observed, input longint expected);
-        return observed == expected + longint'(plant);
-    endfunction
-
-    function automatic bit state(input bit observed, input bit expected);
-        return observed == (expected ^ plant);
-    endfunction
+    `include "planted_checks.svh"
 
     function automatic integer cycles(input realtime span);
         return integer'(span / SYSTEM_PERIOD);
     endfunction
 
-    // MDC runs during the wait. The first frame starts on an MDC period boundary, which may add up to one period to the wait.
+    // MDC runs during the wait. The first frame starts on an MDC period boundary, which may add up
+    // to one period to the wait.
     function automatic bit start_in_time(input integer wait_cycles);
         if (plant)
             return wait_cycles < STARTUP;
@@ -262,7 +242,6 @@ module stretch_tb #(
 
     // RUN
     initial begin
-        plant = $test$plusargs("plant");
         power_up();
         short_pulse();
         system_resets();
