@@ -411,3 +411,61 @@ The first run of these checks found three differences between the RTL and the in
 We did not check phase steps through phase_start and phase_steps, a restart during which the crossing PLL loses lock, or the time-out at the build's 1,024 cycles.
 
 The PLL model follows the measured input period and re-aligns its outputs on every input edge. It takes phase = CPHASE - (DIV - 1) + FPHASE / 8 VCO periods, which is our reading of the primitive and is assumed, not measured. The grid's fixed phase must be confirmed on hardware.
+
+Guard and stretch benches
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more benches drive the ports of the modules and judge them against the specification alone. Each check prints PASS or FAIL with its name. A run with +plant makes every check expect a wrong value, and make test fails unless each check that passed then fails. Each bench also has a planted build with one DUT parameter moved by one.
+
+=================================== ================================================ ===================================================
+Bench                               Device                                           Planted build
+=================================== ================================================ ===================================================
+rtl/timing/tests/guard_tb.sv        clock_monitor and board_resets, 62 ms simulated  band of 38,999 to 41,001 counts, both outside edge
+                                                                                     checks fail
+rtl/top/tests/stretch_tb.sv         board_resets and mdio_master, PHY_RESET_CYCLES   stretch of 199 cycles, the five stretch checks fail
+                                    200 and STARTUP_CYCLES 500
+=================================== ================================================ ===================================================
+
+The guard bench steps the crossing clock at the meter's window ends, which it takes from the system reset release. An edge count is run a hundredth of a count away from the band edge, so each window measures exactly the count under test.
+
+============================================================================ ============================================
+Check                                                                        Result
+============================================================================ ============================================
+released after configuration, first trip at the first measurement            pass
+first measurement 1 ms after the system reset release                        pass, 1,000,000 ns
+one measurement outside trips, one inside does not release                   pass
+two successive measurements inside release, the core follows                 pass
+an inside measurement between outside ones does not release                  pass
+39,000 and 41,000 counts inside, 38,999 and 41,001 counts outside            pass
+trip 1 to 2 ms after a step out of the band                                  pass, 1.000 and 1.990 ms
+release 2 to 3 ms after a step into the band                                 pass, 2.000 and 2.990 ms
+a stop of 20 us does not trip, a stop of 30 us or longer trips               pass
+trip with a clock loss holds the core until two measurements inside          pass, 2.900 ms after the clock returned
+verdict, in-band count and last measurement kept through a system reset      pass
+the same through board_reset_n                                               pass
+meter window restarts at the system reset release                            pass
+core soft reset while tripped ends with the core held                        pass
+guard off releases at once and stays off through measurements and resets     pass
+guard written back arms for the next measurement                             pass, trips at the next window end
+core hold follows the verdict                                                pass
+============================================================================ ============================================
+
+The stretch bench measures at the pins, from the fall of power_up_reset to the rise of phy_reset_n and from there to the first frame's mdio_enable.
+
+============================================================================ ============================================
+Check                                                                        Result
+============================================================================ ============================================
+PHY reset held while the system PLL is unlocked                              pass
+stretch of exactly PHY_RESET_CYCLES after the power-up release               pass, 200 cycles
+MDIO start-up waits its cycles from the end of the stretch                   pass, first frame after 513 cycles
+one-cycle board_reset_n pulse gives the whole stretch and the whole wait     pass
+system resets during the stretch and the wait change neither                 pass
+board_reset_n pulse restarts the stretch and the MDIO start-up               pass
+system PLL loss holds the PHY reset and restarts the stretch                 pass
+PHY reset low while the power-up reset is asserted                           pass
+no MDIO frame before the wait ends                                           pass, MDC runs during the wait
+============================================================================ ============================================
+
+The specification gives a trip 1 to 2 ms and a release 2 to 3 ms after a step. These hold only while the window that holds the step stays on the old side of the band. A step of 40,000 to 45,000 counts 0.5 ms into a window trips after 0.50 ms, a step of 41,500 to 40,000 counts there releases after 1.50 ms, and a clock that returns at 40 MHz 5 us into a window releases after 1.995 ms. These three checks run only in make unit-guard-figures, which fails.
+
+We did not check that the register bus keeps CLOCK_GUARD through resets, the guard during a phase-reference scan, or PHY_RESET_CYCLES and the start-up wait at their board values.
