@@ -305,7 +305,7 @@ The plan of the charge-dependent M1 and M2 windows was reviewed, with the requir
      - Model unit tests, slice unit test of the charge windows, case charge_window_non_covering
      - Pass in the release 1.1 run. The model's unit test and the engine bench's hand case give the wrapped index 0, and in charge_window_non_covering the sent candidates keep 4,960 hits outside their window, 1,893 with a wrapped index, every crossing matching the model
 
-The reviewer also found sound the release 1.0 results with CHARGE_WINDOWS zero, the nearest hit in each set's window for covering windows, indices of 5 and 4 bits and a 13-bit address with the shared widths, a span that fits the search vectors at every field limit, and the latency sums of 45 cycles from the reference time, 47.5 of 48 cycles from the latest front-end bit and 18 cycles in the trigger path with 9 in the slice.
+The review also found sound the release 1.0 results with CHARGE_WINDOWS zero, the nearest hit in each set's window for covering windows, indices of 5 and 4 bits and a 13-bit address with the shared widths, a span that fits the search vectors at every field limit, and the latency sums of 45 cycles from the reference time, 47.5 of 48 cycles from the latest front-end bit and 18 cycles in the trigger path with 9 in the slice.
 
 Review of the operation hardening
 ---------------------------------
@@ -353,7 +353,7 @@ Release 1.2 masks and counts bad lanes on the board, guards the crossing clock's
      - Case with a soft reset while the guard is tripped, clock monitor unit test
      - Not run yet
 
-The reviewer also found sound a tracker per side, which waits at most 13 cycles for a judgement (3 on the right) against 27 cycles between a lane's judgements, the zeroing in the capture stage, which keeps the early tap and the latency of 45 cycles, the deskew lag taken again at the BC0 that completes a relock with the fast-command read slot unchanged, the band of 39.0 to 41.0 MHz, which holds 40.083 MHz and lies below 42.96 MHz, the guard joining the reset row of the PLL lock, and about 20 to 25 LUT4 per lane with the device at 67 %.
+The review also found sound a tracker per side, which waits at most 13 cycles for a judgement (3 on the right) against 27 cycles between a lane's judgements, the zeroing in the capture stage, which keeps the early tap and the latency of 45 cycles, the deskew lag taken again at the BC0 that completes a relock with the fast-command read slot unchanged, the band of 39.0 to 41.0 MHz, which holds 40.083 MHz and lies below 42.96 MHz, the guard joining the reset row of the PLL lock, and about 20 to 25 LUT4 per lane with the device at 67 %.
 
 Runs
 ----

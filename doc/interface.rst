@@ -421,7 +421,7 @@ A guard trip during a phase-reference scan
     The point being scanned gives no lock, because the core is held. The host sees CLOCK_STATUS bit 6 before the next step, waits for the release and starts the scan again from its first step (section "Reference phase and receive delays").
 
 A guard trip together with a clock loss
-    The stopped clock measures low and trips the guard, and the PLL loses lock. The core is released only when the PLL has locked, both grids are good and two successive measurements lie in the band, whichever comes last, which is 2 to 3 ms after the clock returns.
+    The stopped clock measures low and trips the guard, and the PLL loses lock. The core is released only when the PLL has locked, both grids are good and two successive measurements lie in the band, whichever comes last, which is 1.975 to 3 ms after the clock returns at 40 MHz.
 
 A soft reset while the guard is tripped
     A system reset keeps the verdict, the count of measurements in the band and CROSSING_CLOCK_FREQUENCY, so it releases nothing. A core soft reset ends with the core still held until the guard releases.

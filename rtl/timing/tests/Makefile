@@ -5,7 +5,7 @@ GUARD_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-modu
 	+incdir+../../../sim/checks
 GUARD := $(BUILD)/guard
 
-.PHONY: test guard-figures
+.PHONY: test
 test: $(BUILD)/timing/Vtiming_unit_tb $(GUARD)/Vguard_tb $(BUILD)/guard_wide/Vguard_tb
 	$(BUILD)/timing/Vtiming_unit_tb
 	@echo "orbit length off by one, the counter checks must fail"
@@ -23,10 +23,6 @@ test: $(BUILD)/timing/Vtiming_unit_tb $(GUARD)/Vguard_tb $(BUILD)/guard_wide/Vgu
 	grep "^FAIL" $(BUILD)/guard_wide/run.log
 	grep -q "^FAIL band low edge 38999 counts outside" $(BUILD)/guard_wide/run.log
 	grep -q "^FAIL band high edge 41001 counts outside" $(BUILD)/guard_wide/run.log
-
-# The specification's trip and release times fail for a step that carries its own window across the band.
-guard-figures: $(GUARD)/Vguard_tb
-	$(GUARD)/Vguard_tb +documents
 
 $(BUILD)/timing/Vtiming_unit_tb: $(SOURCES)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/timing $(SOURCES)

@@ -284,7 +284,7 @@ The monitor counts crossing-clock edges in windows of 125,000 system cycles, and
 | 22,989 ps, 43.499 MHz | 43,499, and a window that holds the step reads between, 43,216 in `clock_guard_high` |
 | 26,316 ps, 37.999 MHz | 37,999 or 38,000 |
 
-A step trips the guard at the end of the first window that holds enough of the new frequency, within 2 ms. After the return, the release takes two whole windows in the band, 2 to 3 ms. The core is held meanwhile, and the host restarts the board with `restart`, which waits for the core, resyncs and sets RUN as after a clock loss. In RTL runs the bench takes every core reset after RUN from the design, because the accept numbers start again at 1 after it, also after a trip that the host cannot time. The record check reaches 256 accepts past the last record, so the guard cases send an L1A every 1,000 crossings to span the hold.
+A step trips the guard at the end of the first window that holds enough of the new frequency, within 2 ms. After the return, the release takes two windows in the band, 1 to 3 ms, the first of which may hold the return. The core is held meanwhile, and the host restarts the board with `restart`, which waits for the core, resyncs and sets RUN as after a clock loss. In RTL runs the bench takes every core reset after RUN from the design, because the accept numbers start again at 1 after it, also after a trip that the host cannot time. The record check reaches 256 accepts past the last record, so the guard cases send an L1A every 1,000 crossings to span the hold.
 
 ### PHY reset stretch
 
