@@ -41,6 +41,7 @@ module guard_tb #(
     logic system_lock = 1'b0;
     logic crossing_lock = 1'b1;
     logic grid_good = 1'b1;
+    logic right_grid_good = 1'b1;
     logic guard_off = 1'b0;
     logic [3:0] soft_reset = 4'd0;
 
@@ -73,7 +74,7 @@ module guard_tb #(
         .system_lock          (system_lock),
         .crossing_lock_system (crossing_lock),
         .grid_good            (grid_good),
-        .right_grid_good      (grid_good),
+        .right_grid_good      (right_grid_good),
         .guard_tripped        (guard_tripped),
         .soft_reset           (soft_reset),
         .phy_a_rx_present     (1'b1),
@@ -364,6 +365,7 @@ module guard_tb #(
         // The PLL loses lock and the grids fail with the clock, and come back before the guard releases.
         crossing_lock = 1'b0;
         grid_good = 1'b0;
+        right_grid_good = 1'b0;
         #(2.0 * MILLISECOND);
         align;
         #(100.0 * MICROSECOND);
@@ -374,6 +376,7 @@ module guard_tb #(
         crossing_lock = 1'b1;
         #(50.0 * MICROSECOND);
         grid_good = 1'b1;
+        right_grid_good = 1'b1;
         lost = 0.0;
         wait_guard(1'b0, 4.0 * MILLISECOND);
         lost = !guard_tripped ? release_time - back : 0.0;
@@ -468,6 +471,38 @@ module guard_tb #(
         measure(40000.0);
     endtask
 
+    // OTHER HOLDS
+    // The guard joins the core hold beside the PLL lock and both grid verdicts, so each of those must
+    // still hold the core alone while the guard is released.
+    task automatic hold_alone(input integer source, output bit held, output bit freed);
+        @(posedge system_clock);
+        case (source)
+            0: crossing_lock <= 1'b0;
+            1: grid_good <= 1'b0;
+            default: right_grid_good <= 1'b0;
+        endcase
+        #(20.0 * MICROSECOND);
+        held = core_reset;
+        @(posedge system_clock);
+        crossing_lock <= 1'b1;
+        grid_good <= 1'b1;
+        right_grid_good <= 1'b1;
+        #(20.0 * MICROSECOND);
+        freed = !core_reset;
+    endtask
+
+    task automatic other_holds;
+        bit held;
+        bit freed;
+
+        hold_alone(0, held, freed);
+        check("crossing PLL unlocked alone holds the core", state(held && freed && !guard_tripped, 1'b1));
+        hold_alone(1, held, freed);
+        check("left grid verdict alone holds the core", state(held && freed && !guard_tripped, 1'b1));
+        hold_alone(2, held, freed);
+        check("right grid verdict alone holds the core", state(held && freed && !guard_tripped, 1'b1));
+    endtask
+
     // STEPS INSIDE A WINDOW
     // A step that carries its own window across the band trips or releases one window early.
     task automatic window_steps;
@@ -522,6 +557,7 @@ module guard_tb #(
             reset_keeps(1'b1);
             soft_core();
             guard_switch();
+            other_holds();
             window_steps();
             check("core hold follows the verdict", equal(hold_misses, 0));
         end
