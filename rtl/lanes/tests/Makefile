@@ -11,11 +11,13 @@ RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v $(ROOT)/rt
 MODELS := $(ROOT)/sim/ecp5/delayf.v $(ROOT)/sim/ecp5/iddrx2f.v $(ROOT)/sim/ecp5/oddrx2f.v
 BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
+CHECKS_BINARY := $(BUILD)/word_checks/Vtb_word_checks
 
-.PHONY: test lint plant synth breakdown four-state ooc ooc-all clean
+.PHONY: test lint plant word-checks synth breakdown four-state ooc ooc-all clean
 
-test: lint $(BINARY)
+test: lint $(BINARY) $(CHECKS_BINARY)
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
+	$(MAKE) word-checks
 	$(MAKE) plant
 	$(MAKE) four-state
 
@@ -23,6 +25,27 @@ $(BINARY): $(RTL) $(MODELS) $(BENCH) lint.vlt
 	mkdir -p $(BUILD)/tb
 	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_lanes -Mdir $(BUILD)/tb lint.vlt $(MODELS) $(RTL) $(BENCH)
+
+$(CHECKS_BINARY): $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lint.vlt
+	mkdir -p $(BUILD)/word_checks
+	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_word_checks -Mdir $(BUILD)/word_checks lint.vlt $(MODELS) \
+	    $(filter-out %/lane_transmitters.v,$(RTL)) tb_word_checks.sv
+
+# The word checks run once as they are and once planted, side by side. The planted run expects every
+# flipped word as it was sent and every count, tap, offset and delay one off, so each of its checks must fail.
+word-checks: $(CHECKS_BINARY)
+	@$(CHECKS_BINARY) +timing=$(CASES)/lane_timing.txt > $(BUILD)/word_checks.log 2>&1 & plain=$$!; \
+	$(CHECKS_BINARY) +plant +timing=$(CASES)/lane_timing.txt > $(BUILD)/word_checks_plant.log 2>&1 & planted=$$!; \
+	wait $$plain; status=$$?; wait $$planted; \
+	grep -E "^(PASS|FAIL) |passed" $(BUILD)/word_checks.log; \
+	sed -n "s/^\(PASS\|FAIL\) //p" $(BUILD)/word_checks.log > $(BUILD)/word_checks.names; \
+	test -s $(BUILD)/word_checks.names || { echo "word checks gave no result"; exit 1; }; \
+	while read -r name; do \
+	    grep -qxF "FAIL $$name" $(BUILD)/word_checks_plant.log || { echo "planted run passed: $$name"; status=1; }; \
+	done < $(BUILD)/word_checks.names; \
+	[ $$status -eq 0 ] && echo "every word check failed in the planted run"; \
+	exit $$status
 
 lint:
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v \

@@ -1,0 +1,1074 @@
+// Word checks after lock, the error limit and the requests that meet it, seen at the receivers' ports.
+`timescale 1ps/1ps
+
+module tb_word_checks;
+
+    localparam real    UI = 25000.0 / 12.0;
+    localparam integer ORBIT = 1000;
+    localparam integer LANES = 30;
+    localparam integer FAST = 29;
+    localparam integer DWELL = 4;
+    localparam integer SEARCH_DELAY = 5;
+    localparam integer NEIGHBOR_START_UI = 24;
+    localparam real    ODDR_DELAY_PS = 100.0;
+    localparam integer LIMIT = 8;
+    localparam integer SCAN_LIMIT = 10;
+    localparam integer SWEEP_CROSSINGS = 384 * DWELL;
+    localparam integer RETURN_CROSSINGS = SWEEP_CROSSINGS + 2 * ORBIT + 100;
+    localparam integer COUNTER_CROSSINGS = 11;
+    localparam real    TRIP_WINDOW_UI = 36.0;
+    localparam integer LIMIT_CYCLES = 6;
+    localparam integer RELOCK_CYCLES = 3;
+    localparam integer ACTIVE_AFTER_LOCK_CYCLES = 12;
+
+    localparam logic [11:0] PAYLOAD_FLIP = 12'h008;
+    localparam logic [11:0] FRAME_FLIP = 12'h400;
+    localparam logic [11:0] FRAME_PARITY_FLIP = 12'hC00;
+    localparam logic [11:0] PARITY_FLIP = 12'h800;
+    localparam logic [11:0] DOUBLE_FLIP = 12'h011;
+
+    real    offset_ps [0:LANES-1];
+    real    cable_ps [0:4];
+    real    right_phase_ps = 700.0;
+    integer host_read_slot [0:LANES-1];
+    bit     plant;
+    integer plant_offset;
+
+    // CLOCKS AND GRID
+    logic core_clock = 1'b0;
+    logic eclk_left = 1'b0;
+    logic eclk_right = 1'b0;
+    logic sclk_right = 1'b0;
+
+    function automatic longint edge_time(longint k, real phase);
+        return longint'(k * UI + phase + 0.5);
+    endfunction
+
+    initial begin : left_clocks
+        longint k;
+        for (k = 12; ; k++) begin
+            #(edge_time(k, 0.0) - $time);
+            eclk_left = k % 2 == 0;
+            if (k % 4 == 0)
+                core_clock = 1'b1;
+            else if (k % 4 == 2)
+                core_clock = 1'b0;
+        end
+    end
+
+    initial begin : right_clocks
+        longint k;
+        for (k = 12; ; k++) begin
+            #(edge_time(k, right_phase_ps) - $time);
+            eclk_right = k % 2 == 0;
+            if (k % 4 == 0)
+                sclk_right = 1'b1;
+            else if (k % 4 == 2)
+                sclk_right = 1'b0;
+        end
+    end
+
+    logic [1:0] slot = 2'd2;
+    logic [1:0] slot_right = 2'd2;
+    longint     grid_crossing = 0;
+    longint     cycle = 0;
+
+    always @(posedge core_clock) begin
+        cycle <= cycle + 1;
+        slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
+        if (slot == 2'd2)
+            grid_crossing <= grid_crossing + 1;
+    end
+
+    always @(posedge sclk_right)
+        slot_right <= slot_right == 2'd2 ? 2'd0 : slot_right + 2'd1;
+
+    // DEVICE UNDER TEST
+    logic         core_reset = 1'b1;
+    logic         right_reset = 1'b1;
+    logic [23:0]  frontend_lane;
+    logic [4:0]   neighbor_lane;
+    logic         fast_command_lane;
+    logic [1:0]   grid_slot = 2'd0;
+    logic [11:0]  reference_crossing = 12'd0;
+    logic         counter_set = 1'b0;
+    logic         resync = 1'b0;
+    logic [59:0]  read_slot = 60'd0;
+    logic [29:0]  relock = 30'd0;
+    logic [11:0]  lane_error_limit = 12'd2047;
+    logic         run = 1'b0;
+    logic [4:0]   lane_select = 5'd0;
+    logic [2:0]   lane_register = 3'd0;
+    logic [31:0]  lane_read_data;
+    logic [239:0] early_pads;
+    logic         early_bc0;
+    logic [239:0] search_pads;
+    logic [29:0]  upper_border;
+    logic [19:0]  lower_border;
+    logic         search_bc0;
+    logic [9:0]   fast_command_word;
+    logic         fast_command_valid;
+    logic         fast_command_bc0_marker;
+    logic         fast_command_failed;
+    logic         fast_command_past_limit;
+    logic [29:0]  lane_locked;
+    logic [29:0]  lane_active;
+
+    lane_receivers receivers (
+        .core_clock(core_clock),
+        .core_reset(core_reset),
+        .eclk_left(eclk_left),
+        .eclk_right(eclk_right),
+        .sclk_right(sclk_right),
+        .right_reset(right_reset),
+        .frontend_lane(frontend_lane),
+        .neighbor_lane(neighbor_lane),
+        .fast_command_lane(fast_command_lane),
+        .slot(slot),
+        .grid_slot(grid_slot),
+        .slot_right(slot_right),
+        .reference_crossing(reference_crossing),
+        .counter_set(counter_set),
+        .resync(resync),
+        .orbit_length(12'(ORBIT)),
+        .lane_mask(30'd0),
+        .read_slot(read_slot),
+        .relock(relock),
+        .eye_dwell(16'(DWELL)),
+        .neighbor_read_delay(3'(SEARCH_DELAY)),
+        .lane_error_limit(lane_error_limit),
+        .run(run),
+        .counter_clear(1'b0),
+        .lane_select(lane_select),
+        .lane_register(lane_register),
+        .lane_read_data(lane_read_data),
+        .early_pads(early_pads),
+        .early_bc0(early_bc0),
+        .search_pads(search_pads),
+        .upper_border(upper_border),
+        .lower_border(lower_border),
+        .search_bc0(search_bc0),
+        .fast_command_word(fast_command_word),
+        .fast_command_valid(fast_command_valid),
+        .fast_command_bc0_marker(fast_command_bc0_marker),
+        .fast_command_failed(fast_command_failed),
+        .fast_command_past_limit(fast_command_past_limit),
+        .lane_locked(lane_locked),
+        .lane_active(lane_active)
+    );
+
+    // RESULTS
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic check(input string name, input bit condition);
+        if (condition) begin
+            passed++;
+            $display("PASS %s", name);
+        end else begin
+            failed++;
+            $display("FAIL %s", name);
+        end
+    endtask
+
+    // LINK WORDS
+    function automatic int unsigned crossing_of(longint n);
+        longint q;
+        q = n % ORBIT;
+        return int'(q < 0 ? q + ORBIT : q);
+    endfunction
+
+    // Nearest absolute crossing
+    function automatic longint absolute_of(int unsigned counter, longint near);
+        longint delta;
+        delta = longint'(crossing_of(near)) - longint'(counter);
+        if (delta > ORBIT / 2)
+            delta -= ORBIT;
+        else if (delta < -(ORBIT / 2))
+            delta += ORBIT;
+        return near - delta;
+    endfunction
+
+    // BC0, L1A and spy trigger
+    function automatic logic [9:0] payload_of(int lane, int unsigned crossing);
+        logic [31:0] mixed;
+        if (lane == FAST)
+            return {6'd0, crossing % 11 == 7, crossing % 5 == 2, 1'b0, crossing == 0};
+        mixed = crossing * 32'd2246822519 + lane * 32'd3266489917;
+        return mixed[25:16] ^ mixed[9:0];
+    endfunction
+
+    function automatic logic [11:0] link_word(logic [9:0] payload, logic frame, logic bc0);
+        return {^{frame, payload} ^ !bc0, frame, payload};
+    endfunction
+
+    // Flips that fail a word
+    function automatic bit fails(logic [11:0] flip);
+        return flip[10] || ^flip;
+    endfunction
+
+    logic [11:0] flips [0:LANES-1][longint];
+
+    function automatic logic [11:0] flip_of(int lane, longint n);
+        return flips[lane].exists(n) ? flips[lane][n] : 12'd0;
+    endfunction
+
+    // The planted run expects every word as it was sent before the flips.
+    function automatic logic [9:0] expected_of(int lane, longint n);
+        logic [11:0] flip;
+        flip = plant ? 12'd0 : flip_of(lane, n);
+        if (fails(flip))
+            return 10'd0;
+        return payload_of(lane, crossing_of(n)) ^ flip[9:0];
+    endfunction
+
+    // SERIAL DRIVERS
+    logic pad [0:LANES-1];
+
+    generate
+        for (genvar k = 0; k < 24; k++) begin : frontend_pads
+            assign frontend_lane[k] = pad[k];
+        end
+        for (genvar k = 0; k < 5; k++) begin : neighbor_pads
+            assign neighbor_lane[k] = pad[24 + k];
+        end
+    endgenerate
+    assign fast_command_lane = pad[FAST];
+
+    task automatic drive_lane(int lane);
+        logic [11:0] word;
+        for (longint n = 0; ; n++) begin
+            word = link_word(payload_of(lane, crossing_of(n)), n[0], crossing_of(n) == 0) ^ flip_of(lane, n);
+            for (int j = 0; j < 12; j++) begin
+                longint t;
+                t = longint'((12.0 * n + j) * UI + offset_ps[lane] + 0.5);
+                if (t > $time)
+                    #(t - $time);
+                pad[lane] = word[j];
+            end
+        end
+    endtask
+
+    function automatic real word_end_ps(int lane, longint n);
+        return (12.0 * n + 12.0) * UI + offset_ps[lane];
+    endfunction
+
+    // GRID AND COUNTER STAND-IN
+    bit armed = 1'b1;
+
+    always @(posedge core_clock) begin
+        grid_slot <= 2'((int'(slot) + 5 - host_read_slot[FAST]) % 3);
+        if (grid_slot == 2'd2) begin
+            reference_crossing <= reference_crossing == 12'(ORBIT - 1) ? 12'd0 : reference_crossing + 12'd1;
+            if (armed && fast_command_valid && fast_command_word[0]) begin
+                reference_crossing <= 12'd0;
+                counter_set <= 1'b1;
+                armed <= 1'b0;
+            end
+        end
+        if (resync) begin
+            counter_set <= 1'b0;
+            armed <= 1'b1;
+        end
+    end
+
+    // DATA CHECK
+    bit          checking = 1'b0;
+    logic [29:0] must_active = 30'd0;
+    logic [11:0] search_reference = 12'd0;
+    bit          search_set = 1'b0;
+    integer      lane_errors [0:LANES-1];
+    integer      early_zeros [0:LANES-1];
+    integer      search_zeros [0:LANES-1];
+    integer      passing_flips [0:LANES-1];
+    integer      dropped_commands = 0;
+    integer      compared_crossings = 0;
+
+    task automatic compare_word(input int lane, input logic [9:0] seen, input longint n, input bit early);
+        logic [9:0] expected;
+        logic [11:0] flip;
+        expected = lane_active[lane] ? expected_of(lane, n) : 10'd0;
+        flip = flip_of(lane, n);
+        if (seen != expected)
+            lane_errors[lane]++;
+        else if (lane_active[lane] && !plant && flip != 12'd0) begin
+            if (fails(flip) && early)
+                early_zeros[lane]++;
+            else if (fails(flip))
+                search_zeros[lane]++;
+            else
+                passing_flips[lane]++;
+        end
+    endtask
+
+    always @(posedge core_clock) begin
+        if (grid_slot == 2'd0) begin
+            search_reference <= reference_crossing;
+            search_set <= counter_set;
+        end
+        if (checking && counter_set && search_set) begin : compare
+            longint early_crossing;
+            longint search_crossing;
+            early_crossing = absolute_of(int'(reference_crossing), grid_crossing);
+            search_crossing = absolute_of(crossing_of(longint'(search_reference) - SEARCH_DELAY), grid_crossing - SEARCH_DELAY);
+            if (grid_slot == 2'd1)
+                compared_crossings++;
+            for (int k = 0; k < LANES; k++)
+                if (must_active[k] && !lane_active[k])
+                    lane_errors[k]++;
+            for (int k = 0; k < 24; k++) begin
+                compare_word(k, early_pads[10 * k +: 10], early_crossing, 1'b1);
+                compare_word(k, search_pads[10 * k +: 10], search_crossing, 1'b0);
+            end
+            for (int k = 0; k < 3; k++)
+                compare_word(24 + k, upper_border[10 * k +: 10], search_crossing, 1'b0);
+            for (int k = 0; k < 2; k++)
+                compare_word(27 + k, lower_border[10 * k +: 10], search_crossing, 1'b0);
+        end
+    end
+
+    // FAST-COMMAND CHECK
+    always @(posedge core_clock)
+        if (checking && counter_set && grid_slot == 2'd2 && fast_command_valid) begin : command
+            longint n;
+            bit failing;
+            n = absolute_of(crossing_of(longint'(reference_crossing) + 1), grid_crossing);
+            failing = fails(flip_of(FAST, n));
+            if (fast_command_word != expected_of(FAST, n) || fast_command_failed != (failing && !plant))
+                lane_errors[FAST]++;
+            if (fast_command_failed)
+                dropped_commands++;
+        end
+
+    // EVENT WATCH
+    bit     watching [0:LANES-1];
+    real    fall_ps [0:LANES-1];
+    real    rise_ps [0:LANES-1];
+    real    locked_rise_ps [0:LANES-1];
+    longint lock_fall_cycle [0:LANES-1];
+    real    flag_rise_ps = -1.0;
+    longint flag_fall_cycle = -1;
+    integer flag_rises = 0;
+    logic   flag_before = 1'b0;
+
+    task automatic arm(input int lane);
+        fall_ps[lane] = -1.0;
+        rise_ps[lane] = -1.0;
+        locked_rise_ps[lane] = -1.0;
+        lock_fall_cycle[lane] = -1;
+        watching[lane] = 1'b1;
+    endtask
+
+    always @(posedge core_clock) begin
+        for (int k = 0; k < LANES; k++)
+            if (watching[k]) begin
+                if (fall_ps[k] < 0.0 && !lane_active[k])
+                    fall_ps[k] = $realtime;
+                if (lock_fall_cycle[k] < 0 && !lane_locked[k])
+                    lock_fall_cycle[k] = cycle;
+                if (fall_ps[k] >= 0.0 && rise_ps[k] < 0.0 && lane_active[k])
+                    rise_ps[k] = $realtime;
+                if (lock_fall_cycle[k] >= 0 && locked_rise_ps[k] < 0.0 && lane_locked[k])
+                    locked_rise_ps[k] = $realtime;
+            end
+        flag_before <= fast_command_past_limit;
+        if (fast_command_past_limit && !flag_before) begin
+            flag_rises++;
+            if (flag_rise_ps < 0.0)
+                flag_rise_ps = $realtime;
+        end
+        if (!fast_command_past_limit && flag_before && flag_fall_cycle < 0)
+            flag_fall_cycle = cycle;
+    end
+
+    // REGISTER ACCESS
+    typedef struct {
+        logic [31:0] status;
+        int          frame_errors;
+        int          parity_errors;
+        int          lock_losses;
+        int          word_errors;
+        int          limit_trips;
+    } lane_view;
+
+    task automatic read_register(input int lane, input int number, output logic [31:0] value);
+        @(negedge core_clock);
+        lane_select = 5'(lane);
+        lane_register = 3'(number);
+        repeat (4) @(posedge core_clock);
+        value = lane_read_data;
+    endtask
+
+    task automatic view_lane(input int lane, output lane_view view);
+        logic [31:0] value;
+        read_register(lane, 1, view.status);
+        read_register(lane, 2, value);
+        view.frame_errors = int'(value[15:0]);
+        read_register(lane, 3, value);
+        view.parity_errors = int'(value[15:0]);
+        read_register(lane, 4, value);
+        view.lock_losses = int'(value[15:0]);
+        read_register(lane, 7, value);
+        view.word_errors = int'(value[15:0]);
+        view.limit_trips = int'(value[31:16]);
+    endtask
+
+    function automatic int state_of(logic [31:0] status);
+        return int'(status[4:2]);
+    endfunction
+
+    function automatic int tap_of(logic [31:0] status);
+        return int'(status[14:8]);
+    endfunction
+
+    function automatic int lag_of(logic [31:0] status);
+        return int'(status[26:24]);
+    endfunction
+
+    // TASKS
+    task automatic finish();
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "word check test failed");
+        $finish;
+    endtask
+
+    task automatic wait_crossings(input integer crossings);
+        repeat (3 * crossings) @(posedge core_clock);
+    endtask
+
+    task automatic wait_until_crossing(input longint n);
+        while (grid_crossing < n)
+            @(posedge core_clock);
+    endtask
+
+    // Place in the next orbit
+    function automatic longint next_orbit_at(int unsigned place);
+        return (grid_crossing / ORBIT + 1) * ORBIT + place + (grid_crossing % ORBIT > ORBIT - 40 ? ORBIT : 0);
+    endfunction
+
+    function automatic int errors_of(int lanes[$]);
+        int total = 0;
+        foreach (lanes[i])
+            total += lane_errors[lanes[i]];
+        return total;
+    endfunction
+
+    task automatic wait_active(input logic [29:0] wanted, input integer crossings, output bit reached);
+        longint limit;
+        limit = grid_crossing + crossings;
+        reached = 1'b0;
+        while (grid_crossing < limit && !reached) begin
+            @(posedge core_clock);
+            reached = (lane_active & wanted) == wanted;
+        end
+    endtask
+
+    task automatic pulse_relock(input logic [29:0] lanes);
+        @(negedge core_clock);
+        relock = lanes;
+        @(negedge core_clock);
+        relock = 30'd0;
+    endtask
+
+    // Lowest tap of the scan
+    task automatic poll_taps(input int lanes[$], input integer crossings, inout int lowest[int]);
+        longint limit;
+        logic [31:0] value;
+        limit = grid_crossing + crossings;
+        while (grid_crossing < limit)
+            foreach (lanes[i]) begin
+                read_register(lanes[i], 1, value);
+                if (state_of(value) == 1 && tap_of(value) < lowest[lanes[i]])
+                    lowest[lanes[i]] = tap_of(value);
+            end
+    endtask
+
+    task automatic wait_returned(input int lanes[$], input longint limit);
+        bit all;
+        do begin
+            @(posedge core_clock);
+            all = 1'b1;
+            foreach (lanes[i])
+                if (rise_ps[lanes[i]] < 0.0)
+                    all = 1'b0;
+        end while (!all && grid_crossing < limit);
+    endtask
+
+    // LIMIT TRIP
+    // A lane may leave no earlier than the last bit of the word that passes the limit and at most 36 UI later,
+    // which holds the right side's 15 UI into the fabric, 4 UI to the store, three cycles and one of sampling.
+    task automatic trip_lanes(input string title, input int lanes[$]);
+        lane_view opening [int];
+        lane_view closing [int];
+        int       lowest [int];
+        int       errors_before;
+        longint   first;
+        longint   tripping;
+        bit       masked = 1'b1;
+        bit       counted = 1'b1;
+        bit       swept = 1'b1;
+        bit       returned = 1'b1;
+
+        foreach (lanes[i])
+            view_lane(lanes[i], opening[lanes[i]]);
+        errors_before = errors_of(lanes);
+        first = next_orbit_at(100);
+        tripping = first + LIMIT + 4 * plant_offset;
+        foreach (lanes[i]) begin
+            for (int j = 0; j <= LIMIT; j++)
+                flips[lanes[i]][first + j] = PAYLOAD_FLIP;
+            must_active[lanes[i]] = 1'b0;
+            lowest[lanes[i]] = 128;
+            arm(lanes[i]);
+        end
+
+        wait_until_crossing(first + LIMIT + 8);
+        foreach (lanes[i]) begin
+            real late;
+            late = fall_ps[lanes[i]] - word_end_ps(lanes[i], tripping);
+            $display("     lane %0d inactive %0.2f UI after the last bit of failing word %0d", lanes[i], late / UI, LIMIT + 1);
+            if (fall_ps[lanes[i]] < 0.0 || late < 0.0 || late > TRIP_WINDOW_UI * UI)
+                masked = 1'b0;
+        end
+
+        poll_taps(lanes, 60, lowest);
+        wait_returned(lanes, first + RETURN_CROSSINGS);
+        wait_crossings(COUNTER_CROSSINGS);
+        foreach (lanes[i]) begin
+            int k;
+            real gap;
+            k = lanes[i];
+            view_lane(k, closing[k]);
+            gap = rise_ps[k] - locked_rise_ps[k];
+            $display("     lane %0d lowest tap %0d, back after %0d crossings, active %0.0f ns after lock, offset %0d then %0d",
+                     k, lowest[k], longint'((rise_ps[k] - fall_ps[k]) / (12.0 * UI)), gap / 1000.0,
+                     lag_of(opening[k].status), lag_of(closing[k].status));
+            $display("     lane %0d trips %0d, lock losses %0d, failing words %0d", k,
+                     closing[k].limit_trips - opening[k].limit_trips, closing[k].lock_losses - opening[k].lock_losses,
+                     closing[k].word_errors - opening[k].word_errors);
+            if (closing[k].limit_trips - opening[k].limit_trips != 1 + plant_offset
+                || closing[k].lock_losses - opening[k].lock_losses != 1 + plant_offset
+                || closing[k].word_errors - opening[k].word_errors != LIMIT + 1)
+                counted = 1'b0;
+            if (lowest[k] != plant_offset)
+                swept = 1'b0;
+            if (rise_ps[k] < 0.0 || locked_rise_ps[k] < 0.0 || gap < 0.0 || gap > ACTIVE_AFTER_LOCK_CYCLES * 4.0 * UI
+                || lag_of(closing[k].status) != (lag_of(opening[k].status) + plant_offset) % 8)
+                returned = 1'b0;
+            must_active[k] = 1'b1;
+            watching[k] = 1'b0;
+        end
+        wait_crossings(100);
+        $display("     data errors %0d", errors_of(lanes) - errors_before);
+        if (errors_of(lanes) != errors_before)
+            returned = 1'b0;
+
+        check({title, ": masked after the failing word that passes the limit"}, masked);
+        check({title, ": trip counted once in LIMIT_TRIPS and LOCK_LOSSES"}, counted);
+        check({title, ": eye swept again from tap 0"}, swept);
+        check({title, ": back at its fixed latency without a host write"}, returned);
+    endtask
+
+    // SEQUENCE
+    initial begin : steps
+        bit       reached;
+        lane_view opening [int];
+        lane_view closing [int];
+
+        plant = $test$plusargs("plant");
+        plant_offset = plant ? 1 : 0;
+        for (int k = 0; k < LANES; k++) begin
+            lane_errors[k] = 0;
+            early_zeros[k] = 0;
+            search_zeros[k] = 0;
+            passing_flips[k] = 0;
+            watching[k] = 1'b0;
+        end
+
+        // LANE TIMING
+        // A neighbor line gives the cable after a transmitter that sends its word 24 UI into the next crossing.
+        begin : timing_table
+            string path;
+            int    file;
+            int    lane;
+            real   intervals;
+            real   picoseconds;
+            if (!$value$plusargs("timing=%s", path))
+                path = "../../../tests/cases/lanes/lane_timing.txt";
+            file = $fopen(path, "r");
+            if (file == 0)
+                $fatal(1, "cannot open lane timing table %s", path);
+            while ($fscanf(file, "%d %f %f", lane, intervals, picoseconds) == 3) begin
+                if (lane >= 24 && lane < 29)
+                    cable_ps[lane - 24] = intervals * UI + picoseconds;
+                else
+                    offset_ps[lane] = intervals * UI + picoseconds;
+            end
+            $fclose(file);
+        end
+        for (int k = 0; k < 5; k++)
+            offset_ps[24 + k] = NEIGHBOR_START_UI * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
+
+        // Host read slots
+        for (int k = 0; k < LANES; k++) begin
+            int arrival;
+            arrival = (11 + int'($floor((offset_ps[k] - (k >= 24 && k < 29 ? right_phase_ps : 0.0)) / UI))) % 12;
+            host_read_slot[k] = 0;
+            for (int r = 2; r >= 0; r--)
+                if ((4 * r - arrival + 12) % 12 >= 2 && (4 * r - arrival + 12) % 12 <= 5)
+                    host_read_slot[k] = r;
+            read_slot[2 * k +: 2] = 2'(host_read_slot[k]);
+        end
+
+        for (int k = 0; k < LANES; k++)
+            fork
+                automatic int lane = k;
+                drive_lane(lane);
+            join_none
+
+        // RESET AND LOCK
+        repeat (20) @(posedge core_clock);
+        core_reset = 1'b0;
+        right_reset = 1'b0;
+        wait_active(30'h3FFFFFFF, SWEEP_CROSSINGS + 4 * ORBIT, reached);
+        $display("     lanes active at crossing %0d, active %h", grid_crossing, lane_active);
+        if (!reached)
+            $fatal(1, "lanes did not lock");
+        @(negedge core_clock);
+        lane_error_limit = 12'(LIMIT);
+        must_active = 30'h3FFFFFFF;
+        checking = 1'b1;
+        wait_crossings(20);
+
+        // FRAME PHASE
+        // Frame alone, frame with parity
+        begin : frame_phase
+            int     lanes[$] = '{2, 24};
+            longint first;
+            bit     zeroed = 1'b1;
+            bit     counted = 1'b1;
+            foreach (lanes[i])
+                view_lane(lanes[i], opening[lanes[i]]);
+            first = next_orbit_at(300);
+            foreach (lanes[i]) begin
+                flips[lanes[i]][first] = FRAME_PARITY_FLIP;
+                flips[lanes[i]][first + 7] = FRAME_FLIP;
+            end
+            wait_until_crossing(first + 7 + SEARCH_DELAY + COUNTER_CROSSINGS);
+            foreach (lanes[i]) begin
+                int k;
+                k = lanes[i];
+                view_lane(k, closing[k]);
+                $display("     lane %0d frame %0d, parity %0d, failing words %0d, zeros seen %0d early %0d search", k,
+                         closing[k].frame_errors - opening[k].frame_errors, closing[k].parity_errors - opening[k].parity_errors,
+                         closing[k].word_errors - opening[k].word_errors, early_zeros[k], search_zeros[k]);
+                if (lane_errors[k] != 0 || search_zeros[k] == 0 || (k < 24 && early_zeros[k] == 0))
+                    zeroed = 1'b0;
+                if (closing[k].frame_errors - opening[k].frame_errors != 2 + plant_offset
+                    || closing[k].parity_errors - opening[k].parity_errors != 1
+                    || closing[k].word_errors - opening[k].word_errors != 2
+                    || closing[k].lock_losses != opening[k].lock_losses)
+                    counted = 1'b0;
+            end
+            check("frame bit off the lock phase: word delivered as zero pads at both taps, lane stays active", zeroed);
+            check("frame bit off the lock phase: counted once in WORD_ERRORS, FRAME_ERRORS and PARITY_ERRORS by its checks", counted);
+        end
+
+        // MARKER POSITION
+        // Payload bit, extra marker, missing BC0, two bits
+        begin : marker_position
+            int     lanes[$] = '{4, 27};
+            longint first;
+            bit     zeroed = 1'b1;
+            bit     counted = 1'b1;
+            bit     passing = 1'b1;
+            foreach (lanes[i])
+                view_lane(lanes[i], opening[lanes[i]]);
+            first = next_orbit_at(400);
+            foreach (lanes[i]) begin
+                flips[lanes[i]][first] = PAYLOAD_FLIP;
+                flips[lanes[i]][first + 5] = PARITY_FLIP;
+                flips[lanes[i]][first + 9] = DOUBLE_FLIP;
+                flips[lanes[i]][first - 400 + ORBIT] = PARITY_FLIP;
+            end
+            wait_until_crossing(first - 400 + ORBIT + SEARCH_DELAY + COUNTER_CROSSINGS);
+            foreach (lanes[i]) begin
+                int k;
+                k = lanes[i];
+                view_lane(k, closing[k]);
+                $display("     lane %0d frame %0d, parity %0d, failing words %0d, zeros seen %0d early %0d search, passing flips %0d", k,
+                         closing[k].frame_errors - opening[k].frame_errors, closing[k].parity_errors - opening[k].parity_errors,
+                         closing[k].word_errors - opening[k].word_errors, early_zeros[k], search_zeros[k], passing_flips[k]);
+                if (lane_errors[k] != 0 || search_zeros[k] == 0 || (k < 24 && early_zeros[k] == 0))
+                    zeroed = 1'b0;
+                if (closing[k].parity_errors - opening[k].parity_errors != 3 + plant_offset
+                    || closing[k].frame_errors != opening[k].frame_errors
+                    || closing[k].word_errors - opening[k].word_errors != 3
+                    || closing[k].lock_losses != opening[k].lock_losses)
+                    counted = 1'b0;
+                if (lane_errors[k] != 0 || passing_flips[k] == 0)
+                    passing = 1'b0;
+            end
+            check("marker off its position: word delivered as zero pads at both taps, lane stays active", zeroed);
+            check("marker off its position: counted once in WORD_ERRORS and PARITY_ERRORS", counted);
+            check("two flipped payload bits pass with the wrong payload and are not counted", passing);
+        end
+
+        // SPARSE ERRORS
+        // LIMIT failing words end one orbit and LIMIT start the next, which trips nothing because each lane
+        // counts from its own BC0.
+        begin : sparse
+            int     lanes[$] = '{6, 25};
+            longint first;
+            bit     kept = 1'b1;
+            foreach (lanes[i])
+                view_lane(lanes[i], opening[lanes[i]]);
+            first = next_orbit_at(ORBIT - LIMIT);
+            foreach (lanes[i]) begin
+                for (int j = 0; j < LIMIT; j++) begin
+                    flips[lanes[i]][first + j] = PAYLOAD_FLIP;
+                    flips[lanes[i]][first + LIMIT + 1 + j] = PAYLOAD_FLIP;
+                end
+                for (int j = 1; j <= 4; j++)
+                    flips[lanes[i]][first + LIMIT + ORBIT + 200 * j] = FRAME_PARITY_FLIP;
+            end
+            wait_until_crossing(first + LIMIT + ORBIT + 800 + SEARCH_DELAY + COUNTER_CROSSINGS);
+            foreach (lanes[i]) begin
+                int k;
+                k = lanes[i];
+                view_lane(k, closing[k]);
+                $display("     lane %0d failing words %0d, trips %0d, lock losses %0d, data errors %0d", k,
+                         closing[k].word_errors - opening[k].word_errors, closing[k].limit_trips - opening[k].limit_trips,
+                         closing[k].lock_losses - opening[k].lock_losses, lane_errors[k]);
+                if (lane_errors[k] != 0 || closing[k].word_errors - opening[k].word_errors != 2 * LIMIT + 4
+                    || closing[k].limit_trips - opening[k].limit_trips != plant_offset
+                    || closing[k].lock_losses != opening[k].lock_losses)
+                    kept = 1'b0;
+            end
+            check("sparse errors up to the limit in each orbit: lane stays active, only failing words zeroed", kept);
+        end
+
+        // LIMIT TRIPS
+        trip_lanes("front-end lane 3", '{3});
+        trip_lanes("neighbor lane 25", '{25});
+        trip_lanes("two lanes of each side at once, 14 and 16, 26 and 28", '{14, 16, 26, 28});
+        trip_lanes("one lane on each side, 10 and 24", '{10, 24});
+
+        // FAST-COMMAND LANE
+        // Dropped command words
+        begin : dropped_words
+            int     places[$] = '{2, 7, 12, 18};
+            longint first;
+            int     dropped_before;
+            int     errors_before;
+            int     expected = 0;
+            view_lane(FAST, opening[FAST]);
+            dropped_before = dropped_commands;
+            errors_before = lane_errors[FAST];
+            first = next_orbit_at(0);
+            foreach (places[i]) begin
+                flips[FAST][first + places[i]] = i % 2 == 0 ? PAYLOAD_FLIP : FRAME_PARITY_FLIP;
+                expected++;
+            end
+            wait_until_crossing(first + 18 + COUNTER_CROSSINGS);
+            view_lane(FAST, closing[FAST]);
+            $display("     lane 29 dropped command words %0d, failing words %0d, errors %0d", dropped_commands - dropped_before,
+                     closing[FAST].word_errors - opening[FAST].word_errors, lane_errors[FAST] - errors_before);
+            check("failing fast-command word decodes no command and counts as a dropped command word",
+                  lane_errors[FAST] == errors_before && dropped_commands - dropped_before == expected + plant_offset
+                  && closing[FAST].word_errors - opening[FAST].word_errors == expected);
+        end
+
+        // Past the limit while running
+        begin : past_limit_running
+            longint first;
+            int     errors_before;
+            int     rises_before;
+            real    late;
+            bit     flagged;
+            bit     held;
+            @(negedge core_clock);
+            run = 1'b1;
+            view_lane(FAST, opening[FAST]);
+            errors_before = lane_errors[FAST];
+            rises_before = flag_rises;
+            flag_rise_ps = -1.0;
+            first = next_orbit_at(100);
+            for (int j = 0; j <= LIMIT; j++)
+                flips[FAST][first + j] = PAYLOAD_FLIP;
+            wait_until_crossing(first + LIMIT + 8);
+            late = flag_rise_ps - word_end_ps(FAST, first + LIMIT + 4 * plant_offset);
+            $display("     lane 29 flag %0.2f UI after the last bit of failing word %0d", late / UI, LIMIT + 1);
+            flagged = flag_rise_ps >= 0.0 && late >= 0.0 && late <= TRIP_WINDOW_UI * UI;
+            wait_until_crossing(first + ORBIT + 100);
+            view_lane(FAST, closing[FAST]);
+            held = fast_command_past_limit && flag_rises - rises_before == 1;
+            $display("     lane 29 status %h then %h, trips %0d, lock losses %0d, failing words %0d, errors %0d",
+                     opening[FAST].status, closing[FAST].status, closing[FAST].limit_trips - opening[FAST].limit_trips,
+                     closing[FAST].lock_losses - opening[FAST].lock_losses, closing[FAST].word_errors - opening[FAST].word_errors,
+                     lane_errors[FAST] - errors_before);
+            check("fast-command lane past the limit while running raises CORE_STATUS bit 4 and holds it", flagged && held);
+            check("fast-command lane past the limit while running keeps its lock, tap and read slot and counts no trip",
+                  lane_errors[FAST] == errors_before && closing[FAST].status[26:0] == opening[FAST].status[26:0]
+                  && state_of(closing[FAST].status) == 4
+                  && closing[FAST].limit_trips - opening[FAST].limit_trips == plant_offset
+                  && closing[FAST].lock_losses == opening[FAST].lock_losses
+                  && closing[FAST].word_errors - opening[FAST].word_errors == LIMIT + 1);
+        end
+
+        // Relock while running
+        begin : relock_running
+            longint start;
+            int     lowest [int];
+            int     fast_lane[$] = '{FAST};
+            bit     cleared;
+            bit     returned;
+            view_lane(FAST, opening[FAST]);
+            must_active[FAST] = 1'b0;
+            arm(FAST);
+            lowest[FAST] = 128;
+            flag_fall_cycle = -1;
+            @(negedge core_clock);
+            start = cycle;
+            relock = 30'd1 << FAST;
+            @(negedge core_clock);
+            relock = 30'd0;
+            poll_taps(fast_lane, 60, lowest);
+            $display("     lane 29 flag cleared %0d cycles after the relock, lowest tap %0d", flag_fall_cycle - start, lowest[FAST]);
+            cleared = flag_fall_cycle >= 0 && flag_fall_cycle - start <= RELOCK_CYCLES - plant_offset * RELOCK_CYCLES;
+            wait_returned(fast_lane, grid_crossing + RETURN_CROSSINGS);
+            wait_crossings(COUNTER_CROSSINGS);
+            view_lane(FAST, closing[FAST]);
+            returned = rise_ps[FAST] >= 0.0 && lowest[FAST] == 0 && !fast_command_past_limit
+                       && closing[FAST].lock_losses == opening[FAST].lock_losses
+                       && closing[FAST].limit_trips == opening[FAST].limit_trips;
+            must_active[FAST] = 1'b1;
+            watching[FAST] = 1'b0;
+            check("relock of lane 29 while running clears CORE_STATUS bit 4 at once, the lane sweeps and returns", cleared && returned);
+            @(negedge core_clock);
+            run = 1'b0;
+            wait_crossings(20);
+        end
+
+        // Trip with RUN zero
+        begin : fast_trip
+            int rises_before;
+            rises_before = flag_rises;
+            trip_lanes("fast-command lane 29 with RUN zero", '{FAST});
+            check("fast-command lane past the limit with RUN zero leaves CORE_STATUS bit 4 low",
+                  flag_rises == rises_before + plant_offset && !fast_command_past_limit);
+        end
+
+        // LIMIT WRITE AND RELOCK AGAINST A TRIP
+        // Lanes 0 to 12 and 14 hold 20 failing words under a limit of 100 and lane 15 holds 5, when the limit
+        // drops to 10 in cycle t0. Lanes 0 to 11 are relocked in cycles t0 - 4 to t0 + 7, and lane 13, clean,
+        // in t0. Lanes 12 and 13 show when a trip and a relock take a lane out of lock, so one of lanes 0 to 11
+        // meets its trip in the same cycle.
+        begin : limit_write
+            int     scan[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+            int     lanes[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
+            int     sweeping[$] = '{14};
+            int     lowest [int];
+            int     errors_before;
+            longint first;
+            longint second;
+            longint t0;
+            longint trip_cycles;
+            longint relock_cycles;
+            bit     same_seen = 1'b0;
+            bit     same_counted = 1'b1;
+            bit     ahead_uncounted = 1'b1;
+            bit     one_sweep = 1'b1;
+            bit     kept_count;
+            bit     restarted;
+            bit     returned = 1'b1;
+            real    late;
+            real    relocked_ps;
+
+            @(negedge core_clock);
+            lane_error_limit = 12'd100;
+            foreach (lanes[i])
+                view_lane(lanes[i], opening[lanes[i]]);
+            errors_before = errors_of(lanes);
+            first = next_orbit_at(100);
+            foreach (lanes[i])
+                if (lanes[i] != 13)
+                    for (int j = 0; j < (lanes[i] == 15 ? 5 : 20); j++)
+                        flips[lanes[i]][first + j] = PAYLOAD_FLIP;
+            wait_until_crossing(first + 30);
+            foreach (lanes[i]) begin
+                arm(lanes[i]);
+                must_active[lanes[i]] = 1'b0;
+            end
+
+            for (int i = 0; i < 12; i++) begin
+                @(negedge core_clock);
+                if (i == 4) begin
+                    t0 = cycle;
+                    lane_error_limit = 12'(SCAN_LIMIT);
+                end
+                relock = (30'd1 << i) | (i == 4 ? 30'd1 << 13 : 30'd0);
+            end
+            @(negedge core_clock);
+            relock = 30'd0;
+            repeat (20) @(posedge core_clock);
+            trip_cycles = lock_fall_cycle[12] - t0;
+            relock_cycles = lock_fall_cycle[13] - t0;
+            $display("     limit written in cycle %0d, lane 12 out of lock %0d cycles later, lane 13 %0d cycles after its relock",
+                     t0, trip_cycles, relock_cycles);
+
+            // Lane 15 keeps its count
+            kept_count = lock_fall_cycle[15] < 0;
+            second = grid_crossing + 30;
+            for (int j = 0; j < 6; j++)
+                flips[15][second + j] = PAYLOAD_FLIP;
+
+            // Lane 14 relocked mid-sweep
+            begin : relock_sweep
+                logic [31:0] value;
+                int          highest = 0;
+                bit          started = 1'b0;
+                lowest[14] = 128;
+                while (highest < 16 && grid_crossing < first + 600) begin
+                    read_register(14, 1, value);
+                    started = started || (state_of(value) == 1 && tap_of(value) == 0);
+                    if (started && state_of(value) == 1 && tap_of(value) > highest)
+                        highest = tap_of(value);
+                end
+                pulse_relock(30'd1 << 14);
+                relocked_ps = $realtime;
+                poll_taps(sweeping, 60, lowest);
+                $display("     lane 14 relocked at tap %0d, lowest tap after it %0d", highest, lowest[14]);
+                restarted = highest >= 16 && lowest[14] == plant_offset;
+            end
+
+            late = fall_ps[15] - word_end_ps(15, second + 5 + 4 * plant_offset);
+            $display("     lane 15 inactive %0.2f UI after the last bit of its eleventh failing word", late / UI);
+            kept_count = kept_count && fall_ps[15] >= 0.0 && late >= 0.0 && late <= TRIP_WINDOW_UI * UI;
+
+            wait_returned(lanes, first + 30 + RETURN_CROSSINGS + 600);
+            wait_crossings(COUNTER_CROSSINGS);
+            foreach (lanes[i]) begin
+                int  k;
+                int  trips;
+                int  losses;
+                longint relocked;
+                k = lanes[i];
+                view_lane(k, closing[k]);
+                trips = closing[k].limit_trips - opening[k].limit_trips;
+                losses = closing[k].lock_losses - opening[k].lock_losses;
+                relocked = k < 12 ? k - 4 + relock_cycles : -1000;
+                $display("     lane %0d out of lock in cycle %0d, relock lands in %0d, trips %0d, lock losses %0d, back after %0d crossings, offset %0d then %0d",
+                         k, lock_fall_cycle[k] - t0, relocked, trips, losses,
+                         longint'((rise_ps[k] - fall_ps[k]) / (12.0 * UI)), lag_of(opening[k].status), lag_of(closing[k].status));
+                if (k < 12) begin
+                    if (relocked >= trip_cycles && (trips != 1 + plant_offset || losses != 1))
+                        same_counted = 1'b0;
+                    if (relocked == trip_cycles && lock_fall_cycle[k] - t0 == trip_cycles)
+                        same_seen = 1'b1;
+                    if (relocked <= trip_cycles - 3 && (trips != plant_offset || losses != 0))
+                        ahead_uncounted = 1'b0;
+                    if (rise_ps[k] < 0.0 || rise_ps[k] > rise_ps[12] + (ORBIT + 100) * 12.0 * UI)
+                        one_sweep = 1'b0;
+                end
+                if ((k == 12 || k == 14 || k == 15) && (trips != 1 || losses != 1))
+                    returned = 1'b0;
+                if (k == 13 && (trips != 0 || losses != 0))
+                    returned = 1'b0;
+                if (rise_ps[k] < 0.0 || lag_of(closing[k].status) != (lag_of(opening[k].status) + plant_offset) % 8)
+                    returned = 1'b0;
+                must_active[k] = 1'b1;
+                watching[k] = 1'b0;
+            end
+            wait_crossings(100);
+            $display("     data errors %0d", errors_of(lanes) - errors_before);
+            if (errors_of(lanes) != errors_before)
+                returned = 1'b0;
+
+            check("limit lowered while running trips a lane whose count already passes it within six cycles",
+                  trip_cycles > 0 && trip_cycles <= LIMIT_CYCLES - plant_offset * LIMIT_CYCLES);
+            check("limit written while running keeps the present orbit's count", kept_count);
+            check("trip and relock in the same cycle give one sweep and count the trip", same_seen && same_counted && one_sweep);
+            check("relock ahead of the trip takes the lane out without a trip or lock loss", ahead_uncounted);
+            $display("     lane 14 back %0d crossings after its relock", longint'((rise_ps[14] - relocked_ps) / (12.0 * UI)));
+            check("relock during a lane's sweep after a trip restarts it from tap 0",
+                  restarted && rise_ps[14] - relocked_ps >= SWEEP_CROSSINGS * 12.0 * UI);
+            check("lanes of the limit write and the relocks return at their fixed latency, only trips counted", returned);
+        end
+
+        // RESYNC DURING A SWEEP
+        begin : resync_sweep
+            int     lanes[$] = '{1, 28};
+            int     errors_before;
+            longint first;
+            bit     others;
+            bit     returned = 1'b1;
+            logic [29:0] rest;
+            @(negedge core_clock);
+            lane_error_limit = 12'(LIMIT);
+            foreach (lanes[i])
+                view_lane(lanes[i], opening[lanes[i]]);
+            errors_before = errors_of(lanes);
+            first = next_orbit_at(100);
+            rest = 30'h3FFFFFFF;
+            foreach (lanes[i]) begin
+                for (int j = 0; j <= LIMIT; j++)
+                    flips[lanes[i]][first + j] = PAYLOAD_FLIP;
+                arm(lanes[i]);
+                rest[lanes[i]] = 1'b0;
+            end
+            must_active = rest;
+            wait_until_crossing(first + 300);
+            must_active = 30'd0;
+            @(negedge core_clock);
+            resync = 1'b1;
+            @(negedge core_clock);
+            resync = 1'b0;
+            wait_crossings(4);
+            wait_active(rest, 2 * ORBIT, others);
+            must_active = rest;
+            wait_returned(lanes, first + RETURN_CROSSINGS);
+            wait_crossings(COUNTER_CROSSINGS);
+            foreach (lanes[i]) begin
+                int  k;
+                real gap;
+                k = lanes[i];
+                view_lane(k, closing[k]);
+                gap = rise_ps[k] - locked_rise_ps[k];
+                $display("     lane %0d back after %0d crossings, active %0.0f ns after lock, offset %0d then %0d, trips %0d",
+                         k, longint'((rise_ps[k] - fall_ps[k]) / (12.0 * UI)), gap / 1000.0, lag_of(opening[k].status),
+                         lag_of(closing[k].status), closing[k].limit_trips - opening[k].limit_trips);
+                if (rise_ps[k] < 0.0 || locked_rise_ps[k] < 0.0 || gap < 0.0 || gap > ACTIVE_AFTER_LOCK_CYCLES * 4.0 * UI
+                    || lag_of(closing[k].status) != (lag_of(opening[k].status) + plant_offset) % 8
+                    || closing[k].limit_trips - opening[k].limit_trips != 1)
+                    returned = 1'b0;
+                must_active[k] = 1'b1;
+                watching[k] = 1'b0;
+            end
+            wait_crossings(100);
+            $display("     other lanes active again %0d, data errors %0d", others, errors_of(lanes) - errors_before);
+            check("resync during a sweep does not reach the lane, it takes its offset at the BC0 that completes its lock",
+                  others && returned && errors_of(lanes) == errors_before);
+        end
+
+        // WHOLE RUN
+        begin : whole_run
+            int total = 0;
+            for (int k = 0; k < LANES; k++)
+                total += lane_errors[k];
+            $display("     %0d crossings compared, %0d data errors", compared_crossings, total);
+            check("every lane delivers every compared crossing as its checks leave it", total == 0 && compared_crossings > 10000);
+        end
+
+        finish();
+    end
+
+    initial begin : timeout
+        #(64'd3000000000);
+        $display("FAIL timeout");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "word check test timed out");
+    end
+
+endmodule
