@@ -21,12 +21,12 @@ test: lint $(BINARY) $(CHECKS_BINARY)
 	$(MAKE) plant
 	$(MAKE) four-state
 
-$(BINARY): $(RTL) $(MODELS) $(BENCH) lint.vlt
+$(BINARY): $(RTL) $(MODELS) $(BENCH) lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/tb
 	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_lanes -Mdir $(BUILD)/tb lint.vlt $(MODELS) $(RTL) $(BENCH)
 
-$(CHECKS_BINARY): $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lint.vlt
+$(CHECKS_BINARY): $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/word_checks
 	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_word_checks -Mdir $(BUILD)/word_checks lint.vlt $(MODELS) \

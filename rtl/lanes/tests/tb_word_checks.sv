@@ -34,55 +34,6 @@ module tb_word_checks;
     bit     plant;
     integer plant_offset;
 
-    // CLOCKS AND GRID
-    logic core_clock = 1'b0;
-    logic eclk_left = 1'b0;
-    logic eclk_right = 1'b0;
-    logic sclk_right = 1'b0;
-
-    function automatic longint edge_time(longint k, real phase);
-        return longint'(k * UI + phase + 0.5);
-    endfunction
-
-    initial begin : left_clocks
-        longint k;
-        for (k = 12; ; k++) begin
-            #(edge_time(k, 0.0) - $time);
-            eclk_left = k % 2 == 0;
-            if (k % 4 == 0)
-                core_clock = 1'b1;
-            else if (k % 4 == 2)
-                core_clock = 1'b0;
-        end
-    end
-
-    initial begin : right_clocks
-        longint k;
-        for (k = 12; ; k++) begin
-            #(edge_time(k, right_phase_ps) - $time);
-            eclk_right = k % 2 == 0;
-            if (k % 4 == 0)
-                sclk_right = 1'b1;
-            else if (k % 4 == 2)
-                sclk_right = 1'b0;
-        end
-    end
-
-    logic [1:0] slot = 2'd2;
-    logic [1:0] slot_right = 2'd2;
-    longint     grid_crossing = 0;
-    longint     cycle = 0;
-
-    always @(posedge core_clock) begin
-        cycle <= cycle + 1;
-        slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
-        if (slot == 2'd2)
-            grid_crossing <= grid_crossing + 1;
-    end
-
-    always @(posedge sclk_right)
-        slot_right <= slot_right == 2'd2 ? 2'd0 : slot_right + 2'd1;
-
     // DEVICE UNDER TEST
     logic         core_reset = 1'b1;
     logic         right_reset = 1'b1;
@@ -113,6 +64,13 @@ module tb_word_checks;
     logic         fast_command_past_limit;
     logic [29:0]  lane_locked;
     logic [29:0]  lane_active;
+
+    `include "lane_bench.svh"
+
+    longint cycle = 0;
+
+    always @(posedge core_clock)
+        cycle <= cycle + 1;
 
     lane_receivers receivers (
         .core_clock(core_clock),
@@ -157,27 +115,7 @@ module tb_word_checks;
         .lane_active(lane_active)
     );
 
-    // RESULTS
-    integer passed = 0;
-    integer failed = 0;
-
-    task automatic check(input string name, input bit condition);
-        if (condition) begin
-            passed++;
-            $display("PASS %s", name);
-        end else begin
-            failed++;
-            $display("FAIL %s", name);
-        end
-    endtask
-
     // LINK WORDS
-    function automatic int unsigned crossing_of(longint n);
-        longint q;
-        q = n % ORBIT;
-        return int'(q < 0 ? q + ORBIT : q);
-    endfunction
-
     // Nearest absolute crossing
     function automatic longint absolute_of(int unsigned counter, longint near);
         longint delta;
@@ -196,10 +134,6 @@ module tb_word_checks;
             return {6'd0, crossing % 11 == 7, crossing % 5 == 2, 1'b0, crossing == 0};
         mixed = crossing * 32'd2246822519 + lane * 32'd3266489917;
         return mixed[25:16] ^ mixed[9:0];
-    endfunction
-
-    function automatic logic [11:0] link_word(logic [9:0] payload, logic frame, logic bc0);
-        return {^{frame, payload} ^ !bc0, frame, payload};
     endfunction
 
     // Flips that fail a word
@@ -252,25 +186,6 @@ module tb_word_checks;
     function automatic real word_end_ps(int lane, longint n);
         return (12.0 * n + 12.0) * UI + offset_ps[lane];
     endfunction
-
-    // GRID AND COUNTER STAND-IN
-    bit armed = 1'b1;
-
-    always @(posedge core_clock) begin
-        grid_slot <= 2'((int'(slot) + 5 - host_read_slot[FAST]) % 3);
-        if (grid_slot == 2'd2) begin
-            reference_crossing <= reference_crossing == 12'(ORBIT - 1) ? 12'd0 : reference_crossing + 12'd1;
-            if (armed && fast_command_valid && fast_command_word[0]) begin
-                reference_crossing <= 12'd0;
-                counter_set <= 1'b1;
-                armed <= 1'b0;
-            end
-        end
-        if (resync) begin
-            counter_set <= 1'b0;
-            armed <= 1'b1;
-        end
-    end
 
     // DATA CHECK
     bit          checking = 1'b0;
@@ -391,14 +306,6 @@ module tb_word_checks;
         int          limit_trips;
     } lane_view;
 
-    task automatic read_register(input int lane, input int number, output logic [31:0] value);
-        @(negedge core_clock);
-        lane_select = 5'(lane);
-        lane_register = 3'(number);
-        repeat (4) @(posedge core_clock);
-        value = lane_read_data;
-    endtask
-
     task automatic view_lane(input int lane, output lane_view view);
         logic [31:0] value;
         read_register(lane, 1, view.status);
@@ -412,6 +319,17 @@ module tb_word_checks;
         view.word_errors = int'(value[15:0]);
         view.limit_trips = int'(value[31:16]);
     endtask
+
+    function automatic bit counted_as(lane_view opening, lane_view closing, int frame, int parity, int words, int trips);
+        return closing.frame_errors - opening.frame_errors == frame && closing.parity_errors - opening.parity_errors == parity
+               && closing.word_errors - opening.word_errors == words && closing.limit_trips - opening.limit_trips == trips
+               && closing.lock_losses == opening.lock_losses;
+    endfunction
+
+    // Failing words seen as zero at every tap of the lane
+    function automatic bit zeroed_at_taps(int lane);
+        return lane_errors[lane] == 0 && search_zeros[lane] != 0 && (lane >= 24 || early_zeros[lane] != 0);
+    endfunction
 
     function automatic int state_of(logic [31:0] status);
         return int'(status[4:2]);
@@ -431,10 +349,6 @@ module tb_word_checks;
         if (failed != 0)
             $fatal(1, "word check test failed");
         $finish;
-    endtask
-
-    task automatic wait_crossings(input integer crossings);
-        repeat (3 * crossings) @(posedge core_clock);
     endtask
 
     task automatic wait_until_crossing(input longint n);
@@ -471,17 +385,21 @@ module tb_word_checks;
         relock = 30'd0;
     endtask
 
-    // Lowest tap of the scan
+    // A lane walks its tap down to 0 before it scans, so the poll runs until every lane has shown tap 0.
     task automatic poll_taps(input int lanes[$], input integer crossings, inout int lowest[int]);
         longint limit;
         logic [31:0] value;
+        bit          reached;
         limit = grid_crossing + crossings;
-        while (grid_crossing < limit)
+        do begin
+            reached = 1'b1;
             foreach (lanes[i]) begin
                 read_register(lanes[i], 1, value);
                 if (state_of(value) == 1 && tap_of(value) < lowest[lanes[i]])
                     lowest[lanes[i]] = tap_of(value);
+                reached = reached && lowest[lanes[i]] == 0;
             end
+        end while (!reached && grid_crossing < limit);
     endtask
 
     task automatic wait_returned(input int lanes[$], input longint limit);
@@ -495,10 +413,16 @@ module tb_word_checks;
         end while (!all && grid_crossing < limit);
     endtask
 
+    task automatic fail_words(input int lane, input longint first, input int count);
+        for (int j = 0; j < count; j++)
+            flips[lane][first + j] = PAYLOAD_FLIP;
+    endtask
+
     // LIMIT TRIP
     // A lane may leave no earlier than the last bit of the word that passes the limit and at most 36 UI later,
     // which holds the right side's 15 UI into the fabric, 4 UI to the store, three cycles and one of sampling.
-    task automatic trip_lanes(input string title, input int lanes[$]);
+    // A resync, when asked for, comes while the lanes sweep and takes every other lane out until its next BC0.
+    task automatic trip_lanes(input string title, input int lanes[$], input int resync_after, output bit returned);
         lane_view opening [int];
         lane_view closing [int];
         int       lowest [int];
@@ -508,17 +432,18 @@ module tb_word_checks;
         bit       masked = 1'b1;
         bit       counted = 1'b1;
         bit       swept = 1'b1;
-        bit       returned = 1'b1;
+        logic [29:0] rest = 30'h3FFFFFFF;
 
         foreach (lanes[i])
             view_lane(lanes[i], opening[lanes[i]]);
         errors_before = errors_of(lanes);
         first = next_orbit_at(100);
         tripping = first + LIMIT + 4 * plant_offset;
+        returned = 1'b1;
         foreach (lanes[i]) begin
-            for (int j = 0; j <= LIMIT; j++)
-                flips[lanes[i]][first + j] = PAYLOAD_FLIP;
+            fail_words(lanes[i], first, LIMIT + 1);
             must_active[lanes[i]] = 1'b0;
+            rest[lanes[i]] = 1'b0;
             lowest[lanes[i]] = 128;
             arm(lanes[i]);
         end
@@ -532,7 +457,21 @@ module tb_word_checks;
                 masked = 1'b0;
         end
 
-        poll_taps(lanes, 60, lowest);
+        poll_taps(lanes, 200, lowest);
+        if (resync_after > 0) begin : resync_sweep
+            bit others;
+            wait_until_crossing(first + resync_after);
+            must_active = 30'd0;
+            @(negedge core_clock);
+            resync = 1'b1;
+            @(negedge core_clock);
+            resync = 1'b0;
+            wait_crossings(4);
+            wait_active(rest, 2 * ORBIT, others);
+            must_active = rest;
+            $display("     other lanes active again %0d", others);
+            returned = others;
+        end
         wait_returned(lanes, first + RETURN_CROSSINGS);
         wait_crossings(COUNTER_CROSSINGS);
         foreach (lanes[i]) begin
@@ -573,6 +512,7 @@ module tb_word_checks;
     // SEQUENCE
     initial begin : steps
         bit       reached;
+        bit       returned;
         lane_view opening [int];
         lane_view closing [int];
 
@@ -588,25 +528,7 @@ module tb_word_checks;
 
         // LANE TIMING
         // A neighbor line gives the cable after a transmitter that sends its word 24 UI into the next crossing.
-        begin : timing_table
-            string path;
-            int    file;
-            int    lane;
-            real   intervals;
-            real   picoseconds;
-            if (!$value$plusargs("timing=%s", path))
-                path = "../../../tests/cases/lanes/lane_timing.txt";
-            file = $fopen(path, "r");
-            if (file == 0)
-                $fatal(1, "cannot open lane timing table %s", path);
-            while ($fscanf(file, "%d %f %f", lane, intervals, picoseconds) == 3) begin
-                if (lane >= 24 && lane < 29)
-                    cable_ps[lane - 24] = intervals * UI + picoseconds;
-                else
-                    offset_ps[lane] = intervals * UI + picoseconds;
-            end
-            $fclose(file);
-        end
+        read_timing_table();
         for (int k = 0; k < 5; k++)
             offset_ps[24 + k] = NEIGHBOR_START_UI * UI + right_phase_ps + ODDR_DELAY_PS + cable_ps[k];
 
@@ -663,13 +585,8 @@ module tb_word_checks;
                 $display("     lane %0d frame %0d, parity %0d, failing words %0d, zeros seen %0d early %0d search", k,
                          closing[k].frame_errors - opening[k].frame_errors, closing[k].parity_errors - opening[k].parity_errors,
                          closing[k].word_errors - opening[k].word_errors, early_zeros[k], search_zeros[k]);
-                if (lane_errors[k] != 0 || search_zeros[k] == 0 || (k < 24 && early_zeros[k] == 0))
-                    zeroed = 1'b0;
-                if (closing[k].frame_errors - opening[k].frame_errors != 2 + plant_offset
-                    || closing[k].parity_errors - opening[k].parity_errors != 1
-                    || closing[k].word_errors - opening[k].word_errors != 2
-                    || closing[k].lock_losses != opening[k].lock_losses)
-                    counted = 1'b0;
+                zeroed = zeroed && zeroed_at_taps(k);
+                counted = counted && counted_as(opening[k], closing[k], 2 + plant_offset, 1, 2, 0);
             end
             check("frame bit off the lock phase: word delivered as zero pads at both taps, lane stays active", zeroed);
             check("frame bit off the lock phase: counted once in WORD_ERRORS, FRAME_ERRORS and PARITY_ERRORS by its checks", counted);
@@ -700,15 +617,9 @@ module tb_word_checks;
                 $display("     lane %0d frame %0d, parity %0d, failing words %0d, zeros seen %0d early %0d search, passing flips %0d", k,
                          closing[k].frame_errors - opening[k].frame_errors, closing[k].parity_errors - opening[k].parity_errors,
                          closing[k].word_errors - opening[k].word_errors, early_zeros[k], search_zeros[k], passing_flips[k]);
-                if (lane_errors[k] != 0 || search_zeros[k] == 0 || (k < 24 && early_zeros[k] == 0))
-                    zeroed = 1'b0;
-                if (closing[k].parity_errors - opening[k].parity_errors != 3 + plant_offset
-                    || closing[k].frame_errors != opening[k].frame_errors
-                    || closing[k].word_errors - opening[k].word_errors != 3
-                    || closing[k].lock_losses != opening[k].lock_losses)
-                    counted = 1'b0;
-                if (lane_errors[k] != 0 || passing_flips[k] == 0)
-                    passing = 1'b0;
+                zeroed = zeroed && zeroed_at_taps(k);
+                counted = counted && counted_as(opening[k], closing[k], 0, 3 + plant_offset, 3, 0);
+                passing = passing && lane_errors[k] == 0 && passing_flips[k] != 0;
             end
             check("marker off its position: word delivered as zero pads at both taps, lane stays active", zeroed);
             check("marker off its position: counted once in WORD_ERRORS and PARITY_ERRORS", counted);
@@ -726,10 +637,8 @@ module tb_word_checks;
                 view_lane(lanes[i], opening[lanes[i]]);
             first = next_orbit_at(ORBIT - LIMIT);
             foreach (lanes[i]) begin
-                for (int j = 0; j < LIMIT; j++) begin
-                    flips[lanes[i]][first + j] = PAYLOAD_FLIP;
-                    flips[lanes[i]][first + LIMIT + 1 + j] = PAYLOAD_FLIP;
-                end
+                fail_words(lanes[i], first, LIMIT);
+                fail_words(lanes[i], first + LIMIT + 1, LIMIT);
                 for (int j = 1; j <= 4; j++)
                     flips[lanes[i]][first + LIMIT + ORBIT + 200 * j] = FRAME_PARITY_FLIP;
             end
@@ -741,19 +650,16 @@ module tb_word_checks;
                 $display("     lane %0d failing words %0d, trips %0d, lock losses %0d, data errors %0d", k,
                          closing[k].word_errors - opening[k].word_errors, closing[k].limit_trips - opening[k].limit_trips,
                          closing[k].lock_losses - opening[k].lock_losses, lane_errors[k]);
-                if (lane_errors[k] != 0 || closing[k].word_errors - opening[k].word_errors != 2 * LIMIT + 4
-                    || closing[k].limit_trips - opening[k].limit_trips != plant_offset
-                    || closing[k].lock_losses != opening[k].lock_losses)
-                    kept = 1'b0;
+                kept = kept && lane_errors[k] == 0 && counted_as(opening[k], closing[k], 4, 2 * LIMIT, 2 * LIMIT + 4, plant_offset);
             end
             check("sparse errors up to the limit in each orbit: lane stays active, only failing words zeroed", kept);
         end
 
         // LIMIT TRIPS
-        trip_lanes("front-end lane 3", '{3});
-        trip_lanes("neighbor lane 25", '{25});
-        trip_lanes("two lanes of each side at once, 14 and 16, 26 and 28", '{14, 16, 26, 28});
-        trip_lanes("one lane on each side, 10 and 24", '{10, 24});
+        trip_lanes("front-end lane 3", '{3}, 0, returned);
+        trip_lanes("neighbor lane 25", '{25}, 0, returned);
+        trip_lanes("two lanes of each side at once, 14 and 16, 26 and 28", '{14, 16, 26, 28}, 0, returned);
+        trip_lanes("one lane on each side, 10 and 24", '{10, 24}, 0, returned);
 
         // FAST-COMMAND LANE
         // Dropped command words
@@ -795,8 +701,7 @@ module tb_word_checks;
             rises_before = flag_rises;
             flag_rise_ps = -1.0;
             first = next_orbit_at(100);
-            for (int j = 0; j <= LIMIT; j++)
-                flips[FAST][first + j] = PAYLOAD_FLIP;
+            fail_words(FAST, first, LIMIT + 1);
             wait_until_crossing(first + LIMIT + 8);
             late = flag_rise_ps - word_end_ps(FAST, first + LIMIT + 4 * plant_offset);
             $display("     lane 29 flag %0.2f UI after the last bit of failing word %0d", late / UI, LIMIT + 1);
@@ -834,7 +739,7 @@ module tb_word_checks;
             relock = 30'd1 << FAST;
             @(negedge core_clock);
             relock = 30'd0;
-            poll_taps(fast_lane, 60, lowest);
+            poll_taps(fast_lane, 200, lowest);
             $display("     lane 29 flag cleared %0d cycles after the relock, lowest tap %0d", flag_fall_cycle - start, lowest[FAST]);
             cleared = flag_fall_cycle >= 0 && flag_fall_cycle - start <= RELOCK_CYCLES - plant_offset * RELOCK_CYCLES;
             wait_returned(fast_lane, grid_crossing + RETURN_CROSSINGS);
@@ -855,7 +760,7 @@ module tb_word_checks;
         begin : fast_trip
             int rises_before;
             rises_before = flag_rises;
-            trip_lanes("fast-command lane 29 with RUN zero", '{FAST});
+            trip_lanes("fast-command lane 29 with RUN zero", '{FAST}, 0, returned);
             check("fast-command lane past the limit with RUN zero leaves CORE_STATUS bit 4 low",
                   flag_rises == rises_before + plant_offset && !fast_command_past_limit);
         end
@@ -894,8 +799,7 @@ module tb_word_checks;
             first = next_orbit_at(100);
             foreach (lanes[i])
                 if (lanes[i] != 13)
-                    for (int j = 0; j < (lanes[i] == 15 ? 5 : 20); j++)
-                        flips[lanes[i]][first + j] = PAYLOAD_FLIP;
+                    fail_words(lanes[i], first, lanes[i] == 15 ? 5 : 20);
             wait_until_crossing(first + 30);
             foreach (lanes[i]) begin
                 arm(lanes[i]);
@@ -921,8 +825,7 @@ module tb_word_checks;
             // Lane 15 keeps its count
             kept_count = lock_fall_cycle[15] < 0;
             second = grid_crossing + 30;
-            for (int j = 0; j < 6; j++)
-                flips[15][second + j] = PAYLOAD_FLIP;
+            fail_words(15, second, 6);
 
             // Lane 14 relocked mid-sweep
             begin : relock_sweep
@@ -938,7 +841,7 @@ module tb_word_checks;
                 end
                 pulse_relock(30'd1 << 14);
                 relocked_ps = $realtime;
-                poll_taps(sweeping, 60, lowest);
+                poll_taps(sweeping, 200, lowest);
                 $display("     lane 14 relocked at tap %0d, lowest tap after it %0d", highest, lowest[14]);
                 restarted = highest >= 16 && lowest[14] == plant_offset;
             end
@@ -998,59 +901,10 @@ module tb_word_checks;
         end
 
         // RESYNC DURING A SWEEP
-        begin : resync_sweep
-            int     lanes[$] = '{1, 28};
-            int     errors_before;
-            longint first;
-            bit     others;
-            bit     returned = 1'b1;
-            logic [29:0] rest;
-            @(negedge core_clock);
-            lane_error_limit = 12'(LIMIT);
-            foreach (lanes[i])
-                view_lane(lanes[i], opening[lanes[i]]);
-            errors_before = errors_of(lanes);
-            first = next_orbit_at(100);
-            rest = 30'h3FFFFFFF;
-            foreach (lanes[i]) begin
-                for (int j = 0; j <= LIMIT; j++)
-                    flips[lanes[i]][first + j] = PAYLOAD_FLIP;
-                arm(lanes[i]);
-                rest[lanes[i]] = 1'b0;
-            end
-            must_active = rest;
-            wait_until_crossing(first + 300);
-            must_active = 30'd0;
-            @(negedge core_clock);
-            resync = 1'b1;
-            @(negedge core_clock);
-            resync = 1'b0;
-            wait_crossings(4);
-            wait_active(rest, 2 * ORBIT, others);
-            must_active = rest;
-            wait_returned(lanes, first + RETURN_CROSSINGS);
-            wait_crossings(COUNTER_CROSSINGS);
-            foreach (lanes[i]) begin
-                int  k;
-                real gap;
-                k = lanes[i];
-                view_lane(k, closing[k]);
-                gap = rise_ps[k] - locked_rise_ps[k];
-                $display("     lane %0d back after %0d crossings, active %0.0f ns after lock, offset %0d then %0d, trips %0d",
-                         k, longint'((rise_ps[k] - fall_ps[k]) / (12.0 * UI)), gap / 1000.0, lag_of(opening[k].status),
-                         lag_of(closing[k].status), closing[k].limit_trips - opening[k].limit_trips);
-                if (rise_ps[k] < 0.0 || locked_rise_ps[k] < 0.0 || gap < 0.0 || gap > ACTIVE_AFTER_LOCK_CYCLES * 4.0 * UI
-                    || lag_of(closing[k].status) != (lag_of(opening[k].status) + plant_offset) % 8
-                    || closing[k].limit_trips - opening[k].limit_trips != 1)
-                    returned = 1'b0;
-                must_active[k] = 1'b1;
-                watching[k] = 1'b0;
-            end
-            wait_crossings(100);
-            $display("     other lanes active again %0d, data errors %0d", others, errors_of(lanes) - errors_before);
-            check("resync during a sweep does not reach the lane, it takes its offset at the BC0 that completes its lock",
-                  others && returned && errors_of(lanes) == errors_before);
-        end
+        @(negedge core_clock);
+        lane_error_limit = 12'(LIMIT);
+        trip_lanes("lanes 1 and 28 with a resync during their sweep", '{1, 28}, 300, returned);
+        check("resync during a sweep does not reach the lane, it takes its offset at the BC0 that completes its lock", returned);
 
         // WHOLE RUN
         begin : whole_run
