@@ -907,6 +907,16 @@ module tb_word_checks;
         check("resync during a sweep does not reach the lane, it takes its offset at the BC0 that completes its lock", returned);
 
         // WHOLE RUN
+        begin : untouched
+            bit quiet = 1'b1;
+            for (int k = 17; k < 24; k++) begin
+                view_lane(k, closing[k]);
+                quiet = quiet && closing[k].frame_errors == plant_offset && closing[k].parity_errors == 0
+                        && closing[k].word_errors == 0 && closing[k].limit_trips == 0 && closing[k].lock_losses == 0;
+            end
+            check("lanes 17 to 23, never sent a failing word, count nothing", quiet);
+        end
+
         begin : whole_run
             int total = 0;
             for (int k = 0; k < LANES; k++)
