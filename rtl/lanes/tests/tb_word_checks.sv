@@ -13,6 +13,7 @@ module tb_word_checks;
     localparam real    ODDR_DELAY_PS = 100.0;
     localparam integer LIMIT = 8;
     localparam integer SCAN_LIMIT = 10;
+    localparam integer SPACING = 20;
     localparam integer SWEEP_CROSSINGS = 384 * DWELL;
     localparam integer RETURN_CROSSINGS = SWEEP_CROSSINGS + 2 * ORBIT + 100;
     localparam integer COUNTER_CROSSINGS = 11;
@@ -413,14 +414,16 @@ module tb_word_checks;
         end while (!all && grid_crossing < limit);
     endtask
 
-    task automatic fail_words(input int lane, input longint first, input int count);
+    task automatic fail_words(input int lane, input longint first, input int count, input int spacing);
         for (int j = 0; j < count; j++)
-            flips[lane][first + j] = PAYLOAD_FLIP;
+            flips[lane][first + spacing * j] = PAYLOAD_FLIP;
     endtask
 
     // LIMIT TRIP
-    // A lane may leave no earlier than the last bit of the word that passes the limit and at most 36 UI later,
-    // which holds the right side's 15 UI into the fabric, 4 UI to the store, three cycles and one of sampling.
+    // Failing words come SPACING crossings apart, longer than any deskew tap, so a lane that left one word
+    // early would miss the words between. It may leave no earlier than the last bit of the word that passes
+    // the limit and at most 36 UI later, the right side's 15 UI into the fabric, 4 UI to the store, three
+    // cycles and one of sampling.
     // A resync, when asked for, comes while the lanes sweep and takes every other lane out until its next BC0.
     task automatic trip_lanes(input string title, input int lanes[$], input int resync_after, output bit returned);
         lane_view opening [int];
@@ -438,17 +441,19 @@ module tb_word_checks;
             view_lane(lanes[i], opening[lanes[i]]);
         errors_before = errors_of(lanes);
         first = next_orbit_at(100);
-        tripping = first + LIMIT + 4 * plant_offset;
+        tripping = first + SPACING * LIMIT + 4 * plant_offset;
         returned = 1'b1;
         foreach (lanes[i]) begin
-            fail_words(lanes[i], first, LIMIT + 1);
-            must_active[lanes[i]] = 1'b0;
+            fail_words(lanes[i], first, LIMIT + 1, SPACING);
             rest[lanes[i]] = 1'b0;
             lowest[lanes[i]] = 128;
             arm(lanes[i]);
         end
 
-        wait_until_crossing(first + LIMIT + 8);
+        wait_until_crossing(first + SPACING * LIMIT);
+        must_active = must_active & rest;
+        masked = errors_of(lanes) == errors_before;
+        wait_until_crossing(first + SPACING * LIMIT + 8);
         foreach (lanes[i]) begin
             real late;
             late = fall_ps[lanes[i]] - word_end_ps(lanes[i], tripping);
@@ -637,8 +642,8 @@ module tb_word_checks;
                 view_lane(lanes[i], opening[lanes[i]]);
             first = next_orbit_at(ORBIT - LIMIT);
             foreach (lanes[i]) begin
-                fail_words(lanes[i], first, LIMIT);
-                fail_words(lanes[i], first + LIMIT + 1, LIMIT);
+                fail_words(lanes[i], first, LIMIT, 1);
+                fail_words(lanes[i], first + LIMIT + 1, LIMIT, 1);
                 for (int j = 1; j <= 4; j++)
                     flips[lanes[i]][first + LIMIT + ORBIT + 200 * j] = FRAME_PARITY_FLIP;
             end
@@ -701,9 +706,9 @@ module tb_word_checks;
             rises_before = flag_rises;
             flag_rise_ps = -1.0;
             first = next_orbit_at(100);
-            fail_words(FAST, first, LIMIT + 1);
-            wait_until_crossing(first + LIMIT + 8);
-            late = flag_rise_ps - word_end_ps(FAST, first + LIMIT + 4 * plant_offset);
+            fail_words(FAST, first, LIMIT + 1, SPACING);
+            wait_until_crossing(first + SPACING * LIMIT + 8);
+            late = flag_rise_ps - word_end_ps(FAST, first + SPACING * LIMIT + 4 * plant_offset);
             $display("     lane 29 flag %0.2f UI after the last bit of failing word %0d", late / UI, LIMIT + 1);
             flagged = flag_rise_ps >= 0.0 && late >= 0.0 && late <= TRIP_WINDOW_UI * UI;
             wait_until_crossing(first + ORBIT + 100);
@@ -799,7 +804,7 @@ module tb_word_checks;
             first = next_orbit_at(100);
             foreach (lanes[i])
                 if (lanes[i] != 13)
-                    fail_words(lanes[i], first, lanes[i] == 15 ? 5 : 20);
+                    fail_words(lanes[i], first, lanes[i] == 15 ? 5 : 20, 1);
             wait_until_crossing(first + 30);
             foreach (lanes[i]) begin
                 arm(lanes[i]);
@@ -825,7 +830,7 @@ module tb_word_checks;
             // Lane 15 keeps its count
             kept_count = lock_fall_cycle[15] < 0;
             second = grid_crossing + 30;
-            fail_words(15, second, 6);
+            fail_words(15, second, 6, SPACING);
 
             // Lane 14 relocked mid-sweep
             begin : relock_sweep
@@ -846,7 +851,7 @@ module tb_word_checks;
                 restarted = highest >= 16 && lowest[14] == plant_offset;
             end
 
-            late = fall_ps[15] - word_end_ps(15, second + 5 + 4 * plant_offset);
+            late = fall_ps[15] - word_end_ps(15, second + SPACING * 5 + 4 * plant_offset);
             $display("     lane 15 inactive %0.2f UI after the last bit of its eleventh failing word", late / UI);
             kept_count = kept_count && fall_ps[15] >= 0.0 && late >= 0.0 && late <= TRIP_WINDOW_UI * UI;
 
