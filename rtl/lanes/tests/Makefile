@@ -13,7 +13,7 @@ BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
 CHECKS_BINARY := $(BUILD)/word_checks/Vtb_word_checks
 
-.PHONY: test lint plant word-checks synth breakdown four-state ooc ooc-all clean
+.PHONY: test lint plant word-checks word-check-faults synth breakdown four-state ooc ooc-all clean
 
 test: lint $(BINARY) $(CHECKS_BINARY)
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
@@ -46,6 +46,29 @@ word-checks: $(CHECKS_BINARY)
 	done < $(BUILD)/word_checks.names; \
 	[ $$status -eq 0 ] && echo "every word check failed in the planted run"; \
 	exit $$status
+
+# Three RTL faults, each planted alone in a copy of lane_receiver.v, which the word checks must catch.
+# The limit compare trips one word early, the newer stored word is captured without zeroing, and the
+# failing-word count never starts again at the lane's BC0.
+FAULTS := limit-compare zeroing orbit-count
+FAULT_limit-compare := s/wire over_limit = failures > limit;/wire over_limit = failures >= limit;/
+FAULT_zeroing := s/: check_failed ? 10'd0 : last_word\[9:0\];/: last_word[9:0];/
+FAULT_orbit-count := s/if (!locked || (word_checked \&\& expected_marker))/if (!locked)/
+
+word-check-faults: $(addprefix $(BUILD)/faults/,$(addsuffix .log,$(FAULTS)))
+
+$(BUILD)/faults/%.log: $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lane_bench.svh lint.vlt
+	mkdir -p $(BUILD)/faults/$*
+	sed "$(FAULT_$*)" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/faults/$*/lane_receiver.v
+	! cmp -s $(ROOT)/rtl/lanes/lane_receiver.v $(BUILD)/faults/$*/lane_receiver.v
+	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_word_checks -Mdir $(BUILD)/faults/$* lint.vlt $(MODELS) \
+	    $(filter-out %/lane_receiver.v %/lane_transmitters.v,$(RTL)) $(BUILD)/faults/$*/lane_receiver.v \
+	    tb_word_checks.sv > $(BUILD)/faults/$*/build.log
+	@if $(BUILD)/faults/$*/Vtb_word_checks +timing=$(CASES)/lane_timing.txt > $(BUILD)/faults/$*/run.log 2>&1; then \
+	    echo "fault $* not caught"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/faults/$*/run.log | sed "s/^/$*: /" | tee $@
 
 lint:
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v \
