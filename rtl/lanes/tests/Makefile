@@ -11,18 +11,64 @@ RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v $(ROOT)/rt
 MODELS := $(ROOT)/sim/ecp5/delayf.v $(ROOT)/sim/ecp5/iddrx2f.v $(ROOT)/sim/ecp5/oddrx2f.v
 BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
+CHECKS_BINARY := $(BUILD)/word_checks/Vtb_word_checks
 
-.PHONY: test lint plant synth breakdown four-state ooc ooc-all clean
+.PHONY: test lint plant word-checks word-check-faults synth breakdown four-state ooc ooc-all clean
 
-test: lint $(BINARY)
+test: lint $(BINARY) $(CHECKS_BINARY)
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
+	$(MAKE) word-checks
 	$(MAKE) plant
 	$(MAKE) four-state
 
-$(BINARY): $(RTL) $(MODELS) $(BENCH) lint.vlt
+$(BINARY): $(RTL) $(MODELS) $(BENCH) lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/tb
 	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_lanes -Mdir $(BUILD)/tb lint.vlt $(MODELS) $(RTL) $(BENCH)
+
+$(CHECKS_BINARY): $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lane_bench.svh lint.vlt
+	mkdir -p $(BUILD)/word_checks
+	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_word_checks -Mdir $(BUILD)/word_checks lint.vlt $(MODELS) \
+	    $(filter-out %/lane_transmitters.v,$(RTL)) tb_word_checks.sv
+
+# The word checks run once as they are and once planted, side by side. The planted run expects every
+# flipped word as it was sent and every count, tap, offset and delay one off, so each of its checks must fail.
+word-checks: $(CHECKS_BINARY)
+	@$(CHECKS_BINARY) +timing=$(CASES)/lane_timing.txt > $(BUILD)/word_checks.log 2>&1 & plain=$$!; \
+	$(CHECKS_BINARY) +plant +timing=$(CASES)/lane_timing.txt > $(BUILD)/word_checks_plant.log 2>&1 & planted=$$!; \
+	wait $$plain; status=$$?; wait $$planted; \
+	grep -E "^(PASS|FAIL) |passed" $(BUILD)/word_checks.log; \
+	sed -n "s/^\(PASS\|FAIL\) //p" $(BUILD)/word_checks.log > $(BUILD)/word_checks.names; \
+	test -s $(BUILD)/word_checks.names || { echo "word checks gave no result"; exit 1; }; \
+	while read -r name; do \
+	    grep -qxF "FAIL $$name" $(BUILD)/word_checks_plant.log || { echo "planted run passed: $$name"; status=1; }; \
+	done < $(BUILD)/word_checks.names; \
+	[ $$status -eq 0 ] && echo "every word check failed in the planted run"; \
+	exit $$status
+
+# Three RTL faults, each planted alone in a copy of lane_receiver.v, which the word checks must catch.
+# The limit compare trips one word early, the newer stored word is captured without zeroing, and the
+# failing-word count never starts again at the lane's BC0.
+FAULTS := limit-compare zeroing orbit-count
+FAULT_limit-compare := s/wire over_limit = failures > limit;/wire over_limit = failures >= limit;/
+FAULT_zeroing := s/: check_failed ? 10'd0 : last_word\[9:0\];/: last_word[9:0];/
+FAULT_orbit-count := s/if (!locked || (word_checked \&\& expected_marker))/if (!locked)/
+
+word-check-faults: $(addprefix $(BUILD)/faults/,$(addsuffix .log,$(FAULTS)))
+
+$(BUILD)/faults/%.log: $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lane_bench.svh lint.vlt
+	mkdir -p $(BUILD)/faults/$*
+	sed "$(FAULT_$*)" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/faults/$*/lane_receiver.v
+	! cmp -s $(ROOT)/rtl/lanes/lane_receiver.v $(BUILD)/faults/$*/lane_receiver.v
+	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_word_checks -Mdir $(BUILD)/faults/$* lint.vlt $(MODELS) \
+	    $(filter-out %/lane_receiver.v %/lane_transmitters.v,$(RTL)) $(BUILD)/faults/$*/lane_receiver.v \
+	    tb_word_checks.sv > $(BUILD)/faults/$*/build.log
+	@if $(BUILD)/faults/$*/Vtb_word_checks +timing=$(CASES)/lane_timing.txt > $(BUILD)/faults/$*/run.log 2>&1; then \
+	    echo "fault $* not caught"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/faults/$*/run.log | sed "s/^/$*: /" | tee $@
 
 lint:
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v \
