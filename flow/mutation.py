@@ -45,8 +45,8 @@ OPERATOR_CHECKS = {
     "static_input_read": "make -C flow crossings",
 }
 
-# A check that synthesizes the whole design needs longer than the others.
-CHECK_TIMEOUTS = {"make -C flow crossings": 900}
+# A check that synthesizes the whole design, or builds and runs both lane benches, needs longer than the others.
+CHECK_TIMEOUTS = {"make -C flow crossings": 900, "make -C rtl/lanes/tests test": 600}
 
 
 class TableError(Exception):

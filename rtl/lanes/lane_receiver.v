@@ -258,6 +258,8 @@ module lane_receiver #(
     // the pins and is captured 16 UI after the read point. A right word appears 4 UI later and is captured at
     // 20 UI. The capture takes the older of the two stored words when the newer one has already replaced it.
     // The arithmetic on these eight bits is tabulated, which maps to fewer cells than carry chains.
+    // The table functions run only at elaboration, so line coverage leaves them out.
+    /* verilator coverage_off */
     function automatic [5:0] placement(input [7:0] index);
         integer alignment_value;
         integer interval;
@@ -298,6 +300,7 @@ module lane_receiver #(
                 interval_table[2 * index +: 2] = index >= 125 ? 2'd2 : index >= 42 ? 2'd1 : 2'd0;
         end
     endfunction
+    /* verilator coverage_on */
 
     localparam [255:0] TAP_INTERVAL = interval_table(0);
 

@@ -544,7 +544,7 @@ make -C tb misses-test   # handling of the listed misses, also run before every 
 
 `make -C tb coverage` builds the simulation with Verilator's line coverage, runs every case at CI length and merges the data. Every RTL file must reach 90 % of its lines, and so must the whole. A file of wiring alone has no line to cover and is named as such, while any other file missing from the data fails.
 
-Lines that no input of the board can reach are listed in `tests/cases/tb/coverage_unreachable.txt`, one a line with the file below `rtl/`, the line's text in double quotes and the reason. A text that several lines share is written `file.v#k` for its k-th occurrence. Listed lines count neither way. A listed line that a case hits, a text that is missing, ambiguous or no coverage point, and a list line that cannot be read each fail the check, so the list cannot hide a line that tests reach. `coverage-test` runs the check on a stand-in counter with its own coverage data and needs the good list to pass and ten bad inputs to fail.
+Lines that no input of the board can reach are listed in `tests/cases/tb/coverage_unreachable.txt`, one a line with the file below `rtl/`, the line's text in double quotes and the reason. A text that several lines share is written `file.v#k` for its k-th occurrence. Listed lines count neither way. The lane receiver's placement and tap interval tables are functions that run only at elaboration, so a `coverage_off` pragma leaves them out instead of a list row per line. A listed line that a case hits, a text that is missing, ambiguous or no coverage point, and a list line that cannot be read each fail the check, so the list cannot hide a line that tests reach. `coverage-test` runs the check on a stand-in counter with its own coverage data and needs the good list to pass and ten bad inputs to fail.
 
 ## Listed misses
 
