@@ -219,19 +219,19 @@ test:
 	# the region. A missing or cut design, a sample register or power-up stage off its pin, another
 	# flip-flop in a reference tile, a design without one of the sample registers or without the power-up
 	# hold, a renamed cell outside the right-edge rule, a chain cell outside the region or left out by the
-	# floorplan, an output select outside its pad's box, a design without an output gearbox, and a log
+	# floorplan, an output select off its pin, a design without an output gearbox, and a log
 	# without its utilisation section must each fail.
 	$(MAKE) $(SITES)
 	python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(CASES)/floorplan_small.json --output $(BUILD)/test/floorplan.rst
 	grep -Eq '^clocks\.right_grid\.reference_sample_TRELLIS_FF_Q +X2/Y7/SLICEA\.FF0 +X2/Y7/SLICEA\.FF0 +0 ' $(BUILD)/test/floorplan.rst
 	grep -Eq '^resets\.power_up_hold_LUT4_Z +X71/Y5/SLICED\.K0 +X71/Y5/SLICED\.K0 +3 ' $(BUILD)/test/floorplan.rst
 	grep -Eq '^right_edge +116-125 +0-95 +none +5 +3 +2 +0 ' $(BUILD)/test/floorplan.rst
-	grep -Eq '^output_sorter_out\[2\] +116-125 +67-75 +none +1 +1 +0 +0 ' $(BUILD)/test/floorplan.rst
-	sed 's|X124/Y72/SLICEA.K0|X121/Y42/SLICEA.K0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_select_far.json
+	grep -Eq '^transmitters\.output_pads\[7\]\.bits_PFUMX_Z_BLUT_LUT4_Z +X124/Y71/SLICEA\.K0 +X124/Y71/SLICEA\.K0 ' \
+		$(BUILD)/test/floorplan.rst
+	sed 's|X124/Y71/SLICEA.K0|X121/Y42/SLICEA.K0|' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_select_far.json
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_select_far.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_select_far.json --output $(BUILD)/test/floorplan.rst
-	grep -qF 'region output_sorter_out[2]: transmitters.output_pads[7].bits_PFUMX_Z_BLUT_LUT4_Z placed at X121/Y42/SLICEA.K0, outside it' \
-		$(BUILD)/test/floorplan.rst
+	grep -qF 'bits_PFUMX_Z_BLUT_LUT4_Z: placed at X121/Y42/SLICEA.K0, pinned to X124/Y71/SLICEA.K0' $(BUILD)/test/floorplan.rst
 	sed 's|"TXDATA0"|"PADDO"|g' $(CASES)/floorplan_small.json > $(BUILD)/test/floorplan_no_gearbox.json
 	! cmp -s $(CASES)/floorplan_small.json $(BUILD)/test/floorplan_no_gearbox.json
 	! python3 floorplan_report.py $(FLOORPLAN_CASE) --routed $(BUILD)/test/floorplan_no_gearbox.json --output $(BUILD)/test/floorplan.rst \

@@ -47,12 +47,13 @@ for name, cell in ctx.cells:
 
 # OUTPUT PADS
 # Inside right_edge the placer may still put a gearbox's group select 30 rows from its pad, which cost
-# seed 2 the transmit group bound in run 13. Each output gearbox therefore gets a box of nine rows
-# around its pad for the select logic that feeds it alone. The held group registers stay with
-# right_edge, because flip-flops in small boxes stalled the static placer's strict legalisation on all
-# four seeds, as the phase-reference box did in run 10.
-PAD_ROWS = 4
-LOGIC_ROWS = (2, 93)
+# seed 2 the transmit group bound in run 13. Boxes of seven and nine rows around each pad stalled the
+# static placer's strict legalisation or displaced enough cells to miss the core clock, so each select is
+# pinned instead. Data bit n of a gearbox takes slice n of the logic tile beside its pad, the lookup
+# table with the PFUMX on K0 and the one feeding the PFUMX's F1 on K1. The held group registers stay
+# with right_edge and follow their selects.
+PAD_COLUMN = 124
+SLICES = "ABCD"
 
 
 def attribute(cell, key):
@@ -62,71 +63,46 @@ def attribute(cell, key):
     return None
 
 
-def users_of(cell):
-    users = []
-    for name, info in cell.ports:
-        if info.net is not None and info.net.driver.cell is not None and info.net.driver.cell.name == cell.name:
-            for user in info.net.users:
-                if user.cell is not None:
-                    users.append(user.cell)
-    return users
+def port_driver(cell, port):
+    net = port_net(cell, port)
+    return net.driver.cell if net is not None else None
 
 
-def drivers_of(cell):
-    drivers = []
-    for name, info in cell.ports:
-        if info.net is not None and info.net.driver.cell is not None and info.net.driver.cell.name != cell.name:
-            drivers.append(info.net.driver.cell)
-    return drivers
-
-
-# A lookup table joins a pad's cone only when the cone or the pad takes all of its users, so any decode
-# shared between lanes stays with right_edge.
-def output_cone(gearbox):
-    cone = {}
-    for name, info in gearbox.ports:
-        if name.startswith("TXDATA") and info.net is not None:
-            driver = info.net.driver.cell
-            if driver is not None and driver.type == "TRELLIS_COMB" and right_edge_cells.match(driver.name):
-                cone[driver.name] = driver
-    pending = list(cone.values())
-    while pending:
-        current = pending.pop()
-        for driver in drivers_of(current):
-            if driver.name in cone or driver.type != "TRELLIS_COMB" or not right_edge_cells.match(driver.name):
-                continue
-            if all(user.name in cone or user.name == gearbox.name for user in users_of(driver)):
-                cone[driver.name] = driver
-                pending.append(driver)
-    return cone
-
-
-output_pads = {}
+pinned_selects = {}
+gearboxes = 0
 for name, cell in ctx.cells:
     if cell.type != "IOLOGIC":
         continue
-    cone = output_cone(cell)
-    if not cone:
+    selects = []
+    for port, info in cell.ports:
+        match = re.fullmatch(r"TXDATA(\d)", port)
+        if match and info.net is not None and info.net.driver.cell is not None:
+            driver = info.net.driver.cell
+            if driver.type == "TRELLIS_COMB" and right_edge_cells.match(driver.name):
+                selects.append((int(match.group(1)), driver))
+    if not selects:
         continue
     site = attribute(cell, "BEL")
     match = re.match(r"X(\d+)/Y(\d+)/", site or "")
     if match is None:
         raise RuntimeError(f"output gearbox {name} has no site before placement ({site})")
-    output_pads[name] = (int(match.group(2)), cone)
+    row = int(match.group(2))
+    gearboxes += 1
+    for bit, select in selects:
+        tile = f"X{PAD_COLUMN}/Y{row}/SLICE{SLICES[bit]}"
+        pinned_selects[select.name] = (select, f"{tile}.K0")
+        partner = port_driver(select, "F1")
+        if partner is not None and partner.type == "TRELLIS_COMB":
+            pinned_selects[partner.name] = (partner, f"{tile}.K1")
 
-if any(name.startswith("transmitters.") for name in right_edge) and not output_pads:
+if any(name.startswith("transmitters.") for name in right_edge) and gearboxes == 0:
     raise RuntimeError("no output gearbox fed by the transmitters")
 
-boxed = set()
-for name, (row, cone) in sorted(output_pads.items()):
-    region = "output_" + name.split("$")[0]
-    ctx.createRectangularRegion(region, 116, max(row - PAD_ROWS, LOGIC_ROWS[0]), 125, min(row + PAD_ROWS, LOGIC_ROWS[1]))
-    for member in cone:
-        ctx.constrainCellToRegion(member, region)
-        boxed.add(member)
+for name, (cell, site) in pinned_selects.items():
+    cell.setAttr("BEL", site)
 
 for name in right_edge:
-    if name not in boxed:
+    if name not in pinned_selects:
         ctx.constrainCellToRegion(name, "right_edge")
 
 # PHASE REFERENCE
