@@ -327,31 +327,31 @@ Release 1.2 masks and counts bad lanes on the board, guards the crossing clock's
      - high
      - Dropped fast-command words and crossings with lane 29 inactive are counted in COMMAND_ERRORS and set error flag bit 5 in the next record. While RUN is one, lane 29 past its limit only raises CORE_STATUS bit 4, and the host relocks it at a resync.
      - Case command_drops, lane unit test of the word checks
-     - Not run yet
+     - command_drops passes. The word-check bench passes 44 of 44, among them a failing command word that decodes nothing and lane 29 past its limit while running, which raises CORE_STATUS bit 4, keeps its lock and read slot and is not swept again
    * - 41
      - A frame check against the previous word's frame bit fails word n and word n + 1 for one flipped frame bit on word n. Two words are zeroed, three errors counted, and a command in word n + 1 is lost.
      - medium
      - After lock the frame bit is checked against a toggle phase taken at lock, and each failing word is counted once in WORD_ERRORS.
      - Case frame_bit_flip, lane unit test of the word checks
-     - Not run yet
+     - frame_bit_flip passes. In the word-check bench one flipped frame bit zeroes one word, which WORD_ERRORS counts once
    * - 42
      - A test stand at 38.0 MHz turns the guard off in CLOCK_CONTROL. The scan's first step writes CLOCK_CONTROL 1 as a whole word and clears the bit, the next measurement trips the guard, the fast-command lane never locks and the trim fails. A system reset clears the bit too.
      - medium
      - The guard's enable is bit 0 of its own register, CLOCK_GUARD, kept through every reset and cleared only at configuration.
      - Case with the guard off during a scan, clock monitor unit test
-     - Not run yet
+     - clock_guard_low_off and clock_guard_scan pass. The guard bench keeps the guard off through measurements, system resets and board_reset_n at the monitor's port. No case runs a scan with the guard off at 38.0 MHz
    * - 43
      - Counting the PHY reset stretch on the oscillator pad adds a clock that the clock table does not name, so the crossing check stops on it, and three crossings (board reset into the counter, the stretch into the system clock, the PHY reset outputs) have no row.
      - medium
      - The stretch counts on the system clock in the power-up domain after the power-up release. While the system PLL is unlocked the power-up reset already holds the PHYs, so no clock or crossing is added.
      - Structural crossing check, case with a board_reset_n pulse of one system cycle, reset unit test
-     - Not run yet
+     - The structural check passes with no new clock or row. board_reset_pulse passes, and the stretch bench passes 10 of 10 with the stretch exact to the cycle after a pulse of one cycle
    * - 44
      - A crossing clock at 43.5 MHz trips the guard. A soft reset clears the meter and releases the guard, and for up to 1 ms the core runs above its routed limit, accepts table and lane writes that every reset keeps, and can send candidates.
      - medium
      - The guard's verdict, its count of measurements in the band and the last measurement are kept through every reset. Only two successive measurements in the band release it.
      - Case with a soft reset while the guard is tripped, clock monitor unit test
-     - Not run yet
+     - clock_guard_high passes. The guard bench keeps the verdict, the count in the band and the last measurement through a system reset and board_reset_n, and a core soft reset while tripped ends with the core held
 
 The review also found sound a tracker per side, which waits at most 13 cycles for a judgement (3 on the right) against 27 cycles between a lane's judgements, the zeroing in the capture stage, which keeps the early tap and the latency of 45 cycles, the deskew lag taken again at the BC0 that completes a relock with the fast-command read slot unchanged, the band of 39.0 to 41.0 MHz, which holds 40.083 MHz and lies below 42.96 MHz, the guard joining the reset row of the PLL lock, and about 20 to 25 LUT4 per lane with the device at 67 %.
 
