@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The board fills about three quarters of the LFE5U-85F's logic. The front-end lanes enter on the left banks, the neighbor lanes and every LVDS output use the right banks, and the two RGMII ports sit on the top and bottom banks. Placement is left to nextpnr's static placer except for one region and six pinned cells. They keep the registers of the two timing-critical hand-offs that nextpnr does not time close to the clock sites and pads those hand-offs depend on, and the power-up reset between its two asynchronous sources.
+The board fills about three quarters of the LFE5U-85F's logic. The front-end lanes enter on the left banks, the neighbor lanes and every LVDS output use the right banks, and the two RGMII ports sit on the top and bottom banks. Placement is left to nextpnr's static placer except for one region and 78 pinned cells. They keep the registers and output selects of the two timing-critical hand-offs that nextpnr does not time close to the clock sites and pads those hand-offs depend on, and the power-up reset between its two asynchronous sources.
 
 The release 1.1 run of commit 542616b (run record "Release 1.1") keeps right_edge and the two pins and drops the region over every flip-flop (section "Why the sample registers are pinned"). The floorplan report on its passing seeds 2 and 3 finds every constrained cell in its region and both sample registers on their sites, the left one with 7 core_clock flip-flops in its tile and the right one alone. Placement uses 60,546 TRELLIS_COMB (72.4 %) and 41,710 flip-flops (49.9 %), the slices 24,096 LUT4 and the duplicate removal 7,293. right_edge holds 488 constrained cells, and Missed counts 8 renamed carry cells, against 4 in release 1.0. The tables below are still those of release 1.0 unless they name a later run.
 
@@ -55,6 +55,7 @@ Regions
 * The region right_edge takes the transmitters and the delay-line controls of the neighbor lanes by name, each with the whole carry chain it belongs to.
 * Each grid's reference_sample register is pinned to one flip-flop site beside the crossing PLL.
 * The power-up hold and its three synchronizer stages are pinned to one tile halfway between the board_reset_n pad and the system PLL.
+* The group select of every output gearbox is pinned to the logic tile beside its pad (section "Output selects").
 
 ========== ======= ==== ============ ======================================================== =========== =========
 Region     Columns Rows Less         Holds                                                    LUT4 in box FF in box
@@ -69,6 +70,7 @@ left_grid.reference_sample          X2/Y6/SLICEA.FF0
 right_grid.reference_sample         X2/Y7/SLICEA.FF0
 power-up hold                       X71/Y5/SLICED.K0
 power-up synchronizer, three stages X71/Y5/SLICEA.FF0, SLICEA.FF1 and SLICEB.FF0
+output selects, 8 per gearbox       X124 on the pad's row, SLICEA to SLICED
 =================================== ===========================================
 
 The box of right_edge is 9 logic columns of 85 logic rows, 6,120 LUT4.
@@ -317,3 +319,11 @@ What is open
 
 * right_edge keeps the legaliser hazard of a shared box, bounded only by its tiles without a flip-flop. The larger search slices of the charge-dependent windows will take some of them, and the report counts them without a limit to fail on.
 * The attribution by nets and neighbours is a heuristic for 4 % of the cells, and the pads' units follow from it.
+
+Output selects
+~~~~~~~~~~~~~~
+
+Each ODDRX2F takes its four data bits from a select of three held groups, two lookup tables and a PFUMX a bit. In run 13 the placer put the select of sorter_out[2] bit 3 29 rows from its pad inside right_edge, and the transmit group row missed its bound by 0.07 ns on the committed seed (run record "Run 14: output selects pinned beside their pads"). The floorplan therefore pins data bit n of every gearbox to slice n of the logic tile in column 124 on the pad's row, the lookup table with the PFUMX on K0 and the one that feeds its F1 on K1, 72 cells for the nine gearboxes. It finds the selects from the gearboxes' TXDATA inputs and the pads' sites, which the packer sets from the LPF, and fails on a design whose transmitters feed no gearbox.
+
+Boxes of seven and nine rows around each pad stalled the static placer's strict legalisation or displaced enough cells to miss the core clock, so the held group registers stay in right_edge and follow their selects. In run 14 the transmit group row measures 3.07 to 3.38 ns on all four seeds against 4.15 ns.
+

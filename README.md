@@ -89,7 +89,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 
 - The trigger path misses 160 MHz out of context in the release run on two seeds of three (164.2, 153.1 and 157.1 MHz). The release 1.0 miss did not come from the encoder change of 4f9ffcf, whose netlist differs by 9 LUT4 and 8 CCU2C, but from paths without margin, which 655536d and the charge-window closure shortened (runs/ooc-trigger-path.md, runs 6 and 7 A to G). Run 7 G (65d43e4) met all three seeds at 161.97 to 167.31 MHz, and the release adds only the run flag to the output delay line. The worst paths carry 4.6 to 4.9 ns of routing against 1.6 to 1.7 ns of logic, so placement decides the last 3 %.
 - One Ethernet port out of context reaches 167 MHz on its system clock on two seeds of three in the release run (170.94 and 168.80 MHz) and 161.13 MHz on the third, after more than three attempts (runs/ooc-ethernet-port.md). The worst path runs from the transmit slice into the packet transmitter's header register. The receive clock meets 167 MHz on all three seeds.
-- In run 13 (88aeac5) the committed seed 2 misses the transmit group row by 0.07 ns (4.22 ns against 4.15), on one endpoint whose output select the placer put 29 rows from its pad inside the right-edge region. A box around each output pad for its select is the next step and has not been run. Seeds 1, 3 and 4 meet every clock and row. The sweep tracker per side closed the seed 1 miss of release 1.1 and the pinned power-up reset the seed 4 miss. The core clock now keeps only 2.5 to 6.5 % (123.27 to 128.14 MHz). Run 12 showed that a region over every flip-flop cost two seeds on this netlist, so the pins of the phase-reference registers stand alone (runs/pnr-12-keep-out.md).
+- In run 14 (e04ed67) seed 4 misses the core clock at 117.19 MHz against 120.28. Its worst path, like that of every seed, runs from a left front-end lane's deskew memory through the border select into a transmitter's held register at the right edge in one cycle, with 7.11 ns of routing against 1.42 ns of logic (runs/pnr-14-pad-pins.md). A register behind the border select would take the spare cycle before the neighbor's search crossing and leave the 45-cycle latency unchanged, and has not been tried. Seeds 1, 2 and 3 meet every clock and row, the core clock with 0.7, 8.4 and 3.6 % to spare. Pinning each output select beside its pad closed the transmit group row of seed 2 (4.22 ns in run 13, 3.38 ns in run 14), after boxes around the pads stalled the static placer's legalisation. Run 12 showed that a region over every flip-flop cost two seeds on this netlist, so the pins of the phase-reference registers stand alone (runs/pnr-12-keep-out.md).
 - The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
@@ -97,14 +97,13 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - The bench takes LANE_ACTIVE per lane and lets a lane change state only inside windows of known causes, among them the trips and marker losses it predicts from the words it sends. It does not predict the lag mismatch rule, takes a change without a known cause as possible over the whole gap between two reads, and cannot bound the counters of a lane that is locked but inactive, because it does not follow LANE_LOCKED.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
 - Release 1.2 has not been made. The full-length cases, the coverage run, the netlist run and the out-of-context timing of the merged design have not been run on the current main, and the floorplan report has not been run on the run 13 seeds.
-- Unit benches written from the specification for the word checks, the sweep trackers, the clock guard and the PHY reset stretch, and planted faults M28 to M38 of the new logic, are drawn but not yet on main.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
 - The reading of the crossing PLL's dynamic phase ports (PHASESEL 00 for CLKOS, a step on the falling edge of PHASESTEP) and the PLL keeping its stepped phase through a relock come from public designs and are not measured. The DELAYF model cannot delay data less than the named mode's tap, so negative receive delays are checked at the registers only.
 - The structural crossing check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds its data long enough or that a static value stays constant, which the unit testbenches, the Murphi models and the routed bounds cover. Its groups follow Yosys's cell names.
 - From the interface budgets: a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
-- In the board's netlist the lane receivers take 14,702 LUT-equivalents for 30 lanes against the customer's 6,000, the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 9,051 against 4,400, for 56,270 in all against 52,700. None was cut to meet the estimate.
+- In the board's netlist the lane receivers take 17,035 LUT-equivalents for 30 lanes against the customer's 6,000, 2,333 of them for the word checks, the error limit and the second sweep tracker, the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 9,009 against 4,400, for 58,264 in all against 52,700. None was cut to meet the estimate.
 - The netlist smoke test runs on a second synthesis with the bench's short PHY reset and start-up waits, so the board's own netlist and the full 10 ms and 20 ms counts are not simulated. The netlist has no RUN signal for the bench to watch, so the run gate is checked to the cycle in RTL runs only. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
 - Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. The release run's coverage part failed on ten stale rows of that list, fixed in 74646d1 and passing on a rerun. No case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so that branch is not run.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
