@@ -86,8 +86,10 @@ tb:
 	$(MAKE) -C tb ci BUILD=$(BUILD)/tb MODEL_BUILD=$(BUILD)/tb-model JOBS=$(JOBS)
 
 # PLANTED FAULTS
+# Eight checks at a time, because each lane bench row builds and runs for three to four minutes.
 mutation:
-	python3 flow/mutation.py --table tests/cases/mutation/faults.csv --selftest tests/cases/mutation/selftest.csv --build $(BUILD)/mutation
+	python3 flow/mutation.py --table tests/cases/mutation/faults.csv --selftest tests/cases/mutation/selftest.csv \
+		--build $(BUILD)/mutation --jobs 8
 
 # OUTSIDE CI
 model:

@@ -536,8 +536,8 @@ def run(arguments):
     active = [row for row in rows if row["status"] == "active"]
     if len(active) < 3:
         raise TableError(f"{arguments.table}: {len(active)} active rows, at least three are needed")
-    if not 1 <= arguments.jobs <= 4:
-        raise TableError("--jobs must be between 1 and 4")
+    if not 1 <= arguments.jobs <= 8:
+        raise TableError("--jobs must be between 1 and 8")
     build = os.path.abspath(arguments.build)
     os.makedirs(build, exist_ok=True)
     commands = sorted({row["check"] for row in active + selftest if row["status"] == "active"})
