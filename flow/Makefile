@@ -97,7 +97,9 @@ PNR_DIR := $(BUILD)/pnr-$(PNR_KEY)
 
 # A seed that runs past the limit fails, as a stalled legalisation must. A time-out is no result, so the
 # next call runs the seed again, also where an older flow marked the folder done.
-PNR_TIMEOUT ?= 45m
+# The release 1.2 run's four seeds shared the machine with the other parts and ran past 45 minutes in
+# routing, where they took 36 to 40 minutes in run 14, so the limit that catches a stalled legaliser is 90 minutes.
+PNR_TIMEOUT ?= 90m
 TIMED_OUT := 124
 
 pnr: synth pins
