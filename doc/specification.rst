@@ -692,7 +692,7 @@ Timing, fast commands, clock monitor        customer figure    1,200            
 Total                                                          46,890            58,264   100 % 52,700    102
 =========================================== ================== ======= ========= ======== ===== ========= ====
 
-Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make sizes`` on the synthesis of commit 43a2d4c, whose RTL is that of release 1.2), by the instance path of each cell, and 60 cells named after top-level nets belong to no unit. The release 1.1 run of commit 542616b counted 14,702 for the receivers and 56,270 in all. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
+Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make sizes`` in the release 1.2 run of commit 8f294a2), by the instance path of each cell, and 60 cells named after top-level nets belong to no unit. The release 1.1 run of commit 542616b counted 14,702 for the receivers and 56,270 in all. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
 
 * The receivers alone are the 30 lanes with their counters and both sweep trackers, 13,507 LUT4, 1,044 CCU2C and 295 TRELLIS_DPR16X4 at commit bf340d2 (lane note "Lane receivers and transmitters", section "Resources"). Release 1.1 took 14,888 LUT-equivalents alone at commit 2d444a4. The transmitters are 243 LUT4 with their group registers.
 * The slice figure alone is eight times the out-of-context run of one slice with the charge-dependent windows at 9 cycles (commit 65d43e4), 2,405 LUT4 and 221 CCU2C, 2,847 LUT-equivalents a slice. The release 1.0 slice (commit ab7f4f8) takes 2,830 LUT4 and 163 CCU2C, 3,156 LUT-equivalents, with the nearest-hit encoders' per-group index subtraction of commit ebe03bf. The 2,579 of commit 41f3ad7 came before that subtraction. In the board a slice takes 2,782 LUT-equivalents, against 2,933 in release 1.0.

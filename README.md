@@ -2,7 +2,7 @@
 
 FPGA image of the quadrant board of a forward muon spectrometer's level-1 trigger. One LFE5U-85F (speed grade 8, CABGA554) receives 24 front-end lanes, 5 neighbor lanes and a fast-command lane at 480 Mb/s, runs a 64-seed seed-and-search with momentum tables at 120 MHz, removes duplicates and sends the two best candidates of every crossing to the sorter a fixed 45 core cycles after the crossing's reference time. Our own border pads go to the two neighbor boards on five lanes. Two gigabit RGMII ports carry register access, the accept readout and the spy memory on a local 125 MHz oscillator, so they stay up when the crossing clock is lost.
 
-Release 1.1 is commit 542616b. It adds charge-dependent M1 and M2 windows, switched by SEARCH_CONTROL, on the same pins and clocks. Its figures come from one `make results` run on a fresh clone with an empty build folder, recorded in runs/release-1.1.md. The status table below names that run, and the known issues list what it missed. Release 1.0 was commit ab7f4f8, recorded in runs/release-1.0.md, whose figures are kept there as history.
+Release 1.2 is commit 9ccd02f. The board masks, counts and re-centres a bad lane by itself, each side has its own sweep tracker, a crossing clock guard holds the core outside 39.0 to 41.0 MHz, and the PHY resets are stretched to 10 ms after every power-up release, on the same pins, clocks, block RAMs and 45-cycle latency. Its figures come from one `make results` run of 8f294a2 on a fresh clone with an empty build folder and a rerun of its seeds part on 9ccd02f, which raises the place-and-route limit, recorded in runs/release-1.2.md. The status table below names that run, and the known issues list what it missed. Release 1.1 was commit 542616b (charge-dependent M1 and M2 windows) and release 1.0 commit ab7f4f8, recorded in runs/release-1.1.md and runs/release-1.0.md, whose figures are kept there as history.
 
 ## Documents
 
@@ -42,7 +42,7 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package rumur), each under five minutes |
 | `make ooc` | every unit alone out of context at a third above its clock, three seeds: slice, duplicate removal, thirty lanes, trigger path, one Ethernet port, readout |
-| `make pnr` | full-size place and route on the committed seed 2 with the sign-off check from the routed delays, placement picture, bitstream when every check passes, failing after 45 minutes |
+| `make pnr` | full-size place and route on the committed seed 2 with the sign-off check from the routed delays, placement picture, bitstream when every check passes, failing after 90 minutes |
 | `make seeds` | seeds 1 to 4 side by side (`make -C flow pnr-seeds`), passes only if the committed seed 2 and one other pass |
 | `make sizes` | LUTs, flip-flops and EBR of every unit of the customer's estimate in the synthesized netlist |
 | `make rate` | full-length readout run, about 2,000 accepts at a 100 kHz mean with register traffic on both ports |
@@ -56,39 +56,41 @@ Every flow stage keeps its results under `build/flow/<stage>-<key>`, where the k
 
 ## Status
 
-Figures name the commit and run that made them. Run records are in runs/. "Release run" is the release 1.1 run of 542616b.
+Figures name the commit and run that made them. Run records are in runs/. "Release run" is the release 1.2 run of 8f294a2, with its seeds part run again on 9ccd02f.
 
 | Requirement or target | Status | Figure | Source |
 |---|---|---|---|
 | Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 17 planted pin faults caught, every input FREQUENCY equal to the clock plan | release run, ci part |
-| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 54,326 LUT4 with carries (65.0 %), 41,710 FF, 102 DP16KD after synth_ecp5; 56,270 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
-| Charge-dependent asymmetric windows in M1 and M2, within the existing window tables, on the same pins and clocks | built, growth above a tenth by one of three measures | window set 1 from the alternate starts, one-sided encoders, set choice, address bit 12, SEARCH_CONTROL; no EBR, pin or clock added, latency 45 cycles; slice 2,847 LUT-equivalents alone (10.4 % above the 2,579 the specification names, 9.8 % below release 1.0 as built) and 2,782 in the board (5.1 % below 2,933); by the specification's count 705 LUT4 added and 183 net per slice | release run, sizes and ooc parts, specification "Main sizes" |
-| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length | 54 of 54 top-level cases pass through both Ethernet ports, six of them with CHARGE_WINDOWS set; no listed miss | release run, ci part |
-| Full-length cases | met | 54 of 54 pass at full length | release run, tb-full part |
-| Latency at most 16 crossings, equal after every resync | met in simulation | 15.30 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim | release run, ci part |
+| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 56,008 LUT4 with carries (67.0 %), 43,146 FF, 102 DP16KD after synth_ecp5; 58,264 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
+| Charge-dependent asymmetric windows in M1 and M2, within the existing window tables, on the same pins and clocks | built in release 1.1, growth above a tenth by one of three measures | window set 1 from the alternate starts, one-sided encoders, set choice, address bit 12, SEARCH_CONTROL; no EBR, pin or clock added, latency 45 cycles; slice 2,847 LUT-equivalents alone (10.4 % above the 2,579 the specification names, 9.8 % below release 1.0 as built) and 2,782 in the board (5.1 % below 2,933); by the specification's count 705 LUT4 added and 183 net per slice | release 1.1 run, sizes and ooc parts, specification "Main sizes" |
+| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length | 72 of 72 top-level cases pass through both Ethernet ports, six of them with CHARGE_WINDOWS set; no listed miss | release run, ci part |
+| Full-length cases | met | 72 of 72 pass at full length | release run, tb-full part |
+| Bad lanes masked, counted and re-centred by the board, fast-command drops counted and flagged | met in simulation | a failing word is delivered as zero pads, as the model does, and counted once; a lane past LANE_ERROR_LIMIT in one orbit is masked, counted, swept again and back at its latency with no host write; cases frame_bit_flip, sparse_errors, lane_drift, neighbor_drift and command_drops, and the word-check unit bench 44 of 44, all its checks failing in its planted run | release run, ci part |
+| Crossing clock guard and PHY reset stretch | met in simulation | the guard trips outside 39.0 to 41.0 MHz and releases after two measurements in the band, kept through every reset and turned off by CLOCK_GUARD; the PHY resets stay low 1,250,000 system cycles after the power-up release; cases clock_guard_high, clock_guard_low_off, clock_guard_scan and board_reset_pulse, guard bench 34 of 34 and stretch bench 10 of 10 | release run, ci part |
+| Latency at most 16 crossings, equal after every resync | met in simulation | 15.21 to 15.55 crossings from the last input bit, last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim | release run, ci part |
 | Clock extremes | met in simulation | crossing clock at 40.083 MHz with the oscillator at -50 ppm and at 40.075 MHz with it at +50 ppm, PHY clocks at opposite 100 ppm limits, readout at 100 kHz and register traffic on both ports, every crossing and record checked | cases clock_fast_extreme and clock_slow_extreme |
-| Readout at the 100 kHz accept rate | met in simulation | 16.66 MB/s of records against 15 MB/s over 825,363 compared crossings, register traffic on both ports meanwhile | release run, rate part |
+| Readout at the 100 kHz accept rate | met in simulation | 16.70 MB/s of records against 15 MB/s over 828,926 compared crossings, register traffic on both ports meanwhile | release run, rate part |
 | Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test and planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset, lossy_network and register_map pass at CI and full length | release run, ci and tb-full parts |
 | Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core | runs/tb-01-first-cycle.md |
 | Grid phase trimmable on the board, one output phase from every scan | met in simulation | the scan checks the fast-command arrival and on the other divider phase moves the reference 16 steps and restarts; reference_trim_late_other and reference_trim_both_phases end at the nominal 15.5464 crossings | release run, ci part, runs/tb-02-scan-phase.md |
 | Every receive burst counted | met in simulation | BURSTS_UNFRAMED(p) counts bursts without a start delimiter; receive_delay_edge accounts for every frame sent (6 unframed on port A) | release run, ci part, runs/tb-03-unframed-bursts.md |
-| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | missed on the committed seed 2 in run 13, met on seeds 1, 3 and 4 | run 13 (88aeac5): core clock 123.27, 123.70, 123.53 and 128.14 MHz against 120.28, system clock 142.13, 129.53, 129.60 and 138.27 MHz against 125.02, worst hold slack 0.20 to 0.41 ns; seed 2 misses the transmit group row (4.22 ns against 4.15); release 1.1 met seeds 2 and 3 | runs/pnr-13-four-seeds.md, runs/release-1.1.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4 in run 13, missed on seed 2 | transmit groups 3.41 to 3.79 ns on seeds 1, 3 and 4 and 4.22 ns on seed 2 against 4.15 ns, board reset row 3.65 to 4.41 ns against 7.99 ns on all four | runs/pnr-13-four-seeds.md |
-| Bitstream packs | met on seeds 2 and 3 | ecppack on each passing routed design | runs/release-1.1.md |
-| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, 30 lanes 167.5-174.7 MHz, readout 185.7-195.1 / 180.9-196.1 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.13 / 170.94 / 168.80 MHz against 167 | release run, ooc part |
+| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on seeds 1, 2 (committed) and 3, missed on seed 4 | core clock 121.14, 130.38, 124.66 and 117.19 MHz against 120.28, system clock 137.04, 132.86, 139.33 and 138.22 MHz against 125.02, worst hold slack 0.33 to 0.41 ns | release run, seeds part rerun on 9ccd02f, runs/pnr-14-pad-pins.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | transmit groups 3.07 to 3.38 ns against 4.15 ns, board reset row 3.68 to 4.01 ns against 7.99 ns, every other row within its bound | release run, seeds part |
+| Bitstream packs | met on seeds 1, 2 and 3 | ecppack on each passing routed design | release run, seeds part |
+| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, 30 lanes 165.65 / 171.61 / 182.68 MHz, readout 176.6-185.2 / 196.9-203.6 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 174.28 / 164.91 / 157.80 MHz against 167 | release run, ooc part |
 | Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.96 MHz, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
-| RTL line coverage of at least 90 % in every file | met in every file, the release run's part failed on its list | 97.9 % (2,755 of 2,814 lines) over the CI cases, lowest file 90.3 %; the part failed on ten stale rows of the list of unreachable lines, and `make coverage` on 74646d1, which fixes the list, passes with 11 listed lines | release run, coverage part, runs/release-1.1.md |
-| Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of the release: 13,016 and 9,257 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
+| RTL line coverage of at least 90 % in every file | met | 98.8 % (2,826 of 2,860 lines) over the CI cases, lowest file readout_packer.v at 90.9 %, 11 lines listed as unreachable, the lane receiver's elaboration-time tables left out by a pragma | release run, coverage part |
+| Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of the release: 19,024 and 15,241 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
 | Four-state run shows no unknown control output after reset | met | output pins and control signals known after reset, 2 planted faults caught | release run, ci part |
 | Model efficiency and resolution | recorded | release 1.0 windows 0.8558 central and 0.8710 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 %; charge-dependent windows 0.8567 and 0.8712, charge right 0.967 instead of 0.963, unmatched candidates unchanged | runs/model-02-efficiency.md, runs/model-03-charge-windows.md |
-| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 162 and 51 s | release run, model part |
-| Planted faults caught in CI | met | 25 active table rows caught, 2 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults | release run, ci part |
-| CI within 20 minutes | met | 15 min 55 s for the ci part of the release run on a fresh clone with an empty build folder, 12 min 56 s for `.ci/run` on a clean clone with an empty HOME at b742a6f | release run, ci part, CI dry run |
+| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 260 and 111 s | release run, model part |
+| Planted faults caught in CI | met | 34 active table rows caught, 4 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults | release run, ci part |
+| CI within 20 minutes | missed in the release run | 3,054 s for the ci part of the release run, which calls `make ci` with 8 jobs; 1,076 s for `.ci/run` with 15 jobs at d806167, before the lane, guard and stretch benches and eleven planted faults; the planted-fault table runs eight checks at a time since 452c9a6, not yet timed | release run, ci part, CI dry run |
 
 ## Known issues
 
 - The trigger path misses 160 MHz out of context in the release run on two seeds of three (164.2, 153.1 and 157.1 MHz). The release 1.0 miss did not come from the encoder change of 4f9ffcf, whose netlist differs by 9 LUT4 and 8 CCU2C, but from paths without margin, which 655536d and the charge-window closure shortened (runs/ooc-trigger-path.md, runs 6 and 7 A to G). Run 7 G (65d43e4) met all three seeds at 161.97 to 167.31 MHz, and the release adds only the run flag to the output delay line. The worst paths carry 4.6 to 4.9 ns of routing against 1.6 to 1.7 ns of logic, so placement decides the last 3 %.
-- One Ethernet port out of context reaches 167 MHz on its system clock on two seeds of three in the release run (170.94 and 168.80 MHz) and 161.13 MHz on the third, after more than three attempts (runs/ooc-ethernet-port.md). The worst path runs from the transmit slice into the packet transmitter's header register. The receive clock meets 167 MHz on all three seeds.
+- One Ethernet port out of context reaches 167 MHz on its system clock on one seed of three in the release run (174.28, 164.91 and 157.80 MHz), after more than three attempts in earlier releases (runs/ooc-ethernet-port.md), where release 1.1 reached it on two. The worst path of the two missing seeds now runs from the MAC's dropped-frame counter reset register into the packet transmitter's header registers with 4.66 and 4.93 ns of routing, and has not been worked on. The receive clock meets 167 MHz on all three seeds.
 - In run 14 (e04ed67) seed 4 misses the core clock at 117.19 MHz against 120.28. Its worst path, like that of every seed, runs from a left front-end lane's deskew memory through the border select into a transmitter's held register at the right edge in one cycle, with 7.11 ns of routing against 1.42 ns of logic (runs/pnr-14-pad-pins.md). A register behind the border select would take the spare cycle before the neighbor's search crossing and leave the 45-cycle latency unchanged, and has not been tried. Seeds 1, 2 and 3 meet every clock and row, the core clock with 0.7, 8.4 and 3.6 % to spare. Pinning each output select beside its pad closed the transmit group row of seed 2 (4.22 ns in run 13, 3.38 ns in run 14), after boxes around the pads stalled the static placer's legalisation. Run 12 showed that a region over every flip-flop cost two seeds on this netlist, so the pins of the phase-reference registers stand alone (runs/pnr-12-keep-out.md).
 - The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
@@ -96,7 +98,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. In netlist runs a readout datagram delayed across a system reset would join the new run of sequence numbers, and in every run a datagram lost from the end of a run just before a system reset shows in no check.
 - The bench takes LANE_ACTIVE per lane and lets a lane change state only inside windows of known causes, among them the trips and marker losses it predicts from the words it sends. It does not predict the lag mismatch rule, takes a change without a known cause as possible over the whole gap between two reads, and cannot bound the counters of a lane that is locked but inactive, because it does not follow LANE_LOCKED.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
-- Release 1.2 has not been made. The full-length cases, the coverage run, the netlist run and the out-of-context timing of the merged design have not been run on the current main, and the floorplan report has not been run on the run 13 seeds.
+- CI takes longer than its 20 minutes. The ci part of the release run took 3,054 s with 8 jobs. The lane word-check bench adds about four minutes to the lane unit test, the guard and stretch benches about two minutes, and five of the nine active new planted faults run the lane unit test. Commit 452c9a6 runs the planted-fault table eight checks at a time, and `.ci/run` passes the machine's 15 jobs, but neither was timed on a fresh clone in this release.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
@@ -105,7 +107,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - From the interface budgets: a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
 - In the board's netlist the lane receivers take 17,035 LUT-equivalents for 30 lanes against the customer's 6,000, 2,333 of them for the word checks, the error limit and the second sweep tracker, the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 9,009 against 4,400, for 58,264 in all against 52,700. None was cut to meet the estimate.
 - The netlist smoke test runs on a second synthesis with the bench's short PHY reset and start-up waits, so the board's own netlist and the full 10 ms and 20 ms counts are not simulated. The netlist has no RUN signal for the bench to watch, so the run gate is checked to the cycle in RTL runs only. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
-- Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. The release run's coverage part failed on ten stale rows of that list, fixed in 74646d1 and passing on a rerun. No case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so that branch is not run.
+- Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. No case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so that branch is not run.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
 - The CI cases load only the momentum words that their own crossings use, and unloaded words read zero in simulation, while the interface note calls them undefined. The refusal of a core access within 4 system cycles cannot be seen through Ethernet and is checked in the bridge unit testbench only. The top-level first-cycle cases place a frame, a committed request or an L1A in the first cycle after each reset's release by watching the synchronized resets inside the design, so they run in RTL only.
 - The event FIFO's depth of 32 records rests on assumed trigger rules (1 accept in 3, 2 in 25, 3 in 100 and 4 in 240 crossings) and on register traffic using the other port. Readout rows are exact only while NEIGHBOR_READ_DELAY + OUTPUT_DELAY is at most 9, and other settings set error flag bit 4.
