@@ -69,7 +69,6 @@ def port_driver(cell, port):
 
 
 pinned_selects = {}
-gearboxes = 0
 for name, cell in ctx.cells:
     if cell.type != "IOLOGIC":
         continue
@@ -87,7 +86,6 @@ for name, cell in ctx.cells:
     if match is None:
         raise RuntimeError(f"output gearbox {name} has no site before placement ({site})")
     row = int(match.group(2))
-    gearboxes += 1
     for bit, select in selects:
         tile = f"X{PAD_COLUMN}/Y{row}/SLICE{SLICES[bit]}"
         pinned_selects[select.name] = (select, f"{tile}.K0")
@@ -95,7 +93,7 @@ for name, cell in ctx.cells:
         if partner is not None and partner.type == "TRELLIS_COMB":
             pinned_selects[partner.name] = (partner, f"{tile}.K1")
 
-if any(name.startswith("transmitters.") for name in right_edge) and gearboxes == 0:
+if any(name.startswith("transmitters.") for name in right_edge) and not pinned_selects:
     raise RuntimeError("no output gearbox fed by the transmitters")
 
 for name, (cell, site) in pinned_selects.items():

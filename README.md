@@ -98,7 +98,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. In netlist runs a readout datagram delayed across a system reset would join the new run of sequence numbers, and in every run a datagram lost from the end of a run just before a system reset shows in no check.
 - The bench takes LANE_ACTIVE per lane and lets a lane change state only inside windows of known causes, among them the trips and marker losses it predicts from the words it sends. It does not predict the lag mismatch rule, takes a change without a known cause as possible over the whole gap between two reads, and cannot bound the counters of a lane that is locked but inactive, because it does not follow LANE_LOCKED.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
-- CI takes longer than its 20 minutes. The ci part of the release run took 3,054 s with 8 jobs. The lane word-check bench adds about four minutes to the lane unit test, the guard and stretch benches about two minutes, and five of the nine active new planted faults run the lane unit test. Commit 452c9a6 runs the planted-fault table eight checks at a time, and `.ci/run` passes the machine's 15 jobs, but neither was timed on a fresh clone in this release.
+- CI takes longer than its 20 minutes. The ci part of the release run took 3,054 s with 8 jobs. With the new benches the lane unit test takes 202 s, the timing unit test 82 s and the clocking unit test 62 s in the baseline runs of the planted-fault table at e04ed67, and five of the nine active new planted faults run the lane unit test. Commit 452c9a6 runs the planted-fault table eight checks at a time, and `.ci/run` passes the machine's 15 jobs, but neither was timed on a fresh clone in this release.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
