@@ -193,6 +193,7 @@ Each data lane writes its captured words into a 16-entry buffer of 10 bits, thre
 * Afterwards the lag is only checked. A mismatch counts as a misplaced marker under the lock rule, so two in successive orbits unlock the lane and the new lock takes the new lag.
 * A tap reads the entry written D - L grid crossings earlier. The early tap needs that entry written in an earlier grid crossing and not yet overwritten, so 1 <= D - L <= 15. A lane that writes in grid slot 0 writes before the search crossing of that grid crossing starts, so its word is one search crossing older than L says. With f = 1 for such a lane and 0 otherwise the search tap needs 1 <= D - L + f <= 15.
 * A lane outside the range of one of its taps stays locked, shows LANE_STATUS state 6 and is masked.
+* The early tap is a register that reads its entry one cycle ahead, takes the word being written when the capture writes that entry, and applies the next cycle's gate. It delivers the same word as a gated read of the buffer in every cycle, and it lets the border words cross the die in two halves without a cycle of latency (note "Lane receivers and transmitters", section "Deskew").
 
 ====================== =================== =======================
 Tap                    Delay D             Lag range

@@ -19,6 +19,7 @@ module lane_receiver #(
     input  wire [1:0]  slot_ahead,
     input  wire [1:0]  grid_ahead,
     input  wire [3:0]  pointer_ahead,
+    input  wire [3:0]  pointer_early,         // pointer_ahead one cycle earlier, for the early tap's read ahead
     input  wire [3:0]  search_ahead,          // search base, write pointer less the search delay
     input  wire [2:0]  search_delay,          // NEIGHBOR_READ_DELAY
     input  wire signed [4:0] reference_lag,  // reference of the previous cycle as a signed lag, valid when near
@@ -710,7 +711,7 @@ module lane_receiver #(
     // The entry is written at the capture itself. A lane that writes in grid slot 0 is one search crossing
     // older than its lag says, because the search crossing starts at grid slot 1.
     reg  [9:0] deskew [0:15];
-    reg  [3:0] early_index;
+    reg  [3:0] early_ahead;
     reg  [3:0] search_index;
     reg        write_first;
     reg        early_in_range;
@@ -720,7 +721,7 @@ module lane_receiver #(
     wire [5:0] search_distance = {3'd0, search_read_delay} + {5'd0, write_first} - {lag[4], lag};
 
     always @(posedge clock) begin
-        early_index <= pointer_ahead + lag[3:0];
+        early_ahead <= pointer_early + lag[3:0];
         search_index <= search_ahead + lag[3:0];
         if (capture_event)
             write_first <= grid_slot == 2'd0;
@@ -737,17 +738,46 @@ module lane_receiver #(
                    || (!offset_pending && !lag_fresh && lag_near && early_in_range && search_in_range);
 
     // MASKING
-    // The gate is registered so the border taps start from a flip-flop on their way across the die. A lane
-    // therefore enters or leaves service one core cycle after its state changes.
+    // The gate is registered, so a lane enters or leaves service one core cycle after its state changes.
     reg margin_flag;
     reg active_gate;
 
+    wire active_next = locked && in_time && !margin_flag && !mask_held;
+
     always @(posedge clock)
-        active_gate <= locked && in_time && !margin_flag && !mask_held;
+        active_gate <= active_next;
 
     assign active = active_gate;
-    assign early_word = EARLY_TAP != 0 && active ? deskew[early_index] : 10'd0;
     assign search_word = SEARCH_TAP != 0 && active ? deskew[search_index] : 10'd0;
+
+    // EARLY TAP
+    // The border words cross the die to the transmitters in the cycle in which they load, so the early tap
+    // is a register that the placer can set halfway. It reads the entry one cycle ahead, takes the word
+    // being written when the capture hits that entry, and applies the next cycle's gate, so it holds what a
+    // gated read of the buffer would give in every cycle in which the lane is active. The read ahead uses
+    // the lag of the cycle before, and a new lag keeps the lane out of service for that cycle.
+    reg  [9:0] early_held;
+    wire       early_bypass = capture_event && write_pointer == early_ahead;
+
+    always @(posedge clock)
+        early_held <= EARLY_TAP == 0 || !active_next ? 10'd0
+                    : early_bypass ? chosen_payload : deskew[early_ahead];
+
+    assign early_word = early_held;
+
+`ifndef SYNTHESIS
+    // READ-AHEAD CHECK
+    /* verilator coverage_off */
+    reg [3:0] early_index;
+
+    always @(posedge clock) begin
+        early_index <= pointer_ahead + lag[3:0];
+        if (!reset && EARLY_TAP != 0 && early_held != (active_gate ? deskew[early_index] : 10'd0))
+            $error("lane_receiver %m: early tap %h differs from the gated buffer read %h",
+                   early_held, active_gate ? deskew[early_index] : 10'd0);
+    end
+    /* verilator coverage_on */
+`endif
 
     // ERROR EVENTS
     // A lag mismatch that meets a marker error in the same cycle is reported one cycle later.

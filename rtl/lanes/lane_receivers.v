@@ -160,6 +160,7 @@ module lane_receivers (
     reg  [1:0]  slot_ahead;
     reg  [1:0]  grid_ahead;
     reg  [3:0]  pointer_ahead;
+    reg  [3:0]  pointer_early;
     reg  [3:0]  search_ahead;
 
     always @(posedge core_clock) begin
@@ -167,12 +168,14 @@ module lane_receivers (
             slot_ahead <= 2'd0;
             grid_ahead <= 2'd0;
             pointer_ahead <= 4'd0;
+            pointer_early <= {3'd0, grid_slot == 2'd0};
             search_ahead <= 4'd0;
         end else begin
             slot_ahead <= slot == 2'd0 ? 2'd2 : slot - 2'd1;
             grid_ahead <= grid_slot == 2'd0 ? 2'd2 : grid_slot - 2'd1;
             if (grid_slot == 2'd1)
                 pointer_ahead <= pointer_ahead + 4'd1;
+            pointer_early <= pointer_ahead + {3'd0, grid_slot != 2'd2};
             if (grid_slot == 2'd2)
                 search_ahead <= pointer_ahead - {1'b0, neighbor_read_delay};
         end
@@ -287,6 +290,7 @@ module lane_receivers (
                 .slot_ahead(slot_ahead),
                 .grid_ahead(grid_ahead),
                 .pointer_ahead(pointer_ahead),
+                .pointer_early(pointer_early),
                 .search_ahead(search_ahead),
                 .search_delay(search_delay),
                 .reference_lag(reference_lag),

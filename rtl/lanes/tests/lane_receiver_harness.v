@@ -33,6 +33,7 @@ module lane_receiver_harness (
         .slot_ahead(slot),
         .grid_ahead(noise[5:4]),
         .pointer_ahead(noise[10:7]),
+        .pointer_early(noise[9:6]),
         .search_ahead(noise[14:11]),
         .search_delay(noise[15:13]),
         .reference_lag($signed(noise[27:23])),
