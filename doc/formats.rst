@@ -304,6 +304,7 @@ Signal                 Width Meaning
 ====================== ===== =====================================================
 slot                   2     slot of the current core cycle on the crossing grid
 grid_slot              2     processing grid slot, 0 at R + 5 (core slot r + 2)
+grid_slot_next         2     grid_slot of the following cycle, also when the grid moves with r
 search_start           1     high in grid slot 1, the search crossing's start, given to the trigger path as crossing_start
 reference_crossing     12    n from R + 5 to R + 7 for crossing n, changes only at the end of grid slot 2
 counter_set            1     the crossing counter has been set by BC0 since the last resync

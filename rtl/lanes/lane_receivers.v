@@ -13,6 +13,7 @@ module lane_receivers (
     input  wire         fast_command_lane,
     input  wire [1:0]   slot,
     input  wire [1:0]   grid_slot,
+    input  wire [1:0]   grid_slot_next,
     input  wire [1:0]   slot_right,
     input  wire [11:0]  reference_crossing,
     input  wire         counter_set,
@@ -168,18 +169,22 @@ module lane_receivers (
             slot_ahead <= 2'd0;
             grid_ahead <= 2'd0;
             pointer_ahead <= 4'd0;
-            pointer_early <= {3'd0, grid_slot == 2'd0};
             search_ahead <= 4'd0;
         end else begin
             slot_ahead <= slot == 2'd0 ? 2'd2 : slot - 2'd1;
             grid_ahead <= grid_slot == 2'd0 ? 2'd2 : grid_slot - 2'd1;
             if (grid_slot == 2'd1)
                 pointer_ahead <= pointer_ahead + 4'd1;
-            pointer_early <= pointer_ahead + {3'd0, grid_slot != 2'd2};
             if (grid_slot == 2'd2)
                 search_ahead <= pointer_ahead - {1'b0, neighbor_read_delay};
         end
     end
+
+    // The early pointer is the next value of pointer_ahead, one cycle before it, so it adds the step that
+    // the following grid slot makes. It takes the grid's next slot from the timing unit, which keeps it
+    // exact when the host moves the fast-command read slot and the grid jumps.
+    always @(posedge core_clock)
+        pointer_early <= (core_reset ? 4'd0 : pointer_ahead + {3'd0, grid_slot == 2'd1}) + {3'd0, grid_slot_next == 2'd1};
 
     // The lag of a BC0 word is the reference crossing read as a small signed number around the orbit wrap.
     reg  signed [4:0] reference_lag;

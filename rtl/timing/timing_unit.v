@@ -23,6 +23,7 @@ module timing_unit #(
     input  wire        resync_request,
     input  wire        counter_clear,
     output reg  [1:0]  grid_slot,
+    output wire [1:0]  grid_slot_next,         // grid_slot of the following cycle
     output reg         search_start,
     output wire [1:0]  neighbor_load_slot,
     output wire [1:0]  sorter_load_slot,
@@ -54,6 +55,8 @@ module timing_unit #(
 
     wire [3:0] grid_sum = {2'd0, slot} + 4'd7 - {2'd0, fast_command_slot} - GRID_OFFSET[3:0];
     wire [1:0] grid_next = modulo_three(grid_sum);
+
+    assign grid_slot_next = reset ? 2'd0 : grid_next;
 
     assign neighbor_load_slot = modulo_three({2'd0, fast_command_slot} + NEIGHBOR_OFFSET[3:0]);
     assign sorter_load_slot = modulo_three({2'd0, fast_command_slot} + SORTER_OFFSET[3:0]);

@@ -181,6 +181,7 @@ module l1mu_top #(
     wire        fast_command_failed;
     wire        fast_command_past_limit;
     wire [1:0]  grid_slot;
+    wire [1:0]  grid_slot_next;
     wire        search_start;
     wire [1:0]  neighbor_load_slot;
     wire [1:0]  sorter_load_slot;
@@ -210,6 +211,7 @@ module l1mu_top #(
         .resync_request          (resync_request),
         .counter_clear           (counter_clear),
         .grid_slot               (grid_slot),
+        .grid_slot_next          (grid_slot_next),
         .search_start            (search_start),
         .neighbor_load_slot      (neighbor_load_slot),
         .sorter_load_slot        (sorter_load_slot),
@@ -249,6 +251,7 @@ module l1mu_top #(
         .fast_command_lane       (fast_command_lane),
         .slot                    (slot),
         .grid_slot               (grid_slot),
+        .grid_slot_next          (grid_slot_next),
         .slot_right              (slot_right),
         .reference_crossing      (reference_crossing),
         .counter_set             (counter_set),

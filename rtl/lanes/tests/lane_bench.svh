@@ -55,8 +55,10 @@
     // grid slot 2, where the fast-command word is first seen, and an armed BC0 makes the next crossing count 0.
     bit armed = 1'b1;
 
+    assign grid_slot_next = 2'((int'(slot) + 5 - host_read_slot[FAST]) % 3);
+
     always @(posedge core_clock) begin
-        grid_slot <= 2'((int'(slot) + 5 - host_read_slot[FAST]) % 3);
+        grid_slot <= grid_slot_next;
         if (grid_slot == 2'd2) begin
             reference_crossing <= reference_crossing == 12'(ORBIT - 1) ? 12'd0 : reference_crossing + 12'd1;
             if (armed && fast_command_valid && fast_command_word[0]) begin

@@ -28,9 +28,11 @@ module lane_receivers_harness (
     reg [1:0]  grid_slot;
     reg [11:0] reference_crossing;
 
+    wire [1:0] grid_slot_next = reset || grid_slot == 2'd2 ? 2'd0 : grid_slot + 2'd1;
+
     always @(posedge clock) begin
         slot <= reset || slot == 2'd2 ? 2'd0 : slot + 2'd1;
-        grid_slot <= reset || grid_slot == 2'd2 ? 2'd0 : grid_slot + 2'd1;
+        grid_slot <= grid_slot_next;
         if (reset)
             reference_crossing <= 12'd0;
         else if (grid_slot == 2'd2)
@@ -60,6 +62,7 @@ module lane_receivers_harness (
         .fast_command_lane(pads[29]),
         .slot(slot),
         .grid_slot(grid_slot),
+        .grid_slot_next(grid_slot_next),
         .slot_right(slot),
         .reference_crossing(reference_crossing),
         .counter_set(noise[0]),

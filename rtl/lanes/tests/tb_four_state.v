@@ -33,7 +33,7 @@ module tb_four_state;
     lane_receivers receivers (
         .core_clock(core_clock), .core_reset(core_reset), .eclk_left(eclk), .eclk_right(eclk),
         .sclk_right(core_clock), .right_reset(core_reset), .frontend_lane(24'd0), .neighbor_lane(5'd0),
-        .fast_command_lane(1'b0), .slot(slot), .grid_slot(slot), .slot_right(slot),
+        .fast_command_lane(1'b0), .slot(slot), .grid_slot(slot), .grid_slot_next(slot == 2'd2 ? 2'd0 : slot + 2'd1), .slot_right(slot),
         .reference_crossing(12'd0), .counter_set(1'b0), .resync(1'b0), .orbit_length(12'd3564),
         .lane_mask(30'd0), .read_slot(60'd0), .relock(30'd0), .eye_dwell(16'd4), .neighbor_read_delay(3'd5),
         .lane_error_limit(12'd2047), .run(1'b0),

@@ -42,6 +42,7 @@ module tb_word_checks;
     logic [4:0]   neighbor_lane;
     logic         fast_command_lane;
     logic [1:0]   grid_slot = 2'd0;
+    logic [1:0]   grid_slot_next;
     logic [11:0]  reference_crossing = 12'd0;
     logic         counter_set = 1'b0;
     logic         resync = 1'b0;
@@ -85,6 +86,7 @@ module tb_word_checks;
         .fast_command_lane(fast_command_lane),
         .slot(slot),
         .grid_slot(grid_slot),
+        .grid_slot_next(grid_slot_next),
         .slot_right(slot_right),
         .reference_crossing(reference_crossing),
         .counter_set(counter_set),

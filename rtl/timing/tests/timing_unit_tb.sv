@@ -17,7 +17,7 @@ module timing_unit_tb;
     logic resync_request = 1'b0;
     logic counter_clear = 1'b0;
 
-    wire [1:0] grid_slot, neighbor_load_slot, sorter_load_slot;
+    wire [1:0] grid_slot, grid_slot_next, neighbor_load_slot, sorter_load_slot;
     wire search_start;
     wire [11:0] reference_crossing;
     wire counter_set, resync, resync_active, accept, spy_trigger, commands_lost;
@@ -92,6 +92,17 @@ module timing_unit_tb;
         end
         if (!reset && counter_set && grid_slot != 2'd0 && reference_crossing != crossing_value)
             grid_errors = grid_errors + 1;
+    end
+
+    // NEXT GRID SLOT
+    // The lanes' early pointer relies on the announced slot in every cycle, the grid jumps included.
+    integer next_errors = 0;
+    logic [1:0] announced = 2'd0;
+
+    always @(posedge clock) begin
+        if (grid_slot != announced)
+            next_errors = next_errors + 1;
+        announced = grid_slot_next;
     end
 
     integer resyncs = 0;
@@ -193,6 +204,7 @@ module timing_unit_tb;
         end
         check("grid slot 0 and neighbor load at read slot plus two, search start and sorter load at the read slot",
               mismatches == 0);
+        check("next grid slot announced in the cycle before, through reset and read-slot moves", next_errors == 0);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
