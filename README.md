@@ -91,7 +91,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 
 - The trigger path misses 160 MHz out of context in the release run on two seeds of three (164.2, 153.1 and 157.1 MHz). The release 1.0 miss did not come from the encoder change of 4f9ffcf, whose netlist differs by 9 LUT4 and 8 CCU2C, but from paths without margin, which 655536d and the charge-window closure shortened (runs/ooc-trigger-path.md, runs 6 and 7 A to G). Run 7 G (65d43e4) met all three seeds at 161.97 to 167.31 MHz, and the release adds only the run flag to the output delay line. The worst paths carry 4.6 to 4.9 ns of routing against 1.6 to 1.7 ns of logic, so placement decides the last 3 %.
 - One Ethernet port out of context reaches 167 MHz on its system clock on one seed of three in the release run (174.28, 164.91 and 157.80 MHz), after more than three attempts in earlier releases (runs/ooc-ethernet-port.md), where release 1.1 reached it on two. The worst path of the two missing seeds now runs from the MAC's dropped-frame counter reset register into the packet transmitter's header registers with 4.66 and 4.93 ns of routing, and has not been worked on. The receive clock meets 167 MHz on all three seeds.
-- In run 14 (e04ed67) seed 4 misses the core clock at 117.19 MHz against 120.28. Its worst path, like that of every seed, runs from a left front-end lane's deskew memory through the border select into a transmitter's held register at the right edge in one cycle, with 7.11 ns of routing against 1.42 ns of logic (runs/pnr-14-pad-pins.md). A register behind the border select would take the spare cycle before the neighbor's search crossing and leave the 45-cycle latency unchanged, and has not been tried. Seeds 1, 2 and 3 meet every clock and row, the core clock with 0.7, 8.4 and 3.6 % to spare. Pinning each output select beside its pad closed the transmit group row of seed 2 (4.22 ns in run 13, 3.38 ns in run 14), after boxes around the pads stalled the static placer's legalisation. Run 12 showed that a region over every flip-flop cost two seeds on this netlist, so the pins of the phase-reference registers stand alone (runs/pnr-12-keep-out.md).
+- In run 14 (e04ed67) seed 4 missed the core clock at 117.19 MHz on the border path, from a left front-end lane's deskew memory into a transmitter's held register at the right edge in one cycle. The early tap is now a register that reads the deskew buffer one cycle ahead, so the route starts from a flip-flop with no cycle added. Run 15 (34377b1) met every clock and row on all four seeds, the core clock at 137.68, 131.58, 136.11 and 130.34 MHz (runs/pnr-15-early-tap.md). Its netlist took the next grid slot from the present one, which the final RTL (4517423) replaces with the timing unit's grid_slot_next, and the seeds of that netlist were not yet run in run 15.
 - The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
