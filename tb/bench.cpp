@@ -758,7 +758,8 @@ void Bench::compare(int64_t now) {
     if (count_setting_changes) note("sent candidates that the other CHARGE_WINDOWS setting would change: " + std::to_string(setting_changes));
     if (run_probe)
         note("compared crossings with RUN changed between their search start and their sorter load: " + std::to_string(run_edges));
-    note("LANE_ACTIVE: " + std::to_string(lanes.unexplained()) + " lane changes between reads without a known cause, taken as possible over the whole gap");
+    if (!lanes.probing())
+        note("LANE_ACTIVE: " + std::to_string(lanes.unexplained()) + " lane changes between reads without a known cause, taken as possible over the whole gap");
     if (unpredictable)
         note(std::to_string(unpredictable) + " crossings not compared, a lane word sampled on a bit edge or too many lane combinations");
     std::snprintf(line, sizeof line, "latency %.4f to %.4f crossings, border outputs %.4f to %.4f crossings",
@@ -785,6 +786,7 @@ void Bench::compare(int64_t now) {
 int Bench::finish(int64_t now) {
     try {
         compare(now);
+        lanes.check_changes(*this);
     } catch (const std::exception& error) {
         fail("bench", error.what());
     }

@@ -189,6 +189,8 @@ private:
 struct LaneState {
     bool active = false;
     bool inactive = false;
+    bool locked = false;
+    bool unlocked = false;
     std::vector<int> references;
 };
 
@@ -220,6 +222,16 @@ public:
     void limit(int64_t start, int64_t end, int value);
     void update(Bench& bench);
 
+    // RTL runs follow LANE_ACTIVE and LANE_LOCKED inside the design, and the header history's
+    // LANE_ACTIVE of every grid crossing.
+    void probe(const Case& test_case);
+    bool probing() const { return probe_; }
+    void levels(int64_t time, uint32_t active, uint32_t locked);
+    void grid(const Stimulus& stimulus, int64_t time, int counter, bool counter_set, uint32_t active);
+    bool header(int crossing, uint32_t* value) const;
+    void check_read(Bench& bench, int64_t start, int64_t end, uint32_t value);
+    void check_changes(Bench& bench);
+
     LaneState state(int lane, int64_t from, int64_t to) const;
     LaneState at_crossing(const Stimulus& stimulus, int lane, int crossing) const;
     LaneWords words(Bench& bench, int lane, int crossing);
@@ -237,6 +249,7 @@ public:
     long unexplained() const { return unexplained_; }
     std::vector<std::pair<int64_t, int64_t>> clears;
     std::vector<int64_t> core_resets;
+    std::vector<int64_t> core_releases;
 
 private:
     struct Read {
@@ -248,7 +261,19 @@ private:
         int64_t start;
         bool active;
         bool inactive;
+        bool locked;
+        bool unlocked;
         std::vector<int> references;
+    };
+    struct Level {
+        int64_t time;
+        uint32_t active;
+        uint32_t locked;
+    };
+    struct GridCrossing {
+        int64_t time = -1;         // end of grid slot 0
+        uint32_t active = 0;
+        bool counter_set = false;
     };
     struct Window {
         int64_t start;
@@ -265,9 +290,15 @@ private:
     };
 
     void build(Bench& bench, int lane);
+    void build_observed(Bench& bench, int lane);
     void predict(Bench& bench, int lane);
     int64_t active_read_after(int lane, int64_t time) const;
     int64_t read_after(int64_t time) const;
+    int64_t active_after(int lane, int64_t time) const;
+    int64_t inactive_after(int lane, int64_t time) const;
+    int64_t return_after(int lane, int64_t start, int64_t limit) const;
+    bool observed_span(const Stimulus& stimulus, int lane, int crossing, int64_t* from, int64_t* to) const;
+    LaneState state_in(const std::vector<Segment>& segments, int64_t from, int64_t to) const;
     int64_t check_time(const Stimulus& stimulus, int lane, int crossing) const;
     bool may_fail(Bench& bench, int lane) const;
 
@@ -282,6 +313,18 @@ private:
     int updated_edges_ = -1;
     long unexplained_ = 0;
     std::vector<long> unexplained_lanes_ = std::vector<long>(30, 0);
+
+    bool probe_ = false;
+    std::vector<Level> levels_;
+    std::vector<GridCrossing> grid_;
+    std::vector<std::vector<Segment>> observed_ = std::vector<std::vector<Segment>>(30);
+    int64_t seen_until_ = -1;
+    int64_t grid_offset_ = -1;
+    int last_grid_ = -1;
+    int64_t last_grid_time_ = -1;
+    int read_delay_ = 7;
+    int planted_header_ = -1;      // lane whose header bit is flipped
+    int planted_read_ = -1;        // lane whose bit of every host read is flipped
 };
 
 // RECEIVER

@@ -225,6 +225,8 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
     };
     hooks.masks = [this](int crossing) {
         std::set<uint32_t> result;
+        uint32_t header = 0;
+        if (lanes.header(crossing, &header)) return std::set<uint32_t>{header};
         if (crossing < 0 || crossing + 12 >= stimulus.edges()) return result;
         const int64_t start = stimulus.edge(crossing);
         const int64_t period = std::llround(stimulus.period(crossing));

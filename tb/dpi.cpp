@@ -305,13 +305,28 @@ void bench_table_write(int address, int data, long long start, long long end) tr
 
 // Kind 0 is LANE_ACTIVE as read, kind 1 the RUN bit as written.
 void bench_observe(int kind, long long start, long long end, long long value) {
-    if (kind == 0) current->lanes.observe(start, end, static_cast<uint32_t>(value));
-    else current->run.write(start, end, static_cast<uint64_t>(value));
+    if (kind == 0) {
+        current->lanes.observe(start, end, static_cast<uint32_t>(value));
+        current->lanes.check_read(*current, start, end, static_cast<uint32_t>(value));
+    } else {
+        current->run.write(start, end, static_cast<uint64_t>(value));
+    }
 }
 
 // RTL runs follow RUN inside the design, so the run gate is checked to the core cycle.
 void bench_run_probe() { current->run_probe = true; }
 void bench_run_edge(long long now, int value) { if (current) current->run_register.change(now, static_cast<uint64_t>(value)); }
+
+// RTL runs follow every lane's state inside the design.
+void bench_lane_probe() { current->lanes.probe(current->test_case); }
+
+void bench_lane_levels(long long now, int active, int locked) {
+    if (current) current->lanes.levels(now, static_cast<uint32_t>(active), static_cast<uint32_t>(locked));
+}
+
+void bench_grid_crossing(long long now, int crossing, int counter_set, int active) {
+    if (current) current->lanes.grid(current->stimulus, now, crossing, counter_set != 0, static_cast<uint32_t>(active));
+}
 
 void bench_compare(int on, long long now) try {
     auto& state = *current;
@@ -686,6 +701,7 @@ void bench_reset_edge(int domain, long long now, int level) try {
     if (domain == 0 && level)
         for (auto& phy : current->ethernet.phys) phy.system_reset_at = now;
     if (domain == 1 && level) bench_core_reset(now);
+    if (domain == 1 && !level) current->lanes.core_releases.push_back(now);
     if (domain != first_cycle.domain) return;
     auto& stimulus = current->stimulus;
     // The planted fault first_cycle_late_ps moves the frame or the L1As that much later.

@@ -13,10 +13,34 @@ namespace {
 constexpr int64_t forever = INT64_MAX / 4;
 constexpr int64_t counter_margin_ps = 8 * 25000;
 constexpr int trip_margin = 12;        // crossings from a trip until a read surely sees it
+constexpr int change_margin = 2;       // crossings around a window in which the design's change may lie
+constexpr int lag_check_crossings = 4; // crossings from a BC0 word's check to a loss by the lag mismatch rule
+constexpr int first_grid_offset = 4;   // crossings from an edge to the end of its grid slot 0, as measured
 constexpr size_t option_limit = 4096;
 
 int orbit_number(const Stimulus& stimulus, int crossing) {
     return (crossing - stimulus.position(crossing)) / stimulus.orbit;
+}
+
+// The regimes a receiver could lock on while the pins held them
+std::set<int> regimes_during(const Stimulus& stimulus, int lane, int64_t from, int64_t to) {
+    const auto& regimes = stimulus.lanes.at(lane).regimes;
+    std::set<int> result;
+    for (size_t index = 0; index < regimes.size(); ++index) {
+        if (regimes[index].low) continue;
+        const int64_t begin = stimulus.regime_time(lane, static_cast<int>(index));
+        const int64_t finish = stimulus.regime_time(lane, static_cast<int>(index) + 1);
+        if (begin < to && finish > from) result.insert(static_cast<int>(index));
+    }
+    return result;
+}
+
+// The first regime that drives the pins, on which a lane locks at power-up
+std::set<int> first_regime(const Stimulus& stimulus, int lane) {
+    const auto& regimes = stimulus.lanes.at(lane).regimes;
+    for (size_t index = 0; index < regimes.size(); ++index)
+        if (!regimes[index].low) return {static_cast<int>(index)};
+    return {};
 }
 
 }  // namespace
@@ -46,6 +70,105 @@ void LaneTrack::clear(int64_t start, int64_t end) {
 void LaneTrack::limit(int64_t start, int64_t end, int value) {
     limits_.emplace_back(start, end, value);
     dirty_ = true;
+}
+
+// DESIGN LEVELS
+
+void LaneTrack::probe(const Case& test_case) {
+    probe_ = true;
+    dirty_ = true;
+    planted_header_ = static_cast<int>(test_case.integer("corrupt_lane_header", -1));
+    planted_read_ = static_cast<int>(test_case.integer("corrupt_lane_read", -1));
+}
+
+// Both vectors may settle in several steps of one time step, which leave their last values.
+void LaneTrack::levels(int64_t time, uint32_t active, uint32_t locked) {
+    if (!levels_.empty() && levels_.back().time == time) levels_.back() = {time, active, locked};
+    else levels_.push_back({time, active, locked});
+    seen_until_ = std::max(seen_until_, time);
+    dirty_ = true;
+}
+
+// A grid crossing with the counter set is the crossing of its orbit position nearest to the one
+// that the last such crossing's distance from its edge gives. Without the counter the grid
+// crossings follow each other, and after a gap that distance places them.
+void LaneTrack::grid(const Stimulus& stimulus, int64_t time, int counter, bool counter_set, uint32_t active) {
+    seen_until_ = std::max(seen_until_, time);
+    const int64_t period = std::llround(stimulus.nominal_period());
+    if (grid_offset_ < 0) grid_offset_ = first_grid_offset * period;
+    const int estimate = stimulus.crossing_at(time - grid_offset_ + period / 2);
+    int crossing = estimate;
+    if (counter_set) {
+        int distance = ((counter - stimulus.position(estimate)) % stimulus.orbit + stimulus.orbit) % stimulus.orbit;
+        if (distance > stimulus.orbit / 2) distance -= stimulus.orbit;
+        crossing = estimate + distance;
+    } else if (last_grid_ >= 0 && time - last_grid_time_ < 3 * period / 2) {
+        crossing = last_grid_ + 1;
+    }
+    if (crossing < 0 || crossing >= stimulus.edges()) return;
+    if (counter_set) grid_offset_ = time - stimulus.edge(crossing);
+    last_grid_ = crossing;
+    last_grid_time_ = time;
+    if (crossing >= static_cast<int>(grid_.size())) grid_.resize(crossing + 1);
+    if (planted_header_ >= 0) active ^= 1u << planted_header_;
+    grid_[crossing] = {time, active, counter_set};
+}
+
+bool LaneTrack::header(int crossing, uint32_t* value) const {
+    if (!probe_ || crossing < 0 || crossing >= static_cast<int>(grid_.size()) || !grid_[crossing].counter_set) return false;
+    *value = grid_[crossing].active;
+    return true;
+}
+
+// Each lock of a lane takes the regimes that drove its pins from its last loss of lock on.
+void LaneTrack::build_observed(Bench& bench, int lane) {
+    const auto& stimulus = bench.stimulus;
+    const auto first = first_regime(stimulus, lane);
+    std::vector<int> references(first.begin(), first.end());
+    auto& segments = observed_[lane];
+    segments.assign(1, {-forever, false, true, false, true, {}});
+    int64_t unlocked_since = -forever;
+    for (const Level& level : levels_) {
+        const bool active = (level.active >> lane) & 1;
+        const bool locked = (level.locked >> lane) & 1;
+        const Segment& last = segments.back();
+        if (active == last.active && locked == last.locked) continue;
+        if (locked && !last.locked) {
+            const auto during = regimes_during(stimulus, lane, unlocked_since, level.time);
+            if (!during.empty()) references.assign(during.begin(), during.end());
+        }
+        if (!locked && last.locked) unlocked_since = level.time;
+        segments.push_back({level.time, active, !active, locked, !locked, locked ? references : std::vector<int>()});
+    }
+}
+
+// First time from the given one at which the design holds the lane active, or inactive.
+int64_t LaneTrack::active_after(int lane, int64_t time) const {
+    const auto& segments = observed_.at(lane);
+    auto at = std::upper_bound(segments.begin(), segments.end(), time,
+                               [](int64_t value, const Segment& segment) { return value < segment.start; });
+    if (at != segments.begin() && std::prev(at)->active) return time <= seen_until_ ? time : forever;
+    for (; at != segments.end(); ++at)
+        if (at->active) return at->start;
+    return forever;
+}
+
+int64_t LaneTrack::inactive_after(int lane, int64_t time) const {
+    const auto& segments = observed_.at(lane);
+    auto at = std::upper_bound(segments.begin(), segments.end(), time,
+                               [](int64_t value, const Segment& segment) { return value < segment.start; });
+    if (at != segments.begin() && !std::prev(at)->active) return time <= seen_until_ ? time : forever;
+    for (; at != segments.end(); ++at)
+        if (!at->active) return at->start;
+    return forever;
+}
+
+// A cause that takes the lane out of service does so by the limit. Its window then lasts until the
+// lane is active again, and without a loss by the limit it ends there.
+int64_t LaneTrack::return_after(int lane, int64_t start, int64_t limit) const {
+    const int64_t fall = inactive_after(lane, start);
+    if (fall > limit) return limit <= seen_until_ ? limit : forever;
+    return active_after(lane, fall);
 }
 
 // TIMELINE
@@ -160,23 +283,7 @@ void LaneTrack::build(Bench& bench, int lane) {
     std::sort(points.begin(), points.end());
     points.erase(std::unique(points.begin(), points.end()), points.end());
 
-    // The regimes a receiver could lock on while the pins held them
-    auto regimes_during = [&](int64_t from, int64_t to) {
-        std::set<int> result;
-        for (size_t index = 0; index < regimes.size(); ++index) {
-            if (regimes[index].low) continue;
-            const int64_t begin = stimulus.regime_time(lane, static_cast<int>(index));
-            const int64_t finish = stimulus.regime_time(lane, static_cast<int>(index) + 1);
-            if (begin < to && finish > from) result.insert(static_cast<int>(index));
-        }
-        return result;
-    };
-    std::set<int> references;
-    for (size_t index = 0; index < regimes.size(); ++index)
-        if (!regimes[index].low) {
-            references.insert(static_cast<int>(index));
-            break;
-        }
+    std::set<int> references = first_regime(stimulus, lane);
 
     // SEGMENTS AND REFERENCES
     auto& segments = segments_[lane];
@@ -196,8 +303,8 @@ void LaneTrack::build(Bench& bench, int lane) {
         for (const auto& window : windows)
             if (window.start <= start && window.end >= start) window_relocks = window_relocks || window.relocks;
 
-        Segment segment{start, (states & 1) != 0, (states & 2) != 0, {}};
-        const auto during = regimes.size() > 1 ? regimes_during(start, end) : std::set<int>();
+        Segment segment{start, (states & 1) != 0, (states & 2) != 0, (states & 1) != 0, (states & 2) != 0, {}};
+        const auto during = regimes.size() > 1 ? regimes_during(stimulus, lane, start, end) : std::set<int>();
         if (segment.active && !segment.inactive) {
             if (stretch) {
                 if (relocked && !pending.empty()) references = pending;
@@ -226,8 +333,12 @@ void LaneTrack::build(Bench& bench, int lane) {
 }
 
 LaneState LaneTrack::state(int lane, int64_t from, int64_t to) const {
+    if (probe_ && to <= seen_until_) return state_in(observed_.at(lane), from, to);
+    return state_in(segments_.at(lane), from, to);
+}
+
+LaneState LaneTrack::state_in(const std::vector<Segment>& segments, int64_t from, int64_t to) const {
     LaneState result;
-    const auto& segments = segments_.at(lane);
     auto after = std::upper_bound(segments.begin(), segments.end(), from,
                                   [](int64_t time, const Segment& segment) { return time < segment.start; });
     if (after != segments.begin()) --after;
@@ -235,18 +346,34 @@ LaneState LaneTrack::state(int lane, int64_t from, int64_t to) const {
     for (; after != segments.end() && after->start <= to; ++after) {
         result.active = result.active || after->active;
         result.inactive = result.inactive || after->inactive;
-        if (after->active) references.insert(after->references.begin(), after->references.end());
+        result.locked = result.locked || after->locked;
+        result.unlocked = result.unlocked || after->unlocked;
+        if (after->locked) references.insert(after->references.begin(), after->references.end());
     }
     result.references.assign(references.begin(), references.end());
     return result;
 }
 
 // A crossing takes the lane's state from a crossing before its edge to nine after, which covers the
-// deskew taps and the search.
+// deskew taps and the search. Where the design was followed, it takes the lane's levels from grid
+// slot 0 of its grid crossing, where the early tap reads it, to the end of the grid crossing in which
+// the search tap reads it, and the fast-command lane's level in the grid slot 2 that decodes its word.
 LaneState LaneTrack::at_crossing(const Stimulus& stimulus, int lane, int crossing) const {
+    int64_t from = 0, to = 0;
+    if (observed_span(stimulus, lane, crossing, &from, &to)) return state_in(observed_.at(lane), from, to);
     const int64_t start = stimulus.edge(crossing);
     const int64_t period = std::llround(stimulus.period(crossing));
-    return state(lane, start - period, start + 9 * period);
+    return state_in(segments_.at(lane), start - period, start + 9 * period);
+}
+
+bool LaneTrack::observed_span(const Stimulus& stimulus, int lane, int crossing, int64_t* from, int64_t* to) const {
+    if (!probe_ || crossing < 0) return false;
+    const int last = lane == fast_command_lane ? crossing : crossing + read_delay_;
+    if (last >= static_cast<int>(grid_.size()) || grid_[crossing].time < 0 || grid_[last].time < 0) return false;
+    const int64_t cycle = std::llround(stimulus.period(crossing) / 3.0);
+    *from = grid_[crossing].time - cycle;
+    *to = lane == fast_command_lane ? grid_[crossing].time - 1 : grid_[last].time + 2 * cycle - 1;
+    return *to <= seen_until_;
 }
 
 // The lane's word checks reach its counters a crossing after the word's last bit at the pins.
@@ -305,10 +432,12 @@ void LaneTrack::predict(Bench& bench, int lane) {
             orbit = orbit_number(stimulus, crossing);
             counted[0] = counted[1] = 0;
         }
-        // The lane checks the word as it arrives, so its state then decides whether it counts.
+        // A locked lane checks the word as it arrives, so its state then decides whether it counts.
+        // The design's levels are taken a crossing either side of that time.
         const int64_t checked = check_time(stimulus, lane, crossing);
-        const LaneState state = this->state(lane, checked, checked);
-        if (!state.active) continue;
+        const int64_t spread = probe_ ? std::llround(stimulus.period(crossing)) : 0;
+        const LaneState state = this->state(lane, checked - spread, checked + spread);
+        if (!state.locked) continue;
         const bool position_zero = stimulus.position(crossing) == 0;
 
         bool all[3] = {true, true, true};   // frame, parity, word under every reference, certain
@@ -325,7 +454,7 @@ void LaneTrack::predict(Bench& bench, int lane) {
             }
         }
         if (state.references.empty()) all[0] = all[1] = all[2] = false;
-        const bool sure = !state.inactive;
+        const bool sure = !state.unlocked;
         LaneCounts counts;
         counts.frame[0] = sure && all[0];
         counts.frame[1] = any[0];
@@ -335,6 +464,13 @@ void LaneTrack::predict(Bench& bench, int lane) {
         counts.word[1] = any[2];
         counts.dropped[0] = counts.word[0];
         counts.dropped[1] = counts.word[1];
+
+        // The timing unit drops a failing command word only from an active lane.
+        if (probe_ && lane == fast_command_lane) {
+            const LaneState decoded = at_crossing(stimulus, lane, crossing);
+            counts.dropped[0] = counts.dropped[0] && !decoded.inactive;
+            counts.dropped[1] = counts.dropped[1] && decoded.active;
+        }
         counted[0] += counts.word[0];
         counted[1] += counts.word[1];
         if (position_zero) missed[orbit] = {sure && all[1], any[1]};
@@ -360,7 +496,8 @@ void LaneTrack::predict(Bench& bench, int lane) {
             counts.loss[1] = 1;
             losses_[lane].push_back({crossing, certain, trip_possible});
             const int64_t window_start = checked + 1;
-            const int64_t window_end = active_read_after(lane, checked + trip_margin * std::llround(stimulus.nominal_period()));
+            const int64_t settled = checked + trip_margin * std::llround(stimulus.nominal_period());
+            const int64_t window_end = probe_ ? return_after(lane, window_start, settled) : active_read_after(lane, settled);
             if (!bench.test_case.integer("corrupt_windows", 0)) windows_[lane].push_back({window_start, window_end, certain});
             resume = window_end;
             counted[0] = counted[1] = 0;
@@ -377,20 +514,38 @@ void LaneTrack::update(Bench& bench) {
     std::stable_sort(reads_.begin(), reads_.end(), [](const Read& a, const Read& b) { return a.start < b.start; });
     const auto& stimulus = bench.stimulus;
     const int64_t period = std::llround(stimulus.nominal_period());
+    read_delay_ = bench.neighbor_read_delay > 0 ? bench.neighbor_read_delay : 7;
     for (int lane = 0; lane < receive_lanes; ++lane) {
+        if (probe_) build_observed(bench, lane);
+
         // CAUSES
         // A resync holds every lane with a deskew buffer out of service until its next BC0 after the
         // counter is set, up to two orbits, and a lane read active after the resync has come back.
         // After a core reset, a relock, a lane register write or a started lane, the lane may lock
-        // at any time up to the host's next reading of it active.
+        // at any time up to the host's next reading of it active. Where the design is followed, the
+        // design's own return to active ends these windows in place of the host's reads.
         std::vector<Window> causes;
+        const int64_t settle = trip_margin * period;
+        const int64_t resync_limit = (2LL * stimulus.orbit + 200) * period;
         if (lane != fast_command_lane)
-            for (int64_t resync : bench.resync_times)
-                causes.push_back({resync - 20 * period,
-                                  std::min<int64_t>(resync + (2LL * stimulus.orbit + 200) * period, active_read_after(lane, resync + 10 * period)), false});
-        for (int64_t reset : core_resets) causes.push_back({reset, active_read_after(lane, reset), true});
-        for (const auto& cause : lane_causes_[lane])
-            causes.push_back({cause.start, cause.relocks ? active_read_after(lane, cause.end) : read_after(cause.end), cause.relocks});
+            for (int64_t resync : bench.resync_times) {
+                const int64_t back = probe_ ? return_after(lane, resync - 20 * period, resync + 200 * period)
+                                            : active_read_after(lane, resync + 10 * period);
+                causes.push_back({resync - 20 * period, std::min<int64_t>(resync + resync_limit, back), false});
+            }
+        // The lanes take a core reset at the first core clock edge while it is asserted, which a
+        // stopped crossing clock may hold off until shortly before the release.
+        for (int64_t reset : core_resets) {
+            auto release = std::upper_bound(core_releases.begin(), core_releases.end(), reset);
+            const int64_t limit = release == core_releases.end() ? forever : *release + settle;
+            causes.push_back({reset, probe_ ? return_after(lane, reset, limit) : active_read_after(lane, reset), true});
+        }
+        for (const auto& cause : lane_causes_[lane]) {
+            int64_t end = cause.relocks ? active_read_after(lane, cause.end) : read_after(cause.end);
+            if (probe_) end = cause.relocks ? return_after(lane, cause.start, cause.end + settle) : cause.end + settle;
+            causes.push_back({cause.start, end, cause.relocks});
+        }
+        if (probe_) causes.push_back({-forever, active_after(lane, -forever), true});
         windows_[lane] = causes;
         losses_[lane].clear();
         counts_[lane].clear();
@@ -410,6 +565,73 @@ void LaneTrack::update(Bench& bench) {
         }
     }
     unexplained_ = std::accumulate(unexplained_lanes_.begin(), unexplained_lanes_.end(), 0L);
+}
+
+// CHECKS
+
+// A register read takes LANE_ACTIVE in one core cycle between the host's request and its reply,
+// so the value must be one that the design held in that span.
+void LaneTrack::check_read(Bench& bench, int64_t start, int64_t end, uint32_t value) {
+    if (!probe_) return;
+    if (planted_read_ >= 0) value ^= 1u << planted_read_;
+    auto at = std::upper_bound(levels_.begin(), levels_.end(), start,
+                               [](int64_t time, const Level& level) { return time < level.time; });
+    std::set<uint32_t> held = {at == levels_.begin() ? 0u : std::prev(at)->active};
+    for (; at != levels_.end() && at->time <= end; ++at) held.insert(at->active);
+    if (held.count(value)) return;
+    char text[200];
+    std::snprintf(text, sizeof text, "LANE_ACTIVE read 0x%08x between %lld and %lld ns, while the design held 0x%08x", value,
+                  static_cast<long long>(start / 1000), static_cast<long long>(end / 1000), *held.begin());
+    bench.fail("lane_active", text);
+}
+
+// Every change of a lane's LANE_ACTIVE in the design must lie inside a window of a known cause. A
+// loss of lock at the check of the lane's BC0 word that the bench did not predict is taken as the
+// lag mismatch rule, which the bench does not predict, and it is counted and named.
+void LaneTrack::check_changes(Bench& bench) {
+    if (!probe_) return;
+    update(bench);
+    const auto& stimulus = bench.stimulus;
+    const int64_t period = std::llround(stimulus.nominal_period());
+    const int64_t margin = change_margin * period;
+    long changes = 0, lag_losses = 0;
+    for (int lane = 0; lane < receive_lanes; ++lane) {
+        const auto& segments = observed_[lane];
+        int64_t excused_until = -forever;
+        int64_t lock_lost = -forever;
+        for (size_t index = 1; index < segments.size(); ++index) {
+            const Segment& segment = segments[index];
+            if (!segment.locked && segments[index - 1].locked) lock_lost = segment.start;
+            if (segment.active == segments[index - 1].active) continue;
+            const int64_t time = segment.start;
+            ++changes;
+            bool inside = time <= excused_until;
+            for (const auto& window : windows_[lane])
+                inside = inside || (time >= window.start - margin && time <= window.end + margin);
+            if (inside) continue;
+
+            const int crossing = stimulus.crossing_at(time);
+            int marker = -1;
+            for (int word = std::max(0, crossing - 20); word <= crossing + 2 && word + 1 < stimulus.edges(); ++word) {
+                const int64_t checked = check_time(stimulus, lane, word);
+                if (stimulus.position(word) == 0 && lock_lost >= checked - period && lock_lost <= checked + lag_check_crossings * period)
+                    marker = word;
+            }
+            if (!segment.active && lock_lost >= time - period && marker >= 0) {
+                ++lag_losses;
+                excused_until = active_after(lane, time);
+                bench.note("lane " + std::to_string(lane) + " left lock at the check of its BC0 word of crossing " + std::to_string(marker) +
+                           " with no predicted cause, taken as the lag mismatch rule");
+                continue;
+            }
+            char text[200];
+            std::snprintf(text, sizeof text, "lane %d turned %s at %lld ns, crossing %d, outside every window of a known cause", lane,
+                          segment.active ? "active" : "inactive", static_cast<long long>(time / 1000), crossing);
+            bench.fail("lane_active", text);
+        }
+    }
+    bench.note("LANE_ACTIVE followed in the design: " + std::to_string(changes) + " lane changes, " + std::to_string(lag_losses) +
+               " of them losses by the lag mismatch rule");
 }
 
 // QUERIES

@@ -93,6 +93,9 @@ module tb_top;
     import "DPI-C" function void bench_reset_edge(input int domain, input longint now, input int level);
     import "DPI-C" function void bench_run_probe();
     import "DPI-C" function void bench_run_edge(input longint now, input int value);
+    import "DPI-C" function void bench_lane_probe();
+    import "DPI-C" function void bench_lane_levels(input longint now, input int active, input int locked);
+    import "DPI-C" function void bench_grid_crossing(input longint now, input int crossing, input int counter_set, input int active);
     import "DPI-C" function void bench_commit_seen(input int port, input longint now);
     import "DPI-C" function longint bench_first_cycle_assertion();
     import "DPI-C" function longint bench_first_cycle_release();
@@ -343,6 +346,18 @@ module tb_top;
                                           : $sformatf("crossing PLL out of lock at %0d ns", $time / 1000));
     always @(dut.host_a_claim or dut.host_a_granted or dut.host_b_claim or dut.host_b_granted)
         if (opened) bench_bus_change($time, {28'd0, dut.host_b_granted, dut.host_b_claim, dut.host_a_granted, dut.host_a_claim});
+`endif
+
+    // LANE STATE
+    // RTL runs follow LANE_ACTIVE and LANE_LOCKED at every change, and take LANE_ACTIVE with the
+    // crossing counter at the end of every grid slot 0, the edge at which the header history writes
+    // it. The core reset holds grid slot 0, so its cycles are left out.
+`ifndef NETLIST
+    always @(dut.lane_active or dut.lane_locked)
+        if (opened) bench_lane_levels($time, {2'd0, dut.lane_active}, {2'd0, dut.lane_locked});
+    always @(posedge dut.core_clock)
+        if (opened && dut.grid_slot == 2'd0 && !dut.core_reset)
+            bench_grid_crossing($time, {20'd0, dut.reference_crossing}, {31'd0, dut.counter_set}, {2'd0, dut.lane_active});
 `endif
 
     // The PHY drives MDIO 100 ns after the rising MDC edge, within the 300 ns that clause 22 allows.
@@ -627,6 +642,7 @@ module tb_top;
                 if (handle[port] < 0) continue;
                 finish_transfer(port, handle[port], $sformatf("LANE_CONTROL of lane %0d", first + port));
                 if (access_error) bench_fail("access", $sformatf("LANE_CONTROL write of lane %0d refused at %0t", first + port, $time));
+                else bench_spy_write(LANE_CONTROL + LANE_STRIDE * (first + port), read_slot[first + port], access_start, access_end);
             end
         end
         bench_set_read_slot(read_slot[29]);
@@ -1312,6 +1328,7 @@ module tb_top;
         opened = 1'b1;
 `ifndef NETLIST
         bench_run_probe();
+        bench_lane_probe();
         bench_procedures_open(1);
 `else
         bench_procedures_open(0);
