@@ -346,19 +346,21 @@ module tb_top;
                                           : $sformatf("crossing PLL out of lock at %0d ns", $time / 1000));
     always @(dut.host_a_claim or dut.host_a_granted or dut.host_b_claim or dut.host_b_granted)
         if (opened) bench_bus_change($time, {28'd0, dut.host_b_granted, dut.host_b_claim, dut.host_a_granted, dut.host_a_claim});
+`else
+    // The lane windows need the core reset, a name of the top that the netlist keeps.
+    always @(dut.core_reset) if (opened) bench_reset_edge(1, $time, dut.core_reset);
 `endif
 
     // LANE STATE
-    // RTL runs follow LANE_ACTIVE and LANE_LOCKED at every change, and take LANE_ACTIVE with the
+    // The bench follows LANE_ACTIVE and LANE_LOCKED at every change, and takes LANE_ACTIVE with the
     // crossing counter at the end of every grid slot 0, the edge at which the header history writes
-    // it. The core reset holds grid slot 0, so its cycles are left out.
-`ifndef NETLIST
+    // it. The core reset holds grid slot 0, so its cycles are left out. The netlist keeps these
+    // names of the top.
     always @(dut.lane_active or dut.lane_locked)
         if (opened) bench_lane_levels($time, {2'd0, dut.lane_active}, {2'd0, dut.lane_locked});
     always @(posedge dut.core_clock)
         if (opened && dut.grid_slot == 2'd0 && !dut.core_reset)
             bench_grid_crossing($time, {20'd0, dut.reference_crossing}, {31'd0, dut.counter_set}, {2'd0, dut.lane_active});
-`endif
 
     // The PHY drives MDIO 100 ns after the rising MDC edge, within the 300 ns that clause 22 allows.
     always @(posedge phy_a_mdc) if (opened) begin : mdio_a
@@ -1326,9 +1328,9 @@ module tb_top;
         if (!$value$plusargs("set=%s", overrides)) overrides = "";
         if (bench_open(case_path, mode, overrides) != 0) $finish;
         opened = 1'b1;
+        bench_lane_probe();
 `ifndef NETLIST
         bench_run_probe();
-        bench_lane_probe();
         bench_procedures_open(1);
 `else
         bench_procedures_open(0);
