@@ -9,7 +9,7 @@ The top-level testbench runs the whole board, `l1mu_top` with the behavioural EC
 | `receiver.cpp` | output receivers that sample the nine lanes on the crossing-clock grid and find the word boundary |
 | `bench.cpp` | table load list, expected outputs from `l1mu::process`, comparison, latency and coverage checks |
 | `case.cpp` | case file reader and the tracks of host-visible writes (RUN, table contents) |
-| `lanes.cpp` | words as each receiver reads them, their checks, LANE_ACTIVE per lane, predicted losses of lock and the lane counters |
+| `lanes.cpp` | words as each receiver reads them, their checks, LANE_ACTIVE and LANE_LOCKED per lane and their checks, predicted losses of lock and the lane counters |
 | `dpi.cpp` | DPI functions called from `tb_top.sv` |
 | `ethernet.hpp`, `packets.cpp` | CRC-32, Ethernet, ARP, IPv4, ICMP and UDP frames, register protocol requests and replies |
 | `phy.cpp` | RGMII PHY model with its receive clock, transmit sampler and clause 22 MDIO slave |
@@ -77,32 +77,78 @@ Each word is then checked with the model's `check_locked_word`, with the frame b
 
 ### LANE_ACTIVE per lane
 
-The bench takes each lane's state from the host's reads, bounded by the causes that can change it, and never assumes a value held between sparse reads.
+The bench follows each lane's state inside the design and feeds the model the state of every crossing, so it assumes no value held between the host's sparse reads. The host's reads, the records' lane masks and the causes the bench predicts then check that state instead of giving it.
+
+* The bench records `lane_active` and `lane_locked` of the top at every change. At the end of every grid slot 0 outside a core reset, the edge at which the header history writes its row, it also takes `lane_active` with the crossing counter.
+* A grid crossing with the counter set belongs to the crossing of that orbit position nearest to where the last such grid crossing lay, about four crossings after the edge. Without the counter, grid crossings follow one another.
+* A crossing takes a data lane's levels from grid slot 0 of its grid crossing, where the early tap reads its word, to the end of grid crossing n + NEIGHBOR_READ_DELAY, where the search tap reads it. The fast-command lane's level is the one of the grid slot 2 that decodes its word. A lane that changes inside that span may deliver either payload.
+* A locked lane reads its pins as locked on the regimes that drove them between its last loss of LANE_LOCKED and its new lock.
+* The netlist keeps these names of the top, so netlist runs follow the design in the same way.
+
+We chose the design's levels at every change over one sample per crossing because the early and search taps of one crossing read in different grid crossings, and a sample per crossing would have to assume the level held between them. The grid slot 0 sample gives the header's value and the crossing number that the record check uses.
+
+A crossing that the design has not reached yet, or never reached because the core clock stopped, takes its state from the host's reads as described at the end of this section.
+
+#### Checks of the lane state
+
+| Check | Fires when |
+|---|---|
+| `readout_record` | a record's lane mask differs from the header value taken at its crossing |
+| `lane_active` | a host read of LANE_ACTIVE is none of the values that the design held between the request leaving the host and the reply reaching it, the span in which the register read takes its one core cycle |
+| `lane_active` | a lane's LANE_ACTIVE changes in the design outside every window of a known cause, each widened by two crossings |
+
+The windows follow the causes the bench knows, and the design's return to active ends them.
+
+| Cause | Window |
+|---|---|
+| power-up | up to the lane's first active level |
+| resync (not the fast-command lane) | from 20 crossings before the resync, with the loss within 200 crossings after it, until the lane is active again, at most two orbits and 200 crossings |
+| core reset | from its assertion, with the loss by 12 crossings after the release, until the lane is active again |
+| relock write, started lane, predicted loss of lock | from the write's request or the checked word, with the loss within 12 crossings of the write's reply or the word, until the lane is active again |
+| LANE_MASK bit change, LANE_CONTROL write, the calibration's read slots included | from the request to 12 crossings after the reply |
+
+A core reset takes effect at the first core clock edge while it is asserted, so a stopped crossing clock holds the loss until the core clock runs, shortly before the release. A cause whose loss does not come in time ends 12 crossings after it.
+
+The bench does not predict the lag mismatch rule. A loss of LANE_LOCKED outside every window, up to four crossings after the check of the lane's BC0 word, is taken as that rule. It is counted and named in the case log, and the lane's return to active is taken with it. In the CI run `lossy_network` shows three of them before the resync. The calibration moves read slots, the repeated requests put the resync more than two orbits after those writes, and lanes 5, 13 and 22 leave lock by the rule and relock.
+
+The case log gives the number of lane changes and of losses by the lag mismatch rule.
+
+The model takes one payload per lane and crossing, while the early tap reads a crossing's word D grid crossings before the search tap. A lane that changes state between the two reads delivers the word to one tap and zero to the other, which no expected vector holds. No case does this with a word that passes its checks, because a lane that trips or loses its markers delivers its failing words as zero anyway. A lane forced out of service while its words pass would fire `compare` on the crossings at both ends.
+
+| Planted fault | Case | Fires |
+|---|---|---|
+| `corrupt_lane_header = 6`, lane 6's bit of every header value flipped | `frame_bit_flip` | `readout_record` on every record's lane mask |
+| `corrupt_lane_read = 6`, lane 6's bit of every host read flipped as the check sees it | `frame_bit_flip` | `lane_active` on every read of LANE_ACTIVE |
+| `corrupt_windows = 1`, the windows of predicted losses left out | `lane_drift` | `lane_active` on lane 11's trip and on its return |
+
+#### State from the host's reads
+
+Where the design has not been followed, the bench takes each lane's state from the host's reads, bounded by the causes that can change it.
 
 * A run of equal reads holds its value from the end of its first read to the start of its last one.
-* A lane changes state only inside a window of a known cause. A resync holds every lane with a deskew buffer out of service until its next BC0 after the counter is set, so its window runs two orbits and 200 crossings, or up to the first read after it that finds the lane active. A core reset (seen inside the design, RTL runs only), a relock write, a started lane and a predicted loss of lock open a window up to the first read that finds the lane active. A LANE_MASK bit that changes, or a LANE_CONTROL write, opens one up to the next read.
-* Between two runs that differ the lane may be in either state inside those windows, or over the whole gap when none lies there. The log counts such changes without a known cause.
+* A lane changes state only inside a window of a known cause. A resync holds every lane with a deskew buffer out of service until its next BC0 after the counter is set, so its window runs two orbits and 200 crossings, or up to the first read after it that finds the lane active. A core reset, a relock write, a started lane and a predicted loss of lock open a window up to the first read that finds the lane active. A LANE_MASK bit that changes, or a LANE_CONTROL write, opens one up to the next read.
+* Between two runs that differ the lane may be in either state inside those windows, or over the whole gap when none lies there.
 * Inside a window the lane may be in either state however the reads around it agree, so a lane that trips and returns between two reads is covered. A window that makes the lane leave lock holds one loss and one new lock, so two reads of it inactive in between pin it inactive, unless another loss lies between them.
 * A lane that may be active reads its pins as locked on the regime of its last lock. That regime changes only where the lane may have been inactive, and for certain after a stretch in which it was read inactive or certainly left lock.
 
-A crossing takes every state that its lanes may have from a crossing before its edge to nine after, and every combination of the distinct payloads that they may deliver gives one expected vector. More than 4,096 combinations leave the crossing unpredictable, which fires `bench` where it is compared.
+A crossing takes every state that its lanes may have, and every combination of the distinct payloads that they may deliver gives one expected vector. More than 4,096 combinations leave the crossing unpredictable, which fires `bench` where it is compared.
 
 ### Predicted losses of lock
 
-For every lane with flips or more than one regime the bench follows the lane's count of failing words from each position 0, in the lane's state at the moment it checks each word. A lane passes the limit on the word that takes the count above LANE_ERROR_LIMIT, whose value follows the host's writes with a margin of ten crossings. The fast-command lane passes it without a trip while RUN is one. A marker missing at position 0 in two successive orbits is a lock loss by the marker rule. The lag mismatch rule is not predicted. A loss opens a window from the checked word to the first read that finds the lane active at least 12 crossings later, and the count restarts after it.
+For every lane with flips or more than one regime the bench follows the lane's count of failing words from each position 0, in the lane's state at the moment it checks each word. A lane passes the limit on the word that takes the count above LANE_ERROR_LIMIT, whose value follows the host's writes with a margin of ten crossings. The fast-command lane passes it without a trip while RUN is one. A marker missing at position 0 in two successive orbits is a lock loss by the marker rule. The lag mismatch rule is not predicted. A loss opens a window from the checked word until the design shows the lane active again, and the count restarts after it. Where the design has not been followed, the window runs to the first read that finds the lane active at least 12 crossings later.
 
-Least counts take words that fail under every regime the lane may be locked on, while it is certainly active. Most counts take every word that may fail while the lane may be active. A lane that is locked but inactive, late or masked, counts its failing words on the board and in neither bound here, because the bench does not follow LANE_LOCKED. The counters then lie in the following ranges, with eight crossings of lane pipeline on both sides of the clear and the read.
+A locked lane checks its words whether it is active or not, so the counts follow LANE_LOCKED in the design, taken a crossing either side of the word's check. Least counts take words that fail under every regime the lane may be locked on, while it is certainly locked. Most counts take every word that may fail while the lane may be locked. A lane that is locked but inactive, late or masked, is bounded like any other. The timing unit counts a failing fast-command word only from an active lane, at the grid slot 2 that decodes it. Where the design has not been followed, LANE_ACTIVE stands for LANE_LOCKED. The counters then lie in the following ranges, with eight crossings of lane pipeline on both sides of the clear and the read.
 
 | Register | Least | Most |
 |---|---|---|
 | FRAME_ERRORS, PARITY_ERRORS, WORD_ERRORS bits 0-15 | words checked after the clear's reply and before the read's request | words checked from the clear's request to the read's reply |
 | LOCK_LOSSES, WORD_ERRORS bits 16-31 | certain trips and losses in that span | possible ones |
-| COMMAND_ERRORS bits 0-15 | fast-command words that fail while the lane is certainly active | those that may fail while it may be active |
+| COMMAND_ERRORS bits 0-15 | fast-command words that fail while the lane is certainly locked and active | those that may fail while it may be locked and active |
 | COMMAND_ERRORS bits 16-31 | crossings with the fast-command lane certainly inactive | crossings with it possibly inactive |
 
 The span starts at the last counter clear (CORE_CONTROL bit 2) or core reset before the read. COMMAND_ERRORS counts at every grid crossing.
 
-The prediction reads the lane states that its own windows shape, so it runs again until it finds the losses whose windows it ran with. With the windows left out (`corrupt_windows = 1`), `lane_drift` fires `compare` on the crossings of the lane's scan, `readout_record` on the lane masks of the records then and `register` on its counters, which shows what the windows cover.
+Where the design has not been followed, the prediction reads the lane states that its own windows shape, so it runs again until it finds the losses whose windows it ran with. Where it has, the states come from the design and the windows only check them, so the planted `corrupt_windows = 1` fires `lane_active` alone (section "LANE_ACTIVE per lane").
 
 ### Fast commands
 
@@ -173,7 +219,7 @@ The numbers of each system reset form a run, which is checked for gaps alone. In
 
 The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in run and datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. A system reset flushes the records committed before it ends, so the bench allows the gap within 25 us of a system reset that a scenario sent or that it saw in the design. A datagram lost from the end of a run therefore shows neither as a gap in numbers nor as a gap in accepts, and the bench does not see it. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
 
-Each row of a record is compared with the row that the model's `readout_row` builds from the payloads that the lanes deliver at the crossing and the model's outputs, for every combination of lane payloads, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must be one of the LANE_ACTIVE values possible at the crossing, except near a resync.
+Each row of a record is compared with the row that the model's `readout_row` builds from the payloads that the lanes deliver at the crossing and the model's outputs, for every combination of lane payloads, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must equal the LANE_ACTIVE value that the design held at the end of grid slot 0 of the crossing (section "LANE_ACTIVE per lane"). Where the design has not been followed, it must be one of the values possible at the crossing, except near a resync.
 
 L1A commands go out every `l1a_interval` crossings, 397 by default, so every case carries a readout at about 100 kHz. `l1a_mean` draws random spacings of at least `l1a_minimum` crossings instead.
 
@@ -200,7 +246,7 @@ The `first_cycle` events place a transfer at a domain's own port in the first cy
 | System | read side of the frame FIFO, where the commit pointer arrives | Both PHYs hold their frames, a BOARD_ID read on this port and a SOFT_RESET bit 0 write on the other, and start them a chosen time apart. Each attempt finds the system cycle in which the read's commit pointer reached the read side, counted from the release, and the next attempt moves the read by that many cycles, up to `first_cycle_attempts` (4). | a read committed at or after the release answered without a repeat, one committed inside the reset flushed and answered after one repeat, and the read never dropped before the FIFO |
 | Core, by SOFT_RESET bit 1 or a clock loss | fast-command lane | An L1A goes into every fast-command word from the core reset's assertion on, and those after the words of the first core cycle are taken out at the release. A stopped crossing clock sends none, so after a clock stop the L1As start with the clock's return. | the word on the pins in the first core cycle carries an L1A, ACCEPT_COUNT reads 0, and no lane is locked or active once the core is ready |
 
-A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 for every lane at the assertion. The L1As up to the host's next read of LANE_ACTIVE then count as unseen, and the record check does not have to pass over several hundred of them after a clock loss.
+A core reset unlocks every lane, so the bench enters LANE_ACTIVE 0 for every lane at the assertion. Where the design has not been followed, the L1As up to the host's next read of LANE_ACTIVE then count as unseen, and the record check does not have to pass over several hundred of them after a clock loss.
 
 The packet receiver cannot be the system domain's port, because a frame's first byte is offered four system cycles after its commit pointer crosses, and a commit that early is flushed by the reset. The PHY clocks of `first_cycle_system` run at the oscillator's frequency, so the measured cycle does not drift between attempts. The first attempt starts the read `first_cycle_offset_cycles` (116) system cycles after the write, the distance from the write's commit to the release that we measured in the RTL.
 
@@ -324,6 +370,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `spy` | a spy row differs from the model's row of its crossing, a row read twice while stopped differs, words 13 to 15 are not zero, or a block of spy rows was refused |
 | `access` | the board refused an access that should succeed |
 | `lock` | a wait for lock, resync or activity ran out of time |
+| `lane_active` | a host read of LANE_ACTIVE or a lane's change in the design disagrees with the lane state the bench follows (section "LANE_ACTIVE per lane") |
 | `coverage` | fewer than 90 % of the settled crossings were compared |
 | `grid_start` | the core was ready within `not_ready_us` of power-up, before the phase scan |
 | `phase_scan` | a scan access ended badly, no position was good on either side, REFERENCE_PHASE read back differs from the steps written, a trim ended with another outcome than `scan_outcomes` gives, more than `scan_tolerance` steps from `scan_expected`, or with other moves than `scan_moves` gives |
@@ -335,7 +382,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 
 Latencies, margins and offsets are measured in crossings and unit intervals of the generated crossing-clock edges, so they keep their meaning at any `period_ps`. We ran `checker_self_test` and `ethernet_self_test` with the clock settings of `clock_fast_extreme` and of `clock_slow_extreme` (through the simulation's `+set` overrides, outside CI). At both limits every planted fault fired its check and no other, and the planted shift of 60 UI read as 5.000 crossings (latency 15.5471 to 20.5471 crossings).
 
-Where the host-visible state changes near a crossing, every combination of the possible states is expected. LANE_ACTIVE is taken per lane as section "Lane word checks" gives, and every LANE_ACTIVE read of the host counts, those of lock and resync waits included. A RUN, table or SEARCH_CONTROL write takes effect between its request and its reply, so the value before it holds up to the reply and the new one from the request on. Table contents count from the crossing's edge to 17 crossings later.
+Where the host-visible state changes near a crossing, every combination of the possible states is expected. LANE_ACTIVE is taken per lane as section "Lane word checks" gives, and every LANE_ACTIVE read of the host is checked, those of lock and resync waits included. A RUN, table or SEARCH_CONTROL write takes effect between its request and its reply, so the value before it holds up to the reply and the new one from the request on. Table contents count from the crossing's edge to 17 crossings later.
 
 ### Run gate
 
