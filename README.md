@@ -96,7 +96,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
 - The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. In netlist runs a readout datagram delayed across a system reset would join the new run of sequence numbers, and in every run a datagram lost from the end of a run just before a system reset shows in no check.
-- The bench does not predict the lag mismatch rule. It follows LANE_ACTIVE and LANE_LOCKED inside the design, and a loss of lock outside every window of a known cause, at the check of the lane's BC0 word, is taken as that rule and counted and named in the case log instead of failing the case. In CI `lossy_network` shows three such losses before its resync, and at full length `command_drops` two, from read slots that the calibration moved more than two orbits before it. Crossings that the design never reached while the core clock stood still take their lane state from the host's reads. The model takes one payload per lane and crossing, so a lane that leaves or regains service between the early and the search tap's read of a crossing while its words pass their checks would fire `compare` on a few crossings; no case does.
+- The bench does not predict the lag mismatch rule. It follows LANE_ACTIVE and LANE_LOCKED inside the design, and a loss of lock outside every window of a known cause, at the check of the lane's BC0 word, is taken as that rule and counted and named in the case log instead of failing the case. In CI `lossy_network` shows three such losses before its resync, from read slots that the calibration moved more than two orbits before it, and at full length `command_drops` shows two before its resync, whose cause we have not traced. Crossings that the design never reached while the core clock stood still take their lane state from the host's reads. The model takes one payload per lane and crossing, so a lane that leaves or regains service between the early and the search tap's read of a crossing while its words pass their checks would fire `compare` on a few crossings; no case does.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
 - CI takes longer than its 20 minutes. The ci part of the release run took 3,054 s with 8 jobs. With the new benches the lane unit test takes 202 s, the timing unit test 82 s and the clocking unit test 62 s in the baseline runs of the planted-fault table at e04ed67, and five of the nine active new planted faults run the lane unit test. Commit 452c9a6 runs the planted-fault table eight checks at a time, and `.ci/run` passes the machine's 15 jobs, but neither was timed on a fresh clone in this release.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.

@@ -109,7 +109,7 @@ The windows follow the causes the bench knows, and the design's return to active
 
 A core reset takes effect at the first core clock edge while it is asserted, so a stopped crossing clock holds the loss until the core clock runs, shortly before the release. A cause whose loss does not come in time ends 12 crossings after it.
 
-The bench does not predict the lag mismatch rule. A loss of LANE_LOCKED outside every window, up to four crossings after the check of the lane's BC0 word, is taken as that rule. It is counted and named in the case log, and the lane's return to active is taken with it. In the CI run `lossy_network` shows three of them before the resync, and at full length `command_drops` two, on lanes 2 and 3. The calibration moves read slots, the repeated requests put the resync more than two orbits after those writes, and lanes 5, 13 and 22 leave lock by the rule and relock.
+The bench does not predict the lag mismatch rule. A loss of LANE_LOCKED outside every window, up to four crossings after the check of the lane's BC0 word, is taken as that rule. It is counted and named in the case log, and the lane's return to active is taken with it. In the CI run `lossy_network` shows three of them before the resync. The calibration moves read slots, the repeated requests put the resync more than two orbits after those writes, and lanes 5, 13 and 22 leave lock by the rule and relock. At full length `command_drops` shows two on lanes 2 and 3 before its resync, whose cause we have not traced.
 
 The case log gives the number of lane changes and of losses by the lag mismatch rule.
 
