@@ -84,6 +84,8 @@ The transmitters hand their held group registers and group select from core_cloc
 * Transmit load slots, 4.15 ns.
 * Delay-line controls of the right lanes, 4.15 ns.
 
+The rest of lanes 24 to 28 is placed freely, and on the release 1.2.1 netlist the placer set it at X29 to X64, beside the trigger path that their search taps feed. Their sweep control then runs between the right edge and the middle of the die, the worst core path of seeds 1 and 4 of the release run and of seeds 1 to 3 of run 16. Run 17 added a region from X100 to X115 for those 3,958 cells, and all four seeds stalled in the strict legalisation, so it was not kept (run record "Run 17: a region for the neighbor lanes").
+
 The direction logic of lanes 24 to 28 holds eight carry chains. nextpnr adds a carry cell of its own at each end of a chain, two lookup tables each, and names them ``$nextpnr_CCU2C_<n>``, so the name rule missed 32 cells, of which the report counted the 8 that drive a named net. The floorplan therefore takes every cell joined to a matched cell through FCO and FCI. The 32 cells are constrained from run 13 on, and right_edge holds 520 cells on the netlist of release 1.1.
 
 Phase reference
