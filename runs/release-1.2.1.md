@@ -2,7 +2,7 @@
 
 Release 1.2.1 keeps the function of release 1.2. The early tap of every front-end lane is a register that reads the deskew buffer one cycle ahead, so the border words no longer cross the die from a distributed memory in one cycle (run record "Run 15: the early tap as a register"), and the bench takes each lane's state for every crossing from the design. It is commit 3b8cd1f.
 
-We cloned commit 9046742 afresh, with no build folder, and ran `make results`, which runs CI first and then the models, the out-of-context units, the four seeds, the sizes, the long testbench cases, the readout rate, the coverage and the netlist cases, four at a time. Each part's log and verdict are in build/results. Its seeds part passed, as the committed seed and two others met, but seed 3 missed the system clock. After the run, commit cb1c1c1 merged the bench's per-crossing lane state, which touches only tb/ and the documents. Commit cbd9b12 registered the MDIO start-up compare for seed 3's system clock. It cleared that path but the core clock then failed on seeds 1, 2 and 3 (run record "Run 16: the MDIO start-up compare registered"), and a region for the neighbor lanes stalled the placer (run record "Run 17: a region for the neighbor lanes"). Commit 3b8cd1f takes the MDIO change back, so its RTL, constraints and flow equal those of 9046742, every synthesis and place-and-route key of the run holds for it, and only the bench differs. On the bench of 3b8cd1f we ran CI, and the full-length cases on cbd9b12, whose RTL differs by the MDIO register alone.
+We cloned commit 9046742 afresh, with no build folder, and ran `make results`, which runs CI first and then the models, the out-of-context units, the four seeds, the sizes, the long testbench cases, the readout rate, the coverage and the netlist cases, four at a time. Each part's log and verdict are in build/results. Its seeds part passed, as the committed seed and two others met, but seed 3 missed the system clock. After the run, commit cb1c1c1 merged the bench's per-crossing lane state, which touches only tb/ and the documents. Commit cbd9b12 registered the MDIO start-up compare for seed 3's system clock. It cleared that path but the core clock then failed on seeds 1, 2 and 3 (run record "Run 16: the MDIO start-up compare registered"), and a region for the neighbor lanes stalled the placer (run record "Run 17: a region for the neighbor lanes"). Commit 3b8cd1f takes the MDIO change back, so its RTL, constraints and flow equal those of 9046742, every synthesis and place-and-route key of the run holds for it, and only the bench differs. With the new bench, `.ci/run` passed on a fresh clone of 3b8cd1f with an empty HOME in 1,773 s (72 of 72 cases, 37 planted faults caught), and `make tb-full` passed 72 of 72 on cbd9b12, whose RTL differs by the MDIO register alone, in 4,461 s at 6 jobs.
 
 ## Wall time
 
