@@ -91,7 +91,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 
 - The trigger path misses 160 MHz out of context in the release run on two seeds of three (164.2, 153.1 and 157.1 MHz). The release 1.0 miss did not come from the encoder change of 4f9ffcf, whose netlist differs by 9 LUT4 and 8 CCU2C, but from paths without margin, which 655536d and the charge-window closure shortened (runs/ooc-trigger-path.md, runs 6 and 7 A to G). Run 7 G (65d43e4) met all three seeds at 161.97 to 167.31 MHz, and the release adds only the run flag to the output delay line. The worst paths carry 4.6 to 4.9 ns of routing against 1.6 to 1.7 ns of logic, so placement decides the last 3 %.
 - One Ethernet port out of context reaches 167 MHz on its system clock on one seed of three in the release run (174.28, 164.91 and 157.80 MHz), after more than three attempts in earlier releases (runs/ooc-ethernet-port.md), where release 1.1 reached it on two. The worst path of the two missing seeds now runs from the MAC's dropped-frame counter reset register into the packet transmitter's header registers with 4.66 and 4.93 ns of routing, and has not been worked on. The receive clock meets 167 MHz on all three seeds.
-- Seed 3 misses the system clock at 118.89 MHz against 125.02 in the release run, from port B's MDIO start-up counter through its 32-bit end compare and the frame launch into the management frame register, with 6.62 ns of routing. Seeds 1 and 4 keep 3.4 and 0.9 % on the core clock, their worst paths in the eye sweep control of neighbor lane 24. In this session the early tap as a register cleared seed 4's border path of run 14 (117.19 MHz then, run 15 met every clock on all four seeds on its netlist). Registering the MDIO compare cleared seed 3's system clock, but the core clock then failed on seeds 1, 2 and 3 (114.44 to 118.95 MHz) on neighbor lane 26's sweep control, whose lane the placer sets at X29 to X64 while its delay-line controls sit at the right edge (run 16), so we took it back. A region beside the right edge for the rest of lanes 24 to 28 stalled the static placer's strict legalisation on all four seeds (run 17). Placement moves these paths with every netlist change, and keeping the neighbor lanes' sweep control next to their delay-line controls without a region that stalls the legaliser is still open.
+- Seed 3 misses the system clock at 118.89 MHz against 125.02 in the release run, from port B's MDIO start-up counter through its 32-bit end compare and the frame launch into the management frame register, with 6.62 ns of routing. Seeds 1 and 4 keep 3.4 and 0.9 % on the core clock, their worst paths in the eye sweep control of neighbor lane 24. The early tap as a register cleared seed 4's border path of run 14 (117.19 MHz then, run 15 met every clock on all four seeds on its netlist). Registering the MDIO compare cleared seed 3's system clock, but the core clock then failed on seeds 1, 2 and 3 (114.44 to 118.95 MHz) on neighbor lane 26's sweep control, whose lane the placer sets at X29 to X64 while its delay-line controls sit at the right edge (run 16), so we took it back. A region beside the right edge for the rest of lanes 24 to 28 stalled the static placer's strict legalisation on all four seeds (run 17). Placement moves these paths with every netlist change, and keeping the neighbor lanes' sweep control next to their delay-line controls without a region that stalls the legaliser is still open.
 - The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
