@@ -63,6 +63,7 @@ module mdio_master #(
 
     // NEXT FRAME
     reg [31:0] startup;
+    reg        startup_done;
     reg [2:0]  step;
     reg        active;
     reg [15:0] read_data;
@@ -82,7 +83,7 @@ module mdio_master #(
         launch_value = 16'h0000;
         case (step)
             STEP_ADVERTISE: begin
-                launch = !active && startup == STARTUP_CYCLES[31:0];
+                launch = !active && startup_done;
                 launch_register = 5'd4;
                 launch_value = ADVERTISE_NONE;
             end
@@ -115,17 +116,21 @@ module mdio_master #(
     end
 
     // SEQUENCER
-    // A write of MDIO_ACCESS while busy is ignored, so the host polls bit 31 first.
+    // A write of MDIO_ACCESS while busy is ignored, so the host polls bit 31 first. The end of the
+    // start-up wait is registered, which keeps the 32-bit compare out of the frame load and starts the
+    // first frame one cycle later.
     wire busy = active || step != STEP_DONE;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             startup <= 32'd0;
+            startup_done <= 1'b0;
             step <= STEP_ADVERTISE;
             configured <= 1'b0;
         end else begin
             if (step == STEP_ADVERTISE && startup != STARTUP_CYCLES[31:0])
                 startup <= startup + 32'd1;
+            startup_done <= startup == STARTUP_CYCLES[31:0];
             if (launch && step != STEP_DONE)
                 step <= step + 3'd1;
             if (step == STEP_READ_GIGABIT && launch)
