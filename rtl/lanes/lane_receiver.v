@@ -193,24 +193,36 @@ module lane_receiver #(
 
     wire [6:0] tap_up = tap + 7'd1;
 
+    reg        tap_move;
+    reg        tap_direction;
+
     always @(posedge clock) begin
         if (reset) begin
             tap <= 7'd0;
             delay_loadn <= 1'b0;
-            delay_move <= 1'b0;
-            delay_direction <= 1'b0;
+            tap_move <= 1'b0;
+            tap_direction <= 1'b0;
         end else begin
             delay_loadn <= 1'b1;
-            if (delay_move) begin
-                delay_move <= 1'b0;
-                tap <= delay_direction ? tap - 7'd1 : tap_up;
+            if (tap_move) begin
+                tap_move <= 1'b0;
+                tap <= tap_direction ? tap - 7'd1 : tap_up;
             end else if (tap != tap_target) begin
-                if (delay_direction == tap_down)
-                    delay_move <= 1'b1;
+                if (tap_direction == tap_down)
+                    tap_move <= 1'b1;
                 else
-                    delay_direction <= tap_down;
+                    tap_direction <= tap_down;
             end
         end
+    end
+
+    // DELAY-LINE OUTPUTS
+    // Move and direction reach the delay line one cycle after the tap count, register to register. The
+    // controls of the neighbor lanes are held beside the right-edge pads, and with the tap compare in front
+    // of them the placer drew each lane's tap and lock control across the die towards that region.
+    always @(posedge clock) begin
+        delay_move <= !reset && tap_move;
+        delay_direction <= !reset && tap_direction;
     end
 
     // Ready is registered and cleared when the target moves, so it rises one cycle late and never early.
@@ -564,7 +576,7 @@ module lane_receiver #(
             else if (tick_mark)
                 tick_seen <= 1'b1;
 
-            tap_ready <= tap_action == TAP_HOLD && tap == tap_target && !delay_move;
+            tap_ready <= tap_action == TAP_HOLD && tap == tap_target && !tap_move;
 
             case (tap_action)
                 // The tap equals the target while the lane dwells, so the step shares the tap's incrementer.

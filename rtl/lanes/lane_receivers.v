@@ -173,18 +173,17 @@ module lane_receivers (
         end else begin
             slot_ahead <= slot == 2'd0 ? 2'd2 : slot - 2'd1;
             grid_ahead <= grid_slot == 2'd0 ? 2'd2 : grid_slot - 2'd1;
-            if (grid_slot == 2'd1)
-                pointer_ahead <= pointer_ahead + 4'd1;
+            pointer_ahead <= pointer_early;
             if (grid_slot == 2'd2)
                 search_ahead <= pointer_ahead - {1'b0, neighbor_read_delay};
         end
     end
 
-    // The early pointer is the next value of pointer_ahead, one cycle before it, so it adds the step that
-    // the following grid slot makes. It takes the grid's next slot from the timing unit, which keeps it
-    // exact when the host moves the fast-command read slot and the grid jumps.
+    // The early pointer counts one cycle ahead of pointer_ahead, which copies it. It steps on the grid's
+    // next slot from the timing unit, which keeps it exact when the host moves the fast-command read slot
+    // and the grid jumps.
     always @(posedge core_clock)
-        pointer_early <= (core_reset ? 4'd0 : pointer_ahead + {3'd0, grid_slot == 2'd1}) + {3'd0, grid_slot_next == 2'd1};
+        pointer_early <= (core_reset ? 4'd0 : pointer_early) + {3'd0, grid_slot_next == 2'd1};
 
     // The lag of a BC0 word is the reference crossing read as a small signed number around the orbit wrap.
     reg  signed [4:0] reference_lag;

@@ -61,12 +61,13 @@ module timing_unit #(
     assign neighbor_load_slot = modulo_three({2'd0, fast_command_slot} + NEIGHBOR_OFFSET[3:0]);
     assign sorter_load_slot = modulo_three({2'd0, fast_command_slot} + SORTER_OFFSET[3:0]);
 
+    always @(posedge clock)
+        grid_slot <= grid_slot_next;
+
     always @(posedge clock) begin
         if (reset) begin
-            grid_slot <= 2'd0;
             search_start <= 1'b0;
         end else begin
-            grid_slot <= grid_next;
             search_start <= grid_next == SEARCH_SLOT[1:0];
         end
     end

@@ -16,7 +16,7 @@ LANE_FUNCTIONS = [
     ("host settings", r"^(read_slot_held|relock_held|mask_held|run_held)$"),
     ("word checks", r"^(history|history_parity|marker_history|word_check|check_|frame_expected)"),
     ("alignment flags", r"^alignment_errors"),
-    ("delay-line driver", r"^(tap|tap_ready|target_last|delay_loadn|delay_move|delay_direction|tap_target|tap_down)$"),
+    ("delay-line driver", r"^(tap|tap_ready|target_last|delay_loadn|delay_move|delay_direction|tap_move|tap_direction|tap_target|tap_down)$"),
     ("eye sweep", r"^(center|sweep_ready|sweep_good|tap_judged|run_start|run_length|run_reaches_best|best_start|best_length|tick_seen|step|scan_)"),
     ("lock control", r"^(state|count|found_marker|alignment|lock_|tries|choose_wait)"),
     ("arrival and margin", r"^(tap_interval|arrival|margin_bad|margin_flag|capture_previous)"),

@@ -423,7 +423,7 @@ module tb_lanes;
                             || receivers.lanes[k].receiver.alignment_clean != !previous_errors[previous_alignment]))
                     || (receivers.lanes[k].receiver.tap_ready
                         && (receivers.lanes[k].receiver.tap != receivers.lanes[k].receiver.tap_target
-                            || receivers.lanes[k].receiver.delay_move))
+                            || receivers.lanes[k].receiver.tap_move))
                     || (receivers.lanes[k].receiver.step == 2'd1
                         && receivers.lanes[k].receiver.target_last != (receivers.lanes[k].receiver.tap_target == 7'd127))
                     || judgement_overrun)
