@@ -373,7 +373,7 @@ Register protocol unit test                ``make -C rtl/ethernet/tests/protocol
 MAC unit test                              ``make -C rtl/ethernet/tests/mac``            22 checks at +100 and -100 ppm, 6 planted faults caught
 Packet layer unit test                     ``make -C rtl/ethernet/tests/packet``         23 checks pass, 3 planted faults caught
 Readout unit test                          ``make -C rtl/readout/tests``                 7,975 and 1,030 checks pass, 7 planted faults caught
-Lane unit test                             ``make -C rtl/lanes/tests test``              25 checks pass, planted faults caught, four-state run passes
+Lane unit test                             ``make -C rtl/lanes/tests test``              26 checks pass, planted faults caught, four-state run passes
 Four-state run of the whole top            ``make -C signoff/fourstate test``            3,750 samples without X or Z, 2 planted resets caught
 Pin check                                  ``make -C flow pins``                         committed table passes, 17 planted faults each caught
 Model efficiency, 3 to 100 GeV             ``l1mu_model efficiency``                     0.856 central, 0.871 edge, 0.857 with charge windows

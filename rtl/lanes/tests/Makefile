@@ -13,13 +13,14 @@ BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
 CHECKS_BINARY := $(BUILD)/word_checks/Vtb_word_checks
 
-.PHONY: test lint plant word-checks word-check-faults synth breakdown four-state ooc ooc-all clean
+.PHONY: test lint plant word-checks word-check-faults tap-faults synth breakdown four-state ooc ooc-all clean
 
 test: lint $(BINARY) $(CHECKS_BINARY)
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
 	$(MAKE) word-checks
 	$(MAKE) plant
 	$(MAKE) four-state
+	$(MAKE) tap-faults
 
 $(BINARY): $(RTL) $(MODELS) $(BENCH) lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/tb
@@ -69,6 +70,36 @@ $(BUILD)/faults/%.log: $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_w
 	    echo "fault $* not caught"; exit 1; \
 	fi
 	@grep "^FAIL" $(BUILD)/faults/$*/run.log | sed "s/^/$*: /" | tee $@
+
+# Two delay-line faults, each planted alone in a copy of lane_receiver.v, which the tap check of the lane bench
+# must catch. The direction reaches the delay line one cycle after its move, and the right lanes' delay lines
+# never move. Both show in the first sweep, so these runs and the plain one end after the lock (+lock_only).
+TAP_FAULTS := direction-late move-right
+FAULT_direction-late := s/delay_direction <= !reset \&\& tap_direction;/delay_direction <= !reset \&\& (delay_move ? tap_direction : delay_direction);/
+FAULT_move-right := s/delay_move <= !reset \&\& tap_move;/delay_move <= !reset \&\& tap_move \&\& RIGHT_SIDE == 0;/
+TAP_CHECK := delay line holds the lane's tap whenever the lane is settled
+
+tap-faults: $(BUILD)/tap-faults/plain.log $(addprefix $(BUILD)/tap-faults/,$(addsuffix .log,$(TAP_FAULTS)))
+
+$(BUILD)/tap-faults/plain.log: $(BINARY)
+	mkdir -p $(BUILD)/tap-faults
+	@$(BINARY) +lock_only +timing=$(CASES)/lane_timing.txt > $(BUILD)/tap-faults/plain_run.log 2>&1 || \
+	    { grep "^FAIL" $(BUILD)/tap-faults/plain_run.log; echo "plain run failed"; exit 1; }
+	@grep -qxF "PASS $(TAP_CHECK)" $(BUILD)/tap-faults/plain_run.log || { echo "plain run without the tap check"; exit 1; }
+	@grep -E "^(PASS|FAIL) |settled lane cycles" $(BUILD)/tap-faults/plain_run.log | sed "s/^/plain: /" | tee $@
+
+$(BUILD)/tap-faults/%.log: $(RTL) $(MODELS) $(BENCH) lane_bench.svh lint.vlt
+	mkdir -p $(BUILD)/tap-faults/$*
+	sed "$(FAULT_$*)" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/tap-faults/$*/lane_receiver.v
+	! cmp -s $(ROOT)/rtl/lanes/lane_receiver.v $(BUILD)/tap-faults/$*/lane_receiver.v
+	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_lanes -Mdir $(BUILD)/tap-faults/$* lint.vlt $(MODELS) \
+	    $(filter-out %/lane_receiver.v,$(RTL)) $(BUILD)/tap-faults/$*/lane_receiver.v $(BENCH) > $(BUILD)/tap-faults/$*/build.log
+	@if $(BUILD)/tap-faults/$*/Vtb_lanes +lock_only +timing=$(CASES)/lane_timing.txt > $(BUILD)/tap-faults/$*/run.log 2>&1; then \
+	    echo "fault $* not caught"; exit 1; \
+	fi
+	@grep -qxF "FAIL $(TAP_CHECK)" $(BUILD)/tap-faults/$*/run.log || { echo "fault $* not caught by the tap check"; exit 1; }
+	@grep -E "^FAIL |delay line off its tap|settled lane cycles" $(BUILD)/tap-faults/$*/run.log | sed "s/^/$*: /" | tee $@
 
 lint:
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v \

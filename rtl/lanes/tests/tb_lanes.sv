@@ -29,6 +29,7 @@ module tb_lanes;
     real    cable_ps [0:4];
     real    right_phase_ps = 700.0;
     bit     plant;
+    bit     lock_only;
 
     // DEVICE UNDER TEST
     logic         core_reset = 1'b1;
@@ -312,6 +313,7 @@ module tb_lanes;
 
     // TASKS
     task automatic finish();
+        check_delay_taps();
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "lane unit test failed");
@@ -431,6 +433,71 @@ module tb_lanes;
             end
     end
 
+    // DELAY LINE TAP
+    // A lane counts as settled once its tap count has held for a whole dwell period, as long as the settling
+    // wait of the eye sweep, so the clearing and judging ticks, the alignment dwell and lock are all sampled.
+    // This is safe because the pad takes each step at most one core cycle after the count, and a count that
+    // has held for nine or more cycles has no step left on its way to the delay line.
+    int     tap_samples [0:LANES-1] = '{default: 0};
+    int     tap_mismatches [0:LANES-1] = '{default: 0};
+    longint tap_first_time [0:LANES-1];
+    int     tap_first_pad [0:LANES-1];
+    int     tap_first_lane [0:LANES-1];
+    int     settle_cycles;
+
+    assign settle_cycles = 3 * (eye_dwell < 16'd3 ? 3 : int'(eye_dwell));
+
+    for (genvar k = 0; k < LANES; k++) begin : delay_taps
+        logic [6:0] lane_tap;
+        logic [6:0] previous_tap = 7'd0;
+        int         pad_tap;
+        int         held = 0;
+
+        assign lane_tap = receivers.lanes[k].receiver.tap;
+        assign pad_tap = receivers.input_pads[k].delay.tap;
+
+        always @(posedge core_clock) begin
+            previous_tap <= lane_tap;
+            if (core_reset || lane_tap != previous_tap)
+                held <= 0;
+            else if (held < settle_cycles)
+                held <= held + 1;
+
+            if (!core_reset && held >= settle_cycles) begin
+                tap_samples[k]++;
+                if (pad_tap != int'(lane_tap)) begin
+                    if (tap_mismatches[k] == 0) begin
+                        tap_first_time[k] = $time;
+                        tap_first_pad[k] = pad_tap;
+                        tap_first_lane[k] = int'(lane_tap);
+                    end
+                    tap_mismatches[k]++;
+                end
+            end
+        end
+    end
+
+    task automatic check_delay_taps();
+        int samples;
+        int mismatches;
+        int unsampled;
+        samples = 0;
+        mismatches = 0;
+        unsampled = 0;
+        for (int k = 0; k < LANES; k++) begin
+            samples += tap_samples[k];
+            mismatches += tap_mismatches[k];
+            if (tap_samples[k] == 0)
+                unsampled++;
+            if (tap_mismatches[k] != 0)
+                $display("     lane %0d delay line off its tap in %0d of %0d settled cycles, first at %0d ps with %0d against %0d",
+                         k, tap_mismatches[k], tap_samples[k], tap_first_time[k], tap_first_pad[k], tap_first_lane[k]);
+        end
+        $display("     %0d settled lane cycles sampled, %0d lanes never settled, %0d off the lane's tap", samples, unsampled,
+                 mismatches);
+        check("delay line holds the lane's tap whenever the lane is settled", mismatches == 0 && unsampled == 0);
+    endtask
+
     // ACTIVITY WATCH
     bit watch_error_lane = 1'b0;
     int error_lane_drops = 0;
@@ -449,6 +516,7 @@ module tb_lanes;
         string       name;
 
         plant = $test$plusargs("plant");
+        lock_only = $test$plusargs("lock_only");
         flip_word = -1;
         for (int k = 0; k < LANES; k++)
             shift_crossings[k] = 0;
@@ -505,6 +573,9 @@ module tb_lanes;
             check("arrival in LANE_STATUS equals the driven arrival", arrival_errors == 0);
             check("delay tap within three taps of the eye center", tap_errors == 0);
         end
+
+        if (lock_only)
+            finish();
 
         // DESKEW
         run_data_check("lanes of different skews deliver one crossing at both taps", 300);
@@ -614,6 +685,7 @@ module tb_lanes;
 
     initial begin : timeout
         #(64'd2500000000);
+        check_delay_taps();
         $display("FAIL timeout");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $fatal(1, "lane unit test timed out");
