@@ -217,9 +217,9 @@ module lane_receiver #(
     end
 
     // DELAY-LINE OUTPUTS
-    // Move and direction reach the delay line one cycle after the tap count, register to register. The
-    // controls of the neighbor lanes are held beside the right-edge pads, and with the tap compare in front
-    // of them the placer drew each lane's tap and lock control across the die towards that region.
+    // Move and direction are registered once more on their way out, so the delay line steps on the same
+    // edge as the tap count. The controls of the neighbor lanes are held beside the right-edge pads, and with
+    // the tap compare in front of them the placer drew each lane's tap and lock control across the die.
     always @(posedge clock) begin
         delay_move <= !reset && tap_move;
         delay_direction <= !reset && tap_direction;

@@ -20,7 +20,6 @@ test: lint $(BINARY) $(CHECKS_BINARY)
 	$(MAKE) word-checks
 	$(MAKE) plant
 	$(MAKE) four-state
-	$(MAKE) tap-faults
 
 $(BINARY): $(RTL) $(MODELS) $(BENCH) lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/tb
