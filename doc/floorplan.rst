@@ -84,9 +84,11 @@ The transmitters hand their held group registers and group select from core_cloc
 * Transmit load slots, 4.15 ns.
 * Delay-line controls of the right lanes, 4.15 ns.
 
-The rest of lanes 24 to 28 is placed freely, and on the release 1.2.1 netlist the placer set it at X29 to X64, beside the trigger path that their search taps feed. Their sweep control then runs between the right edge and the middle of the die, the worst core path of seeds 1 and 4 of the release run and of seeds 1 to 3 of run 16. Run 17 added a region from X100 to X115 for those 3,958 cells, and all four seeds stalled in the strict legalisation, so it was not kept (run record "Run 17: a region for the neighbor lanes").
+The rest of lanes 24 to 28 is placed freely, and the placer sets it near the trigger path that their search taps feed. Up to release 1.2.1 the tap compare and the direction logic in front of MOVE and DIRECTION sat in right_edge with them. The compare drew the tap, the target and the state machine's tap action towards the right edge, and the lane's sweep and lock control ran between the middle of the die and the right edge, the worst core path of seeds 1 and 4 of the release 1.2.1 run and of seeds 1 to 3 of run 16. Run 17 added a region from X100 to X115 for the rest of those lanes, 3,958 cells, and all four seeds stalled in the strict legalisation, so it was not kept (run record "Run 17: a region for the neighbor lanes").
 
-The direction logic of lanes 24 to 28 holds eight carry chains. nextpnr adds a carry cell of its own at each end of a chain, two lookup tables each, and names them ``$nextpnr_CCU2C_<n>``, so the name rule missed 32 cells, of which the report counted the 8 that drive a named net. The floorplan therefore takes every cell joined to a matched cell through FCO and FCI. The 32 cells are constrained from run 13 on, and right_edge holds 520 cells on the netlist of release 1.1.
+From commit 9aa5279 the lane keeps its compare and step control and registers MOVE and DIRECTION once more on their way out. right_edge then holds two flip-flops of each neighbor lane and the lookup table of each that gates it with the lane's reset, 20 cells, and the rest of each lane sits at X45 to X74 on all four seeds of run 18, which met every clock (run record "Run 18: delay-line outputs registered, MDIO start-up end registered").
+
+The direction logic of lanes 24 to 28 used to hold eight carry chains. nextpnr adds a carry cell of its own at each end of a chain, two lookup tables each, and names them ``$nextpnr_CCU2C_<n>``, so the name rule missed 32 cells, of which the report counted the 8 that drive a named net. The floorplan therefore takes every cell joined to a matched cell through FCO and FCI, and the report fails on a missed cell. The 32 cells were constrained from run 13 to release 1.2.1. Since 9aa5279 no chain of the receivers is in the region.
 
 Phase reference
 ~~~~~~~~~~~~~~~
@@ -139,7 +141,7 @@ The seeds that passed had no margin either. In the routed release designs the ri
 
 A pinned cell is fixed before placement and the legaliser never takes it up. It can still lose its site, because the legaliser evicts a single flip-flop, pinned or not, to make room for another and then places the evicted one again. Only a flip-flop of the same clock and LSR net can take a register's site. The right register is the only sclk_right flip-flop outside right_edge, and the left one shares its tile with other core_clock flip-flops without leaving its site on every seed of run 12c. Run 11 also held every other flip-flop out of the two tiles with a region, but on the netlist of the charge-dependent windows that region cost the core and system clocks two of four seeds (run 12 against run 12c, runs/pnr-12-keep-out.md), so it was taken out. The floorplan report fails on a register off its site and on a flip-flop of another clock in its tile. The floorplan stops with an error when it finds no sample register of a grid, where a renamed register used to drop out of its region silently.
 
-right_edge shares the hazard with far more room. Its constrained flip-flops are 139 on core_clock with core_reset, 8 on sclk_right and the 5 MOVE registers of the right lanes, each with an LSR net of its own. A MOVE register that lost its site would need one of the tiles without a flip-flop, which the floorplan report counts (table in the section "Use of the regions"). The release run left 27 to 92 of them.
+right_edge shares the hazard with far more room. Up to release 1.2.1 its constrained flip-flops were 139 on core_clock with core_reset, 8 on sclk_right and the 5 MOVE registers of the right lanes, each with an LSR net of its own. A MOVE register that lost its site would need one of the tiles without a flip-flop, which the floorplan report counts (table in the section "Use of the regions"). An earlier release run left 27 to 92 of them. In run 18 the region holds 134 transmitter flip-flops on core_clock with core_reset, 8 on sclk_right and the 10 MOVE and DIRECTION registers on core_clock without an LSR net, which any core_clock tile without a set or reset can take, and the four seeds left 9 to 55 tiles without a flip-flop.
 
 Use of the regions
 ~~~~~~~~~~~~~~~~~~
@@ -155,7 +157,18 @@ right_edge 3    423         271  152    4      5,111 of 6,120 (83.5 %) 2,973 of 
 right_edge 4    423         271  152    4      5,061 of 6,120 (82.7 %) 3,072 of 6,120 (50.2 %) 2 of 12    34 of 765
 ========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
 
-* right_edge holds 338 transmitter cells and 85 receiver cells. The receiver cells are the 10 MOVE and DIRECTION registers of lanes 24 to 28 and 75 LUT4 that synthesis named after them. The largest other units in its box on seed 2 are the duplicate removal (2,670 cells), port B (1,828), the trigger path registers (1,166), port A (784) and the slices (606).
+In run 18 (commit 9aa5279) the region holds 286 cells and misses none. They are 266 transmitter cells and 20 receiver cells, the 10 MOVE and DIRECTION registers and the 10 lookup tables that gate them with the lane's reset. The largest other units in its box on seed 2 are the duplicate removal (2,498 cells), port B (1,898), the trigger path registers (1,261), the slices (1,122) and port A (1,016).
+
+========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
+Region     Seed Constrained LUT4 FF     Missed LUT4 used in box        FF used in box          EBR used   Tiles without FF
+========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
+right_edge 1    286         134  152    0      5,216 of 6,120 (85.2 %) 3,385 of 6,120 (55.3 %) 5 of 12    55
+right_edge 2    286         134  152    0      5,198 of 6,120 (84.9 %) 3,459 of 6,120 (56.5 %) 6 of 12    38
+right_edge 3    286         134  152    0      5,164 of 6,120 (84.4 %) 3,924 of 6,120 (64.1 %) 7 of 12    9
+right_edge 4    286         134  152    0      5,238 of 6,120 (85.6 %) 3,567 of 6,120 (58.3 %) 7 of 12    41
+========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
+
+* In run 11 right_edge held 338 transmitter cells and 85 receiver cells. The receiver cells are the 10 MOVE and DIRECTION registers of lanes 24 to 28 and 75 LUT4 that synthesis named after them. The largest other units in its box on seed 2 are the duplicate removal (2,670 cells), port B (1,828), the trigger path registers (1,166), port A (784) and the slices (606).
 * Missed counts the carry cells that nextpnr renames to ``$nextpnr_CCU2C_...`` whose output net matches a region's rule while their own name does not. Such a cell is not constrained. These are 4 carry cells of the direction logic of lanes 24 and 25 (``$nextpnr_CCU2C_533``, ``_535``, ``_543`` and ``_545``). They landed inside the right-edge box anyway on all four seeds of run 11, at X117 to X121 and Y9 to Y19.
 * Both sample registers sit on their sites on all four seeds, with no other flip-flop in their tiles and 4 to 8 LUT4 of other logic.
 
@@ -309,7 +322,8 @@ The box of 5 by 7 tiles for the sample registers, from run 7 to the release run,
 What a later change must keep
 -----------------------------
 
-* Keep right_edge over the transmitters and the DIRECTION and MOVE registers of neighbor lanes 24 to 28, with their carry chains. It protects the transmit group, transmit load slot and delay-line bounds of 4.15 ns, which nextpnr does not time.
+* Keep right_edge over the transmitters and the DIRECTION and MOVE registers of neighbor lanes 24 to 28, with their carry chains.
+* Keep the lane's MOVE and DIRECTION as output registers fed from the lane's own registers, with no compare in front of them, so no lane logic is drawn into right_edge. It protects the transmit group, transmit load slot and delay-line bounds of 4.15 ns, which nextpnr does not time.
 * Keep both reference_sample registers pinned beside the crossing PLL, without a region over every other flip-flop. The pins protect the 1.69 ns reference skew limit and keep the legaliser from looping. A move of the crossing PLL needs the sites to follow. A new name of the sample registers makes the floorplan fail.
 * Keep the power-up hold and its three stages in one tile between the board_reset_n pad and the system PLL. A move of either source needs the site to follow.
 * Do not constrain a flip-flop into a box shared with other logic unless its clock and LSR net can find a tile there. Count the tiles that take each constrained control set, as in the section "Why the sample registers are pinned".
