@@ -693,7 +693,7 @@ Timing, fast commands, clock monitor        customer figure    1,200            
 Total                                                          46,890            58,378   100 % 52,700    102
 =========================================== ================== ======= ========= ======== ===== ========= ====
 
-Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make sizes`` in the release 1.2.2 run of commit 9f4de26), by the instance path of each cell, and 41 cells named after top-level nets belong to no unit. The release 1.2 run of commit 8f294a2 counted 17,035 for the receivers and 58,264 in all, and the release 1.1 run of commit 542616b 14,702 and 56,270. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
+Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make sizes`` in the release 1.2.2 run of commit 9f4de26), by the instance path of each cell, and 49 LUT-equivalents named after top-level nets belong to no unit. The release 1.2 run of commit 8f294a2 counted 17,035 for the receivers and 58,264 in all, and the release 1.1 run of commit 542616b 14,702 and 56,270. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
 
 * The receivers alone are the 30 lanes with their counters and both sweep trackers, 13,507 LUT4, 1,044 CCU2C and 295 TRELLIS_DPR16X4 at commit bf340d2 (lane note "Lane receivers and transmitters", section "Resources"). Release 1.1 took 14,888 LUT-equivalents alone at commit 2d444a4. The transmitters are 243 LUT4 with their group registers.
 * The slice figure alone is eight times the out-of-context run of one slice with the charge-dependent windows at 9 cycles (commit 65d43e4), 2,405 LUT4 and 221 CCU2C, 2,847 LUT-equivalents a slice. The release 1.0 slice (commit ab7f4f8) takes 2,830 LUT4 and 163 CCU2C, 3,156 LUT-equivalents, with the nearest-hit encoders' per-group index subtraction of commit ebe03bf. The 2,579 of commit 41f3ad7 came before that subtraction. In the board a slice takes 2,782 LUT-equivalents, against 2,933 in release 1.0.
@@ -701,7 +701,7 @@ Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and s
 * The duplicate removal is its out-of-context run at 7 cycles in the release 1.1 run, 3,848 LUT4 and 1,260 CCU2C.
 * The readout figure alone is its synthesis at commit 934bda3. The Ethernet figure alone is two ports at 3,420 LUT-equivalents each with the register bus at 717.
 
-The board comes to 58,378 LUT-equivalents, 70 % of the 83,640 LUT4 in the device, against the customer's 52,700 and our plan's 46,890. Synthesis reports 56,122 LUT4 with carries (67.1 %), 43,262 FF and 102 DP16KD. The total includes 49 LUT-equivalents of top-level nets outside the units.
+The board comes to 58,378 LUT-equivalents, 70 % of the 83,640 LUT4 in the device, against the customer's 52,700 and our plan's 46,890. Synthesis reports 56,122 LUT4 with carries (67.1 %), 43,262 FF and 102 DP16KD.
 
 * The word checks, the error limit, WORD_ERRORS and the second sweep tracker took the receivers from 14,702 to 17,035 LUT-equivalents in the board in release 1.2, 2,333 more or 78 a lane. The lane note plans 58 a lane for them and measures 91 on lane 0, of which 20 are other rows of the lane that ABC mapped again. The rest of the board came out 339 LUT-equivalents smaller, 230 of them in the slices, whose function did not change, so ABC maps them differently from run to run. The early tap's register and read ahead of release 1.2.1 leave the receivers at 17,043, 50 flip-flops and their input logic, with ABC mapping the rest differently.
 * The registered MOVE and DIRECTION outputs of release 1.2.2 add 60 flip-flops to the receivers, 8,982 in the board against 8,922 in release 1.2.1, and the receivers grew from 17,043 to 17,138 LUT-equivalents. The timing unit's figure fell from 1,015 to 676 in the same run, and we have not traced which of its cells synthesis mapped differently.
