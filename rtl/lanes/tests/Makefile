@@ -13,7 +13,7 @@ BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
 CHECKS_BINARY := $(BUILD)/word_checks/Vtb_word_checks
 
-.PHONY: test lint plant word-checks word-check-faults tap-faults synth breakdown four-state ooc ooc-all clean
+.PHONY: test lint plant word-checks word-check-faults tap-faults synth breakdown four-state ooc ooc-all ooc-check-test clean
 
 test: lint $(BINARY) $(CHECKS_BINARY)
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
@@ -170,12 +170,27 @@ ooc-all:
 	    $(filter-out %/lane_transmitters.v,$(RTL)) lane_receivers_harness.v; \
 	    chtype -map DELAYF fabric_delay -map IDDRX2F fabric_gearbox; hierarchy -top lane_receivers_harness; \
 	    synth_ecp5 -top lane_receivers_harness -json $(BUILD)/ooc-all/harness.json; stat" > /dev/null
+	rm -f $(BUILD)/ooc-all/seed-*.json $(BUILD)/ooc-all/seed-*.status
 	for seed in $(SEEDS); do \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --freq 160 --lpf-allow-unconstrained --threads 1 --placer static \
-	        --seed $$seed --json $(BUILD)/ooc-all/harness.json > $(BUILD)/ooc-all/seed-$$seed.log 2>&1 & \
+	    ( status=0; \
+	      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --freq 160 --lpf-allow-unconstrained --threads 1 --placer static \
+	          --seed $$seed --json $(BUILD)/ooc-all/harness.json --report $(BUILD)/ooc-all/seed-$$seed.json \
+	          > $(BUILD)/ooc-all/seed-$$seed.log 2>&1 || status=$$?; \
+	      echo $$status > $(BUILD)/ooc-all/seed-$$seed.status ) & \
 	done; wait
-	@for seed in $(SEEDS); do \
-	    line=$$(grep "Max frequency for clock" $(BUILD)/ooc-all/seed-$$seed.log | tail -1); \
-	    if [ -z "$$line" ]; then echo "seed $$seed: no timing report"; exit 1; fi; \
-	    echo "seed $$seed: $$line"; \
-	done
+	python3 ooc_check.py 160 $(BUILD)/ooc-all $(SEEDS)
+
+# The seed check passes on three met seeds and fails on a seed below the target, a failed nextpnr run
+# and a missing report.
+ooc-check-test:
+	mkdir -p $(BUILD)/ooc-check
+	rm -f $(BUILD)/ooc-check/*
+	python3 ooc_check.py 160 $(CASES)/ooc_met 1 2 3
+	! python3 ooc_check.py 160 $(CASES)/ooc_missed 1 2 3
+	cp $(CASES)/ooc_met/seed-* $(BUILD)/ooc-check/
+	echo 1 > $(BUILD)/ooc-check/seed-2.status
+	! python3 ooc_check.py 160 $(BUILD)/ooc-check 1 2 3
+	rm $(BUILD)/ooc-check/seed-3.json
+	echo 0 > $(BUILD)/ooc-check/seed-2.status
+	! python3 ooc_check.py 160 $(BUILD)/ooc-check 1 2 3
+	@echo "ooc check: passes on met seeds, fails on a missed seed, a failed run and a missing report"
