@@ -107,7 +107,7 @@ Bit Command                Action
 Lock rule
 ~~~~~~~~~
 
-A lane declares word lock only after one full orbit with no frame or parity error and two BC0 markers exactly one orbit apart. Once locked, a missing or misplaced BC0 marker counts as one parity error and does not unlock the lane on its own. A marker that is misplaced in two successive orbits does unlock it, because the lane has then moved by whole crossings. The lane is masked, relocks, and takes a new deskew offset from BC0.
+A lane declares word lock only after one full orbit with no frame or parity error and two BC0 markers exactly one orbit apart, while the alignment one bit earlier has shown a frame error or two markers in a row since the dwell before the attempt. When that earlier alignment stayed clean, the lane tries it instead, because a lane aligned one bit late passes the orbit whenever its BC0 word carries payload bit 0. Once locked, a lane judges its markers by parity alone. A missing or misplaced BC0 marker counts as one parity error and does not unlock the lane on its own. A marker that is misplaced in two successive orbits does unlock it, because the lane has then moved by whole crossings. The lane is masked, relocks, and takes a new deskew offset from BC0.
 
 A lane that is not locked, is masked by the host, or has an arrival margin error delivers zero pads.
 

@@ -18,11 +18,13 @@ Link word and lock
 
 Every lane carries one 12-bit word per crossing with ten payload bits, a frame bit and a parity bit (Data formats, section "Link word"). Parity is even only on the BC0 crossing, so every lane carries its own crossing marker and deskew needs no side channel.
 
-A lane declares word lock by the rule in Data formats, section "Lock rule". The rule needs a full orbit and two BC0 markers because a quiet lane (all pads zero) also passes the frame and parity checks when it is aligned one bit late. The true parity bit is then read as a frame bit that still toggles, and parity still holds on every crossing except around BC0. A short lock rule would accept that alignment, and a phantom pad would fire on every other crossing. Around BC0 the late alignment shows a parity error, so a clean orbit with two markers one orbit apart rejects it.
+A lane declares word lock by the rule in Data formats, section "Lock rule". The rule needs a full orbit and two BC0 markers because a quiet lane (all pads zero) also passes the frame and parity checks when it is aligned one bit late. The true parity bit is then read as a frame bit that still toggles, and parity still holds on every crossing except around BC0. A short lock rule would accept that alignment, and a phantom pad would fire on every other crossing. Around a quiet BC0 word the late alignment shows frame errors, so a clean orbit with two markers one orbit apart rejects it.
+
+A BC0 word with payload bit 0 set, as the fast-command lane's BC0 command always is, hides those errors. The late alignment then sees its marker on the word before BC0, one orbit apart, and passes the orbit. The true alignment, one bit earlier, passes as well. A lane therefore refuses a lock whose alignment one bit earlier has stayed free of frame errors and double markers since the dwell before the attempt, and tries that earlier alignment. The true alignment's earlier neighbor reads payload bit 9 as its frame bit, which would have to toggle on every crossing to pass.
 
 After lock the lane keeps its own orbit position and checks every word against it.
 
-* Every word whose parity disagrees with the marker expected at that position counts one parity error. A single bit error therefore counts one, on a BC0 word or any other, and never unlocks the lane. A marker that moved within the orbit counts two, one where it is missing and one where it appears.
+* Every word whose parity disagrees with the marker expected at that position counts one parity error. A BC0 word with even parity is a good marker whatever the frame bits around it. A single bit error therefore counts one, on a BC0 word, on the word before it or any other, and never unlocks the lane. A marker that moved within the orbit counts two, one where it is missing and one where it appears.
 * The frame bit is checked against a toggle phase taken from the word that completed the lock, not against the previous word. One flipped frame bit therefore fails one word.
 * A marker that is missing from its expected position in two successive orbits unlocks the lane and counts one lock loss. The lane has then moved by whole crossings, and its old deskew offset would deliver the wrong crossing.
 * A marker whose deskew position disagrees with the offset taken at lock also counts one parity error, and two such markers in successive orbits unlock the lane in the same way.
@@ -332,7 +334,7 @@ A RESYNC fast command, or bit 1 of CORE_CONTROL, puts the board back on its fixe
 * It clears counter_set (CORE_STATUS bit 2) and re-arms the crossing counter. The counter runs on from its old value until the next BC0 command, which makes the grid crossing that starts next, the BC0's own crossing, count 0. Later BC0 commands are only checked.
 * A BC0 in the same word as the RESYNC is that next BC0 command and sets the counter at once.
 * Every data lane drops its deskew offset and takes a new one from its first BC0 marker after the counter is set. Until then the lane delivers zero pads.
-* The sorter and neighbor outputs send zero payload from the resync until the counter is set and 16 more crossings have started, so the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter, so the far ends stay locked.
+* The sorter and neighbor outputs send zero payload from the resync until the counter is set and 16 more crossings have started, so the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter from its first set after the core reset, also while the resync has cleared counter_set, so the far ends stay locked. A crossing that left the counter at 0 just before the resync keeps its marker through the search.
 * CORE_STATUS bit 3 is high for the same time.
 * The window ends 16 grid crossings after the counter is set. It covers the pipeline only while OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5 hold the latency at 45 cycles, so a larger OUTPUT_DELAY lets the last crossings from before the resync leave with their payload.
 

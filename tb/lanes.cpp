@@ -445,9 +445,8 @@ void LaneTrack::predict(Bench& bench, int lane) {
         for (int reference : state.references) {
             bool certain = true;
             const uint16_t word = stimulus.received(lane, crossing, reference, &certain);
-            const uint16_t previous = stimulus.received(lane, crossing - 1, reference, &certain);
             const auto check = l1mu::check_locked_word(word, crossing & 1, position_zero);
-            const bool results[3] = {check.frame_error, l1mu::parity_error(word, previous, position_zero), check.failed()};
+            const bool results[3] = {check.frame_error, l1mu::parity_error(word, position_zero), check.failed()};
             for (int kind = 0; kind < 3; ++kind) {
                 all[kind] = all[kind] && certain && results[kind];
                 any[kind] = any[kind] || !certain || results[kind];

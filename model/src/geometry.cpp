@@ -135,12 +135,9 @@ uint16_t delivered_payload(uint16_t word, const WordCheck& check)
     return check.failed() ? 0 : static_cast<uint16_t>(word & 0x3FF);
 }
 
-bool parity_error(uint16_t word, uint16_t previous, bool expected_marker)
+bool parity_error(uint16_t word, bool expected_marker)
 {
-    if (!expected_marker)
-        return link_word_marks_bc0(word);
-    const bool frame_repeated = ((word ^ previous) & 0x400) == 0;
-    return !link_word_marks_bc0(word) || frame_repeated;
+    return link_word_marks_bc0(word) != expected_marker;
 }
 
 uint16_t slipped_word(uint16_t word, uint16_t previous, int bits)

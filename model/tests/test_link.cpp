@@ -94,12 +94,13 @@ TEST(locked_word_checks)
 
 TEST(parity_error_rule)
 {
-    const uint16_t before = link_word(0, false, true);
-    CHECK(!parity_error(link_word(0, true, false), before, true));
-    CHECK(parity_error(link_word(0, true, true), before, true));
-    CHECK(parity_error(link_word(0, false, false), before, true));
-    CHECK(parity_error(link_word(0, true, false), before, false));
-    CHECK(!parity_error(link_word(0, false, false), before, false));
+    // A BC0 word keeps its marker whatever its frame bit, also one equal to the word before's.
+    CHECK(!parity_error(link_word(0, true, false), true));
+    CHECK(!parity_error(link_word(0, true, true), true));
+    CHECK(parity_error(link_word(0, false, false), true));
+    CHECK(parity_error(link_word(0, true, false), false));
+    CHECK(!parity_error(link_word(0, false, false), false));
+    CHECK(parity_error(static_cast<uint16_t>(link_word(0, false, true) ^ 0x400), false));
 }
 
 TEST(slipped_word_takes_the_end_of_the_word_before)

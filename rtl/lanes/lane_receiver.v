@@ -368,6 +368,7 @@ module lane_receiver #(
     reg       scan_evaluate;
     reg       alignment_clear;
     reg       alignment_advance;
+    reg       alignment_retreat;
     reg       found_set;
     reg       lock_start;
     reg       tries_clear;
@@ -386,6 +387,18 @@ module lane_receiver #(
     always @(posedge clock)
         alignment_clean <= !alignment_errors[alignment];
 
+    // LATE TWIN
+    // A quiet lane aligned one bit late reads the true parity bit as a toggling frame bit, and when its BC0
+    // word has payload bit 0 set the false marker falls on the word before BC0, one orbit apart. The true
+    // alignment then stays clean beside it, so a lock whose alignment one bit earlier is clean as well is
+    // refused and the lane tries that alignment instead.
+    reg        earlier_clean;
+
+    wire [3:0] alignment_earlier = alignment == 4'd0 ? 4'd11 : alignment - 4'd1;
+
+    always @(posedge clock)
+        earlier_clean <= !alignment_errors[alignment_earlier];
+
     always @(*) begin
         state_next = state;
         step_next = step;
@@ -397,6 +410,7 @@ module lane_receiver #(
         scan_evaluate = 1'b0;
         alignment_clear = 1'b0;
         alignment_advance = 1'b0;
+        alignment_retreat = 1'b0;
         found_set = 1'b0;
         lock_start = 1'b0;
         errors_clear = 1'b0;
@@ -469,7 +483,12 @@ module lane_receiver #(
             // One clean orbit between two markers
             STATE_ACQUIRE:
                 if (check_event) begin
-                    if (lock_complete) begin
+                    if (lock_complete && earlier_clean) begin
+                        count_clear = 1'b1;
+                        alignment_retreat = 1'b1;
+                        state_next = STATE_ALIGN;
+                        step_next = STEP_SETTLE;
+                    end else if (lock_complete) begin
                         count_clear = 1'b1;
                         count_one = 1'b1;
                         lock_start = 1'b1;
@@ -597,6 +616,8 @@ module lane_receiver #(
 
             if (alignment_clear)
                 alignment <= 4'd0;
+            else if (alignment_retreat)
+                alignment <= alignment_earlier;
             else if (alignment_advance)
                 alignment <= alignment == 4'd11 ? 4'd0 : alignment + 4'd1;
 
@@ -609,6 +630,8 @@ module lane_receiver #(
     // BC0 TRACKING
     // Offsets follow the reference only on the first BC0 after lock or resync. Later ones are checked.
     // The reference lag reaches the lane two cycles late, so the written BC0 is delayed to meet it.
+    // Once locked, a marker is judged by its parity alone, because the frame bit is checked against the
+    // toggle phase and a flipped frame bit in the word before must not cost the marker.
     reg        missed_orbit;
     reg        missed_reference;
     reg        offset_pending;
@@ -628,12 +651,12 @@ module lane_receiver #(
                          : locked && expected_marker;
     wire        lag_mismatch = lag != lag_reference || !lag_near_reference || !lag_near;
     wire        word_checked = locked && check_event && !lock_loss_event;
-    wire        marker_lost = word_checked && expected_marker && !marker_good;
+    wire        marker_lost = word_checked && expected_marker && !check_marker;
     wire        reference_lost = write_bc0 && !offset_pending && lag_mismatch;
 
     always @(posedge clock) begin
         frame_event <= word_checked && check_frame != frame_expected;
-        parity_event <= word_checked && (expected_marker ? !marker_good : check_marker);
+        parity_event <= word_checked && check_marker != expected_marker;
         reference_event <= reference_lost;
         lock_loss_event <= !reset && !rescan && ((marker_lost && missed_orbit) || (reference_lost && missed_reference));
         bc0_delay <= reset ? 2'd0 : {bc0_delay[0], capture_event && chosen_flags[1]};
@@ -644,7 +667,7 @@ module lane_receiver #(
             missed_reference <= 1'b0;
         end else begin
             if (word_checked && expected_marker)
-                missed_orbit <= !marker_good;
+                missed_orbit <= !check_marker;
             if (write_bc0 && !offset_pending)
                 missed_reference <= lag_mismatch;
         end
@@ -751,16 +774,23 @@ module lane_receiver #(
 
     // MASKING
     // The gate is registered, so a lane enters or leaves service one core cycle after its state changes.
+    // The slices read the search tap in all three slots of the search crossing, so the search tap takes
+    // the gate only where its crossing starts, at grid slot 1, and a gate that changes inside the crossing
+    // cannot give different slices different pads.
     reg margin_flag;
     reg active_gate;
+    reg search_gate;
 
     wire active_next = locked && in_time && !margin_flag && !mask_held;
 
-    always @(posedge clock)
+    always @(posedge clock) begin
         active_gate <= active_next;
+        if (grid_slot == 2'd0)
+            search_gate <= active_next;
+    end
 
     assign active = active_gate;
-    assign search_word = SEARCH_TAP != 0 && active ? deskew[search_index] : 10'd0;
+    assign search_word = SEARCH_TAP != 0 && search_gate ? deskew[search_index] : 10'd0;
 
     // EARLY TAP
     // The border words cross the die to the transmitters in the cycle in which they load, so the early tap

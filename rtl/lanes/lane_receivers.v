@@ -214,16 +214,25 @@ module lane_receivers (
 
     // BC0 FLAGS
     // The early tap follows the grid crossing. The search crossing starts at grid slot 1 and keeps the
-    // reference of that slot.
+    // reference of that slot. A resync clears counter_set while the counter runs on, so the markers follow
+    // the counter from its first set after the core reset, and a resync shortly after a BC0 keeps that
+    // crossing's marker on its way through the search.
+    reg counter_known;
     reg search_bc0_held;
 
-    always @(posedge core_clock)
-        if (core_reset)
-            search_bc0_held <= 1'b0;
-        else if (grid_slot == 2'd0)
-            search_bc0_held <= counter_set && reference_crossing == {9'd0, neighbor_read_delay};
+    wire counter_running = counter_set || counter_known;
 
-    assign early_bc0 = counter_set && reference_crossing == 12'd0;
+    always @(posedge core_clock)
+        if (core_reset) begin
+            counter_known <= 1'b0;
+            search_bc0_held <= 1'b0;
+        end else begin
+            counter_known <= counter_running;
+            if (grid_slot == 2'd0)
+                search_bc0_held <= counter_running && reference_crossing == {9'd0, neighbor_read_delay};
+        end
+
+    assign early_bc0 = counter_running && reference_crossing == 12'd0;
     assign search_bc0 = search_bc0_held;
 
     // EYE SCAN DWELL

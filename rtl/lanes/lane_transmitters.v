@@ -53,10 +53,15 @@ module lane_transmitters (
     // HELD GROUPS
     // Each group is written one slot after the one before and held for a whole crossing, so
     // the gearbox reads every group from a register next to it, 4 UI plus the right-grid phase
-    // after the write. The payload register holds the word for three cycles from the load slot.
+    // after the write. The whole word and its BC0 flag are taken in the load slot, because a
+    // border lane's gate can change the early tap in the next cycle, and bits 4 to 9 wait in
+    // upper until the parity is formed from the held bits.
     reg         neighbor_frame;
     reg         sorter_frame;
+    reg         neighbor_marker;
+    reg         sorter_marker;
     reg  [35:0] first;
+    reg  [53:0] upper;
     reg  [71:0] later;
     reg  [35:0] last;
 
@@ -65,21 +70,30 @@ module lane_transmitters (
         if (core_reset) begin
             neighbor_frame <= 1'b0;
             sorter_frame <= 1'b0;
+            neighbor_marker <= 1'b0;
+            sorter_marker <= 1'b0;
             first <= 36'd0;
+            upper <= 54'd0;
             later <= 72'd0;
             last <= 36'd0;
         end else begin
+            if (slot == neighbor_load_slot)
+                neighbor_marker <= neighbor_bc0;
+            if (slot == sorter_load_slot)
+                sorter_marker <= sorter_bc0;
             if (slot == slot_after(neighbor_load_slot))
                 neighbor_frame <= !neighbor_frame;
             if (slot == slot_after(sorter_load_slot))
                 sorter_frame <= !sorter_frame;
             for (k = 0; k < LANES; k = k + 1) begin
-                if (slot == (k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot))
+                if (slot == (k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot)) begin
                     first[4 * k +: 4] <= payload[10 * k +: 4];
+                    upper[6 * k +: 6] <= payload[10 * k + 4 +: 6];
+                end
                 if (slot == slot_after(k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot))
                     later[8 * k +: 8] <= k < NEIGHBOR_LANES
-                        ? {(^{neighbor_frame, payload[10 * k +: 10]}) ^ !neighbor_bc0, neighbor_frame, payload[10 * k + 4 +: 6]}
-                        : {(^{sorter_frame, payload[10 * k +: 10]}) ^ !sorter_bc0, sorter_frame, payload[10 * k + 4 +: 6]};
+                        ? {(^{neighbor_frame, upper[6 * k +: 6], first[4 * k +: 4]}) ^ !neighbor_marker, neighbor_frame, upper[6 * k +: 6]}
+                        : {(^{sorter_frame, upper[6 * k +: 6], first[4 * k +: 4]}) ^ !sorter_marker, sorter_frame, upper[6 * k +: 6]};
                 if (slot == slot_after(slot_after(k < NEIGHBOR_LANES ? neighbor_load_slot : sorter_load_slot)))
                     last[4 * k +: 4] <= later[8 * k + 4 +: 4];
             end

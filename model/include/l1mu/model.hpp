@@ -84,9 +84,9 @@ struct WordCheck {
 WordCheck check_locked_word(uint16_t word, bool expected_frame, bool expected_marker);
 uint16_t delivered_payload(uint16_t word, const WordCheck& check);
 
-// PARITY_ERRORS keeps its release 1.1 rule: at position 0 a marker counts as missing when its frame
-// bit equals that of the word before, and anywhere else every marker counts.
-bool parity_error(uint16_t word, uint16_t previous, bool expected_marker);
+// PARITY_ERRORS counts a word whose marker disagrees with the marker expected at its position, whatever
+// the frame bits of the word and of the word before.
+bool parity_error(uint16_t word, bool expected_marker);
 
 // Word read by a receiver whose lane arrives later by whole unit intervals: the low bits come from
 // the end of the word before. Twelve bits or more take the earlier words whole.

@@ -202,14 +202,14 @@ module tb_word_checks;
     integer      dropped_commands = 0;
     integer      compared_crossings = 0;
 
-    task automatic compare_word(input int lane, input logic [9:0] seen, input longint n, input bit early);
+    task automatic compare_word(input int lane, input logic [9:0] seen, input longint n, input bit early, input bit gate);
         logic [9:0] expected;
         logic [11:0] flip;
-        expected = lane_active[lane] ? expected_of(lane, n) : 10'd0;
+        expected = gate ? expected_of(lane, n) : 10'd0;
         flip = flip_of(lane, n);
         if (seen != expected)
             lane_errors[lane]++;
-        else if (lane_active[lane] && !plant && flip != 12'd0) begin
+        else if (gate && !plant && flip != 12'd0) begin
             if (fails(flip) && early)
                 early_zeros[lane]++;
             else if (fails(flip))
@@ -219,11 +219,17 @@ module tb_word_checks;
         end
     endtask
 
+    // The search tap keeps the gate of grid slot 1 for its whole crossing.
+    logic [29:0] search_active = 30'd0;
+    wire  [29:0] search_gate = grid_slot == 2'd1 ? lane_active : search_active;
+
     always @(posedge core_clock) begin
         if (grid_slot == 2'd0) begin
             search_reference <= reference_crossing;
             search_set <= counter_set;
         end
+        if (grid_slot == 2'd1)
+            search_active <= lane_active;
         if (checking && counter_set && search_set) begin : compare
             longint early_crossing;
             longint search_crossing;
@@ -235,13 +241,13 @@ module tb_word_checks;
                 if (must_active[k] && !lane_active[k])
                     lane_errors[k]++;
             for (int k = 0; k < 24; k++) begin
-                compare_word(k, early_pads[10 * k +: 10], early_crossing, 1'b1);
-                compare_word(k, search_pads[10 * k +: 10], search_crossing, 1'b0);
+                compare_word(k, early_pads[10 * k +: 10], early_crossing, 1'b1, lane_active[k]);
+                compare_word(k, search_pads[10 * k +: 10], search_crossing, 1'b0, search_gate[k]);
             end
             for (int k = 0; k < 3; k++)
-                compare_word(24 + k, upper_border[10 * k +: 10], search_crossing, 1'b0);
+                compare_word(24 + k, upper_border[10 * k +: 10], search_crossing, 1'b0, search_gate[24 + k]);
             for (int k = 0; k < 2; k++)
-                compare_word(27 + k, lower_border[10 * k +: 10], search_crossing, 1'b0);
+                compare_word(27 + k, lower_border[10 * k +: 10], search_crossing, 1'b0, search_gate[27 + k]);
         end
     end
 

@@ -37,7 +37,7 @@ Once locked, a lane checks every word against two expectations. Its frame bit mu
 |---|---|
 | `check_locked_word(word, expected_frame, expected_marker)` | `WordCheck` with `frame_error`, `marker_error` and `failed()` |
 | `delivered_payload(word, check)` | the word's payload, or zero when it failed |
-| `parity_error(word, previous, expected_marker)` | one PARITY_ERRORS count: a marker away from position 0, or at position 0 a missing marker or one whose frame bit repeats the previous word's |
+| `parity_error(word, expected_marker)` | one PARITY_ERRORS count: a marker away from position 0 or a missing marker at position 0, whatever the frame bits |
 | `slipped_word(word, previous, bits)` | the word read by a receiver whose lane arrives later by whole unit intervals, its low bits from the end of the previous word |
 | `ErrorLimit(limit)` | failing words since position 0, the word there included; `count` returns true on the word that takes the count above the limit |
 

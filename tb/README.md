@@ -73,7 +73,7 @@ The stimulus records each lane's regimes, the runs of slots in which it drives a
 * After a shift by whole crossings the lane reads the words of earlier crossings, and its markers arrive at the wrong count.
 * A sample within 0.05 unit intervals of a bit edge is not predictable with 8 ps of jitter. A compared crossing at which an active lane may deliver such a word fires `bench`, so a fractional phase step needs `compare 0` until the lane has relocked.
 
-Each word is then checked with the model's `check_locked_word`, with the frame bit of crossing n expected to be n mod 2 and the marker expected at orbit position 0, and `delivered_payload` gives the payload. PARITY_ERRORS follows the model's `parity_error`, which keeps its release 1.1 rule.
+Each word is then checked with the model's `check_locked_word`, with the frame bit of crossing n expected to be n mod 2 and the marker expected at orbit position 0, and `delivered_payload` gives the payload. PARITY_ERRORS follows the model's `parity_error`, which counts a marker that disagrees with the marker expected at the word's position.
 
 ### LANE_ACTIVE per lane
 
