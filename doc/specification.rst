@@ -131,7 +131,7 @@ Other parts of the design were written for 40.000 MHz.
 Crossing clock guard
 ~~~~~~~~~~~~~~~~~~~~
 
-A crossing clock inside the PLL's lock range but above 42.96 MHz, the highest frequency that the routed core supports (note "Interface timing budgets"), passes every grid check while core paths fail. The clock monitor therefore judges each measurement of CROSSING_CLOCK_FREQUENCY against a fixed band of 39,000 to 41,000 counts, 39.0 to 41.0 MHz, both limits inside the band. The band holds the highest crossing clock of 40.083 MHz and lies below 42.96 MHz.
+A crossing clock inside the PLL's lock range but above the highest frequency that the routed core supports, 42.67 MHz on the delivered seed 2 (note "Interface timing budgets", section "Frequency range"), passes every grid check while core paths fail. The clock monitor therefore judges each measurement of CROSSING_CLOCK_FREQUENCY against a fixed band of 39,000 to 41,000 counts, 39.0 to 41.0 MHz, both limits inside the band. The band holds the highest crossing clock of 40.083 MHz and lies below the routed limit of every seed.
 
 * While the guard is on, one measurement outside the band trips it. CLOCK_STATUS bit 6 rises and the core is held in reset as a loss of the crossing PLL's lock holds it.
 * Two successive measurements inside the band release it. The lanes then sweep and relock, and the board is back at its fixed latency at the next resync, as after a clock loss.

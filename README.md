@@ -78,7 +78,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | transmit groups 3.01 to 3.17 ns against 4.15 ns, right delay-line controls 2.35 to 2.91 ns against 4.15 ns, board reset row 3.65 to 4.18 ns against 7.99 ns, every other row within its bound | release run, seeds part |
 | Bitstream packs | met on all four seeds | ecppack on each passing routed design | release run, seeds part |
 | Out of context at a third above the clock | missed on the trigger path, the Ethernet port and one seed of the 30 lanes | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, readout 176.6-185.2 / 196.9-203.6 MHz; 30 lanes 174.61 / 164.07 / 158.23 MHz, trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.37 / 160.95 / 161.58 MHz against 167 | release run, ooc part |
-| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.96 MHz, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
+| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 42.67 MHz on the delivered seed 2, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
 | RTL line coverage of at least 90 % in every file | met | 98.8 % (2,835 of 2,869 lines) over the CI cases, lowest file readout_packer.v at 90.9 %, 11 lines listed as unreachable, the lane receiver's elaboration-time tables and read-ahead check left out by a pragma | release run, coverage part |
 | Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of 9f4de26: 19,024 and 15,241 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
 | Four-state run shows no unknown control output after reset | met | output pins and control signals known after reset, 2 planted faults caught | release run, ci part |
