@@ -90,7 +90,7 @@ The master is held while the PHY reset pin is low, which is the power-up reset a
 
 PORT_STATUS(p) bit 1 is set when the read-back bits 8:0 of register 4 are 0x001 and bits 9:8 of register 9 are 2. An absent PHY reads all ones and is not marked configured. The sequence runs once per power-up and never retries.
 
-A write of MDIO_ACCESS(p) starts one clause 22 frame with the written fields, unless an access or the power-up sequence is running, in which case the write is ignored. The host therefore polls bit 31 (busy) before it writes. Bits 0-15 read back the data of the last read frame, the power-up reads included. The frame takes 64 MDC cycles, 32.8 us.
+A write of MDIO_ACCESS(p) starts one clause 22 frame with the written fields. Bit 31 (busy) reads one from the power-up reset until the start-up frames have ended and during every access, and a write while it is set ends with a bus error and starts nothing (interface specification, section "System block"). The host therefore polls bit 31 before it writes. Bits 0-15 read back the data of the last read frame, the power-up reads included. The frame takes 64 MDC cycles, 32.8 us.
 
 The board top joins ``mdio_out``, ``mdio_enable`` and ``mdio_in`` to the inout pin as ``assign phy_x_mdio = mdio_enable ? mdio_out : 1'bz``, which gives a bidirectional LVCMOS25 buffer with its tristate from the fabric. MDIO needs a pull-up on the board.
 

@@ -116,9 +116,10 @@ module mdio_master #(
     end
 
     // SEQUENCER
-    // A write of MDIO_ACCESS while busy is ignored, so the host polls bit 31 first. The end of the
-    // start-up wait is registered, which keeps the 32-bit compare out of the frame load and starts the
-    // first frame one cycle later.
+    // Busy holds from the reset until the start-up frames have ended and during every access. The
+    // register bus ends a write of MDIO_ACCESS while busy with a bus error, so no start reaches a busy
+    // master. The end of the start-up wait is registered, which keeps the 32-bit compare out of the
+    // frame load and starts the first frame one cycle later.
     wire busy = active || step != STEP_DONE;
 
     always @(posedge clock or posedge reset) begin
