@@ -282,7 +282,7 @@ Address  Name                        Mode Content
 0x020000 MOMENTUM(s, a)              RW   0x020000 + 0x2000 s + a: word a of slice s, both copies
 ======== =========================== ==== ================================================
 
-Writes to the window and momentum tables are accepted only while RUN is zero and get an error reply otherwise. Counters saturate and are cleared together by counter clear.
+Writes to the window and momentum tables are accepted only while RUN is zero and get an error reply otherwise. Counters saturate and are cleared together by counter clear, except RECORDS_WRITTEN, which wraps and is cleared only by a core reset.
 
 Table load format
 ~~~~~~~~~~~~~~~~~
@@ -307,7 +307,7 @@ grid_slot              2     processing grid slot, 0 at R + 5 (core slot r + 2)
 grid_slot_next         2     grid_slot of the following cycle, also when the grid moves with r
 search_start           1     high in grid slot 1, the search crossing's start, given to the trigger path as crossing_start
 reference_crossing     12    n from R + 5 to R + 7 for crossing n, changes only at the end of grid slot 2
-counter_set            1     the crossing counter has been set by BC0 since the last resync
+counter_set            1     the crossing counter has been set by BC0 since the last resync or core reset
 resync                 1     one-cycle pulse when a RESYNC command is read
 orbit_length           12    register ORBIT_LENGTH
 neighbor_load_slot     2     core slot in which the neighbor transmitters load from the early tap, r + 2 (modulo 3)

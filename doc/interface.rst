@@ -160,7 +160,7 @@ NEIGHBOR_READ_DELAY 5         bits 0-2, crossings
 LANE_MASK           0         bits 0-29
 LANE_LOCKED         0         cleared by a core reset
 LANE_ACTIVE         0         cleared by a core reset
-CROSSING_COUNTER    0         bits 12-15 read zero, cleared by a core reset
+CROSSING_COUNTER    0         bits 12-15 read zero, cleared by a core reset. The orbit counter in bits 16-31 and in the record's orbit field steps each time the crossing counter becomes 0, also when a BC0 sets it
 ACCEPT_COUNT        0         32 bits, cleared by EVENT_COUNTER_RESET and by a core reset
 EYE_DWELL           64        bits 0-15, values below 3 are taken as 3
 SEARCH_CONTROL      0         bit 0 CHARGE_WINDOWS, bits 1-31 read zero, kept through every reset like the other settings, written only while RUN is zero, otherwise a bus error
@@ -202,7 +202,7 @@ State Meaning
 6     locked, deskew offset outside the range of a tap
 ===== ==============================================================
 
-The fast-command lane has no deskew buffer and never shows states 5 or 6. Bit 0 is set in states 4 to 6, and a margin error sets bit 1 in state 4. The arrival (bits 20-23) and the deskew offset (bits 24-26, the low bits of the signed lag) are valid once the lane is locked.
+The fast-command lane has no deskew buffer and never shows states 5 or 6. Bit 0 is set in states 4 to 6, and a margin error sets bit 1 in states 4 to 6. The arrival (bits 20-23) and the deskew offset (bits 24-26, the low bits of the signed lag) are valid once the lane is locked.
 
 Window and momentum contents are never cleared. After power-up the window shadow reads zero and the momentum words are undefined, so the host loads both tables before it sets RUN.
 
@@ -216,7 +216,7 @@ Register          Power-up  Details
 ================= ========= ===============================================================================
 ACCEPT_LATENCY    0         bits 0-7, taken when an L1A is read
 DROPPED_RECORDS   0         16 bits, saturating, cleared by counter clear and by a core reset
-RECORDS_WRITTEN   0         32 bits, wraps, cleared by a core reset
+RECORDS_WRITTEN   0         32 bits, wraps, cleared by a core reset and left by counter clear
 SPY_CONTROL       0         bits 4-6 read back, bits 0 and 1 are one-cycle pulses and read zero
 SPY_STATUS        stopped   bit 0 recording, bit 1 stopped, bits 16-24 row r of the trigger crossing
 SPY_STOP_DELAY    256       bits 0-8
@@ -225,8 +225,8 @@ SPY_ROW(r, w)     0         word w of row r, words 13-15 read zero, a bus error 
 ================= ========= ===============================================================================
 
 * A write to a read-only register, a SPY_ROW write and an access to any other address of the range end with a bus error.
-* A SPY_CONTROL write sets the enables from bits 4 to 6. Bit 0 arms the spy memory and restarts recording. Bit 1 triggers it only if bit 4 of the same write is set.
-* DROPPED_RECORDS counts records dropped at the event FIFO and accepts dropped at a full accept queue. A record lost to a core reset while it was being built is not counted.
+* A SPY_CONTROL write sets the enables from bits 4 to 6. Bit 0 arms the spy memory and restarts recording. Bit 1 triggers it only if bit 4 of the same write is set, and in a write that also sets bit 0 the trigger is ignored.
+* DROPPED_RECORDS counts records dropped at the event FIFO and accepts dropped at a full accept queue. A record lost to a core reset while it was being built is not counted. Records that a system reset flushes from the event FIFO are not counted either and set no error flag bit 3, and the accept numbers show the gap.
 * SPY_STATUS bit 0 is high from the arm until the memory has stopped, and bit 1 from then until the next arm. A core reset stops the memory, so bit 1 is set after every core reset and after configuration.
 * A SPY_ROW read answers three core cycles later than the other readout registers, because the row address, the block's output register and the word select take a cycle each.
 

@@ -331,7 +331,7 @@ A RESYNC fast command, or bit 1 of CORE_CONTROL, puts the board back on its fixe
 
 * It clears counter_set (CORE_STATUS bit 2) and re-arms the crossing counter. The counter runs on from its old value until the next BC0 command, which makes the grid crossing that starts next, the BC0's own crossing, count 0. Later BC0 commands are only checked.
 * A BC0 in the same word as the RESYNC is that next BC0 command and sets the counter at once.
-* Every data lane drops its deskew offset and takes a new one from its first BC0 marker after the counter is set. Until then the lane delivers zero pads.
+* Every data lane drops its deskew offset and takes a new one from its first BC0 marker after the counter is set. Until then the lane delivers zero pads. A front-end lane writes its BC0 word before the BC0 command sets the counter, so it delivers pads again only from its BC0 word of the next orbit. The neighbor lanes write theirs after it and come back in the same orbit.
 * The sorter and neighbor outputs send zero payload from the resync until the counter is set and 16 more crossings have started, so the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter, so the far ends stay locked.
 * CORE_STATUS bit 3 is high for the same time.
 * The window ends 16 grid crossings after the counter is set. It covers the pipeline only while OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5 hold the latency at 45 cycles, so a larger OUTPUT_DELAY lets the last crossings from before the resync leave with their payload.
@@ -360,7 +360,7 @@ The board has one reset per clock domain, released synchronously in that domain.
      - core block settings, sequence state and reply caches of both ports, the PORT_* and READOUT_* settings, the MDIO master and its PHY configuration, the PHY reset stretch, CLOCK_GUARD, the guard's verdict and the last frequency measurement, event FIFO write side and commit pointer
    * - Core
      - board_reset_n, system PLL unlocked, crossing PLL unlocked, crossing clock guard tripped, either grid phase check failing, SOFT_RESET bit 1
-     - lane receivers (unlocked, masked, counters cleared), timing unit (counter not set, accept number cleared), trigger pipeline, transmitters, core side of the bridge, spy (stopped), event FIFO write side
+     - lane receivers (unlocked, masked, counters cleared), timing unit (counter not set but left armed, so the first BC0 command after the reset sets it with no RESYNC, accept number cleared), trigger pipeline, transmitters, core side of the bridge, spy (stopped), event FIFO write side
      - window and momentum tables, window shadow, every RW register of the core block (LANE_CONTROL read slots, LANE_MASK, RUN and the others)
    * - PHY receive A, B
      - board_reset_n, receive clock missing, SOFT_RESET bit 2 or 3
