@@ -133,7 +133,7 @@ Other parts of the design were written for 40.000 MHz.
 Crossing clock guard
 ~~~~~~~~~~~~~~~~~~~~
 
-A crossing clock inside the PLL's lock range but above 42.96 MHz, the highest frequency that the routed core supports (note "Interface timing budgets"), passes every grid check while core paths fail. The clock monitor therefore judges each measurement of CROSSING_CLOCK_FREQUENCY against a fixed band of 39,000 to 41,000 counts, 39.0 to 41.0 MHz, both limits inside the band. The band holds the highest crossing clock of 40.083 MHz and lies below 42.96 MHz.
+A crossing clock inside the PLL's lock range but above the highest frequency that the routed core supports, 42.67 MHz on the delivered seed 2 (note "Interface timing budgets", section "Frequency range"), passes every grid check while core paths fail. The clock monitor therefore judges each measurement of CROSSING_CLOCK_FREQUENCY against a fixed band of 39,000 to 41,000 counts, 39.0 to 41.0 MHz, both limits inside the band. The band holds the highest crossing clock of 40.083 MHz and lies below the routed limit of every seed.
 
 * While the guard is on, one measurement outside the band trips it. CLOCK_STATUS bit 6 rises and the core is held in reset as a loss of the crossing PLL's lock holds it.
 * Two successive measurements inside the band release it. The lanes then sweep and relock, and the board is back at its fixed latency at the next resync, as after a clock loss.
@@ -333,8 +333,8 @@ A RESYNC fast command, or bit 1 of CORE_CONTROL, puts the board back on its fixe
 
 * It clears counter_set (CORE_STATUS bit 2) and re-arms the crossing counter. The counter runs on from its old value until the next BC0 command, which makes the grid crossing that starts next, the BC0's own crossing, count 0. Later BC0 commands are only checked.
 * A BC0 in the same word as the RESYNC is that next BC0 command and sets the counter at once.
-* Every data lane drops its deskew offset and takes a new one from its first BC0 marker after the counter is set. Until then the lane delivers zero pads.
-* The sorter and neighbor outputs send zero payload from the resync until the counter is set and 16 more crossings have started, so the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter from its first set after the core reset, also while the resync has cleared counter_set, so the far ends stay locked. A crossing that left the counter at 0 just before the resync keeps its marker through the search.
+* Every data lane drops its deskew offset and takes a new one from its first BC0 marker after the counter is set. Until then the lane delivers zero pads. A front-end lane writes its BC0 word before the BC0 command sets the counter, so it delivers pads again only from its BC0 word of the next orbit. The neighbor lanes write theirs after it and come back in the same orbit.
+* The sorter and neighbor outputs send zero payload from the resync until the counter is set and 16 more crossings have started, so the first crossing after the resync's BC0 has left the pipeline. The words keep their frame and parity, and their BC0 markers follow the crossing counter from its first set after the core reset, also while the resync has cleared counter_set, so the far ends stay locked. A resync shortly after a BC0 therefore leaves that crossing's marker on its sorter words.
 * CORE_STATUS bit 3 is high for the same time.
 * The window ends 16 grid crossings after the counter is set. It covers the pipeline only while OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5 hold the latency at 45 cycles, so a larger OUTPUT_DELAY lets the last crossings from before the resync leave with their payload.
 
@@ -362,7 +362,7 @@ The board has one reset per clock domain, released synchronously in that domain.
      - core block settings, sequence state and reply caches of both ports, the PORT_* and READOUT_* settings, the MDIO master and its PHY configuration, the PHY reset stretch, CLOCK_GUARD, the guard's verdict and the last frequency measurement, event FIFO write side and commit pointer
    * - Core
      - board_reset_n, system PLL unlocked, crossing PLL unlocked, crossing clock guard tripped, either grid phase check failing, SOFT_RESET bit 1
-     - lane receivers (unlocked, masked, counters cleared), timing unit (counter not set, accept number cleared), trigger pipeline, transmitters, core side of the bridge, spy (stopped), event FIFO write side
+     - lane receivers (unlocked, masked, counters cleared), timing unit (counter not set but left armed, so the first BC0 command after the reset sets it with no RESYNC, accept number cleared), trigger pipeline, transmitters, core side of the bridge, spy (stopped), event FIFO write side
      - window and momentum tables, window shadow, every RW register of the core block (LANE_CONTROL read slots, LANE_MASK, RUN and the others)
    * - PHY receive A, B
      - board_reset_n, receive clock missing, SOFT_RESET bit 2 or 3
