@@ -192,19 +192,29 @@ module register_bus #(
   assign host_b_granted = owner_valid && owner;
 
   // BUSY FLAGS
-  // The busy flags come from the ports and the clocking, far from the bus, so they are registered
-  // before the decode. A start pulse leaves the bus at least three cycles before the next request
-  // of either port is decoded, so the flag is never seen late.
+  // The busy flags come from the ports and the clocking, far from the bus, so they pass two registers
+  // before the decode. With one, the placer set that register beside port A's MDIO master at the right
+  // edge and the decode behind it missed the system clock. A start pulse leaves the bus three cycles
+  // before the next request of either port is decoded at the earliest, and the flag rises in the
+  // module one cycle after the pulse, so the second register holds it by that decode.
+  reg mdio_busy_near [0:1];
+  reg delay_busy_near [0:1];
+  reg phase_busy_near;
   reg mdio_busy_held [0:1];
   reg delay_busy_held [0:1];
   reg phase_busy_held;
 
   always @(posedge clock) begin
-    mdio_busy_held[0] <= port_a_mdio_busy;
-    mdio_busy_held[1] <= port_b_mdio_busy;
-    delay_busy_held[0] <= port_a_delay_busy;
-    delay_busy_held[1] <= port_b_delay_busy;
-    phase_busy_held <= phase_busy;
+    mdio_busy_near[0] <= port_a_mdio_busy;
+    mdio_busy_near[1] <= port_b_mdio_busy;
+    delay_busy_near[0] <= port_a_delay_busy;
+    delay_busy_near[1] <= port_b_delay_busy;
+    phase_busy_near <= phase_busy;
+    mdio_busy_held[0] <= mdio_busy_near[0];
+    mdio_busy_held[1] <= mdio_busy_near[1];
+    delay_busy_held[0] <= delay_busy_near[0];
+    delay_busy_held[1] <= delay_busy_near[1];
+    phase_busy_held <= phase_busy_near;
   end
 
   // SYSTEM BLOCK DECODE

@@ -62,6 +62,33 @@ module bus_registers_tb;
     end
   end
 
+  // BUSY AS A MASTER RAISES IT
+  // With mdio_follow set, each stand-in master raises busy in the cycle after its start pulse, as
+  // mdio_master does, and holds it for 40 cycles. A start that reaches a busy master fails.
+  reg         mdio_follow = 1'b0;
+  integer     busy_count [0:1];
+  integer     busy_starts = 0;
+
+  initial begin
+    busy_count[0] = 0;
+    busy_count[1] = 0;
+  end
+
+  always @(posedge system_clock)
+    if (mdio_follow) begin
+      if ((port_a_mdio_start && mdio_busy[0]) || (port_b_mdio_start && mdio_busy[1]))
+        busy_starts = busy_starts + 1;
+      if (port_a_mdio_start)
+        busy_count[0] = 40;
+      else if (busy_count[0] != 0)
+        busy_count[0] = busy_count[0] - 1;
+      if (port_b_mdio_start)
+        busy_count[1] = 40;
+      else if (busy_count[1] != 0)
+        busy_count[1] = busy_count[1] - 1;
+      mdio_busy <= {busy_count[1] != 0, busy_count[0] != 0};
+    end
+
   register_bus #(.FIRMWARE_VERSION(32'h0102_0304)) bus (
     .clock(system_clock), .reset(system_reset), .power_up_reset(power_up_reset),
     .host_a_claim(a_claim), .host_a_granted(a_granted),
@@ -309,6 +336,52 @@ module bus_registers_tb;
       end
       if (hold_claim)
         @(posedge system_clock) b_claim <= 1'b0;
+    end
+  endtask
+
+  // FASTEST SECOND WRITE
+  // Port A writes MDIO_ACCESS and the second write follows as early as the bus takes it, from port A
+  // with its claim held and its request low for one cycle, or from port B claiming throughout.
+  reg second_error;
+
+  task fast_second_write(input [23:0] first, input [23:0] second, input from_b);
+    begin
+      @(posedge system_clock);
+      a_claim <= 1'b1;
+      a_request <= 1'b1;
+      a_write <= 1'b1;
+      a_address <= first;
+      a_write_data <= 32'h00010000;
+      @(posedge system_clock);
+      while (!a_granted) @(posedge system_clock);
+      if (from_b) begin
+        b_claim <= 1'b1;
+        b_request <= 1'b1;
+        b_write <= 1'b1;
+        b_address <= second;
+        b_write_data <= 32'h00020000;
+      end
+      while (!a_done) @(posedge system_clock);
+      a_request <= 1'b0;
+      if (from_b) begin
+        a_claim <= 1'b0;
+        @(posedge system_clock);
+        while (!b_done) @(posedge system_clock);
+        second_error = b_error;
+        b_request <= 1'b0;
+        b_claim <= 1'b0;
+      end else begin
+        @(posedge system_clock);
+        a_request <= 1'b1;
+        a_address <= second;
+        a_write_data <= 32'h00030000;
+        @(posedge system_clock);
+        while (!a_done) @(posedge system_clock);
+        second_error = a_error;
+        a_request <= 1'b0;
+        a_claim <= 1'b0;
+      end
+      @(posedge system_clock);
     end
   endtask
 
@@ -660,6 +733,21 @@ module bus_registers_tb;
     expect_write(24'h000029, 32'h00010000, 1'b0);
     @(posedge system_clock);
     check(mdio_starts == 2 && !last_mdio_port && last_mdio_command == 27'h0010000, "MDIO access starts on port A");
+
+    $display("case MDIO write at the fastest request after a start");
+    mdio_follow = 1'b1;
+    fast_second_write(24'h000029, 24'h000029, 1'b0);
+    check(second_error, "second write on the same port refused while the master is busy");
+    repeat (60) @(posedge system_clock);
+    fast_second_write(24'h000029, 24'h000039, 1'b0);
+    check(!second_error, "write to the other port's master taken");
+    repeat (60) @(posedge system_clock);
+    fast_second_write(24'h000039, 24'h000039, 1'b1);
+    check(second_error, "write from the other port refused while the master is busy");
+    repeat (60) @(posedge system_clock);
+    check(busy_starts == 0, "no MDIO start reaches a busy master");
+    mdio_follow = 1'b0;
+    mdio_busy = 2'b00;
 
     $display("case settings kept through a system reset");
     @(posedge system_clock) system_reset <= 1'b1;
