@@ -9,22 +9,30 @@ RTL := $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v $(ROOT)/rt
        $(ROOT)/rtl/lanes/sweep_tracker.v \
        $(ROOT)/rtl/lanes/lane_receivers.v $(ROOT)/rtl/lanes/lane_transmitters.v
 MODELS := $(ROOT)/sim/ecp5/delayf.v $(ROOT)/sim/ecp5/iddrx2f.v $(ROOT)/sim/ecp5/oddrx2f.v
+BORDER := $(ROOT)/rtl/trigger/border_select.v
 BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
 CHECKS_BINARY := $(BUILD)/word_checks/Vtb_word_checks
 
 .PHONY: test lint plant word-checks word-check-faults tap-faults synth breakdown four-state ooc ooc-all ooc-check-test clean
 
+# The second run moves lane 29 so that its last bit falls in grid unit interval 1, where alignment 0 is its
+# late twin, and ends after lock and a short data check. It runs beside the whole bench.
 test: lint $(BINARY) $(CHECKS_BINARY)
-	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log
+	@$(BINARY) +fast_twin +timing=$(CASES)/lane_timing_fast_twin.txt > $(BUILD)/fast_twin.log 2>&1 & twin=$$!; \
+	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log; status=$$?; \
+	wait $$twin || status=1; \
+	grep -E "^(PASS|FAIL) " $(BUILD)/fast_twin.log | sed "s/^/fast twin: /"; \
+	grep -q "^PASS fast-command lane at grid unit interval 1" $(BUILD)/fast_twin.log || status=1; \
+	exit $$status
 	$(MAKE) word-checks
 	$(MAKE) plant
 	$(MAKE) four-state
 
-$(BINARY): $(RTL) $(MODELS) $(BENCH) lane_bench.svh lint.vlt
+$(BINARY): $(RTL) $(MODELS) $(BORDER) $(BENCH) lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/tb
 	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module tb_lanes -Mdir $(BUILD)/tb lint.vlt $(MODELS) $(RTL) $(BENCH)
+	    --top-module tb_lanes -Mdir $(BUILD)/tb lint.vlt $(MODELS) $(RTL) $(BORDER) $(BENCH)
 
 $(CHECKS_BINARY): $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/word_checks
@@ -87,13 +95,13 @@ $(BUILD)/tap-faults/plain.log: $(BINARY)
 	@grep -qxF "PASS $(TAP_CHECK)" $(BUILD)/tap-faults/plain_run.log || { echo "plain run without the tap check"; exit 1; }
 	@grep -E "^(PASS|FAIL) |settled lane cycles" $(BUILD)/tap-faults/plain_run.log | sed "s/^/plain: /" | tee $@
 
-$(BUILD)/tap-faults/%.log: $(RTL) $(MODELS) $(BENCH) lane_bench.svh lint.vlt
+$(BUILD)/tap-faults/%.log: $(RTL) $(MODELS) $(BORDER) $(BENCH) lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/tap-faults/$*
 	sed "$(FAULT_$*)" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/tap-faults/$*/lane_receiver.v
 	! cmp -s $(ROOT)/rtl/lanes/lane_receiver.v $(BUILD)/tap-faults/$*/lane_receiver.v
 	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_lanes -Mdir $(BUILD)/tap-faults/$* lint.vlt $(MODELS) \
-	    $(filter-out %/lane_receiver.v,$(RTL)) $(BUILD)/tap-faults/$*/lane_receiver.v $(BENCH) > $(BUILD)/tap-faults/$*/build.log
+	    $(filter-out %/lane_receiver.v,$(RTL)) $(BUILD)/tap-faults/$*/lane_receiver.v $(BORDER) $(BENCH) > $(BUILD)/tap-faults/$*/build.log
 	@if $(BUILD)/tap-faults/$*/Vtb_lanes +lock_only +timing=$(CASES)/lane_timing.txt > $(BUILD)/tap-faults/$*/run.log 2>&1; then \
 	    echo "fault $* not caught"; exit 1; \
 	fi

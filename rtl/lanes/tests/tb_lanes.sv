@@ -8,6 +8,7 @@ module tb_lanes;
     localparam integer LANES = 30;
     localparam integer FAST = 29;
     localparam integer QUIET = 5;
+    localparam integer MARKED_QUIET = 4;
     localparam integer ERROR_LANE = 7;
     localparam integer SHIFT_LANE = 9;
     localparam integer RELOCK_LANE = 12;
@@ -18,6 +19,7 @@ module tb_lanes;
     localparam integer TRANSMIT_START_UI = 12;
     localparam real    ODDR_DELAY_PS = 100.0;
     localparam real    WINDOW_PS = 150.0;
+    localparam integer TRIGGER_CYCLES = 18;
 
     // LANE TIMING
     // Each pin offset is the time of bit 0 of word 0 in picoseconds after grid time zero.
@@ -30,6 +32,7 @@ module tb_lanes;
     real    right_phase_ps = 700.0;
     bit     plant;
     bit     lock_only;
+    bit     fast_twin;
 
     // DEVICE UNDER TEST
     logic         core_reset = 1'b1;
@@ -71,6 +74,13 @@ module tb_lanes;
     logic         sorter_bc0 = 1'b0;
     logic [4:0]   neighbor_out;
     logic [3:0]   sorter_out;
+    logic [1:0]   border_load_slot = 2'd0;
+    logic [1:0]   path_load_slot = 2'd0;
+    logic [49:0]  border_payload;
+    logic [39:0]  path_payload = 40'd0;
+    logic         path_bc0 = 1'b0;
+    logic [4:0]   border_out;
+    logic [3:0]   path_out;
 
     `include "lane_bench.svh"
 
@@ -137,12 +147,40 @@ module tb_lanes;
         .sorter_out(sorter_out)
     );
 
+    // TRANSMITTERS WIRED AS AT THE TOP
+    // The border words come from the early tap through the border select with early_bc0, and the sorter
+    // words carry the search tap's BC0 flag as the trigger path does. Both load slots follow the
+    // fast-command read slot as the timing unit sets them. Their outputs are sampled, not looped back.
+    border_select border (
+        .pads(early_pads),
+        .payload(border_payload)
+    );
+
+    lane_transmitters top_transmitters (
+        .core_clock(core_clock),
+        .core_reset(core_reset),
+        .slot(slot),
+        .neighbor_load_slot(border_load_slot),
+        .sorter_load_slot(path_load_slot),
+        .quiet(1'b0),
+        .eclk_right(eclk_right),
+        .sclk_right(sclk_right),
+        .right_reset(right_reset),
+        .slot_right(slot_right),
+        .neighbor_payload(border_payload),
+        .neighbor_bc0(early_bc0),
+        .sorter_payload(path_payload),
+        .sorter_bc0(path_bc0),
+        .neighbor_out(border_out),
+        .sorter_out(path_out)
+    );
+
     // LINK WORDS
     function automatic logic [9:0] payload_of(int lane, int unsigned crossing);
         logic [31:0] mixed;
         if (lane == QUIET)
             return 10'd0;
-        if (lane == FAST)
+        if (lane == FAST || lane == MARKED_QUIET)
             return {9'd0, crossing == 0};
         mixed = crossing * 32'd2654435761 + lane * 32'd40503;
         return mixed[21:12] ^ mixed[9:0];
@@ -212,27 +250,34 @@ module tb_lanes;
         end
     end
 
+    // OUTPUT SAMPLING
+    // Bit j of a word loaded in core slot s of grid crossing c is sampled in the middle of unit interval
+    // 12c + 4s + 12 + j. Source 0 is the sorter outputs of the looped-back transmitters, 1 and 2 the
+    // neighbor and sorter outputs of those wired as at the top.
+    task automatic sample_words(input longint c, input int load_slot, input int source, output logic [11:0] seen [0:4]);
+        for (int j = 0; j < 12; j++) begin
+            longint t;
+            t = longint'((12.0 * c + 4 * load_slot + TRANSMIT_START_UI + j + 0.5) * UI + right_phase_ps + ODDR_DELAY_PS + 0.5);
+            #(t - $time);
+            for (int k = 0; k < 5; k++)
+                seen[k][j] = source == 1 ? border_out[k] : k == 4 ? 1'b0 : source == 0 ? sorter_out[k] : path_out[k];
+        end
+    endtask
+
     // SORTER OUTPUT CHECK
-    // Bit j of a word loaded in grid crossing c is sampled in the middle of unit interval 12c + 4 * LOAD_SLOT + 12 + j.
     integer sorter_words = 0;
     integer sorter_errors = 0;
     bit     sorter_checking = 1'b0;
 
     initial begin : sorter_check
         longint c;
-        logic [11:0] seen [0:3];
+        logic [11:0] seen [0:4];
         logic [3:0]  last_frame;
         bit          first = 1'b1;
         wait (sorter_checking);
         c = grid_crossing + 2;
         forever begin
-            for (int j = 0; j < 12; j++) begin
-                longint t;
-                t = longint'((12.0 * c + 4 * LOAD_SLOT + TRANSMIT_START_UI + j + 0.5) * UI + right_phase_ps + ODDR_DELAY_PS + 0.5);
-                #(t - $time);
-                for (int k = 0; k < 4; k++)
-                    seen[k][j] = sorter_out[k];
-            end
+            sample_words(c, LOAD_SLOT, 0, seen);
             for (int k = 0; k < 4; k++) begin
                 longint n;
                 n = c - LOAD_ADVANCE;
@@ -255,6 +300,9 @@ module tb_lanes;
     integer data_crossings = 0;
     integer data_errors = 0;
     integer flag_errors = 0;
+    integer lane_data_errors [0:LANES-1] = '{default: 0};
+    integer command_words = 0;
+    integer command_errors = 0;
     bit     data_checking = 1'b0;
     logic [29:0] expect_active = 30'h3FFFFFFF;
     logic [11:0] search_reference = 12'd0;
@@ -278,20 +326,177 @@ module tb_lanes;
                 data_errors++;
             for (int k = 0; k < 24; k++) begin
                 expected = expect_active[k] ? payload_of(k, early_crossing) : 10'd0;
-                if (early_pads[10 * k +: 10] != expected)
+                if (early_pads[10 * k +: 10] != expected) begin
                     data_errors++;
+                    lane_data_errors[k]++;
+                end
                 expected = expect_active[k] ? payload_of(k, search_crossing) : 10'd0;
-                if (search_pads[10 * k +: 10] != expected)
+                if (search_pads[10 * k +: 10] != expected) begin
                     data_errors++;
+                    lane_data_errors[k]++;
+                end
             end
             for (int k = 0; k < 5; k++) begin
                 seen = k < 3 ? upper_border[10 * k +: 10] : lower_border[10 * (k - 3) +: 10];
                 expected = expect_active[24 + k] ? payload_of(24 + k, search_crossing) : 10'd0;
-                if (seen != expected)
+                if (seen != expected) begin
                     data_errors++;
+                    lane_data_errors[24 + k]++;
+                end
             end
             if (early_bc0 != (early_crossing == 0) || search_bc0 != (search_crossing == 0))
                 flag_errors++;
+
+            // The word read in grid slot 2 belongs to the crossing that starts next.
+            if (grid_slot == 2'd2 && fast_command_valid) begin
+                command_words++;
+                if (fast_command_word != payload_of(FAST, crossing_of(longint'(reference_crossing) + 1)))
+                    command_errors++;
+            end
+        end
+    end
+
+    // TOP-LEVEL OUTPUTS
+    // From lock on, early_bc0 and search_bc0 must follow the counter, also while a resync has cleared
+    // counter_set, and the search tap must hold one word through grid slots 1, 2 and 0 of its crossing.
+    bit          top_checking = 1'b0;
+    integer      early_flag_misses = 0;
+    integer      search_flag_misses = 0;
+    integer      search_bc0_cycles = 0;
+    integer      search_bc0_seen = 0;
+    integer      search_slot_mismatches = 0;
+    integer      search_gate_moves = 0;
+    logic [289:0] search_slot_one;
+    logic [29:0] active_slot_one;
+    bit          search_slot_held = 1'b0;
+
+    always @(posedge core_clock)
+        if (top_checking) begin : markers
+            bit search_marker;
+            search_marker = crossing_of(longint'(search_reference) - SEARCH_DELAY) == 0;
+            if (early_bc0 != (reference_crossing == 12'd0))
+                early_flag_misses++;
+            if (search_bc0 != search_marker)
+                search_flag_misses++;
+            if (search_marker) begin
+                search_bc0_cycles++;
+                if (search_bc0)
+                    search_bc0_seen++;
+            end
+
+            if (grid_slot == 2'd1) begin
+                search_slot_one <= {lower_border, upper_border, search_pads};
+                active_slot_one <= lane_active;
+                search_slot_held <= 1'b1;
+            end else if (search_slot_held) begin
+                if ({lower_border, upper_border, search_pads} != search_slot_one)
+                    search_slot_mismatches++;
+                if (lane_active != active_slot_one)
+                    search_gate_moves++;
+            end
+        end
+
+    // LOAD RECORDS
+    // The border word of each load is kept as the early tap gave it in the load slot and in the slot after,
+    // so a word sent whole under either gate passes and a torn one fails.
+    logic [49:0] border_loaded [0:7];
+    logic [49:0] border_next [0:7];
+    logic [11:0] border_crossing [0:7];
+    logic [11:0] path_crossing [0:7];
+
+    always @(posedge core_clock) begin
+        if (slot == border_load_slot) begin
+            border_loaded[grid_crossing % 8] <= border_payload;
+            border_crossing[grid_crossing % 8] <= reference_crossing;
+        end
+        if (slot == 2'((int'(border_load_slot) + 1) % 3))
+            border_next[(grid_crossing - (border_load_slot == 2'd2 ? 1 : 0)) % 8] <= border_payload;
+    end
+
+    // TRIGGER PATH STAND-IN
+    // The sorter word of a search crossing loads TRIGGER_CYCLES after that crossing starts, in grid slot 1
+    // six crossings on, and carries the search tap's BC0 flag of grid slot 1 as the trigger path does.
+    logic [11:0] search_crossings [0:5];
+    logic [5:0]  search_marks = 6'd0;
+
+    always @(posedge core_clock) begin
+        if (grid_slot == 2'd1) begin
+            search_marks <= {search_marks[4:0], search_bc0};
+            search_crossings[0] <= 12'(crossing_of(longint'(reference_crossing) - SEARCH_DELAY));
+            for (int i = 1; i < 6; i++)
+                search_crossings[i] <= search_crossings[i - 1];
+        end
+        if (grid_slot == 2'd0) begin
+            path_bc0 <= search_marks[5];
+            for (int k = 0; k < 4; k++)
+                path_payload[10 * k +: 10] <= payload_of(40 + k, int'(search_crossings[5]));
+            path_crossing[(grid_crossing + (slot == 2'd2 ? 1 : 0)) % 8] <= search_crossings[5];
+        end
+    end
+
+    // TOP-LEVEL WORD CHECK
+    // A word must carry its crossing's payload, odd parity and even on crossing 0, and the toggled frame bit.
+    integer border_words = 0;
+    integer border_errors = 0;
+    integer border_gate_changes = 0;
+    integer path_words = 0;
+    integer path_errors = 0;
+    integer path_bc0_words = 0;
+    integer path_bc0_even = 0;
+
+    initial begin : border_check
+        longint c;
+        logic [11:0] seen [0:4];
+        logic [4:0]  last_frame;
+        bit          first = 1'b1;
+        wait (top_checking);
+        c = grid_crossing + 2;
+        forever begin
+            sample_words(c, int'(border_load_slot), 1, seen);
+            for (int k = 0; k < 5; k++) begin
+                logic [9:0] loaded;
+                logic [9:0] next;
+                loaded = border_loaded[c % 8][10 * k +: 10];
+                next = border_next[c % 8][10 * k +: 10];
+                if (loaded != next)
+                    border_gate_changes++;
+                if ((seen[k][9:0] != loaded && seen[k][9:0] != next)
+                    || ^seen[k] != (border_crossing[c % 8] != 12'd0)
+                    || (!first && seen[k][10] == last_frame[k]))
+                    border_errors++;
+                last_frame[k] = seen[k][10];
+            end
+            first = 1'b0;
+            border_words++;
+            c++;
+        end
+    end
+
+    initial begin : path_check
+        longint c;
+        logic [11:0] seen [0:4];
+        logic [3:0]  last_frame;
+        bit          first = 1'b1;
+        wait (top_checking);
+        c = grid_crossing + 2;
+        forever begin
+            sample_words(c, int'(path_load_slot), 2, seen);
+            for (int k = 0; k < 4; k++) begin
+                int unsigned n;
+                n = int'(path_crossing[c % 8]);
+                if (n == 0) begin
+                    path_bc0_words++;
+                    if (^seen[k] == 1'b0)
+                        path_bc0_even++;
+                end
+                if (seen[k][9:0] != payload_of(40 + k, n) || ^seen[k] != (n != 0)
+                    || (!first && seen[k][10] == last_frame[k]))
+                    path_errors++;
+                last_frame[k] = seen[k][10];
+            end
+            first = 1'b0;
+            path_words++;
+            c++;
         end
     end
 
@@ -372,6 +577,21 @@ module tb_lanes;
             && receivers.lanes[QUIET].receiver.found_marker == 1'b0 && receivers.lanes[QUIET].receiver.count == 16'd0
             && receivers.lanes[QUIET].receiver.check_event)
             late_attempts++;
+
+    // LATE TWIN WATCH
+    // A lane whose BC0 word carries payload bit 0 passes the whole lock orbit one bit late, where alignment 0
+    // is the late twin of alignment 11. Count the attempts at alignment 0 that reach the end of their orbit.
+    int late_orbits [0:LANES-1] = '{default: 0};
+
+    for (genvar k = 0; k < LANES; k++) begin : late_twins
+        if (k == MARKED_QUIET || k == FAST) begin : watched
+            always @(posedge core_clock)
+                if (receivers.lanes[k].receiver.state == 3'd3 && receivers.lanes[k].receiver.alignment == 4'd0
+                    && receivers.lanes[k].receiver.found_marker && receivers.lanes[k].receiver.count_orbit_end
+                    && receivers.lanes[k].receiver.check_event)
+                    late_orbits[k]++;
+        end
+    end
 
     // REGISTERED LOCK CONTROL FLAGS
     // The count flags, the tap ready flag, the last-tap flag and the clean flag of the alignment are
@@ -517,6 +737,7 @@ module tb_lanes;
 
         plant = $test$plusargs("plant");
         lock_only = $test$plusargs("lock_only");
+        fast_twin = $test$plusargs("fast_twin");
         flip_word = -1;
         for (int k = 0; k < LANES; k++)
             shift_crossings[k] = 0;
@@ -533,6 +754,8 @@ module tb_lanes;
             host_read_slot[k] = slot_for(expected_arrival[k]);
             read_slot[2 * k +: 2] = 2'(host_read_slot[k]);
         end
+        border_load_slot = 2'((host_read_slot[FAST] + 2) % 3);
+        path_load_slot = 2'(host_read_slot[FAST]);
 
         for (int k = 0; k < 24; k++)
             fork
@@ -574,8 +797,24 @@ module tb_lanes;
             check("delay tap within three taps of the eye center", tap_errors == 0);
         end
 
+        top_checking = 1'b1;
+
         if (lock_only)
             finish();
+
+        // FAST-COMMAND LANE AT GRID UNIT INTERVAL 1
+        // With the table that puts lane 29's last bit in grid unit interval 1, alignment 0 is its late twin
+        // and the first one it tries.
+        if (fast_twin) begin
+            run_data_check("lanes deliver one crossing at both taps with lane 29 at grid unit interval 1", 100);
+            read_register(FAST, 1, value);
+            $display("     lane 29 late orbits %0d, alignment %0d, arrival %0d, %0d command words, %0d errors",
+                     late_orbits[FAST], value[19:16], value[23:20], command_words, command_errors);
+            check("fast-command lane at grid unit interval 1 refuses its late twin, locks at alignment 11 and decodes its commands",
+                  late_orbits[FAST] > 0 && value[19:16] == 4'd11 && value[23:20] == 4'(expected_arrival[FAST])
+                  && command_words >= 100 && command_errors == 0);
+            finish();
+        end
 
         // DESKEW
         run_data_check("lanes of different skews deliver one crossing at both taps", 300);
@@ -589,6 +828,14 @@ module tb_lanes;
         read_register(QUIET, 1, value);
         check("quiet lane tried the alignment one bit late and did not lock on it",
               late_attempts > 0 && value[19:16] == 4'd11 && value[23:20] == 4'(expected_arrival[QUIET]));
+
+        // QUIET LANE WITH A MARKED BC0
+        read_register(MARKED_QUIET, 1, value);
+        $display("     lane %0d late orbits %0d, alignment %0d, arrival %0d, data errors %0d", MARKED_QUIET,
+                 late_orbits[MARKED_QUIET], value[19:16], value[23:20], lane_data_errors[MARKED_QUIET]);
+        check("quiet lane with payload bit 0 on BC0 passes the late orbit and locks at its true alignment",
+              late_orbits[MARKED_QUIET] > 0 && value[19:16] == 4'd11 && value[23:20] == 4'(expected_arrival[MARKED_QUIET])
+              && lane_data_errors[MARKED_QUIET] == 0);
 
         // BIT ERROR ON BC0
         read_register(ERROR_LANE, 3, earlier);
@@ -616,6 +863,74 @@ module tb_lanes;
         $display("     deskew offset %0d before, %0d after", earlier[26:24], value[26:24]);
         check("moved lane relocks with a new deskew offset", reached && value[26:24] == earlier[26:24] - 3'd1);
         run_data_check("moved lane delivers its words in the right crossing", 300);
+
+        // BORDER GATES
+        // Each lane is masked and unmasked in every slot of the crossing, so one change in each direction falls
+        // between the load slot and the slot after, and the search tap sees changes in all three of its slots.
+        begin : border_gates
+            int lanes[$] = '{0, 1, 6, 7, 12, 19, 22, 23, 24, 27};
+            int errors_before;
+            int words_before;
+            int changes_before;
+            int mismatches_before;
+            int moves_before;
+            errors_before = border_errors;
+            words_before = border_words;
+            changes_before = border_gate_changes;
+            mismatches_before = search_slot_mismatches;
+            moves_before = search_gate_moves;
+            foreach (lanes[i])
+                for (int phase = 0; phase < 3; phase++)
+                    for (int masked = 1; masked >= 0; masked--) begin
+                        do
+                            @(posedge core_clock);
+                        while (slot != 2'((int'(border_load_slot) + phase) % 3));
+                        lane_mask[lanes[i]] <= 1'(masked);
+                        wait_crossings(3);
+                    end
+            wait_crossings(4);
+            $display("     %0d border words, %0d with the gate changed after the load slot, %0d errors",
+                     border_words - words_before, border_gate_changes - changes_before, border_errors - errors_before);
+            $display("     %0d search-tap cycles with the gate moved inside the crossing, %0d words changed inside it",
+                     search_gate_moves - moves_before, search_slot_mismatches - mismatches_before);
+            check("border lanes masked in every slot: each neighbor word whole under one gate, with its own parity",
+                  border_errors == errors_before && border_words - words_before > 150
+                  && border_gate_changes - changes_before >= 8);
+            check("border lanes masked in every slot: search tap word the same in the three slots of its crossing",
+                  search_slot_mismatches == mismatches_before && search_gate_moves - moves_before > 0);
+        end
+
+        // RESYNC AFTER BC0
+        // A RESYNC in the word of crossing k is decoded in grid slot 2 of the grid crossing that counts k - 1,
+        // where the stand-in clears counter_set. One resync in each of five orbits, k from 1 to 5.
+        begin : resync_after_bc0
+            int cycles_before;
+            int seen_before;
+            int words_before;
+            int even_before;
+            cycles_before = search_bc0_cycles;
+            seen_before = search_bc0_seen;
+            words_before = path_bc0_words;
+            even_before = path_bc0_even;
+            for (int k = 1; k <= SEARCH_DELAY; k++) begin
+                do
+                    @(posedge core_clock);
+                while (grid_slot != 2'd1 || reference_crossing != 12'(k - 1));
+                resync <= 1'b1;
+                @(posedge core_clock);
+                resync <= 1'b0;
+                wait_crossings(3 * SEARCH_DELAY + 4);
+            end
+            $display("     search_bc0 set in %0d of %0d cycles, %0d of %0d sorter words of BC0 even",
+                     search_bc0_seen - seen_before, search_bc0_cycles - cycles_before,
+                     path_bc0_even - even_before, path_bc0_words - words_before);
+            check("resync 1 to 5 crossings after BC0: search_bc0 set through that crossing's search crossing",
+                  search_bc0_cycles - cycles_before == 3 * SEARCH_DELAY && search_bc0_seen - seen_before == 3 * SEARCH_DELAY);
+            check("resync 1 to 5 crossings after BC0: that crossing's sorter words leave with even parity",
+                  path_bc0_words - words_before == 4 * SEARCH_DELAY && path_bc0_even - even_before == 4 * SEARCH_DELAY);
+            wait_active(30'h3FFFFFFF, 3, reached);
+            $display("     lanes active again %0d", reached);
+        end
 
         // RESYNC
         @(posedge core_clock);
@@ -679,6 +994,14 @@ module tb_lanes;
         // TRANSMITTER LOOPBACK
         check("neighbor words sent and received through the loopback match", data_errors == 0 && lane_active[28:24] == 5'h1F);
         check("sorter words match after the whole run", sorter_errors == 0);
+
+        $display("     %0d border and %0d sorter words of the top wiring, %0d and %0d errors, %0d and %0d marker misses",
+                 border_words, path_words, border_errors, path_errors, early_flag_misses, search_flag_misses);
+        check("transmitters wired as at the top send whole words with the counter's markers over the whole run",
+              border_errors == 0 && path_errors == 0 && early_flag_misses == 0 && search_flag_misses == 0
+              && border_words > 10000 && path_words > 10000);
+        $display("     %0d search-tap words changed inside their crossing", search_slot_mismatches);
+        check("search tap word the same in the three slots of its crossing over the whole run", search_slot_mismatches == 0);
 
         finish();
     end

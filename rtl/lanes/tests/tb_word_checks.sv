@@ -639,6 +639,41 @@ module tb_word_checks;
             check("two flipped payload bits pass with the wrong payload and are not counted", passing);
         end
 
+        // FRAME BIT BEFORE BC0
+        // The frame bit of the orbit's last word is flipped in two successive orbits under the default limit.
+        // The BC0 word after it is intact, so its marker must stay good and the lane must keep its lock.
+        begin : frame_before_marker
+            int     lanes[$] = '{8, 26};
+            longint first;
+            bit     kept = 1'b1;
+            bit     counted = 1'b1;
+            @(negedge core_clock);
+            lane_error_limit = 12'd2047;
+            foreach (lanes[i])
+                view_lane(lanes[i], opening[lanes[i]]);
+            first = next_orbit_at(ORBIT - 1);
+            foreach (lanes[i]) begin
+                flips[lanes[i]][first] = FRAME_FLIP;
+                flips[lanes[i]][first + ORBIT] = FRAME_FLIP;
+            end
+            wait_until_crossing(first + ORBIT + 1 + SEARCH_DELAY + COUNTER_CROSSINGS);
+            foreach (lanes[i]) begin
+                int k;
+                k = lanes[i];
+                view_lane(k, closing[k]);
+                $display("     lane %0d frame %0d, parity %0d, failing words %0d, lock losses %0d, zeros seen %0d early %0d search, state %0d",
+                         k, closing[k].frame_errors - opening[k].frame_errors, closing[k].parity_errors - opening[k].parity_errors,
+                         closing[k].word_errors - opening[k].word_errors, closing[k].lock_losses - opening[k].lock_losses,
+                         early_zeros[k], search_zeros[k], state_of(closing[k].status));
+                kept = kept && zeroed_at_taps(k) && lane_locked[k] && state_of(closing[k].status) == 4;
+                counted = counted && counted_as(opening[k], closing[k], 2 + plant_offset, 2, 2, 0);
+            end
+            @(negedge core_clock);
+            lane_error_limit = 12'(LIMIT);
+            check("frame bit flipped before BC0 in two orbits: only those words zeroed, lane stays locked and active", kept);
+            check("frame bit flipped before BC0 in two orbits: two frame, parity and failing words each, no lock loss", counted);
+        end
+
         // SPARSE ERRORS
         // LIMIT failing words end one orbit and LIMIT start the next, which trips nothing because each lane
         // counts from its own BC0.
