@@ -358,6 +358,10 @@ LaneState LaneTrack::state_in(const std::vector<Segment>& segments, int64_t from
 // deskew taps and the search. Where the design was followed, it takes the lane's levels from grid
 // slot 0 of its grid crossing, where the early tap reads it, to the end of the grid crossing in which
 // the search tap reads it, and the fast-command lane's level in the grid slot 2 that decodes its word.
+// The grid time is the end of grid slot 0 of the grid crossing whose counter reads n. The counter
+// steps at the end of the grid slot 2 that decodes word n, so that slot runs from two core cycles
+// before the grid time to one. Core edges fall a picosecond either side of the rounded cycle, and
+// the span keeps that picosecond clear of both of its edges.
 LaneState LaneTrack::at_crossing(const Stimulus& stimulus, int lane, int crossing) const {
     int64_t from = 0, to = 0;
     if (observed_span(stimulus, lane, crossing, &from, &to)) return state_in(observed_.at(lane), from, to);
@@ -371,8 +375,13 @@ bool LaneTrack::observed_span(const Stimulus& stimulus, int lane, int crossing, 
     const int last = lane == fast_command_lane ? crossing : crossing + read_delay_;
     if (last >= static_cast<int>(grid_.size()) || grid_[crossing].time < 0 || grid_[last].time < 0) return false;
     const int64_t cycle = std::llround(stimulus.period(crossing) / 3.0);
-    *from = grid_[crossing].time - cycle;
-    *to = lane == fast_command_lane ? grid_[crossing].time - 1 : grid_[last].time + 2 * cycle - 1;
+    if (lane == fast_command_lane) {
+        *from = grid_[crossing].time - 2 * cycle + 1;
+        *to = grid_[crossing].time - cycle - 2;
+    } else {
+        *from = grid_[crossing].time - cycle;
+        *to = grid_[last].time + 2 * cycle - 1;
+    }
     return *to <= seen_until_;
 }
 

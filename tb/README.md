@@ -81,7 +81,7 @@ The bench follows each lane's state inside the design and feeds the model the st
 
 * The bench records `lane_active` and `lane_locked` of the top at every change. At the end of every grid slot 0 outside a core reset, the edge at which the header history writes its row, it also takes `lane_active` with the crossing counter.
 * A grid crossing with the counter set belongs to the crossing of that orbit position nearest to where the last such grid crossing lay, about four crossings after the edge. Without the counter, grid crossings follow one another.
-* A crossing takes a data lane's levels from grid slot 0 of its grid crossing, where the early tap reads its word, to the end of grid crossing n + NEIGHBOR_READ_DELAY, where the search tap reads it. The fast-command lane's level is the one of the grid slot 2 that decodes its word. A lane that changes inside that span may deliver either payload.
+* A crossing takes a data lane's levels from grid slot 0 of its grid crossing, where the early tap reads its word, to the end of grid crossing n + NEIGHBOR_READ_DELAY, where the search tap reads it. The fast-command lane's level is the one of the grid slot 2 that decodes its word, the one before the grid slot 0 sample that takes the counter's new value, from two core cycles before that sample to one. A lane that changes inside that span may deliver either payload.
 * A locked lane reads its pins as locked on the regimes that drove them between its last loss of LANE_LOCKED and its new lock.
 * The netlist keeps these names of the top, so netlist runs follow the design in the same way.
 
