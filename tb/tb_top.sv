@@ -611,6 +611,7 @@ module tb_top;
     // later eye search that moves a word by a unit interval cannot raise a margin error.
     task automatic calibrate();
         int handle [2];
+        int fast_command_status;
         int status;
         int distance;
         int best;
@@ -626,6 +627,7 @@ module tb_top;
                 finish_transfer(port, handle[port], $sformatf("LANE_STATUS of lane %0d", lane));
                 if (access_error) bench_fail("access", $sformatf("LANE_STATUS of lane %0d refused at %0t", lane, $time));
                 status = access_data;
+                if (lane == 29) fast_command_status = status;
                 arrival[lane] = (status >> 20) & 'hF;
                 if (arrival[lane] > 11) bench_fail("register", $sformatf("lane %0d reports arrival %0d", lane, arrival[lane]));
                 read_slot[lane] = -1;
@@ -649,6 +651,10 @@ module tb_top;
         end
         bench_set_read_slot(read_slot[29]);
         bench_note($sformatf("fast-command arrival %0d, read slot %0d", arrival[29], read_slot[29]));
+        if (bench_integer("fast_command_arrival", -1) >= 0 && arrival[29] != bench_integer("fast_command_arrival", -1))
+            bench_fail("register", $sformatf("lane 29 locked with LANE_STATUS 0x%08x (state %0d tap %0d alignment %0d arrival %0d), expected arrival %0d",
+                                             fast_command_status, (fast_command_status >> 2) & 7, (fast_command_status >> 8) & 'h7F,
+                                             (fast_command_status >> 16) & 'hF, arrival[29], bench_integer("fast_command_arrival", -1)));
     endtask
 
     // RESYNC

@@ -30,7 +30,7 @@ The host works as a board's host would, through the register map of the note "Da
 2. Write ORBIT_LENGTH and EYE_DWELL (4 crossings unless the case says otherwise), then the READOUT registers, so records flow from the first accept on.
 3. Clear RUN and load the window and momentum tables from the load file that the model writes (`tables.txt` in the case's output folder), in block writes of up to 256 words. The window part ends with the SEARCH_CONTROL write, so CHARGE_WINDOWS is set or cleared with the tables, while RUN is still clear.
 4. Wait until every driven lane is locked.
-5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error.
+5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error. The host does not hold a front-end lane's read point to R + 1 core cycle, which the early tap needs, so a case that puts the fast-command word earlier than the default 8.5 UI keeps its front-end skews low enough (`fast_command_lock_alignment`). With `fast_command_arrival` set, the fast-command arrival read here must equal it, or `register` fires.
 6. Send RESYNC on the fast-command lane, wait for CORE_STATUS to show the counter set and no resync in progress, and wait for the lanes to be active.
 7. Clear the counters, set RUN, and run the case's events while polling LANE_ACTIVE.
 8. At the end, check that the error counters and WORD_ERRORS of every lane that no event touched are zero and that those lanes are still locked, check COMMAND_ERRORS against the bench's count since the last clear, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame and burst counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's eight words from PORT_STATUS to BURSTS_UNFRAMED in one block read.
@@ -450,6 +450,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `not_ready_us`, `phase_scan`, `scan_settle_us`, `scan_expected`, `scan_tolerance` | the wait that must see the core in reset, the scan at power-up, its settling time per position and where the trim must end |
 | `scan_arrival`, `scan_moves` | the installation's fast-command arrival given to the host, and the moves to the wanted phase that each trim of the case must make, in order |
 | `latency_expected` | the latency of the nominal case with the same stimulus |
+| `fast_command_arrival` | the arrival that LANE_STATUS(29) must show when the host calibrates the read slots, or `register` fires with the lane's LANE_STATUS |
 | `table_start_us` | time from power-up to the table load in the estimate of the loaded span, 60 by default and longer with a scan |
 | `pll_rule_ps`, `corrupt_frames_sent` | planted faults: a PHASESTEP counting limit above the RTL's pulse, and frames added to the PHY's count after receive delay moves |
 | `scan_outcomes`, `scan_arrival_step_ui` | the outcome that each trim must end with, in order (section "Reference phase and receive delays"), and a move of the fast-command lane by that many UI together with the trim's move to the wanted phase |
@@ -505,6 +506,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `orbit_wrap` | two wraps of the 3,564-crossing orbit with front-end skews of 0 to 9 UI and spread neighbor skews, no crossing lost or repeated |
 | `quiet_lane_lock` | lanes 0 and 13 carry no pads, lock at the same bit alignment as lanes of equal skew, and no phantom pad reaches the outputs |
 | `bc0_bit_error` | a missing and a false BC0 marker each count one parity error and unlock nothing |
+| `fast_command_lock_alignment` | the fast-command word's last bit 1.5 UI into unit interval 1, where the sweep leaves alignment 0 one bit late and the word before each BC0 looks like a marker there; with BC0 alone while it locks, lane 29 locks at arrival 1, decodes the host's RESYNC and six L1As, and after a relock comes back at arrival 1 and decodes the next RESYNC and five L1As, at the latency of the same stimulus 1 UI later |
 | `table_load_running` | full table load, writes while stopped take effect, writes while running are refused and change nothing |
 | `edge_seeds` | tracks at seeds 0-7 and 56-63 with border hits, at least 100 such candidates |
 | `lane_shift` | lane 9 two crossings late unlocks by the marker rule, relocks out of the deskew range and stays masked, and once back in time is aligned again after the next resync |
