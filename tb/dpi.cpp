@@ -145,11 +145,6 @@ void bench_lane_action(int code, int lane, double value) try {
     const int next = stimulus.first_ungenerated_word(lane) + 1;
     if (name == "flip") {
         stimulus.flips[{lane, next}] ^= static_cast<uint16_t>(value);
-    } else if (name == "flip_bc0") {
-        int crossing = next;
-        while (stimulus.position(crossing) != 0) ++crossing;
-        stimulus.flips[{lane, crossing}] ^= static_cast<uint16_t>(value);
-        current->note("lane " + std::to_string(lane) + ": BC0 word of crossing " + std::to_string(crossing) + " flipped");
     } else if (name == "shift") {
         driver.shift += static_cast<int>(value);
     } else if (name == "stop") {
@@ -564,6 +559,24 @@ void bench_flip_span(int lane, int mask, int crossings, int every) {
     const int next = stimulus.first_ungenerated_word(lane) + 1;
     for (int crossing = next; crossing < next + crossings; crossing += std::max(1, every))
         stimulus.flips[{lane, crossing}] ^= static_cast<uint16_t>(mask);
+}
+
+// Flips the lane's next BC0 word, or the word that lies offset crossings from it, -1 being the last
+// orbit position, in that many successive orbits. The first such word is the lane's next word or a later one.
+void bench_flip_bc0(int lane, int mask, int offset, int orbits) try {
+    auto& stimulus = current->stimulus;
+    int crossing = stimulus.first_ungenerated_word(lane) + 1;
+    while (stimulus.position(crossing - offset) != 0) ++crossing;
+    for (int orbit = 0; orbit < std::max(1, orbits); ++orbit) {
+        stimulus.flips[{lane, crossing}] ^= static_cast<uint16_t>(mask);
+        std::ostringstream text;
+        text << "lane " << lane << ": word of crossing " << crossing << " at orbit position " << stimulus.position(crossing)
+             << " flipped by 0x" << std::hex << (mask & 0xFFF);
+        current->note(text.str());
+        crossing += stimulus.orbit;
+    }
+} catch (const std::exception& error) {
+    report(error);
 }
 
 // A locked lane counts a frame error for every word whose frame bit differs from the toggle phase

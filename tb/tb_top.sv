@@ -80,6 +80,7 @@ module tb_top;
     import "DPI-C" function void bench_spy_write(input int address, input int data, input longint start, input longint finish);
     import "DPI-C" function void bench_spy_check(input int first, input int rows);
     import "DPI-C" function void bench_flip_span(input int lane, input int mask, input int crossings, input int every);
+    import "DPI-C" function void bench_flip_bc0(input int lane, input int mask, input int offset, input int orbits);
     import "DPI-C" function void bench_flip_range(input int lane, input int counter, input longint clear_start, input longint clear_end,
                                                   input longint read_start, input longint read_end,
                                                   output int minimum, output int maximum);
@@ -1040,7 +1041,9 @@ module tb_top;
         end
 
         case (code)
-            FLIP, FLIP_BC0: bench_lane_action(code, int'(first), arguments > 1 ? real'(second) : 2048.0);
+            FLIP: bench_lane_action(code, int'(first), arguments > 1 ? real'(second) : 2048.0);
+            FLIP_BC0: bench_flip_bc0(int'(first), arguments > 1 ? int'(second) : 'h800, arguments > 2 ? int'(third) : 0,
+                                     arguments > 3 ? int'(bench_event_argument(index, 3)) : 1);
             SHIFT, PHASE: bench_lane_action(code, int'(first), bench_event_real(index, 1));
             STOP, START: bench_lane_action(code, int'(first), 0.0);
             RESYNC: resync();

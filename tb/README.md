@@ -54,7 +54,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * Each lane sends word n at the edge of crossing n plus its skew, which is given in unit intervals and may include whole crossings. Front-end skews are drawn from 0 to 6 UI, neighbor lanes arrive 3 crossings plus 0 to 11 UI later, and the fast-command lane has a skew of 8.5 UI. Every bit edge gets up to 8 ps of uniform jitter.
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
-* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
+* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or a word at a fixed distance from it in successive orbits, or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
 * A drift moves a lane's bits one unit interval later from its next word, as a sampling point that drifts over the bit edge by more than the jitter reads one bit twice. A phase step of any size does the same for its own size. When a step carries the pin back over bits already driven, those bits are left out and the pin holds the bit before.
 * `clock_period` moves the crossing clock's nominal period to a new value, at once or linearly over a number of crossings, from the next crossing the stimulus builds or a given number of crossings later. Every lane follows, because a word's twelve bits divide its crossing.
 * Words that a stopped lane does not send are given to the generator's inputs as zero pads.
@@ -461,7 +461,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 
 | Event | Action |
 |---|---|
-| `flip <lane> <mask>`, `flip_bc0 <lane> <mask>` | XOR the mask into the lane's next word, or its next BC0 word |
+| `flip <lane> <mask>`, `flip_bc0 <lane> <mask> [offset] [orbits]` | XOR the mask into the lane's next word, or its next BC0 word, or the word `offset` crossings from that BC0 (-1 is the last orbit position, just before BC0), in `orbits` successive orbits (1 by default) |
 | `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane>`, `start <lane>` | change a lane driver |
 | `clock_stop <crossings> [after]` | stop the crossing clock and every lane, at once or that many crossings later, so that the next event's access is in flight |
 | `resync`, `host_resync` | RESYNC on the fast-command lane, or by CORE_CONTROL bit 1, and wait until it is done |
@@ -567,6 +567,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `search_control` | a SEARCH_CONTROL write refused while running, SEARCH_CONTROL before RUN taken and after it refused, the bit cleared and set between runs with each run compared under its setting, table writes taken whatever the bit and refused with SEARCH_CONTROL while running, a resync write (CORE_CONTROL 0x3), a counter clear and a core reset that keep the bit, and accepts around every RUN write for the rows' RUN bit |
 | `charge_window_random` | the model's default tables with one window set per charge, muons and noise at all 64 seeds as in `smoke`, also the second netlist smoke case |
 | `frame_bit_flip` | one flipped frame bit on lane 6, which carries an M1 hit in every crossing, zeroes that word alone and counts one frame error, one parity error and one failing word |
+| `frame_flip_before_bc0` | the frame bit of the word before BC0 flipped in two successive orbits on lane 6 and neighbor lane 25, both busy in every crossing, counts two frame errors, two parity errors and two failing words on each, and the intact markers keep both lanes locked and active |
 | `sparse_errors` | a payload bit of every 31st word of lane 17 flipped over 3,000 crossings zeroes 97 words, counted as parity errors and failing words, with the lane active throughout and no count after a clear |
 | `lane_drift` | lane 11 drifts one unit interval in mid-run with the host not reading LANE_ACTIVE, trips after 2,048 failing words, scans and returns one unit interval later at the fixed latency with no host write, counting one trip and one lock loss |
 | `neighbor_drift` | the same on neighbor lane 26, whose words the drift carries into the next crossing, read masked while it scans |
