@@ -30,7 +30,7 @@ The host works as a board's host would, through the register map of the note "Da
 2. Write ORBIT_LENGTH and EYE_DWELL (4 crossings unless the case says otherwise), then the READOUT registers, so records flow from the first accept on.
 3. Clear RUN and load the window and momentum tables from the load file that the model writes (`tables.txt` in the case's output folder), in block writes of up to 256 words. The window part ends with the SEARCH_CONTROL write, so CHARGE_WINDOWS is set or cleared with the tables, while RUN is still clear.
 4. Wait until every driven lane is locked.
-5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error.
+5. Read each lane's arrival a from LANE_STATUS and write its read slot r, ports A and B serving alternate lanes at the same time. For the fast-command lane, 4r lies 2 to 5 unit intervals after a, which fixes the reference time. A data lane gets the slot whose distance d = (4r - a) mod 12 is farthest from the margin limits 2 and 10, so a later eye search that moves its word by one unit interval cannot raise a margin error. The host does not hold a front-end lane's read point to R + 1 core cycle, which the early tap needs, so a case that puts the fast-command word earlier than the default 8.5 UI keeps its front-end skews low enough (`fast_command_lock_alignment`). With `fast_command_arrival` set, the fast-command arrival read here must equal it, or `register` fires.
 6. Send RESYNC on the fast-command lane, wait for CORE_STATUS to show the counter set and no resync in progress, and wait for the lanes to be active.
 7. Clear the counters, set RUN, and run the case's events while polling LANE_ACTIVE.
 8. At the end, check that the error counters and WORD_ERRORS of every lane that no event touched are zero and that those lanes are still locked, check COMMAND_ERRORS against the bench's count since the last clear, wait until no record has come for 20 us, read DROPPED_RECORDS and RECORDS_WRITTEN, and read PORT_STATUS and the frame and burst counters of each port through that port. Each lane's six registers come in one block read, alternate lanes on ports A and B at once, and each port's eight words from PORT_STATUS to BURSTS_UNFRAMED in one block read.
@@ -54,7 +54,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * Each lane sends word n at the edge of crossing n plus its skew, which is given in unit intervals and may include whole crossings. Front-end skews are drawn from 0 to 6 UI, neighbor lanes arrive 3 crossings plus 0 to 11 UI later, and the fast-command lane has a skew of 8.5 UI. Every bit edge gets up to 8 ps of uniform jitter.
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
-* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
+* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or a word at a fixed distance from it in successive orbits, or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
 * A drift moves a lane's bits one unit interval later from its next word, as a sampling point that drifts over the bit edge by more than the jitter reads one bit twice. A phase step of any size does the same for its own size. When a step carries the pin back over bits already driven, those bits are left out and the pin holds the bit before.
 * `clock_period` moves the crossing clock's nominal period to a new value, at once or linearly over a number of crossings, from the next crossing the stimulus builds or a given number of crossings later. Every lane follows, because a word's twelve bits divide its crossing.
 * Words that a stopped lane does not send are given to the generator's inputs as zero pads.
@@ -81,7 +81,7 @@ The bench follows each lane's state inside the design and feeds the model the st
 
 * The bench records `lane_active` and `lane_locked` of the top at every change. At the end of every grid slot 0 outside a core reset, the edge at which the header history writes its row, it also takes `lane_active` with the crossing counter.
 * A grid crossing with the counter set belongs to the crossing of that orbit position nearest to where the last such grid crossing lay, about four crossings after the edge. Without the counter, grid crossings follow one another.
-* A crossing takes a data lane's levels from grid slot 0 of its grid crossing, where the early tap reads its word, to the end of grid crossing n + NEIGHBOR_READ_DELAY, where the search tap reads it. The fast-command lane's level is the one of the grid slot 2 that decodes its word. A lane that changes inside that span may deliver either payload.
+* A crossing takes a data lane's levels from grid slot 0 of its grid crossing, where the early tap reads its word, to the end of grid crossing n + NEIGHBOR_READ_DELAY, where the search tap reads it. The fast-command lane's level is the one of the grid slot 2 that decodes its word, the one before the grid slot 0 sample that takes the counter's new value, from two core cycles before that sample to one. A lane that changes inside that span may deliver either payload.
 * A locked lane reads its pins as locked on the regimes that drove them between its last loss of LANE_LOCKED and its new lock.
 * The netlist keeps these names of the top, so netlist runs follow the design in the same way.
 
@@ -450,6 +450,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `not_ready_us`, `phase_scan`, `scan_settle_us`, `scan_expected`, `scan_tolerance` | the wait that must see the core in reset, the scan at power-up, its settling time per position and where the trim must end |
 | `scan_arrival`, `scan_moves` | the installation's fast-command arrival given to the host, and the moves to the wanted phase that each trim of the case must make, in order |
 | `latency_expected` | the latency of the nominal case with the same stimulus |
+| `fast_command_arrival` | the arrival that LANE_STATUS(29) must show when the host calibrates the read slots, or `register` fires with the lane's LANE_STATUS |
 | `table_start_us` | time from power-up to the table load in the estimate of the loaded span, 60 by default and longer with a scan |
 | `pll_rule_ps`, `corrupt_frames_sent` | planted faults: a PHASESTEP counting limit above the RTL's pulse, and frames added to the PHY's count after receive delay moves |
 | `scan_outcomes`, `scan_arrival_step_ui` | the outcome that each trim must end with, in order (section "Reference phase and receive delays"), and a move of the fast-command lane by that many UI together with the trim's move to the wanted phase |
@@ -460,7 +461,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 
 | Event | Action |
 |---|---|
-| `flip <lane> <mask>`, `flip_bc0 <lane> <mask>` | XOR the mask into the lane's next word, or its next BC0 word |
+| `flip <lane> <mask>`, `flip_bc0 <lane> <mask> [offset] [orbits]` | XOR the mask into the lane's next word, or its next BC0 word, or the word `offset` crossings from that BC0 (-1 is the last orbit position, just before BC0), in `orbits` successive orbits (1 by default) |
 | `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane>`, `start <lane>` | change a lane driver |
 | `clock_stop <crossings> [after]` | stop the crossing clock and every lane, at once or that many crossings later, so that the next event's access is in flight |
 | `resync`, `host_resync` | RESYNC on the fast-command lane, or by CORE_CONTROL bit 1, and wait until it is done |
@@ -505,6 +506,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `orbit_wrap` | two wraps of the 3,564-crossing orbit with front-end skews of 0 to 9 UI and spread neighbor skews, no crossing lost or repeated |
 | `quiet_lane_lock` | lanes 0 and 13 carry no pads, lock at the same bit alignment as lanes of equal skew, and no phantom pad reaches the outputs |
 | `bc0_bit_error` | a missing and a false BC0 marker each count one parity error and unlock nothing |
+| `fast_command_lock_alignment` | the fast-command word's last bit 1.5 UI into unit interval 1, where the sweep leaves alignment 0 one bit late and the word before each BC0 looks like a marker there; with BC0 alone while it locks, lane 29 locks at arrival 1, decodes the host's RESYNC and six L1As, and after a relock comes back at arrival 1 and decodes the next RESYNC and five L1As, at the latency of the same stimulus 1 UI later |
 | `table_load_running` | full table load, writes while stopped take effect, writes while running are refused and change nothing |
 | `edge_seeds` | tracks at seeds 0-7 and 56-63 with border hits, at least 100 such candidates |
 | `lane_shift` | lane 9 two crossings late unlocks by the marker rule, relocks out of the deskew range and stays masked, and once back in time is aligned again after the next resync |
@@ -565,6 +567,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `search_control` | a SEARCH_CONTROL write refused while running, SEARCH_CONTROL before RUN taken and after it refused, the bit cleared and set between runs with each run compared under its setting, table writes taken whatever the bit and refused with SEARCH_CONTROL while running, a resync write (CORE_CONTROL 0x3), a counter clear and a core reset that keep the bit, and accepts around every RUN write for the rows' RUN bit |
 | `charge_window_random` | the model's default tables with one window set per charge, muons and noise at all 64 seeds as in `smoke`, also the second netlist smoke case |
 | `frame_bit_flip` | one flipped frame bit on lane 6, which carries an M1 hit in every crossing, zeroes that word alone and counts one frame error, one parity error and one failing word |
+| `frame_flip_before_bc0` | the frame bit of the word before BC0 flipped in two successive orbits on lane 6 and neighbor lane 25, both busy in every crossing, counts two frame errors, two parity errors and two failing words on each, and the intact markers keep both lanes locked and active |
 | `sparse_errors` | a payload bit of every 31st word of lane 17 flipped over 3,000 crossings zeroes 97 words, counted as parity errors and failing words, with the lane active throughout and no count after a clear |
 | `lane_drift` | lane 11 drifts one unit interval in mid-run with the host not reading LANE_ACTIVE, trips after 2,048 failing words, scans and returns one unit interval later at the fixed latency with no host write, counting one trip and one lock loss |
 | `neighbor_drift` | the same on neighbor lane 26, whose words the drift carries into the next crossing, read masked while it scans |
