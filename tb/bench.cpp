@@ -27,6 +27,12 @@ double crossings_between(const Stimulus& stimulus, int64_t from, int64_t to) {
     return head + (last - first - 1) + tail;
 }
 
+uint32_t get_field(const Bytes& row, int first_bit) {
+    uint32_t value = 0;
+    for (int bit = 0; bit < 10; ++bit) value |= ((row[(first_bit + bit) >> 3] >> ((first_bit + bit) & 7)) & 1u) << bit;
+    return value;
+}
+
 std::string hex(uint32_t value) {
     char text[16];
     std::snprintf(text, sizeof text, "0x%03x", value);
@@ -306,7 +312,7 @@ void Bench::build_tables() {
 // CHECKS
 
 void Bench::fail(const std::string& check, const std::string& message) {
-    if (fired_[check]++ < reported_limit) std::printf("bench: FAIL %s: %s\n", check.c_str(), message.c_str());
+    if (fired_[check]++ < test_case.integer("reported_limit", reported_limit)) std::printf("bench: FAIL %s: %s\n", check.c_str(), message.c_str());
     std::fflush(stdout);
 }
 
@@ -351,13 +357,16 @@ bool Bench::run_edge(int crossing) const {
 }
 
 // Every combination of the host-visible state and the lane payloads around a crossing gives one
-// expected vector. A lane that is inactive or whose word fails its checks delivers zero pads.
+// expected vector. A lane that is inactive or whose word fails its checks delivers zero pads. The
+// sorter words follow the search taps and the border words the early taps, read NEIGHBOR_READ_DELAY
+// crossings apart, so a lane that changes state between them may give each its own payload.
 std::vector<l1mu::CrossingOutput> Bench::expected(int crossing, std::vector<uint64_t>* option_versions, bool* unknown) {
     const int64_t start = stimulus.edge(crossing);
     const int64_t period = std::llround(stimulus.period(crossing));
-    bool unpredictable = false;
+    bool unpredictable = false, border_unknown = false;
     const auto payloads = lanes.inputs(*this, crossing, &unpredictable);
-    if (unknown) *unknown = unpredictable;
+    const auto borders = lanes.border_words(*this, crossing, &border_unknown);
+    if (unknown) *unknown = unpredictable || border_unknown;
     const auto runs = runs_at(crossing);
     const auto versions = table_version.possible(start, start + 17 * period);
 
@@ -370,8 +379,11 @@ std::vector<l1mu::CrossingOutput> Bench::expected(int crossing, std::vector<uint
                 auto output = l1mu::process(table_versions.at(version), input, l1mu::all_lanes);
                 if (!running)
                     for (int lane = sorter_first; lane < transmit_lanes; ++lane) output.tx_payload[lane] = 0;
-                result.push_back(output);
-                if (option_versions) option_versions->push_back(version);
+                for (const auto& border : borders) {
+                    std::copy(border.begin(), border.end(), output.tx_payload.begin());
+                    result.push_back(output);
+                    if (option_versions) option_versions->push_back(version);
+                }
             }
     return result;
 }
@@ -379,6 +391,8 @@ std::vector<l1mu::CrossingOutput> Bench::expected(int crossing, std::vector<uint
 void Bench::compare(int64_t now) {
     if (compare_from >= 0) compare_spans.emplace_back(compare_from, now);
     compare_from = -1;
+    if (markers_from >= 0) marker_spans.emplace_back(markers_from, now);
+    markers_from = -1;
 
     // Output spans
     std::vector<std::pair<int64_t, int64_t>> output_spans;
@@ -395,12 +409,32 @@ void Bench::compare(int64_t now) {
     for (const auto& span : output_spans)
         note("compared outputs from crossing " + std::to_string(stimulus.crossing_at(span.first)) + " to " +
              std::to_string(stimulus.crossing_at(span.second)));
-    receiver.decode(stimulus, output_spans);
-    auto inside = [&](int64_t time) {
-        for (const auto& span : output_spans)
+
+    // The receivers decode the compared spans and the marker spans, which check every word's frame
+    // bit, BC0 marker and crossing also where its payload is not compared.
+    std::vector<std::pair<int64_t, int64_t>> decoded_spans = output_spans;
+    for (const auto& span : marker_spans) {
+        const int first = stimulus.crossing_at(span.first);
+        const int last = std::min(stimulus.crossing_at(span.second), stimulus.edges() - 2);
+        if (first < 0 || last - first < 2) continue;
+        decoded_spans.emplace_back(span.first, stimulus.edge(last));
+        note("checked output markers from crossing " + std::to_string(first) + " to " + std::to_string(last));
+    }
+    std::sort(decoded_spans.begin(), decoded_spans.end());
+    std::vector<std::pair<int64_t, int64_t>> merged;
+    for (const auto& span : decoded_spans) {
+        if (!merged.empty() && span.first <= merged.back().second) merged.back().second = std::max(merged.back().second, span.second);
+        else merged.push_back(span);
+    }
+    decoded_spans.swap(merged);
+    receiver.decode(stimulus, decoded_spans);
+    auto inside_of = [](const std::vector<std::pair<int64_t, int64_t>>& spans, int64_t time) {
+        for (const auto& span : spans)
             if (time >= span.first && time <= span.second) return true;
         return false;
     };
+    auto inside = [&](int64_t time) { return inside_of(output_spans, time); };
+    auto decoded = [&](int64_t time) { return inside_of(decoded_spans, time); };
 
     // Planted faults, each "<crossing after RUN> <value>"
     auto planted = [&](const std::string& key, double* value) {
@@ -415,9 +449,12 @@ void Bench::compare(int64_t now) {
     const long dropped_crossing = planted("corrupt_drop", &dropped_lane);
     const long shifted_crossing = planted("corrupt_latency", &latency_shift);
 
-    // Crossing numbers from the output BC0 markers
+    // Crossing numbers from the output BC0 markers. The orbit position of most markers on a lane
+    // places its words, so a word with a false marker does not move the others.
     std::map<int, std::array<int, transmit_lanes>> found;
     std::map<int, std::array<int64_t, transmit_lanes>> ends;
+    std::map<int, std::array<int, transmit_lanes>> sent;     // every decoded word, for the rows
+    std::map<int, std::array<int, transmit_lanes>> whole;    // compared words with frame and parity bits
     for (int lane = 0; lane < transmit_lanes; ++lane) {
         const auto& words = receiver.words[lane];
         if (receiver.boundary[lane] < 0) {
@@ -428,51 +465,79 @@ void Bench::compare(int64_t now) {
             fail("output_frame", "tx " + std::to_string(lane) + " has " + std::to_string(receiver.frame_errors[lane]) +
                                      " frame errors at its best word boundary");
 
-        int64_t origin = -1;
+        std::map<int64_t, long> residues;
         for (const auto& word : words)
-            if (inside(word.end) && !(__builtin_popcount(word.word) & 1)) {
-                origin = word.index;
-                break;
-            }
-        if (origin < 0) {
+            if (decoded(word.end) && !(__builtin_popcount(word.word) & 1)) ++residues[word.index % stimulus.orbit];
+        if (residues.empty()) {
             long inside_count = 0;
-            for (const auto& word : words) inside_count += inside(word.end);
+            for (const auto& word : words) inside_count += decoded(word.end);
             fail("output_bc0", "tx " + std::to_string(lane) + " shows no BC0 marker in " + std::to_string(inside_count) + " words");
             continue;
         }
+        int64_t origin = residues.begin()->first;
+        for (const auto& residue : residues)
+            if (residue.second > residues[origin]) origin = residue.first;
 
         int previous = -1;
         for (const auto& word : words) {
-            if (!inside(word.end)) {
+            if (!decoded(word.end)) {
                 previous = -1;
                 continue;
             }
             const int position = static_cast<int>(((word.index - origin) % stimulus.orbit + stimulus.orbit) % stimulus.orbit);
             const bool marker = !(__builtin_popcount(word.word) & 1);
-            if (marker != (position == 0))
-                fail("output_bc0", "tx " + std::to_string(lane) + " word at " + std::to_string(word.end) +
-                                       " ps: BC0 marker " + (marker ? "at" : "missing at") + " orbit position " +
-                                       std::to_string(position));
 
             // Latest crossing with this orbit position whose edge lies a crossing before the word.
             int crossing = stimulus.crossing_at(word.end) - 1;
             crossing -= ((stimulus.position(crossing) - position) % stimulus.orbit + stimulus.orbit) % stimulus.orbit;
+            if (marker != (position == 0)) {
+                char text[200];
+                std::snprintf(text, sizeof text, "tx %d word 0x%03x of crossing %d at %lld ps: BC0 marker %s orbit position %d", lane,
+                              word.word, crossing, static_cast<long long>(word.end), marker ? "at" : "missing at", position);
+                fail("output_bc0", text);
+            }
             if (crossing == dropped_crossing && lane == static_cast<int>(dropped_lane)) continue;
             if (previous >= 0 && crossing != previous + 1)
                 fail("crossing_sequence", "tx " + std::to_string(lane) + " went from crossing " +
                                               std::to_string(previous) + " to " + std::to_string(crossing));
             previous = crossing;
 
+            if (!sent.count(crossing)) sent[crossing].fill(-1);
+            if (sent[crossing][lane] < 0) sent[crossing][lane] = word.word & 0x3FF;
+            if (!inside(word.end)) continue;
             auto& slot = found[crossing];
             if (!ends.count(crossing)) {
                 slot.fill(-1);
                 ends[crossing].fill(-1);
+                whole[crossing].fill(-1);
             }
             if (slot[lane] >= 0) fail("crossing_sequence", "crossing " + std::to_string(crossing) + " twice on tx " + std::to_string(lane));
             slot[lane] = word.word & 0x3FF;
+            whole[crossing][lane] = word.word;
             ends[crossing][lane] = word.end;
         }
     }
+
+    // Rows of the matched records against the words on the transmit pins
+    const long planted_rows = test_case.integer("corrupt_row_transmit", 0);
+    long rows_compared = 0, row_words = 0;
+    for (const auto& entry : record_rows) {
+        const auto at = sent.find(entry.first);
+        if (at == sent.end()) continue;
+        Bytes row = entry.second;
+        if (rows_compared < planted_rows) row[300 / 8] ^= 1u << (300 % 8);
+        ++rows_compared;
+        for (int lane = 0; lane < transmit_lanes; ++lane) {
+            if (at->second[lane] < 0) continue;
+            ++row_words;
+            const uint32_t carried = get_field(row, 300 + 10 * lane);
+            if (carried != static_cast<uint32_t>(at->second[lane]))
+                fail("readout_transmit", "row of crossing " + std::to_string(entry.first) + " (orbit position " +
+                                             std::to_string(stimulus.position(entry.first)) + ") carries tx " + std::to_string(lane) +
+                                             " payload " + hex(carried) + ", the pins carried " + hex(at->second[lane]));
+        }
+    }
+    note("readout rows against the transmit pins: " + std::to_string(rows_compared) + " rows, " + std::to_string(row_words) + " words");
 
     // Payloads
     long compared = 0, candidates = 0, duplicates = 0, edge_candidates = 0, ambiguous = 0;
@@ -512,10 +577,30 @@ void Bench::compare(int64_t now) {
         ++compared;
         run_edges += run_edge(crossing);
         if (!match) {
+            // The option nearest to the words read, and every value that each differing lane may carry
+            size_t nearest = 0;
+            int fewest = transmit_lanes + 1;
+            for (size_t index = 0; index < options.size(); ++index) {
+                int differing = 0;
+                for (int lane = 0; lane < transmit_lanes; ++lane) differing += options[index].tx_payload[lane] != got[lane];
+                if (differing < fewest) {
+                    fewest = differing;
+                    nearest = index;
+                }
+            }
             std::string differences;
-            for (int lane = 0; lane < transmit_lanes; ++lane)
-                if (options[0].tx_payload[lane] != got[lane])
-                    differences += " tx" + std::to_string(lane) + " got " + hex(got[lane]) + " expected " + hex(options[0].tx_payload[lane]);
+            for (int lane = 0; lane < transmit_lanes; ++lane) {
+                if (options[nearest].tx_payload[lane] == got[lane]) continue;
+                std::set<uint16_t> allowed;
+                for (const auto& option : options) allowed.insert(option.tx_payload[lane]);
+                std::string values;
+                int listed = 0;
+                for (uint16_t value : allowed)
+                    if (listed++ < 6) values += (values.empty() ? "" : " or ") + hex(value);
+                if (allowed.size() > 6) values += " or " + std::to_string(allowed.size() - 6) + " more";
+                differences += " tx" + std::to_string(lane) + " got " + hex(got[lane]) + " (word " + hex(whole[crossing][lane]) +
+                               ") expected " + values;
+            }
             fail("compare", "crossing " + std::to_string(crossing) + " (orbit position " +
                                 std::to_string(stimulus.position(crossing)) + "):" + differences);
         }
@@ -791,7 +876,10 @@ int Bench::finish(int64_t now) {
         fail("bench", error.what());
     }
     std::string fired;
-    for (const auto& entry : fired_) fired += (fired.empty() ? "" : ",") + entry.first;
+    for (const auto& entry : fired_) {
+        fired += (fired.empty() ? "" : ",") + entry.first;
+        note(entry.first + " fired " + std::to_string(entry.second) + " times");
+    }
     std::printf("RESULT %s %s%s%s\n", test_case.name.c_str(), fired.empty() ? "PASS" : "FAIL",
                 fired.empty() ? "" : " fired=", fired.c_str());
     std::fflush(stdout);

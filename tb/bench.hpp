@@ -1,5 +1,6 @@
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <deque>
 #include <map>
@@ -233,9 +234,13 @@ public:
     void check_changes(Bench& bench);
 
     LaneState state(int lane, int64_t from, int64_t to) const;
-    LaneState at_crossing(const Stimulus& stimulus, int lane, int crossing) const;
-    LaneWords words(Bench& bench, int lane, int crossing);
+    // A data lane's state over its early and search taps, or with early set over the early tap
+    // alone, which the border words load from.
+    LaneState at_crossing(const Stimulus& stimulus, int lane, int crossing, bool early = false) const;
+    LaneWords words(Bench& bench, int lane, int crossing, bool early = false);
     std::vector<std::vector<uint16_t>> inputs(Bench& bench, int crossing, bool* unknown);
+    // Border words possible at a crossing, each whole, from the payloads of the early taps.
+    std::vector<std::array<uint16_t, 5>> border_words(Bench& bench, int crossing, bool* unknown);
     std::set<uint32_t> masks(const Stimulus& stimulus, int crossing) const;
     // Fast commands that the timing unit may decode from the crossing's word, none when inactive.
     std::set<uint16_t> commands(Bench& bench, int crossing);
@@ -297,7 +302,7 @@ private:
     int64_t active_after(int lane, int64_t time) const;
     int64_t inactive_after(int lane, int64_t time) const;
     int64_t return_after(int lane, int64_t start, int64_t limit) const;
-    bool observed_span(const Stimulus& stimulus, int lane, int crossing, int64_t* from, int64_t* to) const;
+    bool observed_span(const Stimulus& stimulus, int lane, int crossing, int64_t* from, int64_t* to, bool early = false) const;
     LaneState state_in(const std::vector<Segment>& segments, int64_t from, int64_t to) const;
     int64_t check_time(const Stimulus& stimulus, int lane, int crossing) const;
     bool may_fail(Bench& bench, int lane) const;
@@ -377,6 +382,14 @@ public:
     bool run_probe = false;
     std::vector<std::pair<int64_t, int64_t>> compare_spans;
     int64_t compare_from = -1;
+    // Spans in which every output word's frame bit, BC0 marker and crossing are checked, also
+    // where payloads are not compared (event markers).
+    std::vector<std::pair<int64_t, int64_t>> marker_spans;
+    int64_t markers_from = -1;
+    // Rows of the matched records, compared with the words on the transmit pins (readout_transmit).
+    std::vector<std::pair<int, Bytes>> record_rows;
+    // Resyncs taken in the design: time of the cycle after the request, orbit position and grid slot.
+    std::vector<std::tuple<int64_t, int, int>> resyncs_seen;
     int read_slot = -1;
     int neighbor_read_delay = 0;
     int run_start = -1;

@@ -155,37 +155,42 @@ int Bench::row_check(int crossing, const Bytes& row, Bytes* expected) {
     }
 
     const int64_t period = std::llround(stimulus.period(crossing));
-    bool unknown = false;
+    bool unknown = false, border_unknown = false;
     const auto payloads = lanes.inputs(*this, crossing, &unknown);
-    if (unknown) return -1;
+    const auto borders = lanes.border_words(*this, crossing, &border_unknown);
+    if (unknown || border_unknown) return -1;
     const auto runs = runs_at(crossing);
     const auto versions = table_version.possible(start, start + 17 * period);
 
+    // The border words follow the early taps, and the search taps and sorter words the search taps.
     bool first = true;
     for (const auto& payload : payloads)
-        for (uint64_t version : versions)
-            for (uint64_t running : runs) {
-                l1mu::CrossingInput masked;
-                std::copy(payload.begin(), payload.end(), masked.rx_payload.begin());
-                const auto output = l1mu::process(table_versions.at(version), masked, l1mu::all_lanes);
-                l1mu::RowFlags flags;
-                flags.run = running != 0;
-                const l1mu::Row model_row = l1mu::readout_row(masked, output.tx_payload, flags, false);
-                const l1mu::Record record = l1mu::readout_record(model_row, model_row, model_row, l1mu::RecordHeader());
-                const Bytes option(record.begin() + 18, record.begin() + 18 + row_bytes);
-                if (first) *expected = option;
-                first = false;
-                if (option == row) return 1;
-                if (!lenient) continue;
-                bool fits = true;
-                for (int field = 0; field < receive_lanes + transmit_lanes && fits; ++field) {
-                    const int bit = field < receive_lanes ? 10 * field : 300 + 10 * (field - receive_lanes);
-                    const uint32_t got = get_field(row, bit);
-                    const uint32_t want = field < receive_lanes ? payload[field] & 0x3FF : get_field(option, bit);
-                    fits = got == want || got == 0;
+        for (uint64_t version : versions) {
+            l1mu::CrossingInput masked;
+            std::copy(payload.begin(), payload.end(), masked.rx_payload.begin());
+            auto output = l1mu::process(table_versions.at(version), masked, l1mu::all_lanes);
+            for (uint64_t running : runs)
+                for (const auto& border : borders) {
+                    std::copy(border.begin(), border.end(), output.tx_payload.begin());
+                    l1mu::RowFlags flags;
+                    flags.run = running != 0;
+                    const l1mu::Row model_row = l1mu::readout_row(masked, output.tx_payload, flags, false);
+                    const l1mu::Record record = l1mu::readout_record(model_row, model_row, model_row, l1mu::RecordHeader());
+                    const Bytes option(record.begin() + 18, record.begin() + 18 + row_bytes);
+                    if (first) *expected = option;
+                    first = false;
+                    if (option == row) return 1;
+                    if (!lenient) continue;
+                    bool fits = true;
+                    for (int field = 0; field < receive_lanes + transmit_lanes && fits; ++field) {
+                        const int bit = field < receive_lanes ? 10 * field : 300 + 10 * (field - receive_lanes);
+                        const uint32_t got = get_field(row, bit);
+                        const uint32_t want = field < receive_lanes ? payload[field] & 0x3FF : get_field(option, bit);
+                        fits = got == want || got == 0;
+                    }
+                    if (fits) return 1;
                 }
-                if (fits) return 1;
-            }
+        }
     return 0;
 }
 
@@ -215,6 +220,7 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
     RecordHooks hooks;
     hooks.position = [this](int crossing) { return stimulus.position(crossing); };
     hooks.row_check = [this](int crossing, const Bytes& row, Bytes* expected) {
+        record_rows.emplace_back(crossing, row);
         const int verdict = row_check(crossing, row, expected);
         if (verdict >= 0) run_edge_rows += run_edge(crossing);
         return verdict;

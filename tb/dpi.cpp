@@ -23,7 +23,7 @@ const std::vector<std::string> actions = {
     "expect_accepts", "clock_stop", "expect_refused", "phy_stop", "scenario", "traffic", "host_port",
     "spy_readback", "flip_span", "expect_cleared", "accept_burst", "wait_readout", "read_block",
     "phy_fault",
-    "first_cycle", "phase_scan", "wait_value", "core_down", "receive_delay"};
+    "first_cycle", "phase_scan", "wait_value", "core_down", "receive_delay", "markers"};
 
 // Lane word-check events take codes 60 to 79 of the ACTIONS list.
 const std::vector<std::string> lane_actions = {
@@ -171,6 +171,20 @@ int bench_fast_command(int bits) {
     stimulus.fast_commands[crossing] |= static_cast<uint16_t>(bits);
     if (bits & l1mu::command_event_counter_reset) stimulus.accept_reset = crossing;
     return crossing;
+}
+
+// The command goes into the word of the first crossing not yet built at that orbit position.
+int bench_fast_command_at(int bits, int position) try {
+    auto& stimulus = current->stimulus;
+    if (position < 0 || position >= stimulus.orbit) throw std::runtime_error("orbit position " + std::to_string(position) + " outside the orbit");
+    int crossing = stimulus.first_ungenerated_word(bench::fast_command_lane) + 2;
+    while (stimulus.position(crossing) != position) ++crossing;
+    stimulus.fast_commands[crossing] |= static_cast<uint16_t>(bits);
+    if (bits & l1mu::command_event_counter_reset) stimulus.accept_reset = crossing;
+    return crossing;
+} catch (const std::exception& error) {
+    report(error);
+    return bench_fast_command(bits);
 }
 
 // Accepts since the last EVENT_COUNTER_RESET whose fast-command word ended a crossing before the
@@ -339,6 +353,48 @@ void bench_compare(int on, long long now) try {
     }
 } catch (const std::exception& error) {
     report(error);
+}
+
+// Output words are checked for their frame bit, BC0 marker and crossing from markers 1 to markers 0.
+void bench_markers(int on, long long now) {
+    auto& state = *current;
+    if (on && state.markers_from < 0) state.markers_from = now;
+    if (!on && state.markers_from >= 0) {
+        state.marker_spans.emplace_back(state.markers_from, now);
+        state.markers_from = -1;
+    }
+}
+
+// RESYNC PLACEMENT
+
+// RTL runs see every resync in the design, in the core cycle after the command's grid slot 2 or
+// after the register's request, with the crossing counter and the grid slot of that cycle.
+void bench_resync_seen(long long now, int position, int slot) {
+    if (current) current->resyncs_seen.emplace_back(now, position, slot);
+}
+
+int bench_resyncs_seen() { return static_cast<int>(current->resyncs_seen.size()); }
+long long bench_resync_seen_time(int index) { return std::get<0>(current->resyncs_seen.at(index)); }
+int bench_resync_seen_position(int index) { return std::get<1>(current->resyncs_seen.at(index)); }
+
+// Time at which the held frame of a CORE_CONTROL resync write must start so that the resync lands
+// in grid slot 1 of the grid crossing at the orbit position: the last resync seen gives the grid's
+// phase, and delay, the time from the last held frame's start to its resync, the path. Without a
+// delay measured the frame starts at once.
+long long bench_resync_release(int position, long long delay, long long now) try {
+    auto& state = *current;
+    if (delay < 0 || state.resyncs_seen.empty()) return now;
+    const auto& last = state.resyncs_seen.back();
+    const double period = state.stimulus.nominal_period();
+    const double cycle = period / 3.0;
+    const int orbit = state.stimulus.orbit;
+    const int steps = ((position - std::get<1>(last)) % orbit + orbit) % orbit;
+    double target = std::get<0>(last) + (1 - std::get<2>(last)) * cycle + steps * period;
+    while (target - delay - cycle / 2 < now + 1000000.0) target += orbit * period;
+    return std::llround(target - delay - cycle / 2);
+} catch (const std::exception& error) {
+    report(error);
+    return now;
 }
 
 void bench_set_read_slot(int slot) { current->read_slot = slot; }
@@ -581,10 +637,12 @@ void bench_flip_range(int lane, int counter, long long clear_start, long long cl
     report(error);
 }
 
-void bench_accept_burst(int count, int spacing) {
-    const int first = bench_fast_command(l1mu::command_l1a);
-    for (int index = 1; index < count; ++index)
-        current->stimulus.fast_commands[first + index * spacing] |= l1mu::command_l1a;
+// The burst starts in the next word not yet built, or that many crossings later.
+void bench_accept_burst(int count, int spacing, int after) {
+    auto& stimulus = current->stimulus;
+    const int first = stimulus.first_ungenerated_word(bench::fast_command_lane) + 2 + std::max(0, after);
+    for (int index = 0; index < count; ++index)
+        stimulus.fast_commands[first + index * spacing] |= l1mu::command_l1a;
     current->note("burst of " + std::to_string(count) + " accepts " + std::to_string(spacing) + " crossings apart from crossing " +
                   std::to_string(first));
 }

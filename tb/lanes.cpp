@@ -358,20 +358,23 @@ LaneState LaneTrack::state_in(const std::vector<Segment>& segments, int64_t from
 // deskew taps and the search. Where the design was followed, it takes the lane's levels from grid
 // slot 0 of its grid crossing, where the early tap reads it, to the end of the grid crossing in which
 // the search tap reads it, and the fast-command lane's level in the grid slot 2 that decodes its word.
-LaneState LaneTrack::at_crossing(const Stimulus& stimulus, int lane, int crossing) const {
+LaneState LaneTrack::at_crossing(const Stimulus& stimulus, int lane, int crossing, bool early) const {
     int64_t from = 0, to = 0;
-    if (observed_span(stimulus, lane, crossing, &from, &to)) return state_in(observed_.at(lane), from, to);
+    if (observed_span(stimulus, lane, crossing, &from, &to, early)) return state_in(observed_.at(lane), from, to);
     const int64_t start = stimulus.edge(crossing);
     const int64_t period = std::llround(stimulus.period(crossing));
     return state_in(segments_.at(lane), start - period, start + 9 * period);
 }
 
-bool LaneTrack::observed_span(const Stimulus& stimulus, int lane, int crossing, int64_t* from, int64_t* to) const {
+// The early tap holds the crossing's word for the three cycles of its grid crossing, and the
+// neighbor load takes it in grid slot 0 and the slot after, so its span takes a core cycle more
+// before. The search span ends with grid crossing n + NEIGHBOR_READ_DELAY.
+bool LaneTrack::observed_span(const Stimulus& stimulus, int lane, int crossing, int64_t* from, int64_t* to, bool early) const {
     if (!probe_ || crossing < 0) return false;
-    const int last = lane == fast_command_lane ? crossing : crossing + read_delay_;
+    const int last = lane == fast_command_lane || early ? crossing : crossing + read_delay_;
     if (last >= static_cast<int>(grid_.size()) || grid_[crossing].time < 0 || grid_[last].time < 0) return false;
     const int64_t cycle = std::llround(stimulus.period(crossing) / 3.0);
-    *from = grid_[crossing].time - cycle;
+    *from = grid_[crossing].time - (early ? 2 : 1) * cycle;
     *to = lane == fast_command_lane ? grid_[crossing].time - 1 : grid_[last].time + 2 * cycle - 1;
     return *to <= seen_until_;
 }
@@ -636,10 +639,10 @@ void LaneTrack::check_changes(Bench& bench) {
 
 // QUERIES
 
-LaneWords LaneTrack::words(Bench& bench, int lane, int crossing) {
+LaneWords LaneTrack::words(Bench& bench, int lane, int crossing, bool early) {
     auto& stimulus = bench.stimulus;
     LaneWords result;
-    const LaneState state = at_crossing(stimulus, lane, crossing);
+    const LaneState state = at_crossing(stimulus, lane, crossing, early);
     std::set<uint16_t> payloads;
     if (state.inactive || (state.active && state.references.empty())) payloads.insert(0);
     if (state.active)
@@ -676,6 +679,41 @@ std::vector<std::vector<uint16_t>> LaneTrack::inputs(Bench& bench, int crossing,
                 options.back()[lane] = lane_words.payloads[choice];
             }
     }
+    return options;
+}
+
+// The border words are a selection of our own pads, so each front-end lane contributes its own
+// bits, and the words possible are every combination of the contributions that its early tap may
+// deliver. A lane that changes state at its early tap gives either whole word, never a mix.
+std::vector<std::array<uint16_t, 5>> LaneTrack::border_words(Bench& bench, int crossing, bool* unknown) {
+    update(bench);
+    using Border = std::array<uint16_t, 5>;
+    std::vector<Border> options(1, Border{});
+    *unknown = false;
+    for (int lane = 0; lane < front_end_lanes; ++lane) {
+        const LaneWords lane_words = words(bench, lane, crossing, true);
+        *unknown = *unknown || lane_words.unknown;
+        std::set<Border> contributions;
+        for (uint16_t payload : lane_words.payloads) {
+            l1mu::CrossingInput input;
+            input.rx_payload[lane] = payload;
+            contributions.insert(l1mu::pack_neighbor_output(l1mu::unpack_front_end(input)));
+        }
+        std::vector<Border> next;
+        for (const auto& option : options)
+            for (const auto& contribution : contributions) {
+                Border combined = option;
+                for (size_t word = 0; word < combined.size(); ++word) combined[word] |= contribution[word];
+                next.push_back(combined);
+            }
+        if (next.size() > option_limit) {
+            *unknown = true;
+            return options;
+        }
+        options.swap(next);
+    }
+    std::sort(options.begin(), options.end());
+    options.erase(std::unique(options.begin(), options.end()), options.end());
     return options;
 }
 

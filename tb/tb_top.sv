@@ -75,6 +75,13 @@ module tb_top;
     import "DPI-C" function int bench_readout_setting(input int index);
     import "DPI-C" function void bench_readout_restart(input longint now);
     import "DPI-C" function void bench_resync_at(input longint now);
+    import "DPI-C" function int bench_fast_command_at(input int bits, input int position);
+    import "DPI-C" function void bench_markers(input int on, input longint now);
+    import "DPI-C" function void bench_resync_seen(input longint now, input int position, input int slot);
+    import "DPI-C" function int bench_resyncs_seen();
+    import "DPI-C" function longint bench_resync_seen_time(input int index);
+    import "DPI-C" function int bench_resync_seen_position(input int index);
+    import "DPI-C" function longint bench_resync_release(input int position, input longint delay, input longint now);
     import "DPI-C" function int bench_readout_records();
     import "DPI-C" function void bench_spy_row(input int row, input int word, input int data);
     import "DPI-C" function void bench_spy_write(input int address, input int data, input longint start, input longint finish);
@@ -83,7 +90,7 @@ module tb_top;
     import "DPI-C" function void bench_flip_range(input int lane, input int counter, input longint clear_start, input longint clear_end,
                                                   input longint read_start, input longint read_end,
                                                   output int minimum, output int maximum);
-    import "DPI-C" function void bench_accept_burst(input int count, input int spacing);
+    import "DPI-C" function void bench_accept_burst(input int count, input int spacing, input int after);
     import "DPI-C" function void bench_accepts_stop();
     import "DPI-C" function void bench_ethernet_final(input longint now, input int port, input int status, input int received,
                                                       input int dropped, input int ignored, input int sent, input int unframed);
@@ -184,7 +191,7 @@ module tb_top;
     localparam int SPY_READBACK = 35, FLIP_SPAN = 36, EXPECT_CLEARED = 37, ACCEPT_BURST = 38, WAIT_READOUT = 39;
     localparam int READ_BLOCK = 40, PHY_FAULT = 41;
     localparam int FIRST_CYCLE = 42;
-    localparam int PHASE_SCAN = 43, WAIT_VALUE = 44, CORE_DOWN = 45, RECEIVE_DELAY = 46;
+    localparam int PHASE_SCAN = 43, WAIT_VALUE = 44, CORE_DOWN = 45, RECEIVE_DELAY = 46, MARKERS = 47;
     localparam int DRIFT = 60, EXPECT_LANE_ERRORS = 61, EXPECT_COMMAND_ERRORS = 62, FLIP_ACCEPTS = 63, QUIET = 64;
     localparam int CENTRE_RECEIVE_DELAY = 80, PHY_STOP_PREAMBLE = 81, RACE_SEARCH_CONTROL = 82, FRAME_FIFO_FILL = 83;
     localparam int DELAY_DATAGRAM = 84, CLOCK_PERIOD = 85, EXPECT_WITHIN = 86, WAIT_WITHIN = 87, BOARD_RESET = 88, RUN_FOR = 89;
@@ -346,6 +353,10 @@ module tb_top;
                                           : $sformatf("crossing PLL out of lock at %0d ns", $time / 1000));
     always @(dut.host_a_claim or dut.host_a_granted or dut.host_b_claim or dut.host_b_granted)
         if (opened) bench_bus_change($time, {28'd0, dut.host_b_granted, dut.host_b_claim, dut.host_a_granted, dut.host_a_claim});
+    // A resync placed at an orbit position is seen in the core cycle after its command or request,
+    // with the crossing counter and the grid slot of that cycle.
+    always @(posedge dut.core_clock)
+        if (opened && dut.resync) bench_resync_seen($time, {20'd0, dut.reference_crossing}, {30'd0, dut.grid_slot});
 `else
     // The lane windows need the core reset, a name of the top that the netlist keeps.
     always @(dut.core_reset) if (opened) bench_reset_edge(1, $time, dut.core_reset);
@@ -385,6 +396,7 @@ module tb_top;
     // HOST
     localparam int OPCODE_READ = 1, OPCODE_WRITE = 2, OPCODE_READ_BLOCK = 3, OPCODE_WRITE_BLOCK = 4;
     localparam int STATUS_BUS_ERROR = 2;
+    localparam longint HELD = 64'h3FFF_FFFF_FFFF_FFFF;   // a PHY hold without an end
 
     int     host_port = 0;
     longint access_start;
@@ -672,6 +684,73 @@ module tb_top;
         wait_resync();
     endtask
 
+    // The orbit position at which the design took the last resync, -1 when none was seen since
+    // the given count. The netlist keeps no such name.
+    function automatic int resync_position(input int seen);
+`ifndef NETLIST
+        if (bench_resyncs_seen() > seen) return bench_resync_seen_position(bench_resyncs_seen() - 1);
+`endif
+        return -1;
+    endfunction
+
+    // RESYNC alone in the word of the next crossing at that orbit position. The host polls LANE_ACTIVE
+    // until the word is close.
+    task automatic resync_at(input int position);
+        int seen = bench_resyncs_seen();
+        int crossing = bench_fast_command_at(2, position);
+        bench_note($sformatf("RESYNC on crossing %0d, orbit position %0d", crossing, position));
+        while (crossing_now() < crossing - 200) poll_active();
+        bench_resync_at($time);
+        while (crossing_now() < crossing + 4) @(posedge crossing_clock);
+        wait_resync();
+`ifndef NETLIST
+        if (resync_position(seen) != position)
+            bench_fail("bench", $sformatf("RESYNC of crossing %0d, orbit position %0d, taken at orbit position %0d",
+                                          crossing, position, resync_position(seen)));
+`endif
+    endtask
+
+    // CORE_CONTROL bit 1 placed so that the resync lands in the grid crossing at that orbit position.
+    // The port's PHY holds the write's frame and starts it at a chosen time. The first attempt starts
+    // it at once and measures the time from the frame's start to the resync in the design, and the
+    // next attempts start it that long before grid slot 1 of the grid crossing at the position.
+    task automatic host_resync_at(input int position);
+        int attempts = bench_integer("resync_attempts", 4);
+        longint delay = -1;
+`ifdef NETLIST
+        bench_fail("bench", "a resync write at an orbit position needs the resync seen inside the design");
+        host_resync();
+        return;
+`endif
+        for (int attempt = 1; attempt <= attempts; attempt++) begin
+            int handle;
+            int seen = bench_resyncs_seen();
+            int landed;
+            longint start_at;
+            longint limit = $time + 20us;
+            bench_phy_hold(host_port, HELD);
+            handle = bench_host_transfer(host_port, OPCODE_WRITE, CORE_CONTROL, 1, run_value | 2);
+            while (!bench_phy_queued(host_port) && $time < limit) #8ns;
+            start_at = bench_resync_release(position, delay, $time);
+            bench_phy_hold(host_port, start_at);
+            finish_transfer(host_port, handle, "CORE_CONTROL resync write");
+            if (access_error) bench_fail("access", "CORE_CONTROL resync write refused");
+            bench_resync_at(bench_phy_held_start(host_port));
+            landed = resync_position(seen);
+            if (landed < 0) begin
+                bench_fail("bench", $sformatf("resync write of attempt %0d not seen in the design", attempt));
+                return;
+            end
+            delay = bench_resync_seen_time(bench_resyncs_seen() - 1) - bench_phy_held_start(host_port);
+            bench_note($sformatf("resync write attempt %0d: frame started at %0d ns, resync at orbit position %0d, %0d ns after the start",
+                                 attempt, bench_phy_held_start(host_port) / 1000, landed, delay / 1000));
+            repeat (4) @(posedge crossing_clock);
+            wait_resync();
+            if (landed == position) return;
+        end
+        bench_fail("bench", $sformatf("no attempt of %0d put the resync write at orbit position %0d", attempts, position));
+    endtask
+
     task automatic clear_counters();
         write(CORE_CONTROL, run_value | 4);
         bench_counters_cleared(access_start, access_end);
@@ -684,7 +763,6 @@ module tb_top;
     endtask
 
     // FIRST CYCLE AFTER A RESET
-    localparam longint HELD = 64'h3FFF_FFFF_FFFF_FFFF;
 
     task automatic read_on(input int port, input int address, output int data);
         access_on(port, 1'b0, address, 0);
@@ -1037,8 +1115,9 @@ module tb_top;
             FLIP, FLIP_BC0: bench_lane_action(code, int'(first), arguments > 1 ? real'(second) : 2048.0);
             SHIFT, PHASE: bench_lane_action(code, int'(first), bench_event_real(index, 1));
             STOP, START: bench_lane_action(code, int'(first), 0.0);
-            RESYNC: resync();
-            HOST_RESYNC: host_resync();
+            RESYNC: if (arguments > 0) resync_at(int'(first)); else resync();
+            HOST_RESYNC: if (arguments > 0) host_resync_at(int'(first)); else host_resync();
+            MARKERS: bench_markers(int'(first), $time);
             RELOCK: begin
                 write(LANE_CONTROL + LANE_STRIDE * int'(first), read_slot[first] | 'h100);
                 bench_lane_relock(int'(first), access_start, access_end);
@@ -1166,7 +1245,7 @@ module tb_top;
                                                      first, address, data, minimum, maximum));
                 else bench_note($sformatf("lane %0d counter reads %0d after a clear, %0d to %0d possible", first, data, minimum, maximum));
             end
-            ACCEPT_BURST: bench_accept_burst(int'(first), int'(second));
+            ACCEPT_BURST: bench_accept_burst(int'(first), int'(second), arguments > 2 ? int'(third) : 0);
             WAIT_READOUT: wait_readout();
             READ_BLOCK: begin
                 int handle = bench_host_transfer(host_port, OPCODE_READ_BLOCK, int'(first), int'(second), 0);

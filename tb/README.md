@@ -81,7 +81,8 @@ The bench follows each lane's state inside the design and feeds the model the st
 
 * The bench records `lane_active` and `lane_locked` of the top at every change. At the end of every grid slot 0 outside a core reset, the edge at which the header history writes its row, it also takes `lane_active` with the crossing counter.
 * A grid crossing with the counter set belongs to the crossing of that orbit position nearest to where the last such grid crossing lay, about four crossings after the edge. Without the counter, grid crossings follow one another.
-* A crossing takes a data lane's levels from grid slot 0 of its grid crossing, where the early tap reads its word, to the end of grid crossing n + NEIGHBOR_READ_DELAY, where the search tap reads it. The fast-command lane's level is the one of the grid slot 2 that decodes its word. A lane that changes inside that span may deliver either payload.
+* A crossing takes a data lane's levels from grid slot 0 of its grid crossing, where the early tap reads its word, to the end of grid crossing n + NEIGHBOR_READ_DELAY, where the search tap reads it. The fast-command lane's level is the one of the grid slot 2 that decodes its word. A lane that changes inside that span may deliver either payload to the search.
+* The border words load from the early tap alone, so a front-end lane's payload in them takes the lane's levels from a core cycle before grid slot 0 of grid crossing n to the end of its grid slot 2, the three cycles in which the early tap holds the word. A lane that changes there may give the border words either payload, each word whole, and the search the payload of its own span.
 * A locked lane reads its pins as locked on the regimes that drove them between its last loss of LANE_LOCKED and its new lock.
 * The netlist keeps these names of the top, so netlist runs follow the design in the same way.
 
@@ -105,7 +106,7 @@ The windows follow the causes the bench knows, and the design's return to active
 | resync (not the fast-command lane) | from 20 crossings before the resync, with the loss within 200 crossings after it, until the lane is active again, at most two orbits and 200 crossings |
 | core reset | from its assertion, with the loss by 12 crossings after the release, until the lane is active again |
 | relock write, started lane, predicted loss of lock | from the write's request or the checked word, with the loss within 12 crossings of the write's reply or the word, until the lane is active again |
-| LANE_MASK bit change, LANE_CONTROL write, the calibration's read slots included | from the request to 12 crossings after the reply |
+| LANE_MASK bit change, LANE_CONTROL write, the calibration's read slots included | from the request to 12 crossings after the reply. The change itself reaches the gate in any core cycle, and the crossings whose early or search span holds it take either payload there, the border words each whole (section "LANE_ACTIVE per lane") |
 
 A core reset takes effect at the first core clock edge while it is asserted, so a stopped crossing clock holds the loss until the core clock runs, shortly before the release. A cause whose loss does not come in time ends 12 crossings after it.
 
@@ -113,7 +114,7 @@ The bench does not predict the lag mismatch rule. A loss of LANE_LOCKED outside 
 
 The case log gives the number of lane changes and of losses by the lag mismatch rule.
 
-The model takes one payload per lane and crossing, while the early tap reads a crossing's word D grid crossings before the search tap. A lane that changes state between the two reads delivers the word to one tap and zero to the other, which no expected vector holds. No case does this with a word that passes its checks, because a lane that trips or loses its markers delivers its failing words as zero anyway. A lane forced out of service while its words pass would fire `compare` on the crossings at both ends.
+The early tap reads a crossing's word D grid crossings before the search tap, so a lane that changes state between the two reads delivers the word to one tap and zero to the other. The bench therefore builds the sorter words and the rows' search taps from the payloads of the search span, and the border words from those of the early span: each front-end lane contributes its own bits to the five border words (the model's `pack_neighbor_output`), and every combination of the contributions that the early taps may deliver gives one set of border words. A lane that changes at its early tap therefore allows either whole border word, the one of the gate before and the one of the gate after, but no word whose bits come partly from each, and the parity and marker of every word are checked on the pins as before (`output_bc0`). `border_gate_tear` masks and unmasks lane 0 40 times while its pads fire at 30 %, and relocks lane 12, whose gate opens in the cycle after the neighbor load slot.
 
 | Planted fault | Case | Fires |
 |---|---|---|
@@ -220,6 +221,8 @@ The numbers of each system reset form a run, which is checked for gaps alone. In
 The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in run and datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. A system reset flushes the records committed before it ends, so the bench allows the gap within 25 us of a system reset that a scenario sent or that it saw in the design. A datagram lost from the end of a run therefore shows neither as a gap in numbers nor as a gap in accepts, and the bench does not see it. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
 
 Each row of a record is compared with the row that the model's `readout_row` builds from the payloads that the lanes deliver at the crossing and the model's outputs, for every combination of lane payloads, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must equal the LANE_ACTIVE value that the design held at the end of grid slot 0 of the crossing (section "LANE_ACTIVE per lane"). Where the design has not been followed, it must be one of the values possible at the crossing, except near a resync.
+
+The rows carry the border words as the transmitters load them and the sorter words as they leave, so at the end of the case the transmit payloads of every matched record's row, bits 300 to 389, must also equal the words that the output receivers read on the pins for that crossing, wherever the receivers decoded it (compared or marker spans), and `readout_transmit` fires on each that differs. Where a lane's gate changes at the early tap, the model's rows allow either whole border word, and only this check holds the row to the word that was sent. The planted `corrupt_row_transmit = n` flips bit 300 of the first n rows as this check sees them, and `checker_self_test` fails `readout_transmit` with it.
 
 L1A commands go out every `l1a_interval` crossings, 397 by default, so every case carries a readout at about 100 kHz. `l1a_mean` draws random spacings of at least `l1a_minimum` crossings instead.
 
@@ -352,7 +355,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `compare` | the nine payloads of a crossing equal no expected vector |
 | `crossing_sequence` | a lane skips or repeats a crossing |
 | `output_frame` | an output lane has frame errors at its best boundary, or never toggles |
-| `output_bc0` | an output BC0 marker is missing or misplaced |
+| `output_bc0` | an output word's parity is even away from orbit position 0 or odd at it, in the compared spans and the marker spans. The orbit position of most markers on a lane places its words, so one false marker does not move the others |
 | `latency_limit` | a crossing takes more than 16 crossings from the last bit of its latest front-end word to the last bit of its sorter words |
 | `latency_constant` | that latency differs from the first measured value by more than 0.25 UI |
 | `reference_offset` | the last sorter bit does not end 45 core cycles after the reference time, within 1.5 UI |
@@ -367,6 +370,7 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `phy_reset` | the PHY reset pins' stretch or the first MDIO frame after it differs from the shortened figures, or MDC runs while the pins are low (section "PHY reset stretch") |
 | `readout_layout`, `readout_sequence` | a datagram's addresses or header, or a datagram missing that the network did not lose |
 | `readout_record`, `readout_gap`, `readout_count` | a record's header, flags or rows, accept numbers that skip more or fewer accepts than were sent, or records missing at the end |
+| `readout_transmit` | a matched record's row carries a transmit payload (bits 300 to 389) other than the word that the output receivers read on that lane's pins for the row's crossing |
 | `spy` | a spy row differs from the model's row of its crossing, a row read twice while stopped differs, words 13 to 15 are not zero, or a block of spy rows was refused |
 | `access` | the board refused an access that should succeed |
 | `lock` | a wait for lock, resync or activity ran out of time |
@@ -379,6 +383,14 @@ The receivers measure the bit phase of each output lane from its transitions, sa
 | `latency_expected` | the latency differs from `latency_expected` by more than 0.25 UI |
 | `statistics` | the case's minimum of candidates, seeds, duplicates, edge candidates, kept-hit kinds, set choices or run edges was not reached, or RUN was set outside the span whose momentum words were loaded |
 | `timeout`, `bench` | the simulation passed its time limit, or the bench could not run, a compared crossing among them whose lane words it cannot predict |
+
+### Marker spans
+
+Payloads are compared only between `compare 1` and `compare 0`, and cases leave resyncs, phase moves and relocks out of those spans. `markers 1` to `markers 0` (or the end of the case) marks a span in which the receivers decode every output word as well, and each one's frame bit, parity and crossing are checked (`output_frame`, `output_bc0`, `crossing_sequence`) with no payload compared. The grid and the transmit phase must hold through such a span, so it may cover a resync (specification, section "Resync": the words keep their frame and parity, and their markers follow the crossing counter) but not a core reset or a clock stop. `resync_after_bc0` keeps one open over the whole run.
+
+### Resyncs at an orbit position
+
+`resync <position>` puts RESYNC alone in the word of the next crossing not yet built at that orbit position, the stimulus's crossing number modulo the orbit, which is also the board's count once the counter is set. The host polls LANE_ACTIVE until the crossing is near. `host_resync <position>` writes CORE_CONTROL bit 1 so that the resync lands in the grid crossing that counts that position: the port's PHY holds the write's frame and starts it at a chosen time, as the first-cycle events do (section "First cycle after a reset"). The first attempt starts it at once and measures the time from the frame's start to the resync in the design, 1,441 ns in `resync_after_bc0`, and the next attempts start it that long before grid slot 1 of the grid crossing at the position, up to `resync_attempts` (4) in all, each a whole resync. In RTL runs the bench sees every resync inside the design (`resync` of the top, with `reference_crossing` and `grid_slot` in the cycle after the command or the request), and `bench` fires when a fast-command resync was taken at another position or no write attempt landed at it. The netlist keeps no such name, so `host_resync <position>` fails `bench` there and the fast-command form goes unchecked.
 
 Latencies, margins and offsets are measured in crossings and unit intervals of the generated crossing-clock edges, so they keep their meaning at any `period_ps`. We ran `checker_self_test` and `ethernet_self_test` with the clock settings of `clock_fast_extreme` and of `clock_slow_extreme` (through the simulation's `+set` overrides, outside CI). At both limits every planted fault fired its check and no other, and the planted shift of 60 UI read as 5.000 crossings (latency 15.5471 to 20.5471 crossings).
 
@@ -457,13 +469,17 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `race_lead_ns`, `minimum_overflow` | start of a race's second request after its first (100), and the frames that a frame FIFO fill must see dropped (1) |
 | `corrupt_overflow_frames`, `corrupt_preamble_cuts`, `corrupt_race_outcome`, `corrupt_readout_runs`, `corrupt_phy_reset_cycles` | planted faults: flooding frames taken as sent on top of the real ones, short stops inside a preamble expected as dropped frames, a race's SEARCH_CONTROL outcome read the other way, runs of datagram numbers opened by a repeated number, and a PHY reset stretch expected that many cycles longer |
 | `scan_guard_restarts` | the scans that each trim must abandon for a tripped crossing clock guard |
+| `resync_attempts` | attempts of `host_resync <position>` to land the write at its position (4) |
+| `corrupt_row_transmit` | planted fault: bit 300 of that many record rows flipped as `readout_transmit` sees them |
+| `reported_limit` | failing lines printed for each check (8); the case log ends with the count of every check that fired |
 
 | Event | Action |
 |---|---|
 | `flip <lane> <mask>`, `flip_bc0 <lane> <mask>` | XOR the mask into the lane's next word, or its next BC0 word |
 | `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane>`, `start <lane>` | change a lane driver |
 | `clock_stop <crossings> [after]` | stop the crossing clock and every lane, at once or that many crossings later, so that the next event's access is in flight |
-| `resync`, `host_resync` | RESYNC on the fast-command lane, or by CORE_CONTROL bit 1, and wait until it is done |
+| `resync [position]`, `host_resync [position]` | RESYNC on the fast-command lane, or by CORE_CONTROL bit 1, and wait until it is done, with a position so that it lands in the grid crossing at that orbit position (section "Resyncs at an orbit position") |
+| `markers <0 or 1>` | end or start a span in which every output word's frame bit, BC0 marker and crossing are checked without comparing payloads (section "Marker spans") |
 | `event_counter_reset`, `expect_accepts` | EVENT_COUNTER_RESET on the fast-command lane, and a check of ACCEPT_COUNT against the L1A sent since |
 | `relock <lane>`, `soft_reset <bits>`, `restart` | relock request, SOFT_RESET write, and the bring-up after a core reset or clock loss |
 | `run <0 or 1>`, `write <address> <data> <error>`, `table_write <address> <data> <error>` | register writes, with the expected error reply |
@@ -471,7 +487,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `host_port <A or B>`, `traffic <A or B> <0 or 1>`, `scenario <name> [A or B]` | port of the host procedure, background requests, and a scenario of the table above |
 | `phy_stop <A or B> <ns> [bytes]` | stop a PHY receive clock, at once or that many bytes into the next frame |
 | `phy_fault <A or B> <fault> [value] ...` | send a faulty echo request, section "PHY model" |
-| `accept_burst <count> <spacing>`, `wait_readout` | L1A commands in a burst, and a wait until no record has come for 20 us |
+| `accept_burst <count> <spacing> [after]`, `wait_readout` | L1A commands in a burst from the next fast-command word not yet built, or that many crossings later, and a wait until no record has come for 20 us |
 | `spy_readback <rows> [first]`, `read_block <address> <count> [status]` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block, which must end with the given status and, if that is an error, short of its count |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
 | `drift <lane> [UI]`, `flip_accepts <count> [mask]` | move a lane's bits one unit interval (or UI) later from its next word, and XOR the mask (0x400 by default) into the fast-command words of the next accepts |
@@ -512,7 +528,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `read_slot_power_up` | a core reset keeps the read slots and the latency |
 | `right_side_phase` | neighbor phases spread over the unit interval, then moved by half a unit interval and relocked |
 | `clock_loss` | the crossing clock stops for 800 crossings, the register bus keeps answering, core accesses are refused, and the board returns to its latency |
-| `checker_self_test` | planted faults make `compare`, `crossing_sequence`, `latency_constant`, `latency_limit`, `reference_offset`, `border_timing` and `register` fire |
+| `checker_self_test` | planted faults make `compare`, `crossing_sequence`, `latency_constant`, `latency_limit`, `reference_offset`, `border_timing`, `readout_transmit` and `register` fire |
 | `two_ports` | `race_register` and `race_block` from both ports, a table write while running refused through port B, background requests on B |
 | `system_reset` | SOFT_RESET bit 0 in mid-traffic, the system block answers at once, SCRATCH reads zero, readout settings written again |
 | `phy_receive_reset` | SOFT_RESET bits 2 and 3 each in mid-traffic, the other port carries on |
