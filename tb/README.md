@@ -585,6 +585,8 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `lane_drift` | lane 11 drifts one unit interval in mid-run with the host not reading LANE_ACTIVE, trips after 2,048 failing words, scans and returns one unit interval later at the fixed latency with no host write, counting one trip and one lock loss |
 | `neighbor_drift` | the same on neighbor lane 26, whose words the drift carries into the next crossing, read masked while it scans |
 | `word_checks_self_test` | planted faults make `readout_record` and `register` fire on flag bit 5 and on the ranges of COMMAND_ERRORS and the lane counters |
+| `border_gate_tear` | lane 0, which carries all of tx 0, masked and unmasked by 40 LANE_MASK writes while running with pads at 30 %, eight accepts around each gate change, and lane 12 relocked three times: every border word is one whole word with its own parity, and the rows carry the words sent |
+| `resync_after_bc0` | RESYNC alone at orbit positions 1, 3 and 5 of successive orbits and CORE_CONTROL bit 1 landed at position 3, with OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5: every output word keeps its marker through each resync, the sorter words of position 0 even, and the board compared at its latency after each |
 | `command_drops` | L1As lost in three failing fast-command words and 72 words dropped by parity flips, checked in flag bit 5, ACCEPT_COUNT and COMMAND_ERRORS. At a LANE_ERROR_LIMIT of 1,000 lane 29 past its limit while running sets CORE_STATUS bit 4 and stays locked until the host relocks it at a resync, and the same errors with RUN clear trip it |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
