@@ -215,7 +215,23 @@ void Bench::check_readout(int64_t now, uint32_t dropped, uint32_t written) {
     for (int64_t resync : resync_times)
         if (resync < run_start_time) from = std::min(from, resync);
     if (!resync_times.empty()) from = std::max<int64_t>(0, std::min(run_start_time, resync_times.front()));
-    const auto accepts = accepts_sent(from);
+    auto accepts = accepts_sent(from);
+
+    // Accepts answered before RUN
+    // The last early record belongs to the latest accept of its orbit position sent before it
+    // arrived. That accept and the ones before it are left out, or the first record checked would
+    // match it whenever the two share an orbit position, as periodic accepts do.
+    const Record* last_early_record = nullptr;
+    for (const auto& record : ordered)
+        if (static_cast<int64_t>(key(record)) <= last_early) last_early_record = &record;
+    if (last_early_record && last_early_record->bytes.size() >= 18 && !(get16(last_early_record->bytes, 16) & 2)) {
+        const int position = static_cast<int>(get16(last_early_record->bytes, 2));
+        size_t answered = 0;
+        for (size_t index = 0; index < accepts.size(); ++index)
+            if (accepts[index].time < last_early_record->arrival && stimulus.position(accepts[index].crossing) == position)
+                answered = index + 1;
+        accepts.erase(accepts.begin(), accepts.begin() + static_cast<long>(answered));
+    }
 
     RecordHooks hooks;
     hooks.position = [this](int crossing) { return stimulus.position(crossing); };

@@ -218,7 +218,7 @@ A readout receiver listens on the port that `readout_port` names (A by default) 
 
 The numbers of each system reset form a run, which is checked for gaps alone. In RTL runs the bench sees every assertion of the system reset inside the design and names a datagram's run by the time its last byte left the board. A datagram that the network holds across a reset (`delay_datagram`) then goes back to its own run, even when the new run has passed its number before it arrives. The netlist has no such signal, and there a number seen again with another payload opens a new run, which a datagram delayed across a system reset breaks. With the planted `corrupt_readout_runs` the RTL runs use that rule too, and `readout_late_datagram` fails `readout_sequence` and `readout_record`.
 
-The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in run and datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. A system reset flushes the records committed before it ends, so the bench allows the gap within 25 us of a system reset that a scenario sent or that it saw in the design. A datagram lost from the end of a run therefore shows neither as a gap in numbers nor as a gap in accepts, and the bench does not see it. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
+The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in run and datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. The last of them belongs to the latest accept of its orbit position sent before it arrived, and matching starts after that accept. A last record with the counter-not-set flag names no position, and matching then starts at the resync before RUN. Matched from that resync in every case, the first record checked took an accept answered before RUN whenever the two shared an orbit position, as accepts one an orbit do, and every later record of that position came one accept early. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. A system reset flushes the records committed before it ends, so the bench allows the gap within 25 us of a system reset that a scenario sent or that it saw in the design. A datagram lost from the end of a run therefore shows neither as a gap in numbers nor as a gap in accepts, and the bench does not see it. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
 
 Each row of a record is compared with the row that the model's `readout_row` builds from the payloads that the lanes deliver at the crossing and the model's outputs, for every combination of lane payloads, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must equal the LANE_ACTIVE value that the design held at the end of grid slot 0 of the crossing (section "LANE_ACTIVE per lane"). Where the design has not been followed, it must be one of the values possible at the crossing, except near a resync.
 
