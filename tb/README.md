@@ -114,7 +114,7 @@ The bench does not predict the lag mismatch rule. A loss of LANE_LOCKED outside 
 
 The case log gives the number of lane changes and of losses by the lag mismatch rule.
 
-The early tap reads a crossing's word D grid crossings before the search tap, so a lane that changes state between the two reads delivers the word to one tap and zero to the other. The bench therefore builds the sorter words and the rows' search taps from the payloads of the search span, and the border words from those of the early span: each front-end lane contributes its own bits to the five border words (the model's `pack_neighbor_output`), and every combination of the contributions that the early taps may deliver gives one set of border words. A lane that changes at its early tap therefore allows either whole border word, the one of the gate before and the one of the gate after, but no word whose bits come partly from each, and the parity and marker of every word are checked on the pins as before (`output_bc0`). `border_gate_tear` masks and unmasks lane 0 40 times while its pads fire at 30 %, and relocks lane 12, whose gate opens in the cycle after the neighbor load slot.
+The early tap reads a crossing's word D grid crossings before the search tap, so a lane that changes state between the two reads delivers the word to one tap and zero to the other. The bench therefore builds the sorter words and the rows' search taps from the payloads of the search span, and the border words from those of the early span: each front-end lane contributes its own bits to the five border words (the model's `pack_neighbor_output`), and every combination of the contributions that the early taps may deliver gives one set of border words. A lane that changes at its early tap therefore allows either whole border word, the one of the gate before and the one of the gate after, but no word whose bits come partly from each, and the parity and marker of every word are checked on the pins as before (`output_bc0`). `border_gate_tear` masks and unmasks lane 0 40 times while its pads fire at 30 %, and relocks lane 12, whose gate opens in the cycle after the neighbor load slot. `border_relock_together` relocks eight border lanes at once, and they return at the end of grid slots 0, 1 and 2 of one grid crossing. With `search_word` gated by `active_gate` in a copy of the lane receiver, so that the search tap follows the gate in every cycle, the case fails `compare` at orbit position 3559 after both returns and `readout_record` on the rows of those crossings.
 
 | Planted fault | Case | Fires |
 |---|---|---|
@@ -589,6 +589,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `neighbor_drift` | the same on neighbor lane 26, whose words the drift carries into the next crossing, read masked while it scans |
 | `word_checks_self_test` | planted faults make `readout_record` and `register` fire on flag bit 5 and on the ranges of COMMAND_ERRORS and the lane counters |
 | `border_gate_tear` | lane 0, which carries all of tx 0, masked and unmasked by 40 LANE_MASK writes while running with pads at 30 %, eight accepts around each gate change, and lane 12 relocked three times: every border word is one whole word with its own parity, and the rows carry the words sent |
+| `border_relock_together` | border lanes 1, 5, 6, 7, 12, 19, 22 and 23 relocked together twice with pads at 30 %, returning at one BC0 in three successive core cycles, with accepts around every relock write and at each return: every search crossing takes each lane in all three slots or in none, and the first record after RUN shares its orbit position with the last one answered before it |
 | `resync_after_bc0` | RESYNC alone at orbit positions 1, 3 and 5 of successive orbits and CORE_CONTROL bit 1 landed at position 3, with OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5: every output word keeps its marker through each resync, the sorter words of position 0 even, and the board compared at its latency after each |
 | `command_drops` | L1As lost in three failing fast-command words and 72 words dropped by parity flips, checked in flag bit 5, ACCEPT_COUNT and COMMAND_ERRORS. At a LANE_ERROR_LIMIT of 1,000 lane 29 past its limit while running sets CORE_STATUS bit 4 and stays locked until the host relocks it at a resync, and the same errors with RUN clear trip it |
 
