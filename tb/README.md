@@ -114,7 +114,7 @@ The bench does not predict the lag mismatch rule. A loss of LANE_LOCKED outside 
 
 The case log gives the number of lane changes and of losses by the lag mismatch rule.
 
-The early tap reads a crossing's word D grid crossings before the search tap, so a lane that changes state between the two reads delivers the word to one tap and zero to the other. The bench therefore builds the sorter words and the rows' search taps from the payloads of the search span, and the border words from those of the early span: each front-end lane contributes its own bits to the five border words (the model's `pack_neighbor_output`), and every combination of the contributions that the early taps may deliver gives one set of border words. A lane that changes at its early tap therefore allows either whole border word, the one of the gate before and the one of the gate after, but no word whose bits come partly from each, and the parity and marker of every word are checked on the pins as before (`output_bc0`). `border_gate_tear` masks and unmasks lane 0 40 times while its pads fire at 30 %, and relocks lane 12, whose gate opens in the cycle after the neighbor load slot.
+The early tap reads a crossing's word D grid crossings before the search tap, so a lane that changes state between the two reads delivers the word to one tap and zero to the other. The bench therefore builds the sorter words and the rows' search taps from the payloads of the search span, and the border words from those of the early span: each front-end lane contributes its own bits to the five border words (the model's `pack_neighbor_output`), and every combination of the contributions that the early taps may deliver gives one set of border words. A lane that changes at its early tap therefore allows either whole border word, the one of the gate before and the one of the gate after, but no word whose bits come partly from each, and the parity and marker of every word are checked on the pins as before (`output_bc0`). `border_gate_tear` masks and unmasks lane 0 40 times while its pads fire at 30 %, and relocks lane 12, whose gate opens in the cycle after the neighbor load slot. `border_relock_together` relocks eight border lanes at once, and they return at the end of grid slots 0, 1 and 2 of one grid crossing. With `search_word` gated by `active_gate` in a copy of the lane receiver, so that the search tap follows the gate in every cycle, the case fails `compare` at orbit position 3559 after both returns and `readout_record` on the rows of those crossings.
 
 | Planted fault | Case | Fires |
 |---|---|---|
@@ -218,7 +218,7 @@ A readout receiver listens on the port that `readout_port` names (A by default) 
 
 The numbers of each system reset form a run, which is checked for gaps alone. In RTL runs the bench sees every assertion of the system reset inside the design and names a datagram's run by the time its last byte left the board. A datagram that the network holds across a reset (`delay_datagram`) then goes back to its own run, even when the new run has passed its number before it arrives. The netlist has no such signal, and there a number seen again with another payload opens a new run, which a datagram delayed across a system reset breaks. With the planted `corrupt_readout_runs` the RTL runs use that rule too, and `readout_late_datagram` fails `readout_sequence` and `readout_record`.
 
-The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in run and datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. A system reset flushes the records committed before it ends, so the bench allows the gap within 25 us of a system reset that a scenario sent or that it saw in the design. A datagram lost from the end of a run therefore shows neither as a gap in numbers nor as a gap in accepts, and the bench does not see it. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
+The board numbers its datagrams in sending order and the network may reorder them, so the check takes the records in run and datagram number order, which is accept order. A datagram that arrived before RUN was set left before it, and so did every datagram numbered below it. Their records are counted and not checked. The last of them belongs to the latest accept of its orbit position sent before it arrived, and matching starts after that accept. A last record with the counter-not-set flag names no position, and matching then starts at the resync before RUN. Matched from that resync in every case, the first record checked took an accept answered before RUN whenever the two shared an orbit position, as accepts one an orbit do, and every later record of that position came one accept early. Records with the counter-not-set flag (a resync or a restart) are counted, not matched, and stand for accepts passed over without being drops. Every other record is matched, in order, to the first accept sent after the previous record's accept whose orbit position equals the record's crossing field. The accepts passed over are records that the board dropped. They must equal the gap in accept numbers and set error flag bit 3 of the record, unless an EVENT_COUNTER_RESET, a core reset, a system reset or a clock loss lies between. A system reset flushes the records committed before it ends, so the bench allows the gap within 25 us of a system reset that a scenario sent or that it saw in the design. A datagram lost from the end of a run therefore shows neither as a gap in numbers nor as a gap in accepts, and the bench does not see it. At the end, DROPPED_RECORDS must lie between the accepts passed over and that number plus the accepts left without a record.
 
 Each row of a record is compared with the row that the model's `readout_row` builds from the payloads that the lanes deliver at the crossing and the model's outputs, for every combination of lane payloads, RUN and table contents possible at that crossing, as for the output lanes. Within two orbits after a resync a lane or an output of a row may also read zero. Rows of crossings outside the compared spans are not checked. The header's lane mask must equal the LANE_ACTIVE value that the design held at the end of grid slot 0 of the crossing (section "LANE_ACTIVE per lane"). Where the design has not been followed, it must be one of the values possible at the crossing, except near a resync.
 
@@ -589,6 +589,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `neighbor_drift` | the same on neighbor lane 26, whose words the drift carries into the next crossing, read masked while it scans |
 | `word_checks_self_test` | planted faults make `readout_record` and `register` fire on flag bit 5 and on the ranges of COMMAND_ERRORS and the lane counters |
 | `border_gate_tear` | lane 0, which carries all of tx 0, masked and unmasked by 40 LANE_MASK writes while running with pads at 30 %, eight accepts around each gate change, and lane 12 relocked three times: every border word is one whole word with its own parity, and the rows carry the words sent |
+| `border_relock_together` | border lanes 1, 5, 6, 7, 12, 19, 22 and 23 relocked together twice with pads at 30 %, returning at one BC0 in three successive core cycles, with accepts around every relock write and at each return: every search crossing takes each lane in all three slots or in none, and the first record after RUN shares its orbit position with the last one answered before it |
 | `resync_after_bc0` | RESYNC alone at orbit positions 1, 3 and 5 of successive orbits and CORE_CONTROL bit 1 landed at position 3, with OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5: every output word keeps its marker through each resync, the sorter words of position 0 even, and the board compared at its latency after each |
 | `command_drops` | L1As lost in three failing fast-command words and 72 words dropped by parity flips, checked in flag bit 5, ACCEPT_COUNT and COMMAND_ERRORS. At a LANE_ERROR_LIMIT of 1,000 lane 29 past its limit while running sets CORE_STATUS bit 4 and stays locked until the host relocks it at a resync, and the same errors with RUN clear trip it |
 
