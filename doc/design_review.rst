@@ -347,7 +347,7 @@ Release 1.2 masks and counts bad lanes on the board, guards the crossing clock's
      - Structural crossing check, case with a board_reset_n pulse of one system cycle, reset unit test
      - The structural check passes with no new clock or row. board_reset_pulse passes, and the stretch bench passes 10 of 10 with the stretch exact to the cycle after a pulse of one cycle
    * - 44
-     - A crossing clock at 43.5 MHz trips the guard. A soft reset clears the meter and releases the guard, and for up to 1 ms the core runs above its routed limit, accepts table and lane writes that every reset keeps, and can send candidates.
+     - A crossing clock at 43.5 MHz trips the guard. A soft reset clears the meter and releases the guard, and for up to 1 ms the core runs above the routed limit of the lowest seeds, accepts table and lane writes that every reset keeps, and can send candidates.
      - medium
      - The guard's verdict, its count of measurements in the band and the last measurement are kept through every reset. Only two successive measurements in the band release it.
      - Case with a soft reset while the guard is tripped, clock monitor unit test
