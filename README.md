@@ -86,7 +86,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 | Model efficiency and resolution | recorded | release 1.0 windows 0.8558 central and 0.8710 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 %; charge-dependent windows 0.8567 and 0.8712, charge right 0.967 instead of 0.963, unmatched candidates unchanged | runs/model-02-efficiency.md, runs/model-03-charge-windows.md |
 | Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 177 and 58 s | release run, model part |
 | Planted faults caught in CI | met | 37 active table rows caught, 4 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults, among them a third busy register in the register bus | release run, ci part |
-| CI within 20 minutes | missed | 1,250 s for the ci part of the release run, which calls `make ci` with 8 jobs; 1,715 s for `.ci/run` in the landing CI of f5e1a0d | release run, ci part; landing CI |
+| CI within 20 minutes | met in a dry run, missed in the last landing CI | 1,034 s for `.ci/run` with 15 jobs on a fresh clone of 0fa31b3 with an empty HOME; 1,250 s for the ci part of the release run, which calls `make ci` with 8 jobs; 1,715 s for `.ci/run` in the landing CI of f5e1a0d | CI dry run; release run, ci part; landing CI |
 
 ## Known issues
 
@@ -99,7 +99,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. In netlist runs a readout datagram delayed across a system reset would join the new run of sequence numbers, and in every run a datagram lost from the end of a run just before a system reset shows in no check.
 - The bench does not predict the lag mismatch rule. It follows LANE_ACTIVE and LANE_LOCKED inside the design, and a loss of lock outside every window of a known cause, at the check of the lane's BC0 word, is taken as that rule and counted and named in the case log instead of failing the case. In CI `lossy_network` shows three such losses before its resync, from read slots that the calibration moved more than two orbits before it. At full length `command_drops` shows two before its resync and `counter_clear` one (lane 1, new in release 1.2.2), whose causes we have not traced. Crossings that the design never reached while the core clock stood still take their lane state from the host's reads. The model takes one payload per lane and crossing, so a lane that leaves or regains service between the early and the search tap's read of a crossing while its words pass their checks would fire `compare` on a few crossings; no case does.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
-- CI takes longer than its 20 minutes. The ci part of the release run took 1,250 s with 8 jobs, and `.ci/run` took 1,715 s with 15 jobs on the landing CI of f5e1a0d. The unit tests, the implementation and the 77 top-level cases run side by side, and the planted-fault table follows them eight checks at a time, eleven of its rows on the lane unit test of two to four minutes. We have not found a cut that keeps every check.
+- CI came within its 20 minutes only in the dry run of 0fa31b3 (1,034 s with 15 jobs). The ci part of the release run took 1,250 s with 8 jobs, and `.ci/run` took 1,715 s on the landing CI of f5e1a0d, so the margin depends on the machine and its load. The unit tests, the implementation and the 77 top-level cases run side by side, and the planted-fault table follows them eight checks at a time, eleven of its rows on the lane unit test of two to four minutes. We have not found a cut that keeps every check.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
