@@ -282,7 +282,7 @@ Address  Name                        Mode Content
 0x020000 MOMENTUM(s, a)              RW   0x020000 + 0x2000 s + a: word a of slice s, both copies
 ======== =========================== ==== ================================================
 
-Writes to the window and momentum tables are accepted only while RUN is zero and get an error reply otherwise. Counters saturate and are cleared together by counter clear, except RECORDS_WRITTEN, which wraps and is cleared only by a core reset.
+Writes to the window and momentum tables are accepted only while RUN is zero and get an error reply otherwise. The error counters COMMAND_ERRORS, FRAME_ERRORS, PARITY_ERRORS, LOCK_LOSSES, MARGIN_ERRORS, WORD_ERRORS and DROPPED_RECORDS saturate and are cleared together by counter clear. Counter clear leaves the two counts that wrap. ACCEPT_COUNT is cleared by EVENT_COUNTER_RESET and by a core reset, and RECORDS_WRITTEN only by a core reset.
 
 Table load format
 ~~~~~~~~~~~~~~~~~
