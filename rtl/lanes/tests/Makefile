@@ -13,21 +13,72 @@ BORDER := $(ROOT)/rtl/trigger/border_select.v
 BENCH := tb_lanes.sv
 BINARY := $(BUILD)/tb/Vtb_lanes
 CHECKS_BINARY := $(BUILD)/word_checks/Vtb_word_checks
+ODD_BINARY := $(BUILD)/word_checks_odd/Vtb_word_checks
 
-.PHONY: test lint plant word-checks word-check-faults tap-faults synth breakdown four-state ooc ooc-all ooc-check-test clean
+.PHONY: test lint plant word-checks word-check-faults tap-faults lock-time synth breakdown four-state ooc ooc-all ooc-check-test clean
 
 # The second run moves lane 29 so that its last bit falls in grid unit interval 1, where alignment 0 is its
-# late twin, and ends after lock and a short data check. It runs beside the whole bench.
-test: lint $(BINARY) $(CHECKS_BINARY)
-	@$(BINARY) +fast_twin +timing=$(CASES)/lane_timing_fast_twin.txt > $(BUILD)/fast_twin.log 2>&1 & twin=$$!; \
+# late twin, and ends after lock and a short data check. Three more runs of that table put frame and
+# payload bit 9 errors on lane 29 and lane 4 around their late attempts. They run two after two beside the
+# whole bench, and each must pass every check and show its late-twin checks.
+TWIN_TIMING := $(CASES)/lane_timing_fast_twin.txt
+TWIN_RUNS := twin-attempt twin-dwell twin-steady
+TWIN_twin-attempt := +fast_error=attempt +marked_error=dwell
+TWIN_twin-dwell := +fast_error=dwell +marked_error=attempt
+TWIN_twin-steady := +fast_error=steady +marked_error=three
+
+test: lint $(BINARY) $(CHECKS_BINARY) $(ODD_BINARY)
+	@rm -f $(BUILD)/fast_twin.status $(addprefix $(BUILD)/,$(addsuffix .status,$(TWIN_RUNS)))
+	@( $(BINARY) +fast_twin +timing=$(TWIN_TIMING) > $(BUILD)/fast_twin.log 2>&1; echo $$? > $(BUILD)/fast_twin.status; \
+	   $(BINARY) +fast_twin $(TWIN_twin-attempt) +timing=$(TWIN_TIMING) > $(BUILD)/twin-attempt.log 2>&1; \
+	   echo $$? > $(BUILD)/twin-attempt.status ) & first=$$!; \
+	( $(BINARY) +fast_twin $(TWIN_twin-dwell) +timing=$(TWIN_TIMING) > $(BUILD)/twin-dwell.log 2>&1; \
+	  echo $$? > $(BUILD)/twin-dwell.status; \
+	  $(BINARY) +fast_twin $(TWIN_twin-steady) +timing=$(TWIN_TIMING) > $(BUILD)/twin-steady.log 2>&1; \
+	  echo $$? > $(BUILD)/twin-steady.status ) & second=$$!; \
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log; status=$$?; \
-	wait $$twin || status=1; \
-	grep -E "^(PASS|FAIL) " $(BUILD)/fast_twin.log | sed "s/^/fast twin: /"; \
+	wait $$first; wait $$second; \
+	for run in fast_twin $(TWIN_RUNS); do \
+	    grep -E "^(PASS|FAIL) " $(BUILD)/$$run.log | sed "s/^/$$run: /"; \
+	    [ "$$(cat $(BUILD)/$$run.status 2>/dev/null)" = 0 ] || { echo "$$run failed"; status=1; }; \
+	done; \
 	grep -q "^PASS fast-command lane at grid unit interval 1" $(BUILD)/fast_twin.log || status=1; \
+	[ $$(grep -c "^PASS late twin with .*: lane 29 " $(BUILD)/twin-attempt.log $(BUILD)/twin-dwell.log \
+	     $(BUILD)/twin-steady.log | awk -F: '{ n += $$2 } END { print n }') -eq 3 ] || status=1; \
+	[ $$(grep -c "^PASS late twin with .*: quiet lane 4 " $(BUILD)/twin-attempt.log $(BUILD)/twin-dwell.log \
+	     $(BUILD)/twin-steady.log | awk -F: '{ n += $$2 } END { print n }') -eq 3 ] || status=1; \
 	exit $$status
 	$(MAKE) word-checks
 	$(MAKE) plant
 	$(MAKE) four-state
+
+# Lane 29 in its late-twin phase with EYE_DWELL 64 must lock within 1 ms of the core leaving reset. The run at
+# orbit phase 0 shows how long the first attempt waited for its marker, which gives the phase that waits
+# a whole orbit. That phase, the next one and seven phases spread over the orbit run four at a time.
+LOCK_PHASES := 446 891 1337 1782 2228 2673 3119
+LOCK_RUN = $(BINARY) +fast_twin +lock_time +eye_dwell=64 +timing=$(TWIN_TIMING)
+
+lock-time: $(BINARY)
+	mkdir -p $(BUILD)/lock-time
+	rm -f $(BUILD)/lock-time/*.log
+	@$(LOCK_RUN) +orbit_phase=0 > $(BUILD)/lock-time/phase-0.log 2>&1; \
+	wait=$$(sed -n "s/^ *first attempt waited \([0-9]*\) crossings.*/\1/p" $(BUILD)/lock-time/phase-0.log); \
+	[ -n "$$wait" ] || { cat $(BUILD)/lock-time/phase-0.log; echo "lock time: no marker wait at phase 0"; exit 1; }; \
+	longest=$$(( (3563 - wait) % 3564 )); \
+	printf "%s\n" $(LOCK_PHASES) $$longest $$(( (longest + 1) % 3564 )) \
+	    | xargs -P 4 -I{} sh -c '$(LOCK_RUN) +orbit_phase={} > $(BUILD)/lock-time/phase-{}.log 2>&1'; \
+	status=0; \
+	rm -f $(BUILD)/lock-time/summary.txt; \
+	for log in $(BUILD)/lock-time/phase-*.log; do \
+	    grep -q "^PASS lane 29 in its late-twin phase locks at alignment 11 within 1 ms" $$log || status=1; \
+	    grep -q "^[0-9]* passed, 0 failed" $$log || status=1; \
+	    sed -n "s/^ *lane 29 locked [01], \([0-9.]*\) us after reset at orbit phase \([0-9]*\).*/phase \2: \1 us/p" $$log \
+	        >> $(BUILD)/lock-time/summary.txt; \
+	done; \
+	cat $(BUILD)/lock-time/summary.txt; \
+	[ $$(wc -l < $(BUILD)/lock-time/summary.txt) -eq 10 ] || { echo "lock time: runs missing"; status=1; }; \
+	sort -t: -k2 -g $(BUILD)/lock-time/summary.txt | sed -n "1s/^/shortest /p;\$$s/^/longest /p"; \
+	exit $$status
 
 $(BINARY): $(RTL) $(MODELS) $(BORDER) $(BENCH) lane_bench.svh lint.vlt
 	mkdir -p $(BUILD)/tb
@@ -40,19 +91,31 @@ $(CHECKS_BINARY): $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_c
 	    --top-module tb_word_checks -Mdir $(BUILD)/word_checks lint.vlt $(MODELS) \
 	    $(filter-out %/lane_transmitters.v,$(RTL)) tb_word_checks.sv
 
-# The word checks run once as they are and once planted, side by side. The planted run expects every
-# flipped word as it was sent and every count, tap, offset and delay one off, so each of its checks must fail.
-word-checks: $(CHECKS_BINARY)
+# The same bench with an odd orbit of 999 crossings, which runs the stuck inputs alone.
+$(ODD_BINARY): $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lane_bench.svh lint.vlt
+	mkdir -p $(BUILD)/word_checks_odd
+	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style -GORBIT=999 \
+	    --top-module tb_word_checks -Mdir $(BUILD)/word_checks_odd lint.vlt $(MODELS) \
+	    $(filter-out %/lane_transmitters.v,$(RTL)) tb_word_checks.sv
+
+# The word checks run once as they are and once planted, side by side, and so does the odd orbit. The
+# planted run expects every flipped word as it was sent and every count, tap, offset and delay one off,
+# so each of its checks must fail.
+word-checks: $(CHECKS_BINARY) $(ODD_BINARY)
 	@$(CHECKS_BINARY) +timing=$(CASES)/lane_timing.txt > $(BUILD)/word_checks.log 2>&1 & plain=$$!; \
 	$(CHECKS_BINARY) +plant +timing=$(CASES)/lane_timing.txt > $(BUILD)/word_checks_plant.log 2>&1 & planted=$$!; \
-	wait $$plain; status=$$?; wait $$planted; \
-	grep -E "^(PASS|FAIL) |passed" $(BUILD)/word_checks.log; \
-	sed -n "s/^\(PASS\|FAIL\) //p" $(BUILD)/word_checks.log > $(BUILD)/word_checks.names; \
-	test -s $(BUILD)/word_checks.names || { echo "word checks gave no result"; exit 1; }; \
-	while read -r name; do \
-	    grep -qxF "FAIL $$name" $(BUILD)/word_checks_plant.log || { echo "planted run passed: $$name"; status=1; }; \
-	done < $(BUILD)/word_checks.names; \
-	[ $$status -eq 0 ] && echo "every word check failed in the planted run"; \
+	$(ODD_BINARY) +stuck_only +timing=$(CASES)/lane_timing.txt > $(BUILD)/word_checks_odd.log 2>&1 & odd=$$!; \
+	$(ODD_BINARY) +stuck_only +plant +timing=$(CASES)/lane_timing.txt > $(BUILD)/word_checks_odd_plant.log 2>&1 & odd_planted=$$!; \
+	status=0; wait $$plain || status=1; wait $$odd || status=1; wait $$planted; wait $$odd_planted; \
+	for run in word_checks word_checks_odd; do \
+	    grep -E "^(PASS|FAIL) |passed" $(BUILD)/$$run.log; \
+	    sed -n "s/^\(PASS\|FAIL\) //p" $(BUILD)/$$run.log > $(BUILD)/$$run.names; \
+	    test -s $(BUILD)/$$run.names || { echo "$$run gave no result"; exit 1; }; \
+	    while read -r name; do \
+	        grep -qxF "FAIL $$name" $(BUILD)/$${run}_plant.log || { echo "planted run passed: $$name"; status=1; }; \
+	    done < $(BUILD)/$$run.names; \
+	done; \
+	[ $$status -eq 0 ] && echo "every word check failed in the planted runs"; \
 	exit $$status
 
 # Three RTL faults, each planted alone in a copy of lane_receiver.v, which the word checks must catch.

@@ -20,6 +20,9 @@ module tb_lanes;
     localparam real    ODDR_DELAY_PS = 100.0;
     localparam real    WINDOW_PS = 150.0;
     localparam integer TRIGGER_CYCLES = 18;
+    localparam integer TRUE_ALIGNMENT = 11;
+    localparam logic [11:0] TWIN_FLIP = 12'h600;
+    localparam real    LOCK_LIMIT_US = 1000.0;
 
     // LANE TIMING
     // Each pin offset is the time of bit 0 of word 0 in picoseconds after grid time zero.
@@ -33,6 +36,10 @@ module tb_lanes;
     bit     plant;
     bit     lock_only;
     bit     fast_twin;
+    bit     lock_time;
+    string  fast_error;
+    string  marked_error;
+    logic [11:0] word_flips [0:LANES-1][longint];
 
     // DEVICE UNDER TEST
     logic         core_reset = 1'b1;
@@ -205,6 +212,8 @@ module tb_lanes;
             word = link_word(payload_of(lane, crossing_of(n)), n[0], crossing_of(n) == 0);
             if (lane == ERROR_LANE && n == flip_word)
                 word[11] = !word[11];
+            if (word_flips[lane].exists(n))
+                word ^= word_flips[lane][n];
             for (int j = 0; j < 12; j++) begin
                 longint t;
                 t = longint'((12.0 * m + j) * UI + offset_ps[lane] + 0.5);
@@ -583,8 +592,20 @@ module tb_lanes;
     // is the late twin of alignment 11. Count the attempts at alignment 0 that reach the end of their orbit.
     int late_orbits [0:LANES-1] = '{default: 0};
 
+    logic [2:0] twin_state [0:LANES-1];
+    logic [1:0] twin_step [0:LANES-1];
+    logic [3:0] twin_alignment [0:LANES-1];
+    logic       twin_found [0:LANES-1];
+    logic       twin_true_flagged [0:LANES-1];
+
     for (genvar k = 0; k < LANES; k++) begin : late_twins
         if (k == MARKED_QUIET || k == FAST) begin : watched
+            assign twin_state[k] = receivers.lanes[k].receiver.state;
+            assign twin_step[k] = receivers.lanes[k].receiver.step;
+            assign twin_alignment[k] = receivers.lanes[k].receiver.alignment;
+            assign twin_found[k] = receivers.lanes[k].receiver.found_marker;
+            assign twin_true_flagged[k] = receivers.lanes[k].receiver.alignment_errors[TRUE_ALIGNMENT];
+
             always @(posedge core_clock)
                 if (receivers.lanes[k].receiver.state == 3'd3 && receivers.lanes[k].receiver.alignment == 4'd0
                     && receivers.lanes[k].receiver.found_marker && receivers.lanes[k].receiver.count_orbit_end
@@ -592,6 +613,89 @@ module tb_lanes;
                     late_orbits[k]++;
         end
     end
+
+    // The first attempt's wait for its marker tells the lock-time runs which orbit phase waits longest.
+    longint first_attempt = -1;
+    longint first_marker = -1;
+
+    always @(posedge core_clock) begin
+        if (first_attempt < 0 && twin_state[FAST] == 3'd3)
+            first_attempt = grid_crossing;
+        if (first_attempt >= 0 && first_marker < 0 && twin_found[FAST])
+            first_marker = grid_crossing;
+    end
+
+    // LATE-TWIN ERRORS
+    // Mask 0x600 inverts the true frame bit and payload bit 9 of an idle word. The true alignment sees a frame
+    // error there. The late twin reads both bits in its payload, so its parity holds and its payload bit 9
+    // keeps its value into and out of that word. With +fast_error or +marked_error lane 29 or lane 4 gets one
+    // such word in its late attempt (attempt), one in the dwell before that attempt (dwell), or three or eight
+    // spread over the attempt's orbit (three, steady). Eight give the late twin sixteen steady words, which
+    // only the fast-command lane may refuse, so steady is for lane 29 alone.
+    bit twin_planted [0:LANES-1] = '{default: 0};
+    bit twin_dwell_seen [0:LANES-1] = '{default: 0};
+    int twin_orbits_before [0:LANES-1] = '{default: 0};
+
+    function automatic longint word_now(int lane);
+        return longint'($floor(($realtime - offset_ps[lane]) / (12.0 * UI))) - shift_crossings[lane];
+    endfunction
+
+    function automatic string twin_title(string where);
+        if (where == "dwell")
+            return "one frame and bit-9 error in the dwell before its attempt";
+        if (where == "three")
+            return "three frame and bit-9 errors in its attempt";
+        if (where == "steady")
+            return "eight frame and bit-9 errors in its attempt";
+        return "one frame and bit-9 error in its attempt";
+    endfunction
+
+    task automatic flip_idle(input int lane, input longint n);
+        if (crossing_of(n) == 0 || crossing_of(n) == ORBIT - 1)
+            $fatal(1, "late-twin error on lane %0d would hit crossing %0d", lane, crossing_of(n));
+        word_flips[lane][n] = TWIN_FLIP;
+    endtask
+
+    // The word after next is flipped, because the driver may already hold the next one.
+    task automatic plant_twin_errors(input int lane, input string where);
+        longint n;
+        if (where != "attempt" && where != "dwell" && where != "three" && (where != "steady" || lane != FAST))
+            $fatal(1, "no late-twin error '%s' for lane %0d", where, lane);
+        if (where == "dwell") begin
+            do
+                @(posedge core_clock);
+            while (twin_state[lane] != 3'd2 || twin_step[lane] != 2'd1);
+            n = word_now(lane) + 2;
+            flip_idle(lane, n);
+            do
+                @(posedge core_clock);
+            while (twin_state[lane] != 3'd3);
+            twin_dwell_seen[lane] = twin_alignment[lane] == 4'd0 && twin_true_flagged[lane];
+        end else begin
+            do
+                @(posedge core_clock);
+            while (twin_state[lane] != 3'd3 || twin_alignment[lane] != 4'd0 || !twin_found[lane]);
+            n = word_now(lane) + 2;
+            twin_orbits_before[lane] = late_orbits[lane];
+            if (where == "attempt")
+                flip_idle(lane, n + 1000);
+            else
+                for (int j = 0; j < (where == "steady" ? 8 : 3); j++)
+                    flip_idle(lane, n + 300 + 400 * j);
+        end
+        $display("     lane %0d late-twin error (%s) from crossing %0d", lane, where, crossing_of(n));
+        twin_planted[lane] = 1'b1;
+    endtask
+
+    // The attempt errors must lie inside a late orbit that reached its end, the dwell error must have marked
+    // the true alignment before the late attempt started.
+    function automatic bit twin_error_placed(int lane, string where);
+        if (!twin_planted[lane])
+            return 1'b0;
+        if (where == "dwell")
+            return twin_dwell_seen[lane] && late_orbits[lane] > 0;
+        return late_orbits[lane] > twin_orbits_before[lane];
+    endfunction
 
     // REGISTERED LOCK CONTROL FLAGS
     // The count flags, the tap ready flag, the last-tap flag and the clean flag of the alignment are
@@ -734,13 +838,24 @@ module tb_lanes;
         int          margin_lane;
         int          bad_slot;
         string       name;
+        int          dwell_value;
+        int          orbit_phase = 0;
 
         plant = $test$plusargs("plant");
         lock_only = $test$plusargs("lock_only");
         fast_twin = $test$plusargs("fast_twin");
+        lock_time = $test$plusargs("lock_time");
+        if (!$value$plusargs("fast_error=%s", fast_error))
+            fast_error = "";
+        if (!$value$plusargs("marked_error=%s", marked_error))
+            marked_error = "";
         flip_word = -1;
         for (int k = 0; k < LANES; k++)
             shift_crossings[k] = 0;
+        if ($value$plusargs("eye_dwell=%d", dwell_value))
+            eye_dwell = 16'(dwell_value);
+        if ($value$plusargs("orbit_phase=%d", orbit_phase))
+            shift_crossings[FAST] = orbit_phase;
 
         read_timing_table();
 
@@ -757,20 +872,53 @@ module tb_lanes;
         border_load_slot = 2'((host_read_slot[FAST] + 2) % 3);
         path_load_slot = 2'(host_read_slot[FAST]);
 
-        for (int k = 0; k < 24; k++)
-            fork
-                automatic int lane = k;
-                drive_lane(lane, lane);
-            join_none
+        // The lock-time run drives lane 29 alone.
+        if (!lock_time)
+            for (int k = 0; k < 24; k++)
+                fork
+                    automatic int lane = k;
+                    drive_lane(lane, lane);
+                join_none
         fork
             drive_lane(FAST, 24);
         join_none
+
+        if (fast_error != "")
+            fork
+                plant_twin_errors(FAST, fast_error);
+            join_none
+        if (marked_error != "")
+            fork
+                plant_twin_errors(MARKED_QUIET, marked_error);
+            join_none
 
         // RESET
         repeat (20) @(posedge core_clock);
         core_reset = 1'b0;
         right_reset = 1'b0;
-        sorter_checking = 1'b1;
+        sorter_checking = !lock_time;
+
+        // LOCK TIME
+        // Lane 29 in its late-twin phase, from the core leaving reset to the lane's lock, at the orbit phase
+        // that +orbit_phase gives its BC0.
+        if (lock_time) begin : lock_time_run
+            real    released;
+            real    microseconds;
+            longint limit;
+            released = $realtime;
+            limit = grid_crossing + 2 * 40000;
+            while (!lane_locked[FAST] && grid_crossing < limit)
+                @(posedge core_clock);
+            microseconds = ($realtime - released) / 1.0e6;
+            read_register(FAST, 1, value);
+            $display("     lane 29 locked %0d, %0.2f us after reset at orbit phase %0d, EYE_DWELL %0d, alignment %0d, arrival %0d, late orbits %0d",
+                     lane_locked[FAST], microseconds, orbit_phase, eye_dwell, value[19:16], value[23:20], late_orbits[FAST]);
+            $display("     first attempt waited %0d crossings for its marker", first_marker - first_attempt);
+            check("lane 29 in its late-twin phase locks at alignment 11 within 1 ms of reset",
+                  lane_locked[FAST] && microseconds <= LOCK_LIMIT_US && late_orbits[FAST] > 0
+                  && value[19:16] == 4'(TRUE_ALIGNMENT) && value[23:20] == 4'(expected_arrival[FAST]));
+            finish();
+        end
 
         // LOCK
         wait_active(30'h3FFFFFFF, 8, reached);
@@ -813,6 +961,18 @@ module tb_lanes;
             check("fast-command lane at grid unit interval 1 refuses its late twin, locks at alignment 11 and decodes its commands",
                   late_orbits[FAST] > 0 && value[19:16] == 4'd11 && value[23:20] == 4'(expected_arrival[FAST])
                   && command_words >= 100 && command_errors == 0);
+            if (fast_error != "")
+                check({"late twin with ", twin_title(fast_error), ": lane 29 refuses it, locks at alignment 11 and decodes its commands"},
+                      twin_error_placed(FAST, fast_error) && value[19:16] == 4'(TRUE_ALIGNMENT)
+                      && value[23:20] == 4'(expected_arrival[FAST]) && command_words >= 100 && command_errors == 0);
+            if (marked_error != "") begin
+                read_register(MARKED_QUIET, 1, value);
+                $display("     lane %0d late orbits %0d, alignment %0d, arrival %0d, data errors %0d", MARKED_QUIET,
+                         late_orbits[MARKED_QUIET], value[19:16], value[23:20], lane_data_errors[MARKED_QUIET]);
+                check({"late twin with ", twin_title(marked_error), ": quiet lane 4 with payload bit 0 on BC0 locks at alignment 11 and delivers its words"},
+                      twin_error_placed(MARKED_QUIET, marked_error) && value[19:16] == 4'(TRUE_ALIGNMENT)
+                      && value[23:20] == 4'(expected_arrival[MARKED_QUIET]) && lane_data_errors[MARKED_QUIET] == 0);
+            end
             finish();
         end
 

@@ -4,7 +4,7 @@
 module tb_word_checks;
 
     localparam real    UI = 25000.0 / 12.0;
-    localparam integer ORBIT = 1000;
+    parameter  integer ORBIT = 1000;
     localparam integer LANES = 30;
     localparam integer FAST = 29;
     localparam integer DWELL = 4;
@@ -33,6 +33,7 @@ module tb_word_checks;
     real    right_phase_ps = 700.0;
     integer host_read_slot [0:LANES-1];
     bit     plant;
+    bit     stuck_only;
     integer plant_offset;
 
     // DEVICE UNDER TEST
@@ -139,25 +140,76 @@ module tb_word_checks;
         return mixed[25:16] ^ mixed[9:0];
     endfunction
 
-    // Flips that fail a word
-    function automatic bit fails(logic [11:0] flip);
-        return flip[10] || ^flip;
-    endfunction
-
     logic [11:0] flips [0:LANES-1][longint];
 
     function automatic logic [11:0] flip_of(int lane, longint n);
         return flips[lane].exists(n) ? flips[lane][n] : 12'd0;
     endfunction
 
-    // The planted run expects every word as it was sent before the flips.
-    function automatic logic [9:0] expected_of(int lane, longint n);
-        logic [11:0] flip;
-        flip = plant ? 12'd0 : flip_of(lane, n);
-        if (fails(flip))
-            return 10'd0;
-        return payload_of(lane, crossing_of(n)) ^ flip[9:0];
+    // Odd lanes start their frame toggle at 1, so lanes of both phases meet each stuck level at crossing 0.
+    function automatic logic frame_of(int lane, longint n);
+        return n[0] ^ lane[0];
     endfunction
+
+    // Spans of words sent as all ones or all zeros
+    typedef struct {
+        longint first;
+        longint last;
+        logic   level;
+    } stuck_span;
+
+    stuck_span stuck [0:LANES-1][$];
+
+    function automatic logic [11:0] sent_word(int lane, longint n);
+        foreach (stuck[lane][i])
+            if (n >= stuck[lane][i].first && n <= stuck[lane][i].last)
+                return {12{stuck[lane][i].level}};
+        return link_word(payload_of(lane, crossing_of(n)), frame_of(lane, n), crossing_of(n) == 0) ^ flip_of(lane, n);
+    endfunction
+
+    // Own checks of a locked lane: the frame bit against the toggle phase, a marker at crossing 0 and nowhere else.
+    function automatic bit frame_wrong(int lane, longint n);
+        logic [11:0] word;
+        word = sent_word(lane, n);
+        return word[10] != frame_of(lane, n);
+    endfunction
+
+    function automatic bit marker_wrong(int lane, longint n);
+        return (^sent_word(lane, n) == 1'b0) != (crossing_of(n) == 0);
+    endfunction
+
+    function automatic bit own_fails(int lane, longint n);
+        return frame_wrong(lane, n) || marker_wrong(lane, n);
+    endfunction
+
+    // A word also fails when the two words before it failed their own checks.
+    function automatic bit word_fails(int lane, longint n);
+        return own_fails(lane, n) || (own_fails(lane, n - 1) && own_fails(lane, n - 2));
+    endfunction
+
+    // The planted run expects every word as it was sent before the flips and stuck spans.
+    function automatic logic [9:0] expected_of(int lane, longint n);
+        logic [11:0] word;
+        if (plant)
+            return payload_of(lane, crossing_of(n));
+        if (word_fails(lane, n))
+            return 10'd0;
+        word = sent_word(lane, n);
+        return word[9:0];
+    endfunction
+
+    // Own-check failures and failing words of words first to last
+    task automatic model_counts(input int lane, input longint first, input longint last,
+                                output int frame, output int parity, output int words);
+        frame = 0;
+        parity = 0;
+        words = 0;
+        for (longint n = first; n <= last; n++) begin
+            frame += int'(frame_wrong(lane, n));
+            parity += int'(marker_wrong(lane, n));
+            words += int'(word_fails(lane, n));
+        end
+    endtask
 
     // SERIAL DRIVERS
     logic pad [0:LANES-1];
@@ -175,7 +227,7 @@ module tb_word_checks;
     task automatic drive_lane(int lane);
         logic [11:0] word;
         for (longint n = 0; ; n++) begin
-            word = link_word(payload_of(lane, crossing_of(n)), n[0], crossing_of(n) == 0) ^ flip_of(lane, n);
+            word = sent_word(lane, n);
             for (int j = 0; j < 12; j++) begin
                 longint t;
                 t = longint'((12.0 * n + j) * UI + offset_ps[lane] + 0.5);
@@ -199,6 +251,7 @@ module tb_word_checks;
     integer      early_zeros [0:LANES-1];
     integer      search_zeros [0:LANES-1];
     integer      passing_flips [0:LANES-1];
+    integer      chain_zeros [0:LANES-1];
     integer      dropped_commands = 0;
     integer      compared_crossings = 0;
 
@@ -207,15 +260,17 @@ module tb_word_checks;
         logic [11:0] flip;
         expected = gate ? expected_of(lane, n) : 10'd0;
         flip = flip_of(lane, n);
-        if (seen != expected)
+        if (seen != expected) begin
             lane_errors[lane]++;
-        else if (gate && !plant && flip != 12'd0) begin
-            if (fails(flip) && early)
+        end else if (gate && !plant && word_fails(lane, n)) begin
+            if (early)
                 early_zeros[lane]++;
-            else if (fails(flip))
-                search_zeros[lane]++;
             else
-                passing_flips[lane]++;
+                search_zeros[lane]++;
+            if (!own_fails(lane, n))
+                chain_zeros[lane]++;
+        end else if (gate && !plant && flip != 12'd0) begin
+            passing_flips[lane]++;
         end
     endtask
 
@@ -257,7 +312,7 @@ module tb_word_checks;
             longint n;
             bit failing;
             n = absolute_of(crossing_of(longint'(reference_crossing) + 1), grid_crossing);
-            failing = fails(flip_of(FAST, n));
+            failing = word_fails(FAST, n);
             if (fast_command_word != expected_of(FAST, n) || fast_command_failed != (failing && !plant))
                 lane_errors[FAST]++;
             if (fast_command_failed)
@@ -303,6 +358,32 @@ module tb_word_checks;
         end
         if (!fast_command_past_limit && flag_before && flag_fall_cycle < 0)
             flag_fall_cycle = cycle;
+    end
+
+    // CAPTURE WATCH
+    // Runs of captures with the failed flag set, from each lane's capture of its read slot, and the captures
+    // in them with a nonzero payload.
+    bit capture_watch [0:LANES-1];
+    int failed_run [0:LANES-1];
+    int failed_runs [0:LANES-1][$];
+    int failed_nonzero [0:LANES-1];
+
+    for (genvar k = 0; k < LANES; k++) begin : captures
+        logic captured = 1'b0;
+
+        always @(posedge core_clock) begin
+            captured <= receivers.lanes[k].receiver.capture_event;
+            if (captured && capture_watch[k]) begin
+                if (receivers.captured_failed[k]) begin
+                    failed_run[k]++;
+                    if (receivers.captured_payload[10 * k +: 10] != 10'd0)
+                        failed_nonzero[k]++;
+                end else if (failed_run[k] != 0) begin
+                    failed_runs[k].push_back(failed_run[k]);
+                    failed_run[k] = 0;
+                end
+            end
+        end
     end
 
     // REGISTER ACCESS
@@ -433,12 +514,16 @@ module tb_word_checks;
     // the limit and at most 36 UI later, the right side's 15 UI into the fabric, 4 UI to the store, three
     // cycles and one of sampling.
     // A resync, when asked for, comes while the lanes sweep and takes every other lane out until its next BC0.
-    task automatic trip_lanes(input string title, input int lanes[$], input int resync_after, output bit returned);
+    // A chained trip starts with two failing words in a row, so the word after them fails as well and the
+    // limit passes with eight words that failed their own checks.
+    task automatic trip_lanes(input string title, input int lanes[$], input int resync_after, output bit returned,
+                              input bit chained = 1'b0);
         lane_view opening [int];
         lane_view closing [int];
         int       lowest [int];
         int       errors_before;
         longint   first;
+        longint   last_failing;
         longint   tripping;
         bit       masked = 1'b1;
         bit       counted = 1'b1;
@@ -449,19 +534,25 @@ module tb_word_checks;
             view_lane(lanes[i], opening[lanes[i]]);
         errors_before = errors_of(lanes);
         first = next_orbit_at(100);
-        tripping = first + SPACING * LIMIT + 4 * plant_offset;
+        last_failing = first + SPACING * (chained ? LIMIT - 2 : LIMIT);
+        tripping = last_failing + 4 * plant_offset;
         returned = 1'b1;
         foreach (lanes[i]) begin
-            fail_words(lanes[i], first, LIMIT + 1, SPACING);
+            if (chained) begin
+                fail_words(lanes[i], first, 2, 1);
+                fail_words(lanes[i], first + SPACING, LIMIT - 2, SPACING);
+            end else begin
+                fail_words(lanes[i], first, LIMIT + 1, SPACING);
+            end
             rest[lanes[i]] = 1'b0;
             lowest[lanes[i]] = 128;
             arm(lanes[i]);
         end
 
-        wait_until_crossing(first + SPACING * LIMIT);
+        wait_until_crossing(last_failing);
         must_active = must_active & rest;
         masked = errors_of(lanes) == errors_before;
-        wait_until_crossing(first + SPACING * LIMIT + 8);
+        wait_until_crossing(last_failing + 8);
         foreach (lanes[i]) begin
             real late;
             late = fall_ps[lanes[i]] - word_end_ps(lanes[i], tripping);
@@ -522,6 +613,82 @@ module tb_word_checks;
         check({title, ": back at its fixed latency without a host write"}, returned);
     endtask
 
+    // STUCK INPUT
+    // Lanes 12 and 26 start their frame toggle at 0, lanes 13, 25 and 29 at 1, so with an even orbit each
+    // stuck level meets both phases at crossing 0, and with an odd one both phases come in turn. The input is
+    // held from a word boundary in the middle of an orbit for three orbits. LANE_ERROR_LIMIT 4095 keeps the
+    // data lanes in, RUN keeps lane 29 in, and both return to their values after the next BC0, because
+    // the orbit of the release has passed any smaller limit.
+    task automatic stuck_input(input logic level);
+        int       lanes[$] = '{12, 13, 25, 26, FAST};
+        lane_view opening [int];
+        lane_view closing [int];
+        string    level_name;
+        string    title;
+        longint   first;
+        longint   last;
+        int       errors_before;
+        bit       none = 1'b1;
+        bit       counted = 1'b1;
+        bit       again = 1'b1;
+
+        level_name = level ? "high" : "low";
+        title = $sformatf("input held %s for three orbits of %0d", level_name, ORBIT);
+        @(negedge core_clock);
+        lane_error_limit = 12'd4095;
+        run = 1'b1;
+        foreach (lanes[i])
+            view_lane(lanes[i], opening[lanes[i]]);
+        errors_before = errors_of(lanes);
+        first = next_orbit_at(ORBIT / 2);
+        last = first + 3 * ORBIT - 1;
+        foreach (lanes[i]) begin
+            stuck[lanes[i]].push_back('{first, last, level});
+            failed_runs[lanes[i]].delete();
+            failed_run[lanes[i]] = 0;
+            failed_nonzero[lanes[i]] = 0;
+            capture_watch[lanes[i]] = 1'b1;
+        end
+
+        wait_until_crossing(last + 2 + SEARCH_DELAY + COUNTER_CROSSINGS);
+        foreach (lanes[i]) begin
+            int k;
+            int frame;
+            int parity;
+            int words;
+            string runs;
+            k = lanes[i];
+            capture_watch[k] = 1'b0;
+            view_lane(k, closing[k]);
+            model_counts(k, first, last + 1, frame, parity, words);
+            runs = "";
+            foreach (failed_runs[k][j])
+                runs = {runs, $sformatf(" %0d", failed_runs[k][j])};
+            $display("     lane %0d failed capture runs of%s words, %0d with a payload, frame %0d of %0d, parity %0d of %0d, failing words %0d of %0d, lock losses %0d, trips %0d",
+                     k, runs, failed_nonzero[k], closing[k].frame_errors - opening[k].frame_errors, frame,
+                     closing[k].parity_errors - opening[k].parity_errors, parity,
+                     closing[k].word_errors - opening[k].word_errors, words,
+                     closing[k].lock_losses - opening[k].lock_losses, closing[k].limit_trips - opening[k].limit_trips);
+            none = none && failed_runs[k].size() == 1 && failed_nonzero[k] == 0;
+            again = again && failed_runs[k].size() == 1 && failed_runs[k][0] == 3 * ORBIT + 1 + plant_offset
+                    && lane_locked[k];
+            counted = counted && words == 3 * ORBIT + 1
+                      && counted_as(opening[k], closing[k], frame + plant_offset, parity, words, 0);
+        end
+        $display("     data errors %0d", errors_of(lanes) - errors_before);
+        none = none && errors_of(lanes) == errors_before;
+
+        wait_until_crossing(next_orbit_at(20));
+        wait_crossings(100);
+        again = again && errors_of(lanes) == errors_before;
+        @(negedge core_clock);
+        lane_error_limit = 12'(LIMIT);
+        run = 1'b0;
+        check({title, ": nothing delivered at either tap or decoded, every captured word zero and failed, crossing 0 included"}, none);
+        check({title, ": every word and the first after release counted as failing, frame and parity by the own checks, no lock loss"}, counted);
+        check({title, ": lane stays locked and delivers again from the second word after release"}, again);
+    endtask
+
     // SEQUENCE
     initial begin : steps
         bit       reached;
@@ -530,13 +697,16 @@ module tb_word_checks;
         lane_view closing [int];
 
         plant = $test$plusargs("plant");
+        stuck_only = $test$plusargs("stuck_only");
         plant_offset = plant ? 1 : 0;
         for (int k = 0; k < LANES; k++) begin
             lane_errors[k] = 0;
             early_zeros[k] = 0;
             search_zeros[k] = 0;
             passing_flips[k] = 0;
+            chain_zeros[k] = 0;
             watching[k] = 1'b0;
+            capture_watch[k] = 1'b0;
         end
 
         // LANE TIMING
@@ -575,6 +745,13 @@ module tb_word_checks;
         must_active = 30'h3FFFFFFF;
         checking = 1'b1;
         wait_crossings(20);
+
+        // The run with an odd orbit holds the stuck inputs alone.
+        if (stuck_only) begin
+            stuck_input(1'b1);
+            stuck_input(1'b0);
+            finish();
+        end
 
         // FRAME PHASE
         // Frame alone, frame with parity
@@ -674,23 +851,87 @@ module tb_word_checks;
             check("frame bit flipped before BC0 in two orbits: two frame, parity and failing words each, no lock loss", counted);
         end
 
+        // CHAIN OF FAILING WORDS
+        // Lanes 9 and 27 fail two words in a row and, a hundred words on, three. Lanes 11 and 28 fail a word, pass
+        // one and fail the next. Lanes 5 and 24 fail the last two words of the orbit, so their BC0 word follows
+        // two failing words while its own marker is good.
+        begin : chain
+            int     runs[$] = '{9, 27};
+            int     single[$] = '{11, 28};
+            int     marker[$] = '{5, 24};
+            int     lanes[$] = '{9, 27, 11, 28, 5, 24};
+            longint first;
+            longint before_marker;
+            bit     chained = 1'b1;
+            bit     runs_counted = 1'b1;
+            bit     apart = 1'b1;
+            bit     marker_kept = 1'b1;
+            foreach (lanes[i])
+                view_lane(lanes[i], opening[lanes[i]]);
+            first = next_orbit_at(100);
+            before_marker = first + ORBIT - 102;
+            foreach (runs[i]) begin
+                flips[runs[i]][first] = FRAME_PARITY_FLIP;
+                flips[runs[i]][first + 1] = PAYLOAD_FLIP;
+                flips[runs[i]][first + 100] = PAYLOAD_FLIP;
+                flips[runs[i]][first + 101] = FRAME_PARITY_FLIP;
+                flips[runs[i]][first + 102] = PAYLOAD_FLIP;
+            end
+            foreach (single[i]) begin
+                flips[single[i]][first] = FRAME_PARITY_FLIP;
+                flips[single[i]][first + 2] = FRAME_PARITY_FLIP;
+            end
+            foreach (marker[i]) begin
+                flips[marker[i]][before_marker] = FRAME_PARITY_FLIP;
+                flips[marker[i]][before_marker + 1] = FRAME_PARITY_FLIP;
+            end
+            wait_until_crossing(before_marker + 4 + SEARCH_DELAY + COUNTER_CROSSINGS);
+            foreach (lanes[i]) begin
+                int k;
+                k = lanes[i];
+                view_lane(k, closing[k]);
+                $display("     lane %0d frame %0d, parity %0d, failing words %0d, lock losses %0d, chain words zeroed %0d, errors %0d, state %0d",
+                         k, closing[k].frame_errors - opening[k].frame_errors, closing[k].parity_errors - opening[k].parity_errors,
+                         closing[k].word_errors - opening[k].word_errors, closing[k].lock_losses - opening[k].lock_losses,
+                         chain_zeros[k], lane_errors[k], state_of(closing[k].status));
+            end
+            // Two frame and three marker errors, the two chained words and the five own failures
+            foreach (runs[i]) begin
+                chained = chained && lane_errors[runs[i]] == 0 && chain_zeros[runs[i]] != 0;
+                runs_counted = runs_counted && counted_as(opening[runs[i]], closing[runs[i]], 2, 3 + plant_offset, 7, 0);
+            end
+            foreach (single[i])
+                apart = apart && lane_errors[single[i]] == 0 && chain_zeros[single[i]] == 0
+                        && counted_as(opening[single[i]], closing[single[i]], 2, plant_offset, 2, 0);
+            foreach (marker[i])
+                marker_kept = marker_kept && lane_errors[marker[i]] == 0 && chain_zeros[marker[i]] != 0
+                              && lane_locked[marker[i]] && state_of(closing[marker[i]].status) == 4
+                              && counted_as(opening[marker[i]], closing[marker[i]], 2, plant_offset, 3, 0);
+            check("two successive failing words fail the third, three fail the fourth: delivered as zero, the word after delivered", chained);
+            check("failing-word chains: the chained word counts once in WORD_ERRORS, FRAME_ERRORS and PARITY_ERRORS take the own checks",
+                  runs_counted);
+            check("a failing word, a good one and a failing word: the good words delivered, two failing words counted", apart);
+            check("two failing words before BC0: BC0 word delivered as zero and counted, its marker good, no parity error or lock loss",
+                  marker_kept);
+        end
+
         // SPARSE ERRORS
-        // LIMIT failing words end one orbit and LIMIT start the next, which trips nothing because each lane
-        // counts from its own BC0.
+        // LIMIT failing words, every other word, end one orbit and LIMIT start the next, which trips nothing
+        // because each lane counts from its own BC0. The gaps keep every failing word from chaining.
         begin : sparse
             int     lanes[$] = '{6, 25};
             longint first;
             bit     kept = 1'b1;
             foreach (lanes[i])
                 view_lane(lanes[i], opening[lanes[i]]);
-            first = next_orbit_at(ORBIT - LIMIT);
+            first = next_orbit_at(ORBIT - 2 * LIMIT);
             foreach (lanes[i]) begin
-                fail_words(lanes[i], first, LIMIT, 1);
-                fail_words(lanes[i], first + LIMIT + 1, LIMIT, 1);
+                fail_words(lanes[i], first, LIMIT, 2);
+                fail_words(lanes[i], first + 2 * LIMIT + 1, LIMIT, 2);
                 for (int j = 1; j <= 4; j++)
-                    flips[lanes[i]][first + LIMIT + ORBIT + 200 * j] = FRAME_PARITY_FLIP;
+                    flips[lanes[i]][first + 2 * LIMIT + ORBIT + 200 * j] = FRAME_PARITY_FLIP;
             end
-            wait_until_crossing(first + LIMIT + ORBIT + 800 + SEARCH_DELAY + COUNTER_CROSSINGS);
+            wait_until_crossing(first + 2 * LIMIT + ORBIT + 800 + SEARCH_DELAY + COUNTER_CROSSINGS);
             foreach (lanes[i]) begin
                 int k;
                 k = lanes[i];
@@ -703,11 +944,16 @@ module tb_word_checks;
             check("sparse errors up to the limit in each orbit: lane stays active, only failing words zeroed", kept);
         end
 
+        // STUCK INPUTS
+        stuck_input(1'b1);
+        stuck_input(1'b0);
+
         // LIMIT TRIPS
         trip_lanes("front-end lane 3", '{3}, 0, returned);
         trip_lanes("neighbor lane 25", '{25}, 0, returned);
         trip_lanes("two lanes of each side at once, 14 and 16, 26 and 28", '{14, 16, 26, 28}, 0, returned);
         trip_lanes("one lane on each side, 10 and 24", '{10, 24}, 0, returned);
+        trip_lanes("front-end lane 12 past the limit with the word after a pair", '{12}, 0, returned, 1'b1);
 
         // FAST-COMMAND LANE
         // Dropped command words
@@ -814,10 +1060,10 @@ module tb_word_checks;
         end
 
         // LIMIT WRITE AND RELOCK AGAINST A TRIP
-        // Lanes 0 to 12 and 14 hold 20 failing words under a limit of 100 and lane 15 holds 5, when the limit
-        // drops to 10 in cycle t0. Lanes 0 to 11 are relocked in cycles t0 - 4 to t0 + 7, and lane 13, clean,
-        // in t0. Lanes 12 and 13 show when a trip and a relock take a lane out of lock, so one of lanes 0 to 11
-        // meets its trip in the same cycle.
+        // Lanes 0 to 12 and 14 hold 21 failing words, 20 in a row and the word after them, under a limit of 100,
+        // and lane 15 holds 5 failing words apart, when the limit drops to 10 in cycle t0. Lanes 0 to 11 are
+        // relocked in cycles t0 - 4 to t0 + 7, and lane 13, clean, in t0. Lanes 12 and 13 show when a trip and
+        // a relock take a lane out of lock, so one of lanes 0 to 11 meets its trip in the same cycle.
         begin : limit_write
             int     scan[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
             int     lanes[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
@@ -847,7 +1093,7 @@ module tb_word_checks;
             first = next_orbit_at(100);
             foreach (lanes[i])
                 if (lanes[i] != 13)
-                    fail_words(lanes[i], first, lanes[i] == 15 ? 5 : 20, 1);
+                    fail_words(lanes[i], first, lanes[i] == 15 ? 5 : 20, lanes[i] == 15 ? 2 : 1);
             wait_until_crossing(first + 30);
             foreach (lanes[i]) begin
                 arm(lanes[i]);
