@@ -250,6 +250,8 @@ module lane_receiver #(
     reg         check_marker;
     reg         check_frame;
     reg         check_frame_error;
+    reg         check_top;
+    reg         check_command;
     reg         frame_expected;
 
     always @(posedge clock) begin
@@ -257,6 +259,8 @@ module lane_receiver #(
         check_marker <= word_marker;
         check_frame <= word_frame;
         check_frame_error <= word_frame_error;
+        check_top <= word_payload[9];
+        check_command <= word_payload[0];
     end
 
     // ARRIVAL AND MARGIN
@@ -388,16 +392,29 @@ module lane_receiver #(
         alignment_clean <= !alignment_errors[alignment];
 
     // LATE TWIN
-    // A quiet lane aligned one bit late reads the true parity bit as a toggling frame bit, and when its BC0
-    // word has payload bit 0 set the false marker falls on the word before BC0, one orbit apart. The true
-    // alignment then stays clean beside it, so a lock whose alignment one bit earlier is clean as well is
-    // refused and the lane tries that alignment instead.
-    reg        earlier_clean;
+    // A lane aligned one bit late reads the true frame bit as its payload bit 9. When its BC0 word has odd
+    // payload parity and the other words even, as with the BC0 command alone, it passes a clean orbit. A lock
+    // is therefore refused unless payload bit 9 kept its value from one word to the next on at least eight
+    // words of the orbit, and the lane tries the alignment one bit earlier. Only the candidate's own words
+    // count, so errors on the true alignment do not let the late twin through. The fast-command lane also
+    // refuses a lock whose closing marker lacks the BC0 command, which its late twin reads from the word
+    // before BC0.
+    reg  [3:0] steady_words;
+    reg        previous_top;
 
     wire [3:0] alignment_earlier = alignment == 4'd0 ? 4'd11 : alignment - 4'd1;
+    wire       late_twin = !steady_words[3] || (FAST_COMMAND != 0 && !check_command);
 
-    always @(posedge clock)
-        earlier_clean <= !alignment_errors[alignment_earlier];
+    // Counted from the first marker of the attempt, up to eight
+    always @(posedge clock) begin
+        if (state != STATE_ACQUIRE || !found_marker || count_clear)
+            steady_words <= 4'd0;
+        else if (check_event && check_top == previous_top && !steady_words[3])
+            steady_words <= steady_words + 4'd1;
+
+        if (check_event)
+            previous_top <= check_top;
+    end
 
     always @(*) begin
         state_next = state;
@@ -483,7 +500,7 @@ module lane_receiver #(
             // One clean orbit between two markers
             STATE_ACQUIRE:
                 if (check_event) begin
-                    if (lock_complete && earlier_clean) begin
+                    if (lock_complete && late_twin) begin
                         count_clear = 1'b1;
                         alignment_retreat = 1'b1;
                         state_next = STATE_ALIGN;
@@ -691,9 +708,18 @@ module lane_receiver #(
     // Until lock the expected frame bit follows each checked word, so the lock takes it from its BC0 word. Once
     // locked it toggles with every word, so one flipped frame bit fails one word only. The result is stored with
     // the word.
-    wire word_failed = locked && (word_frame != frame_expected || word_marker != expected_marker);
+    // A word also fails when the two words before it failed their own checks. A stuck input is even on every
+    // word, so without this its word at position 0 passes whenever the toggle phase has the stuck level there.
+    reg  [1:0] wrong_before;
+
+    wire word_wrong = word_frame != frame_expected || word_marker != expected_marker;
+    wire word_failed = locked && (word_wrong || &wrong_before);
     wire check_failed = last_word[12];
     wire word_failing = word_checked && check_failed;
+
+    always @(posedge clock)
+        if (word_event)
+            wrong_before <= {wrong_before[0], locked && word_wrong};
 
     always @(posedge clock)
         if (check_event)
