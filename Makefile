@@ -55,7 +55,7 @@ unit-dup:
 	$(MAKE) -C rtl/trigger/tests/dup test BUILD=$(BUILD)/dup
 
 unit-lanes:
-	$(MAKE) -C rtl/lanes/tests test tap-faults ooc-check-test BUILD=$(BUILD)/lanes
+	$(MAKE) -C rtl/lanes/tests test tap-faults lock-time ooc-check-test BUILD=$(BUILD)/lanes
 
 unit-top:
 	mkdir -p $(BUILD)/top

@@ -15,7 +15,7 @@ BINARY := $(BUILD)/tb/Vtb_lanes
 CHECKS_BINARY := $(BUILD)/word_checks/Vtb_word_checks
 ODD_BINARY := $(BUILD)/word_checks_odd/Vtb_word_checks
 
-.PHONY: test lint plant word-checks word-check-faults tap-faults lock-time synth breakdown four-state ooc ooc-all ooc-check-test clean
+.PHONY: test lint plant word-checks word-check-faults tap-faults twin-faults lock-time synth breakdown four-state ooc ooc-all ooc-check-test clean
 
 # The second run moves lane 29 so that its last bit falls in grid unit interval 1, where alignment 0 is its
 # late twin, and ends after lock and a short data check. Three more runs of that table put frame and
@@ -69,7 +69,8 @@ lock-time: $(BINARY)
 	    | xargs -P 4 -I{} sh -c '$(LOCK_RUN) +orbit_phase={} > $(BUILD)/lock-time/phase-{}.log 2>&1'; \
 	status=0; \
 	rm -f $(BUILD)/lock-time/summary.txt; \
-	for log in $(BUILD)/lock-time/phase-*.log; do \
+	for phase in 0 $(LOCK_PHASES) $$longest $$(( (longest + 1) % 3564 )); do \
+	    log=$(BUILD)/lock-time/phase-$$phase.log; \
 	    grep -q "^PASS lane 29 in its late-twin phase locks at alignment 11 within 1 ms" $$log || status=1; \
 	    grep -q "^[0-9]* passed, 0 failed" $$log || status=1; \
 	    sed -n "s/^ *lane 29 locked [01], \([0-9.]*\) us after reset at orbit phase \([0-9]*\).*/phase \2: \1 us/p" $$log \
@@ -118,13 +119,16 @@ word-checks: $(CHECKS_BINARY) $(ODD_BINARY)
 	[ $$status -eq 0 ] && echo "every word check failed in the planted runs"; \
 	exit $$status
 
-# Three RTL faults, each planted alone in a copy of lane_receiver.v, which the word checks must catch.
-# The limit compare trips one word early, the newer stored word is captured without zeroing, and the
-# failing-word count never starts again at the lane's BC0.
-FAULTS := limit-compare zeroing orbit-count
+# Five RTL faults, each planted alone in a copy of lane_receiver.v, which the word checks must catch.
+# The limit compare trips one word early, the newer stored word is captured without zeroing, the
+# failing-word count never starts again at the lane's BC0, a word no longer fails after two failing
+# words, and a word fails after a single failing word.
+FAULTS := limit-compare zeroing orbit-count chain chain-single
 FAULT_limit-compare := s/wire over_limit = failures > limit;/wire over_limit = failures >= limit;/
 FAULT_zeroing := s/: check_failed ? 10'd0 : last_word\[9:0\];/: last_word[9:0];/
 FAULT_orbit-count := s/if (!locked || (word_checked \&\& expected_marker))/if (!locked)/
+FAULT_chain := s/wire word_failed = locked \&\& (word_wrong || \&wrong_before);/wire word_failed = locked \&\& word_wrong;/
+FAULT_chain-single := s/(word_wrong || \&wrong_before)/(word_wrong || |wrong_before)/
 
 word-check-faults: $(addprefix $(BUILD)/faults/,$(addsuffix .log,$(FAULTS)))
 
@@ -158,18 +162,45 @@ $(BUILD)/tap-faults/plain.log: $(BINARY)
 	@grep -qxF "PASS $(TAP_CHECK)" $(BUILD)/tap-faults/plain_run.log || { echo "plain run without the tap check"; exit 1; }
 	@grep -E "^(PASS|FAIL) |settled lane cycles" $(BUILD)/tap-faults/plain_run.log | sed "s/^/plain: /" | tee $@
 
-$(BUILD)/tap-faults/%.log: $(RTL) $(MODELS) $(BORDER) $(BENCH) lane_bench.svh lint.vlt
-	mkdir -p $(BUILD)/tap-faults/$*
-	sed "$(FAULT_$*)" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/tap-faults/$*/lane_receiver.v
-	! cmp -s $(ROOT)/rtl/lanes/lane_receiver.v $(BUILD)/tap-faults/$*/lane_receiver.v
+# A copy of the lane bench with one fault planted in lane_receiver.v
+.PRECIOUS: $(BUILD)/planted/%/Vtb_lanes
+
+$(BUILD)/planted/%/Vtb_lanes: $(RTL) $(MODELS) $(BORDER) $(BENCH) lane_bench.svh lint.vlt
+	mkdir -p $(BUILD)/planted/$*
+	sed "$(FAULT_$*)" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/planted/$*/lane_receiver.v
+	! cmp -s $(ROOT)/rtl/lanes/lane_receiver.v $(BUILD)/planted/$*/lane_receiver.v
 	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module tb_lanes -Mdir $(BUILD)/tap-faults/$* lint.vlt $(MODELS) \
-	    $(filter-out %/lane_receiver.v,$(RTL)) $(BUILD)/tap-faults/$*/lane_receiver.v $(BORDER) $(BENCH) > $(BUILD)/tap-faults/$*/build.log
-	@if $(BUILD)/tap-faults/$*/Vtb_lanes +lock_only +timing=$(CASES)/lane_timing.txt > $(BUILD)/tap-faults/$*/run.log 2>&1; then \
+	    --top-module tb_lanes -Mdir $(BUILD)/planted/$* lint.vlt $(MODELS) \
+	    $(filter-out %/lane_receiver.v,$(RTL)) $(BUILD)/planted/$*/lane_receiver.v $(BORDER) $(BENCH) > $(BUILD)/planted/$*/build.log
+
+$(BUILD)/tap-faults/%.log: $(BUILD)/planted/%/Vtb_lanes
+	mkdir -p $(BUILD)/tap-faults/$*
+	@if $(BUILD)/planted/$*/Vtb_lanes +lock_only +timing=$(CASES)/lane_timing.txt > $(BUILD)/tap-faults/$*/run.log 2>&1; then \
 	    echo "fault $* not caught"; exit 1; \
 	fi
 	@grep -qxF "FAIL $(TAP_CHECK)" $(BUILD)/tap-faults/$*/run.log || { echo "fault $* not caught by the tap check"; exit 1; }
 	@grep -E "^FAIL |delay line off its tap|settled lane cycles" $(BUILD)/tap-faults/$*/run.log | sed "s/^/$*: /" | tee $@
+
+# Two lock faults, each planted alone in a copy of lane_receiver.v, which a late-twin run must catch with
+# its own check. The fast-command lane no longer needs the BC0 command in its closing marker, and one
+# steady word of payload bit 9 lets a lock through instead of eight.
+TWIN_FAULTS := bc0-command steady-threshold
+FAULT_bc0-command := s/ || (FAST_COMMAND != 0 \&\& !check_command)//
+FAULT_steady-threshold := s/late_twin = !steady_words\[3\]/late_twin = steady_words == 4'd0/
+CATCH_bc0-command := twin-steady
+CATCH_steady-threshold := twin-dwell
+CHECK_bc0-command := late twin with eight frame and bit-9 errors in its attempt: lane 29 refuses it, locks at alignment 11 and decodes its commands
+CHECK_steady-threshold := late twin with one frame and bit-9 error in its attempt: quiet lane 4 with payload bit 0 on BC0 locks at alignment 11 and delivers its words
+
+twin-faults: $(addprefix $(BUILD)/twin-faults/,$(addsuffix .log,$(TWIN_FAULTS)))
+
+$(BUILD)/twin-faults/%.log: $(BUILD)/planted/%/Vtb_lanes
+	mkdir -p $(BUILD)/twin-faults/$*
+	@if $(BUILD)/planted/$*/Vtb_lanes +fast_twin $(TWIN_$(CATCH_$*)) +timing=$(TWIN_TIMING) > $(BUILD)/twin-faults/$*/run.log 2>&1; then \
+	    echo "fault $* not caught"; exit 1; \
+	fi
+	@grep -qxF "FAIL $(CHECK_$*)" $(BUILD)/twin-faults/$*/run.log || { echo "fault $* not caught by its late-twin check"; exit 1; }
+	@grep -E "^FAIL |late orbits" $(BUILD)/twin-faults/$*/run.log | sed "s/^/$*: /" | tee $@
 
 lint:
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v \

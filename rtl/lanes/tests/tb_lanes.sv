@@ -659,14 +659,15 @@ module tb_lanes;
     // The word after next is flipped, because the driver may already hold the next one.
     task automatic plant_twin_errors(input int lane, input string where);
         longint n;
+        longint first;
         if (where != "attempt" && where != "dwell" && where != "three" && (where != "steady" || lane != FAST))
             $fatal(1, "no late-twin error '%s' for lane %0d", where, lane);
         if (where == "dwell") begin
             do
                 @(posedge core_clock);
             while (twin_state[lane] != 3'd2 || twin_step[lane] != 2'd1);
-            n = word_now(lane) + 2;
-            flip_idle(lane, n);
+            first = word_now(lane) + 2;
+            flip_idle(lane, first);
             do
                 @(posedge core_clock);
             while (twin_state[lane] != 3'd3);
@@ -677,13 +678,14 @@ module tb_lanes;
             while (twin_state[lane] != 3'd3 || twin_alignment[lane] != 4'd0 || !twin_found[lane]);
             n = word_now(lane) + 2;
             twin_orbits_before[lane] = late_orbits[lane];
+            first = n + (where == "attempt" ? 1000 : 300);
             if (where == "attempt")
-                flip_idle(lane, n + 1000);
+                flip_idle(lane, first);
             else
                 for (int j = 0; j < (where == "steady" ? 8 : 3); j++)
-                    flip_idle(lane, n + 300 + 400 * j);
+                    flip_idle(lane, first + 400 * j);
         end
-        $display("     lane %0d late-twin error (%s) from crossing %0d", lane, where, crossing_of(n));
+        $display("     lane %0d late-twin error (%s) from crossing %0d", lane, where, crossing_of(first));
         twin_planted[lane] = 1'b1;
     endtask
 
