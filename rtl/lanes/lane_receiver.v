@@ -382,11 +382,18 @@ module lane_receiver #(
     reg       rescan;
 
     // ALIGNMENT CHOICE
-    // The clean flag of the present alignment is registered, so the choice waits one cycle after the lane
-    // enters the choice and after every advance.
+    // A change of alignment is registered as a command and applied one cycle later, which keeps the lock
+    // control out of the alignment's reset and enable. The clean flag of the present alignment is registered
+    // as well, so the choice waits two cycles after every advance and one after the lane enters the choice.
+    localparam [1:0] ALIGNMENT_HOLD    = 2'd0;
+    localparam [1:0] ALIGNMENT_CLEAR   = 2'd1;
+    localparam [1:0] ALIGNMENT_RETREAT = 2'd2;
+    localparam [1:0] ALIGNMENT_ADVANCE = 2'd3;
+
     reg  [3:0] tries;
     reg        alignment_clean;
     reg        choose_wait;
+    reg  [1:0] alignment_command;
 
     always @(posedge clock)
         alignment_clean <= !alignment_errors[alignment];
@@ -578,6 +585,7 @@ module lane_receiver #(
             tap_down <= 1'b0;
             tap_ready <= 1'b0;
             alignment <= 4'd0;
+            alignment_command <= ALIGNMENT_HOLD;
             found_marker <= 1'b0;
         end else begin
             state <= state_next;
@@ -603,7 +611,7 @@ module lane_receiver #(
             else if (tries_step)
                 tries <= tries + 4'd1;
 
-            choose_wait <= step != STEP_CHOOSE || alignment_advance;
+            choose_wait <= step != STEP_CHOOSE || alignment_advance || alignment_command == ALIGNMENT_ADVANCE;
 
             // Cleared from the present step rather than the next one, which keeps the word checks of
             // the lock attempt out of this path. The mark is only ever set in the settle step.
@@ -631,12 +639,16 @@ module lane_receiver #(
                 default: ;
             endcase
 
-            if (alignment_clear)
-                alignment <= 4'd0;
-            else if (alignment_retreat)
-                alignment <= alignment_earlier;
-            else if (alignment_advance)
-                alignment <= alignment == 4'd11 ? 4'd0 : alignment + 4'd1;
+            alignment_command <= alignment_clear ? ALIGNMENT_CLEAR
+                               : alignment_retreat ? ALIGNMENT_RETREAT
+                               : alignment_advance ? ALIGNMENT_ADVANCE : ALIGNMENT_HOLD;
+
+            case (alignment_command)
+                ALIGNMENT_CLEAR:   alignment <= 4'd0;
+                ALIGNMENT_RETREAT: alignment <= alignment_earlier;
+                ALIGNMENT_ADVANCE: alignment <= alignment == 4'd11 ? 4'd0 : alignment + 4'd1;
+                default: ;
+            endcase
 
             if (!counting || count_clear)
                 found_marker <= found_set;
