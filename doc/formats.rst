@@ -107,11 +107,11 @@ Bit Command                Action
 Lock rule
 ~~~~~~~~~
 
-A lane declares word lock only after one full orbit with no frame or parity error and two BC0 markers exactly one orbit apart, while the alignment one bit earlier has shown a frame error or two markers in a row since the dwell before the attempt. When that earlier alignment stayed clean, the lane tries it instead, because a lane aligned one bit late passes the orbit whenever its BC0 word carries payload bit 0. Once locked, a lane judges its markers by parity alone. A missing or misplaced BC0 marker counts as one parity error and does not unlock the lane on its own. A marker that is misplaced in two successive orbits does unlock it, because the lane has then moved by whole crossings. The lane is masked, relocks, and takes a new deskew offset from BC0.
+A lane declares word lock only after one full orbit with no frame or parity error and two BC0 markers exactly one orbit apart, in which payload bit 9 kept its value from one word to the next on at least eight words. The fast-command lane also needs the BC0 command in the closing marker. A lock that fails either condition is refused and the lane tries the alignment one bit earlier, because a lane aligned one bit late reads the toggling frame bit as payload bit 9 and passes the orbit whenever its BC0 word carries payload bit 0. Once locked, a lane judges its markers by parity alone. A missing or misplaced BC0 marker counts as one parity error and does not unlock the lane on its own. A marker that is misplaced in two successive orbits does unlock it, because the lane has then moved by whole crossings. The lane is masked, relocks, and takes a new deskew offset from BC0.
 
 A lane that is not locked, is masked by the host, or has an arrival margin error delivers zero pads.
 
-Once locked, a lane checks the frame bit of every word against a toggle phase taken at lock, and the marker against its expected position. A word that fails either check is delivered as zero pads, and a failing fast-command word decodes no command. A lane with more than LANE_ERROR_LIMIT failing words in one of its orbits is masked, counts the trip and a lock loss, sweeps its eye again and relocks. The fast-command lane does not trip while RUN is one.
+Once locked, a lane checks the frame bit of every word against a toggle phase taken at lock, and the marker against its expected position. A word that fails either check, or whose two predecessors both failed them, is delivered as zero pads, and a failing fast-command word decodes no command. A lane with more than LANE_ERROR_LIMIT failing words in one of its orbits is masked, counts the trip and a lock loss, sweeps its eye again and relocks. The fast-command lane does not trip while RUN is one.
 
 Crossing grid and read points
 -----------------------------

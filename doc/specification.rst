@@ -20,7 +20,14 @@ Every lane carries one 12-bit word per crossing with ten payload bits, a frame b
 
 A lane declares word lock by the rule in Data formats, section "Lock rule". The rule needs a full orbit and two BC0 markers because a quiet lane (all pads zero) also passes the frame and parity checks when it is aligned one bit late. The true parity bit is then read as a frame bit that still toggles, and parity still holds on every crossing except around BC0. A short lock rule would accept that alignment, and a phantom pad would fire on every other crossing. Around a quiet BC0 word the late alignment shows frame errors, so a clean orbit with two markers one orbit apart rejects it.
 
-A BC0 word with payload bit 0 set, as the fast-command lane's BC0 command always is, hides those errors. The late alignment then sees its marker on the word before BC0, one orbit apart, and passes the orbit. The true alignment, one bit earlier, passes as well. A lane therefore refuses a lock whose alignment one bit earlier has stayed free of frame errors and double markers since the dwell before the attempt, and tries that earlier alignment. The true alignment's earlier neighbor reads payload bit 9 as its frame bit, which would have to toggle on every crossing to pass.
+A BC0 word with odd payload parity among words with even payload parity hides those errors, and the fast-command lane's BC0 word, which carries the BC0 command alone, is such a word. The late alignment then passes the orbit with its marker on the word before BC0. It reads the true frame bit as its payload bit 9, which therefore toggles on every word. A lane refuses a lock whose payload bit 9 kept its value from one word to the next on fewer than eight words of the orbit, and tries the alignment one bit earlier. The fast-command lane also refuses a lock whose closing marker lacks the BC0 command. The late alignment reads that word's payload bit 0 from payload bit 1 of the word before BC0, which is RESYNC.
+
+Both refusals look only at the candidate's own words, so errors on the true alignment do not decide them.
+
+* A data lane locks late only when errors flip the true frame bit on at least eight words of the attempt's orbit, each together with a second bit that keeps the late alignment's parity.
+* The fast-command lane locks late only when its late alignment reads RESYNC on the word before the closing BC0 and the frame-bit errors above occur as well.
+* A lane whose payload bit 9 toggles on every crossing of an orbit is refused at its true alignment. It tries the alignment one bit earlier, which reads that bit as its frame bit, and comes back when that attempt fails.
+* In the refused case the lane locks two attempts after its sweep. With the default EYE_DWELL of 64 and an orbit of 3,564 the fast-command lane is locked within 0.98 ms of the core leaving reset.
 
 After lock the lane keeps its own orbit position and checks every word against it.
 
@@ -36,13 +43,14 @@ A lane delivers zero pads while it is unlocked, masked in LANE_MASK, flagged wit
 Failing words
 ~~~~~~~~~~~~~
 
-A locked lane checks every word it stores. A word fails when its frame bit differs from the toggle phase or its marker disagrees with the marker expected at its position. A failing word is delivered as zero pads for its crossing, at both deskew taps, and a failing fast-command word decodes no command. The check and the zeroing sit in the lane's capture stage, which writes the word's flag beside it and clears the payload on its way into the deskew buffer, so no latency cycle is added. The model zeroes the same words, and the testbench still compares crossing by crossing.
+A locked lane checks every word it stores. A word fails when its frame bit differs from the toggle phase or its marker disagrees with the marker expected at its position. It also fails when the two words before it both failed these checks of their own. A stuck input sends the same word every crossing, with even parity, so it shows a marker everywhere and its frame bit matches the toggle phase on every second word. Its word at position 0 would then pass whenever the toggle phase has the stuck level there, and a stuck-high word would deliver ten fired pads or decode every fast command. With the rule every word of a stuck lane fails, whatever LANE_ERROR_LIMIT and RUN are, and the lane delivers again from the second word after its input returns. A failing word is delivered as zero pads for its crossing, at both deskew taps, and a failing fast-command word decodes no command. The check and the zeroing sit in the lane's capture stage, which writes the word's flag beside it and clears the payload on its way into the deskew buffer, so no latency cycle is added. The model zeroes the same words, and the testbench still compares crossing by crossing.
 
 Each failing word is counted once in WORD_ERRORS(k), whatever number of checks it fails. FRAME_ERRORS(k) and PARITY_ERRORS(k) count the checks as before.
 
 * A flipped payload or parity bit fails one word and counts one parity error.
 * A flipped frame bit also breaks the parity, so it fails one word and counts one frame error and one parity error.
 * Two flipped payload bits keep the parity and the frame bit, so the word passes with a wrong payload. The checks cannot see it.
+* Two successive words that fail their own checks also fail the word after them, whatever it carries. A single failing word never costs the next.
 
 Error limit
 ~~~~~~~~~~~

@@ -108,7 +108,7 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - From the interface budgets: a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
 - The lane bench's tap check compares each DELAYF model's tap with the lane's count and fails on a direction that reaches the delay line a cycle late or a dropped move. DIRECTION changing in the same cycle as MOVE passes every check, because the model takes DIRECTION after both registers are written, so that order rests on the RTL's one-cycle hold and the 4.15 ns crossing bound. The bench releases the core reset and the right side's reset together, so a gap between the right lanes' LOADN release and the lane's release is not run.
 - The fast-command lane is active for one core cycle when it locks with an arrival margin error, because its gate takes the registered margin flag, which rises one cycle after the lock. The bench's lane probe showed it once, on lane 29 in crowded_duplicates, and lane_receiver.v reads that way. A command word decoded in that cycle would act before the host calibrates the read slots and resyncs. Data lanes wait for their lag after lock and do not show it. We have not changed it in this release.
-- A lane refuses a lock one bit late only while the alignment one bit earlier stays free of frame errors and double markers from the dwell to the end of the attempt. A bit error on the true alignment in that time lets the late lock through until the next relock, and a lane whose payload bit 9 toggles on every crossing would make the true alignment look late. In the late-twin case the lane locks up to four orbits after its sweep instead of two.
+- A data lane still locks one bit late when errors flip the true frame bit, each together with a second bit, on eight words of the late attempt's orbit, and stays so until the next relock. The fast-command lane needs in addition a RESYNC on the word before the closing BC0. A lane whose payload bit 9 toggles on every crossing is refused at its true alignment and tries the alignment one bit earlier, and when that attempt fails without raising a clean-flag error it comes back and is refused again for as long as the bit keeps toggling. In the late-twin case the lane locks up to four orbits after its sweep instead of two.
 - The trigger path's out-of-context summary (rtl/trigger/tests/dup/ooc_summary.py) fails only when no seed meets 160 MHz, so its one met seed of three passes it, while the Ethernet port's and now the 30 lanes' summaries fail on any missed seed. `make ooc` fails in the release run through the Ethernet port.
 - In the board's netlist the lane receivers take 17,667 LUT-equivalents for 30 lanes against the customer's 6,000, 2,333 of them for the word checks, the error limit and the second sweep tracker (release 1.2), the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 8,956 against 4,400, for 58,916 in all against 52,700 (release run). None was cut to meet the estimate.
 - The netlist smoke test runs on a second synthesis with the bench's short PHY reset and start-up waits, so the board's own netlist and the full 10 ms and 20 ms counts are not simulated. The bench watches RUN in RTL runs only, so the run gate is checked to the cycle there. The netlist keeps the top-level name `run`, but the netlist runs do not follow it. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
