@@ -122,12 +122,21 @@ bool link_word_marks_bc0(uint16_t word)
 
 // WORD CHECKS OF A LOCKED LANE
 
-WordCheck check_locked_word(uint16_t word, bool expected_frame, bool expected_marker)
+WordCheck check_locked_word(uint16_t word, bool expected_frame, bool expected_marker, bool two_before_failed)
 {
     WordCheck check;
     check.frame_error = static_cast<bool>((word >> 10) & 1) != expected_frame;
     check.marker_error = link_word_marks_bc0(word) != expected_marker;
+    check.chained = two_before_failed;
     return check;
+}
+
+WordCheck WordHistory::check(uint16_t word, bool expected_frame, bool expected_marker)
+{
+    const WordCheck result = check_locked_word(word, expected_frame, expected_marker, previous_ && before_previous_);
+    before_previous_ = previous_;
+    previous_ = result.own_failed();
+    return result;
 }
 
 uint16_t delivered_payload(uint16_t word, const WordCheck& check)

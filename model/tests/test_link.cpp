@@ -92,6 +92,53 @@ TEST(locked_word_checks)
     CHECK(check_locked_word(link_word(0x001, false, false), false, true).marker_error);
 }
 
+TEST(two_failing_words_fail_the_third)
+{
+    // One flipped frame bit fails its own word alone.
+    WordHistory single;
+    int failed = 0;
+    for (int crossing = 1; crossing < 8; ++crossing) {
+        uint16_t word = link_word(0x0F0, false, crossing & 1);
+        if (crossing == 3) word ^= 0x400;
+        failed += single.check(word, crossing & 1, false).failed();
+    }
+    CHECK_EQUAL(failed, 1);
+
+    // Two successive words that fail their own checks make the third fail as well, not the fourth.
+    WordHistory pair;
+    const bool expected[6] = {false, true, true, true, false, false};
+    for (int crossing = 1; crossing < 7; ++crossing) {
+        uint16_t word = link_word(0x0F0, false, crossing & 1);
+        if (crossing == 2 || crossing == 3) word ^= 0x001;
+        const WordCheck check = pair.check(word, crossing & 1, false);
+        CHECK_EQUAL(check.failed(), expected[crossing - 1]);
+        CHECK_EQUAL(check.chained, crossing == 4);
+    }
+
+    // A stuck-high input passes its own checks at position 0 where the toggle phase is 1, and fails
+    // there by the chain, so nothing is delivered. It counts no parity error there.
+    WordHistory stuck;
+    const int orbit = 251;
+    int delivered = 0, own_passes = 0, parity_errors = 0, word_errors = 0;
+    for (int crossing = 100; crossing < 100 + 3 * orbit; ++crossing) {
+        const bool bc0 = crossing % orbit == 0;
+        const WordCheck check = stuck.check(0xFFF, crossing & 1, bc0);
+        delivered += delivered_payload(0xFFF, check) != 0;
+        own_passes += !check.own_failed();
+        parity_errors += parity_error(0xFFF, bc0);
+        word_errors += check.failed();
+    }
+    CHECK_EQUAL(delivered, 0);
+    CHECK_EQUAL(own_passes, 2);
+    CHECK_EQUAL(parity_errors, 3 * orbit - 3);
+    CHECK_EQUAL(word_errors, 3 * orbit);
+
+    // The lane works again from the second word after its input returns.
+    const uint16_t back[2] = {link_word(0x155, false, true), link_word(0x155, false, false)};
+    CHECK(stuck.check(back[0], true, false).chained);
+    CHECK_EQUAL(delivered_payload(back[1], stuck.check(back[1], false, false)), 0x155);
+}
+
 TEST(parity_error_rule)
 {
     // A BC0 word keeps its marker whatever its frame bit, also one equal to the word before's.

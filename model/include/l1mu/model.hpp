@@ -74,18 +74,32 @@ bool link_word_marks_bc0(uint16_t word);
 constexpr int default_error_limit = 2047;
 
 // A locked lane expects its frame bit to toggle from the value taken at lock, and a marker exactly at
-// position 0 of its own orbit count. A word that fails either check is delivered as zero payload.
+// position 0 of its own orbit count. A word also fails when the two words before it both failed
+// these own checks, so a stuck input fails every word. A failing word is delivered as zero payload
+// and counts once in WORD_ERRORS and toward the error limit.
 struct WordCheck {
     bool frame_error = false;
     bool marker_error = false;
-    bool failed() const { return frame_error || marker_error; }
+    bool chained = false;
+    bool own_failed() const { return frame_error || marker_error; }
+    bool failed() const { return own_failed() || chained; }
 };
 
-WordCheck check_locked_word(uint16_t word, bool expected_frame, bool expected_marker);
+WordCheck check_locked_word(uint16_t word, bool expected_frame, bool expected_marker, bool two_before_failed = false);
 uint16_t delivered_payload(uint16_t word, const WordCheck& check);
 
+// Own checks of the two words before, as the lane keeps them for the next word's check.
+class WordHistory {
+public:
+    WordCheck check(uint16_t word, bool expected_frame, bool expected_marker);
+
+private:
+    bool previous_ = false;
+    bool before_previous_ = false;
+};
+
 // PARITY_ERRORS counts a word whose marker disagrees with the marker expected at its position, whatever
-// the frame bits of the word and of the word before.
+// the frame bits of the word and of the words before.
 bool parity_error(uint16_t word, bool expected_marker);
 
 // Word read by a receiver whose lane arrives later by whole unit intervals: the low bits come from
