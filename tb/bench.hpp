@@ -98,6 +98,8 @@ struct LaneDriver {
     int shift = 0;                 // crossings added by lane_shift events
     bool stopped = false;
     bool in_latency_set = false;   // front-end lane that defines the latency start
+    int hold_level = 0;            // pin level of a hold that starts at a word boundary
+    int hold_words = 0;            // words of the hold not yet sent
     int level = 0;
     int64_t last_time = 0;
     std::deque<std::pair<int64_t, int>> pending;
@@ -136,6 +138,7 @@ public:
 
     std::vector<LaneDriver> lanes;
     std::map<std::pair<int, int>, uint16_t> flips;
+    std::map<std::pair<int, int>, uint16_t> held;   // words that a lane held at one level sent
     std::map<int, uint16_t> fast_commands;
     std::vector<int64_t> latency_start;     // per crossing, last bit of the latest front-end word
     std::vector<int64_t> fast_command_end;  // per crossing, last bit of the fast-command word

@@ -160,6 +160,15 @@ void bench_lane_action(int code, int lane, double value) try {
     report(error);
 }
 
+void bench_lane_hold(int lane, int level, int words) try {
+    if (words <= 0) throw std::runtime_error("a lane hold needs a number of words");
+    auto& driver = current->stimulus.lanes.at(lane);
+    driver.hold_level = level;
+    driver.hold_words = words;
+} catch (const std::exception& error) {
+    report(error);
+}
+
 int bench_fast_command(int bits) {
     auto& stimulus = current->stimulus;
     const int crossing = stimulus.first_ungenerated_word(bench::fast_command_lane) + 2;
@@ -250,6 +259,10 @@ long long bench_event_argument(int index, int position) {
         if ((event(index).action == "scenario" || event(index).action == "first_cycle") && position == 0) return 0;
         if (event(index).action == "phy_fault") return 0;
         if (event(index).action == "race_search_control" && position == 2) return 0;
+        if (event(index).action == "stop" && position == 1) {
+            if (text != "high" && text != "low") throw std::runtime_error("a lane hold needs high or low, not " + text);
+            return text == "high";
+        }
         auto named = registers.find(text);
         if (named != registers.end()) return named->second;
         if (bench::procedure_register(text) >= 0) return bench::procedure_register(text);

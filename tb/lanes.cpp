@@ -43,6 +43,23 @@ std::set<int> first_regime(const Stimulus& stimulus, int lane) {
     return {};
 }
 
+// Values that the chain rule may take for a word read on a regime: set when the two words before it
+// failed their own checks. A word before it that may read either way allows both values.
+std::vector<bool> chain_values(Stimulus& stimulus, int lane, int crossing, int reference) {
+    bool may = true, must = true;
+    for (int earlier = crossing - 1; earlier >= crossing - 2 && may; --earlier) {
+        if (earlier < 0) return {false};
+        bool certain = true;
+        const uint16_t word = stimulus.received(lane, earlier, reference, &certain);
+        const bool failed = l1mu::check_locked_word(word, earlier & 1, stimulus.position(earlier) == 0).own_failed();
+        may = may && (failed || !certain);
+        must = must && failed && certain;
+    }
+    if (!may) return {false};
+    if (must) return {true};
+    return {false, true};
+}
+
 }  // namespace
 
 // OBSERVATIONS
@@ -190,8 +207,10 @@ int64_t LaneTrack::active_read_after(int lane, int64_t time) const {
 bool LaneTrack::may_fail(Bench& bench, int lane) const {
     const auto& stimulus = bench.stimulus;
     if (stimulus.lanes.at(lane).regimes.size() > 1) return true;
-    const auto first = stimulus.flips.lower_bound({lane, INT32_MIN});
-    return first != stimulus.flips.end() && first->first.first == lane;
+    const auto flip = stimulus.flips.lower_bound({lane, INT32_MIN});
+    if (flip != stimulus.flips.end() && flip->first.first == lane) return true;
+    const auto hold = stimulus.held.lower_bound({lane, INT32_MIN});
+    return hold != stimulus.held.end() && hold->first.first == lane;
 }
 
 // Runs of equal reads hold their value between the end of their first read and the start of their
@@ -417,9 +436,11 @@ void LaneTrack::predict(Bench& bench, int lane) {
         const int whole = static_cast<int>(std::floor(regimes[1].total / 12.0));
         for (int crossing = std::max(1, regimes[1].first_slot - whole - 2); crossing <= last; ++crossing) candidates.insert(crossing);
     }
-    for (auto flip = stimulus.flips.lower_bound({lane, INT32_MIN}); flip != stimulus.flips.end() && flip->first.first == lane; ++flip)
-        for (int crossing : {flip->first.second, flip->first.second + 1})
-            if (crossing >= 1 && crossing <= last) candidates.insert(crossing);
+    // A flipped or held word, and the two after it, which may fail by the chain rule.
+    for (const auto* words : {&stimulus.flips, &stimulus.held})
+        for (auto word = words->lower_bound({lane, INT32_MIN}); word != words->end() && word->first.first == lane; ++word)
+            for (int crossing = word->first.second; crossing <= word->first.second + 2; ++crossing)
+                if (crossing >= 1 && crossing <= last) candidates.insert(crossing);
 
     // LANE_ERROR_LIMIT reaches the lanes within a few core cycles of its write.
     const int64_t limit_margin = 10 * std::llround(stimulus.nominal_period());
@@ -457,11 +478,15 @@ void LaneTrack::predict(Bench& bench, int lane) {
         for (int reference : state.references) {
             bool certain = true;
             const uint16_t word = stimulus.received(lane, crossing, reference, &certain);
-            const auto check = l1mu::check_locked_word(word, crossing & 1, position_zero);
-            const bool results[3] = {check.frame_error, l1mu::parity_error(word, position_zero), check.failed()};
-            for (int kind = 0; kind < 3; ++kind) {
-                all[kind] = all[kind] && certain && results[kind];
-                any[kind] = any[kind] || !certain || results[kind];
+            const auto own = l1mu::check_locked_word(word, crossing & 1, position_zero);
+            const auto chains = own.failed() || !certain ? std::vector<bool>{false} : chain_values(stimulus, lane, crossing, reference);
+            for (bool chained : chains) {
+                const auto check = l1mu::check_locked_word(word, crossing & 1, position_zero, chained);
+                const bool results[3] = {check.frame_error, l1mu::parity_error(word, position_zero), check.failed()};
+                for (int kind = 0; kind < 3; ++kind) {
+                    all[kind] = all[kind] && certain && results[kind];
+                    any[kind] = any[kind] || !certain || results[kind];
+                }
             }
         }
         if (state.references.empty()) all[0] = all[1] = all[2] = false;
@@ -657,8 +682,10 @@ LaneWords LaneTrack::words(Bench& bench, int lane, int crossing, bool early) {
         for (int reference : state.references) {
             bool certain = true;
             const uint16_t word = stimulus.received(lane, crossing, reference, &certain);
-            const auto check = l1mu::check_locked_word(word, crossing & 1, stimulus.position(crossing) == 0);
-            payloads.insert(l1mu::delivered_payload(word, check));
+            const bool frame = crossing & 1, marker = stimulus.position(crossing) == 0;
+            const auto own = l1mu::check_locked_word(word, frame, marker);
+            const auto chains = own.failed() ? std::vector<bool>{false} : chain_values(stimulus, lane, crossing, reference);
+            for (bool chained : chains) payloads.insert(l1mu::delivered_payload(word, l1mu::check_locked_word(word, frame, marker, chained)));
             result.unknown = result.unknown || !certain;
         }
     result.payloads.assign(payloads.begin(), payloads.end());

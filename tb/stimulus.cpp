@@ -199,6 +199,8 @@ uint16_t Stimulus::word(int lane, int crossing) {
     uint16_t result = encode(payload, crossing >= 0 && position(crossing) == 0, crossing & 1);
     auto flip = flips.find({lane, crossing});
     if (flip != flips.end()) result ^= flip->second;
+    auto hold = held.find({lane, crossing});
+    if (hold != held.end()) result = hold->second;
     return result;
 }
 
@@ -279,6 +281,15 @@ void Stimulus::generate_slot() {
                 inputs_[crossing].rx_payload[index] = 0;
             }
             continue;
+        }
+
+        // A hold drives its level through whole words on the lane's own timing, so it starts and
+        // ends at word boundaries. The model sees zero pads for the words the lane did not send.
+        if (lane.hold_words > 0 && crossing >= 0) {
+            held[{index, crossing}] = lane.hold_level ? 0xFFF : 0;
+            --lane.hold_words;
+            input(crossing);
+            inputs_[crossing].rx_payload[index] = 0;
         }
 
         // A step later by less than a crossing can carry the pin back over bits already driven, so

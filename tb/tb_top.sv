@@ -22,6 +22,7 @@ module tb_top;
     import "DPI-C" function int bench_apply(input longint now);
     import "DPI-C" function int bench_crossing(input longint now);
     import "DPI-C" function void bench_lane_action(input int code, input int lane, input real value);
+    import "DPI-C" function void bench_lane_hold(input int lane, input int level, input int words);
     import "DPI-C" function int bench_fast_command(input int bits);
     import "DPI-C" function void bench_accepts(input longint start, input longint finish, output int minimum, output int maximum);
     import "DPI-C" function void bench_clock_stop(input int crossings);
@@ -1123,7 +1124,9 @@ module tb_top;
             FLIP_BC0: bench_flip_bc0(int'(first), arguments > 1 ? int'(second) : 'h800, arguments > 2 ? int'(third) : 0,
                                      arguments > 3 ? int'(bench_event_argument(index, 3)) : 1);
             SHIFT, PHASE: bench_lane_action(code, int'(first), bench_event_real(index, 1));
-            STOP, START: bench_lane_action(code, int'(first), 0.0);
+            STOP: if (arguments > 1) bench_lane_hold(int'(first), int'(second), int'(third));
+                  else bench_lane_action(code, int'(first), 0.0);
+            START: bench_lane_action(code, int'(first), 0.0);
             RESYNC: if (arguments > 0) resync_at(int'(first)); else resync();
             HOST_RESYNC: if (arguments > 0) host_resync_at(int'(first)); else host_resync();
             MARKERS: bench_markers(int'(first), $time);

@@ -54,15 +54,16 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * Each lane sends word n at the edge of crossing n plus its skew, which is given in unit intervals and may include whole crossings. Front-end skews are drawn from 0 to 6 UI, neighbor lanes arrive 3 crossings plus 0 to 11 UI later, and the fast-command lane has a skew of 8.5 UI. Every bit edge gets up to 8 ps of uniform jitter.
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
-* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or a word at a fixed distance from it in successive orbits, or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
+* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or a word at a fixed distance from it in successive orbits, or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, a stopped lane, and a lane held high or low for a number of words. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
 * A drift moves a lane's bits one unit interval later from its next word, as a sampling point that drifts over the bit edge by more than the jitter reads one bit twice. A phase step of any size does the same for its own size. When a step carries the pin back over bits already driven, those bits are left out and the pin holds the bit before.
 * `clock_period` moves the crossing clock's nominal period to a new value, at once or linearly over a number of crossings, from the next crossing the stimulus builds or a given number of crossings later. Every lane follows, because a word's twelve bits divide its crossing.
-* Words that a stopped lane does not send are given to the generator's inputs as zero pads.
+* A stopped lane holds its pin low from the next crossing edge until it is started, and then relocks. A held lane keeps its timing and sends its level in every bit of a number of whole words from its next word boundary, 0xFFF or 0x000, and sends its words again from the word after.
+* Words that a stopped or held lane does not send are given to the generator's inputs as zero pads.
 * With `pattern_every = k`, every k-th crossing carries the pads of the next `pattern` line alone, in turn. A line holds groups `<seed> M1 <offsets> M2 <offsets> [M4 <offsets>] [M5 <offsets>]` split by `;`, with offsets from the seed's projection. M3 fires at the seed, and M4 and M5 at their projection unless the group names them. Offsets past our own pads go to the neighbor quadrants, so they reach us on the border lanes.
 
 ## Lane word checks
 
-A locked lane checks every word against the frame bit it expects, which toggles from the value taken at lock, and against a marker expected exactly at position 0 of its own orbit count. A failing word reaches the search, the border outputs, the rows and, on the fast-command lane, the command decode as zero. The bench therefore compares every crossing with the words that each lane reads, not with the words sent.
+A locked lane checks every word against the frame bit it expects, which toggles from the value taken at lock, and against a marker expected exactly at position 0 of its own orbit count. A word also fails when the two words before it both failed these own checks, so a stuck input fails every word, orbit position 0 included, and the lane delivers again from the second word after the input returns. A failing word reaches the search, the border outputs, the rows and, on the fast-command lane, the command decode as zero. The bench therefore compares every crossing with the words that each lane reads, not with the words sent.
 
 ### Words as a receiver reads them
 
@@ -73,7 +74,7 @@ The stimulus records each lane's regimes, the runs of slots in which it drives a
 * After a shift by whole crossings the lane reads the words of earlier crossings, and its markers arrive at the wrong count.
 * A sample within 0.05 unit intervals of a bit edge is not predictable with 8 ps of jitter. A compared crossing at which an active lane may deliver such a word fires `bench`, so a fractional phase step needs `compare 0` until the lane has relocked.
 
-Each word is then checked with the model's `check_locked_word`, with the frame bit of crossing n expected to be n mod 2 and the marker expected at orbit position 0, and `delivered_payload` gives the payload. PARITY_ERRORS follows the model's `parity_error`, which counts a marker that disagrees with the marker expected at the word's position.
+Each word is then checked with the model's `check_locked_word`, with the frame bit of crossing n expected to be n mod 2 and the marker expected at orbit position 0, and `delivered_payload` gives the payload. The chain rule takes the own checks of the two words before, read on the same regime. Where one of them may read either way, the word may pass or fail. PARITY_ERRORS follows the model's `parity_error`, which counts a marker that disagrees with the marker expected at the word's position, and FRAME_ERRORS the frame check alone, so both count the own checks. WORD_ERRORS and the error limit count the chained words as well.
 
 ### LANE_ACTIVE per lane
 
@@ -136,7 +137,7 @@ A crossing takes every state that its lanes may have, and every combination of t
 
 ### Predicted losses of lock
 
-For every lane with flips or more than one regime the bench follows the lane's count of failing words from each position 0, in the lane's state at the moment it checks each word. A lane passes the limit on the word that takes the count above LANE_ERROR_LIMIT, whose value follows the host's writes with a margin of ten crossings. The fast-command lane passes it without a trip while RUN is one. A marker missing at position 0 in two successive orbits is a lock loss by the marker rule. The lag mismatch rule is not predicted. A loss opens a window from the checked word until the design shows the lane active again, and the count restarts after it. Where the design has not been followed, the window runs to the first read that finds the lane active at least 12 crossings later.
+For every lane with flips, held words or more than one regime the bench follows the lane's count of failing words from each position 0, over each flipped or held word and the two after it, which the chain rule may fail, in the lane's state at the moment it checks each word. A lane passes the limit on the word that takes the count above LANE_ERROR_LIMIT, whose value follows the host's writes with a margin of ten crossings. The fast-command lane passes it without a trip while RUN is one. A marker missing at position 0 in two successive orbits is a lock loss by the marker rule. The lag mismatch rule is not predicted. A loss opens a window from the checked word until the design shows the lane active again, and the count restarts after it. Where the design has not been followed, the window runs to the first read that finds the lane active at least 12 crossings later.
 
 A locked lane checks its words whether it is active or not, so the counts follow LANE_LOCKED in the design, taken a crossing either side of the word's check. Least counts take words that fail under every regime the lane may be locked on, while it is certainly locked. Most counts take every word that may fail while the lane may be locked. A lane that is locked but inactive, late or masked, is bounded like any other. The timing unit counts a failing fast-command word only from an active lane, at the grid slot 2 that decodes it. Where the design has not been followed, LANE_ACTIVE stands for LANE_LOCKED. The counters then lie in the following ranges, with eight crossings of lane pipeline on both sides of the clear and the read.
 
@@ -477,7 +478,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | Event | Action |
 |---|---|
 | `flip <lane> <mask>`, `flip_bc0 <lane> <mask> [offset] [orbits]` | XOR the mask into the lane's next word, or its next BC0 word, or the word `offset` crossings from that BC0 (-1 is the last orbit position, just before BC0), in `orbits` successive orbits (1 by default) |
-| `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane>`, `start <lane>` | change a lane driver |
+| `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane> [<high or low> <words>]`, `start <lane>` | change a lane driver. `stop` with a level holds the lane at it for that many words from its next word boundary, and the lane sends again by itself (section "Stimulus") |
 | `clock_stop <crossings> [after]` | stop the crossing clock and every lane, at once or that many crossings later, so that the next event's access is in flight |
 | `resync [position]`, `host_resync [position]` | RESYNC on the fast-command lane, or by CORE_CONTROL bit 1, and wait until it is done, with a position so that it lands in the grid crossing at that orbit position (section "Resyncs at an orbit position") |
 | `markers <0 or 1>` | end or start a span in which every output word's frame bit, BC0 marker and crossing are checked without comparing payloads (section "Marker spans") |
