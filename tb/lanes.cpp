@@ -565,8 +565,15 @@ void LaneTrack::update(Bench& bench) {
         const int64_t resync_limit = (2LL * stimulus.orbit + 200) * period;
         if (lane != fast_command_lane)
             for (int64_t resync : bench.resync_times) {
-                const int64_t back = probe_ ? return_after(lane, resync - 20 * period, resync + 200 * period)
-                                            : active_read_after(lane, resync + 10 * period);
+                int64_t back = probe_ ? return_after(lane, resync - 20 * period, resync + 200 * period)
+                                      : active_read_after(lane, resync + 10 * period);
+                // A lane still out from an earlier loss may return just before the resync takes it
+                // out, as a short orbit lets it at the BC0 before. The window ends after that loss.
+                while (probe_ && back < resync + 200 * period) {
+                    const int64_t again = inactive_after(lane, back);
+                    if (again > resync + 200 * period) break;
+                    back = active_after(lane, again);
+                }
                 causes.push_back({resync - 20 * period, std::min<int64_t>(resync + resync_limit, back), false});
             }
         // The lanes take a core reset at the first core clock edge while it is asserted, which a

@@ -104,7 +104,7 @@ The windows follow the causes the bench knows, and the design's return to active
 | Cause | Window |
 |---|---|
 | power-up | up to the lane's first active level |
-| resync (not the fast-command lane) | from 20 crossings before the resync, with the loss within 200 crossings after it, until the lane is active again, at most two orbits and 200 crossings |
+| resync (not the fast-command lane) | from 20 crossings before the resync, with the loss within 200 crossings after it, until the lane is active again, at most two orbits and 200 crossings. A lane that returns from an earlier loss and leaves again in those 200 crossings stays in the window until it returns from the resync's loss |
 | core reset | from its assertion, with the loss by 12 crossings after the release, until the lane is active again |
 | relock write, started lane, predicted loss of lock | from the write's request or the checked word, with the loss within 12 crossings of the write's reply or the word, until the lane is active again |
 | LANE_MASK bit change, LANE_CONTROL write, the calibration's read slots included | from the request to 12 crossings after the reply. The change itself reaches the gate in any core cycle, and the crossings whose early or search span holds it take either payload there, the border words each whole (section "LANE_ACTIVE per lane") |
