@@ -43,7 +43,7 @@ Most cases load only the momentum words that the crossings of their run address.
 
 A table word costs about 0.21 us of simulated time through the register bus and the core bridge, and a block write about 3.3 us more, the time of a single access (fitted to three loads of 17 to 129 blocks in the CI run at 2d444a4). A full load therefore takes 13.8 ms, and the used words of a case at one muon per crossing lay so far apart that loading them took 4 to 5 ms, five times the rest of a CI case. We cut it in three ways.
 
-* The crossing at which RUN is set follows from the load time, which follows from the words loaded. The bench estimates that crossing from the load's blocks and words, the lock and the calibration, repeats the estimate four times, and loads the words of the crossings from that estimate to the end of the run, widened by an orbit and 400 crossings on both sides. RUN comes one to a little over two orbits after the resync, which the margin covers. When RUN is set outside the loaded span, `statistics` fires.
+* The crossing at which RUN is set follows from the load time, which follows from the words loaded. The bench estimates that crossing from the load's blocks and words, the lock and the calibration, repeats the estimate four times, and loads the words of the crossings from that estimate to the end of the run, widened by an orbit and 400 crossings on both sides. RUN comes one to a little over two orbits after the resync, which the margin covers. When RUN is set outside the loaded span, `statistics` fires. An orbit of 250 to 301 crossings leaves a margin shorter than the estimate's error, which at 251 crossings put RUN 5,000 crossings before the estimate with the 800 us budget and 830 after it with 300 us, so those cases load for 300 us (`table_budget_us`) with a margin of 2,000 crossings (`table_margin_crossings`).
 * On a lossy network the host repeats a register transfer one `host_timeout_us` after its request whenever the request or the reply was lost. With q = 1 - (1 - `network_loss`)² lost attempts, the estimate adds q / (1 - q) timeouts for every transfer that the host waits for before RUN, and half of `network_reorder_us` for every reordered request or reply. These transfers are 12 of power-up and set-up, the table blocks, and 67 after the load, where the calibration's 60 on both ports count as if they ran in turn. The margin grows by four standard deviations of the repeats.
 * Neighbouring words share a block, and the gap limit (0 to 255 words written as zeros between them) that gives the shortest load is chosen.
 * In CI the load has a budget of 800 us (`table_budget_us`, 1,600 us in `smoke`). Each seed first gets its most used block, and then the blocks with the most uses per microsecond follow until the budget is spent. The log gives the share of the span's momentum uses that the load covers. In the CI run at f1c12c6 it was 18 to 25 % in the cases at one to two muons per crossing, 30 % in `quiet_lane_lock`, 33 % in `smoke` and all of it in `edge_seeds`.
@@ -593,6 +593,9 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `border_relock_together` | border lanes 1, 5, 6, 7, 12, 19, 22 and 23 relocked together twice with pads at 30 %, returning at one BC0 in three successive core cycles, with accepts around every relock write and at each return: every search crossing takes each lane in all three slots or in none, and the first record after RUN shares its orbit position with the last one answered before it |
 | `resync_after_bc0` | RESYNC alone at orbit positions 1, 3 and 5 of successive orbits and CORE_CONTROL bit 1 landed at position 3, with OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5: every output word keeps its marker through each resync, the sorter words of position 0 even, and the board compared at its latency after each |
 | `command_drops` | L1As lost in three failing fast-command words and 72 words dropped by parity flips, checked in flag bit 5, ACCEPT_COUNT and COMMAND_ERRORS. At a LANE_ERROR_LIMIT of 1,000 lane 29 past its limit while running sets CORE_STATUS bit 4 and stays locked until the host relocks it at a resync, and the same errors with RUN clear trip it |
+| `lane_stuck_high` | front-end lane 0 and neighbor lane 25 held high and lane 13 held low for three orbits of 251 crossings at a LANE_ERROR_LIMIT of 4,095, with pads at 30 %. The stuck word at orbit position 0 where the toggle phase has its level fails by the two words before it, so no ghost pad reaches tx 0 or the search, WORD_ERRORS counts every stuck word and the first word after the return, and the lanes stay locked and deliver again |
+| `lane_stuck_even_orbit` | lane 0 held high and lane 13 held low for three orbits of 250 crossings, where the toggle phase is 0 at every position 0: lane 13's word 0x000 fails there by the chain, and each lane counts 751 failing words and 747 parity errors |
+| `fast_command_stuck_high` | lane 29 held high for three orbits of 301 crossings at a LANE_ERROR_LIMIT of 150 with RUN set and no L1A: the word 0xFFF at position 0 decodes no command, so ACCEPT_COUNT stays 0 and no resync runs, CORE_STATUS bit 4 rises, COMMAND_ERRORS counts every dropped word, lane 29 stays locked, and after the return the host relocks it at a resync and accepts count again |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
