@@ -43,7 +43,7 @@ Most cases load only the momentum words that the crossings of their run address.
 
 A table word costs about 0.21 us of simulated time through the register bus and the core bridge, and a block write about 3.3 us more, the time of a single access (fitted to three loads of 17 to 129 blocks in the CI run at 2d444a4). A full load therefore takes 13.8 ms, and the used words of a case at one muon per crossing lay so far apart that loading them took 4 to 5 ms, five times the rest of a CI case. We cut it in three ways.
 
-* The crossing at which RUN is set follows from the load time, which follows from the words loaded. The bench estimates that crossing from the load's blocks and words, the lock and the calibration, repeats the estimate four times, and loads the words of the crossings from that estimate to the end of the run, widened by an orbit and 400 crossings on both sides. RUN comes one to a little over two orbits after the resync, which the margin covers. When RUN is set outside the loaded span, `statistics` fires.
+* The crossing at which RUN is set follows from the load time, which follows from the words loaded. The bench estimates that crossing from the load's blocks and words, the lock and the calibration, repeats the estimate four times, and loads the words of the crossings from that estimate to the end of the run, widened by an orbit and 400 crossings on both sides. RUN comes one to a little over two orbits after the resync, which the margin covers. When RUN is set outside the loaded span, `statistics` fires. An orbit of 250 to 301 crossings leaves a margin shorter than the estimate's error, which at 251 crossings put RUN 5,000 crossings before the estimate with the 800 us budget and 830 after it with 300 us, so those cases load for 300 us (`table_budget_us`) with a margin of 2,000 crossings (`table_margin_crossings`).
 * On a lossy network the host repeats a register transfer one `host_timeout_us` after its request whenever the request or the reply was lost. With q = 1 - (1 - `network_loss`)² lost attempts, the estimate adds q / (1 - q) timeouts for every transfer that the host waits for before RUN, and half of `network_reorder_us` for every reordered request or reply. These transfers are 12 of power-up and set-up, the table blocks, and 67 after the load, where the calibration's 60 on both ports count as if they ran in turn. The margin grows by four standard deviations of the repeats.
 * Neighbouring words share a block, and the gap limit (0 to 255 words written as zeros between them) that gives the shortest load is chosen.
 * In CI the load has a budget of 800 us (`table_budget_us`, 1,600 us in `smoke`). Each seed first gets its most used block, and then the blocks with the most uses per microsecond follow until the budget is spent. The log gives the share of the span's momentum uses that the load covers. In the CI run at f1c12c6 it was 18 to 25 % in the cases at one to two muons per crossing, 30 % in `quiet_lane_lock`, 33 % in `smoke` and all of it in `edge_seeds`.
@@ -54,15 +54,16 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * Each lane sends word n at the edge of crossing n plus its skew, which is given in unit intervals and may include whole crossings. Front-end skews are drawn from 0 to 6 UI, neighbor lanes arrive 3 crossings plus 0 to 11 UI later, and the fast-command lane has a skew of 8.5 UI. Every bit edge gets up to 8 ps of uniform jitter.
 * Neighbor lanes carry the border pads of crossing n in the crossing they would reach us from a real neighbor, and mark the BC0 of the crossing they carry.
 * The fast-command lane carries BC0 at orbit position 0, L1A every `l1a_interval` crossings, and RESYNC or EVENT_COUNTER_RESET when the case asks.
-* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or a word at a fixed distance from it in successive orbits, or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, and a stopped lane. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
+* Errors are injected per lane: bit flips on a chosen word, on the next BC0 word or a word at a fixed distance from it in successive orbits, or on the fast-command words of the next accepts, a shift by whole crossings, a phase step, a drift, a stopped lane, and a lane held high or low for a number of words. The crossing clock can be stopped for a number of crossings, which holds every input pin low.
 * A drift moves a lane's bits one unit interval later from its next word, as a sampling point that drifts over the bit edge by more than the jitter reads one bit twice. A phase step of any size does the same for its own size. When a step carries the pin back over bits already driven, those bits are left out and the pin holds the bit before.
 * `clock_period` moves the crossing clock's nominal period to a new value, at once or linearly over a number of crossings, from the next crossing the stimulus builds or a given number of crossings later. Every lane follows, because a word's twelve bits divide its crossing.
-* Words that a stopped lane does not send are given to the generator's inputs as zero pads.
+* A stopped lane holds its pin low from the next crossing edge until it is started, and then relocks. A held lane keeps its timing and sends its level in every bit of a number of whole words from its next word boundary, 0xFFF or 0x000, and sends its words again from the word after.
+* Words that a stopped or held lane does not send are given to the generator's inputs as zero pads.
 * With `pattern_every = k`, every k-th crossing carries the pads of the next `pattern` line alone, in turn. A line holds groups `<seed> M1 <offsets> M2 <offsets> [M4 <offsets>] [M5 <offsets>]` split by `;`, with offsets from the seed's projection. M3 fires at the seed, and M4 and M5 at their projection unless the group names them. Offsets past our own pads go to the neighbor quadrants, so they reach us on the border lanes.
 
 ## Lane word checks
 
-A locked lane checks every word against the frame bit it expects, which toggles from the value taken at lock, and against a marker expected exactly at position 0 of its own orbit count. A failing word reaches the search, the border outputs, the rows and, on the fast-command lane, the command decode as zero. The bench therefore compares every crossing with the words that each lane reads, not with the words sent.
+A locked lane checks every word against the frame bit it expects, which toggles from the value taken at lock, and against a marker expected exactly at position 0 of its own orbit count. A word also fails when the two words before it both failed these own checks, so a stuck input fails every word, orbit position 0 included, and the lane delivers again from the second word after the input returns. A failing word reaches the search, the border outputs, the rows and, on the fast-command lane, the command decode as zero. The bench therefore compares every crossing with the words that each lane reads, not with the words sent.
 
 ### Words as a receiver reads them
 
@@ -73,7 +74,7 @@ The stimulus records each lane's regimes, the runs of slots in which it drives a
 * After a shift by whole crossings the lane reads the words of earlier crossings, and its markers arrive at the wrong count.
 * A sample within 0.05 unit intervals of a bit edge is not predictable with 8 ps of jitter. A compared crossing at which an active lane may deliver such a word fires `bench`, so a fractional phase step needs `compare 0` until the lane has relocked.
 
-Each word is then checked with the model's `check_locked_word`, with the frame bit of crossing n expected to be n mod 2 and the marker expected at orbit position 0, and `delivered_payload` gives the payload. PARITY_ERRORS follows the model's `parity_error`, which counts a marker that disagrees with the marker expected at the word's position.
+Each word is then checked with the model's `check_locked_word`, with the frame bit of crossing n expected to be n mod 2 and the marker expected at orbit position 0, and `delivered_payload` gives the payload. The chain rule takes the own checks of the two words before, read on the same regime. Where one of them may read either way, the word may pass or fail. PARITY_ERRORS follows the model's `parity_error`, which counts a marker that disagrees with the marker expected at the word's position, and FRAME_ERRORS the frame check alone, so both count the own checks. WORD_ERRORS and the error limit count the chained words as well.
 
 ### LANE_ACTIVE per lane
 
@@ -103,7 +104,7 @@ The windows follow the causes the bench knows, and the design's return to active
 | Cause | Window |
 |---|---|
 | power-up | up to the lane's first active level |
-| resync (not the fast-command lane) | from 20 crossings before the resync, with the loss within 200 crossings after it, until the lane is active again, at most two orbits and 200 crossings |
+| resync (not the fast-command lane) | from 20 crossings before the resync, with the loss within 200 crossings after it, until the lane is active again, at most two orbits and 200 crossings. A lane that returns from an earlier loss and leaves again in those 200 crossings stays in the window until it returns from the resync's loss |
 | core reset | from its assertion, with the loss by 12 crossings after the release, until the lane is active again |
 | relock write, started lane, predicted loss of lock | from the write's request or the checked word, with the loss within 12 crossings of the write's reply or the word, until the lane is active again |
 | LANE_MASK bit change, LANE_CONTROL write, the calibration's read slots included | from the request to 12 crossings after the reply. The change itself reaches the gate in any core cycle, and the crossings whose early or search span holds it take either payload there, the border words each whole (section "LANE_ACTIVE per lane") |
@@ -136,7 +137,7 @@ A crossing takes every state that its lanes may have, and every combination of t
 
 ### Predicted losses of lock
 
-For every lane with flips or more than one regime the bench follows the lane's count of failing words from each position 0, in the lane's state at the moment it checks each word. A lane passes the limit on the word that takes the count above LANE_ERROR_LIMIT, whose value follows the host's writes with a margin of ten crossings. The fast-command lane passes it without a trip while RUN is one. A marker missing at position 0 in two successive orbits is a lock loss by the marker rule. The lag mismatch rule is not predicted. A loss opens a window from the checked word until the design shows the lane active again, and the count restarts after it. Where the design has not been followed, the window runs to the first read that finds the lane active at least 12 crossings later.
+For every lane with flips, held words or more than one regime the bench follows the lane's count of failing words from each position 0, over each flipped or held word and the two after it, which the chain rule may fail, in the lane's state at the moment it checks each word. A lane passes the limit on the word that takes the count above LANE_ERROR_LIMIT, whose value follows the host's writes with a margin of ten crossings. The fast-command lane passes it without a trip while RUN is one. A marker missing at position 0 in two successive orbits is a lock loss by the marker rule. The lag mismatch rule is not predicted. A loss opens a window from the checked word until the design shows the lane active again, and the count restarts after it. Where the design has not been followed, the window runs to the first read that finds the lane active at least 12 crossings later.
 
 A locked lane checks its words whether it is active or not, so the counts follow LANE_LOCKED in the design, taken a crossing either side of the word's check. Least counts take words that fail under every regime the lane may be locked on, while it is certainly locked. Most counts take every word that may fail while the lane may be locked. A lane that is locked but inactive, late or masked, is bounded like any other. The timing unit counts a failing fast-command word only from an active lane, at the grid slot 2 that decodes it. Where the design has not been followed, LANE_ACTIVE stands for LANE_LOCKED. The counters then lie in the following ranges, with eight crossings of lane pipeline on both sides of the clear and the read.
 
@@ -477,7 +478,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | Event | Action |
 |---|---|
 | `flip <lane> <mask>`, `flip_bc0 <lane> <mask> [offset] [orbits]` | XOR the mask into the lane's next word, or its next BC0 word, or the word `offset` crossings from that BC0 (-1 is the last orbit position, just before BC0), in `orbits` successive orbits (1 by default) |
-| `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane>`, `start <lane>` | change a lane driver |
+| `shift <lane> <crossings>`, `phase <lane> <UI>`, `stop <lane> [<high or low> <words>]`, `start <lane>` | change a lane driver. `stop` with a level holds the lane at it for that many words from its next word boundary, and the lane sends again by itself (section "Stimulus") |
 | `clock_stop <crossings> [after]` | stop the crossing clock and every lane, at once or that many crossings later, so that the next event's access is in flight |
 | `resync [position]`, `host_resync [position]` | RESYNC on the fast-command lane, or by CORE_CONTROL bit 1, and wait until it is done, with a position so that it lands in the grid crossing at that orbit position (section "Resyncs at an orbit position") |
 | `markers <0 or 1>` | end or start a span in which every output word's frame bit, BC0 marker and crossing are checked without comparing payloads (section "Marker spans") |
@@ -592,6 +593,9 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `border_relock_together` | border lanes 1, 5, 6, 7, 12, 19, 22 and 23 relocked together twice with pads at 30 %, returning at one BC0 in three successive core cycles, with accepts around every relock write and at each return: every search crossing takes each lane in all three slots or in none, and the first record after RUN shares its orbit position with the last one answered before it |
 | `resync_after_bc0` | RESYNC alone at orbit positions 1, 3 and 5 of successive orbits and CORE_CONTROL bit 1 landed at position 3, with OUTPUT_DELAY 0 and NEIGHBOR_READ_DELAY 5: every output word keeps its marker through each resync, the sorter words of position 0 even, and the board compared at its latency after each |
 | `command_drops` | L1As lost in three failing fast-command words and 72 words dropped by parity flips, checked in flag bit 5, ACCEPT_COUNT and COMMAND_ERRORS. At a LANE_ERROR_LIMIT of 1,000 lane 29 past its limit while running sets CORE_STATUS bit 4 and stays locked until the host relocks it at a resync, and the same errors with RUN clear trip it |
+| `lane_stuck_high` | front-end lane 0 and neighbor lane 25 held high and lane 13 held low for three orbits of 251 crossings at a LANE_ERROR_LIMIT of 4,095, with pads at 30 %. The stuck word at orbit position 0 where the toggle phase has its level fails by the two words before it, so no ghost pad reaches tx 0 or the search, WORD_ERRORS counts every stuck word and the first word after the return, and the lanes stay locked and deliver again |
+| `lane_stuck_even_orbit` | lane 0 held high and lane 13 held low for three orbits of 250 crossings, where the toggle phase is 0 at every position 0: lane 13's word 0x000 fails there by the chain, and each lane counts 751 failing words and 747 parity errors |
+| `fast_command_stuck_high` | lane 29 held high for three orbits of 301 crossings at a LANE_ERROR_LIMIT of 150 with RUN set and no L1A: the word 0xFFF at position 0 decodes no command, so ACCEPT_COUNT stays 0 and no resync runs, CORE_STATUS bit 4 rises, COMMAND_ERRORS counts every dropped word, lane 29 stays locked, and after the return the host relocks it at a resync and accepts count again |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
