@@ -57,6 +57,13 @@ const bench::Event& event(int index) {
     return current->test_case.events.at(index);
 }
 
+void note_flip(int lane, int crossing, int mask) {
+    std::ostringstream text;
+    text << "lane " << lane << ": word of crossing " << crossing << " at orbit position "
+         << current->stimulus.position(crossing) << " flipped by 0x" << std::hex << (mask & 0xFFF);
+    current->note(text.str());
+}
+
 void report(const std::exception& error) {
     if (current) current->fail("bench", error.what());
     else std::printf("bench: FAIL bench: %s\n", error.what());
@@ -145,6 +152,7 @@ void bench_lane_action(int code, int lane, double value) try {
     const int next = stimulus.first_ungenerated_word(lane) + 1;
     if (name == "flip") {
         stimulus.flips[{lane, next}] ^= static_cast<uint16_t>(value);
+        note_flip(lane, next, static_cast<int>(value));
     } else if (name == "shift") {
         driver.shift += static_cast<int>(value);
     } else if (name == "stop") {
@@ -625,10 +633,7 @@ void bench_flip_bc0(int lane, int mask, int offset, int orbits) try {
     while (stimulus.position(crossing - offset) != 0) ++crossing;
     for (int orbit = 0; orbit < std::max(1, orbits); ++orbit) {
         stimulus.flips[{lane, crossing}] ^= static_cast<uint16_t>(mask);
-        std::ostringstream text;
-        text << "lane " << lane << ": word of crossing " << crossing << " at orbit position " << stimulus.position(crossing)
-             << " flipped by 0x" << std::hex << (mask & 0xFFF);
-        current->note(text.str());
+        note_flip(lane, crossing, mask);
         crossing += stimulus.orbit;
     }
 } catch (const std::exception& error) {

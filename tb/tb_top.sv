@@ -1133,7 +1133,8 @@ module tb_top;
             end
             SOFT_RESET_ACTION: begin
                 write(SOFT_RESET, int'(first));
-                bench_note($sformatf("SOFT_RESET 0x%x written, reply at %0d ns", first, access_end / 1000));
+                bench_note($sformatf("SOFT_RESET 0x%x written, reply at %0d ns on crossing %0d", first, access_end / 1000,
+                                     bench_crossing(access_end)));
                 if (first & 3) bench_readout_restart($time);
                 // The core-ready flag falls only some cycles after the reply, so the host stops
                 // polling core registers and waits out the reset before it brings the core up.
@@ -1192,8 +1193,11 @@ module tb_top;
             end
             EXPECT_LOCKED: expect_register(LANE_LOCKED, 1 << first, second << first, $sformatf("lane %0d locked", first));
             EXPECT_ACTIVE: expect_register(LANE_ACTIVE, 1 << first, second << first, $sformatf("lane %0d active", first));
-            WAIT_ACTIVE: wait_register(LANE_ACTIVE, 1 << first, second << first, arguments > 2 ? int'(third) : 3 * orbit + 3000,
-                                       $sformatf("lane %0d active", first));
+            WAIT_ACTIVE: begin
+                wait_register(LANE_ACTIVE, 1 << first, second << first, arguments > 2 ? int'(third) : 3 * orbit + 3000,
+                              $sformatf("lane %0d active", first));
+                bench_note($sformatf("lane %0d read with LANE_ACTIVE %0d on crossing %0d", first, second, bench_crossing(access_end)));
+            end
             EXPECT_TABLE: expect_register(int'(first), -1, bench_table_read(int'(first)), "table word as loaded");
             EXPECT_SAME_ALIGNMENT: begin
                 read(LANE_STATUS + LANE_STRIDE * int'(first), data);

@@ -523,6 +523,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `quiet_lane_lock` | lanes 0 and 13 carry no pads, lock at the same bit alignment as lanes of equal skew, and no phantom pad reaches the outputs |
 | `bc0_bit_error` | a missing and a false BC0 marker each count one parity error and unlock nothing |
 | `fast_command_lock_alignment` | the fast-command word's last bit 1.5 UI into unit interval 1, where the sweep leaves alignment 0 one bit late and the word before each BC0 looks like a marker there; with BC0 alone while it locks, lane 29 locks at arrival 1, decodes the host's RESYNC and six L1As, and after a relock comes back at arrival 1 and decodes the next RESYNC and five L1As, at the latency of the same stimulus 1 UI later |
+| `late_twin_link_error` | lanes 29 and 0 carry only payload bit 0 in their BC0 words, and alignment 0 is one bit late on both. Each is relocked with payload bit 9 and the frame bit of one idle word inverted while alignment 0 is tried, and locks at arrival 1 without counting that word. Lane 29 then decodes five L1As and the host's resync, and after a core reset at EYE_DWELL 64 it is active within 1 ms |
 | `table_load_running` | full table load, writes while stopped take effect, writes while running are refused and change nothing |
 | `edge_seeds` | tracks at seeds 0-7 and 56-63 with border hits, at least 100 such candidates |
 | `lane_shift` | lane 9 two crossings late unlocks by the marker rule, relocks out of the deskew range and stays masked, and once back in time is aligned again after the next resync |
