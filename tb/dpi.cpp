@@ -57,6 +57,13 @@ const bench::Event& event(int index) {
     return current->test_case.events.at(index);
 }
 
+void note_flip(int lane, int crossing, int mask) {
+    std::ostringstream text;
+    text << "lane " << lane << ": word of crossing " << crossing << " at orbit position "
+         << current->stimulus.position(crossing) << " flipped by 0x" << std::hex << (mask & 0xFFF);
+    current->note(text.str());
+}
+
 void report(const std::exception& error) {
     if (current) current->fail("bench", error.what());
     else std::printf("bench: FAIL bench: %s\n", error.what());
@@ -145,6 +152,7 @@ void bench_lane_action(int code, int lane, double value) try {
     const int next = stimulus.first_ungenerated_word(lane) + 1;
     if (name == "flip") {
         stimulus.flips[{lane, next}] ^= static_cast<uint16_t>(value);
+        note_flip(lane, next, static_cast<int>(value));
     } else if (name == "shift") {
         driver.shift += static_cast<int>(value);
     } else if (name == "stop") {
@@ -156,6 +164,15 @@ void bench_lane_action(int code, int lane, double value) try {
     } else if (name == "phase" || name == "drift") {
         driver.skew_ui += value;
     }
+} catch (const std::exception& error) {
+    report(error);
+}
+
+void bench_lane_hold(int lane, int level, int words) try {
+    if (words <= 0) throw std::runtime_error("a lane hold needs a number of words");
+    auto& driver = current->stimulus.lanes.at(lane);
+    driver.hold_level = level;
+    driver.hold_words = words;
 } catch (const std::exception& error) {
     report(error);
 }
@@ -250,6 +267,10 @@ long long bench_event_argument(int index, int position) {
         if ((event(index).action == "scenario" || event(index).action == "first_cycle") && position == 0) return 0;
         if (event(index).action == "phy_fault") return 0;
         if (event(index).action == "race_search_control" && position == 2) return 0;
+        if (event(index).action == "stop" && position == 1) {
+            if (text != "high" && text != "low") throw std::runtime_error("a lane hold needs high or low, not " + text);
+            return text == "high";
+        }
         auto named = registers.find(text);
         if (named != registers.end()) return named->second;
         if (bench::procedure_register(text) >= 0) return bench::procedure_register(text);
@@ -625,10 +646,7 @@ void bench_flip_bc0(int lane, int mask, int offset, int orbits) try {
     while (stimulus.position(crossing - offset) != 0) ++crossing;
     for (int orbit = 0; orbit < std::max(1, orbits); ++orbit) {
         stimulus.flips[{lane, crossing}] ^= static_cast<uint16_t>(mask);
-        std::ostringstream text;
-        text << "lane " << lane << ": word of crossing " << crossing << " at orbit position " << stimulus.position(crossing)
-             << " flipped by 0x" << std::hex << (mask & 0xFFF);
-        current->note(text.str());
+        note_flip(lane, crossing, mask);
         crossing += stimulus.orbit;
     }
 } catch (const std::exception& error) {

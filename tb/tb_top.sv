@@ -22,6 +22,7 @@ module tb_top;
     import "DPI-C" function int bench_apply(input longint now);
     import "DPI-C" function int bench_crossing(input longint now);
     import "DPI-C" function void bench_lane_action(input int code, input int lane, input real value);
+    import "DPI-C" function void bench_lane_hold(input int lane, input int level, input int words);
     import "DPI-C" function int bench_fast_command(input int bits);
     import "DPI-C" function void bench_accepts(input longint start, input longint finish, output int minimum, output int maximum);
     import "DPI-C" function void bench_clock_stop(input int crossings);
@@ -1123,7 +1124,9 @@ module tb_top;
             FLIP_BC0: bench_flip_bc0(int'(first), arguments > 1 ? int'(second) : 'h800, arguments > 2 ? int'(third) : 0,
                                      arguments > 3 ? int'(bench_event_argument(index, 3)) : 1);
             SHIFT, PHASE: bench_lane_action(code, int'(first), bench_event_real(index, 1));
-            STOP, START: bench_lane_action(code, int'(first), 0.0);
+            STOP: if (arguments > 1) bench_lane_hold(int'(first), int'(second), int'(third));
+                  else bench_lane_action(code, int'(first), 0.0);
+            START: bench_lane_action(code, int'(first), 0.0);
             RESYNC: if (arguments > 0) resync_at(int'(first)); else resync();
             HOST_RESYNC: if (arguments > 0) host_resync_at(int'(first)); else host_resync();
             MARKERS: bench_markers(int'(first), $time);
@@ -1133,7 +1136,8 @@ module tb_top;
             end
             SOFT_RESET_ACTION: begin
                 write(SOFT_RESET, int'(first));
-                bench_note($sformatf("SOFT_RESET 0x%x written, reply at %0d ns", first, access_end / 1000));
+                bench_note($sformatf("SOFT_RESET 0x%x written, reply at %0d ns on crossing %0d", first, access_end / 1000,
+                                     bench_crossing(access_end)));
                 if (first & 3) bench_readout_restart($time);
                 // The core-ready flag falls only some cycles after the reply, so the host stops
                 // polling core registers and waits out the reset before it brings the core up.
@@ -1192,8 +1196,11 @@ module tb_top;
             end
             EXPECT_LOCKED: expect_register(LANE_LOCKED, 1 << first, second << first, $sformatf("lane %0d locked", first));
             EXPECT_ACTIVE: expect_register(LANE_ACTIVE, 1 << first, second << first, $sformatf("lane %0d active", first));
-            WAIT_ACTIVE: wait_register(LANE_ACTIVE, 1 << first, second << first, arguments > 2 ? int'(third) : 3 * orbit + 3000,
-                                       $sformatf("lane %0d active", first));
+            WAIT_ACTIVE: begin
+                wait_register(LANE_ACTIVE, 1 << first, second << first, arguments > 2 ? int'(third) : 3 * orbit + 3000,
+                              $sformatf("lane %0d active", first));
+                bench_note($sformatf("lane %0d read with LANE_ACTIVE %0d on crossing %0d", first, second, bench_crossing(access_end)));
+            end
             EXPECT_TABLE: expect_register(int'(first), -1, bench_table_read(int'(first)), "table word as loaded");
             EXPECT_SAME_ALIGNMENT: begin
                 read(LANE_STATUS + LANE_STRIDE * int'(first), data);
