@@ -403,9 +403,9 @@ module lane_receiver #(
     // payload parity and the other words even, as with the BC0 command alone, it passes a clean orbit. A lock
     // is therefore refused unless payload bit 9 kept its value from one word to the next on at least eight
     // words of the orbit, and the lane tries the alignment one bit earlier. Only the candidate's own words
-    // count, so errors on the true alignment do not let the late twin through. The fast-command lane also
-    // refuses a lock whose closing marker lacks the BC0 command, which its late twin reads from the word
-    // before BC0.
+    // count. A flipped true frame bit gives the late twin two steady words, so four such errors let it lock.
+    // The fast-command lane also refuses a lock whose closing marker lacks the BC0 command, which its late
+    // twin reads from payload bit 1 of the word before BC0.
     reg  [3:0] steady_words;
     reg        previous_top;
 

@@ -2,7 +2,7 @@
 
 FPGA image of the quadrant board of a forward muon spectrometer's level-1 trigger. One LFE5U-85F (speed grade 8, CABGA554) receives 24 front-end lanes, 5 neighbor lanes and a fast-command lane at 480 Mb/s, runs a 64-seed seed-and-search with momentum tables at 120 MHz, removes duplicates and sends the two best candidates of every crossing to the sorter a fixed 45 core cycles after the crossing's reference time. Our own border pads go to the two neighbor boards on five lanes. Two gigabit RGMII ports carry register access, the accept readout and the spy memory on a local 125 MHz oscillator, so they stay up when the crossing clock is lost.
 
-Release 1.2.3 is commit 914e964. It keeps the function of release 1.2, in which the board masks, counts and re-centres a bad lane by itself, each side has its own sweep tracker, a crossing clock guard holds the core outside 39.0 to 41.0 MHz and the PHY resets are stretched to 10 ms after every power-up release. It mends four lane faults seen at the pins. A lane refuses a lock one bit late when the alignment one bit earlier stayed clean, so the fast-command lane no longer locks late in one installation phase of twelve. The transmitters take each border word whole in its load slot and the search tap takes a lane's gate once per crossing, so a gate change no longer tears a word. A locked lane judges its markers by parity alone, so a flipped frame bit before BC0 no longer costs the marker, and the outputs' BC0 markers follow the counter through a resync. The register bus takes its busy flags through two registers, which the new layout needed for the system clock. Its figures come from one `make results` run of 914e964 on a fresh clone with no build folder, recorded in runs/release-1.2.3.md. The status table below names that run, and the known issues list what it missed. Release 1.2.2 was commit 9f4de26, release 1.2.1 commit 3b8cd1f, release 1.2 commit 9ccd02f, release 1.1 commit 542616b and release 1.0 commit ab7f4f8, recorded in runs/release-1.2.2.md, runs/release-1.2.1.md, runs/release-1.2.md, runs/release-1.1.md and runs/release-1.0.md, whose figures are kept there as history.
+Release 1.2.4 is commit 6a435ad. It keeps the function of release 1.2, in which the board masks, counts and re-centres a bad lane by itself, each side has its own sweep tracker, a crossing clock guard holds the core outside 39.0 to 41.0 MHz and the PHY resets are stretched to 10 ms after every power-up release. Release 1.2.3 mended four lane faults seen at the pins, and release 1.2.4 mends two more. A lane refuses a lock one bit late when its own payload bit 9, which the late alignment reads from the toggling frame bit, kept its value on fewer than eight words of the orbit, and the fast-command lane also when the closing marker lacks the BC0 command, so one link error on the true alignment no longer lets lane 29 lock late. A word also fails when the two words before it failed their own checks, so a lane whose input sticks high or low delivers no pads and decodes no command, also at its orbit position 0. The lane registers its alignment changes as a command, which the 30 lanes needed out of context. From release 1.2.3 the transmitters take each border word whole in its load slot, the search tap takes a lane's gate once per crossing, a locked lane judges its markers by parity alone, the outputs' BC0 markers follow the counter through a resync and the register bus takes its busy flags through two registers. Its figures come from one `make results` run of 6a435ad on a fresh clone with no build folder, recorded in runs/release-1.2.4.md. The status table below names that run, and the known issues list what it missed. Release 1.2.3 was commit 914e964, release 1.2.2 commit 9f4de26, release 1.2.1 commit 3b8cd1f, release 1.2 commit 9ccd02f, release 1.1 commit 542616b and release 1.0 commit ab7f4f8, recorded in runs/release-1.2.3.md, runs/release-1.2.2.md, runs/release-1.2.1.md, runs/release-1.2.md, runs/release-1.1.md and runs/release-1.0.md, whose figures are kept there as history. No ECO or metal patch was used. Each release is a new place and route run, so no patch script stays in the tree.
 
 ## Documents
 
@@ -56,43 +56,43 @@ Every flow stage keeps its results under `build/flow/<stage>-<key>`, where the k
 
 ## Status
 
-Figures name the commit and run that made them. Run records are in runs/. "Release run" is the `make results` run of 914e964 for release 1.2.3 (runs/release-1.2.3.md).
+Figures name the commit and run that made them. Run records are in runs/. "Release run" is the `make results` run of 6a435ad for release 1.2.4 (runs/release-1.2.4.md).
 
 | Requirement or target | Status | Figure | Source |
 |---|---|---|---|
 | Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 17 planted pin faults caught, every input FREQUENCY equal to the clock plan | release run, ci part |
-| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 56,660 LUT4 with carries (67.7 %), 43,383 FF, 102 DP16KD after synth_ecp5; 58,916 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
+| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 56,618 LUT4 with carries (67.7 %), 43,684 FF, 102 DP16KD after synth_ecp5; 58,874 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
 | Charge-dependent asymmetric windows in M1 and M2, within the existing window tables, on the same pins and clocks | built in release 1.1, growth above a tenth by one of three measures | window set 1 from the alternate starts, one-sided encoders, set choice, address bit 12, SEARCH_CONTROL; no EBR, pin or clock added, latency 45 cycles; slice 2,847 LUT-equivalents alone (10.4 % above the 2,579 the specification names, 9.8 % below release 1.0 as built) and 2,782 in the board (5.1 % below 2,933); by the specification's count 705 LUT4 added and 183 net per slice | release 1.1 run, sizes and ooc parts, specification "Main sizes" |
-| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length | 76 of 76 top-level cases pass through both Ethernet ports, six of them with CHARGE_WINDOWS set, no listed miss, with the lane state of every crossing taken from the design | release run, ci part |
-| Full-length cases | met | 76 of 76 pass at full length | release run, tb-full part |
-| Bad lanes masked, counted and re-centred by the board, fast-command drops counted and flagged | met in simulation | a failing word is delivered as zero pads, as the model does, and counted once; a lane past LANE_ERROR_LIMIT in one orbit is masked, counted, swept again and back at its latency with no host write; cases frame_bit_flip, sparse_errors, lane_drift, neighbor_drift and command_drops, and the word-check unit bench 46 of 46, all its checks failing in its planted run | release run, ci part |
-| Lane lock, border words, markers and resync as the specification states | met in simulation | lane 29 locks at its true alignment where the alignment one bit late comes first, each border word whole through a gate change and the rows equal to the pins, a flipped frame bit before BC0 counts one frame and one parity error and keeps the lane, the sorter words' markers through a resync 1 to 5 crossings after BC0; cases fast_command_lock_alignment, frame_flip_before_bc0, border_gate_tear and resync_after_bc0, and border_relock_together (eight border lanes relocked at once), added after the release run and passing in the CI run of 0fa31b3, lane bench 33 of 33 with its second run 6 of 6, each new check failing on the RTL before the mends | release run, ci part, runs/pnr-20-lane-mends.md |
+| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length | 81 of 81 top-level cases pass through both Ethernet ports, six of them with CHARGE_WINDOWS set, no listed miss, with the lane state of every crossing taken from the design | release run, ci part |
+| Full-length cases | met | 81 of 81 pass at full length | release run, tb-full part |
+| Bad lanes masked, counted and re-centred by the board, fast-command drops counted and flagged | met in simulation | a failing word is delivered as zero pads, as the model does, and counted once; a word after two words that failed their own checks fails too, so a lane stuck high or low delivers nothing and decodes no command; a lane past LANE_ERROR_LIMIT in one orbit is masked, counted, swept again and back at its latency with no host write; cases frame_bit_flip, sparse_errors, lane_drift, neighbor_drift, command_drops, lane_stuck_high, lane_stuck_even_orbit and fast_command_stuck_high, the word-check unit bench 60 of 60 and its odd-orbit run 6 of 6, all their checks failing in the planted runs | release run, ci part |
+| Lane lock, border words, markers and resync as the specification states | met in simulation | lane 29 and a data lane lock at their true alignment where the alignment one bit late comes first, also after one frame and payload-bit-9 error during the late attempt or the dwell before it; lane 29 locks 890.96 to 975.63 us after the core leaves reset in that phase at EYE_DWELL 64, against 1 ms; each border word whole through a gate change and the rows equal to the pins, a flipped frame bit before BC0 counts one frame and one parity error and keeps the lane, the sorter words' markers through a resync 1 to 5 crossings after BC0; cases late_twin_link_error, fast_command_lock_alignment, frame_flip_before_bc0, border_gate_tear, resync_after_bc0 and border_relock_together, lane bench 33 of 33 with its second run 6 of 6 and three error runs 8 of 8 each, lock-time runs 10 of 10 | release run, ci part, runs/pnr-21-lane-lock.md |
 | Crossing clock guard and PHY reset stretch | met in simulation | the guard trips outside 39.0 to 41.0 MHz and releases after two measurements in the band, kept through every reset and turned off by CLOCK_GUARD; the PHY resets stay low 1,250,000 system cycles after the power-up release; cases clock_guard_high, clock_guard_low_off, clock_guard_scan and board_reset_pulse, guard bench 34 of 34 and stretch bench 10 of 10 | release run, ci part |
-| Latency at most 16 crossings, equal after every resync | met in simulation | 14.99 to 15.55 crossings from the last input bit (15.21 and up in every case but fast_command_lock_alignment, whose fast-command word arrives 8 UI earlier), last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim; the early tap's register added no cycle | release run, ci part |
+| Latency at most 16 crossings, equal after every resync | met in simulation | 14.99 to 15.55 crossings from the last input bit (15.21 and up in every case but fast_command_lock_alignment and late_twin_link_error, whose fast-command word arrives 8 UI earlier), last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim; the early tap's register added no cycle | release run, ci part |
 | Clock extremes | met in simulation | crossing clock at 40.083 MHz with the oscillator at -50 ppm and at 40.075 MHz with it at +50 ppm, PHY clocks at opposite 100 ppm limits, readout at 100 kHz and register traffic on both ports, every crossing and record checked | cases clock_fast_extreme and clock_slow_extreme |
 | Readout at the 100 kHz accept rate | met in simulation | 16.70 MB/s of records against 15 MB/s over 828,926 compared crossings, register traffic on both ports meanwhile | release run, rate part |
 | Register access on both ports, whole-request grant, sequence and replay rules | met in simulation | protocol unit test and planted faults, cases two_ports, protocol_scenarios, soft_reset_replay, system_reset, lossy_network and register_map pass at CI and full length | release run, ci and tb-full parts |
 | Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core | runs/tb-01-first-cycle.md |
 | Grid phase trimmable on the board, one output phase from every scan | met in simulation | the scan checks the fast-command arrival and on the other divider phase moves the reference 16 steps and restarts; reference_trim_late_other and reference_trim_both_phases end at the nominal 15.5464 crossings | release run, ci part, runs/tb-02-scan-phase.md |
 | Every receive burst counted | met in simulation | BURSTS_UNFRAMED(p) counts bursts without a start delimiter; receive_delay_edge accounts for every frame sent (6 unframed on port A) | release run, ci part, runs/tb-03-unframed-bursts.md |
-| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on all four seeds | core clock 130.29, 131.15 (committed seed 2), 129.68 and 125.27 MHz against 120.28, system clock 141.64, 127.26, 130.98 and 128.47 MHz against 125.02, worst hold slack 0.33, 0.41, 0.20 and 0.33 ns | release run, seeds part, runs/pnr-20-lane-mends.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | transmit groups 3.02 to 3.42 ns and transmit load slots 3.25 to 3.68 ns against 4.15 ns, right delay-line controls 2.52 to 2.87 ns against 4.15 ns, board reset row 3.67 to 3.95 ns against 7.99 ns, every other row within its bound | release run, seeds part |
+| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on all four seeds | core clock 135.46, 133.60 (committed seed 2), 132.07 and 122.74 MHz against 120.28, system clock 138.41, 126.66, 130.68 and 134.75 MHz against 125.02, each the lower of nextpnr's figure and our bound; worst hold slack 0.33, 0.41, 0.20 and 0.41 ns | release run, seeds part, runs/pnr-21-lane-lock.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | transmit groups 2.97 to 3.32 ns and transmit load slots 3.22 to 3.38 ns against 4.15 ns, right delay-line controls 2.45 to 2.90 ns against 4.15 ns, board reset row 3.68 to 3.92 ns against 7.99 ns, every other row within its bound | release run, seeds part |
 | Bitstream packs | met on all four seeds | ecppack on each passing routed design | release run, seeds part |
-| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, readout 176.6-185.2 / 196.9-203.6 MHz, 30 lanes 181.82 / 173.37 / 167.00 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.37 / 160.95 / 161.58 MHz against 167 | release run, ooc part |
-| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 43.72 MHz on the delivered seed 2, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
-| RTL line coverage of at least 90 % in every file | met | 98.8 % (2,864 of 2,898 lines) over the CI cases, lowest file readout_packer.v at 90.9 %, 11 lines listed as unreachable, the lane receiver's elaboration-time tables and read-ahead check left out by a pragma | release run, coverage part |
+| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, readout 176.6-185.2 / 196.9-203.6 MHz, 30 lanes 170.04 / 175.04 / 161.76 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.37 / 160.95 / 161.58 MHz against 167 | release run, ooc part |
+| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 44.53 MHz on the delivered seed 2, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
+| RTL line coverage of at least 90 % in every file | met | 98.9 % (2,879 of 2,911 lines) over the CI cases, lowest file readout_packer.v at 90.9 %, lane_receiver.v 99.0 %, 11 lines listed as unreachable, the lane receiver's elaboration-time tables and read-ahead check left out by a pragma | release run, coverage part |
 | Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of 914e964: 19,024 and 15,241 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
 | Four-state run shows no unknown control output after reset | met | output pins and control signals known after reset, 2 planted faults caught | release run, ci part |
 | Model efficiency and resolution | recorded | release 1.0 windows 0.8558 central and 0.8710 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 %; charge-dependent windows 0.8567 and 0.8712, charge right 0.967 instead of 0.963, unmatched candidates unchanged | runs/model-02-efficiency.md, runs/model-03-charge-windows.md |
-| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 177 and 58 s | release run, model part |
-| Planted faults caught in CI | met | 37 active table rows caught, 4 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults, among them a third busy register in the register bus | release run, ci part |
+| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 136 and 44 s | release run, model part |
+| Planted faults caught in CI | met | 37 active table rows caught, 4 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults, among them a third busy register in the register bus and the word-check bench's planted run, in which all 60 checks and the 6 of the odd orbit fail; the chain and late-twin faults of `make word-check-faults` and `make twin-faults` run outside CI | release run, ci part |
 | CI within 20 minutes | met in a dry run, missed in the last landing CI | 1,034 s for `.ci/run` with 15 jobs on a fresh clone of 0fa31b3 with an empty HOME; 1,250 s for the ci part of the release run, which calls `make ci` with 8 jobs; 1,715 s for `.ci/run` in the landing CI of f5e1a0d | CI dry run; release run, ci part; landing CI |
 
 ## Known issues
 
 - The trigger path misses 160 MHz out of context in the release run on two seeds of three (164.2, 153.1 and 157.1 MHz). The release 1.0 miss did not come from the encoder change of 4f9ffcf, whose netlist differs by 9 LUT4 and 8 CCU2C, but from paths without margin, which 655536d and the charge-window closure shortened (runs/ooc-trigger-path.md, runs 6 and 7 A to G). Run 7 G (65d43e4) met all three seeds at 161.97 to 167.31 MHz, and the release adds only the run flag to the output delay line. The worst paths carry 4.6 to 4.9 ns of routing against 1.6 to 1.7 ns of logic, so placement decides the last 3 %.
 - One Ethernet port out of context misses 167 MHz on its system clock on all three seeds in the release run (161.37, 160.95 and 161.58 MHz), after more than three attempts in earlier releases (runs/ooc-ethernet-port.md). Release 1.1 reached it on two seeds and release 1.2.1 on one. The worst paths run from the MAC's dropped-frame counter reset into the frame FIFO, from the packet transmitter's source register into its transmit data and from the transmit slice into the packet transmitter's header, with 4.65 to 5.10 ns of routing against 1.12 to 1.55 ns of cells, and have not been worked on. The port's RTL has not changed since release 1.2.2, and the register bus's second busy registers lie outside it. The receive clock meets 167 MHz on all three seeds.
-- Every clock meets on all four seeds in the release run, the lowest core clock 125.27 MHz on seed 4 (4.1 %) and the lowest system clock 127.26 MHz on the committed seed 2, 126.84 MHz by our bound (1.5 %). With the lane mends alone the core clock met on every seed but the system clock failed all four (run 20a, 108.62 to 123.37 MHz). The worst system path runs from the register bus address into the write target's reset through the busy decode, and the placer had put the busy registers beside port A's MDIO master at the right edge. Two registers for each busy flag cleared it on every seed (run 20b), but on seed 2 port B's second register still sits at X114 and nothing keeps it by the bus. The worst core paths run from the core reset synchronizer into a lane's rescan logic (seeds 1 and 2) and from the core registers' lane select into their read data (seeds 3 and 4), with 6.2 to 6.6 ns of routing. A core reset copy in each lane (run 19, not merged) took the reset off the worst paths of release 1.2.2 but not the lowest figure, and its renamed reset synchronizer stage fell out of its crossing row. The 30 lanes meet 160 MHz out of context on all three seeds (167.00 MHz and up), where release 1.2.2 missed seed 3 at 158.23 MHz.
+- Every clock meets on all four seeds in the release run, the lowest core clock 122.74 MHz on seed 4 (2.0 %) and the lowest system clock 127.96 MHz on the committed seed 2, 126.66 MHz by our bound (1.3 %). The worst system path of every seed runs from the register bus address into the bus's read hold or write target, and on seed 2 through port B's busy register at the right edge, which two registers for each busy flag (run 20b) did not keep by the bus. The worst core path of seeds 3 and 4 runs from the core reset synchronizer into lane 17's rescan logic at X3, with 6.4 and 7.0 ns of routing, and of seeds 1 and 2 into the spy match and the core registers' read data. A core reset copy in each lane (run 19, not merged) took the reset off the worst paths of release 1.2.2 but not the lowest figure, and its renamed reset synchronizer stage fell out of its crossing row. Seed 4's core limit of 40.91 MHz lies 0.2 % inside the crossing clock guard's band, so an image of seed 4 would run between 40.91 and 41.0 MHz without a trip. The delivered seed 2 holds to 44.53 MHz. The 30 lanes meet 160 MHz out of context on all three seeds (161.76 MHz and up) since the alignment command is registered; with the lane mends alone seed 1 missed at 154.92 MHz (run 21a).
 - The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
@@ -108,9 +108,11 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - From the interface budgets: a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
 - The lane bench's tap check compares each DELAYF model's tap with the lane's count and fails on a direction that reaches the delay line a cycle late or a dropped move. DIRECTION changing in the same cycle as MOVE passes every check, because the model takes DIRECTION after both registers are written, so that order rests on the RTL's one-cycle hold and the 4.15 ns crossing bound. The bench releases the core reset and the right side's reset together, so a gap between the right lanes' LOADN release and the lane's release is not run.
 - The fast-command lane is active for one core cycle when it locks with an arrival margin error, because its gate takes the registered margin flag, which rises one cycle after the lock. The bench's lane probe showed it once, on lane 29 in crowded_duplicates, and lane_receiver.v reads that way. A command word decoded in that cycle would act before the host calibrates the read slots and resyncs. Data lanes wait for their lag after lock and do not show it. We have not changed it in this release.
-- A data lane still locks one bit late when errors flip the true frame bit, each together with a second bit, on eight words of the late attempt's orbit, and stays so until the next relock. The fast-command lane needs in addition a RESYNC on the word before the closing BC0. A lane whose payload bit 9 toggles on every crossing is refused at its true alignment and tries the alignment one bit earlier, and when that attempt fails without raising a clean-flag error it comes back and is refused again for as long as the bit keeps toggling. In the late-twin case the lane locks up to four orbits after its sweep instead of two.
+- A data lane still locks one bit late when errors flip the true frame bit, each together with a second bit, on four separate words of the late attempt's orbit, since each gives the late alignment two steady words of payload bit 9 (a lane bench run with four such errors on lane 4 locked it at alignment 0), and stays so until the next relock. The fast-command lane needs in addition a RESYNC on the word before the closing BC0. A lane whose payload bit 9 toggles on every crossing is refused at its true alignment and tries the alignment one bit earlier, and when that attempt fails without raising a clean-flag error it comes back and is refused again for as long as the bit keeps toggling. In the late-twin case the lane locks up to four orbits after its sweep instead of two. At EYE_DWELL 64 and an orbit of 3,564 the lane bench measured lane 29's lock at 890.96 to 975.63 us after the core left reset over ten orbit phases, 24.4 us inside the interface's 1 ms, and an error that fails the attempt at the true alignment sends the lane back to its late twin, which adds up to four orbits (356 us) and passes 1 ms.
+- A word after two words that failed their own checks fails too, so two successive bit errors cost three words, and the third word is counted in WORD_ERRORS and toward LANE_ERROR_LIMIT though its own checks pass. A lane whose input is noise rather than stuck still passes about one word in nine by chance.
+- The planted faults of the late-twin refusal (`make twin-faults`) catch a lowered count of six steady words or fewer, but not seven, because no error run gives a late twin exactly seven. They run outside `make unit-lanes` and CI.
 - The trigger path's out-of-context summary (rtl/trigger/tests/dup/ooc_summary.py) fails only when no seed meets 160 MHz, so its one met seed of three passes it, while the Ethernet port's and now the 30 lanes' summaries fail on any missed seed. `make ooc` fails in the release run through the Ethernet port.
-- In the board's netlist the lane receivers take 17,667 LUT-equivalents for 30 lanes against the customer's 6,000, 2,333 of them for the word checks, the error limit and the second sweep tracker (release 1.2), the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 8,956 against 4,400, for 58,916 in all against 52,700 (release run). None was cut to meet the estimate.
+- In the board's netlist the lane receivers take 17,657 LUT-equivalents for 30 lanes against the customer's 6,000, 2,333 of them for the word checks, the error limit and the second sweep tracker (release 1.2), the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 8,863 against 4,400, for 58,874 in all against 52,700 (release run). None was cut to meet the estimate.
 - The netlist smoke test runs on a second synthesis with the bench's short PHY reset and start-up waits, so the board's own netlist and the full 10 ms and 20 ms counts are not simulated. The bench watches RUN in RTL runs only, so the run gate is checked to the cycle there. The netlist keeps the top-level name `run`, but the netlist runs do not follow it. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
 - Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. No case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so that branch is not run.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
