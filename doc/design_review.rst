@@ -347,13 +347,13 @@ Release 1.2 masks and counts bad lanes on the board, guards the crossing clock's
      - Structural crossing check, case with a board_reset_n pulse of one system cycle, reset unit test
      - The structural check passes with no new clock or row. board_reset_pulse passes, and the stretch bench passes 10 of 10 with the stretch exact to the cycle after a pulse of one cycle
    * - 44
-     - A crossing clock at 43.5 MHz trips the guard. A soft reset clears the meter and releases the guard, and for up to 1 ms the core runs above the routed limit of the lowest seeds, accepts table and lane writes that every reset keeps, and can send candidates.
+     - A crossing clock at 43.5 MHz trips the guard. A soft reset clears the meter and releases the guard, and for up to 1 ms the core runs above the routed limit of the lowest seed, accepts table and lane writes that every reset keeps, and can send candidates.
      - medium
      - The guard's verdict, its count of measurements in the band and the last measurement are kept through every reset. Only two successive measurements in the band release it.
      - Case with a soft reset while the guard is tripped, clock monitor unit test
      - clock_guard_high passes. The guard bench keeps the verdict, the count in the band and the last measurement through a system reset and board_reset_n, and a core soft reset while tripped ends with the core held
 
-The review also found sound a tracker per side, which waits at most 13 cycles for a judgement (3 on the right) against 27 cycles between a lane's judgements, the zeroing in the capture stage, which keeps the early tap and the latency of 45 cycles, the deskew lag taken again at the BC0 that completes a relock with the fast-command read slot unchanged, the band of 39.0 to 41.0 MHz, which holds 40.083 MHz and lies below the routed limit (note "Interface timing budgets", section "Frequency range"), the guard joining the reset row of the PLL lock, and about 20 to 25 LUT4 per lane with the device at 67 %.
+The review also found sound a tracker per side, which waits at most 13 cycles for a judgement (3 on the right) against 27 cycles between a lane's judgements, the zeroing in the capture stage, which keeps the early tap and the latency of 45 cycles, the deskew lag taken again at the BC0 that completes a relock with the fast-command read slot unchanged, the band of 39.0 to 41.0 MHz, which holds 40.083 MHz and lies below the delivered image's routed limit (note "Interface timing budgets", section "Frequency range"), the guard joining the reset row of the PLL lock, and about 20 to 25 LUT4 per lane with the device at 67 %.
 
 Runs
 ----

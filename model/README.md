@@ -31,11 +31,12 @@ A seed without a candidate gives an all-zero record, so the kept-pad fields are 
 
 ### Word checks of a locked lane
 
-Once locked, a lane checks every word against two expectations. Its frame bit must equal the one the lane expects, which is taken from the BC0 word that completes the lock and toggles with every later word. Its marker, even parity, must appear exactly at position 0 of the lane's own orbit count. A word that fails either check is delivered as zero payload.
+Once locked, a lane checks every word against two expectations. Its frame bit must equal the one the lane expects, which is taken from the BC0 word that completes the lock and toggles with every later word. Its marker, even parity, must appear exactly at position 0 of the lane's own orbit count. A word also fails when the two words before it both failed these own checks, so a stuck input fails every word. A failing word is delivered as zero payload.
 
 | Function or type | Result |
 |---|---|
-| `check_locked_word(word, expected_frame, expected_marker)` | `WordCheck` with `frame_error`, `marker_error` and `failed()` |
+| `check_locked_word(word, expected_frame, expected_marker, two_before_failed)` | `WordCheck` with `frame_error`, `marker_error`, `chained`, `own_failed()` and `failed()` |
+| `WordHistory::check(word, expected_frame, expected_marker)` | the same, with the own checks of the two words before kept from the earlier calls |
 | `delivered_payload(word, check)` | the word's payload, or zero when it failed |
 | `parity_error(word, expected_marker)` | one PARITY_ERRORS count: a marker away from position 0 or a missing marker at position 0, whatever the frame bits |
 | `slipped_word(word, previous, bits)` | the word read by a receiver whose lane arrives later by whole unit intervals, its low bits from the end of the previous word |
