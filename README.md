@@ -81,12 +81,12 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 | Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, readout 176.6-185.2 / 196.9-203.6 MHz, 30 lanes 170.04 / 175.04 / 161.76 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.37 / 160.95 / 161.58 MHz against 167 | release run, ooc part |
 | Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 44.53 MHz on the delivered seed 2, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
 | RTL line coverage of at least 90 % in every file | met | 98.9 % (2,879 of 2,911 lines) over the CI cases, lowest file readout_packer.v at 90.9 %, lane_receiver.v 99.0 %, 11 lines listed as unreachable, the lane receiver's elaboration-time tables and read-ahead check left out by a pragma | release run, coverage part |
-| Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of 914e964: 19,024 and 15,241 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
+| Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of 6a435ad: 19,024 and 15,241 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
 | Four-state run shows no unknown control output after reset | met | output pins and control signals known after reset, 2 planted faults caught | release run, ci part |
 | Model efficiency and resolution | recorded | release 1.0 windows 0.8558 central and 0.8710 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 %; charge-dependent windows 0.8567 and 0.8712, charge right 0.967 instead of 0.963, unmatched candidates unchanged | runs/model-02-efficiency.md, runs/model-03-charge-windows.md |
 | Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 136 and 44 s | release run, model part |
 | Planted faults caught in CI | met | 37 active table rows caught, 4 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults, among them a third busy register in the register bus and the word-check bench's planted run, in which all 60 checks and the 6 of the odd orbit fail; the chain and late-twin faults of `make word-check-faults` and `make twin-faults` run outside CI | release run, ci part |
-| CI within 20 minutes | met in a dry run, missed in the last landing CI | 1,034 s for `.ci/run` with 15 jobs on a fresh clone of 0fa31b3 with an empty HOME; 1,250 s for the ci part of the release run, which calls `make ci` with 8 jobs; 1,715 s for `.ci/run` in the landing CI of f5e1a0d | CI dry run; release run, ci part; landing CI |
+| CI within 20 minutes | met in the dry run, the release run and the last landing CI, missed in an earlier landing CI | 1,063 s for `.ci/run` with 15 jobs on a fresh clone of 59b62ca with an empty HOME; 1,168 s for the ci part of the release run, which calls `make ci` with 8 jobs; the landing CI of the last release took 1,056 s and that of f5e1a0d 1,715 s | CI dry run; release run, ci part; landing CI |
 
 ## Known issues
 
@@ -97,9 +97,9 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
 - The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. In netlist runs a readout datagram delayed across a system reset would join the new run of sequence numbers, and in every run a datagram lost from the end of a run just before a system reset shows in no check.
-- The bench does not predict the lag mismatch rule. It follows LANE_ACTIVE and LANE_LOCKED inside the design, and a loss of lock outside every window of a known cause, at the check of the lane's BC0 word, is taken as that rule and counted and named in the case log instead of failing the case. In CI `lossy_network` shows three such losses before its resync, from read slots that the calibration moved more than two orbits before it. At full length `command_drops` shows two before its resync and `counter_clear` one (lane 1, new in release 1.2.2), whose causes we have not traced. Crossings that the design never reached while the core clock stood still take their lane state from the host's reads. The model takes one payload per lane and crossing, so a lane that leaves or regains service between the early and the search tap's read of a crossing while its words pass their checks would fire `compare` on a few crossings; no case does.
+- The bench does not predict the lag mismatch rule. It follows LANE_ACTIVE and LANE_LOCKED inside the design, and a loss of lock outside every window of a known cause, at the check of the lane's BC0 word, is taken as that rule and counted and named in the case log instead of failing the case. In CI `lossy_network` shows three such losses before its resync, from read slots that the calibration moved more than two orbits before it. At full length `command_drops` shows two before its resync and `counter_clear` one (lane 1, new in release 1.2.2), whose causes we have not traced. The three stuck-lane cases show five or six each at both lengths, all in the read-slot calibration before the host's resync at their short orbits of 250 to 301 crossings. Crossings that the design never reached while the core clock stood still take their lane state from the host's reads. The model takes one payload per lane and crossing, so a lane that leaves or regains service between the early and the search tap's read of a crossing while its words pass their checks would fire `compare` on a few crossings; no case does.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
-- CI came within its 20 minutes only in the dry run of 0fa31b3 (1,034 s with 15 jobs). The ci part of the release run took 1,250 s with 8 jobs, and `.ci/run` took 1,715 s on the landing CI of f5e1a0d, so the margin depends on the machine and its load. The unit tests, the implementation and the 77 top-level cases run side by side, and the planted-fault table follows them eight checks at a time, eleven of its rows on the lane unit test of two to four minutes. We have not found a cut that keeps every check.
+- CI keeps a thin margin on its 20 minutes. The dry run of 59b62ca took 1,063 s with 15 jobs, the ci part of the release run 1,168 s with 8 jobs and the landing CI of the last release 1,056 s, but `.ci/run` took 1,715 s on the landing CI of f5e1a0d, so the margin depends on the machine and its load. The unit tests, the implementation and the 81 top-level cases run side by side, and the planted-fault table follows them eight checks at a time, eleven of its rows on the lane unit test of two to four minutes. The lane unit tests grew by about 1.5 minutes from an empty build with the late-twin error runs, the odd-orbit word checks and the lock-time runs. We have not found a cut that keeps every check.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
