@@ -251,6 +251,7 @@ module lane_receiver #(
     reg         check_frame;
     reg         check_frame_error;
     reg         check_top;
+    reg         check_parity;
     reg         check_command;
     reg         frame_expected;
 
@@ -260,6 +261,7 @@ module lane_receiver #(
         check_frame <= word_frame;
         check_frame_error <= word_frame_error;
         check_top <= word_payload[9];
+        check_parity <= candidate[word_offset][11];
         check_command <= word_payload[0];
     end
 
@@ -401,26 +403,32 @@ module lane_receiver #(
     // LATE TWIN
     // A lane aligned one bit late reads the true frame bit as its payload bit 9. When its BC0 word has odd
     // payload parity and the other words even, as with the BC0 command alone, it passes a clean orbit. A lock
-    // is therefore refused unless payload bit 9 kept its value from one word to the next on at least eight
-    // words of the orbit, and the lane tries the alignment one bit earlier. Only the candidate's own words
-    // count. A flipped true frame bit gives the late twin two steady words, so four such errors let it lock.
+    // is therefore refused when the alignment one bit earlier, read from the candidate's own words, fails its
+    // checks on fewer than eight words of the orbit, and the lane tries that alignment. Its frame bit is the
+    // candidate's payload bit 9, and its parity is the candidate's over bits 0 to 10 with the parity bit of
+    // the word before. Its one BC0 marker counts as a failing word, and a flipped true frame bit gives it two.
     // The fast-command lane also refuses a lock whose closing marker lacks the BC0 command, which its late
     // twin reads from payload bit 1 of the word before BC0.
-    reg  [3:0] steady_words;
+    reg  [3:0] earlier_failures;
     reg        previous_top;
+    reg        previous_parity;
 
     wire [3:0] alignment_earlier = alignment == 4'd0 ? 4'd11 : alignment - 4'd1;
-    wire       late_twin = !steady_words[3] || (FAST_COMMAND != 0 && !check_command);
+    wire       earlier_frame_error = check_top == previous_top;
+    wire       earlier_marker = check_marker ^ check_parity ^ previous_parity;
+    wire       late_twin = !earlier_failures[3] || (FAST_COMMAND != 0 && !check_command);
 
     // Counted from the first marker of the attempt, up to eight
     always @(posedge clock) begin
         if (state != STATE_ACQUIRE || !found_marker || count_clear)
-            steady_words <= 4'd0;
-        else if (check_event && check_top == previous_top && !steady_words[3])
-            steady_words <= steady_words + 4'd1;
+            earlier_failures <= 4'd0;
+        else if (check_event && (earlier_frame_error || earlier_marker) && !earlier_failures[3])
+            earlier_failures <= earlier_failures + 4'd1;
 
-        if (check_event)
+        if (check_event) begin
             previous_top <= check_top;
+            previous_parity <= check_parity;
+        end
     end
 
     always @(*) begin

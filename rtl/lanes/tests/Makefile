@@ -183,10 +183,10 @@ $(BUILD)/tap-faults/%.log: $(BUILD)/planted/%/Vtb_lanes
 
 # Two lock faults, each planted alone in a copy of lane_receiver.v, which a late-twin run must catch with
 # its own check. The fast-command lane no longer needs the BC0 command in its closing marker, and one
-# steady word of payload bit 9 lets a lock through instead of eight.
+# failing word of the alignment one bit earlier lets a lock through instead of eight.
 TWIN_FAULTS := bc0-command steady-threshold
 FAULT_bc0-command := s/ || (FAST_COMMAND != 0 \&\& !check_command)//
-FAULT_steady-threshold := s/late_twin = !steady_words\[3\]/late_twin = steady_words == 4'd0/
+FAULT_steady-threshold := s/late_twin = !earlier_failures\[3\]/late_twin = earlier_failures == 4'd0/
 CATCH_bc0-command := twin-steady
 CATCH_steady-threshold := twin-dwell
 CHECK_bc0-command := late twin with eight frame and bit-9 errors in its attempt: lane 29 refuses it, locks at alignment 11 and decodes its commands
