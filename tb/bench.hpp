@@ -139,6 +139,7 @@ public:
     std::vector<LaneDriver> lanes;
     std::map<std::pair<int, int>, uint16_t> flips;
     std::map<std::pair<int, int>, uint16_t> held;   // words that a lane held at one level sent
+    std::map<std::pair<int, int>, int> toggles;     // first crossing of each lane and payload bit that follows the crossing's parity
     std::map<int, uint16_t> fast_commands;
     std::vector<int64_t> latency_start;     // per crossing, last bit of the latest front-end word
     std::vector<int64_t> fast_command_end;  // per crossing, last bit of the fast-command word

@@ -27,7 +27,7 @@ const std::vector<std::string> actions = {
 
 // Lane word-check events take codes 60 to 79 of the ACTIONS list.
 const std::vector<std::string> lane_actions = {
-    "drift", "expect_lane_errors", "expect_command_errors", "flip_accepts", "quiet"};
+    "drift", "expect_lane_errors", "expect_command_errors", "flip_accepts", "quiet", "toggle"};
 constexpr int lane_action_base = 60;
 
 const std::string& action_name(int code) {
@@ -163,6 +163,15 @@ void bench_lane_action(int code, int lane, double value) try {
         current->lanes.relock(lane, now, now);
     } else if (name == "phase" || name == "drift") {
         driver.skew_ui += value;
+    } else if (name == "toggle") {
+        const int bit = static_cast<int>(value);
+        if (lane >= bench::front_end_lanes || bit < 0 || bit > 9)
+            throw std::runtime_error("toggle needs a front-end lane and a payload bit 0 to 9");
+        stimulus.toggles[{lane, bit}] = next;
+        std::ostringstream text;
+        text << "lane " << lane << ": payload bit " << bit << " follows the crossing's parity from crossing " << next
+             << " at orbit position " << stimulus.position(next);
+        current->note(text.str());
     }
 } catch (const std::exception& error) {
     report(error);

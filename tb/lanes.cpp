@@ -675,6 +675,35 @@ void LaneTrack::check_changes(Bench& bench) {
     }
     bench.note("LANE_ACTIVE followed in the design: " + std::to_string(changes) + " lane changes, " + std::to_string(lag_losses) +
                " of them losses by the lag mismatch rule");
+
+    // Lock time after each relock request
+    for (int lane = 0; lane < receive_lanes; ++lane)
+        for (const Window& cause : lane_causes_[lane]) {
+            if (!cause.relocks) continue;
+            int64_t left = -1, locked = -1, active = -1;
+            for (const Level& level : levels_) {
+                if (level.time < cause.start) continue;
+                if (left < 0) {
+                    if (!(level.locked >> lane & 1)) left = level.time;
+                    continue;
+                }
+                if (locked < 0 && (level.locked >> lane & 1)) locked = level.time;
+                if (active < 0 && (level.active >> lane & 1)) active = level.time;
+                if (locked >= 0 && active >= 0) break;
+            }
+            char text[240];
+            if (left < 0 || locked < 0 || active < 0) {
+                std::snprintf(text, sizeof text, "lane %d: relock requested at crossing %d, not locked and active again by the end", lane,
+                              stimulus.crossing_at(cause.start));
+            } else {
+                std::snprintf(text, sizeof text,
+                              "lane %d: relock requested at crossing %d, lock left %.2f us later, LANE_LOCKED %.2f us and LANE_ACTIVE %.2f us "
+                              "(%d crossings) after the request",
+                              lane, stimulus.crossing_at(cause.start), (left - cause.start) * 1e-6, (locked - cause.start) * 1e-6,
+                              (active - cause.start) * 1e-6, stimulus.crossing_at(active) - stimulus.crossing_at(cause.start));
+            }
+            bench.note(text);
+        }
 }
 
 // QUERIES

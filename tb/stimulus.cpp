@@ -283,6 +283,16 @@ void Stimulus::generate_slot() {
             continue;
         }
 
+        // A toggled payload bit reads 1 on odd crossings from its first word on. The model sees it
+        // as a pad like any other.
+        for (const auto& toggle : toggles) {
+            if (toggle.first.first != index || crossing < toggle.second) continue;
+            const uint16_t bit = static_cast<uint16_t>(1u << toggle.first.second);
+            input(crossing);
+            uint16_t& payload = inputs_[crossing].rx_payload[index];
+            payload = static_cast<uint16_t>((payload & ~bit) | ((crossing & 1) ? bit : 0));
+        }
+
         // A hold drives its level through whole words on the lane's own timing, so it starts and
         // ends at word boundaries. The model sees zero pads for the words the lane did not send.
         if (lane.hold_words > 0 && crossing >= 0) {

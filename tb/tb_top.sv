@@ -194,7 +194,7 @@ module tb_top;
     localparam int READ_BLOCK = 40, PHY_FAULT = 41;
     localparam int FIRST_CYCLE = 42;
     localparam int PHASE_SCAN = 43, WAIT_VALUE = 44, CORE_DOWN = 45, RECEIVE_DELAY = 46, MARKERS = 47;
-    localparam int DRIFT = 60, EXPECT_LANE_ERRORS = 61, EXPECT_COMMAND_ERRORS = 62, FLIP_ACCEPTS = 63, QUIET = 64;
+    localparam int DRIFT = 60, EXPECT_LANE_ERRORS = 61, EXPECT_COMMAND_ERRORS = 62, FLIP_ACCEPTS = 63, QUIET = 64, TOGGLE = 65;
     localparam int CENTRE_RECEIVE_DELAY = 80, PHY_STOP_PREAMBLE = 81, RACE_SEARCH_CONTROL = 82, FRAME_FIFO_FILL = 83;
     localparam int DELAY_DATAGRAM = 84, CLOCK_PERIOD = 85, EXPECT_WITHIN = 86, WAIT_WITHIN = 87, BOARD_RESET = 88, RUN_FOR = 89;
 
@@ -1320,6 +1320,7 @@ module tb_top;
                 bench_check_command_errors(access_start, access_end, data);
             end
             FLIP_ACCEPTS: void'(bench_flip_accepts(int'(first), arguments > 1 ? int'(second) : 'h400));
+            TOGGLE: bench_lane_action(code, int'(first), arguments > 1 ? real'(second) : -1.0);
             // The host waits without reading LANE_ACTIVE, so a lane may leave and regain lock unseen.
             QUIET: begin
                 int target = crossing_now() + int'(first);

@@ -59,6 +59,7 @@ A table word costs about 0.21 us of simulated time through the register bus and 
 * `clock_period` moves the crossing clock's nominal period to a new value, at once or linearly over a number of crossings, from the next crossing the stimulus builds or a given number of crossings later. Every lane follows, because a word's twelve bits divide its crossing.
 * A stopped lane holds its pin low from the next crossing edge until it is started, and then relocks. A held lane keeps its timing and sends its level in every bit of a number of whole words from its next word boundary, 0xFFF or 0x000, and sends its words again from the word after.
 * Words that a stopped or held lane does not send are given to the generator's inputs as zero pads.
+* A toggled payload bit of a front-end lane reads 1 on odd crossings and 0 on even ones from the lane's next word on, beside the generator's other pads. It goes into the generator's inputs, so the model searches with it like any other pad. The table load was chosen from the pads before the toggle, so a candidate that the toggled pad creates may address a momentum word that was not loaded and then gives no candidate, on the board and in the model alike.
 * With `pattern_every = k`, every k-th crossing carries the pads of the next `pattern` line alone, in turn. A line holds groups `<seed> M1 <offsets> M2 <offsets> [M4 <offsets>] [M5 <offsets>]` split by `;`, with offsets from the seed's projection. M3 fires at the seed, and M4 and M5 at their projection unless the group names them. Offsets past our own pads go to the neighbor quadrants, so they reach us on the border lanes.
 
 ## Lane word checks
@@ -113,7 +114,7 @@ A core reset takes effect at the first core clock edge while it is asserted, so 
 
 The bench does not predict the lag mismatch rule. A loss of LANE_LOCKED outside every window, up to four crossings after the check of the lane's BC0 word, is taken as that rule. It is counted and named in the case log, and the lane's return to active is taken with it. In the CI run `lossy_network` shows three of them before the resync. The calibration moves read slots, the repeated requests put the resync more than two orbits after those writes, and lanes 5, 13 and 22 leave lock by the rule and relock. At full length `command_drops` shows two on lanes 2 and 3 before its resync, whose cause we have not traced.
 
-The case log gives the number of lane changes and of losses by the lag mismatch rule.
+The case log gives the number of lane changes and of losses by the lag mismatch rule, and for every relock request the time from its request to the lane's loss of lock, to LANE_LOCKED and to LANE_ACTIVE.
 
 The early tap reads a crossing's word D grid crossings before the search tap, so a lane that changes state between the two reads delivers the word to one tap and zero to the other. The bench therefore builds the sorter words and the rows' search taps from the payloads of the search span, and the border words from those of the early span: each front-end lane contributes its own bits to the five border words (the model's `pack_neighbor_output`), and every combination of the contributions that the early taps may deliver gives one set of border words. A lane that changes at its early tap therefore allows either whole border word, the one of the gate before and the one of the gate after, but no word whose bits come partly from each, and the parity and marker of every word are checked on the pins as before (`output_bc0`). `border_gate_tear` masks and unmasks lane 0 40 times while its pads fire at 30 %, and relocks lane 12, whose gate opens in the cycle after the neighbor load slot. `border_relock_together` relocks eight border lanes at once, and they return at the end of grid slots 0, 1 and 2 of one grid crossing. With `search_word` gated by `active_gate` in a copy of the lane receiver, so that the search tap follows the gate in every cycle, the case fails `compare` at orbit position 3559 after both returns and `readout_record` on the rows of those crossings.
 
@@ -492,6 +493,7 @@ Cases are `key = value` files in `tests/cases/tb/`. In CI a key `ci_<key>` repla
 | `accept_burst <count> <spacing> [after]`, `wait_readout` | L1A commands in a burst from the next fast-command word not yet built, or that many crossings later, and a wait until no record has come for 20 us |
 | `spy_readback <rows> [first]`, `read_block <address> <count> [status]` | read spy rows from row `first` (0 by default) through block reads and compare them with the model (a second read must equal the first), or any block, which must end with the given status and, if that is an error, short of its count |
 | `flip_span <lane> <mask> <crossings> [every]`, `expect_cleared <lane> <counter> <cycles>` | XOR the mask into every word, or every `every`-th word, of a lane, and clear the counters and read FRAME_ERRORS or PARITY_ERRORS a number of oscillator cycles later, which must hold only the errors between the clear and the read |
+| `toggle <lane> <bit>` | force payload bit 0 to 9 of a front-end lane to the crossing's parity, 1 on odd crossings, from its next word on, in the words sent and in the pads the model sees. The words stay legal link words, so a toggle alone leaves the lane among those whose counters must read zero at the end |
 | `drift <lane> [UI]`, `flip_accepts <count> [mask]` | move a lane's bits one unit interval (or UI) later from its next word, and XOR the mask (0x400 by default) into the fast-command words of the next accepts |
 | `expect_lane_errors <lane>`, `expect_command_errors` | read the lane's FRAME_ERRORS to MARGIN_ERRORS and WORD_ERRORS, or COMMAND_ERRORS, and check each count against the bench's range since the last clear |
 | `quiet <crossings>` | wait without reading LANE_ACTIVE |
@@ -597,6 +599,7 @@ Register names of the register map may be used as addresses, and `busiest<k>` na
 | `lane_stuck_high` | front-end lane 0 and neighbor lane 25 held high and lane 13 held low for three orbits of 251 crossings at a LANE_ERROR_LIMIT of 4,095, with pads at 30 %. The stuck word at orbit position 0 where the toggle phase has its level fails by the two words before it, so no ghost pad reaches tx 0 or the search, WORD_ERRORS counts every stuck word and the first word after the return, and the lanes stay locked and deliver again |
 | `lane_stuck_even_orbit` | lane 0 held high and lane 13 held low for three orbits of 250 crossings, where the toggle phase is 0 at every position 0: lane 13's word 0x000 fails there by the chain, and each lane counts 751 failing words and 747 parity errors |
 | `fast_command_stuck_high` | lane 29 held high for three orbits of 301 crossings at a LANE_ERROR_LIMIT of 150 with RUN set and no L1A: the word 0xFFF at position 0 decodes no command, so ACCEPT_COUNT stays 0 and no resync runs, CORE_STATUS bit 4 rises, COMMAND_ERRORS counts every dropped word, lane 29 stays locked, and after the return the host relocks it at a resync and accepts count again |
+| `lane_bit9_toggle` | payload bit 9 of lanes 2 and 23 toggling with the crossing from 10 crossings after RUN, beside pads at 30 %, which the alignment one bit earlier reads as its frame bit. Each lane is relocked, lane 2 about 20 us after the toggle starts, and must be active within 1,800 crossings of the reply at EYE_DWELL 3 and an orbit of 250, at the bit alignment of a lane of equal skew and the arrival read before RUN, and deliver its pads, the toggled one included, with compare on throughout and no error counted. With release 1.2.4's lane receiver lane 2 stays in state 3 and `lock` fires |
 
 The case `clock_loss` also keeps background requests on port B through the loss and reads BOARD_ID and a refused LANE_ACTIVE through port B. The full-length readout run, `rate/readout_rate`, sends about 2,000 accepts at a 100 kHz mean with random spacings of at least one crossing, with background requests on both ports, checks every record and prints the readout throughput against the requirement of 15 MB/s.
 
