@@ -156,6 +156,7 @@ module register_bus #(
   localparam [2:0] ANSWER = 3'd2;
   localparam [2:0] BRIDGE = 3'd3;
   localparam [2:0] HOLD = 3'd4;
+  localparam [2:0] DECODE = 3'd5;
 
   reg [2:0]  state;
   reg        owner_valid;          // a port holds the grant
@@ -194,7 +195,7 @@ module register_bus #(
   // BUSY FLAGS
   // The busy flags come from the ports and the clocking, far from the bus, so they pass two registers
   // before the decode. With one, the placer set that register beside port A's MDIO master at the right
-  // edge and the decode behind it missed the system clock. A start pulse leaves the bus three cycles
+  // edge and the decode behind it missed the system clock. A start pulse leaves the bus four cycles
   // before the next request of either port is decoded at the earliest, and the flag rises in the
   // module one cycle after the pulse, so the second register holds it by that decode.
   reg mdio_busy_near [0:1];
@@ -218,7 +219,13 @@ module register_bus #(
   end
 
   // SYSTEM BLOCK DECODE
-  wire       port_range = address[23:5] == 19'd1 && address[3:0] <= BURSTS_UNFRAMED;
+  // The upper address bits are compared in DECODE, a cycle ahead of LOCAL, so the read multiplexers
+  // start from registers and a five-bit index. In one cycle the compare and both multiplexers missed
+  // the system clock on two of four seeds, with the read data sources spread across the die.
+  reg        system_block;
+  reg        port_range;
+
+  wire [23:0] system_address = {19'd0, address[4:0]};
   wire       port_select = address[4];
   wire [3:0] port_register = address[3:0];
 
@@ -292,8 +299,10 @@ module register_bus #(
           local_error = write;
         end
       endcase
+    end else if (!system_block) begin
+      local_error = 1'b1;
     end else begin
-      case (address)
+      case (system_address)
         ADDRESS_BOARD_ID: begin
           system_read_data = BOARD_ID;
           local_error = write;
@@ -409,8 +418,14 @@ module register_bus #(
             seen_low[1] <= 1'b0;
           else
             seen_low[0] <= 1'b0;
-          state <= (owner ? host_b_address : host_a_address) >= ADDRESS_CORE_BLOCK ? BRIDGE : LOCAL;
+          state <= (owner ? host_b_address : host_a_address) >= ADDRESS_CORE_BLOCK ? BRIDGE : DECODE;
         end
+      end
+
+      DECODE: begin
+        system_block <= address[23:5] == 19'd0;
+        port_range <= address[23:5] == 19'd1 && address[3:0] <= BURSTS_UNFRAMED;
+        state <= LOCAL;
       end
 
       LOCAL: begin
