@@ -107,7 +107,7 @@ Bit Command                Action
 Lock rule
 ~~~~~~~~~
 
-A lane declares word lock only after one full orbit with no frame or parity error and two BC0 markers exactly one orbit apart, in which payload bit 9 kept its value from one word to the next on at least eight words. The fast-command lane also needs the BC0 command in the closing marker. A lock that fails either condition is refused and the lane tries the alignment one bit earlier, because a lane aligned one bit late reads the toggling frame bit as payload bit 9 and passes the orbit whenever its BC0 word carries payload bit 0. Once locked, a lane judges its markers by parity alone. A missing or misplaced BC0 marker counts as one parity error and does not unlock the lane on its own. A marker that is misplaced in two successive orbits does unlock it, because the lane has then moved by whole crossings. The lane is masked, relocks, and takes a new deskew offset from BC0.
+A lane declares word lock only after one full orbit with no frame or parity error and two BC0 markers exactly one orbit apart. The same words read one bit earlier must fail their frame or parity check on at least eight words of that orbit, counted from the first marker. Read so, a word's bit 0 is the parity bit of the word before, its frame bit is payload bit 9 and its parity bit is the frame bit. The fast-command lane also needs the BC0 command in the closing marker. A lock that fails either condition is refused and the lane tries the alignment one bit earlier. A lane aligned one bit late passes the orbit whenever its BC0 word carries payload bit 0, and its words read one bit earlier are the true ones, which fail on their BC0 marker alone. Once locked, a lane judges its markers by parity alone. A missing or misplaced BC0 marker counts as one parity error and does not unlock the lane on its own. A marker that is misplaced in two successive orbits does unlock it, because the lane has then moved by whole crossings. The lane is masked, relocks, and takes a new deskew offset from BC0.
 
 A lane that is not locked, is masked by the host, or has an arrival margin error delivers zero pads.
 

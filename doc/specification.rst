@@ -20,13 +20,13 @@ Every lane carries one 12-bit word per crossing with ten payload bits, a frame b
 
 A lane declares word lock by the rule in Data formats, section "Lock rule". The rule needs a full orbit and two BC0 markers because a quiet lane (all pads zero) also passes the frame and parity checks when it is aligned one bit late. The true parity bit is then read as a frame bit that still toggles, and parity still holds on every crossing except around BC0. A short lock rule would accept that alignment, and a phantom pad would fire on every other crossing. Around a quiet BC0 word the late alignment shows frame errors, so a clean orbit with two markers one orbit apart rejects it.
 
-A BC0 word with odd payload parity among words with even payload parity hides those errors, and the fast-command lane's BC0 word, which carries the BC0 command alone, is such a word. The late alignment then passes the orbit with its marker on the word before BC0. It reads the true frame bit as its payload bit 9, which therefore toggles on every word. A lane refuses a lock whose payload bit 9 kept its value from one word to the next on fewer than eight words of the orbit, and tries the alignment one bit earlier. The fast-command lane also refuses a lock whose closing marker lacks the BC0 command. The late alignment reads that word's payload bit 0 from payload bit 1 of the word before BC0, which is RESYNC.
+A BC0 word with odd payload parity among words with even payload parity hides those errors, and the fast-command lane's BC0 word, which carries the BC0 command alone, is such a word. The late alignment then passes the orbit with its marker on the word before BC0. Its own words read one bit earlier are the true words, which fail their checks only on their one BC0 marker. A lane therefore counts, from the first marker of the attempt, the words that fail the frame or parity check when read one bit earlier, and refuses a lock that completes its orbit with fewer than eight of them. It then tries the alignment one bit earlier. A true alignment with random pads fails so on about three words in four. When its payload bit 9 toggles, the frame check read one bit earlier passes, and a word fails wherever the parity of payload bits 0 to 8 differs from that of the word before, on about every other word with random pads. The fast-command lane also refuses a lock whose closing marker lacks the BC0 command. The late alignment reads that word's payload bit 0 from payload bit 1 of the word before BC0, which is RESYNC.
 
 Both refusals look only at the candidate's own words, so errors on the true alignment do not decide them.
 
-* A data lane locks late only when errors flip the true frame bit on at least four words of the attempt's orbit, each together with a second bit that keeps the late alignment's parity. Each such word gives the late alignment two steady words, into it and out of it.
-* The fast-command lane locks late only when its late alignment reads RESYNC on the word before the closing BC0 and the frame-bit errors above occur as well.
-* A lane whose payload bit 9 toggles on every crossing of an orbit is refused at its true alignment. It tries the alignment one bit earlier, which reads that bit as its frame bit, and comes back when that attempt fails.
+* A data lane locks late only when link errors give the words read one bit earlier seven failures besides the BC0 marker in the attempt's orbit while the late alignment's parity holds. A flipped true frame bit together with a second bit that keeps that parity gives two, so at least four such words are needed.
+* The fast-command lane locks late only when its late alignment reads RESYNC on the word before the closing BC0 and the errors above occur as well.
+* A lane whose payload bit 9 toggles on every crossing is judged by the parity of its payload bits 0 to 8. It locks at its true alignment when that parity changes from one word to the next on at least seven words of the orbit, as with random pads or four isolated hits. With one to three isolated hits in each orbit it is refused at its true alignment, the alignment one bit earlier fails its attempt, and the lane alternates between the two while that lasts. With payload bits 0 to 8 always zero the words read one bit earlier are a legal stream of their own, which carries payload bit 0 on its BC0 word alone or on every word but that one, and the lane locks there, one bit early.
 * In the refused case the lane locks two attempts after its sweep. With the default EYE_DWELL of 64 and an orbit of 3,564 the fast-command lane is locked within 0.98 ms of the core leaving reset.
 
 After lock the lane keeps its own orbit position and checks every word against it.
