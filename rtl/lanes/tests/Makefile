@@ -27,8 +27,17 @@ TWIN_twin-attempt := +fast_error=attempt +marked_error=dwell
 TWIN_twin-dwell := +fast_error=dwell +marked_error=attempt
 TWIN_twin-steady := +fast_error=steady +marked_error=three
 
+# Two runs of the word-check bench with payload bit 9 toggling on every crossing. The first toggles it on
+# lanes 16 and 26 from reset and on lanes 10 and 25 once they are locked, which are then relocked, the second
+# on lanes 12 to 28 with 0 to 8 hits an orbit in payload bits 0 to 8. Each must pass all its checks.
+TOGGLE_RUNS := bit9-toggle bit9-sparse
+TOGGLE_bit9-toggle := +bit9_toggle
+TOGGLE_bit9-sparse := +sparse=0
+PASSES_bit9-toggle := 6
+PASSES_bit9-sparse := 4
+
 test: lint $(BINARY) $(CHECKS_BINARY) $(ODD_BINARY)
-	@rm -f $(BUILD)/fast_twin.status $(addprefix $(BUILD)/,$(addsuffix .status,$(TWIN_RUNS)))
+	@rm -f $(BUILD)/fast_twin.status $(addprefix $(BUILD)/,$(addsuffix .status,$(TWIN_RUNS) $(TOGGLE_RUNS)))
 	@( $(BINARY) +fast_twin +timing=$(TWIN_TIMING) > $(BUILD)/fast_twin.log 2>&1; echo $$? > $(BUILD)/fast_twin.status; \
 	   $(BINARY) +fast_twin $(TWIN_twin-attempt) +timing=$(TWIN_TIMING) > $(BUILD)/twin-attempt.log 2>&1; \
 	   echo $$? > $(BUILD)/twin-attempt.status ) & first=$$!; \
@@ -36,9 +45,11 @@ test: lint $(BINARY) $(CHECKS_BINARY) $(ODD_BINARY)
 	  echo $$? > $(BUILD)/twin-dwell.status; \
 	  $(BINARY) +fast_twin $(TWIN_twin-steady) +timing=$(TWIN_TIMING) > $(BUILD)/twin-steady.log 2>&1; \
 	  echo $$? > $(BUILD)/twin-steady.status ) & second=$$!; \
+	( $(foreach run,$(TOGGLE_RUNS),$(CHECKS_BINARY) $(TOGGLE_$(run)) +timing=$(CASES)/lane_timing.txt \
+	      > $(BUILD)/$(run).log 2>&1; echo $$? > $(BUILD)/$(run).status;) ) & third=$$!; \
 	set -o pipefail; $(BINARY) +timing=$(CASES)/lane_timing.txt | tee $(BUILD)/test.log; status=$$?; \
-	wait $$first; wait $$second; \
-	for run in fast_twin $(TWIN_RUNS); do \
+	wait $$first; wait $$second; wait $$third; \
+	for run in fast_twin $(TWIN_RUNS) $(TOGGLE_RUNS); do \
 	    grep -E "^(PASS|FAIL) " $(BUILD)/$$run.log | sed "s/^/$$run: /"; \
 	    [ "$$(cat $(BUILD)/$$run.status 2>/dev/null)" = 0 ] || { echo "$$run failed"; status=1; }; \
 	done; \
@@ -47,6 +58,7 @@ test: lint $(BINARY) $(CHECKS_BINARY) $(ODD_BINARY)
 	     $(BUILD)/twin-steady.log | awk -F: '{ n += $$2 } END { print n }') -eq 3 ] || status=1; \
 	[ $$(grep -c "^PASS late twin with .*: quiet lane 4 " $(BUILD)/twin-attempt.log $(BUILD)/twin-dwell.log \
 	     $(BUILD)/twin-steady.log | awk -F: '{ n += $$2 } END { print n }') -eq 3 ] || status=1; \
+	$(foreach run,$(TOGGLE_RUNS),grep -q "^$(PASSES_$(run)) passed, 0 failed" $(BUILD)/$(run).log || status=1;) \
 	exit $$status
 	$(MAKE) word-checks
 	$(MAKE) plant
@@ -132,15 +144,21 @@ FAULT_chain-single := s/(word_wrong || \&wrong_before)/(word_wrong || |wrong_bef
 
 word-check-faults: $(addprefix $(BUILD)/faults/,$(addsuffix .log,$(FAULTS)))
 
-$(BUILD)/faults/%.log: $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lane_bench.svh lint.vlt
-	mkdir -p $(BUILD)/faults/$*
-	sed "$(FAULT_$*)" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/faults/$*/lane_receiver.v
-	! cmp -s $(ROOT)/rtl/lanes/lane_receiver.v $(BUILD)/faults/$*/lane_receiver.v
+# A copy of the word-check bench with one fault planted in lane_receiver.v
+.PRECIOUS: $(BUILD)/planted-checks/%/Vtb_word_checks
+
+$(BUILD)/planted-checks/%/Vtb_word_checks: $(filter-out %/lane_transmitters.v,$(RTL)) $(MODELS) tb_word_checks.sv lane_bench.svh lint.vlt
+	mkdir -p $(BUILD)/planted-checks/$*
+	sed "$(FAULT_$*)" $(ROOT)/rtl/lanes/lane_receiver.v > $(BUILD)/planted-checks/$*/lane_receiver.v
+	! cmp -s $(ROOT)/rtl/lanes/lane_receiver.v $(BUILD)/planted-checks/$*/lane_receiver.v
 	verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module tb_word_checks -Mdir $(BUILD)/faults/$* lint.vlt $(MODELS) \
-	    $(filter-out %/lane_receiver.v %/lane_transmitters.v,$(RTL)) $(BUILD)/faults/$*/lane_receiver.v \
-	    tb_word_checks.sv > $(BUILD)/faults/$*/build.log
-	@if $(BUILD)/faults/$*/Vtb_word_checks +timing=$(CASES)/lane_timing.txt > $(BUILD)/faults/$*/run.log 2>&1; then \
+	    --top-module tb_word_checks -Mdir $(BUILD)/planted-checks/$* lint.vlt $(MODELS) \
+	    $(filter-out %/lane_receiver.v %/lane_transmitters.v,$(RTL)) $(BUILD)/planted-checks/$*/lane_receiver.v \
+	    tb_word_checks.sv > $(BUILD)/planted-checks/$*/build.log
+
+$(BUILD)/faults/%.log: $(BUILD)/planted-checks/%/Vtb_word_checks
+	mkdir -p $(BUILD)/faults/$*
+	@if $< +timing=$(CASES)/lane_timing.txt > $(BUILD)/faults/$*/run.log 2>&1; then \
 	    echo "fault $* not caught"; exit 1; \
 	fi
 	@grep "^FAIL" $(BUILD)/faults/$*/run.log | sed "s/^/$*: /" | tee $@
@@ -181,18 +199,29 @@ $(BUILD)/tap-faults/%.log: $(BUILD)/planted/%/Vtb_lanes
 	@grep -qxF "FAIL $(TAP_CHECK)" $(BUILD)/tap-faults/$*/run.log || { echo "fault $* not caught by the tap check"; exit 1; }
 	@grep -E "^FAIL |delay line off its tap|settled lane cycles" $(BUILD)/tap-faults/$*/run.log | sed "s/^/$*: /" | tee $@
 
-# Two lock faults, each planted alone in a copy of lane_receiver.v, which a late-twin run must catch with
-# its own check. The fast-command lane no longer needs the BC0 command in its closing marker, and one
-# failing word of the alignment one bit earlier lets a lock through instead of eight.
-TWIN_FAULTS := bc0-command steady-threshold
+# Three lock faults, each planted alone in a copy of lane_receiver.v, which a late-twin run must catch with
+# its own check. The fast-command lane no longer needs the BC0 command in its closing marker, and one or
+# seven failing words of the alignment one bit earlier let a lock through instead of eight.
+TWIN_FAULTS := bc0-command steady-threshold threshold-seven
 FAULT_bc0-command := s/ || (FAST_COMMAND != 0 \&\& !check_command)//
 FAULT_steady-threshold := s/late_twin = !earlier_failures\[3\]/late_twin = earlier_failures == 4'd0/
+FAULT_threshold-seven := s/late_twin = !earlier_failures\[3\]/late_twin = earlier_failures < 4'd7/
 CATCH_bc0-command := twin-steady
 CATCH_steady-threshold := twin-dwell
+CATCH_threshold-seven := twin-steady
 CHECK_bc0-command := late twin with eight frame and bit-9 errors in its attempt: lane 29 refuses it, locks at alignment 11 and decodes its commands
 CHECK_steady-threshold := late twin with one frame and bit-9 error in its attempt: quiet lane 4 with payload bit 0 on BC0 locks at alignment 11 and delivers its words
+CHECK_threshold-seven := late twin with three frame and bit-9 errors in its attempt: quiet lane 4 with payload bit 0 on BC0 locks at alignment 11 and delivers its words
 
-twin-faults: $(addprefix $(BUILD)/twin-faults/,$(addsuffix .log,$(TWIN_FAULTS)))
+# One lock fault which a run with payload bit 9 toggling must catch with its own check. The alignment one bit
+# earlier fails only on its frame bit, as in release 1.2.4, so a toggling payload bit 9 is refused.
+TOGGLE_FAULTS := parity-term
+FAULT_parity-term := s/(earlier_frame_error || earlier_marker)/earlier_frame_error/
+CATCH_parity-term := bit9-toggle
+CHECK_parity-term := payload bit 9 toggling from reset: lanes 16 and 26 lock at the driven arrival within the sweep and two orbits
+
+twin-faults: $(addprefix $(BUILD)/twin-faults/,$(addsuffix .log,$(TWIN_FAULTS))) \
+             $(addprefix $(BUILD)/toggle-faults/,$(addsuffix .log,$(TOGGLE_FAULTS)))
 
 $(BUILD)/twin-faults/%.log: $(BUILD)/planted/%/Vtb_lanes
 	mkdir -p $(BUILD)/twin-faults/$*
@@ -201,6 +230,14 @@ $(BUILD)/twin-faults/%.log: $(BUILD)/planted/%/Vtb_lanes
 	fi
 	@grep -qxF "FAIL $(CHECK_$*)" $(BUILD)/twin-faults/$*/run.log || { echo "fault $* not caught by its late-twin check"; exit 1; }
 	@grep -E "^FAIL |late orbits" $(BUILD)/twin-faults/$*/run.log | sed "s/^/$*: /" | tee $@
+
+$(BUILD)/toggle-faults/%.log: $(BUILD)/planted-checks/%/Vtb_word_checks
+	mkdir -p $(BUILD)/toggle-faults/$*
+	@if $< $(TOGGLE_$(CATCH_$*)) +timing=$(CASES)/lane_timing.txt > $(BUILD)/toggle-faults/$*/run.log 2>&1; then \
+	    echo "fault $* not caught"; exit 1; \
+	fi
+	@grep -qxF "FAIL $(CHECK_$*)" $(BUILD)/toggle-faults/$*/run.log || { echo "fault $* not caught by its toggle check"; exit 1; }
+	@grep -E "^FAIL " $(BUILD)/toggle-faults/$*/run.log | sed "s/^/$*: /" | tee $@
 
 lint:
 	verilator --lint-only -Wall --timing lint.vlt $(MODELS) $(ROOT)/rtl/lanes/side_buffer.v $(ROOT)/rtl/lanes/local_copy.v \

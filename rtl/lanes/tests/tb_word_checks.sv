@@ -32,8 +32,11 @@ module tb_word_checks;
     real    cable_ps [0:4];
     real    right_phase_ps = 700.0;
     integer host_read_slot [0:LANES-1];
+    integer expected_arrival [0:LANES-1];
     bit     plant;
     bit     stuck_only;
+    bit     toggle;
+    bit     sparse_lanes;
     integer plant_offset;
 
     // DEVICE UNDER TEST
@@ -142,6 +145,33 @@ module tb_word_checks;
 
     logic [11:0] flips [0:LANES-1][longint];
 
+    // Payload bit 9 of a lane toggles on every crossing from word toggle_from on. A sparse lane sends payload
+    // bits 0 to 8 as zero but for one bit in each of its hit crossings, hits_per_orbit of them spread over the orbit.
+    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    longint toggle_from [0:LANES-1] = '{default: NEVER};
+    int     hits_per_orbit [0:LANES-1] = '{default: -1};
+
+    function automatic int unsigned hit_crossing(int hit, int hits);
+        return int'((2 * hit + 1) * ORBIT / (2 * hits));
+    endfunction
+
+    function automatic logic [9:0] payload_at(int lane, longint n);
+        logic [9:0]  payload;
+        int unsigned crossing;
+        crossing = crossing_of(n);
+        payload = payload_of(lane, crossing);
+        if (hits_per_orbit[lane] >= 0) begin
+            payload[8:0] = 9'd0;
+            for (int j = 0; j < hits_per_orbit[lane]; j++)
+                if (crossing == hit_crossing(j, hits_per_orbit[lane]))
+                    payload[j % 9] = 1'b1;
+        end
+        if (n >= toggle_from[lane])
+            payload[9] = n[0];
+        return payload;
+    endfunction
+
     function automatic logic [11:0] flip_of(int lane, longint n);
         return flips[lane].exists(n) ? flips[lane][n] : 12'd0;
     endfunction
@@ -164,7 +194,7 @@ module tb_word_checks;
         foreach (stuck[lane][i])
             if (n >= stuck[lane][i].first && n <= stuck[lane][i].last)
                 return {12{stuck[lane][i].level}};
-        return link_word(payload_of(lane, crossing_of(n)), frame_of(lane, n), crossing_of(n) == 0) ^ flip_of(lane, n);
+        return link_word(payload_at(lane, n), frame_of(lane, n), crossing_of(n) == 0) ^ flip_of(lane, n);
     endfunction
 
     // Own checks of a locked lane: the frame bit against the toggle phase, a marker at crossing 0 and nowhere else.
@@ -191,7 +221,7 @@ module tb_word_checks;
     function automatic logic [9:0] expected_of(int lane, longint n);
         logic [11:0] word;
         if (plant)
-            return payload_of(lane, crossing_of(n));
+            return payload_at(lane, n);
         if (word_fails(lane, n))
             return 10'd0;
         word = sent_word(lane, n);
@@ -429,6 +459,14 @@ module tb_word_checks;
         return int'(status[14:8]);
     endfunction
 
+    function automatic int alignment_of(logic [31:0] status);
+        return int'(status[19:16]);
+    endfunction
+
+    function automatic int arrival_of(logic [31:0] status);
+        return int'(status[23:20]);
+    endfunction
+
     function automatic int lag_of(logic [31:0] status);
         return int'(status[26:24]);
     endfunction
@@ -613,6 +651,208 @@ module tb_word_checks;
         check({title, ": back at its fixed latency without a host write"}, returned);
     endtask
 
+    // PAYLOAD BIT 9 TOGGLING
+    // Every payload value is legal, so a lane whose payload bit 9 toggles on every crossing must lock at its
+    // true alignment. Lanes 16 and 26 toggle it from reset, so the first lock meets it, and lanes 10 and 25 from
+    // an orbit after their lock, and are then relocked. A lock attempt that starts at the true alignment takes
+    // at most the wait for the first marker and one orbit, so a lane must lock within the sweep, the move to
+    // the center tap and the choice of alignment, and two orbits. A lane refused there would need two more.
+    // The move takes up to 13 cycles of tracker wait, 6 more and 255 cycles for 127 taps, the dwell before the
+    // choice up to four dwell periods and the choice 36 cycles, 120 crossings in all.
+    localparam integer CENTER_CROSSINGS = 120;
+    localparam integer LOCK_CROSSINGS = SWEEP_CROSSINGS + CENTER_CROSSINGS + 2 * ORBIT;
+
+    int     toggle_lanes[$] = '{16, 26};
+    int     relock_lanes[$] = '{10, 25};
+    longint first_lock [0:LANES-1] = '{default: -1};
+
+    always @(posedge core_clock)
+        if (!core_reset)
+            for (int k = 0; k < LANES; k++)
+                if (first_lock[k] < 0 && lane_locked[k])
+                    first_lock[k] = grid_crossing;
+
+    function automatic bit locked_in_time(int lane, logic [31:0] status, longint crossings);
+        return crossings >= 0 && crossings <= LOCK_CROSSINGS && state_of(status) == 4
+               && arrival_of(status) == expected_arrival[lane];
+    endfunction
+
+    task automatic toggle_run(input longint released);
+        lane_view opening [int];
+        lane_view closing [int];
+        int       lowest [int];
+        logic [29:0] relock_mask = 30'd0;
+        bit       reached;
+        bit       in_time = 1'b1;
+        bit       kept = 1'b1;
+        bit       relocked = 1'b1;
+        longint   first;
+        real      requested_ps;
+
+        wait_active(30'h3FFFFFFF, LOCK_CROSSINGS + 2 * ORBIT, reached);
+        $display("     lanes active at crossing %0d, active %h, %0d crossings after reset", grid_crossing, lane_active,
+                 grid_crossing - released);
+        foreach (toggle_lanes[i]) begin
+            int k;
+            k = toggle_lanes[i];
+            view_lane(k, opening[k]);
+            $display("     lane %0d locked %0d crossings after reset (bound %0d), state %0d, tap %0d, alignment %0d, arrival %0d, driven arrival %0d",
+                     k, first_lock[k] < 0 ? -1 : first_lock[k] - released, LOCK_CROSSINGS, state_of(opening[k].status),
+                     tap_of(opening[k].status), alignment_of(opening[k].status), arrival_of(opening[k].status), expected_arrival[k]);
+            in_time = in_time && locked_in_time(k, opening[k].status, first_lock[k] < 0 ? -1 : first_lock[k] - released);
+        end
+        check("payload bit 9 toggling from reset: lanes 16 and 26 lock at the driven arrival within the sweep and two orbits",
+              in_time);
+
+        @(negedge core_clock);
+        must_active = 30'h3FFFFFFF;
+        checking = 1'b1;
+        wait_crossings(2 * ORBIT);
+        $display("     lane 16 data errors %0d, lane 26 %0d", lane_errors[16], lane_errors[26]);
+        check("payload bit 9 toggling from reset: lanes 16 and 26 deliver every word", errors_of(toggle_lanes) == 0);
+
+        // Toggling starts on locked lanes
+        foreach (relock_lanes[i]) begin
+            view_lane(relock_lanes[i], opening[relock_lanes[i]]);
+            relock_mask[relock_lanes[i]] = 1'b1;
+        end
+        first = next_orbit_at(300);
+        foreach (relock_lanes[i])
+            toggle_from[relock_lanes[i]] = first;
+        wait_until_crossing(first + ORBIT + SEARCH_DELAY + COUNTER_CROSSINGS);
+        foreach (relock_lanes[i]) begin
+            int k;
+            k = relock_lanes[i];
+            view_lane(k, closing[k]);
+            $display("     lane %0d toggling from crossing %0d: state %0d, failing words %0d, data errors %0d", k,
+                     crossing_of(first), state_of(closing[k].status), closing[k].word_errors - opening[k].word_errors,
+                     lane_errors[k]);
+            kept = kept && lane_locked[k] && lane_errors[k] == 0 && counted_as(opening[k], closing[k], 0, 0, 0, 0);
+        end
+        check("payload bit 9 starting to toggle on locked lanes 10 and 25: they stay locked, deliver every word and count nothing",
+              kept);
+
+        // Relock
+        foreach (relock_lanes[i]) begin
+            must_active[relock_lanes[i]] = 1'b0;
+            lowest[relock_lanes[i]] = 128;
+            arm(relock_lanes[i]);
+        end
+        requested_ps = $realtime;
+        pulse_relock(relock_mask);
+        poll_taps(relock_lanes, 200, lowest);
+        wait_returned(relock_lanes, grid_crossing + LOCK_CROSSINGS + 2 * ORBIT);
+        wait_crossings(COUNTER_CROSSINGS);
+        foreach (relock_lanes[i]) begin
+            int     k;
+            longint crossings;
+            k = relock_lanes[i];
+            view_lane(k, closing[k]);
+            crossings = locked_rise_ps[k] < 0.0 ? -1 : longint'((locked_rise_ps[k] - requested_ps) / (12.0 * UI));
+            $display("     lane %0d relocked %0d crossings after the request (bound %0d), lowest tap %0d, state %0d, alignment %0d, arrival %0d, driven arrival %0d",
+                     k, crossings, LOCK_CROSSINGS, lowest[k], state_of(closing[k].status), alignment_of(closing[k].status),
+                     arrival_of(closing[k].status), expected_arrival[k]);
+            relocked = relocked && lowest[k] == 0 && locked_in_time(k, closing[k].status, crossings);
+            must_active[k] = 1'b1;
+            watching[k] = 1'b0;
+        end
+        check("relock with payload bit 9 toggling: lanes 10 and 25 sweep from tap 0 and lock at the driven arrival within the sweep and two orbits",
+              relocked);
+        wait_crossings(ORBIT);
+        $display("     lane 10 data errors %0d, lane 25 %0d", lane_errors[10], lane_errors[25]);
+        check("relock with payload bit 9 toggling: lanes 10 and 25 deliver every word after the relock",
+              relocked && errors_of(relock_lanes) == 0);
+
+        begin : whole_run
+            int total = 0;
+            for (int k = 0; k < LANES; k++)
+                total += lane_errors[k];
+            $display("     %0d crossings compared, %0d data errors", compared_crossings, total);
+            check("payload bit 9 toggling: every lane delivers every compared crossing", total == 0 && compared_crossings > 3 * ORBIT);
+        end
+    endtask
+
+    // SPARSE LANES
+    // Payload bit 9 toggles from reset on lanes 12 to 28, whose payload bits 0 to 8 are zero but for 0, 1, 2,
+    // 3, 4 or 8 hits an orbit, each count on an even and an odd lane of the left side, whose frame phases
+    // differ, and all but one on the right. +sparse=r moves the counts r pairs of lanes on. Read one bit earlier, each
+    // hit gives a marker on its word and on the next, so the earlier alignment fails on one word and two per
+    // hit. With no hit it is itself a legal stream and the lane locks there, one bit early. With one to three
+    // it fails on fewer than eight words, the lock at the true alignment is refused and the earlier one fails
+    // on a marker, so the lane never locks. With four or more the lane locks at its true alignment.
+    localparam integer SPARSE_ORBITS = 6;
+
+    int sparse_counts[$] = '{0, 1, 2, 3, 4, 8};
+    int lock_attempts [0:LANES-1][$];
+
+    // Alignments of the lock attempts, read from the lane's state for the report
+    for (genvar k = 0; k < LANES; k++) begin : attempt_log
+        logic [2:0] previous_state = 3'd0;
+
+        always @(posedge core_clock) begin
+            previous_state <= receivers.lanes[k].receiver.state;
+            if (sparse_lanes && receivers.lanes[k].receiver.state == 3'd3 && previous_state != 3'd3)
+                lock_attempts[k].push_back(int'(receivers.lanes[k].receiver.alignment));
+        end
+    end
+
+    task automatic sparse_setup(input int rotation);
+        for (int k = 12; k < 29; k++) begin
+            int place;
+            place = k < 24 ? (k - 12) / 2 : k - 23;
+            toggle_from[k] = 0;
+            hits_per_orbit[k] = sparse_counts[(place + rotation) % 6];
+        end
+    endtask
+
+    task automatic sparse_run(input longint released);
+        int  dense[$];
+        bit  early = 1'b1;
+        bit  refused = 1'b1;
+        bit  in_time = 1'b1;
+        wait_until_crossing(released + SWEEP_CROSSINGS + SPARSE_ORBITS * ORBIT);
+        for (int k = 12; k < 29; k++) begin
+            logic [31:0] status;
+            longint      crossings;
+            string       attempts;
+            read_register(k, 1, status);
+            crossings = first_lock[k] < 0 ? -1 : first_lock[k] - released;
+            attempts = "";
+            foreach (lock_attempts[k][j])
+                if (j < 12)
+                    attempts = {attempts, $sformatf(" %0d", lock_attempts[k][j])};
+            $display("     lane %0d hits %0d, bit 9 %s the frame bit, locked %0d crossings after reset, state %0d, tap %0d, alignment %0d, arrival %0d, driven arrival %0d, %0d attempts at%s",
+                     k, hits_per_orbit[k], frame_of(k, 0) == 1'b0 ? "equal to" : "opposite", crossings, state_of(status),
+                     tap_of(status), alignment_of(status), arrival_of(status), expected_arrival[k], lock_attempts[k].size(),
+                     attempts);
+            if (hits_per_orbit[k] == 0)
+                early = early && state_of(status) == 4 && arrival_of(status) == (expected_arrival[k] + 11) % 12
+                        && crossings >= 0 && crossings <= LOCK_CROSSINGS + 2 * ORBIT;
+            else if (hits_per_orbit[k] < 4)
+                refused = refused && first_lock[k] < 0 && (state_of(status) == 2 || state_of(status) == 3);
+            else begin
+                in_time = in_time && locked_in_time(k, status, crossings);
+                dense.push_back(k);
+            end
+        end
+        @(negedge core_clock);
+        foreach (dense[i]) begin
+            lane_errors[dense[i]] = 0;
+            must_active[dense[i]] = 1'b1;
+        end
+        checking = 1'b1;
+        wait_crossings(ORBIT);
+        $display("     data errors of the lanes with four or more hits %0d", errors_of(dense));
+        check("payload bit 9 alone toggling: the lane locks one bit early, at the driven arrival less one, within the sweep and four orbits",
+              early);
+        check("payload bit 9 toggling with one to three hits an orbit in bits 0 to 8: the lane does not lock within six orbits after the sweep",
+              refused);
+        check("payload bit 9 toggling with four or eight hits an orbit in bits 0 to 8: the lane locks at the driven arrival within the sweep and two orbits",
+              in_time);
+        check("payload bit 9 toggling with four or eight hits an orbit in bits 0 to 8: the lane delivers every word",
+              in_time && errors_of(dense) == 0);
+    endtask
+
     // STUCK INPUT
     // Lanes 12 and 26 start their frame toggle at 0, lanes 13, 25 and 29 at 1, so with an even orbit each
     // stuck level meets both phases at crossing 0, and with an odd one both phases come in turn. The input is
@@ -695,9 +935,13 @@ module tb_word_checks;
         bit       returned;
         lane_view opening [int];
         lane_view closing [int];
+        longint   released;
+        int       rotation;
 
         plant = $test$plusargs("plant");
         stuck_only = $test$plusargs("stuck_only");
+        toggle = $test$plusargs("bit9_toggle");
+        sparse_lanes = $value$plusargs("sparse=%d", rotation);
         plant_offset = plant ? 1 : 0;
         for (int k = 0; k < LANES; k++) begin
             lane_errors[k] = 0;
@@ -719,12 +963,20 @@ module tb_word_checks;
         for (int k = 0; k < LANES; k++) begin
             int arrival;
             arrival = (11 + int'($floor((offset_ps[k] - (k >= 24 && k < 29 ? right_phase_ps : 0.0)) / UI))) % 12;
+            expected_arrival[k] = arrival;
             host_read_slot[k] = 0;
             for (int r = 2; r >= 0; r--)
                 if ((4 * r - arrival + 12) % 12 >= 2 && (4 * r - arrival + 12) % 12 <= 5)
                     host_read_slot[k] = r;
             read_slot[2 * k +: 2] = 2'(host_read_slot[k]);
         end
+
+        // Lanes whose payload bit 9 toggles from reset
+        if (toggle)
+            foreach (toggle_lanes[i])
+                toggle_from[toggle_lanes[i]] = 0;
+        if (sparse_lanes)
+            sparse_setup(rotation);
 
         for (int k = 0; k < LANES; k++)
             fork
@@ -736,6 +988,15 @@ module tb_word_checks;
         repeat (20) @(posedge core_clock);
         core_reset = 1'b0;
         right_reset = 1'b0;
+        released = grid_crossing;
+        if (toggle) begin
+            toggle_run(released);
+            finish();
+        end
+        if (sparse_lanes) begin
+            sparse_run(released);
+            finish();
+        end
         wait_active(30'h3FFFFFFF, SWEEP_CROSSINGS + 4 * ORBIT, reached);
         $display("     lanes active at crossing %0d, active %h", grid_crossing, lane_active);
         if (!reached)
