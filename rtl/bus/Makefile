@@ -41,17 +41,15 @@ test-broken-bridge:
 	done
 
 # Each mutant of the register bus must make the register test fail.
-# The decode reads a busy flag four cycles after its start pulse, so two stages more than the design's
-# two make the flag late.
-BUS_MUTANTS = grant_per_word soft_reset_at_once busy_fourth_stage
+BUS_MUTANTS = grant_per_word soft_reset_at_once busy_third_stage
 
 test-broken-bus:
 	mkdir -p $(BUILD)/mutants
 	sed "s/if (owner_valid \&\& !owner_claim) begin/if (owner_valid \&\& !owner_ready) begin/" register_bus.v > $(BUILD)/mutants/grant_per_word.v
 	sed "s/soft_reset_pending <= soft_reset_pending | write_data\[3:0\];/soft_reset <= write_data[3:0];/" register_bus.v > $(BUILD)/mutants/soft_reset_at_once.v
-	sed -e "s/^  reg phase_busy_near;/  reg phase_busy_near; reg mdio_busy_far; reg mdio_busy_farther;/" \
-	    -e "s/mdio_busy_near\[0\] <= port_a_mdio_busy;/mdio_busy_far <= port_a_mdio_busy; mdio_busy_farther <= mdio_busy_far; mdio_busy_near[0] <= mdio_busy_farther;/" \
-	    register_bus.v > $(BUILD)/mutants/busy_fourth_stage.v
+	sed -e "s/^  reg phase_busy_near;/  reg phase_busy_near; reg mdio_busy_far;/" \
+	    -e "s/mdio_busy_near\[0\] <= port_a_mdio_busy;/mdio_busy_far <= port_a_mdio_busy; mdio_busy_near[0] <= mdio_busy_far;/" \
+	    register_bus.v > $(BUILD)/mutants/busy_third_stage.v
 	for mutant in $(BUS_MUTANTS); do \
 	  if cmp -s register_bus.v $(BUILD)/mutants/$$mutant.v; then echo "$$mutant: not applied"; exit 1; fi; \
 	  if ./tests/run_test.sh $(BUILD)/mutants/$$mutant tests/bus_registers_tb.v $(BUILD)/mutants/$$mutant.v core_bridge.v core_registers.v > /dev/null 2>&1; then \

@@ -156,7 +156,6 @@ module register_bus #(
   localparam [2:0] ANSWER = 3'd2;
   localparam [2:0] BRIDGE = 3'd3;
   localparam [2:0] HOLD = 3'd4;
-  localparam [2:0] DECODE = 3'd5;
 
   reg [2:0]  state;
   reg        owner_valid;          // a port holds the grant
@@ -195,7 +194,7 @@ module register_bus #(
   // BUSY FLAGS
   // The busy flags come from the ports and the clocking, far from the bus, so they pass two registers
   // before the decode. With one, the placer set that register beside port A's MDIO master at the right
-  // edge and the decode behind it missed the system clock. A start pulse leaves the bus four cycles
+  // edge and the decode behind it missed the system clock. A start pulse leaves the bus three cycles
   // before the next request of either port is decoded at the earliest, and the flag rises in the
   // module one cycle after the pulse, so the second register holds it by that decode.
   reg mdio_busy_near [0:1];
@@ -219,11 +218,13 @@ module register_bus #(
   end
 
   // SYSTEM BLOCK DECODE
-  // The upper address bits are compared in DECODE, a cycle ahead of LOCAL, so the read multiplexers
-  // start from registers and a five-bit index. In one cycle the compare and both multiplexers missed
-  // the system clock on two of four seeds, with the read data sources spread across the die.
+  // The upper address bits are compared as the request is taken, so the read multiplexers of LOCAL
+  // start from registers and a five-bit index. Compared in LOCAL, the compare and both multiplexers
+  // missed the system clock on two of four seeds, with the read data sources spread across the die.
   reg        system_block;
   reg        port_range;
+
+  wire [23:0] request_address = owner ? host_b_address : host_a_address;
 
   wire [23:0] system_address = {19'd0, address[4:0]};
   wire       port_select = address[4];
@@ -412,20 +413,16 @@ module register_bus #(
           end
         end else if (owner_ready) begin
           write <= owner ? host_b_write : host_a_write;
-          address <= owner ? host_b_address : host_a_address;
+          address <= request_address;
+          system_block <= request_address[23:5] == 19'd0;
+          port_range <= request_address[23:5] == 19'd1 && request_address[3:0] <= BURSTS_UNFRAMED;
           write_data <= owner ? host_b_write_data : host_a_write_data;
           if (owner)
             seen_low[1] <= 1'b0;
           else
             seen_low[0] <= 1'b0;
-          state <= (owner ? host_b_address : host_a_address) >= ADDRESS_CORE_BLOCK ? BRIDGE : DECODE;
+          state <= request_address >= ADDRESS_CORE_BLOCK ? BRIDGE : LOCAL;
         end
-      end
-
-      DECODE: begin
-        system_block <= address[23:5] == 19'd0;
-        port_range <= address[23:5] == 19'd1 && address[3:0] <= BURSTS_UNFRAMED;
-        state <= LOCAL;
       end
 
       LOCAL: begin
