@@ -191,31 +191,31 @@ The crossing clock enters on the LVDS pair C2/C1 and drives the crossing PLL dir
 Frequency range
 ~~~~~~~~~~~~~~~
 
-Every routed figure below comes from the release run of 6a435ad (run record "Release 1.2.4"), whose four seeds placed and routed one netlist. The delivered image is the committed seed 2. The core clock and sclk_right run at three times the crossing clock, and we take for each the lower of nextpnr's figure and our bound from the routed delays. A crossing of d within half a core period holds up to 1 / (6 d), and a reference skew of s within a VCO period holds up to 1 / (12 (s + 0.38 ns)).
+Every routed figure below comes from the release run of 51d75f0 (run record "Release 1.2.5"), whose four seeds placed and routed one netlist. The delivered image is the committed seed 2. The core clock and sclk_right run at three times the crossing clock, and we take for each the lower of nextpnr's figure and our bound from the routed delays. A crossing of d within half a core period holds up to 1 / (6 d), and a reference skew of s within a VCO period holds up to 1 / (12 (s + 0.38 ns)).
 
 ============================================================== ========================== ===================================
 Limit                                                          Crossing clock             Source
 ============================================================== ========================== ===================================
 Required, 40.079 MHz + 100 ppm                                 40.083 MHz                 specification
-Core clock on seed 2, the delivered image, 133.60 MHz          44.53 MHz                  release run, seed 2
-Core clock on seeds 1, 3 and 4, 135.46, 132.07 and 122.74 MHz  45.15, 44.02 and 40.91 MHz release run
-Transmit groups, 3.32 ns within half a core period             50.20 MHz                  release run, seed 2
-Transmit load slots, 3.38 ns within half a core period         none while running         release run, seed 2
-sclk_right, 180.51 MHz                                         60.17 MHz                  release run, seed 2
+Core clock on seed 2, the delivered image, 122.62 MHz          40.87 MHz                  release run, seed 2
+Core clock on seeds 1, 3 and 4, 120.44, 123.55 and 130.43 MHz  40.15, 41.18 and 43.48 MHz release run
+Transmit groups, 3.04 ns within half a core period             54.82 MHz                  release run, seed 2
+Transmit load slots, 3.44 ns within half a core period         none while running         release run, seed 2
+sclk_right, 182.95 MHz                                         60.98 MHz                  release run, seed 2
 VCO at most 800 MHz                                            66.7 MHz                   data sheet, assumed
 ECLK high and low width of the gearboxes                       66.7 MHz                   Trellis, 1,250 ps
-Phase reference skew 0.53 ns plus 0.38 ns within a VCO period  91.6 MHz                   release run, seed 2, the right
+Phase reference skew 0.34 ns plus 0.38 ns within a VCO period  115.7 MHz                  release run, seed 2, the right
                                                                                           grid, nextpnr's model
 VCO at least 400 MHz                                           33.3 MHz                   data sheet, assumed
 ============================================================== ========================== ===================================
 
-The delivered image works from 33.3 to 44.53 MHz at these figures. The upper end is its core clock's routed limit, 11.1 % above the required 40.083 MHz, and it rests on nextpnr's model, which gives the global network zero delay. Every other routed limit of seed 2 lies higher. The lower end is the PLL's, assumed to lock over its whole VCO range. Below 39.7 or above 40.3 MHz the arrival table's tap steps move by more than one tap, which only makes the arrival report one UI off near taps 42 and 125.
+The delivered image works from 33.3 to 40.87 MHz at these figures. The upper end is its core clock's routed limit, 2.0 % above the required 40.083 MHz, and it rests on nextpnr's model, which gives the global network zero delay. Every other routed limit of seed 2 lies higher. The lower end is the PLL's, assumed to lock over its whole VCO range. Below 39.7 or above 40.3 MHz the arrival table's tap steps move by more than one tap, which only makes the arrival report one UI off near taps 42 and 125.
 
-The transmit load slots follow the fast-command read slot, which the host changes only while RUN is zero and which stays constant while the board runs (interface specification, section "Where requests meet"). Their delay, 3.38 ns on seed 2 or 49.3 MHz as a half-period crossing, therefore limits no frequency while the board runs.
+The transmit load slots follow the fast-command read slot, which the host changes only while RUN is zero and which stays constant while the board runs (interface specification, section "Where requests meet"). Their delay, 3.44 ns on seed 2 or 48.4 MHz as a half-period crossing, therefore limits no frequency while the board runs.
 
-The crossing clock guard holds the core in reset outside its band of 39.0 to 41.0 MHz (specification, section "Crossing clock guard"), so the core runs only in the middle of the working range.
+The crossing clock guard holds the core in reset outside its band of 39.0 to 41.0 MHz (specification, section "Crossing clock guard"), so the core runs only near the top of the delivered image's working range.
 
-* The upper limit lies 2.3 % above the required 40.083 MHz and 7.9 % below the delivered image's routed limit. Seed 4, the lowest seed, reaches only 40.91 MHz, 0.2 % inside the band, so an image of seed 4 would pass the guard between 40.91 and 41.0 MHz while its core paths fail. A slow system oscillator makes the meter read high, by 50 ppm or 2 counts at the limit, which moves none of these margins.
+* The upper limit lies 2.3 % above the required 40.083 MHz but 0.3 % above the delivered image's routed limit of 40.87 MHz, so the delivered image passes the guard between 40.87 and 41.0 MHz while its core paths fail. Seed 1 reaches only 40.15 MHz, and seeds 3 and 4 reach 41.18 and 43.48 MHz, above the band. A slow system oscillator makes the meter read high, by 50 ppm or 2 counts at the limit, which moves none of these margins.
 * The lower limit lies 2.7 % below 40.075 MHz, the lowest required frequency, and far above the VCO's 33.3 MHz.
 * The meter counts whole cycles, so a measurement is 1 count off at most. The band's limits therefore hold to 1 in 39,000, well inside the margins above.
 
@@ -227,8 +227,8 @@ We assume that the crossing PLL keeps lock with 1 ns peak-to-peak period jitter 
 Outside the range
 ~~~~~~~~~~~~~~~~~
 
-* A clock between 44.53 and 66.7 MHz locks the PLL and passes the grid checks, but the delivered image's core clock runs past its routed limit and paths fail in an unpredictable way. Seed 3's limit lies lower, 44.02 MHz, and seed 4's at 40.91 MHz, so an image of another seed fails from there. The guard trips at the first measurement above 41,000 counts and holds the core in reset, so such a clock runs the core for 2 ms at most. CLOCK_STATUS bit 6 shows the trip, and CROSSING_CLOCK_FREQUENCY shows the frequency (about 40,079 on the LHC clock, 44,530 at the delivered limit).
-* A clock between 33.3 and 39.0 MHz or between 41.0 and 44.53 MHz would run the delivered image correctly, but the guard holds it in reset all the same. The host turns the guard off with CLOCK_GUARD bit 0 to run the board on such a clock.
+* A clock between 40.87 and 66.7 MHz locks the PLL and passes the grid checks, but the delivered image's core clock runs past its routed limit and paths fail in an unpredictable way. Seed 1's limit lies lower, 40.15 MHz, and seed 4's higher, 43.48 MHz. The guard trips at the first measurement above 41,000 counts and holds the core in reset, so such a clock above 41.0 MHz runs the core for 2 ms at most, and one between 40.87 and 41.0 MHz runs it without a trip. CLOCK_STATUS bit 6 shows the trip, and CROSSING_CLOCK_FREQUENCY shows the frequency (about 40,079 on the LHC clock, 40,870 at the delivered limit).
+* A clock between 33.3 and 39.0 MHz would run the delivered image correctly, but the guard holds it in reset all the same. The host turns the guard off with CLOCK_GUARD bit 0 to run the board on such a clock.
 * Outside the VCO range the PLL does not lock. CLOCK_STATUS bit 0 and LED 0 stay low, the core is held in reset, and the registers and both Ethernet ports run on.
 * A clock missing for 64 system cycles (512 ns) drops CLOCK_STATUS bit 3, as section "Clock loss" of the specification describes.
 * A jump within the range that unlocks the PLL resets the core. The lanes sweep and relock, and the board returns to its latency at the next resync. A jump out of the band does the same after the guard releases.
@@ -401,7 +401,7 @@ Every assumed figure of these budgets, of the RGMII budget and of the clock plan
    * - Crossing-clock tolerance
      - 100 ppm
      - clock plan, constraints, crossing bounds
-     - the delivered image, seed 2, holds up to 44.53 MHz
+     - the delivered image, seed 2, holds up to 40.87 MHz
      - the crossing clock guard holds the core in reset outside 39.0 to 41.0 MHz
    * - System oscillator tolerance
      - 50 ppm

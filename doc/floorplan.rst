@@ -141,7 +141,7 @@ The seeds that passed had no margin either. In the routed release designs the ri
 
 A pinned cell is fixed before placement and the legaliser never takes it up. It can still lose its site, because the legaliser evicts a single flip-flop, pinned or not, to make room for another and then places the evicted one again. Only a flip-flop of the same clock and LSR net can take a register's site. The right register is the only sclk_right flip-flop outside right_edge, and the left one shares its tile with other core_clock flip-flops without leaving its site on every seed of run 12c. Run 11 also held every other flip-flop out of the two tiles with a region, but on the netlist of the charge-dependent windows that region cost the core and system clocks two of four seeds (run 12 against run 12c, runs/pnr-12-keep-out.md), so it was taken out. The floorplan report fails on a register off its site and on a flip-flop of another clock in its tile. The floorplan stops with an error when it finds no sample register of a grid, where a renamed register used to drop out of its region silently.
 
-right_edge shares the hazard with far more room. Up to release 1.2.1 its constrained flip-flops were 139 on core_clock with core_reset, 8 on sclk_right and the 5 MOVE registers of the right lanes, each with an LSR net of its own. A MOVE register that lost its site would need one of the tiles without a flip-flop, which the floorplan report counts (table in the section "Use of the regions"). An earlier release run left 27 to 92 of them. In run 21b the region holds 190 transmitter flip-flops on core_clock with core_reset, 8 on sclk_right and the 10 MOVE and DIRECTION registers on core_clock without an LSR net, which any core_clock tile without a set or reset can take, and the four seeds left 21 to 66 tiles without a flip-flop.
+right_edge shares the hazard with far more room. Up to release 1.2.1 its constrained flip-flops were 139 on core_clock with core_reset, 8 on sclk_right and the 5 MOVE registers of the right lanes, each with an LSR net of its own. A MOVE register that lost its site would need one of the tiles without a flip-flop, which the floorplan report counts (table in the section "Use of the regions"). An earlier release run left 27 to 92 of them. In run 22c the region holds 190 transmitter flip-flops on core_clock with core_reset, 8 on sclk_right and the 10 MOVE and DIRECTION registers on core_clock without an LSR net, which any core_clock tile without a set or reset can take, and the four seeds left 20 to 54 tiles without a flip-flop.
 
 Use of the regions
 ~~~~~~~~~~~~~~~~~~
@@ -157,15 +157,15 @@ right_edge 3    423         271  152    4      5,111 of 6,120 (83.5 %) 2,973 of 
 right_edge 4    423         271  152    4      5,061 of 6,120 (82.7 %) 3,072 of 6,120 (50.2 %) 2 of 12    34 of 765
 ========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
 
-In run 21b (commit 58b2ed4) the region holds 355 cells and misses none. They are 335 transmitter cells, among them the held payload bits and BC0 flags of the load slot, and 20 receiver cells, the 10 MOVE and DIRECTION registers and the 10 lookup tables that gate them with the lane's reset. The largest other units in its box on seed 2 are the duplicate removal (3,610 cells), port B (1,479), the trigger path registers (992), port A (861) and the register bus (462).
+In run 22c (commit 51d75f0) the region holds 355 cells and misses none. They are 335 transmitter cells, among them the held payload bits and BC0 flags of the load slot, and 20 receiver cells, the 10 MOVE and DIRECTION registers and the 10 lookup tables that gate them with the lane's reset. The largest other units in its box on seed 2 are the duplicate removal (2,948 cells), port B (1,679), the trigger path registers (1,216), the slices (1,012) and port A (1,003).
 
 ========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
 Region     Seed Constrained LUT4 FF     Missed LUT4 used in box        FF used in box          EBR used   Tiles without FF
 ========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
-right_edge 1    355         147  208    0      5,258 of 6,120 (85.9 %) 3,795 of 6,120 (62.0 %) 7 of 12    21
-right_edge 2    355         147  208    0      5,295 of 6,120 (86.5 %) 3,157 of 6,120 (51.6 %) 5 of 12    66
-right_edge 3    355         147  208    0      5,254 of 6,120 (85.8 %) 3,398 of 6,120 (55.5 %) 6 of 12    58
-right_edge 4    355         147  208    0      5,231 of 6,120 (85.5 %) 3,660 of 6,120 (59.8 %) 4 of 12    35
+right_edge 1    355         147  208    0      5,309 of 6,120 (86.7 %) 3,188 of 6,120 (52.1 %) 1 of 12    54
+right_edge 2    355         147  208    0      5,359 of 6,120 (87.6 %) 3,602 of 6,120 (58.9 %) 7 of 12    24
+right_edge 3    355         147  208    0      5,239 of 6,120 (85.6 %) 3,781 of 6,120 (61.8 %) 6 of 12    20
+right_edge 4    355         147  208    0      5,349 of 6,120 (87.4 %) 3,449 of 6,120 (56.4 %) 6 of 12    49
 ========== ==== =========== ==== ====== ====== ======================= ======================= ========== ====================
 
 * In run 11 right_edge held 338 transmitter cells and 85 receiver cells. The receiver cells are the 10 MOVE and DIRECTION registers of lanes 24 to 28 and 75 LUT4 that synthesis named after them. The largest other units in its box on seed 2 are the duplicate removal (2,670 cells), port B (1,828), the trigger path registers (1,166), port A (784) and the slices (606).

@@ -141,7 +141,7 @@ Other parts of the design were written for 40.000 MHz.
 Crossing clock guard
 ~~~~~~~~~~~~~~~~~~~~
 
-A crossing clock inside the PLL's lock range but above the highest frequency that the routed core supports, 44.53 MHz on the delivered seed 2 (note "Interface timing budgets", section "Frequency range"), passes every grid check while core paths fail. The clock monitor therefore judges each measurement of CROSSING_CLOCK_FREQUENCY against a fixed band of 39,000 to 41,000 counts, 39.0 to 41.0 MHz, both limits inside the band. The band holds the highest crossing clock of 40.083 MHz and lies below the routed limit of the delivered image and of seeds 1 and 3. Seed 4's limit of 40.91 MHz lies just inside it.
+A crossing clock inside the PLL's lock range but above the highest frequency that the routed core supports, 40.87 MHz on the delivered seed 2 (note "Interface timing budgets", section "Frequency range"), passes every grid check while core paths fail. The clock monitor therefore judges each measurement of CROSSING_CLOCK_FREQUENCY against a fixed band of 39,000 to 41,000 counts, 39.0 to 41.0 MHz, both limits inside the band. The band holds the highest crossing clock of 40.083 MHz and lies below the routed limit of seeds 3 and 4. The delivered seed 2's limit of 40.87 MHz and seed 1's of 40.15 MHz lie just inside it, so on those images the guard leaves a slice of frequencies below 41.0 MHz in which core paths fail.
 
 * While the guard is on, one measurement outside the band trips it. CLOCK_STATUS bit 6 rises and the core is held in reset as a loss of the crossing PLL's lock holds it.
 * Two successive measurements inside the band release it. The lanes then sweep and relock, and the board is back at its fixed latency at the next resync, as after a clock loss.
@@ -692,18 +692,18 @@ The plan column counts LUT4. The measured columns count LUT-equivalents (defined
 =========================================== ================== ======= ========= ======== ===== ========= ====
 Unit                                        Arithmetic         Planned Alone     In board Share Customer  EBR
 =========================================== ================== ======= ========= ======== ===== ========= ====
-Lane receivers                              24 x 392 + 6 x 340 11,450  17,365    17,657   30 %  6,000     0
+Lane receivers                              24 x 392 + 6 x 340 11,450  17,365    17,791   30 %  6,000     0
 Lane transmitters                           9 x 40             360     243       209      0 %   900       0
-Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  22,776    22,045   37 %  35,200    64
+Seed-and-search slices with momentum lookup 8 x (2,750 + 100)  22,800  22,776    22,251   37 %  35,200    64
 Duplicate removal and two-best sort                            4,180   6,368     6,285    11 %  2,500     0
 Trigger path registers and output delay                                          635      1 %
-Latency pipeline, spy memory, readout       customer figure    2,500   2,232     2,558    4 %   2,500     28
-Ethernet ports, MAC and register bus        customer figure    4,400   7,557     8,863    15 %  4,400     10
-Timing, fast commands, clock monitor        customer figure    1,200             603      1 %   1,200     0
-Total                                                          46,890            58,874   100 % 52,700    102
+Latency pipeline, spy memory, readout       customer figure    2,500   2,232     2,454    4 %   2,500     28
+Ethernet ports, MAC and register bus        customer figure    4,400   7,557     8,722    15 %  4,400     10
+Timing, fast commands, clock monitor        customer figure    1,200             1,056    2 %   1,200     0
+Total                                                          46,890            59,422   100 % 52,700    102
 =========================================== ================== ======= ========= ======== ===== ========= ====
 
-Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make sizes`` in the release 1.2.4 run of commit 6a435ad), by the instance path of each cell, and 19 LUT-equivalents named after top-level nets belong to no unit. The release 1.2 run of commit 8f294a2 counted 17,035 for the receivers and 58,264 in all, and the release 1.1 run of commit 542616b 14,702 and 56,270. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
+Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and six for every TRELLIS_DPR16X4, the slice positions these cells take. "Alone" comes from a synthesis of the unit by itself with synth_ecp5. "In board" counts the cells of each unit in the flattened netlist that place and route takes (``make sizes`` in the release 1.2.5 run of commit 51d75f0), by the instance path of each cell, and 19 LUT-equivalents named after top-level nets belong to no unit. The release 1.2 run of commit 8f294a2 counted 17,035 for the receivers and 58,264 in all, and the release 1.1 run of commit 542616b 14,702 and 56,270. The customer's EBR column is 0, 0, 16 + 64, 0, 30, 12 and 2 for the same rows, 124 in all.
 
 * The receivers alone are the 30 lanes with their counters and both sweep trackers, 13,507 LUT4, 1,044 CCU2C and 295 TRELLIS_DPR16X4 at commit bf340d2 (lane note "Lane receivers and transmitters", section "Resources"). Release 1.1 took 14,888 LUT-equivalents alone at commit 2d444a4. The transmitters are 243 LUT4 with their group registers.
 * The slice figure alone is eight times the out-of-context run of one slice with the charge-dependent windows at 9 cycles (commit 65d43e4), 2,405 LUT4 and 221 CCU2C, 2,847 LUT-equivalents a slice. The release 1.0 slice (commit ab7f4f8) takes 2,830 LUT4 and 163 CCU2C, 3,156 LUT-equivalents, with the nearest-hit encoders' per-group index subtraction of commit ebe03bf. The 2,579 of commit 41f3ad7 came before that subtraction. In the board a slice takes 2,782 LUT-equivalents, against 2,933 in release 1.0.
@@ -711,12 +711,13 @@ Both measured columns count LUT-equivalents, LUT4 plus two for every CCU2C and s
 * The duplicate removal is its out-of-context run at 7 cycles in the release 1.1 run, 3,848 LUT4 and 1,260 CCU2C.
 * The readout figure alone is its synthesis at commit 934bda3. The Ethernet figure alone is two ports at 3,420 LUT-equivalents each with the register bus at 717.
 
-The board comes to 58,874 LUT-equivalents, 70 % of the 83,640 LUT4 in the device, against the customer's 52,700 and our plan's 46,890. Synthesis reports 56,618 LUT4 with carries (67.7 %), 43,684 FF and 102 DP16KD.
+The board comes to 59,422 LUT-equivalents, 71 % of the 83,640 LUT4 in the device, against the customer's 52,700 and our plan's 46,890. Synthesis reports 57,166 LUT4 with carries (68.3 %), 43,746 FF and 102 DP16KD.
 
 * The word checks, the error limit, WORD_ERRORS and the second sweep tracker took the receivers from 14,702 to 17,035 LUT-equivalents in the board in release 1.2, 2,333 more or 78 a lane. The lane note plans 58 a lane for them and measures 91 on lane 0, of which 20 are other rows of the lane that ABC mapped again. The rest of the board came out 339 LUT-equivalents smaller, 230 of them in the slices, whose function did not change, so ABC maps them differently from run to run. The early tap's register and read ahead of release 1.2.1 leave the receivers at 17,043, 50 flip-flops and their input logic, with ABC mapping the rest differently.
 * The registered MOVE and DIRECTION outputs of release 1.2.2 add 60 flip-flops to the receivers, 8,982 in the board against 8,922 in release 1.2.1, and the receivers grew from 17,043 to 17,138 LUT-equivalents. The timing unit's figure fell from 1,015 to 676 in the same run, and we have not traced which of its cells synthesis mapped differently.
 * The lane mends of release 1.2.3 add to each lane the search tap's per-crossing gate and the clean flag of the alignment one bit earlier, 60 flip-flops in all (9,042 in the board), and the receivers grew from 17,138 to 17,667 LUT-equivalents. The transmitters hold the payload bits and BC0 flags of the load slot, 56 flip-flops more (198). The register bus's second busy registers add 5 flip-flops to the Ethernet row, which went from 8,800 to 8,956, and the timing unit's row fell to 597, both without a change of function, so we take them as ABC mapping differently.
 * The lane mends of release 1.2.4 add to each lane the count of steady words, two held check bits, two failing flags and the alignment command, and drop the clean flag of the alignment one bit earlier with its twelve-way select. The receivers' flip-flops rose from 9,042 to 9,343 and their LUT-equivalents fell from 17,667 to 17,657. The slices, the readout, the Ethernet ports and the timing unit moved by 6 to 122 LUT-equivalents without a change of their RTL, which we take as ABC mapping differently.
+* Release 1.2.5 adds to each lane the parity bit of the stored word and of the word before, and the count of steady words becomes the count of the earlier alignment's failing words. The receivers' flip-flops rose from 9,343 to 9,403 and their LUT-equivalents from 17,657 to 17,791. The register bus registers its two block flags with the address, and the Ethernet row fell from 8,863 to 8,722. The timing unit's row rose from 603 to 1,056 and the slices' from 22,045 to 22,251 without a change of their RTL, which we take as ABC mapping differently, as in earlier releases.
 
 * The duplicate removal grows past the plan because its four-way tournament rounds make all six compares of four items side by side to reach 160 MHz, 252 compares instead of 126. Each compare is the borrow of a 9-bit subtraction on 5 CCU2C.
 * The lane receivers are about 2.8 times the customer's figure and 1.5 times the plan. Besides alignment, framing, parity and counters, each lane holds the twelve-alignment checkers, the tap sweep's delay-line control, the lock and BC0 state, the read-slot capture and margin logic, a two-tap deskew buffer with its range checks and 32 kept copies of the timing registers. The run tracking of the sweep, the counters and the register read are shared between the lanes.
