@@ -2,7 +2,7 @@
 
 FPGA image of the quadrant board of a forward muon spectrometer's level-1 trigger. One LFE5U-85F (speed grade 8, CABGA554) receives 24 front-end lanes, 5 neighbor lanes and a fast-command lane at 480 Mb/s, runs a 64-seed seed-and-search with momentum tables at 120 MHz, removes duplicates and sends the two best candidates of every crossing to the sorter a fixed 45 core cycles after the crossing's reference time. Our own border pads go to the two neighbor boards on five lanes. Two gigabit RGMII ports carry register access, the accept readout and the spy memory on a local 125 MHz oscillator, so they stay up when the crossing clock is lost.
 
-Release 1.2.4 is commit 6a435ad. It keeps the function of release 1.2, in which the board masks, counts and re-centres a bad lane by itself, each side has its own sweep tracker, a crossing clock guard holds the core outside 39.0 to 41.0 MHz and the PHY resets are stretched to 10 ms after every power-up release. Release 1.2.3 mended four lane faults seen at the pins, and release 1.2.4 mends two more. A lane refuses a lock one bit late when its own payload bit 9, which the late alignment reads from the toggling frame bit, kept its value on fewer than eight words of the orbit, and the fast-command lane also when the closing marker lacks the BC0 command, so one link error on the true alignment no longer lets lane 29 lock late. A word also fails when the two words before it failed their own checks, so a lane whose input sticks high or low delivers no pads and decodes no command, also at its orbit position 0. The lane registers its alignment changes as a command, which the 30 lanes needed out of context. From release 1.2.3 the transmitters take each border word whole in its load slot, the search tap takes a lane's gate once per crossing, a locked lane judges its markers by parity alone, the outputs' BC0 markers follow the counter through a resync and the register bus takes its busy flags through two registers. Its figures come from one `make results` run of 6a435ad on a fresh clone with no build folder, recorded in runs/release-1.2.4.md. The status table below names that run, and the known issues list what it missed. Release 1.2.3 was commit 914e964, release 1.2.2 commit 9f4de26, release 1.2.1 commit 3b8cd1f, release 1.2 commit 9ccd02f, release 1.1 commit 542616b and release 1.0 commit ab7f4f8, recorded in runs/release-1.2.3.md, runs/release-1.2.2.md, runs/release-1.2.1.md, runs/release-1.2.md, runs/release-1.1.md and runs/release-1.0.md, whose figures are kept there as history. No ECO or metal patch was used. Each release is a new place and route run, so no patch script stays in the tree.
+Release 1.2.5 is commit 51d75f0. It keeps the function of release 1.2, in which the board masks, counts and re-centres a bad lane by itself, each side has its own sweep tracker, a crossing clock guard holds the core outside 39.0 to 41.0 MHz and the PHY resets are stretched to 10 ms after every power-up release. Releases 1.2.3 and 1.2.4 mended six lane faults seen at the pins, and release 1.2.5 mends one more. A lane refuses a lock as one bit late only when its words, read one bit earlier, fail their frame or parity check on fewer than eight words of the orbit, and the fast-command lane also when the closing marker lacks the BC0 command. A lane whose payload bit 9 toggles on every crossing therefore locks at its true alignment again, and one link error on the true alignment still does not let a lane lock late. The register bus compares the upper address bits as it takes a request, which the system clock needed on two seeds with the mend laid out. From release 1.2.4 a word also fails when the two words before it failed their own checks and the lane registers its alignment changes as a command. From release 1.2.3 the transmitters take each border word whole in its load slot, the search tap takes a lane's gate once per crossing, a locked lane judges its markers by parity alone, the outputs' BC0 markers follow the counter through a resync and the register bus takes its busy flags through two registers. Its figures come from one `make results` run of 51d75f0 on a fresh clone with no build folder, recorded in runs/release-1.2.5.md. The status table below names that run, and the known issues list what it missed. Release 1.2.4 was commit 6a435ad, release 1.2.3 commit 914e964, release 1.2.2 commit 9f4de26, release 1.2.1 commit 3b8cd1f, release 1.2 commit 9ccd02f, release 1.1 commit 542616b and release 1.0 commit ab7f4f8, recorded in runs/release-1.2.4.md, runs/release-1.2.3.md, runs/release-1.2.2.md, runs/release-1.2.1.md, runs/release-1.2.md, runs/release-1.1.md and runs/release-1.0.md, whose figures are kept there as history. No ECO or metal patch was used. Each release is a new place and route run, so no patch script stays in the tree.
 
 ## Documents
 
@@ -56,17 +56,17 @@ Every flow stage keeps its results under `build/flow/<stage>-<key>`, where the k
 
 ## Status
 
-Figures name the commit and run that made them. Run records are in runs/. "Release run" is the `make results` run of 6a435ad for release 1.2.4 (runs/release-1.2.4.md).
+Figures name the commit and run that made them. Run records are in runs/. "Release run" is the `make results` run of 51d75f0 for release 1.2.5 (runs/release-1.2.5.md).
 
 | Requirement or target | Status | Figure | Source |
 |---|---|---|---|
 | Top level on LFE5U-85F-8BG554, every board port on its ball | met | 81 ports, pin check against the Trellis database passes, 17 planted pin faults caught, every input FREQUENCY equal to the clock plan | release run, ci part |
-| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 56,618 LUT4 with carries (67.7 %), 43,684 FF, 102 DP16KD after synth_ecp5; 58,874 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
+| Complete board: 30 receivers, 9 transmitters, 64 seeds in 8 slices, duplicate removal, two Ethernet ports, latency pipeline, accept readout and spy memory, run-time trim of the grid's phase reference and register-set RGMII receive delays | built | 57,166 LUT4 with carries (68.3 %), 43,746 FF, 102 DP16KD after synth_ecp5; 59,422 LUT-equivalents by unit against the customer's 52,700 | release run, ci and sizes parts |
 | Charge-dependent asymmetric windows in M1 and M2, within the existing window tables, on the same pins and clocks | built in release 1.1, growth above a tenth by one of three measures | window set 1 from the alternate starts, one-sided encoders, set choice, address bit 12, SEARCH_CONTROL; no EBR, pin or clock added, latency 45 cycles; slice 2,847 LUT-equivalents alone (10.4 % above the 2,579 the specification names, 9.8 % below release 1.0 as built) and 2,782 in the board (5.1 % below 2,933); by the specification's count 705 LUT4 added and 183 net per slice | release 1.1 run, sizes and ooc parts, specification "Main sizes" |
-| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length | 81 of 81 top-level cases pass through both Ethernet ports, six of them with CHARGE_WINDOWS set, no listed miss, with the lane state of every crossing taken from the design | release run, ci part |
-| Full-length cases | met | 81 of 81 pass at full length | release run, tb-full part |
+| Bit-exact against the model, crossing by crossing, and every readout record against the model's record | met at CI length | 82 of 82 top-level cases pass through both Ethernet ports, six of them with CHARGE_WINDOWS set, no listed miss, with the lane state of every crossing taken from the design | release run, ci part |
+| Full-length cases | met | 82 of 82 pass at full length | release run, tb-full part |
 | Bad lanes masked, counted and re-centred by the board, fast-command drops counted and flagged | met in simulation | a failing word is delivered as zero pads, as the model does, and counted once; a word after two words that failed their own checks fails too, so a lane stuck high or low delivers nothing and decodes no command; a lane past LANE_ERROR_LIMIT in one orbit is masked, counted, swept again and back at its latency with no host write; cases frame_bit_flip, sparse_errors, lane_drift, neighbor_drift, command_drops, lane_stuck_high, lane_stuck_even_orbit and fast_command_stuck_high, the word-check unit bench 60 of 60 and its odd-orbit run 6 of 6, all their checks failing in the planted runs | release run, ci part |
-| Lane lock, border words, markers and resync as the specification states | met in simulation | lane 29 and a data lane lock at their true alignment where the alignment one bit late comes first, also after one frame and payload-bit-9 error during the late attempt or the dwell before it; lane 29 locks 890.96 to 975.63 us after the core leaves reset in that phase at EYE_DWELL 64, against 1 ms; each border word whole through a gate change and the rows equal to the pins, a flipped frame bit before BC0 counts one frame and one parity error and keeps the lane, the sorter words' markers through a resync 1 to 5 crossings after BC0; cases late_twin_link_error, fast_command_lock_alignment, frame_flip_before_bc0, border_gate_tear, resync_after_bc0 and border_relock_together, lane bench 33 of 33 with its second run 6 of 6 and three error runs 8 of 8 each, lock-time runs 10 of 10 | release run, ci part, runs/pnr-21-lane-lock.md |
+| Lane lock, border words, markers and resync as the specification states | met in simulation | lane 29 and a data lane lock at their true alignment where the alignment one bit late comes first, also after one frame and payload-bit-9 error during the late attempt or the dwell before it; a lane whose payload bit 9 toggles on every crossing locks at its true alignment, with random pads or with four or more hits per orbit on its other bits; lane 29 locks 890.96 to 975.63 us after the core leaves reset in that phase at EYE_DWELL 64, against 1 ms; each border word whole through a gate change and the rows equal to the pins, a flipped frame bit before BC0 counts one frame and one parity error and keeps the lane, the sorter words' markers through a resync 1 to 5 crossings after BC0; cases late_twin_link_error, lane_bit9_toggle, fast_command_lock_alignment, frame_flip_before_bc0, border_gate_tear, resync_after_bc0 and border_relock_together, lane bench 33 of 33 with its second run 6 of 6 and three error runs 8 of 8 each, word-check bench runs of payload bit 9 6 of 6 and 4 of 4, lock-time runs 10 of 10 | release run, ci part, runs/pnr-22-bit9-toggle.md |
 | Crossing clock guard and PHY reset stretch | met in simulation | the guard trips outside 39.0 to 41.0 MHz and releases after two measurements in the band, kept through every reset and turned off by CLOCK_GUARD; the PHY resets stay low 1,250,000 system cycles after the power-up release; cases clock_guard_high, clock_guard_low_off, clock_guard_scan and board_reset_pulse, guard bench 34 of 34 and stretch bench 10 of 10 | release run, ci part |
 | Latency at most 16 crossings, equal after every resync | met in simulation | 14.99 to 15.55 crossings from the last input bit (15.21 and up in every case but fast_command_lock_alignment and late_twin_link_error, whose fast-command word arrives 8 UI earlier), last sorter bit 45 cycles after the reference time, constant through resyncs, relocks, core reset, clock loss, both clock extremes and a reference phase trim; the early tap's register added no cycle | release run, ci part |
 | Clock extremes | met in simulation | crossing clock at 40.083 MHz with the oscillator at -50 ppm and at 40.075 MHz with it at +50 ppm, PHY clocks at opposite 100 ppm limits, readout at 100 kHz and register traffic on both ports, every crossing and record checked | cases clock_fast_extreme and clock_slow_extreme |
@@ -75,31 +75,31 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 | Reset of each clock domain alone, in mid-traffic, and a transfer in the first cycle after it | met in simulation | cases system_reset, phy_receive_reset, frame_fifo_side_reset, readout_reset_flush, soft_reset_replay, read_slot_power_up and clock_loss; first_cycle_phy, first_cycle_system and first_cycle_core | runs/tb-01-first-cycle.md |
 | Grid phase trimmable on the board, one output phase from every scan | met in simulation | the scan checks the fast-command arrival and on the other divider phase moves the reference 16 steps and restarts; reference_trim_late_other and reference_trim_both_phases end at the nominal 15.5464 crossings | release run, ci part, runs/tb-02-scan-phase.md |
 | Every receive burst counted | met in simulation | BURSTS_UNFRAMED(p) counts bursts without a start delimiter; receive_delay_edge accounts for every frame sent (6 unframed on port A) | release run, ci part, runs/tb-03-unframed-bursts.md |
-| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on all four seeds | core clock 135.46, 133.60 (committed seed 2), 132.07 and 122.74 MHz against 120.28, system clock 138.41, 126.66, 130.68 and 134.75 MHz against 125.02, each the lower of nextpnr's figure and our bound; worst hold slack 0.33, 0.41, 0.20 and 0.41 ns | release run, seeds part, runs/pnr-21-lane-lock.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | transmit groups 2.97 to 3.32 ns and transmit load slots 3.22 to 3.38 ns against 4.15 ns, right delay-line controls 2.45 to 2.90 ns against 4.15 ns, board reset row 3.68 to 3.92 ns against 7.99 ns, every other row within its bound | release run, seeds part |
+| Every clock met in the full device, hold too, committed seed and at least one other, all four reported | met on all four seeds | core clock 120.44, 122.62 (committed seed 2), 123.55 and 130.43 MHz against 120.28, system clock 137.32, 141.04, 142.31 and 144.84 MHz against 125.02, each the lower of nextpnr's figure and our bound; worst hold slack 0.33, 0.41, 0.41 and 0.41 ns | release run, seeds part, runs/pnr-22-bit9-toggle.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | transmit groups 3.04 to 3.37 ns and transmit load slots 3.28 to 3.88 ns against 4.15 ns, right delay-line controls 2.65 to 2.94 ns against 4.15 ns, board reset row 3.65 to 4.09 ns against 7.99 ns, every other row within its bound | release run, seeds part |
 | Bitstream packs | met on all four seeds | ecppack on each passing routed design | release run, seeds part |
-| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, readout 176.6-185.2 / 196.9-203.6 MHz, 30 lanes 170.04 / 175.04 / 161.76 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.37 / 160.95 / 161.58 MHz against 167 | release run, ooc part |
-| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 44.53 MHz on the delivered seed 2, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
-| RTL line coverage of at least 90 % in every file | met | 98.9 % (2,879 of 2,911 lines) over the CI cases, lowest file readout_packer.v at 90.9 %, lane_receiver.v 99.0 %, 11 lines listed as unreachable, the lane receiver's elaboration-time tables and read-ahead check left out by a pragma | release run, coverage part |
-| Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of 6a435ad: 19,024 and 15,241 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
+| Out of context at a third above the clock | missed on the trigger path and the Ethernet port | slice 171.0-181.2 MHz, duplicate removal 171.5-182.2 MHz, readout 176.6-185.2 / 196.9-203.6 MHz, 30 lanes 182.92 / 165.07 / 174.83 MHz; trigger path 164.2 / 153.1 / 157.1 MHz against 160; Ethernet port system clock 161.37 / 160.95 / 161.58 MHz against 167 | release run, ooc part |
+| Timing budget of every external interface, assumed figures marked | written | LVDS receive eye 777 ps clean window with 375 ps per side at the sweep's centre, neighbor cable margin 10.2 ns at 5 m, transmit skew 156 ps, crossing clock 33.3 to 40.87 MHz on the delivered seed 2, MDC and MDIO 96 ns or more, RGMII transmit 0.25 / 0.35 ns and receive 0.48 ns; the interface allows the last front-end bit only in the 10 UI before the reference time | doc/budgets.rst, doc/ethernet.rst section "RGMII timing budget" |
+| RTL line coverage of at least 90 % in every file | met | 98.9 % (2,886 of 2,918 lines) over the CI cases, lowest file readout_packer.v at 90.9 %, lane_receiver.v 99.0 %, 11 lines listed as unreachable, the lane receiver's elaboration-time tables and read-ahead check left out by a pragma | release run, coverage part |
+| Netlist smoke test passes, with CHARGE_WINDOWS set | met, with the PHY configuration check left out | smoke and charge_window_random on the netlist of 51d75f0: 19,024 and 15,241 crossings compared, latency 15.51 crossings, readout records matched | release run, netlist part |
 | Four-state run shows no unknown control output after reset | met | output pins and control signals known after reset, 2 planted faults caught | release run, ci part |
 | Model efficiency and resolution | recorded | release 1.0 windows 0.8558 central and 0.8710 edge efficiency from 3 to 100 GeV at one muon per crossing, RMS 0.97, core 0.17, tail 6 %; charge-dependent windows 0.8567 and 0.8712, charge right 0.967 instead of 0.963, unmatched candidates unchanged | runs/model-02-efficiency.md, runs/model-03-charge-windows.md |
-| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 136 and 44 s | release run, model part |
+| Register protocol and core bridge model-checked | met | 4,561,716 and 9,074,800 states, 154 and 50 s | release run, model part |
 | Planted faults caught in CI | met | 37 active table rows caught, 4 equivalent rows listed, runner self-test 4 of 4, plus each unit test's own planted faults, among them a third busy register in the register bus and the word-check bench's planted run, in which all 60 checks and the 6 of the odd orbit fail; the chain and late-twin faults of `make word-check-faults` and `make twin-faults` run outside CI | release run, ci part |
-| CI within 20 minutes | met in the dry run, the release run and the last landing CI, missed in an earlier landing CI | 1,063 s for `.ci/run` with 15 jobs on a fresh clone of 59b62ca with an empty HOME; 1,168 s for the ci part of the release run, which calls `make ci` with 8 jobs; the landing CI of the last release took 1,056 s and that of f5e1a0d 1,715 s | CI dry run; release run, ci part; landing CI |
+| CI within 20 minutes | missed in the dry run and the release run, met in the last landing CI | 1,203 s for `.ci/run` with 15 jobs on a fresh clone of 639a296 with an empty HOME, while the release run's netlist part ran beside it; 1,455 s for the ci part of the release run, which calls `make ci` with 8 jobs; the last landing CI took 1,099 s and that of f5e1a0d 1,715 s | CI dry run; release run, ci part; landing CI |
 
 ## Known issues
 
 - The trigger path misses 160 MHz out of context in the release run on two seeds of three (164.2, 153.1 and 157.1 MHz). The release 1.0 miss did not come from the encoder change of 4f9ffcf, whose netlist differs by 9 LUT4 and 8 CCU2C, but from paths without margin, which 655536d and the charge-window closure shortened (runs/ooc-trigger-path.md, runs 6 and 7 A to G). Run 7 G (65d43e4) met all three seeds at 161.97 to 167.31 MHz, and the release adds only the run flag to the output delay line. The worst paths carry 4.6 to 4.9 ns of routing against 1.6 to 1.7 ns of logic, so placement decides the last 3 %.
 - One Ethernet port out of context misses 167 MHz on its system clock on all three seeds in the release run (161.37, 160.95 and 161.58 MHz), after more than three attempts in earlier releases (runs/ooc-ethernet-port.md). Release 1.1 reached it on two seeds and release 1.2.1 on one. The worst paths run from the MAC's dropped-frame counter reset into the frame FIFO, from the packet transmitter's source register into its transmit data and from the transmit slice into the packet transmitter's header, with 4.65 to 5.10 ns of routing against 1.12 to 1.55 ns of cells, and have not been worked on. The port's RTL has not changed since release 1.2.2, and the register bus's second busy registers lie outside it. The receive clock meets 167 MHz on all three seeds.
-- Every clock meets on all four seeds in the release run, the lowest core clock 122.74 MHz on seed 4 (2.0 %) and the lowest system clock 127.96 MHz on the committed seed 2, 126.66 MHz by our bound (1.3 %). The worst system path of every seed runs from the register bus address into the bus's read hold or write target, and on seed 2 through port B's busy register at the right edge, which two registers for each busy flag (run 20b) did not keep by the bus. The worst core path of seeds 3 and 4 runs from the core reset synchronizer into lane 17's rescan logic at X3, with 6.4 and 7.0 ns of routing, and of seeds 1 and 2 into the spy match and the core registers' read data. A core reset copy in each lane (run 19, not merged) took the reset off the worst paths of release 1.2.2 but not the lowest figure, and its renamed reset synchronizer stage fell out of its crossing row. Seed 4's core limit of 40.91 MHz lies 0.2 % inside the crossing clock guard's band, so an image of seed 4 would run between 40.91 and 41.0 MHz without a trip. The delivered seed 2 holds to 44.53 MHz. The 30 lanes meet 160 MHz out of context on all three seeds (161.76 MHz and up) since the alignment command is registered; with the lane mends alone seed 1 missed at 154.92 MHz (run 21a).
+- Every clock meets on all four seeds in the release run, but the core clock keeps only 0.13 % on seed 1 (120.44 MHz) and 1.9 % on the committed seed 2 (122.62 MHz). The worst core path of seeds 1 to 3 runs from the core reset synchronizer at X69 into the rescan or sweep logic of a left lane at X3 to X11, with 7.0 to 7.2 ns of routing, the path class of seed 4 in release 1.2.4 and of seeds 1 and 2 in release 1.2.3. A core reset copy in each lane (run 19, not merged) took the reset off the worst paths of release 1.2.2 but not the lowest figure, and its renamed reset synchronizer stage fell out of its crossing row. As crossing clocks the limits of seed 2 (40.87 MHz) and seed 1 (40.15 MHz) lie inside the crossing clock guard's band of 39.0 to 41.0 MHz, so the delivered image would run between 40.87 and 41.0 MHz without a trip while core paths fail. The required 40.083 MHz keeps 2.0 % on seed 2. The system clock keeps 9.8 % or more on every seed since the register bus compares its upper address bits as it takes a request. With the lane mend alone seeds 1 and 2 missed the system clock at 122.20 and 111.91 MHz by our bound (run 22a). The 30 lanes meet 160 MHz out of context on all three seeds (165.07 MHz and up).
 - The charge-dependent windows add 705 LUT4 per slice by the specification's count, more than the customer's tenth, and take 522 away, 183 net. The slice alone measures 2,847 LUT-equivalents, 10.4 % above the 2,579 that the specification named for release 1.0 (commit 41f3ad7) and 9.8 % below the release 1.0 slice as built. In the board it takes 2,782 against 2,933. Most of the added logic is the entry select of 26 more bits, the window indices of both sets and the second copy of the set choice, which the timing needed. No function was cut.
 - With the model's charge-dependent tables the central efficiency goes from 0.8558 to 0.8567 and the right charge from 0.963 to 0.967, while the unmatched candidates stay 40 % above the first tables. In 4,482 of 4,842 of them both kept pads are hits of real muons, which a charge window does not reject. Below 3 GeV the efficiency falls from 0.496 to 0.486 (runs/model-03-charge-windows.md).
 - The scan's phase check needs the installation's fast-command arrival, which the timing system's documented phase gives and the first board of an installation confirms. Both grids sample one reference in the models, so the scan's path with fewer than 4 common positions runs only from a window narrowed by reference jitter (case reference_scan_narrow), and a difference between the sides' insertions is not simulated.
 - The lossy_network estimate of the RUN crossing counts the host's transfers from its procedure, not from the bench, and five seeds per length do not test its tails. In netlist runs a readout datagram delayed across a system reset would join the new run of sequence numbers, and in every run a datagram lost from the end of a run just before a system reset shows in no check.
-- The bench does not predict the lag mismatch rule. It follows LANE_ACTIVE and LANE_LOCKED inside the design, and a loss of lock outside every window of a known cause, at the check of the lane's BC0 word, is taken as that rule and counted and named in the case log instead of failing the case. In CI `lossy_network` shows three such losses before its resync, from read slots that the calibration moved more than two orbits before it. At full length `command_drops` shows two before its resync and `counter_clear` one (lane 1, new in release 1.2.2), whose causes we have not traced. The three stuck-lane cases show five or six each at both lengths, all in the read-slot calibration before the host's resync at their short orbits of 250 to 301 crossings. Crossings that the design never reached while the core clock stood still take their lane state from the host's reads. The model takes one payload per lane and crossing, so a lane that leaves or regains service between the early and the search tap's read of a crossing while its words pass their checks would fire `compare` on a few crossings; no case does.
+- The bench does not predict the lag mismatch rule. It follows LANE_ACTIVE and LANE_LOCKED inside the design, and a loss of lock outside every window of a known cause, at the check of the lane's BC0 word, is taken as that rule and counted and named in the case log instead of failing the case. In CI `lossy_network` shows three such losses before its resync, from read slots that the calibration moved more than two orbits before it. At full length `command_drops` shows two before its resync and `counter_clear` one (lane 1, new in release 1.2.2), whose causes we have not traced. The three stuck-lane cases show five or six each at both lengths and lane_bit9_toggle six, all in the read-slot calibration before the host's resync at their short orbits of 250 to 301 crossings. Crossings that the design never reached while the core clock stood still take their lane state from the host's reads. The model takes one payload per lane and crossing, so a lane that leaves or regains service between the early and the search tap's read of a crossing while its words pass their checks would fire `compare` on a few crossings; no case does.
 - Floorplanning the Ethernet ports in regions beside their banks made the static placer's strict legalisation run for over 40 minutes without ending on three of four seeds (run C), so the ports are placed freely. Their flip-flops run on the PHY receive clocks, the situation that stalled seed 1 of release 1.0, but those regions were not tried again.
-- CI keeps a thin margin on its 20 minutes. The dry run of 59b62ca took 1,063 s with 15 jobs, the ci part of the release run 1,168 s with 8 jobs and the landing CI of the last release 1,056 s, but `.ci/run` took 1,715 s on the landing CI of f5e1a0d, so the margin depends on the machine and its load. The unit tests, the implementation and the 81 top-level cases run side by side, and the planted-fault table follows them eight checks at a time, eleven of its rows on the lane unit test of two to four minutes. The lane unit tests grew by about 1.5 minutes from an empty build with the late-twin error runs, the odd-orbit word checks and the lock-time runs. We have not found a cut that keeps every check.
+- CI misses its 20 minutes in this release's own runs. The dry run of 639a296 took 1,203 s with 15 jobs, with two netlist simulations of the release run beside it, and the ci part of the release run 1,455 s with 8 jobs, in which every testbench case ran 15 to 20 % longer than in the release 1.2.4 run for no cause we found. The last landing CI took 1,099 s and that of f5e1a0d 1,715 s, so the margin depends on the machine and its load. The unit tests, the implementation and the 82 top-level cases run side by side, and the planted-fault table follows them eight checks at a time, eleven of its rows on the lane unit test of two to four minutes. We have not found a cut that keeps every check.
 - nextpnr gives the global clock network zero delay, so the hold slacks, the 0.15 ns skew between the sides and the phase-reference skew are figures of that model. The true margins need the vendor's timing analysis or a measurement on the board. The CLKDIVF reset inputs and the pin-to-register paths of the RGMII and LVDS inputs are not timed.
 - The RGMII budget rests on assumed PHY and board figures and closes with 0.25 and 0.35 ns of transmit margin. PORT_RECEIVE_DELAY can move each port's receive sampling point on the board, but not the transmit phase. The PHY must add its receive clock delay and no transmit delay, which its straps set, since the MDIO start-up does not write vendor registers. PHY B's receive clock enters on H25 in bank 3 while its data use bank 4, and the insertion difference between them against the 0.48 ns receive margin is not measured.
 - The crossing clock is constrained at its highest frequency of 40.083 MHz (40.079 MHz with an assumed 100 ppm). Two CI cases run it at 40.083 and 40.075 MHz without wander, and the other simulations at 40.000 MHz with 20 to 50 ppm of wander. The clocking unit test and the full-length runs stay at 40.000 MHz.
@@ -107,12 +107,15 @@ Figures name the commit and run that made them. Run records are in runs/. "Relea
 - The structural crossing check shows that every crossing path ends in a listed group with the structure of its kind. It does not show that a Gray counter steps by one code, that a handshake holds its data long enough or that a static value stays constant, which the unit testbenches, the Murphi models and the routed bounds cover. Its groups follow Yosys's cell names.
 - From the interface budgets: a locked lane's delay line is not centred again as it drifts; and a fast-command read slot calibrated 2 UI from its read point can be masked by a relock.
 - The lane bench's tap check compares each DELAYF model's tap with the lane's count and fails on a direction that reaches the delay line a cycle late or a dropped move. DIRECTION changing in the same cycle as MOVE passes every check, because the model takes DIRECTION after both registers are written, so that order rests on the RTL's one-cycle hold and the 4.15 ns crossing bound. The bench releases the core reset and the right side's reset together, so a gap between the right lanes' LOADN release and the lane's release is not run.
+- A relock can change the arrival that LANE_STATUS reports by one when the sweep's centre lies near tap 42 or 125, where the whole unit intervals that the delay line adds step, while the alignment and the delivered words stay the same. In a trial of lane_bit9_toggle with lane 23 at 5.1 UI the sweeps centred at taps 34 to 37 and once past 42, and the lane read arrival 3 instead of 4 after its relock. The case now places its lanes at .6 UI, and we have not traced whether the arrival formula or the margin flag is off at that boundary.
+- The cases reference_trim_late_other and reference_trim_moved_arrival rely on the divider phase that the restart loop holds when the host's scan-mode write lands. A trial build whose register bus took one system cycle more for every local access flipped that phase, after which reference_trim_moved_arrival failed `phase_scan` and reference_trim_late_other passed without running its move. Neither case checks that it reached the other phase before its scan.
 - The fast-command lane is active for one core cycle when it locks with an arrival margin error, because its gate takes the registered margin flag, which rises one cycle after the lock. The bench's lane probe showed it once, on lane 29 in crowded_duplicates, and lane_receiver.v reads that way. A command word decoded in that cycle would act before the host calibrates the read slots and resyncs. Data lanes wait for their lag after lock and do not show it. We have not changed it in this release.
-- A data lane still locks one bit late when errors flip the true frame bit, each together with a second bit, on four separate words of the late attempt's orbit, since each gives the late alignment two steady words of payload bit 9 (a lane bench run with four such errors on lane 4 locked it at alignment 0), and stays so until the next relock. The fast-command lane needs in addition a RESYNC on the word before the closing BC0. A lane whose payload bit 9 toggles on every crossing is refused at its true alignment and tries the alignment one bit earlier, and when that attempt fails without raising a clean-flag error it comes back and is refused again for as long as the bit keeps toggling. In the late-twin case the lane locks up to four orbits after its sweep instead of two. At EYE_DWELL 64 and an orbit of 3,564 the lane bench measured lane 29's lock at 890.96 to 975.63 us after the core left reset over ten orbit phases, 24.4 us inside the interface's 1 ms, and an error that fails the attempt at the true alignment sends the lane back to its late twin, which adds up to four orbits (356 us) and passes 1 ms.
+- A data lane still locks one bit late when link errors give its words, read one bit earlier, seven failures besides their BC0 marker in the late attempt's orbit while the late alignment's parity holds, and stays so until the next relock. Four words with the true frame bit flipped together with a second bit are enough by the count, and the lane bench's run with three such errors on lane 4, which give seven, is refused. The fast-command lane needs in addition a RESYNC on the word before the closing BC0. In the late-twin case the lane locks up to four orbits after its sweep instead of two. At EYE_DWELL 64 and an orbit of 3,564 the lane bench measured lane 29's lock at 890.96 to 975.63 us after the core left reset over ten orbit phases, 24.4 us inside the interface's 1 ms, and an error that fails the attempt at the true alignment sends the lane back to its late twin, which adds up to four orbits (356 us) and passes 1 ms.
+- A lane whose payload bit 9 toggles on every crossing is judged by the parity of its payload bits 0 to 8, which must change on at least seven words of the orbit. With one to three isolated hits on those bits in each orbit the lane does not lock while that lasts and alternates between its true alignment and the one before, and with none at all it locks one bit early, where its words form a legal stream of their own. Random pads and four hits or more lock at the true alignment. The figures come from lane bench probe runs at an orbit of 1,000 crossings and EYE_DWELL 4 only, and we have not checked what a lane locked one bit early delivers. A front-end lane with one pad firing on every other crossing and its other nine pads silent for whole orbits therefore loses its data.
 - A word after two words that failed their own checks fails too, so two successive bit errors cost three words, and the third word is counted in WORD_ERRORS and toward LANE_ERROR_LIMIT though its own checks pass. A lane whose input is noise rather than stuck still passes about one word in nine by chance.
-- The planted faults of the late-twin refusal (`make twin-faults`) catch a lowered count of six steady words or fewer, but not seven, because no error run gives a late twin exactly seven. They run outside `make unit-lanes` and CI.
+- The planted faults of the late-twin refusal (`make twin-faults`) catch the BC0-command refusal removed, the parity term of the alignment one bit earlier removed and every lowered threshold from one to seven failing words, but they run outside `make unit-lanes` and CI.
 - The trigger path's out-of-context summary (rtl/trigger/tests/dup/ooc_summary.py) fails only when no seed meets 160 MHz, so its one met seed of three passes it, while the Ethernet port's and now the 30 lanes' summaries fail on any missed seed. `make ooc` fails in the release run through the Ethernet port.
-- In the board's netlist the lane receivers take 17,657 LUT-equivalents for 30 lanes against the customer's 6,000, 2,333 of them for the word checks, the error limit and the second sweep tracker (release 1.2), the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 8,863 against 4,400, for 58,874 in all against 52,700 (release run). None was cut to meet the estimate.
+- In the board's netlist the lane receivers take 17,791 LUT-equivalents for 30 lanes against the customer's 6,000, 2,333 of them for the word checks, the error limit and the second sweep tracker (release 1.2), the duplicate removal 6,285 against 2,500, and the two Ethernet ports with the register bus 8,722 against 4,400, for 59,422 in all against 52,700 (release run). None was cut to meet the estimate.
 - The netlist smoke test runs on a second synthesis with the bench's short PHY reset and start-up waits, so the board's own netlist and the full 10 ms and 20 ms counts are not simulated. The bench watches RUN in RTL runs only, so the run gate is checked to the cycle there. The netlist keeps the top-level name `run`, but the netlist runs do not follow it. The DP16KD model's reset behaviour follows Yosys's mapping and has not been measured on the device.
 - Every RTL file reaches 90 % of its lines with 11 lines listed as unreachable, among them the MAC's transmit flush, which only a stream gap could start. No case stops the core clock inside the few cycles in which the bridge waits for an acknowledge to fall, so that branch is not run.
 - The right-side domain and the power-up domain cannot be reset alone from the board's pins, so no top-level case resets them alone. The right side is reset with the core.
