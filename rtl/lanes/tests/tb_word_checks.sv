@@ -496,6 +496,15 @@ module tb_word_checks;
         return total;
     endfunction
 
+    // Every lane over the whole run, with more than the given number of crossings compared
+    task automatic check_whole_run(input string name, input longint crossings);
+        int total = 0;
+        for (int k = 0; k < LANES; k++)
+            total += lane_errors[k];
+        $display("     %0d crossings compared, %0d data errors", compared_crossings, total);
+        check(name, total == 0 && compared_crossings > crossings);
+    endtask
+
     task automatic wait_active(input logic [29:0] wanted, input integer crossings, output bit reached);
         longint limit;
         limit = grid_crossing + crossings;
@@ -763,13 +772,7 @@ module tb_word_checks;
         check("relock with payload bit 9 toggling: lanes 10 and 25 deliver every word after the relock",
               relocked && errors_of(relock_lanes) == 0);
 
-        begin : whole_run
-            int total = 0;
-            for (int k = 0; k < LANES; k++)
-                total += lane_errors[k];
-            $display("     %0d crossings compared, %0d data errors", compared_crossings, total);
-            check("payload bit 9 toggling: every lane delivers every compared crossing", total == 0 && compared_crossings > 3 * ORBIT);
-        end
+        check_whole_run("payload bit 9 toggling: every lane delivers every compared crossing", 3 * ORBIT);
     endtask
 
     // SPARSE LANES
@@ -1472,13 +1475,7 @@ module tb_word_checks;
             check("lanes 17 to 23, never sent a failing word, count nothing", quiet);
         end
 
-        begin : whole_run
-            int total = 0;
-            for (int k = 0; k < LANES; k++)
-                total += lane_errors[k];
-            $display("     %0d crossings compared, %0d data errors", compared_crossings, total);
-            check("every lane delivers every compared crossing as its checks leave it", total == 0 && compared_crossings > 10000);
-        end
+        check_whole_run("every lane delivers every compared crossing as its checks leave it", 10000);
 
         finish();
     end
